@@ -1,0 +1,431 @@
+=================
+Beaver-IRE design
+=================
+
+Beaver-IRE is the EVPN ingress replication engine of the switch. One engine serves four ingress pipes. For every
+request it reads the flood-list head of the request's bridge domain, walks the list's member nodes and deals the
+members round robin to four slices. Each slice looks up the member's endpoint entry, prunes the copy if it would go
+back to the source endpoint or to the source's split-horizon group, builds a 50-byte outer header and sends a 512-bit
+copy record east to the traffic manager. A reference count per packet context releases the packet's cell chain to the
+buffer manager once the done of the last copy has returned.
+
+The engine is hardened in two levels. The slice partition ``ire_slice`` is placed four times (``u_slice_nw``,
+``u_slice_sw``, ``u_slice_ne``, ``u_slice_se``, numbered 0 to 3 in that order) around the top level ``ire_engine``,
+whose own logic and memories form a vertical spine. The target is ASAP7 at 1.475 GHz at the slow corner (SS, 0.63 V,
+100 C, 5% OCV). What the engine shows at its ports and registers is specified in the Beaver-IRE interface
+specification.
+
+The design package sets the copy lanes per slice, ``COPY_LANES``, to 2. The range that the architecture accepts is 1
+to 3. Every figure below is given for 2 lanes, which makes 8 record lanes for the engine.
+
+
+Operation
+=========
+
+A request carries the bridge domain, the source endpoint, the segment identifier (VNI), the packet context, the head
+cell and the inner length. It enters through a skid station at the west edge of slice 0 or 1, waits in a queue per
+pipe in the spine, and is admitted round robin over the four pipes, one request per cycle. Admission reads the head
+entry, which holds the member count, the first node and the EVPN label. The head sets the context's reference count
+to the member count and starts the walk.
+
+A member node holds 16 endpoint slots, the number of valid slots, the next node and a last flag. The node-to-next
+loop takes two cycles, so the walker interleaves two walks on alternate cycles. Node bank bits 1:0 select the bank,
+and every bank takes a read each cycle, so two walks in one bank still read a node per cycle. The walker stays one
+node ahead of the dealer, which therefore knows the end of a list before it deals its last members.
+
+The dealer packs members across packets and deals up to eight per cycle, one per record lane, starting where the
+previous packet ended. A slice whose ``mem_ready`` is low is skipped, so one blocked lane does not hold the others.
+The packet descriptor goes to every slice two cycles ahead of the packet's first member, with a 4-bit tag, and every
+member carries the tag. A slice holds 16 descriptors by tag.
+
+In the slice, the source endpoint's entry is read once per packet and the member's entry once per member. Both come
+from an endpoint table of 2,048 entries held in eight banks, with SEC-DED over each entry, and from a cache of the
+eight entries most recently read. After correction the copy is pruned, dropped or built. A built copy goes past the
+copy queue into the header builder unless the builder is blocked, and the record leaves through a skid station at the
+slice's east edge. Records of slices 0 and 1 cross the spine and pass a second skid station inside slice 2 or 3
+before they reach the east port.
+
+Every record returns one done from the traffic manager, and every pruned or dropped copy returns one drop report from
+its slice. Each subtracts one from the context's count, and the context is released when the count reaches zero.
+
+.. table:: Memories
+
+   ===================  ===================  ======  ==================================================================
+   use                  macro                count   organisation
+   ===================  ===================  ======  ==================================================================
+   flood-list heads     fakeram7_2048x39     2       bridge domain bit 11 selects the macro, bits 10:0 the word
+   member lists         fakeram7_256x256     4       node bits 1:0 select the bank, bits 9:2 the word
+   reference counts     fakeregfile_64x64    16      context bits 3:0 select the bank, 9:4 the word, 12:10 the byte
+   endpoint table       fakeram_256x128      8 x 4   XOR bank hash of the index, index bits 10:3 the word
+   copy queue           fakeram7_64x256      2 x 4   one macro per copy lane, 64 copies of 256 bits
+   ===================  ===================  ======  ==================================================================
+
+That is 62 macros. Each sits behind a thin wrapper, and the project's behavioral models follow the pins and the
+read timing of the kit's LEF and Liberty views. The register file returns the old word when one address is read and
+written in the same cycle, and the reference-count forwarding relies on that.
+
+
+Clocks and modes
+================
+
+The main clock ``clk`` has a period of 677.9 ps. The AXI4-Lite clock ``axi_clk`` (1355.8 ps) is produced outside the
+engine by dividing ``clk`` by two, and its rising edges coincide with those of ``clk`` at the engine's boundary. The
+two clocks are declared related, so every path between them is an ordinary timed path of one ``clk`` period, and no
+synchronizer sits between them. Their trees are balanced against each other at the crossing registers.
+
+Two rules keep the crossing correct in logic as well as in timing. A signal that the main domain sends to the AXI
+domain stays stable for at least two ``clk`` cycles, so at least one ``axi_clk`` edge samples it. The main domain
+samples every signal from the AXI domain on every ``clk`` edge and acts on a change, so an AXI-domain level held for
+two ``clk`` cycles is acted on once. The register access between the two domains is a four-phase request and
+acknowledge, whose levels are held until the other side has answered and which satisfies both rules for any phase.
+
+There are two modes. In ``func`` both clocks run at their rated periods. In ``shift`` both clocks run at 10 ns from
+the tester and the scan ports are timed with 3.0 ns of external delay. There is no asynchronous clock.
+
+
+Resets
+======
+
+``rst_n`` resets the main domain and ``axi_rst_n`` the AXI domain. Both are active low and may be asserted
+asynchronously. Every domain of every level passes its reset through one ``ire_reset_sync``, which makes two
+versions of it.
+
+.. table:: Reset versions
+
+   ==============  ===========================  ===========================  ==============================================
+   version         assertion                    release                      use
+   ==============  ===========================  ===========================  ==============================================
+   ``rst_gate_n``  asynchronous                 after two flops              gates the handshake outputs of the ports
+   ``rst_sync_n``  after two flops              after two flops              synchronous reset of all logic of the domain,
+                                                                             and the "in reset" level that the other
+                                                                             domain reads
+   ==============  ===========================  ===========================  ==============================================
+
+Scan flops have no reset pin, so all logic uses the synchronous version. A reset that asserted asynchronously into
+synchronous logic would change D inputs inside the setup window, and the other domain could only learn of it through
+an untimed path. The synchronous version avoids both. The handshake outputs are gated by the asynchronous version, so
+no transfer can complete at the first edge after the reset asserts, even though the registers behind them clear one
+edge later. The four flops of a synchronizer have no scan twin and stay off the chains, and in ``scan_mode`` both
+outputs are held released.
+
+The top has one synchronizer per domain. Each slice has its own on its ``rst_n`` pin, and the top drives that pin
+from its main-domain ``rst_sync_n``, not from the raw ``rst_n``. The four slices then enter and leave reset on the same
+edge, two cycles after the spine. Five synchronizers on the raw reset could resolve an asynchronous edge on different
+cycles, and an endpoint table write in flight would then land in some of the four replicas and not in the others.
+
+Wherever the top gates a handshake output that comes from a slice, it applies the same gate to the signal that it
+passes into the slice in the other direction. ``req_ready`` is held low through reset and the count sweep, and the
+valid that the top passes to the slice's request station is gated alike. Otherwise the station would take a request
+that the pipe never saw accepted.
+
+A main reset clears every register of the main domain, including the configuration, and is followed by a sweep of 64
+cycles that zeroes the 1,024 count words. Table contents survive it. An AXI reset clears only the AXI interface and
+its side of the register access, and traffic continues. The Beaver-IRE interface specification gives the effect of
+each reset at the ports and the derivation of the minimum lengths: 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk``
+cycles for ``axi_rst_n``.
+
+
+Pipeline and latency
+====================
+
+Cycle n in the tables below is the n-th clock cycle after the edge at which the request transfers at the west port,
+and the named unit holds the request's data in its registers during that cycle. The first record is presented at the
+east port in cycle 13 (slices 2 and 3) or cycle 14 (slices 0 and 1) and transfers at the edge that ends that cycle
+when ``rec_ready`` is 1. The latency figure is the number of ``clk`` edges from the request's transfer to its first
+record's transfer, without contention and with ``rec_ready`` held at 1.
+
+.. table:: Top pipeline
+
+   =====  ===========================  ====================================================================================
+   cycle  unit                         work
+   =====  ===========================  ====================================================================================
+   1      request station, slice 0/1   skid station at the slice's west edge, ready registered back to the port
+   2      ``ire_req_queue``            one queue per pipe, deep enough for the ready round trip
+   3      ``ire_admit``                round robin over the four pipes, head address into its SRAM
+   4      ``ire_heads``,               head data, count init queued, descriptor sent to the slices, first node address into
+          ``ire_walker``               its bank
+   5      ``ire_walker``               node data registered, next node address into its bank
+   6      ``ire_dealer``               members packed across packets, up to eight dealt
+   =====  ===========================  ====================================================================================
+
+.. table:: Slice pipeline
+
+   =====  ===========================  ====================================================================================
+   cycle  unit                         work
+   =====  ===========================  ====================================================================================
+   5      ``ire_slice_input``          descriptor station at the spine-side edge, source entry looked up in the cache
+   6      ``ire_ep_lookup``            source read issued on a cache miss
+   7      ``ire_slice_input``          member station, held until the source entry is present, then every field attached
+   8      ``ire_ep_lookup``            per-bank queues, up to one read per bank and four in all, or a cache hit
+   9      ``ire_ep_lookup``            endpoint data and syndrome
+   10     ``ire_secded``,              correction, pruning, drop report
+          ``ire_prune``
+   11     ``ire_copy_queue``           copy passes the queue when the header stage can take it
+   12     ``ire_header``               outer header fields and IPv4 checksum
+   13     record station               skid station at the east edge, drives the port in slices 2 and 3
+   14     feedthrough station          records of slice 0 or 1 after crossing the spine, at the west edge of slice 2 or 3
+   =====  ===========================  ====================================================================================
+
+.. table:: Latency against the limit
+
+   ==========================================  ======  =====  ======
+   path                                        cycles  limit  spare
+   ==========================================  ======  =====  ======
+   request to first record, slices 2 and 3     13      18     5
+   request to first record, slices 0 and 1     14      18     4
+   ==========================================  ======  =====  ======
+
+The four spare cycles of the worse path are the margin for stations that the bus plan may add. The paths of cycles
+4 and 5 run from an SRAM output to an SRAM address (head data to the first node address, node data to the next node
+address) and are the tightest in the spine. The fake SRAM models give 218 ps from clock to data and 50 ps of setup,
+which leaves about 390 ps of the cycle for logic and wire before derating, so the head and member arrays are placed with the walker between their
+pin edges and these paths may use SLVT cells. The SRAM figures come from typical-only models and are estimates.
+
+
+Throughput
+==========
+
+Sustained throughput is two copies per slice per cycle, eight per engine, which is 8 x 1.475 GHz = 11.8 G copies/s.
+It holds for lists of eight members or more, since admission takes one request per cycle. The stages meet it as
+follows.
+
+* The walker reads a node of up to 16 members every cycle, twice what the dealer deals.
+* The dealer deals eight members per cycle and skips a slice that is not ready instead of stalling every lane.
+* Each slice must retire two copies per cycle and may need a source read as well. The lookup issues up to four bank
+  reads per cycle against two copies retired, and the cache serves repeated entries (one host's burst, or a short list
+  repeated by one bridge domain) without a bank read.
+* The bank is an XOR hash of the index (bits 2:0, 5:3, 8:6 and 10:9). With the plain low bits as bank, lists with
+  stride 2, 4 or 8 would put every lookup into one bank and halve the slice's rate.
+* The copy queue macro has one port. A copy is written to it only when the header stage is blocked, and a stored copy
+  is read only in a cycle without a new copy, or once it has waited 64 cycles. A gap on one ``rec_ready`` lane then
+  costs no rate on the others, and copy order is free within and across lanes.
+* The reference count takes up to eight dones and four drop reports per cycle. Same-context dones of one cycle are
+  combined first, and each bank forwards its result to a following operation on the same word, so one context can
+  take an operation every cycle.
+
+The workload run measures ``copies_per_cycle`` as records transferred at the east port divided by cycles, over a
+steady window that excludes fill and drain, with no pruned copies in the window.
+
+
+Floorplan
+=========
+
+The die is square. The four slices sit 2 x 2 around a vertical spine that holds the top's logic and memories.
+Slices 0 and 2 are placed R0 and slices 1 and 3 MX, so that the south edge of every slice faces the channel at the
+die's centre line. The east pair is not mirrored east to west, because records and feedthroughs run west to east in
+every position. The record pins of a west slice then line up with the feedthrough inputs of the east slice in its
+row, and the record bus crosses the spine straight on M6.
+
+.. table:: Pins of the slice definition
+
+   =====  =============================================================================  ======
+   edge   signals                                                                        pins
+   =====  =============================================================================  ======
+   west   ``ftin_*`` 1,028, ``rqin_*`` 196, spine interface copy ``w_*`` 365              1,589
+   east   ``rec_*`` 1,028, ``ftout_*`` 1,028, ``rqout_*`` 196, spine interface copy        2,617
+          ``e_*`` 365
+   south  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``pos_east``,                   21
+          ``scan_in[7:0]``, ``scan_out[7:0]``
+   north  none                                                                           0
+   =====  =============================================================================  ======
+
+The spine interface is pinned on both edges near the south end, because the spine lies east of the west slices and
+west of the east ones. The strap ``pos_east`` selects the live copy (``w_*`` in slices 2 and 3, ``e_*`` in slices 0
+and 1) and stops the clock of the feedthrough stations that the position does not use. The top ties the inputs of the
+unused copy and leaves its outputs open. The request feedthrough is live in the west slices and the record
+feedthrough in the east slices.
+
+.. table:: Pins of the die
+
+   =====  =================================================================  ======
+   edge   signals                                                            pins
+   =====  =================================================================  ======
+   west   ``req_*`` (4 x 98)                                                 392
+   east   ``rec_*`` (8 x 514), ``done_*`` (120), ``rel_*`` (30)              4,262
+   south  ``s_axi_*`` and ``irq`` (121), clocks, resets and scan (78)        199
+   north  none                                                               0
+   =====  =================================================================  ======
+
+Strips 3 um wide along the west and east die edges hold the port buffers. The request pins line up with the
+``rqin_*`` pins of slices 0 and 1, and the record pins with the ``rec_*`` and ``ftout_*`` pins of slices 2 and 3.
+Done returns and releases enter through the east end of the centre channel, with their stations at its mouth. The
+south pins sit within the spine's width.
+
+The spine holds, from south to north, the AXI slave, the register file and the table sequencer at the south end, and
+then at the centre line the request queues, admission, the walker, the dealer and the reference-count dispatcher. The
+head and member-list SRAMs stand next to the walker, with the walker between their pin edges, and the count banks next
+to the dispatcher. In each slice the endpoint banks face each other in pairs across shared pin channels, the input
+stations sit at the south end between the two spine interface copies, and the copy queues, header builders and record
+station sit at the east edge. The feedthrough buses cross the slice over the macros on M6.
+
+The slice routes on M1 to M6 and the top on M1 to M7, where M7 carries the top's vertical wires over the slices. M8
+and M9 carry power only. The slice grid has M1 and M2 rails and M5 and M6 straps, and exposes its M6 straps as pins.
+The top reaches them from an M8 and M9 mesh fed at its bumps.
+
+
+Sizes and margins
+=================
+
+Area
+----
+
+The macro areas follow from the LEF sizes.
+
+.. table:: Macro area
+
+   ===================  ==============  ==========  =====  ============
+   macro                size (um)       area (um2)  count  total (um2)
+   ===================  ==============  ==========  =====  ============
+   fakeram_256x128      16.72 x 84.0    1,404.48    8      11,235.84
+   fakeram7_64x256      33.25 x 46.8    1,556.10    2      3,112.20
+   slice                                                   14,348.04
+   fakeram7_2048x39     20.33 x 166.6   3,386.98    2      6,773.96
+   fakeram7_256x256     33.25 x 84.0    2,793.00    4      11,172.00
+   fakeregfile_64x64    8.36 x 28.0     234.08      16     3,745.28
+   spine                                                   21,691.24
+   ===================  ==============  ==========  =====  ============
+
+The cell areas are planned values, about 11,000 um2 per slice and about 6,000 um2 in the spine, and will be replaced
+by the measured ones after the first synthesis. Utilization is the placed area of cells and macros over the core
+area, and starts at 66% in every slice for die cost.
+
+.. table:: Outlines
+
+   ==============  ==========  ===========  ===========  ==============  ===========
+   region          cells       macros       outline      outline area    utilization
+   ==============  ==========  ===========  ===========  ==============  ===========
+   slice           11,000      14,348       172 x 224    38,528          65.8%
+   spine           6,000       21,691       106 x 456    48,336          57.3%
+   die                                      456 x 456    207,936         62.1%
+   ==============  ==========  ===========  ===========  ==============  ===========
+
+At 66% a slice needs (11,000 + 14,348) / 0.66 = 38,406 um2. The height follows from the square die, which must equal
+two slices and the 8 um centre channel (2 x 224 + 8 = 456 um) in height, and two slices, the spine and the two port
+strips (3 + 172 + 106 + 172 + 3 = 456 um) in width. Two rows of endpoint banks (2 x 84 um) fit in the 224 um height
+with room for the copy queues and the input stations. The spine would need 92 um at 66%. It is 106 um wide because it
+also holds the repeaters and stations of every bus that runs along it or crosses it, and a column of head arrays
+beside a column of member banks with the walker between them.
+
+The only channel is the 8 um one at the centre line, between the north and south slices. The slices abut the spine,
+which is the top's own placement area.
+
+Pins against tracks
+-------------------
+
+M4 and M6 are horizontal, with pitches of 48 nm and 64 nm, and M5 and M7 are vertical with the same pitches (the
+ASAP7 technology LEF). Pins on the west and east edges use M4 and M6, and pins on the south edge M5 (and M7 at the
+top). The count below allows one pin on every second track, which leaves a free track between pins for access.
+
+.. table:: Pin sites per edge
+
+   ===================  ======  ===============  ===========  ======  ===========
+   edge                 length  layers           pin sites    pins    share
+   ===================  ======  ===============  ===========  ======  ===========
+   slice west           224 um  M4, M6           4,083        1,589   39%
+   slice east           224 um  M4, M6           4,083        2,617   64%
+   slice south          172 um  M5               1,791        21      1%
+   die west             456 um  M4, M6           8,312        392     5%
+   die east             456 um  M4, M6           8,312        4,262   51%
+   die south (spine)    106 um  M5, M7           1,932        199     10%
+   ===================  ======  ===============  ===========  ======  ===========
+
+A 224 um edge has 4,666 tracks on M4 and 3,500 on M6. The east slice edge, the fullest, keeps a third of its pin
+sites free.
+
+The centre channel's east half carries 120 done and 30 release signals and the 42 south pins of slices 2 and 3. Its
+8 um give 166 tracks on M4 and 125 on M6 (M2 is left to the station cells), and the 192 signals take 66% of them.
+The record bus of one row crosses the spine on 1,028 of the 3,500 M6 tracks of the row (29%).
+
+IR drop
+-------
+
+Static IR drop may reach 3% of the supply on each rail. The drops of the two levels add at a slice's rails, so the
+limit is shared as 1.0% inside the slice, from its M6 strap pins to the M1 rails, and 2.0% at the top, from the bumps
+through M9 and M8 down to every slice's strap pins and to the spine's rails. The top takes the larger share because
+its mesh carries the current of the whole die over the longer path. At the nominal 0.7 V the shares are 7 mV and
+14 mV.
+
+.. table:: SRAM power used for IR analysis (estimates from the specification)
+
+   ===================  =========  ======  ==========
+   macro                each (mW)  count   total (mW)
+   ===================  =========  ======  ==========
+   fakeram_256x128      1.3        8       10.4
+   fakeram7_64x256      1.3        2       2.6
+   slice                                   13.0
+   fakeram7_2048x39     2.0        2       4.0
+   fakeram7_256x256     2.0        4       8.0
+   fakeregfile_64x64    0.5        16      8.0
+   spine                                   20.0
+   engine                                  72.0
+   ===================  =========  ======  ==========
+
+The cell power comes from the activity of the workload run on the placed design. Until that run exists, no figure
+for it is given here.
+
+Threshold voltage mix
+---------------------
+
+SLVT cells may make up at most 32% of the cells of each level, which keeps the engine within the same share. LVT
+cells are unrestricted. Synthesis maps to LVT, and SLVT cells enter only through timing repair of failing paths,
+first the SRAM-to-SRAM paths of the walker.
+
+
+Clock gating and scan
+=====================
+
+Clock gates are ICG cells behind the wrapper ``ire_clock_gate``, with the test enable on ``scan_en``, so every clock
+runs during shift. The stations of the unused feedthrough in each slice are gated off by ``pos_east`` (the record
+feedthrough in slices 0 and 1, the request feedthrough in slices 2 and 3). Other register groups that are often idle
+may be gated as well.
+
+Scan is full and uses mux-D flops. The ASAP7 scan flop SDFH has only a QN output, so every stage of a chain inverts,
+and the scan shift simulation expects the inverted pattern. A chain never mixes clock domains. Each slice has 8 chains
+and the top 4 of its own, and every chain has its own pair of die ports.
+
+.. table:: Scan chains
+
+   ============  ==========================  ==================================
+   die ports     chains                      flops
+   ============  ==========================  ==================================
+   8s to 8s+7    the 8 chains of slice s      every flop of the slice
+   32 to 34      top chains                  main-domain flops of the top
+   35            top chain                   AXI-domain flops of the top
+   ============  ==========================  ==================================
+
+Chains are stitched after placement in placement order, and the chains of one partition are balanced to within one
+flop. The RTL ties the scan outputs to 0 and leaves the scan inputs unread.
+
+
+Long buses
+==========
+
+.. table:: Planned stations of the long buses
+
+   ===========================  =============================================================  ==============================
+   bus                          path                                                           stations
+   ===========================  =============================================================  ==============================
+   requests                     west port, west edge of slice 0 or 1, across the slice on M6,  1 in the slice (cycle 1), then
+                                spine at the centre line                                       the spine's queue (cycle 2)
+   packets and members          dealer and head SRAM at the spine centre, spine-side edge of   1 in the slice (cycles 5 and
+                                each slice near its south end                                  7)
+   west records                 east edge of slice 0 or 1, across the spine on M6, west edge   1 in the east slice
+                                of slice 2 or 3, across that slice on M6, east port            (cycle 14)
+   done returns and releases    east port, centre channel, count banks in the spine            1 at the channel mouth each
+                                                                                               way
+   table bus                    table sequencer at the spine's south end, each slice's         2 in the spine, each way
+                                spine-side edge
+   drop reports                 each slice's spine-side edge, count banks                      1 in the spine
+   ===========================  =============================================================  ==============================
+
+The bus plan gives each bus its repeaters, layers, measured slack and cycle count, and must agree with the RTL and the
+latency table above. The budgets at the slice's ports are derived in Beaver-IRE slice port budgets.
+
+
+Verification of the slice
+=========================
+
+The slice is tested where it stands, by the top-level testbench, with all four copies present as instances of the
+engine. Its behaviour is only defined together with the spine's dealer, the packet tags and the reference count, so a
+bench of the slice alone would need a second model of the spine, which would itself need verifying. The slice's
+hardened netlist is checked by the same bench at the netlist level, and its port budgets by timing at both levels.
