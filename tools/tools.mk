@@ -1,0 +1,28 @@
+# synthesis, place and route, simulation and equivalence, with their versions in tools/README.rst
+
+THREADS ?= 6
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# synthesis: settings pass in the environment, see tools/synth.tcl
+synth_command = $(SYNTH) tools/synth.tcl
+
+# layout: one Tcl script a stage, in OpenROAD's commands, with a log beside the results
+# $(1) script, $(2) log
+pnr_command = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# a session that only reads a saved stage, for reports
+pnr_batch = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# the router's hooks: sourced by the flow scripts at the named points, where they exist
+TOOL_HOOKS := $(CURDIR)/tools/hooks
+
+tool_versions:
+	@$(SYNTH) --version
+	@$(PNR) --version
+	@$(SIM) --version
+	@$(EQUIV) --version
+.PHONY: tool_versions
