@@ -1,0 +1,136 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+BUILD := build
+
+# kit views: LVT gives the flops and clock buffers, SLVT serves late paths, RVT only for the clock-gate cell
+kit_libs = $(foreach vt,$(2),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call kit_libs,SS,LVT SLVT RVT)
+FAST_LIBS := $(call kit_libs,FF,LVT SLVT RVT)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+
+# small cells crowd the pins, DFFHQx4 and negative-edge flops have no scan twin, scan flops come in after synthesis
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* *_ASAP7_75t_R
+
+# levels
+LEVELS := ire_slice ire_engine
+ire_slice_FLOW := flow/slice
+ire_slice_MACROS := fakeram_256x128 fakeram7_64x256
+ire_slice_BLACKBOXES :=
+ire_engine_FLOW := flow/engine
+ire_engine_MACROS := fakeram7_2048x39 fakeram7_256x256 fakeregfile_64x64
+ire_engine_BLACKBOXES := ire_slice
+
+# sources come from the level's design description, without the behavioral macro models
+design_files = $(or $($(1)_FILES),$(filter-out models/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)))
+macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
+
+all: place-ire_slice
+.PHONY: all
+
+# content stamps: a stamp is rewritten only when its file's content changes, so stages follow content, not dates
+# stamps of sources lie in build/LEVEL/.hash/src, those of stage results in build/LEVEL/.hash/out
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(1) | cut -c1-64 > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level_stamps
+$(BUILD)/$(1)/.hash/src/%.sha: FORCE
+	$$(call stamp,$$*)
+$(BUILD)/$(1)/.hash/out/%.sha: $(BUILD)/$(1)/% FORCE
+	$$(call stamp,$$<)
+$(BUILD)/$(1)/.hash/%.settings: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' "$$(SETTINGS_$$*)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
+FORCE:
+.PHONY: FORCE
+src_sha = $(addprefix $(BUILD)/$(1)/.hash/src/,$(addsuffix .sha,$(2)))
+out_sha = $(BUILD)/$(1)/.hash/out/$(2).sha
+
+# synthesis
+SETTINGS_synth = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
+
+synth_inputs = $(call src_sha,$(1),$(call design_files,$(1)) $(wildcard constraints/$(1)_*.sdc) tools/synth.tcl $(wildcard designs/$(1).json)) $(BUILD)/$(1)/.hash/synth.settings
+
+$(BUILD)/%/synth.v: $$(call synth_inputs,$$*)
+	@mkdir -p $(@D)
+	@echo "synth: $*"
+	@SYNTH_TOP=$* \
+	SYNTH_FILES="$(call design_files,$*)" \
+	SYNTH_SDC="constraints/$*_func.sdc" \
+	SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_MACRO_LIBS="$(call macro_libs,$*)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*)" \
+	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_OUT_DIR=$(@D) \
+	$(synth_command) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth_counts.txt
+
+# layout stages, each from the one before
+STAGES := floorplan place
+floorplan_FROM := synth.v
+floorplan_SCRIPTS := settings common floorplan grid scan_swap
+place_FROM := floorplan.odb
+place_SCRIPTS := settings common place scan_stitch
+
+flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1))" \
+	SDC_FUNC=constraints/$(1)_func.sdc DONT_USE="$(DONT_USE)" TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS)
+
+SETTINGS_floorplan = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
+SETTINGS_place = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
+
+stage_inputs = $(call out_sha,$(1),$($(2)_FROM)) $(call src_sha,$(1),$(wildcard $(patsubst %,$($(1)_FLOW)/%.tcl,$($(2)_SCRIPTS))) $(wildcard constraints/$(1)_*.sdc) $(wildcard tools/hooks/$(2)_*.tcl)) $(BUILD)/$(1)/.hash/$(2).settings
+
+define stage_rule
+$(BUILD)/%/$(1).odb: $$$$(call stage_inputs,$$$$*,$(1))
+	@echo "$(1): $$*"
+	@$$(call flow_env,$$*) $$(call pnr_command,$$($$*_FLOW)/$(1).tcl,$$(@D)/$(1).log) > /dev/null || { tail -30 $$(@D)/$(1).log; exit 1; }
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+# targets by level and stage: synth-ire_slice, floorplan-ire_slice, place-ire_slice, and short names for the slice
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).odb)))
+synth-slice: synth-ire_slice
+floorplan-slice: floorplan-ire_slice
+place-slice: place-ire_slice
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level))) synth-slice floorplan-slice place-slice
+
+# layout pictures, drawn by openroad from a stage's DEF
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$*)" \
+	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ openroad -exit -no_splash $($*_FLOW)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+picture-ire_slice: $(BUILD)/ire_slice/place.png
+.PHONY: picture-ire_slice
+
+# checks of the project's own
+check-floorplan-slice: $(BUILD)/ire_slice/place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/ire_slice/place.def --settings flow/slice/settings.tcl --lef $(TECH_LEF) $(call macro_lefs,ire_slice)
+.PHONY: check-floorplan-slice
+
+early-slice: $(BUILD)/ire_slice/place.odb
+	signoff run signoff/ire_slice.toml --early $(BUILD)/ire_slice/place.def --out $(BUILD)/flow_slice/early
+.PHONY: early-slice
+
+clean-%:
+	rm -rf $(BUILD)/$*
+.PHONY: clean-%

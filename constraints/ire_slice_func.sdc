@@ -1,0 +1,11 @@
+create_clock -name clk -period 677.9 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mission mode: scan muxes on their functional input, and clock gates and reset synchronizers free of the test controls
+set_case_analysis 0 [get_ports scan_en]
+# mission mode: see scan_en
+set_case_analysis 0 [get_ports scan_mode]
+
+set scan_port_delay ""
+source [file join [file dirname [info script]] ire_slice_ports.sdc]

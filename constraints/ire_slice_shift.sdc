@@ -1,0 +1,12 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan shift: every scan flop takes its scan input, and clock gates stay open through their test enable
+set_case_analysis 1 [get_ports scan_en]
+# scan shift: the reset synchronizers hold their outputs released, so shift is not disturbed by rst_n
+set_case_analysis 1 [get_ports scan_mode]
+
+# the tester's scan ports take 3.0 ns of the shift period outside the slice
+set scan_port_delay 3000
+source [file join [file dirname [info script]] ire_slice_ports.sdc]

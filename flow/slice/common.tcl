@@ -1,0 +1,81 @@
+proc read_views {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+}
+
+proc run_hooks {point} {
+    set hook [file join $::env(TOOL_HOOKS) $point.tcl]
+    if {[file exists $hook]} { source $hook }
+}
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}
+}
+
+# DFFHQNxN has the scan twin SDFHxN of the same threshold
+proc scan_twin {master} {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$} [$master getName] -> size vt]} { return "" }
+    set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+    if {$twin eq "NULL"} { return "" }
+    return $twin
+}
+
+proc excluded_from_scan {name} {
+    foreach pattern $::scan_exclude {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc find_macros {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { dict set found [$inst getName] $inst }
+    }
+    if {![dict size $found]} { error "no instance of $master_name" }
+    lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
+}
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# valid bits, ready bits, then data bits, so that two buses of one layout line up bit for bit
+proc record_ports {ports prefix} {
+    concat \
+        [lsort -dictionary [lsearch -all -inline -glob $ports ${prefix}_valid*]] \
+        [lsort -dictionary [lsearch -all -inline -glob $ports ${prefix}_ready*]] \
+        [lsort -dictionary [lsearch -all -inline -glob $ports ${prefix}_data*]]
+}
+
+# pins on one edge, one every pitch from start along the edge, each on the nearest track; returns the next free place
+proc place_edge_pins {ports edge layer_name start pitch} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set width [expr {[$layer getWidth] / double($dbu)}]
+    set grid [$block findTrackGrid $layer]
+    set die [$block getDieArea]
+    set length $::pin_length
+    if {$edge eq "south"} {
+        set tracks [$grid getGridX]
+    } else {
+        set tracks [$grid getGridY]
+    }
+    set offset [expr {[lindex $tracks 0] / double($dbu)}]
+    set step [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+    set place $start
+    foreach port $ports {
+        set along [expr {$offset + round(($place - $offset) / $step) * $step}]
+        switch $edge {
+            west  { set location [list [expr {$length / 2}] $along]; set size [list $length $width] }
+            east  { set location [list [expr {[$die xMax] / double($dbu) - $length / 2}] $along]; set size [list $length $width] }
+            south { set location [list $along [expr {$length / 2}]]; set size [list $width $length] }
+        }
+        place_pin -pin_name $port -layer $layer_name -location $location -pin_size $size
+        set place [expr {$place + $pitch}]
+    }
+    return $place
+}

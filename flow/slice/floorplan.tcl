@@ -1,0 +1,155 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+
+read_views
+read_verilog $::env(RESULTS)/synth.v
+link_design $design_top
+read_sdc $::env(SDC_FUNC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# measured area, with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne "" && ![excluded_from_scan [$inst getName]]} { set master $twin }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set core_area [expr {$cell_area / $core_utilization + $macro_area}]
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.1f $core_area] um2"
+
+# the top's plan fixes the slice's proportions, the pins its least height
+set ports [lmap term [$block getBTerms] { $term getName }]
+set west_south [llength [lsearch -all -inline -regexp $ports {^(w_|rqin_)}]]
+set east_south [llength [lsearch -all -inline -regexp $ports {^(e_|rqout_)}]]
+set record_count [llength [lsearch -all -inline -glob $ports rec_*]]
+set spine_top [expr {$spine_pin_start + max($west_south, $east_south) * $pin_pitch_m4}]
+set record_bottom [expr {$spine_top + $record_gap}]
+set record_top [expr {$record_bottom + $record_count * $pin_pitch_m6}]
+set pin_height [expr {$record_top + $spine_pin_start}]
+
+set row_height 0.27
+set site_width 0.054
+set core_height [expr {max(sqrt($core_area * $slice_aspect), $pin_height - 2 * $core_margin)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# the macros' columns set the least width: banks, the header builders' gap, copy queues
+set bank_lef [[ord::get_db] findMaster $endpoint_master]
+set queue_lef [[ord::get_db] findMaster $copy_queue_master]
+set macro_columns [expr {$west_band + 2 * (2 * [$bank_lef getWidth] / double($dbu) + $pair_channel) \
+    + 3 * (2 * $macro_halo + $pair_gap) + $header_gap + [$queue_lef getWidth] / double($dbu) + $east_band}]
+if {$core_width < $macro_columns} {
+    puts "floorplan: the macros need [format %.1f $macro_columns] um of width, more than the cells' [format %.1f $core_width] um"
+    set core_width [expr {ceil($macro_columns / $site_width) * $site_width}]
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, pins need [format %.1f $pin_height] um of height"
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# endpoint banks: four pairs in two columns at the west, each pair facing across its pin channel
+set banks [find_macros $endpoint_master]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set pair_width [expr {2 * $bank_width + $pair_channel}]
+set column_gap [expr {2 * $macro_halo + $pair_gap}]
+set row_gap [expr {2 * $macro_halo + $pair_gap}]
+set bank_x0 [snap [expr {$core_x0 + $west_band}] $site_width]
+set bank_y0 [snap [expr {$core_y1 - $north_band - 2 * $bank_height - $row_gap}] $row_height]
+foreach bank $banks index [lrange {0 1 2 3 4 5 6 7} 0 [expr {[llength $banks] - 1}]] {
+    set pair [expr {$index / 2}]
+    set column [expr {$pair % 2}]
+    set row [expr {$pair / 2}]
+    set x [expr {$bank_x0 + $column * ($pair_width + $column_gap)}]
+    set y [expr {$bank_y0 + $row * ($bank_height + $row_gap)}]
+    # the west bank of a pair is mirrored so that its pins face the channel
+    if {$index % 2 == 0} {
+        place_macro -macro_name [$bank getName] -location [list [snap $x $site_width] $y] -orientation MY
+    } else {
+        set x [expr {$x + $bank_width + $pair_channel}]
+        place_macro -macro_name [$bank getName] -location [list [snap $x $site_width] $y] -orientation R0
+    }
+}
+
+# copy queues: a column at the east edge in the record band, pins facing the header builders to their west
+set queues [find_macros $copy_queue_master]
+set queue_master [[lindex $queues 0] getMaster]
+set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
+set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
+set queue_stack [expr {[llength $queues] * $queue_height + ([llength $queues] - 1) * (2 * $macro_halo + $pair_gap)}]
+set queue_x [snap [expr {$core_x1 - $east_band - $queue_width}] $site_width]
+set queue_y [snap [expr {($record_bottom + $record_top - $queue_stack) / 2}] $row_height]
+foreach queue $queues {
+    place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation R0
+    set queue_y [snap [expr {$queue_y + $queue_height + 2 * $macro_halo + $pair_gap}] $row_height]
+}
+
+# keep-outs: a halo on every macro, and a hard blockage over it for the placers
+foreach macro [concat $banks $queues] {
+    set box [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    $macro setPlacementStatus FIRM
+    odb::dbBox_create $macro $halo $halo $halo $halo
+    create_blockage -inst [$macro getName] -region [list \
+        [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+        [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+}
+
+# taps and rows
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source $flow_dir/grid.tcl
+
+# pins, see the settings for pitches
+set west_x 0.0
+set east_x $die_width
+
+set y [place_edge_pins [lsort -dictionary [lsearch -all -inline -regexp $ports {^w_}]] west M4 $spine_pin_start $pin_pitch_m4]
+place_edge_pins [lsort -dictionary [lsearch -all -inline -regexp $ports {^rqin_}]] west M4 $y $pin_pitch_m4
+set y [place_edge_pins [lsort -dictionary [lsearch -all -inline -regexp $ports {^e_}]] east M4 $spine_pin_start $pin_pitch_m4]
+place_edge_pins [lsort -dictionary [lsearch -all -inline -regexp $ports {^rqout_}]] east M4 $y $pin_pitch_m4
+
+# records: bit i of rec_* on the east edge and bit i of ftin_* on the west edge share one M6 track,
+# because a west slice's records run straight across the spine into the east slice's feedthrough
+place_edge_pins [record_ports $ports rec] east M6 $record_bottom $pin_pitch_m6
+place_edge_pins [record_ports $ports ftin] west M6 $record_bottom $pin_pitch_m6
+place_edge_pins [record_ports $ports ftout] east M4 $record_bottom $pin_pitch_m6
+
+set south [lsort -dictionary [lsearch -all -inline -regexp $ports {^(clk|rst_n|scan_|pos_east)}]]
+set x [expr {$die_width / 2 - [llength $south] * $south_pin_spacing / 2}]
+place_edge_pins $south south M5 $x $south_pin_spacing
+
+set unplaced {}
+foreach term [$block getBTerms] {
+    if {![llength [$term getBPins]]} { lappend unplaced [$term getName] }
+}
+if {[llength $unplaced]} { error "floorplan: ports without a pin: [lrange $unplaced 0 20]" }
+
+source $flow_dir/scan_swap.tcl
+
+write_db $::env(RESULTS)/floorplan.odb
+write_def $::env(RESULTS)/floorplan.def

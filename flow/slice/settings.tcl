@@ -1,0 +1,42 @@
+set design_top ire_slice
+
+# floorplan
+set core_utilization 0.66
+set utilization_tolerance 0.02
+set site_name asap7sc7p5t
+set core_margin 1.08
+set macro_halo 2.0
+set pair_channel 10.0
+set endpoint_master fakeram_256x128
+set copy_queue_master fakeram7_64x256
+
+# pins
+set pin_pitch_m4 0.096
+set pin_pitch_m5 0.096
+set pin_pitch_m6 0.128
+set spine_pin_start 3.0
+set record_gap 4.0
+set pin_length 0.5
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layers {M4 M5 M6}
+
+# scan
+set scan_chains 8
+set scan_exclude {*gate_stages* *sync_stages*}
+
+# placement
+set place_density 0.70
+set tap_distance 25
+
+# floorplan shape: height over width, from the top's plan of 172 x 224 um a slice
+set slice_aspect 1.30
+set west_band 12.0
+set north_band 3.0
+set east_band 6.0
+set pair_gap 4.0
+set header_gap 12.0
+set south_pin_spacing 1.0
+set scan_band 5.4
