@@ -1,0 +1,156 @@
+=============================
+Beaver-IRE slice port budgets
+=============================
+
+The slice ``ire_slice`` is timed on its own with an input delay and an output delay on every port. These budgets are
+derived from the top's port delays and from estimates of the top's wires, so that a slice that meets them also meets
+timing in each of its four placements (R0 and MX, west and east position, feedthrough live or not). This is the first
+version. The wire figures are estimates made before any placement and will be replaced by extracted figures from the
+top's layout.
+
+
+Rules
+=====
+
+Every slice port is registered at the slice edge. An input goes to a flop, and an output comes from a flop, with only
+the reset gate of a handshake output and the copy select of the spine interface in between. The path inside the slice
+is then a flop and a wire to its edge, and most of the cycle can go to the top's wire. The feedthrough stations are
+placed at the west edge, so their outputs (``rqout_*``, ``ftout_*``) cross the slice on M6 from that flop. The input
+station of the spine interface sits at the south end between the two copies of its pins, so that either copy is at
+most about 90 um away.
+
+Port delays are referred to the clock at the slice's flops. The top's tree is balanced so that its flops next to a
+slice edge see the same edge within the clock uncertainty, and the flat timing run checks what remains.
+
+The period is 677.9 ps and the setup uncertainty 20 ps, so 657.9 ps of every cycle are shared between the slice and
+the top. For a path that runs from one slice to another through the top (records of a west slice into the feedthrough
+of an east slice), the output delay of the sending port plus the input delay of the receiving port must be at least
+657.9 ps plus the top's wire between them. Each slice then keeps only what its own budget leaves, and the two halves
+still fit the cycle when both slices meet their budgets.
+
+The minimum input and output delays are 0 on every port. Hold across the boundary is closed at the top and checked by
+flat timing.
+
+
+Estimates
+=========
+
+.. table:: Estimates at the slow corner, with the 5% derate
+
+   =============================================  ==================
+   item                                           estimate
+   =============================================  ==================
+   buffered M6 or M7 wire                         25 ps per 100 um
+   port buffer in the 3 um strip and its wire     20 ps
+   station flop, clock to output                  70 ps
+   station flop, setup                            25 ps
+   reset gate (AND) or copy select (mux)          15 ps
+   fake SRAM, clock to data                       218 ps, typical-only model
+   =============================================  ==================
+
+.. table:: Top wires crossed by the slice ports
+
+   ==========================================================  ========  ============================================
+   crossing                                                    length    delay
+   ==========================================================  ========  ============================================
+   die west pin to ``rqin_*`` of slice 0 or 1                  5 um      20 ps, port buffer
+   ``rec_*`` or ``ftout_*`` of slice 2 or 3 to the die pin     5 um      20 ps, port buffer
+   ``rqout_*`` of slice 0 or 1 to the request queues           120 um    30 ps
+   ``rec_*`` of slice 0 or 1 to ``ftin_*`` of slice 2 or 3     106 um    40 ps, one repeater stage
+   spine centre to the live spine interface copy               150 um    40 ps, and 30 ps of fanout for a broadcast
+   top reset flop to a slice's ``rst_n``                       250 um    65 ps, and 30 ps of fanout
+   ==========================================================  ========  ============================================
+
+
+Budgets
+=======
+
+.. table:: Slice port budgets in ``func`` (clk, 677.9 ps)
+
+   ==========================================================  =========  =========  =========  =========
+   ports                                                       input      output     slice      slice
+                                                               delay      delay      keeps in   keeps out
+   ==========================================================  =========  =========  =========  =========
+   ``rqin_valid``, ``rqin_data`` and ``rqin_ready``            400 ps     400 ps     257.9 ps   257.9 ps
+   ``rqout_valid``, ``rqout_data`` and ``rqout_ready``         300 ps     300 ps     357.9 ps   357.9 ps
+   ``ftin_valid``, ``ftin_data`` and ``ftin_ready``            400 ps     400 ps     257.9 ps   257.9 ps
+   ``ftout_valid``, ``ftout_data`` and ``ftout_ready``         300 ps     300 ps     357.9 ps   357.9 ps
+   ``rec_valid``, ``rec_data`` and ``rec_ready``               300 ps     300 ps     357.9 ps   357.9 ps
+   ``w_*`` and ``e_*`` spine interface                         480 ps     480 ps     177.9 ps   177.9 ps
+   ``rst_n``                                                   300 ps                357.9 ps
+   ==========================================================  =========  =========  =========  =========
+
+``pos_east`` is a strap tied at the top and never changes while the clocks run, so no path from it is timed. In
+``func`` mode ``scan_en`` and ``scan_mode`` are held at 0. In ``shift`` mode (10 ns) ``scan_in``, ``scan_out`` and
+``scan_en`` take 3,200 ps in and out, which is the die's 3.0 ns and up to about 500 um of top wire to the slice's south
+edge.
+
+
+Derivation
+==========
+
+Requests
+--------
+
+A request enters at the die's west edge with 373 ps of input delay and reaches ``rqin_*`` through the port buffer,
+which gives 393 ps. ``rqin_ready`` leaves through the same buffer to a port with 373 ps of output delay, which gives
+393 ps. Both are budgeted at 400 ps. The slice keeps 257.9 ps for a pin at its west edge and a flop next to it,
+which needs at most about 100 ps.
+
+``rqout_*`` runs from the same station, across the slice, to the request queues at the spine's centre line. The top
+needs about 30 ps of wire, 40 ps of queue write logic and 25 ps of setup, and the ready comes from a queue register
+(70 ps and 30 ps of wire). Both directions are budgeted at 300 ps, which leaves the slice 357.9 ps for the 172 um
+crossing of about 130 ps.
+
+These ports are live only in slices 0 and 1. Their inputs are tied in slices 2 and 3, and the numbers do not depend on
+R0 or MX because the request pins line up with the die pins in both.
+
+Records and the record feedthrough
+----------------------------------
+
+In slices 2 and 3, ``rec_*`` and ``ftout_*`` drive the die port (271 ps) through the port buffer, which needs 291 ps.
+In slices 0 and 1, ``rec_*`` drives the spine crossing (40 ps) into ``ftin_*`` of the east slice in the same row.
+
+The budgets of the two ends of that crossing are chosen together. With 300 ps on ``rec_*`` and 400 ps on ``ftin_*``,
+the sum is 700 ps, which covers 657.9 ps and the 40 ps crossing. A west slice then keeps 357.9 ps for its record
+station, and an east slice keeps 257.9 ps from ``ftin_*`` to its feedthrough station. Seen from the west slice, its
+record output needs 40 ps of wire and the east slice's 257.9 ps, which is 297.9 ps and within the 300 ps budget. The
+ready runs the other way with the same numbers (``ftin_ready`` 400 ps out, ``rec_ready`` 300 ps in). So 300 ps on
+``rec_*`` holds in both positions, and 300 ps on ``ftout_*`` covers the 291 ps toward the die port.
+
+The east slice's feedthrough path is a flop at the west edge and 172 um of M6 to ``ftout_*``, about 130 ps against the
+357.9 ps it keeps. In slices 0 and 1 the feedthrough is clock gated and its inputs are tied.
+
+Spine interface
+---------------
+
+The live copy is ``e_*`` in slices 0 and 1 and ``w_*`` in slices 2 and 3, and in both cases the pins sit near the
+slice's south end, which faces the centre line in R0 and in MX. The distance to the spine's centre is therefore the
+same in all four placements. Inside the slice, the worst path runs from the station to the farther copy: 70 ps of
+clock to output, 15 ps of reset gate and 25 ps of wire for outputs, and 25 ps of wire, 15 ps of copy select and 25 ps
+of setup for inputs. The slice keeps 177.9 ps both ways.
+
+The top's side of each input is launched either by a spine register or by an SRAM output. The descriptor leaves the
+head SRAM (218 ps) and reaches the four slices after about 70 ps, which is 288 ps against 480 ps. The members leave
+the dealer's logic, which may take about 370 ps after its register before the wire. The table bus leaves its second
+station and the drop ready its station register, both well inside the budget.
+
+The tightest path at this boundary runs from ``mem_ready`` through the dealer's lane selection to ``mem_valid`` in the
+same cycle. With 177.9 ps kept at each end, the spine has 302.1 ps for two crossings of about 40 ps and the selection
+logic, so the selection must fit in about 220 ps. The bus plan reports this path from the placed top.
+
+Reset
+-----
+
+The slice's ``rst_n`` is driven by the top's synchronous main reset, so it is an ordinary timed input. The top needs
+70 ps of clock to output, 65 ps of wire and 30 ps of fanout, which is 165 ps against a budget of 300 ps. Inside the
+slice it reaches only the four flops of the slice's synchronizer, next to the pin.
+
+
+Status
+======
+
+These budgets are derived by hand from the estimates above. No slice or top layout has been run against them yet, so
+none of the figures has been checked by timing. The first slice placement and the first top placement will give the
+wire delays that replace the estimates, and the flat timing run with extracted parasitics will check every path that
+crosses the boundary.
