@@ -2,7 +2,7 @@
 Beaver-IRE slice port budgets
 =============================
 
-The slice ``ire_slice`` is timed on its own with an input delay and an output delay on every port. These budgets are
+The slice ``ire_slice`` is timed on its own with an input delay and an output delay on each port. These budgets are
 derived from the top's port delays and from estimates of the top's wires, so that a slice that meets them also meets
 timing in each of its four placements (R0 and MX, west and east position, feedthrough live or not). This is the first
 version. The wire figures are estimates made before any placement and will be replaced by extracted figures from the
@@ -22,13 +22,13 @@ most about 90 um away.
 Port delays are referred to the clock at the slice's flops. The top's tree is balanced so that its flops next to a
 slice edge see the same edge within the clock uncertainty, and the flat timing run checks what remains.
 
-The period is 677.9 ps and the setup uncertainty 20 ps, so 657.9 ps of every cycle are shared between the slice and
+The period is 677.9 ps and the setup uncertainty 20 ps, so 657.9 ps of each cycle are shared between the slice and
 the top. For a path that runs from one slice to another through the top (records of a west slice into the feedthrough
 of an east slice), the output delay of the sending port plus the input delay of the receiving port must be at least
 657.9 ps plus the top's wire between them. Each slice then keeps only what its own budget leaves, and the two halves
 still fit the cycle when both slices meet their budgets.
 
-The minimum input and output delays are 0 on every port. Hold across the boundary is closed at the top and checked by
+The minimum input and output delays are 0 on all ports. Hold across the boundary is closed at the top and checked by
 flat timing.
 
 
@@ -152,5 +152,5 @@ Status
 
 These budgets are derived by hand from the estimates above. No slice or top layout has been run against them yet, so
 none of the figures has been checked by timing. The first slice placement and the first top placement will give the
-wire delays that replace the estimates, and the flat timing run with extracted parasitics will check every path that
+wire delays that replace the estimates, and the flat timing run with extracted parasitics will check each path that
 crosses the boundary.

@@ -5,7 +5,7 @@ Beaver-IRE design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it:
 ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-10 come from that review.
 Rows DR-11 onward were found while the specification was written, by working cases through the plan and the port and
-register rules. Every fix below is part of the Beaver-IRE design and interface specifications. The test column names
+register rules. The fixes below are part of the Beaver-IRE design and interface specifications. The test column names
 the testbench run, or the layout run recorded in runs/, that covers the case.
 
 .. list-table:: Review findings
@@ -23,7 +23,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
        context underflows and the other is never released.
      - high
      - Each member carries a 4-bit packet tag and each slice holds 16 descriptors by tag. A tag is dealt again only
-       after every member of its packet has been attached.
+       after all members of its packet have been attached.
      - lists: lists of 1, 2, 3 and 5 members among 8-member lists at every starting lane, an invalid head, a head
        count above the list length
    * - DR-2
@@ -58,8 +58,8 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
        engine, and a done for a zero count is ignored and counted.
      - reset_main: none, some and all dones waiting
    * - DR-6
-     - An AXI reset alone during a 255-member request returns the configuration to its reset values, and every later
-       header carries source address 0.0.0.0 with a valid checksum.
+     - An AXI reset alone during a 255-member request returns the configuration to its reset values, and all later
+       headers carry source address 0.0.0.0 with a valid checksum.
      - high
      - Configuration is held in the main domain and reset by ``rst_n`` only. The AXI reset clears only the AXI
        interface.
@@ -69,12 +69,12 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
        after ``rst_n`` falls, and the pipe sees a transfer that the reset discards. ``done_ready``, ``rec_valid`` and
        ``rel_valid`` fail alike.
      - high
-     - Every handshake output is gated by the reset version that asserts asynchronously. In ``scan_mode`` the
+     - Each handshake output is gated by the reset version that asserts asynchronously. In ``scan_mode`` the
        synchronizers are held released.
      - reset_main, reset_axi: each reset asserted at ten offsets within a cycle with valid held high
    * - DR-8
      - A head written before its node points at a zeroed node (no valid slot, next 0, last 0). The walker reads node 0
-       forever, deals nothing and blocks every later packet.
+       forever, deals nothing and blocks all later packets.
      - medium
      - A walk also ends at a node without valid slots, with ``list_short`` and the count correction. A slot count above
        16 is used as 16 and flagged.
@@ -94,7 +94,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - synthesis runs (runs/): cell counts of both levels
    * - DR-11
      - A member read of index i is issued, a table write to i invalidates the cached line, and then the read returns
-       the old entry and fills the cache with it. The stale entry serves every later copy until it is evicted, which
+       the old entry and fills the cache with it. The stale entry serves all later copies until it is evicted, which
        for a busy entry may be never.
      - high
      - A read that was in flight when a table write to its index arrived serves its own copy and does not fill the
@@ -104,8 +104,8 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - A tag is dealt again while a member of its old packet waits behind blocked outputs and still needs its
        descriptor's source entry. The member then takes the new packet's descriptor and source fields.
      - high
-     - A member is held at the slice's station until its packet's source entry has arrived, and every field that later
-       stages need is attached there. A tag is freed only when every slice's ``mem_tag_busy`` bit for it is clear,
+     - A member is held at the slice's station until its packet's source entry has arrived, and all fields that later
+       stages need are attached there. A tag is freed only when each slice's ``mem_tag_busy`` bit for it is clear,
        after that signal's delay.
      - lists with ``rec_ready`` gaps, and an assertion in the dealer that no busy tag is dealt
    * - DR-13
@@ -127,9 +127,9 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
        edge on different cycles, so one slice enters reset a cycle before another. An endpoint write on the table bus
        at that moment lands in some of the four replicas and not in the others, and traffic then depends on the slice.
      - medium
-     - The top drives every slice's ``rst_n`` from its own synchronous main reset. The four slices enter and leave
+     - The top drives each slice's ``rst_n`` from its own synchronous main reset. The four slices enter and leave
        reset on one edge, two cycles after the spine.
-     - reset_main: a table write in each cycle around the assertion, then the entry read from every slice. Simulation
+     - reset_main: a table write in each cycle around the assertion, then the entry read from each slice. Simulation
        does not show a metastable flop, so the connection is also checked by the sign-off crossing check.
    * - DR-16
      - During the count sweep the top holds ``req_ready`` low, but the request station in slice 0 or 1 has left reset
@@ -175,13 +175,13 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - The register file counts one list error per cycle with any list event. A walk that reports ``slot_over`` at one
        node and ``list_short`` at a later node is counted twice, against one count per walk.
      - low
-     - The walker reports every list event of a walk in the same cycle, at the walk's end.
+     - The walker reports all list events of a walk in the same cycle, at the walk's end.
      - lists: a slot count of 20 in the first node of a short list, ``LIST_ERR_COUNT`` checked
 
 The same passes found these parts of the plan sound: the request, head, node and endpoint widths, the 62 macros,
 both outer headers at exactly 50 bytes with their IPv4 and UDP lengths, the 64-cycle sweep, 8-bit counts for lists of
 up to 255 members, same-context combining and forwarding against the register file's read-old-data behaviour, the pin
-counts of every slice and die edge against the M4 and M6 tracks, the centre channel's track use, the port paths
+counts of each slice and die edge against the M4 and M6 tracks, the centre channel's track use, the port paths
 against their budgets, the slice utilization and the die of 456 x 456 um, the latency against 18 cycles, and 8 x
 1.475 GHz = 11.8 G copies/s. The areas, pin counts, channel tracks and latency were recomputed for the design
 specification and agree.

@@ -10,7 +10,7 @@ is 2 (CL below), which gives L = 4 x CL = 8 record lanes.
 Conventions
 ===========
 
-Every data port uses valid and ready. A transfer happens at a rising edge of the port's clock where both are 1. An
+Each data port uses valid and ready. A transfer happens at a rising edge of the port's clock where both are 1. An
 output of the engine that raises valid keeps it at 1, with its data stable, until the transfer. The engine accepts
 inputs from a source that keeps the same rule. Lane i of a bus of lanes W bits wide occupies bits [W*i +: W]. Packed
 fields are listed from the most significant bit down. Multi-byte header fields are big endian.
@@ -238,7 +238,7 @@ A slot count above 16 is used as 16 and sets ``slot_over``. The list has more me
 count-th member has valid slots after it. When that member takes the node's last valid slot and the node's ``last``
 flag is clear, ``list_long`` may or may not be set, since the walker may already have read the next node.
 
-For every member m walked, with S = entry[src_ep] and D = entry[m], the first matching line applies.
+For each member m walked, with S = entry[src_ep] and D = entry[m], the first matching line applies.
 
 .. table:: Copy outcome
 
@@ -259,7 +259,7 @@ Reference counts
 ----------------
 
 Each context has an 8-bit count. Admission sets it to the head's count. A walk that ends short subtracts the
-shortfall (count minus members walked) in one correction. Every done subtracts 1, and every drop report subtracts its
+shortfall (count minus members walked) in one correction. Each done subtracts 1, and each drop report subtracts its
 ``drop_count``. The operation that brings the count from a nonzero value to 0 releases the context once. An operation
 that subtracts more than is left is an underflow: the count stops at 0, ``underflow`` is set and ``UNDERFLOW_COUNT``
 increases by one for that operation. Each done counts as its own operation, also when it is combined with others of
@@ -333,14 +333,14 @@ Register bits not listed read 0 and ignore writes.
    0x0120-0x013C   TBL_DATA0-7       RW      0           entry bits 32i+31:32i in TBL_DATAi
    ==============  ================  ======  ==========  ========================================================
 
-ID and STATUS are held in the AXI domain. Every other register is held in the main domain and reset by ``rst_n`` only.
+ID and STATUS are held in the AXI domain. All other registers are held in the main domain and reset by ``rst_n`` only.
 ``main_ready`` is 1 when the main domain is out of reset and its count sweep has ended. ``table_busy`` is 1 while a
 table access runs. ``irq`` is the OR of ``ERR_STATUS & IRQ_ENABLE``, registered in the AXI domain. A new event on an
 error bit wins over a clear of that bit in the same cycle. Counters are 32 bits and wrap. ``REQ_COUNT`` counts at
 admission, a few cycles after the request's transfer.
 
 A write to an RO register, and any access to an address not in the map, completes with SLVERR and changes nothing.
-Every configuration register (CTRL aside) is also copied into each slice over the table bus when it is written. A
+Each configuration register (CTRL aside) is also copied into each slice over the table bus when it is written. A
 request whose transfer at the west port comes after the write's response uses the new value. A record built while
 the value changes may carry the old or the new value, and records of one request may differ.
 
@@ -361,7 +361,7 @@ Table access
 Software writes TBL_ADDR and, for a write, TBL_DATA0-7 and TBL_FLIP, then TBL_CTRL with go = 1. The access copies the
 address and data when it starts. Once TBL_CTRL.go (and ``table_busy``) reads 0 the access is complete. A write to
 TBL_CTRL while an access runs, or with go = 1 and target 3, completes with SLVERR and is ignored. TBL_ADDR, TBL_FLIP
-and TBL_DATA0-7 must not be written while an access runs. TBL_FLIP keeps its value and applies to every endpoint write
+and TBL_DATA0-7 must not be written while an access runs. TBL_FLIP keeps its value and applies to all endpoint writes
 until it is changed.
 
 .. table:: Table data layout
@@ -377,7 +377,7 @@ until it is changed.
               encoded by the engine        counted.
    =========  ===========================  ===========================================================
 
-An endpoint write encodes the check bits, XORs TBL_FLIP into them and stores the word in every slice. A table access
+An endpoint write encodes the check bits, XORs TBL_FLIP into them and stores the word in all four slices. A table access
 takes its SRAM bank for one cycle ahead of traffic, and traffic waits a cycle.
 
 
@@ -417,7 +417,7 @@ Slice ports
 
 A feedthrough passes each word unchanged through one skid station, so a word that enters on lane j leaves on lane j
 one cycle later at the earliest. The top connects the west slices' ``rec_*`` to the east slices' ``ftin_*`` of the
-same row, and the ``ftout_*`` of slices 2 and 3 to record lanes of slices 0 and 1. Both copies of every spine
+same row, and the ``ftout_*`` of slices 2 and 3 to record lanes of slices 0 and 1. Both copies of each spine
 interface output are driven with the same value. The inputs of the copy that ``pos_east`` does not select are ignored.
 
 .. table:: Spine interface (prefix ``w_`` or ``e_``, direction seen by the slice)
@@ -452,7 +452,7 @@ interface output are driven with the same value. The inputs of the copy that ``p
    ============  ===  =======  ==========================================================================================
 
 A descriptor reaches the slice at least two cycles before the first member with its tag. The slice holds a member at
-its station until the packet's source entry is in its descriptor table, and then attaches every field that later
+its station until the packet's source entry is in its descriptor table, and then attaches all fields that later
 stages need. The spine deals a tag again only when no slice's ``mem_tag_busy`` shows it, allowing for the delay of
 that signal. A slice sends at most one drop report per cycle and merges drops of one context while they wait.
 
@@ -489,8 +489,7 @@ Requests that meet
    an event and a clear of the same error bit in one cycle  the bit stays 1
    a counter read while the counter increases               returns the value of some cycle between the read's arrival in the
                                                             main domain and its response
-   an AXI access while the main domain is in reset or       SLVERR (read data 0) for every register except ID and STATUS
-   sweeping
+   an AXI access while the main domain resets or sweeps     SLVERR (read data 0) for all registers except ID and STATUS
    =======================================================  ===================================================================
 
 
@@ -498,7 +497,7 @@ Resets
 ======
 
 Both resets are active low and may be asserted at any time. No port accepts or completes a transfer while the logic
-behind it is in reset. Every handshake output (``req_ready``, ``done_ready``, ``rec_valid``, ``rel_valid``,
+behind it is in reset. Each handshake output (``req_ready``, ``done_ready``, ``rec_valid``, ``rel_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``) is forced to 0 as soon as
 its domain's reset input falls, without waiting for a clock edge, and stays 0 until two edges of the domain's clock
 after the reset input rises. The slice's own handshake outputs (``rec_valid``, ``ftout_valid``, ``rqin_ready``,
@@ -510,7 +509,7 @@ after the reset input rises. The slice's own handshake outputs (``rec_valid``, `
    ============  ======================================================================================================
    reset         effect
    ============  ======================================================================================================
-   rst_n alone   Clears the request queues, walks, slices, reference counts, counters, error bits and configuration
+   rst_n         Alone, clears the request queues, walks, slices, reference counts, counters, error bits and configuration
                  registers. Table contents survive. Packets in flight are lost and their contexts are not released,
                  so the traffic manager's done path and the pipes' context pools are reset with the engine. After
                  release, a sweep of 64 cycles zeroes the counts. ``req_ready`` and ``done_ready`` stay 0 from the
@@ -518,12 +517,13 @@ after the reset input rises. The slice's own handshake outputs (``rec_valid``, `
                  for a zero count afterwards is ignored and counted as an underflow. The AXI side answers every
                  register except ID and STATUS with SLVERR until ``main_ready`` is 1, and an access that was pending
                  when the reset asserted completes with SLVERR within 4 ``axi_clk`` cycles. A register write that the
-                 main domain had already performed may have taken effect. A table write is performed in every slice or
+                 main domain had already performed may have taken effect. A table write is performed in all slices or
                  in none. ``irq`` falls, since the error bits clear.
-   axi_rst_n     Clears the AXI slave, its side of the register access and the ``irq`` register. Traffic continues,
-   alone         and configuration and tables are unchanged. An access in progress gets no response. Its main-domain
+   axi_rst_n     Alone, clears the AXI slave, its side of the register access and the ``irq`` register. Traffic
+                 continues, and configuration and tables are unchanged. An access in progress gets no response. Its main-domain
                  side, if started, completes or is dropped as a whole, and the first access after the reset is served
-                 normally. ``irq`` is 0 during the reset and shows the error bits again one ``axi_clk`` edge after.
+                 normally. ``irq`` falls within two ``axi_clk`` edges of the assertion and shows the error bits again
+                 within three edges of the release.
    both          Both effects. Each reset's minimum length holds on its own, and the two may end in either order.
                  Until ``main_ready`` is 1, only ID and STATUS answer with OKAY.
    ============  ======================================================================================================
@@ -537,12 +537,12 @@ Minimum lengths
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles. Its synchronous version needs 2 cycles to assert through its
 two flops. The AXI side reads that version on ``axi_clk`` edges, which come every 2 ``clk`` cycles, and must see it on
-2 of them, which takes 4 cycles. One cycle of the synchronous reset clears every pipeline register, and one more covers
+2 of them, which takes 4 cycles. One cycle of the synchronous reset clears all pipeline registers, and one more covers
 the first sample of an asynchronous edge, which may resolve either way. The sum, 2 + 4 + 1 + 1, is taken without
 credit for overlap.
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles (8 ``clk`` cycles). Its synchronous version needs 2
-cycles to assert. One cycle of it clears every register of the AXI interface and holds the "AXI in reset" level for
+cycles to assert. One cycle of it clears all registers of the AXI interface and holds the "AXI in reset" level for
 the 2 ``clk`` cycles that the main domain needs to see it. One more cycle covers the first sample of the asynchronous
 edge.
 

@@ -16,7 +16,7 @@ whose own logic and memories form a vertical spine. The target is ASAP7 at 1.475
 specification.
 
 The design package sets the copy lanes per slice, ``COPY_LANES``, to 2. The range that the architecture accepts is 1
-to 3. Every figure below is given for 2 lanes, which makes 8 record lanes for the engine.
+to 3. The figures below are given for 2 lanes, which makes 8 record lanes for the engine.
 
 
 Operation
@@ -30,12 +30,12 @@ to the member count and starts the walk.
 
 A member node holds 16 endpoint slots, the number of valid slots, the next node and a last flag. The node-to-next
 loop takes two cycles, so the walker interleaves two walks on alternate cycles. Node bank bits 1:0 select the bank,
-and every bank takes a read each cycle, so two walks in one bank still read a node per cycle. The walker stays one
+and each bank takes a read per cycle, so two walks in one bank still read a node per cycle. The walker stays one
 node ahead of the dealer, which therefore knows the end of a list before it deals its last members.
 
 The dealer packs members across packets and deals up to eight per cycle, one per record lane, starting where the
 previous packet ended. A slice whose ``mem_ready`` is low is skipped, so one blocked lane does not hold the others.
-The packet descriptor goes to every slice two cycles ahead of the packet's first member, with a 4-bit tag, and every
+The packet descriptor goes to all four slices two cycles ahead of the packet's first member, with a 4-bit tag, and each
 member carries the tag. A slice holds 16 descriptors by tag.
 
 In the slice, the source endpoint's entry is read once per packet and the member's entry once per member. Both come
@@ -45,7 +45,7 @@ copy queue into the header builder unless the builder is blocked, and the record
 slice's east edge. Records of slices 0 and 1 cross the spine and pass a second skid station inside slice 2 or 3
 before they reach the east port.
 
-Every record returns one done from the traffic manager, and every pruned or dropped copy returns one drop report from
+Every record returns one done from the traffic manager, and each pruned or dropped copy returns one drop report from
 its slice. Each subtracts one from the context's count, and the context is released when the count reaches zero.
 
 .. table:: Memories
@@ -70,12 +70,12 @@ Clocks and modes
 
 The main clock ``clk`` has a period of 677.9 ps. The AXI4-Lite clock ``axi_clk`` (1355.8 ps) is produced outside the
 engine by dividing ``clk`` by two, and its rising edges coincide with those of ``clk`` at the engine's boundary. The
-two clocks are declared related, so every path between them is an ordinary timed path of one ``clk`` period, and no
+two clocks are declared related, so each path between them is an ordinary timed path of one ``clk`` period, and no
 synchronizer sits between them. Their trees are balanced against each other at the crossing registers.
 
 Two rules keep the crossing correct in logic as well as in timing. A signal that the main domain sends to the AXI
 domain stays stable for at least two ``clk`` cycles, so at least one ``axi_clk`` edge samples it. The main domain
-samples every signal from the AXI domain on every ``clk`` edge and acts on a change, so an AXI-domain level held for
+samples each signal from the AXI domain on each ``clk`` edge and acts on a change, so an AXI-domain level held for
 two ``clk`` cycles is acted on once. The register access between the two domains is a four-phase request and
 acknowledge, whose levels are held until the other side has answered and which satisfies both rules for any phase.
 
@@ -87,7 +87,7 @@ Resets
 ======
 
 ``rst_n`` resets the main domain and ``axi_rst_n`` the AXI domain. Both are active low and may be asserted
-asynchronously. Every domain of every level passes its reset through one ``ire_reset_sync``, which makes two
+asynchronously. Each domain of each level passes its reset through one ``ire_reset_sync``, which makes two
 versions of it.
 
 .. table:: Reset versions
@@ -118,7 +118,7 @@ passes into the slice in the other direction. ``req_ready`` is held low through 
 valid that the top passes to the slice's request station is gated alike. Otherwise the station would take a request
 that the pipe never saw accepted.
 
-A main reset clears every register of the main domain, including the configuration, and is followed by a sweep of 64
+A main reset clears all registers of the main domain, including the configuration, and is followed by a sweep of 64
 cycles that zeroes the 1,024 count words. Table contents survive it. An AXI reset clears only the AXI interface and
 its side of the register access, and traffic continues. The Beaver-IRE interface specification gives the effect of
 each reset at the ports and the derivation of the minimum lengths: 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk``
@@ -190,7 +190,7 @@ It holds for lists of eight members or more, since admission takes one request p
 follows.
 
 * The walker reads a node of up to 16 members every cycle, twice what the dealer deals.
-* The dealer deals eight members per cycle and skips a slice that is not ready instead of stalling every lane.
+* The dealer deals eight members per cycle and skips a slice that is not ready instead of stalling the others.
 * Each slice must retire two copies per cycle and may need a source read as well. The lookup issues up to four bank
   reads per cycle against two copies retired, and the cache serves repeated entries (one host's burst, or a short list
   repeated by one bridge domain) without a bank read.
@@ -211,7 +211,7 @@ Floorplan
 =========
 
 The die is square. The four slices sit 2 x 2 around a vertical spine that holds the top's logic and memories.
-Slices 0 and 2 are placed R0 and slices 1 and 3 MX, so that the south edge of every slice faces the channel at the
+Slices 0 and 2 are placed R0 and slices 1 and 3 MX, so that the south edge of each slice faces the channel at the
 die's centre line. The east pair is not mirrored east to west, because records and feedthroughs run west to east in
 every position. The record pins of a west slice then line up with the feedthrough inputs of the east slice in its
 row, and the record bus crosses the spine straight on M6.
@@ -287,7 +287,7 @@ The macro areas follow from the LEF sizes.
 
 The cell areas are planned values, about 11,000 um2 per slice and about 6,000 um2 in the spine, and will be replaced
 by the measured ones after the first synthesis. Utilization is the placed area of cells and macros over the core
-area, and starts at 66% in every slice for die cost.
+area, and starts at 66% in each slice for die cost.
 
 .. table:: Outlines
 
@@ -303,7 +303,7 @@ At 66% a slice needs (11,000 + 14,348) / 0.66 = 38,406 um2. The height follows f
 two slices and the 8 um centre channel (2 x 224 + 8 = 456 um) in height, and two slices, the spine and the two port
 strips (3 + 172 + 106 + 172 + 3 = 456 um) in width. Two rows of endpoint banks (2 x 84 um) fit in the 224 um height
 with room for the copy queues and the input stations. The spine would need 92 um at 66%. It is 106 um wide because it
-also holds the repeaters and stations of every bus that runs along it or crosses it, and a column of head arrays
+also holds the repeaters and stations of the buses that run along it or cross it, and a column of head arrays
 beside a column of member banks with the walker between them.
 
 The only channel is the 8 um one at the centre line, between the north and south slices. The slices abut the spine,
@@ -341,7 +341,7 @@ IR drop
 
 Static IR drop may reach 3% of the supply on each rail. The drops of the two levels add at a slice's rails, so the
 limit is shared as 1.0% inside the slice, from its M6 strap pins to the M1 rails, and 2.0% at the top, from the bumps
-through M9 and M8 down to every slice's strap pins and to the spine's rails. The top takes the larger share because
+through M9 and M8 down to the slices' strap pins and to the spine's rails. The top takes the larger share because
 its mesh carries the current of the whole die over the longer path. At the nominal 0.7 V the shares are 7 mV and
 14 mV.
 
@@ -374,21 +374,21 @@ first the SRAM-to-SRAM paths of the walker.
 Clock gating and scan
 =====================
 
-Clock gates are ICG cells behind the wrapper ``ire_clock_gate``, with the test enable on ``scan_en``, so every clock
+Clock gates are ICG cells behind the wrapper ``ire_clock_gate``, with the test enable on ``scan_en``, so all clocks
 runs during shift. The stations of the unused feedthrough in each slice are gated off by ``pos_east`` (the record
 feedthrough in slices 0 and 1, the request feedthrough in slices 2 and 3). Other register groups that are often idle
 may be gated as well.
 
-Scan is full and uses mux-D flops. The ASAP7 scan flop SDFH has only a QN output, so every stage of a chain inverts,
+Scan is full and uses mux-D flops. The ASAP7 scan flop SDFH has only a QN output, so each stage of a chain inverts,
 and the scan shift simulation expects the inverted pattern. A chain never mixes clock domains. Each slice has 8 chains
-and the top 4 of its own, and every chain has its own pair of die ports.
+and the top 4 of its own, and each chain has a pair of die ports.
 
 .. table:: Scan chains
 
    ============  ==========================  ==================================
    die ports     chains                      flops
    ============  ==========================  ==================================
-   8s to 8s+7    the 8 chains of slice s      every flop of the slice
+   8s to 8s+7    the 8 chains of slice s      all flops of the slice
    32 to 34      top chains                  main-domain flops of the top
    35            top chain                   AXI-domain flops of the top
    ============  ==========================  ==================================
