@@ -104,8 +104,8 @@ versions of it.
 Scan flops have no reset pin, so all logic uses the synchronous version. A reset that asserted asynchronously into
 synchronous logic would change D inputs inside the setup window, and the other domain could only learn of it through
 an untimed path. The synchronous version avoids both. The handshake outputs are gated by the asynchronous version, so
-no transfer can complete at the first edge after the reset asserts, even though the registers behind them clear one
-edge later. The four flops of a synchronizer have no scan twin and stay off the chains, and in ``scan_mode`` both
+no transfer can complete at the first edge after the reset asserts, even though the registers behind them clear only
+once the synchronous version has asserted. The four flops of a synchronizer have no scan twin and stay off the chains, and in ``scan_mode`` both
 outputs are held released.
 
 The top has one synchronizer per domain. Each slice has its own on its ``rst_n`` pin, and the top drives that pin
