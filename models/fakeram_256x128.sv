@@ -1,0 +1,24 @@
+// The Liberty view gives rd_out a single arc, from clk, and wd_in only setup and hold checks, so a write cannot pass
+// its new word to rd_out in the same access. A write therefore also reads and returns the word stored before it.
+// rd_out holds its value in every cycle without ce_in, and a write replaces the whole word.
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

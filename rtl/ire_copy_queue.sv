@@ -1,0 +1,98 @@
+module ire_copy_queue
+  import ire_pkg::*;
+  import ire_slice_pkg::*;
+(
+  input  logic  clk,
+  input  logic  rst_sync_n,
+
+  input  logic  in_valid,
+  input  copy_t in_data,
+  output logic  in_ready,
+
+  output logic  out_valid,
+  output copy_t out_data,
+  input  logic  out_ready
+);
+
+  localparam int PTR_W = $clog2(COPY_DEPTH);
+
+  logic             take;
+  logic             read_waiting;
+  logic             read_take;
+  logic             read_hold;
+  logic             bypass;
+  logic             read_issue;
+  logic             write;
+  logic             force_read;
+  logic [PTR_W:0]   stored;
+  logic [PTR_W-1:0] write_pointer;
+  logic [PTR_W-1:0] read_pointer;
+  logic [6:0]       wait_cycles;
+  logic [COPY_WORD_W-1:0] sram_rdata;
+
+  // The output register takes a word read from the macro ahead of a new copy, and the new copy is then written, so
+  // neither waits. While a read word is not taken, the macro idles, because any access would overwrite rd_out.
+  always_comb begin
+    take = !out_valid || out_ready;
+    read_take = read_waiting && take;
+    read_hold = read_waiting && !take;
+    force_read = wait_cycles >= 7'(COPY_WAIT_LIMIT - 1);
+    read_issue = stored != '0 && !read_hold && (!in_valid || force_read);
+    bypass = in_valid && take && !read_waiting;
+    write = in_valid && !bypass && !read_hold && !read_issue && stored != (PTR_W+1)'(COPY_DEPTH);
+    in_ready = (take && !read_waiting)
+               || (!read_hold && !(force_read && stored != '0) && stored != (PTR_W+1)'(COPY_DEPTH));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      out_valid <= 1'b0;
+      read_waiting <= 1'b0;
+      stored <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      wait_cycles <= '0;
+    end else begin
+      if (read_take || bypass) begin
+        out_valid <= 1'b1;
+      end else if (take) begin
+        out_valid <= 1'b0;
+      end
+      if (read_issue) begin
+        read_waiting <= 1'b1;
+      end else if (read_take) begin
+        read_waiting <= 1'b0;
+      end
+      stored <= stored + (PTR_W+1)'(write) - (PTR_W+1)'(read_issue);
+      if (write) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (read_issue) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (stored == '0 || read_issue) begin
+        wait_cycles <= '0;
+      end else if (!force_read) begin
+        wait_cycles <= wait_cycles + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      out_data <= sram_rdata[$bits(copy_t)-1:0];
+    end else if (bypass) begin
+      out_data <= in_data;
+    end
+  end
+
+  ire_sram_copies u_copies (
+    .clk        (clk),
+    .enable     (read_issue || write),
+    .write      (write),
+    .address    (write ? write_pointer : read_pointer),
+    .write_data (COPY_WORD_W'(in_data)),
+    .read_data  (sram_rdata)
+  );
+
+endmodule

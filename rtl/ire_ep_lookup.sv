@@ -1,0 +1,583 @@
+module ire_ep_lookup
+  import ire_pkg::*;
+  import ire_slice_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_sync_n,
+
+  input  logic                  tbl_ep_write,
+  input  logic                  tbl_ep_read,
+  input  logic [EP_W-1:0]       tbl_addr,
+  input  logic [EP_DATA_W-1:0]  tbl_wdata,
+  input  logic [EP_CHECK_W-1:0] tbl_flip,
+  output logic                  tbl_rvalid,
+  output logic [31:0]           tbl_rdata,
+
+  input  logic                  src_valid,
+  input  logic [EP_W-1:0]       src_ep,
+  input  logic [TAG_W-1:0]      src_tag,
+  output logic                  src_hit,
+  output src_fields_t           src_hit_fields,
+  output logic                  src_done_valid,
+  output logic [TAG_W-1:0]      src_done_tag,
+  output src_fields_t           src_done_fields,
+
+  input  logic [CL-1:0]         mem_valid,
+  input  member_t [CL-1:0]      mem_member,
+  output logic [CL-1:0]         mem_accept,
+
+  output logic [CL-1:0]         ret_valid,
+  output member_t [CL-1:0]      ret_member,
+  output ep_entry_t [CL-1:0]    ret_entry,
+  output logic [CL-1:0]         ret_uncorrectable,
+  input  logic [CL-1:0]         ret_ready,
+
+  output logic [2:0]            ev_corrected,
+  output logic [2:0]            ev_uncorrectable
+);
+
+  localparam int QUEUE_PTR_W = $clog2(BANK_QUEUE_DEPTH);
+  localparam int SOURCE_QUEUE_DEPTH = 4;
+
+  // table command
+  logic [BANKS-1:0]      tbl_bank_oh;
+  logic [EP_CHECK_W-1:0] tbl_check;
+
+  always_comb begin
+    tbl_bank_oh = '0;
+    if (tbl_ep_write || tbl_ep_read) begin
+      tbl_bank_oh[ep_bank(tbl_addr)] = 1'b1;
+    end
+  end
+
+  ire_secded u_encode (
+    .enc_data     (tbl_wdata),
+    .enc_check    (tbl_check),
+    .syn_word     ('0),
+    .syn_out      (),
+    .cor_word     ('0),
+    .cor_syndrome ('0),
+    .cor_data     (),
+    .cor_single   (),
+    .cor_double   ()
+  );
+
+  // cache state
+  logic [CACHE_ENTRIES-1:0] cache_valid;
+  logic [EP_W-1:0]          cache_ep   [CACHE_ENTRIES];
+  ep_entry_t                cache_data [CACHE_ENTRIES];
+
+  // source lookup in the cache
+  logic [CACHE_ENTRIES-1:0] src_match;
+  ep_entry_t                src_cached;
+
+  always_comb begin
+    src_cached = '0;
+    for (int e = 0; e < CACHE_ENTRIES; e++) begin
+      src_match[e] = cache_valid[e] && cache_ep[e] == src_ep;
+      if (src_match[e]) begin
+        src_cached = src_cached | cache_data[e];
+      end
+    end
+  end
+
+  assign src_hit = src_valid && (|src_match);
+  assign src_hit_fields.uncorrectable = 1'b0;
+  assign src_hit_fields.esi_label = src_cached.esi_label;
+  assign src_hit_fields.shg = src_cached.shg;
+
+  // source misses, held while a table command owns their bank
+  logic [EP_W-1:0]  source_queue_ep  [SOURCE_QUEUE_DEPTH];
+  logic [TAG_W-1:0] source_queue_tag [SOURCE_QUEUE_DEPTH];
+  logic [1:0]       source_queue_head;
+  logic [1:0]       source_queue_tail;
+  logic [2:0]       source_queue_count;
+  logic             src_miss;
+  logic             src_from_queue;
+  logic             src_candidate;
+  logic [EP_W-1:0]  src_read_ep;
+  logic [TAG_W-1:0] src_read_tag;
+  logic [BANKS-1:0] src_bank_oh;
+  logic             src_issue;
+  logic [BANKS-1:0] src_issue_oh;
+  logic             source_queue_push;
+  logic             source_queue_pop;
+
+  always_comb begin
+    src_miss = src_valid && !(|src_match);
+    src_from_queue = source_queue_count != '0;
+    src_candidate = src_from_queue || src_miss;
+    src_read_ep = src_from_queue ? source_queue_ep[source_queue_head] : src_ep;
+    src_read_tag = src_from_queue ? source_queue_tag[source_queue_head] : src_tag;
+    src_bank_oh = '0;
+    src_bank_oh[ep_bank(src_read_ep)] = 1'b1;
+    src_issue = src_candidate && !(|(src_bank_oh & tbl_bank_oh));
+    src_issue_oh = src_issue ? src_bank_oh : '0;
+    source_queue_pop = src_from_queue && src_issue;
+    source_queue_push = src_miss && (src_from_queue || !src_issue);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      source_queue_head <= '0;
+      source_queue_tail <= '0;
+      source_queue_count <= '0;
+    end else begin
+      if (source_queue_push) begin
+        source_queue_tail <= source_queue_tail + 2'd1;
+      end
+      if (source_queue_pop) begin
+        source_queue_head <= source_queue_head + 2'd1;
+      end
+      source_queue_count <= source_queue_count + 3'(source_queue_push) - 3'(source_queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (source_queue_push) begin
+      source_queue_ep[source_queue_tail] <= src_ep;
+      source_queue_tag[source_queue_tail] <= src_tag;
+    end
+  end
+
+  // member lookup in the cache at allocation
+  logic [CACHE_ENTRIES-1:0] mem_match  [CL];
+  logic [CL-1:0]            mem_hit;
+  ep_entry_t                mem_cached [CL];
+  logic [2:0]               mem_bank   [CL];
+  logic [ROB_INDEX_W:0]     rob_count  [CL];
+  logic [BANKS-1:0]         queue_room;
+  logic [CL-1:0]            mem_push;
+
+  always_comb begin
+    for (int j = 0; j < CL; j++) begin
+      mem_cached[j] = '0;
+      for (int e = 0; e < CACHE_ENTRIES; e++) begin
+        mem_match[j][e] = cache_valid[e] && cache_ep[e] == mem_member[j].ep;
+        if (mem_match[j][e]) begin
+          mem_cached[j] = mem_cached[j] | cache_data[e];
+        end
+      end
+      mem_hit[j] = |mem_match[j];
+      mem_bank[j] = ep_bank(mem_member[j].ep);
+      mem_accept[j] = mem_valid[j] && rob_count[j] != (ROB_DEPTH[ROB_INDEX_W:0])
+                      && (mem_hit[j] || queue_room[mem_bank[j]]);
+      mem_push[j] = mem_accept[j] && !mem_hit[j];
+    end
+  end
+
+  // per-bank request queues
+  logic [EP_W-1:0]        queue_ep    [BANKS][BANK_QUEUE_DEPTH];
+  logic [OWNER_W-1:0]     queue_owner [BANKS][BANK_QUEUE_DEPTH];
+  logic [QUEUE_PTR_W-1:0] queue_head  [BANKS];
+  logic [QUEUE_PTR_W-1:0] queue_tail  [BANKS];
+  logic [QUEUE_PTR_W:0]   queue_count [BANKS];
+  logic [QUEUE_PTR_W:0]   queue_pushes [BANKS];
+  logic [QUEUE_PTR_W:0]   queue_count_next [BANKS];
+  logic [ROB_INDEX_W-1:0] rob_tail    [CL];
+
+  // issue: table command, then source read, then up to READS member reads
+  logic [BANKS-1:0] mem_request;
+  logic [3:0]       request_position [BANKS];
+  logic [BANKS-1:0] mem_grant;
+  logic [BANKS-1:0] read_lane_oh [READS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      mem_request[b] = queue_count[b] != '0 && !tbl_bank_oh[b];
+    end
+    request_position[0] = '0;
+    for (int b = 1; b < BANKS; b++) begin
+      request_position[b] = request_position[b-1] + 4'(mem_request[b-1]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      mem_grant[b] = mem_request[b] && request_position[b] < 4'(READS) && !src_issue_oh[b];
+    end
+    for (int k = 0; k < READS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        read_lane_oh[k][b] = mem_grant[b] && request_position[b] == 4'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      queue_pushes[b] = '0;
+      for (int j = 0; j < CL; j++) begin
+        if (mem_push[j] && mem_bank[j] == 3'(b)) begin
+          queue_pushes[b] = queue_pushes[b] + 1'b1;
+        end
+      end
+      queue_count_next[b] = queue_count[b] + queue_pushes[b] - (QUEUE_PTR_W+1)'(mem_grant[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        queue_head[b] <= '0;
+        queue_tail[b] <= '0;
+        queue_count[b] <= '0;
+      end
+      queue_room <= '1;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        queue_tail[b] <= queue_tail[b] + QUEUE_PTR_W'(queue_pushes[b]);
+        if (mem_grant[b]) begin
+          queue_head[b] <= queue_head[b] + 1'b1;
+        end
+        queue_count[b] <= queue_count_next[b];
+        queue_room[b] <= queue_count_next[b] <= (QUEUE_PTR_W+1)'(BANK_QUEUE_DEPTH - CL);
+      end
+    end
+  end
+
+  logic [QUEUE_PTR_W-1:0] push_slot [CL];
+
+  always_comb begin
+    for (int j = 0; j < CL; j++) begin
+      push_slot[j] = queue_tail[mem_bank[j]];
+      for (int i = 0; i < j; i++) begin
+        if (mem_push[i] && mem_bank[i] == mem_bank[j]) begin
+          push_slot[j] = push_slot[j] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CL; j++) begin
+      if (mem_push[j]) begin
+        queue_ep[mem_bank[j]][push_slot[j]] <= mem_member[j].ep;
+        queue_owner[mem_bank[j]][push_slot[j]] <= {LANE_W'(j), rob_tail[j]};
+      end
+    end
+  end
+
+  // endpoint banks
+  logic [BANKS-1:0] bank_enable;
+  logic [BANKS-1:0] bank_write;
+  logic [7:0]       bank_address [BANKS];
+  logic [127:0]     bank_wdata;
+  logic [127:0]     bank_rdata   [BANKS];
+
+  assign bank_wdata = {tbl_check ^ tbl_flip, tbl_wdata};
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_enable[b] = tbl_bank_oh[b] || src_issue_oh[b] || mem_grant[b];
+      bank_write[b] = tbl_bank_oh[b] && tbl_ep_write;
+      if (tbl_bank_oh[b]) begin
+        bank_address[b] = ep_row(tbl_addr);
+      end else if (src_issue_oh[b]) begin
+        bank_address[b] = ep_row(src_read_ep);
+      end else begin
+        bank_address[b] = ep_row(queue_ep[b][queue_head[b]]);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    ire_sram_endpoints u_bank (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (bank_wdata),
+      .read_data  (bank_rdata[b])
+    );
+  end
+
+  // read lanes, issue stage
+  logic [READ_LANES-1:0] read_valid;
+  logic [BANKS-1:0]      read_bank_oh [READ_LANES];
+  logic [EP_W-1:0]       read_ep      [READ_LANES];
+  logic [OWNER_W-1:0]    read_owner   [READ_LANES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_valid <= '0;
+    end else begin
+      for (int k = 0; k < READS; k++) begin
+        read_valid[k] <= |read_lane_oh[k];
+      end
+      read_valid[SOURCE_LANE] <= src_issue;
+    end
+  end
+
+  logic [EP_W-1:0]    grant_ep    [READS];
+  logic [OWNER_W-1:0] grant_owner [READS];
+
+  always_comb begin
+    for (int k = 0; k < READS; k++) begin
+      grant_ep[k] = '0;
+      grant_owner[k] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (read_lane_oh[k][b]) begin
+          grant_ep[k] = grant_ep[k] | queue_ep[b][queue_head[b]];
+          grant_owner[k] = grant_owner[k] | queue_owner[b][queue_head[b]];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < READS; k++) begin
+      read_bank_oh[k] <= read_lane_oh[k];
+      read_ep[k] <= grant_ep[k];
+      read_owner[k] <= grant_owner[k];
+    end
+    read_bank_oh[SOURCE_LANE] <= src_issue_oh;
+    read_ep[SOURCE_LANE] <= src_read_ep;
+    read_owner[SOURCE_LANE] <= OWNER_W'(src_read_tag);
+  end
+
+  // data and syndrome
+  logic [EP_WORD_W-1:0]  lane_word     [READ_LANES];
+  logic [EP_CHECK_W-1:0] lane_syndrome [READ_LANES];
+  logic [READ_LANES-1:0] data_valid;
+  logic [EP_WORD_W-1:0]  data_word     [READ_LANES];
+  logic [EP_CHECK_W-1:0] data_syndrome [READ_LANES];
+  logic [EP_W-1:0]       data_ep       [READ_LANES];
+  logic [OWNER_W-1:0]    data_owner    [READ_LANES];
+  logic [READ_LANES-1:0] data_stale;
+
+  always_comb begin
+    for (int k = 0; k < READ_LANES; k++) begin
+      lane_word[k] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (read_bank_oh[k][b]) begin
+          lane_word[k] = lane_word[k] | bank_rdata[b];
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < READ_LANES; k++) begin : g_syndrome
+    ire_secded u_syndrome (
+      .enc_data     ('0),
+      .enc_check    (),
+      .syn_word     (lane_word[k]),
+      .syn_out      (lane_syndrome[k]),
+      .cor_word     ('0),
+      .cor_syndrome ('0),
+      .cor_data     (),
+      .cor_single   (),
+      .cor_double   ()
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      data_valid <= '0;
+    end else begin
+      data_valid <= read_valid;
+    end
+  end
+
+  // a table write while the read is on its way keeps the old word out of the cache
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < READ_LANES; k++) begin
+      data_word[k] <= lane_word[k];
+      data_syndrome[k] <= lane_syndrome[k];
+      data_ep[k] <= read_ep[k];
+      data_owner[k] <= read_owner[k];
+      data_stale[k] <= tbl_ep_write && tbl_addr == read_ep[k];
+    end
+  end
+
+  // correction
+  ep_entry_t             fixed_entry [READ_LANES];
+  logic [READ_LANES-1:0] fixed_single;
+  logic [READ_LANES-1:0] fixed_double;
+
+  for (genvar k = 0; k < READ_LANES; k++) begin : g_correct
+    logic [EP_DATA_W-1:0] corrected;
+    ire_secded u_correct (
+      .enc_data     ('0),
+      .enc_check    (),
+      .syn_word     ('0),
+      .syn_out      (),
+      .cor_word     (data_word[k]),
+      .cor_syndrome (data_syndrome[k]),
+      .cor_data     (corrected),
+      .cor_single   (fixed_single[k]),
+      .cor_double   (fixed_double[k])
+    );
+    assign fixed_entry[k] = corrected;
+  end
+
+  always_comb begin
+    ev_corrected = '0;
+    ev_uncorrectable = '0;
+    for (int k = 0; k < READ_LANES; k++) begin
+      ev_corrected = ev_corrected + 3'(data_valid[k] && fixed_single[k]);
+      ev_uncorrectable = ev_uncorrectable + 3'(data_valid[k] && fixed_double[k]);
+    end
+  end
+
+  assign src_done_valid = data_valid[SOURCE_LANE];
+  assign src_done_tag = data_owner[SOURCE_LANE][TAG_W-1:0];
+  assign src_done_fields.uncorrectable = fixed_double[SOURCE_LANE];
+  assign src_done_fields.esi_label = fixed_entry[SOURCE_LANE].esi_label;
+  assign src_done_fields.shg = fixed_entry[SOURCE_LANE].shg;
+
+  // cache fill from corrected reads, skipping stale words and entries already held
+  logic [READ_LANES-1:0] fill;
+  logic [2:0]            fill_slot [READ_LANES];
+  logic [2:0]            fill_pointer;
+  logic [2:0]            fill_pointer_next;
+
+  logic [READ_LANES-1:0] fill_held;
+
+  always_comb begin
+    fill_pointer_next = fill_pointer;
+    for (int k = 0; k < READ_LANES; k++) begin
+      fill_held[k] = 1'b0;
+      for (int e = 0; e < CACHE_ENTRIES; e++) begin
+        fill_held[k] = fill_held[k] || (cache_valid[e] && cache_ep[e] == data_ep[k]);
+      end
+      fill[k] = data_valid[k] && !fixed_double[k] && !data_stale[k]
+                && !(tbl_ep_write && tbl_addr == data_ep[k]) && !fill_held[k];
+      fill_slot[k] = fill_pointer_next;
+      fill_pointer_next = fill_pointer_next + 3'(fill[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      cache_valid <= '0;
+      fill_pointer <= '0;
+    end else begin
+      fill_pointer <= fill_pointer_next;
+      for (int e = 0; e < CACHE_ENTRIES; e++) begin
+        if (tbl_ep_write && cache_ep[e] == tbl_addr) begin
+          cache_valid[e] <= 1'b0;
+        end
+        for (int k = 0; k < READ_LANES; k++) begin
+          if (fill[k] && fill_slot[k] == 3'(e)) begin
+            cache_valid[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CACHE_ENTRIES; e++) begin
+      for (int k = 0; k < READ_LANES; k++) begin
+        if (fill[k] && fill_slot[k] == 3'(e)) begin
+          cache_ep[e] <= data_ep[k];
+          cache_data[e] <= fixed_entry[k];
+        end
+      end
+    end
+  end
+
+  // reorder buffers, one per copy lane, retired in order
+  member_t                rob_member [CL][ROB_DEPTH];
+  ep_entry_t              rob_entry  [CL][ROB_DEPTH];
+  logic [ROB_DEPTH-1:0]   rob_ready  [CL];
+  logic [ROB_DEPTH-1:0]   rob_uncorrectable [CL];
+  logic [ROB_INDEX_W-1:0] rob_head   [CL];
+
+  always_comb begin
+    for (int j = 0; j < CL; j++) begin
+      ret_valid[j] = rob_count[j] != '0 && rob_ready[j][rob_head[j]];
+      ret_member[j] = rob_member[j][rob_head[j]];
+      ret_entry[j] = rob_entry[j][rob_head[j]];
+      ret_uncorrectable[j] = rob_uncorrectable[j][rob_head[j]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int j = 0; j < CL; j++) begin
+        rob_head[j] <= '0;
+        rob_tail[j] <= '0;
+        rob_count[j] <= '0;
+        rob_ready[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < CL; j++) begin
+        if (mem_accept[j]) begin
+          rob_tail[j] <= rob_tail[j] + 1'b1;
+          rob_ready[j][rob_tail[j]] <= mem_hit[j];
+        end
+        if (ret_valid[j] && ret_ready[j]) begin
+          rob_head[j] <= rob_head[j] + 1'b1;
+        end
+        rob_count[j] <= rob_count[j] + (ROB_INDEX_W+1)'(mem_accept[j])
+                        - (ROB_INDEX_W+1)'(ret_valid[j] && ret_ready[j]);
+        for (int k = 0; k < READS; k++) begin
+          if (data_valid[k] && data_owner[k][OWNER_W-1:ROB_INDEX_W] == LANE_W'(j)) begin
+            rob_ready[j][data_owner[k][ROB_INDEX_W-1:0]] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CL; j++) begin
+      if (mem_accept[j]) begin
+        rob_member[j][rob_tail[j]] <= mem_member[j];
+        rob_entry[j][rob_tail[j]] <= mem_cached[j];
+        rob_uncorrectable[j][rob_tail[j]] <= 1'b0;
+      end
+      for (int k = 0; k < READS; k++) begin
+        if (data_valid[k] && data_owner[k][OWNER_W-1:ROB_INDEX_W] == LANE_W'(j)) begin
+          rob_entry[j][data_owner[k][ROB_INDEX_W-1:0]] <= fixed_entry[k];
+          rob_uncorrectable[j][data_owner[k][ROB_INDEX_W-1:0]] <= fixed_double[k];
+        end
+      end
+    end
+  end
+
+  // table reads return the stored word, 32 bits a cycle
+  logic             table_read_pending;
+  logic [BANKS-1:0] table_read_bank_oh;
+  logic [95:0]      table_read_rest;
+  logic [1:0]       table_read_left;
+  logic [127:0]     table_read_word;
+
+  always_comb begin
+    table_read_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (table_read_bank_oh[b]) begin
+        table_read_word = table_read_word | bank_rdata[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      table_read_pending <= 1'b0;
+      table_read_left <= '0;
+      tbl_rvalid <= 1'b0;
+    end else begin
+      table_read_pending <= tbl_ep_read;
+      if (table_read_pending) begin
+        tbl_rvalid <= 1'b1;
+        table_read_left <= 2'd3;
+      end else if (table_read_left != '0) begin
+        tbl_rvalid <= 1'b1;
+        table_read_left <= table_read_left - 2'd1;
+      end else begin
+        tbl_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_read_bank_oh <= tbl_bank_oh;
+    if (table_read_pending) begin
+      tbl_rdata <= table_read_word[31:0];
+      table_read_rest <= table_read_word[127:32];
+    end else begin
+      tbl_rdata <= table_read_rest[31:0];
+      table_read_rest <= {32'd0, table_read_rest[95:32]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,190 @@
+module ire_prune
+  import ire_pkg::*;
+  import ire_slice_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_sync_n,
+
+  input  logic [CL-1:0]        ret_valid,
+  input  member_t [CL-1:0]     ret_member,
+  input  ep_entry_t [CL-1:0]   ret_entry,
+  input  logic [CL-1:0]        ret_uncorrectable,
+  output logic [CL-1:0]        ret_ready,
+
+  output logic [CL-1:0]        copy_valid,
+  output copy_t [CL-1:0]       copy_data,
+  input  logic [CL-1:0]        copy_ready,
+
+  input  logic [2:0]           ev_corrected,
+  input  logic [2:0]           ev_uncorrectable,
+
+  output logic                 drop_valid,
+  input  logic                 drop_ready,
+  output logic [CTX_W-1:0]     drop_ctx,
+  output logic [COUNT_W-1:0]   drop_count,
+  output logic [7:0]           drop_stat
+);
+
+  localparam int STAT_W = 6;
+
+  // copy or drop
+  logic [CL-1:0] pruned;
+  logic [CL-1:0] invalid;
+  logic [CL-1:0] uncorrectable;
+  logic [CL-1:0] drop;
+  logic [CL-1:0] drop_fire;
+  logic          drop_room;
+
+  always_comb begin
+    for (int j = 0; j < CL; j++) begin
+      pruned[j] = ret_member[j].same_ep
+                  || (ret_member[j].src.shg != '0 && ret_entry[j].shg == ret_member[j].src.shg);
+      invalid[j] = !pruned[j] && !ret_entry[j].valid;
+      uncorrectable[j] = !pruned[j] && ret_entry[j].valid
+                         && (ret_uncorrectable[j] || ret_member[j].src.uncorrectable);
+      drop[j] = pruned[j] || invalid[j] || uncorrectable[j];
+      ret_ready[j] = drop[j] ? drop_room : copy_ready[j];
+      copy_valid[j] = ret_valid[j] && !drop[j];
+      drop_fire[j] = ret_valid[j] && drop[j] && drop_room;
+
+      copy_data[j].evpn_label = ret_member[j].pkt.evpn_label;
+      copy_data[j].esi_label = ret_member[j].src.esi_label;
+      copy_data[j].vni = ret_member[j].pkt.vni;
+      copy_data[j].ctx = ret_member[j].pkt.ctx;
+      copy_data[j].head_cell = ret_member[j].pkt.head_cell;
+      copy_data[j].length = ret_member[j].pkt.length;
+      copy_data[j].endpoint = ret_member[j].ep;
+      copy_data[j].egress_port = ret_entry[j].egress_port;
+      copy_data[j].mpls = ret_entry[j].mpls;
+      copy_data[j].nexthop_mac = ret_entry[j].nexthop_mac;
+      copy_data[j].remote_ip = ret_entry[j].remote_ip;
+    end
+  end
+
+  // drop reports waiting, merged by context
+  logic [DROP_ENTRIES-1:0] pending_valid;
+  logic [CTX_W-1:0]        pending_ctx   [DROP_ENTRIES];
+  logic [COUNT_W-1:0]      pending_count [DROP_ENTRIES];
+  logic [DROP_ENTRIES-1:0] valid_next;
+  logic [CTX_W-1:0]        ctx_next      [DROP_ENTRIES];
+  logic [COUNT_W-1:0]      count_next    [DROP_ENTRIES];
+  logic                    output_free;
+  logic                    move;
+  logic [DROP_ENTRIES-1:0] move_oh;
+  logic [CTX_W-1:0]        move_ctx;
+  logic [COUNT_W-1:0]      move_count;
+  logic [$clog2(DROP_ENTRIES+1)-1:0] free_next;
+  logic [CL-1:0]           merged;
+  logic [CL-1:0]           placed;
+
+  always_comb begin
+    output_free = !drop_valid || drop_ready;
+    move_oh = '0;
+    move_ctx = '0;
+    move_count = '0;
+    for (int k = DROP_ENTRIES - 1; k >= 0; k--) begin
+      if (pending_valid[k]) begin
+        move_oh = '0;
+        move_oh[k] = output_free;
+        move_ctx = pending_ctx[k];
+        move_count = pending_count[k];
+      end
+    end
+    move = |move_oh;
+
+    valid_next = pending_valid & ~move_oh;
+    for (int k = 0; k < DROP_ENTRIES; k++) begin
+      ctx_next[k] = pending_ctx[k];
+      count_next[k] = pending_count[k];
+    end
+
+    for (int j = 0; j < CL; j++) begin
+      merged[j] = !drop_fire[j];
+      for (int k = 0; k < DROP_ENTRIES; k++) begin
+        if (!merged[j] && valid_next[k] && ctx_next[k] == ret_member[j].pkt.ctx && count_next[k] != '1) begin
+          count_next[k] = count_next[k] + 1'b1;
+          merged[j] = 1'b1;
+        end
+      end
+      placed[j] = merged[j];
+      for (int k = 0; k < DROP_ENTRIES; k++) begin
+        if (!placed[j] && !valid_next[k]) begin
+          valid_next[k] = 1'b1;
+          ctx_next[k] = ret_member[j].pkt.ctx;
+          count_next[k] = 8'd1;
+          placed[j] = 1'b1;
+        end
+      end
+    end
+
+    // room is judged as if every drop of this cycle took a new entry, to keep the merge off the timing path
+    free_next = '0;
+    for (int k = 0; k < DROP_ENTRIES; k++) begin
+      free_next = free_next + ($clog2(DROP_ENTRIES+1))'(!pending_valid[k] || move_oh[k]);
+    end
+    for (int j = 0; j < CL; j++) begin
+      free_next = free_next - ($clog2(DROP_ENTRIES+1))'(drop_fire[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      pending_valid <= '0;
+      drop_valid <= 1'b0;
+      drop_room <= 1'b0;
+    end else begin
+      pending_valid <= valid_next;
+      drop_room <= free_next >= ($clog2(DROP_ENTRIES+1))'(CL);
+      if (output_free) begin
+        drop_valid <= move;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DROP_ENTRIES; k++) begin
+      pending_ctx[k] <= ctx_next[k];
+      pending_count[k] <= count_next[k];
+    end
+    if (output_free && move) begin
+      drop_ctx <= move_ctx;
+      drop_count <= move_count;
+    end
+  end
+
+  // event counts, at most 3 per field and cycle; the rest waits
+  logic [STAT_W-1:0] stat_pending [4];
+  logic [2:0]        stat_events  [4];
+  logic [1:0]        stat_sent    [4];
+  logic [STAT_W:0]   stat_total   [4];
+
+  always_comb begin
+    stat_events[0] = '0;
+    stat_events[1] = '0;
+    for (int j = 0; j < CL; j++) begin
+      stat_events[0] = stat_events[0] + 3'(drop_fire[j] && pruned[j]);
+      stat_events[1] = stat_events[1] + 3'(drop_fire[j] && invalid[j]);
+    end
+    stat_events[2] = ev_corrected;
+    stat_events[3] = ev_uncorrectable;
+    for (int f = 0; f < 4; f++) begin
+      stat_sent[f] = (stat_pending[f] > STAT_W'(3)) ? 2'd3 : stat_pending[f][1:0];
+      stat_total[f] = (STAT_W+1)'(stat_pending[f]) - (STAT_W+1)'(stat_sent[f]) + (STAT_W+1)'(stat_events[f]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      drop_stat <= '0;
+      for (int f = 0; f < 4; f++) begin
+        stat_pending[f] <= '0;
+      end
+    end else begin
+      for (int f = 0; f < 4; f++) begin
+        drop_stat[2*f +: 2] <= stat_sent[f];
+        stat_pending[f] <= stat_total[f][STAT_W] ? '1 : stat_total[f][STAT_W-1:0];
+      end
+    end
+  end
+
+endmodule

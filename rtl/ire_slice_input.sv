@@ -1,0 +1,263 @@
+module ire_slice_input
+  import ire_pkg::*;
+  import ire_slice_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_sync_n,
+  input  logic                     pos_east,
+
+  input  logic                     w_pkt_valid,
+  input  logic [TAG_W-1:0]         w_pkt_tag,
+  input  logic [DESC_W-1:0]        w_pkt_desc,
+  input  logic [CL-1:0]            w_mem_valid,
+  input  logic [CL*EP_W-1:0]       w_mem_ep,
+  input  logic [CL*TAG_W-1:0]      w_mem_tag,
+  input  logic                     w_drop_ready,
+  input  logic                     w_tbl_valid,
+  input  logic                     w_tbl_write,
+  input  logic                     w_tbl_cfg,
+  input  logic                     w_tbl_read_sel,
+  input  logic [EP_W-1:0]          w_tbl_addr,
+  input  logic [EP_DATA_W-1:0]     w_tbl_wdata,
+  input  logic [EP_CHECK_W-1:0]    w_tbl_flip,
+
+  input  logic                     e_pkt_valid,
+  input  logic [TAG_W-1:0]         e_pkt_tag,
+  input  logic [DESC_W-1:0]        e_pkt_desc,
+  input  logic [CL-1:0]            e_mem_valid,
+  input  logic [CL*EP_W-1:0]       e_mem_ep,
+  input  logic [CL*TAG_W-1:0]      e_mem_tag,
+  input  logic                     e_drop_ready,
+  input  logic                     e_tbl_valid,
+  input  logic                     e_tbl_write,
+  input  logic                     e_tbl_cfg,
+  input  logic                     e_tbl_read_sel,
+  input  logic [EP_W-1:0]          e_tbl_addr,
+  input  logic [EP_DATA_W-1:0]     e_tbl_wdata,
+  input  logic [EP_CHECK_W-1:0]    e_tbl_flip,
+
+  output logic                     drop_ready,
+  output logic                     tbl_valid,
+  output logic                     tbl_write,
+  output logic                     tbl_cfg,
+  output logic                     tbl_read_sel,
+  output logic [EP_W-1:0]          tbl_addr,
+  output logic [EP_DATA_W-1:0]     tbl_wdata,
+  output logic [EP_CHECK_W-1:0]    tbl_flip,
+
+  output logic                     src_valid,
+  output logic [EP_W-1:0]          src_ep,
+  output logic [TAG_W-1:0]         src_tag,
+  input  logic                     src_hit,
+  input  src_fields_t              src_hit_fields,
+  input  logic                     src_done_valid,
+  input  logic [TAG_W-1:0]         src_done_tag,
+  input  src_fields_t              src_done_fields,
+
+  output logic [CL-1:0]            mem_valid,
+  output member_t [CL-1:0]         mem_member,
+  input  logic [CL-1:0]            mem_accept,
+
+  output logic                     mem_ready,
+  output logic [NUM_TAGS-1:0]      mem_tag_busy
+);
+
+  localparam int STATION_PTR_W = $clog2(STATION_DEPTH);
+
+  // copy selection
+  logic                pkt_in_valid;
+  logic [TAG_W-1:0]    pkt_in_tag;
+  logic [DESC_W-1:0]   pkt_in_desc;
+  logic [CL-1:0]       mem_in_valid;
+  logic [CL*EP_W-1:0]  mem_in_ep;
+  logic [CL*TAG_W-1:0] mem_in_tag;
+
+  assign pkt_in_valid = pos_east ? w_pkt_valid : e_pkt_valid;
+  assign pkt_in_tag = pos_east ? w_pkt_tag : e_pkt_tag;
+  assign pkt_in_desc = pos_east ? w_pkt_desc : e_pkt_desc;
+  assign mem_in_valid = pos_east ? w_mem_valid : e_mem_valid;
+  assign mem_in_ep = pos_east ? w_mem_ep : e_mem_ep;
+  assign mem_in_tag = pos_east ? w_mem_tag : e_mem_tag;
+  assign drop_ready = pos_east ? w_drop_ready : e_drop_ready;
+
+  // table bus station
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      tbl_valid <= 1'b0;
+    end else begin
+      tbl_valid <= pos_east ? w_tbl_valid : e_tbl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tbl_write <= pos_east ? w_tbl_write : e_tbl_write;
+    tbl_cfg <= pos_east ? w_tbl_cfg : e_tbl_cfg;
+    tbl_read_sel <= pos_east ? w_tbl_read_sel : e_tbl_read_sel;
+    tbl_addr <= pos_east ? w_tbl_addr : e_tbl_addr;
+    tbl_wdata <= pos_east ? w_tbl_wdata : e_tbl_wdata;
+    tbl_flip <= pos_east ? w_tbl_flip : e_tbl_flip;
+  end
+
+  // descriptor station
+  desc_t pkt_desc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      src_valid <= 1'b0;
+    end else begin
+      src_valid <= pkt_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    src_tag <= pkt_in_tag;
+    pkt_desc <= pkt_in_desc;
+  end
+
+  assign src_ep = pkt_desc.src_ep;
+
+  // descriptor table
+  pkt_fields_t           table_pkt    [NUM_TAGS];
+  logic [EP_W-1:0]       table_src_ep [NUM_TAGS];
+  src_fields_t           table_src    [NUM_TAGS];
+  logic [NUM_TAGS-1:0]   src_ready;
+  logic [NUM_TAGS-1:0]   src_ready_next;
+
+  always_comb begin
+    src_ready_next = src_ready;
+    if (src_done_valid) begin
+      src_ready_next[src_done_tag] = 1'b1;
+    end
+    if (src_valid) begin
+      src_ready_next[src_tag] = src_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      src_ready <= '1;
+    end else begin
+      src_ready <= src_ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (src_valid) begin
+      table_pkt[src_tag].evpn_label <= pkt_desc.evpn_label;
+      table_pkt[src_tag].length <= pkt_desc.length;
+      table_pkt[src_tag].head_cell <= pkt_desc.head_cell;
+      table_pkt[src_tag].vni <= pkt_desc.vni;
+      table_pkt[src_tag].ctx <= pkt_desc.ctx;
+      table_src_ep[src_tag] <= pkt_desc.src_ep;
+    end
+    if (src_done_valid) begin
+      table_src[src_done_tag] <= src_done_fields;
+    end
+    if (src_valid && src_hit) begin
+      table_src[src_tag] <= src_hit_fields;
+    end
+  end
+
+  // member station, one queue per lane
+  logic [EP_W-1:0]          station_ep   [CL][STATION_DEPTH];
+  logic [TAG_W-1:0]         station_tag  [CL][STATION_DEPTH];
+  logic [STATION_DEPTH-1:0] station_held [CL];
+  logic [STATION_PTR_W-1:0] station_head [CL];
+  logic [STATION_PTR_W-1:0] station_tail [CL];
+  logic [STATION_PTR_W:0]   station_count [CL];
+  logic [STATION_PTR_W:0]   station_count_next [CL];
+  logic [STATION_DEPTH-1:0] station_held_next [CL];
+  logic [TAG_W-1:0]         head_tag [CL];
+
+  always_comb begin
+    for (int j = 0; j < CL; j++) begin
+      head_tag[j] = station_tag[j][station_head[j]];
+      mem_valid[j] = station_count[j] != '0 && src_ready[head_tag[j]];
+      mem_member[j].pkt = table_pkt[head_tag[j]];
+      mem_member[j].src = table_src[head_tag[j]];
+      mem_member[j].ep = station_ep[j][station_head[j]];
+      mem_member[j].same_ep = station_ep[j][station_head[j]] == table_src_ep[head_tag[j]];
+
+      station_held_next[j] = station_held[j];
+      if (mem_accept[j]) begin
+        station_held_next[j][station_head[j]] = 1'b0;
+      end
+      if (mem_in_valid[j]) begin
+        station_held_next[j][station_tail[j]] = 1'b1;
+      end
+      station_count_next[j] = station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j])
+                              - (STATION_PTR_W+1)'(mem_accept[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int j = 0; j < CL; j++) begin
+        station_head[j] <= '0;
+        station_tail[j] <= '0;
+        station_count[j] <= '0;
+        station_held[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < CL; j++) begin
+        if (mem_in_valid[j]) begin
+          station_tail[j] <= station_tail[j] + 1'b1;
+        end
+        if (mem_accept[j]) begin
+          station_head[j] <= station_head[j] + 1'b1;
+        end
+        station_count[j] <= station_count_next[j];
+        station_held[j] <= station_held_next[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CL; j++) begin
+      if (mem_in_valid[j]) begin
+        station_ep[j][station_tail[j]] <= mem_in_ep[EP_W*j +: EP_W];
+        station_tag[j][station_tail[j]] <= mem_in_tag[TAG_W*j +: TAG_W];
+      end
+    end
+  end
+
+  // ready leaves room for one more member on every lane after the round trip
+  logic                mem_ready_next;
+  logic [NUM_TAGS-1:0] tag_busy_next;
+
+  always_comb begin
+    mem_ready_next = 1'b1;
+    for (int j = 0; j < CL; j++) begin
+      if (station_count_next[j] > (STATION_PTR_W+1)'(STATION_DEPTH - 1)) begin
+        mem_ready_next = 1'b0;
+      end
+    end
+
+    tag_busy_next = ~src_ready_next;
+    if (pkt_in_valid) begin
+      tag_busy_next[pkt_in_tag] = 1'b1;
+    end
+    for (int j = 0; j < CL; j++) begin
+      for (int q = 0; q < STATION_DEPTH; q++) begin
+        if (station_held_next[j][q]) begin
+          if (mem_in_valid[j] && station_tail[j] == STATION_PTR_W'(q)) begin
+            tag_busy_next[mem_in_tag[TAG_W*j +: TAG_W]] = 1'b1;
+          end else begin
+            tag_busy_next[station_tag[j][q]] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      mem_ready <= 1'b0;
+      mem_tag_busy <= '0;
+    end else begin
+      mem_ready <= mem_ready_next;
+      mem_tag_busy <= tag_busy_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,85 @@
+package ire_slice_pkg;
+
+  import ire_pkg::*;
+
+  // slice sizes
+  localparam int CL = COPY_LANES;
+  localparam int BANKS = 8;
+  localparam int READS = 2 * COPY_LANES;
+  localparam int READ_LANES = READS + 1;
+  localparam int SOURCE_LANE = READS;
+  localparam int CACHE_ENTRIES = 8;
+  localparam int ROB_DEPTH = 8;
+  localparam int STATION_DEPTH = 4;
+  localparam int BANK_QUEUE_DEPTH = (COPY_LANES > 2) ? 8 : 4;
+  localparam int COPY_DEPTH = 64;
+  localparam int COPY_WAIT_LIMIT = 64;
+  localparam int DROP_ENTRIES = COPY_LANES + 2;
+  localparam int LANE_W = (COPY_LANES > 1) ? $clog2(COPY_LANES) : 1;
+  localparam int ROB_INDEX_W = $clog2(ROB_DEPTH);
+  localparam int OWNER_W = LANE_W + ROB_INDEX_W;
+  localparam int COPY_WORD_W = 256;
+
+  // packet fields attached to every member
+  typedef struct packed {
+    logic [LABEL_W-1:0] evpn_label;
+    logic [LEN_W-1:0]   length;
+    logic [CELL_W-1:0]  head_cell;
+    logic [VNI_W-1:0]   vni;
+    logic [CTX_W-1:0]   ctx;
+  } pkt_fields_t;
+
+  // source entry fields attached to every member
+  typedef struct packed {
+    logic               uncorrectable;
+    logic [LABEL_W-1:0] esi_label;
+    logic [SHG_W-1:0]   shg;
+  } src_fields_t;
+
+  typedef struct packed {
+    pkt_fields_t     pkt;
+    src_fields_t     src;
+    logic            same_ep;
+    logic [EP_W-1:0] ep;
+  } member_t;
+
+  // what the header stage needs, stored in the copy queue
+  typedef struct packed {
+    logic [LABEL_W-1:0] evpn_label;
+    logic [LABEL_W-1:0] esi_label;
+    logic [VNI_W-1:0]   vni;
+    logic [CTX_W-1:0]   ctx;
+    logic [CELL_W-1:0]  head_cell;
+    logic [LEN_W-1:0]   length;
+    logic [EP_W-1:0]    endpoint;
+    logic [PORT_W-1:0]  egress_port;
+    logic               mpls;
+    logic [47:0]        nexthop_mac;
+    logic [31:0]        remote_ip;
+  } copy_t;
+
+  // ones' complement sum of four words; the carry out of bit 15 wraps into bit 0
+  function automatic logic [15:0] ones_sum4(
+    input logic [15:0] a,
+    input logic [15:0] b,
+    input logic [15:0] c,
+    input logic [15:0] d
+  );
+    logic [15:0] sum_1;
+    logic [15:0] carry_1;
+    logic [15:0] sum_2;
+    logic [15:0] carry_2;
+    logic [16:0] total;
+    logic [16:0] total_plus;
+    sum_1 = a ^ b ^ c;
+    carry_1 = (a & b) | (a & c) | (b & c);
+    carry_1 = {carry_1[14:0], carry_1[15]};
+    sum_2 = sum_1 ^ carry_1 ^ d;
+    carry_2 = (sum_1 & carry_1) | (sum_1 & d) | (carry_1 & d);
+    carry_2 = {carry_2[14:0], carry_2[15]};
+    total = {1'b0, sum_2} + {1'b0, carry_2};
+    total_plus = {1'b0, sum_2} + {1'b0, carry_2} + 17'd1;
+    return total[16] ? total_plus[15:0] : total[15:0];
+  endfunction
+
+endpackage
