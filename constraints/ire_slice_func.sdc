@@ -7,5 +7,6 @@ set_case_analysis 0 [get_ports scan_en]
 # mission mode: see scan_en
 set_case_analysis 0 [get_ports scan_mode]
 
-set scan_port_delay ""
+# scan ports carry no test data in this mode
+set scan_port_delay 300
 source [file join [file dirname [info script]] ire_slice_ports.sdc]

@@ -7,6 +7,6 @@ set_case_analysis 1 [get_ports scan_en]
 # scan shift: the reset synchronizers hold their outputs released, so shift is not disturbed by rst_n
 set_case_analysis 1 [get_ports scan_mode]
 
-# the tester's scan ports take 3.0 ns of the shift period outside the slice
-set scan_port_delay 3000
+# the tester's 3.0 ns and the top's wire to the south edge
+set scan_port_delay 3200
 source [file join [file dirname [info script]] ire_slice_ports.sdc]
