@@ -1,0 +1,47 @@
+include = "signoff/ire_slice.limits.toml"
+design = "designs/ire_slice.json"
+
+[files]
+synth = "build/ire_slice/synth.v"
+def = "build/ire_slice/route.def"
+gds = "build/ire_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ire_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ire_slice_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# the bench runs the whole engine, so its memories need their models too
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the chains are stitched after the first global placement"
