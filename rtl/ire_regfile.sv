@@ -29,7 +29,6 @@ module ire_regfile
   output logic                      irq_level,
 
   // events
-  input  logic                      sweep_busy,
   input  logic [3:0]                ev_underflow,
   input  logic                      ev_init_nonzero,
   input  logic [1:0]                ev_release,
@@ -95,7 +94,7 @@ module ire_regfile
 
   logic        start;
 
-  assign start = (access_state == ACCESS_IDLE) && reg_req && axi_rst_sync_n && !sweep_busy;
+  assign start = (access_state == ACCESS_IDLE) && reg_req && axi_rst_sync_n;
 
   // stage 1: capture and decode
   always_ff @(posedge clk) begin
