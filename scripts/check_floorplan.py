@@ -165,7 +165,7 @@ def check(design, settings, sizes, problems):
     margin = float(settings["core_margin"])
     core_area = (die_width - 2 * margin) * (die_height - 2 * margin)
 
-    # utilization: standard cells over the core without the macros
+    # utilization: standard cells over the core without the macros and their keep-outs
     cell_area = 0.0
     macro_area = 0.0
     macros = {}
@@ -178,14 +178,15 @@ def check(design, settings, sizes, problems):
         if component["place"] is None:
             problems.append(f"{name} is not placed")
         if master in (settings["endpoint_master"], settings["copy_queue_master"]):
-            macro_area += width * height
+            keep_out = 2 * float(settings["macro_halo"])
+            macro_area += (width + keep_out) * (height + keep_out)
             macros[name] = component
         else:
             cell_area += width * height
     target = float(settings["core_utilization"])
     tolerance = float(settings["utilization_tolerance"])
     utilization = cell_area / (core_area - macro_area)
-    print(f"utilization {utilization:.3f} (cells {cell_area:.1f} um2, core {core_area:.1f} um2, macros {macro_area:.1f} um2)")
+    print(f"utilization {utilization:.3f} (cells {cell_area:.1f} um2, core {core_area:.1f} um2, macros with keep-outs {macro_area:.1f} um2)")
     if abs(utilization - target) > tolerance:
         problems.append(f"utilization {utilization:.3f} is not within {tolerance} of {target}")
 

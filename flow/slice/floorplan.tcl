@@ -12,13 +12,15 @@ set block [ord::get_db_block]
 set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# measured area, with every flop counted as its scan twin
+# measured area, with every flop counted as its scan twin; a macro takes its keep-out from the rows too
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [master_area $master]}]
+        set width [expr {[$master getWidth] / double($dbu) + 2 * $macro_halo}]
+        set height [expr {[$master getHeight] / double($dbu) + 2 * $macro_halo}]
+        set macro_area [expr {$macro_area + $width * $height}]
         continue
     }
     set twin [scan_twin $master]
@@ -26,7 +28,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 set core_area [expr {$cell_area / $core_utilization + $macro_area}]
-puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.1f $core_area] um2"
+puts "floorplan: cells [format %.1f $cell_area] um2, macros with keep-outs [format %.1f $macro_area] um2, core [format %.1f $core_area] um2"
 
 # the top's plan fixes the slice's proportions, the pins its least height
 set ports [lmap term [$block getBTerms] { $term getName }]
@@ -48,7 +50,7 @@ set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_widt
 set bank_lef [[ord::get_db] findMaster $endpoint_master]
 set queue_lef [[ord::get_db] findMaster $copy_queue_master]
 set macro_columns [expr {$west_band + 2 * (2 * [$bank_lef getWidth] / double($dbu) + $pair_channel) \
-    + 3 * (2 * $macro_halo + $pair_gap) + $header_gap + [$queue_lef getWidth] / double($dbu) + $east_band}]
+    + 2 * $macro_halo + $pair_gap + 2 * $macro_halo + $header_gap + [$queue_lef getWidth] / double($dbu) + $east_band}]
 if {$core_width < $macro_columns} {
     puts "floorplan: the macros need [format %.1f $macro_columns] um of width, more than the cells' [format %.1f $core_width] um"
     set core_width [expr {ceil($macro_columns / $site_width) * $site_width}]

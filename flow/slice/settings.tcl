@@ -33,10 +33,10 @@ set tap_distance 25
 
 # floorplan shape: height over width, from the top's plan of 172 x 224 um a slice
 set slice_aspect 1.30
-set west_band 12.0
+set west_band 8.0
 set north_band 3.0
 set east_band 6.0
 set pair_gap 4.0
-set header_gap 12.0
+set header_gap 4.0
 set south_pin_spacing 1.0
 set scan_band 5.4
