@@ -301,7 +301,6 @@ module ire_request_path_tb;
   int    slice_desc_hold [NUM_SLICES][NUM_TAGS];
   held_t held [$];
   int    hold_max = 4;
-  logic [NUM_SLICES-1:0] ready_before = '1;
   int    ready_percent = 100;
 
   always @(posedge clk) begin
@@ -342,6 +341,7 @@ module ire_request_path_tb;
           slice_pkt_time[s][pkt_tag] = cycle;
           slice_desc_hold[s][pkt_tag] = $urandom_range(hold_max, 0);
         end
+        pkt_time[int'(pkt_desc.ctx)] = cycle;
         if (!expected.exists(int'(pkt_desc.ctx))) fail($sformatf("descriptor for unknown ctx %0d", pkt_desc.ctx));
       end
 
@@ -356,9 +356,10 @@ module ire_request_path_tb;
           t = int'(mem_tag[k*TAG_W +: TAG_W]);
           c = slice_ctx[s][t];
           members_total++;
-          if (!ready_before[s]) fail($sformatf("member on lane %0d while slice %0d was not ready", k, s));
+          if (!first_member_time.exists(c)) first_member_time[c] = cycle;
+          if (!mem_ready[s]) fail($sformatf("member on lane %0d while slice %0d was not ready", k, s));
           if (cycle - slice_pkt_time[s][t] < 2) fail($sformatf("member of tag %0d less than two cycles after its descriptor", t));
-          if (!init_time.exists(c) || cycle - init_time[c] < 2) fail($sformatf("member of ctx %0d before its init was accepted", c));
+          if (!init_time.exists(c) || cycle - init_time[c] < 1) fail($sformatf("member of ctx %0d before its init was accepted", c));
           h.ep = int'(mem_ep[k*EP_W +: EP_W]);
           h.tag = t;
           h.slice = s;
@@ -389,7 +390,6 @@ module ire_request_path_tb;
   always @(posedge clk) begin
     logic [NUM_SLICES-1:0] next_ready;
     for (int s = 0; s < NUM_SLICES; s++) next_ready[s] = ($urandom_range(99, 0) < ready_percent);
-    ready_before <= mem_ready;
     mem_ready <= next_ready;
     init_ready <= ($urandom_range(99, 0) < init_percent);
     corr_ready <= ($urandom_range(99, 0) < init_percent);
@@ -399,9 +399,14 @@ module ire_request_path_tb;
   req_t pending_req [REQ_PORTS][$];
   int   next_ctx = 0;
 
+  int accept_time [int];
+  int pkt_time [int];
+  int first_member_time [int];
+
   always @(posedge clk) begin
     for (int p = 0; p < REQ_PORTS; p++) begin
       if (req_valid[p] && req_ready[p]) begin
+        accept_time[int'(req_data[p].ctx)] = cycle;
         void'(pending_req[p].pop_front());
       end
       req_valid[p] <= rst_sync_n && (pending_req[p].size() > 0);
@@ -599,7 +604,16 @@ module ire_request_path_tb;
     check_read(1, 18, nodes_model[18]);
     check_read(0, BD_WIDE, NODE_DATA_W'(heads_model[BD_WIDE]));
 
+    // Uncontended request: the queue takes it in cycle 1, the descriptor goes
+    // to the slices in cycle 4 and the first members in cycle 6.
     cfg_enable <= 1'b1;
+    send(0, BD_EIGHT);
+    drain(200);
+    if (pkt_time[next_ctx - 1] - accept_time[next_ctx - 1] != 3) fail($sformatf("descriptor %0d cycles after the queue", pkt_time[next_ctx - 1] - accept_time[next_ctx - 1]));
+    if (first_member_time[next_ctx - 1] - accept_time[next_ctx - 1] != 5) fail($sformatf("first member %0d cycles after the queue", first_member_time[next_ctx - 1] - accept_time[next_ctx - 1]));
+    $display("latency: descriptor in cycle %0d, first members in cycle %0d", pkt_time[next_ctx - 1] - accept_time[next_ctx - 1] + 1, first_member_time[next_ctx - 1] - accept_time[next_ctx - 1] + 1);
+    check_all("uncontended request");
+
     for (int bd = BD_ONE; bd <= BD_SIXTEEN; bd++) send(bd % REQ_PORTS, bd);
     drain(5000);
     check_all("directed, one request each");
