@@ -108,7 +108,6 @@ module ire_dealer
 
   logic [LANES-1:0]     lane_open;
   logic [LANES-1:0]     lane_take;
-  logic [LANE_W:0]      lane_rank [LANES];
   logic [LANE_W:0]      open_count;
   logic [HELD_W-1:0]    dealt;
   logic [HELD_W-1:0]    kept;
@@ -209,8 +208,8 @@ module ire_dealer
   always_comb begin
     mem_valid = valid_by_ready[mem_ready];
     for (int k = 0; k < LANES; k++) begin
-      mem_ep[k * EP_W +: EP_W] = held_ep[rank_by_ready[mem_ready][k]];
-      mem_tag[k * TAG_W +: TAG_W] = held_tag[rank_by_ready[mem_ready][k]];
+      mem_ep[k * EP_W +: EP_W] = held_ep[HELD_W'(rank_by_ready[mem_ready][k])];
+      mem_tag[k * TAG_W +: TAG_W] = held_tag[HELD_W'(rank_by_ready[mem_ready][k])];
     end
     pointer_next = pointer_by_ready[mem_ready];
     dealt = dealt_by_ready[mem_ready];
