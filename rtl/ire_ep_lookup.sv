@@ -146,7 +146,7 @@ module ire_ep_lookup
   ep_entry_t                mem_cached [CL];
   logic [2:0]               mem_bank   [CL];
   logic [ROB_INDEX_W:0]     rob_count  [CL];
-  logic [BANKS-1:0]         queue_room;
+  logic [CL-1:0]            queue_room [BANKS];
   logic [CL-1:0]            mem_push;
 
   always_comb begin
@@ -161,30 +161,43 @@ module ire_ep_lookup
       mem_hit[j] = |mem_match[j];
       mem_bank[j] = ep_bank(mem_member[j].ep);
       mem_accept[j] = mem_valid[j] && rob_count[j] != (ROB_DEPTH[ROB_INDEX_W:0])
-                      && (mem_hit[j] || queue_room[mem_bank[j]]);
+                      && (mem_hit[j] || queue_room[mem_bank[j]][j]);
       mem_push[j] = mem_accept[j] && !mem_hit[j];
     end
   end
 
-  // per-bank request queues
-  logic [EP_W-1:0]        queue_ep    [BANKS][BANK_QUEUE_DEPTH];
-  logic [OWNER_W-1:0]     queue_owner [BANKS][BANK_QUEUE_DEPTH];
-  logic [QUEUE_PTR_W-1:0] queue_head  [BANKS];
-  logic [QUEUE_PTR_W-1:0] queue_tail  [BANKS];
-  logic [QUEUE_PTR_W:0]   queue_count [BANKS];
-  logic [QUEUE_PTR_W:0]   queue_pushes [BANKS];
-  logic [QUEUE_PTR_W:0]   queue_count_next [BANKS];
+  // request queues, one per bank and lane, so that a lane's entry goes to its tail without looking at the others
+  logic [EP_W-1:0]        queue_ep    [BANKS][CL][BANK_QUEUE_DEPTH];
+  logic [ROB_INDEX_W-1:0] queue_index [BANKS][CL][BANK_QUEUE_DEPTH];
+  logic [QUEUE_PTR_W-1:0] queue_head  [BANKS][CL];
+  logic [QUEUE_PTR_W-1:0] queue_tail  [BANKS][CL];
+  logic [QUEUE_PTR_W:0]   queue_count [BANKS][CL];
   logic [ROB_INDEX_W-1:0] rob_tail    [CL];
 
   // issue: table command, then source read, then up to READS member reads
-  logic [BANKS-1:0] mem_request;
-  logic [3:0]       request_position [BANKS];
-  logic [BANKS-1:0] mem_grant;
-  logic [BANKS-1:0] read_lane_oh [READS];
+  logic [LANE_W-1:0]      queue_turn  [BANKS];
+  logic [LANE_W-1:0]      queue_pick  [BANKS];
+  logic [EP_W-1:0]        pick_ep     [BANKS];
+  logic [OWNER_W-1:0]     pick_owner  [BANKS];
+  logic [BANKS-1:0]       mem_request;
+  logic [3:0]             request_position [BANKS];
+  logic [BANKS-1:0]       mem_grant;
+  logic [BANKS-1:0]       read_lane_oh [READS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      mem_request[b] = queue_count[b] != '0 && !tbl_bank_oh[b];
+      queue_pick[b] = queue_turn[b];
+      mem_request[b] = 1'b0;
+      for (int step = CL - 1; step >= 0; step--) begin
+        for (int j = 0; j < CL; j++) begin
+          if (int'(queue_turn[b]) == (j + CL - step) % CL && queue_count[b][j] != '0) begin
+            queue_pick[b] = LANE_W'(j);
+            mem_request[b] = !tbl_bank_oh[b];
+          end
+        end
+      end
+      pick_ep[b] = queue_ep[b][queue_pick[b]][queue_head[b][queue_pick[b]]];
+      pick_owner[b] = {queue_pick[b], queue_index[b][queue_pick[b]][queue_head[b][queue_pick[b]]]};
     end
     request_position[0] = '0;
     for (int b = 1; b < BANKS; b++) begin
@@ -200,56 +213,57 @@ module ire_ep_lookup
     end
   end
 
+  logic [CL-1:0]          queue_push [BANKS];
+  logic [CL-1:0]          queue_pop  [BANKS];
+  logic [QUEUE_PTR_W:0]   queue_count_next [BANKS][CL];
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      queue_pushes[b] = '0;
       for (int j = 0; j < CL; j++) begin
-        if (mem_push[j] && mem_bank[j] == 3'(b)) begin
-          queue_pushes[b] = queue_pushes[b] + 1'b1;
-        end
+        queue_push[b][j] = mem_push[j] && mem_bank[j] == 3'(b);
+        queue_pop[b][j] = mem_grant[b] && queue_pick[b] == LANE_W'(j);
+        queue_count_next[b][j] = queue_count[b][j] + (QUEUE_PTR_W+1)'(queue_push[b][j])
+                                 - (QUEUE_PTR_W+1)'(queue_pop[b][j]);
       end
-      queue_count_next[b] = queue_count[b] + queue_pushes[b] - (QUEUE_PTR_W+1)'(mem_grant[b]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       for (int b = 0; b < BANKS; b++) begin
-        queue_head[b] <= '0;
-        queue_tail[b] <= '0;
-        queue_count[b] <= '0;
+        queue_turn[b] <= '0;
+        for (int j = 0; j < CL; j++) begin
+          queue_head[b][j] <= '0;
+          queue_tail[b][j] <= '0;
+          queue_count[b][j] <= '0;
+          queue_room[b][j] <= 1'b1;
+        end
       end
-      queue_room <= '1;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        queue_tail[b] <= queue_tail[b] + QUEUE_PTR_W'(queue_pushes[b]);
         if (mem_grant[b]) begin
-          queue_head[b] <= queue_head[b] + 1'b1;
+          queue_turn[b] <= (int'(queue_pick[b]) == CL - 1) ? '0 : queue_pick[b] + 1'b1;
         end
-        queue_count[b] <= queue_count_next[b];
-        queue_room[b] <= queue_count_next[b] <= (QUEUE_PTR_W+1)'(BANK_QUEUE_DEPTH - CL);
-      end
-    end
-  end
-
-  logic [QUEUE_PTR_W-1:0] push_slot [CL];
-
-  always_comb begin
-    for (int j = 0; j < CL; j++) begin
-      push_slot[j] = queue_tail[mem_bank[j]];
-      for (int i = 0; i < j; i++) begin
-        if (mem_push[i] && mem_bank[i] == mem_bank[j]) begin
-          push_slot[j] = push_slot[j] + 1'b1;
+        for (int j = 0; j < CL; j++) begin
+          if (queue_push[b][j]) begin
+            queue_tail[b][j] <= queue_tail[b][j] + 1'b1;
+          end
+          if (queue_pop[b][j]) begin
+            queue_head[b][j] <= queue_head[b][j] + 1'b1;
+          end
+          queue_count[b][j] <= queue_count_next[b][j];
+          queue_room[b][j] <= queue_count_next[b][j] < (QUEUE_PTR_W+1)'(BANK_QUEUE_DEPTH);
         end
       end
     end
   end
 
+  // the tail slot is free, so it is written every cycle and counts only once the tail moves
   always_ff @(posedge clk) begin
     for (int j = 0; j < CL; j++) begin
-      if (mem_push[j]) begin
-        queue_ep[mem_bank[j]][push_slot[j]] <= mem_member[j].ep;
-        queue_owner[mem_bank[j]][push_slot[j]] <= {LANE_W'(j), rob_tail[j]};
+      if (queue_room[mem_bank[j]][j]) begin
+        queue_ep[mem_bank[j]][j][queue_tail[mem_bank[j]][j]] <= mem_member[j].ep;
+        queue_index[mem_bank[j]][j][queue_tail[mem_bank[j]][j]] <= rob_tail[j];
       end
     end
   end
@@ -272,7 +286,7 @@ module ire_ep_lookup
       end else if (src_issue_oh[b]) begin
         bank_address[b] = ep_row(src_read_ep);
       end else begin
-        bank_address[b] = ep_row(queue_ep[b][queue_head[b]]);
+        bank_address[b] = ep_row(pick_ep[b]);
       end
     end
   end
@@ -314,8 +328,8 @@ module ire_ep_lookup
       grant_owner[k] = '0;
       for (int b = 0; b < BANKS; b++) begin
         if (read_lane_oh[k][b]) begin
-          grant_ep[k] = grant_ep[k] | queue_ep[b][queue_head[b]];
-          grant_owner[k] = grant_owner[k] | queue_owner[b][queue_head[b]];
+          grant_ep[k] = grant_ep[k] | pick_ep[b];
+          grant_owner[k] = grant_owner[k] | pick_owner[b];
         end
       end
     end
@@ -341,6 +355,18 @@ module ire_ep_lookup
   logic [EP_W-1:0]       data_ep       [READ_LANES];
   logic [OWNER_W-1:0]    data_owner    [READ_LANES];
   logic [READ_LANES-1:0] data_stale;
+  logic [READ_LANES-1:0] data_held;
+  logic [READ_LANES-1:0] read_held;
+
+  // an entry already cached is not filled twice; a copy filled in the same cycle is harmless, as both hold one word
+  always_comb begin
+    for (int k = 0; k < READ_LANES; k++) begin
+      read_held[k] = 1'b0;
+      for (int e = 0; e < CACHE_ENTRIES; e++) begin
+        read_held[k] = read_held[k] || (cache_valid[e] && cache_ep[e] == read_ep[k]);
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < READ_LANES; k++) begin
@@ -383,6 +409,7 @@ module ire_ep_lookup
       data_ep[k] <= read_ep[k];
       data_owner[k] <= read_owner[k];
       data_stale[k] <= tbl_ep_write && tbl_addr == read_ep[k];
+      data_held[k] <= read_held[k];
     end
   end
 
@@ -422,23 +449,17 @@ module ire_ep_lookup
   assign src_done_fields.esi_label = fixed_entry[SOURCE_LANE].esi_label;
   assign src_done_fields.shg = fixed_entry[SOURCE_LANE].shg;
 
-  // cache fill from corrected reads, skipping stale words and entries already held
+  // cache fill from corrected reads, skipping stale words
   logic [READ_LANES-1:0] fill;
   logic [2:0]            fill_slot [READ_LANES];
   logic [2:0]            fill_pointer;
   logic [2:0]            fill_pointer_next;
 
-  logic [READ_LANES-1:0] fill_held;
-
   always_comb begin
     fill_pointer_next = fill_pointer;
     for (int k = 0; k < READ_LANES; k++) begin
-      fill_held[k] = 1'b0;
-      for (int e = 0; e < CACHE_ENTRIES; e++) begin
-        fill_held[k] = fill_held[k] || (cache_valid[e] && cache_ep[e] == data_ep[k]);
-      end
       fill[k] = data_valid[k] && !fixed_double[k] && !data_stale[k]
-                && !(tbl_ep_write && tbl_addr == data_ep[k]) && !fill_held[k];
+                && !(tbl_ep_write && tbl_addr == data_ep[k]) && !data_held[k];
       fill_slot[k] = fill_pointer_next;
       fill_pointer_next = fill_pointer_next + 3'(fill[k]);
     end
@@ -520,7 +541,7 @@ module ire_ep_lookup
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < CL; j++) begin
-      if (mem_accept[j]) begin
+      if (rob_count[j] != (ROB_DEPTH[ROB_INDEX_W:0])) begin
         rob_member[j][rob_tail[j]] <= mem_member[j];
         rob_entry[j][rob_tail[j]] <= mem_cached[j];
         rob_uncorrectable[j][rob_tail[j]] <= 1'b0;

@@ -89,6 +89,14 @@ module ire_slice
 
   assign scan_out = '0;
 
+  // The strap is registered before it steers anything, which keeps it off every timed path. It is constant, so its
+  // flop needs no reset.
+  logic east;
+
+  always_ff @(posedge clk) begin
+    east <= pos_east;
+  end
+
   // spine inputs, descriptor and member stations
   logic                  drop_ready;
   logic                  tbl_valid;
@@ -115,7 +123,7 @@ module ire_slice
   ire_slice_input u_input (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
-    .pos_east        (pos_east),
+    .pos_east        (east),
     .w_pkt_valid     (w_pkt_valid),
     .w_pkt_tag       (w_pkt_tag),
     .w_pkt_desc      (w_pkt_desc),
@@ -303,7 +311,7 @@ module ire_slice
   logic [CL-1:0] ft_out_valid;
   logic          ft_live;
 
-  assign ft_live = pos_east && rst_gate_n;
+  assign ft_live = east && rst_gate_n;
 
   ire_feedthrough #(
     .LANES (CL),
@@ -311,7 +319,7 @@ module ire_slice
   ) u_record_feedthrough (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
-    .enable     (pos_east),
+    .enable     (east),
     .scan_en    (scan_en),
     .in_valid   (ftin_valid & {CL{ft_live}}),
     .in_ready   (ft_in_ready),
@@ -329,7 +337,7 @@ module ire_slice
   logic [1:0] rq_out_valid;
   logic       rq_live;
 
-  assign rq_live = !pos_east && rst_gate_n;
+  assign rq_live = !east && rst_gate_n;
 
   ire_feedthrough #(
     .LANES (2),
@@ -337,7 +345,7 @@ module ire_slice
   ) u_request_feedthrough (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
-    .enable     (!pos_east),
+    .enable     (!east),
     .scan_en    (scan_en),
     .in_valid   (rqin_valid & {2{rq_live}}),
     .in_ready   (rq_in_ready),

@@ -221,14 +221,15 @@ module ire_slice_input
     end
   end
 
-  // ready leaves room for one more member on every lane after the round trip
+  // Ready leaves room for one more member on every lane after the round trip. Ready and busy leave out this cycle's
+  // departures, which keeps the allocation off their paths and errs on the safe side by one cycle.
   logic                mem_ready_next;
   logic [NUM_TAGS-1:0] tag_busy_next;
 
   always_comb begin
     mem_ready_next = 1'b1;
     for (int j = 0; j < CL; j++) begin
-      if (station_count_next[j] > (STATION_PTR_W+1)'(STATION_DEPTH - 1)) begin
+      if (station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j]) > (STATION_PTR_W+1)'(STATION_DEPTH - 1)) begin
         mem_ready_next = 1'b0;
       end
     end
@@ -238,13 +239,12 @@ module ire_slice_input
       tag_busy_next[pkt_in_tag] = 1'b1;
     end
     for (int j = 0; j < CL; j++) begin
+      if (mem_in_valid[j]) begin
+        tag_busy_next[mem_in_tag[TAG_W*j +: TAG_W]] = 1'b1;
+      end
       for (int q = 0; q < STATION_DEPTH; q++) begin
-        if (station_held_next[j][q]) begin
-          if (mem_in_valid[j] && station_tail[j] == STATION_PTR_W'(q)) begin
-            tag_busy_next[mem_in_tag[TAG_W*j +: TAG_W]] = 1'b1;
-          end else begin
-            tag_busy_next[station_tag[j][q]] = 1'b1;
-          end
+        if (station_held[j][q]) begin
+          tag_busy_next[station_tag[j][q]] = 1'b1;
         end
       end
     end
