@@ -39,7 +39,7 @@ module ire_refcount
   localparam int RF_W = 64;
   localparam int BATCH_SLOTS = 5;
   localparam int BATCH_COUNT_W = 3;
-  localparam int SUM_W = 4;
+  localparam int SUM_W = 3;
   localparam int PAIRS = DONE_LANES * (DONE_LANES - 1) / 2;
   localparam int MISC_LANES = NUM_SLICES + 1;
   localparam int ADDR_W = WORD_W + BYTE_W;
@@ -147,7 +147,7 @@ module ire_refcount
   assign corr_held_ready = misc_take[0];
   assign drop_ready = misc_take[MISC_LANES-1:1];
 
-  // done batch: combine returns of one context
+  // done batch: combine returns of one context, keeping the count less one
 
   logic [CTX_W-1:0]      batch_ctx [DONE_LANES];
   logic [PAIRS-1:0]      batch_same_ctx;
@@ -167,7 +167,7 @@ module ire_refcount
     end
     for (int i = 0; i < DONE_LANES; i++) begin
       batch_keep[i] = done_valid[i];
-      batch_sum[i] = SUM_W'(1);
+      batch_sum[i] = '0;
       for (int j = 0; j < i; j++) begin
         if (done_valid[j] && batch_same_ctx[pair_index(i, j)]) begin
           batch_keep[i] = 1'b0;
@@ -266,15 +266,22 @@ module ire_refcount
     end
   end
 
-  // Corrections and drops take priority over the done pool on alternate cycles,
-  // so that neither starves the other in a bank that both keep busy.
-  logic misc_first;
+  // A correction or drop that has waited a cycle takes priority over the done
+  // pool on alternate cycles, so that neither starves the other in a bank that
+  // both keep busy. The waiting flags are registers to keep the drop lanes off
+  // the path to done_ready. A lane that waits stays valid, so a flag implies a
+  // request.
+  logic             misc_first;
+  logic [BANKS-1:0] misc_waiting;
+  logic [BANKS-1:0] misc_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       misc_first <= 1'b0;
+      misc_waiting <= '0;
     end else begin
       misc_first <= !misc_first;
+      misc_waiting <= misc_has & ~misc_taken;
     end
   end
 
@@ -287,6 +294,7 @@ module ire_refcount
   logic [BANKS-1:0]   can_issue;
   logic [BANKS-1:0]   choose_misc;
   logic [BANKS-1:0]   choose_pool;
+  logic [BANKS-1:0]   pool_open;
   logic [BANKS-1:0]   issue;
   logic [BANKS-1:0]   issue_init;
   logic [WORD_W-1:0]  issue_word [BANKS];
@@ -306,9 +314,11 @@ module ire_refcount
       init_hit[b] = init_held[0] && init_held_ctx[0][BANK_W-1:0] == BANK_W'(b);
       init_wait[b] = init_held[1] && init_held_ctx[1][BANK_W-1:0] == BANK_W'(b);
       can_issue[b] = !sweep_busy && (release_held[b] == 2'd0 || (release_held[b] == 2'd1 && !pending[b]));
-      choose_misc[b] = !init_hit[b] && !init_wait[b] && misc_has[b] && (misc_first || !pool_has[b]);
-      choose_pool[b] = !init_hit[b] && !init_wait[b] && pool_has[b] && !(misc_first && misc_has[b]);
+      choose_misc[b] = !init_hit[b] && !init_wait[b] && misc_has[b] && ((misc_first && misc_waiting[b]) || !pool_has[b]);
+      pool_open[b] = can_issue[b] && !init_hit[b] && !init_wait[b] && !(misc_first && misc_waiting[b]);
+      choose_pool[b] = pool_has[b] && pool_open[b];
       issue[b] = can_issue[b] && (init_hit[b] || choose_misc[b] || choose_pool[b]);
+      misc_taken[b] = can_issue[b] && choose_misc[b];
       issue_init[b] = init_hit[b];
     end
   end
@@ -349,7 +359,7 @@ module ire_refcount
       end else begin
         issue_word[b] = pool_word[b];
         issue_byte[b] = pool_byte[b];
-        issue_count[b] = COUNT_W'(pool_sum[b]);
+        issue_count[b] = COUNT_W'(pool_sum[b]) + 1'b1;
       end
     end
   end
@@ -364,8 +374,7 @@ module ire_refcount
     end
     for (int s = 0; s < BATCH_SLOTS; s++) begin
       for (int l = 0; l < DONE_LANES; l++) begin
-        lane_take[s][l] = lane_first[s][l] && slot_wins[s][lane_bank[s][l]]
-                          && can_issue[lane_bank[s][l]] && choose_pool[lane_bank[s][l]];
+        lane_take[s][l] = lane_first[s][l] && slot_wins[s][lane_bank[s][l]] && pool_open[lane_bank[s][l]];
       end
     end
     for (int k = 0; k < MISC_LANES; k++) begin
@@ -376,10 +385,20 @@ module ire_refcount
 
   // slot bookkeeping
 
+  // The head slot holds the oldest batch and wins every bank it asks for, so its
+  // retirement is found without the age order, which is the longer path.
+  logic [BATCH_SLOTS-1:0] retire_if_head;
+
   always_comb begin
     head_retire = 1'b0;
     for (int s = 0; s < BATCH_SLOTS; s++) begin
-      if (slot_head[s] && slot_count != '0 && (lane_valid[s] & ~lane_take[s]) == '0) begin
+      retire_if_head[s] = 1'b1;
+      for (int l = 0; l < DONE_LANES; l++) begin
+        if (lane_valid[s][l] && !(lane_first[s][l] && pool_open[lane_bank[s][l]])) begin
+          retire_if_head[s] = 1'b0;
+        end
+      end
+      if (slot_head[s] && slot_count != '0 && retire_if_head[s]) begin
         head_retire = 1'b1;
       end
     end
@@ -458,8 +477,13 @@ module ire_refcount
     logic [WORD_W-1:0]  last_word;
     logic [BYTE_W-1:0]  last_byte;
     logic [COUNT_W-1:0] last_value;
+    logic               older_valid;
+    logic [WORD_W-1:0]  older_word;
+    logic [BYTE_W-1:0]  older_byte;
+    logic [COUNT_W-1:0] older_value;
     logic [RF_W-1:0]    read_data;
-    logic               forward;
+    logic               forward_last;
+    logic               forward_older;
     logic [COUNT_W-1:0] old_value;
     logic [COUNT_W-1:0] new_value;
     logic               above;
@@ -475,9 +499,11 @@ module ire_refcount
       if (!rst_sync_n) begin
         pending[b] <= 1'b0;
         last_valid <= 1'b0;
+        older_valid <= 1'b0;
       end else begin
         pending[b] <= issue[b];
         last_valid <= pending[b];
+        older_valid <= last_valid;
       end
     end
 
@@ -491,6 +517,9 @@ module ire_refcount
       last_word <= pending_word;
       last_byte <= pending_byte;
       last_value <= new_value;
+      older_word <= last_word;
+      older_byte <= last_byte;
+      older_value <= last_value;
     end
 
     ire_rf_counts u_bank (
@@ -504,10 +533,21 @@ module ire_refcount
       .write_mask    (write_mask)
     );
 
-    // The word read with the previous operation's write still holds the old
-    // count, so that count is taken from last_value instead.
-    assign forward = last_valid && last_word == pending_word && last_byte == pending_byte;
-    assign old_value = forward ? last_value : read_data[pending_byte*COUNT_W +: COUNT_W];
+    // The count is written one cycle after it is computed, to keep the macro's
+    // setup off the read path. A read therefore misses the writes of the two
+    // operations ahead of it, and their counts are forwarded, the later first.
+    assign forward_last = last_valid && last_word == pending_word && last_byte == pending_byte;
+    assign forward_older = older_valid && older_word == pending_word && older_byte == pending_byte;
+
+    always_comb begin
+      if (forward_last) begin
+        old_value = last_value;
+      end else if (forward_older) begin
+        old_value = older_value;
+      end else begin
+        old_value = read_data[pending_byte*COUNT_W +: COUNT_W];
+      end
+    end
     assign above = old_value > pending_count;
 
     always_comb begin
@@ -534,11 +574,11 @@ module ire_refcount
 
     // write port, the sweep clears whole words
     always_comb begin
-      write_enable = sweep_busy || pending[b];
-      write_address = sweep_busy ? sweep_word : pending_word;
-      write_data = sweep_busy ? '0 : {(RF_W / COUNT_W){new_value}};
+      write_enable = sweep_busy || last_valid;
+      write_address = sweep_busy ? sweep_word : last_word;
+      write_data = sweep_busy ? '0 : {(RF_W / COUNT_W){last_value}};
       write_mask = '0;
-      write_mask[pending_byte*COUNT_W +: COUNT_W] = '1;
+      write_mask[last_byte*COUNT_W +: COUNT_W] = '1;
       if (sweep_busy) begin
         write_mask = '1;
       end
