@@ -1,8 +1,8 @@
 module ire_refcount_tb;
-  import ire_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import ire_pkg::*;
 
   localparam int CONTEXTS = 1 << CTX_W;
   localparam int BANKS = 16;
