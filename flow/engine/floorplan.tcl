@@ -1,0 +1,106 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+
+read_views
+read_verilog $::env(RESULTS)/synth.v
+link_design $design_top
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+
+# die: two slices and the centre channel up the height, the square's width shared by the
+# port-buffer strips, two slices and the spine
+lassign [master_size $slice_master] slice_width slice_height
+set die [snap_down [expr {2 * $slice_height + $max_channel}] $row_height]
+set channel [expr {$die - 2 * $slice_height}]
+set spine [expr {$die - 2 * $port_strip - 2 * $slice_width}]
+puts "floorplan: slices [format %.3f $slice_width] x [format %.3f $slice_height] um, die [format %.3f $die] um square, centre channel [format %.3f $channel] um, spine [format %.3f $spine] um"
+if {$spine < $min_spine} { error "floorplan: the spine is [format %.1f $spine] um, less than $min_spine um, because the slice is too wide for its height" }
+
+initialize_floorplan -site $site_name -die_area [list 0 0 $die $die] -core_area [list 0 0 $die $die]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# slices: the north pair R0 and the south pair MX, so that every slice's south edge faces the centre channel
+set slice_x(west) $port_strip
+set slice_x(east) [snap_down [expr {$die - $port_strip - $slice_width}] $site_width]
+set slice_y(north) [expr {$die - $slice_height}]
+set slice_y(south) 0.0
+foreach {name orient row side} $slices {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "floorplan: no slice $name" }
+    place_fixed $inst $slice_x($side) $slice_y($row) $orient
+}
+set spine_left [expr {$slice_x(west) + $slice_width}]
+set spine_right $slice_x(east)
+set centre [expr {$die / 2}]
+
+# spine RAMs have their pins on the west edge, on M4: the heads are turned (MY) to face the
+# node banks across the walker, and the node banks face west
+lassign [master_size $head_master] head_width head_height
+lassign [master_size $node_master] node_width node_height
+lassign [master_size $count_master] count_width count_height
+set head_x [snap [expr {$spine_left + $spine_margin}] $site_width]
+set node_x [snap_down [expr {$spine_right - $spine_margin - $node_width}] $site_width]
+set spine_east [expr {$node_x + $node_width}]
+
+# count banks at the centre line: two pairs of columns of four, each pair facing across the
+# channel that holds its part of the dispatcher
+set counts [find_macros $count_master]
+set per_column [expr {[llength $counts] / 4}]
+set band_height [expr {$per_column * ($count_height + $row_height)}]
+set band_bottom [snap_down [expr {$centre - $band_height / 2}] $row_height]
+set pair_channel [expr {($spine_east - $head_x - 4 * $count_width) / 2}]
+set column_x [list $head_x [expr {$head_x + $count_width + $pair_channel}] \
+    [expr {$head_x + 2 * $count_width + $pair_channel}] [expr {$spine_east - $count_width}]]
+set band_top $band_bottom
+foreach bank $counts index [lsearch -all $counts *] {
+    set column [expr {$index / $per_column}]
+    set y [snap_down [expr {$band_bottom + ($index % $per_column) * ($count_height + $row_height)}] $row_height]
+    set x [snap_down [lindex $column_x $column] $site_width]
+    place_fixed $bank $x $y [lindex {MY R0 MY R0} $column]
+    set band_top [expr {max($band_top, $y + $count_height)}]
+}
+puts "floorplan: count banks from [format %.2f $band_bottom] to [format %.2f $band_top] um, pair channels [format %.1f $pair_channel] um"
+
+# heads and node banks: one head and two node banks north of the band, the same south of it
+set north_y [snap [expr {$band_top + $row_height}] $row_height]
+set south_top [snap_down [expr {$band_bottom - $row_height}] $row_height]
+set node_pitch [snap [expr {$node_height + $row_height}] $row_height]
+if {$north_y + max($head_height, 2 * $node_pitch) > $die || $south_top - max($head_height, 2 * $node_pitch) < 0} {
+    error "floorplan: heads and node banks do not fit above and below the count banks"
+}
+set heads [find_macros $head_master]
+set nodes [find_macros $node_master]
+place_fixed [lindex $heads 0] $head_x $north_y MY
+place_fixed [lindex $heads 1] $head_x [snap_down [expr {$south_top - $head_height}] $row_height] MY
+place_fixed [lindex $nodes 0] $node_x $north_y R0
+place_fixed [lindex $nodes 1] $node_x [expr {$north_y + $node_pitch}] R0
+place_fixed [lindex $nodes 2] $node_x [snap_down [expr {$south_top - $node_height}] $row_height] R0
+place_fixed [lindex $nodes 3] $node_x [snap_down [expr {$south_top - $node_height - $node_pitch}] $row_height] R0
+
+# taps and rows
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source $flow_dir/grid.tcl
+
+# pins by edge: requests west, records, done returns and releases east, the rest south under the spine
+set south_edge [format "bottom:%.2f-%.2f" [expr {$spine_left + 2}] [expr {$spine_right - 2}]]
+set mouth [format "right:%.2f-%.2f" [expr {$centre - $mouth_span / 2}] [expr {$centre + $mouth_span / 2}]]
+set_io_pin_constraint -region left:* -pin_names [get_ports req_*]
+set_io_pin_constraint -region $mouth -pin_names [get_ports {done_* rel_*}]
+set_io_pin_constraint -region right:* -pin_names [get_ports rec_*]
+set_io_pin_constraint -region $south_edge -pin_names [get_ports {s_axi_* irq clk axi_clk rst_n axi_rst_n scan_*}]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1 \
+    -min_distance 2 -min_distance_in_tracks
+
+set unplaced {}
+foreach term [$block getBTerms] {
+    if {![llength [$term getBPins]]} { lappend unplaced [$term getName] }
+}
+if {[llength $unplaced]} { error "floorplan: ports without a pin: [lrange $unplaced 0 20]" }
+
+source $flow_dir/scan_swap.tcl
+
+save_stage floorplan
