@@ -1,4 +1,4 @@
-// The Liberty view gives rd_out a single arc, from clk, and wd_in only setup and hold checks, so a write cannot pass
+// the Liberty view gives rd_out a single arc, from clk, and wd_in only setup and hold checks, so a write cannot pass
 // its new word to rd_out in the same access. A write therefore also reads and returns the word stored before it.
 // rd_out holds its value in every cycle without ce_in, and a write replaces the whole word.
 module fakeram_256x128 (

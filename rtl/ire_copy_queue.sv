@@ -30,7 +30,7 @@ module ire_copy_queue
   logic [6:0]       wait_cycles;
   logic [COPY_WORD_W-1:0] sram_rdata;
 
-  // The output register takes a word read from the macro ahead of a new copy, and the new copy is then written, so
+  // the output register takes a word read from the macro ahead of a new copy, and the new copy is then written, so
   // neither waits. While a read word is not taken, the macro idles, because any access would overwrite rd_out.
   always_comb begin
     take = !out_valid || out_ready;

@@ -1,4 +1,4 @@
-// Extended Hamming code over codeword positions 1 to 127. Check bit i (i = 0..6) sits at position 2**i and covers
+// extended Hamming code over codeword positions 1 to 127. Check bit i (i = 0..6) sits at position 2**i and covers
 // every position with bit i set. Data bit k sits at the k-th position that is not a power of two, so data[0] is at
 // position 3, data[1] at 5, data[2] at 6 and data[119] at 127. Check bit 7 is the parity of all 120 data and 7 check
 // bits, so that the whole 128-bit word has even parity.

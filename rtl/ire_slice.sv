@@ -89,7 +89,7 @@ module ire_slice
 
   assign scan_out = '0;
 
-  // The strap is registered before it steers anything, which keeps it off every timed path. It is constant, so its
+  // the strap is registered before it steers anything, which keeps it off every timed path. It is constant, so its
   // flop needs no reset.
   logic east;
 

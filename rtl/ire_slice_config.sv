@@ -39,7 +39,7 @@ module ire_slice_config
     end
   end
 
-  // The header stage reads a copy one cycle behind the registers, so that its fields and the checksum part below
+  // the header stage reads a copy one cycle behind the registers, so that its fields and the checksum part below
   // always come from the same configuration.
   // 16'h8535 = 16'h4500 (version, IHL) + 16'h4000 (DF) + 16'h0011 (UDP) + 36 (outer length beyond the payload)
   always_ff @(posedge clk) begin

@@ -221,7 +221,7 @@ module ire_slice_input
     end
   end
 
-  // Ready leaves room for one more member on every lane after the round trip. Ready and busy leave out this cycle's
+  // ready leaves room for one more member on every lane after the round trip. Ready and busy leave out this cycle's
   // departures, which keeps the allocation off their paths and errs on the safe side by one cycle.
   logic                mem_ready_next;
   logic [NUM_TAGS-1:0] tag_busy_next;
