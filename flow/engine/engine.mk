@@ -48,6 +48,23 @@ check-floorplan-engine: $(ENGINE)/place.odb
 		$(call macro_lefs,ire_engine) $(SLICE_LEF) --settings flow/engine/settings.tcl
 .PHONY: check-floorplan-engine
 
+# the check must refuse a bad layout and a DEF that it cannot read
+check-floorplan-engine-cases:
+	@mkdir -p $(ENGINE_WORK)
+	@python3 scripts/check_floorplan_engine.py --def tests/cases/floorplan_engine_bad.def --settings flow/engine/settings.tcl \
+		--lef $(TECH_LEF) $(call macro_lefs,ire_engine) $(SLICE_LEF) > $(ENGINE_WORK)/check_bad.txt || test $$? -eq 1
+	@grep -q "check_floorplan_engine: FAIL" $(ENGINE_WORK)/check_bad.txt
+	@grep -q "u_slice_sw is placed N, not FS" $(ENGINE_WORK)/check_bad.txt
+	@grep -q "east centre channel is 19.830 um" $(ENGINE_WORK)/check_bad.txt
+	@grep -q "u_slice_se lies outside the die" $(ENGINE_WORK)/check_bad.txt
+	@grep -q "req_valid\[0\] is on the east edge, not the west" $(ENGINE_WORK)/check_bad.txt
+	@grep -q "irq is on M8" $(ENGINE_WORK)/check_bad.txt
+	@python3 scripts/check_floorplan_engine.py --def tests/cases/floorplan_engine_unreadable.def --settings flow/engine/settings.tcl \
+		--lef $(TECH_LEF) $(SLICE_LEF) > $(ENGINE_WORK)/check_unreadable.txt || test $$? -eq 1
+	@grep -q "cannot check" $(ENGINE_WORK)/check_unreadable.txt
+	@echo "check-floorplan-engine-cases: both bad inputs refused"
+.PHONY: check-floorplan-engine-cases
+
 early-engine: $(ENGINE)/place.odb
 	signoff run signoff/ire_engine.toml --early $(ENGINE)/place.def --out $(ENGINE_WORK)/early
 .PHONY: early-engine
