@@ -68,3 +68,8 @@ check-floorplan-engine-cases:
 early-engine: $(ENGINE)/place.odb
 	signoff run signoff/ire_engine.toml --early $(ENGINE)/place.def --out $(ENGINE_WORK)/early
 .PHONY: early-engine
+
+# synthesis of the top: the slice is a black box timed by its view
+$(ENGINE)/synth.v: synth_command = $(SYNTH) tools/synth_engine.tcl
+$(ENGINE)/synth.v: export SYNTH_EXTRA_LIBS = $(SLICE_LIB)
+$(ENGINE)/synth.v: tools/synth_engine.tcl $(SLICE_LIB)
