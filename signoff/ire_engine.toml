@@ -1,0 +1,66 @@
+include = "signoff/ire_engine.limits.toml"
+design = "designs/ire_engine.json"
+related_clocks = [["clk", "axi_clk"]]
+
+# the slice's views: the stand-in of the engine flow until the slice hands off its own
+[vars]
+slice_lef = "build/flow_engine/slice/ire_slice.lef"
+slice_slow = "build/flow_engine/slice/ire_slice_slow.lib"
+
+[files]
+synth = "build/ire_engine/synth.v"
+def = "build/ire_engine/route.def"
+gds = "build/ire_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ire_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ire_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# the slice's own memories, which its RTL holds
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "ire_slice"
+lef = "$slice_lef"
+gds = "build/ire_slice/final.gds"
+lib = { slow = "$slice_slow" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken into its own domain by the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds both reset synchronizers released while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the chains are stitched after the first global placement"
