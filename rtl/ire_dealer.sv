@@ -35,16 +35,19 @@ module ire_dealer
 
   localparam int LANES = REC_LANES;
   localparam int LANE_W = $clog2(LANES);
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
   localparam int LEVEL_W = $clog2(DEPTH + 1);
-  localparam int HELD = 3 * LANES;
-  localparam int HELD_W = $clog2(HELD + 1);
+  localparam int ROWS = 8;
+  localparam int ROW_W = $clog2(ROWS);
+  localparam int RING = LANES * ROWS;
+  localparam int POS_W = $clog2(RING);
 
-  // A member reaches the slice station at the edge it is dealt, the slice
-  // registers its busy bit at the next edge and the spine samples it at the
-  // edge after. A tag starts to drain one cycle after its last member left,
-  // so one more cycle of wait lets the sampled bits cover that member.
-  localparam int DRAIN_WAIT = 1;
+  // The last member of a tag is dealt in cycle d and reaches the slice's
+  // station at the end of d + 1. The slice's busy register shows it from
+  // d + 3 and the input register here from d + 4. The drain is seen in
+  // d + 1, so the busy bits are first read DRAIN_WAIT cycles after that.
+  localparam int DRAIN_WAIT = 2;
+  localparam int WAIT_W = $clog2(DRAIN_WAIT + 1);
 
   typedef struct packed {
     logic [SLOTS*EP_W-1:0] slots;
@@ -55,198 +58,83 @@ module ire_dealer
     logic [CTX_W-1:0]      ctx;
   } entry_t;
 
-  // node queue
-  entry_t               queue [DEPTH];
-  logic [LEVEL_W-1:0]   level;
-  logic [4:0]           offset;
-  entry_t               incoming;
+  // spine-side registers of the slice interface
+  logic [NUM_SLICES-1:0]  ready_q;
+  logic [NUM_TAGS-1:0]    busy_q;
 
-  // member buffer in deal order
-  logic [EP_W-1:0]      held_ep  [HELD];
-  logic [TAG_W-1:0]     held_tag [HELD];
-  logic [HELD_W-1:0]    held_count;
-  logic [LANE_W-1:0]    pointer;
+  // node queue ahead of the ring
+  entry_t                 queue [DEPTH];
+  logic [LEVEL_W-1:0]     level;
+  entry_t                 incoming;
 
-  logic [NUM_TAGS-1:0]  tag_free;
-  logic [NUM_TAGS-1:0]  tag_ended;
-  logic [NUM_TAGS-1:0]  tag_draining;
-  logic                 drain_count [NUM_TAGS];
-  logic [NUM_TAGS-1:0]  init_done;
-  logic [NUM_TAGS-1:0]  busy_seen;
-  logic [NUM_TAGS-1:0]  busy_now;
-  logic [NUM_TAGS-1:0]  tag_held;
-  logic [NUM_TAGS-1:0]  end_now;
+  // member ring, bank = position mod LANES, so a deal reads one row per bank
+  logic [EP_W-1:0]        ring_ep  [LANES][ROWS];
+  logic [TAG_W-1:0]       ring_tag [LANES][ROWS];
+  logic [POS_W:0]         read_pos;
+  logic [POS_W:0]         write_pos;
+  logic [POS_W:0]         held_count;
+  logic [LANE_W-1:0]      pointer;
 
-  entry_t               first;
-  entry_t               second;
-  logic                 first_valid;
-  logic                 second_valid;
-  logic                 first_corr;
-  logic                 second_corr;
-  logic                 first_ok;
-  logic                 second_ok;
-  logic [4:0]           first_rest;
-  logic [5:0]           pending;
-  logic                 room;
-  logic [5:0]           taken;
-  logic                 first_done;
-  logic                 second_done;
-  logic [1:0]           pops;
-  logic [5:0]           past_first;
+  logic                   ring_room;
+  logic                   corr_room;
+  logic                   pop;
+  logic [4:0]             written;
+  logic                   write_corr;
 
-  logic                 arrive_init;
-  logic                 arrive_corr;
-  logic                 bypass;
-  logic [4:0]           arrive_taken;
-  logic                 arrive_done;
+  logic [LANE_W-1:0]      read_bank;
+  logic [ROW_W-1:0]       read_row;
+  logic [EP_W-1:0]        front_ep  [LANES];
+  logic [TAG_W-1:0]       front_tag [LANES];
+  logic [EP_W-1:0]        offer_ep  [LANES];
+  logic [TAG_W-1:0]       offer_tag [LANES];
+  logic [POS_W:0]         available;
+  logic [LANES-1:0]       lane_take;
+  logic [LANE_W-1:0]      lane_rank [LANES];
+  logic [LANE_W:0]        open_count;
+  logic [POS_W:0]         dealt;
+  logic [LANE_W-1:0]      pointer_next;
 
-  logic [EP_W-1:0]      fill_ep  [LANES];
-  logic [TAG_W-1:0]     fill_tag [LANES];
-  logic [EP_W-1:0]      window_ep  [LANES];
-  logic [TAG_W-1:0]     window_tag [LANES];
-  logic [HELD_W-1:0]    fill_count;
+  logic [LANE_W-1:0]      write_bank;
+  logic [ROW_W-1:0]       write_row;
 
-  logic [LANES-1:0]     lane_open;
-  logic [LANES-1:0]     lane_take;
-  logic [LANE_W:0]      open_count;
-  logic [HELD_W-1:0]    dealt;
-  logic [HELD_W-1:0]    kept;
-  logic [LANE_W-1:0]    pointer_next;
+  logic [NUM_TAGS-1:0]    tag_free;
+  logic [NUM_TAGS-1:0]    tag_ended;
+  logic [NUM_TAGS-1:0]    tag_draining;
+  logic [WAIT_W-1:0]      drain_count [NUM_TAGS];
+  logic [POS_W:0]         tag_end [NUM_TAGS];
+  logic [NUM_TAGS-1:0]    init_done;
+  logic [NUM_TAGS-1:0]    tag_left;
+  logic [NUM_TAGS-1:0]    tag_taken;
+  logic [NUM_TAGS-1:0]    tag_acked;
+  logic [NUM_TAGS-1:0]    tag_closed;
+  logic [NUM_TAGS-1:0]    tag_released;
 
-  function automatic int lane_after(input int base, input int step);
-    return (base + step) % LANES;
-  endfunction
+  logic [1:0]             corr_level;
+  logic                   corr_write_index;
+  logic                   corr_read_index;
+  logic [CTX_W-1:0]       corr_fifo_ctx   [2];
+  logic [COUNT_W-1:0]     corr_fifo_count [2];
+  logic                   corr_pop;
 
-  // refill from the node queue, two entries at a time
-  assign first = queue[0];
-  assign second = queue[1];
-  assign first_valid = level >= LEVEL_W'(1);
-  assign second_valid = level >= LEVEL_W'(2);
-  assign first_corr = first.last && (first.remain != COUNT_W'(first.count));
-  assign second_corr = second.last && (second.remain != COUNT_W'(second.count));
-  assign first_ok = first_valid && init_done[first.tag] && !(first_corr && corr_valid);
-  assign second_ok = first_ok && second_valid && init_done[second.tag]
-                     && !(second_corr && (corr_valid || first_corr));
-  assign first_rest = first.count - offset;
-
-  always_comb begin
-    pending = '0;
-    if (first_ok) begin
-      pending = 6'(first_rest);
-    end
-    if (second_ok) begin
-      pending = 6'(first_rest) + 6'(second.count);
-    end
-  end
-
-  // the buffer takes up to a deal's worth while it has room for it after any deal
-  assign room = held_count <= HELD_W'(HELD - LANES);
-  assign taken = !room ? 6'd0 : (pending < 6'(LANES)) ? pending : 6'(LANES);
-  assign first_done = first_ok && (taken >= 6'(first_rest));
-  assign past_first = taken - 6'(first_rest);
-  assign second_done = first_done && second_ok && (past_first >= 6'(second.count));
-  assign pops = 2'(first_done) + 2'(second_done);
-
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      if (5'(j) < first_rest) begin
-        window_ep[j] = first.slots[32'(4'(offset + 5'(j))) * EP_W +: EP_W];
-        window_tag[j] = first.tag;
-      end else begin
-        window_ep[j] = second.slots[32'(4'(5'(j) - first_rest)) * EP_W +: EP_W];
-        window_tag[j] = second.tag;
-      end
-    end
-  end
-
-  // A node that arrives at an empty queue goes straight to the buffer, so its
-  // first members are dealt in the next cycle. Its init may be accepted in
-  // the same cycle.
-  assign arrive_init = init_done[node_tag] || (init_ack && (init_ack_tag == node_tag));
-  assign arrive_corr = node_last && (node_remain != COUNT_W'(node_count));
-  assign bypass = node_push && (level == '0) && room && arrive_init && !(arrive_corr && corr_valid);
-  assign arrive_taken = (node_count < 5'(LANES)) ? node_count : 5'(LANES);
-  assign arrive_done = bypass && (arrive_taken == node_count);
-
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      fill_ep[j] = bypass ? node_slots[j * EP_W +: EP_W] : window_ep[j];
-      fill_tag[j] = bypass ? node_tag : window_tag[j];
-    end
-    fill_count = bypass ? HELD_W'(arrive_taken) : HELD_W'(taken);
-  end
-
-  // Lanes are served in order from the pointer, and a lane whose slice is
-  // not ready is passed over, so one slow slice does not hold the others.
-  // The slices' ready bits arrive late, so every result that depends on them
-  // is built for each of their values from registers and selected last.
-  logic [LANES-1:0]     valid_by_ready [1 << NUM_SLICES];
-  logic [LANE_W-1:0]    rank_by_ready  [1 << NUM_SLICES][LANES];
-  logic [LANE_W-1:0]    pointer_by_ready [1 << NUM_SLICES];
-  logic [HELD_W-1:0]    dealt_by_ready [1 << NUM_SLICES];
-  logic [HELD+LANES-1:0][EP_W-1:0]  stream_ep;
-  logic [HELD+LANES-1:0][TAG_W-1:0] stream_tag;
-
-  always_comb begin
-    for (int ready = 0; ready < (1 << NUM_SLICES); ready++) begin
-      open_count = '0;
-      pointer_by_ready[ready] = pointer;
-      for (int step = 0; step < LANES; step++) begin
-        lane_open[step] = ready[lane_after(32'(pointer), step) % NUM_SLICES];
-        lane_take[step] = lane_open[step] && (HELD_W'(open_count) < held_count);
-        valid_by_ready[ready][lane_after(32'(pointer), step)] = lane_take[step];
-        rank_by_ready[ready][lane_after(32'(pointer), step)] = LANE_W'(open_count);
-        if (lane_take[step]) begin
-          pointer_by_ready[ready] = LANE_W'(lane_after(32'(pointer), step + 1));
-        end
-        open_count = open_count + (LANE_W + 1)'(lane_open[step]);
-      end
-      dealt_by_ready[ready] = (HELD_W'(open_count) < held_count) ? HELD_W'(open_count) : held_count;
-    end
-  end
-
-  always_comb begin
-    mem_valid = valid_by_ready[mem_ready];
-    for (int k = 0; k < LANES; k++) begin
-      mem_ep[k * EP_W +: EP_W] = held_ep[HELD_W'(rank_by_ready[mem_ready][k])];
-      mem_tag[k * TAG_W +: TAG_W] = held_tag[HELD_W'(rank_by_ready[mem_ready][k])];
-    end
-    pointer_next = pointer_by_ready[mem_ready];
-    dealt = dealt_by_ready[mem_ready];
-    kept = held_count - dealt;
-  end
-
-  // buffer contents followed by the refill, from registers only
-  always_comb begin
-    for (int i = 0; i < HELD + LANES; i++) begin
-      stream_ep[i] = fill_ep[(i - 32'(held_count)) % LANES];
-      stream_tag[i] = fill_tag[(i - 32'(held_count)) % LANES];
-      if (i < HELD && HELD_W'(i) < held_count) begin
-        stream_ep[i] = held_ep[i % HELD];
-        stream_tag[i] = held_tag[i % HELD];
-      end
-    end
-  end
-
-  // member buffer: the rest moves up, the refill joins behind it
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HELD; i++) begin
-      held_ep[i] <= stream_ep[i + 32'(dealt)];
-      held_tag[i] <= stream_tag[i + 32'(dealt)];
-    end
-  end
-
+  // Members dealt against an old ready can still reach a slice's station at
+  // the edge where its mem_ready register falls and at the two edges after.
+  // That is a round trip of 4 cycles (slice register, input register, deal,
+  // output register), so a station lane must keep 4 free entries when its
+  // ready is computed.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      held_count <= '0;
-      pointer <= '0;
+      ready_q <= '0;
+      busy_q <= '0;
     end else begin
-      held_count <= kept + fill_count;
-      pointer <= pointer_next;
+      ready_q <= mem_ready;
+      for (int t = 0; t < NUM_TAGS; t++) begin
+        busy_q[t] <= mem_tag_busy[t] || mem_tag_busy[NUM_TAGS + t]
+                     || mem_tag_busy[2 * NUM_TAGS + t] || mem_tag_busy[3 * NUM_TAGS + t];
+      end
     end
   end
 
-  // node queue
+  // node queue, every node is registered here before it meets any logic
   assign incoming.slots = node_slots;
   assign incoming.count = node_count;
   assign incoming.last = node_last;
@@ -259,72 +147,159 @@ module ire_dealer
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       level <= '0;
-      offset <= '0;
     end else begin
-      level <= level - LEVEL_W'(pops) + LEVEL_W'(node_push && !arrive_done);
-      if (arrive_done) begin
-        offset <= '0;
-      end else if (bypass) begin
-        offset <= arrive_taken;
-      end else if (second_done || (first_done && !second_ok)) begin
-        offset <= '0;
-      end else if (first_done) begin
-        offset <= 5'(past_first);
-      end else begin
-        offset <= offset + 5'(taken);
-      end
+      level <= level - LEVEL_W'(pop) + LEVEL_W'(node_push);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (node_push && (32'(level) - 32'(pops) == i)) begin
+      if (node_push && (32'(level) - 32'(pop) == i)) begin
         queue[i] <= incoming;
-      end else if (i + 32'(pops) < DEPTH) begin
-        queue[i] <= queue[i + 32'(pops)];
+      end else if (pop && (i + 1 < DEPTH)) begin
+        queue[i] <= queue[i + 1];
       end
     end
   end
 
-  // count corrections, one at a time
+  // The queue head moves into the ring in one cycle, all 16 slots of it, so
+  // the ring keeps 16 free positions. Its members can be dealt in that same
+  // cycle, behind the ones already held.
+  assign ring_room = held_count <= (POS_W + 1)'(RING - SLOTS);
+  assign corr_room = corr_level != 2'd2;
+  assign pop = (level != '0) && init_done[queue[0].tag] && ring_room && corr_room;
+  assign written = pop ? queue[0].count : 5'd0;
+  assign available = held_count + (POS_W + 1)'(written);
+  assign write_corr = pop && queue[0].last && (queue[0].remain != COUNT_W'(queue[0].count));
+
+  // ring write
+  assign write_bank = write_pos[LANE_W-1:0];
+  assign write_row = write_pos[POS_W-1:LANE_W];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < LANES; b++) begin
+      logic [LANE_W-1:0] slot;
+      logic [ROW_W-1:0]  row;
+      slot = LANE_W'(b) - write_bank;
+      row = write_row + ROW_W'(LANE_W'(b) < write_bank);
+      if (pop) begin
+        ring_ep[b][row] <= queue[0].slots[32'(slot) * EP_W +: EP_W];
+        ring_ep[b][ROW_W'(row + 1'b1)] <= queue[0].slots[(32'(slot) + LANES) * EP_W +: EP_W];
+        ring_tag[b][row] <= queue[0].tag;
+        ring_tag[b][ROW_W'(row + 1'b1)] <= queue[0].tag;
+      end
+    end
+  end
+
+  // deal, from registers only
+  assign read_bank = read_pos[LANE_W-1:0];
+  assign read_row = read_pos[POS_W-1:LANE_W];
+
+  always_comb begin
+    for (int b = 0; b < LANES; b++) begin
+      logic [ROW_W-1:0] row;
+      row = read_row + ROW_W'(LANE_W'(b) < read_bank);
+      front_ep[b] = ring_ep[b][row];
+      front_tag[b] = ring_tag[b][row];
+    end
+  end
+
+  // a lane of rank r takes the r-th member from the read position, from the
+  // ring while it holds that many and from the queue head after them
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      if ((POS_W + 1)'(lane_rank[k]) < held_count) begin
+        offer_ep[k] = front_ep[LANE_W'(read_bank + lane_rank[k])];
+        offer_tag[k] = front_tag[LANE_W'(read_bank + lane_rank[k])];
+      end else begin
+        offer_ep[k] = queue[0].slots[32'(LANE_W'(lane_rank[k] - LANE_W'(held_count))) * EP_W +: EP_W];
+        offer_tag[k] = queue[0].tag;
+      end
+    end
+  end
+
+  // Lanes are served in order from the pointer, and a lane whose slice is
+  // not ready is passed over, so one slow slice does not hold the others.
+  always_comb begin
+    open_count = '0;
+    pointer_next = pointer;
+    for (int step = 0; step < LANES; step++) begin
+      logic [LANE_W-1:0] lane;
+      lane = pointer + LANE_W'(step);
+      lane_rank[lane] = open_count[LANE_W-1:0];
+      lane_take[lane] = ready_q[32'(lane) % NUM_SLICES] && ((POS_W + 1)'(open_count) < available);
+      if (lane_take[lane]) begin
+        pointer_next = lane + 1'b1;
+      end
+      open_count = open_count + (LANE_W + 1)'(ready_q[32'(lane) % NUM_SLICES]);
+    end
+    dealt = ((POS_W + 1)'(open_count) < available) ? (POS_W + 1)'(open_count) : available;
+  end
+
+  // output registers toward the slices
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      corr_valid <= 1'b0;
+      mem_valid <= '0;
+      pkt_valid <= 1'b0;
     end else begin
-      if ((first_done && first_corr) || (second_done && second_corr) || (arrive_done && arrive_corr)) begin
-        corr_valid <= 1'b1;
-      end else if (corr_ready) begin
-        corr_valid <= 1'b0;
+      mem_valid <= lane_take;
+      pkt_valid <= new_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      mem_ep[k * EP_W +: EP_W] <= offer_ep[k];
+      mem_tag[k * TAG_W +: TAG_W] <= offer_tag[k];
+    end
+    pkt_tag <= new_tag;
+    pkt_desc <= new_desc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_pos <= '0;
+      write_pos <= '0;
+      held_count <= '0;
+      pointer <= '0;
+    end else begin
+      read_pos <= read_pos + dealt;
+      write_pos <= write_pos + (POS_W + 1)'(written);
+      held_count <= available - dealt;
+      pointer <= pointer_next;
+    end
+  end
+
+  // count corrections, queued two deep so that they never hold a write
+  assign corr_valid = corr_level != 2'd0;
+  assign corr_pop = corr_valid && corr_ready;
+  assign corr_ctx = corr_fifo_ctx[corr_read_index];
+  assign corr_count = corr_fifo_count[corr_read_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      corr_level <= 2'd0;
+      corr_write_index <= 1'b0;
+      corr_read_index <= 1'b0;
+    end else begin
+      corr_level <= corr_level + 2'(write_corr) - 2'(corr_pop);
+      if (write_corr) begin
+        corr_write_index <= !corr_write_index;
+      end
+      if (corr_pop) begin
+        corr_read_index <= !corr_read_index;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_done && first_corr) begin
-      corr_ctx <= first.ctx;
-      corr_count <= first.remain - COUNT_W'(first.count);
-    end else if (second_done && second_corr) begin
-      corr_ctx <= second.ctx;
-      corr_count <= second.remain - COUNT_W'(second.count);
-    end else if (arrive_done && arrive_corr) begin
-      corr_ctx <= node_ctx;
-      corr_count <= node_remain - COUNT_W'(node_count);
+    if (write_corr) begin
+      corr_fifo_ctx[corr_write_index] <= queue[0].ctx;
+      corr_fifo_count[corr_write_index] <= queue[0].remain - COUNT_W'(queue[0].count);
     end
   end
-
-  // descriptor broadcast, two cycles ahead of the packet's first member
-  assign pkt_valid = new_valid;
-  assign pkt_tag = new_tag;
-  assign pkt_desc = new_desc;
 
   // tag pool
-  always_comb begin
-    busy_now = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      busy_now = busy_now | mem_tag_busy[s * NUM_TAGS +: NUM_TAGS];
-    end
-  end
-
   always_comb begin
     tag_spare = '0;
     for (int t = NUM_TAGS - 1; t >= 0; t--) begin
@@ -336,69 +311,62 @@ module ire_dealer
 
   assign tag_avail = tag_free != '0;
 
+  // A tag's members lie below its end position, so it has left the ring once
+  // the read position is there. The ring never holds more than RING members,
+  // so the distance tells a position behind from one ahead.
   always_comb begin
-    tag_held = '0;
-    for (int i = 0; i < HELD; i++) begin
-      if (HELD_W'(i) < held_count) begin
-        tag_held[held_tag[i]] = 1'b1;
-      end
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      logic [POS_W:0] distance;
+      distance = tag_end[t] - read_pos;
+      tag_left[t] = (distance == '0) || (distance > (POS_W + 1)'(RING));
     end
   end
 
-  always_comb begin
-    end_now = '0;
-    if (first_done && first.last) begin
-      end_now[first.tag] = 1'b1;
-    end
-    if (second_done && second.last) begin
-      end_now[second.tag] = 1'b1;
-    end
-    if (arrive_done && node_last) begin
-      end_now[node_tag] = 1'b1;
-    end
-  end
-
-  // A packet has ended once its last node is in the buffer. Its tag drains
+  // A packet has ended once its last node is in the ring. Its tag drains
   // once no member of it is left there, and is free after the wait when no
   // slice reports it busy.
+  always_comb begin
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      tag_taken[t] = new_tag == TAG_W'(t);
+      tag_acked[t] = init_ack && (init_ack_tag == TAG_W'(t));
+      tag_closed[t] = pop && queue[0].last && (queue[0].tag == TAG_W'(t));
+      tag_released[t] = tag_draining[t] && (drain_count[t] == '0) && !busy_q[t];
+    end
+  end
+
+  // the walker's late new_valid only clears bits, as the last gate
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       tag_free <= '1;
       tag_ended <= '0;
       tag_draining <= '0;
       init_done <= '0;
-      busy_seen <= '0;
     end else begin
-      busy_seen <= busy_now;
-      for (int t = 0; t < NUM_TAGS; t++) begin
-        if (new_valid && (new_tag == TAG_W'(t))) begin
-          tag_free[t] <= 1'b0;
-          init_done[t] <= 1'b0;
-        end else if (init_ack && (init_ack_tag == TAG_W'(t))) begin
-          init_done[t] <= 1'b1;
-        end
-        if (end_now[t]) begin
-          tag_ended[t] <= 1'b1;
-        end else if (tag_ended[t] && !tag_held[t]) begin
-          tag_ended[t] <= 1'b0;
-          tag_draining[t] <= 1'b1;
-          drain_count[t] <= 1'(DRAIN_WAIT);
-        end else if (tag_draining[t]) begin
-          if (drain_count[t] != 1'b0) begin
-            drain_count[t] <= drain_count[t] - 1'b1;
-          end else if (!busy_seen[t]) begin
-            tag_draining[t] <= 1'b0;
-            tag_free[t] <= 1'b1;
-          end
-        end
+      tag_free <= (tag_free | tag_released) & ~({NUM_TAGS{new_valid}} & tag_taken);
+      init_done <= (init_done | tag_acked) & ~({NUM_TAGS{new_valid}} & tag_taken);
+      tag_ended <= tag_closed | (tag_ended & ~tag_left);
+      tag_draining <= (tag_draining & ~tag_released) | (tag_ended & tag_left);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      if (tag_closed[t]) begin
+        tag_end[t] <= write_pos + (POS_W + 1)'(queue[0].count);
+      end
+      if (tag_ended[t] && tag_left[t]) begin
+        drain_count[t] <= WAIT_W'(DRAIN_WAIT);
+      end else if (drain_count[t] != '0) begin
+        drain_count[t] <= drain_count[t] - 1'b1;
       end
     end
   end
 
-  // a tag is taken only from the pool, and the queues never overflow
+  // a tag is taken only from the pool, and the queue and ring never overflow
   assert property (@(posedge clk) disable iff (!rst_sync_n) new_valid |-> tag_free[new_tag]);
-  assert property (@(posedge clk) disable iff (!rst_sync_n) node_push && !arrive_done |-> (32'(level) - 32'(pops) < DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_sync_n) 32'(kept) + 32'(fill_count) <= HELD);
+  assert property (@(posedge clk) disable iff (!rst_sync_n) node_push |-> (32'(level) - 32'(pop) < DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_sync_n) pop |-> 32'(held_count) + SLOTS <= RING);
+  assert property (@(posedge clk) disable iff (!rst_sync_n) write_corr |-> corr_level != 2'd2);
 
   // a tag is never broadcast while a member of it may still wait in a slice
   for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag_check
@@ -409,7 +377,7 @@ module ire_dealer
     always_comb begin
       dealt_here = 1'b0;
       for (int k = 0; k < LANES; k++) begin
-        dealt_here = dealt_here || (mem_valid[k] && (mem_tag[k * TAG_W +: TAG_W] == TAG_W'(t)));
+        dealt_here = dealt_here || (lane_take[k] && (offer_tag[k] == TAG_W'(t)));
       end
     end
 
@@ -417,10 +385,10 @@ module ire_dealer
       dealt_before <= {dealt_before[DRAIN_WAIT+1:1], dealt_here};
     end
 
-    assign sent_here = pkt_valid && (pkt_tag == TAG_W'(t));
+    assign sent_here = new_valid && (new_tag == TAG_W'(t));
 
     assert property (@(posedge clk) disable iff (!rst_sync_n) sent_here |-> !dealt_here && (dealt_before == '0));
-    assert property (@(posedge clk) disable iff (!rst_sync_n) sent_here |-> !busy_seen[t]);
+    assert property (@(posedge clk) disable iff (!rst_sync_n) sent_here |-> !busy_q[t]);
   end
 
 endmodule

@@ -72,7 +72,7 @@ module ire_request_path_tb;
   logic [LANES-1:0]               mem_valid;
   logic [LANES*EP_W-1:0]          mem_ep;
   logic [LANES*TAG_W-1:0]         mem_tag;
-  logic [NUM_SLICES-1:0]          mem_ready = '1;
+  logic [NUM_SLICES-1:0]          mem_ready;
   logic [NUM_SLICES*NUM_TAGS-1:0] mem_tag_busy = '0;
 
   always #1 clk = !clk;
@@ -287,8 +287,14 @@ module ire_request_path_tb;
     if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, text);
   endtask
 
-  // slice model: descriptor table by tag, members held for a while before
-  // they attach, busy vector registered one edge after the station
+  // Slice model: a member station per lane, descriptors by tag, and members
+  // held for a while after they leave the station before they attach. The
+  // station's ready register falls when fewer than ROUND_TRIP entries are free
+  // on a lane, counted before this edge's arrivals and departures, and a
+  // member that finds its station full is an error.
+  localparam int STATION_DEPTH = 6;
+  localparam int ROUND_TRIP = 4;
+
   typedef struct {
     int ep;
     int tag;
@@ -299,21 +305,45 @@ module ire_request_path_tb;
   int    slice_ctx [NUM_SLICES][NUM_TAGS];
   int    slice_pkt_time [NUM_SLICES][NUM_TAGS];
   int    slice_desc_hold [NUM_SLICES][NUM_TAGS];
+  held_t station [NUM_SLICES][COPY_LANES][$];
   held_t held [$];
   int    hold_max = 4;
-  int    ready_percent = 100;
+  int    service_percent = 100;
+  logic [NUM_SLICES-1:0] ready_before [2];
+  int    station_peak = 0;
+
+  function automatic int in_slices();
+    int n;
+    n = held.size();
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int j = 0; j < COPY_LANES; j++) n += station[s][j].size();
+    return n;
+  endfunction
 
   always @(posedge clk) begin
     logic [NUM_SLICES*NUM_TAGS-1:0] busy;
+    logic [NUM_SLICES-1:0] next_ready;
     cycle <= cycle + 1;
-    if (rst_sync_n) begin
-      // busy from the state before this edge
+    if (!rst_sync_n) begin
+      mem_ready <= '0;
+      ready_before[0] = '0;
+      ready_before[1] = '0;
+    end else begin
+      // busy and ready from the state before this edge
       busy = '0;
       foreach (held[i]) busy[held[i].slice*NUM_TAGS + held[i].tag] = 1'b1;
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int j = 0; j < COPY_LANES; j++)
+          foreach (station[s][j][q]) busy[s*NUM_TAGS + station[s][j][q].tag] = 1'b1;
       for (int s = 0; s < NUM_SLICES; s++)
         for (int t = 0; t < NUM_TAGS; t++)
           if (slice_desc_hold[s][t] > 0) busy[s*NUM_TAGS + t] = 1'b1;
       mem_tag_busy <= busy;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        next_ready[s] = 1'b1;
+        for (int j = 0; j < COPY_LANES; j++)
+          if (STATION_DEPTH - station[s][j].size() < ROUND_TRIP) next_ready[s] = 1'b0;
+      end
 
       // attach members whose wait is over
       for (int i = held.size() - 1; i >= 0; i--) begin
@@ -325,6 +355,18 @@ module ire_request_path_tb;
       for (int s = 0; s < NUM_SLICES; s++)
         for (int t = 0; t < NUM_TAGS; t++)
           if (slice_desc_hold[s][t] > 0) slice_desc_hold[s][t]--;
+
+      // station departures, at the service rate
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int j = 0; j < COPY_LANES; j++) begin
+          if (station[s][j].size() > 0 && $urandom_range(99, 0) < service_percent) begin
+            held_t h;
+            h = station[s][j].pop_front();
+            h.attach = cycle + $urandom_range(hold_max, 0);
+            held.push_back(h);
+          end
+        end
+      end
 
       if (trace) begin
         if (pkt_valid) $display("%0d pkt tag %0d ctx %0d", cycle, pkt_tag, pkt_desc.ctx);
@@ -345,28 +387,36 @@ module ire_request_path_tb;
         if (!expected.exists(int'(pkt_desc.ctx))) fail($sformatf("descriptor for unknown ctx %0d", pkt_desc.ctx));
       end
 
-      // members
+      // members into the stations
       for (int k = 0; k < LANES; k++) begin
         if (mem_valid[k]) begin
           int s;
+          int j;
           int t;
           int c;
           held_t h;
           s = k % NUM_SLICES;
+          j = k / NUM_SLICES;
           t = int'(mem_tag[k*TAG_W +: TAG_W]);
           c = slice_ctx[s][t];
           members_total++;
           if (!first_member_time.exists(c)) first_member_time[c] = cycle;
-          if (!mem_ready[s]) fail($sformatf("member on lane %0d while slice %0d was not ready", k, s));
+          if (!ready_before[1][s]) fail($sformatf("member on lane %0d, but slice %0d was not ready two cycles before", k, s));
           if (cycle - slice_pkt_time[s][t] < 2) fail($sformatf("member of tag %0d less than two cycles after its descriptor", t));
           if (!init_time.exists(c) || cycle - init_time[c] < 1) fail($sformatf("member of ctx %0d before its init was accepted", c));
+          if (station[s][j].size() >= STATION_DEPTH) fail($sformatf("member on lane %0d found the station of slice %0d full", k, s));
           h.ep = int'(mem_ep[k*EP_W +: EP_W]);
           h.tag = t;
           h.slice = s;
-          h.attach = cycle + $urandom_range(hold_max, 0);
-          held.push_back(h);
+          h.attach = 0;
+          station[s][j].push_back(h);
+          if (station[s][j].size() > station_peak) station_peak = station[s][j].size();
         end
       end
+
+      ready_before[1] = ready_before[0];
+      ready_before[0] = mem_ready;
+      mem_ready <= next_ready;
 
       // refcount side
       if (init_valid && init_ready) begin
@@ -385,12 +435,9 @@ module ire_request_path_tb;
     end
   end
 
-  // slice readiness and refcount readiness, redrawn every cycle
+  // refcount readiness, redrawn every cycle
   int init_percent = 100;
   always @(posedge clk) begin
-    logic [NUM_SLICES-1:0] next_ready;
-    for (int s = 0; s < NUM_SLICES; s++) next_ready[s] = ($urandom_range(99, 0) < ready_percent);
-    mem_ready <= next_ready;
     init_ready <= ($urandom_range(99, 0) < init_percent);
     corr_ready <= ($urandom_range(99, 0) < init_percent);
   end
@@ -500,7 +547,7 @@ module ire_request_path_tb;
     idle = 0;
     for (int i = 0; i < limit && idle < 40; i++) begin
       @(posedge clk);
-      if (mem_valid == '0 && !init_valid && !corr_valid && held.size() == 0 && req_valid == '0 && !adm_valid && !hd_valid) idle++;
+      if (mem_valid == '0 && !init_valid && !corr_valid && in_slices() == 0 && req_valid == '0 && !adm_valid && !hd_valid) idle++;
       else idle = 0;
     end
   endtask
@@ -604,13 +651,14 @@ module ire_request_path_tb;
     check_read(1, 18, nodes_model[18]);
     check_read(0, BD_WIDE, NODE_DATA_W'(heads_model[BD_WIDE]));
 
-    // Uncontended request: the queue takes it in cycle 1, the descriptor goes
-    // to the slices in cycle 4 and the first members in cycle 6.
+    // Uncontended request: the queue takes it in cycle 1, and the dealer's
+    // registers drive the descriptor in cycle 5 and the first members in
+    // cycle 7.
     cfg_enable <= 1'b1;
     send(0, BD_EIGHT);
     drain(200);
-    if (pkt_time[next_ctx - 1] - accept_time[next_ctx - 1] != 3) fail($sformatf("descriptor %0d cycles after the queue", pkt_time[next_ctx - 1] - accept_time[next_ctx - 1]));
-    if (first_member_time[next_ctx - 1] - accept_time[next_ctx - 1] != 5) fail($sformatf("first member %0d cycles after the queue", first_member_time[next_ctx - 1] - accept_time[next_ctx - 1]));
+    if (pkt_time[next_ctx - 1] - accept_time[next_ctx - 1] != 4) fail($sformatf("descriptor %0d cycles after the queue", pkt_time[next_ctx - 1] - accept_time[next_ctx - 1]));
+    if (first_member_time[next_ctx - 1] - accept_time[next_ctx - 1] != 6) fail($sformatf("first member %0d cycles after the queue", first_member_time[next_ctx - 1] - accept_time[next_ctx - 1]));
     $display("latency: descriptor in cycle %0d, first members in cycle %0d", pkt_time[next_ctx - 1] - accept_time[next_ctx - 1] + 1, first_member_time[next_ctx - 1] - accept_time[next_ctx - 1] + 1);
     check_all("uncontended request");
 
@@ -619,7 +667,7 @@ module ire_request_path_tb;
     check_all("directed, one request each");
 
     // the same, all at once, with slow slices and a slow count path
-    ready_percent = 70;
+    service_percent = 70;
     init_percent = 60;
     hold_max = 8;
     for (int r = 0; r < 6; r++)
@@ -658,13 +706,13 @@ module ire_request_path_tb;
     check_all("mixed lists, slices stalling");
 
     // throughput with every slice ready
-    ready_percent = 100;
+    service_percent = 100;
     init_percent = 100;
     hold_max = 4;
 
     bds = '{BD_EIGHT};
     measure("one bridge domain, 8 members", bds, 400, rate);
-    if (rate < 7.9) fail("one bridge domain below 8 members per cycle");
+    if (rate < 7.995) fail("one bridge domain below 8 members per cycle");
 
     // 8-member lists in many bridge domains, every node below 256
     bds = {};
@@ -674,11 +722,11 @@ module ire_request_path_tb;
       bds.push_back(200 + i);
     end
     measure("32 bridge domains, 8 members, nodes below 256", bds, 400, rate);
-    if (rate < 7.9) fail("8-member lists below 8 members per cycle");
+    if (rate < 7.995) fail("8-member lists below 8 members per cycle");
 
     bds = '{BD_SIXTEEN};
     measure("one node of 16 slots", bds, 300, rate);
-    if (rate < 7.9) fail("16-member lists below 8 members per cycle");
+    if (rate < 7.995) fail("16-member lists below 8 members per cycle");
 
     // lists of 8 to 64 members, packed 16 to a node
     bds = {};
@@ -696,7 +744,7 @@ module ire_request_path_tb;
       bds.push_back(300 + i);
     end
     measure("lists of 8 to 64 members", bds, 300, rate);
-    if (rate < 7.9) fail("lists of 8 to 64 below 8 members per cycle");
+    if (rate < 7.995) fail("lists of 8 to 64 below 8 members per cycle");
 
     bds = {};
     for (int i = 0; i < 40; i++) bds.push_back(BD_MIXED + i + ((i % 3 == 0) ? BD_WIDE : 0));
