@@ -346,27 +346,13 @@ module ire_ep_lookup
     read_owner[SOURCE_LANE] <= OWNER_W'(src_read_tag);
   end
 
-  // data and syndrome
-  logic [EP_WORD_W-1:0]  lane_word     [READ_LANES];
-  logic [EP_CHECK_W-1:0] lane_syndrome [READ_LANES];
+  // read word per lane
+  logic [EP_WORD_W-1:0]  lane_word  [READ_LANES];
   logic [READ_LANES-1:0] data_valid;
-  logic [EP_WORD_W-1:0]  data_word     [READ_LANES];
-  logic [EP_CHECK_W-1:0] data_syndrome [READ_LANES];
-  logic [EP_W-1:0]       data_ep       [READ_LANES];
-  logic [OWNER_W-1:0]    data_owner    [READ_LANES];
+  logic [EP_WORD_W-1:0]  data_word  [READ_LANES];
+  logic [EP_W-1:0]       data_ep    [READ_LANES];
+  logic [OWNER_W-1:0]    data_owner [READ_LANES];
   logic [READ_LANES-1:0] data_stale;
-  logic [READ_LANES-1:0] data_held;
-  logic [READ_LANES-1:0] read_held;
-
-  // an entry already cached is not filled twice; a copy filled in the same cycle is harmless, as both hold one word
-  always_comb begin
-    for (int k = 0; k < READ_LANES; k++) begin
-      read_held[k] = 1'b0;
-      for (int e = 0; e < CACHE_ENTRIES; e++) begin
-        read_held[k] = read_held[k] || (cache_valid[e] && cache_ep[e] == read_ep[k]);
-      end
-    end
-  end
 
   always_comb begin
     for (int k = 0; k < READ_LANES; k++) begin
@@ -377,20 +363,6 @@ module ire_ep_lookup
         end
       end
     end
-  end
-
-  for (genvar k = 0; k < READ_LANES; k++) begin : g_syndrome
-    ire_secded u_syndrome (
-      .enc_data     ('0),
-      .enc_check    (),
-      .syn_word     (lane_word[k]),
-      .syn_out      (lane_syndrome[k]),
-      .cor_word     ('0),
-      .cor_syndrome ('0),
-      .cor_data     (),
-      .cor_single   (),
-      .cor_double   ()
-    );
   end
 
   always_ff @(posedge clk) begin
@@ -405,41 +377,68 @@ module ire_ep_lookup
   always_ff @(posedge clk) begin
     for (int k = 0; k < READ_LANES; k++) begin
       data_word[k] <= lane_word[k];
-      data_syndrome[k] <= lane_syndrome[k];
       data_ep[k] <= read_ep[k];
       data_owner[k] <= read_owner[k];
       data_stale[k] <= tbl_ep_write && tbl_addr == read_ep[k];
-      data_held[k] <= read_held[k];
     end
   end
 
-  // correction
+  // syndrome and correction
   ep_entry_t             fixed_entry [READ_LANES];
   logic [READ_LANES-1:0] fixed_single;
   logic [READ_LANES-1:0] fixed_double;
 
   for (genvar k = 0; k < READ_LANES; k++) begin : g_correct
-    logic [EP_DATA_W-1:0] corrected;
+    logic [EP_CHECK_W-1:0] syndrome;
+    logic [EP_DATA_W-1:0]  corrected;
+
+    ire_secded u_syndrome (
+      .enc_data     ('0),
+      .enc_check    (),
+      .syn_word     (data_word[k]),
+      .syn_out      (syndrome),
+      .cor_word     ('0),
+      .cor_syndrome ('0),
+      .cor_data     (),
+      .cor_single   (),
+      .cor_double   ()
+    );
+
     ire_secded u_correct (
       .enc_data     ('0),
       .enc_check    (),
       .syn_word     ('0),
       .syn_out      (),
       .cor_word     (data_word[k]),
-      .cor_syndrome (data_syndrome[k]),
+      .cor_syndrome (syndrome),
       .cor_data     (corrected),
       .cor_single   (fixed_single[k]),
       .cor_double   (fixed_double[k])
     );
+
     assign fixed_entry[k] = corrected;
   end
 
+  // event counts leave through a register, which keeps the syndrome off the counters' paths
+  logic [2:0] corrected_count;
+  logic [2:0] uncorrectable_count;
+
   always_comb begin
-    ev_corrected = '0;
-    ev_uncorrectable = '0;
+    corrected_count = '0;
+    uncorrectable_count = '0;
     for (int k = 0; k < READ_LANES; k++) begin
-      ev_corrected = ev_corrected + 3'(data_valid[k] && fixed_single[k]);
-      ev_uncorrectable = ev_uncorrectable + 3'(data_valid[k] && fixed_double[k]);
+      corrected_count = corrected_count + 3'(data_valid[k] && fixed_single[k]);
+      uncorrectable_count = uncorrectable_count + 3'(data_valid[k] && fixed_double[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ev_corrected <= '0;
+      ev_uncorrectable <= '0;
+    end else begin
+      ev_corrected <= corrected_count;
+      ev_uncorrectable <= uncorrectable_count;
     end
   end
 
@@ -449,19 +448,52 @@ module ire_ep_lookup
   assign src_done_fields.esi_label = fixed_entry[SOURCE_LANE].esi_label;
   assign src_done_fields.shg = fixed_entry[SOURCE_LANE].shg;
 
-  // cache fill from corrected reads, skipping stale words
-  logic [READ_LANES-1:0] fill;
-  logic [2:0]            fill_slot [READ_LANES];
-  logic [2:0]            fill_pointer;
-  logic [2:0]            fill_pointer_next;
+  // corrected words wait a cycle before they fill the cache. A write to their index while the read was in the bank
+  // or in either of these cycles drops them. Their slots are chosen first, so a word dropped in the fill cycle takes
+  // its slot but leaves it invalid.
+  logic [READ_LANES-1:0] data_held;
+  logic [READ_LANES-1:0] fill_valid;
+  logic [EP_W-1:0]       fill_ep    [READ_LANES];
+  ep_entry_t             fill_entry [READ_LANES];
+
+  // an entry already cached is not filled twice; a copy filled in the same cycle is harmless, as both hold one word
+  always_comb begin
+    for (int k = 0; k < READ_LANES; k++) begin
+      data_held[k] = 1'b0;
+      for (int e = 0; e < CACHE_ENTRIES; e++) begin
+        data_held[k] = data_held[k] || (cache_valid[e] && cache_ep[e] == data_ep[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fill_valid <= '0;
+    end else begin
+      for (int k = 0; k < READ_LANES; k++) begin
+        fill_valid[k] <= data_valid[k] && !fixed_double[k] && !data_stale[k] && !data_held[k]
+                         && !(tbl_ep_write && tbl_addr == data_ep[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < READ_LANES; k++) begin
+      fill_ep[k] <= data_ep[k];
+      fill_entry[k] <= fixed_entry[k];
+    end
+  end
+
+  // cache fill
+  logic [2:0] fill_slot [READ_LANES];
+  logic [2:0] fill_pointer;
+  logic [2:0] fill_pointer_next;
 
   always_comb begin
     fill_pointer_next = fill_pointer;
     for (int k = 0; k < READ_LANES; k++) begin
-      fill[k] = data_valid[k] && !fixed_double[k] && !data_stale[k]
-                && !(tbl_ep_write && tbl_addr == data_ep[k]) && !data_held[k];
       fill_slot[k] = fill_pointer_next;
-      fill_pointer_next = fill_pointer_next + 3'(fill[k]);
+      fill_pointer_next = fill_pointer_next + 3'(fill_valid[k]);
     end
   end
 
@@ -476,8 +508,8 @@ module ire_ep_lookup
           cache_valid[e] <= 1'b0;
         end
         for (int k = 0; k < READ_LANES; k++) begin
-          if (fill[k] && fill_slot[k] == 3'(e)) begin
-            cache_valid[e] <= 1'b1;
+          if (fill_valid[k] && fill_slot[k] == 3'(e)) begin
+            cache_valid[e] <= !(tbl_ep_write && tbl_addr == fill_ep[k]);
           end
         end
       end
@@ -487,9 +519,9 @@ module ire_ep_lookup
   always_ff @(posedge clk) begin
     for (int e = 0; e < CACHE_ENTRIES; e++) begin
       for (int k = 0; k < READ_LANES; k++) begin
-        if (fill[k] && fill_slot[k] == 3'(e)) begin
-          cache_ep[e] <= data_ep[k];
-          cache_data[e] <= fixed_entry[k];
+        if (fill_valid[k] && fill_slot[k] == 3'(e)) begin
+          cache_ep[e] <= fill_ep[k];
+          cache_data[e] <= fill_entry[k];
         end
       end
     end

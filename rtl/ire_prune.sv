@@ -26,6 +26,7 @@ module ire_prune
 );
 
   localparam int STAT_W = 6;
+  localparam int ROOM_W = $clog2(DROP_ENTRIES + 3 * CL + 1);
 
   // copy or drop
   logic [CL-1:0] pruned;
@@ -61,6 +62,28 @@ module ire_prune
     end
   end
 
+  // drops of this cycle, merged into the waiting reports in the next
+  logic [CL-1:0]      stage_valid;
+  logic [CL-1:0]      stage_pruned;
+  logic [CL-1:0]      stage_invalid;
+  logic [CTX_W-1:0]   stage_ctx [CL];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= drop_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CL; j++) begin
+      stage_pruned[j] <= pruned[j];
+      stage_invalid[j] <= invalid[j];
+      stage_ctx[j] <= ret_member[j].pkt.ctx;
+    end
+  end
+
   // drop reports waiting, merged by context
   logic [DROP_ENTRIES-1:0] pending_valid;
   logic [CTX_W-1:0]        pending_ctx   [DROP_ENTRIES];
@@ -73,7 +96,8 @@ module ire_prune
   logic [DROP_ENTRIES-1:0] move_oh;
   logic [CTX_W-1:0]        move_ctx;
   logic [COUNT_W-1:0]      move_count;
-  logic [$clog2(DROP_ENTRIES+1)-1:0] free_next;
+  logic [ROOM_W-1:0]       free_count;
+  logic [ROOM_W-1:0]       demand;
   logic [CL-1:0]           merged;
   logic [CL-1:0]           placed;
 
@@ -99,9 +123,9 @@ module ire_prune
     end
 
     for (int j = 0; j < CL; j++) begin
-      merged[j] = !drop_fire[j];
+      merged[j] = !stage_valid[j];
       for (int k = 0; k < DROP_ENTRIES; k++) begin
-        if (!merged[j] && valid_next[k] && ctx_next[k] == ret_member[j].pkt.ctx && count_next[k] != '1) begin
+        if (!merged[j] && valid_next[k] && ctx_next[k] == stage_ctx[j] && count_next[k] != '1) begin
           count_next[k] = count_next[k] + 1'b1;
           merged[j] = 1'b1;
         end
@@ -110,20 +134,22 @@ module ire_prune
       for (int k = 0; k < DROP_ENTRIES; k++) begin
         if (!placed[j] && !valid_next[k]) begin
           valid_next[k] = 1'b1;
-          ctx_next[k] = ret_member[j].pkt.ctx;
+          ctx_next[k] = stage_ctx[j];
           count_next[k] = 8'd1;
           placed[j] = 1'b1;
         end
       end
     end
 
-    // room is judged as if every drop of this cycle took a new entry, to keep the merge off the timing path
-    free_next = '0;
+    // room is judged as if every staged drop and every drop of this cycle took a new entry, to keep the merge off the
+    // timing path
+    free_count = '0;
     for (int k = 0; k < DROP_ENTRIES; k++) begin
-      free_next = free_next + ($clog2(DROP_ENTRIES+1))'(!pending_valid[k] || move_oh[k]);
+      free_count = free_count + ROOM_W'(!pending_valid[k] || move_oh[k]);
     end
+    demand = ROOM_W'(CL);
     for (int j = 0; j < CL; j++) begin
-      free_next = free_next - ($clog2(DROP_ENTRIES+1))'(drop_fire[j]);
+      demand = demand + ROOM_W'(stage_valid[j]) + ROOM_W'(drop_fire[j]);
     end
   end
 
@@ -134,7 +160,7 @@ module ire_prune
       drop_room <= 1'b0;
     end else begin
       pending_valid <= valid_next;
-      drop_room <= free_next >= ($clog2(DROP_ENTRIES+1))'(CL);
+      drop_room <= free_count >= demand;
       if (output_free) begin
         drop_valid <= move;
       end
@@ -162,8 +188,8 @@ module ire_prune
     stat_events[0] = '0;
     stat_events[1] = '0;
     for (int j = 0; j < CL; j++) begin
-      stat_events[0] = stat_events[0] + 3'(drop_fire[j] && pruned[j]);
-      stat_events[1] = stat_events[1] + 3'(drop_fire[j] && invalid[j]);
+      stat_events[0] = stat_events[0] + 3'(stage_valid[j] && stage_pruned[j]);
+      stat_events[1] = stat_events[1] + 3'(stage_valid[j] && stage_invalid[j]);
     end
     stat_events[2] = ev_corrected;
     stat_events[3] = ev_uncorrectable;
