@@ -165,28 +165,30 @@ module ire_slice_input
   logic [STATION_PTR_W-1:0] station_head [CL];
   logic [STATION_PTR_W-1:0] station_tail [CL];
   logic [STATION_PTR_W:0]   station_count [CL];
-  logic [STATION_PTR_W:0]   station_count_next [CL];
   logic [STATION_DEPTH-1:0] station_held_next [CL];
   logic [TAG_W-1:0]         head_tag [CL];
+  logic [EP_W-1:0]          head_ep  [CL];
+  logic [CL-1:0]            attach;
 
+  function automatic logic [STATION_PTR_W-1:0] station_step(input logic [STATION_PTR_W-1:0] pointer);
+    return (int'(pointer) == STATION_DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // the head member takes its packet and source fields when the source entry is in, and moves to the attach
+  // register whenever that is empty or being taken
   always_comb begin
     for (int j = 0; j < CL; j++) begin
       head_tag[j] = station_tag[j][station_head[j]];
-      mem_valid[j] = station_count[j] != '0 && src_ready[head_tag[j]];
-      mem_member[j].pkt = table_pkt[head_tag[j]];
-      mem_member[j].src = table_src[head_tag[j]];
-      mem_member[j].ep = station_ep[j][station_head[j]];
-      mem_member[j].same_ep = station_ep[j][station_head[j]] == table_src_ep[head_tag[j]];
+      head_ep[j] = station_ep[j][station_head[j]];
+      attach[j] = station_count[j] != '0 && src_ready[head_tag[j]] && (!mem_valid[j] || mem_accept[j]);
 
       station_held_next[j] = station_held[j];
-      if (mem_accept[j]) begin
+      if (attach[j]) begin
         station_held_next[j][station_head[j]] = 1'b0;
       end
       if (mem_in_valid[j]) begin
         station_held_next[j][station_tail[j]] = 1'b1;
       end
-      station_count_next[j] = station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j])
-                              - (STATION_PTR_W+1)'(mem_accept[j]);
     end
   end
 
@@ -197,17 +199,23 @@ module ire_slice_input
         station_tail[j] <= '0;
         station_count[j] <= '0;
         station_held[j] <= '0;
+        mem_valid[j] <= 1'b0;
       end
     end else begin
       for (int j = 0; j < CL; j++) begin
         if (mem_in_valid[j]) begin
-          station_tail[j] <= station_tail[j] + 1'b1;
+          station_tail[j] <= station_step(station_tail[j]);
         end
-        if (mem_accept[j]) begin
-          station_head[j] <= station_head[j] + 1'b1;
+        if (attach[j]) begin
+          station_head[j] <= station_step(station_head[j]);
         end
-        station_count[j] <= station_count_next[j];
+        station_count[j] <= station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j]) - (STATION_PTR_W+1)'(attach[j]);
         station_held[j] <= station_held_next[j];
+        if (attach[j]) begin
+          mem_valid[j] <= 1'b1;
+        end else if (mem_accept[j]) begin
+          mem_valid[j] <= 1'b0;
+        end
       end
     end
   end
@@ -218,18 +226,24 @@ module ire_slice_input
         station_ep[j][station_tail[j]] <= mem_in_ep[EP_W*j +: EP_W];
         station_tag[j][station_tail[j]] <= mem_in_tag[TAG_W*j +: TAG_W];
       end
+      if (attach[j]) begin
+        mem_member[j].pkt <= table_pkt[head_tag[j]];
+        mem_member[j].src <= table_src[head_tag[j]];
+        mem_member[j].ep <= head_ep[j];
+        mem_member[j].same_ep <= head_ep[j] == table_src_ep[head_tag[j]];
+      end
     end
   end
 
-  // ready leaves room for one more member on every lane after the round trip. Ready and busy leave out this cycle's
-  // departures, which keeps the allocation off their paths and errs on the safe side by one cycle.
+  // members dealt up to MEM_ROUND_TRIP cycles after ready falls still arrive, on every lane. Ready and busy leave out
+  // this cycle's departures, which keeps the allocation off their paths and errs on the safe side by one cycle.
   logic                mem_ready_next;
   logic [NUM_TAGS-1:0] tag_busy_next;
 
   always_comb begin
     mem_ready_next = 1'b1;
     for (int j = 0; j < CL; j++) begin
-      if (station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j]) > (STATION_PTR_W+1)'(STATION_DEPTH - 1)) begin
+      if (station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j]) > (STATION_PTR_W+1)'(STATION_READY_LIMIT)) begin
         mem_ready_next = 1'b0;
       end
     end
@@ -258,6 +272,11 @@ module ire_slice_input
       mem_ready <= mem_ready_next;
       mem_tag_busy <= tag_busy_next;
     end
+  end
+
+  for (genvar j = 0; j < CL; j++) begin : g_station_check
+    station_overflow : assert property (@(posedge clk) disable iff (!rst_sync_n)
+                                        mem_in_valid[j] && !attach[j] |-> int'(station_count[j]) < STATION_DEPTH);
   end
 
 endmodule

@@ -422,13 +422,17 @@ module ire_slice_tb;
         rec_ready[j] <= 1'b1;
       end else if (lane_gap_mode == 1) begin
         rec_ready[j] <= $urandom_range(0, 4) != 0;
+      end else if (lane_gap_mode == 3) begin
+        rec_ready[j] <= 1'b0;
       end else begin
         rec_ready[j] <= j != gap_lane || (cycle % 23) >= 10;
       end
     end
   end
 
-  // spine model: descriptors, then members two cycles later while mem_ready is high
+  // spine model: descriptors, then members two cycles later. The dealer sees mem_ready MEM_ROUND_TRIP cycles late, so
+  // it keeps dealing on every lane for that many cycles after ready falls.
+  localparam int ROUND_TRIP = ire_slice_pkg::MEM_ROUND_TRIP;
   typedef struct {
     logic [3:0]  tag;
     desc_t       desc;
@@ -462,6 +466,9 @@ module ire_slice_tb;
   logic [CL*EP_W-1:0]  deal_ep;
   logic [CL*TAG_W-1:0] deal_tag;
   int                  lane;
+  logic [ROUND_TRIP:0] ready_seen = '0;
+  logic                deal_allowed;
+  int                  late_deals = 0;
 
   always @(posedge clk) begin
     #1;
@@ -498,8 +505,14 @@ module ire_slice_tb;
       end
     end
 
+    for (int i = ROUND_TRIP; i > 0; i--) begin
+      ready_seen[i] = ready_seen[i-1];
+    end
+    ready_seen[0] = mem_ready;
+    deal_allowed = ready_seen[ROUND_TRIP];
+
     lane = 0;
-    while (mem_ready && lane < CL && deal_queue.size() != 0 && cycle >= deal_start[0]) begin
+    while (deal_allowed && lane < CL && deal_queue.size() != 0 && cycle >= deal_start[0]) begin
       if (deal_queue[0].members.size() == 0) begin
         tag_release[deal_queue[0].tag] = cycle + 2;
         void'(deal_queue.pop_front());
@@ -515,6 +528,9 @@ module ire_slice_tb;
       tag_release[deal_queue[0].tag] = cycle + 2;
       void'(deal_queue.pop_front());
       void'(deal_start.pop_front());
+    end
+    if (deal_valid != 0 && !mem_ready) begin
+      late_deals++;
     end
     mem_valid <= deal_valid;
     mem_ep <= deal_ep;
@@ -855,6 +871,27 @@ module ire_slice_tb;
     check_drops(name);
   endtask
 
+  // every lane stalls long enough to fill the member station, so members keep arriving after ready falls
+  task automatic phase_stall();
+    int late_before;
+    late_before = late_deals;
+    lane_gap_mode = 3;
+    for (int n = 0; n < 30; n++) begin
+      list.delete();
+      for (int m = 0; m < 16; m++) begin
+        list.push_back(11'($urandom_range(0, 1023)));
+      end
+      send_packet(11'($urandom_range(1024, 1031)), list);
+    end
+    repeat (300) @(posedge clk);
+    if (late_deals - late_before < ROUND_TRIP) begin
+      fail($sformatf("only %0d deals after mem_ready fell", late_deals - late_before));
+    end
+    lane_gap_mode = 0;
+    wait_idle(4000);
+    check_drops("stall");
+  endtask
+
   task automatic phase_feedthrough();
     logic [REC_W-1:0] word;
     int got;
@@ -935,6 +972,7 @@ module ire_slice_tb;
     phase_ecc();
     phase_stale();
     phase_tag_busy();
+    phase_stall();
 
     run_load("random", 300, 0);
     run_load("one source, stride 8", 300, 1);
