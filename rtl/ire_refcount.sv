@@ -37,13 +37,22 @@ module ire_refcount
   localparam int WORD_W = 6;
   localparam int BYTE_W = 3;
   localparam int RF_W = 64;
-  localparam int BATCH_SLOTS = 5;
-  localparam int BATCH_COUNT_W = 3;
+  localparam int GROUPS = 4;
+  localparam int GROUP_W = 2;
+  localparam int GROUP_BANKS = BANKS / GROUPS;
+  localparam int LOW_W = BANK_W - GROUP_W;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_PTR_W = 2;
+  localparam int QUEUE_COUNT_W = 3;
   localparam int SUM_W = 3;
+  localparam int QUEUE_ENTRY_W = SUM_W + CTX_W - BANK_W + LOW_W;
+  localparam int LANE_W = 3;
+  localparam int TURN_W = 7;
+  localparam int UNDERFLOW_W = 4;
   localparam int PAIRS = DONE_LANES * (DONE_LANES - 1) / 2;
   localparam int MISC_LANES = NUM_SLICES + 1;
   localparam int ADDR_W = WORD_W + BYTE_W;
-  localparam int CARRY_W = 7;
+  localparam int CARRY_W = 11;
 
   function automatic int pair_index(input int later, input int earlier);
     return later * (later - 1) / 2 + earlier;
@@ -151,7 +160,6 @@ module ire_refcount
 
   logic [CTX_W-1:0]      batch_ctx [DONE_LANES];
   logic [PAIRS-1:0]      batch_same_ctx;
-  logic [PAIRS-1:0]      batch_same_bank;
   logic [DONE_LANES-1:0] batch_keep;
   logic [SUM_W-1:0]      batch_sum [DONE_LANES];
 
@@ -162,7 +170,6 @@ module ire_refcount
     for (int i = 1; i < DONE_LANES; i++) begin
       for (int j = 0; j < i; j++) begin
         batch_same_ctx[pair_index(i, j)] = batch_ctx[i] == batch_ctx[j];
-        batch_same_bank[pair_index(i, j)] = batch_ctx[i][BANK_W-1:0] == batch_ctx[j][BANK_W-1:0];
       end
     end
     for (int i = 0; i < DONE_LANES; i++) begin
@@ -181,70 +188,133 @@ module ire_refcount
     end
   end
 
-  // batch slots, oldest first
+  // Done queues, one per done lane and bank group (context bits 3:2). A lane
+  // writes only its own queues, so no crossbar sits in front of them, and each
+  // bank reads the eight heads of its group.
 
-  logic [BATCH_SLOTS-1:0]        slot_head;
-  logic [BATCH_SLOTS-1:0]        slot_tail;
-  logic [BATCH_COUNT_W-1:0] slot_count;
-  logic [BATCH_COUNT_W-1:0] slot_count_next;
-  logic [DONE_LANES-1:0]   lane_valid [BATCH_SLOTS];
-  logic [WORD_W-1:0]       lane_word [BATCH_SLOTS][DONE_LANES];
-  logic [BYTE_W-1:0]       lane_byte [BATCH_SLOTS][DONE_LANES];
-  logic [BANK_W-1:0]       lane_bank [BATCH_SLOTS][DONE_LANES];
-  logic [SUM_W-1:0]        lane_sum [BATCH_SLOTS][DONE_LANES];
-  logic [PAIRS-1:0]        lane_same_bank [BATCH_SLOTS];
+  logic [DONE_LANES-1:0]    queue_push [GROUPS];
+  logic [DONE_LANES-1:0]    queue_pop [GROUPS];
+  logic [QUEUE_ENTRY_W-1:0] queue_entry [GROUPS][DONE_LANES][QUEUE_DEPTH];
+  logic [QUEUE_PTR_W-1:0]   queue_head [GROUPS][DONE_LANES];
+  logic [QUEUE_PTR_W-1:0]   queue_tail [GROUPS][DONE_LANES];
+  logic [QUEUE_COUNT_W-1:0] queue_count [GROUPS][DONE_LANES];
+  logic [QUEUE_COUNT_W-1:0] queue_count_next [GROUPS][DONE_LANES];
+  logic [QUEUE_ENTRY_W-1:0] queue_front [GROUPS][DONE_LANES];
+  logic [DONE_LANES-1:0]    queue_urgent [GROUPS];
+  logic [QUEUE_ENTRY_W-1:0] batch_entry [DONE_LANES];
+  logic                     batch_intake;
+  logic                     queues_open;
 
-  logic [DONE_LANES-1:0]   lane_first [BATCH_SLOTS];
-  logic [DONE_LANES-1:0]   lane_take [BATCH_SLOTS];
-  logic [BANKS-1:0]        slot_has [BATCH_SLOTS];
-  logic [BANKS-1:0]        slot_wins [BATCH_SLOTS];
-  logic [BATCH_SLOTS-1:0]        slot_older [BATCH_SLOTS];
-  logic [BANKS-1:0]        pool_has;
-  logic                    batch_intake;
-  logic                    head_retire;
+  assign batch_intake = done_ready && (|done_valid);
 
-  // requests of each slot and bank
   always_comb begin
-    for (int s = 0; s < BATCH_SLOTS; s++) begin
-      slot_has[s] = '0;
+    for (int l = 0; l < DONE_LANES; l++) begin
+      batch_entry[l] = {batch_sum[l], batch_ctx[l][CTX_W-1:BANK_W], batch_ctx[l][LOW_W-1:0]};
+    end
+    queues_open = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
       for (int l = 0; l < DONE_LANES; l++) begin
-        lane_first[s][l] = lane_valid[s][l];
-        for (int j = 0; j < l; j++) begin
-          if (lane_valid[s][j] && lane_same_bank[s][pair_index(l, j)]) begin
-            lane_first[s][l] = 1'b0;
-          end
-        end
-        if (lane_valid[s][l]) begin
-          slot_has[s][lane_bank[s][l]] = 1'b1;
+        queue_push[g][l] = batch_intake && batch_keep[l] && batch_ctx[l][LOW_W +: GROUP_W] == GROUP_W'(g);
+        queue_front[g][l] = queue_entry[g][l][queue_head[g][l]];
+        queue_urgent[g][l] = queue_count[g][l] >= QUEUE_COUNT_W'(QUEUE_DEPTH - 1);
+        queue_count_next[g][l] = queue_count[g][l] + QUEUE_COUNT_W'(queue_push[g][l]) - QUEUE_COUNT_W'(queue_pop[g][l]);
+        if (queue_count_next[g][l] == QUEUE_COUNT_W'(QUEUE_DEPTH)) begin
+          queues_open = 1'b0;
         end
       end
     end
   end
 
-  // age order from the head
-  always_comb begin
-    for (int s = 0; s < BATCH_SLOTS; s++) begin
-      slot_older[s] = '0;
-      for (int t = 0; t < BATCH_SLOTS; t++) begin
-        for (int h = 0; h < BATCH_SLOTS; h++) begin
-          if (slot_head[h] && ((t - h + BATCH_SLOTS) % BATCH_SLOTS) < ((s - h + BATCH_SLOTS) % BATCH_SLOTS)) begin
-            slot_older[s][t] = 1'b1;
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < DONE_LANES; l++) begin
+        if (!rst_sync_n) begin
+          queue_head[g][l] <= '0;
+          queue_tail[g][l] <= '0;
+          queue_count[g][l] <= '0;
+        end else begin
+          queue_count[g][l] <= queue_count_next[g][l];
+          if (queue_push[g][l]) begin
+            queue_tail[g][l] <= queue_tail[g][l] + 1'b1;
+          end
+          if (queue_pop[g][l]) begin
+            queue_head[g][l] <= queue_head[g][l] + 1'b1;
           end
         end
       end
     end
   end
 
-  always_comb begin
-    pool_has = '0;
-    for (int s = 0; s < BATCH_SLOTS; s++) begin
-      slot_wins[s] = slot_has[s];
-      for (int t = 0; t < BATCH_SLOTS; t++) begin
-        if (slot_older[s][t]) begin
-          slot_wins[s] = slot_wins[s] & ~slot_has[t];
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < DONE_LANES; l++) begin
+        if (queue_push[g][l]) begin
+          queue_entry[g][l][queue_tail[g][l]] <= batch_entry[l];
         end
       end
-      pool_has = pool_has | slot_has[s];
+    end
+  end
+
+  // done_ready is a register, so it falls while any queue could overflow next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      done_ready <= 1'b0;
+    end else begin
+      done_ready <= (!sweep_busy || sweep_last) && queues_open;
+    end
+  end
+
+  // lane priority
+
+  // A queue one entry short of full goes first, so that done_ready stays high,
+  // and the others take turns from a rotating lane. Two cycles in sixteen the
+  // lane named by the upper bits of the turn counter wins outright, so that a
+  // head behind queues that never drain below the mark still gets its bank.
+  logic [TURN_W-1:0]     turn;
+  logic [DONE_LANES-1:0] turn_mask;
+  logic [DONE_LANES-1:0] guard_lane;
+  logic                  guard_on;
+  logic                  misc_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      turn <= '0;
+    end else begin
+      turn <= turn + 1'b1;
+    end
+  end
+
+  assign turn_mask = {DONE_LANES{1'b1}} << turn[LANE_W-1:0];
+  assign guard_lane = DONE_LANES'(1) << turn[TURN_W-1 -: LANE_W];
+  assign guard_on = turn[LANE_W:1] == '0;
+  assign misc_first = turn[0];
+
+  function automatic logic [DONE_LANES-1:0] lowest(input logic [DONE_LANES-1:0] request);
+    return request & (~request + 1'b1);
+  endfunction
+
+  logic [DONE_LANES-1:0] bank_request [BANKS];
+  logic [DONE_LANES-1:0] bank_pick [BANKS];
+  logic [BANKS-1:0]      pool_has;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [DONE_LANES-1:0] urgent;
+      logic [DONE_LANES-1:0] eligible;
+      for (int l = 0; l < DONE_LANES; l++) begin
+        bank_request[b][l] = queue_count[b / GROUP_BANKS][l] != '0
+                             && queue_front[b / GROUP_BANKS][l][LOW_W-1:0] == LOW_W'(b % GROUP_BANKS);
+      end
+      urgent = bank_request[b] & queue_urgent[b / GROUP_BANKS];
+      eligible = urgent != '0 ? urgent : bank_request[b];
+      if (guard_on && (bank_request[b] & guard_lane) != '0) begin
+        bank_pick[b] = guard_lane;
+      end else if ((eligible & turn_mask) != '0) begin
+        bank_pick[b] = lowest(eligible & turn_mask);
+      end else begin
+        bank_pick[b] = lowest(eligible);
+      end
+      pool_has[b] = bank_request[b] != '0;
     end
   end
 
@@ -267,20 +337,17 @@ module ire_refcount
   end
 
   // A correction or drop that has waited a cycle takes priority over the done
-  // pool on alternate cycles, so that neither starves the other in a bank that
-  // both keep busy. The waiting flags are registers to keep the drop lanes off
-  // the path to done_ready. A lane that waits stays valid, so a flag implies a
-  // request.
-  logic             misc_first;
+  // queues on alternate cycles, so that neither starves the other in a bank
+  // that both keep busy. The waiting flags are registers to keep the drop lanes
+  // off the path to done_ready. A lane that waits stays valid, so a flag implies
+  // a request.
   logic [BANKS-1:0] misc_waiting;
   logic [BANKS-1:0] misc_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      misc_first <= 1'b0;
       misc_waiting <= '0;
     end else begin
-      misc_first <= !misc_first;
       misc_waiting <= misc_has & ~misc_taken;
     end
   end
@@ -288,54 +355,53 @@ module ire_refcount
   // bank issue
 
   // A bank with an init waiting behind the head issues nothing else, because a
-  // decrement of that context must never pass its init.
-  logic [BANKS-1:0]   init_hit;
-  logic [BANKS-1:0]   init_wait;
-  logic [BANKS-1:0]   can_issue;
-  logic [BANKS-1:0]   choose_misc;
-  logic [BANKS-1:0]   choose_pool;
-  logic [BANKS-1:0]   pool_open;
-  logic [BANKS-1:0]   issue;
-  logic [BANKS-1:0]   issue_init;
-  logic [WORD_W-1:0]  issue_word [BANKS];
-  logic [BYTE_W-1:0]  issue_byte [BANKS];
-  logic [COUNT_W-1:0] issue_count [BANKS];
-  logic [WORD_W-1:0]  pool_word [BANKS];
-  logic [BYTE_W-1:0]  pool_byte [BANKS];
-  logic [SUM_W-1:0]   pool_sum [BANKS];
-  logic [WORD_W-1:0]  misc_word [BANKS];
-  logic [BYTE_W-1:0]  misc_byte [BANKS];
-  logic [COUNT_W-1:0] misc_sum [BANKS];
-  logic [1:0]         release_held [BANKS];
-  logic [BANKS-1:0]   pending;
+  // decrement of that context must never pass its init. A release that leaves
+  // in this cycle counts as room, so that one context streaming through its
+  // bank loses no cycle when it reaches zero.
+  logic [BANKS-1:0]         init_hit;
+  logic [BANKS-1:0]         init_wait;
+  logic [BANKS-1:0]         can_issue;
+  logic [BANKS-1:0]         choose_misc;
+  logic [BANKS-1:0]         choose_pool;
+  logic [BANKS-1:0]         pool_open;
+  logic [BANKS-1:0]         issue;
+  logic [BANKS-1:0]         issue_init;
+  logic [BANKS-1:0]         issue_done;
+  logic [WORD_W-1:0]        issue_word [BANKS];
+  logic [BYTE_W-1:0]        issue_byte [BANKS];
+  logic [COUNT_W-1:0]       issue_count [BANKS];
+  logic [QUEUE_ENTRY_W-1:0] pool_entry [BANKS];
+  logic [WORD_W-1:0]        misc_word [BANKS];
+  logic [BYTE_W-1:0]        misc_byte [BANKS];
+  logic [COUNT_W-1:0]       misc_sum [BANKS];
+  logic [1:0]               release_held [BANKS];
+  logic [BANKS-1:0]         release_pop;
+  logic [BANKS-1:0]         pending;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       init_hit[b] = init_held[0] && init_held_ctx[0][BANK_W-1:0] == BANK_W'(b);
       init_wait[b] = init_held[1] && init_held_ctx[1][BANK_W-1:0] == BANK_W'(b);
-      can_issue[b] = !sweep_busy && (release_held[b] == 2'd0 || (release_held[b] == 2'd1 && !pending[b]));
+      can_issue[b] = !sweep_busy && (release_held[b] == 2'd0
+                                     || (release_held[b] == 2'd1 && (!pending[b] || release_pop[b]))
+                                     || (release_held[b] == 2'd2 && !pending[b] && release_pop[b]));
       choose_misc[b] = !init_hit[b] && !init_wait[b] && misc_has[b] && ((misc_first && misc_waiting[b]) || !pool_has[b]);
       pool_open[b] = can_issue[b] && !init_hit[b] && !init_wait[b] && !(misc_first && misc_waiting[b]);
       choose_pool[b] = pool_has[b] && pool_open[b];
       issue[b] = can_issue[b] && (init_hit[b] || choose_misc[b] || choose_pool[b]);
       misc_taken[b] = can_issue[b] && choose_misc[b];
       issue_init[b] = init_hit[b];
+      issue_done[b] = !init_hit[b] && !choose_misc[b];
     end
   end
 
   // operand select per bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      pool_word[b] = '0;
-      pool_byte[b] = '0;
-      pool_sum[b] = '0;
-      for (int s = 0; s < BATCH_SLOTS; s++) begin
-        for (int l = 0; l < DONE_LANES; l++) begin
-          if (lane_first[s][l] && slot_wins[s][b] && lane_bank[s][l] == BANK_W'(b)) begin
-            pool_word[b] = pool_word[b] | lane_word[s][l];
-            pool_byte[b] = pool_byte[b] | lane_byte[s][l];
-            pool_sum[b] = pool_sum[b] | lane_sum[s][l];
-          end
+      pool_entry[b] = '0;
+      for (int l = 0; l < DONE_LANES; l++) begin
+        if (bank_pick[b][l]) begin
+          pool_entry[b] = pool_entry[b] | queue_front[b / GROUP_BANKS][l];
         end
       end
       misc_word[b] = '0;
@@ -357,9 +423,9 @@ module ire_refcount
         issue_byte[b] = misc_byte[b];
         issue_count[b] = misc_sum[b];
       end else begin
-        issue_word[b] = pool_word[b];
-        issue_byte[b] = pool_byte[b];
-        issue_count[b] = COUNT_W'(pool_sum[b]) + 1'b1;
+        issue_word[b] = pool_entry[b][LOW_W +: WORD_W];
+        issue_byte[b] = pool_entry[b][LOW_W+WORD_W +: BYTE_W];
+        issue_count[b] = COUNT_W'(pool_entry[b][QUEUE_ENTRY_W-1 -: SUM_W]) + 1'b1;
       end
     end
   end
@@ -372,9 +438,12 @@ module ire_refcount
         init_pop = 1'b1;
       end
     end
-    for (int s = 0; s < BATCH_SLOTS; s++) begin
-      for (int l = 0; l < DONE_LANES; l++) begin
-        lane_take[s][l] = lane_first[s][l] && slot_wins[s][lane_bank[s][l]] && pool_open[lane_bank[s][l]];
+    for (int g = 0; g < GROUPS; g++) begin
+      queue_pop[g] = '0;
+      for (int i = 0; i < GROUP_BANKS; i++) begin
+        if (pool_open[g * GROUP_BANKS + i]) begin
+          queue_pop[g] = queue_pop[g] | bank_pick[g * GROUP_BANKS + i];
+        end
       end
     end
     for (int k = 0; k < MISC_LANES; k++) begin
@@ -383,93 +452,16 @@ module ire_refcount
     end
   end
 
-  // slot bookkeeping
-
-  // The head slot holds the oldest batch and wins every bank it asks for, so its
-  // retirement is found without the age order, which is the longer path.
-  logic [BATCH_SLOTS-1:0] retire_if_head;
-
-  always_comb begin
-    head_retire = 1'b0;
-    for (int s = 0; s < BATCH_SLOTS; s++) begin
-      retire_if_head[s] = 1'b1;
-      for (int l = 0; l < DONE_LANES; l++) begin
-        if (lane_valid[s][l] && !(lane_first[s][l] && pool_open[lane_bank[s][l]])) begin
-          retire_if_head[s] = 1'b0;
-        end
-      end
-      if (slot_head[s] && slot_count != '0 && retire_if_head[s]) begin
-        head_retire = 1'b1;
-      end
-    end
-  end
-
-  assign batch_intake = done_ready && (|done_valid);
-
-  always_comb begin
-    slot_count_next = slot_count;
-    if (batch_intake && !head_retire) begin
-      slot_count_next = slot_count + 1'b1;
-    end else if (!batch_intake && head_retire) begin
-      slot_count_next = slot_count - 1'b1;
-    end
-  end
-
-  // done_ready is a register, so a slot freed in this cycle is offered in the next
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      slot_head <= BATCH_SLOTS'(1);
-      slot_tail <= BATCH_SLOTS'(1);
-      slot_count <= '0;
-      done_ready <= 1'b0;
-    end else begin
-      if (head_retire) begin
-        slot_head <= {slot_head[BATCH_SLOTS-2:0], slot_head[BATCH_SLOTS-1]};
-      end
-      if (batch_intake) begin
-        slot_tail <= {slot_tail[BATCH_SLOTS-2:0], slot_tail[BATCH_SLOTS-1]};
-      end
-      slot_count <= slot_count_next;
-      done_ready <= (!sweep_busy || sweep_last) && slot_count_next != BATCH_COUNT_W'(BATCH_SLOTS);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < BATCH_SLOTS; s++) begin
-      if (!rst_sync_n) begin
-        lane_valid[s] <= '0;
-      end else if (batch_intake && slot_tail[s]) begin
-        lane_valid[s] <= batch_keep;
-      end else begin
-        lane_valid[s] <= lane_valid[s] & ~lane_take[s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < BATCH_SLOTS; s++) begin
-      if (batch_intake && slot_tail[s]) begin
-        lane_same_bank[s] <= batch_same_bank;
-        for (int l = 0; l < DONE_LANES; l++) begin
-          lane_word[s][l] <= batch_ctx[l][BANK_W +: WORD_W];
-          lane_byte[s][l] <= batch_ctx[l][BANK_W+WORD_W +: BYTE_W];
-          lane_bank[s][l] <= batch_ctx[l][BANK_W-1:0];
-          lane_sum[s][l] <= batch_sum[l];
-        end
-      end
-    end
-  end
-
   // count banks: read in the issue cycle, modify and write in the next
 
   logic [BANKS-1:0]  release_push;
-  logic [BANKS-1:0]  release_pop;
   logic [ADDR_W-1:0] release_address [BANKS];
-  logic [BANKS-1:0]  bank_underflow;
+  logic [UNDERFLOW_W-1:0] bank_underflow [BANKS];
   logic [BANKS-1:0]  bank_init_nonzero;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic               pending_init;
+    logic               pending_done;
     logic [WORD_W-1:0]  pending_word;
     logic [BYTE_W-1:0]  pending_byte;
     logic [COUNT_W-1:0] pending_count;
@@ -510,6 +502,7 @@ module ire_refcount
     always_ff @(posedge clk) begin
       if (issue[b]) begin
         pending_init <= issue_init[b];
+        pending_done <= issue_done[b];
         pending_word <= issue_word[b];
         pending_byte <= issue_byte[b];
         pending_count <= issue_count[b];
@@ -564,10 +557,13 @@ module ire_refcount
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        bank_underflow[b] <= 1'b0;
+        bank_underflow[b] <= '0;
         bank_init_nonzero[b] <= 1'b0;
       end else begin
-        bank_underflow[b] <= pending[b] && !pending_init && pending_count > old_value;
+        bank_underflow[b] <= '0;
+        if (pending[b] && !pending_init && pending_count > old_value) begin
+          bank_underflow[b] <= pending_done ? UNDERFLOW_W'(pending_count - old_value) : UNDERFLOW_W'(1);
+        end
         bank_init_nonzero[b] <= pending[b] && pending_init && old_value != '0;
       end
     end
@@ -709,7 +705,7 @@ module ire_refcount
   no_issue_in_sweep : assert property (@(posedge clk) disable iff (!rst_sync_n)
     !(sweep_busy && (issue != '0)));
 
-  slot_count_range : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    slot_count <= BATCH_COUNT_W'(BATCH_SLOTS));
+  queue_room : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    !(done_ready && done_valid[0] && queue_count[done_ctx[LOW_W +: GROUP_W]][0] == QUEUE_COUNT_W'(QUEUE_DEPTH)));
 
 endmodule

@@ -73,8 +73,11 @@ module ire_refcount_tb;
   int ready_percent;
   int live_target;
   int same_ctx;
+  int same_list [$];
+  bit uniform_ctx;
   bit traffic_on;
   int batches_taken;
+  real rate;
 
   task automatic fail(input string text);
     errors++;
@@ -228,10 +231,16 @@ module ire_refcount_tb;
         if (!(done_valid != '0 && !done_ready)) begin
           logic [DONE_LANES-1:0] lanes;
           lanes = '0;
+          if (same_ctx >= 0 && remaining[same_ctx] == 0 && same_list.size() > 0) begin
+            same_ctx = same_list.pop_front();
+          end
           for (int l = 0; l < DONE_LANES; l++) begin
             int amount;
             int ctx;
-            if (same_ctx >= 0) begin
+            if (uniform_ctx) begin
+              lanes[l] = 1'b1;
+              done_ctx[l*CTX_W +: CTX_W] <= CTX_W'($urandom_range(CONTEXTS - 1));
+            end else if (same_ctx >= 0) begin
               if (remaining[same_ctx] > 0) begin
                 remaining[same_ctx]--;
                 lanes[l] = 1'b1;
@@ -246,7 +255,11 @@ module ire_refcount_tb;
           done_valid <= lanes;
         end
         for (int k = 0; k < NUM_SLICES; k++) begin
-          if (!(drop_valid[k] && !drop_ready[k]) && same_ctx < 0 && live_list.size() > 0
+          if (!(drop_valid[k] && !drop_ready[k]) && uniform_ctx && $urandom_range(99) < drop_percent) begin
+            drop_valid[k] <= 1'b1;
+            drop_ctx[k*CTX_W +: CTX_W] <= CTX_W'($urandom_range(CONTEXTS - 1));
+            drop_count[k*COUNT_W +: COUNT_W] <= COUNT_W'(1);
+          end else if (!(drop_valid[k] && !drop_ready[k]) && same_ctx < 0 && live_list.size() > 0
               && $urandom_range(99) < drop_percent) begin
             int amount;
             int ctx;
@@ -256,7 +269,7 @@ module ire_refcount_tb;
             drop_count[k*COUNT_W +: COUNT_W] <= COUNT_W'(amount);
           end
         end
-        if (!(corr_valid && !corr_ready) && same_ctx < 0 && live_list.size() > 0
+        if (!(corr_valid && !corr_ready) && same_ctx < 0 && !uniform_ctx && live_list.size() > 0
             && $urandom_range(99) < corr_percent) begin
           int amount;
           int ctx;
@@ -265,7 +278,7 @@ module ire_refcount_tb;
           corr_ctx <= CTX_W'(ctx);
           corr_count <= COUNT_W'(amount);
         end
-        if (!(init_valid && !init_ready) && free_list.size() > 0 && live_list.size() < live_target
+        if (!(init_valid && !init_ready) && !uniform_ctx && free_list.size() > 0 && live_list.size() < live_target
             && $urandom_range(99) < init_percent) begin
           int index;
           int ctx;
@@ -454,6 +467,11 @@ module ire_refcount_tb;
     // eight returns of one context in one batch
     send_init(504, 8);
     send_done(504, 8);
+    // combined returns beyond the count underflow once for each done past zero
+    send_init(706, 1);
+    send_done(706, 3);
+    send_done(706, 4);
+    send_drop(3, 706, 6);
     // Two inits of zero fill the release queue of bank 7 while releases are
     // held, a third waits at the head, and the init of 605 waits behind it.
     // The drop of 605 must wait for its init.
@@ -501,56 +519,72 @@ module ire_refcount_tb;
     check_events();
   endtask
 
-  // batches accepted per cycle with every lane always valid
+  // Every context starts at 255, then each of the eight lanes carries a
+  // uniformly random context every cycle, with drops at a light load.
   task automatic rate_random(input int length);
     int start;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      send_init(c, 255);
+    end
+    cycles(4);
     done_percent = 100;
-    drop_percent = 0;
+    drop_percent = 2;
     corr_percent = 0;
-    init_percent = 100;
-    ready_percent = 100;
-    live_target = 1500;
-    same_ctx = -1;
-    traffic_on = 1'b1;
-    cycles(300);
     init_percent = 0;
+    ready_percent = 100;
+    same_ctx = -1;
+    uniform_ctx = 1'b1;
+    traffic_on = 1'b1;
+    cycles(100);
     start = batches_taken;
     cycles(length);
-    $display("FIGURE random_batches_per_cycle %0.3f", real'(batches_taken - start) / real'(length));
+    rate = real'(batches_taken - start) / real'(length);
+    $display("FIGURE random_done_rate %0.4f", rate);
+    if (rate < 0.995) begin
+      fail($sformatf("random contexts take %0.4f of the full done rate", rate));
+    end
+    traffic_on = 1'b0;
+    cycles(4);
+    uniform_ctx = 1'b0;
     drain();
     check_memory();
     check_events();
   endtask
 
+  // All eight lanes on one context every cycle, moving on to the next context of
+  // the same bank without a gap. Pairs of contexts share a word.
   task automatic rate_same(input int contexts);
     int start;
-    int cycle_count;
+    int offered;
     ready_percent = 100;
-    start = batches_taken;
-    cycle_count = 0;
+    init_percent = 0;
     for (int i = 0; i < contexts; i++) begin
       int ctx;
-      ctx = 2000 + 37 * i;
+      ctx = 5 + 16 * (i / 2) + 1024 * (i % 2);
       send_init(ctx, 248);
       remaining[ctx] = 248;
       state[ctx] = DRAINING;
-      same_ctx = ctx;
-      traffic_on = 1'b1;
-      while (remaining[ctx] > 0) begin
-        @(posedge clk);
-        cycle_count++;
-      end
+      same_list.push_back(ctx);
+    end
+    cycles(4);
+    same_ctx = same_list.pop_front();
+    start = batches_taken;
+    offered = 0;
+    traffic_on = 1'b1;
+    while (remaining[same_ctx] > 0 || same_list.size() > 0) begin
       @(posedge clk);
-      traffic_on = 1'b0;
-      while (done_valid != '0) begin
-        @(posedge clk);
-        cycle_count++;
-      end
+      offered += int'(done_valid != '0);
+    end
+    traffic_on = 1'b0;
+    while (done_valid != '0) begin
+      @(posedge clk);
+      offered += int'(done_valid != '0);
     end
     same_ctx = -1;
-    $display("FIGURE same_context_batches_per_cycle %0.3f", real'(batches_taken - start) / real'(cycle_count));
-    if (batches_taken - start < cycle_count - 2 * contexts) begin
-      fail("one context does not take a batch every cycle");
+    rate = real'(batches_taken - start) / real'(offered);
+    $display("FIGURE same_context_done_rate %0.4f", rate);
+    if (batches_taken - start != offered || offered != 31 * contexts) begin
+      fail($sformatf("one context took %0d batches in %0d cycles", batches_taken - start, offered));
     end
     drain();
     check_memory();
@@ -569,6 +603,7 @@ module ire_refcount_tb;
   initial begin
     errors = 0;
     traffic_on = 1'b0;
+    uniform_ctx = 1'b0;
     same_ctx = -1;
     ready_percent = 100;
     model_clear();
@@ -579,10 +614,10 @@ module ire_refcount_tb;
     random_phase(4000, 100, 10);
     $display("phase release back-pressure");
     random_phase(4000, 20, 20);
-    $display("phase rate");
-    rate_random(3000);
     $display("phase same context");
-    rate_same(6);
+    rate_same(24);
+    $display("phase rate");
+    rate_random(20000);
     $display("phase reset in traffic");
     done_percent = 80;
     drop_percent = 20;
@@ -610,7 +645,7 @@ module ire_refcount_tb;
   end
 
   initial begin
-    #2000000;
+    #5000000;
     $display("TEST FAIL (watchdog)");
     $finish;
   end
