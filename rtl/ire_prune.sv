@@ -91,8 +91,7 @@ module ire_prune
   logic [DROP_ENTRIES-1:0] valid_next;
   logic [CTX_W-1:0]        ctx_next      [DROP_ENTRIES];
   logic [COUNT_W-1:0]      count_next    [DROP_ENTRIES];
-  logic                    output_free;
-  logic                    move;
+  logic                    report_ready;
   logic [DROP_ENTRIES-1:0] move_oh;
   logic [CTX_W-1:0]        move_ctx;
   logic [COUNT_W-1:0]      move_count;
@@ -102,19 +101,17 @@ module ire_prune
   logic [CL-1:0]           placed;
 
   always_comb begin
-    output_free = !drop_valid || drop_ready;
     move_oh = '0;
     move_ctx = '0;
     move_count = '0;
     for (int k = DROP_ENTRIES - 1; k >= 0; k--) begin
       if (pending_valid[k]) begin
         move_oh = '0;
-        move_oh[k] = output_free;
+        move_oh[k] = report_ready;
         move_ctx = pending_ctx[k];
         move_count = pending_count[k];
       end
     end
-    move = |move_oh;
 
     valid_next = pending_valid & ~move_oh;
     for (int k = 0; k < DROP_ENTRIES; k++) begin
@@ -156,14 +153,10 @@ module ire_prune
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       pending_valid <= '0;
-      drop_valid <= 1'b0;
       drop_room <= 1'b0;
     end else begin
       pending_valid <= valid_next;
       drop_room <= free_count >= demand;
-      if (output_free) begin
-        drop_valid <= move;
-      end
     end
   end
 
@@ -172,11 +165,21 @@ module ire_prune
       pending_ctx[k] <= ctx_next[k];
       pending_count[k] <= count_next[k];
     end
-    if (output_free && move) begin
-      drop_ctx <= move_ctx;
-      drop_count <= move_count;
-    end
   end
+
+  // the report leaves through a skid station, so that drop_ready reaches no merge logic
+  ire_skid #(
+    .WIDTH (CTX_W + COUNT_W)
+  ) u_report_station (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .in_valid   (|pending_valid),
+    .in_ready   (report_ready),
+    .in_data    ({move_ctx, move_count}),
+    .out_valid  (drop_valid),
+    .out_ready  (drop_ready),
+    .out_data   ({drop_ctx, drop_count})
+  );
 
   // event counts, at most 3 per field and cycle; the rest waits
   logic [STAT_W-1:0] stat_pending [4];

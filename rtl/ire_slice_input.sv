@@ -169,6 +169,10 @@ module ire_slice_input
   logic [TAG_W-1:0]         head_tag [CL];
   logic [EP_W-1:0]          head_ep  [CL];
   logic [CL-1:0]            attach;
+  pkt_fields_t              attach_pkt    [CL];
+  src_fields_t              attach_src    [CL];
+  logic [EP_W-1:0]          attach_ep     [CL];
+  logic [EP_W-1:0]          attach_src_ep [CL];
 
   function automatic logic [STATION_PTR_W-1:0] station_step(input logic [STATION_PTR_W-1:0] pointer);
     return (int'(pointer) == STATION_DEPTH - 1) ? '0 : pointer + 1'b1;
@@ -227,11 +231,21 @@ module ire_slice_input
         station_tag[j][station_tail[j]] <= mem_in_tag[TAG_W*j +: TAG_W];
       end
       if (attach[j]) begin
-        mem_member[j].pkt <= table_pkt[head_tag[j]];
-        mem_member[j].src <= table_src[head_tag[j]];
-        mem_member[j].ep <= head_ep[j];
-        mem_member[j].same_ep <= head_ep[j] == table_src_ep[head_tag[j]];
+        attach_pkt[j] <= table_pkt[head_tag[j]];
+        attach_src[j] <= table_src[head_tag[j]];
+        attach_ep[j] <= head_ep[j];
+        attach_src_ep[j] <= table_src_ep[head_tag[j]];
       end
+    end
+  end
+
+  // the source compare follows the attach register, where it only feeds the reorder buffer's data
+  always_comb begin
+    for (int j = 0; j < CL; j++) begin
+      mem_member[j].pkt = attach_pkt[j];
+      mem_member[j].src = attach_src[j];
+      mem_member[j].ep = attach_ep[j];
+      mem_member[j].same_ep = attach_ep[j] == attach_src_ep[j];
     end
   end
 
