@@ -27,6 +27,7 @@ module ire_prune
 
   localparam int STAT_W = 6;
   localparam int ROOM_W = $clog2(DROP_ENTRIES + 3 * CL + 1);
+  localparam int MERGE_LIMIT = 255 - COPY_LANES;
 
   // copy or drop
   logic [CL-1:0] pruned;
@@ -97,8 +98,13 @@ module ire_prune
   logic [COUNT_W-1:0]      move_count;
   logic [ROOM_W-1:0]       free_count;
   logic [ROOM_W-1:0]       demand;
-  logic [CL-1:0]           merged;
-  logic [CL-1:0]           placed;
+  logic [DROP_ENTRIES-1:0] free;
+  logic [DROP_ENTRIES-1:0] old_match [CL];
+  logic [DROP_ENTRIES-1:0] old_first [CL];
+  logic [DROP_ENTRIES-1:0] take      [CL];
+  logic [CL-1:0]           follower;
+  logic [CL-1:0]           leader;
+  logic [COUNT_W-1:0]      new_count [CL];
 
   always_comb begin
     move_oh = '0;
@@ -119,21 +125,42 @@ module ire_prune
       count_next[k] = pending_count[k];
     end
 
+    // every staged drop is compared with the waiting reports and the other lanes at once. A drop joins the first
+    // report of its context that has room for every lane, else the first lane of its context opens a report in the
+    // first free entry and counts the lanes behind it.
+    free = ~valid_next;
     for (int j = 0; j < CL; j++) begin
-      merged[j] = !stage_valid[j];
+      old_match[j] = '0;
       for (int k = 0; k < DROP_ENTRIES; k++) begin
-        if (!merged[j] && valid_next[k] && ctx_next[k] == stage_ctx[j] && count_next[k] != '1) begin
-          count_next[k] = count_next[k] + 1'b1;
-          merged[j] = 1'b1;
+        old_match[j][k] = valid_next[k] && pending_ctx[k] == stage_ctx[j] && pending_count[k] <= COUNT_W'(MERGE_LIMIT);
+      end
+      old_first[j] = old_match[j] & ~(old_match[j] - 1'b1);
+
+      follower[j] = 1'b0;
+      new_count[j] = 8'd1;
+      for (int i = 0; i < CL; i++) begin
+        if (i < j && stage_valid[i] && stage_ctx[i] == stage_ctx[j]) begin
+          follower[j] = 1'b1;
+        end
+        if (i > j && stage_valid[i] && stage_ctx[i] == stage_ctx[j]) begin
+          new_count[j] = new_count[j] + 1'b1;
         end
       end
-      placed[j] = merged[j];
-      for (int k = 0; k < DROP_ENTRIES; k++) begin
-        if (!placed[j] && !valid_next[k]) begin
+      leader[j] = stage_valid[j] && old_match[j] == '0 && !follower[j];
+
+      take[j] = leader[j] ? free & ~(free - 1'b1) : '0;
+      free = free & ~take[j];
+    end
+
+    for (int k = 0; k < DROP_ENTRIES; k++) begin
+      for (int j = 0; j < CL; j++) begin
+        if (stage_valid[j] && old_first[j][k]) begin
+          count_next[k] = count_next[k] + 1'b1;
+        end
+        if (take[j][k]) begin
           valid_next[k] = 1'b1;
           ctx_next[k] = stage_ctx[j];
-          count_next[k] = 8'd1;
-          placed[j] = 1'b1;
+          count_next[k] = new_count[j];
         end
       end
     end
