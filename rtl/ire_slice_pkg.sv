@@ -10,6 +10,9 @@ package ire_slice_pkg;
   localparam int SOURCE_LANE = READS;
   localparam int CACHE_ENTRIES = 8;
   localparam int ROB_DEPTH = 8;
+  // members still arrive MEM_ROUND_TRIP cycles after mem_ready falls. Ready stays up while a lane holds at most
+  // MEM_ROUND_TRIP + 2 members, enough to send for the round trip after ready rises, and the depth adds the
+  // MEM_ROUND_TRIP + 1 members that can follow ready's last high cycle.
   localparam int MEM_ROUND_TRIP = 4;
   localparam int STATION_READY_LIMIT = MEM_ROUND_TRIP + 2;
   localparam int STATION_DEPTH = STATION_READY_LIMIT + MEM_ROUND_TRIP + 1;
