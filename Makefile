@@ -144,6 +144,9 @@ early-slice: $(BUILD)/ire_slice/place.odb
 	signoff run signoff/ire_slice.toml --early $(BUILD)/ire_slice/place.def --out $(BUILD)/flow_slice/early
 .PHONY: early-slice
 
+# the engine top's own stages and checks
+-include flow/engine/engine.mk
+
 clean-%:
 	rm -rf $(BUILD)/$*
 .PHONY: clean-%

@@ -4,6 +4,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# the SRAMs have only a typical view, so their own delays carry a 10% derate each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -36,6 +40,8 @@ foreach {group patterns input_delay output_delay} $budgets {
     }
 }
 
-# pos_east is a strap tied at the top and never changes while clk runs, so no path from it is timed
-# it differs between the four placements, so it takes no case analysis
-set_false_path -from [get_ports pos_east]
+# pos_east is a strap tied at the top that never changes while clk runs, and it differs between the four
+# placements, so it takes no case analysis; its paths keep a bound of one period, and no hold check
+set_max_delay -ignore_clock_latency [get_property [get_clocks clk] period] -from [get_ports pos_east]
+# pos_east: see the bound above
+set_false_path -hold -from [get_ports pos_east]

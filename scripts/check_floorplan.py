@@ -184,11 +184,12 @@ def check(design, settings, sizes, problems):
         else:
             cell_area += width * height
     target = float(settings["core_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
+    low = target - float(settings["utilization_tolerance"])
+    high = target + float(settings["placement_growth"])
     utilization = cell_area / (core_area - macro_area)
     print(f"utilization {utilization:.3f} (cells {cell_area:.1f} um2, core {core_area:.1f} um2, macros with keep-outs {macro_area:.1f} um2)")
-    if abs(utilization - target) > tolerance:
-        problems.append(f"utilization {utilization:.3f} is not within {tolerance} of {target}")
+    if not low <= utilization <= high:
+        problems.append(f"utilization {utilization:.3f} is outside {low:.2f} to {high:.2f}")
 
     # macro keep-outs and orientation
     halo = round(float(settings["macro_halo"]) * dbu)

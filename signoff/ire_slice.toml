@@ -14,10 +14,42 @@ sdc = ["constraints/ire_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/ire_slice_shift.sdc"]
 
+# port budgets of the slice, by interface
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[timing.port]]
+name = ["rqin_*", "ftin_*"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["rqout_*", "ftout_*", "rec_*"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["w_*", "e_*"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.200]
+output_ns = [0.0, 3.200]
 
 [[macro]]
 name = "fakeram_256x128"

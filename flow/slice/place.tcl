@@ -10,7 +10,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # first placement, then the scan chains by place
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 # ports get buffers, long and heavy nets get repeaters
@@ -21,7 +21,7 @@ detailed_placement
 
 # setup repair at the slow corner, with ideal clocks
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement

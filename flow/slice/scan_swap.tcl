@@ -10,8 +10,10 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
     }

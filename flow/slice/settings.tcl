@@ -3,6 +3,8 @@ set design_top ire_slice
 # floorplan
 set core_utilization 0.66
 set utilization_tolerance 0.02
+# taps, port buffers and repair may raise the placed utilization this far above the target
+set placement_growth 0.08
 set site_name asap7sc7p5t
 set core_margin 1.08
 set macro_halo 2.0
@@ -17,6 +19,9 @@ set pin_pitch_m6 0.128
 set spine_pin_start 3.0
 set record_gap 4.0
 set pin_length 0.5
+
+# grid
+set strap_pitch 10.8
 
 # routing
 set min_routing_layer M2
