@@ -1,0 +1,13 @@
+run,level,stage,rtl,die_um,wns_ps,tns_ps,hold_ps,overflow,over_100_pct,drc,area_um2,note
+synth_lanes1,ire_slice,synth,317ccf5,,-122,,,,,,18686,COPY_LANES 1; 39161 cells; synthesis estimate
+synth_lanes2,ire_slice,synth,317ccf5,,-140,,,,,,23885,COPY_LANES 2; 64669 cells; synthesis estimate
+synth_lanes3,ire_slice,synth,317ccf5,,-187,,,,,,29795,COPY_LANES 3; 96738 cells; synthesis estimate
+place_1,ire_slice,place,work tree after 0f49613,165.9 x 215.2,-261.7,-251782.9,8.7,0,39.5,not routed,26647,first full-size placement; timing-driven; straps 5.4 um
+place_2,ire_slice,place,work tree after 0f49613,166.6 x 216.3,-296.7,-256608.9,25.7,54704,61.6,not routed,26792,fences for both feedthroughs and the input station at 60%
+place_3,ire_slice,place,work tree after 0f49613,166.6 x 216.3,-266.5,-202503.5,5.6,4238,54.8,not routed,26747,fences for the feedthroughs only; pin swapping allowed
+place_4,ire_slice,place,work tree after 115fadd,168.2 x 218.2,-262.7,-374672.7,27.3,17180,55.9,not routed,27227,routability-driven; straps 10.8 um; feedthrough fences at 45%; RTL changed under the run
+place_5,ire_slice,place,115fadd,166.6 x 216.3,-265.6,-195872.4,5.5,0,44.3,not routed,26819,no fences; routability-driven; straps 10.8 um; west band 16 um
+place_6,ire_slice,place,115fadd,166.6 x 216.3,-269.9,-230133.1,5.5,0,43.8,not routed,26863,place_5 at the router's high effort
+place_7,ire_slice,place,115fadd,166.6 x 216.3,-276.5,-210288.2,5.8,6,49.9,not routed,26816,place_5 without routability and with 5.4 um straps
+place_8,ire_slice,place,115fadd,174.4 x 226.3,-276.5,-171823.1,7.0,0,30.7,not routed,26788,place_5 at 55% utilization (trial only)
+place_9,ire_slice,place,115fadd,166.6 x 216.3,-261.7,-148265.8,27.6,0,37.0,not routed,26740,adopted: place_5 with a west band of 8 um; early sign-off PARTIAL
