@@ -11,3 +11,8 @@ place_6,ire_slice,place,115fadd,166.6 x 216.3,-269.9,-230133.1,5.5,0,43.8,not ro
 place_7,ire_slice,place,115fadd,166.6 x 216.3,-276.5,-210288.2,5.8,6,49.9,not routed,26816,place_5 without routability and with 5.4 um straps
 place_8,ire_slice,place,115fadd,174.4 x 226.3,-276.5,-171823.1,7.0,0,30.7,not routed,26788,place_5 at 55% utilization (trial only)
 place_9,ire_slice,place,115fadd,166.6 x 216.3,-261.7,-148265.8,27.6,0,37.0,not routed,26740,adopted: place_5 with a west band of 8 um; early sign-off PARTIAL
+synth_lanes1_b,ire_slice,synth,d26c096,,-140,,,,,,18966,COPY_LANES 1; 41217 cells; synthesis estimate
+synth_lanes2_b,ire_slice,synth,d26c096,,-154,,,,,,24615,COPY_LANES 2; 69940 cells; synthesis estimate
+synth_lanes3_b,ire_slice,synth,d26c096,,-144,,,,,,31521,COPY_LANES 3; 108173 cells; synthesis estimate
+place_10,ire_slice,place,d26c096,168.9 x 219.2,-101.0,-35602.7,5.7,0,30.7,not routed,27461,adopted: place_9 flow on the RTL with the drop skid station and the registered endpoint word; early sign-off PARTIAL
+place_11,ire_slice,place,d26c096,168.9 x 219.2,-113.9,-97541.5,-6.9,0,35.2,not routed,27500,place_10 with a fence for the spine port flops and the reset gate at the south centre (dropped)
