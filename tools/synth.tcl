@@ -1,5 +1,3 @@
-# run as: gatesyn tools/synth.tcl, with the settings in the environment (tools/tools.mk sets them)
-
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     if {$default eq "" } { error "synth.tcl: $name is not set" }
