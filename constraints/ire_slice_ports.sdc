@@ -12,7 +12,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# port budgets: delay outside the slice in ps, input and output, by interface
+# port budgets in ps outside the slice, input and output, by interface
 set budgets [list \
     requests_in     {rqin_*}                       400 400 \
     requests_out    {rqout_*}                      300 300 \
@@ -40,8 +40,8 @@ foreach {group patterns input_delay output_delay} $budgets {
     }
 }
 
-# pos_east is a strap tied at the top that never changes while clk runs, and it differs between the four
-# placements, so it takes no case analysis; its paths keep a bound of one period, and no hold check
+# pos_east is a strap tied at the top that never changes while clk runs. It differs between the four placements,
+# so it takes no case analysis, and its paths keep a bound of one period with no hold check.
 set_max_delay -ignore_clock_latency [get_property [get_clocks clk] period] -from [get_ports pos_east]
-# pos_east: see the bound above
+# no hold check from the strap, as above
 set_false_path -hold -from [get_ports pos_east]

@@ -17,7 +17,7 @@ the die is 168.9 x 219.2 um, and the pins need 195.4 um of height. The eight end
 pairs on the west side, each pair mirrored to face a 10 um pin channel, and the two copy queues stand at the east
 edge in the record band. The record pins take M6 at 128 nm, with bit i of ``rec_*`` and ``ftin_*`` on one track, and
 the spine interface and request pins take M4 near the south end of both edges. 16,169 flops became scan flops after
-the floorplan and were stitched after the first global placement into seven chains of 2,022 flops and one of 2,015; the
+the floorplan and were stitched after the first global placement into seven chains of 2,022 flops and one of 2,015. The
 four flops of the reset synchronizer stay off the chains. ``make check-floorplan-slice`` passes on place_10 (placed
 utilization 0.736, every chain complete), and ``make early-slice`` gives SIGNOFF PARTIAL with lock, placement (taps),
 exceptions, constrained and sdc passing.

@@ -50,7 +50,7 @@ proc record_ports {ports prefix} {
         [lsort -dictionary [lsearch -all -inline -glob $ports ${prefix}_data*]]
 }
 
-# pins on one edge, one every pitch from start along the edge, each on the nearest track; returns the next free place
+# pins on one edge, one every pitch from start along the edge, each on the nearest track, and the next free place back
 proc place_edge_pins {ports edge layer_name start pitch} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

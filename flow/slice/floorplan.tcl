@@ -7,12 +7,10 @@ read_verilog $::env(RESULTS)/synth.v
 link_design $design_top
 read_sdc $::env(SDC_FUNC)
 
-set db [ord::get_db]
 set block [ord::get_db_block]
-set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# measured area, with every flop counted as its scan twin; a macro takes its keep-out from the rows too
+# measured area, flops as their scan twins and macros with their keep-outs
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,7 +28,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area / $core_utilization + $macro_area}]
 puts "floorplan: cells [format %.1f $cell_area] um2, macros with keep-outs [format %.1f $macro_area] um2, core [format %.1f $core_area] um2"
 
-# the top's plan fixes the slice's proportions, the pins its least height
+# the top's plan gives the proportions and the pins the least height
 set ports [lmap term [$block getBTerms] { $term getName }]
 set west_south [llength [lsearch -all -inline -regexp $ports {^(w_|rqin_)}]]
 set east_south [llength [lsearch -all -inline -regexp $ports {^(e_|rqout_)}]]
@@ -46,7 +44,7 @@ set core_height [expr {max(sqrt($core_area * $slice_aspect), $pin_height - 2 * $
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
-# the macros' columns set the least width: banks, the header builders' gap, copy queues
+# least width for the bank columns, the header builders and the copy queues
 set bank_lef [[ord::get_db] findMaster $endpoint_master]
 set queue_lef [[ord::get_db] findMaster $copy_queue_master]
 set macro_columns [expr {$west_band + 2 * (2 * [$bank_lef getWidth] / double($dbu) + $pair_channel) \
@@ -70,7 +68,7 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-# endpoint banks: four pairs in two columns at the west, each pair facing across its pin channel
+# endpoint banks in two columns of pairs at the west, each pair facing across its pin channel
 set banks [find_macros $endpoint_master]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
@@ -80,7 +78,8 @@ set column_gap [expr {2 * $macro_halo + $pair_gap}]
 set row_gap [expr {2 * $macro_halo + $pair_gap}]
 set bank_x0 [snap [expr {$core_x0 + $west_band}] $site_width]
 set bank_y0 [snap [expr {$core_y1 - $north_band - 2 * $bank_height - $row_gap}] $row_height]
-foreach bank $banks index [lrange {0 1 2 3 4 5 6 7} 0 [expr {[llength $banks] - 1}]] {
+set index 0
+foreach bank $banks {
     set pair [expr {$index / 2}]
     set column [expr {$pair % 2}]
     set row [expr {$pair / 2}]
@@ -93,9 +92,10 @@ foreach bank $banks index [lrange {0 1 2 3 4 5 6 7} 0 [expr {[llength $banks] - 
         set x [expr {$x + $bank_width + $pair_channel}]
         place_macro -macro_name [$bank getName] -location [list [snap $x $site_width] $y] -orientation R0
     }
+    incr index
 }
 
-# copy queues: a column at the east edge in the record band, pins facing the header builders to their west
+# copy queues at the east edge in the record band, pins facing the header builders
 set queues [find_macros $copy_queue_master]
 set queue_master [[lindex $queues 0] getMaster]
 set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
@@ -108,7 +108,7 @@ foreach queue $queues {
     set queue_y [snap [expr {$queue_y + $queue_height + 2 * $macro_halo + $pair_gap}] $row_height]
 }
 
-# keep-outs: a halo on every macro, and a hard blockage over it for the placers
+# keep-outs, as halos and as placement blockages
 foreach macro [concat $banks $queues] {
     set box [$macro getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
@@ -126,10 +126,7 @@ tapcell -distance $tap_distance \
 
 source $flow_dir/grid.tcl
 
-# pins, see the settings for pitches
-set west_x 0.0
-set east_x $die_width
-
+# pins
 set y [place_edge_pins [lsort -dictionary [lsearch -all -inline -regexp $ports {^w_}]] west M4 $spine_pin_start $pin_pitch_m4]
 place_edge_pins [lsort -dictionary [lsearch -all -inline -regexp $ports {^rqin_}]] west M4 $y $pin_pitch_m4
 set y [place_edge_pins [lsort -dictionary [lsearch -all -inline -regexp $ports {^e_}]] east M4 $spine_pin_start $pin_pitch_m4]

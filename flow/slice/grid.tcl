@@ -4,7 +4,8 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cell rails on M1 and M2, straps on M5 and M6; the M6 straps are the slice's supply pins
+# rails on M1 and M2, straps on M5 and M6
+# the M6 straps are the slice's supply pins, which the top's grid reaches from above
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

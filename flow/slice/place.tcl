@@ -41,5 +41,5 @@ run_hooks place_end
 write_db $::env(RESULTS)/place.odb
 write_def $::env(RESULTS)/place.def
 
-# congestion: a global route of the placed cells, which is not kept
+# congestion, from a global route that is not kept
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose

@@ -23,8 +23,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round($scan_band * $dbu)}]
 
-# stitch the scan flops into chains by place: the flops are cut into one stripe a chain by height,
-# and each stripe is walked west to east and back in bands, so that a chain's wires stay short
+# chains by place, so that their wires stay short
+# the flops are cut by height into one stripe a chain, and each stripe is walked west to east and back in bands
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue

@@ -1,4 +1,4 @@
-# flops become their scan twins; the chains are stitched by place after the first global placement
+# every flop but the reset synchronizer's becomes its scan twin, with SE on scan_en
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
@@ -10,10 +10,8 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
-    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $name]
-    if {$group ne "NULL"} { $group addInst $scan_flop }
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
     }

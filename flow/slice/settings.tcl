@@ -5,43 +5,43 @@ set core_utilization 0.66
 set utilization_tolerance 0.02
 # taps, port buffers and repair may raise the placed utilization this far above the target
 set placement_growth 0.08
+# height over width, from the top's plan of 172 x 224 um a slice
+set slice_aspect 1.30
 set site_name asap7sc7p5t
 set core_margin 1.08
-set macro_halo 2.0
-set pair_channel 10.0
+set tap_distance 25
+
+# macros
 set endpoint_master fakeram_256x128
 set copy_queue_master fakeram7_64x256
+set macro_halo 2.0
+set pair_channel 10.0
+set pair_gap 4.0
+set west_band 8.0
+set north_band 3.0
+set east_band 6.0
+set header_gap 4.0
 
 # pins
 set pin_pitch_m4 0.096
-set pin_pitch_m5 0.096
 set pin_pitch_m6 0.128
 set spine_pin_start 3.0
 set record_gap 4.0
+set south_pin_spacing 1.0
 set pin_length 0.5
+set pin_layers {M4 M5 M6}
 
 # grid
 set strap_pitch 10.8
 
-# routing
-set min_routing_layer M2
-set max_routing_layer M6
-set pin_layers {M4 M5 M6}
-
 # scan
 set scan_chains 8
 set scan_exclude {*gate_stages* *sync_stages*}
+set scan_band 5.4
 
 # placement
 set place_density 0.70
-set tap_distance 25
 
-# floorplan shape: height over width, from the top's plan of 172 x 224 um a slice
-set slice_aspect 1.30
-set west_band 8.0
-set north_band 3.0
-set east_band 6.0
-set pair_gap 4.0
-set header_gap 4.0
-set south_pin_spacing 1.0
-set scan_band 5.4
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
