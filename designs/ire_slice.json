@@ -45,8 +45,11 @@
       "rtl/ire_sram_nodes.sv",
       "rtl/ire_walker.sv",
       "rtl/ire_dealer.sv",
+      "rtl/ire_drop_station.sv",
+      "rtl/ire_done_station.sv",
       "rtl/ire_rf_counts.sv",
       "rtl/ire_refcount.sv",
+      "rtl/ire_release_station.sv",
       "rtl/ire_engine.sv",
       "models/ICGx1_ASAP7_75t_R.sv",
       "tb/ire_model_pkg.sv",
@@ -57,7 +60,14 @@
     "seconds": 40,
     "instance": "dut.u_slice_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=lists",
+      "+test=prune_ecc",
+      "+test=tables_axi",
+      "+test=reset_main",
+      "+test=reset_axi",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/interface.rst",

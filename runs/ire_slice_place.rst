@@ -74,11 +74,14 @@ them.
 Congestion
 ----------
 
-Global routing of place_10 ends without overflow, but the router reports 30.7% of the die above what detailed
-routing can fill, up to 133% near (61.6, 196.1) um. On place_9 it warned that the design is unlikely to close
-without a larger die or lower density. A trial at 55% utilization (place_8, die 174.4 x 226.3 um, close to the plan's
-172 x 224 um) had 30.7% of the die above that line on the older RTL against 37.0% at 66%. Detailed routing was not
-run, so whether 66% routes on M1 to M6 is open.
+Global routing of place_10 ends without overflow, but the router's estimate puts 30.7% of the die above what
+detailed routing can fill, up to 133% near (61.6, 196.1) um. On place_9 it warned that the design was unlikely to
+close without a larger die or lower density. To settle that, place_10 was routed in a trial outside the flow (global
+and detailed routing, M2 to M6, no clock tree): the router ended with 0 violations after its last pass, 1.19 m of
+wire and 1.11 million vias, and ``check_wiring`` found no open. The estimate is therefore pessimistic at this size,
+and 66% routes once the clock tree and hold buffers are left out. Sign-off's own routing check was not run on the
+trial. A trial at 55% utilization (place_8, die 174.4 x 226.3 um, close to the plan's 172 x 224 um) had 30.7% of the
+die above the line on the older RTL against 37.0% at 66%.
 
 Decisions
 ---------
@@ -110,4 +113,4 @@ Not checked
 -----------
 
 Hold is with ideal clocks (+5.7 ps) and says nothing yet. The static drop of the wider strap pitch was not analysed,
-nor was detailed routing run. SLVT cells are 16.7% of the placed cells, inside the limit of 32%.
+and detailed routing ran only as the trial above, without a clock tree. SLVT cells are 16.7% of the placed cells, inside the limit of 32%.
