@@ -90,7 +90,8 @@ Fences that held the feedthrough stations at the west edge and the spine input s
 place_3, place_4) made both timing and congestion worse: the west strip packed 2,055 flops where the 1,028 record
 wires of each direction also run. A smaller fence for the 334 flops that face the spine pins, with the reset gate, at
 the south centre (place_11) helped those port paths but pulled the stations away from the banks, and the total slack
-fell from -35,603 to -97,541 ps. All fences were dropped, so the stations sit where placement puts them, which is not
+fell from -35,603 to -97,541 ps. Moving the 250 flops that serve both pin copies to the middle after the first
+placement (place_12) did no better (-113.0 ps, -60,387 ps). All fences were dropped, so the stations sit where placement puts them, which is not
 where the budget document assumes. Routability-driven placement with M5 and M6 straps every 10.8 um in place of
 5.4 um lowered the congested share from 49.9% to 44.3% (place_7 against place_5), and a west band of 8 um in place of
 16 um gave room between the banks and the copy queues (place_9, 37.0%). The router's high effort gained nothing

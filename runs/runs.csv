@@ -17,3 +17,4 @@ synth_lanes3_b,ire_slice,synth,d26c096,,-144,,,,,,31521,COPY_LANES 3; 108173 cel
 place_10,ire_slice,place,d26c096,168.9 x 219.2,-101.0,-35602.7,5.7,0,30.7,not routed,27461,adopted: place_9 flow on the RTL with the drop skid station and the registered endpoint word; early sign-off PARTIAL
 place_11,ire_slice,place,d26c096,168.9 x 219.2,-113.9,-97541.5,-6.9,0,35.2,not routed,27500,place_10 with a fence for the spine port flops and the reset gate at the south centre (dropped)
 route_trial,ire_slice,route (trial),d26c096,168.9 x 219.2,,,,0,,0,27461,global and detailed route of place_10 without a clock tree; check_wiring 0 faults; not a flow stage
+place_12,ire_slice,place,d26c096,168.9 x 219.2,-113.0,-60387.4,5.3,0,33.4,not routed,27526,place_10 with the 250 flops that serve both spine pin copies moved midway after the first placement (dropped)
