@@ -11,7 +11,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 BUILD := build
 
-# kit views: LVT gives the flops and clock buffers, SLVT serves late paths, RVT only for the clock-gate cell
+# kit views, LVT first for the flops and clock buffers, SLVT for late paths and RVT for the clock-gate cell alone
 kit_libs = $(foreach vt,$(2),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call kit_libs,SS,LVT SLVT RVT)
 FAST_LIBS := $(call kit_libs,FF,LVT SLVT RVT)
@@ -38,8 +38,9 @@ macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 all: place-ire_slice
 .PHONY: all
 
-# content stamps: a stamp is rewritten only when its file's content changes, so stages follow content, not dates
-# stamps of sources lie in build/LEVEL/.hash/src, those of stage results in build/LEVEL/.hash/out
+# content stamps
+# a stamp is rewritten only when its file's content changes, so a stage is redone for new content and never for a
+# new date alone. Stamps of sources lie in build/LEVEL/.hash/src, and those of stage results in build/LEVEL/.hash/out.
 define stamp
 @mkdir -p $(@D)
 @sha256sum $(1) | cut -c1-64 > $@.new
@@ -107,7 +108,7 @@ $(BUILD)/%/$(1).odb: $$$$(call stage_inputs,$$$$*,$(1))
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
 
-# targets by level and stage: synth-ire_slice, floorplan-ire_slice, place-ire_slice, and short names for the slice
+# targets by level and stage, with short names for the slice
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).odb)))
 synth-slice: synth-ire_slice
