@@ -35,6 +35,7 @@ design_files = $(or $($(1)_FILES),$(filter-out models/%,$(shell python3 -c 'impo
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 
+.DEFAULT_GOAL := all
 all: place-ire_slice
 .PHONY: all
 
