@@ -110,6 +110,25 @@ where the budget document assumes. Routability-driven placement with M5 and M6 s
 
 Place_1 to place_4 ran on RTL that was still changing in the work tree, so only runs on one commit compare exactly.
 
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` passes on place_10 and was seen to fail on the two cases in ``tests/cases/``
+(``make check-floorplan-cases``). On a layout with a turned bank, a flop inside a keep-out and a record pin on the
+wrong edge and layer it prints, among others:
+
+::
+
+    FAIL u_bank is placed S, not N or FN
+    FAIL u_flop lies inside a macro keep-out
+    FAIL rec_data[0] is on the west edge, not the east
+    FAIL rec_data[0] is on M7, not one of M4 M5 M6
+    FAIL u_flop is not a scan flop
+    check_floorplan: FAIL (16 problems)
+
+On a DEF with a statement that it does not know it stops with
+``check_floorplan: cannot check: ... unknown statement: CELLSPACING 3 ;`` and exits 1.
+
 Not checked
 -----------
 
