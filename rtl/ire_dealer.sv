@@ -41,13 +41,16 @@ module ire_dealer
   localparam int ROW_W = $clog2(ROWS);
   localparam int RING = LANES * ROWS;
   localparam int POS_W = $clog2(RING);
+  localparam int PATTERNS = 1 << NUM_SLICES;
 
   // The last member of a tag is dealt in cycle d and reaches the slice's
   // station at the end of d + 1. The slice's busy register shows it from
-  // d + 3 and the input register here from d + 4. The drain is seen in
-  // d + 1, so the busy bits are first read DRAIN_WAIT cycles after that.
-  localparam int DRAIN_WAIT = 2;
-  localparam int WAIT_W = $clog2(DRAIN_WAIT + 1);
+  // d + 3 and the input register here from d + 4. The drain is registered
+  // in d + 1 and seen in d + 2, so the busy bits are first read DRAIN_WAIT
+  // cycles after that.
+  localparam int DRAIN_WAIT = 1;
+  localparam int WAIT_W = $clog2(DRAIN_WAIT + 2);
+  localparam int REUSE_GAP = 4;
 
   typedef struct packed {
     logic [SLOTS*EP_W-1:0] slots;
@@ -62,10 +65,17 @@ module ire_dealer
   logic [NUM_SLICES-1:0]  ready_q;
   logic [NUM_TAGS-1:0]    busy_q;
 
-  // node queue ahead of the ring
+  // node queue ahead of the ring, circular, with one-hot head and tail
   entry_t                 queue [DEPTH];
+  logic [DEPTH-1:0]       queue_init;
+  logic [DEPTH-1:0]       queue_acked;
+  logic [DEPTH-1:0]       queue_head;
+  logic [DEPTH-1:0]       queue_tail;
   logic [LEVEL_W-1:0]     level;
   entry_t                 incoming;
+  entry_t                 head;
+  logic                   head_init;
+  logic                   head_valid;
 
   // member ring, bank = position mod LANES, so a deal reads one row per bank
   logic [EP_W-1:0]        ring_ep  [LANES][ROWS];
@@ -73,32 +83,46 @@ module ire_dealer
   logic [POS_W:0]         read_pos;
   logic [POS_W:0]         write_pos;
   logic [POS_W:0]         held_count;
-  logic [LANE_W-1:0]      pointer;
-
   logic                   ring_room;
+
   logic                   corr_room;
   logic                   pop;
-  logic [4:0]             written;
   logic                   write_corr;
+  logic [POS_W:0]         write_after;
+  logic [POS_W:0]         held_kept;
+  logic [POS_W:0]         held_added;
 
-  logic [LANE_W-1:0]      read_bank;
-  logic [ROW_W-1:0]       read_row;
+  // write selects, decoded a cycle ahead
+  logic [ROWS-1:0]        write_rows [LANES];
+  logic [LANES-1:0]       write_slots [LANES];
+  logic [EP_W-1:0]        write_low_ep  [LANES];
+  logic [EP_W-1:0]        write_high_ep [LANES];
+
+  // deal selects, decoded a cycle ahead
+  logic [ROWS-1:0]        read_rows [LANES];
+  logic [LANES-1:0]       read_bank;
+  logic [LANES-1:0]       pointer;
+  logic [LANES-1:0]       lane_rank [LANES];
+  logic [LANE_W:0]        open_count;
+
   logic [EP_W-1:0]        front_ep  [LANES];
   logic [TAG_W-1:0]       front_tag [LANES];
+  logic [LANES-1:0]       lane_bank [LANES];
   logic [EP_W-1:0]        offer_ep  [LANES];
   logic [TAG_W-1:0]       offer_tag [LANES];
-  logic [POS_W:0]         available;
+  logic [LANES-1:0]       held_above;
   logic [LANES-1:0]       lane_take;
-  logic [LANE_W-1:0]      lane_rank [LANES];
-  logic [LANE_W:0]        open_count;
   logic [POS_W:0]         dealt;
-  logic [LANE_W-1:0]      pointer_next;
-
-  logic [LANE_W-1:0]      write_bank;
-  logic [ROW_W-1:0]       write_row;
+  logic [POS_W:0]         read_next;
+  logic [LANES-1:0]       pointer_next;
+  logic [PATTERNS-1:0]    ready_pattern;
+  logic [LANE_W-1:0]      rank_choice [LANES][PATTERNS];
+  logic [LANE_W-1:0]      rank_next [LANES];
+  logic [LANE_W-1:0]      rank_count [LANES];
 
   logic [NUM_TAGS-1:0]    tag_free;
   logic [NUM_TAGS-1:0]    tag_ended;
+  logic [NUM_TAGS-1:0]    tag_gone;
   logic [NUM_TAGS-1:0]    tag_draining;
   logic [WAIT_W-1:0]      drain_count [NUM_TAGS];
   logic [POS_W:0]         tag_end [NUM_TAGS];
@@ -147,93 +171,174 @@ module ire_dealer
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       level <= '0;
+      queue_head <= DEPTH'(1);
+      queue_tail <= DEPTH'(1);
     end else begin
       level <= level - LEVEL_W'(pop) + LEVEL_W'(node_push);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (node_push && (32'(level) - 32'(pop) == i)) begin
-        queue[i] <= incoming;
-      end else if (pop && (i + 1 < DEPTH)) begin
-        queue[i] <= queue[i + 1];
+      if (pop) begin
+        queue_head <= {queue_head[DEPTH-2:0], queue_head[DEPTH-1]};
+      end
+      if (node_push) begin
+        queue_tail <= {queue_tail[DEPTH-2:0], queue_tail[DEPTH-1]};
       end
     end
   end
 
-  // The queue head moves into the ring in one cycle, all 16 slots of it, so
-  // the ring keeps 16 free positions. Its members can be dealt in that same
-  // cycle, behind the ones already held.
-  assign ring_room = held_count <= (POS_W + 1)'(RING - SLOTS);
-  assign corr_room = corr_level != 2'd2;
-  assign pop = (level != '0) && init_done[queue[0].tag] && ring_room && corr_room;
-  assign written = pop ? queue[0].count : 5'd0;
-  assign available = held_count + (POS_W + 1)'(written);
-  assign write_corr = pop && queue[0].last && (queue[0].remain != COUNT_W'(queue[0].count));
+  // The walker pushes only while the queue has room, so the tail entry is
+  // free whenever the queue is not full. The incoming node is written there
+  // every such cycle, and node_push only moves the tail. Each entry keeps
+  // its own init flags, set at the write and by a later ack, so the head's
+  // flag is a three-way select and not a lookup by tag.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (queue_tail[e] && (level != LEVEL_W'(DEPTH))) begin
+        queue[e] <= incoming;
+        queue_init[e] <= init_done[node_tag];
+        queue_acked[e] <= init_ack && (init_ack_tag == node_tag);
+      end else begin
+        queue_acked[e] <= queue_acked[e] || (init_ack && (init_ack_tag == queue[e].tag));
+      end
+    end
+  end
 
-  // ring write
-  assign write_bank = write_pos[LANE_W-1:0];
-  assign write_row = write_pos[POS_W-1:LANE_W];
+  always_comb begin
+    head = '0;
+    head_init = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head = head | ({$bits(entry_t){queue_head[e]}} & queue[e]);
+      head_init = head_init | (queue_head[e] && (queue_init[e] || queue_acked[e]));
+    end
+  end
+
+  // The queue head moves into the ring in one cycle, all 16 slots of it, so
+  // the ring keeps 16 free positions. Its members are dealt from the next
+  // cycle on.
+  assign head_valid = level != '0;
+  assign corr_room = corr_level != 2'd2;
+  assign pop = head_valid && head_init && ring_room && corr_room;
+  assign write_corr = pop && head.last && (head.remain != COUNT_W'(head.count));
+
+  // The 16 positions from the write position are written every cycle that
+  // they are all free, whether or not the head moves. Slots past its count,
+  // or a head that stays, change only free positions, so the write enables
+  // come from registers alone.
+  always_comb begin
+    for (int b = 0; b < LANES; b++) begin
+      write_low_ep[b] = '0;
+      write_high_ep[b] = '0;
+      for (int s = 0; s < LANES; s++) begin
+        write_low_ep[b] = write_low_ep[b] | ({EP_W{write_slots[b][s]}} & head.slots[s * EP_W +: EP_W]);
+        write_high_ep[b] = write_high_ep[b] | ({EP_W{write_slots[b][s]}} & head.slots[(s + LANES) * EP_W +: EP_W]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < LANES; b++) begin
-      logic [LANE_W-1:0] slot;
-      logic [ROW_W-1:0]  row;
-      slot = LANE_W'(b) - write_bank;
-      row = write_row + ROW_W'(LANE_W'(b) < write_bank);
-      if (pop) begin
-        ring_ep[b][row] <= queue[0].slots[32'(slot) * EP_W +: EP_W];
-        ring_ep[b][ROW_W'(row + 1'b1)] <= queue[0].slots[(32'(slot) + LANES) * EP_W +: EP_W];
-        ring_tag[b][row] <= queue[0].tag;
-        ring_tag[b][ROW_W'(row + 1'b1)] <= queue[0].tag;
+      for (int r = 0; r < ROWS; r++) begin
+        if (ring_room && write_rows[b][r]) begin
+          ring_ep[b][r] <= write_low_ep[b];
+          ring_tag[b][r] <= head.tag;
+        end else if (ring_room && write_rows[b][(r + ROWS - 1) % ROWS]) begin
+          ring_ep[b][r] <= write_high_ep[b];
+          ring_tag[b][r] <= head.tag;
+        end
       end
     end
   end
 
   // deal, from registers only
-  assign read_bank = read_pos[LANE_W-1:0];
-  assign read_row = read_pos[POS_W-1:LANE_W];
-
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
-      logic [ROW_W-1:0] row;
-      row = read_row + ROW_W'(LANE_W'(b) < read_bank);
-      front_ep[b] = ring_ep[b][row];
-      front_tag[b] = ring_tag[b][row];
+      front_ep[b] = '0;
+      front_tag[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        front_ep[b] = front_ep[b] | ({EP_W{read_rows[b][r]}} & ring_ep[b][r]);
+        front_tag[b] = front_tag[b] | ({TAG_W{read_rows[b][r]}} & ring_tag[b][r]);
+      end
     end
   end
 
-  // a lane of rank r takes the r-th member from the read position, from the
-  // ring while it holds that many and from the queue head after them
+  // a lane of rank r takes the r-th member from the read position
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      if ((POS_W + 1)'(lane_rank[k]) < held_count) begin
-        offer_ep[k] = front_ep[LANE_W'(read_bank + lane_rank[k])];
-        offer_tag[k] = front_tag[LANE_W'(read_bank + lane_rank[k])];
-      end else begin
-        offer_ep[k] = queue[0].slots[32'(LANE_W'(lane_rank[k] - LANE_W'(held_count))) * EP_W +: EP_W];
-        offer_tag[k] = queue[0].tag;
+      lane_rank[k] = ready_q[k % NUM_SLICES] ? LANES'(1) << rank_count[k] : '0;
+      lane_bank[k] = '0;
+      for (int r = 0; r < LANES; r++) begin
+        for (int b = 0; b < LANES; b++) begin
+          lane_bank[k][(b + r) % LANES] = lane_bank[k][(b + r) % LANES] | (lane_rank[k][r] && read_bank[b]);
+        end
+      end
+      offer_ep[k] = '0;
+      offer_tag[k] = '0;
+      for (int b = 0; b < LANES; b++) begin
+        offer_ep[k] = offer_ep[k] | ({EP_W{lane_bank[k][b]}} & front_ep[b]);
+        offer_tag[k] = offer_tag[k] | ({TAG_W{lane_bank[k][b]}} & front_tag[b]);
       end
     end
   end
 
-  // Lanes are served in order from the pointer, and a lane whose slice is
-  // not ready is passed over, so one slow slice does not hold the others.
+  // A lane takes a member when it is open (its rank is set) and the ring
+  // holds more members than its rank.
   always_comb begin
-    open_count = '0;
-    pointer_next = pointer;
-    for (int step = 0; step < LANES; step++) begin
-      logic [LANE_W-1:0] lane;
-      lane = pointer + LANE_W'(step);
-      lane_rank[lane] = open_count[LANE_W-1:0];
-      lane_take[lane] = ready_q[32'(lane) % NUM_SLICES] && ((POS_W + 1)'(open_count) < available);
-      if (lane_take[lane]) begin
-        pointer_next = lane + 1'b1;
-      end
-      open_count = open_count + (LANE_W + 1)'(ready_q[32'(lane) % NUM_SLICES]);
+    for (int r = 0; r < LANES; r++) begin
+      held_above[r] = held_count > (POS_W + 1)'(r);
     end
-    dealt = ((POS_W + 1)'(open_count) < available) ? (POS_W + 1)'(open_count) : available;
+    open_count = '0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_take[k] = (lane_rank[k] & held_above) != '0;
+      open_count = open_count + (LANE_W + 1)'(ready_q[k % NUM_SLICES]);
+    end
+    dealt = ((POS_W + 1)'(open_count) < held_count) ? (POS_W + 1)'(open_count) : held_count;
+  end
+
+  // The pointer moves past the last lane that takes a member, the lane whose
+  // rank is one below the number dealt.
+  always_comb begin
+    pointer_next = '0;
+    for (int k = 0; k < LANES; k++) begin
+      for (int r = 0; r < LANES; r++) begin
+        if (lane_rank[k][r] && (dealt == (POS_W + 1)'(r + 1))) begin
+          pointer_next[(k + 1) % LANES] = 1'b1;
+        end
+      end
+    end
+    if (dealt == '0) begin
+      pointer_next = pointer;
+    end
+  end
+
+  // Ranks for the next cycle, from the ready inputs that ready_q takes at
+  // this edge. Lanes are served in order from the pointer, and a lane whose
+  // slice is not ready is passed over, so one slow slice does not hold the
+  // others. A rank counts the open lanes ahead of its own lane. The ready inputs are decoded first and select among ranks that
+  // the next pointer has already chosen, because they arrive late.
+  function automatic logic [LANE_W-1:0] rank_of(int start, int lane, int pattern);
+    int count;
+    count = 0;
+    for (int step = 0; step < LANES; step++) begin
+      if ((start + step) % LANES == lane) begin
+        return LANE_W'(count);
+      end
+      count = count + ((pattern >> ((start + step) % NUM_SLICES)) & 1);
+    end
+    return '0;
+  endfunction
+
+  always_comb begin
+    ready_pattern = PATTERNS'(1) << mem_ready;
+    for (int k = 0; k < LANES; k++) begin
+      for (int m = 0; m < PATTERNS; m++) begin
+        rank_choice[k][m] = '0;
+        for (int p = 0; p < LANES; p++) begin
+          rank_choice[k][m] = rank_choice[k][m] | ({LANE_W{pointer_next[p]}} & rank_of(p, k, m));
+        end
+      end
+      rank_next[k] = '0;
+      for (int m = 0; m < PATTERNS; m++) begin
+        rank_next[k] = rank_next[k] | ({LANE_W{ready_pattern[m]}} & rank_choice[k][m]);
+      end
+    end
   end
 
   // output registers toward the slices
@@ -256,17 +361,52 @@ module ire_dealer
     pkt_desc <= new_desc;
   end
 
+  // positions, and the selects decoded from them for the next cycle
+  assign read_next = read_pos + dealt;
+  assign write_after = write_pos + (POS_W + 1)'(head.count);
+  assign held_kept = held_count - dealt;
+  assign held_added = held_kept + (POS_W + 1)'(head.count);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       read_pos <= '0;
       write_pos <= '0;
       held_count <= '0;
-      pointer <= '0;
+      pointer <= LANES'(1);
+      read_bank <= LANES'(1);
+      ring_room <= 1'b1;
+      for (int b = 0; b < LANES; b++) begin
+        write_rows[b] <= ROWS'(1);
+        write_slots[b] <= LANES'(1) << b;
+        read_rows[b] <= ROWS'(1);
+        rank_count[b] <= '0;
+      end
     end else begin
-      read_pos <= read_pos + dealt;
-      write_pos <= write_pos + (POS_W + 1)'(written);
-      held_count <= available - dealt;
+      read_pos <= read_next;
+      read_bank <= LANES'(1) << read_next[LANE_W-1:0];
       pointer <= pointer_next;
+      for (int b = 0; b < LANES; b++) begin
+        logic [ROW_W-1:0] row;
+        row = read_next[POS_W-1:LANE_W] + ROW_W'(LANE_W'(b) < read_next[LANE_W-1:0]);
+        read_rows[b] <= ROWS'(1) << row;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        rank_count[k] <= rank_next[k];
+      end
+      if (pop) begin
+        write_pos <= write_after;
+        held_count <= held_added;
+        ring_room <= held_added <= (POS_W + 1)'(RING - SLOTS);
+        for (int b = 0; b < LANES; b++) begin
+          logic [ROW_W-1:0] row;
+          row = write_after[POS_W-1:LANE_W] + ROW_W'(LANE_W'(b) < write_after[LANE_W-1:0]);
+          write_rows[b] <= ROWS'(1) << row;
+          write_slots[b] <= LANES'(1) << LANE_W'(LANE_W'(b) - write_after[LANE_W-1:0]);
+        end
+      end else begin
+        held_count <= held_kept;
+        ring_room <= held_kept <= (POS_W + 1)'(RING - SLOTS);
+      end
     end
   end
 
@@ -294,8 +434,8 @@ module ire_dealer
 
   always_ff @(posedge clk) begin
     if (write_corr) begin
-      corr_fifo_ctx[corr_write_index] <= queue[0].ctx;
-      corr_fifo_count[corr_write_index] <= queue[0].remain - COUNT_W'(queue[0].count);
+      corr_fifo_ctx[corr_write_index] <= head.ctx;
+      corr_fifo_count[corr_write_index] <= head.remain - COUNT_W'(head.count);
     end
   end
 
@@ -329,7 +469,7 @@ module ire_dealer
     for (int t = 0; t < NUM_TAGS; t++) begin
       tag_taken[t] = new_tag == TAG_W'(t);
       tag_acked[t] = init_ack && (init_ack_tag == TAG_W'(t));
-      tag_closed[t] = pop && queue[0].last && (queue[0].tag == TAG_W'(t));
+      tag_closed[t] = pop && head.last && (head.tag == TAG_W'(t));
       tag_released[t] = tag_draining[t] && (drain_count[t] == '0) && !busy_q[t];
     end
   end
@@ -339,22 +479,26 @@ module ire_dealer
     if (!rst_sync_n) begin
       tag_free <= '1;
       tag_ended <= '0;
+      tag_gone <= '0;
       tag_draining <= '0;
       init_done <= '0;
     end else begin
       tag_free <= (tag_free | tag_released) & ~({NUM_TAGS{new_valid}} & tag_taken);
       init_done <= (init_done | tag_acked) & ~({NUM_TAGS{new_valid}} & tag_taken);
-      tag_ended <= tag_closed | (tag_ended & ~tag_left);
-      tag_draining <= (tag_draining & ~tag_released) | (tag_ended & tag_left);
+      tag_ended <= tag_closed | (tag_ended & ~tag_gone);
+      tag_gone <= tag_ended & ~tag_gone & tag_left;
+      tag_draining <= (tag_draining & ~tag_released) | tag_gone;
     end
   end
 
+  // The end position follows the head while it waits, and write_pos moves
+  // only when the head leaves, so the value written last is the one kept.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_TAGS; t++) begin
-      if (tag_closed[t]) begin
-        tag_end[t] <= write_pos + (POS_W + 1)'(queue[0].count);
+      if (head_valid && head.last && (head.tag == TAG_W'(t))) begin
+        tag_end[t] <= write_after;
       end
-      if (tag_ended[t] && tag_left[t]) begin
+      if (tag_gone[t]) begin
         drain_count[t] <= WAIT_W'(DRAIN_WAIT);
       end else if (drain_count[t] != '0) begin
         drain_count[t] <= drain_count[t] - 1'b1;
@@ -364,15 +508,15 @@ module ire_dealer
 
   // a tag is taken only from the pool, and the queue and ring never overflow
   assert property (@(posedge clk) disable iff (!rst_sync_n) new_valid |-> tag_free[new_tag]);
-  assert property (@(posedge clk) disable iff (!rst_sync_n) node_push |-> (32'(level) - 32'(pop) < DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_sync_n) node_push |-> (32'(level) < DEPTH));
   assert property (@(posedge clk) disable iff (!rst_sync_n) pop |-> 32'(held_count) + SLOTS <= RING);
   assert property (@(posedge clk) disable iff (!rst_sync_n) write_corr |-> corr_level != 2'd2);
 
   // a tag is never broadcast while a member of it may still wait in a slice
   for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag_check
-    logic                  dealt_here;
-    logic                  sent_here;
-    logic [DRAIN_WAIT+2:1] dealt_before;
+    logic                 dealt_here;
+    logic                 sent_here;
+    logic [REUSE_GAP:1]   dealt_before;
 
     always_comb begin
       dealt_here = 1'b0;
@@ -382,7 +526,7 @@ module ire_dealer
     end
 
     always_ff @(posedge clk) begin
-      dealt_before <= {dealt_before[DRAIN_WAIT+1:1], dealt_here};
+      dealt_before <= {dealt_before[REUSE_GAP-1:1], dealt_here};
     end
 
     assign sent_here = new_valid && (new_tag == TAG_W'(t));

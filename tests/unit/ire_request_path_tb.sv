@@ -653,12 +653,12 @@ module ire_request_path_tb;
 
     // Uncontended request: the queue takes it in cycle 1, and the dealer's
     // registers drive the descriptor in cycle 5 and the first members in
-    // cycle 7.
+    // cycle 8.
     cfg_enable <= 1'b1;
     send(0, BD_EIGHT);
     drain(200);
     if (pkt_time[next_ctx - 1] - accept_time[next_ctx - 1] != 4) fail($sformatf("descriptor %0d cycles after the queue", pkt_time[next_ctx - 1] - accept_time[next_ctx - 1]));
-    if (first_member_time[next_ctx - 1] - accept_time[next_ctx - 1] != 6) fail($sformatf("first member %0d cycles after the queue", first_member_time[next_ctx - 1] - accept_time[next_ctx - 1]));
+    if (first_member_time[next_ctx - 1] - accept_time[next_ctx - 1] != 7) fail($sformatf("first member %0d cycles after the queue", first_member_time[next_ctx - 1] - accept_time[next_ctx - 1]));
     $display("latency: descriptor in cycle %0d, first members in cycle %0d", pkt_time[next_ctx - 1] - accept_time[next_ctx - 1] + 1, first_member_time[next_ctx - 1] - accept_time[next_ctx - 1] + 1);
     check_all("uncontended request");
 
