@@ -41,7 +41,7 @@ module ire_dealer
   localparam int ROW_W = $clog2(ROWS);
   localparam int RING = LANES * ROWS;
   localparam int POS_W = $clog2(RING);
-  localparam int PATTERNS = 1 << NUM_SLICES;
+  localparam int OTHERS = 1 << (NUM_SLICES - 1);
 
   // The last member of a tag is dealt in cycle d and reaches the slice's
   // station at the end of d + 1. The slice's busy register shows it from
@@ -115,8 +115,7 @@ module ire_dealer
   logic [POS_W:0]         dealt;
   logic [POS_W:0]         read_next;
   logic [LANES-1:0]       pointer_next;
-  logic [PATTERNS-1:0]    ready_pattern;
-  logic [LANE_W-1:0]      rank_choice [LANES][PATTERNS];
+  logic [LANE_W-1:0]      rank_choice [LANES][OTHERS];
   logic [LANE_W-1:0]      rank_next [LANES];
   logic [LANE_W-1:0]      rank_count [LANES];
 
@@ -311,8 +310,8 @@ module ire_dealer
   // Ranks for the next cycle, from the ready inputs that ready_q takes at
   // this edge. Lanes are served in order from the pointer, and a lane whose
   // slice is not ready is passed over, so one slow slice does not hold the
-  // others. A rank counts the open lanes ahead of its own lane. The ready inputs are decoded first and select among ranks that
-  // the next pointer has already chosen, because they arrive late.
+  // others. A rank counts the open lanes ahead of its own lane. The ready
+  // inputs arrive late, so the next pointer chooses among the ranks first.
   function automatic logic [LANE_W-1:0] rank_of(int start, int lane, int pattern);
     int count;
     count = 0;
@@ -325,19 +324,28 @@ module ire_dealer
     return '0;
   endfunction
 
+  // The lane's own slice must be ready for the rank to count, so only the
+  // other three ready inputs select it, straight as mux selects.
   always_comb begin
-    ready_pattern = PATTERNS'(1) << mem_ready;
     for (int k = 0; k < LANES; k++) begin
-      for (int m = 0; m < PATTERNS; m++) begin
-        rank_choice[k][m] = '0;
+      logic [NUM_SLICES-2:0] others;
+      for (int j = 0; j < NUM_SLICES - 1; j++) begin
+        others[j] = mem_ready[(k + 1 + j) % NUM_SLICES];
+      end
+      for (int o = 0; o < OTHERS; o++) begin
+        int pattern;
+        pattern = 1 << (k % NUM_SLICES);
+        for (int j = 0; j < NUM_SLICES - 1; j++) begin
+          if (((o >> j) & 1) != 0) begin
+            pattern = pattern | (1 << ((k + 1 + j) % NUM_SLICES));
+          end
+        end
+        rank_choice[k][o] = '0;
         for (int p = 0; p < LANES; p++) begin
-          rank_choice[k][m] = rank_choice[k][m] | ({LANE_W{pointer_next[p]}} & rank_of(p, k, m));
+          rank_choice[k][o] = rank_choice[k][o] | ({LANE_W{pointer_next[p]}} & rank_of(p, k, pattern));
         end
       end
-      rank_next[k] = '0;
-      for (int m = 0; m < PATTERNS; m++) begin
-        rank_next[k] = rank_next[k] | ({LANE_W{ready_pattern[m]}} & rank_choice[k][m]);
-      end
+      rank_next[k] = rank_choice[k][others];
     end
   end
 
