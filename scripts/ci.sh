@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# every landing: function, flow at full size, early sign-off, own checks and equivalence at both levels
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+export THREADS=${THREADS:-8}
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+  tail -n 12 "$log"
+}
+
+# a check of the project's own must refuse a bad input
+refuses() {
+  ! "$@"
+}
+
+# unit testbenches
+for unit in tests/unit/*_tb.sv; do
+  name=$(basename "$unit" .sv)
+  step "unit_$name" tests/unit/run.sh "$name"
+done
+
+# function at both levels: design description and the engine testbench on the RTL
+step function_slice signoff run signoff/ire_slice.toml --only lock,design,bench --out build/ci/function_slice
+step function_engine signoff run signoff/ire_engine.toml --only lock,design,bench --out build/ci/function_engine
+
+# the slice: flow at full size, then its checks
+step place_slice make place-ire_slice
+step floorplan_slice make check-floorplan-slice
+step floorplan_cases make check-floorplan-cases
+step slack_slice python3 scripts/check_place_slack.py --level ire_slice --report build/ire_slice/place/setup_wns.rpt
+step slack_cases_miss refuses python3 scripts/check_place_slack.py --level ire_slice --report tests/cases/place_slack_miss.rpt --pending /dev/null
+step slack_cases_unparsed refuses python3 scripts/check_place_slack.py --level ire_slice --report tests/cases/place_slack_unparsed.rpt
+step early_slice make early-slice
+step equivalence_slice make eqcheck-ire_slice
+
+# the engine top, with the slice's views
+step place_engine make place-ire_engine
+step floorplan_engine make check-floorplan-engine
+step floorplan_engine_cases make check-floorplan-engine-cases
+step slack_engine python3 scripts/check_place_slack.py --level ire_engine --report build/ire_engine/place/setup_wns.rpt
+step early_engine make early-engine
+step equivalence_engine make eqcheck-ire_engine
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
