@@ -293,7 +293,7 @@ module ire_request_path_tb;
   // on a lane, counted before this edge's arrivals and departures, and a
   // member that finds its station full is an error.
   localparam int STATION_DEPTH = 6;
-  localparam int ROUND_TRIP = 4;
+  localparam int ROUND_TRIP = 5;
 
   typedef struct {
     int ep;
@@ -309,7 +309,7 @@ module ire_request_path_tb;
   held_t held [$];
   int    hold_max = 4;
   int    service_percent = 100;
-  logic [NUM_SLICES-1:0] ready_before [2];
+  logic [NUM_SLICES-1:0] ready_before [3];
   int    station_peak = 0;
 
   function automatic int in_slices();
@@ -328,6 +328,7 @@ module ire_request_path_tb;
       mem_ready <= '0;
       ready_before[0] = '0;
       ready_before[1] = '0;
+      ready_before[2] = '0;
     end else begin
       // busy and ready from the state before this edge
       busy = '0;
@@ -401,7 +402,7 @@ module ire_request_path_tb;
           c = slice_ctx[s][t];
           members_total++;
           if (!first_member_time.exists(c)) first_member_time[c] = cycle;
-          if (!ready_before[1][s]) fail($sformatf("member on lane %0d, but slice %0d was not ready two cycles before", k, s));
+          if (!ready_before[2][s]) fail($sformatf("member on lane %0d, but slice %0d was not ready three cycles before", k, s));
           if (cycle - slice_pkt_time[s][t] < 2) fail($sformatf("member of tag %0d less than two cycles after its descriptor", t));
           if (!init_time.exists(c) || cycle - init_time[c] < 1) fail($sformatf("member of ctx %0d before its init was accepted", c));
           if (station[s][j].size() >= STATION_DEPTH) fail($sformatf("member on lane %0d found the station of slice %0d full", k, s));
@@ -414,6 +415,7 @@ module ire_request_path_tb;
         end
       end
 
+      ready_before[2] = ready_before[1];
       ready_before[1] = ready_before[0];
       ready_before[0] = mem_ready;
       mem_ready <= next_ready;
@@ -674,6 +676,22 @@ module ire_request_path_tb;
       for (int bd = BD_ONE; bd <= BD_SIXTEEN; bd++) send((bd + r) % REQ_PORTS, bd);
     drain(20000);
     check_all("directed, back to back, slices stalling");
+
+    // long lists into slices that drain slowly, so that every station fills
+    // and its ready register falls with members still on the way
+    service_percent = 20;
+    init_percent = 100;
+    hold_max = 2;
+    for (int r = 0; r < 4; r++) begin
+      send(r % REQ_PORTS, BD_LONG);
+      send((r + 1) % REQ_PORTS, BD_SIXTEEN);
+    end
+    drain(40000);
+    if (station_peak != STATION_DEPTH) fail($sformatf("stations filled to %0d of %0d", station_peak, STATION_DEPTH));
+    check_all("long lists, slices stalling hard");
+    service_percent = 70;
+    init_percent = 60;
+    hold_max = 8;
 
     // mixed short lists of 1, 2, 3, 5 and 8 members, some across two
     // nodes and some in the upper head macro
