@@ -10,8 +10,8 @@ module ire_ep_lookup
   input  logic [EP_W-1:0]       tbl_addr,
   input  logic [EP_DATA_W-1:0]  tbl_wdata,
   input  logic [EP_CHECK_W-1:0] tbl_flip,
-  output logic                  tbl_rvalid,
-  output logic [31:0]           tbl_rdata,
+  output logic [1:0]            tbl_rvalid,
+  output logic [1:0][31:0]      tbl_rdata,
 
   input  logic                  src_valid,
   input  logic [EP_W-1:0]       src_ep,
@@ -39,16 +39,14 @@ module ire_ep_lookup
   localparam int QUEUE_PTR_W = $clog2(BANK_QUEUE_DEPTH);
   localparam int SOURCE_QUEUE_DEPTH = 4;
 
-  // table command
+  // table command, registered after the check bits next to the banks. It takes its bank a cycle after it arrives,
+  // and the cache rules below all follow the registered command.
+  logic                  command_write;
+  logic                  command_read;
+  logic [EP_W-1:0]       command_addr;
   logic [BANKS-1:0]      tbl_bank_oh;
   logic [EP_CHECK_W-1:0] tbl_check;
-
-  always_comb begin
-    tbl_bank_oh = '0;
-    if (tbl_ep_write || tbl_ep_read) begin
-      tbl_bank_oh[ep_bank(tbl_addr)] = 1'b1;
-    end
-  end
+  logic [127:0]          bank_wdata;
 
   ire_secded u_encode (
     .enc_data     (tbl_wdata),
@@ -61,6 +59,26 @@ module ire_ep_lookup
     .cor_single   (),
     .cor_double   ()
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      command_write <= 1'b0;
+      command_read <= 1'b0;
+      tbl_bank_oh <= '0;
+    end else begin
+      command_write <= tbl_ep_write;
+      command_read <= tbl_ep_read;
+      tbl_bank_oh <= '0;
+      if (tbl_ep_write || tbl_ep_read) begin
+        tbl_bank_oh[ep_bank(tbl_addr)] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_addr <= tbl_addr;
+    bank_wdata <= {tbl_check ^ tbl_flip, tbl_wdata};
+  end
 
   // cache state
   logic [CACHE_ENTRIES-1:0] cache_valid;
@@ -272,17 +290,14 @@ module ire_ep_lookup
   logic [BANKS-1:0] bank_enable;
   logic [BANKS-1:0] bank_write;
   logic [7:0]       bank_address [BANKS];
-  logic [127:0]     bank_wdata;
   logic [127:0]     bank_rdata   [BANKS];
-
-  assign bank_wdata = {tbl_check ^ tbl_flip, tbl_wdata};
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_enable[b] = tbl_bank_oh[b] || src_issue_oh[b] || mem_grant[b];
-      bank_write[b] = tbl_bank_oh[b] && tbl_ep_write;
+      bank_write[b] = tbl_bank_oh[b] && command_write;
       if (tbl_bank_oh[b]) begin
-        bank_address[b] = ep_row(tbl_addr);
+        bank_address[b] = ep_row(command_addr);
       end else if (src_issue_oh[b]) begin
         bank_address[b] = ep_row(src_read_ep);
       end else begin
@@ -379,7 +394,7 @@ module ire_ep_lookup
       data_word[k] <= lane_word[k];
       data_ep[k] <= read_ep[k];
       data_owner[k] <= read_owner[k];
-      data_stale[k] <= tbl_ep_write && tbl_addr == read_ep[k];
+      data_stale[k] <= command_write && command_addr == read_ep[k];
     end
   end
 
@@ -419,26 +434,26 @@ module ire_ep_lookup
     assign fixed_entry[k] = corrected;
   end
 
-  // event counts leave through a register, which keeps the syndrome off the counters' paths
-  logic [2:0] corrected_count;
-  logic [2:0] uncorrectable_count;
-
-  always_comb begin
-    corrected_count = '0;
-    uncorrectable_count = '0;
-    for (int k = 0; k < READ_LANES; k++) begin
-      corrected_count = corrected_count + 3'(data_valid[k] && fixed_single[k]);
-      uncorrectable_count = uncorrectable_count + 3'(data_valid[k] && fixed_double[k]);
-    end
-  end
+  // the events are registered per lane before they are counted, so the syndrome reaches only flops
+  logic [READ_LANES-1:0] event_single;
+  logic [READ_LANES-1:0] event_double;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      ev_corrected <= '0;
-      ev_uncorrectable <= '0;
+      event_single <= '0;
+      event_double <= '0;
     end else begin
-      ev_corrected <= corrected_count;
-      ev_uncorrectable <= uncorrectable_count;
+      event_single <= data_valid & fixed_single;
+      event_double <= data_valid & fixed_double;
+    end
+  end
+
+  always_comb begin
+    ev_corrected = '0;
+    ev_uncorrectable = '0;
+    for (int k = 0; k < READ_LANES; k++) begin
+      ev_corrected = ev_corrected + 3'(event_single[k]);
+      ev_uncorrectable = ev_uncorrectable + 3'(event_double[k]);
     end
   end
 
@@ -472,7 +487,7 @@ module ire_ep_lookup
     end else begin
       for (int k = 0; k < READ_LANES; k++) begin
         fill_valid[k] <= data_valid[k] && !fixed_double[k] && !data_stale[k] && !data_held[k]
-                         && !(tbl_ep_write && tbl_addr == data_ep[k]);
+                         && !(command_write && command_addr == data_ep[k]);
       end
     end
   end
@@ -504,12 +519,12 @@ module ire_ep_lookup
     end else begin
       fill_pointer <= fill_pointer_next;
       for (int e = 0; e < CACHE_ENTRIES; e++) begin
-        if (tbl_ep_write && cache_ep[e] == tbl_addr) begin
+        if (command_write && cache_ep[e] == command_addr) begin
           cache_valid[e] <= 1'b0;
         end
         for (int k = 0; k < READ_LANES; k++) begin
           if (fill_valid[k] && fill_slot[k] == 3'(e)) begin
-            cache_valid[e] <= !(tbl_ep_write && tbl_addr == fill_ep[k]);
+            cache_valid[e] <= !(command_write && command_addr == fill_ep[k]);
           end
         end
       end
@@ -607,17 +622,17 @@ module ire_ep_lookup
     if (!rst_sync_n) begin
       table_read_pending <= 1'b0;
       table_read_left <= '0;
-      tbl_rvalid <= 1'b0;
+      tbl_rvalid <= '0;
     end else begin
-      table_read_pending <= tbl_ep_read;
+      table_read_pending <= command_read;
       if (table_read_pending) begin
-        tbl_rvalid <= 1'b1;
+        tbl_rvalid <= 2'b11;
         table_read_left <= 2'd3;
       end else if (table_read_left != '0) begin
-        tbl_rvalid <= 1'b1;
+        tbl_rvalid <= 2'b11;
         table_read_left <= table_read_left - 2'd1;
       end else begin
-        tbl_rvalid <= 1'b0;
+        tbl_rvalid <= 2'b00;
       end
     end
   end
@@ -625,10 +640,10 @@ module ire_ep_lookup
   always_ff @(posedge clk) begin
     table_read_bank_oh <= tbl_bank_oh;
     if (table_read_pending) begin
-      tbl_rdata <= table_read_word[31:0];
+      tbl_rdata <= {2{table_read_word[31:0]}};
       table_read_rest <= table_read_word[127:32];
     end else begin
-      tbl_rdata <= table_read_rest[31:0];
+      tbl_rdata <= {2{table_read_rest[31:0]}};
       table_read_rest <= {32'd0, table_read_rest[95:32]};
     end
   end

@@ -18,7 +18,7 @@ module ire_header
 
   assign total_length = 16'd36 + 16'(copy.length);
   assign udp_length = 16'd16 + 16'(copy.length);
-  assign checksum = ~ones_sum4(cfg_checksum, 16'(copy.length), copy.remote_ip[31:16], copy.remote_ip[15:0]);
+  assign checksum = ~ones_sum2(cfg_checksum, copy.length_ip_sum);
   assign label_entry = {copy.evpn_label, 3'b000, 1'b0, cfg.ttl};
   assign esi_entry = {copy.esi_label, 3'b000, 1'b1, cfg.ttl};
 

@@ -18,11 +18,13 @@ module ire_prune
   input  logic [2:0]           ev_corrected,
   input  logic [2:0]           ev_uncorrectable,
 
-  output logic                 drop_valid,
-  input  logic                 drop_ready,
-  output logic [CTX_W-1:0]     drop_ctx,
-  output logic [COUNT_W-1:0]   drop_count,
-  output logic [7:0]           drop_stat
+  input  logic                 live_west,
+  input  logic                 drop_sent_ready,
+  input  logic [1:0]           drop_ready,
+  output logic [1:0]           drop_valid,
+  output logic [1:0][CTX_W-1:0]   drop_ctx,
+  output logic [1:0][COUNT_W-1:0] drop_count,
+  output logic [1:0][7:0]      drop_stat
 );
 
   localparam int STAT_W = 6;
@@ -60,6 +62,8 @@ module ire_prune
       copy_data[j].mpls = ret_entry[j].mpls;
       copy_data[j].nexthop_mac = ret_entry[j].nexthop_mac;
       copy_data[j].remote_ip = ret_entry[j].remote_ip;
+      copy_data[j].length_ip_sum = ones_sum4(16'(ret_member[j].pkt.length), ret_entry[j].remote_ip[31:16],
+                                             ret_entry[j].remote_ip[15:0], 16'd0);
     end
   end
 
@@ -194,19 +198,99 @@ module ire_prune
     end
   end
 
-  // the report leaves through a skid station, so that drop_ready reaches no merge logic
-  ire_skid #(
-    .WIDTH (CTX_W + COUNT_W)
-  ) u_report_station (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .in_valid   (|pending_valid),
-    .in_ready   (report_ready),
-    .in_data    ({move_ctx, move_count}),
-    .out_valid  (drop_valid),
-    .out_ready  (drop_ready),
-    .out_data   ({drop_ctx, drop_count})
-  );
+  // reports wait in four slots and leave through one register set per pin copy (index 0 west, 1 east). A copy
+  // register takes its own pin's ready as its only gate. The slots learn of a transfer a cycle later from the
+  // registered ready of the live copy, and a copy returns to a slot only three transfers after it left it, so the
+  // slot it reads is never one already sent.
+  localparam int REPORT_SLOTS = 4;
+  localparam int WORD_W = CTX_W + COUNT_W;
+
+  logic [REPORT_SLOTS-1:0]  slot_valid;
+  logic [WORD_W-1:0] slot_word [REPORT_SLOTS];
+  logic [1:0]        fill_pointer;
+  logic [1:0]        free_pointer;
+  logic              fill;
+  logic              live_valid;
+  logic              sent;
+  logic [REPORT_SLOTS-1:0]  slot_valid_next;
+  logic [1:0]        fill_pointer_next;
+
+  assign fill = (|pending_valid) && report_ready;
+  assign sent = drop_sent_ready && live_valid;
+
+  always_comb begin
+    slot_valid_next = slot_valid;
+    if (sent) begin
+      slot_valid_next[free_pointer] = 1'b0;
+    end
+    if (fill) begin
+      slot_valid_next[fill_pointer] = 1'b1;
+    end
+    fill_pointer_next = fill_pointer + 2'(fill);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      slot_valid <= '0;
+      fill_pointer <= '0;
+      free_pointer <= '0;
+      report_ready <= 1'b0;
+      live_valid <= 1'b0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      fill_pointer <= fill_pointer_next;
+      free_pointer <= free_pointer + 2'(sent);
+      report_ready <= !slot_valid_next[fill_pointer_next];
+      live_valid <= live_west ? drop_valid[0] : drop_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      slot_word[fill_pointer] <= {move_ctx, move_count};
+    end
+  end
+
+  // pin copies
+  logic [1:0]        copy_slot  [2];
+  logic [WORD_W-1:0] copy_word  [2];
+  logic [1:0]        step_slot  [2];
+  logic [1:0]        next_valid [2];
+  logic [WORD_W-1:0] next_word  [2][2];
+  logic [1:0]        next_slot  [2][2];
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      step_slot[x] = drop_valid[x] ? copy_slot[x] + 2'd1 : copy_slot[x];
+
+      // index 1 is taken on ready, index 0 otherwise
+      next_valid[x][1] = slot_valid[step_slot[x]];
+      next_word[x][1] = slot_word[step_slot[x]];
+      next_slot[x][1] = step_slot[x];
+      next_valid[x][0] = drop_valid[x] || slot_valid[copy_slot[x]];
+      next_word[x][0] = drop_valid[x] ? copy_word[x] : slot_word[copy_slot[x]];
+      next_slot[x][0] = copy_slot[x];
+
+      if (!rst_sync_n || (live_west != (x == 0))) begin
+        next_valid[x] = '0;
+        next_slot[x][0] = '0;
+        next_slot[x][1] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      drop_valid[x] <= drop_ready[x] ? next_valid[x][1] : next_valid[x][0];
+      copy_word[x] <= drop_ready[x] ? next_word[x][1] : next_word[x][0];
+      copy_slot[x] <= drop_ready[x] ? next_slot[x][1] : next_slot[x][0];
+    end
+  end
+
+  for (genvar x = 0; x < 2; x++) begin : g_copy
+    assign drop_ctx[x] = copy_word[x][COUNT_W +: CTX_W];
+    assign drop_count[x] = copy_word[x][COUNT_W-1:0];
+  end
 
   // event counts, at most 3 per field and cycle; the rest waits
   logic [STAT_W-1:0] stat_pending [4];
@@ -237,7 +321,8 @@ module ire_prune
       end
     end else begin
       for (int f = 0; f < 4; f++) begin
-        drop_stat[2*f +: 2] <= stat_sent[f];
+        drop_stat[0][2*f +: 2] <= stat_sent[f];
+        drop_stat[1][2*f +: 2] <= stat_sent[f];
         stat_pending[f] <= stat_total[f][STAT_W] ? '1 : stat_total[f][STAT_W-1:0];
       end
     end

@@ -75,15 +75,26 @@ module ire_slice
   output logic [31:0]                 e_tbl_rdata
 );
 
-  // reset
-  logic rst_gate_n;
+  // reset, one synchronizer per edge. Each gates only the handshake outputs on its own edge, so that no gate
+  // flop drives pins on both edges. The west one also resets the feedthrough stations at that edge.
+  logic gate_west_n;
+  logic gate_east_n;
+  logic rst_west_n;
   logic rst_sync_n;
 
-  ire_reset_sync u_reset_sync (
+  ire_reset_sync u_reset_west (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_gate_n (rst_gate_n),
+    .rst_gate_n (gate_west_n),
+    .rst_sync_n (rst_west_n)
+  );
+
+  ire_reset_sync u_reset_east (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_gate_n (gate_east_n),
     .rst_sync_n (rst_sync_n)
   );
 
@@ -117,8 +128,8 @@ module ire_slice
   logic [CL-1:0]         mem_valid;
   member_t [CL-1:0]      mem_member;
   logic [CL-1:0]         mem_accept;
-  logic                  mem_ready;
-  logic [NUM_TAGS-1:0]   mem_tag_busy;
+  logic [1:0]            mem_ready;
+  logic [1:0][NUM_TAGS-1:0] mem_tag_busy;
 
   ire_slice_input u_input (
     .clk             (clk),
@@ -192,8 +203,8 @@ module ire_slice
   );
 
   // endpoint lookup
-  logic              tbl_rvalid;
-  logic [31:0]       tbl_rdata;
+  logic [1:0]        tbl_rvalid;
+  logic [1:0][31:0]  tbl_rdata;
   logic [CL-1:0]     ret_valid;
   member_t [CL-1:0]  ret_member;
   ep_entry_t [CL-1:0] ret_entry;
@@ -236,10 +247,10 @@ module ire_slice
   logic [CL-1:0]      copy_valid;
   copy_t [CL-1:0]     copy_data;
   logic [CL-1:0]      copy_ready;
-  logic               drop_valid;
-  logic [CTX_W-1:0]   drop_ctx;
-  logic [COUNT_W-1:0] drop_count;
-  logic [7:0]         drop_stat;
+  logic [1:0]              drop_valid;
+  logic [1:0][CTX_W-1:0]   drop_ctx;
+  logic [1:0][COUNT_W-1:0] drop_count;
+  logic [1:0][7:0]         drop_stat;
 
   ire_prune u_prune (
     .clk               (clk),
@@ -254,8 +265,10 @@ module ire_slice
     .copy_ready        (copy_ready),
     .ev_corrected      (ev_corrected),
     .ev_uncorrectable  (ev_uncorrectable),
+    .live_west         (east),
+    .drop_sent_ready   (drop_ready),
+    .drop_ready        ({e_drop_ready, w_drop_ready}),
     .drop_valid        (drop_valid),
-    .drop_ready        (drop_ready && rst_gate_n),
     .drop_ctx          (drop_ctx),
     .drop_count        (drop_count),
     .drop_stat         (drop_stat)
@@ -298,82 +311,86 @@ module ire_slice
       .in_ready   (header_ready),
       .in_data    (record),
       .out_valid  (station_valid[j]),
-      .out_ready  (rec_ready[j] && rst_gate_n),
+      .out_ready  (rec_ready[j] && gate_east_n),
       .out_data   (station_data[REC_W*j +: REC_W])
     );
   end
 
-  assign rec_valid = station_valid & {CL{rst_gate_n}};
+  assign rec_valid = station_valid & {CL{gate_east_n}};
   assign rec_data = station_data;
 
   // record feedthrough, live in the east slices
   logic [CL-1:0] ft_in_ready;
   logic [CL-1:0] ft_out_valid;
-  logic          ft_live;
+  logic          ft_live_west;
+  logic          ft_live_east;
 
-  assign ft_live = east && rst_gate_n;
+  assign ft_live_west = east && gate_west_n;
+  assign ft_live_east = east && gate_east_n;
 
   ire_feedthrough #(
     .LANES (CL),
     .WIDTH (REC_W)
   ) u_record_feedthrough (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (rst_west_n),
     .enable     (east),
     .scan_en    (scan_en),
-    .in_valid   (ftin_valid & {CL{ft_live}}),
+    .in_valid   (ftin_valid & {CL{ft_live_west}}),
     .in_ready   (ft_in_ready),
     .in_data    (ftin_data),
     .out_valid  (ft_out_valid),
-    .out_ready  (ftout_ready & {CL{ft_live}}),
+    .out_ready  (ftout_ready & {CL{ft_live_east}}),
     .out_data   (ftout_data)
   );
 
-  assign ftin_ready = ft_in_ready & {CL{ft_live}};
-  assign ftout_valid = ft_out_valid & {CL{ft_live}};
+  assign ftin_ready = ft_in_ready & {CL{ft_live_west}};
+  assign ftout_valid = ft_out_valid & {CL{ft_live_east}};
 
   // request feedthrough, live in the west slices
   logic [1:0] rq_in_ready;
   logic [1:0] rq_out_valid;
-  logic       rq_live;
+  logic       rq_live_west;
+  logic       rq_live_east;
 
-  assign rq_live = !east && rst_gate_n;
+  assign rq_live_west = !east && gate_west_n;
+  assign rq_live_east = !east && gate_east_n;
 
   ire_feedthrough #(
     .LANES (2),
     .WIDTH (REQ_W)
   ) u_request_feedthrough (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (rst_west_n),
     .enable     (!east),
     .scan_en    (scan_en),
-    .in_valid   (rqin_valid & {2{rq_live}}),
+    .in_valid   (rqin_valid & {2{rq_live_west}}),
     .in_ready   (rq_in_ready),
     .in_data    (rqin_data),
     .out_valid  (rq_out_valid),
-    .out_ready  (rqout_ready & {2{rq_live}}),
+    .out_ready  (rqout_ready & {2{rq_live_east}}),
     .out_data   (rqout_data)
   );
 
-  assign rqin_ready = rq_in_ready & {2{rq_live}};
-  assign rqout_valid = rq_out_valid & {2{rq_live}};
+  assign rqin_ready = rq_in_ready & {2{rq_live_west}};
+  assign rqout_valid = rq_out_valid & {2{rq_live_east}};
 
-  // spine outputs, both copies alike
-  assign w_mem_ready = mem_ready && rst_gate_n;
-  assign e_mem_ready = mem_ready && rst_gate_n;
-  assign w_mem_tag_busy = mem_tag_busy;
-  assign e_mem_tag_busy = mem_tag_busy;
-  assign w_drop_valid = drop_valid && rst_gate_n;
-  assign e_drop_valid = drop_valid && rst_gate_n;
-  assign w_drop_ctx = drop_ctx;
-  assign e_drop_ctx = drop_ctx;
-  assign w_drop_count = drop_count;
-  assign e_drop_count = drop_count;
-  assign w_drop_stat = drop_stat;
-  assign e_drop_stat = drop_stat;
-  assign w_tbl_rvalid = tbl_rvalid;
-  assign e_tbl_rvalid = tbl_rvalid;
-  assign w_tbl_rdata = tbl_rdata;
-  assign e_tbl_rdata = tbl_rdata;
+  // spine outputs, a register for each pin copy
+  assign w_mem_ready = mem_ready[0] && gate_west_n;
+  assign e_mem_ready = mem_ready[1] && gate_east_n;
+  assign w_mem_tag_busy = mem_tag_busy[0];
+  assign e_mem_tag_busy = mem_tag_busy[1];
+  assign w_drop_valid = drop_valid[0] && gate_west_n;
+  assign e_drop_valid = drop_valid[1] && gate_east_n;
+  assign w_drop_ctx = drop_ctx[0];
+  assign e_drop_ctx = drop_ctx[1];
+  assign w_drop_count = drop_count[0];
+  assign e_drop_count = drop_count[1];
+  assign w_drop_stat = drop_stat[0];
+  assign e_drop_stat = drop_stat[1];
+  assign w_tbl_rvalid = tbl_rvalid[0];
+  assign e_tbl_rvalid = tbl_rvalid[1];
+  assign w_tbl_rdata = tbl_rdata[0];
+  assign e_tbl_rdata = tbl_rdata[1];
 
 endmodule

@@ -39,11 +39,24 @@ module ire_slice_config
     end
   end
 
-  // the header stage reads a copy one cycle behind the registers, so that its fields and the checksum part below
-  // always come from the same configuration.
+  // the checksum part of the configuration is summed over two cycles, and the header stage reads the fields two
+  // cycles behind the registers as well, so that fields and sum always come from one configuration.
   // 16'h8535 = 16'h4500 (version, IHL) + 16'h4000 (DF) + 16'h0011 (UDP) + 36 (outer length beyond the payload)
+  cfg_t        cfg_delayed;
+  logic [15:0] address_sum;
+  logic [15:0] constant_sum;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      cfg_delayed.dscp <= 6'd0;
+      cfg_delayed.ttl <= 8'd64;
+      cfg_delayed.mpls_dport <= 16'd6635;
+      cfg_delayed.vxlan_dport <= 16'd4789;
+      cfg_delayed.udp_sport <= 16'hC000;
+      cfg_delayed.src_mac <= 48'd0;
+      cfg_delayed.vtep_ip <= 32'd0;
+      address_sum <= 16'd0;
+      constant_sum <= ones_sum2(16'h8535, {8'd64, 6'd0, 2'b00});
       cfg_header.dscp <= 6'd0;
       cfg_header.ttl <= 8'd64;
       cfg_header.mpls_dport <= 16'd6635;
@@ -51,10 +64,13 @@ module ire_slice_config
       cfg_header.udp_sport <= 16'hC000;
       cfg_header.src_mac <= 48'd0;
       cfg_header.vtep_ip <= 32'd0;
-      cfg_checksum <= ones_sum4(16'h8535, {8'd64, 6'd0, 2'b00}, 16'd0, 16'd0);
+      cfg_checksum <= ones_sum2(16'h8535, {8'd64, 6'd0, 2'b00});
     end else begin
-      cfg_header <= cfg;
-      cfg_checksum <= ones_sum4(16'h8535, {cfg.ttl, cfg.dscp, 2'b00}, cfg.vtep_ip[31:16], cfg.vtep_ip[15:0]);
+      cfg_delayed <= cfg;
+      address_sum <= ones_sum2(cfg.vtep_ip[31:16], cfg.vtep_ip[15:0]);
+      constant_sum <= ones_sum2(16'h8535, {cfg.ttl, cfg.dscp, 2'b00});
+      cfg_header <= cfg_delayed;
+      cfg_checksum <= ones_sum2(address_sum, constant_sum);
     end
   end
 

@@ -58,38 +58,33 @@ module ire_slice_input
   output member_t [CL-1:0]         mem_member,
   input  logic [CL-1:0]            mem_accept,
 
-  output logic                     mem_ready,
-  output logic [NUM_TAGS-1:0]      mem_tag_busy
+  output logic [1:0]               mem_ready,
+  output logic [1:0][NUM_TAGS-1:0] mem_tag_busy
 );
 
   localparam int STATION_PTR_W = $clog2(STATION_DEPTH);
 
-  // copy selection
+  // spine input registers, behind the copy select alone. Their valid bits have no reset and are masked by the
+  // reset after the register, which keeps the reset gate off the port paths.
   logic                pkt_in_valid;
-  logic [TAG_W-1:0]    pkt_in_tag;
-  logic [DESC_W-1:0]   pkt_in_desc;
+  logic                mem_in_any [CL];
   logic [CL-1:0]       mem_in_valid;
-  logic [CL*EP_W-1:0]  mem_in_ep;
-  logic [CL*TAG_W-1:0] mem_in_tag;
+  logic [EP_W-1:0]     mem_in_ep  [CL];
+  logic [TAG_W-1:0]    mem_in_tag [CL];
+  logic                tbl_in_valid;
+  desc_t               pkt_desc;
 
-  assign pkt_in_valid = pos_east ? w_pkt_valid : e_pkt_valid;
-  assign pkt_in_tag = pos_east ? w_pkt_tag : e_pkt_tag;
-  assign pkt_in_desc = pos_east ? w_pkt_desc : e_pkt_desc;
-  assign mem_in_valid = pos_east ? w_mem_valid : e_mem_valid;
-  assign mem_in_ep = pos_east ? w_mem_ep : e_mem_ep;
-  assign mem_in_tag = pos_east ? w_mem_tag : e_mem_tag;
-  assign drop_ready = pos_east ? w_drop_ready : e_drop_ready;
-
-  // table bus station
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      tbl_valid <= 1'b0;
-    end else begin
-      tbl_valid <= pos_east ? w_tbl_valid : e_tbl_valid;
+    pkt_in_valid <= pos_east ? w_pkt_valid : e_pkt_valid;
+    src_tag <= pos_east ? w_pkt_tag : e_pkt_tag;
+    pkt_desc <= pos_east ? w_pkt_desc : e_pkt_desc;
+    drop_ready <= pos_east ? w_drop_ready : e_drop_ready;
+    for (int j = 0; j < CL; j++) begin
+      mem_in_any[j] <= pos_east ? w_mem_valid[j] : e_mem_valid[j];
+      mem_in_ep[j] <= pos_east ? w_mem_ep[EP_W*j +: EP_W] : e_mem_ep[EP_W*j +: EP_W];
+      mem_in_tag[j] <= pos_east ? w_mem_tag[TAG_W*j +: TAG_W] : e_mem_tag[TAG_W*j +: TAG_W];
     end
-  end
-
-  always_ff @(posedge clk) begin
+    tbl_in_valid <= pos_east ? w_tbl_valid : e_tbl_valid;
     tbl_write <= pos_east ? w_tbl_write : e_tbl_write;
     tbl_cfg <= pos_east ? w_tbl_cfg : e_tbl_cfg;
     tbl_read_sel <= pos_east ? w_tbl_read_sel : e_tbl_read_sel;
@@ -98,23 +93,15 @@ module ire_slice_input
     tbl_flip <= pos_east ? w_tbl_flip : e_tbl_flip;
   end
 
-  // descriptor station
-  desc_t pkt_desc;
+  assign src_valid = pkt_in_valid && rst_sync_n;
+  assign tbl_valid = tbl_in_valid && rst_sync_n;
+  assign src_ep = pkt_desc.src_ep;
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      src_valid <= 1'b0;
-    end else begin
-      src_valid <= pkt_in_valid;
+  always_comb begin
+    for (int j = 0; j < CL; j++) begin
+      mem_in_valid[j] = mem_in_any[j] && rst_sync_n;
     end
   end
-
-  always_ff @(posedge clk) begin
-    src_tag <= pkt_in_tag;
-    pkt_desc <= pkt_in_desc;
-  end
-
-  assign src_ep = pkt_desc.src_ep;
 
   // descriptor table
   pkt_fields_t           table_pkt    [NUM_TAGS];
@@ -227,8 +214,8 @@ module ire_slice_input
   always_ff @(posedge clk) begin
     for (int j = 0; j < CL; j++) begin
       if (mem_in_valid[j]) begin
-        station_ep[j][station_tail[j]] <= mem_in_ep[EP_W*j +: EP_W];
-        station_tag[j][station_tail[j]] <= mem_in_tag[TAG_W*j +: TAG_W];
+        station_ep[j][station_tail[j]] <= mem_in_ep[j];
+        station_tag[j][station_tail[j]] <= mem_in_tag[j];
       end
       if (attach[j]) begin
         attach_pkt[j] <= table_pkt[head_tag[j]];
@@ -249,8 +236,8 @@ module ire_slice_input
     end
   end
 
-  // members dealt up to MEM_ROUND_TRIP cycles after ready falls still arrive, on every lane. Ready and busy leave out
-  // this cycle's departures, which keeps the allocation off their paths and errs on the safe side by one cycle.
+  // a lane holds the members in its station and input register. Ready and busy leave out this cycle's
+  // departures, which keeps the allocation off their paths and errs on the safe side by one cycle.
   logic                mem_ready_next;
   logic [NUM_TAGS-1:0] tag_busy_next;
 
@@ -263,12 +250,9 @@ module ire_slice_input
     end
 
     tag_busy_next = ~src_ready_next;
-    if (pkt_in_valid) begin
-      tag_busy_next[pkt_in_tag] = 1'b1;
-    end
     for (int j = 0; j < CL; j++) begin
       if (mem_in_valid[j]) begin
-        tag_busy_next[mem_in_tag[TAG_W*j +: TAG_W]] = 1'b1;
+        tag_busy_next[mem_in_tag[j]] = 1'b1;
       end
       for (int q = 0; q < STATION_DEPTH; q++) begin
         if (station_held[j][q]) begin
@@ -278,13 +262,14 @@ module ire_slice_input
     end
   end
 
+  // one register per pin copy, so that each sits at its own edge
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      mem_ready <= 1'b0;
+      mem_ready <= '0;
       mem_tag_busy <= '0;
     end else begin
-      mem_ready <= mem_ready_next;
-      mem_tag_busy <= tag_busy_next;
+      mem_ready <= {2{mem_ready_next}};
+      mem_tag_busy <= {2{tag_busy_next}};
     end
   end
 

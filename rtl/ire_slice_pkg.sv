@@ -10,12 +10,14 @@ package ire_slice_pkg;
   localparam int SOURCE_LANE = READS;
   localparam int CACHE_ENTRIES = 8;
   localparam int ROB_DEPTH = 8;
-  // members still arrive MEM_ROUND_TRIP cycles after mem_ready falls. Ready stays up while a lane holds at most
-  // MEM_ROUND_TRIP + 2 members, enough to send for the round trip after ready rises, and the depth adds the
-  // MEM_ROUND_TRIP + 1 members that can follow ready's last high cycle.
+  // a member is sampled five edges after the mem_ready value that let it be dealt, and passes the input register
+  // before the station. Ready is computed from what the lane holds in both, so the lane holds at most
+  // STATION_READY_LIMIT + 1 members when ready falls and takes MEM_ROUND_TRIP + 1 more after that. Ready stays up
+  // while the lane holds at most MEM_ROUND_TRIP + 3 members, enough to attach one member every cycle until members
+  // sent after ready rises reach the station.
   localparam int MEM_ROUND_TRIP = 4;
-  localparam int STATION_READY_LIMIT = MEM_ROUND_TRIP + 2;
-  localparam int STATION_DEPTH = STATION_READY_LIMIT + MEM_ROUND_TRIP + 1;
+  localparam int STATION_READY_LIMIT = MEM_ROUND_TRIP + 3;
+  localparam int STATION_DEPTH = STATION_READY_LIMIT + MEM_ROUND_TRIP + 2;
   localparam int BANK_QUEUE_DEPTH = (COPY_LANES > 2) ? 8 : 4;
   localparam int COPY_DEPTH = 64;
   localparam int COPY_WAIT_LIMIT = 64;
@@ -61,6 +63,7 @@ package ire_slice_pkg;
     logic               mpls;
     logic [47:0]        nexthop_mac;
     logic [31:0]        remote_ip;
+    logic [15:0]        length_ip_sum;
   } copy_t;
 
   // ones' complement sum of four words; the carry out of bit 15 wraps into bit 0
@@ -84,6 +87,18 @@ package ire_slice_pkg;
     carry_2 = {carry_2[14:0], carry_2[15]};
     total = {1'b0, sum_2} + {1'b0, carry_2};
     total_plus = {1'b0, sum_2} + {1'b0, carry_2} + 17'd1;
+    return total[16] ? total_plus[15:0] : total[15:0];
+  endfunction
+
+  // ones' complement sum of two words, with both carry-in cases added at once
+  function automatic logic [15:0] ones_sum2(
+    input logic [15:0] a,
+    input logic [15:0] b
+  );
+    logic [16:0] total;
+    logic [16:0] total_plus;
+    total = {1'b0, a} + {1'b0, b};
+    total_plus = {1'b0, a} + {1'b0, b} + 17'd1;
     return total[16] ? total_plus[15:0] : total[15:0];
   endfunction
 

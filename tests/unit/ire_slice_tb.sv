@@ -934,11 +934,14 @@ module ire_slice_tb;
     end
   endtask
 
-  // both copies of the outputs agree
+  // both copies of the outputs agree, except the drop report, which the unselected copy never offers
   always @(posedge clk) begin
-    if (rst_n && (w_mem_ready != e_mem_ready || w_mem_tag_busy != e_mem_tag_busy || w_drop_valid != e_drop_valid
-                  || w_tbl_rvalid != e_tbl_rvalid || w_drop_stat != e_drop_stat)) begin
+    if (rst_n && (w_mem_ready != e_mem_ready || w_mem_tag_busy != e_mem_tag_busy || w_tbl_rvalid != e_tbl_rvalid
+                  || w_tbl_rdata != e_tbl_rdata || w_drop_stat != e_drop_stat)) begin
       fail("w_ and e_ output copies differ");
+    end
+    if (rst_n && (pos_east ? e_drop_valid : w_drop_valid)) begin
+      fail("drop report offered on the unselected copy");
     end
   end
 
