@@ -225,7 +225,8 @@ module ire_axi_slave (
     end
   end
 
-  assign irq = irq_q;
+  // the register clears only two edges into the reset, so the gate drops irq at once
+  assign irq = irq_q && rst_gate_n;
 
   // handshake outputs
   assign s_axi_awready = rst_gate_n && !aw_held;
