@@ -40,8 +40,6 @@ module ire_axi_slave (
   input  logic [31:0] reg_rdata
 );
 
-  localparam logic [1:0]  RESP_OKAY = 2'b00;
-  localparam logic [1:0]  RESP_SLVERR = 2'b10;
   localparam logic [31:0] ID_VALUE = 32'h4952_4501;
 
   // protection, strobes and the byte offset are ignored: every access is a full word
@@ -59,12 +57,12 @@ module ire_axi_slave (
   logic        w_held;
   logic [31:0] w_data;
   logic        b_valid;
-  logic [1:0]  b_resp;
+  logic        b_err;
   logic        ar_held;
   logic [13:0] ar_word;
   logic        r_valid;
   logic [31:0] r_data;
-  logic [1:0]  r_resp;
+  logic        r_err;
   logic        last_write;
   logic        irq_q;
 
@@ -131,7 +129,7 @@ module ire_axi_slave (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       b_valid <= 1'b0;
-      b_resp <= RESP_OKAY;
+      b_err <= 1'b0;
     end else begin
       if (s_axi_bvalid && s_axi_bready) begin
         aw_held <= 1'b0;
@@ -146,13 +144,13 @@ module ire_axi_slave (
         end
         if (write_pending && write_local) begin
           b_valid <= 1'b1;
-          b_resp <= RESP_SLVERR;
+          b_err <= 1'b1;
         end else if (write_pending && !main_ready) begin
           b_valid <= 1'b1;
-          b_resp <= RESP_SLVERR;
+          b_err <= 1'b1;
         end else if (main_done && reg_write) begin
           b_valid <= 1'b1;
-          b_resp <= reg_err ? RESP_SLVERR : RESP_OKAY;
+          b_err <= reg_err;
         end
       end
     end
@@ -164,7 +162,7 @@ module ire_axi_slave (
       ar_held <= 1'b0;
       r_valid <= 1'b0;
       r_data <= 32'd0;
-      r_resp <= RESP_OKAY;
+      r_err <= 1'b0;
     end else begin
       if (s_axi_rvalid && s_axi_rready) begin
         ar_held <= 1'b0;
@@ -176,15 +174,15 @@ module ire_axi_slave (
         if (read_pending && read_local) begin
           r_valid <= 1'b1;
           r_data <= ar_word[0] ? status_word : ID_VALUE;
-          r_resp <= RESP_OKAY;
+          r_err <= 1'b0;
         end else if (read_pending && !main_ready) begin
           r_valid <= 1'b1;
           r_data <= 32'd0;
-          r_resp <= RESP_SLVERR;
+          r_err <= 1'b1;
         end else if (main_done && !reg_write) begin
           r_valid <= 1'b1;
           r_data <= reg_err ? 32'd0 : reg_rdata;
-          r_resp <= reg_err ? RESP_SLVERR : RESP_OKAY;
+          r_err <= reg_err;
         end
       end
     end
@@ -232,10 +230,10 @@ module ire_axi_slave (
   assign s_axi_awready = rst_gate_n && !aw_held;
   assign s_axi_wready = rst_gate_n && !w_held;
   assign s_axi_bvalid = rst_gate_n && b_valid;
-  assign s_axi_bresp = b_resp;
+  assign s_axi_bresp = {b_err, 1'b0};
   assign s_axi_arready = rst_gate_n && !ar_held;
   assign s_axi_rvalid = rst_gate_n && r_valid;
   assign s_axi_rdata = r_data;
-  assign s_axi_rresp = r_resp;
+  assign s_axi_rresp = {r_err, 1'b0};
 
 endmodule

@@ -332,24 +332,38 @@ module ire_regfile
     end
   end
 
-  logic [7:0] increment [NUM_COUNTERS];
+  logic       inc_req;
+  logic [3:0] inc_copy;
+  logic [5:0] inc_drop;
+  logic [1:0] inc_release;
+  logic [3:0] inc_underflow;
+  logic       inc_init_err;
+  logic       inc_list_err;
+  logic [3:0] inc_ecc_corr;
+  logic [3:0] inc_ecc_uncorr;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      for (int i = 0; i < NUM_COUNTERS; i++) begin
-        increment[i] <= '0;
-      end
+      inc_req <= 1'b0;
+      inc_copy <= '0;
+      inc_drop <= '0;
+      inc_release <= '0;
+      inc_underflow <= '0;
+      inc_init_err <= 1'b0;
+      inc_list_err <= 1'b0;
+      inc_ecc_corr <= '0;
+      inc_ecc_uncorr <= '0;
       err_events <= '0;
     end else begin
-      increment[CNT_REQ] <= 8'(admit_q);
-      increment[CNT_COPY] <= 8'(copy_sum);
-      increment[CNT_DROP] <= 8'(pruned_sum) + 8'(invalid_ep_sum) + 8'(uncorrectable_sum);
-      increment[CNT_RELEASE] <= 8'(release_q);
-      increment[CNT_UNDERFLOW] <= 8'(underflow_q);
-      increment[CNT_INIT_ERR] <= 8'(init_nonzero_q);
-      increment[CNT_LIST_ERR] <= 8'(list_short_q || list_long_q || slot_over_q);
-      increment[CNT_ECC_CORR] <= 8'(corrected_sum);
-      increment[CNT_ECC_UNCORR] <= 8'(uncorrectable_sum);
+      inc_req <= admit_q;
+      inc_copy <= copy_sum;
+      inc_drop <= pruned_sum + invalid_ep_sum + uncorrectable_sum;
+      inc_release <= release_q;
+      inc_underflow <= underflow_q;
+      inc_init_err <= init_nonzero_q;
+      inc_list_err <= list_short_q || list_long_q || slot_over_q;
+      inc_ecc_corr <= corrected_sum[3:0];
+      inc_ecc_uncorr <= uncorrectable_sum[3:0];
       err_events <= {
         invalid_ep_sum != 6'd0,
         uncorrectable_sum != 6'd0,
@@ -365,6 +379,18 @@ module ire_regfile
   end
 
   // counters wrap
+  logic [31:0] increment [NUM_COUNTERS];
+
+  assign increment[CNT_REQ] = 32'(inc_req);
+  assign increment[CNT_COPY] = 32'(inc_copy);
+  assign increment[CNT_DROP] = 32'(inc_drop);
+  assign increment[CNT_RELEASE] = 32'(inc_release);
+  assign increment[CNT_UNDERFLOW] = 32'(inc_underflow);
+  assign increment[CNT_INIT_ERR] = 32'(inc_init_err);
+  assign increment[CNT_LIST_ERR] = 32'(inc_list_err);
+  assign increment[CNT_ECC_CORR] = 32'(inc_ecc_corr);
+  assign increment[CNT_ECC_UNCORR] = 32'(inc_ecc_uncorr);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       for (int i = 0; i < NUM_COUNTERS; i++) begin
@@ -372,7 +398,7 @@ module ire_regfile
       end
     end else begin
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter[i] <= counter[i] + 32'(increment[i]);
+        counter[i] <= counter[i] + increment[i];
       end
     end
   end
