@@ -10,12 +10,12 @@ package ire_slice_pkg;
   localparam int SOURCE_LANE = READS;
   localparam int CACHE_ENTRIES = 8;
   localparam int ROB_DEPTH = 8;
-  // a member is sampled five edges after the mem_ready value that let it be dealt, and passes the input register
+  // a member is sampled MEM_ROUND_TRIP + 1 edges after the mem_ready value that let it be dealt, and passes the input register
   // before the station. Ready is computed from what the lane holds in both, so the lane holds at most
   // STATION_READY_LIMIT + 1 members when ready falls and takes MEM_ROUND_TRIP + 1 more after that. Ready stays up
   // while the lane holds at most MEM_ROUND_TRIP + 3 members, enough to attach one member every cycle until members
   // sent after ready rises reach the station.
-  localparam int MEM_ROUND_TRIP = 4;
+  localparam int MEM_ROUND_TRIP = 5;
   localparam int STATION_READY_LIMIT = MEM_ROUND_TRIP + 3;
   localparam int STATION_DEPTH = STATION_READY_LIMIT + MEM_ROUND_TRIP + 2;
   localparam int BANK_QUEUE_DEPTH = (COPY_LANES > 2) ? 8 : 4;
