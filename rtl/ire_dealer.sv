@@ -36,6 +36,7 @@ module ire_dealer
   localparam int LANES = REC_LANES;
   localparam int LANE_W = $clog2(LANES);
   localparam int DEPTH = 3;
+  localparam int LEVEL_W = $clog2(DEPTH + 1);
   localparam int ROWS = 8;
   localparam int ROW_W = $clog2(ROWS);
   localparam int RING = LANES * ROWS;
@@ -67,17 +68,12 @@ module ire_dealer
   // node queue, entry 0 is the head
   entry_t                 queue [DEPTH];
   logic [DEPTH-1:0]       queue_init;
-  logic [DEPTH:0]         level;
-  logic [DEPTH:0]         level_next;
-  logic [DEPTH-1:0]       fill;
-  logic [DEPTH-1:0]       fill_next;
+  logic [LEVEL_W-1:0]     level;
+  logic [LEVEL_W-1:0]     level_next;
   logic [DEPTH-1:0]       init_next;
   entry_t                 incoming;
   logic                   incoming_init;
   entry_t                 head;
-  logic                   head_valid;
-  logic [LANES-1:0]       count_above;
-  logic [LANES-1:0]       count_low;
 
   // member ring, bank = position mod LANES, one valid bit per position
   logic [EP_W-1:0]        ring_ep    [LANES][ROWS];
@@ -87,30 +83,33 @@ module ire_dealer
   logic                   ring_full_ahead;
 
   logic                   pop;
+  logic                   pop_write;
+  logic [DEPTH-2:0]       shift;
   logic                   pop_next;
   logic [1:0]             corr_level_next;
   logic                   write_corr;
 
   // write side
-  logic [LANES-1:0]       write_bank;
   logic [LANES-1:0]       write_slots [LANES];
   logic [ROWS-1:0]        write_rows [LANES];
   logic [POS_W:0]         write_pos;
   logic [POS_W:0]         write_after;
-  logic [LANES-1:0]       write_bank_next;
+  logic [LANES-1:0]       write_slots_next [LANES];
   logic [LANES-1:0]       low_used;
+  logic [LANES-1:0]       high_valid;
+  logic [LANES-1:0]       low_valid;
   logic [LANES-1:0]       high_used;
   logic [EP_W-1:0]        write_low_ep  [LANES];
   logic [EP_W-1:0]        write_high_ep [LANES];
 
   // read side
   logic [ROWS-1:0]        read_rows [LANES];
-  logic [ROWS-1:0]        read_rows_data [LANES];
   logic [LANES-1:0]       read_wrap;
   logic [LANES-1:0]       read_bank;
-  logic [POS_W:0]         read_pos;
-  logic [LANE_W-1:0]      lane_rank [LANES];
-  logic [LANE_W-1:0]      rank_next [LANES];
+  logic [LANE_W-1:0]      read_low;
+  logic [POS_W-LANE_W:0]  read_high_back [3];
+  logic [LANES-1:0]       lane_rank [LANES];
+  logic [LANES-1:0]       rank_next [LANES];
 
   logic [LANES-1:0]       front_valid;
   logic [EP_W-1:0]        front_ep  [LANES];
@@ -127,10 +126,13 @@ module ire_dealer
   logic [NUM_TAGS-1:0]    tag_free;
   logic [NUM_TAGS-1:0]    tag_kept;
   logic [NUM_TAGS-1:0]    tag_sent;
+  logic [NUM_TAGS-1:0]    tag_pool_next;
+  logic [NUM_TAGS-1:0]    tag_pool_sent;
   logic [NUM_TAGS-1:0]    tag_ended;
   logic [NUM_TAGS-1:0]    tag_gone;
   logic [NUM_TAGS-1:0]    tag_draining;
   logic [POS_W:0]         tag_end [NUM_TAGS];
+  logic [NUM_TAGS-1:0]    closing;
   logic [NUM_TAGS-1:0]    init_done;
   logic [NUM_TAGS-1:0]    tag_left;
   logic [NUM_TAGS-1:0]    tag_acked;
@@ -149,23 +151,18 @@ module ire_dealer
   // after. With the edge before, that is a round trip of 5 cycles (slice
   // register, ready_q, rank register, deal, output register), so a station
   // lane must keep 5 free entries when its ready is computed. mem_ready goes
-  // straight into ready_q, because it arrives late from across the die.
+  // straight into ready_q, with no reset gate either, because it arrives
+  // late from across the die. Nothing is dealt in reset, since every ring
+  // position is empty then.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      ready_q <= '0;
-      ready_deal <= '0;
-      open_above <= '0;
-      busy_q <= '0;
-    end else begin
-      ready_q <= mem_ready;
-      ready_deal <= ready_q;
-      for (int r = 0; r < LANES; r++) begin
-        open_above[r] <= COPY_LANES * $countones(ready_q) > r;
-      end
-      for (int t = 0; t < NUM_TAGS; t++) begin
-        busy_q[t] <= mem_tag_busy[t] || mem_tag_busy[NUM_TAGS + t]
-                     || mem_tag_busy[2 * NUM_TAGS + t] || mem_tag_busy[3 * NUM_TAGS + t];
-      end
+    ready_q <= mem_ready;
+    ready_deal <= ready_q;
+    for (int r = 0; r < LANES; r++) begin
+      open_above[r] <= COPY_LANES * $countones(ready_q) > r;
+    end
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      busy_q[t] <= mem_tag_busy[t] || mem_tag_busy[NUM_TAGS + t]
+                   || mem_tag_busy[2 * NUM_TAGS + t] || mem_tag_busy[3 * NUM_TAGS + t];
     end
   end
 
@@ -179,31 +176,17 @@ module ire_dealer
   assign incoming.ctx = node_ctx;
   assign incoming_init = init_done[node_tag] || (init_ack && (init_ack_tag == node_tag));
 
-  // queue level, one-hot
-  assign node_room = node_inflight ? (level[0] || level[1]) : !level[DEPTH];
+  assign node_room = (32'(level) + 32'(node_inflight) + 1) <= DEPTH;
   assign head = queue[0];
-  assign head_valid = !level[0];
-
-  always_comb begin
-    for (int l = 0; l <= DEPTH; l++) begin
-      if (pop && !node_push) begin
-        level_next[l] = (l < DEPTH) && level[(l + 1) % (DEPTH + 1)];
-      end else if (node_push && !pop) begin
-        level_next[l] = (l > 0) && level[(l + DEPTH) % (DEPTH + 1)];
-      end else begin
-        level_next[l] = level[l];
-      end
-    end
-  end
 
   // The walker pushes only while the queue has room, so the first free entry
   // after this cycle's pop takes the incoming node in every cycle, and
   // node_push only counts it. The head is a plain register that shifts down.
-  // Both selects of the 290-bit entries are registers, decided a cycle ahead.
+  assign level_next = level - LEVEL_W'(pop) + LEVEL_W'(node_push);
+
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      fill_next[e] = pop_next ? level_next[e + 1] : level_next[e];
-      if (fill[e]) begin
+      if (32'(level) - 32'(pop) == e) begin
         init_next[e] = incoming_init;
       end else if (pop && (e + 1 < DEPTH)) begin
         init_next[e] = queue_init[(e + 1) % DEPTH] || (init_ack && (init_ack_tag == queue[(e + 1) % DEPTH].tag));
@@ -215,71 +198,79 @@ module ire_dealer
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      level <= (DEPTH + 1)'(1);
-      fill <= DEPTH'(1);
+      level <= '0;
     end else begin
       level <= level_next;
-      fill <= fill_next;
     end
   end
 
   always_ff @(posedge clk) begin
     queue_init <= init_next;
     for (int e = 0; e < DEPTH; e++) begin
-      if (fill[e]) begin
+      if (32'(level) - 32'(pop) == e) begin
         queue[e] <= incoming;
-      end else if (pop && (e + 1 < DEPTH)) begin
+      end else if ((e + 1 < DEPTH) && shift[e % (DEPTH - 1)]) begin
         queue[e] <= queue[(e + 1) % DEPTH];
       end
     end
   end
 
-  // The count is kept twice in every entry, and this copy only feeds the
-  // write selects, to keep its fanout low.
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      count_above[j] = head.count_copy[LANE_W-1:0] > LANE_W'(j);
-      count_low[j] = head.count_copy[LANE_W-1:0] == LANE_W'(j);
-    end
-  end
-
   // The head moves into the ring in one cycle, all 16 slots of it. Its
   // members are dealt from the next cycle on. The pop is decided a cycle
-  // ahead and registered, because it selects every bit of the queue.
+  // ahead and registered, because it selects every bit of the queue. The
+  // ring's write side and each queue entry take copies of their own.
   assign corr_level_next = corr_level + 2'(write_corr) - 2'(corr_pop);
-  assign pop_next = !level_next[0] && init_next[0] && !ring_full_ahead && (corr_level_next != 2'd2);
+  assign pop_next = (level_next != '0) && init_next[0] && !ring_full_ahead && (corr_level_next != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       pop <= 1'b0;
+      pop_write <= 1'b0;
+      shift <= '0;
     end else begin
       pop <= pop_next;
+      pop_write <= pop_next;
+      shift <= {(DEPTH - 1){pop_next}};
     end
   end
 
   assign write_corr = pop && head.last && (head.remain != COUNT_W'(head.count));
 
   // Bank b takes slot s and slot s + 8 of the head, where s is its distance
-  // from the write bank. A count of 8 or more fills slot s, and one of 16
-  // fills slot s + 8 as well.
+  // from the write bank (write_slots[b] is s one-hot). A count of 8 or more
+  // fills slot s, and a count of 16 slot s + 8 too. Else the low count bits
+  // select whether s is below the count, from a thermometer of s. The row
+  // selects and the valid bits each take their own copy of the count.
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
-      logic above;
+      logic [LANES-1:0] below;
       write_low_ep[b] = '0;
       write_high_ep[b] = '0;
-      above = 1'b0;
       for (int s = 0; s < LANES; s++) begin
         write_low_ep[b] = write_low_ep[b] | ({EP_W{write_slots[b][s]}} & head.slots[s * EP_W +: EP_W]);
         write_high_ep[b] = write_high_ep[b] | ({EP_W{write_slots[b][s]}} & head.slots[(s + LANES) * EP_W +: EP_W]);
-        above = above | (write_slots[b][s] && count_above[s]);
       end
-      low_used[b] = head.count_copy[4] || head.count_copy[3] || above;
-      high_used[b] = head.count_copy[4] || (head.count_copy[3] && above);
-    end
-    write_bank_next = '0;
-    for (int b = 0; b < LANES; b++) begin
-      for (int c = 0; c < LANES; c++) begin
-        write_bank_next[(b + c) % LANES] = write_bank_next[(b + c) % LANES] | (write_bank[b] && count_low[c]);
+      for (int j = 0; j < LANES; j++) begin
+        below[j] = 1'b0;
+        for (int s = 0; s < j; s++) begin
+          below[j] = below[j] | write_slots[b][s];
+        end
+      end
+      low_used[b] = head.count[4] || head.count[3] || below[head.count[LANE_W-1:0]];
+      high_used[b] = head.count[4] || (head.count[3] && below[head.count[LANE_W-1:0]]);
+      low_valid[b] = head.count_copy[4] || head.count_copy[3] || below[head.count_copy[LANE_W-1:0]];
+      high_valid[b] = head.count_copy[4] || (head.count_copy[3] && below[head.count_copy[LANE_W-1:0]]);
+
+      // the distance falls by the count, a rotation of each bank's own select
+      write_slots_next[b] = write_slots[b];
+      for (int i = 0; i < LANE_W; i++) begin
+        logic [LANES-1:0] turned;
+        for (int s = 0; s < LANES; s++) begin
+          turned[s] = write_slots_next[b][(s + (1 << i)) % LANES];
+        end
+        if (head.count[i]) begin
+          write_slots_next[b] = turned;
+        end
       end
     end
   end
@@ -307,9 +298,9 @@ module ire_dealer
         if (!rst_sync_n) begin
           ring_valid[b][r] <= 1'b0;
         end else if (ring_room_bank[b] && write_rows[b][r]) begin
-          ring_valid[b][r] <= pop && low_used[b];
+          ring_valid[b][r] <= pop_write && low_valid[b];
         end else if (ring_room_bank[b] && write_rows[b][(r + ROWS - 1) % ROWS]) begin
-          ring_valid[b][r] <= pop && high_used[b];
+          ring_valid[b][r] <= pop_write && high_valid[b];
         end else if (reach[b] && read_rows[b][r]) begin
           ring_valid[b][r] <= 1'b0;
         end
@@ -338,8 +329,8 @@ module ire_dealer
       front_tag[b] = '0;
       for (int r = 0; r < ROWS; r++) begin
         front_valid[b] = front_valid[b] | (read_rows[b][r] && ring_valid[b][r]);
-        front_ep[b] = front_ep[b] | ({EP_W{read_rows_data[b][r]}} & ring_ep[b][r]);
-        front_tag[b] = front_tag[b] | ({TAG_W{read_rows_data[b][r]}} & ring_tag[b][r]);
+        front_ep[b] = front_ep[b] | ({EP_W{read_rows[b][r]}} & ring_ep[b][r]);
+        front_tag[b] = front_tag[b] | ({TAG_W{read_rows[b][r]}} & ring_tag[b][r]);
       end
     end
   end
@@ -348,14 +339,10 @@ module ire_dealer
   // when its slice is open and that position holds a member.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      lane_bank[k] = read_bank;
-      for (int i = 0; i < LANE_W; i++) begin
-        logic [LANES-1:0] turned;
+      lane_bank[k] = '0;
+      for (int r = 0; r < LANES; r++) begin
         for (int b = 0; b < LANES; b++) begin
-          turned[(b + (1 << i)) % LANES] = lane_bank[k][b];
-        end
-        if (lane_rank[k][i]) begin
-          lane_bank[k] = turned;
+          lane_bank[k][(b + r) % LANES] = lane_bank[k][(b + r) % LANES] | (lane_rank[k][r] && read_bank[b]);
         end
       end
       offer_valid[k] = 1'b0;
@@ -392,33 +379,25 @@ module ire_dealer
   // deal behind, which still starts each deal next to where the last one
   // ended when deals of one size follow each other, and keeps the ranks off
   // the deal's own result.
-  function automatic logic [LANE_W-1:0] rank_of(int start, int lane, logic [NUM_SLICES-1:0] ready);
-    logic [LANE_W-1:0] rank;
-    rank = '0;
+  function automatic logic [LANES-1:0] rank_of(int start, int lane, logic [NUM_SLICES-1:0] ready);
+    logic [LANES-1:0] rank;
+    rank = LANES'(1);
     for (int step = 0; step < LANES; step++) begin
       if ((start + step) % LANES == lane) begin
         return rank;
       end
-      rank = rank + LANE_W'(ready[(start + step) % NUM_SLICES]);
+      if (ready[(start + step) % NUM_SLICES]) begin
+        rank = rank << 1;
+      end
     end
     return rank;
   endfunction
 
-  // the ranks of every ready pattern are constants, selected by ready_q
   always_comb begin
-    logic [(1 << NUM_SLICES)-1:0] pattern;
-    for (int o = 0; o < (1 << NUM_SLICES); o++) begin
-      pattern[o] = ready_q == NUM_SLICES'(o);
-    end
     for (int k = 0; k < LANES; k++) begin
       rank_next[k] = '0;
       for (int p = 0; p < LANES; p++) begin
-        logic [LANE_W-1:0] rank;
-        rank = '0;
-        for (int o = 0; o < (1 << NUM_SLICES); o++) begin
-          rank = rank | ({LANE_W{pattern[o]}} & rank_of(p, k, NUM_SLICES'(o)));
-        end
-        rank_next[k] = rank_next[k] | ({LANE_W{read_bank[p]}} & rank);
+        rank_next[k] = rank_next[k] | ({LANES{read_bank[p]}} & rank_of(p, k, ready_q));
       end
     end
   end
@@ -446,63 +425,62 @@ module ire_dealer
   // positions
   assign write_after = write_pos + (POS_W + 1)'(head.count);
 
+  // Only the position state itself is reset. Its copies and the selects
+  // decoded from it follow it in every cycle, and take it up during reset.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       write_pos <= '0;
-      write_bank <= LANES'(1);
       read_bank <= LANES'(1);
       read_wrap <= '0;
-      read_pos <= '0;
-      ring_room_bank <= '1;
       for (int b = 0; b < LANES; b++) begin
         write_rows[b] <= ROWS'(1);
         write_slots[b] <= LANES'(1) << b;
         read_rows[b] <= ROWS'(1);
-        read_rows_data[b] <= ROWS'(1);
-        lane_rank[b] <= '0;
-
       end
     end else begin
-      ring_room_bank <= {LANES{!ring_full_ahead}};
       read_bank <= read_bank_next;
       for (int b = 0; b < LANES; b++) begin
         for (int r = 0; r < ROWS; r++) begin
-          logic row_next;
-          row_next = (reach[b] && read_rows[b][(r + ROWS - 1) % ROWS] && ring_valid[b][(r + ROWS - 1) % ROWS])
-                     || (read_rows[b][r] && !(reach[b] && ring_valid[b][r]));
-          read_rows[b][r] <= row_next;
-          read_rows_data[b][r] <= row_next;
+          read_rows[b][r] <= (reach[b] && read_rows[b][(r + ROWS - 1) % ROWS] && ring_valid[b][(r + ROWS - 1) % ROWS])
+                             || (read_rows[b][r] && !(reach[b] && ring_valid[b][r]));
         end
         read_wrap[b] <= read_wrap[b] ^ (reach[b] && read_rows[b][ROWS-1] && ring_valid[b][ROWS-1]);
       end
-      for (int k = 0; k < LANES; k++) begin
-        lane_rank[k] <= rank_next[k];
-      end
-
-      // read position of this cycle, for the tag ends only
-      for (int b = 0; b < LANES; b++) begin
-        if (read_bank[b]) begin
-          read_pos[LANE_W-1:0] <= LANE_W'(b);
-          read_pos[POS_W] <= read_wrap[b];
-          for (int r = 0; r < ROWS; r++) begin
-            if (read_rows[b][r]) begin
-              read_pos[POS_W-1:LANE_W] <= ROW_W'(r);
-            end
-          end
-        end
-      end
-
-      if (pop) begin
+      if (pop_write) begin
         write_pos <= write_after;
-        write_bank <= write_bank_next;
         for (int b = 0; b < LANES; b++) begin
-          for (int s = 0; s < LANES; s++) begin
-            write_slots[b][s] <= write_bank_next[(b + LANES - s) % LANES];
-          end
+          write_slots[b] <= write_slots_next[b];
           if (high_used[b]) begin
             write_rows[b] <= {write_rows[b][ROWS-3:0], write_rows[b][ROWS-1:ROWS-2]};
           end else if (low_used[b]) begin
             write_rows[b] <= {write_rows[b][ROWS-2:0], write_rows[b][ROWS-1]};
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_room_bank <= {LANES{!ring_full_ahead}};
+    for (int k = 0; k < LANES; k++) begin
+      lane_rank[k] <= rank_next[k];
+    end
+  end
+
+  // Read position of this cycle, for the tag ends only. The row numbers one
+  // and two below it are kept as well.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < LANES; b++) begin
+      if (read_bank[b]) begin
+        read_low <= LANE_W'(b);
+        for (int back = 0; back < 3; back++) begin
+          read_high_back[back][POS_W-LANE_W] <= read_wrap[b] ^ ((read_rows[b] & ((ROWS'(1) << back) - 1'b1)) != '0);
+        end
+        for (int r = 0; r < ROWS; r++) begin
+          if (read_rows[b][r]) begin
+            for (int back = 0; back < 3; back++) begin
+              read_high_back[back][POS_W-LANE_W-1:0] <= ROW_W'((r + ROWS - back) % ROWS);
+            end
           end
         end
       end
@@ -538,12 +516,27 @@ module ire_dealer
     end
   end
 
-  // The walker's new_valid arrives late, so it only goes into pkt_valid. A
-  // tag sent in the last cycle is masked from the pool here, and dropped
-  // from tag_kept at the same edge.
+  // The walker's new_valid arrives late, so it only goes into pkt_valid and
+  // the last select of the spare tag registers. A tag sent in the last cycle
+  // is masked from the pool here, and dropped from tag_kept at the same edge.
+  // The spare tag is registered from both outcomes of this cycle's send,
+  // because the walker reads it late in its cycle.
+  function automatic logic [TAG_W-1:0] lowest(logic [NUM_TAGS-1:0] pool);
+    logic [TAG_W-1:0] tag;
+    tag = '0;
+    for (int t = NUM_TAGS - 1; t >= 0; t--) begin
+      if (pool[t]) begin
+        tag = TAG_W'(t);
+      end
+    end
+    return tag;
+  endfunction
+
   always_comb begin
     for (int t = 0; t < NUM_TAGS; t++) begin
       tag_free[t] = tag_kept[t] && !(pkt_valid && tag_sent[t]);
+      tag_pool_next[t] = tag_free[t] || tag_released[t];
+      tag_pool_sent[t] = tag_pool_next[t] && (new_tag != TAG_W'(t));
     end
   end
 
@@ -551,28 +544,29 @@ module ire_dealer
     for (int t = 0; t < NUM_TAGS; t++) begin
       tag_sent[t] <= new_tag == TAG_W'(t);
     end
-  end
-
-  always_comb begin
-    tag_spare = '0;
-    for (int t = NUM_TAGS - 1; t >= 0; t--) begin
-      if (tag_free[t]) begin
-        tag_spare = TAG_W'(t);
-      end
+    if (!rst_sync_n) begin
+      tag_avail <= 1'b1;
+      tag_spare <= '0;
+    end else if (new_valid) begin
+      tag_avail <= tag_pool_sent != '0;
+      tag_spare <= lowest(tag_pool_sent);
+    end else begin
+      tag_avail <= tag_pool_next != '0;
+      tag_spare <= lowest(tag_pool_next);
     end
   end
 
-  assign tag_avail = tag_free != '0;
-
   // A tag's members lie below its end position, so it has left the ring once
-  // the read position is there. The registered read position trails by up to
-  // one deal, so a tag still in the ring is at most 72 positions ahead of it,
-  // and one that has left is at most 16 behind.
+  // the read position is there. The registered read position trails by up
+  // to one deal and moves at most one row a cycle, so it is found at the end
+  // row or one or two rows past it, and never 14 rows behind. Rows are
+  // compared for equality only.
   always_comb begin
     for (int t = 0; t < NUM_TAGS; t++) begin
-      logic [POS_W:0] distance;
-      distance = tag_end[t] - read_pos;
-      tag_left[t] = (distance == '0) || (distance[POS_W:POS_W-1] == 2'b11);
+      logic [POS_W-LANE_W:0] end_high;
+      end_high = tag_end[t][POS_W:LANE_W];
+      tag_left[t] = ((end_high == read_high_back[0]) && (read_low >= tag_end[t][LANE_W-1:0]))
+                    || (end_high == read_high_back[1]) || (end_high == read_high_back[2]);
     end
   end
 
@@ -582,7 +576,7 @@ module ire_dealer
   always_comb begin
     for (int t = 0; t < NUM_TAGS; t++) begin
       tag_acked[t] = init_ack && (init_ack_tag == TAG_W'(t));
-      tag_closed[t] = pop && head.last && (head.tag == TAG_W'(t));
+      tag_closed[t] = closing[t];
       tag_released[t] = tag_draining[t] && !busy_q[t];
     end
   end
@@ -597,7 +591,7 @@ module ire_dealer
       tag_draining <= '0;
       init_done <= '0;
     end else begin
-      tag_kept <= tag_free | tag_released;
+      tag_kept <= tag_pool_next;
       init_done <= (init_done | tag_acked) & ~tag_released;
       tag_ended <= tag_closed | (tag_ended & ~tag_gone);
       tag_gone <= tag_ended & ~tag_gone & tag_left;
@@ -605,19 +599,20 @@ module ire_dealer
     end
   end
 
-  // The end position follows the head while it waits, and write_pos moves
-  // only when the head leaves, so the value written last is the one kept.
+  // A closed tag takes write_pos as its end at the next edge, when write_pos
+  // has moved past its last node. Its last member is dealt no earlier.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_TAGS; t++) begin
-      if (head_valid && head.last && (head.tag == TAG_W'(t))) begin
-        tag_end[t] <= write_after;
+      closing[t] <= pop && head.last && (head.tag == TAG_W'(t));
+      if (closing[t]) begin
+        tag_end[t] <= write_pos;
       end
     end
   end
 
   // a tag is taken only from the pool, and the queue and ring never overflow
   assert property (@(posedge clk) disable iff (!rst_sync_n) new_valid |-> tag_free[new_tag]);
-  assert property (@(posedge clk) disable iff (!rst_sync_n) node_push |-> !level[DEPTH]);
+  assert property (@(posedge clk) disable iff (!rst_sync_n) node_push |-> (32'(level) < DEPTH));
   assert property (@(posedge clk) disable iff (!rst_sync_n) write_corr |-> corr_level != 2'd2);
 
   for (genvar b = 0; b < LANES; b++) begin : g_ring_check
