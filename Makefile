@@ -126,15 +126,16 @@ picture-ire_slice: $(BUILD)/ire_slice/place.png
 
 # checks of the project's own
 check-floorplan-slice: $(BUILD)/ire_slice/place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/ire_slice/place.def --settings flow/slice/settings.tcl --lef $(CELL_LEFS) $(call macro_lefs,ire_slice)
+	python3 scripts/check_floorplan.py --def $(BUILD)/ire_slice/place.def --floorplan-def $(BUILD)/ire_slice/floorplan.def --settings flow/slice/settings.tcl --lef $(CELL_LEFS) $(call macro_lefs,ire_slice)
 .PHONY: check-floorplan-slice
 
 # the floorplan check must refuse a bad layout and a DEF that it cannot read
 check-floorplan-cases:
 	@mkdir -p $(BUILD)/ire_slice
-	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/slice/settings.tcl \
-		--lef $(CELL_LEFS) $(call macro_lefs,ire_slice) > $(BUILD)/ire_slice/check_bad.txt || test $$? -eq 1
+	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --floorplan-def tests/cases/floorplan_bad.def \
+		--settings flow/slice/settings.tcl --lef $(CELL_LEFS) $(call macro_lefs,ire_slice) > $(BUILD)/ire_slice/check_bad.txt || test $$? -eq 1
 	@grep -q "check_floorplan: FAIL" $(BUILD)/ire_slice/check_bad.txt
+	@grep -q "floorplan utilization 0.101 is outside 0.66" $(BUILD)/ire_slice/check_bad.txt
 	@grep -q "is on the west edge, not the east" $(BUILD)/ire_slice/check_bad.txt
 	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_unreadable.def --settings flow/slice/settings.tcl \
 		--lef $(CELL_LEFS) $(call macro_lefs,ire_slice) > $(BUILD)/ire_slice/check_unreadable.txt || test $$? -eq 1

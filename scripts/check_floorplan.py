@@ -120,7 +120,7 @@ def read_component(statement, design, path):
     name, master, rest = match.groups()
     place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
     halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", rest)
-    if re.search(r"\+ UNPLACED", rest):
+    if re.search(r"\+ UNPLACED", rest) or not rest.strip():
         place = None
     elif not place:
         raise Unreadable(f"{path}: component without a place: {statement[:80]}")
@@ -157,15 +157,15 @@ def read_net(statement, design, layers_key, path):
         design["nets"][match.group(1)] = [(inst, pin) for inst, pin in connections]
 
 
-def check(design, settings, sizes, problems):
+def core_area(design, settings):
     dbu = design["dbu"]
     die = design["die"]
-    die_width = (die[2] - die[0]) / dbu
-    die_height = (die[3] - die[1]) / dbu
     margin = float(settings["core_margin"])
-    core_area = (die_width - 2 * margin) * (die_height - 2 * margin)
+    return ((die[2] - die[0]) / dbu - 2 * margin) * ((die[3] - die[1]) / dbu - 2 * margin)
 
-    # utilization: standard cells over the core without the macros and their keep-outs
+
+def measure_utilization(design, settings, sizes, problems, placed=True):
+    """Cells, taps and macros over the core, as sign-off's placement check counts them; fill and decap left out."""
     cell_area = 0.0
     macro_area = 0.0
     macros = {}
@@ -175,21 +175,38 @@ def check(design, settings, sizes, problems):
             problems.append(f"no LEF size for {master}")
             continue
         width, height = sizes[master]
-        if component["place"] is None:
+        if placed and component["place"] is None:
             problems.append(f"{name} is not placed")
         if master in (settings["endpoint_master"], settings["copy_queue_master"]):
-            keep_out = 2 * float(settings["macro_halo"])
-            macro_area += (width + keep_out) * (height + keep_out)
+            macro_area += width * height
             macros[name] = component
-        else:
+        elif not master.startswith(("FILLER", "DECAP")):
             cell_area += width * height
+    return (cell_area + macro_area) / core_area(design, settings), cell_area, macro_area, macros
+
+
+def check_start(design, settings, sizes, problems):
+    utilization, cell_area, macro_area, _ = measure_utilization(design, settings, sizes, problems, placed=False)
+    target = float(settings["core_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    print(f"floorplan utilization {utilization:.3f} (cells and taps {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+          f"core {core_area(design, settings):.1f} um2)")
+    if abs(utilization - target) > tolerance:
+        problems.append(f"floorplan utilization {utilization:.3f} is outside {target:.2f} +- {tolerance:.3f}")
+
+
+def check(design, settings, sizes, problems):
+    dbu = design["dbu"]
+    die = design["die"]
+
+    utilization, cell_area, macro_area, macros = measure_utilization(design, settings, sizes, problems)
     target = float(settings["core_utilization"])
     low = target - float(settings["utilization_tolerance"])
     high = target + float(settings["placement_growth"])
-    utilization = cell_area / (core_area - macro_area)
-    print(f"utilization {utilization:.3f} (cells {cell_area:.1f} um2, core {core_area:.1f} um2, macros with keep-outs {macro_area:.1f} um2)")
+    print(f"placed utilization {utilization:.3f} (cells and taps {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+          f"core {core_area(design, settings):.1f} um2)")
     if not low <= utilization <= high:
-        problems.append(f"utilization {utilization:.3f} is outside {low:.2f} to {high:.2f}")
+        problems.append(f"placed utilization {utilization:.3f} is outside {low:.3f} to {high:.3f}")
 
     # macro keep-outs and orientation
     halo = round(float(settings["macro_halo"]) * dbu)
@@ -326,6 +343,7 @@ def check_scan(design, settings, problems):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def", help="the floorplan's DEF, for the starting utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
@@ -333,6 +351,8 @@ def main():
     try:
         settings = read_settings(arguments.settings)
         sizes = read_lef_sizes(arguments.lef)
+        if arguments.floorplan_def:
+            check_start(read_def(arguments.floorplan_def), settings, sizes, problems)
         design = read_def(arguments.def_file)
         check(design, settings, sizes, problems)
     except (OSError, Unreadable, KeyError, ValueError, IndexError) as error:

@@ -10,23 +10,24 @@ read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# measured area, flops as their scan twins and macros with their keep-outs
+# measured area, flops as their scan twins and macros by their outlines
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        set width [expr {[$master getWidth] / double($dbu) + 2 * $macro_halo}]
-        set height [expr {[$master getHeight] / double($dbu) + 2 * $macro_halo}]
-        set macro_area [expr {$macro_area + $width * $height}]
+        set macro_area [expr {$macro_area + [master_area $master]}]
         continue
     }
     set twin [scan_twin $master]
     if {$twin ne "" && ![excluded_from_scan [$inst getName]]} { set master $twin }
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
-set core_area [expr {$cell_area / $core_utilization + $macro_area}]
-puts "floorplan: cells [format %.1f $cell_area] um2, macros with keep-outs [format %.1f $macro_area] um2, core [format %.1f $core_area] um2"
+
+# utilization counts cells and macros over the whole core, as sign-off's placement check does,
+# so keep-outs and channels come out of the cells' share
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.1f $core_area] um2"
 
 # the top's plan gives the proportions and the pins the least height
 set ports [lmap term [$block getBTerms] { $term getName }]

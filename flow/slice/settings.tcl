@@ -1,10 +1,12 @@
 set design_top ire_slice
 
 # floorplan
+# cells and macros over the core, with the core sized from the synthesized cells as scan flops
 set core_utilization 0.66
-set utilization_tolerance 0.02
-# taps, port buffers and repair may raise the placed utilization this far above the target
-set placement_growth 0.08
+# taps add about 0.006 at the floorplan, and row and site rounding less than 0.001
+set utilization_tolerance 0.01
+# port buffers and repair may raise the placed utilization this far above the target
+set placement_growth 0.05
 # height over width, from the top's plan of 172 x 224 um a slice
 set slice_aspect 1.30
 set site_name asap7sc7p5t
