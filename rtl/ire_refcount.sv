@@ -46,6 +46,7 @@ module ire_refcount
   localparam int QUEUE_COUNT_W = 3;
   localparam int SUM_W = 3;
   localparam int QUEUE_ENTRY_W = SUM_W + CTX_W - BANK_W + LOW_W;
+  localparam int CHOICE_W = QUEUE_ENTRY_W - LOW_W;
   localparam int LANE_W = 3;
   localparam int TURN_W = 7;
   localparam int UNDERFLOW_W = 4;
@@ -53,6 +54,10 @@ module ire_refcount
   localparam int MISC_LANES = NUM_SLICES + 1;
   localparam int ADDR_W = WORD_W + BYTE_W;
   localparam int CARRY_W = 11;
+  localparam int PARTS = 4;
+  localparam int PART_BANKS = BANKS / PARTS;
+  localparam int PART_W = 6;
+  localparam int RELEASE_DEPTH = 3;
 
   function automatic int pair_index(input int later, input int earlier);
     return later * (later - 1) / 2 + earlier;
@@ -63,6 +68,8 @@ module ire_refcount
   logic [WORD_W-1:0] sweep_word;
   logic              sweep_last;
   logic              station_rst_n;
+  logic              local_rst_n;
+  logic              issue_enable;
 
   assign sweep_last = sweep_busy && (&sweep_word);
   assign station_rst_n = rst_sync_n && !sweep_busy;
@@ -75,6 +82,18 @@ module ire_refcount
       sweep_word <= sweep_word + 1'b1;
       sweep_busy <= !sweep_last;
     end
+  end
+
+  // a copy of !sweep_busy with few loads, for the issue and drop_ready paths
+  always_ff @(posedge clk) begin
+    issue_enable <= rst_sync_n && (!sweep_busy || sweep_last);
+  end
+
+  // The queues and banks take the reset one cycle late from a local flop, to
+  // keep the port off their wide reset net. They are idle until the sweep
+  // ends, so the extra cycle is never seen.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_sync_n;
   end
 
   // init queue, two entries, entry 0 is the head
@@ -190,7 +209,8 @@ module ire_refcount
 
   // Done queues, one per done lane and bank group (context bits 3:2). A lane
   // writes only its own queues, so no crossbar sits in front of them, and each
-  // bank reads the eight heads of its group.
+  // bank reads the eight heads of its group. The bank of each head is kept
+  // decoded in a register, so the bank choice starts from flops.
 
   logic [DONE_LANES-1:0]    queue_push [GROUPS];
   logic [DONE_LANES-1:0]    queue_pop [GROUPS];
@@ -200,8 +220,12 @@ module ire_refcount
   logic [QUEUE_COUNT_W-1:0] queue_count [GROUPS][DONE_LANES];
   logic [QUEUE_COUNT_W-1:0] queue_count_next [GROUPS][DONE_LANES];
   logic [QUEUE_ENTRY_W-1:0] queue_front [GROUPS][DONE_LANES];
+  logic [GROUP_BANKS-1:0]   queue_target [GROUPS][DONE_LANES];
+  logic [GROUP_BANKS-1:0]   queue_target_next [GROUPS][DONE_LANES];
   logic [DONE_LANES-1:0]    queue_urgent [GROUPS];
+  logic [DONE_LANES-1:0]    queue_urgent_next [GROUPS];
   logic [QUEUE_ENTRY_W-1:0] batch_entry [DONE_LANES];
+  logic [DONE_LANES-1:0]    queue_stays_full [GROUPS];
   logic                     batch_intake;
   logic                     queues_open;
 
@@ -216,10 +240,39 @@ module ire_refcount
       for (int l = 0; l < DONE_LANES; l++) begin
         queue_push[g][l] = batch_intake && batch_keep[l] && batch_ctx[l][LOW_W +: GROUP_W] == GROUP_W'(g);
         queue_front[g][l] = queue_entry[g][l][queue_head[g][l]];
-        queue_urgent[g][l] = queue_count[g][l] >= QUEUE_COUNT_W'(QUEUE_DEPTH - 1);
-        queue_count_next[g][l] = queue_count[g][l] + QUEUE_COUNT_W'(queue_push[g][l]) - QUEUE_COUNT_W'(queue_pop[g][l]);
-        if (queue_count_next[g][l] == QUEUE_COUNT_W'(QUEUE_DEPTH)) begin
+        queue_stays_full[g][l] = !queue_pop[g][l]
+                                 && (queue_count[g][l] == QUEUE_COUNT_W'(QUEUE_DEPTH)
+                                     || (queue_count[g][l] == QUEUE_COUNT_W'(QUEUE_DEPTH - 1) && queue_push[g][l]));
+        if (queue_stays_full[g][l]) begin
           queues_open = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Next state of each queue, for a pop and for none. The pop comes late from
+  // the bank choice and only selects between the two.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < DONE_LANES; l++) begin
+        logic [QUEUE_COUNT_W-1:0] count_plus;
+        logic [GROUP_BANKS-1:0]   pushed_target;
+        logic [GROUP_BANKS-1:0]   second_target;
+        logic [GROUP_BANKS-1:0]   stay_target;
+        logic [GROUP_BANKS-1:0]   move_target;
+        count_plus = queue_count[g][l] + QUEUE_COUNT_W'(queue_push[g][l]);
+        pushed_target = queue_push[g][l] ? GROUP_BANKS'(1) << batch_ctx[l][LOW_W-1:0] : '0;
+        second_target = GROUP_BANKS'(1) << queue_entry[g][l][queue_head[g][l] + 1'b1][LOW_W-1:0];
+        stay_target = queue_count[g][l] == '0 ? pushed_target : queue_target[g][l];
+        move_target = queue_count[g][l] == QUEUE_COUNT_W'(1) ? pushed_target : second_target;
+        if (queue_pop[g][l]) begin
+          queue_count_next[g][l] = count_plus - 1'b1;
+          queue_urgent_next[g][l] = count_plus >= QUEUE_COUNT_W'(QUEUE_DEPTH);
+          queue_target_next[g][l] = move_target;
+        end else begin
+          queue_count_next[g][l] = count_plus;
+          queue_urgent_next[g][l] = count_plus >= QUEUE_COUNT_W'(QUEUE_DEPTH - 1);
+          queue_target_next[g][l] = stay_target;
         end
       end
     end
@@ -228,12 +281,16 @@ module ire_refcount
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int l = 0; l < DONE_LANES; l++) begin
-        if (!rst_sync_n) begin
+        if (!local_rst_n) begin
           queue_head[g][l] <= '0;
           queue_tail[g][l] <= '0;
           queue_count[g][l] <= '0;
+          queue_target[g][l] <= '0;
+          queue_urgent[g][l] <= 1'b0;
         end else begin
           queue_count[g][l] <= queue_count_next[g][l];
+          queue_target[g][l] <= queue_target_next[g][l];
+          queue_urgent[g][l] <= queue_urgent_next[g][l];
           if (queue_push[g][l]) begin
             queue_tail[g][l] <= queue_tail[g][l] + 1'b1;
           end
@@ -276,17 +333,25 @@ module ire_refcount
   logic                  guard_on;
   logic                  misc_first;
 
+  logic [TURN_W-1:0]     turn_next;
+
+  // the masks are decoded into registers to keep them off the bank choice
+  assign turn_next = turn + 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!local_rst_n) begin
       turn <= '0;
+      turn_mask <= '1;
+      guard_lane <= DONE_LANES'(1);
+      guard_on <= 1'b1;
     end else begin
-      turn <= turn + 1'b1;
+      turn <= turn_next;
+      turn_mask <= {DONE_LANES{1'b1}} << turn_next[LANE_W-1:0];
+      guard_lane <= DONE_LANES'(1) << turn_next[TURN_W-1 -: LANE_W];
+      guard_on <= turn_next[LANE_W:1] == '0;
     end
   end
 
-  assign turn_mask = {DONE_LANES{1'b1}} << turn[LANE_W-1:0];
-  assign guard_lane = DONE_LANES'(1) << turn[TURN_W-1 -: LANE_W];
-  assign guard_on = turn[LANE_W:1] == '0;
   assign misc_first = turn[0];
 
   function automatic logic [DONE_LANES-1:0] lowest(input logic [DONE_LANES-1:0] request);
@@ -302,8 +367,7 @@ module ire_refcount
       logic [DONE_LANES-1:0] urgent;
       logic [DONE_LANES-1:0] eligible;
       for (int l = 0; l < DONE_LANES; l++) begin
-        bank_request[b][l] = queue_count[b / GROUP_BANKS][l] != '0
-                             && queue_front[b / GROUP_BANKS][l][LOW_W-1:0] == LOW_W'(b % GROUP_BANKS);
+        bank_request[b][l] = queue_target[b / GROUP_BANKS][l][b % GROUP_BANKS];
       end
       urgent = bank_request[b] & queue_urgent[b / GROUP_BANKS];
       eligible = urgent != '0 ? urgent : bank_request[b];
@@ -320,16 +384,20 @@ module ire_refcount
 
   // first correction or drop lane of each bank
 
-  logic [BANKS-1:0] misc_has;
-  logic [BANKS-1:0] misc_wins [MISC_LANES];
+  logic [BANKS-1:0]      misc_has;
+  logic [MISC_LANES-1:0] misc_first_lane;
+  logic [BANKS-1:0]      misc_lane_bank [MISC_LANES];
 
   always_comb begin
     misc_has = '0;
     for (int k = 0; k < MISC_LANES; k++) begin
-      misc_wins[k] = '0;
-      if (misc_valid[k] && !misc_has[misc_ctx[k][BANK_W-1:0]]) begin
-        misc_wins[k][misc_ctx[k][BANK_W-1:0]] = 1'b1;
+      misc_first_lane[k] = misc_valid[k];
+      for (int j = 0; j < k; j++) begin
+        if (misc_valid[j] && misc_ctx[j][BANK_W-1:0] == misc_ctx[k][BANK_W-1:0]) begin
+          misc_first_lane[k] = 1'b0;
+        end
       end
+      misc_lane_bank[k] = BANKS'(1) << misc_ctx[k][BANK_W-1:0];
       if (misc_valid[k]) begin
         misc_has[misc_ctx[k][BANK_W-1:0]] = 1'b1;
       end
@@ -338,39 +406,45 @@ module ire_refcount
 
   // A correction or drop that has waited a cycle takes priority over the done
   // queues on alternate cycles, so that neither starves the other in a bank
-  // that both keep busy. The waiting flags are registers to keep the drop lanes
-  // off the path to done_ready. A lane that waits stays valid, so a flag implies
-  // a request.
-  logic [BANKS-1:0] misc_waiting;
+  // that both keep busy. The priority flags are registers to keep the drop
+  // lanes off the path to done_ready. A lane that waits stays valid, so a flag
+  // implies a request.
+  logic [BANKS-1:0] misc_priority;
   logic [BANKS-1:0] misc_taken;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      misc_waiting <= '0;
+    if (!local_rst_n) begin
+      misc_priority <= '0;
     end else begin
-      misc_waiting <= misc_has & ~misc_taken;
+      misc_priority <= misc_first ? '0 : misc_has & ~misc_taken;
     end
   end
 
   // bank issue
 
-  // A bank with an init waiting behind the head issues nothing else, because a
-  // decrement of that context must never pass its init. A release that leaves
-  // in this cycle counts as room, so that one context streaming through its
-  // bank loses no cycle when it reaches zero.
+  // Each bank takes its next done from the queue heads one cycle ahead and
+  // holds it in its choice register, so the queue pop and done_ready depend
+  // only on registers and the bank's read address comes from a flop. A bank
+  // with an init waiting behind the head issues nothing else, because a
+  // decrement of that context must never pass its init.
   logic [BANKS-1:0]         init_hit;
   logic [BANKS-1:0]         init_wait;
   logic [BANKS-1:0]         can_issue;
   logic [BANKS-1:0]         choose_misc;
   logic [BANKS-1:0]         choose_pool;
   logic [BANKS-1:0]         pool_open;
+  logic [BANKS-1:0]         misc_turn;
+  logic [BANKS-1:0]         misc_open;
+  logic [BANKS-1:0]         choice_valid;
+  logic [BANKS-1:0]         choice_free;
+  logic [CHOICE_W-1:0]      choice_entry [BANKS];
+  logic [CHOICE_W-1:0]      pool_entry [BANKS];
   logic [BANKS-1:0]         issue;
   logic [BANKS-1:0]         issue_init;
   logic [BANKS-1:0]         issue_done;
   logic [WORD_W-1:0]        issue_word [BANKS];
   logic [BYTE_W-1:0]        issue_byte [BANKS];
   logic [COUNT_W-1:0]       issue_count [BANKS];
-  logic [QUEUE_ENTRY_W-1:0] pool_entry [BANKS];
   logic [WORD_W-1:0]        misc_word [BANKS];
   logic [BYTE_W-1:0]        misc_byte [BANKS];
   logic [COUNT_W-1:0]       misc_sum [BANKS];
@@ -378,16 +452,19 @@ module ire_refcount
   logic [BANKS-1:0]         release_pop;
   logic [BANKS-1:0]         pending;
 
+  // The release queue of a bank has room for the operations in flight and one
+  // more, so issue does not wait for this cycle's release grant.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       init_hit[b] = init_held[0] && init_held_ctx[0][BANK_W-1:0] == BANK_W'(b);
       init_wait[b] = init_held[1] && init_held_ctx[1][BANK_W-1:0] == BANK_W'(b);
-      can_issue[b] = !sweep_busy && (release_held[b] == 2'd0
-                                     || (release_held[b] == 2'd1 && (!pending[b] || release_pop[b]))
-                                     || (release_held[b] == 2'd2 && !pending[b] && release_pop[b]));
-      choose_misc[b] = !init_hit[b] && !init_wait[b] && misc_has[b] && ((misc_first && misc_waiting[b]) || !pool_has[b]);
-      pool_open[b] = can_issue[b] && !init_hit[b] && !init_wait[b] && !(misc_first && misc_waiting[b]);
-      choose_pool[b] = pool_has[b] && pool_open[b];
+      can_issue[b] = issue_enable && release_held[b] != 2'd3 && !(release_held[b] == 2'd2 && pending[b]);
+      misc_turn[b] = !init_hit[b] && !init_wait[b] && (misc_priority[b] || !choice_valid[b]);
+      misc_open[b] = can_issue[b] && misc_turn[b];
+      choose_misc[b] = misc_has[b] && misc_turn[b];
+      pool_open[b] = can_issue[b] && !init_hit[b] && !init_wait[b] && !misc_priority[b];
+      choose_pool[b] = choice_valid[b] && pool_open[b];
+      choice_free[b] = !choice_valid[b] || pool_open[b];
       issue[b] = can_issue[b] && (init_hit[b] || choose_misc[b] || choose_pool[b]);
       misc_taken[b] = can_issue[b] && choose_misc[b];
       issue_init[b] = init_hit[b];
@@ -395,23 +472,47 @@ module ire_refcount
     end
   end
 
-  // operand select per bank
+  // choice registers
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       pool_entry[b] = '0;
       for (int l = 0; l < DONE_LANES; l++) begin
         if (bank_pick[b][l]) begin
-          pool_entry[b] = pool_entry[b] | queue_front[b / GROUP_BANKS][l];
+          pool_entry[b] = pool_entry[b] | queue_front[b / GROUP_BANKS][l][QUEUE_ENTRY_W-1:LOW_W];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!local_rst_n) begin
+        choice_valid[b] <= 1'b0;
+      end else if (choice_free[b]) begin
+        choice_valid[b] <= pool_has[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (choice_free[b]) begin
+        choice_entry[b] <= pool_entry[b];
+      end
+    end
+  end
+
+  // operand select per bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
       misc_word[b] = '0;
       misc_byte[b] = '0;
       misc_sum[b] = '0;
-      for (int k = 0; k < MISC_LANES; k++) begin
-        if (misc_wins[k][b]) begin
-          misc_word[b] = misc_word[b] | misc_ctx[k][BANK_W +: WORD_W];
-          misc_byte[b] = misc_byte[b] | misc_ctx[k][BANK_W+WORD_W +: BYTE_W];
-          misc_sum[b] = misc_sum[b] | misc_count[k];
+      for (int k = MISC_LANES - 1; k >= 0; k--) begin
+        if (misc_valid[k] && misc_lane_bank[k][b]) begin
+          misc_word[b] = misc_ctx[k][BANK_W +: WORD_W];
+          misc_byte[b] = misc_ctx[k][BANK_W+WORD_W +: BYTE_W];
+          misc_sum[b] = misc_count[k];
         end
       end
       if (init_hit[b]) begin
@@ -423,9 +524,9 @@ module ire_refcount
         issue_byte[b] = misc_byte[b];
         issue_count[b] = misc_sum[b];
       end else begin
-        issue_word[b] = pool_entry[b][LOW_W +: WORD_W];
-        issue_byte[b] = pool_entry[b][LOW_W+WORD_W +: BYTE_W];
-        issue_count[b] = COUNT_W'(pool_entry[b][QUEUE_ENTRY_W-1 -: SUM_W]) + 1'b1;
+        issue_word[b] = choice_entry[b][WORD_W-1:0];
+        issue_byte[b] = choice_entry[b][WORD_W +: BYTE_W];
+        issue_count[b] = COUNT_W'(choice_entry[b][CHOICE_W-1 -: SUM_W]) + 1'b1;
       end
     end
   end
@@ -441,14 +542,13 @@ module ire_refcount
     for (int g = 0; g < GROUPS; g++) begin
       queue_pop[g] = '0;
       for (int i = 0; i < GROUP_BANKS; i++) begin
-        if (pool_open[g * GROUP_BANKS + i]) begin
+        if (choice_free[g * GROUP_BANKS + i]) begin
           queue_pop[g] = queue_pop[g] | bank_pick[g * GROUP_BANKS + i];
         end
       end
     end
     for (int k = 0; k < MISC_LANES; k++) begin
-      misc_take[k] = misc_wins[k][misc_ctx[k][BANK_W-1:0]] && can_issue[misc_ctx[k][BANK_W-1:0]]
-                     && choose_misc[misc_ctx[k][BANK_W-1:0]];
+      misc_take[k] = misc_first_lane[k] && (misc_open & misc_lane_bank[k]) != '0;
     end
   end
 
@@ -469,9 +569,6 @@ module ire_refcount
     logic [WORD_W-1:0]  last_word;
     logic [BYTE_W-1:0]  last_byte;
     logic [COUNT_W-1:0] last_value;
-    logic               older_valid;
-    logic [WORD_W-1:0]  older_word;
-    logic [BYTE_W-1:0]  older_byte;
     logic [COUNT_W-1:0] older_value;
     logic [RF_W-1:0]    read_data;
     logic               forward_last;
@@ -483,22 +580,21 @@ module ire_refcount
     logic [WORD_W-1:0]  write_address;
     logic [RF_W-1:0]    write_data;
     logic [RF_W-1:0]    write_mask;
-    logic               release_read;
-    logic               release_write;
-    logic [ADDR_W-1:0]  release_entry [2];
+    logic [1:0]         release_read;
+    logic [1:0]         release_write;
+    logic [ADDR_W-1:0]  release_entry [RELEASE_DEPTH];
 
     always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
+      if (!local_rst_n) begin
         pending[b] <= 1'b0;
         last_valid <= 1'b0;
-        older_valid <= 1'b0;
       end else begin
         pending[b] <= issue[b];
         last_valid <= pending[b];
-        older_valid <= last_valid;
       end
     end
 
+    // the sweep writes last_value, so it is held at zero until the sweep ends
     always_ff @(posedge clk) begin
       if (issue[b]) begin
         pending_init <= issue_init[b];
@@ -509,15 +605,13 @@ module ire_refcount
       end
       last_word <= pending_word;
       last_byte <= pending_byte;
-      last_value <= new_value;
-      older_word <= last_word;
-      older_byte <= last_byte;
+      last_value <= sweep_busy ? '0 : new_value;
       older_value <= last_value;
     end
 
     ire_rf_counts u_bank (
       .clk           (clk),
-      .read_enable   (issue[b]),
+      .read_enable   (can_issue[b]),
       .read_address  (issue_word[b]),
       .read_data     (read_data),
       .write_enable  (write_enable),
@@ -529,8 +623,11 @@ module ire_refcount
     // The count is written one cycle after it is computed, to keep the macro's
     // setup off the read path. A read therefore misses the writes of the two
     // operations ahead of it, and their counts are forwarded, the later first.
-    assign forward_last = last_valid && last_word == pending_word && last_byte == pending_byte;
-    assign forward_older = older_valid && older_word == pending_word && older_byte == pending_byte;
+    // The address matches are taken at issue.
+    always_ff @(posedge clk) begin
+      forward_last <= pending[b] && pending_word == issue_word[b] && pending_byte == issue_byte[b];
+      forward_older <= last_valid && last_word == issue_word[b] && last_byte == issue_byte[b];
+    end
 
     always_comb begin
       if (forward_last) begin
@@ -556,7 +653,7 @@ module ire_refcount
     assign release_push[b] = pending[b] && (pending_init ? pending_count == '0 : (old_value != '0 && !above));
 
     always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
+      if (!local_rst_n) begin
         bank_underflow[b] <= '0;
         bank_init_nonzero[b] <= 1'b0;
       end else begin
@@ -572,7 +669,7 @@ module ire_refcount
     always_comb begin
       write_enable = sweep_busy || last_valid;
       write_address = sweep_busy ? sweep_word : last_word;
-      write_data = sweep_busy ? '0 : {(RF_W / COUNT_W){last_value}};
+      write_data = {(RF_W / COUNT_W){last_value}};
       write_mask = '0;
       write_mask[last_byte*COUNT_W +: COUNT_W] = '1;
       if (sweep_busy) begin
@@ -582,44 +679,54 @@ module ire_refcount
 
     // release queue of the bank
     always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
+      if (!local_rst_n) begin
         release_held[b] <= '0;
-        release_read <= 1'b0;
-        release_write <= 1'b0;
+        release_read <= '0;
+        release_write <= '0;
       end else begin
-        release_held[b] <= release_held[b] + 2'(release_push[b]) - 2'(release_pop[b]);
         if (release_push[b]) begin
-          release_write <= !release_write;
+          release_held[b] <= release_held[b] - 2'(release_pop[b]) + 1'b1;
+        end else begin
+          release_held[b] <= release_held[b] - 2'(release_pop[b]);
+        end
+        if (release_push[b]) begin
+          release_write <= release_write == 2'(RELEASE_DEPTH - 1) ? '0 : release_write + 1'b1;
         end
         if (release_pop[b]) begin
-          release_read <= !release_read;
+          release_read <= release_read == 2'(RELEASE_DEPTH - 1) ? '0 : release_read + 1'b1;
         end
       end
     end
 
+    // Every operation writes its address into the free entry, and only a
+    // release moves the write position, so the zero detect is kept off the
+    // entry enables. Issue leaves room for the operation, so the entry is free.
     always_ff @(posedge clk) begin
-      if (release_push[b]) begin
+      if (pending[b]) begin
         release_entry[release_write] <= {pending_byte, pending_word};
       end
     end
 
     assign release_address[b] = release_entry[release_read];
 
-    release_room : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      !(release_push[b] && !release_pop[b] && release_held[b] == 2'd2));
+    release_room : assert property (@(posedge clk) disable iff (!local_rst_n)
+      !(release_push[b] && !release_pop[b] && release_held[b] == 2'(RELEASE_DEPTH)));
   end
 
   // release lanes: lane 0 scans up from the pointer, lane 1 down from below it
 
-  logic [BANK_W-1:0] release_pointer;
-  logic [BANKS-1:0]  release_waiting;
-  logic [BANKS-1:0]  upper_mask;
-  logic [BANKS-1:0]  upper_waiting;
-  logic [BANKS-1:0]  lower_waiting;
-  logic [BANK_W-1:0] up_pick;
-  logic [BANK_W-1:0] down_pick;
-  logic              any_waiting;
-  logic [1:0]        release_grant;
+  // Each lane's output is a register that is reloaded when empty or taken, so
+  // the ports toward the release station start at flops.
+  logic [BANK_W-1:0]    release_pointer;
+  logic [BANKS-1:0]     release_waiting;
+  logic [BANKS-1:0]     upper_mask;
+  logic [BANKS-1:0]     upper_waiting;
+  logic [BANKS-1:0]     lower_waiting;
+  logic [BANK_W-1:0]    up_pick;
+  logic [BANK_W-1:0]    down_pick;
+  logic                 any_waiting;
+  logic [REL_LANES-1:0] release_open;
+  logic [REL_LANES-1:0] release_grant;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -643,8 +750,9 @@ module ire_refcount
       end
     end
 
-    release_grant[0] = rel_ready[0] && any_waiting;
-    release_grant[1] = rel_ready[1] && any_waiting && !(release_grant[0] && down_pick == up_pick);
+    release_open = ~rel_valid | rel_ready;
+    release_grant[0] = release_open[0] && any_waiting;
+    release_grant[1] = release_open[1] && any_waiting && !(release_grant[0] && down_pick == up_pick);
 
     release_pop = '0;
     if (release_grant[0]) begin
@@ -655,11 +763,29 @@ module ire_refcount
     end
   end
 
-  assign rel_valid = release_grant;
-  assign rel_ctx = {release_address[down_pick], down_pick, release_address[up_pick], up_pick};
-
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      rel_valid <= '0;
+    end else begin
+      for (int k = 0; k < REL_LANES; k++) begin
+        if (release_open[k]) begin
+          rel_valid[k] <= release_grant[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_grant[0]) begin
+      rel_ctx[CTX_W-1:0] <= {release_address[up_pick], up_pick};
+    end
+    if (release_grant[1]) begin
+      rel_ctx[CTX_W +: CTX_W] <= {release_address[down_pick], down_pick};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
       release_pointer <= '0;
     end else if (release_grant[0]) begin
       release_pointer <= up_pick + 1'b1;
@@ -668,25 +794,43 @@ module ire_refcount
     end
   end
 
-  // event counts; a cycle with more than 15 underflows carries the rest over
+  // event counts, summed over two cycles
 
+  // A cycle with more than 15 underflows carries the rest over.
+  logic [PART_W-1:0]  underflow_part [PARTS];
   logic [CARRY_W-1:0] underflow_carry;
   logic [CARRY_W-1:0] underflow_total;
+  logic               init_nonzero_seen;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      init_nonzero_seen <= 1'b0;
+      for (int p = 0; p < PARTS; p++) begin
+        underflow_part[p] <= '0;
+      end
+    end else begin
+      init_nonzero_seen <= |bank_init_nonzero;
+      for (int p = 0; p < PARTS; p++) begin
+        underflow_part[p] <= PART_W'(bank_underflow[PART_BANKS*p]) + PART_W'(bank_underflow[PART_BANKS*p+1])
+                             + PART_W'(bank_underflow[PART_BANKS*p+2]) + PART_W'(bank_underflow[PART_BANKS*p+3]);
+      end
+    end
+  end
 
   always_comb begin
     underflow_total = underflow_carry;
-    for (int b = 0; b < BANKS; b++) begin
-      underflow_total = underflow_total + CARRY_W'(bank_underflow[b]);
+    for (int p = 0; p < PARTS; p++) begin
+      underflow_total = underflow_total + CARRY_W'(underflow_part[p]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!local_rst_n) begin
       ev_underflow <= '0;
       ev_init_nonzero <= 1'b0;
       underflow_carry <= '0;
     end else begin
-      ev_init_nonzero <= |bank_init_nonzero;
+      ev_init_nonzero <= init_nonzero_seen;
       if (underflow_total > CARRY_W'(15)) begin
         ev_underflow <= 4'd15;
         underflow_carry <= underflow_total - CARRY_W'(15);

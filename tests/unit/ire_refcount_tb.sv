@@ -472,14 +472,14 @@ module ire_refcount_tb;
     send_done(706, 3);
     send_done(706, 4);
     send_drop(3, 706, 6);
-    // Two inits of zero fill the release queue of bank 7 while releases are
-    // held, a third waits at the head, and the init of 605 waits behind it.
-    // The drop of 605 must wait for its init.
+    // Five inits of zero fill both release lanes and the release queue of
+    // bank 7 while releases are held, a sixth waits at the head, and the init
+    // of 605 waits behind it. The drop of 605 must wait for its init.
     released_before = seen_releases;
     @(negedge clk);
     rel_ready = '0;
     ready_percent = 0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 6; i++) begin
       send_init(16 * i + 7, 0);
     end
     send_init(605, 1);
