@@ -17,6 +17,9 @@ pnr_command = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 # a session that only reads a saved stage, for reports
 pnr_batch = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# equivalence of a netlist with the RTL: settings pass in the environment, see tools/equivalence.sh
+equiv_command = bash $(CURDIR)/tools/equivalence.sh
+
 # the router's hooks: sourced by the flow scripts at the named points, where they exist
 TOOL_HOOKS := $(CURDIR)/tools/hooks
 
