@@ -143,6 +143,32 @@ check-floorplan-cases:
 	@echo "check-floorplan-cases: both bad inputs refused"
 .PHONY: check-floorplan-cases
 
+# equivalence of the flow's last netlist with the RTL, scan held off and the chains' ends taken off both sides.
+# The check runs in the build folder's real path, because the checker refuses a path through a link.
+EQUIV_WALL := 900
+equiv_env = EQ_ROOT=$(CURDIR) EQ_TOP=$(1) EQ_FILES="$(call design_files,$(1))" \
+	EQ_LIBS="$(SLOW_LIBS) $(call macro_libs,$(1))" EQ_THREADS=$(THREADS) EQ_WALL=$(EQUIV_WALL) \
+	EQ_CLOCKS=clk EQ_CONSTANTS="scan_en: 0" EQ_REMOVE_PORTS=scan_out
+
+equiv_inputs = rm -rf $(2) && mkdir -p $(2)/in && \
+	NETLIST_FROM=$(BUILD)/$(1)/place.odb NETLIST_OUT=$(2)/in/net.v \
+	$(call pnr_command,$($(1)_FLOW)/netlist.tcl,$(2)/netlist.log) > /dev/null && \
+	cp -r $(BUILD)/$(1)/stages $(2)/in/stages
+
+eqcheck-ire_slice: $(BUILD)/ire_slice/place.odb
+	@work=$$(realpath $(BUILD))/ire_slice/eqcheck; \
+	$(call equiv_inputs,ire_slice,$$work) && \
+	$(call equiv_env,ire_slice) EQ_WORK=$$work $(equiv_command)
+
+# the same check must refuse the netlist with its first AND gate turned into an OR
+eqcheck-ire_slice-broken: $(BUILD)/ire_slice/place.odb
+	@work=$$(realpath $(BUILD))/ire_slice/eqcheck_broken; \
+	$(call equiv_inputs,ire_slice,$$work) && \
+	sed -i '0,/^ AND2x2_ASAP7_75t_\(L\|SL\) /s// OR2x2_ASAP7_75t_\1 /' $$work/in/net.v; \
+	status=0; $(call equiv_env,ire_slice) EQ_WORK=$$work $(equiv_command) || status=$$?; \
+	test $$status -eq 1 && echo "eqcheck-ire_slice-broken: the changed gate is found"
+.PHONY: eqcheck-ire_slice eqcheck-ire_slice-broken
+
 early-slice: $(BUILD)/ire_slice/place.odb
 	signoff run signoff/ire_slice.toml --early $(BUILD)/ire_slice/place.def --out $(BUILD)/flow_slice/early
 .PHONY: early-slice
