@@ -45,8 +45,7 @@ module ire_refcount
   localparam int QUEUE_PTR_W = 2;
   localparam int QUEUE_COUNT_W = 3;
   localparam int SUM_W = 3;
-  localparam int QUEUE_ENTRY_W = SUM_W + CTX_W - BANK_W + LOW_W;
-  localparam int CHOICE_W = QUEUE_ENTRY_W - LOW_W;
+  localparam int QUEUE_ENTRY_W = CTX_W - BANK_W + LOW_W;
   localparam int LANE_W = 3;
   localparam int TURN_W = 7;
   localparam int UNDERFLOW_W = 4;
@@ -54,6 +53,7 @@ module ire_refcount
   localparam int MISC_LANES = NUM_SLICES + 1;
   localparam int ADDR_W = WORD_W + BYTE_W;
   localparam int CARRY_W = 11;
+  localparam int CHOICE_W = SUM_W + ADDR_W;
   localparam int PARTS = 4;
   localparam int PART_BANKS = BANKS / PARTS;
   localparam int PART_W = 6;
@@ -134,6 +134,29 @@ module ire_refcount
     if (init_push) begin
       init_held_ctx[init_push_to_second] <= init_ctx;
       init_held_count[init_push_to_second] <= init_count;
+    end
+  end
+
+  // banks of the held inits, decoded into registers for the issue logic
+  logic [BANKS-1:0]  init_hit;
+  logic [BANKS-1:0]  init_wait;
+  logic [BANK_W-1:0] init_next_bank [2];
+
+  always_comb begin
+    init_next_bank[0] = init_pop ? init_held_ctx[1][BANK_W-1:0] : init_held_ctx[0][BANK_W-1:0];
+    init_next_bank[1] = init_held_ctx[1][BANK_W-1:0];
+    if (init_push) begin
+      init_next_bank[init_push_to_second] = init_ctx[BANK_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      init_hit <= '0;
+      init_wait <= '0;
+    end else begin
+      init_hit <= init_held_next[0] ? BANKS'(1) << init_next_bank[0] : '0;
+      init_wait <= init_held_next[1] ? BANKS'(1) << init_next_bank[1] : '0;
     end
   end
 
@@ -220,6 +243,7 @@ module ire_refcount
   logic [QUEUE_COUNT_W-1:0] queue_count [GROUPS][DONE_LANES];
   logic [QUEUE_COUNT_W-1:0] queue_count_next [GROUPS][DONE_LANES];
   logic [QUEUE_ENTRY_W-1:0] queue_front [GROUPS][DONE_LANES];
+  logic [SUM_W-1:0]         queue_front_sum [GROUPS][DONE_LANES];
   logic [GROUP_BANKS-1:0]   queue_target [GROUPS][DONE_LANES];
   logic [GROUP_BANKS-1:0]   queue_target_next [GROUPS][DONE_LANES];
   logic [DONE_LANES-1:0]    queue_urgent [GROUPS];
@@ -233,7 +257,7 @@ module ire_refcount
 
   always_comb begin
     for (int l = 0; l < DONE_LANES; l++) begin
-      batch_entry[l] = {batch_sum[l], batch_ctx[l][CTX_W-1:BANK_W], batch_ctx[l][LOW_W-1:0]};
+      batch_entry[l] = {batch_ctx[l][CTX_W-1:BANK_W], batch_ctx[l][LOW_W-1:0]};
     end
     queues_open = 1'b1;
     for (int g = 0; g < GROUPS; g++) begin
@@ -307,6 +331,35 @@ module ire_refcount
       for (int l = 0; l < DONE_LANES; l++) begin
         if (queue_push[g][l]) begin
           queue_entry[g][l][queue_tail[g][l]] <= batch_entry[l];
+        end
+      end
+    end
+  end
+
+  // Combined counts are stored apart, as wide as the lane needs, because a
+  // lane can only combine with the lanes above it.
+  for (genvar l = 0; l < DONE_LANES; l++) begin : g_lane_sum
+    localparam int WIDTH = $clog2(DONE_LANES - l);
+    if (WIDTH > 0) begin : g_stored
+      logic [WIDTH-1:0] stored [GROUPS][QUEUE_DEPTH];
+
+      always_ff @(posedge clk) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (queue_push[g][l]) begin
+            stored[g][queue_tail[g][l]] <= batch_sum[l][WIDTH-1:0];
+          end
+        end
+      end
+
+      always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+          queue_front_sum[g][l] = SUM_W'(stored[g][queue_head[g][l]]);
+        end
+      end
+    end else begin : g_none
+      always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+          queue_front_sum[g][l] = '0;
         end
       end
     end
@@ -427,8 +480,6 @@ module ire_refcount
   // only on registers and the bank's read address comes from a flop. A bank
   // with an init waiting behind the head issues nothing else, because a
   // decrement of that context must never pass its init.
-  logic [BANKS-1:0]         init_hit;
-  logic [BANKS-1:0]         init_wait;
   logic [BANKS-1:0]         can_issue;
   logic [BANKS-1:0]         choose_misc;
   logic [BANKS-1:0]         choose_pool;
@@ -456,8 +507,6 @@ module ire_refcount
   // more, so issue does not wait for this cycle's release grant.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      init_hit[b] = init_held[0] && init_held_ctx[0][BANK_W-1:0] == BANK_W'(b);
-      init_wait[b] = init_held[1] && init_held_ctx[1][BANK_W-1:0] == BANK_W'(b);
       can_issue[b] = issue_enable && release_held[b] != 2'd3 && !(release_held[b] == 2'd2 && pending[b]);
       misc_turn[b] = !init_hit[b] && !init_wait[b] && (misc_priority[b] || !choice_valid[b]);
       misc_open[b] = can_issue[b] && misc_turn[b];
@@ -478,7 +527,7 @@ module ire_refcount
       pool_entry[b] = '0;
       for (int l = 0; l < DONE_LANES; l++) begin
         if (bank_pick[b][l]) begin
-          pool_entry[b] = pool_entry[b] | queue_front[b / GROUP_BANKS][l][QUEUE_ENTRY_W-1:LOW_W];
+          pool_entry[b] = pool_entry[b] | {queue_front_sum[b / GROUP_BANKS][l], queue_front[b / GROUP_BANKS][l][QUEUE_ENTRY_W-1:LOW_W]};
         end
       end
     end
@@ -594,15 +643,15 @@ module ire_refcount
       end
     end
 
-    // the sweep writes last_value, so it is held at zero until the sweep ends
+    // The operand registers load in every cycle, since they are read only
+    // while pending is set. The sweep writes last_value, so it is held at zero
+    // until the sweep ends.
     always_ff @(posedge clk) begin
-      if (issue[b]) begin
-        pending_init <= issue_init[b];
-        pending_done <= issue_done[b];
-        pending_word <= issue_word[b];
-        pending_byte <= issue_byte[b];
-        pending_count <= issue_count[b];
-      end
+      pending_init <= issue_init[b];
+      pending_done <= issue_done[b];
+      pending_word <= issue_word[b];
+      pending_byte <= issue_byte[b];
+      pending_count <= issue_count[b];
       last_word <= pending_word;
       last_byte <= pending_byte;
       last_value <= sweep_busy ? '0 : new_value;
@@ -711,6 +760,9 @@ module ire_refcount
 
     release_room : assert property (@(posedge clk) disable iff (!local_rst_n)
       !(release_push[b] && !release_pop[b] && release_held[b] == 2'(RELEASE_DEPTH)));
+
+    release_entry_free : assert property (@(posedge clk) disable iff (!local_rst_n)
+      pending[b] |-> release_held[b] != 2'(RELEASE_DEPTH));
   end
 
   // release lanes: lane 0 scans up from the pointer, lane 1 down from below it

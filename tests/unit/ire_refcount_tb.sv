@@ -160,6 +160,22 @@ module ire_refcount_tb;
     return ctx;
   endfunction
 
+  // a release that waits keeps its valid and context
+  logic [REL_LANES-1:0]       rel_waiting = '0;
+  logic [REL_LANES*CTX_W-1:0] rel_waiting_ctx;
+
+  always @(posedge clk) begin
+    if (rst_sync_n) begin
+      for (int k = 0; k < REL_LANES; k++) begin
+        if (rel_waiting[k] && !(rel_valid[k] && rel_ctx[k*CTX_W +: CTX_W] == rel_waiting_ctx[k*CTX_W +: CTX_W])) begin
+          fail($sformatf("release lane %0d changed before its transfer", k));
+        end
+      end
+    end
+    rel_waiting <= rst_sync_n ? rel_valid & ~rel_ready : '0;
+    rel_waiting_ctx <= rel_ctx;
+  end
+
   // releases
   always @(posedge clk) begin
     if (rst_sync_n) begin
