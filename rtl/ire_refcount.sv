@@ -69,10 +69,11 @@ module ire_refcount
   logic              sweep_last;
   logic              station_rst_n;
   logic              local_rst_n;
-  logic              issue_enable;
+  logic              issue_enable_next;
 
   assign sweep_last = sweep_busy && (&sweep_word);
   assign station_rst_n = rst_sync_n && !sweep_busy;
+  assign issue_enable_next = rst_sync_n && (!sweep_busy || sweep_last);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -82,11 +83,6 @@ module ire_refcount
       sweep_word <= sweep_word + 1'b1;
       sweep_busy <= !sweep_last;
     end
-  end
-
-  // a copy of !sweep_busy with few loads, for the issue and drop_ready paths
-  always_ff @(posedge clk) begin
-    issue_enable <= rst_sync_n && (!sweep_busy || sweep_last);
   end
 
   // The queues and banks take the reset one cycle late from a local flop, to
@@ -139,7 +135,8 @@ module ire_refcount
 
   // banks of the held inits, decoded into registers for the issue logic
   logic [BANKS-1:0]  init_hit;
-  logic [BANKS-1:0]  init_wait;
+  logic [BANKS-1:0]  init_hit_next;
+  logic [BANKS-1:0]  init_wait_next;
   logic [BANK_W-1:0] init_next_bank [2];
 
   always_comb begin
@@ -148,15 +145,15 @@ module ire_refcount
     if (init_push) begin
       init_next_bank[init_push_to_second] = init_ctx[BANK_W-1:0];
     end
+    init_hit_next = init_held_next[0] ? BANKS'(1) << init_next_bank[0] : '0;
+    init_wait_next = init_held_next[1] ? BANKS'(1) << init_next_bank[1] : '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       init_hit <= '0;
-      init_wait <= '0;
     end else begin
-      init_hit <= init_held_next[0] ? BANKS'(1) << init_next_bank[0] : '0;
-      init_wait <= init_held_next[1] ? BANKS'(1) << init_next_bank[1] : '0;
+      init_hit <= init_hit_next;
     end
   end
 
@@ -377,29 +374,26 @@ module ire_refcount
   // lane priority
 
   // A queue one entry short of full goes first, so that done_ready stays high,
-  // and the others take turns from a rotating lane. Two cycles in sixteen the
+  // and the lowest lane goes first within each class. Two cycles in sixteen the
   // lane named by the upper bits of the turn counter wins outright, so that a
-  // head behind queues that never drain below the mark still gets its bank.
+  // head behind lanes that always win still gets its bank.
   logic [TURN_W-1:0]     turn;
-  logic [DONE_LANES-1:0] turn_mask;
   logic [DONE_LANES-1:0] guard_lane;
   logic                  guard_on;
   logic                  misc_first;
 
   logic [TURN_W-1:0]     turn_next;
 
-  // the masks are decoded into registers to keep them off the bank choice
+  // the guard is decoded into registers to keep it off the bank choice
   assign turn_next = turn + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       turn <= '0;
-      turn_mask <= '1;
       guard_lane <= DONE_LANES'(1);
       guard_on <= 1'b1;
     end else begin
       turn <= turn_next;
-      turn_mask <= {DONE_LANES{1'b1}} << turn_next[LANE_W-1:0];
       guard_lane <= DONE_LANES'(1) << turn_next[TURN_W-1 -: LANE_W];
       guard_on <= turn_next[LANE_W:1] == '0;
     end
@@ -418,18 +412,16 @@ module ire_refcount
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [DONE_LANES-1:0] urgent;
-      logic [DONE_LANES-1:0] eligible;
       for (int l = 0; l < DONE_LANES; l++) begin
         bank_request[b][l] = queue_target[b / GROUP_BANKS][l][b % GROUP_BANKS];
       end
       urgent = bank_request[b] & queue_urgent[b / GROUP_BANKS];
-      eligible = urgent != '0 ? urgent : bank_request[b];
       if (guard_on && (bank_request[b] & guard_lane) != '0) begin
         bank_pick[b] = guard_lane;
-      end else if ((eligible & turn_mask) != '0) begin
-        bank_pick[b] = lowest(eligible & turn_mask);
+      end else if (urgent != '0) begin
+        bank_pick[b] = lowest(urgent);
       end else begin
-        bank_pick[b] = lowest(eligible);
+        bank_pick[b] = lowest(bank_request[b]);
       end
       pool_has[b] = bank_request[b] != '0;
     end
@@ -459,19 +451,12 @@ module ire_refcount
 
   // A correction or drop that has waited a cycle takes priority over the done
   // queues on alternate cycles, so that neither starves the other in a bank
-  // that both keep busy. The priority flags are registers to keep the drop
-  // lanes off the path to done_ready. A lane that waits stays valid, so a flag
-  // implies a request.
-  logic [BANKS-1:0] misc_priority;
+  // that both keep busy. A lane that waits stays valid, so a flag implies a
+  // request.
+  logic [BANKS-1:0] misc_priority_next;
   logic [BANKS-1:0] misc_taken;
 
-  always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      misc_priority <= '0;
-    end else begin
-      misc_priority <= misc_first ? '0 : misc_has & ~misc_taken;
-    end
-  end
+  assign misc_priority_next = misc_first ? '0 : misc_has & ~misc_taken;
 
   // bank issue
 
@@ -479,8 +464,13 @@ module ire_refcount
   // holds it in its choice register, so the queue pop and done_ready depend
   // only on registers and the bank's read address comes from a flop. A bank
   // with an init waiting behind the head issues nothing else, because a
-  // decrement of that context must never pass its init.
+  // decrement of that context must never pass its init. Whether a bank may
+  // issue, and which kind of operation has its turn, is decided a cycle ahead
+  // into registers, to keep drop_ready and the queue pops short.
   logic [BANKS-1:0]         can_issue;
+  logic [BANKS-1:0]         release_room;
+  logic [BANKS-1:0]         pool_turn;
+  logic [BANKS-1:0]         choice_valid_next;
   logic [BANKS-1:0]         choose_misc;
   logic [BANKS-1:0]         choose_pool;
   logic [BANKS-1:0]         pool_open;
@@ -503,21 +493,39 @@ module ire_refcount
   logic [BANKS-1:0]         release_pop;
   logic [BANKS-1:0]         pending;
 
-  // The release queue of a bank has room for the operations in flight and one
-  // more, so issue does not wait for this cycle's release grant.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      can_issue[b] = issue_enable && release_held[b] != 2'd3 && !(release_held[b] == 2'd2 && pending[b]);
-      misc_turn[b] = !init_hit[b] && !init_wait[b] && (misc_priority[b] || !choice_valid[b]);
       misc_open[b] = can_issue[b] && misc_turn[b];
       choose_misc[b] = misc_has[b] && misc_turn[b];
-      pool_open[b] = can_issue[b] && !init_hit[b] && !init_wait[b] && !misc_priority[b];
+      pool_open[b] = can_issue[b] && pool_turn[b];
       choose_pool[b] = choice_valid[b] && pool_open[b];
       choice_free[b] = !choice_valid[b] || pool_open[b];
+      choice_valid_next[b] = choice_free[b] ? pool_has[b] : choice_valid[b];
       issue[b] = can_issue[b] && (init_hit[b] || choose_misc[b] || choose_pool[b]);
       misc_taken[b] = can_issue[b] && choose_misc[b];
       issue_init[b] = init_hit[b];
       issue_done[b] = !init_hit[b] && !choose_misc[b];
+    end
+  end
+
+  // The release queue of a bank must have room for the operations in flight
+  // and one more. The count taken here assumes that the pending operation
+  // releases, so it may stop a bank for a cycle that had room.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      release_room[b] = 3'(release_held[b]) - 3'(release_pop[b]) + 3'(pending[b]) + 3'(issue[b])
+                        <= 3'(RELEASE_DEPTH - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    can_issue <= issue_enable_next ? release_room : '0;
+    if (!local_rst_n) begin
+      misc_turn <= '0;
+      pool_turn <= '0;
+    end else begin
+      misc_turn <= ~init_hit_next & ~init_wait_next & (misc_priority_next | ~choice_valid_next);
+      pool_turn <= ~init_hit_next & ~init_wait_next & ~misc_priority_next;
     end
   end
 
@@ -537,8 +545,8 @@ module ire_refcount
     for (int b = 0; b < BANKS; b++) begin
       if (!local_rst_n) begin
         choice_valid[b] <= 1'b0;
-      end else if (choice_free[b]) begin
-        choice_valid[b] <= pool_has[b];
+      end else begin
+        choice_valid[b] <= choice_valid_next[b];
       end
     end
   end
