@@ -11,6 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # first placement, then the scan chains by place
 global_placement -timing_driven -routability_driven -density $place_density
+source $flow_dir/port_registers.tcl
 source $flow_dir/scan_stitch.tcl
 
 # ports get buffers, long and heavy nets get repeaters

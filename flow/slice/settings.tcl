@@ -43,6 +43,7 @@ set scan_band 5.4
 
 # placement
 set place_density 0.70
+set port_register_inset 3.0
 
 # routing
 set min_routing_layer M2
