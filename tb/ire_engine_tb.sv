@@ -164,6 +164,9 @@ module ire_engine_tb;
   longint exp_req;
   longint exp_copy;
   longint exp_drop;
+  longint exp_drop_pruned;
+  longint exp_drop_invalid;
+  longint exp_drop_uncorrectable;
   longint exp_release;
   longint exp_underflow;
   longint exp_init_err;
@@ -183,8 +186,11 @@ module ire_engine_tb;
 
   // throughput window
   bit meas_on;
+  int fill_cycles;
+  int window_cycles;
   longint meas_records;
   longint meas_lane_cycles;
+  int meas_idle [REC_LANES];
   longint phase_records;
   longint first_latency [$];
 
@@ -284,6 +290,7 @@ module ire_engine_tb;
         for (int k = 0; k < REC_LANES; k++) begin
           if (rec_ready[k]) meas_lane_cycles++;
           if (rec_valid[k] && rec_ready[k]) meas_records++;
+          if (!rec_valid[k] && rec_ready[k]) meas_idle[k]++;
         end
       end
       for (int k = 0; k < REC_LANES; k++) if (rec_valid[k] && rec_ready[k]) phase_records++;
@@ -490,6 +497,9 @@ module ire_engine_tb;
       exp_req = 0;
       exp_copy = 0;
       exp_drop = 0;
+      exp_drop_pruned = 0;
+      exp_drop_invalid = 0;
+      exp_drop_uncorrectable = 0;
       exp_release = 0;
       exp_underflow = 0;
       exp_init_err = 0;
@@ -517,6 +527,9 @@ module ire_engine_tb;
       active[int'(r.ctx)] = q;
       exp_req++;
       exp_drop += q.drops;
+      exp_drop_pruned += q.drops_pruned;
+      exp_drop_invalid += q.drops_invalid;
+      exp_drop_uncorrectable += q.drops_uncorrectable;
       if (expect_no_drops && q.drops != 0) model::bench_error($sformatf("copy dropped in a throughput phase, ctx %0d", r.ctx));
       if (q.end_ambiguous) model::bench_error($sformatf("list of bd %0d ends at its count on a node without last", r.bd));
       if (model::list_error(q)) exp_list_err++;
@@ -553,6 +566,7 @@ module ire_engine_tb;
       request_c q;
       int ctx;
       int ep;
+      bit allowed;
       ctx = int'(rec.ctx);
       ep = int'(rec.endpoint);
       exp_copy++;
@@ -565,8 +579,12 @@ module ire_engine_tb;
         fail($sformatf("record on lane %0d for ctx %0d endpoint %0d was not expected (bd %0d)", lane, ctx, ep, q.req.bd));
         return;
       end
-      if (rec !== q.expected[ep] && !(q.alternate.exists(ep) && rec === q.alternate[ep])) begin
-        fail($sformatf("record on lane %0d ctx %0d endpoint %0d:%s", lane, ctx, ep, model::describe_record(rec, q.expected[ep])));
+      allowed = (rec === q.expected[ep]);
+      if (q.alternates.exists(ep)) foreach (q.alternates[ep][i]) if (rec === q.alternates[ep][i]) allowed = 1;
+      if (!allowed) begin
+        fail($sformatf("record on lane %0d ctx %0d endpoint %0d (request at cycle %0d%s):%s", lane, ctx, ep,
+                       q.handshake_cycle, q.alternates.exists(ep) ? ", an older entry allowed" : "",
+                       model::describe_record(rec, q.expected[ep])));
       end
       q.remaining[ep]--;
       q.seen++;
@@ -817,7 +835,7 @@ module ire_engine_tb;
         trans_ep = index;
         trans_clear_pending = 0;
         ep_table[index] = model::secded_encode(data, flip);
-        foreach (active[c]) model::add_alternate(active[c]);
+        foreach (active[c]) model::add_alternate(active[c], 0);
       end
       ep_table[index] = model::secded_encode(data, flip);
       ep_known[index] = 1;
@@ -885,7 +903,8 @@ module ire_engine_tb;
       reg_read(REG_COPY_COUNT, value);
       if (value != 32'(exp_copy)) fail($sformatf("%s: COPY_COUNT %0d, expected %0d", where, value, exp_copy));
       reg_read(REG_DROP_COUNT, value);
-      if (value != 32'(exp_drop)) fail($sformatf("%s: DROP_COUNT %0d, expected %0d", where, value, exp_drop));
+      if (value != 32'(exp_drop)) fail($sformatf("%s: DROP_COUNT %0d, expected %0d (%0d pruned, %0d invalid, %0d uncorrectable)", where,
+                       value, exp_drop, exp_drop_pruned, exp_drop_invalid, exp_drop_uncorrectable));
       reg_read(REG_RELEASE_COUNT, value);
       if (value != 32'(exp_release))
         fail($sformatf("%s: RELEASE_COUNT %0d, expected %0d", where, value, exp_release));
@@ -1184,6 +1203,7 @@ module ire_engine_tb;
       phase_records = 0;
       meas_records = 0;
       meas_lane_cycles = 0;
+      for (int k = 0; k < REC_LANES; k++) meas_idle[k] = 0;
       gap_timer = 0;
       gap_left = 0;
       gap_lane = lane;
@@ -1193,13 +1213,15 @@ module ire_engine_tb;
         @(posedge clk);
         waited++;
       end
-      repeat (64) @(posedge clk);
+      repeat (fill_cycles) @(posedge clk);
       meas_on = 1;
-      repeat (256) @(posedge clk);
+      repeat (window_cycles) @(posedge clk);
       meas_on = 0;
       figure = meas_lane_cycles == 0 ? 0.0 : 8.0 * real'(meas_records) / real'(meas_lane_cycles);
       $display("phase %s copies_per_cycle %0.2f (%0d records over %0d lane cycles)", name, figure, meas_records,
                meas_lane_cycles);
+      if (meas_records < meas_lane_cycles)
+        $display("phase %s idle ready cycles by lane: %p", name, meas_idle);
 
       // a write to an endpoint that the slices hold in their caches, under traffic
       if (rewrite_ep >= 0) begin
@@ -1567,7 +1589,7 @@ module ire_engine_tb;
       members = '{};
       for (int i = 0; i < 8; i++) members.push_back(pool[4 * (i % 5) + 1]);
       load_list(71, members, 1, SLOTS);
-      members = pool[8:21];
+      members = pool[8:23];
       load_list(2120, members, 0, SLOTS);
       bds = '{70, 71, 2120};
 
@@ -1718,23 +1740,27 @@ module ire_engine_tb;
         end
       end
 
-      // a second go while the first is busy is refused
+      // a go while busy is refused and ignored: the second go is a head write of the endpoint read's index
       busy_seen = 0;
-      for (int i = 0; i < 6; i++) begin
-        reg_write(REG_TBL_ADDR, 32'(i));
+      for (int i = 0; i < 8; i++) begin
+        head = head_t'({$urandom, $urandom});
+        write_head(i, head);
         axi_write(REG_TBL_CTRL, 32'h8000_0002 | (32'(i % 4) << 8), resp, completed);
-        axi_read(REG_TBL_CTRL, value, resp, completed);
-        reg_read(REG_STATUS, status);
-        if (value[31]) begin
-          busy_seen++;
-          axi_write(REG_TBL_CTRL, 32'h8000_0002, resp, completed);
-          if (resp != 2'b10) fail($sformatf("go while busy: response %0d, expected SLVERR", resp));
-        end
+        axi_write(REG_TBL_CTRL, 32'h8000_0010, resp, completed);
         wait_table_idle();
+        forget_table_registers();
+        read_table(TARGET_HEADS, i, 0, 2, entry_read);
+        if (resp == 2'b10) begin
+          busy_seen++;
+          if (entry_read[HEAD_W-1:0] !== HEAD_W'(head))
+            fail($sformatf("head %0d changed by a go refused with SLVERR", i));
+        end else begin
+          head_table[i] = head_t'(entry_read[HEAD_W-1:0]);
+        end
         reg_check(REG_STATUS, 32'h2, 32'h0);
       end
       forget_table_registers();
-      note($sformatf("table access seen busy %0d times of 6", busy_seen));
+      note($sformatf("go while busy refused %0d times of 8", busy_seen));
 
       // a write to an endpoint around its lookup; every later request sees the new entry
       axi_random = 0;
@@ -1755,6 +1781,7 @@ module ire_engine_tb;
         queue_request(0, (k % 2) ? 81 : 80, (k % 3 == 2) ? target_ep : src);
         repeat (k) @(posedge clk);
         write_endpoint(target_ep, entry, 8'h00);
+        note($sformatf("endpoint %0d rewritten %0d cycles after a request", target_ep, k));
         queue_request(1, 80, src);
         queue_request(2, 81, target_ep);
         queue_request(3, 80, target_ep);
@@ -1813,7 +1840,7 @@ module ire_engine_tb;
         reg_check(REG_UDP_DPORT, 32'hFFFF_FFFF, 32'h19EB_12B5);
         reg_check(REG_IP_HDR, 32'h3FFF, 32'h40);
         reg_check(REG_IRQ_ENABLE, 32'h1FF, 32'h0);
-        reg_check(REG_ERR_STATUS, 32'h1FF, 32'h0);
+        check_errors("after main reset");
         reg_check(REG_RELEASE_COUNT, 32'hFFFF_FFFF, 32'h0);
         reg_check(REG_COPY_COUNT, 32'hFFFF_FFFF, 32'h0);
       end
@@ -2191,6 +2218,10 @@ module ire_engine_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    fill_cycles = 128;
+    window_cycles = 512;
+    void'($value$plusargs("fill=%d", fill_cycles));
+    void'($value$plusargs("window=%d", window_cycles));
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
 

@@ -79,6 +79,9 @@ package ire_model_pkg;
     int walked;
     int record_count;
     int drops;
+    int drops_pruned;
+    int drops_invalid;
+    int drops_uncorrectable;
     bit invalid_head;
     bit list_short;
     bit list_long;
@@ -93,7 +96,7 @@ package ire_model_pkg;
     int uncorr_entries [$];
     int remaining [int];
     rec_t expected [int];
-    rec_t alternate [int];
+    rec_t alternates [int][$];
     int seen;
     int dones;
     bit recomputed;
@@ -385,6 +388,9 @@ package ire_model_pkg;
       records.delete();
       counts.delete();
       q.drops = 0;
+      q.drops_pruned = 0;
+      q.drops_invalid = 0;
+      q.drops_uncorrectable = 0;
       q.invalid_ep_must = 0;
       q.invalid_ep_may = 0;
       q.drop_class_ambiguous = 0;
@@ -425,9 +431,11 @@ package ire_model_pkg;
 
         if (member == int'(q.req.src_ep) || (src.shg != 0 && dst.shg == src.shg)) begin
           q.drops++;
+          q.drops_pruned++;
           if (src_class == ECC_UNCORRECTABLE || dst_class == ECC_UNCORRECTABLE) q.drop_class_ambiguous = 1;
         end else if (!dst.valid) begin
           q.drops++;
+          q.drops_invalid++;
           if (src_class == ECC_UNCORRECTABLE || dst_class == ECC_UNCORRECTABLE) begin
             q.drop_class_ambiguous = 1;
             q.invalid_ep_may = 1;
@@ -437,6 +445,7 @@ package ire_model_pkg;
           end
         end else if (src_class == ECC_UNCORRECTABLE || dst_class == ECC_UNCORRECTABLE) begin
           q.drops++;
+          q.drops_uncorrectable++;
         end else begin
           if (counts.exists(member)) begin
             counts[member]++;
@@ -462,31 +471,35 @@ package ire_model_pkg;
         q.expected[m] = records[m];
         q.record_count += counts[m];
       end
-      if (trans_ep >= 0) add_alternate(q);
+      if (trans_ep >= 0) add_alternate(q, 1);
       return q;
     endfunction
 
-    // the other word of the endpoint in transition gives the alternate records
-    static function automatic void add_alternate(request_c q);
+    // a request in flight while an endpoint is rewritten may see any word the entry held meanwhile
+    static function automatic void add_alternate(request_c q, input bit use_old);
       int counts [int];
       rec_t records [int];
       int drops;
       bit involved;
+      bit known;
       involved = (int'(q.req.src_ep) == trans_ep);
       foreach (q.members[i]) if (q.members[i] == trans_ep) involved = 1;
       if (!involved || q.invalid_head) return;
       drops = q.drops;
-      evaluate(q, 1, records, counts);
+      evaluate(q, use_old, records, counts);
       if (q.drops != drops || counts.size() != q.remaining.size())
         bench_error($sformatf("endpoint %0d changes the copy set of ctx %0d while in use", trans_ep, q.req.ctx));
       foreach (counts[m]) begin
         if (!q.expected.exists(m)) begin
           bench_error($sformatf("endpoint %0d changes the copy set of ctx %0d while in use", trans_ep, q.req.ctx));
         end else if (records[m] != q.expected[m]) begin
-          q.alternate[m] = records[m];
+          known = 0;
+          foreach (q.alternates[m][i]) if (q.alternates[m][i] == records[m]) known = 1;
+          if (!known) q.alternates[m].push_back(records[m]);
         end
       end
-      // restore the counts of the current word
+
+      // leave the counts of the current word
       void'(recount(q));
     endfunction
 
@@ -503,9 +516,9 @@ package ire_model_pkg;
       rec_t records [int];
       evaluate(q, 0, records, counts);
       foreach (counts[m]) q.expected[m] = records[m];
-      q.alternate.delete();
+      q.alternates.delete();
       q.recomputed = 1;
-      if (trans_ep >= 0) add_alternate(q);
+      if (trans_ep >= 0) add_alternate(q, 1);
     endfunction
 
     static function automatic string describe_record(input rec_t seen, input rec_t want);
