@@ -1179,14 +1179,6 @@ module ire_engine_tb;
       reg_write(REG_CTRL, 32'h1);
     endtask
 
-    static task automatic feed_ports(input int requests, input int bds [$], input int sources [$]);
-      int port;
-      for (int i = 0; i < requests; i++) begin
-        port = $urandom_range(0, REQ_PORTS - 1);
-        queue_request(port, bds[$urandom_range(0, bds.size() - 1)], sources[$urandom_range(0, sources.size() - 1)]);
-      end
-    endtask
-
     static task automatic start_feed(input int bds [$], input int sources [$], input int depth);
       feed_bds = bds;
       feed_sources = sources;

@@ -89,7 +89,6 @@ package ire_model_pkg;
     bit end_ambiguous;
     bit invalid_ep_must;
     bit invalid_ep_may;
-    bit drop_class_ambiguous;
     int corr_reads_max;
     int uncorr_reads_max;
     int corr_entries [$];
@@ -393,7 +392,6 @@ package ire_model_pkg;
       q.drops_uncorrectable = 0;
       q.invalid_ep_must = 0;
       q.invalid_ep_may = 0;
-      q.drop_class_ambiguous = 0;
       q.corr_reads_max = 0;
       q.uncorr_reads_max = 0;
       q.corr_entries.delete();
@@ -432,12 +430,10 @@ package ire_model_pkg;
         if (member == int'(q.req.src_ep) || (src.shg != 0 && dst.shg == src.shg)) begin
           q.drops++;
           q.drops_pruned++;
-          if (src_class == ECC_UNCORRECTABLE || dst_class == ECC_UNCORRECTABLE) q.drop_class_ambiguous = 1;
         end else if (!dst.valid) begin
           q.drops++;
           q.drops_invalid++;
           if (src_class == ECC_UNCORRECTABLE || dst_class == ECC_UNCORRECTABLE) begin
-            q.drop_class_ambiguous = 1;
             q.invalid_ep_may = 1;
           end else begin
             q.invalid_ep_must = 1;
@@ -541,10 +537,6 @@ package ire_model_pkg;
       return text;
     endfunction
 
-    // table entries as register words
-    static function automatic logic [31:0] data_word(input logic [NODE_DATA_W-1:0] entry, input int index);
-      return entry[32*index +: 32];
-    endfunction
 
   endclass
 
