@@ -21,5 +21,5 @@ if grep -qE 'FAIL|%Error|Assertion failed' "$out/run.log"; then
   echo "$name: failed"
   exit 1
 fi
-grep -qE '^(TEST|BENCH) PASS' "$out/run.log" || { echo "$name: no pass line"; exit 1; }
+grep -qE '^(TEST|BENCH|UNIT) PASS' "$out/run.log" || { echo "$name: no pass line"; exit 1; }
 echo "$name: pass"
