@@ -307,6 +307,17 @@ module ire_engine
   logic [NUM_SLICES-1:0]         drop_held_ready;
   logic [NUM_SLICES*CTX_W-1:0]   drop_held_ctx;
   logic [NUM_SLICES*COUNT_W-1:0] drop_held_count;
+  logic [9:0]                    drop_copies;
+
+  // dropped copies, counted as the reports enter the reference counts
+  always_comb begin
+    drop_copies = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (drop_held_valid[s] && drop_held_ready[s]) begin
+        drop_copies = drop_copies + 10'(drop_held_count[COUNT_W*s +: COUNT_W]);
+      end
+    end
+  end
 
   ire_drop_station u_drop_station (
     .clk        (clk),
@@ -475,6 +486,7 @@ module ire_engine
     .ev_slot_over    (ev_slot_over),
     .ev_invalid_head (ev_invalid_head),
     .drop_stat       (drop_stat),
+    .drop_copies     (drop_copies),
     .rec_fire        (rec_fire)
   );
 

@@ -38,6 +38,7 @@ module ire_regfile
   input  logic                      ev_slot_over,
   input  logic                      ev_invalid_head,
   input  logic [NUM_SLICES*8-1:0]   drop_stat,
+  input  logic [9:0]                drop_copies,
   input  logic [REC_LANES-1:0]      rec_fire
 );
 
@@ -280,6 +281,7 @@ module ire_regfile
   logic                        slot_over_q;
   logic                        invalid_head_q;
   logic [NUM_SLICES*8-1:0]     drop_stat_q;
+  logic [9:0]                  drop_copies_q;
   logic [REC_LANES-1:0]        rec_fire_q;
 
   always_ff @(posedge clk) begin
@@ -293,6 +295,7 @@ module ire_regfile
       slot_over_q <= 1'b0;
       invalid_head_q <= 1'b0;
       drop_stat_q <= '0;
+      drop_copies_q <= '0;
       rec_fire_q <= '0;
     end else begin
       underflow_q <= ev_underflow;
@@ -304,25 +307,23 @@ module ire_regfile
       slot_over_q <= ev_slot_over;
       invalid_head_q <= ev_invalid_head;
       drop_stat_q <= drop_stat;
+      drop_copies_q <= drop_copies;
       rec_fire_q <= rec_fire;
     end
   end
 
   // per-cycle sums
-  logic [5:0] pruned_sum;
   logic [5:0] invalid_ep_sum;
   logic [5:0] corrected_sum;
   logic [5:0] uncorrectable_sum;
   logic [3:0] copy_sum;
 
   always_comb begin
-    pruned_sum = '0;
     invalid_ep_sum = '0;
     corrected_sum = '0;
     uncorrectable_sum = '0;
     copy_sum = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      pruned_sum = pruned_sum + 6'(drop_stat_q[8*s +: 2]);
       invalid_ep_sum = invalid_ep_sum + 6'(drop_stat_q[8*s+2 +: 2]);
       corrected_sum = corrected_sum + 6'(drop_stat_q[8*s+4 +: 2]);
       uncorrectable_sum = uncorrectable_sum + 6'(drop_stat_q[8*s+6 +: 2]);
@@ -334,7 +335,7 @@ module ire_regfile
 
   logic       inc_req;
   logic [3:0] inc_copy;
-  logic [5:0] inc_drop;
+  logic [9:0] inc_drop;
   logic [1:0] inc_release;
   logic [3:0] inc_underflow;
   logic       inc_init_err;
@@ -357,7 +358,7 @@ module ire_regfile
     end else begin
       inc_req <= admit_q;
       inc_copy <= copy_sum;
-      inc_drop <= pruned_sum + invalid_ep_sum + uncorrectable_sum;
+      inc_drop <= drop_copies_q;
       inc_release <= release_q;
       inc_underflow <= underflow_q;
       inc_init_err <= init_nonzero_q;

@@ -122,6 +122,7 @@ module ire_axi_tb;
   logic        ev_slot_over = 1'b0;
   logic        ev_invalid_head = 1'b0;
   logic [NUM_SLICES*8-1:0] drop_stat = '0;
+  logic [9:0]              drop_copies = '0;
   logic [REC_LANES-1:0]    rec_fire = '0;
 
   // count sweep stand-in, 64 cycles after the main reset
@@ -206,6 +207,7 @@ module ire_axi_tb;
     .ev_slot_over    (ev_slot_over),
     .ev_invalid_head (ev_invalid_head),
     .drop_stat       (drop_stat),
+    .drop_copies     (drop_copies),
     .rec_fire        (rec_fire)
   );
 
@@ -599,6 +601,7 @@ module ire_axi_tb;
     ev_admit = 1'b1;
     rec_fire = 8'b1011_0001;
     drop_stat = {8'b00_00_00_01, 8'b11_00_00_00, 8'b00_01_10_00, 8'b00_00_01_10};
+    drop_copies = 10'd9;
     ev_release = 2'd2;
     ev_underflow = 4'd14;
     ev_init_nonzero = 1'b1;
@@ -608,6 +611,7 @@ module ire_axi_tb;
     #1;
     rec_fire = 8'b1111_1111;
     drop_stat = '0;
+    drop_copies = 10'd300;
     ev_release = 2'd1;
     ev_underflow = 4'd0;
     ev_init_nonzero = 1'b0;
@@ -619,6 +623,7 @@ module ire_axi_tb;
     #1;
     ev_admit = 1'b0;
     rec_fire = '0;
+    drop_copies = '0;
     ev_release = '0;
     ev_slot_over = 1'b0;
     ev_invalid_head = 1'b0;
@@ -809,7 +814,7 @@ module ire_axi_tb;
     repeat (6) @(posedge clk);
     read_expect(A_REQ_COUNT, 32'd2, "REQ_COUNT");
     read_expect(A_COPY_COUNT, 32'd12, "COPY_COUNT");
-    read_expect(A_DROP_COUNT, 32'd9, "DROP_COUNT");
+    read_expect(A_DROP_COUNT, 32'd309, "DROP_COUNT");
     read_expect(A_RELEASE_COUNT, 32'd3, "RELEASE_COUNT");
     read_expect(A_UNDERFLOW_COUNT, 32'd14, "UNDERFLOW_COUNT");
     read_expect(A_INIT_ERR_COUNT, 32'd1, "INIT_ERR_COUNT");
