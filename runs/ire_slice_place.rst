@@ -5,8 +5,8 @@ The slice was taken from synthesis through floorplan, scan insertion and placeme
 ``make place-ire_slice`` (``COPY_LANES`` = 2). Timing is at the slow corner (SS, 0.63 V, 100 C) with the mission
 clock of 677.9 ps, 20 ps of setup uncertainty, 5% derates (10% on the SRAMs, which have only a typical view), the
 port budgets of the specification and ideal clocks. The clock tree, hold repair and routing are not part of these
-runs. ``runs.csv`` lists every run, and ``ire_slice_place.png`` shows the adopted one, place_10 on the slice RTL of
-commit d26c096.
+runs. ``runs.csv`` lists every run, and ``ire_slice_place.png`` shows the adopted one, place_14 on the slice RTL of
+commit d1558d9 (see the last sections). Place_1 to place_12 below were sized by the earlier utilization.
 
 Floorplan
 ---------
@@ -134,3 +134,112 @@ Not checked
 
 Hold is with ideal clocks (+5.7 ps) and says nothing yet. The static drop of the wider strap pitch was not analysed,
 and detailed routing ran only as the trial above, without a clock tree. SLVT cells are 16.7% of the placed cells, inside the limit of 32%.
+
+Utilization by the specification's definition
+----------------------------------------------
+
+Up to place_12 the floorplan took 66% as the cells' share of the core less the macros and their keep-outs. The
+specification, and sign-off's placement check, count cells and macros over the whole core. The floorplan now sizes
+the core as (cells as scan flops + macro outlines) / 0.66 with the same height over width of 1.30.
+``scripts/check_floorplan.py`` counts the same way (cells, taps and macros, without fill and decap) and holds the
+floorplan to 0.66 +- 0.01 (the taps add about 0.006) and the placement to 0.65 to 0.71, since port buffers and repair
+add about 3 points. On place_10, sized the old way, it now reads 0.728 at the floorplan and 0.759 placed and fails
+both. On the RTL of d1558d9 the slice grows from 168.9 x 219.2 um to 177.8 x 230.9 um:
+
+::
+
+    floorplan: cells 12160.7 um2, macros 14348.0 um2, core 40164.7 um2
+    floorplan: die 177.822 x 230.850 um, pins need 195.4 um of height
+    floorplan utilization 0.666 (cells and taps 12418.7 um2, macros 14348.0 um2, core 40172.1 um2)
+    placed utilization 0.699 (cells and taps 13740.4 um2, macros 14348.0 um2, core 40172.1 um2)
+
+The plan's 172 x 224 um assumed 11,000 um2 of cells. The 12,161 um2 that synthesis now gives (71,368 cells, 16,872
+flops) make the slice 5.8 um wider and 6.8 um taller than the top's floorplan allows for.
+
+Placement on the registered spine interface
+-------------------------------------------
+
+Commits 545eee1 and d1558d9 register every spine input before any logic, drive every spine output from a register
+of its own pin copy, register the table command after its check bits and the ECC events before counting, and sum
+part of the checksum ahead of the copy queue. With the new sizing and the place_10 flow (place_13) the worst paths
+moved to the drop report's pin copies. Placement put both copies of ``u_prune`` beside its slot array at the east
+edge, 150 um from the west pins, so ``w_drop_ready`` (480 ps input budget) and ``w_drop_valid`` (480 ps output
+budget) crossed the slice:
+
+::
+
+    -82.3  u_prune.copy_word[0]  <- w_drop_ready   logic 93.8  buffers 98.9  wire 36.7  distance 151.6 um
+    -48.7  w_drop_valid          <- u_prune.drop_valid[0]                    wire 73.9  distance 150.5 um
+
+The flow now moves each register that drives a spine output pin, directly or through one inverter, beside its pin
+after the first global placement, legalizes it, holds it and places the rest again (``flow/slice/port_registers.tcl``,
+294 registers). That is place_14.
+
+.. table:: Before and after on the RTL of d1558d9
+
+   =====================  ========  ============  ===========  =======  ===============  ==========
+   run                    flow      WNS ps        TNS ps       hold ps  die above 100%   failing
+   =====================  ========  ============  ===========  =======  ===============  ==========
+   place_13               986c7dc   -82.3         -12,556.9    9.5      22.1%            46
+   place_14 (adopted)     2ea50b9   -39.2         -767.7       26.9     22.6%            7
+   =====================  ========  ============  ===========  =======  ===============  ==========
+
+Place_14 still misses the target of -34 ps by 5.2 ps. Every remaining path is logic-bound:
+
+.. table:: Worst paths of place_14 by unit
+
+   ===================  ==============================================  =======  =====  ======================================
+   unit                 path                                            slack    gates  cause
+   ===================  ==============================================  =======  =====  ======================================
+   ``ire_prune``        ``w_drop_ready`` to ``copy_word[0]``            -39.2    7      synthesis builds the ready select into
+                                                                                        the enable of 21 flops, 121 ps of
+                                                                                        logic after a 480 ps input delay
+   ``ire_prune``        ``e_drop_ready`` to ``copy_word[1]``            -14.8    6      the same, for the east copy
+   ``ire_ep_lookup``    ``data_word`` to ``rob_entry``                  -12.1    16     correction into the reorder buffer,
+                                                                                        472 ps of logic
+   ``ire_ep_lookup``    ``data_word`` to ``rob_uncorrectable``          -6.4     13     the same
+   ``ire_slice_input``  ``w_drop_ready`` to ``drop_ready``              -4.3     1      one register for both pins, 155 um
+   ``ire_slice_config`` ``cfg`` to ``address_sum``                      -0.8     22     checksum sum of the addresses
+   ===================  ==============================================  =======  =====  ======================================
+
+A register on ``drop_ready`` at each pin, with the select taken from it, would remove the first, second and fifth
+rows. Global routing ends without overflow, with 22.6% of the die above what detailed routing can fill (126% at
+(74.1, 116.3) um). The SLVT share is 21% of the placed cells.
+
+Checks on place_14
+------------------
+
+``make check-floorplan-slice`` passes (eight chains of 2,108 flops). ``make early-slice`` gives SIGNOFF PARTIAL with
+lock, placement (taps on all 89,747 cells), exceptions, constrained and sdc passing, in 2 min 48 s.
+``make eqcheck-ire_slice`` proves the placed netlist equal to the RTL in 13 s, with ``scan_en`` held at 0 and the
+scan outputs taken off both sides (mode replace, registers free, x in the reference as don't care). On the same
+netlist with its first AND gate turned into an OR (``make eqcheck-ire_slice-broken``) the checker found the
+difference at ``ftin_ready[1]`` and exited 1 after 326 s.
+
+``make views-ire_slice`` writes the abstract and the slow, fast and typical timing views of place_14 in 17 s, each
+corner in a session of its own from the mission-mode constraints without the ports' driving cell. The kit has one
+set of wire parasitics, so all three corners use it. The views rest on ideal clocks and placement parasitics, and the
+SRAMs have only a typical model, so their arcs are estimates. Slack inside the slice as the views were written:
+
+.. table:: Slack inside the slice by corner (place_14, ideal clocks)
+
+   =========  =========  ========
+   corner     setup ps   hold ps
+   =========  =========  ========
+   slow       -30.1      22.1
+   fast       47.3       1.3
+   typical    20.8       13.3
+   =========  =========  ========
+
+The slow figure is 9 ps better than the flow's because the views' constraints leave out the driving cell.
+
+Run time
+--------
+
+From an empty build folder on 6 threads, synthesis took 10.5 s, the floorplan with scan insertion 3.4 s and
+placement with scan stitching 40.8 s, 55 s in all for ``make place-ire_slice``.
+
+Not checked
+-----------
+
+Clock tree, hold repair and routing were not run on place_14, and its static drop was not analysed.

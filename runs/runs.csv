@@ -18,3 +18,5 @@ place_10,ire_slice,place,d26c096,168.9 x 219.2,-101.0,-35602.7,5.7,0,30.7,not ro
 place_11,ire_slice,place,d26c096,168.9 x 219.2,-113.9,-97541.5,-6.9,0,35.2,not routed,27500,place_10 with a fence for the spine port flops and the reset gate at the south centre (dropped)
 route_trial,ire_slice,route (trial),d26c096,168.9 x 219.2,,,,0,,0,27461,global and detailed route of place_10 without a clock tree; check_wiring 0 faults; not a flow stage
 place_12,ire_slice,place,d26c096,168.9 x 219.2,-113.0,-60387.4,5.3,0,33.4,not routed,27526,place_10 with the 250 flops that serve both spine pin copies moved midway after the first placement (dropped)
+place_13,ire_slice,place,d1558d9,177.8 x 230.9,-82.3,-12556.9,9.5,0,22.1,not routed,27941,place_10 flow with the core sized so that cells and macros fill 66% of it; RTL with registered spine inputs and a register for each pin copy
+place_14,ire_slice,place,d1558d9,177.8 x 230.9,-39.2,-767.7,26.9,0,22.6,not routed,28088,adopted (flow 2ea50b9): place_13 with the registers of the spine output pins placed beside their pins; floorplan check PASS; early sign-off PARTIAL; placed netlist equivalent to the RTL
