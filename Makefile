@@ -124,6 +124,34 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb
 picture-ire_slice: $(BUILD)/ire_slice/place.png
 .PHONY: picture-ire_slice
 
+# hand-off views of the slice for the top, from its latest layout stage, each corner in a session of its own.
+# The views' constraints leave out the ports' driving cell, which would otherwise be counted into every arc.
+VIEW_STAGE := place
+VIEWS := $(BUILD)/ire_slice/views
+TYPICAL_LIBS := $(call kit_libs,TT,LVT SLVT RVT)
+view_libs_slow = $(SLOW_LIBS)
+view_libs_fast = $(FAST_LIBS)
+view_libs_typical = $(TYPICAL_LIBS)
+
+$(VIEWS)/ire_slice.sdc: constraints/ire_slice_func.sdc constraints/ire_slice_ports.sdc
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell constraints/ire_slice_ports.sdc > $(@D)/ire_slice_ports.sdc
+	@cp constraints/ire_slice_func.sdc $@
+
+$(VIEWS)/ire_slice.lef: $(BUILD)/ire_slice/$(VIEW_STAGE).odb flow/slice/abstract.tcl
+	@mkdir -p $(@D)
+	@VIEW_FROM=$< VIEW_LEF=$@ $(call pnr_command,flow/slice/abstract.tcl,$(@D)/abstract.log) > /dev/null
+
+$(VIEWS)/ire_slice_%.lib: $(BUILD)/ire_slice/$(VIEW_STAGE).odb $(VIEWS)/ire_slice.sdc flow/slice/timing_view.tcl
+	@VIEW_FROM=$< VIEW_SDC=$(VIEWS)/ire_slice.sdc VIEW_CORNER=$* VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_LIBS="$(view_libs_$*) $(call macro_libs,ire_slice)" \
+	$(call pnr_command,flow/slice/timing_view.tcl,$(@D)/timing_$*.log) > /dev/null
+	@echo "views: $(@F), slack inside the slice $$(grep -h '^worst slack' $(@D)/timing_$*.log | tr '\n' ' ')"
+
+views-ire_slice: $(VIEWS)/ire_slice.lef $(foreach corner,slow fast typical,$(VIEWS)/ire_slice_$(corner).lib)
+views-slice: views-ire_slice
+.PHONY: views-ire_slice views-slice
+
 # checks of the project's own
 check-floorplan-slice: $(BUILD)/ire_slice/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/ire_slice/place.def --floorplan-def $(BUILD)/ire_slice/floorplan.def --settings flow/slice/settings.tcl --lef $(CELL_LEFS) $(call macro_lefs,ire_slice)
