@@ -163,7 +163,7 @@ module ire_ep_lookup
   logic [CL-1:0]            mem_hit;
   ep_entry_t                mem_cached [CL];
   logic [2:0]               mem_bank   [CL];
-  logic [ROB_INDEX_W:0]     rob_count  [CL];
+  logic [CL-1:0]            rob_room;
   logic [CL-1:0]            queue_room [BANKS];
   logic [CL-1:0]            mem_push;
 
@@ -178,7 +178,7 @@ module ire_ep_lookup
       end
       mem_hit[j] = |mem_match[j];
       mem_bank[j] = ep_bank(mem_member[j].ep);
-      mem_accept[j] = mem_valid[j] && rob_count[j] != (ROB_DEPTH[ROB_INDEX_W:0])
+      mem_accept[j] = mem_valid[j] && rob_room[j]
                       && (mem_hit[j] || queue_room[mem_bank[j]][j]);
       mem_push[j] = mem_accept[j] && !mem_hit[j];
     end
@@ -542,45 +542,110 @@ module ire_ep_lookup
     end
   end
 
-  // reorder buffers, one per copy lane, retired in order
+  // Reorder buffers, one per copy lane. An entry retires as soon as its word is in, whatever its age, because copy
+  // order is free within a lane, and a read held up by a bank conflict then stalls the lane only once the whole
+  // buffer waits. The next entry to retire and the next free entry are chosen a cycle ahead, from both outcomes of
+  // this cycle's retirement and cache hit, so the late handshakes only select between them.
   member_t                rob_member [CL][ROB_DEPTH];
   ep_entry_t              rob_entry  [CL][ROB_DEPTH];
+  logic [ROB_DEPTH-1:0]   rob_used   [CL];
   logic [ROB_DEPTH-1:0]   rob_ready  [CL];
   logic [ROB_DEPTH-1:0]   rob_uncorrectable [CL];
   logic [ROB_INDEX_W-1:0] rob_head   [CL];
+  logic [CL-1:0]          rob_head_valid;
+  logic [ROB_INDEX_W-1:0] rob_turn   [CL];
+
+  logic [ROB_DEPTH-1:0]   rob_head_oh   [CL];
+  logic [ROB_DEPTH-1:0]   rob_tail_oh   [CL];
+  logic [ROB_DEPTH-1:0]   rob_returned  [CL];
+  logic [ROB_DEPTH-1:0]   rob_waiting   [CL];
+  logic [ROB_DEPTH-1:0]   rob_waiting_hit [CL];
+  logic [ROB_INDEX_W-1:0] rob_after_head [CL];
+  logic [CL-1:0]          rob_retire;
+  logic [CL-1:0]          rob_hit_taken;
+
+  // first set bit of mask at or after start, in circular order
+  function automatic logic [ROB_INDEX_W-1:0] rob_first(input logic [ROB_DEPTH-1:0] mask,
+                                                       input logic [ROB_INDEX_W-1:0] start);
+    logic [ROB_INDEX_W-1:0] index;
+    index = start;
+    for (int step = ROB_DEPTH - 1; step >= 0; step--) begin
+      if (mask[(int'(start) + step) % ROB_DEPTH]) begin
+        index = ROB_INDEX_W'((int'(start) + step) % ROB_DEPTH);
+      end
+    end
+    return index;
+  endfunction
 
   always_comb begin
     for (int j = 0; j < CL; j++) begin
-      ret_valid[j] = rob_count[j] != '0 && rob_ready[j][rob_head[j]];
+      ret_valid[j] = rob_head_valid[j];
       ret_member[j] = rob_member[j][rob_head[j]];
       ret_entry[j] = rob_entry[j][rob_head[j]];
       ret_uncorrectable[j] = rob_uncorrectable[j][rob_head[j]];
+
+      rob_head_oh[j] = ROB_DEPTH'(1) << rob_head[j];
+      rob_tail_oh[j] = ROB_DEPTH'(1) << rob_tail[j];
+      rob_returned[j] = '0;
+      for (int k = 0; k < READS; k++) begin
+        if (data_valid[k] && data_owner[k][OWNER_W-1:ROB_INDEX_W] == LANE_W'(j)) begin
+          rob_returned[j][data_owner[k][ROB_INDEX_W-1:0]] = 1'b1;
+        end
+      end
+      rob_waiting[j] = (rob_used[j] & rob_ready[j]) | rob_returned[j];
+      rob_waiting_hit[j] = rob_waiting[j] | rob_tail_oh[j];
+      rob_after_head[j] = rob_head[j] + 1'b1;
+      rob_retire[j] = ret_valid[j] && ret_ready[j];
+      rob_hit_taken[j] = mem_accept[j] && mem_hit[j];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       for (int j = 0; j < CL; j++) begin
-        rob_head[j] <= '0;
-        rob_tail[j] <= '0;
-        rob_count[j] <= '0;
+        rob_used[j] <= '0;
         rob_ready[j] <= '0;
+        rob_head[j] <= '0;
+        rob_head_valid[j] <= 1'b0;
+        rob_turn[j] <= '0;
+        rob_tail[j] <= '0;
+        rob_room[j] <= 1'b1;
       end
     end else begin
       for (int j = 0; j < CL; j++) begin
+        rob_used[j] <= (rob_used[j] | (mem_accept[j] ? rob_tail_oh[j] : '0)) & ~(rob_retire[j] ? rob_head_oh[j] : '0);
+        rob_ready[j] <= rob_ready[j] | rob_returned[j];
         if (mem_accept[j]) begin
-          rob_tail[j] <= rob_tail[j] + 1'b1;
           rob_ready[j][rob_tail[j]] <= mem_hit[j];
         end
-        if (ret_valid[j] && ret_ready[j]) begin
-          rob_head[j] <= rob_head[j] + 1'b1;
-        end
-        rob_count[j] <= rob_count[j] + (ROB_INDEX_W+1)'(mem_accept[j])
-                        - (ROB_INDEX_W+1)'(ret_valid[j] && ret_ready[j]);
-        for (int k = 0; k < READS; k++) begin
-          if (data_valid[k] && data_owner[k][OWNER_W-1:ROB_INDEX_W] == LANE_W'(j)) begin
-            rob_ready[j][data_owner[k][ROB_INDEX_W-1:0]] <= 1'b1;
+
+        // next entry to retire
+        if (rob_retire[j]) begin
+          rob_turn[j] <= rob_after_head[j];
+          if (rob_hit_taken[j]) begin
+            rob_head[j] <= rob_first(rob_waiting_hit[j] & ~rob_head_oh[j], rob_after_head[j]);
+            rob_head_valid[j] <= (rob_waiting_hit[j] & ~rob_head_oh[j]) != '0;
+          end else begin
+            rob_head[j] <= rob_first(rob_waiting[j] & ~rob_head_oh[j], rob_after_head[j]);
+            rob_head_valid[j] <= (rob_waiting[j] & ~rob_head_oh[j]) != '0;
           end
+        end else if (!rob_head_valid[j]) begin
+          if (rob_hit_taken[j]) begin
+            rob_head[j] <= rob_first(rob_waiting_hit[j], rob_turn[j]);
+            rob_head_valid[j] <= 1'b1;
+          end else begin
+            rob_head[j] <= rob_first(rob_waiting[j], rob_turn[j]);
+            rob_head_valid[j] <= rob_waiting[j] != '0;
+          end
+        end
+
+        // next free entry. An entry retired in this cycle is free for the choice a cycle later.
+        if (mem_accept[j]) begin
+          rob_tail[j] <= rob_first(~(rob_used[j] | rob_tail_oh[j]), '0);
+          rob_room[j] <= ~(rob_used[j] | rob_tail_oh[j]) != '0;
+        end else if (!rob_room[j]) begin
+          rob_tail[j] <= rob_first(~rob_used[j], '0);
+          rob_room[j] <= ~rob_used[j] != '0;
         end
       end
     end
@@ -588,7 +653,7 @@ module ire_ep_lookup
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < CL; j++) begin
-      if (rob_count[j] != (ROB_DEPTH[ROB_INDEX_W:0])) begin
+      if (rob_room[j]) begin
         rob_member[j][rob_tail[j]] <= mem_member[j];
         rob_entry[j][rob_tail[j]] <= mem_cached[j];
         rob_uncorrectable[j][rob_tail[j]] <= 1'b0;
