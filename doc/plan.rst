@@ -16,7 +16,9 @@ whose own logic and memories form a vertical spine. The target is ASAP7 at 1.475
 specification.
 
 The design package sets the copy lanes per slice, ``COPY_LANES``, to 2. The range that the architecture accepts is 1
-to 3. The figures below are given for 2 lanes, which makes 8 record lanes for the engine.
+to 3. Synthesis of the slice at 2 lanes gave 64,669 cells (commit 317ccf5) and about 70,000 (69,940 at commit d26c096),
+within 8% of the planned 65,000, so the planned size stands and 2 lanes remains the nearest setting. The figures below
+are given for 2 lanes, which makes 8 record lanes for the engine.
 
 
 Operation
@@ -33,14 +35,20 @@ loop takes two cycles, so the walker interleaves two walks on alternate cycles. 
 and each bank takes a read per cycle, so two walks in one bank still read a node per cycle. The walker stays one
 node ahead of the dealer, which therefore knows the end of a list before it deals its last members.
 
-The dealer packs members across packets and deals up to eight per cycle, one per record lane, starting where the
-previous packet ended. A slice whose ``mem_ready`` is low is skipped, so one blocked lane does not hold the others.
-The packet descriptor goes to all four slices two cycles ahead of the packet's first member, with a 4-bit tag, and each
-member carries the tag. A slice holds 16 descriptors by tag.
+The dealer keeps the walker's nodes in a queue of three and moves the head node, all 16 slots at once, into a ring
+of 64 member positions once the count init of its packet has been accepted. Members are dealt from the ring, never
+straight from a node, up to eight per cycle and one per record lane, starting where the previous deal ended. A slice
+whose ``mem_ready`` is low is skipped, so one blocked slice does not hold the others. The dealer registers the slices'
+``mem_ready`` and ``mem_tag_busy`` at its input and drives every signal toward the slices from a register. The packet
+descriptor goes to all four slices with a 4-bit tag at least three cycles ahead of the packet's first member, and each
+member carries the tag. A slice holds 16 descriptors by tag. A tag is dealt again once its last member has left the
+ring and no slice's ``mem_tag_busy`` shows it.
 
 In the slice, the source endpoint's entry is read once per packet and the member's entry once per member. Both come
 from an endpoint table of 2,048 entries held in eight banks, with SEC-DED over each entry, and from a cache of the
-eight entries most recently read. After correction the copy is pruned, dropped or built. A built copy goes past the
+eight entries most recently read. A member waits in the member station of its lane until its packet's source entry is
+present, and then takes the descriptor and source fields into an attach register, so no later stage reads the
+descriptor table. After correction the copy is pruned, dropped or built. A built copy goes past the
 copy queue into the header builder unless the builder is blocked, and the record leaves through a skid station at the
 slice's east edge. Records of slices 0 and 1 cross the spine and pass a second skid station inside slice 2 or 3
 before they reach the east port.
@@ -87,8 +95,7 @@ Resets
 ======
 
 ``rst_n`` resets the main domain and ``axi_rst_n`` the AXI domain. Both are active low and may be asserted
-asynchronously. Each domain of each level passes its reset through one ``ire_reset_sync``, which makes two
-versions of it.
+asynchronously. Each reset passes through an ``ire_reset_sync``, which makes two versions of it.
 
 .. table:: Reset versions
 
@@ -108,15 +115,20 @@ no transfer can complete at the first edge after the reset asserts, even though 
 once the synchronous version has asserted. The four flops of a synchronizer have no scan twin and stay off the chains, and in ``scan_mode`` both
 outputs are held released.
 
-The top has one synchronizer per domain. Each slice has its own on its ``rst_n`` pin, and the top drives that pin
-from its main-domain ``rst_sync_n``, not from the raw ``rst_n``. The four slices then enter and leave reset on the same
-edge, two cycles after the spine. Five synchronizers on the raw reset could resolve an asynchronous edge on different
-cycles, and an endpoint table write in flight would then land in some of the four replicas and not in the others.
+The top has one synchronizer per domain. Each slice has two on its ``rst_n`` pin, ``u_reset_west`` and
+``u_reset_east``, one beside each edge. Each gates only the handshake outputs on its own edge, so no gate flop drives
+pins on both edges. The west one also resets the feedthrough stations, and the east one the rest of the slice. The top
+drives every slice's ``rst_n`` from its main-domain ``rst_sync_n``, not from the raw ``rst_n``. All synchronizers of
+the four slices then enter and leave reset on the same edge, two cycles after the spine. Synchronizers on the raw
+reset could resolve an asynchronous edge on different cycles, and an endpoint table write in flight would then land in
+some of the four replicas and not in the others.
 
 Wherever the top gates a handshake output that comes from a slice, it applies the same gate to the signal that it
-passes into the slice in the other direction. ``req_ready`` is held low through reset and the count sweep, and the
-valid that the top passes to the slice's request station is gated alike. Otherwise the station would take a request
-that the pipe never saw accepted.
+passes into the slice in the other direction. ``req_ready`` and the valid that the top passes to the slice's request
+station are both gated by a register that is open only outside reset and the count sweep, and by the top's
+``rst_gate_n``. Otherwise the station would take a request that the pipe never saw accepted. Because the slices enter
+reset two cycles after the spine, ``rec_valid`` at the port and the ``rec_ready`` passed into the slices are gated by
+the top's ``rst_gate_n`` as well.
 
 A main reset clears all registers of the main domain, including the configuration, and is followed by a sweep of 64
 cycles that zeroes the 1,024 count words. Table contents survive it. An AXI reset clears only the AXI interface and
@@ -130,9 +142,9 @@ Pipeline and latency
 
 Cycle n in the tables below is the n-th clock cycle after the edge at which the request transfers at the west port,
 and the named unit holds the request's data in its registers during that cycle. The first record is presented at the
-east port in cycle 13 (slices 2 and 3) or cycle 14 (slices 0 and 1) and transfers at the edge that ends that cycle
-when ``rec_ready`` is 1. The latency figure is the number of ``clk`` edges from the request's transfer to its first
-record's transfer, without contention and with ``rec_ready`` held at 1.
+east port in the cycle given in the latency table and transfers at the edge that ends that cycle when ``rec_ready`` is
+1. The latency figure is the number of ``clk`` edges from the request's transfer to its first record's transfer,
+without contention and with ``rec_ready`` held at 1.
 
 .. table:: Top pipeline
 
@@ -141,11 +153,14 @@ record's transfer, without contention and with ``rec_ready`` held at 1.
    =====  ===========================  ====================================================================================
    1      request station, slice 0/1   skid station at the slice's west edge, ready registered back to the port
    2      ``ire_req_queue``            one queue per pipe, deep enough for the ready round trip
-   3      ``ire_admit``                round robin over the four pipes, head address into its SRAM
-   4      ``ire_heads``,               head data, count init queued, descriptor sent to the slices, first node address into
-          ``ire_walker``               its bank
-   5      ``ire_walker``               node data registered, next node address into its bank
-   6      ``ire_dealer``               members packed across packets, up to eight dealt
+   3      ``ire_admit``                admission register, round robin over the four pipes, head address into its SRAM
+   4      ``ire_heads``,               head data, walk started, count init queued, first node address into its bank,
+          ``ire_walker``               descriptor into the dealer's output register
+   5      ``ire_walker``,              node data into the dealer's node queue, descriptor at the slices' ports, count init
+          ``ire_dealer``               accepted by the reference counts
+   6      ``ire_dealer``               head of the node queue moved into the member ring, all 16 slots at once
+   7      ``ire_dealer``               members dealt from the ring, up to eight
+   8      ``ire_dealer``               output register, members at the slices' ports
    =====  ===========================  ====================================================================================
 
 .. table:: Slice pipeline
@@ -153,33 +168,51 @@ record's transfer, without contention and with ``rec_ready`` held at 1.
    =====  ===========================  ====================================================================================
    cycle  unit                         work
    =====  ===========================  ====================================================================================
-   5      ``ire_slice_input``          descriptor station at the spine-side edge, source entry looked up in the cache
-   6      ``ire_ep_lookup``            source read issued on a cache miss
-   7      ``ire_slice_input``          member station, held until the source entry is present, then every field attached
-   8      ``ire_ep_lookup``            per-bank queues, up to one read per bank and four in all, or a cache hit
-   9      ``ire_ep_lookup``            endpoint data and syndrome
-   10     ``ire_secded``,              correction, pruning, drop report
-          ``ire_prune``
-   11     ``ire_copy_queue``           copy passes the queue when the header stage can take it
-   12     ``ire_header``               outer header fields and IPv4 checksum
-   13     record station               skid station at the east edge, drives the port in slices 2 and 3
-   14     feedthrough station          records of slice 0 or 1 after crossing the spine, at the west edge of slice 2 or 3
+   6      ``ire_slice_input``          descriptor input register, source entry looked up in the cache, source read issued
+                                       on a miss
+   7      ``ire_ep_lookup``            source entry read from its bank
+   8      ``ire_ep_lookup``            source word registered and corrected, its fields into the descriptor table
+   9      ``ire_slice_input``          member input register
+   10     ``ire_slice_input``          member station, left once the source entry is present
+   11     ``ire_slice_input``,         attach register with every field attached, member looked up in the cache, a miss
+          ``ire_ep_lookup``            queued for its bank
+   12     ``ire_ep_lookup``            per-bank queues, up to one read per bank and four in all
+   13     ``ire_ep_lookup``            endpoint entry read from its bank
+   14     ``ire_ep_lookup``,           read word registered, syndrome and correction, entry into the lane's reorder buffer
+          ``ire_secded``
+   15     ``ire_prune``                head of the reorder buffer, pruning, drop staged, checksum part of the length and
+                                       destination address
+   16     ``ire_copy_queue``,          copy queue output register (the copy passes the queue), header fields and IPv4
+          ``ire_header``               checksum completed
+   17     record station               skid station at the east edge, drives the port in slices 2 and 3
+   18     feedthrough station          records of slice 0 or 1 after crossing the spine, at the west edge of slice 2 or 3
    =====  ===========================  ====================================================================================
+
+A member whose entry is in the slice's cache skips the bank queue, the read and the registered word. It enters the
+reorder buffer in cycle 11 and reaches the record station in cycle 14, or the feedthrough station in cycle 15. The
+source entry is present by cycle 9 whether or not it was cached, before the member reaches the station, so the
+source's cache state does not change the latency of an uncontended request. The header has one stage. The
+configuration's part of the IPv4 checksum is summed ahead over two cycles whenever the configuration changes, and the
+part from the length and the destination address is summed during pruning and stored with the copy.
 
 .. table:: Latency against the limit
 
-   ==========================================  ======  =====  ======
-   path                                        cycles  limit  spare
-   ==========================================  ======  =====  ======
-   request to first record, slices 2 and 3     13      18     5
-   request to first record, slices 0 and 1     14      18     4
-   ==========================================  ======  =====  ======
+   ===========================================================  ======  =====  ======
+   path                                                         cycles  limit  spare
+   ===========================================================  ======  =====  ======
+   request to first record, slices 2 and 3, member cached       14      18     4
+   request to first record, slices 0 and 1, member cached       15      18     3
+   request to first record, slices 2 and 3, member not cached   17      18     1
+   request to first record, slices 0 and 1, member not cached   18      18     0
+   ===========================================================  ======  =====  ======
 
-The four spare cycles of the worse path are the margin for stations that the bus plan may add. The paths of cycles
-4 and 5 run from an SRAM output to an SRAM address (head data to the first node address, node data to the next node
-address) and are the tightest in the spine. The fake SRAM models give 218 ps from clock to data and 50 ps of setup,
-which leaves about 390 ps of the cycle for logic and wire before derating, so the head and member arrays are placed with the walker between their
-pin edges and these paths may use SLVT cells. The SRAM figures come from typical-only models and are estimates.
+The latency run of the engine testbench at commit c137877 measures 14 to 18 cycles over its 16 requests and prints
+``FIGURE latency_cycles 18``. The worst path meets the limit with no cycle to spare, so the bus plan can add no station
+to the request, descriptor, member or west record buses. The paths of cycles 4 and 5 run from an SRAM output to an SRAM
+address (head data to the first node address, node data to the next node address) and are the tightest in the spine.
+The fake SRAM models give 218 ps from clock to data and 50 ps of setup, which leaves about 390 ps of the cycle for
+logic and wire before derating, so the head and member arrays are placed with the walker between their pin edges and
+these paths may use SLVT cells. The SRAM figures come from typical-only models and are estimates.
 
 
 Throughput
@@ -190,21 +223,33 @@ It holds for lists of eight members or more, since admission takes one request p
 follows.
 
 * The walker reads a node of up to 16 members every cycle, twice what the dealer deals.
-* The dealer deals eight members per cycle and skips a slice that is not ready instead of stalling the others.
+* The dealer moves a whole node into its ring in one cycle and deals eight members per cycle from the ring. The lanes
+  of the open slices take the ring positions in order from the read position, so a slice that is not ready is skipped
+  instead of stalling the others.
+* The ready round trip is 5 cycles: the slice's ``mem_ready`` register, the dealer's input register, its rank
+  register, the deal, and the dealer's output register. Members dealt against an old ready can reach a slice up to
+  five cycles after its ready falls. A lane's station therefore holds 15 members, and ready stays up while each lane
+  holds at most 8 in its station and input register, which lets a lane attach a member every cycle until members
+  dealt after ready rises arrive.
 * Each slice must retire two copies per cycle and may need a source read as well. The lookup issues up to four bank
   reads per cycle against two copies retired, and the cache serves repeated entries (one host's burst, or a short list
   repeated by one bridge domain) without a bank read.
 * The bank is an XOR hash of the index (bits 2:0, 5:3, 8:6 and 10:9). With the plain low bits as bank, lists with
   stride 2, 4 or 8 would put every lookup into one bank and halve the slice's rate.
 * The copy queue macro has one port. A copy is written to it only when the header stage is blocked, and a stored copy
-  is read only in a cycle without a new copy, or once it has waited 64 cycles. A gap on one ``rec_ready`` lane then
-  costs no rate on the others, and copy order is free within and across lanes.
-* The reference count takes up to eight dones and four drop reports per cycle. Same-context dones of one cycle are
-  combined first, and each bank forwards its result to a following operation on the same word, so one context can
-  take an operation every cycle.
+  is read only in a cycle without a new copy, or once it has waited 64 cycles. Copy order is free within and across
+  lanes.
+* The reference counts take up to eight dones and four drop reports per cycle. Same-context dones of one cycle are
+  combined first and wait in a queue per done lane and bank group. Each bank chooses its next operation a cycle ahead
+  and forwards its result to a following operation on the same word, so one context can take an operation every
+  cycle. Releases leave each bank through a release queue of three entries.
 
 The workload run measures ``copies_per_cycle`` as records transferred at the east port divided by cycles, over a
-steady window that excludes fill and drain, with no pruned copies in the window.
+steady window that excludes fill and drain, with no pruned copies in the window. At commit c137877 it measures 8.00 in
+three of its seven phases, 7.98 and 7.99 in three, and 7.95 in the phase with ``rec_ready`` gaps on lane 5, so it does
+not yet show the required 8. A slice has one ``mem_ready`` for both of its copy lanes. In that phase slice 1's ready
+was low for 18 cycles of the window, and the dealer skipped record lane 1, whose own ``rec_ready`` was high, as well as
+lane 5. The causes of the smaller losses in the other phases have not been established.
 
 
 Floorplan
@@ -255,8 +300,8 @@ The spine holds, from south to north, the AXI slave, the register file and the t
 then at the centre line the request queues, admission, the walker, the dealer and the reference-count dispatcher. The
 head and member-list SRAMs stand next to the walker, with the walker between their pin edges, and the count banks next
 to the dispatcher. In each slice the endpoint banks face each other in pairs across shared pin channels, the input
-stations sit at the south end between the two spine interface copies, and the copy queues, header builders and record
-station sit at the east edge. The feedthrough buses cross the slice over the macros on M6.
+registers of the spine interface sit at the south end between its two pin copies, each output register of the spine
+interface stands beside its own pin, and the copy queues, header builders and record station sit at the east edge. The feedthrough buses cross the slice over the macros on M6.
 
 The slice routes on M1 to M6 and the top on M1 to M7, where M7 carries the top's vertical wires over the slices. M8
 and M9 carry power only. The slice grid has M1 and M2 rails and M5 and M6 straps, and exposes its M6 straps as pins.
@@ -285,26 +330,32 @@ The macro areas follow from the LEF sizes.
    spine                                                   21,691.24
    ===================  ==============  ==========  =====  ============
 
-The cell areas are planned values, about 11,000 um2 per slice and about 6,000 um2 in the spine, and will be replaced
-by the measured ones after the first synthesis. Utilization is the placed area of cells and macros over the core
-area, and starts at 66% in each slice for die cost.
+The slice's cell area is the synthesized one. At ``COPY_LANES`` = 2 synthesis gave 64,669 cells on the first slice
+RTL (commit 317ccf5) and 69,940 cells with 10,572 um2 on the RTL after the first placements' timing changes (commit
+d26c096), as recorded in the copy-lanes run of runs/. With every flop counted as its scan twin the d26c096 netlist
+holds 11,751 um2 of cells (placement run place_10). The spine's 6,000 um2 of cells is still a planned value, since no
+synthesis of the top is recorded in runs/ yet. Utilization is the area of cells and macros over the whole core area,
+as the sign-off placement check counts it, so macro keep-outs and channels come out of the cells' share. It starts at
+66% in each slice for die cost.
 
 .. table:: Outlines
 
-   ==============  ==========  ===========  ===========  ==============  ===========
-   region          cells       macros       outline      outline area    utilization
-   ==============  ==========  ===========  ===========  ==============  ===========
-   slice           11,000      14,348       172 x 224    38,528          65.8%
-   spine           6,000       21,691       106 x 456    48,336          57.3%
-   die                                      456 x 456    207,936         62.1%
-   ==============  ==========  ===========  ===========  ==============  ===========
+   ==============  ==========  ===========  =============  ============  ===========
+   region          cells       macros       outline        outline area  utilization
+   ==============  ==========  ===========  =============  ============  ===========
+   slice core      11,751      14,348       174.4 x 226.7  39,544        66.0%
+   spine           6,000       21,691       106.6 x 461.5  49,213        56.3%
+   die                                      461.5 x 461.5  212,948       62.0%
+   ==============  ==========  ===========  =============  ============  ===========
 
-At 66% a slice needs (11,000 + 14,348) / 0.66 = 38,406 um2. The height follows from the square die, which must equal
-two slices and the 8 um centre channel (2 x 224 + 8 = 456 um) in height, and two slices, the spine and the two port
-strips (3 + 172 + 106 + 172 + 3 = 456 um) in width. Two rows of endpoint banks (2 x 84 um) fit in the 224 um height
-with room for the copy queues and the input stations. The spine would need 92 um at 66%. It is 106 um wide because it
-also holds the repeaters and stations of the buses that run along it or cross it, and a column of head arrays
-beside a column of member banks with the walker between them.
+At 66% a slice core needs (11,751 + 14,348) / 0.66 = 39,544 um2, which the slice flow sizes at a height 1.30 times
+its width, 174.4 x 226.7 um. The slice's die adds a core margin of about 1 um on each side, which the figures here
+leave out. These outlines are derived from the d26c096 synthesis, and no placement with this sizing is recorded yet.
+The square die must equal two slices and the 8 um centre channel (2 x 226.7 + 8 = 461.5 um) in height, and two
+slices, the spine and the two port strips (3 + 174.4 + 106.6 + 174.4 + 3 = 461.5 um) in width. Two rows of endpoint
+banks (2 x 84 um) fit in the 226.7 um height with room for the copy queues and the input stations. The spine would
+need 91 um at 66%. It is 106.6 um wide because it also holds the repeaters and stations of the buses that run along
+it or cross it, and a column of head arrays beside a column of member banks with the walker between them.
 
 The only channel is the 8 um one at the centre line, between the north and south slices. The slices abut the spine,
 which is the top's own placement area.
@@ -318,23 +369,23 @@ top). The count below allows one pin on every second track, which leaves a free 
 
 .. table:: Pin sites per edge
 
-   ===================  ======  ===============  ===========  ======  ===========
-   edge                 length  layers           pin sites    pins    share
-   ===================  ======  ===============  ===========  ======  ===========
-   slice west           224 um  M4, M6           4,083        1,589   39%
-   slice east           224 um  M4, M6           4,083        2,617   64%
-   slice south          172 um  M5               1,791        21      1%
-   die west             456 um  M4, M6           8,312        392     5%
-   die east             456 um  M4, M6           8,312        4,262   51%
-   die south (spine)    106 um  M5, M7           1,932        199     10%
-   ===================  ======  ===============  ===========  ======  ===========
+   ===================  ===========  ===============  ===========  ======  ===========
+   edge                 length (um)  layers           pin sites    pins    share
+   ===================  ===========  ===============  ===========  ======  ===========
+   slice west           226.7        M4, M6           4,132        1,589   38%
+   slice east           226.7        M4, M6           4,132        2,617   63%
+   slice south          174.4        M5               1,816        21      1%
+   die west             461.5        M4, M6           8,411        392     5%
+   die east             461.5        M4, M6           8,411        4,262   51%
+   die south (spine)    106.6        M5, M7           1,943        199     10%
+   ===================  ===========  ===============  ===========  ======  ===========
 
-A 224 um edge has 4,666 tracks on M4 and 3,500 on M6. The east slice edge, the fullest, keeps a third of its pin
+A 226.7 um edge has 4,723 tracks on M4 and 3,542 on M6. The east slice edge, the fullest, keeps a third of its pin
 sites free.
 
 The centre channel's east half carries 120 done and 30 release signals and the 42 south pins of slices 2 and 3. Its
 8 um give 166 tracks on M4 and 125 on M6 (M2 is left to the station cells), and the 192 signals take 66% of them.
-The record bus of one row crosses the spine on 1,028 of the 3,500 M6 tracks of the row (29%).
+The record bus of one row crosses the spine on 1,028 of the 3,542 M6 tracks of the row (29%).
 
 IR drop
 -------
@@ -400,22 +451,27 @@ flop. The RTL ties the scan outputs to 0 and leaves the scan inputs unread.
 Long buses
 ==========
 
-.. table:: Planned stations of the long buses
+.. table:: Stations of the long buses
 
    ===========================  =============================================================  ==============================
    bus                          path                                                           stations
    ===========================  =============================================================  ==============================
    requests                     west port, west edge of slice 0 or 1, across the slice on M6,  1 in the slice (cycle 1), then
                                 spine at the centre line                                       the spine's queue (cycle 2)
-   packets and members          dealer and head SRAM at the spine centre, spine-side edge of   1 in the slice (cycles 5 and
-                                each slice near its south end                                  7)
+   packets and members          dealer at the spine centre, spine-side edge of each slice      the dealer's output register
+                                near its south end                                             (cycles 5 and 8), the slice's
+                                                                                               input register (6 and 9)
+   slice ready and tag busy     spine-side edge of each slice, dealer                          the slice's register of the
+                                                                                               live pin copy, the dealer's
+                                                                                               input register
    west records                 east edge of slice 0 or 1, across the spine on M6, west edge   1 in the east slice
-                                of slice 2 or 3, across that slice on M6, east port            (cycle 14)
+                                of slice 2 or 3, across that slice on M6, east port            (cycle 18)
    done returns and releases    east port, centre channel, count banks in the spine            1 at the channel mouth each
                                                                                                way
-   table bus                    table sequencer at the spine's south end, each slice's         2 in the spine, each way
-                                spine-side edge
-   drop reports                 each slice's spine-side edge, count banks                      1 in the spine
+   table bus                    table sequencer at the spine's south end, each slice's         2 in the spine each way, then
+                                spine-side edge                                                the slice's input register
+   drop reports                 each slice's spine-side edge, count banks                      the slice's register of the
+                                                                                               live pin copy, 1 in the spine
    ===========================  =============================================================  ==============================
 
 The bus plan gives each bus its repeaters, layers, measured slack and cycle count, and must agree with the RTL and the
