@@ -70,8 +70,9 @@ once on ``rel_*``.
 
 Sustained throughput is 8 records per cycle for lists of 8 to 64 members with ``rec_ready`` at 1, including traffic
 of one bridge domain and one source, strided endpoint indices (strides 2, 4 and 8) and short ``rec_ready`` gaps on
-one lane. The first record of a request on an idle engine transfers no later than 13 edges after the request's
-transfer when it comes from slice 2 or 3, and 14 when it comes from slice 0 or 1. The specification's limit is 18.
+one lane. The first record of a request on an idle engine, with ``rec_ready`` at 1, transfers no later than 17 edges
+after the request's transfer when it comes from slice 2 or 3, and 18 when it comes from slice 0 or 1. When the
+member's endpoint entry is in that slice's cache, the figures are 14 and 15. The specification's limit is 18.
 
 
 Data formats
@@ -266,8 +267,10 @@ increases by one for that operation. Each done counts as its own operation, also
 its context. An admission that finds a nonzero count overwrites it, sets ``init_nonzero`` and increases
 ``INIT_ERR_COUNT``.
 
-Releases leave on ``rel_*`` in any order. When ``rel_ready`` is held low, releases wait in a queue, and once it is
-full the engine stops accepting dones (``done_ready`` low) and drop reports, and then new members. No release is lost.
+Releases leave on ``rel_*`` in any order. On an idle engine with ``rel_ready`` at 1, a release is offered in the
+seventh cycle after the transfer of the done that brings its count to 0, and transfers at the edge that ends that
+cycle. When ``rel_ready`` is held low, releases wait in a queue, and once it is full the engine stops accepting dones
+(``done_ready`` low) and drop reports, and then new members. No release is lost.
 ``rel_ready`` must not wait for any other port of the engine, or the engine and the traffic manager can deadlock.
 
 Statistics
@@ -378,7 +381,9 @@ until it is changed.
    =========  ===========================  ===========================================================
 
 An endpoint write encodes the check bits, XORs TBL_FLIP into them and stores the word in all four slices. A table access
-takes its SRAM bank for one cycle ahead of traffic, and traffic waits a cycle.
+takes its SRAM bank for one cycle ahead of traffic, and traffic waits a cycle. A write keeps ``table_busy`` at 1 for 6
+``clk`` cycles from the cycle after the main domain takes the TBL_CTRL write. The entry is in its SRAM (for an
+endpoint, in every slice) before ``table_busy`` falls.
 
 
 Slice ports
@@ -417,8 +422,10 @@ Slice ports
 
 A feedthrough passes each word unchanged through one skid station, so a word that enters on lane j leaves on lane j
 one cycle later at the earliest. The top connects the west slices' ``rec_*`` to the east slices' ``ftin_*`` of the
-same row, and the ``ftout_*`` of slices 2 and 3 to record lanes of slices 0 and 1. Both copies of each spine
-interface output are driven with the same value. The inputs of the copy that ``pos_east`` does not select are ignored.
+same row, and the ``ftout_*`` of slices 2 and 3 to record lanes of slices 0 and 1. Each output of the spine interface
+comes from a register of its own pin copy. Both copies carry the same value, except for the drop report, which only
+the selected copy shows. The other copy's ``drop_valid`` stays 0, and its ``drop_ctx`` and ``drop_count`` have no
+meaning. The inputs of the copy that ``pos_east`` does not select are ignored.
 
 .. table:: Spine interface (prefix ``w_`` or ``e_``, direction seen by the slice)
 
@@ -431,15 +438,15 @@ interface output are driven with the same value. The inputs of the copy that ``p
    mem_valid     in   CL       member for copy lane j
    mem_ep        in   CL x 11  member endpoint index
    mem_tag       in   CL x 4   tag of the member's packet
-   mem_ready     out  1        registered; the spine deals to the slice in cycle c only if mem_ready is 1 in cycle c
+   mem_ready     out  1        registered. A member is on mem_valid in cycle c only if mem_ready was 1 in cycle c - 3
    mem_tag_busy  out  16       registered; bit t is 1 while the slice holds a member of tag t not yet attached, or
                                descriptor t without its source entry
    drop_valid    out  1        drop report
    drop_ready    in   1
    drop_ctx      out  13       context
    drop_count    out  8        copies dropped, at least 1
-   drop_stat     out  8        events of this cycle, 2 bits each: 1:0 pruned, 3:2 invalid endpoint, 5:4 corrected
-                               reads, 7:6 uncorrectable reads
+   drop_stat     out  8        event counts, 2 bits each: 1:0 pruned, 3:2 invalid endpoint, 5:4 corrected reads, 7:6
+                               uncorrectable reads. At most 3 per field and cycle, the rest follow in later cycles
    tbl_valid     in   1        one table bus command
    tbl_write     in   1        1 write, 0 read
    tbl_cfg       in   1        configuration write, tbl_addr[0] selects the word
@@ -451,7 +458,7 @@ interface output are driven with the same value. The inputs of the copy that ``p
    tbl_rdata     out  32       words 0 to 3 of the stored 128 bits, in that order
    ============  ===  =======  ==========================================================================================
 
-A descriptor reaches the slice at least two cycles before the first member with its tag. The slice holds a member at
+A descriptor reaches the slice at least three cycles before the first member with its tag. The slice holds a member at
 its station until the packet's source entry is in its descriptor table, and then attaches all fields that later
 stages need. The spine deals a tag again only when no slice's ``mem_tag_busy`` shows it, allowing for the delay of
 that signal. A slice sends at most one drop report per cycle and merges drops of one context while they wait.
@@ -522,8 +529,8 @@ after the reset input rises. The slice's own handshake outputs (``rec_valid``, `
    axi_rst_n     Alone, clears the AXI slave, its side of the register access and the ``irq`` register. Traffic
                  continues, and configuration and tables are unchanged. An access in progress gets no response. Its main-domain
                  side, if started, completes or is dropped as a whole, and the first access after the reset is served
-                 normally. ``irq`` falls within two ``axi_clk`` edges of the assertion and shows the error bits again
-                 within three edges of the release.
+                 normally. ``irq`` falls as soon as ``axi_rst_n`` falls, without waiting for a clock edge, and shows
+                 the error bits again within three ``axi_clk`` edges of the release.
    both          Both effects. Each reset's minimum length holds on its own, and the two may end in either order.
                  Until ``main_ready`` is 1, only ID and STATUS answer with OKAY.
    ============  ======================================================================================================
