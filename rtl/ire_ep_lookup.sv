@@ -120,7 +120,10 @@ module ire_ep_lookup
   logic [BANKS-1:0] src_issue_oh;
   logic             source_queue_push;
   logic             source_queue_pop;
+  logic [BANKS-1:0] bank_wanted;
 
+  // A new source miss gives way to member reads waiting for its bank and is read from the queue next cycle, where
+  // it goes first. The members' records are due at once, while the source has the descriptor's lead.
   always_comb begin
     src_miss = src_valid && !(|src_match);
     src_from_queue = source_queue_count != '0;
@@ -129,7 +132,7 @@ module ire_ep_lookup
     src_read_tag = src_from_queue ? source_queue_tag[source_queue_head] : src_tag;
     src_bank_oh = '0;
     src_bank_oh[ep_bank(src_read_ep)] = 1'b1;
-    src_issue = src_candidate && !(|(src_bank_oh & tbl_bank_oh));
+    src_issue = src_candidate && !(|(src_bank_oh & tbl_bank_oh)) && (src_from_queue || !(|(src_bank_oh & bank_wanted)));
     src_issue_oh = src_issue ? src_bank_oh : '0;
     source_queue_pop = src_from_queue && src_issue;
     source_queue_push = src_miss && (src_from_queue || !src_issue);
@@ -191,6 +194,16 @@ module ire_ep_lookup
   logic [QUEUE_PTR_W-1:0] queue_tail  [BANKS][CL];
   logic [QUEUE_PTR_W:0]   queue_count [BANKS][CL];
   logic [ROB_INDEX_W-1:0] rob_tail    [CL];
+
+  // banks with member reads waiting
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_wanted[b] = 1'b0;
+      for (int j = 0; j < CL; j++) begin
+        bank_wanted[b] = bank_wanted[b] || queue_count[b][j] != '0;
+      end
+    end
+  end
 
   // issue: table command, then source read, then up to READS member reads
   logic [LANE_W-1:0]      queue_turn  [BANKS];
