@@ -5,27 +5,31 @@ Beaver-IRE design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it:
 ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-10 come from that review.
 Rows DR-11 onward were found while the specification was written, by working cases through the plan and the port and
-register rules. The fixes below are part of the Beaver-IRE design and interface specifications. The test column names
-the testbench run, or the layout run recorded in runs/, that covers the case.
+register rules. Row DR-22 was found by the workload run on the built RTL. The fixes below are part of the Beaver-IRE
+design and interface specifications and describe the RTL as built. The test column names the testbench run, or the
+layout run recorded in runs/, that covers the case, and the status column gives its result on the engine testbench at
+commit c137877.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 36 7 29 14 10
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - test or run
+     - status
    * - DR-1
      - A 2-member list is followed by an 8-member list. The first packet's descriptor reaches slices 2 and 3, which get
        none of its members, and they pair the next packet's members with it. Copies leave with the wrong context, one
        context underflows and the other is never released.
      - high
      - Each member carries a 4-bit packet tag and each slice holds 16 descriptors by tag. A tag is dealt again only
-       after all members of its packet have been attached.
+       after its last member has left the dealer's ring and no slice's ``mem_tag_busy`` shows it.
      - lists: lists of 1, 2, 3 and 5 members among 8-member lists at every starting lane, an invalid head, a head
        count above the list length
+     - fixed, lists passes
    * - DR-2
      - A burst from one host (one source, 8-member lists) reads the source's bank in every slice every cycle, on top of
        a quarter of the member reads. That is 1.25 reads per cycle on one bank, and about 6.4 copies per cycle.
@@ -34,6 +38,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
        to four bank reads per cycle. A table write invalidates the cached index.
      - workload: one source, two sources in one bank, a repeated list whose paired members share a bank.
        tables_axi: a write to a cached index in traffic
+     - fix built. Phases at 8.00, 7.99 and 8.00, the workload run fails (DR-22). tables_axi passes
    * - DR-3
      - Requests of one bridge domain walk the same nodes, so two walks are never in different banks. With the bank
        taken from node bits 9:8, a table of fewer than 256 nodes puts every list in bank 0. Either way 8-member lists
@@ -41,6 +46,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - high
      - Two walks alternate cycles whatever their banks, and the bank is node bits 1:0.
      - workload: one bridge domain, and every node below 256
+     - fix built. Phases at 8.00 and 7.98, the workload run fails (DR-22)
    * - DR-4
      - The copy queue has one port. After one cycle of ``rec_ready`` low on one lane, that lane needs a read and a
        write every cycle and runs at half rate, and a dealer in lockstep holds the other seven lanes with it.
@@ -50,6 +56,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
        ready, and copy order is free.
      - workload: 1-cycle and 10-cycle ``rec_ready`` gaps on one lane, and one queue filled and drained under full
        input
+     - fix built. Gap phase at 7.95, the workload run fails (DR-22)
    * - DR-5
      - A main reset alone while dones wait at the port. The sweep zeroes the counts, the waiting dones underflow, and a
        context reused after the reset could reach zero early from stale dones.
@@ -57,6 +64,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - Packets in flight are lost, the traffic manager's done path and the pipes' context pools are reset with the
        engine, and a done for a zero count is ignored and counted.
      - reset_main: none, some and all dones waiting
+     - fixed, reset_main passes
    * - DR-6
      - An AXI reset alone during a 255-member request returns the configuration to its reset values, and all later
        headers carry source address 0.0.0.0 with a valid checksum.
@@ -64,14 +72,17 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - Configuration is held in the main domain and reset by ``rst_n`` only. The AXI reset clears only the AXI
        interface.
      - reset_axi: at each cycle of a long request and during a long ``rec_ready`` low
+     - fixed, reset_axi passes
    * - DR-7
      - Scan flops have no reset pin. With only a synchronous reset, a registered ``req_ready`` stays 1 until the edge
        after ``rst_n`` falls, and the pipe sees a transfer that the reset discards. ``done_ready``, ``rec_valid`` and
        ``rel_valid`` fail alike.
      - high
-     - Each handshake output is gated by the reset version that asserts asynchronously. In ``scan_mode`` the
-       synchronizers are held released.
+     - Each handshake output is gated by the reset version that asserts asynchronously, in the slice by the
+       synchronizer of its own edge. Records from the slices, which enter reset two cycles after the spine, are gated
+       again at the top. In ``scan_mode`` the synchronizers are held released.
      - reset_main, reset_axi: each reset asserted at ten offsets within a cycle with valid held high
+     - fixed, both runs pass
    * - DR-8
      - A head written before its node points at a zeroed node (no valid slot, next 0, last 0). The walker reads node 0
        forever, deals nothing and blocks all later packets.
@@ -79,19 +90,26 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - A walk also ends at a node without valid slots, with ``list_short`` and the count correction. A slot count above
        16 is used as 16 and flagged.
      - lists: heads pointing at a zeroed node, at a self-loop and at a slot count of 20, with live traffic
+     - fixed, lists passes
    * - DR-9
      - Member node data that feeds the dealer and the slice station in one cycle leaves 10 to 30 ps of negative slack
        on LVT cells. The head-to-node and node-to-next SRAM paths have under 400 ps for logic and wire.
      - medium
-     - Node data is registered before the dealer, one more cycle, which gives 13 and 14 cycles to the first record.
-       The head and member arrays are placed with the walker between their pin edges, and these paths may use SLVT.
-     - placement runs (runs/): slow-corner timing of the paths from the head and member SRAM outputs, in the bus plan
+     - Node data enters the dealer's node queue and reaches the slices only through the member ring and the dealer's
+       output register. With the registered slice interface this gives 14 to 18 cycles to the first record. The head
+       and member arrays are placed with the walker between their pin edges, and these paths may use SLVT.
+     - placement runs (runs/): slow-corner timing of the paths from the head and member SRAM outputs, in the bus plan.
+       latency: ``FIGURE latency_cycles`` at most 18
+     - fix built, latency passes at 18. Placed timing of the top not yet run
    * - DR-10
      - The units of the plan would synthesize to nearer 30,000 cells per slice than the 65,000 planned.
      - low
      - Cells are counted at the first synthesis and ``COPY_LANES`` is set within 1 to 3 to come nearest. If the count
-       is still far off, the planned size is corrected. No logic is added to reach a size.
+       is still far off, the planned size is corrected. No logic is added to reach a size. Synthesis gave about
+       70,000 cells a slice at ``COPY_LANES`` = 2 (64,669 at commit 317ccf5, 69,940 at d26c096), so the planned
+       65,000 stands within 8% and the setting stays 2.
      - synthesis runs (runs/): cell counts of both levels
+     - settled for the slice. The top's count is not yet recorded in runs/
    * - DR-11
      - A member read of index i is issued, a table write to i invalidates the cached line, and then the read returns
        the old entry and fills the cache with it. The stale entry serves all later copies until it is evicted, which
@@ -100,20 +118,24 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - A read that was in flight when a table write to its index arrived serves its own copy and does not fill the
        cache.
      - tables_axi: table writes in each cycle around a read of the same index
+     - fixed, tables_axi passes
    * - DR-12
      - A tag is dealt again while a member of its old packet waits behind blocked outputs and still needs its
        descriptor's source entry. The member then takes the new packet's descriptor and source fields.
      - high
      - A member is held at the slice's station until its packet's source entry has arrived, and all fields that later
-       stages need are attached there. A tag is freed only when each slice's ``mem_tag_busy`` bit for it is clear,
-       after that signal's delay.
+       stages need are attached there. A tag is freed only after its last member has left the dealer's ring and no
+       slice's ``mem_tag_busy`` bit for it is set. The ring's read position is registered once more before the
+       compare, which covers the delay of the busy register, so no further wait is needed.
      - lists with ``rec_ready`` gaps, and an assertion in the dealer that no busy tag is dealt
+     - fixed, lists passes
    * - DR-13
      - Lists of regularly spaced endpoint indices (strides 2, 4 and 8) put every lookup into one or few banks when the
        bank is index bits 2:0, and halve a slice's throughput.
      - high
      - The bank is the XOR of index bits 2:0, 5:3, 8:6 and 10:9.
      - workload: phases with strided lists
+     - fixed, strided phase of the workload at 8.00
    * - DR-14
      - A reset that asserts asynchronously into synchronous logic changes D inputs inside the setup window, and the
        other clock domain, which stays live, can only learn of it through an untimed path.
@@ -122,24 +144,28 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
        the other domain reads. The asynchronous one only gates handshake outputs.
      - reset_main, reset_axi, reset_both: at ten offsets and in each ``clk`` cycle of an ``axi_clk`` cycle. The
        sign-off crossing check.
+     - fixed, all three runs pass, crossing check not yet run
    * - DR-15
      - The top and the four slices each synchronize the raw ``rst_n``. Their first flops can resolve an asynchronous
        edge on different cycles, so one slice enters reset a cycle before another. An endpoint write on the table bus
        at that moment lands in some of the four replicas and not in the others, and traffic then depends on the slice.
      - medium
-     - The top drives each slice's ``rst_n`` from its own synchronous main reset. The four slices enter and leave
-       reset on one edge, two cycles after the spine.
+     - The top drives each slice's ``rst_n`` from its own synchronous main reset. Both synchronizers of every slice
+       (one per edge) then enter and leave reset on one edge, two cycles after the spine.
      - reset_main: a table write in each cycle around the assertion, then the entry read from each slice. Simulation
        does not show a metastable flop, so the connection is also checked by the sign-off crossing check.
+     - fixed, reset_main passes, crossing check not yet run
    * - DR-16
      - During the count sweep the top holds ``req_ready`` low, but the request station in slice 0 or 1 has left reset
        and raises its own ready. It takes the request that the pipe is still offering, and the pipe offers the same
        request again after the sweep, so the packet is replicated twice.
      - high
      - Wherever the top gates a handshake output that comes from a slice, it gates the signal that it passes into the
-       slice in the other direction alike (``req_valid`` into ``rqin_valid``, ``rec_ready`` into ``rec_ready`` and
-       ``ftout_ready``).
+       slice in the other direction alike. ``req_ready`` and ``req_valid`` into ``rqin_valid`` are gated by a register
+       open only outside reset and the sweep. ``rec_valid`` and ``rec_ready`` into ``rec_ready`` and ``ftout_ready``
+       are gated by the top's ``rst_gate_n``.
      - reset_main: requests offered through the reset and the sweep, each one's records counted exactly once
+     - fixed, reset_main passes
    * - DR-17
      - A main-domain answer that lasts one ``clk`` cycle falls between two ``axi_clk`` edges half of the time, and the
        AXI access hangs. An AXI-domain request seen on two ``clk`` edges would start the access twice, and a second
@@ -149,6 +175,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
        answered, so it lasts at least two ``clk`` cycles and is acted on once.
      - tables_axi: back-to-back reads and writes starting in either ``clk`` cycle of an ``axi_clk`` cycle.
        reset_axi, reset_main: an access pending at the assertion
+     - fixed, all three runs pass
    * - DR-18
      - ``rel_ready`` held low fills the release queue. If the count stage went on, a context reaching zero would have
        no room for its release and would leak. If the traffic manager held ``rel_ready`` until its dones were taken,
@@ -157,6 +184,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - The count stage stops taking operations while the release queue is full, so ``done_ready`` falls and no release
        is lost. The interface requires that ``rel_ready`` does not wait for any other port of the engine.
      - lists: long ``rel_ready`` gaps, every context released exactly once
+     - fixed, lists passes
    * - DR-19
      - A table read of an endpoint entry served from the cache would return the corrected entry without its check
        bits, so software could not read back an injected error.
@@ -164,6 +192,7 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - A table read takes the selected slice's bank for a cycle ahead of traffic and returns the stored 128 bits,
        uncorrected and not counted.
      - prune_ecc: flip masks written and read back from each slice
+     - fixed, prune_ecc passes
    * - DR-20
      - The ECC counters count SRAM reads, and whether a lookup reads the SRAM depends on the cache. A testbench that
        expects one count per copy fails on a faulty entry used by several copies.
@@ -171,12 +200,25 @@ the testbench run, or the layout run recorded in runs/, that covers the case.
      - The interface defines the counters as counts of SRAM reads, never caches an uncorrectable entry, and bounds the
        count between one and the number of lookups.
      - prune_ecc: single and double errors in source and member entries, counters checked against the bounds
+     - fixed, prune_ecc passes
    * - DR-21
      - The register file counts one list error per cycle with any list event. A walk that reports ``slot_over`` at one
        node and ``list_short`` at a later node is counted twice, against one count per walk.
      - low
      - The walker reports all list events of a walk in the same cycle, at the walk's end.
      - lists: a slot count of 20 in the first node of a short list, ``LIST_ERR_COUNT`` checked
+     - fixed, lists passes
+   * - DR-22
+     - In the workload phase with ``rec_ready`` gaps on record lane 5 (slice 1, copy lane 1), slice 1's ``mem_ready``
+       is low for 18 cycles of the 512-cycle window. The dealer then skips both lanes of the slice, and lane 1, whose
+       ``rec_ready`` stays high, idles for those cycles. The phase measures 7.95 copies per cycle. The phases with
+       mixed lists, two sources in one bank and nodes below 256 measure 7.98 to 7.99, with 1 to 3 idle cycles per
+       lane, for causes not yet established.
+     - medium
+     - None yet. A slice has one ``mem_ready`` for both of its copy lanes, so the skip of DR-4 acts per slice and
+       not per lane.
+     - workload: ``copies_per_cycle`` at least 8.00 in every phase
+     - open, the workload run fails at 7.95
 
 The same passes found these parts of the plan sound: the request, head, node and endpoint widths, the 62 macros,
 both outer headers at exactly 50 bytes with their IPv4 and UDP lengths, the 64-cycle sweep, 8-bit counts for lists of
@@ -184,4 +226,5 @@ up to 255 members, same-context combining and forwarding against the register fi
 counts of each slice and die edge against the M4 and M6 tracks, the centre channel's track use, the port paths
 against their budgets, the slice utilization and the die of 456 x 456 um, the latency against 18 cycles, and 8 x
 1.475 GHz = 11.8 G copies/s. The areas, pin counts, channel tracks and latency were recomputed for the design
-specification and agree.
+specification and agree. With the built RTL the die is about 461.5 um on a side and the first record takes up to 18
+cycles, both as derived in the design specification.
