@@ -16,8 +16,9 @@ Every slice port is registered at the slice edge. An input goes to a flop, and a
 the reset gate of a handshake output and the copy select of the spine interface in between. The path inside the slice
 is then a flop and a wire to its edge, and most of the cycle can go to the top's wire. The feedthrough stations are
 placed at the west edge, so their outputs (``rqout_*``, ``ftout_*``) cross the slice on M6 from that flop. The input
-station of the spine interface sits at the south end between the two copies of its pins, so that either copy is at
-most about 90 um away.
+registers of the spine interface sit at the south end between the two copies of its pins, behind the copy select, so
+that either copy is at most about 90 um away. Each output of the spine interface has a register for each pin copy,
+placed beside its pin, and a handshake output is gated by the reset synchronizer of its own edge.
 
 Port delays are referred to the clock at the slice's flops. The top's tree is balanced so that its flops next to a
 slice edge see the same edge within the clock uncertainty, and the flat timing run checks what remains.
@@ -126,25 +127,25 @@ Spine interface
 
 The live copy is ``e_*`` in slices 0 and 1 and ``w_*`` in slices 2 and 3, and in both cases the pins sit near the
 slice's south end, which faces the centre line in R0 and in MX. The distance to the spine's centre is therefore the
-same in all four placements. Inside the slice, the worst path runs from the station to the farther copy: 70 ps of
-clock to output, 15 ps of reset gate and 25 ps of wire for outputs, and 25 ps of wire, 15 ps of copy select and 25 ps
-of setup for inputs. The slice keeps 177.9 ps both ways.
+same in all four placements. An output leaves the register of its own pin copy, with 70 ps of clock to output and
+15 ps of reset gate. An input runs from the farther copy to its register, with 25 ps of wire, 15 ps of copy select
+and 25 ps of setup. The slice keeps 177.9 ps both ways.
 
-The top's side of each input is launched either by a spine register or by an SRAM output. The descriptor leaves the
-head SRAM (218 ps) and reaches the four slices after about 70 ps, which is 288 ps against 480 ps. The members leave
-the dealer's logic, which may take about 370 ps after its register before the wire. The table bus leaves its second
-station and the drop ready its station register, both well inside the budget.
-
-The tightest path at this boundary runs from ``mem_ready`` through the dealer's lane selection to ``mem_valid`` in the
-same cycle. With 177.9 ps kept at each end, the spine has 302.1 ps for two crossings of about 40 ps and the selection
-logic, so the selection must fit in about 220 ps. The bus plan reports this path from the placed top.
+On the top's side every input of the slice is launched by a register. The descriptor and the members leave the
+dealer's output registers and reach the four slices after about 70 ps of wire and fanout, which is 140 ps against 480
+ps. The table bus leaves its second station and the drop ready its station register, both well inside the budget.
+The slice's outputs end at registers in the spine (``mem_ready`` and ``mem_tag_busy`` at the dealer's input
+registers, the drop report at its station), after about 40 ps of wire and 25 ps of setup. No path at this boundary
+passes from a slice output through spine logic to a slice input in one cycle. The dealer's ready therefore makes a
+round trip of 5 cycles, which the slice's member station is sized for.
 
 Reset
 -----
 
 The slice's ``rst_n`` is driven by the top's synchronous main reset, so it is an ordinary timed input. The top needs
 70 ps of clock to output, 65 ps of wire and 30 ps of fanout, which is 165 ps against a budget of 300 ps. Inside the
-slice it reaches only the four flops of the slice's synchronizer, next to the pin.
+slice it reaches only the eight flops of the slice's two synchronizers, one beside each edge. The farther one is at
+most about 175 um from the pin, about 45 ps of wire, well inside the 357.9 ps that the slice keeps.
 
 
 Status
