@@ -466,7 +466,8 @@ that signal. A slice sends at most one drop report per cycle and merges drops of
 Configuration word 0 is {src_mac, vtep_ip} in tbl_wdata[79:0], and word 1 is {dscp, ttl, mpls_dport, vxlan_dport,
 udp_sport} in tbl_wdata[61:0]. The main reset sets the slice's copy to the same reset values as the registers.
 
-In a bank, a table command goes first, then a source read, then member reads. An endpoint read for traffic or for a
+In a bank, a table command goes first, then a source read, then member reads. A source read that misses the cache
+while member reads already wait for its bank is queued and goes first in the next cycle. An endpoint read for traffic or for a
 table read never comes from a line of the cache that a later write has made stale.
 
 
@@ -482,7 +483,8 @@ Requests that meet
    a done and a drop report of one context in one cycle     both applied, in either order, one release if the count reaches 0
    a drop report and a length correction of one context     both applied, in either order
    two copies in one slice for one endpoint bank            both served, order free
-   a source read and a member read in one bank              source read first, member read a cycle later
+   a source read and a member read in one bank              both served, the source read first unless it is new and the
+                                                            member read was already waiting
    a table write to an entry that traffic is reading        a copy uses the old or the new entry. Every request whose transfer
                                                             at the west port comes after the access completes uses the new one.
                                                             A read in flight never places the old entry in the cache.
