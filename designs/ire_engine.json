@@ -78,7 +78,9 @@
       "+test=tables_axi",
       "+test=reset_main",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=lists +seed=2",
+      "+test=reset_both +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-export THREADS=${THREADS:-8}
+export THREADS=6
 mkdir -p build/ci
 passed=0
 failed=0
