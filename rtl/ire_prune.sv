@@ -252,38 +252,38 @@ module ire_prune
   end
 
   // pin copies
-  logic [1:0]        copy_slot  [2];
-  logic [WORD_W-1:0] copy_word  [2];
-  logic [1:0]        step_slot  [2];
-  logic [1:0]        next_valid [2];
-  logic [WORD_W-1:0] next_word  [2][2];
-  logic [1:0]        next_slot  [2][2];
+  logic [1:0]        copy_slot [2];
+  logic [WORD_W-1:0] copy_word [2];
+  logic [1:0]        step_slot [2];
+  logic [1:0]        copy_load;
+  logic [1:0]        copy_dead;
 
+  // the next report is chosen from registers alone, so a pin's ready only opens its own copy's load enable
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       step_slot[x] = drop_valid[x] ? copy_slot[x] + 2'd1 : copy_slot[x];
+      copy_load[x] = !drop_valid[x] || drop_ready[x];
+      copy_dead[x] = !rst_sync_n || (live_west != (x == 0));
+    end
+  end
 
-      // index 1 is taken on ready, index 0 otherwise
-      next_valid[x][1] = slot_valid[step_slot[x]];
-      next_word[x][1] = slot_word[step_slot[x]];
-      next_slot[x][1] = step_slot[x];
-      next_valid[x][0] = drop_valid[x] || slot_valid[copy_slot[x]];
-      next_word[x][0] = drop_valid[x] ? copy_word[x] : slot_word[copy_slot[x]];
-      next_slot[x][0] = copy_slot[x];
-
-      if (!rst_sync_n || (live_west != (x == 0))) begin
-        next_valid[x] = '0;
-        next_slot[x][0] = '0;
-        next_slot[x][1] = '0;
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      if (copy_dead[x]) begin
+        drop_valid[x] <= 1'b0;
+        copy_slot[x] <= '0;
+      end else if (copy_load[x]) begin
+        drop_valid[x] <= slot_valid[step_slot[x]];
+        copy_slot[x] <= step_slot[x];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
-      drop_valid[x] <= drop_ready[x] ? next_valid[x][1] : next_valid[x][0];
-      copy_word[x] <= drop_ready[x] ? next_word[x][1] : next_word[x][0];
-      copy_slot[x] <= drop_ready[x] ? next_slot[x][1] : next_slot[x][0];
+      if (copy_load[x]) begin
+        copy_word[x] <= slot_word[step_slot[x]];
+      end
     end
   end
 
