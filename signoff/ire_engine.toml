@@ -2,10 +2,10 @@ include = "signoff/ire_engine.limits.toml"
 design = "designs/ire_engine.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# the slice's views: the stand-in of the engine flow until the slice hands off its own
+# the slice's views, written from its own layout
 [vars]
-slice_lef = "build/flow_engine/slice/ire_slice.lef"
-slice_slow = "build/flow_engine/slice/ire_slice_slow.lib"
+slice_lef = "build/ire_slice/views/ire_slice.lef"
+slice_slow = "build/ire_slice/views/ire_slice_slow.lib"
 
 [files]
 synth = "build/ire_engine/synth.v"

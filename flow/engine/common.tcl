@@ -61,3 +61,39 @@ proc save_stage {name} {
     write_db $::env(RESULTS)/$name.odb
     write_def $::env(RESULTS)/$name.def
 }
+
+# where a port's net meets a slice pin: {layer y} of that pin, or nothing
+proc slice_pin_place {port} {
+    set net [$port getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne $::slice_master} continue
+        set box [$iterm getBBox]
+        set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+        set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+        return [list $layer [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    return {}
+}
+
+# a port on the west or east edge at the height of the slice pin that its net reaches, on that
+# pin's layer, so that the wire crosses the port-buffer strip straight
+proc align_ports_to_slices {patterns edge} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set aligned 0
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            set term [$block findBTerm [get_full_name $port]]
+            set place [slice_pin_place $term]
+            if {![llength $place]} continue
+            lassign $place layer y
+            set width [microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+            set x [expr {$edge eq "west" ? 0.25 : [microns [$die xMax]] - 0.25}]
+            place_pin -pin_name [$term getName] -layer $layer -location [list $x $y] -pin_size [list 0.5 $width]
+            foreach bpin [$term getBPins] { $bpin setPlacementStatus FIRM }
+            incr aligned
+        }
+    }
+    return $aligned
+}

@@ -3,36 +3,9 @@
 ENGINE := $(BUILD)/ire_engine
 ENGINE_WORK := $(BUILD)/flow_engine
 
-# the slice's views: a stand-in from its placement, stretched to the plan's outline
-# of 171.99 x 224.10 um, until the slice's own abstract gives the top a square die
-SLICE_OUTLINE := 171.99 224.10
-export SLICE_LEF ?= $(ENGINE_WORK)/slice/ire_slice.lef
-export SLICE_LIB ?= $(ENGINE_WORK)/slice/ire_slice_slow.lib
-
-# the slice's results are read as they stand and never rebuilt from here; make slice-views-engine
-# takes them again
-define slice_views
-@test -f $(BUILD)/ire_slice/place.odb || \
-	{ echo "slice views: the slice has no placement yet"; exit 1; }
-@mkdir -p $(ENGINE_WORK)/slice
-@grep -v set_driving_cell constraints/ire_slice_ports.sdc > $(ENGINE_WORK)/slice/ire_slice_ports.sdc
-@sed 's#\[file join \[file dirname \[info script\]\] ire_slice_ports.sdc\]#$(ENGINE_WORK)/slice/ire_slice_ports.sdc#' \
-	constraints/ire_slice_func.sdc > $(ENGINE_WORK)/slice/ire_slice_view.sdc
-@SLICE_PLACED=$(BUILD)/ire_slice/place.odb \
-SLICE_PLACED_LEF=$(ENGINE_WORK)/slice/ire_slice_placed.lef SLICE_LIB=$(SLICE_LIB) \
-SLICE_VIEW_SDC=$(ENGINE_WORK)/slice/ire_slice_view.sdc SLOW_LIBS="$(SLOW_LIBS)" \
-SLICE_MACRO_LIBS="$(call macro_libs,ire_slice)" PLATFORM_DIR=$(PLATFORM_DIR) \
-$(call pnr_command,flow/engine/slice_views.tcl,$(ENGINE_WORK)/slice/slice_views.log) > /dev/null
-python3 flow/engine/slice_stand_in.py $(ENGINE_WORK)/slice/ire_slice_placed.lef $(SLICE_LEF) \
-	--width $(word 1,$(SLICE_OUTLINE)) --height $(word 2,$(SLICE_OUTLINE))
-endef
-
-$(ENGINE_WORK)/slice/ire_slice.lef $(ENGINE_WORK)/slice/ire_slice_slow.lib &: flow/engine/slice_views.tcl flow/engine/slice_stand_in.py
-	$(slice_views)
-
-slice-views-engine:
-	$(slice_views)
-.PHONY: slice-views-engine
+# the slice's views: its abstract and slow timing view, written from the slice's own layout
+export SLICE_LEF ?= $(BUILD)/ire_slice/views/ire_slice.lef
+export SLICE_LIB ?= $(BUILD)/ire_slice/views/ire_slice_slow.lib
 
 $(ENGINE)/floorplan.odb: $(SLICE_LEF) $(SLICE_LIB) flow/engine/common.tcl flow/engine/settings.tcl
 

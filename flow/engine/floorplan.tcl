@@ -18,7 +18,9 @@ set spine [expr {$die - 2 * $port_strip - 2 * $slice_width}]
 puts "floorplan: slices [format %.3f $slice_width] x [format %.3f $slice_height] um, die [format %.3f $die] um square, centre channel [format %.3f $channel] um, spine [format %.3f $spine] um"
 if {$spine < $min_spine} { error "floorplan: the spine is [format %.1f $spine] um, less than $min_spine um, because the slice is too wide for its height" }
 
-initialize_floorplan -site $site_name -die_area [list 0 0 $die $die] -core_area [list 0 0 $die $die]
+# the core stops short of the west and east edges, so that no strap or via of the grid comes near the pins
+initialize_floorplan -site $site_name -die_area [list 0 0 $die $die] \
+    -core_area [list $pin_clearance 0 [expr {$die - $pin_clearance}] $die]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # slices: the north pair R0 and the south pair MX, so that every slice's south edge faces the centre channel
@@ -79,13 +81,16 @@ place_fixed [lindex $nodes 1] $node_x [expr {$north_y + $node_pitch}] R0
 place_fixed [lindex $nodes 2] $node_x [snap_down [expr {$south_top - $node_height}] $row_height] R0
 place_fixed [lindex $nodes 3] $node_x [snap_down [expr {$south_top - $node_height - $node_pitch}] $row_height] R0
 
-# taps and rows
+# taps and rows: rows run up to the sides of the slices and RAMs, so that the port-buffer strips keep
+# theirs; the end caps are taps, so short rows between macros are tapped too
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x 0 -halo_width_y $macro_halo
 
 source $flow_dir/grid.tcl
 
-# pins by edge: requests west, records, done returns and releases east, the rest south under the spine
+# pins by edge: requests west, records, done returns and releases east, the rest south under the spine;
+# ports that meet a slice pin take its height
+puts "floorplan: [align_ports_to_slices {req_*} west] west and [align_ports_to_slices {rec_*} east] east ports aligned to slice pins"
 set south_edge [format "bottom:%.2f-%.2f" [expr {$spine_left + 2}] [expr {$spine_right - 2}]]
 set mouth [format "right:%.2f-%.2f" [expr {$centre - $mouth_span / 2}] [expr {$centre + $mouth_span / 2}]]
 set_io_pin_constraint -region left:* -pin_names [get_ports req_*]

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # spine RAMs: their M4 supply bars meet the M5 straps that cross them
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells [list $head_master $node_master $count_master] \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list 0 $macro_halo 0 $macro_halo]
 add_pdn_connect -grid rams -layers {M4 M5}
 
 # slices: their M6 supply pins meet the M7 straps that cross them

@@ -13,6 +13,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source $flow_dir/scan_stitch.tcl
 
+# synthesis leaves one tie cell for every constant, and the slices' unused inputs number thousands
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
 # ports get their buffers in the edge strips, long and heavy nets get repeaters
 estimate_parasitics -placement
 buffer_ports

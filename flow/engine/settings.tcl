@@ -6,6 +6,7 @@ set row_height 0.27
 set site_width 0.054
 set max_channel 8.0
 set port_strip 3.0
+set pin_clearance 1.08
 set min_spine 100.0
 set spine_margin 4.0
 set macro_halo 2.0
