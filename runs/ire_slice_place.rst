@@ -243,3 +243,23 @@ Not checked
 -----------
 
 Clock tree, hold repair and routing were not run on place_14, and its static drop was not analysed.
+
+Drop-report pin copies
+----------------------
+
+Commit 84f9b36 loads each pin copy of the drop report when it is empty or when its own pin's ready is high, and
+chooses the next word, slot and valid from registers alone, so that ``drop_ready`` reaches the copy registers through
+the load enable only. With the place_14 flow on that commit (place_15, ``make place-ire_slice`` with 6 threads) the
+slice meets the placement target with no failing endpoint:
+
+.. table:: Before and after the drop-report change
+
+   =====================  ========  ============  ===========  =======
+   run                    RTL       WNS ps        TNS ps       hold ps
+   =====================  ========  ============  ===========  =======
+   place_14               d1558d9   -39.2         -767.7       26.9
+   place_15 (adopted)     84f9b36   +9.4          0            27.0
+   =====================  ========  ============  ===========  =======
+
+The worst path of place_15 runs from ``w_drop_ready`` through the load enable to ``copy_slot[0]``. Hold is still with
+ideal clocks, and the clock tree, routing and IR drop were not run.

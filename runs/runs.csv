@@ -20,3 +20,4 @@ route_trial,ire_slice,route (trial),d26c096,168.9 x 219.2,,,,0,,0,27461,global a
 place_12,ire_slice,place,d26c096,168.9 x 219.2,-113.0,-60387.4,5.3,0,33.4,not routed,27526,place_10 with the 250 flops that serve both spine pin copies moved midway after the first placement (dropped)
 place_13,ire_slice,place,d1558d9,177.8 x 230.9,-82.3,-12556.9,9.5,0,22.1,not routed,27941,place_10 flow with the core sized so that cells and macros fill 66% of it; RTL with registered spine inputs and a register for each pin copy
 place_14,ire_slice,place,d1558d9,177.8 x 230.9,-39.2,-767.7,26.9,0,22.6,not routed,28088,adopted (flow 2ea50b9): place_13 with the registers of the spine output pins placed beside their pins; floorplan check PASS; early sign-off PARTIAL; placed netlist equivalent to the RTL
+place_15,ire_slice,place,84f9b36,177.8 x 230.9,9.4,0.0,27.0,0,,not routed,28148,adopted: place_14 flow on the RTL whose drop-report pin copies load on their own pin's ready; 72319 cells; no failing endpoint
