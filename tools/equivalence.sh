@@ -12,6 +12,7 @@ libs=()
 for lib in $EQ_LIBS; do libs+=(--lib "$lib"); done
 removed=()
 for port in ${EQ_REMOVE_PORTS:-}; do removed+=(--remove-port "$port"); done
+for box in ${EQ_BLACKBOXES:-}; do removed+=(--blackbox "$box"); done
 (cd "$EQ_ROOT" && gatesyn ref --top "$top" "${libs[@]}" "${removed[@]}" --threads "$EQ_THREADS" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQ_FILES) > ref.log 2>&1
 
@@ -34,7 +35,13 @@ if grep -q '^x ' in/ref.findings; then golden_x=dont_care; fi
     echo "coarse_cells: true"
     echo "clock: [${EQ_CLOCKS// /, }]"
     echo "constants: {${EQ_CONSTANTS}}"
-    echo "hints: ['in/stages']"
+    if [ -n "${EQ_RESET:-}" ]; then
+        echo "reset: {${EQ_RESET}}"
+        echo "reset_cycles: ${EQ_RESET_CYCLES:-4}"
+    fi
+    if [ -d in/stages ]; then echo "hints: ['in/stages']"; fi
+    # several clocks: the two domains are related, so the clock-gating rule is left off
+    if [ "${EQ_CLOCKS// /}" != "$EQ_CLOCKS" ]; then echo "control_rule: off"; fi
     echo "threads: $EQ_THREADS"
     echo "budget_wall_s: $EQ_WALL"
     echo "report_json: 'report.json'"
