@@ -7,7 +7,14 @@ export THREADS=6
 mkdir -p build/ci
 passed=0
 failed=0
+open=0
 failures=()
+
+# a step whose name signoff/pending lists is an open item: its failure is printed and counted apart,
+# and it must still fail, or the row is stale
+listed() {
+  grep -q "^$1 " signoff/pending 2>/dev/null
+}
 
 step() {
   local name=$1
@@ -16,8 +23,17 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name: pass ($((SECONDS - start)) s)"
+    if listed "$name"; then
+      failed=$((failed + 1))
+      failures+=("$name(listed but passing)")
+      echo "--- $name: FAIL, passes but signoff/pending lists it ($((SECONDS - start)) s)"
+    else
+      passed=$((passed + 1))
+      echo "--- $name: pass ($((SECONDS - start)) s)"
+    fi
+  elif listed "$name"; then
+    open=$((open + 1))
+    echo "--- $name: open, listed in signoff/pending ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -63,5 +79,6 @@ echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
+echo "open items: $open"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -46,3 +46,13 @@ early-engine: $(ENGINE)/place.odb
 $(ENGINE)/synth.v: synth_command = $(SYNTH) tools/synth_engine.tcl
 $(ENGINE)/synth.v: export SYNTH_EXTRA_LIBS = $(SLICE_LIB)
 $(ENGINE)/synth.v: tools/synth_engine.tcl $(SLICE_LIB)
+
+# equivalence of the placed top with its RTL, the slices as black boxes compared at their pins
+eqcheck-ire_engine: $(ENGINE)/place.odb
+	@work=$$(realpath $(BUILD))/ire_engine/eqcheck; \
+	rm -rf $$work && mkdir -p $$work/in && \
+	NETLIST_FROM=$(ENGINE)/place.odb NETLIST_OUT=$$work/in/net.v \
+	$(call pnr_command,flow/slice/netlist.tcl,$$work/netlist.log) > /dev/null && \
+	$(call equiv_env,ire_engine) EQ_LIBS="$(SLOW_LIBS) $(call macro_libs,ire_engine) $$(realpath $(SLICE_LIB))" \
+	EQ_BLACKBOXES=ire_slice EQ_CLOCKS="clk axi_clk" EQ_RESET="rst_n: 0, axi_rst_n: 0" EQ_WORK=$$work $(equiv_command)
+.PHONY: eqcheck-ire_engine
