@@ -21,3 +21,8 @@ place_12,ire_slice,place,d26c096,168.9 x 219.2,-113.0,-60387.4,5.3,0,33.4,not ro
 place_13,ire_slice,place,d1558d9,177.8 x 230.9,-82.3,-12556.9,9.5,0,22.1,not routed,27941,place_10 flow with the core sized so that cells and macros fill 66% of it; RTL with registered spine inputs and a register for each pin copy
 place_14,ire_slice,place,d1558d9,177.8 x 230.9,-39.2,-767.7,26.9,0,22.6,not routed,28088,adopted (flow 2ea50b9): place_13 with the registers of the spine output pins placed beside their pins; floorplan check PASS; early sign-off PARTIAL; placed netlist equivalent to the RTL
 place_15,ire_slice,place,84f9b36,177.8 x 230.9,9.4,0.0,27.0,0,,not routed,28148,adopted: place_14 flow on the RTL whose drop-report pin copies load on their own pin's ready; 72319 cells; no failing endpoint
+engine_place_01,ire_engine,place,52e2184,470.1 x 470.1,-152.6,-7830.1,25.5,13,,not routed,197775,"floorplan with one head and two node banks north of the centre count banks and one head and two node banks south; placer seed 1"
+engine_place_02,ire_engine,place,52e2184,470.1 x 470.1,-43.3,-2325.6,25.4,73,,not routed,197784,"engine_place_01 floorplan, placer seed 2"
+engine_place_03,ire_engine,place,52e2184,470.1 x 470.1,-120.5,-12344.6,24.9,706,,not routed,197957,"heads and node banks as one block at the centre, count banks split between the north and south ends; seed 1 (dropped)"
+engine_place_04,ire_engine,place,52e2184,470.1 x 470.1,-51.6,-1022.4,24.3,22,,not routed,197747,"heads and node banks as one block at the south end, count banks at the north end; seed 1"
+engine_place_05,ire_engine,place,52e2184,470.1 x 470.1,-28.2,-367.8,24.0,113,,not routed,197681,"adopted: engine_place_04 floorplan, placer seed 2"

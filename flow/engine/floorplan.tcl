@@ -46,40 +46,36 @@ set head_x [snap [expr {$spine_left + $spine_margin}] $site_width]
 set node_x [snap_down [expr {$spine_right - $spine_margin - $node_width}] $site_width]
 set spine_east [expr {$node_x + $node_width}]
 
-# count banks at the centre line: two pairs of columns of four, each pair facing across the
-# channel that holds its part of the dispatcher
+# count banks at the north end: two pairs of columns of four, each pair facing across the channel
+# that holds its part of the dispatcher
 set counts [find_macros $count_master]
 set per_column [expr {[llength $counts] / 4}]
 set band_height [expr {$per_column * ($count_height + $row_height)}]
-set band_bottom [snap_down [expr {$centre - $band_height / 2}] $row_height]
+set band_bottom [expr {$die - $spine_margin - $band_height}]
 set pair_channel [expr {($spine_east - $head_x - 4 * $count_width) / 2}]
 set column_x [list $head_x [expr {$head_x + $count_width + $pair_channel}] \
     [expr {$head_x + 2 * $count_width + $pair_channel}] [expr {$spine_east - $count_width}]]
-set band_top $band_bottom
 foreach bank $counts index [lsearch -all $counts *] {
     set column [expr {$index / $per_column}]
-    set y [snap_down [expr {$band_bottom + ($index % $per_column) * ($count_height + $row_height)}] $row_height]
+    set y [snap [expr {$band_bottom + ($index % $per_column) * ($count_height + $row_height)}] $row_height]
     set x [snap_down [lindex $column_x $column] $site_width]
     place_fixed $bank $x $y [lindex {MY R0 MY R0} $column]
-    set band_top [expr {max($band_top, $y + $count_height)}]
 }
-puts "floorplan: count banks from [format %.2f $band_bottom] to [format %.2f $band_top] um, pair channels [format %.1f $pair_channel] um"
 
-# heads and node banks: one head and two node banks north of the band, the same south of it
-set north_y [snap [expr {$band_top + $row_height}] $row_height]
-set south_top [snap_down [expr {$band_bottom - $row_height}] $row_height]
+# heads and node banks as one block under the count banks, the heads in one column and the node banks
+# in the other. Every head feeds every node bank's address, so no head may sit apart from the others.
 set node_pitch [snap [expr {$node_height + $row_height}] $row_height]
-if {$north_y + max($head_height, 2 * $node_pitch) > $die || $south_top - max($head_height, 2 * $node_pitch) < 0} {
-    error "floorplan: heads and node banks do not fit above and below the count banks"
+set head_pitch [snap [expr {$head_height + $row_height}] $row_height]
+set block_bottom [snap $spine_margin $row_height]
+set block_top [expr {$block_bottom + max(2 * $head_pitch, 4 * $node_pitch)}]
+if {$block_top + $row_height > $band_bottom} { error "floorplan: heads and node banks reach into the count banks" }
+foreach head [lreverse [find_macros $head_master]] index {0 1} {
+    place_fixed $head $head_x [expr {$block_bottom + $index * $head_pitch}] MY
 }
-set heads [find_macros $head_master]
-set nodes [find_macros $node_master]
-place_fixed [lindex $heads 0] $head_x $north_y MY
-place_fixed [lindex $heads 1] $head_x [snap_down [expr {$south_top - $head_height}] $row_height] MY
-place_fixed [lindex $nodes 0] $node_x $north_y R0
-place_fixed [lindex $nodes 1] $node_x [expr {$north_y + $node_pitch}] R0
-place_fixed [lindex $nodes 2] $node_x [snap_down [expr {$south_top - $node_height}] $row_height] R0
-place_fixed [lindex $nodes 3] $node_x [snap_down [expr {$south_top - $node_height - $node_pitch}] $row_height] R0
+foreach node [lreverse [find_macros $node_master]] index {0 1 2 3} {
+    place_fixed $node $node_x [expr {$block_bottom + $index * $node_pitch}] R0
+}
+puts "floorplan: heads and node banks from [format %.2f $block_bottom] to [format %.2f $block_top] um, count banks from [format %.2f $band_bottom] um"
 
 # taps and rows: rows run up to the sides of the slices and RAMs, so that the port-buffer strips keep
 # theirs; the end caps are taps, so short rows between macros are tapped too

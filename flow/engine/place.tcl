@@ -10,7 +10,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # first placement, then the scan chains by place
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -random_seed $place_seed
 source $flow_dir/scan_stitch.tcl
 
 # synthesis leaves one tie cell for every constant, and the slices' unused inputs number thousands

@@ -32,3 +32,4 @@ set scan_exclude {*gate_stages* *sync_stages*}
 # placement
 set place_density 0.60
 set tap_distance 25
+set place_seed 2
