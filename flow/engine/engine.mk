@@ -43,8 +43,8 @@ early-engine: $(ENGINE)/place.odb
 .PHONY: early-engine
 
 # synthesis of the top: the slice is a black box timed by its view
-$(ENGINE)/synth.v: synth_command = $(SYNTH) tools/synth_engine.tcl
-$(ENGINE)/synth.v: export SYNTH_EXTRA_LIBS = $(SLICE_LIB)
+$(ENGINE)/synth.v: private synth_command = $(SYNTH) tools/synth_engine.tcl
+$(ENGINE)/synth.v: private export SYNTH_EXTRA_LIBS = $(SLICE_LIB)
 $(ENGINE)/synth.v: tools/synth_engine.tcl $(SLICE_LIB)
 
 # equivalence of the placed top with its RTL, the slices as black boxes compared at their pins
