@@ -14,6 +14,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# the spine's RAMs have only a typical view, so they take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeregfile_64x64}]
 
 # mode
 # scan is off in the functional mode
@@ -51,11 +54,13 @@ set_input_delay {*}$axi_clock -min 0 $axi_inputs
 set_output_delay {*}$axi_clock -max 610 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
-# scan
-# the chains shift only in the shift mode, where scan_in and scan_out have their budgets,
-# and carry no functional data here
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# scan, south edge
+# the tester holds the chains still in this mode, so their ports get no budget of their own and the
+# slices' scan pins keep all of the cycle
+set_input_delay {*}$main_clock -max 0 [get_ports scan_in*]
+set_input_delay {*}$main_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$main_clock -max 0 [get_ports scan_out*]
+set_output_delay {*}$main_clock -min 0 [get_ports scan_out*]
 
 # resets
 # rst_n and axi_rst_n are asynchronous and reach only the reset synchronizers, in the top and at each

@@ -97,3 +97,14 @@ Not checked
 Placement varies much with the seed (-152.6 ps and -43.3 ps for the old floorplan), so the figures are
 two seeds each and not a spread. The runs were not taken through the clock tree or routing, and neither
 the floorplan check nor early sign-off was run on them.
+
+Constraints of early sign-off
+-----------------------------
+
+Early sign-off of engine_place_05 failed its sdc, constrained and exceptions checks: the spine RAMs, which have only
+a typical view, were derated 5% instead of 10%, the scan ports had no delay in the functional mode, and the two
+false paths that stood in for those delays matched no path. With the RAMs derated 10% and the scan ports given a
+delay of 0 ps in the functional mode (the tester holds the chains still), the same flow placed the top at -169.0 ps
+and -8,683 ps (engine_place_06). The worst paths moved to ``rel_ready`` into the release station, the register
+file's counters and the dealer. The top's placed slack is therefore open, and the seed study of engine_place_04 and
+engine_place_05 has to be repeated on the final constraints.

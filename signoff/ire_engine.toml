@@ -6,6 +6,8 @@ related_clocks = [["clk", "axi_clk"]]
 [vars]
 slice_lef = "build/ire_slice/views/ire_slice.lef"
 slice_slow = "build/ire_slice/views/ire_slice_slow.lib"
+slice_fast = "build/ire_slice/views/ire_slice_fast.lib"
+slice_typical = "build/ire_slice/views/ire_slice_typical.lib"
 
 [files]
 synth = "build/ire_engine/synth.v"
@@ -45,7 +47,7 @@ model = ["models/fakeram7_64x256.sv"]
 name = "ire_slice"
 lef = "$slice_lef"
 gds = "build/ire_slice/final.gds"
-lib = { slow = "$slice_slow" }
+lib = { slow = "$slice_slow", fast = "$slice_fast", typical = "$slice_typical" }
 
 [[crossing]]
 scheme = "reset"

@@ -28,7 +28,7 @@ check-floorplan-engine-cases:
 		--lef $(TECH_LEF) $(call macro_lefs,ire_engine) $(SLICE_LEF) > $(ENGINE_WORK)/check_bad.txt || test $$? -eq 1
 	@grep -q "check_floorplan_engine: FAIL" $(ENGINE_WORK)/check_bad.txt
 	@grep -q "u_slice_sw is placed N, not FS" $(ENGINE_WORK)/check_bad.txt
-	@grep -q "east centre channel is 19.830 um" $(ENGINE_WORK)/check_bad.txt
+	@grep -q "the east centre channel is .* not 0 to 8.0 um" $(ENGINE_WORK)/check_bad.txt
 	@grep -q "u_slice_se lies outside the die" $(ENGINE_WORK)/check_bad.txt
 	@grep -q "req_valid\[0\] is on the east edge, not the west" $(ENGINE_WORK)/check_bad.txt
 	@grep -q "irq is on M8" $(ENGINE_WORK)/check_bad.txt
