@@ -55,11 +55,11 @@ set_output_delay {*}$axi_clock -max 610 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # scan, south edge
-# the tester holds the chains still in this mode, so their ports get no budget of their own and the
+# the tester holds the chains still in this mode, so their ports get a token budget of 50 ps and the
 # slices' scan pins keep all of the cycle
-set_input_delay {*}$main_clock -max 0 [get_ports scan_in*]
+set_input_delay {*}$main_clock -max 50 [get_ports scan_in*]
 set_input_delay {*}$main_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$main_clock -max 0 [get_ports scan_out*]
+set_output_delay {*}$main_clock -max 50 [get_ports scan_out*]
 set_output_delay {*}$main_clock -min 0 [get_ports scan_out*]
 
 # resets

@@ -108,3 +108,9 @@ delay of 0 ps in the functional mode (the tester holds the chains still), the sa
 and -8,683 ps (engine_place_06). The worst paths moved to ``rel_ready`` into the release station, the register
 file's counters and the dealer. The top's placed slack is therefore open, and the seed study of engine_place_04 and
 engine_place_05 has to be repeated on the final constraints.
+
+Early sign-off refused a budget of 0 ps, so the scan ports take 50 ps in the functional mode in the SDC and in the
+sign-off configuration. With that (engine_place_07) the top placed at -69.5 ps and -6,907 ps, and early sign-off
+gave SIGNOFF PARTIAL with lock, sdc, constrained, exceptions and placement passing. The worst paths are the register
+file's counter adds (-69.5 ps), the dealer's ring read (-62.8 ps) and ``req_ready`` from the one reset gate of the
+main domain, 254 um from the west edge (-53.1 ps).

@@ -27,3 +27,4 @@ engine_place_03,ire_engine,place,52e2184,470.1 x 470.1,-120.5,-12344.6,24.9,706,
 engine_place_04,ire_engine,place,52e2184,470.1 x 470.1,-51.6,-1022.4,24.3,22,,not routed,197747,"heads and node banks as one block at the south end, count banks at the north end; seed 1"
 engine_place_05,ire_engine,place,52e2184,470.1 x 470.1,-28.2,-367.8,24.0,113,,not routed,197681,"adopted: engine_place_04 floorplan, placer seed 2"
 engine_place_06,ire_engine,place,3c76dc6 and the constraints of the next commit,470.1 x 470.1,-169.0,-8682.7,,,,not routed,,"engine_place_05 flow with the spine RAMs derated 10% for their typical-only view and the scan ports given a functional budget of 0 ps, as early sign-off asks; worst paths rel_ready to the release station, the register file counters and the dealer"
+engine_place_07,ire_engine,place,3c76dc6 with the final constraints,470.1 x 470.1,-69.5,-6906.5,,,,not routed,,"engine_place_06 with a 50 ps functional budget on the scan ports; early sign-off PARTIAL; worst paths the register file counters, the dealer ring read and req_ready"

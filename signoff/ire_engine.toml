@@ -22,6 +22,13 @@ sdc = ["constraints/ire_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/ire_engine_shift.sdc"]
 
+# the scan ports in the functional mode, where the tester holds the chains still
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.sv"]
