@@ -183,19 +183,19 @@ equiv_inputs = rm -rf $(2) && mkdir -p $(2)/in && \
 	$(call pnr_command,$($(1)_FLOW)/netlist.tcl,$(2)/netlist.log) > /dev/null && \
 	cp -r $(BUILD)/$(1)/stages $(2)/in/stages
 
-eqcheck-ire_slice: $(BUILD)/ire_slice/place.odb
-	@work=$$(realpath $(BUILD))/ire_slice/eqcheck; \
+equiv-ire_slice: $(BUILD)/ire_slice/place.odb
+	@work=$$(realpath $(BUILD))/ire_slice/equiv; \
 	$(call equiv_inputs,ire_slice,$$work) && \
 	$(call equiv_env,ire_slice) EQ_WORK=$$work $(equiv_command)
 
 # the same check must refuse the netlist with its first AND gate turned into an OR
-eqcheck-ire_slice-broken: $(BUILD)/ire_slice/place.odb
-	@work=$$(realpath $(BUILD))/ire_slice/eqcheck_broken; \
+equiv-ire_slice-broken: $(BUILD)/ire_slice/place.odb
+	@work=$$(realpath $(BUILD))/ire_slice/equiv_broken; \
 	$(call equiv_inputs,ire_slice,$$work) && \
 	sed -i '0,/^ AND2x2_ASAP7_75t_\(L\|SL\) /s// OR2x2_ASAP7_75t_\1 /' $$work/in/net.v; \
 	status=0; $(call equiv_env,ire_slice) EQ_WORK=$$work $(equiv_command) || status=$$?; \
-	test $$status -eq 1 && echo "eqcheck-ire_slice-broken: the changed gate is found"
-.PHONY: eqcheck-ire_slice eqcheck-ire_slice-broken
+	test $$status -eq 1 && echo "equiv-ire_slice-broken: the changed gate is found"
+.PHONY: equiv-ire_slice equiv-ire_slice-broken
 
 early-slice: $(BUILD)/ire_slice/place.odb
 	signoff run signoff/ire_slice.toml --early $(BUILD)/ire_slice/place.def --out $(BUILD)/flow_slice/early

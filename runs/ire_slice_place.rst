@@ -211,9 +211,9 @@ Checks on place_14
 
 ``make check-floorplan-slice`` passes (eight chains of 2,108 flops). ``make early-slice`` gives SIGNOFF PARTIAL with
 lock, placement (taps on all 89,747 cells), exceptions, constrained and sdc passing, in 2 min 48 s.
-``make eqcheck-ire_slice`` proves the placed netlist equal to the RTL in 13 s, with ``scan_en`` held at 0 and the
+``make equiv-ire_slice`` proves the placed netlist equal to the RTL in 13 s, with ``scan_en`` held at 0 and the
 scan outputs taken off both sides (mode replace, registers free, x in the reference as don't care). On the same
-netlist with its first AND gate turned into an OR (``make eqcheck-ire_slice-broken``) the checker found the
+netlist with its first AND gate turned into an OR (``make equiv-ire_slice-broken``) the checker found the
 difference at ``ftin_ready[1]`` and exited 1 after 326 s.
 
 ``make views-ire_slice`` writes the abstract and the slow, fast and typical timing views of place_14 in 17 s, each

@@ -65,7 +65,7 @@ step slack_slice python3 scripts/check_place_slack.py --level ire_slice --report
 step slack_cases_miss refuses python3 scripts/check_place_slack.py --level ire_slice --report tests/cases/place_slack_miss.rpt --pending /dev/null
 step slack_cases_unparsed refuses python3 scripts/check_place_slack.py --level ire_slice --report tests/cases/place_slack_unparsed.rpt
 step early_slice make early-slice
-step equivalence_slice make eqcheck-ire_slice
+step equivalence_slice make equiv-ire_slice
 
 # the engine top, with the slice's views
 step place_engine make place-ire_engine
@@ -73,7 +73,7 @@ step floorplan_engine make check-floorplan-engine
 step floorplan_engine_cases make check-floorplan-engine-cases
 step slack_engine python3 scripts/check_place_slack.py --level ire_engine --report build/ire_engine/place/setup_wns.rpt
 step early_engine make early-engine
-step equivalence_engine make eqcheck-ire_engine
+step equivalence_engine make equiv-ire_engine
 
 echo
 if [ "$failed" -gt 0 ]; then

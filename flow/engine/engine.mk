@@ -48,11 +48,11 @@ $(ENGINE)/synth.v: private export SYNTH_EXTRA_LIBS = $(SLICE_LIB)
 $(ENGINE)/synth.v: tools/synth_engine.tcl $(SLICE_LIB)
 
 # equivalence of the placed top with its RTL, the slices as black boxes compared at their pins
-eqcheck-ire_engine: $(ENGINE)/place.odb
-	@work=$$(realpath $(BUILD))/ire_engine/eqcheck; \
+equiv-ire_engine: $(ENGINE)/place.odb
+	@work=$$(realpath $(BUILD))/ire_engine/equiv; \
 	rm -rf $$work && mkdir -p $$work/in && \
 	NETLIST_FROM=$(ENGINE)/place.odb NETLIST_OUT=$$work/in/net.v \
 	$(call pnr_command,flow/slice/netlist.tcl,$$work/netlist.log) > /dev/null && \
 	$(call equiv_env,ire_engine) EQ_LIBS="$(SLOW_LIBS) $(call macro_libs,ire_engine) $$(realpath $(SLICE_LIB))" \
 	EQ_BLACKBOXES=ire_slice EQ_CLOCKS="clk axi_clk" EQ_RESET="rst_n: 0, axi_rst_n: 0" EQ_WORK=$$work $(equiv_command)
-.PHONY: eqcheck-ire_engine
+.PHONY: equiv-ire_engine
