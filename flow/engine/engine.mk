@@ -38,7 +38,7 @@ check-floorplan-engine-cases:
 	@echo "check-floorplan-engine-cases: both bad inputs refused"
 .PHONY: check-floorplan-engine-cases
 
-early-engine: $(ENGINE)/place.odb
+early-engine: $(ENGINE)/place.odb views-ire_slice
 	signoff run signoff/ire_engine.toml --early $(ENGINE)/place.def --out $(ENGINE_WORK)/early
 .PHONY: early-engine
 
