@@ -207,3 +207,4 @@ early-slice: $(BUILD)/ire_slice/place.odb
 clean-%:
 	rm -rf $(BUILD)/$*
 .PHONY: clean-%
+-include flow/flat/flat.mk
