@@ -29,3 +29,12 @@ tool_versions:
 	@$(SIM) --version
 	@$(EQUIV) --version
 .PHONY: tool_versions
+
+# the project's own simulations: {top} names the bench, {args} a file of sources and plusargs
+SIM_THREADS ?= 2
+sim_options = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top {top} -f {args}
+sim_netlist_command = $(SIM) sim -nospecify $(sim_options)
+# the reset check drops assertions, because the design's own assertions see the synchronous reset still unknown at
+# the first two clock edges from an unknown start
+sim_reset_command = $(SIM) sim --no-assert $(sim_options)
+sim_reset_netlist_command = $(SIM) sim -nospecify --no-assert $(sim_options)
