@@ -208,3 +208,4 @@ clean-%:
 	rm -rf $(BUILD)/$*
 .PHONY: clean-%
 -include flow/flat/flat.mk
+-include scripts/checks.mk
