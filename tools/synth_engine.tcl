@@ -38,7 +38,8 @@ foreach sdc [setting SYNTH_SDC] {
     read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] $sdc
 }
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.txt
