@@ -53,6 +53,7 @@ equiv-ire_engine: $(ENGINE)/place.odb
 	rm -rf $$work && mkdir -p $$work/in && \
 	NETLIST_FROM=$(ENGINE)/place.odb NETLIST_OUT=$$work/in/net.v \
 	$(call pnr_command,flow/slice/netlist.tcl,$$work/netlist.log) > /dev/null && \
+	cp -r $(ENGINE)/stages $$work/in/stages && \
 	$(call equiv_env,ire_engine) EQ_LIBS="$(SLOW_LIBS) $(call macro_libs,ire_engine) $$(realpath $(SLICE_LIB))" \
 	EQ_BLACKBOXES=ire_slice EQ_CLOCKS="clk axi_clk" EQ_RESET="rst_n: 0, axi_rst_n: 0" EQ_WORK=$$work $(equiv_command)
 .PHONY: equiv-ire_engine
