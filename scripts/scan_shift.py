@@ -58,6 +58,7 @@ class Tracer:
     def chain(self, module, bit):
         flops = []
         inversions = 0
+        through = []
         seen = set()
         while bit not in module.input_bits():
             if bit in seen:
@@ -72,7 +73,9 @@ class Tracer:
             master, connections = module.instances[instance]
             if master in self.blocks:
                 block = self.blocks[master]
-                start, inner, count = self.block_chain(block, f"{pin}[{index}]" if index is not None else pin)
+                out_pin = f"{pin}[{index}]" if index is not None else pin
+                start, inner, count, _ = self.block_chain(block, out_pin)
+                through.append(f"{instance}/{out_pin}")
                 for name, clock in reversed(inner):
                     clock_pin, clock_index = split_bit(clock)
                     flops.append((f"{instance}/{name}", self.clock_root(module, connections[(clock_pin, clock_index)])))
@@ -95,7 +98,8 @@ class Tracer:
             else:
                 raise CheckError(f"{module.name}: the chain passes through {master} {instance}")
         flops.reverse()
-        return bit, flops, inversions
+        through.reverse()
+        return bit, flops, inversions, through
 
     def block_chain(self, block, bit):
         if (block.name, bit) not in self.block_chains:
@@ -116,13 +120,16 @@ def trace_level(tracer, level):
     chains = []
     for out_bit in sorted(level.port_bits("scan_out"), key=lambda bit: split_bit(bit)[1] or 0):
         index = split_bit(out_bit)[1] or 0
-        start, flops, inversions = tracer.chain(level, out_bit)
+        start, flops, inversions, through = tracer.chain(level, out_bit)
         if start != f"scan_in[{index}]":
             raise CheckError(f"chain {index}: {out_bit} traces back to {start}, not scan_in[{index}]")
         if not flops:
             raise CheckError(f"chain {index}: {out_bit} holds no scan flop")
         clocks = sorted({clock for _, clock in flops})
-        chains.append({"index": index, "flops": flops, "invert": inversions % 2, "clocks": clocks})
+        own = sum("/" not in name for name, _ in flops)
+        parts = through + ([f"{own} flops of {level.name}"] if own else [])
+        chains.append({"index": index, "flops": flops, "invert": inversions % 2, "clocks": clocks,
+                       "through": ", ".join(parts)})
     return chains
 
 
@@ -220,7 +227,7 @@ def main():
         reports[int(match.group(1))] = tuple(int(value) for value in match.groups()[1:])
     longest = max(len(chain["flops"]) for chain in chains)
     cycles = 2 * longest + len(chains)
-    print(f"{'chain':>5}  {'clock':<8}  {'length':>6}  {'inverts':>7}  {'checked':>7}  {'mismatches':>10}")
+    print(f"{'chain':>5}  {'clock':<8}  {'length':>6}  {'inverts':>7}  {'checked':>7}  {'mismatches':>10}  flops")
     for chain in chains:
         index = chain["index"]
         length = len(chain["flops"])
@@ -237,7 +244,7 @@ def main():
             if mismatches:
                 failures.append(f"chain {index}: {mismatches} of {checked} bits wrong at scan_out[{index}]")
         print(f"{index:>5}  {','.join(chain['clocks']):<8}  {length:>6}  {'yes' if chain['invert'] else 'no':>7}  "
-              f"{checked:>7}  {mismatches:>10}")
+              f"{checked:>7}  {mismatches:>10}  {chain['through']}")
     for line in re.findall(r"^SCAN mismatch .*$", log, re.M)[:5]:
         print(f"  {line}")
     if status != 0:
