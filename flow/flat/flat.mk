@@ -53,3 +53,42 @@ flat-timing-cases:
 	@grep -q "hold_tns.rpt: No such file" $(FLAT)/cases_missing.txt
 	@echo "flat-timing-cases: both bad inputs refused"
 .PHONY: flat-timing-cases
+
+# layout figures from the routed levels, and clock arrivals from the flat runs in the functional mode
+FIGURE_STAGE ?= route
+SLICE_FIGURE_DEF := $(BUILD)/ire_slice/$(FIGURE_STAGE).def
+ENGINE_FIGURE_DEF := $(BUILD)/ire_engine/$(FIGURE_STAGE).def
+FIGURE_ARRIVALS := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner)/clock_arrivals.tsv)
+$(FIGURE_ARRIVALS): $(FLAT)/%/clock_arrivals.tsv: $(FLAT)/%/setup_wns.rpt
+
+figures: $(SLICE_FIGURE_DEF) $(ENGINE_FIGURE_DEF) $(FIGURE_ARRIVALS)
+	@status=0; \
+	python3 scripts/figures.py utilization --def $(SLICE_FIGURE_DEF) --settings flow/slice/settings.tcl \
+		--lef $(CELL_LEFS) $(call macro_lefs,ire_slice) || status=1; \
+	python3 scripts/figures.py channels --def $(ENGINE_FIGURE_DEF) --settings flow/engine/settings.tcl \
+		--lef $(CELL_LEFS) $(call macro_lefs,ire_engine) $(SLICE_LEF) || status=1; \
+	python3 scripts/figures.py slvt --slice-def $(SLICE_FIGURE_DEF) --engine-def $(ENGINE_FIGURE_DEF) || status=1; \
+	python3 scripts/figures.py clocks --arrivals $(FIGURE_ARRIVALS) --sdc constraints/ire_engine_func.sdc || status=1; \
+	exit $$status
+.PHONY: figures
+
+# every figure must refuse a layout or an arrival list that it cannot read
+figures-cases:
+	@mkdir -p $(FLAT)
+	@python3 scripts/figures.py utilization --def tests/cases/figures_unreadable.def --settings flow/slice/settings.tcl \
+		--lef $(CELL_LEFS) > $(FLAT)/cases_utilization.txt || test $$? -eq 1
+	@python3 scripts/figures.py channels --def tests/cases/figures_unreadable.def --settings flow/engine/settings.tcl \
+		--lef $(CELL_LEFS) > $(FLAT)/cases_channels.txt || test $$? -eq 1
+	@python3 scripts/figures.py slvt --slice-def tests/cases/figures_unreadable.def --engine-def $(FLAT)/missing.def \
+		> $(FLAT)/cases_slvt.txt || test $$? -eq 1
+	@python3 scripts/figures.py clocks --arrivals tests/cases/clock_arrivals_unparsed.tsv --sdc constraints/ire_engine_func.sdc \
+		> $(FLAT)/cases_clocks.txt || test $$? -eq 1
+	@python3 scripts/figures.py clocks --arrivals tests/cases/clock_arrivals_ideal.tsv --sdc constraints/ire_engine_func.sdc \
+		> $(FLAT)/cases_ideal.txt || test $$? -eq 1
+	@grep -q "utilization cannot be measured: .*unknown statement: SCANCHAINS" $(FLAT)/cases_utilization.txt
+	@grep -q "channels cannot be measured: .*unknown statement: SCANCHAINS" $(FLAT)/cases_channels.txt
+	@grep -q "slvt cannot be measured: .*unknown statement: SCANCHAINS" $(FLAT)/cases_slvt.txt
+	@grep -q "clocks cannot be measured: .*clock_arrivals_unparsed.tsv:7: not read" $(FLAT)/cases_clocks.txt
+	@grep -q "clocks cannot be measured: .*not taken with propagated clocks" $(FLAT)/cases_ideal.txt
+	@echo "figures-cases: every bad input refused"
+.PHONY: figures-cases

@@ -74,3 +74,6 @@ bus_paths table_slices -through [get_pins {u_slice_*/?_tbl_*}]
 bus_paths table_back -from [get_cells {*u_back_far.* *u_back_near.*}]
 bus_paths walker_head_to_node -from [get_cells u_heads.*u_sram] -to [get_pins u_walker.*u_sram/addr_in*]
 bus_paths walker_node_to_node -from [get_cells u_walker.*u_sram] -to [get_pins u_walker.*u_sram/addr_in*]
+
+# clock arrivals at the registers, for the clock tree figures
+if {$mode eq "func"} { source [file join [file dirname [info script]] clock_arrivals.tcl] }
