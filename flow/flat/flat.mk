@@ -92,3 +92,24 @@ figures-cases:
 	@grep -q "clocks cannot be measured: .*not taken with propagated clocks" $(FLAT)/cases_ideal.txt
 	@echo "figures-cases: every bad input refused"
 .PHONY: figures-cases
+
+# long buses: worst setup slack in the functional mode at the slow corner, and the metal of their paths
+$(FLAT)/buses.txt: $(FLAT)/func_slow/setup_wns.rpt $(SLICE_FIGURE_DEF) $(ENGINE_FIGURE_DEF) scripts/buses.py
+	@python3 scripts/buses.py --reports $(FLAT)/func_slow/buses --engine-def $(ENGINE_FIGURE_DEF) \
+		--slice-def $(SLICE_FIGURE_DEF) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@echo "buses: $@"
+buses: $(FLAT)/buses.txt
+.PHONY: buses
+
+# the bus report must refuse a pattern list that it cannot read
+buses-cases:
+	@mkdir -p $(FLAT)
+	@python3 scripts/buses.py --reports tests/cases/buses_unparsed --engine-def $(FLAT)/missing.def \
+		--slice-def $(FLAT)/missing.def > $(FLAT)/cases_buses.txt || test $$? -eq 1
+	@grep -q "patterns.tsv:2: not read" $(FLAT)/cases_buses.txt
+	@echo "buses-cases: the bad input refused"
+.PHONY: buses-cases
+
+flat-cases: flat-timing-cases figures-cases buses-cases
+.PHONY: flat-cases

@@ -49,31 +49,41 @@ report_checks -path_delay min -through $edge_pins -group_path_count 20 -digits 1
 check_setup -verbose > $reports/check_setup.rpt
 if {$::env(FLAT_CLOCKS) eq "propagated"} { report_clock_skew -digits 1 > $reports/clock_skew.rpt }
 
-# long buses of the bus plan, the worst paths of each with their nets
+# long buses of the bus plan, the worst paths of each with their nets, and the name patterns that select them
 proc bus_paths {name args} {
-    report_checks -path_delay max {*}$args -group_path_count 5 -endpoint_path_count 1 -fields {net} -digits 1 \
+    set selection {}
+    foreach clause $args {
+        lassign $clause option kind patterns
+        lappend selection $option [get_$kind $patterns]
+        puts $::bus_patterns "$name\t$option\t$kind\t$patterns"
+    }
+    report_checks -path_delay max {*}$selection -group_path_count 5 -endpoint_path_count 1 -fields {net} -digits 1 \
         > $::reports/buses/$name.rpt
 }
 file mkdir $reports/buses
-bus_paths requests_in -from [get_ports {req_valid* req_data*}]
-bus_paths requests_ready -to [get_ports req_ready*]
-bus_paths requests_spine -through [get_pins {u_slice_nw/rqout_* u_slice_sw/rqout_*}]
-bus_paths packets_members -through [get_pins {u_slice_*/?_pkt_* u_slice_*/?_mem_valid* u_slice_*/?_mem_ep* u_slice_*/?_mem_tag\[*}]
-bus_paths members_ready -through [get_pins {u_slice_*/?_mem_ready* u_slice_*/?_mem_tag_busy*}]
-bus_paths west_records -through [get_pins {u_slice_ne/ftin_* u_slice_se/ftin_*}]
-bus_paths records_out -to [get_ports {rec_valid* rec_data*}]
-bus_paths records_ready -from [get_ports rec_ready*]
-bus_paths done_in -from [get_ports {done_valid* done_ctx*}]
-bus_paths done_to_counts -from [get_cells u_done_station.*]
-bus_paths done_ready -to [get_ports done_ready*]
-bus_paths releases_out -to [get_ports {rel_valid* rel_ctx*}]
-bus_paths releases_ready -from [get_ports rel_ready*]
-bus_paths drop_reports -through [get_pins {u_slice_*/?_drop_*}]
-bus_paths table_out -from [get_cells {*u_out_near.* *u_out_far.*}]
-bus_paths table_slices -through [get_pins {u_slice_*/?_tbl_*}]
-bus_paths table_back -from [get_cells {*u_back_far.* *u_back_near.*}]
-bus_paths walker_head_to_node -from [get_cells u_heads.*u_sram] -to [get_pins u_walker.*u_sram/addr_in*]
-bus_paths walker_node_to_node -from [get_cells u_walker.*u_sram] -to [get_pins u_walker.*u_sram/addr_in*]
+set bus_patterns [open $reports/buses/patterns.tsv w]
+bus_paths requests_in {-from ports {req_valid* req_data*}}
+bus_paths requests_ready {-to ports req_ready*}
+bus_paths requests_spine {-through pins {u_slice_nw/rqout_* u_slice_sw/rqout_*}}
+bus_paths packets_members {-through pins {u_slice_*/?_pkt_* u_slice_*/?_mem_valid* u_slice_*/?_mem_ep* u_slice_*/?_mem_tag\[*}}
+bus_paths members_ready {-through pins {u_slice_*/?_mem_ready* u_slice_*/?_mem_tag_busy*}}
+bus_paths west_records {-through pins {u_slice_ne/ftin_* u_slice_se/ftin_*}}
+bus_paths records_out {-to ports {rec_valid* rec_data*}}
+bus_paths records_ready {-from ports rec_ready*}
+bus_paths done_in {-from ports {done_valid* done_ctx*}}
+bus_paths done_to_counts {-from cells u_done_station.*} {-to cells u_refcount.*}
+bus_paths done_ready {-to ports done_ready*}
+bus_paths counts_to_releases {-from cells u_refcount.*} {-to cells u_release_station.*}
+bus_paths releases_out {-to ports {rel_valid* rel_ctx*}}
+bus_paths releases_ready {-from ports rel_ready*}
+bus_paths drop_reports {-through pins u_slice_*/?_drop_*}
+bus_paths table_out {-from cells {*u_out_near.* *u_out_far.*}}
+bus_paths table_slices {-through pins u_slice_*/?_tbl_*}
+bus_paths table_back {-from cells {*u_back_far.* *u_back_near.*}}
+bus_paths walker_head_to_node {-from cells u_heads.*u_sram} {-to pins u_walker.*u_sram/addr_in*}
+bus_paths walker_node_out {-from cells u_walker.*u_sram}
+bus_paths walker_node_address {-to pins u_walker.*u_sram/addr_in*}
+close $bus_patterns
 
 # clock arrivals at the registers, for the clock tree figures
 if {$mode eq "func"} { source [file join [file dirname [info script]] clock_arrivals.tcl] }
