@@ -114,6 +114,14 @@ def summarize_run(folder, run):
     }
     lines = [f"{run}: setup WNS {figures['setup_wns']:.1f} ps, TNS {figures['setup_tns']:.1f} ps; "
              f"hold WNS {figures['hold_wns']:.1f} ps, TNS {figures['hold_tns']:.1f} ps"]
+    warnings = []
+    for number, line in enumerate(read_lines(os.path.join(base, "check_setup.rpt")), 1):
+        match = re.fullmatch(r"Warning: There (?:is|are) (\d+) (.+?)\.?", line)
+        if match:
+            warnings.append(f"{match.group(1)} {match.group(2)}")
+        elif not re.fullmatch(r"\s+\S+|\s*", line):
+            raise Unreadable(f"{base}/check_setup.rpt:{number}: not read: {line.strip()}")
+    lines.append(f"  check_setup: {'; '.join(warnings) if warnings else 'clean'}")
     for check, report in (("setup", "setup_paths"), ("hold", "hold_paths"),
                           ("setup", "setup_boundary"), ("hold", "hold_boundary")):
         paths = read_paths(os.path.join(base, report + ".rpt"))

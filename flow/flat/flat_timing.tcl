@@ -15,10 +15,15 @@ set slices {u_slice_nw u_slice_sw u_slice_ne u_slice_se}
 foreach instance $slices {
     read_spef -path $instance $::env(SLICE_SPEF)
 }
-read_sdc constraints/ire_engine_$mode.sdc
 
-# a placed stage has no clock tree yet, and its clocks stay ideal
-if {$::env(FLAT_CLOCKS) eq "propagated"} { set_propagated_clock [all_clocks] }
+# a placed stage has no clock tree yet, and its clocks stay ideal. With the trees built, the port budgets
+# count from the mean arrival over every register of the engine, the slices' included.
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+read_sdc constraints/ire_engine_$mode.sdc
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# the port loads that the constraints set after the parasitics count only once the top's are read again
+read_spef $::env(ENGINE_SPEF)
 
 # the engine's constraints derate only the spine's RAMs, and the slices' own RAMs, which also have
 # only a typical view, take the slice constraints' 10% here
@@ -47,7 +52,7 @@ foreach instance $slices {
 report_checks -path_delay max -through $edge_pins -group_path_count 50 -digits 1 > $reports/setup_boundary.rpt
 report_checks -path_delay min -through $edge_pins -group_path_count 20 -digits 1 > $reports/hold_boundary.rpt
 check_setup -verbose > $reports/check_setup.rpt
-if {$::env(FLAT_CLOCKS) eq "propagated"} { report_clock_skew -digits 1 > $reports/clock_skew.rpt }
+if {$::clock_tree_built} { report_clock_skew -digits 1 > $reports/clock_skew.rpt }
 
 # long buses of the bus plan, the worst paths of each with their nets, and the name patterns that select them
 proc bus_paths {name args} {
