@@ -19,7 +19,7 @@ BUSES = [
     ("packets and members", "dealer to the slices' spine interface, with ready and tag state back",
      ["packets_members", "members_ready"]),
     ("west records", "west slices' records across the spine to the east slices' feedthroughs, and the east port",
-     ["west_records", "records_out", "records_ready"]),
+     ["west_records", "west_records_ready", "records_out", "records_ready"]),
     ("done returns and releases", "east port to the done station and the count banks, drops from the slices, "
      "releases out", ["done_in", "done_to_counts", "done_ready", "drop_reports", "counts_to_releases", "releases_out",
                      "releases_ready"]),

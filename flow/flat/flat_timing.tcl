@@ -72,7 +72,8 @@ bus_paths requests_ready {-to ports req_ready*}
 bus_paths requests_spine {-through pins {u_slice_nw/rqout_* u_slice_sw/rqout_*}}
 bus_paths packets_members {-through pins {u_slice_*/?_pkt_* u_slice_*/?_mem_valid* u_slice_*/?_mem_ep* u_slice_*/?_mem_tag\[*}}
 bus_paths members_ready {-through pins {u_slice_*/?_mem_ready* u_slice_*/?_mem_tag_busy*}}
-bus_paths west_records {-through pins {u_slice_ne/ftin_* u_slice_se/ftin_*}}
+bus_paths west_records {-through pins {u_slice_?e/ftin_valid* u_slice_?e/ftin_data*}}
+bus_paths west_records_ready {-through pins u_slice_?e/ftin_ready*}
 bus_paths records_out {-to ports {rec_valid* rec_data*}}
 bus_paths records_ready {-from ports rec_ready*}
 bus_paths done_in {-from ports {done_valid* done_ctx*}}
