@@ -69,7 +69,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=lists +seed=2",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=count_errors"
     ]
   },
   "spec": "doc/interface.rst",

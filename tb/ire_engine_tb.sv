@@ -184,6 +184,10 @@ module ire_engine_tb;
   bit trans_clear_pending;
   bit expect_no_drops;
 
+  // contexts whose dones the traffic manager returns ahead of their records, and whether each was released
+  int early_dones [int];
+  bit early_released [int];
+
   // throughput window
   bit meas_on;
   int fill_cycles;
@@ -470,6 +474,8 @@ module ire_engine_tb;
       trans_clear_pending = 0;
       trans_clear_at = 0;
       expect_no_drops = 0;
+      early_dones.delete();
+      early_released.delete();
       meas_on = 0;
       meas_records = 0;
       meas_lane_cycles = 0;
@@ -589,7 +595,8 @@ module ire_engine_tb;
       q.remaining[ep]--;
       q.seen++;
       if (q.seen == 1) first_latency.push_back(cycle - q.handshake_cycle);
-      schedule_done(ctx);
+      if (!early_dones.exists(ctx)) schedule_done(ctx);
+      else if (early_released.exists(ctx) && q.seen == q.record_count) active.delete(ctx);
     endfunction
 
     static function automatic void on_release(input int lane, input int ctx);
@@ -600,6 +607,16 @@ module ire_engine_tb;
         return;
       end
       q = active[ctx];
+
+      // the count reaches 0 at the last early done, while records may still be on their way
+      if (early_dones.exists(ctx)) begin
+        if (early_released.exists(ctx)) fail($sformatf("ctx %0d released twice", ctx));
+        if (q.dones != early_dones[ctx])
+          fail($sformatf("release of ctx %0d after %0d of its %0d early dones", ctx, q.dones, early_dones[ctx]));
+        early_released[ctx] = 1;
+        if (q.seen == q.record_count) active.delete(ctx);
+        return;
+      end
       if (q.seen != q.record_count || q.dones != q.record_count) begin
         fail($sformatf("release of ctx %0d after %0d of %0d records and %0d dones", ctx, q.seen, q.record_count,
                        q.dones));
@@ -1628,6 +1645,144 @@ module ire_engine_tb;
       for (int i = 0; i < 30; i++) queue_request($urandom_range(0, 3), bds[i % 3], sources[(i / 3) % 3]);
       wait_quiet("clean", 20000);
       check_counters("clean");
+      clear_errors();
+
+      // odd-weight flips whose syndrome names a data bit: that bit is inverted as read. Members lose bit 0 or 3 of
+      // their remote address, and source 1501 reads group 3 in place of 7, so it prunes other members
+      entry = ep_entry_t'(model::secded_correct(ep_table[pool[5]]));
+      write_endpoint(pool[5], entry, 8'h83);
+      entry = ep_entry_t'(model::secded_correct(ep_table[pool[12]]));
+      write_endpoint(pool[12], entry, 8'h07);
+      entry = ep_entry_t'(model::secded_correct(ep_table[1501]));
+      write_endpoint(1501, entry, 8'hDA);
+      for (int i = 0; i < 45; i++) queue_request($urandom_range(0, 3), bds[i % 3], sources[(i / 3) % 3]);
+      wait_quiet("miscorrected", 20000);
+      check_counters("miscorrected");
+      clear_errors();
+
+      // every entry uncorrectable, so that none is cached and each slice reads at its full rate
+      for (int i = 0; i < 24; i++) begin
+        entry = ep_entry_t'(model::secded_correct(ep_table[pool[i]]));
+        write_endpoint(pool[i], entry, 8'h03);
+      end
+      foreach (sources[i]) begin
+        entry = ep_entry_t'(model::secded_correct(ep_table[sources[i]]));
+        write_endpoint(sources[i], entry, 8'h05);
+      end
+      for (int i = 0; i < 120; i++) queue_request(i % 4, bds[(i / 4) % 3], sources[i % 3]);
+      wait_quiet("uncorrectable at full rate", 20000);
+      check_counters("uncorrectable at full rate");
+    endtask
+
+    // reference counts that the traffic manager drives to 0 ahead of the engine, and dones for idle contexts
+    static task automatic test_count_errors();
+      int pool [$];
+      int members [$];
+      int nodes [$];
+      int idle [$];
+      int bank_ctx [16][$];
+      int src;
+      int ctx;
+      int bank;
+      int run;
+      node_t node;
+      head_t head;
+      done_t d;
+      logic [31:0] value;
+      cycle_limit = 100000;
+      done_delay_min = 2;
+      done_delay_max = 20;
+      bring_up();
+      reg_write(REG_IRQ_ENABLE, 32'h1 << ERR_UNDERFLOW);
+      for (int i = 0; i < 8; i++) begin
+        pool.push_back(150 * i + 21);
+        write_endpoint(pool[i], random_entry(pool[i], i % 2, 8'd0), 8'h00);
+      end
+      src = 2021;
+      write_endpoint(src, random_entry(src, 0, 8'd0), 8'h00);
+
+      // 100 nodes of one member each under a head count of 255, so the walk takes at least 200 cycles and ends
+      // short by 155
+      random_members(members, 100, pool);
+      for (int i = 0; i < members.size(); i++) nodes.push_back(alloc_node(0));
+      for (int i = members.size() - 1; i >= 0; i--) begin
+        node = make_node(members, i, 1, (i == members.size() - 1) ? 0 : nodes[i + 1], i == members.size() - 1);
+        node.reserved = '0;
+        write_node(nodes[i], node);
+      end
+      head.valid = 1'b1;
+      head.count = 8'd255;
+      head.first_node = NODE_W'(nodes[0]);
+      head.evpn_label = LABEL_W'($urandom);
+      write_head(90, head);
+
+      // All 255 dones return once the request is admitted. The count reaches 0 while the walk runs, which
+      // releases the context, and the shortfall correction then finds 0: exactly one underflow.
+      queue_request(0, 90, src);
+      ctx = int'(port_q[0][0].ctx);
+      early_dones[ctx] = 255;
+      while (!active.exists(ctx)) @(posedge clk);
+      value = 0;
+      for (int i = 0; i < 20 && value != 32'(exp_req); i++) reg_read(REG_REQ_COUNT, value);
+      if (value != 32'(exp_req))
+        fail($sformatf("REQ_COUNT %0d, expected %0d once ctx %0d is admitted", value, exp_req, ctx));
+      d.ctx = CTX_W'(ctx);
+      d.stale = 0;
+      repeat (255) done_pending.push_back(d);
+      exp_underflow++;
+      err_must[ERR_UNDERFLOW] = 1;
+      wait_quiet("early dones", 4000);
+      if (!early_released.exists(ctx)) fail($sformatf("ctx %0d was not released after its early dones", ctx));
+      check_counters("early dones");
+      clear_errors();
+
+      // dones for idle contexts at the full rate of the done port: each is ignored and counted
+      for (int i = 0; i < 128; i++) idle.push_back(alloc_ctx());
+      foreach (idle[i]) bank_ctx[idle[i] % 16].push_back(idle[i]);
+      tm_hold = 1;
+      d.stale = 1;
+
+      // eight of one context a cycle, bank after bank
+      for (int b = 0; b < 16; b++) begin
+        d.ctx = CTX_W'(bank_ctx[b][0]);
+        repeat (8) done_pending.push_back(d);
+      end
+
+      // eight contexts of one bank a cycle, the banks taken across the groups
+      for (int i = 0; i < 16; i++) begin
+        bank = 4 * (i % 4) + i / 4;
+        foreach (bank_ctx[bank][k]) begin
+          d.ctx = CTX_W'(bank_ctx[bank][k]);
+          done_pending.push_back(d);
+        end
+      end
+      tm_hold = 0;
+      wait_quiet("dones for idle contexts", 4000);
+      repeat (20) @(posedge clk);
+      check_counters("dones for idle contexts");
+
+      // Releases of invalid heads held back by rel_ready until every count bank has stopped, and dones for idle
+      // contexts queued behind them. Once rel_ready rises, the banks start again together with full queues.
+      head.valid = 1'b0;
+      write_head(91, head);
+      rel_ready_pct = 0;
+      for (int i = 0; i < 64; i++) queue_request(i % REQ_PORTS, 91, src);
+      repeat (120) @(posedge clk);
+      for (int i = 0; i < 32; i++) begin
+        bank = 4 * (i % 4) + (i / 4) % 4;
+        d.ctx = CTX_W'(bank_ctx[bank][i / 16]);
+        repeat (8) done_pending.push_back(d);
+      end
+      for (int i = 0; i < 100; i++) begin
+        d.ctx = CTX_W'(idle[$urandom_range(0, idle.size() - 1)]);
+        run = $urandom_range(1, 8);
+        repeat (run) done_pending.push_back(d);
+      end
+      repeat (150) @(posedge clk);
+      rel_ready_pct = 100;
+      wait_quiet("releases held back", 4000);
+      repeat (20) @(posedge clk);
+      check_counters("releases held back");
     endtask
 
     static task automatic test_tables_axi();
@@ -2222,6 +2377,7 @@ module ire_engine_tb;
       "latency": bench::test_latency();
       "lists": bench::test_lists();
       "prune_ecc": bench::test_prune_ecc();
+      "count_errors": bench::test_count_errors();
       "tables_axi": bench::test_tables_axi();
       "reset_main": bench::test_reset_main();
       "reset_axi": bench::test_reset_axi();
