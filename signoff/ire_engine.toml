@@ -73,3 +73,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after the first global placement"
+
+# the saturation arm of the drop statistics backlog
+[[coverage.exclude]]
+module = "ire_prune"
+text = ["stat_pending[f] <= stat_total[f][STAT_W] ? '1"]
+reason = "a class of events saturates only after it outruns the drain of three a cycle by 61, but a slice reads at most two members and one source a cycle and holds no more than 16 member reads (two reorder buffers of 8) and 4 source misses, so the backlog stays below 40"
