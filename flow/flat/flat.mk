@@ -61,7 +61,8 @@ ENGINE_FIGURE_DEF := $(BUILD)/ire_engine/$(FIGURE_STAGE).def
 FIGURE_ARRIVALS := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner)/clock_arrivals.tsv)
 $(FIGURE_ARRIVALS): $(FLAT)/%/clock_arrivals.tsv: $(FLAT)/%/setup_wns.rpt
 
-figures: $(SLICE_FIGURE_DEF) $(ENGINE_FIGURE_DEF) $(FIGURE_ARRIVALS)
+# each stage writes its DEF beside its database
+figures: $(BUILD)/ire_slice/$(FIGURE_STAGE).odb $(BUILD)/ire_engine/$(FIGURE_STAGE).odb $(FIGURE_ARRIVALS)
 	@status=0; \
 	python3 scripts/figures.py utilization --def $(SLICE_FIGURE_DEF) --settings flow/slice/settings.tcl \
 		--lef $(CELL_LEFS) $(call macro_lefs,ire_slice) || status=1; \
@@ -94,7 +95,8 @@ figures-cases:
 .PHONY: figures-cases
 
 # long buses: worst setup slack in the functional mode at the slow corner, and the metal of their paths
-$(FLAT)/buses.txt: $(FLAT)/func_slow/setup_wns.rpt $(SLICE_FIGURE_DEF) $(ENGINE_FIGURE_DEF) scripts/buses.py
+$(FLAT)/buses.txt: $(FLAT)/func_slow/setup_wns.rpt $(BUILD)/ire_slice/$(FIGURE_STAGE).odb \
+		$(BUILD)/ire_engine/$(FIGURE_STAGE).odb scripts/buses.py
 	@python3 scripts/buses.py --reports $(FLAT)/func_slow/buses --engine-def $(ENGINE_FIGURE_DEF) \
 		--slice-def $(SLICE_FIGURE_DEF) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	@mv $@.new $@
