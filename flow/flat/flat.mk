@@ -9,16 +9,18 @@ flat_libs_fast = $(FAST_LIBS)
 # the slice's netlist and parasitics come from the stage that its views are written from
 FLAT_SLICE_STAGE ?= $(VIEW_STAGE)
 FLAT_ENGINE_STAGE ?= route
+FLAT_SLICE_DB ?= $(BUILD)/ire_slice/$(FLAT_SLICE_STAGE).odb
+FLAT_ENGINE_DB ?= $(BUILD)/ire_engine/$(FLAT_ENGINE_STAGE).odb
 flat_clocks = $(if $(filter floorplan place,$(FLAT_SLICE_STAGE) $(FLAT_ENGINE_STAGE)),ideal,propagated)
 
-$(FLAT)/ire_slice.v: $(BUILD)/ire_slice/$(FLAT_SLICE_STAGE).odb flow/flat/parasitics.tcl
+$(FLAT)/ire_slice.v: $(FLAT_SLICE_DB) flow/flat/parasitics.tcl
 	@mkdir -p $(@D)
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,ire_slice)" SLOW_LIBS="$(SLOW_LIBS)" \
 	MACRO_LIBS="$(call macro_libs,ire_slice)" PLATFORM_DIR=$(PLATFORM_DIR) FLAT_FROM=$< \
 	FLAT_SPEF=$(FLAT)/ire_slice.spef FLAT_NETLIST=$@ \
 	$(call pnr_command,flow/flat/parasitics.tcl,$(FLAT)/ire_slice_parasitics.log) > /dev/null
 
-$(FLAT)/ire_engine.v: $(BUILD)/ire_engine/$(FLAT_ENGINE_STAGE).odb flow/flat/parasitics.tcl
+$(FLAT)/ire_engine.v: $(FLAT_ENGINE_DB) flow/flat/parasitics.tcl
 	@mkdir -p $(@D)
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,ire_engine) $(SLICE_LEF)" \
 	SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,ire_engine) $(SLICE_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -56,13 +58,15 @@ flat-timing-cases:
 
 # layout figures from the routed levels, and clock arrivals from the flat runs in the functional mode
 FIGURE_STAGE ?= route
-SLICE_FIGURE_DEF := $(BUILD)/ire_slice/$(FIGURE_STAGE).def
-ENGINE_FIGURE_DEF := $(BUILD)/ire_engine/$(FIGURE_STAGE).def
+SLICE_FIGURE_DB ?= $(BUILD)/ire_slice/$(FIGURE_STAGE).odb
+ENGINE_FIGURE_DB ?= $(BUILD)/ire_engine/$(FIGURE_STAGE).odb
+SLICE_FIGURE_DEF = $(SLICE_FIGURE_DB:.odb=.def)
+ENGINE_FIGURE_DEF = $(ENGINE_FIGURE_DB:.odb=.def)
 FIGURE_ARRIVALS := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner)/clock_arrivals.tsv)
 $(FIGURE_ARRIVALS): $(FLAT)/%/clock_arrivals.tsv: $(FLAT)/%/setup_wns.rpt
 
 # each stage writes its DEF beside its database
-figures: $(BUILD)/ire_slice/$(FIGURE_STAGE).odb $(BUILD)/ire_engine/$(FIGURE_STAGE).odb $(FIGURE_ARRIVALS)
+figures: $(SLICE_FIGURE_DB) $(ENGINE_FIGURE_DB) $(FIGURE_ARRIVALS)
 	@status=0; \
 	python3 scripts/figures.py utilization --def $(SLICE_FIGURE_DEF) --settings flow/slice/settings.tcl \
 		--lef $(CELL_LEFS) $(call macro_lefs,ire_slice) || status=1; \
@@ -95,8 +99,7 @@ figures-cases:
 .PHONY: figures-cases
 
 # long buses: worst setup slack in the functional mode at the slow corner, and the metal of their paths
-$(FLAT)/buses.txt: $(FLAT)/func_slow/setup_wns.rpt $(BUILD)/ire_slice/$(FIGURE_STAGE).odb \
-		$(BUILD)/ire_engine/$(FIGURE_STAGE).odb scripts/buses.py
+$(FLAT)/buses.txt: $(FLAT)/func_slow/setup_wns.rpt $(SLICE_FIGURE_DB) $(ENGINE_FIGURE_DB) scripts/buses.py
 	@python3 scripts/buses.py --reports $(FLAT)/func_slow/buses --engine-def $(ENGINE_FIGURE_DEF) \
 		--slice-def $(SLICE_FIGURE_DEF) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	@mv $@.new $@
