@@ -37,6 +37,8 @@ module ire_ep_lookup
 );
 
   localparam int QUEUE_PTR_W = $clog2(BANK_QUEUE_DEPTH);
+  localparam int HOLD_W = $clog2(RETIRE_HOLD + 1);
+  localparam int SOURCE_PTR_W = $clog2(SOURCE_CACHE_ENTRIES);
   localparam int SOURCE_QUEUE_DEPTH = 4;
 
   // table command, registered after the check bits next to the banks. It takes its bank a cycle after it arrives,
@@ -85,9 +87,20 @@ module ire_ep_lookup
   logic [EP_W-1:0]          cache_ep   [CACHE_ENTRIES];
   ep_entry_t                cache_data [CACHE_ENTRIES];
 
-  // source lookup in the cache
-  logic [CACHE_ENTRIES-1:0] src_match;
-  ep_entry_t                src_cached;
+  // Source entries also go into a cache of their own, which member reads never evict. A stream of member misses
+  // would otherwise push the few sources out of the shared cache, and every packet would read its source in each
+  // slice ahead of the members in that bank.
+  logic [SOURCE_CACHE_ENTRIES-1:0] source_valid;
+  logic [EP_W-1:0]                 source_ep  [SOURCE_CACHE_ENTRIES];
+  logic [LABEL_W-1:0]              source_esi [SOURCE_CACHE_ENTRIES];
+  logic [SHG_W-1:0]                source_shg [SOURCE_CACHE_ENTRIES];
+
+  // source lookup in both caches
+  logic [CACHE_ENTRIES-1:0]        src_match;
+  logic [SOURCE_CACHE_ENTRIES-1:0] src_source_match;
+  ep_entry_t                       src_cached;
+  logic [LABEL_W-1:0]              src_source_esi;
+  logic [SHG_W-1:0]                src_source_shg;
 
   always_comb begin
     src_cached = '0;
@@ -97,12 +110,21 @@ module ire_ep_lookup
         src_cached = src_cached | cache_data[e];
       end
     end
+    src_source_esi = '0;
+    src_source_shg = '0;
+    for (int e = 0; e < SOURCE_CACHE_ENTRIES; e++) begin
+      src_source_match[e] = source_valid[e] && source_ep[e] == src_ep;
+      if (src_source_match[e]) begin
+        src_source_esi = src_source_esi | source_esi[e];
+        src_source_shg = src_source_shg | source_shg[e];
+      end
+    end
   end
 
-  assign src_hit = src_valid && (|src_match);
+  assign src_hit = src_valid && ((|src_match) || (|src_source_match));
   assign src_hit_fields.uncorrectable = 1'b0;
-  assign src_hit_fields.esi_label = src_cached.esi_label;
-  assign src_hit_fields.shg = src_cached.shg;
+  assign src_hit_fields.esi_label = (|src_match) ? src_cached.esi_label : src_source_esi;
+  assign src_hit_fields.shg = (|src_match) ? src_cached.shg : src_source_shg;
 
   // source misses, held while a table command owns their bank
   logic [EP_W-1:0]  source_queue_ep  [SOURCE_QUEUE_DEPTH];
@@ -125,7 +147,7 @@ module ire_ep_lookup
   // A new source miss gives way to member reads waiting for its bank and is read from the queue next cycle, where
   // it goes first. The members' records are due at once, while the source has the descriptor's lead.
   always_comb begin
-    src_miss = src_valid && !(|src_match);
+    src_miss = src_valid && !(|src_match) && !(|src_source_match);
     src_from_queue = source_queue_count != '0;
     src_candidate = src_from_queue || src_miss;
     src_read_ep = src_from_queue ? source_queue_ep[source_queue_head] : src_ep;
@@ -555,10 +577,65 @@ module ire_ep_lookup
     end
   end
 
-  // Reorder buffers, one per copy lane. An entry retires as soon as its word is in, whatever its age, because copy
-  // order is free within a lane, and a read held up by a bank conflict then stalls the lane only once the whole
-  // buffer waits. The next entry to retire and the next free entry are chosen a cycle ahead, from both outcomes of
-  // this cycle's retirement and cache hit, so the late handshakes only select between them.
+  // source cache fill, with the shared cache's rules for words that a write has made stale
+  logic                    source_held;
+  logic [SOURCE_PTR_W-1:0] source_pointer;
+
+  always_comb begin
+    source_held = 1'b0;
+    for (int e = 0; e < SOURCE_CACHE_ENTRIES; e++) begin
+      source_held = source_held || (source_valid[e] && source_ep[e] == data_ep[SOURCE_LANE]);
+    end
+  end
+
+  logic source_fill_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      source_fill_valid <= 1'b0;
+    end else begin
+      source_fill_valid <= data_valid[SOURCE_LANE] && !fixed_double[SOURCE_LANE] && !data_stale[SOURCE_LANE]
+                           && !source_held && !(command_write && command_addr == data_ep[SOURCE_LANE]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      source_valid <= '0;
+      source_pointer <= '0;
+    end else begin
+      if (source_fill_valid) begin
+        source_pointer <= source_pointer + 1'b1;
+      end
+      for (int e = 0; e < SOURCE_CACHE_ENTRIES; e++) begin
+        if (command_write && source_ep[e] == command_addr) begin
+          source_valid[e] <= 1'b0;
+        end
+        if (source_fill_valid && source_pointer == SOURCE_PTR_W'(e)) begin
+          source_valid[e] <= !(command_write && command_addr == fill_ep[SOURCE_LANE]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < SOURCE_CACHE_ENTRIES; e++) begin
+      if (source_fill_valid && source_pointer == SOURCE_PTR_W'(e)) begin
+        source_ep[e] <= fill_ep[SOURCE_LANE];
+        source_esi[e] <= fill_entry[SOURCE_LANE].esi_label;
+        source_shg[e] <= fill_entry[SOURCE_LANE].shg;
+      end
+    end
+  end
+
+  // Reorder buffers, one per copy lane. Copy order is free within a lane, so an entry retires in any order once its
+  // word is in. An entry accepted behind others is held until RETIRE_SLACK cycles after its read would return
+  // without a conflict. A lane that takes a member every cycle then has that many cycles of slack for bank
+  // conflicts before it misses a record slot. The entry that opens an empty lane is not held, which keeps the first
+  // record's latency. Once the lane has run for the hold time, an entry whose word is in may go early in a cycle that
+  // no due entry fills, so a gap in the members coming in is bridged from the slack and not passed on to the port.
+  // The next entry to retire and the next free entry are chosen a cycle ahead, from both outcomes of this cycle's
+  // retirement and cache hit, so the late handshakes only select between them.
   member_t                rob_member [CL][ROB_DEPTH];
   ep_entry_t              rob_entry  [CL][ROB_DEPTH];
   logic [ROB_DEPTH-1:0]   rob_used   [CL];
@@ -572,10 +649,16 @@ module ire_ep_lookup
   logic [ROB_DEPTH-1:0]   rob_tail_oh   [CL];
   logic [ROB_DEPTH-1:0]   rob_returned  [CL];
   logic [ROB_DEPTH-1:0]   rob_waiting   [CL];
-  logic [ROB_DEPTH-1:0]   rob_waiting_hit [CL];
+  logic [ROB_DEPTH-1:0]   rob_early     [CL];
+  logic [ROB_DEPTH-1:0]   rob_choice_retire [CL];
+  logic [ROB_DEPTH-1:0]   rob_choice_idle   [CL];
+  logic [HOLD_W:0]        rob_settle    [CL];
   logic [ROB_INDEX_W-1:0] rob_after_head [CL];
   logic [CL-1:0]          rob_retire;
   logic [CL-1:0]          rob_hit_taken;
+  logic [CL-1:0]          rob_empty;
+  logic [HOLD_W-1:0]      rob_hold [CL][ROB_DEPTH];
+  logic [ROB_DEPTH-1:0]   rob_due  [CL];
 
   // first set bit of mask at or after start, in circular order
   function automatic logic [ROB_INDEX_W-1:0] rob_first(input logic [ROB_DEPTH-1:0] mask,
@@ -605,11 +688,30 @@ module ire_ep_lookup
           rob_returned[j][data_owner[k][ROB_INDEX_W-1:0]] = 1'b1;
         end
       end
-      rob_waiting[j] = (rob_used[j] & rob_ready[j]) | rob_returned[j];
-      rob_waiting_hit[j] = rob_waiting[j] | rob_tail_oh[j];
+      rob_empty[j] = rob_used[j] == '0;
+      for (int e = 0; e < ROB_DEPTH; e++) begin
+        rob_due[j][e] = rob_hold[j][e] <= HOLD_W'(1);
+      end
+      rob_early[j] = (rob_used[j] & rob_ready[j]) | rob_returned[j];
+      rob_waiting[j] = rob_early[j] & rob_due[j];
       rob_after_head[j] = rob_head[j] + 1'b1;
       rob_retire[j] = ret_valid[j] && ret_ready[j];
-      rob_hit_taken[j] = mem_accept[j] && mem_hit[j];
+      rob_hit_taken[j] = mem_accept[j] && mem_hit[j] && rob_empty[j];
+
+      // due entries first, early ones once the lane has settled
+      if ((rob_waiting[j] & ~rob_head_oh[j]) != '0 || rob_settle[j] != '0) begin
+        rob_choice_retire[j] = rob_waiting[j] & ~rob_head_oh[j];
+      end else begin
+        rob_choice_retire[j] = rob_early[j] & ~rob_head_oh[j];
+      end
+      if (rob_waiting[j] != '0 || rob_settle[j] != '0) begin
+        rob_choice_idle[j] = rob_waiting[j];
+      end else begin
+        rob_choice_idle[j] = rob_early[j];
+      end
+      if (rob_hit_taken[j]) begin
+        rob_choice_idle[j] = rob_choice_idle[j] | rob_tail_oh[j];
+      end
     end
   end
 
@@ -621,6 +723,10 @@ module ire_ep_lookup
         rob_head[j] <= '0;
         rob_head_valid[j] <= 1'b0;
         rob_turn[j] <= '0;
+        rob_settle[j] <= '0;
+        for (int e = 0; e < ROB_DEPTH; e++) begin
+          rob_hold[j][e] <= '0;
+        end
         rob_tail[j] <= '0;
         rob_room[j] <= 1'b1;
       end
@@ -631,25 +737,29 @@ module ire_ep_lookup
         if (mem_accept[j]) begin
           rob_ready[j][rob_tail[j]] <= mem_hit[j];
         end
+        for (int e = 0; e < ROB_DEPTH; e++) begin
+          if (mem_accept[j] && rob_tail[j] == ROB_INDEX_W'(e)) begin
+            rob_hold[j][e] <= rob_empty[j] ? '0 : HOLD_W'(RETIRE_HOLD);
+          end else if (rob_hold[j][e] != '0) begin
+            rob_hold[j][e] <= rob_hold[j][e] - 1'b1;
+          end
+        end
 
         // next entry to retire
         if (rob_retire[j]) begin
           rob_turn[j] <= rob_after_head[j];
-          if (rob_hit_taken[j]) begin
-            rob_head[j] <= rob_first(rob_waiting_hit[j] & ~rob_head_oh[j], rob_after_head[j]);
-            rob_head_valid[j] <= (rob_waiting_hit[j] & ~rob_head_oh[j]) != '0;
-          end else begin
-            rob_head[j] <= rob_first(rob_waiting[j] & ~rob_head_oh[j], rob_after_head[j]);
-            rob_head_valid[j] <= (rob_waiting[j] & ~rob_head_oh[j]) != '0;
-          end
+          rob_head[j] <= rob_first(rob_choice_retire[j], rob_after_head[j]);
+          rob_head_valid[j] <= rob_choice_retire[j] != '0;
         end else if (!rob_head_valid[j]) begin
-          if (rob_hit_taken[j]) begin
-            rob_head[j] <= rob_first(rob_waiting_hit[j], rob_turn[j]);
-            rob_head_valid[j] <= 1'b1;
-          end else begin
-            rob_head[j] <= rob_first(rob_waiting[j], rob_turn[j]);
-            rob_head_valid[j] <= rob_waiting[j] != '0;
-          end
+          rob_head[j] <= rob_first(rob_choice_idle[j], rob_turn[j]);
+          rob_head_valid[j] <= rob_choice_idle[j] != '0;
+        end
+
+        // settling time from the entry that opened the lane until the first held entry is due
+        if (mem_accept[j] && rob_empty[j]) begin
+          rob_settle[j] <= (HOLD_W+1)'(RETIRE_HOLD + 1);
+        end else if (rob_settle[j] != '0) begin
+          rob_settle[j] <= rob_settle[j] - 1'b1;
         end
 
         // next free entry. An entry retired in this cycle is free for the choice a cycle later.

@@ -9,7 +9,13 @@ package ire_slice_pkg;
   localparam int READ_LANES = READS + 1;
   localparam int SOURCE_LANE = READS;
   localparam int CACHE_ENTRIES = 8;
-  localparam int ROB_DEPTH = 8;
+  localparam int SOURCE_CACHE_ENTRIES = 8;
+  // A held reorder entry becomes due RETIRE_HOLD cycles after its member is accepted, which is the conflict-free
+  // read of 3 cycles plus the slack. A lane in steady flow then keeps eight entries in use, counting the free one
+  // chosen ahead, and the ninth takes a read that returns later than the slack without closing the lane.
+  localparam int ROB_DEPTH = 9;
+  localparam int RETIRE_SLACK = 3;
+  localparam int RETIRE_HOLD = 3 + RETIRE_SLACK;
   // a member is sampled MEM_ROUND_TRIP + 1 edges after the mem_ready value that let it be dealt, and passes the input register
   // before the station. Ready is computed from what the lane holds in both, so the lane holds at most
   // STATION_READY_LIMIT + 1 members when ready falls and takes MEM_ROUND_TRIP + 1 more after that. Ready stays up
