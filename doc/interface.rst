@@ -416,8 +416,8 @@ Slice ports
    rec_valid, rec_ready            out,    CL, CL             east   own records
                                    in
    rec_data                        out     CL x 512           east
-   w_* spine interface             both    365                west   live when pos_east = 1
-   e_* spine interface             both    365                east   live when pos_east = 0
+   w_* spine interface             both    366                west   live when pos_east = 1
+   e_* spine interface             both    366                east   live when pos_east = 0
    ==============================  ======  =================  =====  ======================================================
 
 A feedthrough passes each word unchanged through one skid station, so a word that enters on lane j leaves on lane j
@@ -438,7 +438,8 @@ meaning. The inputs of the copy that ``pos_east`` does not select are ignored.
    mem_valid     in   CL       member for copy lane j
    mem_ep        in   CL x 11  member endpoint index
    mem_tag       in   CL x 4   tag of the member's packet
-   mem_ready     out  1        registered. A member is on mem_valid in cycle c only if mem_ready was 1 in cycle c - 3
+   mem_ready     out  CL       registered, one bit per copy lane. A member is on mem_valid[j] in cycle c only if
+                               mem_ready[j] was 1 in cycle c - 3
    mem_tag_busy  out  16       registered; bit t is 1 while the slice holds a member of tag t not yet attached, or
                                descriptor t without its source entry
    drop_valid    out  1        drop report

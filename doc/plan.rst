@@ -37,8 +37,9 @@ node ahead of the dealer, which therefore knows the end of a list before it deal
 
 The dealer keeps the walker's nodes in a queue of three and moves the head node, all 16 slots at once, into a ring
 of 64 member positions once the count init of its packet has been accepted. Members are dealt from the ring, never
-straight from a node, up to eight per cycle and one per record lane, starting where the previous deal ended. A slice
-whose ``mem_ready`` is low is skipped, so one blocked slice does not hold the others. The dealer registers the slices'
+straight from a node, up to eight per cycle and one per record lane, starting where the previous deal ended. Each
+copy lane of a slice has its own bit of ``mem_ready``, and a lane whose bit is low is skipped, so one blocked record
+lane holds neither the other lane of its slice nor the other slices. The dealer registers the slices'
 ``mem_ready`` and ``mem_tag_busy`` at its input and drives every signal toward the slices from a register. The packet
 descriptor goes to all four slices with a 4-bit tag at least three cycles ahead of the packet's first member, and each
 member carries the tag. A slice holds 16 descriptors by tag. A tag is dealt again once its last member has left the
@@ -266,9 +267,9 @@ row, and the record bus crosses the spine straight on M6.
    =====  =============================================================================  ======
    edge   signals                                                                        pins
    =====  =============================================================================  ======
-   west   ``ftin_*`` 1,028, ``rqin_*`` 196, spine interface copy ``w_*`` 365              1,589
-   east   ``rec_*`` 1,028, ``ftout_*`` 1,028, ``rqout_*`` 196, spine interface copy        2,617
-          ``e_*`` 365
+   west   ``ftin_*`` 1,028, ``rqin_*`` 196, spine interface copy ``w_*`` 366              1,590
+   east   ``rec_*`` 1,028, ``ftout_*`` 1,028, ``rqout_*`` 196, spine interface copy        2,618
+          ``e_*`` 366
    south  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``pos_east``,                   21
           ``scan_in[7:0]``, ``scan_out[7:0]``
    north  none                                                                           0
@@ -372,8 +373,8 @@ top). The count below allows one pin on every second track, which leaves a free 
    ===================  ===========  ===============  ===========  ======  ===========
    edge                 length (um)  layers           pin sites    pins    share
    ===================  ===========  ===============  ===========  ======  ===========
-   slice west           226.7        M4, M6           4,132        1,589   38%
-   slice east           226.7        M4, M6           4,132        2,617   63%
+   slice west           226.7        M4, M6           4,132        1,590   38%
+   slice east           226.7        M4, M6           4,132        2,618   63%
    slice south          174.4        M5               1,816        21      1%
    die west             461.5        M4, M6           8,411        392     5%
    die east             461.5        M4, M6           8,411        4,262   51%

@@ -29,7 +29,7 @@ module ire_dealer
   output logic [REC_LANES-1:0]              mem_valid,
   output logic [REC_LANES*EP_W-1:0]         mem_ep,
   output logic [REC_LANES*TAG_W-1:0]        mem_tag,
-  input  logic [NUM_SLICES-1:0]             mem_ready,
+  input  logic [REC_LANES-1:0]              mem_ready,
   input  logic [NUM_SLICES*NUM_TAGS-1:0]    mem_tag_busy
 );
 
@@ -60,8 +60,8 @@ module ire_dealer
   } entry_t;
 
   // slice interface
-  logic [NUM_SLICES-1:0]  ready_q;
-  logic [NUM_SLICES-1:0]  ready_deal;
+  logic [LANES-1:0]       ready_q;
+  logic [LANES-1:0]       ready_deal;
   logic [LANES-1:0]       open_above;
   logic [NUM_TAGS-1:0]    busy_q;
 
@@ -146,11 +146,12 @@ module ire_dealer
   logic [COUNT_W-1:0]     corr_fifo_count [2];
   logic                   corr_pop;
 
-  // Members dealt against an old ready can still reach a slice's station at
-  // the edge where its mem_ready register falls and at the three edges
-  // after. With the edge before, that is a round trip of 5 cycles (slice
-  // register, ready_q, rank register, deal, output register), so a station
-  // lane must keep 5 free entries when its ready is computed. mem_ready goes
+  // Each record lane has a ready of its own. Members dealt against an old
+  // ready can still reach a station lane at the edge where its mem_ready
+  // register falls and at the three edges after. With the edge before,
+  // that is a round trip of 5 cycles (slice register, ready_q, rank
+  // register, deal, output register), so a station lane must keep 5 free
+  // entries when its ready is computed. mem_ready goes
   // straight into ready_q, with no reset gate either, because it arrives
   // late from across the die. Nothing is dealt in reset, since every ring
   // position is empty then.
@@ -158,7 +159,7 @@ module ire_dealer
     ready_q <= mem_ready;
     ready_deal <= ready_q;
     for (int r = 0; r < LANES; r++) begin
-      open_above[r] <= COPY_LANES * $countones(ready_q) > r;
+      open_above[r] <= $countones(ready_q) > r;
     end
     for (int t = 0; t < NUM_TAGS; t++) begin
       busy_q[t] <= mem_tag_busy[t] || mem_tag_busy[NUM_TAGS + t]
@@ -353,7 +354,7 @@ module ire_dealer
         offer_ep[k] = offer_ep[k] | ({EP_W{lane_bank[k][b]}} & front_ep[b]);
         offer_tag[k] = offer_tag[k] | ({TAG_W{lane_bank[k][b]}} & front_tag[b]);
       end
-      lane_take[k] = ready_deal[k % NUM_SLICES] && offer_valid[k];
+      lane_take[k] = ready_deal[k] && offer_valid[k];
     end
   end
 
@@ -379,14 +380,14 @@ module ire_dealer
   // deal behind, which still starts each deal next to where the last one
   // ended when deals of one size follow each other, and keeps the ranks off
   // the deal's own result.
-  function automatic logic [LANES-1:0] rank_of(int start, int lane, logic [NUM_SLICES-1:0] ready);
+  function automatic logic [LANES-1:0] rank_of(int start, int lane, logic [LANES-1:0] ready);
     logic [LANES-1:0] rank;
     rank = LANES'(1);
     for (int step = 0; step < LANES; step++) begin
       if ((start + step) % LANES == lane) begin
         return rank;
       end
-      if (ready[(start + step) % NUM_SLICES]) begin
+      if (ready[(start + step) % LANES]) begin
         rank = rank << 1;
       end
     end

@@ -248,7 +248,7 @@ module ire_engine
   logic [REC_LANES-1:0]           mem_valid;
   logic [REC_LANES*EP_W-1:0]      mem_ep;
   logic [REC_LANES*TAG_W-1:0]     mem_tag;
-  logic [NUM_SLICES-1:0]          mem_ready;
+  logic [REC_LANES-1:0]           mem_ready;
   logic [NUM_SLICES*NUM_TAGS-1:0] mem_tag_busy;
 
   ire_dealer u_dealer (
@@ -289,8 +289,11 @@ module ire_engine
   logic [CL*EP_W-1:0]  slice_mem_ep    [NUM_SLICES];
   logic [CL*TAG_W-1:0] slice_mem_tag   [NUM_SLICES];
 
+  logic [CL-1:0]       slice_mem_ready [NUM_SLICES];
+
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_member
     for (genvar j = 0; j < CL; j++) begin : g_lane
+      assign mem_ready[NUM_SLICES*j + s] = slice_mem_ready[s][j];
       assign slice_mem_valid[s][j] = mem_valid[NUM_SLICES*j + s];
       assign slice_mem_ep[s][EP_W*j +: EP_W] = mem_ep[EP_W*(NUM_SLICES*j + s) +: EP_W];
       assign slice_mem_tag[s][TAG_W*j +: TAG_W] = mem_tag[TAG_W*(NUM_SLICES*j + s) +: TAG_W];
@@ -666,7 +669,7 @@ module ire_engine
     .e_mem_valid      (slice_mem_valid[0]),
     .e_mem_ep         (slice_mem_ep[0]),
     .e_mem_tag        (slice_mem_tag[0]),
-    .e_mem_ready      (mem_ready[0]),
+    .e_mem_ready      (slice_mem_ready[0]),
     .e_mem_tag_busy   (mem_tag_busy[NUM_TAGS*0 +: NUM_TAGS]),
     .e_drop_valid     (drop_valid[0]),
     .e_drop_ready     (drop_ready[0]),
@@ -736,7 +739,7 @@ module ire_engine
     .e_mem_valid      (slice_mem_valid[1]),
     .e_mem_ep         (slice_mem_ep[1]),
     .e_mem_tag        (slice_mem_tag[1]),
-    .e_mem_ready      (mem_ready[1]),
+    .e_mem_ready      (slice_mem_ready[1]),
     .e_mem_tag_busy   (mem_tag_busy[NUM_TAGS*1 +: NUM_TAGS]),
     .e_drop_valid     (drop_valid[1]),
     .e_drop_ready     (drop_ready[1]),
@@ -784,7 +787,7 @@ module ire_engine
     .w_mem_valid      (slice_mem_valid[2]),
     .w_mem_ep         (slice_mem_ep[2]),
     .w_mem_tag        (slice_mem_tag[2]),
-    .w_mem_ready      (mem_ready[2]),
+    .w_mem_ready      (slice_mem_ready[2]),
     .w_mem_tag_busy   (mem_tag_busy[NUM_TAGS*2 +: NUM_TAGS]),
     .w_drop_valid     (drop_valid[2]),
     .w_drop_ready     (drop_ready[2]),
@@ -854,7 +857,7 @@ module ire_engine
     .w_mem_valid      (slice_mem_valid[3]),
     .w_mem_ep         (slice_mem_ep[3]),
     .w_mem_tag        (slice_mem_tag[3]),
-    .w_mem_ready      (mem_ready[3]),
+    .w_mem_ready      (slice_mem_ready[3]),
     .w_mem_tag_busy   (mem_tag_busy[NUM_TAGS*3 +: NUM_TAGS]),
     .w_drop_valid     (drop_valid[3]),
     .w_drop_ready     (drop_ready[3]),

@@ -34,7 +34,7 @@ module ire_slice
   input  logic [COPY_LANES-1:0]       w_mem_valid,
   input  logic [COPY_LANES*EP_W-1:0]  w_mem_ep,
   input  logic [COPY_LANES*TAG_W-1:0] w_mem_tag,
-  output logic                        w_mem_ready,
+  output logic [COPY_LANES-1:0]       w_mem_ready,
   output logic [NUM_TAGS-1:0]         w_mem_tag_busy,
   output logic                        w_drop_valid,
   input  logic                        w_drop_ready,
@@ -57,7 +57,7 @@ module ire_slice
   input  logic [COPY_LANES-1:0]       e_mem_valid,
   input  logic [COPY_LANES*EP_W-1:0]  e_mem_ep,
   input  logic [COPY_LANES*TAG_W-1:0] e_mem_tag,
-  output logic                        e_mem_ready,
+  output logic [COPY_LANES-1:0]       e_mem_ready,
   output logic [NUM_TAGS-1:0]         e_mem_tag_busy,
   output logic                        e_drop_valid,
   input  logic                        e_drop_ready,
@@ -128,7 +128,7 @@ module ire_slice
   logic [CL-1:0]         mem_valid;
   member_t [CL-1:0]      mem_member;
   logic [CL-1:0]         mem_accept;
-  logic [1:0]            mem_ready;
+  logic [1:0][CL-1:0]    mem_ready;
   logic [1:0][NUM_TAGS-1:0] mem_tag_busy;
 
   ire_slice_input u_input (
@@ -376,8 +376,8 @@ module ire_slice
   assign rqout_valid = rq_out_valid & {2{rq_live_east}};
 
   // spine outputs, a register for each pin copy
-  assign w_mem_ready = mem_ready[0] && gate_west_n;
-  assign e_mem_ready = mem_ready[1] && gate_east_n;
+  assign w_mem_ready = mem_ready[0] & {CL{gate_west_n}};
+  assign e_mem_ready = mem_ready[1] & {CL{gate_east_n}};
   assign w_mem_tag_busy = mem_tag_busy[0];
   assign e_mem_tag_busy = mem_tag_busy[1];
   assign w_drop_valid = drop_valid[0] && gate_west_n;

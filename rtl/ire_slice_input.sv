@@ -58,7 +58,7 @@ module ire_slice_input
   output member_t [CL-1:0]         mem_member,
   input  logic [CL-1:0]            mem_accept,
 
-  output logic [1:0]               mem_ready,
+  output logic [1:0][CL-1:0]       mem_ready,
   output logic [1:0][NUM_TAGS-1:0] mem_tag_busy
 );
 
@@ -236,17 +236,16 @@ module ire_slice_input
     end
   end
 
-  // a lane holds the members in its station and input register. Ready and busy leave out this cycle's
-  // departures, which keeps the allocation off their paths and errs on the safe side by one cycle.
-  logic                mem_ready_next;
+  // a lane holds the members in its station and input register, and each lane has its own ready, so that a
+  // blocked record lane does not stop the other lane's members. Ready and busy leave out this cycle's departures,
+  // which keeps the allocation off their paths and errs on the safe side by one cycle.
+  logic [CL-1:0]       mem_ready_next;
   logic [NUM_TAGS-1:0] tag_busy_next;
 
   always_comb begin
-    mem_ready_next = 1'b1;
     for (int j = 0; j < CL; j++) begin
-      if (station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j]) > (STATION_PTR_W+1)'(STATION_READY_LIMIT)) begin
-        mem_ready_next = 1'b0;
-      end
+      mem_ready_next[j] = station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j])
+                          <= (STATION_PTR_W+1)'(STATION_READY_LIMIT);
     end
 
     tag_busy_next = ~src_ready_next;

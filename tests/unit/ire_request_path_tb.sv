@@ -72,7 +72,7 @@ module ire_request_path_tb;
   logic [LANES-1:0]               mem_valid;
   logic [LANES*EP_W-1:0]          mem_ep;
   logic [LANES*TAG_W-1:0]         mem_tag;
-  logic [NUM_SLICES-1:0]          mem_ready;
+  logic [LANES-1:0]               mem_ready;
   logic [NUM_SLICES*NUM_TAGS-1:0] mem_tag_busy = '0;
 
   always #1 clk = !clk;
@@ -309,7 +309,7 @@ module ire_request_path_tb;
   held_t held [$];
   int    hold_max = 4;
   int    service_percent = 100;
-  logic [NUM_SLICES-1:0] ready_before [3];
+  logic [LANES-1:0] ready_before [3];
   int    station_peak = 0;
 
   function automatic int in_slices();
@@ -322,7 +322,7 @@ module ire_request_path_tb;
 
   always @(posedge clk) begin
     logic [NUM_SLICES*NUM_TAGS-1:0] busy;
-    logic [NUM_SLICES-1:0] next_ready;
+    logic [LANES-1:0] next_ready;
     cycle <= cycle + 1;
     if (!rst_sync_n) begin
       mem_ready <= '0;
@@ -340,11 +340,8 @@ module ire_request_path_tb;
         for (int t = 0; t < NUM_TAGS; t++)
           if (slice_desc_hold[s][t] > 0) busy[s*NUM_TAGS + t] = 1'b1;
       mem_tag_busy <= busy;
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        next_ready[s] = 1'b1;
-        for (int j = 0; j < COPY_LANES; j++)
-          if (STATION_DEPTH - station[s][j].size() < ROUND_TRIP) next_ready[s] = 1'b0;
-      end
+      for (int k = 0; k < LANES; k++)
+        next_ready[k] = STATION_DEPTH - station[k % NUM_SLICES][k / NUM_SLICES].size() >= ROUND_TRIP;
 
       // attach members whose wait is over
       for (int i = held.size() - 1; i >= 0; i--) begin
@@ -402,7 +399,7 @@ module ire_request_path_tb;
           c = slice_ctx[s][t];
           members_total++;
           if (!first_member_time.exists(c)) first_member_time[c] = cycle;
-          if (!ready_before[2][s]) fail($sformatf("member on lane %0d, but slice %0d was not ready three cycles before", k, s));
+          if (!ready_before[2][k]) fail($sformatf("member on lane %0d, which was not ready three cycles before", k));
           if (cycle - slice_pkt_time[s][t] < 2) fail($sformatf("member of tag %0d less than two cycles after its descriptor", t));
           if (!init_time.exists(c) || cycle - init_time[c] < 1) fail($sformatf("member of ctx %0d before its init was accepted", c));
           if (station[s][j].size() >= STATION_DEPTH) fail($sformatf("member on lane %0d found the station of slice %0d full", k, s));

@@ -51,8 +51,8 @@ module ire_slice_tb;
   logic [CL*REC_W-1:0]  ftout_data;
   logic [7:0]           scan_out;
 
-  logic        w_mem_ready;
-  logic        e_mem_ready;
+  logic [CL-1:0] w_mem_ready;
+  logic [CL-1:0] e_mem_ready;
   logic [15:0] w_mem_tag_busy;
   logic [15:0] e_mem_tag_busy;
   logic        w_drop_valid;
@@ -68,7 +68,7 @@ module ire_slice_tb;
   logic [31:0] w_tbl_rdata;
   logic [31:0] e_tbl_rdata;
 
-  logic        mem_ready;
+  logic [CL-1:0] mem_ready;
   logic [15:0] mem_tag_busy;
   logic        drop_valid;
   logic [12:0] drop_ctx;
@@ -430,8 +430,9 @@ module ire_slice_tb;
     end
   end
 
-  // spine model: descriptors, then members two cycles later. The dealer sees mem_ready MEM_ROUND_TRIP cycles late, so
-  // it keeps dealing on every lane for that many cycles after ready falls.
+  // spine model: descriptors, then members two cycles later. The dealer sees each lane's mem_ready MEM_ROUND_TRIP
+  // cycles late, so it keeps dealing on that lane for that many cycles after its ready falls, and skips a lane whose
+  // ready it sees low.
   localparam int ROUND_TRIP = ire_slice_pkg::MEM_ROUND_TRIP;
   typedef struct {
     logic [3:0]  tag;
@@ -466,9 +467,10 @@ module ire_slice_tb;
   logic [CL*EP_W-1:0]  deal_ep;
   logic [CL*TAG_W-1:0] deal_tag;
   int                  lane;
-  logic [ROUND_TRIP:0] ready_seen = '0;
-  logic                deal_allowed;
+  logic [ROUND_TRIP:0][CL-1:0] ready_seen = '0;
+  logic [CL-1:0]       deal_allowed;
   int                  late_deals = 0;
+  int                  open_lane_stalls = 0;
 
   always @(posedge clk) begin
     #1;
@@ -512,11 +514,13 @@ module ire_slice_tb;
     deal_allowed = ready_seen[ROUND_TRIP];
 
     lane = 0;
-    while (deal_allowed && lane < CL && deal_queue.size() != 0 && cycle >= deal_start[0]) begin
+    while (lane < CL && deal_queue.size() != 0 && cycle >= deal_start[0]) begin
       if (deal_queue[0].members.size() == 0) begin
         tag_release[deal_queue[0].tag] = cycle + 2;
         void'(deal_queue.pop_front());
         void'(deal_start.pop_front());
+      end else if (!deal_allowed[lane]) begin
+        lane++;
       end else begin
         deal_valid[lane] = 1'b1;
         deal_ep[EP_W*lane +: EP_W] = deal_queue[0].members.pop_front();
@@ -529,8 +533,14 @@ module ire_slice_tb;
       void'(deal_queue.pop_front());
       void'(deal_start.pop_front());
     end
-    if (deal_valid != 0 && !mem_ready) begin
-      late_deals++;
+    for (int j = 0; j < CL; j++) begin
+      if (deal_valid[j] && !mem_ready[j]) begin
+        late_deals++;
+      end
+      // with gaps on one record lane, the other lanes' members keep coming
+      if (rst_n && lane_gap_mode == 2 && j != gap_lane && !mem_ready[j]) begin
+        open_lane_stalls++;
+      end
     end
     mem_valid <= deal_valid;
     mem_ep <= deal_ep;
@@ -984,6 +994,9 @@ module ire_slice_tb;
     lane_gap_mode = 2;
     gap_lane = 0;
     run_load("ten-cycle gaps on lane 0", 200, 0);
+    if (CL > 1 && open_lane_stalls != 0) begin
+      fail($sformatf("mem_ready of an open lane fell %0d times while lane 0 had gaps", open_lane_stalls));
+    end
     lane_gap_mode = 1;
     drop_ready_mode = 1;
     phase_prune();
