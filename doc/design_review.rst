@@ -8,7 +8,7 @@ Rows DR-11 onward were found while the specification was written, by working cas
 register rules. Row DR-22 was found by the workload run on the built RTL. The fixes below are part of the Beaver-IRE
 design and interface specifications and describe the RTL as built. The test column names the testbench run, or the
 layout run recorded in runs/, that covers the case, and the status column gives its result on the engine testbench at
-commit c137877.
+commit c137877, and for DR-22 at commit 6bf3869.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -209,16 +209,34 @@ commit c137877.
      - lists: a slot count of 20 in the first node of a short list, ``LIST_ERR_COUNT`` checked
      - fixed, lists passes
    * - DR-22
-     - In the workload phase with ``rec_ready`` gaps on record lane 5 (slice 1, copy lane 1), slice 1's ``mem_ready``
-       is low for 18 cycles of the 512-cycle window. The dealer then skips both lanes of the slice, and lane 1, whose
-       ``rec_ready`` stays high, idles for those cycles. The phase measures 7.95 copies per cycle. The phases with
-       mixed lists, two sources in one bank and nodes below 256 measure 7.98 to 7.99, with 1 to 3 idle cycles per
-       lane, for causes not yet established.
+     - The workload run on the built RTL misses 8 copies per cycle. In the phase with ``rec_ready`` gaps on record
+       lane 5 (slice 1, copy lane 1), slice 1's one ``mem_ready`` falls once lane 5's copy queue is full, the dealer
+       skips both lanes of the slice, and lane 1, whose ``rec_ready`` stays high, idles for 15 cycles of the
+       512-cycle window (7.96). In the other phases a lane takes one member per cycle and can never make up a record
+       slot, so every lookup read that a bank conflict or a source read delays past the lane's backlog leaves an idle
+       cycle at the port (7.99 in three phases, 16 idle lane cycles over six phases at commit dc37b9a).
      - medium
-     - None yet. A slice has one ``mem_ready`` for both of its copy lanes, so the skip of DR-4 acts per slice and
-       not per lane.
-     - workload: ``copies_per_cycle`` at least 8.00 in every phase
-     - open, the workload run fails at 7.95
+     - Each copy lane has its own ``mem_ready`` bit, and the dealer skips only the lane that is closed. Source entries
+       also go into a source cache that member reads never evict. The reorder buffer holds an entry accepted behind
+       others until 3 cycles after its conflict-free read and lets it go early only once the lane has settled, which
+       gives every busy lane 3 cycles of slack. The first record of an idle lane is not held.
+     - workload: ``copies_per_cycle`` 8.00 in every phase. ire_slice_tb: the open lane's ``mem_ready`` never falls
+       while the other lane has gaps.
+     - fixed at commit 6bf3869, every phase 8.00 with no idle lane cycle
+
+.. table:: Workload phases before and after DR-22 (records over lane cycles with ``rec_ready`` high in the window)
+
+   ==========================  ==========================  ==========================
+   phase                       commit dc37b9a              commit 6bf3869
+   ==========================  ==========================  ==========================
+   mixed                       7.99 (4,091 / 4,096)        8.00 (4,096 / 4,096)
+   one_bd_one_source           8.00 (4,096 / 4,096)        8.00 (4,096 / 4,096)
+   two_sources_one_bank        7.99 (4,093 / 4,096)        8.00 (4,096 / 4,096)
+   repeated_list_bank_pairs    8.00 (4,096 / 4,096)        8.00 (4,096 / 4,096)
+   strided_2_4_8               8.00 (4,094 / 4,096)        8.00 (4,096 / 4,096)
+   nodes_below_256             7.99 (4,090 / 4,096)        8.00 (4,096 / 4,096)
+   rec_ready_gaps_lane5        7.96 (4,006 / 4,025)        8.00 (4,025 / 4,025)
+   ==========================  ==========================  ==========================
 
 The same passes found these parts of the plan sound: the request, head, node and endpoint widths, the 62 macros,
 both outer headers at exactly 50 bytes with their IPv4 and UDP lengths, the 64-cycle sweep, 8-bit counts for lists of

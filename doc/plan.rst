@@ -47,7 +47,8 @@ ring and no slice's ``mem_tag_busy`` shows it.
 
 In the slice, the source endpoint's entry is read once per packet and the member's entry once per member. Both come
 from an endpoint table of 2,048 entries held in eight banks, with SEC-DED over each entry, and from a cache of the
-eight entries most recently read. A member waits in the member station of its lane until its packet's source entry is
+eight entries most recently read. Source entries are also kept in a source cache of eight entries, which member reads
+never evict. A member waits in the member station of its lane until its packet's source entry is
 present, and then takes the descriptor and source fields into an attach register, so no later stage reads the
 descriptor table. After correction the copy is pruned, dropped or built. A built copy goes past the
 copy queue into the header builder unless the builder is blocked, and the record leaves through a skid station at the
@@ -225,16 +226,27 @@ follows.
 
 * The walker reads a node of up to 16 members every cycle, twice what the dealer deals.
 * The dealer moves a whole node into its ring in one cycle and deals eight members per cycle from the ring. The lanes
-  of the open slices take the ring positions in order from the read position, so a slice that is not ready is skipped
+  that are open take the ring positions in order from the read position, so a lane that is not ready is skipped
   instead of stalling the others.
-* The ready round trip is 5 cycles: the slice's ``mem_ready`` register, the dealer's input register, its rank
-  register, the deal, and the dealer's output register. Members dealt against an old ready can reach a slice up to
-  five cycles after its ready falls. A lane's station therefore holds 15 members, and ready stays up while each lane
+* Each copy lane has its own ``mem_ready`` bit, so a record lane whose ``rec_ready`` has gaps closes only its own
+  member lane. The ready round trip is 5 cycles: the slice's ``mem_ready`` register, the dealer's input register, its
+  rank register, the deal, and the dealer's output register. Members dealt against an old ready can reach a lane up
+  to five cycles after its ready falls. A lane's station therefore holds 15 members, and its ready stays up while it
   holds at most 8 in its station and input register, which lets a lane attach a member every cycle until members
   dealt after ready rises arrive.
-* Each slice must retire two copies per cycle and may need a source read as well. The lookup issues up to four bank
-  reads per cycle against two copies retired, and the cache serves repeated entries (one host's burst, or a short list
-  repeated by one bridge domain) without a bank read.
+* Each slice must retire two copies per cycle. The lookup issues up to four bank reads per cycle against two copies
+  retired, and the cache serves repeated entries (one host's burst, or a short list repeated by one bridge domain)
+  without a bank read. The source cache keeps a packet's source read off the banks once the slice has seen that
+  source, so member reads rarely wait behind a source read.
+* Two misses of one cycle in one bank, or a member read behind a source read, return a cycle or more late. A lane
+  takes at most one member per cycle and sends at most one record, so a record slot lost to a late read is never made
+  up. The lane's reorder buffer therefore holds an entry accepted behind others until 3 cycles after its read would
+  have returned without a conflict (``RETIRE_SLACK``), and a lane in steady flow absorbs conflicts of up to 3 cycles
+  without an idle cycle at the port. The entry that opens an empty lane is not held, so the first record of a request
+  keeps the latency above, and later records of a busy lane leave up to 3 cycles later. Once the lane has run for the
+  hold time, an entry whose word is in may leave early in a cycle that no due entry fills, so a gap in the members
+  dealt to the lane is bridged from the same slack. The buffer holds 9 entries per lane, the eight that steady flow
+  keeps in use and one for a read later than the slack.
 * The bank is an XOR hash of the index (bits 2:0, 5:3, 8:6 and 10:9). With the plain low bits as bank, lists with
   stride 2, 4 or 8 would put every lookup into one bank and halve the slice's rate.
 * The copy queue macro has one port. A copy is written to it only when the header stage is blocked, and a stored copy
@@ -246,11 +258,11 @@ follows.
   cycle. Releases leave each bank through a release queue of three entries.
 
 The workload run measures ``copies_per_cycle`` as records transferred at the east port divided by cycles, over a
-steady window that excludes fill and drain, with no pruned copies in the window. At commit c137877 it measures 8.00 in
-three of its seven phases, 7.98 and 7.99 in three, and 7.95 in the phase with ``rec_ready`` gaps on lane 5, so it does
-not yet show the required 8. A slice has one ``mem_ready`` for both of its copy lanes. In that phase slice 1's ready
-was low for 18 cycles of the window, and the dealer skipped record lane 1, whose own ``rec_ready`` was high, as well as
-lane 5. The causes of the smaller losses in the other phases have not been established.
+steady window that excludes fill and drain, with no pruned copies in the window. At commit 6bf3869 it measures 8.00 in
+all seven phases, with no idle lane cycle in any window (4,096 records over 4,096 lane cycles, and 4,025 over 4,025 in
+the phase with ``rec_ready`` gaps on lane 5). With the testbench's seeds 2 to 12 it also measures 8.00 in every phase.
+Before, with one ``mem_ready`` per slice and no retire slack, the same run measured 7.96 in the phase with gaps,
+because slice 1's ready also closed lane 1, and 7.99 in three other phases, because of bank conflicts in the lookup.
 
 
 Floorplan
