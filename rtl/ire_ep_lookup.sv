@@ -709,9 +709,6 @@ module ire_ep_lookup
       end else begin
         rob_choice_idle[j] = rob_early[j];
       end
-      if (rob_hit_taken[j]) begin
-        rob_choice_idle[j] = rob_choice_idle[j] | rob_tail_oh[j];
-      end
     end
   end
 
@@ -751,8 +748,15 @@ module ire_ep_lookup
           rob_head[j] <= rob_first(rob_choice_retire[j], rob_after_head[j]);
           rob_head_valid[j] <= rob_choice_retire[j] != '0;
         end else if (!rob_head_valid[j]) begin
-          rob_head[j] <= rob_first(rob_choice_idle[j], rob_turn[j]);
-          rob_head_valid[j] <= rob_choice_idle[j] != '0;
+          // an empty lane has nothing else to choose, so a cache hit into it heads the buffer, and the late hit
+          // only sets the valid bit
+          if (rob_empty[j]) begin
+            rob_head[j] <= rob_tail[j];
+            rob_head_valid[j] <= rob_hit_taken[j];
+          end else begin
+            rob_head[j] <= rob_first(rob_choice_idle[j], rob_turn[j]);
+            rob_head_valid[j] <= rob_choice_idle[j] != '0;
+          end
         end
 
         // settling time from the entry that opened the lane until the first held entry is due
