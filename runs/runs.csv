@@ -28,3 +28,5 @@ engine_place_04,ire_engine,place,52e2184,470.1 x 470.1,-51.6,-1022.4,24.3,22,,no
 engine_place_05,ire_engine,place,52e2184,470.1 x 470.1,-28.2,-367.8,24.0,113,,not routed,197681,"adopted: engine_place_04 floorplan, placer seed 2"
 engine_place_06,ire_engine,place,3c76dc6 and the constraints of the next commit,470.1 x 470.1,-169.0,-8682.7,,,,not routed,,"engine_place_05 flow with the spine RAMs derated 10% for their typical-only view and the scan ports given a functional budget of 0 ps, as early sign-off asks; worst paths rel_ready to the release station, the register file counters and the dealer"
 engine_place_07,ire_engine,place,3c76dc6 with the final constraints,470.1 x 470.1,-69.5,-6906.5,,,,not routed,,"engine_place_06 with a 50 ps functional budget on the scan ports; early sign-off PARTIAL; worst paths the register file counters, the dealer ring read and req_ready"
+place_16,ire_slice,place,6bf3869,180.7 x 234.4,-11.0,-32.5,28.0,0,,not routed,28987,"place_15 flow on the RTL with per-lane mem_ready, the source cache and the reorder buffer's retire slack; 78855 cells; worst w_drop_valid and the cache hit into the reorder head choice"
+place_17,ire_slice,place,5b12470,180.4 x 234.1,-0.4,-0.4,21.2,0,20.4,not routed,28816,"adopted: place_16 with the cache hit off the reorder head choice; 78099 cells; one failing endpoint (u_prune.stat_pending); placed netlist equivalent to the RTL"
