@@ -79,8 +79,8 @@ Exclusion
 The saturation arm of the statistics backlog in ``ire_prune`` is excluded at both levels, with its reason in
 ``signoff/ire_engine.toml`` and ``signoff/ire_slice.toml``. The backlog of one event class saturates at 63 only when
 the events outrun the drain of three a cycle by 61. A slice reads at most two members and one source a cycle, and
-holds at most 16 member reads in its two reorder buffers and 4 source misses in its queue, so the backlog stays below
-40. The exclusion matches the whole line, so its covered arm leaves the count too.
+holds at most 18 member reads in its two reorder buffers of 9 entries and 4 source misses in its queue, so the backlog
+stays far below 61. The exclusion matches the whole line, so its covered arm leaves the count too.
 
 Run time
 --------
