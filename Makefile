@@ -61,6 +61,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
 FORCE:
 .PHONY: FORCE
+# a stage's result that does not exist yet is no explicit prerequisite of the pattern above, and make chains no
+# pattern rule through itself, so each stage's result gets an explicit stamp rule of its own
+define stage_stamp
+$(BUILD)/$(1)/.hash/out/$(2).odb.sha: $(BUILD)/$(1)/$(2).odb FORCE
+	$$(call stamp,$$<)
+endef
 src_sha = $(addprefix $(BUILD)/$(1)/.hash/src/,$(addsuffix .sha,$(2)))
 out_sha = $(BUILD)/$(1)/.hash/out/$(2).sha
 
@@ -86,11 +92,17 @@ $(BUILD)/%/synth.v: $$(call synth_inputs,$$*)
 	@cat $(@D)/synth_counts.txt
 
 # layout stages, each from the one before
-STAGES := floorplan place
+STAGES := floorplan place cts route final
 floorplan_FROM := synth.v
 floorplan_SCRIPTS := settings common floorplan grid scan_swap
 place_FROM := floorplan.odb
-place_SCRIPTS := settings common place scan_stitch
+place_SCRIPTS := settings common place scan_stitch port_registers
+cts_FROM := place.odb
+cts_SCRIPTS := settings common cts
+route_FROM := cts.odb
+route_SCRIPTS := settings common route
+final_FROM := route.odb
+final_SCRIPTS := settings common final
 
 flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" \
@@ -99,35 +111,64 @@ flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 
 SETTINGS_floorplan = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
 SETTINGS_place = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
+SETTINGS_cts = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(THREADS)
+SETTINGS_route = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(THREADS) $(PLATFORM_DIR)/rcx_patterns.rules
+SETTINGS_final = $(THREADS)
 
 stage_inputs = $(call out_sha,$(1),$($(2)_FROM)) $(call src_sha,$(1),$(wildcard $(patsubst %,$($(1)_FLOW)/%.tcl,$($(2)_SCRIPTS))) $(wildcard constraints/$(1)_*.sdc) $(wildcard tools/hooks/$(2)_*.tcl)) $(BUILD)/$(1)/.hash/$(2).settings
 
 define stage_rule
 $(BUILD)/%/$(1).odb: $$$$(call stage_inputs,$$$$*,$(1))
 	@echo "$(1): $$*"
-	@$$(call flow_env,$$*) $$(call pnr_command,$$($$*_FLOW)/$(1).tcl,$$(@D)/$(1).log) > /dev/null || { tail -30 $$(@D)/$(1).log; exit 1; }
+	@start=$$$$(date +%s); \
+	$$(call flow_env,$$*) $$(call pnr_command,$$($$*_FLOW)/$(1).tcl,$$(@D)/$(1).log) > /dev/null || { tail -30 $$(@D)/$(1).log; exit 1; }; \
+	echo "$(1): $$* took $$$$(( $$$$(date +%s) - start )) s"
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_stamp,$(level),$(stage)))))
+
+# GDS of a routed level, streamed by KLayout from the final DEF with the kit's cell layouts
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+macro_gds = $(wildcard $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$($$*_FLOW)/stream.py
+	@echo "gds: $*"
+	@klayout -zz -r $($*_FLOW)/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*)" -rd gds_files="$(CELL_GDS) $(call macro_gds,$*)" \
+		-rd def_file=$(BUILD)/$*/final.def -rd out=$@ > $(BUILD)/$*/stream.log 2>&1 || { tail -20 $(BUILD)/$*/stream.log; exit 1; }
+	@grep '^stream:' $(BUILD)/$*/stream.log
 
 # targets by level and stage, with short names for the slice
+# a level gets a stage's target only once its flow has the stage's script
+stage_target = $(BUILD)/$(1)/$(2).odb $(if $(filter final,$(2)),$(BUILD)/$(1)/final.gds)
+level_stages = $(foreach stage,$(STAGES),$(if $(wildcard $($(1)_FLOW)/$(stage).tcl),$(stage)))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).odb)))
+$(foreach level,$(LEVELS),$(foreach stage,$(call level_stages,$(level)),$(eval $(stage)-$(level): $(call stage_target,$(level),$(stage)))))
 synth-slice: synth-ire_slice
 floorplan-slice: floorplan-ire_slice
 place-slice: place-ire_slice
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level))) synth-slice floorplan-slice place-slice
+cts-slice: cts-ire_slice
+route-slice: route-ire_slice
+final-slice: final-ire_slice
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level))) \
+	synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
 
 # layout pictures, drawn by openroad from a stage's DEF
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb
 	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$*)" \
 	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ openroad -exit -no_splash $($*_FLOW)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+$(BUILD)/%/route.png: $(BUILD)/%/route.odb
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$*)" \
+	PICTURE_DEF=$(BUILD)/$*/route.def PICTURE_PNG=$@ openroad -exit -no_splash $($*_FLOW)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 picture-ire_slice: $(BUILD)/ire_slice/place.png
-.PHONY: picture-ire_slice
+picture-route-ire_slice: $(BUILD)/ire_slice/route.png
+.PHONY: picture-ire_slice picture-route-ire_slice
 
-# hand-off views of the slice for the top, from its latest layout stage, each corner in a session of its own.
+# hand-off views of the slice for the top, from its routed layout, each corner in a session of its own.
 # The views' constraints leave out the ports' driving cell, which would otherwise be counted into every arc.
-VIEW_STAGE := place
+VIEW_STAGE := route
 VIEWS := $(BUILD)/ire_slice/views
+VIEW_CORNERS := slow fast typical
 TYPICAL_LIBS := $(call kit_libs,TT,LVT SLVT RVT)
 view_libs_slow = $(SLOW_LIBS)
 view_libs_fast = $(FAST_LIBS)
@@ -142,13 +183,23 @@ $(VIEWS)/ire_slice.lef: $(BUILD)/ire_slice/$(VIEW_STAGE).odb flow/slice/abstract
 	@mkdir -p $(@D)
 	@VIEW_FROM=$< VIEW_LEF=$@ $(call pnr_command,flow/slice/abstract.tcl,$(@D)/abstract.log) > /dev/null
 
-$(VIEWS)/ire_slice_%.lib: $(BUILD)/ire_slice/$(VIEW_STAGE).odb $(VIEWS)/ire_slice.sdc flow/slice/timing_view.tcl
+# parasitics of each corner, as the routed stage extracted them
+$(VIEWS)/ire_slice_%.spef: $(BUILD)/ire_slice/$(VIEW_STAGE).odb
+	@mkdir -p $(@D)
+	@cp $(BUILD)/ire_slice/$(VIEW_STAGE)_$*.spef $@
+
+$(VIEWS)/ire_slice.v: $(BUILD)/ire_slice/$(VIEW_STAGE).odb flow/slice/netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_FROM=$< NETLIST_OUT=$@ NETLIST_KEEP_SCAN=1 $(call pnr_command,flow/slice/netlist.tcl,$(@D)/netlist.log) > /dev/null
+
+$(VIEWS)/ire_slice_%.lib: $(BUILD)/ire_slice/$(VIEW_STAGE).odb $(VIEWS)/ire_slice_%.spef $(VIEWS)/ire_slice.sdc flow/slice/timing_view.tcl
 	@VIEW_FROM=$< VIEW_SDC=$(VIEWS)/ire_slice.sdc VIEW_CORNER=$* VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_LIBS="$(view_libs_$*) $(call macro_libs,ire_slice)" \
+	VIEW_SPEF=$(VIEWS)/ire_slice_$*.spef VIEW_LIBS="$(view_libs_$*) $(call macro_libs,ire_slice)" \
 	$(call pnr_command,flow/slice/timing_view.tcl,$(@D)/timing_$*.log) > /dev/null
 	@echo "views: $(@F), slack inside the slice $$(grep -h '^worst slack' $(@D)/timing_$*.log | tr '\n' ' ')"
 
-views-ire_slice: $(VIEWS)/ire_slice.lef $(foreach corner,slow fast typical,$(VIEWS)/ire_slice_$(corner).lib)
+views-ire_slice: $(VIEWS)/ire_slice.lef $(VIEWS)/ire_slice.v $(VIEWS)/ire_slice.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ire_slice_$(corner).lib $(VIEWS)/ire_slice_$(corner).spef)
 views-slice: views-ire_slice
 .PHONY: views-ire_slice views-slice
 
@@ -178,18 +229,19 @@ equiv_env = EQ_ROOT=$(CURDIR) EQ_TOP=$(1) EQ_FILES="$(call design_files,$(1))" \
 	EQ_LIBS="$(SLOW_LIBS) $(call macro_libs,$(1))" EQ_THREADS=$(THREADS) EQ_WALL=$(EQUIV_WALL) \
 	EQ_CLOCKS=clk EQ_CONSTANTS="scan_en: 0" EQ_REMOVE_PORTS=scan_out
 
+NETLIST_STAGE := route
 equiv_inputs = rm -rf $(2) && mkdir -p $(2)/in && \
-	NETLIST_FROM=$(BUILD)/$(1)/place.odb NETLIST_OUT=$(2)/in/net.v \
+	NETLIST_FROM=$(BUILD)/$(1)/$(NETLIST_STAGE).odb NETLIST_OUT=$(2)/in/net.v \
 	$(call pnr_command,$($(1)_FLOW)/netlist.tcl,$(2)/netlist.log) > /dev/null && \
 	cp -r $(BUILD)/$(1)/stages $(2)/in/stages
 
-equiv-ire_slice: $(BUILD)/ire_slice/place.odb
+equiv-ire_slice: $(BUILD)/ire_slice/$(NETLIST_STAGE).odb
 	@work=$$(realpath $(BUILD))/ire_slice/equiv; \
 	$(call equiv_inputs,ire_slice,$$work) && \
 	$(call equiv_env,ire_slice) EQ_WORK=$$work $(equiv_command)
 
 # the same check must refuse the netlist with its first AND gate turned into an OR
-equiv-ire_slice-broken: $(BUILD)/ire_slice/place.odb
+equiv-ire_slice-broken: $(BUILD)/ire_slice/$(NETLIST_STAGE).odb
 	@work=$$(realpath $(BUILD))/ire_slice/equiv_broken; \
 	$(call equiv_inputs,ire_slice,$$work) && \
 	sed -i '0,/^ AND2x2_ASAP7_75t_\(L\|SL\) /s// OR2x2_ASAP7_75t_\1 /' $$work/in/net.v; \

@@ -79,3 +79,40 @@ proc place_edge_pins {ports edge layer_name start pitch} {
     }
     return $place
 }
+
+# both corners in one session, for repair and reports after the clock tree
+proc read_corner_views {} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner slow $lib }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner fast $lib }
+}
+
+# setup and hold at each corner, worst and total, a line each
+proc report_corners {file} {
+    set lines {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend lines [format "%-5s %-5s worst %8.1f ps  total %10.1f ps" $corner $check $worst $total]
+        }
+    }
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+    puts [join $lines \n]
+}
+
+# cells with no logic: taps, decap and fill
+proc physical_only_masters {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend names [$master getName] }
+        }
+    }
+    return $names
+}

@@ -45,6 +45,20 @@ set scan_band 5.4
 set place_density 0.70
 set port_register_inset 3.0
 
+# clock tree
+# skew at the port registers comes out of the port budgets, which count from the mean arrival
+set clock_max_skew 20
+set clock_wire_layer M5
+# SLVT buffers take about 60 ps off the LVT tree's insertion (246 against 307 ps on place_15), and the 5% derates act on less of it
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set small_clock_buffer BUFx4_ASAP7_75t_SL
+set port_buffer BUFx4_ASAP7_75t_L
+# flat timing of the engine reads hold inside a slice a few ps worse than the slice alone
+set hold_margin 10
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
+# decap and fill in every threshold, since a gap takes the implant of its neighbours
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,10 +1,11 @@
 read_db $::env(VIEW_FROM)
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
-read_sdc $::env(VIEW_SDC)
 
-# the kit has one set of wire parasitics, so every corner takes the same
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# the routed slice's own parasitics and its built tree, so the arcs carry the clock latency that the top sees
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ire_slice_$corner -cell_name ire_slice $::env(VIEW_LIB)
