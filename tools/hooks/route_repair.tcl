@@ -1,2 +1,3 @@
 # the router's own prices: cell area counts for little in this slice, and ends within reach are closed too
-set_opt_config -area_per_period 20 -close_reachable 1
+# port buffers stay, since sign-off asks for a buffer at every port
+set_opt_config -area_per_period 20 -close_reachable 1 -keep_port_buffers 1
