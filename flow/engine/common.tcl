@@ -5,6 +5,69 @@ proc read_views {} {
     if {[info exists ::env(SLICE_LIB)] && $::env(SLICE_LIB) ne ""} { read_liberty $::env(SLICE_LIB) }
 }
 
+# both corners, for the stages from the clock tree on; the spine RAMs have one view for both
+proc read_corner_views {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(SLICE_LEF)] { read_lef $lef }
+    define_corners slow fast
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(SLICE_LIB)] { read_liberty -corner slow $lib }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(SLICE_LIB_FAST)] { read_liberty -corner fast $lib }
+}
+
+# worst and total setup and hold slack of each corner, one line each, to the log and a file
+proc report_corner_slacks {file} {
+    set lines {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend lines [format "%-5s %-5s worst %8.1f ps  total %11.1f ps" $corner $check $worst $total]
+        }
+    }
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+    puts [join $lines \n]
+}
+
+# port-buffer strips
+# The strips beside the west and east edges reach the spine only through the centre channel, because the
+# slices block M1 to M6, so a repeater that setup repair puts there can leave a horizontal wire across a
+# slice. The strips are closed with decap and fill while setup is repaired, and opened for hold repair,
+# whose buffers in the strips sit on the port nets there.
+proc in_strip {inst} {
+    if {![info exists ::strip_edge]} {
+        foreach {name orient row side} $::slices {
+            set box [[[ord::get_db_block] findInst $name] getBBox]
+            set ::strip_edge($side) [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+        }
+    }
+    set box [$inst getBBox]
+    expr {[$box xMax] <= $::strip_edge(west) || [$box xMin] >= $::strip_edge(east)}
+}
+
+proc close_strips {} {
+    filler_placement $::fill_cells
+    set filled 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::fill_cells} continue
+        if {[in_strip $inst]} {
+            $inst setPlacementStatus FIRM
+            incr filled
+        } else {
+            odb::dbInst_destroy $inst
+        }
+    }
+    return $filled
+}
+
+proc open_strips {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::fill_cells && [in_strip $inst]} { odb::dbInst_destroy $inst }
+    }
+}
+
 proc run_hooks {point} {
     set hook [file join $::env(TOOL_HOOKS) $point.tcl]
     if {[file exists $hook]} { source $hook }
@@ -52,8 +115,10 @@ proc find_macros {master_name} {
     lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
 }
 
-proc place_fixed {inst x y orient} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+# place_macro moves a macro by less than a track pitch so that its pins lie on the routing tracks, unless
+# it is told to place it exactly
+proc place_fixed {inst x y orient {exact 0}} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient {*}[expr {$exact ? "-exact" : ""}]
     $inst setPlacementStatus FIRM
 }
 

@@ -6,14 +6,23 @@ ENGINE_WORK := $(BUILD)/flow_engine
 # the slice's views: its abstract and slow timing view, written from the slice's own layout
 export SLICE_LEF ?= $(BUILD)/ire_slice/views/ire_slice.lef
 export SLICE_LIB ?= $(BUILD)/ire_slice/views/ire_slice_slow.lib
+export SLICE_LIB_FAST ?= $(BUILD)/ire_slice/views/ire_slice_fast.lib
+# the slice's layout for the top's GDS, merged where it exists
+export SLICE_GDS ?= $(BUILD)/ire_slice/final.gds
 
 $(ENGINE)/floorplan.odb: $(SLICE_LEF) $(SLICE_LIB) flow/engine/common.tcl flow/engine/settings.tcl
+$(ENGINE)/cts.odb: $(SLICE_LIB_FAST)
+$(ENGINE)/final.gds: $(wildcard $(SLICE_GDS))
 
 synth-engine: synth-ire_engine
 floorplan-engine: floorplan-ire_engine
 place-engine: place-ire_engine
+cts-engine: cts-ire_engine
+route-engine: route-ire_engine
+final-engine: final-ire_engine
 picture-engine: $(ENGINE)/place.png
-.PHONY: synth-engine floorplan-engine place-engine picture-engine
+picture-route-engine: $(ENGINE)/route.png
+.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine final-engine picture-engine picture-route-engine
 
 # project checks of the placed top
 check-floorplan-engine: $(ENGINE)/place.odb

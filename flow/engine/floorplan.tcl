@@ -23,7 +23,10 @@ initialize_floorplan -site $site_name -die_area [list 0 0 $die $die] \
     -core_area [list $pin_clearance 0 [expr {$die - $pin_clearance}] $die]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# slices: the north pair R0 and the south pair MX, so that every slice's south edge faces the centre channel
+# slices: the north pair R0 and the south pair MX, so that every slice's south edge faces the centre channel.
+# They stand exactly where the channel needs them: the slice's M4 and M6 pins cannot all lie on tracks
+# once it is mirrored, and the north pair on tracks would narrow the channel by 0.1 um, which overflowed
+# its mouth. The router reaches their pins off the tracks.
 set slice_x(west) $port_strip
 set slice_x(east) [snap_down [expr {$die - $port_strip - $slice_width}] $site_width]
 set slice_y(north) [expr {$die - $slice_height}]
@@ -31,7 +34,7 @@ set slice_y(south) 0.0
 foreach {name orient row side} $slices {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "floorplan: no slice $name" }
-    place_fixed $inst $slice_x($side) $slice_y($row) $orient
+    place_fixed $inst $slice_x($side) $slice_y($row) $orient 1
 }
 set spine_left [expr {$slice_x(west) + $slice_width}]
 set spine_right $slice_x(east)
@@ -87,6 +90,15 @@ source $flow_dir/grid.tcl
 # pins by edge: requests west, records, done returns and releases east, the rest south under the spine;
 # ports that meet a slice pin take its height
 puts "floorplan: [align_ports_to_slices {req_*} west] west and [align_ports_to_slices {rec_*} east] east ports aligned to slice pins"
+# clk enters at the foot of the spine's clock trunk, on the M5 track nearest the spine's centre
+set centre_dbu [expr {round($centre * [$block getDbUnitsPerMicron])}]
+set clock_x 0
+foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
+    if {abs($x - $centre_dbu) < abs($clock_x - $centre_dbu)} { set clock_x $x }
+}
+place_pin -pin_name clk -layer M5 -location [list [microns $clock_x] 0.25] -pin_size {0.024 0.5}
+foreach bpin [[$block findBTerm clk] getBPins] { $bpin setPlacementStatus FIRM }
+
 set south_edge [format "bottom:%.2f-%.2f" [expr {$spine_left + 2}] [expr {$spine_right - 2}]]
 set mouth [format "right:%.2f-%.2f" [expr {$centre - $mouth_span / 2}] [expr {$centre + $mouth_span / 2}]]
 set_io_pin_constraint -region left:* -pin_names [get_ports req_*]

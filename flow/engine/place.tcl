@@ -23,6 +23,17 @@ buffer_ports
 repair_design
 detailed_placement
 
+# the strips keep their port buffers and ties where they stand, and are closed
+set strip_ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![in_strip $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus FIRM
+    if {[string match TIE* [[$inst getMaster] getName]]} { lappend strip_ties [$inst getName] }
+}
+# repair would otherwise copy the fixed ties into the channel
+set_dont_touch [get_cells $strip_ties]
+puts "place: [close_strips] decap and fill cells close the port-buffer strips"
+
 # setup repair at the slow corner, ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

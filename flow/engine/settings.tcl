@@ -19,11 +19,36 @@ set slices {u_slice_nw R0 north west u_slice_ne R0 north east u_slice_sw MX sout
 # pins
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
-set mouth_span 60.0
+set mouth_span 14.0
 
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set antenna_margin 10
+
+# decap and fill in both thresholds, since a gap takes the implant of its neighbours
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+    DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# clock trees: the trunk up the spine and the slice branches by hand, the register trees below them by
+# the tree builder
+set min_clock_layer M4
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set slice_buffer BUFx24_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set ram_buffer BUFx8_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_step 60.0
+set branch_inset 6.0
+set max_skew 25
+set balance_tolerance 8
+set balance_corners {slow fast}
+# the request ports reach the west slices through buffers in the narrow edge strip, where hold buffers
+# find no room, so the west slices' registers are clocked this much (ps) before the spine's
+set slice_lead {u_slice_nw 30 u_slice_sw 30}
+set max_pads 30
+set hold_margin 10
 
 # scan: the top's own chains, by clock domain
 set scan_chains {32 clk 33 clk 34 clk 35 axi_clk}

@@ -1,0 +1,346 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+
+read_corner_views
+read_db $::env(RESULTS)/place.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# the platform's clock wire value is an average over M2 and up, at 51 ohm/um; the trees run on M5 and up
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set axi_net [[$block findBTerm axi_clk] getNet]
+
+# macro clock pins come off clk: the slices get branches of their own, the RAMs join the register tree
+# once it stands
+set slice_pins {}
+set ram_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend slice_pins $iterm
+    } elseif {[$inst isBlock]} {
+        lappend ram_pins $iterm
+    }
+}
+foreach iterm [concat $slice_pins $ram_pins] { $iterm disconnect }
+
+# the spine's registers move to a net of their own, under the root of their tree
+set spine_net [odb::dbNet_create $block clk_spine]
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $spine_net
+}
+
+proc clock_cell {name master location input output} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lassign $location x y
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centre_of {box} {
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# trunk: from the clk pin at the foot of the spine straight up to the hub at the centre line
+lassign [centre_of [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] trunk_x foot_y
+set hub_y [microns [expr {[[$block getDieArea] yMax] / 2}]]
+set stages [expr {int(ceil(($hub_y - $foot_y) / $trunk_step))}]
+set trunk_cells {}
+set net $clock_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set output [odb::dbNet_create $block clk_trunk_$stage]
+    set y [expr {$foot_y + $stage * ($hub_y - $foot_y) / $stages}]
+    lappend trunk_cells [clock_cell clk_trunk_$stage $trunk_buffer [list $trunk_x $y] $net $output]
+    set net $output
+}
+set hub_net $net
+
+# the hub feeds the spine's tree and one branch along each half of the centre channel, where every
+# slice's clk pin faces the channel; each slice pin has its own driver below or above it
+lappend trunk_cells [clock_cell clk_spine_root $trunk_buffer [list $trunk_x $hub_y] $hub_net $spine_net]
+set spine_left [microns [[[$block findInst [lindex $slices 0]] getBBox] xMax]]
+foreach {name orient row side} $slices {
+    set box [[$block findInst $name] getBBox]
+    if {$side eq "west"} { set mouth($side) [expr {[microns [$box xMax]] - $branch_inset}] }
+    if {$side eq "east"} { set mouth($side) [expr {[microns [$box xMin]] + $branch_inset}] }
+}
+foreach side {west east} {
+    set branch_net($side) [odb::dbNet_create $block clk_branch_$side]
+    lappend trunk_cells [clock_cell clk_branch_$side $trunk_buffer [list $mouth($side) $hub_y] $hub_net $branch_net($side)]
+}
+set slice_drivers {}
+foreach iterm $slice_pins {
+    set name [[$iterm getInst] getName]
+    set side [lindex $slices [expr {[lsearch $slices $name] + 3}]]
+    lassign [centre_of [$iterm getBBox]] pin_x pin_y
+    set output [odb::dbNet_create $block clk_$name]
+    set driver [clock_cell clk_$name $slice_buffer [list $pin_x $hub_y] $branch_net($side) $output]
+    $iterm connect $output
+    lappend trunk_cells $driver
+    dict set slice_drivers $name $driver
+}
+global_connect
+detailed_placement
+foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
+puts "cts: trunk of $stages stages from y [format %.1f $foot_y] to the hub at [format %.1f $hub_y] um, x [format %.2f $trunk_x] um"
+
+# register trees of the spine and of axi_clk
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [list [$spine_net getName] [$axi_net getName]] -buf_list $clock_buffers \
+    -root_buf $trunk_buffer -max_skew $max_skew -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] &&
+        ![regexp {\(axi_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [arrival $pin $corner]}] }
+    expr {$sum / [llength $pins]}
+}
+
+# mean over the two corners of how much later the pins are clocked than the reference
+proc lateness {pins reference} {
+    set late 0.0
+    foreach corner {slow fast} {
+        set late [expr {$late + ([mean_arrival $pins $corner] - [mean_arrival $reference $corner]) / 2}]
+    }
+    return $late
+}
+
+# registers of the spine, without the RAMs, whose clock pins are in lower case; every tenth stands for
+# the tree while it is balanced
+set spine_registers {}
+set axi_registers {}
+foreach {clock list} {clk spine_registers axi_clk axi_registers} {
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[string match */CLK [get_full_name $pin]]} { lappend $list $pin }
+    }
+}
+set spine_sample {}
+foreach pin $spine_registers index [lsearch -all $spine_registers *] {
+    if {$index % 10 == 0} { lappend spine_sample $pin }
+}
+
+# RAMs on the register tree
+# A RAM's clock pins load a leaf as much as a dozen registers, so each RAM gets a buffer of its own. It
+# is fed from the net of the tree above the RAM's nearest leaf that brings the RAM nearest to the
+# registers' mean.
+set leaves {}
+set parent {}
+set nets [list $spine_net]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+            lappend next [$output getNet]
+            dict set parent [[$output getNet] getName] $net
+            foreach load [[$output getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "CLK"} {
+                    dict set leaves [$inst getName] [list $net [centre_of [$inst getBBox]]]
+                    break
+                }
+            }
+        }
+    }
+    set nets [lsort -unique $next]
+}
+set rams {}
+set ram_buffers {}
+foreach iterm $ram_pins { dict lappend rams [[$iterm getInst] getName] $iterm }
+dict for {name pins} $rams {
+    lassign [centre_of [[lindex $pins 0] getBBox]] pin_x pin_y
+    set best_distance 1e9
+    dict for {leaf place} $leaves {
+        lassign $place feed location
+        lassign $location x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} { set feed_net $feed; set best_distance $distance }
+    }
+    set index [dict size $ram_buffers]
+    set output [odb::dbNet_create $block clk_ram_$index]
+    set buffer [clock_cell clk_ram_$index $ram_buffer [list $pin_x $pin_y] $feed_net $output]
+    dict set ram_buffers $name $buffer
+    foreach iterm $pins { $iterm connect $output }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set levels_up 0
+dict for {name buffer} $ram_buffers {
+    set input [$buffer findITerm A]
+    set pin [get_pins [$buffer getName]/Y]
+    set best [[$input getNet] getName]
+    set best_late [lateness [list $pin] $spine_sample]
+    while {[dict exists $parent $best] && $best_late > $balance_tolerance} {
+        set up [dict get $parent $best]
+        $input disconnect
+        $input connect $up
+        estimate_parasitics -placement
+        set late [lateness [list $pin] $spine_sample]
+        if {abs($late) >= abs($best_late)} {
+            $input disconnect
+            $input connect [$block findNet $best]
+            break
+        }
+        set best [$up getName]
+        set best_late $late
+        incr levels_up
+    }
+}
+estimate_parasitics -placement
+puts "cts: [dict size $rams] RAMs on clock buffers of their own beside [dict size $leaves] register leaves, $levels_up levels up in all"
+
+# balance
+# Each slice's own tree adds its insertion delay behind its clk pin, so the branch to a slice is made
+# that much earlier than the spine's registers. axi_clk's registers are brought to the mean of the clk
+# registers that they exchange data with. Delay cells go in front of a branch's driver, or in front of
+# the spine's root where the slices come late.
+
+# the slice's clk to its registers, at the least input slew of the view's table
+proc slice_insertion {lib} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set at [string first {pin("clk")} $text]
+    if {$at >= 0} { set at [string first max_clock_tree_path $text $at] }
+    if {$at < 0 || ![regexp -start $at {values\("([-0-9.]+)} $text -> delay]} {
+        error "cts: no insertion delay of clk in $lib"
+    }
+    return $delay
+}
+
+proc pad {pin name location} {
+    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin] -location $location \
+        -buffer_name $name -net_name $name
+}
+
+set insertion(slow) [slice_insertion $::env(SLICE_LIB)]
+set insertion(fast) [slice_insertion $::env(SLICE_LIB_FAST)]
+foreach corner {slow fast} {
+    set root_offset($corner) [expr {[mean_arrival $spine_sample $corner] - [arrival clk_spine_root/A $corner]}]
+}
+
+# how much later the spine's registers are clocked than each slice's registers, over the corners that
+# the balance is set for
+proc slice_gaps {} {
+    set gaps {}
+    dict for {name driver} $::slice_drivers {
+        set gap 0.0
+        foreach corner $::balance_corners {
+            set spine [expr {$::root_offset($corner) + [arrival clk_spine_root/A $corner]}]
+            set gap [expr {$gap + ($spine - [arrival $name/clk $corner] - $::insertion($corner)) / [llength $::balance_corners]}]
+        }
+        if {[dict exists $::slice_lead $name]} { set gap [expr {$gap - [dict get $::slice_lead $name]}] }
+        dict set gaps $name $gap
+    }
+    return $gaps
+}
+
+set pads 0
+for {set round 0} {$round < $max_pads && [tcl::mathfunc::min {*}[dict values [slice_gaps]]] < -$balance_tolerance} {incr round} {
+    pad clk_spine_root/A clk_spine_delay [list $trunk_x $hub_y]
+    incr pads
+}
+dict for {name driver} $slice_drivers {
+    set location [centre_of [$driver getBBox]]
+    for {set round 0} {$round < $max_pads && [dict get [slice_gaps] $name] > $balance_tolerance} {incr round} {
+        pad [$driver getName]/A clk_${name}_delay $location
+        incr pads
+    }
+}
+
+# registers of clk at either end of a path to or from axi_clk
+set crossing {}
+foreach {from to end} {axi_clk clk endpoint clk axi_clk startpoint} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+        set pin [get_property $path $end]
+        if {[$pin is_top_level_port] || [get_property [$pin instance] is_macro]} continue
+        foreach other [get_pins -of_objects [$pin instance]] {
+            if {[string match */CLK [get_full_name $other]]} { lappend crossing $other }
+        }
+    }
+}
+set crossing [lsort -unique $crossing]
+set axi_root [get_full_name [lindex [get_pins -of_objects [get_nets [$axi_net getName]] -filter "direction == input"] 0]]
+for {set round 0} {$round < $max_pads} {incr round} {
+    if {[lateness $crossing $axi_registers] < $balance_tolerance} break
+    pad $axi_root axi_clk_delay [centre_of [[$block findInst [lindex [split $axi_root /] 0]] getBBox]]
+    incr pads
+}
+puts "cts: $pads delay cells, [llength $crossing] clk registers that exchange data with axi_clk"
+
+# repair keeps off the hand-built part of the tree and its delay cells
+set_dont_touch [concat [lmap inst $trunk_cells { get_cells [$inst getName] }] [get_cells -quiet {*_delay* clk_ram_*}]]
+
+detailed_placement
+
+# timing with propagated clocks, the port budgets from the tree as built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+open_strips
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+close_strips
+check_placement
+estimate_parasitics -placement
+
+# reports
+set reports $::env(RESULTS)/cts
+file mkdir $reports
+report_corner_slacks $reports/slack.rpt
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -digits 1 > $reports/setup_paths_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -digits 1 > $reports/hold_paths_$corner.rpt
+}
+
+# insertion delay and skew of each tree, over every register and for each slice's clk pin with its own
+# insertion delay
+set file [open $reports/clock_trees.rpt w]
+foreach corner {slow fast} {
+    set ram_clock_pins [get_pins -of_objects [get_nets clk_ram_*] -filter "direction == input"]
+    foreach {tree pins} [list clk $spine_registers axi_clk $axi_registers rams $ram_clock_pins] {
+        set times [lmap pin $pins { arrival $pin $corner }]
+        puts $file [format "%-8s %-5s registers %5d  insertion min %6.1f mean %6.1f max %6.1f ps  skew %5.1f ps" $tree $corner \
+            [llength $times] [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+    set own $insertion($corner)
+    dict for {name driver} $slice_drivers {
+        puts $file [format "%-8s %-5s clk pin %6.1f ps, with the slice's own %6.1f ps" $name $corner [arrival $name/clk $corner] \
+            [expr {[arrival $name/clk $corner] + $own}]]
+    }
+}
+close $file
+report_clock_skew -digits 1 > $reports/clock_skew.rpt
+report_design_area > $reports/area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+save_stage cts
