@@ -379,28 +379,47 @@ module ire_regfile
     end
   end
 
-  // counters wrap
-  logic [31:0] increment [NUM_COUNTERS];
+  // Counters wrap. Each is added in two halves, the upper one a cycle behind the lower one with its carry
+  // registered between them, and a read takes the lower half of the cycle before, so the 32 bits it returns
+  // are the count of one cycle.
+  localparam int HALF = 16;
 
-  assign increment[CNT_REQ] = 32'(inc_req);
-  assign increment[CNT_COPY] = 32'(inc_copy);
-  assign increment[CNT_DROP] = 32'(inc_drop);
-  assign increment[CNT_RELEASE] = 32'(inc_release);
-  assign increment[CNT_UNDERFLOW] = 32'(inc_underflow);
-  assign increment[CNT_INIT_ERR] = 32'(inc_init_err);
-  assign increment[CNT_LIST_ERR] = 32'(inc_list_err);
-  assign increment[CNT_ECC_CORR] = 32'(inc_ecc_corr);
-  assign increment[CNT_ECC_UNCORR] = 32'(inc_ecc_uncorr);
+  logic [HALF-1:0] increment [NUM_COUNTERS];
+  logic [HALF-1:0] count_low [NUM_COUNTERS];
+  logic [HALF-1:0] count_low_seen [NUM_COUNTERS];
+  logic [HALF-1:0] count_high [NUM_COUNTERS];
+  logic            count_carry [NUM_COUNTERS];
+
+  assign increment[CNT_REQ] = HALF'(inc_req);
+  assign increment[CNT_COPY] = HALF'(inc_copy);
+  assign increment[CNT_DROP] = HALF'(inc_drop);
+  assign increment[CNT_RELEASE] = HALF'(inc_release);
+  assign increment[CNT_UNDERFLOW] = HALF'(inc_underflow);
+  assign increment[CNT_INIT_ERR] = HALF'(inc_init_err);
+  assign increment[CNT_LIST_ERR] = HALF'(inc_list_err);
+  assign increment[CNT_ECC_CORR] = HALF'(inc_ecc_corr);
+  assign increment[CNT_ECC_UNCORR] = HALF'(inc_ecc_uncorr);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter[i] <= '0;
+        count_low[i] <= '0;
+        count_low_seen[i] <= '0;
+        count_high[i] <= '0;
+        count_carry[i] <= 1'b0;
       end
     end else begin
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter[i] <= counter[i] + increment[i];
+        {count_carry[i], count_low[i]} <= (HALF + 1)'(count_low[i]) + (HALF + 1)'(increment[i]);
+        count_low_seen[i] <= count_low[i];
+        count_high[i] <= count_high[i] + HALF'(count_carry[i]);
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      counter[i] = {count_high[i], count_low_seen[i]};
     end
   end
 
