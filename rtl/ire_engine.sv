@@ -309,15 +309,20 @@ module ire_engine
   logic [NUM_SLICES*COUNT_W-1:0] drop_held_count;
   logic [9:0]                    drop_copies;
 
-  // dropped copies, counted as the reports enter the reference counts
-  always_comb begin
-    drop_copies = '0;
+  // dropped copies, counted as the reports enter the reference counts and summed a cycle later
+  logic [COUNT_W-1:0] drop_taken [NUM_SLICES];
+
+  always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (drop_held_valid[s] && drop_held_ready[s]) begin
-        drop_copies = drop_copies + 10'(drop_held_count[COUNT_W*s +: COUNT_W]);
+      if (!main_rst_sync_n || !(drop_held_valid[s] && drop_held_ready[s])) begin
+        drop_taken[s] <= '0;
+      end else begin
+        drop_taken[s] <= drop_held_count[COUNT_W*s +: COUNT_W];
       end
     end
   end
+
+  assign drop_copies = (10'(drop_taken[0]) + 10'(drop_taken[1])) + (10'(drop_taken[2]) + 10'(drop_taken[3]));
 
   ire_drop_station u_drop_station (
     .clk        (clk),
