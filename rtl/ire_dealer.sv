@@ -468,22 +468,34 @@ module ire_dealer
   end
 
   // Read position of this cycle, for the tag ends only. The row numbers one
-  // and two below it are kept as well.
-  always_ff @(posedge clk) begin
+  // and two below it are kept as well. The bank and row selects are one-hot,
+  // so each field is an OR of the selected terms and not a priority chain.
+  logic [LANE_W-1:0]      read_low_next;
+  logic [POS_W-LANE_W:0]  read_high_next [3];
+
+  always_comb begin
+    read_low_next = '0;
+    for (int back = 0; back < 3; back++) begin
+      read_high_next[back] = '0;
+    end
     for (int b = 0; b < LANES; b++) begin
-      if (read_bank[b]) begin
-        read_low <= LANE_W'(b);
-        for (int back = 0; back < 3; back++) begin
-          read_high_back[back][POS_W-LANE_W] <= read_wrap[b] ^ ((read_rows[b] & ((ROWS'(1) << back) - 1'b1)) != '0);
-        end
+      read_low_next = read_low_next | ({LANE_W{read_bank[b]}} & LANE_W'(b));
+      for (int back = 0; back < 3; back++) begin
+        logic [POS_W-LANE_W:0] high;
+        high = '0;
+        high[POS_W-LANE_W] = read_wrap[b] ^ ((read_rows[b] & ((ROWS'(1) << back) - 1'b1)) != '0);
         for (int r = 0; r < ROWS; r++) begin
-          if (read_rows[b][r]) begin
-            for (int back = 0; back < 3; back++) begin
-              read_high_back[back][POS_W-LANE_W-1:0] <= ROW_W'((r + ROWS - back) % ROWS);
-            end
-          end
+          high[ROW_W-1:0] = high[ROW_W-1:0] | ({ROW_W{read_rows[b][r]}} & ROW_W'((r + ROWS - back) % ROWS));
         end
+        read_high_next[back] = read_high_next[back] | ({(POS_W - LANE_W + 1){read_bank[b]}} & high);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_low <= read_low_next;
+    for (int back = 0; back < 3; back++) begin
+      read_high_back[back] <= read_high_next[back];
     end
   end
 
@@ -610,12 +622,16 @@ module ire_dealer
     end
   end
 
+  // the read bank is one-hot, and so is each bank's read row below
+  assert property (@(posedge clk) disable iff (!rst_sync_n) $onehot(read_bank));
+
   // a tag is taken only from the pool, and the queue and ring never overflow
   assert property (@(posedge clk) disable iff (!rst_sync_n) new_valid |-> tag_free[new_tag]);
   assert property (@(posedge clk) disable iff (!rst_sync_n) node_push |-> (32'(level) < DEPTH));
   assert property (@(posedge clk) disable iff (!rst_sync_n) write_corr |-> corr_level != 2'd2);
 
   for (genvar b = 0; b < LANES; b++) begin : g_ring_check
+    assert property (@(posedge clk) disable iff (!rst_sync_n) $onehot(read_rows[b]));
     assert property (@(posedge clk) disable iff (!rst_sync_n)
                      pop |-> (ring_valid[b] & (write_rows[b] | {write_rows[b][ROWS-2:0], write_rows[b][ROWS-1]})) == '0);
   end
