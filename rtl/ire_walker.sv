@@ -102,6 +102,8 @@ module ire_walker
   logic                     slots_over;
   logic                     covers;
   logic [4:0]               arrive_count;
+  logic                     remain_small;
+  logic [4:0]               remain_capped;
   logic                     arrive_end;
 
   // table command station, so the command takes a bank from a register
@@ -163,8 +165,13 @@ module ire_walker
   assign arrive_remain = walk_remain[read_engine];
   assign slots_over = node.slot_count > 5'd16;
   assign slots_used = slots_over ? 5'd16 : node.slot_count;
-  assign covers = arrive_remain <= COUNT_W'(slots_used);
-  assign arrive_count = covers ? arrive_remain[4:0] : slots_used;
+
+  // The count of a node is the least of the members left, the slot count and 16. The members left come from a
+  // register, so they are capped at 16 ahead of the node data, which then meets a single 5-bit compare.
+  assign remain_small = arrive_remain <= COUNT_W'(16);
+  assign remain_capped = remain_small ? arrive_remain[4:0] : 5'd16;
+  assign covers = remain_small && (arrive_remain[4:0] <= node.slot_count);
+  assign arrive_count = (remain_capped <= node.slot_count) ? remain_capped : node.slot_count;
   assign arrive_end = node.last || covers || (node.slot_count == 5'd0);
 
   assign node_inflight = read_valid;
