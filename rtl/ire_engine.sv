@@ -52,13 +52,19 @@ module ire_engine
   localparam int CL = COPY_LANES;
   localparam int TBL_W = 3 + EP_W + EP_DATA_W + EP_CHECK_W;
 
-  // resets
-  logic main_rst_gate_n;
-  logic main_rst_sync_n;
-  logic axi_rst_gate_n;
-  logic axi_rst_sync_n;
+  // resets, with a gate of the main domain for the west ports, the request queues and the east ports
+  localparam int GATE_WEST = 0;
+  localparam int GATE_SPINE = 1;
+  localparam int GATE_EAST = 2;
 
-  ire_reset_sync u_main_reset (
+  logic [2:0] main_rst_gate_n;
+  logic       main_rst_sync_n;
+  logic       axi_rst_gate_n;
+  logic       axi_rst_sync_n;
+
+  ire_reset_sync #(
+    .GATES (3)
+  ) u_main_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
@@ -87,7 +93,7 @@ module ire_engine
     end
   end
 
-  assign req_open = req_open_q && main_rst_gate_n;
+  assign req_open = req_open_q && main_rst_gate_n[GATE_WEST];
 
   // request feedthroughs, ports 0 and 1 in slice 0, ports 2 and 3 in slice 1
   logic [REQ_PORTS-1:0]       rq_in_valid;
@@ -113,7 +119,7 @@ module ire_engine
     ire_req_queue u_queue (
       .clk        (clk),
       .rst_sync_n (main_rst_sync_n),
-      .rst_gate_n (main_rst_gate_n),
+      .rst_gate_n (main_rst_gate_n[GATE_SPINE]),
       .hold       (sweep_busy),
       .in_valid   (rq_out_valid[p]),
       .in_ready   (rq_out_ready[p]),
@@ -345,7 +351,7 @@ module ire_engine
   ire_done_station u_done_station (
     .clk        (clk),
     .rst_sync_n (main_rst_sync_n),
-    .rst_gate_n (main_rst_gate_n),
+    .rst_gate_n (main_rst_gate_n[GATE_EAST]),
     .sweep_busy (sweep_busy),
     .done_valid (done_valid),
     .done_ready (done_ready),
@@ -391,7 +397,7 @@ module ire_engine
   ire_release_station u_release_station (
     .clk        (clk),
     .rst_sync_n (main_rst_sync_n),
-    .rst_gate_n (main_rst_gate_n),
+    .rst_gate_n (main_rst_gate_n[GATE_EAST]),
     .in_valid   (release_valid),
     .in_ready   (release_ready),
     .in_ctx     (release_ctx),
@@ -610,13 +616,15 @@ module ire_engine
   logic [CL-1:0]       east_out_ready [4];
   logic [CL*REC_W-1:0] east_out_data  [4];
 
-  // the slices enter reset two cycles after the spine, so their record handshakes take the top's gate as well
+  // The slices enter reset two cycles after the spine, so rec_valid takes the top's gate as well. rec_ready
+  // goes to the slices ungated, because its port delay leaves no time for the gate. A record that a slice
+  // hands over while the top's gate holds rec_valid low belongs to a packet that the reset drops anyway.
   for (genvar k = 0; k < REC_LANES; k++) begin : g_record
     localparam int S = k % NUM_SLICES;
     localparam int J = k / NUM_SLICES;
-    assign rec_valid[k] = east_out_valid[S][J] && main_rst_gate_n;
+    assign rec_valid[k] = east_out_valid[S][J] && main_rst_gate_n[GATE_EAST];
     assign rec_data[REC_W*k +: REC_W] = east_out_data[S][REC_W*J +: REC_W];
-    assign east_out_ready[S][J] = rec_ready[k] && main_rst_gate_n;
+    assign east_out_ready[S][J] = rec_ready[k];
   end
 
   // slice 0, north-west
