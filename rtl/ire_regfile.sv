@@ -284,33 +284,26 @@ module ire_regfile
   logic [9:0]                  drop_copies_q;
   logic [REC_LANES-1:0]        rec_fire_q;
 
+  // The events come from across the die, so they pass two plain registers before they are summed, and
+  // the placer can set the first of them anywhere along the way.
+  localparam int EVENT_W = 4 + 1 + 2 + 1 + 1 + 1 + 1 + 1 + NUM_SLICES * 8 + 10 + REC_LANES;
+
+  logic [EVENT_W-1:0] event_far;
+  logic [EVENT_W-1:0] event_near;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      underflow_q <= '0;
-      init_nonzero_q <= 1'b0;
-      release_q <= '0;
-      admit_q <= 1'b0;
-      list_short_q <= 1'b0;
-      list_long_q <= 1'b0;
-      slot_over_q <= 1'b0;
-      invalid_head_q <= 1'b0;
-      drop_stat_q <= '0;
-      drop_copies_q <= '0;
-      rec_fire_q <= '0;
+      event_far <= '0;
+      event_near <= '0;
     end else begin
-      underflow_q <= ev_underflow;
-      init_nonzero_q <= ev_init_nonzero;
-      release_q <= ev_release;
-      admit_q <= ev_admit;
-      list_short_q <= ev_list_short;
-      list_long_q <= ev_list_long;
-      slot_over_q <= ev_slot_over;
-      invalid_head_q <= ev_invalid_head;
-      drop_stat_q <= drop_stat;
-      drop_copies_q <= drop_copies;
-      rec_fire_q <= rec_fire;
+      event_far <= {ev_underflow, ev_init_nonzero, ev_release, ev_admit, ev_list_short, ev_list_long, ev_slot_over,
+                    ev_invalid_head, drop_stat, drop_copies, rec_fire};
+      event_near <= event_far;
     end
   end
+
+  assign {underflow_q, init_nonzero_q, release_q, admit_q, list_short_q, list_long_q, slot_over_q,
+          invalid_head_q, drop_stat_q, drop_copies_q, rec_fire_q} = event_near;
 
   // per-cycle sums
   logic [5:0] invalid_ep_sum;
