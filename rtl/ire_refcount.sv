@@ -510,11 +510,19 @@ module ire_refcount
 
   // The release queue of a bank must have room for the operations in flight
   // and one more. The count taken here assumes that the pending operation
-  // releases, so it may stop a bank for a cycle that had room.
+  // releases, so it may stop a bank for a cycle that had room. The pop and
+  // the issue come late, so they only select among limits on the count of
+  // the held and pending entries. A bank pops only while it holds a release.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      release_room[b] = 3'(release_held[b]) - 3'(release_pop[b]) + 3'(pending[b]) + 3'(issue[b])
-                        <= 3'(RELEASE_DEPTH - 1);
+      logic [2:0] taken;
+      taken = 3'(release_held[b]) + 3'(pending[b]);
+      case ({release_pop[b], issue[b]})
+        2'b00: release_room[b] = taken <= 3'(RELEASE_DEPTH - 1);
+        2'b01: release_room[b] = taken <= 3'(RELEASE_DEPTH - 2);
+        2'b10: release_room[b] = taken <= 3'(RELEASE_DEPTH);
+        default: release_room[b] = taken <= 3'(RELEASE_DEPTH - 1);
+      endcase
     end
   end
 
@@ -856,8 +864,10 @@ module ire_refcount
 
   // event counts, summed over two cycles
 
-  // A cycle with more than 15 underflows carries the rest over.
+  // A cycle with more than 15 underflows carries the rest over. The four parts are added in a cycle of
+  // their own, so that only one add meets the carry.
   logic [PART_W-1:0]  underflow_part [PARTS];
+  logic [PART_W+1:0]  underflow_parts;
   logic [CARRY_W-1:0] underflow_carry;
   logic [CARRY_W-1:0] underflow_total;
   logic               init_nonzero_seen;
@@ -877,12 +887,16 @@ module ire_refcount
     end
   end
 
-  always_comb begin
-    underflow_total = underflow_carry;
-    for (int p = 0; p < PARTS; p++) begin
-      underflow_total = underflow_total + CARRY_W'(underflow_part[p]);
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      underflow_parts <= '0;
+    end else begin
+      underflow_parts <= ((PART_W + 2)'(underflow_part[0]) + (PART_W + 2)'(underflow_part[1]))
+                         + ((PART_W + 2)'(underflow_part[2]) + (PART_W + 2)'(underflow_part[3]));
     end
   end
+
+  assign underflow_total = underflow_carry + CARRY_W'(underflow_parts);
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
