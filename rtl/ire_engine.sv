@@ -315,8 +315,10 @@ module ire_engine
   logic [NUM_SLICES*COUNT_W-1:0] drop_held_count;
   logic [9:0]                    drop_copies;
 
-  // dropped copies, counted as the reports enter the reference counts and summed a cycle later
+  // dropped copies, counted as the reports enter the reference counts, then summed and registered beside the
+  // drop station before they cross to the register file
   logic [COUNT_W-1:0] drop_taken [NUM_SLICES];
+  logic [9:0]         drop_sum;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -328,7 +330,15 @@ module ire_engine
     end
   end
 
-  assign drop_copies = (10'(drop_taken[0]) + 10'(drop_taken[1])) + (10'(drop_taken[2]) + 10'(drop_taken[3]));
+  assign drop_sum = (10'(drop_taken[0]) + 10'(drop_taken[1])) + (10'(drop_taken[2]) + 10'(drop_taken[3]));
+
+  always_ff @(posedge clk) begin
+    if (!main_rst_sync_n) begin
+      drop_copies <= '0;
+    end else begin
+      drop_copies <= drop_sum;
+    end
+  end
 
   ire_drop_station u_drop_station (
     .clk        (clk),
