@@ -55,9 +55,21 @@ module ire_admit
     end
   end
 
+  // The word of the granted port is taken whenever the register is free,
+  // because adm_valid alone marks it, and the select is an OR of one-hot
+  // terms, so neither the grant's priority nor take reaches the 96 enables.
+  req_t granted;
+
+  always_comb begin
+    granted = '0;
+    for (int p = 0; p < REQ_PORTS; p++) begin
+      granted = granted | ({REQ_W{grant[p]}} & q_data[p * REQ_W +: REQ_W]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      adm_req <= q_data[32'(grant_port) * REQ_W +: REQ_W];
+    if (load) begin
+      adm_req <= granted;
     end
   end
 
