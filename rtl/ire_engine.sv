@@ -80,18 +80,32 @@ module ire_engine
     .rst_sync_n (axi_rst_sync_n)
   );
 
-  // request ports stay closed through reset and the count sweep
-  logic sweep_busy;
-  logic req_open_q;
-  logic req_open;
+  // Request ports stay closed through reset and the count sweep. The sweep is counted again here, exactly as
+  // the reference counts run it, so that the register that opens the ports depends on nothing across the
+  // die and is placed beside the west ports, whose 373 ps output delay leaves no time for the wire.
+  localparam int SWEEP_WORDS = 64;
+
+  logic                           sweep_busy;
+  logic                           sweep_seen;
+  logic [$clog2(SWEEP_WORDS)-1:0] sweep_seen_word;
+  logic                           req_open_q;
+  logic                           req_open;
 
   always_ff @(posedge clk) begin
     if (!main_rst_sync_n) begin
+      sweep_seen <= 1'b1;
+      sweep_seen_word <= '0;
       req_open_q <= 1'b0;
     end else begin
-      req_open_q <= !sweep_busy;
+      if (sweep_seen) begin
+        sweep_seen_word <= sweep_seen_word + 1'b1;
+        sweep_seen <= !(&sweep_seen_word);
+      end
+      req_open_q <= !sweep_seen;
     end
   end
+
+  sweep_copy : assert property (@(posedge clk) disable iff (!main_rst_sync_n) sweep_seen == sweep_busy);
 
   assign req_open = req_open_q && main_rst_gate_n[GATE_WEST];
 
