@@ -28,7 +28,8 @@ module ire_done_station
 
   // all eight lanes move as one batch
   ire_skid #(
-    .WIDTH (WIDTH)
+    .WIDTH               (WIDTH),
+    .SPARE_FOLLOWS_INPUT (1'b1)
   ) u_skid (
     .clk        (clk),
     .rst_sync_n (station_rst_n),

@@ -1,5 +1,6 @@
 module ire_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit SPARE_FOLLOWS_INPUT = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
@@ -14,7 +15,9 @@ module ire_skid #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
 
-  // ready is a register, so a word sent while it falls lands in the spare entry
+  // Ready is a register, so a word sent while it falls lands in the spare entry. A word is only accepted
+  // while the spare entry is empty, so a station whose input arrives late from a port can let the empty
+  // spare entry follow the input, and its load enable then comes from a register alone.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       out_valid   <= 1'b0;
@@ -35,9 +38,11 @@ module ire_skid #(
     if (!out_valid || out_ready) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (in_valid && in_ready && out_valid && !out_ready) begin
+    if (SPARE_FOLLOWS_INPUT ? !spare_valid : (in_valid && in_ready && out_valid && !out_ready)) begin
       spare_data <= in_data;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_sync_n) (in_valid && in_ready) |-> !spare_valid);
 
 endmodule
