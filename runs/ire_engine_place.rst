@@ -114,3 +114,117 @@ sign-off configuration. With that (engine_place_07) the top placed at -69.5 ps a
 gave SIGNOFF PARTIAL with lock, sdc, constrained, exceptions and placement passing. The worst paths are the register
 file's counter adds (-69.5 ps), the dealer's ring read (-62.8 ps) and ``req_ready`` from the one reset gate of the
 main domain, 254 um from the west edge (-53.1 ps).
+
+Top RTL for placed slack
+------------------------
+
+engine_place_07 left three kinds of failing path. Some were deep logic: each register file counter was one 32-bit
+add (21 gates and 433 ps of logic from ``inc_copy`` to ``counter[1]``), the dealer's registered read position was
+selected by a priority chain of 8 banks and 8 rows (23 gates from ``read_rows[0]`` to ``read_high_back[0]``), and the
+dropped copies were summed on the way from the drop station into the register file. Others crossed the die from a
+register that the placer had set far from its ports: the main domain's one reset gate drove ``req_ready`` from 254 um
+away, and the register that opens the request ports after the count sweep took its input from the reference counts
+at the north end. The last were budgets: ``rec_ready`` into ``u_slice_ne/ftout_ready`` had 271 ps of port delay and
+333 ps inside the slice, which leaves no room for the reset gate that the top put between them.
+
+.. code-block:: text
+
+   slack  start                                end                                   distance
+   -69.5  u_regfile.inc_copy                   u_regfile.counter[1][31]              249 um
+   -62.8  u_dealer.read_rows[0]                u_dealer.read_high_back[0]            178 um
+   -53.1  u_main_reset.gate_stages[1]          req_ready[3]                          254 um
+   -47.7  u_walker.g_bank[3] rd_out            u_dealer.queue[0]                     42 um
+   -45.6  u_refcount.queue_urgent[1]           u_refcount.done_ready                 50 um
+   -40.5  rec_ready[0]                         u_slice_ne/ftout_ready[0]             59 um
+
+The RTL now adds each counter in two 16-bit halves with the carry registered between them, and a read returns the
+upper half with the lower half of the cycle before, which is the count of one cycle. The events pass two plain
+registers before they are summed, and the dropped copies are summed and registered beside the drop station. The
+dealer's read position is an OR of one-hot terms, and the walker caps the members left at 16 before the node data
+arrives, so a node's count is one 5-bit compare. The main domain's reset synchronizer has a gate for the west ports,
+one for the request queues and one for the east ports. The request ports open from a copy of the sweep's word counter,
+which depends on nothing outside itself and is placed beside the west ports, and an assertion holds it equal to the
+reference counts' sweep. ``rec_ready`` reaches the slices ungated. A record that a slice hands over while the gate
+holds ``rec_valid`` low belongs to a packet that the reset drops in any case. The admitted request loads whenever its
+register is free, the reference counts add the underflow parts in a cycle of their own and take a bank's release room
+from limits that the late pop and issue only select, and the done station's empty spare entry follows the done ports,
+so that its 112 load enables come from a register. No port changes its cycle behaviour, and the latency stays at 18.
+
+Results
+~~~~~~~
+
+Placement alone, as above. The flow sets seed 2. The other seeds come from a copy of the flow's scripts, outside the
+repository, that differs only in the seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placer seed
+     - WNS before, dc37b9a (ps)
+     - TNS before (ns)
+     - WNS after, 5246b3a (ps)
+     - TNS after (ns)
+   * - 1
+     - -59.3
+     - -4.82
+     - -15.8
+     - -0.05
+   * - 2
+     - -69.5
+     - -6.91
+     - -12.2
+     - -0.05
+   * - 3
+     - -103.3
+     - -9.90
+     - -15.1
+     - -0.03
+   * - 4
+     - -107.1
+     - -11.53
+     - -15.6
+     - -0.03
+   * - 5
+     - -113.9
+     - -10.77
+     - -109.3
+     - -2.83
+   * - 6
+     - -103.4
+     - -4.69
+     - -232.2
+     - -5.38
+
+With seed 2 (engine_place_39, ``make place-ire_engine``) six endpoints fail, all by less than the -34 ps target:
+
+.. code-block:: text
+
+   slack  start                                end                                   distance
+   -12.2  u_slice_nw/rqin_ready[0]             req_ready[0]                          78 um
+    -6.5  done_valid[5]                        u_done_station.u_skid.spare_valid     154 um
+    -4.2  u_regfile.inc_drop                   u_regfile.count_low[2]                180 um
+    -3.4  u_refcount.g_bank[3] rdata_out       u_refcount.release_held[3]            42 um
+    -2.1  u_heads.u_bank_0 rd_out              u_dealer.tag_avail                    82 um
+    -1.0  u_refcount.g_bank[0] rdata_out       u_refcount.g_bank[0].last_value       36 um
+
+The synthesized top has 52,187 cells and 11,834 flops, against 52,116 and 11,566 before. Hold slack is +22.1 ps.
+
+Open
+~~~~
+
+Seeds 5 and 6 still miss by 109 and 232 ps. In both the release station lands 135 to 142 um from its ports, and
+``rel_ready`` must reach its output registers through the station's load select. The station is pulled toward the
+reference counts, whose release grant reads its registered ready. The RTL cannot hold the station beside its ports
+without a further cycle on the release path, which would move the release one cycle later at the port. The flow
+places no register of the top beside its port, as the slice's flow does for its spine outputs. A trial outside the
+committed flow moved the release station and the west registers beside their ports after global placement
+(engine_place_10 to 12, 19 and 20). It took those paths off the list, but the registers behind them (the done station,
+the reference counts' release registers) then missed instead.
+
+The remaining worst path, ``u_slice_nw/rqin_ready`` to ``req_ready``, is a budget. The slice drives ``rqin_ready`` at
+222 ps against its 257.9 ps, and the top needs a buffer, the reset gate and the port buffer (75 ps) before the 373 ps
+of output delay, so 400 ps for the top's side is too little by about 30 ps. The same holds for ``ftout_ready`` of the
+east slices from ``rec_ready``, which is met now only because the gate is gone from that path.
+
+Not checked: the runs were not taken through the clock tree or routing, and neither early sign-off, the floorplan
+check nor equivalence was run on them.

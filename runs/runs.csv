@@ -28,3 +28,39 @@ engine_place_04,ire_engine,place,52e2184,470.1 x 470.1,-51.6,-1022.4,24.3,22,,no
 engine_place_05,ire_engine,place,52e2184,470.1 x 470.1,-28.2,-367.8,24.0,113,,not routed,197681,"adopted: engine_place_04 floorplan, placer seed 2"
 engine_place_06,ire_engine,place,3c76dc6 and the constraints of the next commit,470.1 x 470.1,-169.0,-8682.7,,,,not routed,,"engine_place_05 flow with the spine RAMs derated 10% for their typical-only view and the scan ports given a functional budget of 0 ps, as early sign-off asks; worst paths rel_ready to the release station, the register file counters and the dealer"
 engine_place_07,ire_engine,place,3c76dc6 with the final constraints,470.1 x 470.1,-69.5,-6906.5,,,,not routed,,"engine_place_06 with a 50 ps functional budget on the scan ports; early sign-off PARTIAL; worst paths the register file counters, the dealer ring read and req_ready"
+engine_place_08,ire_engine,place,work tree after 630be36,470.1 x 470.1,-69.4,-1184.7,,,,not routed,,"counters in halves, drop sum registered, dealer read position and walker count restructured, one reset gate per edge; seed 2; worst req_ready from req_open_q at 251 um"
+engine_place_09,ire_engine,place,work tree after 630be36,470.1 x 470.1,-135.7,-22710.8,,,,not routed,,engine_place_08 netlist with placer seed 1 (flow scripts copied outside the repository with another seed); worst rel_ctx from the release station 242 um from its port and done_valid into the done station
+engine_place_10,ire_engine,place,work tree after 630be36,470.1 x 470.1,-54.6,-3067.0,,,,not routed,,experiment outside the committed flow: engine_place_08 netlist with req_open_q and the release station output registers moved beside their ports after global placement; seed 2; worst req_ready from the west gate 241 um away
+engine_place_11,ire_engine,place,work tree after 630be36,470.1 x 470.1,-77.8,-8764.6,,,,not routed,,experiment as engine_place_10 with the whole release station and the west gate moved; the done station becomes worst (done_valid to spare_data at 239 um)
+engine_place_12,ire_engine,place,work tree after 630be36,470.1 x 470.1,-780.5,-767058.9,,,,not routed,,"experiment as engine_place_11 with the done station moved beside its ports too; the reference counts then miss by far (done station to refcount at 234 um), dropped"
+engine_place_13,ire_engine,place,work tree after f8f573d,470.1 x 470.1,-93.1,-3117.5,,,,not routed,,rec_ready passed to the slices ungated; seed 2; worst rel_ctx from the release station at 240 um
+engine_place_14,ire_engine,place,work tree after fa11309,470.1 x 470.1,-80.7,-2153.0,,,,not routed,,events through two registers before the register file sums; seed 2; worst rel_ctx and req_ready
+engine_place_15,ire_engine,place,84344d4,470.1 x 470.1,-101.2,-4301.5,24.7,73,,not routed,197772,refcount underflow sum and release room restructured; placer seed 1; worst req_ready from req_open_q at 276 um
+engine_place_16,ire_engine,place,84344d4,470.1 x 470.1,-188.8,-8586.1,23.3,125,,not routed,197762,"refcount underflow sum and release room restructured; placer seed 2; seed 2 (the flow setting); worst rel_ready into the release station (-188.8), inc_copy legalized into the east strip 373 um from its counter"
+engine_place_17,ire_engine,place,84344d4,470.1 x 470.1,-78.2,-3094.6,23.6,132,,not routed,197766,refcount underflow sum and release room restructured; placer seed 3; worst req_ready from req_open_q at 274 um
+engine_place_18,ire_engine,place,84344d4,470.1 x 470.1,-14.3,-28.5,24.3,193,,not routed,197832,refcount underflow sum and release room restructured; placer seed 4; only req_ready from u_slice_nw/rqin_ready fails
+engine_place_19,ire_engine,place,84344d4,470.1 x 470.1,-221.3,-5013.1,,,,not routed,,"experiment outside the committed flow: req_open_q, the west gate and the release station moved beside their ports; seed 2; the refcount release registers follow the station and miss (release_pointer to rel_ctx at 287 um)"
+engine_place_20,ire_engine,place,84344d4,470.1 x 470.1,-291.6,-9306.0,,,,not routed,,"experiment outside the committed flow: req_open_q, the west gate and the release station moved beside their ports; seed 1; the refcount release registers follow the station and miss (release_pointer to rel_ctx at 287 um)"
+engine_place_21,ire_engine,place,dc37b9a,470.1 x 470.1,-59.3,-4821.0,25.1,32,,not routed,197710,"the RTL of engine_place_07 with placer seed 1, for comparison"
+engine_place_22,ire_engine,place,dc37b9a,470.1 x 470.1,-103.3,-9898.8,25.3,633,,not routed,197730,"the RTL of engine_place_07 with placer seed 3, for comparison"
+engine_place_23,ire_engine,place,dc37b9a,470.1 x 470.1,-107.1,-11531.3,15.4,259,,not routed,197707,"the RTL of engine_place_07 with placer seed 4, for comparison"
+engine_place_24,ire_engine,place,dc37b9a,470.1 x 470.1,-113.9,-10774.3,24.2,64,,not routed,197714,"the RTL of engine_place_07 with placer seed 5, for comparison"
+engine_place_25,ire_engine,place,dc37b9a,470.1 x 470.1,-103.4,-4691.4,24.0,20,,not routed,197651,"the RTL of engine_place_07 with placer seed 6, for comparison"
+engine_place_26,ire_engine,place,31354d9,470.1 x 470.1,-75.6,-2105.1,25.8,131,,not routed,197753,"drop sum registered at its station, admission load enable from the free register alone; placer seed 1"
+engine_place_27,ire_engine,place,31354d9,470.1 x 470.1,-97.1,-3776.1,24.3,173,,not routed,197845,"drop sum registered at its station, admission load enable from the free register alone; placer seed 2"
+engine_place_28,ire_engine,place,31354d9,470.1 x 470.1,-260.5,-321116.8,22.6,275,,not routed,197817,"drop sum registered at its station, admission load enable from the free register alone; placer seed 3; diverged (done station to refcount -260 ps)"
+engine_place_29,ire_engine,place,31354d9,470.1 x 470.1,-148.1,-44714.1,25.9,195,,not routed,197795,"drop sum registered at its station, admission load enable from the free register alone; placer seed 4"
+engine_place_30,ire_engine,place,31354d9,470.1 x 470.1,-82.2,-3809.1,24.9,1059,,not routed,197855,"drop sum registered at its station, admission load enable from the free register alone; placer seed 5"
+engine_place_31,ire_engine,place,31354d9,470.1 x 470.1,-88.5,-1525.7,24.5,68,,not routed,197765,"drop sum registered at its station, admission load enable from the free register alone; placer seed 6"
+engine_place_32,ire_engine,place,c5d94bc,470.1 x 470.1,-35.8,-2399.8,21.3,117,,not routed,197786,request ports opened from a copy of the sweep counter; placer seed 1
+engine_place_33,ire_engine,place,c5d94bc,470.1 x 470.1,-30.4,-167.3,25.3,185,,not routed,197825,request ports opened from a copy of the sweep counter; placer seed 2
+engine_place_34,ire_engine,place,c5d94bc,470.1 x 470.1,-27.9,-1117.2,21.3,191,,not routed,197813,request ports opened from a copy of the sweep counter; placer seed 3
+engine_place_35,ire_engine,place,c5d94bc,470.1 x 470.1,-40.9,-2645.7,22.4,224,,not routed,197810,request ports opened from a copy of the sweep counter; placer seed 4
+engine_place_36,ire_engine,place,c5d94bc,470.1 x 470.1,-36.0,-3160.6,24.1,153,,not routed,197833,request ports opened from a copy of the sweep counter; placer seed 5
+engine_place_37,ire_engine,place,c5d94bc,470.1 x 470.1,-62.4,-2841.0,18.2,359,,not routed,197796,request ports opened from a copy of the sweep counter; placer seed 6
+engine_place_38,ire_engine,place,5246b3a,470.1 x 470.1,-15.8,-51.1,24.0,91,,not routed,197796,placer seed 1; worst req_ready from u_slice_nw/rqin_ready
+engine_place_39,ire_engine,place,5246b3a,470.1 x 470.1,-12.2,-47.1,22.1,151,,not routed,197803,adopted: the done station spare entry follows its ports; seed 2 as the flow sets it (make place-ire_engine); only req_ready from u_slice_nw/rqin_ready worse than -10 ps
+engine_place_40,ire_engine,place,5246b3a,470.1 x 470.1,-15.1,-31.7,19.5,348,,not routed,197818,placer seed 3; worst req_ready from u_slice_nw/rqin_ready
+engine_place_41,ire_engine,place,5246b3a,470.1 x 470.1,-15.6,-30.9,22.2,206,,not routed,197886,placer seed 4; worst req_ready from u_slice_nw/rqin_ready
+engine_place_42,ire_engine,place,5246b3a,470.1 x 470.1,-109.3,-2825.1,26.0,400,,not routed,197842,placer seed 5; rel_ready into the release station 135 um away (-109.3)
+engine_place_43,ire_engine,place,5246b3a,470.1 x 470.1,-232.2,-5384.1,23.2,382,,not routed,197806,placer seed 6; rel_ready into the release station 142 um away (-232.2)
