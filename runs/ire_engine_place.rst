@@ -226,5 +226,6 @@ The remaining worst path, ``u_slice_nw/rqin_ready`` to ``req_ready``, is a budge
 of output delay, so 400 ps for the top's side is too little by about 30 ps. The same holds for ``ftout_ready`` of the
 east slices from ``rec_ready``, which is met now only because the gate is gone from that path.
 
-Not checked: the runs were not taken through the clock tree or routing, and neither early sign-off, the floorplan
-check nor equivalence was run on them.
+Early sign-off of engine_place_39 gave SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
+The runs were not taken through the clock tree or routing, and neither the floorplan check nor equivalence was run on
+them.
