@@ -52,13 +52,19 @@ module ire_engine
   localparam int CL = COPY_LANES;
   localparam int TBL_W = 3 + EP_W + EP_DATA_W + EP_CHECK_W;
 
-  // resets
-  logic main_rst_gate_n;
-  logic main_rst_sync_n;
-  logic axi_rst_gate_n;
-  logic axi_rst_sync_n;
+  // resets, with a gate of the main domain for the west ports, the request queues and the east ports
+  localparam int GATE_WEST = 0;
+  localparam int GATE_SPINE = 1;
+  localparam int GATE_EAST = 2;
 
-  ire_reset_sync u_main_reset (
+  logic [2:0] main_rst_gate_n;
+  logic       main_rst_sync_n;
+  logic       axi_rst_gate_n;
+  logic       axi_rst_sync_n;
+
+  ire_reset_sync #(
+    .GATES (3)
+  ) u_main_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
@@ -74,20 +80,34 @@ module ire_engine
     .rst_sync_n (axi_rst_sync_n)
   );
 
-  // request ports stay closed through reset and the count sweep
-  logic sweep_busy;
-  logic req_open_q;
-  logic req_open;
+  // Request ports stay closed through reset and the count sweep. The sweep is counted again here, exactly as
+  // the reference counts run it, so that the register that opens the ports depends on nothing across the
+  // die and is placed beside the west ports, whose 373 ps output delay leaves no time for the wire.
+  localparam int SWEEP_WORDS = 64;
+
+  logic                           sweep_busy;
+  logic                           sweep_seen;
+  logic [$clog2(SWEEP_WORDS)-1:0] sweep_seen_word;
+  logic                           req_open_q;
+  logic                           req_open;
 
   always_ff @(posedge clk) begin
     if (!main_rst_sync_n) begin
+      sweep_seen <= 1'b1;
+      sweep_seen_word <= '0;
       req_open_q <= 1'b0;
     end else begin
-      req_open_q <= !sweep_busy;
+      if (sweep_seen) begin
+        sweep_seen_word <= sweep_seen_word + 1'b1;
+        sweep_seen <= !(&sweep_seen_word);
+      end
+      req_open_q <= !sweep_seen;
     end
   end
 
-  assign req_open = req_open_q && main_rst_gate_n;
+  sweep_copy : assert property (@(posedge clk) disable iff (!main_rst_sync_n) sweep_seen == sweep_busy);
+
+  assign req_open = req_open_q && main_rst_gate_n[GATE_WEST];
 
   // request feedthroughs, ports 0 and 1 in slice 0, ports 2 and 3 in slice 1
   logic [REQ_PORTS-1:0]       rq_in_valid;
@@ -113,7 +133,7 @@ module ire_engine
     ire_req_queue u_queue (
       .clk        (clk),
       .rst_sync_n (main_rst_sync_n),
-      .rst_gate_n (main_rst_gate_n),
+      .rst_gate_n (main_rst_gate_n[GATE_SPINE]),
       .hold       (sweep_busy),
       .in_valid   (rq_out_valid[p]),
       .in_ready   (rq_out_ready[p]),
@@ -312,13 +332,28 @@ module ire_engine
   logic [NUM_SLICES*COUNT_W-1:0] drop_held_count;
   logic [9:0]                    drop_copies;
 
-  // dropped copies, counted as the reports enter the reference counts
-  always_comb begin
-    drop_copies = '0;
+  // dropped copies, counted as the reports enter the reference counts, then summed and registered beside the
+  // drop station before they cross to the register file
+  logic [COUNT_W-1:0] drop_taken [NUM_SLICES];
+  logic [9:0]         drop_sum;
+
+  always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (drop_held_valid[s] && drop_held_ready[s]) begin
-        drop_copies = drop_copies + 10'(drop_held_count[COUNT_W*s +: COUNT_W]);
+      if (!main_rst_sync_n || !(drop_held_valid[s] && drop_held_ready[s])) begin
+        drop_taken[s] <= '0;
+      end else begin
+        drop_taken[s] <= drop_held_count[COUNT_W*s +: COUNT_W];
       end
+    end
+  end
+
+  assign drop_sum = (10'(drop_taken[0]) + 10'(drop_taken[1])) + (10'(drop_taken[2]) + 10'(drop_taken[3]));
+
+  always_ff @(posedge clk) begin
+    if (!main_rst_sync_n) begin
+      drop_copies <= '0;
+    end else begin
+      drop_copies <= drop_sum;
     end
   end
 
@@ -343,7 +378,7 @@ module ire_engine
   ire_done_station u_done_station (
     .clk        (clk),
     .rst_sync_n (main_rst_sync_n),
-    .rst_gate_n (main_rst_gate_n),
+    .rst_gate_n (main_rst_gate_n[GATE_EAST]),
     .sweep_busy (sweep_busy),
     .done_valid (done_valid),
     .done_ready (done_ready),
@@ -389,7 +424,7 @@ module ire_engine
   ire_release_station u_release_station (
     .clk        (clk),
     .rst_sync_n (main_rst_sync_n),
-    .rst_gate_n (main_rst_gate_n),
+    .rst_gate_n (main_rst_gate_n[GATE_EAST]),
     .in_valid   (release_valid),
     .in_ready   (release_ready),
     .in_ctx     (release_ctx),
@@ -608,13 +643,15 @@ module ire_engine
   logic [CL-1:0]       east_out_ready [4];
   logic [CL*REC_W-1:0] east_out_data  [4];
 
-  // the slices enter reset two cycles after the spine, so their record handshakes take the top's gate as well
+  // The slices enter reset two cycles after the spine, so rec_valid takes the top's gate as well. rec_ready
+  // goes to the slices ungated, because its port delay leaves no time for the gate. A record that a slice
+  // hands over while the top's gate holds rec_valid low belongs to a packet that the reset drops anyway.
   for (genvar k = 0; k < REC_LANES; k++) begin : g_record
     localparam int S = k % NUM_SLICES;
     localparam int J = k / NUM_SLICES;
-    assign rec_valid[k] = east_out_valid[S][J] && main_rst_gate_n;
+    assign rec_valid[k] = east_out_valid[S][J] && main_rst_gate_n[GATE_EAST];
     assign rec_data[REC_W*k +: REC_W] = east_out_data[S][REC_W*J +: REC_W];
-    assign east_out_ready[S][J] = rec_ready[k] && main_rst_gate_n;
+    assign east_out_ready[S][J] = rec_ready[k];
   end
 
   // slice 0, north-west

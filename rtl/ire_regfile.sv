@@ -284,33 +284,26 @@ module ire_regfile
   logic [9:0]                  drop_copies_q;
   logic [REC_LANES-1:0]        rec_fire_q;
 
+  // The events come from across the die, so they pass two plain registers before they are summed, and
+  // the placer can set the first of them anywhere along the way.
+  localparam int EVENT_W = 4 + 1 + 2 + 1 + 1 + 1 + 1 + 1 + NUM_SLICES * 8 + 10 + REC_LANES;
+
+  logic [EVENT_W-1:0] event_far;
+  logic [EVENT_W-1:0] event_near;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      underflow_q <= '0;
-      init_nonzero_q <= 1'b0;
-      release_q <= '0;
-      admit_q <= 1'b0;
-      list_short_q <= 1'b0;
-      list_long_q <= 1'b0;
-      slot_over_q <= 1'b0;
-      invalid_head_q <= 1'b0;
-      drop_stat_q <= '0;
-      drop_copies_q <= '0;
-      rec_fire_q <= '0;
+      event_far <= '0;
+      event_near <= '0;
     end else begin
-      underflow_q <= ev_underflow;
-      init_nonzero_q <= ev_init_nonzero;
-      release_q <= ev_release;
-      admit_q <= ev_admit;
-      list_short_q <= ev_list_short;
-      list_long_q <= ev_list_long;
-      slot_over_q <= ev_slot_over;
-      invalid_head_q <= ev_invalid_head;
-      drop_stat_q <= drop_stat;
-      drop_copies_q <= drop_copies;
-      rec_fire_q <= rec_fire;
+      event_far <= {ev_underflow, ev_init_nonzero, ev_release, ev_admit, ev_list_short, ev_list_long, ev_slot_over,
+                    ev_invalid_head, drop_stat, drop_copies, rec_fire};
+      event_near <= event_far;
     end
   end
+
+  assign {underflow_q, init_nonzero_q, release_q, admit_q, list_short_q, list_long_q, slot_over_q,
+          invalid_head_q, drop_stat_q, drop_copies_q, rec_fire_q} = event_near;
 
   // per-cycle sums
   logic [5:0] invalid_ep_sum;
@@ -379,28 +372,47 @@ module ire_regfile
     end
   end
 
-  // counters wrap
-  logic [31:0] increment [NUM_COUNTERS];
+  // Counters wrap. Each is added in two halves, the upper one a cycle behind the lower one with its carry
+  // registered between them, and a read takes the lower half of the cycle before, so the 32 bits it returns
+  // are the count of one cycle.
+  localparam int HALF = 16;
 
-  assign increment[CNT_REQ] = 32'(inc_req);
-  assign increment[CNT_COPY] = 32'(inc_copy);
-  assign increment[CNT_DROP] = 32'(inc_drop);
-  assign increment[CNT_RELEASE] = 32'(inc_release);
-  assign increment[CNT_UNDERFLOW] = 32'(inc_underflow);
-  assign increment[CNT_INIT_ERR] = 32'(inc_init_err);
-  assign increment[CNT_LIST_ERR] = 32'(inc_list_err);
-  assign increment[CNT_ECC_CORR] = 32'(inc_ecc_corr);
-  assign increment[CNT_ECC_UNCORR] = 32'(inc_ecc_uncorr);
+  logic [HALF-1:0] increment [NUM_COUNTERS];
+  logic [HALF-1:0] count_low [NUM_COUNTERS];
+  logic [HALF-1:0] count_low_seen [NUM_COUNTERS];
+  logic [HALF-1:0] count_high [NUM_COUNTERS];
+  logic            count_carry [NUM_COUNTERS];
+
+  assign increment[CNT_REQ] = HALF'(inc_req);
+  assign increment[CNT_COPY] = HALF'(inc_copy);
+  assign increment[CNT_DROP] = HALF'(inc_drop);
+  assign increment[CNT_RELEASE] = HALF'(inc_release);
+  assign increment[CNT_UNDERFLOW] = HALF'(inc_underflow);
+  assign increment[CNT_INIT_ERR] = HALF'(inc_init_err);
+  assign increment[CNT_LIST_ERR] = HALF'(inc_list_err);
+  assign increment[CNT_ECC_CORR] = HALF'(inc_ecc_corr);
+  assign increment[CNT_ECC_UNCORR] = HALF'(inc_ecc_uncorr);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter[i] <= '0;
+        count_low[i] <= '0;
+        count_low_seen[i] <= '0;
+        count_high[i] <= '0;
+        count_carry[i] <= 1'b0;
       end
     end else begin
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter[i] <= counter[i] + increment[i];
+        {count_carry[i], count_low[i]} <= (HALF + 1)'(count_low[i]) + (HALF + 1)'(increment[i]);
+        count_low_seen[i] <= count_low[i];
+        count_high[i] <= count_high[i] + HALF'(count_carry[i]);
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      counter[i] = {count_high[i], count_low_seen[i]};
     end
   end
 
