@@ -53,7 +53,9 @@ def read_value(path, label):
     match = re.fullmatch(rf"{label} ({NUMBER})", lines[0].strip())
     if not match:
         raise Unreadable(f"{path}: not read: {lines[0]}")
-    return float(match.group(1))
+    # a slack printed as -0.0 is negative, only rounded
+    value = float(match.group(1))
+    return -1e-3 if match.group(1).startswith("-") and value == 0 else value
 
 
 def owner(pin):
@@ -75,15 +77,17 @@ def read_paths(path):
         if kind == "start":
             if current is not None:
                 raise Unreadable(f"{path}:{number}: path without a slack line before it")
-            current = {"start": match.group(1), "pins": [], "nets": []}
+            current = {"start": match.group(1), "pins": [], "nets": [], "arrived": False}
         elif kind in ("end", "group", "type", "pin", "net", "slack") and current is None:
             raise Unreadable(f"{path}:{number}: outside a path: {line.strip()}")
         elif kind == "end":
             current["end"] = match.group(1)
         elif kind == "group":
             current["group"] = match.group(1)
-        elif kind == "pin":
+        elif kind == "pin" and not current["arrived"]:
             current["pins"].append(match.group(1))
+        elif kind == "step" and line.strip().endswith("data arrival time"):
+            current["arrived"] = True
         elif kind == "net":
             current["nets"].append(match.group(1))
         elif kind == "slack":
