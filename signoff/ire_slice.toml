@@ -83,3 +83,8 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 module = "ire_prune"
 text = ["stat_pending[f] <= stat_total[f][STAT_W] ? '1"]
 reason = "a class of events saturates only after it outruns the drain of three a cycle by 61, but a slice reads at most two members and one source a cycle and holds no more than 18 member reads (two reorder buffers of 9) and 4 source misses, so the backlog stays far below 61"
+
+[[crossing]]
+scheme = "static"
+from = ["pos_east"]
+reason = "position strap, tied to a constant at the top for each slice instance, so it never changes in operation"
