@@ -243,18 +243,13 @@ foreach corner {slow fast} {
     set root_offset($corner) [expr {[mean_arrival $spine_sample $corner] - [arrival clk_spine_root/A $corner]}]
 }
 
-# how much later the spine's registers are clocked than each slice's registers, over the corners that
-# the balance is set for
+# how much later the spine's registers are clocked than each slice's registers, at the slice's corner
 proc slice_gaps {} {
     set gaps {}
     dict for {name driver} $::slice_drivers {
-        set gap 0.0
-        foreach corner $::balance_corners {
-            set spine [expr {$::root_offset($corner) + [arrival clk_spine_root/A $corner]}]
-            set gap [expr {$gap + ($spine - [arrival $name/clk $corner] - $::insertion($corner)) / [llength $::balance_corners]}]
-        }
-        if {[dict exists $::slice_lead $name]} { set gap [expr {$gap - [dict get $::slice_lead $name]}] }
-        dict set gaps $name $gap
+        set corner [dict get $::slice_balance $name]
+        set spine [expr {$::root_offset($corner) + [arrival clk_spine_root/A $corner]}]
+        dict set gaps $name [expr {$spine - [arrival $name/clk $corner] - $::insertion($corner)}]
     }
     return $gaps
 }
@@ -264,9 +259,12 @@ for {set round 0} {$round < $max_pads && [tcl::mathfunc::min {*}[dict values [sl
     pad clk_spine_root/A clk_spine_delay [list $trunk_x $hub_y]
     incr pads
 }
+# a slice balanced at the slow corner is padded until it is no earlier than the spine, since the record
+# ports' hold binds when it is early
 dict for {name driver} $slice_drivers {
     set location [centre_of [$driver getBBox]]
-    for {set round 0} {$round < $max_pads && [dict get [slice_gaps] $name] > $balance_tolerance} {incr round} {
+    set limit [expr {[dict get $slice_balance $name] eq "slow" ? 0 : $balance_tolerance}]
+    for {set round 0} {$round < $max_pads && [dict get [slice_gaps] $name] > $limit} {incr round} {
         pad [$driver getName]/A clk_${name}_delay $location
         incr pads
     }

@@ -41,9 +41,8 @@ global_connect
 check_placement
 
 # detailed route
-# the slices' pins lie off the tracks, so wires may leave the tracks to reach them
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -spread_off_track -verbose 1
+    -top_routing_layer $max_routing_layer -verbose 1
 set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
 set wiring_faults [check_wiring]
 puts "route: $antenna_faults antenna violations, $wiring_faults wiring faults"

@@ -43,10 +43,10 @@ set trunk_step 60.0
 set branch_inset 6.0
 set max_skew 25
 set balance_tolerance 8
-set balance_corners {slow fast}
-# the request ports reach the west slices through buffers in the narrow edge strip, where hold buffers
-# find no room, so the west slices' registers are clocked this much (ps) before the spine's
-set slice_lead {u_slice_nw 30 u_slice_sw 30}
+# each slice is balanced at one corner, since its own tree and the spine's scale apart by corner (about
+# 45 ps): the west slices take the request ports, whose hold binds at the fast corner, and the east slices
+# drive the record ports, whose hold binds at the slow corner when the slice is clocked early
+set slice_balance {u_slice_nw fast u_slice_sw fast u_slice_ne slow u_slice_se slow}
 set max_pads 30
 set hold_margin 10
 
