@@ -66,3 +66,17 @@ engine_place_40,ire_engine,place,5246b3a,470.1 x 470.1,-15.1,-31.7,19.5,348,,not
 engine_place_41,ire_engine,place,5246b3a,470.1 x 470.1,-15.6,-30.9,22.2,206,,not routed,197886,placer seed 4; worst req_ready from u_slice_nw/rqin_ready
 engine_place_42,ire_engine,place,5246b3a,470.1 x 470.1,-109.3,-2825.1,26.0,400,,not routed,197842,placer seed 5; rel_ready into the release station 135 um away (-109.3)
 engine_place_43,ire_engine,place,5246b3a,470.1 x 470.1,-232.2,-5384.1,23.2,382,,not routed,197806,placer seed 6; rel_ready into the release station 142 um away (-232.2)
+cts_1,ire_slice,cts,84f9b36,177.8 x 230.9,-58.3,-30570.8,3.7,,,not routed,,"place_15 with an LVT tree and each SRAM clock pin on the nearest leaf net; the net chosen for bank 2 fed the clock gates (96 ps) and bank 4's 25 fF pin came 120 ps late (dropped)"
+cts_2,ire_slice,cts,84f9b36,177.8 x 230.9,-30.7,-8125.3,0.8,,,not routed,,"each SRAM on a clock buffer of its own beside its pin, fed from the net above the nearest leaf buffer; LVT tree of 307 to 319 ps; worst w_drop_valid"
+cts_3,ire_slice,cts,84f9b36,177.8 x 230.9,-20.7,-255.2,0.5,,,not routed,28642,"cts_2 with the router's repair prices (area per period 20, ends within reach closed)"
+route_1,ire_slice,route,84f9b36,177.8 x 230.9,-65.5,-51146.0,-2.3,0,21.7,0,,"cts_2 routed and extracted; global route -90.2 ps before repair and -88.4 ps after"
+route_2,ire_slice,route,84f9b36,177.8 x 230.9,-28.5,-917.3,1.4,0,,0,,"cts_3 routed and extracted with the router's repair prices; global route -101.3 ps before repair and -33.7 ps after"
+route_3,ire_slice,route (trial),84f9b36,177.8 x 230.9,-16.0,-353.8,3.0,0,,0,,"route_2 with the router's repair on extracted wires (47 s), outside the stage"
+cts_4,ire_slice,cts,84f9b36,177.8 x 230.9,-18.7,-231.1,10.0,,,not routed,,"make final-ire_slice from synthesis on the place_15 RTL; SLVT tree of 246 to 256 ps, tree skew 9.7 ps"
+route_4,ire_slice,route,84f9b36,177.8 x 230.9,-5.6,-7.1,3.4,0,21.2,0,29225,"cts_4 routed, global route -108.6 to -38.8 ps, repair on extracted wires; sign-off timing -0.9 ps setup and -1.2 ps hold (fast), 221 scan enable pins over the slew limit, 11 spine inputs without a buffer"
+cts_5,ire_slice,cts,5b12470,180.4 x 234.1,-15.4,-149.5,1.6,,,not routed,29279,"adopted: make final-ire_slice from synthesis on place_17 (78099 cells); input buffers restored on 25 ports, scan enable repaired with its case lifted; SLVT tree of 275 to 282 ps, tree skew 7.1 ps"
+route_5,ire_slice,route,5b12470,180.4 x 234.1,-15.8,-239.4,1.2,0,19.3,0,30007,"adopted: cts_5 routed, global route -99.6 to -36.8 ps, repair on extracted wires; 0 antenna violations; GDS streamed"
+engine_place_08,ire_engine,place (trial global route),033a78c work tree,470.1 x 470.1,-124.4,-7374.8,,46,,not routed,,"port-buffer strips closed with decap and fill before setup repair, ties of the slices' edge pins fixed there and kept from repair; done and release pins within 14 um of the centre line; overflow on M6 at the east slices' west edge"
+engine_cts_01,ire_engine,cts,033a78c work tree,470.1 x 470.1,-216.1,-66335.7,5.3,7742,,not routed,,"first designed clk tree; hold repair put 3266 buffers on the request port nets, which the full strips pushed 18 um from their pins; global route overflowed at the west edge"
+engine_cts_02,ire_engine,cts,033a78c work tree,476.0 x 476.0,-235.2,-50256.4,9.9,20010,,not routed,,"slice view of the routed slice (180.4 x 234.1 um), slices balanced on the mean of both corners; east slices 28 ps early at slow, hold buffers on the record ports filled the east strip"
+engine_cts_03,ire_engine,route (global),033a78c work tree,476.0 x 476.0,-243.1,-54044.9,0.9,0,,not routed,202509,"west slices balanced at the fast corner, east slices at the slow corner and no earlier than the spine; global route without overflow; detailed route stopped (DRT-0073): 3000 slice pins on no track, since the mirrored slices' M4 and M6 pins cannot both lie on the kit's tracks"
