@@ -134,5 +134,7 @@ Not run or not checked
   slice. The engine was synthesized afresh on the working tree's RTL at that time (52,582 cells).
 - The clock skew of the spine's registers after repair and the RAMs' spread (74 ps) were not traced.
 
+The picture ``ire_engine_route.png`` shows the clock tree stage's database, not a routed one.
+
 Run time on 4 threads: synthesis about 60 s, floorplan 9 s, placement 31 to 41 s, clock tree 79 to 83 s,
 global route with its repairs about 20 s.
