@@ -19,6 +19,9 @@ technology.load(lyt)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
 options.lefdef_config.read_lef_with_def = False
+# the kit's RAMs have no layout, so every macro is first drawn from its LEF, pins and obstructions
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_obstructions = True
 
 layout = pya.Layout()
 layout.read(def_file, options)
