@@ -127,8 +127,9 @@ Not run or not checked
 ----------------------
 
 - Detailed routing, extraction, timing on extracted parasitics, DRC and antenna counts after routing, the GDS
-  merge (``flow/engine/stream.py``, written but not run on the top) and ``signoff run --only timing``: there is
-  no routed DEF.
+  merge and ``signoff run --only timing``: there is no routed DEF. The merge script (``flow/engine/stream.py``)
+  was tried on the clock tree stage's DEF with the slice's GDS and took 32 s; the spine RAMs, which have no
+  layout in the kit, come from their LEF.
 - The kit's LEF has no antenna rules, so the check after global routing found 0 violations and no repair ran.
 - The last runs kept the slice's views in place (``make -o``), so that the top's build did not rebuild the
   slice. The engine was synthesized afresh on the working tree's RTL at that time (52,582 cells).
