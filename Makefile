@@ -156,10 +156,10 @@ final-slice: final-ire_slice
 # layout pictures, drawn by openroad from a stage's DEF
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb
 	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$*)" \
-	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ openroad -exit -no_splash $($*_FLOW)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ openroad -exit -no_splash -threads $(THREADS) $($*_FLOW)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 $(BUILD)/%/route.png: $(BUILD)/%/route.odb
 	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$*)" \
-	PICTURE_DEF=$(BUILD)/$*/route.def PICTURE_PNG=$@ openroad -exit -no_splash $($*_FLOW)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/$*/route.def PICTURE_PNG=$@ openroad -exit -no_splash -threads $(THREADS) $($*_FLOW)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 picture-ire_slice: $(BUILD)/ire_slice/place.png
 picture-route-ire_slice: $(BUILD)/ire_slice/route.png
 .PHONY: picture-ire_slice picture-route-ire_slice
