@@ -75,7 +75,7 @@ route_3,ire_slice,route (trial),84f9b36,177.8 x 230.9,-16.0,-353.8,3.0,0,,0,,"ro
 cts_4,ire_slice,cts,84f9b36,177.8 x 230.9,-18.7,-231.1,10.0,,,not routed,,"make final-ire_slice from synthesis on the place_15 RTL; SLVT tree of 246 to 256 ps, tree skew 9.7 ps"
 route_4,ire_slice,route,84f9b36,177.8 x 230.9,-5.6,-7.1,3.4,0,21.2,0,29225,"cts_4 routed, global route -108.6 to -38.8 ps, repair on extracted wires; sign-off timing -0.9 ps setup and -1.2 ps hold (fast), 221 scan enable pins over the slew limit, 11 spine inputs without a buffer"
 cts_5,ire_slice,cts,5b12470,180.4 x 234.1,-15.4,-149.5,1.6,,,not routed,29279,"adopted: make final-ire_slice from synthesis on place_17 (78099 cells); input buffers restored on 25 ports, scan enable repaired with its case lifted; SLVT tree of 275 to 282 ps, tree skew 7.1 ps"
-route_5,ire_slice,route,5b12470,180.4 x 234.1,-15.8,-239.4,1.2,0,19.3,0,30007,"adopted: cts_5 routed, global route -99.6 to -36.8 ps, repair on extracted wires; 0 antenna violations; GDS streamed"
+route_5,ire_slice,route,5b12470,180.4 x 234.1,-15.8,-239.4,1.2,0,19.3,0,30007,"adopted: cts_5 routed, global route -99.6 to -36.8 ps, repair on extracted wires; 0 antenna violations; GDS streamed; sign-off slack -8.3 ps setup and -2.1 ps hold (fast), electrical PASS; routed netlist equivalent to the RTL"
 engine_place_08,ire_engine,place (trial global route),033a78c work tree,470.1 x 470.1,-124.4,-7374.8,,46,,not routed,,"port-buffer strips closed with decap and fill before setup repair, ties of the slices' edge pins fixed there and kept from repair; done and release pins within 14 um of the centre line; overflow on M6 at the east slices' west edge"
 engine_cts_01,ire_engine,cts,033a78c work tree,470.1 x 470.1,-216.1,-66335.7,5.3,7742,,not routed,,"first designed clk tree; hold repair put 3266 buffers on the request port nets, which the full strips pushed 18 um from their pins; global route overflowed at the west edge"
 engine_cts_02,ire_engine,cts,033a78c work tree,476.0 x 476.0,-235.2,-50256.4,9.9,20010,,not routed,,"slice view of the routed slice (180.4 x 234.1 um), slices balanced on the mean of both corners; east slices 28 ps early at slow, hold buffers on the record ports filled the east strip"

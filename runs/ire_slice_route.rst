@@ -1,0 +1,162 @@
+Clock tree, routing and GDS of the slice
+========================================
+
+The placed slice was carried through three new stages, ``cts``, ``route`` and ``final``
+(``flow/slice/cts.tcl``, ``route.tcl``, ``final.tcl`` and the KLayout stream ``stream.py``), with
+``make final-ire_slice THREADS=4`` from synthesis, and the hand-off views were written with
+``make views-ire_slice THREADS=4``. Setup is timed at the slow corner and hold at both corners in one
+session (``define_corners slow fast``), with the port budgets of the specification counted from the mean
+clock arrival once the tree is built. The adopted run is route_5 on the RTL of place_17 (78,099 cells).
+``ire_slice_route.png`` shows it.
+
+Clock tree
+----------
+
+The first tree hung each SRAM's clock pin on the nearest leaf net (cts_1). The search took the net that
+feeds the two clock gates for bank 2, which then saw its clock 96 ps after the root while its address
+registers saw it at 326 ps, and bank 4 shared a leaf with bank 5 over 39 um of wire: with 25 fF on each
+pin it came 120 ps after the registers. The paths into the banks missed by 58 ps. Each SRAM now gets a
+clock buffer of its own beside its pin, of the leaf buffers' size, fed from the net above the nearest leaf
+buffer, and the search walks down from ``clk`` through buffers only, so a gated branch is never chosen
+(cts_2, -30.7 ps).
+
+After that the worst paths were port paths. With 5% derates on both sides the launch and capture
+latencies of a port path differ by about a tenth of the insertion delay, which the budgets of the
+specification leave no room for. SLVT buffers build a tree of 246 to 256 ps in place of 307 to 319 ps
+on the same placement, and the timer's spread between registers fell from 52.6 to 45.5 ps, so the tree
+is built from SLVT buffers (cts_4). The router's own repair prices (``tools/hooks/cts_repair.tcl``)
+took the total from -8.1 ns to -0.26 ns (cts_3).
+
+Sign-off timing of route_4 (``signoff run signoff/ire_slice.toml --only timing``) found two faults that the
+flow's own reports did not show, and both are mended in the scripts:
+
+::
+
+    fail slew/func/SS: 221 pins over; worst u_record_feedthrough.out_data[685]$_DFFE_PP_/SE 0.4729 ns (at most 0.32)
+    fail port_buffers: 11 ports meet logic with no buffer or pad between: w_pkt_desc[100], w_pkt_desc[101], ...
+
+``scan_en`` is held at 0 in ``func``, which keeps its net out of ``repair_design``, so the case is lifted
+for that step after the tree and on the global routes. The placement's setup repair had taken out the
+buffers of some spine inputs, so the clock tree stage puts a buffer back on each input that meets logic
+directly (25 ports on place_17), and the router keeps port buffers from there on.
+
+Routing
+-------
+
+Global routing ends without overflow on M2 to M6 (38.3% of the tracks used, M6 52%), and the router's
+estimate puts 19.3% of the die above what detailed routing can fill, up to 123%. Setup reads far worse on
+the global routes than on the extracted wires (-99.6 ps before repair, -36.8 ps after, against -22.4 ps
+once routed and extracted), as it did in every run here, so detailed routing was started from a miss of
+about 5% of the period. Decap and filler cells fill the rows before detailed routing. The router ends
+with no violation, the checker (``drt::check_drc``) finds none on the final wires, and
+``check_antennas`` finds none (ASAP7 has no antenna rules). The router's repair on extracted wires
+(``tools/hooks/route_routed.tcl``) then took the routed slice from -28.5 ps to -16.0 ps in a trial
+(route_3) and is part of the stage. Parasitics are extracted with the platform's rules file and written
+for each corner; the kit has one set of rules, so the files hold the same values.
+
+.. table:: Before and after
+
+   ===========  ==========  ===========  ==============  ==============  ========  ========
+   run          RTL         setup ps     total ps        hold ps (fast)  overflow  router
+                                                                                   DRC
+   ===========  ==========  ===========  ==============  ==============  ========  ========
+   place_15     84f9b36     +9.4         0               (ideal clock)   0         not routed
+   cts_1        84f9b36     -58.3        -30,571         3.7
+   cts_2        84f9b36     -30.7        -8,125          0.8
+   cts_3        84f9b36     -20.7        -255            0.5
+   route_1      84f9b36     -65.5        -51,146         -2.3            0         0
+   route_2      84f9b36     -28.5        -917            1.4             0         0
+   route_4      84f9b36     -5.6         -7.1            3.4             0         0
+   place_17     5b12470     -0.4         -0.4            (ideal clock)   0         not routed
+   cts_5        5b12470     -15.4        -150            1.6
+   route_5      5b12470     -15.8        -239            1.2             0         0
+   ===========  ==========  ===========  ==============  ==============  ========  ========
+
+Route_5 after extraction, from ``build/ire_slice/route/slack.rpt``:
+
+::
+
+    slow  setup worst    -15.8 ps  total     -239.4 ps
+    slow  hold  worst      8.4 ps  total        0.0 ps
+    fast  setup worst     62.9 ps  total        0.0 ps
+    fast  hold  worst      1.2 ps  total        0.0 ps
+
+The tree of route_5 has 275 to 282 ps of insertion at the slow corner and 7.1 ps of skew between
+registers as the tree builder measures it. With derates the registers' clock pins see 239 to 306 ps at
+the slow corner and 155 to 204 ps at the fast corner, the SRAM pins included.
+
+The worst paths of route_5 run from ``e_drop_ready`` (480 ps of input delay) to the drop report's pin
+copy registers, and from the endpoint lookup's ``data_owner`` to the reorder head. The first has 130 ps
+of logic, a hold buffer and a capture register whose clock is 16 ps before the mean arrival, and the
+derates take another 27 ps; the same ports also bound hold at the fast corner. It needs either a register
+at the pin or a budget that allows for the clock's variation, which is a matter for the RTL and the
+budgets, not for the layout.
+
+Sign-off timing and equivalence
+-------------------------------
+
+``signoff run signoff/ire_slice.toml --only slack,electrical,clocks -j 4 --out build/slice_be/timing2`` on
+the routed DEF of route_5 gave:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 648 s
+    FAIL  slack        45 of 48 items passed, 650 s
+            fail setup/func/SS: -0.00834 ns (at least 0), e_drop_ready to u_prune.copy_word[1][17]$_DFFE_PP_/D; 73 of 37228 endpoints miss, by 0.1774 ns in all
+            fail hold/func/FF: -0.002074 ns (at least 0), e_pkt_desc[54] to u_input.pkt_desc[54]$_DFF_P_/D; 11 of 37227 endpoints miss, by 0.007519 ns in all
+
+Sign-off reads setup 7.5 ps better than the flow (-8.3 against -15.8 ps) and hold at the fast corner 3.3 ps
+worse (-2.1 against +1.2 ps), on spine inputs. The hold margin of 10 ps is not reached on those inputs,
+where the repair meets the setup limit of the same ports. The clocks check had not ended after 25
+minutes and was stopped, so the skew of the port registers against the mean arrival is not judged here.
+
+``make equiv-ire_slice`` now takes the netlist of the routed stage and proves it equal to the RTL:
+
+::
+
+    [eqcheck] Verdict: EQUIVALENT (exit 0) ...
+    eqcheck: exit 0 after 37 s
+
+That call was made with ``THREADS=2``, which is part of every stage's settings, so make rebuilt the slice
+from synthesis first (17 min 42 s at two threads). The routed slice came out with the same slack and area
+as the four-thread run, and the GDS and views were written again from it.
+
+Run times
+---------
+
+.. table:: ``make final-ire_slice THREADS=4`` on place_17, 9 min 37 s in all
+
+   =============  ========
+   stage          wall
+   =============  ========
+   synthesis      10 s
+   floorplan      4 s
+   place          52 s
+   cts            235 s
+   route          257 s
+   final          2 s
+   GDS stream     16 s
+   views          34 s
+   picture        549 s
+   =============  ========
+
+The layout picture (``make picture-route-ire_slice``) ran on every core before its threads were pinned
+to ``THREADS``.
+
+GDS
+---
+
+``build/ire_slice/final.gds`` is streamed by KLayout from ``final.def`` with every LEF given by its full
+path, because the platform's ``.lyt`` names its technology LEF relative to the DEF's folder. Of the 217
+cells that the top places, 198 are drawn from the kit's GDS (``SDFHx1_ASAP7_75t_L`` holds 299 shapes and a
+decap cell 155 in the streamed file), 17 are vias, and the two SRAM masters keep their LEF
+pins, since the kit ships no layout for them. The stream fails on any placed cell without geometry.
+
+Not run or still open
+---------------------
+
+- Routed setup misses by 15.8 ps at the slow corner on the drop report's ready ports (sign-off -8.3 ps),
+  and hold at the fast corner misses by 2.1 ps in sign-off on 11 spine inputs.
+- Sign-off's clocks check (skew of the port registers against the mean arrival) did not finish and was
+  stopped, so the port budgets are not yet checked against the built tree in the four placements.
+- The whole sign-off run, DRC and LVS of the GDS were not run.
