@@ -92,7 +92,7 @@ $(BUILD)/%/synth.v: $$(call synth_inputs,$$*)
 	@cat $(@D)/synth_counts.txt
 
 # layout stages, each from the one before
-STAGES := floorplan place cts route final
+STAGES := floorplan place cts route eco final
 floorplan_FROM := synth.v
 floorplan_SCRIPTS := settings common floorplan grid scan_swap
 place_FROM := floorplan.odb
@@ -101,7 +101,10 @@ cts_FROM := place.odb
 cts_SCRIPTS := settings common cts
 route_FROM := cts.odb
 route_SCRIPTS := settings common route
-final_FROM := route.odb
+eco_FROM := route.odb
+eco_SCRIPTS := settings common eco
+# a level with an eco stage takes its final layout from there
+final_FROM = $(if $(wildcard $($(1)_FLOW)/eco.tcl),eco.odb,route.odb)
 final_SCRIPTS := settings common final
 
 flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -113,6 +116,7 @@ SETTINGS_floorplan = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
 SETTINGS_place = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
 SETTINGS_cts = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(THREADS)
 SETTINGS_route = $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(THREADS) $(PLATFORM_DIR)/rcx_patterns.rules
+SETTINGS_eco = $(SETTINGS_route)
 SETTINGS_final = $(THREADS)
 
 stage_inputs = $(call out_sha,$(1),$($(2)_FROM)) $(call src_sha,$(1),$(wildcard $(patsubst %,$($(1)_FLOW)/%.tcl,$($(2)_SCRIPTS))) $(wildcard constraints/$(1)_*.sdc) $(wildcard tools/hooks/$(2)_*.tcl)) $(BUILD)/$(1)/.hash/$(2).settings
@@ -149,9 +153,10 @@ floorplan-slice: floorplan-ire_slice
 place-slice: place-ire_slice
 cts-slice: cts-ire_slice
 route-slice: route-ire_slice
+eco-slice: eco-ire_slice
 final-slice: final-ire_slice
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level))) \
-	synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
+	synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice
 
 # layout pictures, drawn by openroad from a stage's DEF
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb
@@ -164,9 +169,9 @@ picture-ire_slice: $(BUILD)/ire_slice/place.png
 picture-route-ire_slice: $(BUILD)/ire_slice/route.png
 .PHONY: picture-ire_slice picture-route-ire_slice
 
-# hand-off views of the slice for the top, from its routed layout, each corner in a session of its own.
+# hand-off views of the slice for the top, from its layout after the eco stage, each corner in a session of its own.
 # The views' constraints leave out the ports' driving cell, which would otherwise be counted into every arc.
-VIEW_STAGE := route
+VIEW_STAGE := eco
 VIEWS := $(BUILD)/ire_slice/views
 VIEW_CORNERS := slow fast typical
 TYPICAL_LIBS := $(call kit_libs,TT,LVT SLVT RVT)
@@ -183,7 +188,7 @@ $(VIEWS)/ire_slice.lef: $(BUILD)/ire_slice/$(VIEW_STAGE).odb flow/slice/abstract
 	@mkdir -p $(@D)
 	@VIEW_FROM=$< VIEW_LEF=$@ $(call pnr_command,flow/slice/abstract.tcl,$(@D)/abstract.log) > /dev/null
 
-# parasitics of each corner, as the routed stage extracted them
+# parasitics of each corner, as the eco stage extracted them
 $(VIEWS)/ire_slice_%.spef: $(BUILD)/ire_slice/$(VIEW_STAGE).odb
 	@mkdir -p $(@D)
 	@cp $(BUILD)/ire_slice/$(VIEW_STAGE)_$*.spef $@
@@ -229,7 +234,7 @@ equiv_env = EQ_ROOT=$(CURDIR) EQ_TOP=$(1) EQ_FILES="$(call design_files,$(1))" \
 	EQ_LIBS="$(SLOW_LIBS) $(call macro_libs,$(1))" EQ_THREADS=$(THREADS) EQ_WALL=$(EQUIV_WALL) \
 	EQ_CLOCKS=clk EQ_CONSTANTS="scan_en: 0" EQ_REMOVE_PORTS=scan_out
 
-NETLIST_STAGE := route
+NETLIST_STAGE := eco
 equiv_inputs = rm -rf $(2) && mkdir -p $(2)/in && \
 	NETLIST_FROM=$(BUILD)/$(1)/$(NETLIST_STAGE).odb NETLIST_OUT=$(2)/in/net.v \
 	$(call pnr_command,$($(1)_FLOW)/netlist.tcl,$(2)/netlist.log) > /dev/null && \

@@ -3,7 +3,7 @@ design = "designs/ire_slice.json"
 
 [files]
 synth = "build/ire_slice/synth.v"
-def = "build/ire_slice/route.def"
+def = "build/ire_slice/eco.def"
 gds = "build/ire_slice/final.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
 
 read_views
-read_db $::env(RESULTS)/route.odb
+read_db $::env(RESULTS)/eco.odb
 
 set reports $::env(RESULTS)/final
 file mkdir $reports

@@ -1,0 +1,223 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+
+read_corner_views
+read_db $::env(RESULTS)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+read_spef -corner slow $::env(RESULTS)/route_slow.spef
+read_spef -corner fast $::env(RESULTS)/route_fast.spef
+
+set reports $::env(RESULTS)/eco
+file mkdir $reports
+report_corners $reports/route_slack.rpt
+
+# the SLVT share is brought under the specification's 32% with a point to spare, and a swap may not take an
+# endpoint under its slack before or under swap_floor
+set slvt_target 0.31
+set swap_floor 5
+set swap_batch 400
+
+# the fast corner's hold reads 3.3 ps better here than in sign-off, so the round aims well clear of it
+set eco_hold_margin 15
+set eco_hold_floor 6
+
+# SLVT count of the logic cells, without taps, decap, fill and macros
+proc vt_share {} {
+    set slvt 0
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} { continue }
+        incr total
+        if {$vt eq "SL"} { incr slvt }
+    }
+    list $slvt $total
+}
+
+# worst setup slack through any signal pin of an instance, in ps
+proc cell_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# setup endpoints under the floor, with their slack in ps
+proc low_endpoints {} {
+    set low {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::swap_floor -group_path_count 100000 -endpoint_path_count 1] {
+        dict set low [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+    }
+    return $low
+}
+
+proc endpoints_worse {before} {
+    set worse 0
+    dict for {pin slack} [low_endpoints] {
+        if {![dict exists $before $pin] || $slack < [dict get $before $pin] - 0.05} { incr worse }
+    }
+    return $worse
+}
+
+# SLVT to LVT of the same footprint, cells with most setup slack first, in batches checked against every endpoint.
+# Clock tree cells keep their threshold so that the tree's balance stays as built.
+proc swap_slvt {label} {
+    lassign [vt_share] slvt total
+    set limit [expr {int(floor($::slvt_target * $total))}]
+    puts [format "eco: %s SLVT %d of %d cells, %.2f%%" $label $slvt $total [expr {100.0 * $slvt / $total}]]
+    if {$slvt <= $limit} { return 0 }
+
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} $name -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} { continue }
+        if {[$inst isDoNotTouch]} { continue }
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {$clock} { continue }
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        if {$twin eq "NULL"} { continue }
+        set slack [cell_slack $inst]
+        if {$slack < 3 * $::swap_floor} { continue }
+        lappend candidates [list $slack $inst $name ${base}_ASAP7_75t_L]
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    puts "eco: [llength $candidates] SLVT cells with $::swap_floor ps or more to spare"
+
+    set before [low_endpoints]
+    set swapped 0
+    set position 0
+    while {$slvt - $swapped > $limit && $position < [llength $candidates]} {
+        set count [expr {min($::swap_batch, $slvt - $swapped - $limit)}]
+        set batch [lrange $candidates $position [expr {$position + $count - 1}]]
+        incr position $count
+        foreach candidate $batch {
+            replace_cell [[lindex $candidate 1] getName] [lindex $candidate 3]
+        }
+        set kept [llength $batch]
+
+        # back out the cells that a worse endpoint runs through, then the batch if one is left
+        if {[endpoints_worse $before]} {
+            foreach candidate $batch {
+                if {[cell_slack [lindex $candidate 1]] < 2 * $::swap_floor} {
+                    replace_cell [[lindex $candidate 1] getName] [lindex $candidate 2]
+                    incr kept -1
+                }
+            }
+            if {[endpoints_worse $before]} {
+                foreach candidate $batch {
+                    replace_cell [[lindex $candidate 1] getName] [lindex $candidate 2]
+                }
+                set kept 0
+            }
+        }
+        incr swapped $kept
+    }
+    lassign [vt_share] slvt total
+    puts [format "eco: %s swapped %d, SLVT %d of %d cells, %.2f%%" $label $swapped $slvt $total [expr {100.0 * $slvt / $total}]]
+    return $swapped
+}
+
+swap_slvt "routed"
+report_corners $reports/swap_slack.rpt
+
+# setup, then hold, on the extracted wires in one incremental round
+# the clock tree and the cells in place stay as routed, and no cell goes back to SLVT
+set fixed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set fixed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_cell_moves -skip_vt_swap
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+
+# ends that cannot reach the full margin without a setup miss get what covers the disagreement with sign-off
+repair_timing -hold -hold_margin $eco_hold_floor -skip_cell_moves
+
+# only the new and resized cells move; the rest is locked for legalization
+set moved {}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $fixed $name] && [dict get $fixed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend moved $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+puts "eco: [llength $moved] cells new, resized or moved"
+
+# the wires of every net on a changed cell are routed again
+set touched {}
+foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} { continue }
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement
+
+detailed_route -output_drc $reports/drc_route.rpt -verbose 1
+
+# router violations on the final wires, counted from the checker's report
+drt::check_drc -output_file $reports/drc.rpt
+set drc_count 0
+set in [open $reports/drc.rpt]
+while {[gets $in line] >= 0} {
+    if {[string match "violation type*" [string trim $line]]} { incr drc_count }
+}
+close $in
+puts "eco: $drc_count router violations"
+set out [open $reports/drc_count.rpt w]
+puts $out $drc_count
+close $out
+
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+write_db $::env(RESULTS)/eco.odb
+write_def $::env(RESULTS)/eco.def
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {slow fast typical} {
+    write_spef $::env(RESULTS)/eco_$corner.spef
+}
+read_spef -corner slow $::env(RESULTS)/eco_slow.spef
+read_spef -corner fast $::env(RESULTS)/eco_fast.spef
+
+report_corners $reports/slack.rpt
+lassign [vt_share] slvt total
+set out [open $reports/vt.rpt w]
+puts $out [format "SLVT %d of %d cells, %.2f%%" $slvt $total [expr {100.0 * $slvt / $total}]]
+close $out
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/hold_paths.rpt
+report_design_area > $reports/area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
