@@ -121,6 +121,105 @@ That call was made with ``THREADS=2``, which is part of every stage's settings, 
 from synthesis first (17 min 42 s at two threads). The routed slice came out with the same slack and area
 as the four-thread run, and the GDS and views were written again from it.
 
+ECO stage
+---------
+
+The ``eco`` stage (``flow/slice/eco.tcl``) takes ``route.odb`` with the route stage's extracted parasitics
+of both corners and writes ``eco.odb`` and ``eco.def``, from which the final stage, the views, the
+equivalence check and sign-off now read. It makes three changes on the routed database.
+
+SLVT cells go to the LVT cell of the same footprint (``replace_cell``), which keeps every pin in place and
+needs no new routing. The cells are taken in order of their worst setup slack, most first, from those
+with at least 15 ps, in batches of 400; cells on clock nets keep their threshold, so the tree stays as
+balanced. After each batch every setup endpoint under 5 ps must be no worse than before the swaps,
+otherwise the batch's cells with under 10 ps are put back, and the whole batch if that is not enough.
+The swaps stop at 31% of the logic cells (taps, decap, fill and SRAMs not counted). No batch had to be
+put back.
+
+Hold and setup are then repaired on the extracted wires in one incremental round: fill and decap are
+taken out, ``global_route -start_incremental``, ``repair_timing -setup`` and ``repair_timing -hold``
+without cell moves or threshold swaps, ``detailed_placement`` with every unchanged cell locked, the wires
+of every net on a new, resized or moved cell destroyed, ``global_route -end_incremental``, fill and decap
+again, ``global_connect`` and ``detailed_route``. Hold is repaired to 15 ps at the fast corner, which
+covers the 3.3 ps by which the flow reads spine inputs better than sign-off. Where a hold buffer of that
+size would make setup miss, a second pass aims at 6 ps. ``e_pkt_desc[54]``, the worst hold path in
+sign-off of route_5, held 1.8 ps after the first pass and 12.0 ps after the second, at 2.7 ps of setup. The round changed 6,278 cells (5,066 hold buffers, mostly LVT
+``BUFx2`` and ``BUFx4``) and routed 12,157 nets again. The router ended with no violation, and the
+checker and the antenna check found none.
+
+::
+
+    eco: routed SLVT 37739 of 105662 cells, 35.72%
+    eco: routed swapped 4984, SLVT 32755 of 105662 cells, 31.00%
+    [INFO RSZ-0032] Inserted 4952 hold buffers.
+    [INFO RSZ-0032] Inserted 114 hold buffers.
+    eco: 0 router violations
+
+.. table:: ``make final-ire_slice views-ire_slice equiv-ire_slice THREADS=2``, flow figures
+
+   ======================  ==============  ==============
+   figure                  route_5         eco_1
+   ======================  ==============  ==============
+   setup slow, worst       -15.8 ps        -11.3 ps
+   setup slow, total       -239.4 ps       -155.1 ps
+   hold slow, worst        8.4 ps          8.4 ps
+   hold fast, worst        1.2 ps          1.2 ps
+   setup fast, worst       62.9 ps         61.2 ps
+   SLVT share              35.7%           29.5%
+   logic cells             105,662         110,728
+   cell area               30,007 um2      30,386 um2
+   router violations       0               0
+   ======================  ==============  ==============
+
+``python3 scripts/figures.py slvt`` on ``eco.def`` and the top's placement reads 29.5% for the slice
+and 27.1% for the engine with four slices, both against the specification's 32%. The stage took 63 s at
+two threads, and final, GDS, views and equivalence about two minutes more (2 min 53 s in all). The
+routed netlist of the eco stage is proved equal to the RTL (``eqcheck: exit 0 after 38 s``).
+
+The misses that remain are set by the design and its port budgets, not by the layout:
+
+- The drop report's pin-copy registers (``u_prune.copy_word``) miss setup from ``e_drop_ready`` by up to
+  8.0 ps at the slow corner, and hold from both ready ports by only 1.2 to 4.5 ps at the fast corner
+  (23 endpoints under 5 ps, all of them these registers). The ready
+  arrives 480 ps into the 677.9 ps cycle and goes through the input buffer, the AND of ready and valid
+  (8 loads) and an ``OA332x1`` into each copy register, 125 ps at the slow corner. The repair found no
+  change that gains setup there without losing hold, so the window is closed at both ends. The RTL must take the ready
+  out of the copy registers' enable within the cycle, by registering each drop ready at the slice edge
+  and holding the report one cycle longer, with a second entry so that no report is lost.
+- ``u_ep_lookup.data_owner`` to ``u_ep_lookup.rob_head`` misses by up to 11.3 ps over 22 levels of
+  SLVT logic, with its capture clock 37.5 ps ahead of its launch clock. ``repair_timing`` resized four
+  cells and found nothing more that paid for its area. The owner compare ahead of the head update needs
+  a pipeline stage or a precomputed match in the RTL, or useful skew on the ``rob_head`` registers.
+
+``signoff run signoff/ire_slice.toml -j 4 --only slack,electrical --out build/slice_eco/so`` on
+``eco.def`` gave:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 693 s
+    FAIL  slack        45 of 48 items passed, 695 s
+            fail setup/func/SS: -0.006872 ns (at least 0), e_pkt_desc[33] to u_input.pkt_desc[33]$_DFF_P_/D; 46 of 37228 endpoints miss, by 0.09529 ns in all
+            fail hold/func/FF: -0.000873 ns (at least 0), e_drop_ready to u_prune.copy_word[1][15]$_DFFE_PP_/D; 9 of 37227 endpoints miss, by 0.003642 ns in all
+
+.. table:: Sign-off slack before and after the eco stage
+
+   ======================  ====================  ====================
+   check                   route_5               eco_1
+   ======================  ====================  ====================
+   setup func SS           -8.3 ps, 73 ends      -6.9 ps, 46 ends
+   setup total             -177.4 ps             -95.3 ps
+   hold func FF            -2.1 ps, 11 ends      -0.9 ps, 9 ends
+   electrical              PASS                  PASS
+   ======================  ====================  ====================
+
+The spine inputs no longer miss hold. The nine hold misses left are the drop-ready paths into
+``u_prune.copy_word``, which the flow reads at 1.2 ps and sign-off at -0.9 ps. The worst setup path in
+sign-off is now a spine input (``e_pkt_desc[33]``, -7.4 ps in route_5), which the flow does not list
+among its worst paths, so the two read the spine inputs' setup apart too. The sign-off run read
+the stage's first ``eco.def``, in which the tap cells had been left unfixed after legalization; the
+script now restores only the cells that it locked, and the layout written again has the same cells and
+wires.
+
 Run times
 ---------
 
@@ -155,8 +254,12 @@ pins, since the kit ships no layout for them. The stream fails on any placed cel
 Not run or still open
 ---------------------
 
-- Routed setup misses by 15.8 ps at the slow corner on the drop report's ready ports (sign-off -8.3 ps),
-  and hold at the fast corner misses by 2.1 ps in sign-off on 11 spine inputs.
+- After the eco stage setup misses by 11.3 ps in the flow (``rob_head``) and by 6.9 ps in sign-off on
+  46 endpoints, and hold at the fast corner by 0.9 ps in sign-off on the nine drop-ready paths. Both
+  ready ports and the ``rob_head`` update need the RTL changes named under ECO stage.
+- The hand-off views written from the eco stage read hold inside the slice at -5.0 ps (fast) and -2.7 ps
+  (typical) in their own sessions, whose constraints leave out the ports' driving cell. These were not
+  compared with the route stage's views.
 - Sign-off's clocks check (skew of the port registers against the mean arrival) did not finish and was
   stopped, so the port budgets are not yet checked against the built tree in the four placements.
 - The whole sign-off run, DRC and LVS of the GDS were not run.
