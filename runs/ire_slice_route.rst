@@ -130,8 +130,8 @@ equivalence check and sign-off now read. It makes three changes on the routed da
 
 SLVT cells go to the LVT cell of the same footprint (``replace_cell``), which keeps every pin in place and
 needs no new routing. The cells are taken in order of their worst setup slack, most first, from those
-with at least 15 ps, in batches of 400; cells on clock nets keep their threshold, so the tree stays as
-balanced. After each batch every setup endpoint under 5 ps must be no worse than before the swaps,
+with at least 15 ps, in batches of 400. Cells with a pin on a clock net (tree buffers and registers)
+keep their threshold, so the tree stays as balanced. After each batch every setup endpoint under 5 ps must be no worse than before the swaps,
 otherwise the batch's cells with under 10 ps are put back, and the whole batch if that is not enough.
 The swaps stop at 31% of the logic cells (taps, decap, fill and SRAMs not counted). No batch had to be
 put back.
@@ -172,8 +172,10 @@ checker and the antenna check found none.
    ======================  ==============  ==============
 
 ``python3 scripts/figures.py slvt`` on ``eco.def`` and the top's placement reads 29.5% for the slice
-and 27.1% for the engine with four slices, both against the specification's 32%. The stage took 63 s at
-two threads, and final, GDS, views and equivalence about two minutes more (2 min 53 s in all). The
+and 27.1% for the engine with four slices, both against the specification's 32%. The stage took 63 to
+67 s at two threads in three runs, each with the same result, and final, GDS, views and equivalence about
+two minutes more (2 min 53 s in all). A run whose ``eco.odb`` comes out unchanged leaves final and the GDS
+as they are. The
 routed netlist of the eco stage is proved equal to the RTL (``eqcheck: exit 0 after 38 s``).
 
 The misses that remain are set by the design and its port budgets, not by the layout:

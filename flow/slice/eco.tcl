@@ -67,7 +67,7 @@ proc endpoints_worse {before} {
 }
 
 # SLVT to LVT of the same footprint, cells with most setup slack first, in batches checked against every endpoint.
-# Clock tree cells keep their threshold so that the tree's balance stays as built.
+# Cells with a pin on a clock net (tree buffers and registers) keep their threshold, so that the tree stays as balanced.
 proc swap_slvt {label} {
     lassign [vt_share] slvt total
     set limit [expr {int(floor($::slvt_target * $total))}]
