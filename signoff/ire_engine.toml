@@ -87,3 +87,12 @@ mode = "func"
 sources.VDD = [["M9", 8.280, 16.005], ["M9", 8.280, 22.005], ["M9", 8.280, 28.005], ["M9", 94.680, 16.005], ["M9", 94.680, 22.005], ["M9", 94.680, 28.005], ["M9", 181.080, 16.005], ["M9", 181.080, 22.005], ["M9", 181.080, 28.005], ["M9", 267.480, 16.005], ["M9", 267.480, 22.005], ["M9", 267.480, 28.005], ["M9", 353.880, 16.005], ["M9", 353.880, 22.005], ["M9", 353.880, 28.005], ["M9", 440.280, 16.005], ["M9", 440.280, 22.005], ["M9", 440.280, 28.005], ["M9", 51.480, 59.205], ["M9", 51.480, 65.205], ["M9", 51.480, 71.205], ["M9", 137.880, 59.205], ["M9", 137.880, 65.205], ["M9", 137.880, 71.205], ["M9", 224.280, 59.205], ["M9", 224.280, 65.205], ["M9", 224.280, 71.205], ["M9", 310.680, 59.205], ["M9", 310.680, 65.205], ["M9", 310.680, 71.205], ["M9", 397.080, 59.205], ["M9", 397.080, 65.205], ["M9", 397.080, 71.205], ["M9", 8.280, 102.405], ["M9", 8.280, 108.405], ["M9", 8.280, 114.405], ["M9", 94.680, 102.405], ["M9", 94.680, 108.405], ["M9", 94.680, 114.405], ["M9", 181.080, 102.405], ["M9", 181.080, 108.405], ["M9", 181.080, 114.405], ["M9", 267.480, 102.405], ["M9", 267.480, 108.405], ["M9", 267.480, 114.405], ["M9", 353.880, 102.405], ["M9", 353.880, 108.405], ["M9", 353.880, 114.405], ["M9", 440.280, 102.405], ["M9", 440.280, 108.405], ["M9", 440.280, 114.405], ["M9", 51.480, 145.605], ["M9", 51.480, 151.605], ["M9", 51.480, 157.605], ["M9", 137.880, 145.605], ["M9", 137.880, 151.605], ["M9", 137.880, 157.605], ["M9", 224.280, 145.605], ["M9", 224.280, 151.605], ["M9", 224.280, 157.605], ["M9", 310.680, 145.605], ["M9", 310.680, 151.605], ["M9", 310.680, 157.605], ["M9", 397.080, 145.605], ["M9", 397.080, 151.605], ["M9", 397.080, 157.605], ["M9", 8.280, 188.805], ["M9", 8.280, 194.805], ["M9", 8.280, 200.805], ["M9", 94.680, 188.805], ["M9", 94.680, 194.805], ["M9", 94.680, 200.805], ["M9", 181.080, 188.805], ["M9", 181.080, 194.805], ["M9", 181.080, 200.805], ["M9", 267.480, 188.805], ["M9", 267.480, 194.805], ["M9", 267.480, 200.805], ["M9", 353.880, 188.805], ["M9", 353.880, 194.805], ["M9", 353.880, 200.805], ["M9", 440.280, 188.805], ["M9", 440.280, 194.805], ["M9", 440.280, 200.805], ["M9", 51.480, 232.005], ["M9", 51.480, 238.005], ["M9", 51.480, 244.005], ["M9", 137.880, 232.005], ["M9", 137.880, 238.005], ["M9", 137.880, 244.005], ["M9", 224.280, 232.005], ["M9", 224.280, 238.005], ["M9", 224.280, 244.005], ["M9", 310.680, 232.005], ["M9", 310.680, 238.005], ["M9", 310.680, 244.005], ["M9", 397.080, 232.005], ["M9", 397.080, 238.005], ["M9", 397.080, 244.005], ["M9", 8.280, 275.205], ["M9", 8.280, 281.205], ["M9", 8.280, 287.205], ["M9", 94.680, 275.205], ["M9", 94.680, 281.205], ["M9", 94.680, 287.205], ["M9", 181.080, 275.205], ["M9", 181.080, 281.205], ["M9", 181.080, 287.205], ["M9", 267.480, 275.205], ["M9", 267.480, 281.205], ["M9", 267.480, 287.205], ["M9", 353.880, 275.205], ["M9", 353.880, 281.205], ["M9", 353.880, 287.205], ["M9", 440.280, 275.205], ["M9", 440.280, 281.205], ["M9", 440.280, 287.205], ["M9", 51.480, 318.405], ["M9", 51.480, 324.405], ["M9", 51.480, 330.405], ["M9", 137.880, 318.405], ["M9", 137.880, 324.405], ["M9", 137.880, 330.405], ["M9", 224.280, 318.405], ["M9", 224.280, 324.405], ["M9", 224.280, 330.405], ["M9", 310.680, 318.405], ["M9", 310.680, 324.405], ["M9", 310.680, 330.405], ["M9", 397.080, 318.405], ["M9", 397.080, 324.405], ["M9", 397.080, 330.405], ["M9", 8.280, 361.605], ["M9", 8.280, 367.605], ["M9", 8.280, 373.605], ["M9", 94.680, 361.605], ["M9", 94.680, 367.605], ["M9", 94.680, 373.605], ["M9", 181.080, 361.605], ["M9", 181.080, 367.605], ["M9", 181.080, 373.605], ["M9", 267.480, 361.605], ["M9", 267.480, 367.605], ["M9", 267.480, 373.605], ["M9", 353.880, 361.605], ["M9", 353.880, 367.605], ["M9", 353.880, 373.605], ["M9", 440.280, 361.605], ["M9", 440.280, 367.605], ["M9", 440.280, 373.605], ["M9", 51.480, 404.805], ["M9", 51.480, 410.805], ["M9", 51.480, 416.805], ["M9", 137.880, 404.805], ["M9", 137.880, 410.805], ["M9", 137.880, 416.805], ["M9", 224.280, 404.805], ["M9", 224.280, 410.805], ["M9", 224.280, 416.805], ["M9", 310.680, 404.805], ["M9", 310.680, 410.805], ["M9", 310.680, 416.805], ["M9", 397.080, 404.805], ["M9", 397.080, 410.805], ["M9", 397.080, 416.805], ["M9", 8.280, 448.005], ["M9", 8.280, 454.005], ["M9", 8.280, 460.005], ["M9", 94.680, 448.005], ["M9", 94.680, 454.005], ["M9", 94.680, 460.005], ["M9", 181.080, 448.005], ["M9", 181.080, 454.005], ["M9", 181.080, 460.005], ["M9", 267.480, 448.005], ["M9", 267.480, 454.005], ["M9", 267.480, 460.005], ["M9", 353.880, 448.005], ["M9", 353.880, 454.005], ["M9", 353.880, 460.005], ["M9", 440.280, 448.005], ["M9", 440.280, 454.005], ["M9", 440.280, 460.005]]
 sources.VSS = [["M9", 48.280, 16.005], ["M9", 48.280, 22.005], ["M9", 48.280, 28.005], ["M9", 134.680, 16.005], ["M9", 134.680, 22.005], ["M9", 134.680, 28.005], ["M9", 221.080, 16.005], ["M9", 221.080, 22.005], ["M9", 221.080, 28.005], ["M9", 307.480, 16.005], ["M9", 307.480, 22.005], ["M9", 307.480, 28.005], ["M9", 393.880, 16.005], ["M9", 393.880, 22.005], ["M9", 393.880, 28.005], ["M9", 5.080, 59.205], ["M9", 5.080, 65.205], ["M9", 5.080, 71.205], ["M9", 91.480, 59.205], ["M9", 91.480, 65.205], ["M9", 91.480, 71.205], ["M9", 177.880, 59.205], ["M9", 177.880, 65.205], ["M9", 177.880, 71.205], ["M9", 264.280, 59.205], ["M9", 264.280, 65.205], ["M9", 264.280, 71.205], ["M9", 350.680, 59.205], ["M9", 350.680, 65.205], ["M9", 350.680, 71.205], ["M9", 437.080, 59.205], ["M9", 437.080, 65.205], ["M9", 437.080, 71.205], ["M9", 48.280, 102.405], ["M9", 48.280, 108.405], ["M9", 48.280, 114.405], ["M9", 134.680, 102.405], ["M9", 134.680, 108.405], ["M9", 134.680, 114.405], ["M9", 221.080, 102.405], ["M9", 221.080, 108.405], ["M9", 221.080, 114.405], ["M9", 307.480, 102.405], ["M9", 307.480, 108.405], ["M9", 307.480, 114.405], ["M9", 393.880, 102.405], ["M9", 393.880, 108.405], ["M9", 393.880, 114.405], ["M9", 5.080, 145.605], ["M9", 5.080, 151.605], ["M9", 5.080, 157.605], ["M9", 91.480, 145.605], ["M9", 91.480, 151.605], ["M9", 91.480, 157.605], ["M9", 177.880, 145.605], ["M9", 177.880, 151.605], ["M9", 177.880, 157.605], ["M9", 264.280, 145.605], ["M9", 264.280, 151.605], ["M9", 264.280, 157.605], ["M9", 350.680, 145.605], ["M9", 350.680, 151.605], ["M9", 350.680, 157.605], ["M9", 437.080, 145.605], ["M9", 437.080, 151.605], ["M9", 437.080, 157.605], ["M9", 48.280, 188.805], ["M9", 48.280, 194.805], ["M9", 48.280, 200.805], ["M9", 134.680, 188.805], ["M9", 134.680, 194.805], ["M9", 134.680, 200.805], ["M9", 221.080, 188.805], ["M9", 221.080, 194.805], ["M9", 221.080, 200.805], ["M9", 307.480, 188.805], ["M9", 307.480, 194.805], ["M9", 307.480, 200.805], ["M9", 393.880, 188.805], ["M9", 393.880, 194.805], ["M9", 393.880, 200.805], ["M9", 5.080, 232.005], ["M9", 5.080, 238.005], ["M9", 5.080, 244.005], ["M9", 91.480, 232.005], ["M9", 91.480, 238.005], ["M9", 91.480, 244.005], ["M9", 177.880, 232.005], ["M9", 177.880, 238.005], ["M9", 177.880, 244.005], ["M9", 264.280, 232.005], ["M9", 264.280, 238.005], ["M9", 264.280, 244.005], ["M9", 350.680, 232.005], ["M9", 350.680, 238.005], ["M9", 350.680, 244.005], ["M9", 437.080, 232.005], ["M9", 437.080, 238.005], ["M9", 437.080, 244.005], ["M9", 48.280, 275.205], ["M9", 48.280, 281.205], ["M9", 48.280, 287.205], ["M9", 134.680, 275.205], ["M9", 134.680, 281.205], ["M9", 134.680, 287.205], ["M9", 221.080, 275.205], ["M9", 221.080, 281.205], ["M9", 221.080, 287.205], ["M9", 307.480, 275.205], ["M9", 307.480, 281.205], ["M9", 307.480, 287.205], ["M9", 393.880, 275.205], ["M9", 393.880, 281.205], ["M9", 393.880, 287.205], ["M9", 5.080, 318.405], ["M9", 5.080, 324.405], ["M9", 5.080, 330.405], ["M9", 91.480, 318.405], ["M9", 91.480, 324.405], ["M9", 91.480, 330.405], ["M9", 177.880, 318.405], ["M9", 177.880, 324.405], ["M9", 177.880, 330.405], ["M9", 264.280, 318.405], ["M9", 264.280, 324.405], ["M9", 264.280, 330.405], ["M9", 350.680, 318.405], ["M9", 350.680, 324.405], ["M9", 350.680, 330.405], ["M9", 437.080, 318.405], ["M9", 437.080, 324.405], ["M9", 437.080, 330.405], ["M9", 48.280, 361.605], ["M9", 48.280, 367.605], ["M9", 48.280, 373.605], ["M9", 134.680, 361.605], ["M9", 134.680, 367.605], ["M9", 134.680, 373.605], ["M9", 221.080, 361.605], ["M9", 221.080, 367.605], ["M9", 221.080, 373.605], ["M9", 307.480, 361.605], ["M9", 307.480, 367.605], ["M9", 307.480, 373.605], ["M9", 393.880, 361.605], ["M9", 393.880, 367.605], ["M9", 393.880, 373.605], ["M9", 5.080, 404.805], ["M9", 5.080, 410.805], ["M9", 5.080, 416.805], ["M9", 91.480, 404.805], ["M9", 91.480, 410.805], ["M9", 91.480, 416.805], ["M9", 177.880, 404.805], ["M9", 177.880, 410.805], ["M9", 177.880, 416.805], ["M9", 264.280, 404.805], ["M9", 264.280, 410.805], ["M9", 264.280, 416.805], ["M9", 350.680, 404.805], ["M9", 350.680, 410.805], ["M9", 350.680, 416.805], ["M9", 437.080, 404.805], ["M9", 437.080, 410.805], ["M9", 437.080, 416.805], ["M9", 48.280, 448.005], ["M9", 48.280, 454.005], ["M9", 48.280, 460.005], ["M9", 134.680, 448.005], ["M9", 134.680, 454.005], ["M9", 134.680, 460.005], ["M9", 221.080, 448.005], ["M9", 221.080, 454.005], ["M9", 221.080, 460.005], ["M9", 307.480, 448.005], ["M9", 307.480, 454.005], ["M9", 307.480, 460.005], ["M9", 393.880, 448.005], ["M9", 393.880, 454.005], ["M9", 393.880, 460.005]]
 # end of bump plan
+
+# count banks and AXI slave, which the simulator misreads in the netlist form
+[[mutants.keep]]
+module = "ire_refcount"
+reason = "the netlist writer turns the byte write mask of each count bank (write_mask[last_byte*COUNT_W +: COUNT_W] = '1) into a part select of 8'hff at the negative base -8*last_byte, whose bits in range the simulator loses, so no count byte but byte 0 is written and every context from 1024 up underflows; with the equivalent shift in its place the netlist passes, and the RTL is read correctly by both"
+
+[[mutants.keep]]
+module = "ire_axi_slave"
+reason = "in the netlist form the simulator evaluates the slave's handshake terms (s_axi_bvalid && s_axi_bready and the R twin) before the testbench's nonblocking updates of bready and rready from its access tasks and not again, so the slave takes a B or R transfer one axi_clk edge after the master; the RTL, which reads the ports inside its registers' process, is simulated correctly"
