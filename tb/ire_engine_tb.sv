@@ -1660,6 +1660,19 @@ module ire_engine_tb;
       check_counters("miscorrected");
       clear_errors();
 
+      // Every data bit in turn is named by a flip of the check bits that its own column sets, so each position
+      // compare of the decoders has to invert exactly its bit.
+      for (int round = 0; round < 5; round++) begin
+        for (int i = 0; i < 24; i++) begin
+          entry = ep_entry_t'(model::secded_correct(ep_table[pool[i]]));
+          write_endpoint(pool[i], entry, model::secded_check(EP_DATA_W'(1) << (24 * round + i)));
+        end
+        for (int i = 0; i < 45; i++) queue_request($urandom_range(0, 3), bds[i % 3], sources[(i / 3) % 3]);
+        wait_quiet("data bits named", 20000);
+        check_counters("data bits named");
+        clear_errors();
+      end
+
       // every entry uncorrectable, so that none is cached and each slice reads at its full rate
       for (int i = 0; i < 24; i++) begin
         entry = ep_entry_t'(model::secded_correct(ep_table[pool[i]]));
