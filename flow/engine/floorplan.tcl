@@ -12,8 +12,18 @@ set block [ord::get_db_block]
 # die: two slices and the centre channel up the height, the square's width shared by the
 # port-buffer strips, two slices and the spine
 lassign [master_size $slice_master] slice_width slice_height
-set die [snap_down [expr {2 * $slice_height + $max_channel}] $row_height]
-set channel [expr {$die - 2 * $slice_height}]
+
+# slice origins in nm on the common period of the M4 and M6 tracks (48 and 64 nm, both at a 12 nm phase at
+# both levels), so that every edge pin of a slice lies on a top track, mirrored or not. A mirrored slice
+# needs its origin plus its height at 24 nm in that period, an upright one its origin at 0, and the widest
+# channel within the limit that keeps both is 7.848 um.
+set track_period 192
+set height_nm [expr {round($slice_height * 1000)}]
+set south_nm [expr {(24 - $height_nm) % $track_period}]
+set channel_nm [expr {round($max_channel * 1000) - (24 + round($max_channel * 1000)) % $track_period}]
+set north_nm [expr {$south_nm + $height_nm + $channel_nm}]
+set die [expr {ceil(($north_nm + $height_nm) / ($row_height * 1000) - 1e-6) * $row_height}]
+set channel [expr {$channel_nm / 1000.0}]
 set spine [expr {$die - 2 * $port_strip - 2 * $slice_width}]
 puts "floorplan: slices [format %.3f $slice_width] x [format %.3f $slice_height] um, die [format %.3f $die] um square, centre channel [format %.3f $channel] um, spine [format %.3f $spine] um"
 if {$spine < $min_spine} { error "floorplan: the spine is [format %.1f $spine] um, less than $min_spine um, because the slice is too wide for its height" }
@@ -22,15 +32,16 @@ if {$spine < $min_spine} { error "floorplan: the spine is [format %.1f $spine] u
 initialize_floorplan -site $site_name -die_area [list 0 0 $die $die] \
     -core_area [list $pin_clearance 0 [expr {$die - $pin_clearance}] $die]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set m6 [[[ord::get_db] getTech] findLayer M6]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
 
 # slices: the north pair R0 and the south pair MX, so that every slice's south edge faces the centre channel.
-# They stand exactly where the channel needs them: the slice's M4 and M6 pins cannot all lie on tracks
-# once it is mirrored, and the north pair on tracks would narrow the channel by 0.1 um, which overflowed
-# its mouth. The router reaches their pins off the tracks.
-set slice_x(west) $port_strip
-set slice_x(east) [snap_down [expr {$die - $port_strip - $slice_width}] $site_width]
-set slice_y(north) [expr {$die - $slice_height}]
-set slice_y(south) 0.0
+# Their x stays on the sites and on the M5 tracks of their south pins (432 nm), their y as derived above.
+set slice_x(west) [expr {ceil($port_strip / 0.432 - 1e-6) * 0.432}]
+set slice_x(east) [expr {floor(($die - $port_strip - $slice_width) / 0.432 + 1e-6) * 0.432}]
+set slice_y(north) [expr {$north_nm / 1000.0}]
+set slice_y(south) [expr {$south_nm / 1000.0}]
 foreach {name orient row side} $slices {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "floorplan: no slice $name" }
@@ -55,7 +66,7 @@ set counts [find_macros $count_master]
 set per_column [expr {[llength $counts] / 4}]
 set band_height [expr {$per_column * ($count_height + $row_height)}]
 set band_bottom [expr {$die - $spine_margin - $band_height}]
-set pair_channel [expr {($spine_east - $head_x - 4 * $count_width) / 2}]
+set pair_channel [snap_down [expr {($spine_east - $head_x - 4 * $count_width) / 2}] $site_width]
 set column_x [list $head_x [expr {$head_x + $count_width + $pair_channel}] \
     [expr {$head_x + 2 * $count_width + $pair_channel}] [expr {$spine_east - $count_width}]]
 foreach bank $counts index [lsearch -all $counts *] {

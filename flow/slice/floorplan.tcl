@@ -63,6 +63,12 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# M6 tracks on the M4 tracks' 12 nm phase, in place of the kit's 16 nm: with both layers' edge pins on one
+# phase, a mirrored slice can still stand with every pin on the top's tracks, which no origin allows otherwise
+set m6 [[[ord::get_db] getTech] findLayer M6]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
+
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
