@@ -266,3 +266,11 @@ clean-%:
 .PHONY: clean-%
 -include flow/flat/flat.mk
 -include scripts/checks.mk
+
+# every level from its sources to GDS, the whole sign-off of each, slice first, then the project's own checks.
+# The two runs take most of the machine's memory, so they run one after the other with four cores each.
+signoff: final-ire_slice views-ire_slice final-ire_engine
+	signoff run signoff/ire_slice.toml -j 4
+	signoff run signoff/ire_engine.toml -j 4
+	$(MAKE) check-sim flat-timing figures buses
+.PHONY: signoff

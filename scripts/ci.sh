@@ -53,12 +53,15 @@ for unit in tests/unit/*_tb.sv; do
   step "unit_$name" tests/unit/run.sh "$name"
 done
 
-# function at both levels: design description and the engine testbench on the RTL
-step function_slice signoff run signoff/ire_slice.toml --only lock,design,bench --out build/ci/function_slice
-step function_engine signoff run signoff/ire_engine.toml --only lock,design,bench --out build/ci/function_engine
+# function at both levels: design description, the engine testbench, coverage and mutants on the RTL
+step function_slice signoff run signoff/ire_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/function_slice
+step function_engine signoff run signoff/ire_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/function_engine
 
-# the slice: flow at full size, then its checks
-step place_slice make place-ire_slice
+# the slice: flow at full size through routing, the ECO and the GDS, its hand-off views, then its checks
+step final_slice make final-ire_slice views-ire_slice
+step route_slice python3 scripts/check_route.py --level ire_slice --stage eco --slack build/ire_slice/eco/slack.rpt --drc build/ire_slice/eco/drc_count.rpt
+step route_cases_unparsed refuses python3 scripts/check_route.py --level ire_slice --slack tests/cases/route_unparsed/slack.rpt --drc tests/cases/route_unparsed/drc_count.rpt --pending /dev/null
+step route_cases_miss refuses python3 scripts/check_route.py --level ire_slice --slack tests/cases/route_miss/slack.rpt --drc tests/cases/route_miss/drc_count.rpt --pending /dev/null
 step floorplan_slice make check-floorplan-slice
 step floorplan_cases make check-floorplan-cases
 step slack_slice python3 scripts/check_place_slack.py --level ire_slice --report build/ire_slice/place/setup_wns.rpt
@@ -66,14 +69,25 @@ step slack_cases_miss refuses python3 scripts/check_place_slack.py --level ire_s
 step slack_cases_unparsed refuses python3 scripts/check_place_slack.py --level ire_slice --report tests/cases/place_slack_unparsed.rpt
 step early_slice make early-slice
 step equivalence_slice make equiv-ire_slice
+step scan_slice make scan-sim-ire_slice
+step scan_slice_broken make scan-sim-ire_slice-broken
+step reset_slice make reset-sim-ire_slice reset-sim-ire_slice-netlist
+step reset_slice_broken make reset-sim-ire_slice-broken
 
-# the engine top, with the slice's views
+# the engine top, with the routed slice's views
 step place_engine make place-ire_engine
 step floorplan_engine make check-floorplan-engine
 step floorplan_engine_cases make check-floorplan-engine-cases
 step slack_engine python3 scripts/check_place_slack.py --level ire_engine --report build/ire_engine/place/setup_wns.rpt
 step early_engine make early-engine
 step equivalence_engine make equiv-ire_engine
+step route_engine make route-ire_engine
+step scan_engine make scan-sim-ire_engine
+step reset_engine make reset-sim-ire_engine reset-sim-ire_engine-netlist
+
+# the project's own figures and flat timing refuse their bad inputs; the bump plan refuses a DEF without supplies
+step flat_cases make flat-cases
+step bump_plan_cases refuses python3 scripts/bump_plan.py --def tests/cases/floorplan_engine_unreadable.def
 
 echo
 if [ "$failed" -gt 0 ]; then
