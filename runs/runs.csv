@@ -21,7 +21,7 @@ place_12,ire_slice,place,d26c096,168.9 x 219.2,-113.0,-60387.4,5.3,0,33.4,not ro
 place_13,ire_slice,place,d1558d9,177.8 x 230.9,-82.3,-12556.9,9.5,0,22.1,not routed,27941,place_10 flow with the core sized so that cells and macros fill 66% of it; RTL with registered spine inputs and a register for each pin copy
 place_14,ire_slice,place,d1558d9,177.8 x 230.9,-39.2,-767.7,26.9,0,22.6,not routed,28088,adopted (flow 2ea50b9): place_13 with the registers of the spine output pins placed beside their pins; floorplan check PASS; early sign-off PARTIAL; placed netlist equivalent to the RTL
 place_15,ire_slice,place,84f9b36,177.8 x 230.9,9.4,0.0,27.0,0,,not routed,28148,adopted: place_14 flow on the RTL whose drop-report pin copies load on their own pin's ready; 72319 cells; no failing endpoint
-engine_place_01,ire_engine,place,52e2184,470.1 x 470.1,-152.6,-7830.1,25.5,13,,not routed,197775,"floorplan with one head and two node banks north of the centre count banks and one head and two node banks south; placer seed 1"
+engine_place_01,ire_engine,place,52e2184,470.1 x 470.1,-152.6,-7830.1,25.5,13,,not routed,197775,floorplan with one head and two node banks north of the centre count banks and one head and two node banks south; placer seed 1
 engine_place_02,ire_engine,place,52e2184,470.1 x 470.1,-43.3,-2325.6,25.4,73,,not routed,197784,"engine_place_01 floorplan, placer seed 2"
 engine_place_03,ire_engine,place,52e2184,470.1 x 470.1,-120.5,-12344.6,24.9,706,,not routed,197957,"heads and node banks as one block at the centre, count banks split between the north and south ends; seed 1 (dropped)"
 engine_place_04,ire_engine,place,52e2184,470.1 x 470.1,-51.6,-1022.4,24.3,22,,not routed,197747,"heads and node banks as one block at the south end, count banks at the north end; seed 1"
@@ -29,7 +29,7 @@ engine_place_05,ire_engine,place,52e2184,470.1 x 470.1,-28.2,-367.8,24.0,113,,no
 engine_place_06,ire_engine,place,3c76dc6 and the constraints of the next commit,470.1 x 470.1,-169.0,-8682.7,,,,not routed,,"engine_place_05 flow with the spine RAMs derated 10% for their typical-only view and the scan ports given a functional budget of 0 ps, as early sign-off asks; worst paths rel_ready to the release station, the register file counters and the dealer"
 engine_place_07,ire_engine,place,3c76dc6 with the final constraints,470.1 x 470.1,-69.5,-6906.5,,,,not routed,,"engine_place_06 with a 50 ps functional budget on the scan ports; early sign-off PARTIAL; worst paths the register file counters, the dealer ring read and req_ready"
 place_16,ire_slice,place,6bf3869,180.7 x 234.4,-11.0,-32.5,28.0,0,,not routed,28987,"place_15 flow on the RTL with per-lane mem_ready, the source cache and the reorder buffer's retire slack; 78855 cells; worst w_drop_valid and the cache hit into the reorder head choice"
-place_17,ire_slice,place,5b12470,180.4 x 234.1,-0.4,-0.4,21.2,0,20.4,not routed,28816,"adopted: place_16 with the cache hit off the reorder head choice; 78099 cells; one failing endpoint (u_prune.stat_pending); placed netlist equivalent to the RTL"
+place_17,ire_slice,place,5b12470,180.4 x 234.1,-0.4,-0.4,21.2,0,20.4,not routed,28816,adopted: place_16 with the cache hit off the reorder head choice; 78099 cells; one failing endpoint (u_prune.stat_pending); placed netlist equivalent to the RTL
 engine_place_08,ire_engine,place,work tree after 630be36,470.1 x 470.1,-69.4,-1184.7,,,,not routed,,"counters in halves, drop sum registered, dealer read position and walker count restructured, one reset gate per edge; seed 2; worst req_ready from req_open_q at 251 um"
 engine_place_09,ire_engine,place,work tree after 630be36,470.1 x 470.1,-135.7,-22710.8,,,,not routed,,engine_place_08 netlist with placer seed 1 (flow scripts copied outside the repository with another seed); worst rel_ctx from the release station 242 um from its port and done_valid into the done station
 engine_place_10,ire_engine,place,work tree after 630be36,470.1 x 470.1,-54.6,-3067.0,,,,not routed,,experiment outside the committed flow: engine_place_08 netlist with req_open_q and the release station output registers moved beside their ports after global placement; seed 2; worst req_ready from the west gate 241 um away
@@ -66,11 +66,11 @@ engine_place_40,ire_engine,place,5246b3a,470.1 x 470.1,-15.1,-31.7,19.5,348,,not
 engine_place_41,ire_engine,place,5246b3a,470.1 x 470.1,-15.6,-30.9,22.2,206,,not routed,197886,placer seed 4; worst req_ready from u_slice_nw/rqin_ready
 engine_place_42,ire_engine,place,5246b3a,470.1 x 470.1,-109.3,-2825.1,26.0,400,,not routed,197842,placer seed 5; rel_ready into the release station 135 um away (-109.3)
 engine_place_43,ire_engine,place,5246b3a,470.1 x 470.1,-232.2,-5384.1,23.2,382,,not routed,197806,placer seed 6; rel_ready into the release station 142 um away (-232.2)
-cts_1,ire_slice,cts,84f9b36,177.8 x 230.9,-58.3,-30570.8,3.7,,,not routed,,"place_15 with an LVT tree and each SRAM clock pin on the nearest leaf net; the net chosen for bank 2 fed the clock gates (96 ps) and bank 4's 25 fF pin came 120 ps late (dropped)"
+cts_1,ire_slice,cts,84f9b36,177.8 x 230.9,-58.3,-30570.8,3.7,,,not routed,,place_15 with an LVT tree and each SRAM clock pin on the nearest leaf net; the net chosen for bank 2 fed the clock gates (96 ps) and bank 4's 25 fF pin came 120 ps late (dropped)
 cts_2,ire_slice,cts,84f9b36,177.8 x 230.9,-30.7,-8125.3,0.8,,,not routed,,"each SRAM on a clock buffer of its own beside its pin, fed from the net above the nearest leaf buffer; LVT tree of 307 to 319 ps; worst w_drop_valid"
 cts_3,ire_slice,cts,84f9b36,177.8 x 230.9,-20.7,-255.2,0.5,,,not routed,28642,"cts_2 with the router's repair prices (area per period 20, ends within reach closed)"
-route_1,ire_slice,route,84f9b36,177.8 x 230.9,-65.5,-51146.0,-2.3,0,21.7,0,,"cts_2 routed and extracted; global route -90.2 ps before repair and -88.4 ps after"
-route_2,ire_slice,route,84f9b36,177.8 x 230.9,-28.5,-917.3,1.4,0,,0,,"cts_3 routed and extracted with the router's repair prices; global route -101.3 ps before repair and -33.7 ps after"
+route_1,ire_slice,route,84f9b36,177.8 x 230.9,-65.5,-51146.0,-2.3,0,21.7,0,,cts_2 routed and extracted; global route -90.2 ps before repair and -88.4 ps after
+route_2,ire_slice,route,84f9b36,177.8 x 230.9,-28.5,-917.3,1.4,0,,0,,cts_3 routed and extracted with the router's repair prices; global route -101.3 ps before repair and -33.7 ps after
 route_3,ire_slice,route (trial),84f9b36,177.8 x 230.9,-16.0,-353.8,3.0,0,,0,,"route_2 with the router's repair on extracted wires (47 s), outside the stage"
 cts_4,ire_slice,cts,84f9b36,177.8 x 230.9,-18.7,-231.1,10.0,,,not routed,,"make final-ire_slice from synthesis on the place_15 RTL; SLVT tree of 246 to 256 ps, tree skew 9.7 ps"
 route_4,ire_slice,route,84f9b36,177.8 x 230.9,-5.6,-7.1,3.4,0,21.2,0,29225,"cts_4 routed, global route -108.6 to -38.8 ps, repair on extracted wires; sign-off timing -0.9 ps setup and -1.2 ps hold (fast), 221 scan enable pins over the slew limit, 11 spine inputs without a buffer"
@@ -81,5 +81,5 @@ engine_cts_01,ire_engine,cts,033a78c work tree,470.1 x 470.1,-216.1,-66335.7,5.3
 engine_cts_02,ire_engine,cts,033a78c work tree,476.0 x 476.0,-235.2,-50256.4,9.9,20010,,not routed,,"slice view of the routed slice (180.4 x 234.1 um), slices balanced on the mean of both corners; east slices 28 ps early at slow, hold buffers on the record ports filled the east strip"
 engine_cts_03,ire_engine,route (global),033a78c work tree,476.0 x 476.0,-243.1,-54044.9,0.9,0,,not routed,202509,"west slices balanced at the fast corner, east slices at the slow corner and no earlier than the spine; global route without overflow; detailed route stopped (DRT-0073): 3000 slice pins on no track, since the mirrored slices' M4 and M6 pins cannot both lie on the kit's tracks"
 eco_1,ire_slice,eco,5b12470,180.4 x 234.1,-11.3,-155.1,1.2,,,0,30386,"route_5 with 4984 SLVT cells swapped to LVT by slack (SLVT 35.7% to 29.5%), 5066 hold buffers at a 15 ps margin (6 ps where setup binds) and the touched nets rerouted; sign-off slack -6.9 ps setup (46 endpoints) and -0.9 ps hold (fast, 9 drop-ready endpoints), electrical PASS; equivalent to the RTL; drop-ready and rob_head misses need RTL changes"
-signoff_1,ire_slice,sign-off (whole),a0ec711 on route_5,180.4 x 234.1,-8.3,-177.4,-2.1,0,164,15399,"whole sign-off of route_5: SIGNOFF FAIL, 18 checks pass; slack, gatesim, ir (1.40%), drc (M4.S.2 and M4.W.5 in sampled windows) and mutants miss, the timing audit did not finish in 60 minutes; runs/ire_slice_signoff.rst"
-engine_trk_1,ire_engine,route (trial),279c6f0 flow on c4449d7's RTL,476.3 x 476.3,-204.0,-50824.8,0.7,5900,,,"M6 tracks at the 12 nm phase at both levels and track-aligned slices: placed -147.1 ps, after the tree -204.0 ps slow; global route about 5,900 overflowing edges at the south-east slice's record pins; with congestion allowed, detailed routing finds an access point for every slice pin"
+signoff_1,ire_slice,sign-off (whole),a0ec711 on route_5,180.4 x 234.1,-8.3,-177.4,-2.1,0,,164,15399,"whole sign-off of route_5: SIGNOFF FAIL, 18 checks pass; slack, gatesim, ir (1.40%), drc (M4.S.2 and M4.W.5 in sampled windows) and mutants miss, the timing audit did not finish in 60 minutes; runs/ire_slice_signoff.rst"
+engine_trk_1,ire_engine,route (trial),279c6f0 flow on c4449d7's RTL,476.3 x 476.3,-204.0,-50824.8,0.7,5900,,,,"M6 tracks at the 12 nm phase at both levels and track-aligned slices: placed -147.1 ps, after the tree -204.0 ps slow; global route about 5,900 overflowing edges at the south-east slice's record pins; with congestion allowed, detailed routing finds an access point for every slice pin"
