@@ -22,15 +22,25 @@ class Unreadable(Exception):
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text or text.startswith("#"):
-                continue
-            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", text)
-            if not match:
-                raise Unreadable(f"{path}:{number}: not a plain setting: {text}")
-            value = match.group(2)
-            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+        lines = list(enumerate(handle, 1))
+    pending = ""
+    for number, line in lines:
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        # a braced list may run over several lines
+        text = f"{pending} {text}".strip()
+        if text.count("{") > text.count("}"):
+            pending = text
+            continue
+        pending = ""
+        match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", text)
+        if not match:
+            raise Unreadable(f"{path}:{number}: not a plain setting: {text}")
+        value = match.group(2)
+        settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+    if pending:
+        raise Unreadable(f"{path}: a braced list is not closed: {pending[:60]}")
     return settings
 
 
