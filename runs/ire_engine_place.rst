@@ -229,3 +229,154 @@ east slices from ``rec_ready``, which is met now only because the gate is gone f
 Early sign-off of engine_place_39 gave SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
 The runs were not taken through the clock tree or routing, and neither the floorplan check nor equivalence was run on
 them.
+
+Pipeline registers and the south end (engine_place_50 to engine_place_62)
+========================================================================
+
+After routing was in place, the top placed at -119.3 ps (engine_route_1, commit 2bfc213), against the target
+of -34 ps. The path report and the register positions in ``place.def`` showed four causes. The trials ran the
+place stage alone from the build's floorplan, at four threads, with the flow's seed 2 and seeds 1 and 3 beside
+it. A trial's figures equal those of the same flow at eight threads.
+
+Causes
+------
+
+1. **Port gates left in the centre channel.** The port cones counted the buffers that timing-driven global
+   placement puts in, so the cone of ``rec_valid[5]`` held ten cells against the limit of eight, and the
+   port's reset gate stayed with the reset register's group in the centre channel. ``rec_valid[5]`` ran from
+   the slice pin 64 um up to the gate and back to the port (-106.0 ps), and ``req_ready[3]`` likewise
+   (-77.0 ps).
+2. **Pipeline registers away from their logic.** ``u_refcount.ev_underflow[0]`` stood 383 um from the adder
+   that computes it, beside the register file's event register that it only feeds (-119.3 ps, nine
+   buffers). ``drop_copies`` and the register file's ``inc_drop`` bits were alike.
+3. **A counter split in two.** On seeds 1 and 3 the low half of the drop counter (``count_low[2][0..6]``
+   with ``inc_drop``) stood beside the event registers at y = 280 um and its high half at the south end,
+   so the carry chain spanned 270 um (-104.8 ps and -94.0 ps).
+4. **Buffers kept from placement.** Buffers that global placement put on the nets between the slices, and
+   between the ports and the slices, stayed where the cells around them had stood: the feedthrough
+   ``rec_data[943]`` from ``u_slice_sw`` to ``u_slice_se`` ran through the centre channel to the east strip
+   and back (-278.6 ps, 21 buffers), and ``rec_ready[2]`` through the channel's mouth (-115.7 ps).
+
+Fixes
+-----
+
+- A port's cone ends at such a buffer behind an output, where the buffer belongs to a tree that many
+  ports share, and passes it ahead of an input.
+- After global placement, a register whose input comes from registers through at most one gate (nets
+  with over 32 loads, such as resets, count as control) goes beside the logic that it feeds, where that
+  logic lies within a 40 um half perimeter; a register whose logic feeds only registers, through at most
+  one gate, goes beside that logic, with the buffers between them. Only moves over 20 um are made.
+- The register file, the AXI slave and the table sequencer, without the register file's first event
+  stage, are held in a region at the south end of the spine (the lowest 110 um) during the first global
+  placement, as the plan sets. The region then goes, the buffers on the nets between slices and ports come
+  out, and an incremental global placement spreads the cells that the region packed at its edge.
+- After the port gates return beside their ports, the buffers on the west and east ports' nets and on
+  the returned gates' nets come out, and the port buffers and repair buffer them again.
+- Setup repair after placement takes the same prices as the slice's later stages (area counts little,
+  ends within reach are closed): the spine has 1.7 times its cells' area free.
+
+Results
+-------
+
+WNS and TNS after the place stage's setup repair, ideal clocks. The overflow is that of the congestion
+estimate that the stage ends with, in gcell edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - WNS seed 1 / 2 / 3 (ps)
+     - TNS seed 2 (ps)
+     - Overflow seed 2
+   * - engine_place_50
+     - as built (2bfc213)
+     - \- / -119.3 / -
+     - -5,137
+     - 1
+   * - engine_place_51
+     - port cones end at buffers
+     - \- / -120.0 / -
+     - -3,320
+     - \-
+   * - engine_place_52
+     - and ``-skip_register_spreading``
+     - \- / -120.0 / -
+     - -3,320
+     - \-
+   * - engine_place_53
+     - and the router's high effort
+     - \- / -111.8 / -
+     - -5,868
+     - \-
+   * - engine_place_54
+     - port cones and pipeline registers
+     - -104.8 / -49.1 / -113.3
+     - -2,531
+     - 13
+   * - engine_place_55
+     - and the repair's prices
+     - -96.1 / -38.1 / -83.1
+     - -629
+     - 5
+   * - engine_place_56
+     - and the south-end region, kept to the end
+     - -39.5 / -347.8 / -46.6
+     - -24,694
+     - 24,242
+   * - engine_place_57
+     - region ended after global placement
+     - -37.0 / -278.6 / -26.4
+     - -2,315
+     - \-
+   * - engine_place_58
+     - and the buffers between slices taken out
+     - -23.9 / -37.4 / -43.8
+     - -282
+     - 4,660
+   * - engine_place_59
+     - and an incremental placement with the strips open
+     - 5.9 / 1.1 / 0.7
+     - 0
+     - 3
+   * - engine_place_60
+     - the same with the strips closed
+     - -115.7 / 9.6 / 7.3
+     - 0
+     - 321
+   * - engine_place_61
+     - and the port nets' buffers taken out
+     - -90.9 / 12.6 / 3.5
+     - 0
+     - 316
+   * - engine_place_62 (adopted)
+     - and the returned gates' buffers taken out
+     - 8.7 / 11.7 / -0.9
+     - 0
+     - 316
+
+The register spreading option changed nothing, and the high effort gained 8 ps on the worst path but lost
+TNS. Keeping the region to the end packed its edge and overflowed the congestion estimate by 24,000 edges;
+ending it after the first placement cured that. The incremental placement with the strips open put about 230
+logic cells into the east strip, which holds the record ports' buffers, so the strips stay closed through it.
+
+The adopted flow then ran whole (engine_route_2): 0 router violations, antenna and wiring faults, and setup
+after the tree -116.4 ps and after routing -154.2 ps at the slow corner, against -148.3 and -147.5 before.
+The misses behind the tree are no placement paths: the reset gates' recovery from ``rst_n`` (-116.4 ps)
+and, after routing, the request ports into the west slices (-145 ps), whose registers the top's tree clocks
+early at the slow corner (``runs/ire_engine_route.rst``). Hold after routing is -11.4 ps slow and -4.8 ps
+fast. The floorplan check passes, the placed top proves equivalent, and early sign-off was run on it.
+
+No end fails at seed 2. At seed 3 the worst placed path runs from a head bank's read data to the walker's
+remaining count, the head-to-walker path of DR-9:
+
+.. code-block:: text
+
+   slack  start                                  end                                distance
+    -0.9  u_heads.u_bank_1.u_sram rd_out         u_walker.walk_remain[1][1]         143 um
+
+Not checked
+-----------
+
+The seeds are three draws of one flow and not a spread. Seeds 1 and 3 were not taken through the clock tree
+or routing.

@@ -93,3 +93,9 @@ engine_route_0,ire_engine,route,8a90c4c,476.3 x 476.3,-216.6,-83201.8,-33.7,0,,1
 grid_3,ire_slice,eco,2bfc213,180.4 x 234.1,-36.3,-161.0,0.7,0,,0,,"rebuild on the denser grid and drop-ready budget at THREADS=8; worst paths drop_valid to w_drop_valid, data_owner to rob_head, e_pkt_desc"
 engine_route_1,ire_engine,route,2bfc213,476.3 x 476.3,-147.5,-42063.5,-12.7,0,,0,,"adopted: 0 router violations, GDS streamed with the slices; placed -119.3 ps, after the tree -148.3 ps; reset gates per east slice, SLVT clock cells"
 flat_1,ire_engine,flat timing (routed),2bfc213,476.3 x 476.3,-129.5,,-24.2,,,,,"both routed levels with extracted parasitics: func slow setup -129.5 ps, hold -24.2 ps slow and -3.7 ps fast, shift hold -26.6 ps; slices' registers 140 ps (west) and 84 ps (east) before the top's at the slow corner"
+engine_place_50,ire_engine,place (trial),flow of 45ee996,476.3 x 476.3,-119.3,-5137.1,,1,,not routed,,"as built at four threads; worst paths ev_underflow 383 um from its adder, rec_valid[5] and req_ready[3] through gates left in the centre channel"
+engine_place_54,ire_engine,place (trial),flow of 45ee996 and port cones and pipeline registers,476.3 x 476.3,-49.1,-2530.6,,13,,not routed,,"seeds 1 and 3: -104.8 and -113.3 ps, a drop counter split 270 um; worst at seed 2 walker init_level to the request queue's level"
+engine_place_55,ire_engine,place (trial),engine_place_54 and the repair's prices,476.3 x 476.3,-38.1,-629.2,,5,,not routed,,"seeds 1 and 3: -96.1 and -83.1 ps"
+engine_place_58,ire_engine,place (trial),engine_place_55 and the south-end region,476.3 x 476.3,-37.4,-282.1,,4660,,not routed,,"region ended after global placement and buffers between slices taken out; seeds 1 and 3: -23.9 and -43.8 ps; the region's edge overflows the estimate"
+engine_place_62,ire_engine,place,flow of this commit,476.3 x 476.3,11.7,0.0,19.9,316,,not routed,202460,"adopted: incremental placement after the region, port and returned gates' buffers rebuilt; seeds 1 and 3: 8.7 and -0.9 ps"
+engine_route_2,ire_engine,route,flow of this commit,476.3 x 476.3,-154.2,-33061.3,-11.4,0,,0,202709,"placed 11.7 ps, after the tree -116.4 ps (rst_n to the reset gates' recovery), routed: request ports into the early-clocked west slices; fast hold -4.8 ps"

@@ -12,6 +12,8 @@ export SLICE_GDS ?= $(BUILD)/ire_slice/final.gds
 
 $(ENGINE)/floorplan.odb: $(SLICE_LEF) $(SLICE_LIB) flow/engine/common.tcl flow/engine/settings.tcl
 $(ENGINE)/cts.odb: $(SLICE_LIB_FAST)
+# the top's own hook for setup repair after placement, whose name no stage pattern of the slice takes
+$(ENGINE)/place.odb: $(call src_sha,ire_engine,tools/hooks/engine_place_repair.tcl)
 $(ENGINE)/final.gds: $(wildcard $(SLICE_GDS))
 
 synth-engine: synth-ire_engine

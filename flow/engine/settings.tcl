@@ -76,4 +76,14 @@ set edge_registers {west ^req_open_q west ^u_main_reset.g_gate..0 east ^u_main_r
 # a net at a west or east port that spans no more than this is kept from repair
 set port_net_span 12.0
 set tap_distance 25
+# registers held in the south end of the spine, and those of them left free
+set south_end_registers {^(u_regfile|u_axi_slave|u_table_seq)\.}
+set south_end_free {^u_regfile\.event_far}
+set south_end_height 110.0
 set place_seed 2
+# a pipeline register further than this from its logic goes beside it
+set pipeline_move 20.0
+# and goes beside the logic that it feeds only where that logic lies within this half perimeter
+set pipeline_cluster 40.0
+# a net with more loads than this, such as a reset, counts as a control net and not as logic
+set broadcast_sinks 32
