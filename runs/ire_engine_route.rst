@@ -86,9 +86,54 @@ maximum, 272 ps at the slow corner) exceeds the mean that the flat run measures 
 against 215 ps at fast). The request ports into the west slices (-147.5 ps) and the record ports' hold
 (-12.7 ps) follow from that gap. Balancing the branches on the routed wires is the next step, and was not run.
 
+Clock balance at the slow corner and on the global routes (engine_route_3)
+--------------------------------------------------------------------------
+
+After the new placement (engine_place_62, ``runs/ire_engine_place.rst``) the top routed at -154.2 ps
+(engine_route_2), again on the request ports into the west slices. A measurement of the clock arrivals on
+engine_route_2's trial copy, the mean of every tenth spine register against each slice's clk pin at the slow
+corner, gave this picture (ps; a slice's lead is the spine's mean less its pin less the view's 271.7 ps):
+
+.. code-block:: text
+
+   stage          spine mean   west pins   NE pin   SE pin   west lead   NE lead   SE lead
+   clock tree          530.7       259.5    271.2    256.5        -0.5     -12.2       2.5
+   global routes       556.2       248.3    272.7    257.0        36.2      11.8      27.5
+   extracted           506.7       205.3    231.8    216.8        29.7       3.2      18.2
+
+The tree stage's estimate of the hand-built branches (M5 wire values) is 20 to 30 ps slow against the
+extracted wires, which run on the upper layers, and the global routes show each slice's lead to within about
+8 ps. Two changes went in:
+
+- All four slices are balanced at the slow corner in the tree stage (``slice_balance``). Balanced at the fast
+  corner, the west slices had come 44 ps ahead at the slow corner.
+- The route stage measures each slice's lead on the global routes and puts delay cells in front of the
+  slice's branch driver until the lead is within the balance tolerance (8 ps); the incremental global route
+  then routes them.
+
+.. code-block:: text
+
+   run              balance               slow setup     slow hold   fast hold    router violations
+   engine_route_2   west fast, east slow  -154.2 ps      -11.4 ps    -4.8 ps      0
+   trial K1         all slow              -98.4 ps       -1.7 ps      0.9 ps      0
+   trial K2         and on global routes  -78.3 ps       27.9 ps    -0.3 ps      0
+   engine_route_3   the same, with the    -51.0 ps       13.7 ps    -10.2 ps     0
+                    scan-out port buffers
+
+Trials K1 and K2 ran the tree and route stages from engine_route_2's placement. engine_route_3 is the whole
+flow of its commit, whose placement also carries the scan-out ports' own buffers (placed slack 11.5 ps); its
+route stage gave the slices 1 or 2 delay cells each and left them 6 to 7 ps ahead.
+
+The remaining setup misses are the request ports into the west slices (``rqin_valid`` -51 ps, ``rqin_data``
+-26 ps) and ``rec_ready`` and ``ftout_ready`` into the east slices (-33 ps), and the fast-corner hold misses
+are ``rqin_data`` into the west slices (-5 to -10 ps). The two bind the same ports from both sides: the port
+budgets (373 ps and 0 ps for the requests) count from the spine's mean arrival, about 510 ps of clock path
+that the 5% derates widen by some 50 ps between the late reference and the early capture, with no common path
+credit for a port's reference. A trial with the router's repair on the extracted wires after detailed routing
+(trial K3) inserted 492 hold buffers and took them back because setup did not recover, and ended with the same
+figures.
+
 Not run
 -------
 
-No ECO stage exists for the top yet, so its hold misses are not repaired after routing. Placement moves the
-top's worst paths by up to 200 ps from one floorplan change to the next (-37.0 ps in engine_place_41,
--119.3 ps in engine_route_1), which was not traced further.
+No ECO stage exists for the top yet. The flat run (flat_1) was not repeated on engine_route_3's layout.

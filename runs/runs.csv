@@ -99,3 +99,4 @@ engine_place_55,ire_engine,place (trial),engine_place_54 and the repair's prices
 engine_place_58,ire_engine,place (trial),engine_place_55 and the south-end region,476.3 x 476.3,-37.4,-282.1,,4660,,not routed,,"region ended after global placement and buffers between slices taken out; seeds 1 and 3: -23.9 and -43.8 ps; the region's edge overflows the estimate"
 engine_place_62,ire_engine,place,flow of this commit,476.3 x 476.3,11.7,0.0,19.9,316,,not routed,202460,"adopted: incremental placement after the region, port and returned gates' buffers rebuilt; seeds 1 and 3: 8.7 and -0.9 ps"
 engine_route_2,ire_engine,route,flow of this commit,476.3 x 476.3,-154.2,-33061.3,-11.4,0,,0,202709,"placed 11.7 ps, after the tree -116.4 ps (rst_n to the reset gates' recovery), routed: request ports into the early-clocked west slices; fast hold -4.8 ps"
+engine_route_3,ire_engine,route,flow of this commit,476.3 x 476.3,-51.0,-672.5,-10.2,0,,0,,"all slices balanced at the slow corner in the tree stage and again on the global routes (1 or 2 delay cells a slice); scan-out ports' own buffers; placed 11.5 ps; slow hold 13.7 ps, fast hold -10.2 ps on rqin_data"

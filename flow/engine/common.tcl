@@ -177,3 +177,16 @@ proc align_ports_to_slices {patterns edge} {
     }
     return $aligned
 }
+
+# the slice's clk to its registers, at the least input slew of the view's table
+proc slice_insertion {lib} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set at [string first {pin("clk")} $text]
+    if {$at >= 0} { set at [string first max_clock_tree_path $text $at] }
+    if {$at < 0 || ![regexp -start $at {values\("([-0-9.]+)} $text -> delay]} {
+        error "no insertion delay of clk in $lib"
+    }
+    return $delay
+}

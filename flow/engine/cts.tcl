@@ -219,19 +219,6 @@ puts "cts: [dict size $rams] RAMs on clock buffers of their own beside [dict siz
 # registers that they exchange data with. Delay cells go in front of a branch's driver, or in front of
 # the spine's root where the slices come late.
 
-# the slice's clk to its registers, at the least input slew of the view's table
-proc slice_insertion {lib} {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set at [string first {pin("clk")} $text]
-    if {$at >= 0} { set at [string first max_clock_tree_path $text $at] }
-    if {$at < 0 || ![regexp -start $at {values\("([-0-9.]+)} $text -> delay]} {
-        error "cts: no insertion delay of clk in $lib"
-    }
-    return $delay
-}
-
 proc pad {pin name location} {
     insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin] -location $location \
         -buffer_name $name -net_name ${name}_net

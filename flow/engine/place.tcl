@@ -392,6 +392,8 @@ detailed_placement
 foreach inst $returned { $inst setPlacementStatus FIRM }
 puts "place: [llength $returned] gates and registers returned beside their ports"
 source $flow_dir/scan_stitch.tcl
+# the scan-out ports' own buffers stay as they are, since repair may take out a buffer that drives a port
+set_dont_touch [get_cells $::scan_out_buffers]
 
 # synthesis leaves one tie cell for every constant, and the slices' unused inputs number thousands
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L

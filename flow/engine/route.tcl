@@ -21,6 +21,46 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # setup and hold on the global routes, both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The slices' branches of the tree, which the tree stage timed on an estimate of M5 wires, route on the upper
+# layers faster than the spine's own tree: on the extracted wires the slices' pins came 20 to 30 ps further
+# ahead of the spine's registers than the tree stage had set. The global routes show that lead within about
+# 8 ps, so each slice's branch gets delay cells until its registers, with the slice's own insertion delay, are
+# no more than the balance tolerance ahead of the spine's at the slice's corner.
+proc arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "route: no clock arrival at $pin" }
+    expr {($early + $late) / 2}
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_sample {}
+set index 0
+foreach pin [all_registers -clock_pins -clock clk] {
+    if {[string match */CLK [get_full_name $pin]] && [incr index] % 10 == 0} { lappend spine_sample $pin }
+}
+set branch_pads {}
+foreach {name orient row side} $slices {
+    set corner [dict get $slice_balance $name]
+    set insertion [slice_insertion [expr {$corner eq "slow" ? $::env(SLICE_LIB) : $::env(SLICE_LIB_FAST)}]]
+    set driver [$block findInst clk_$name]
+    for {set round 0} {$round < $max_pads} {incr round} {
+        set sum 0.0
+        foreach pin $spine_sample { set sum [expr {$sum + [arrival $pin $corner]}] }
+        set lead [expr {$sum / [llength $spine_sample] - [arrival $name/clk $corner] - $insertion}]
+        if {$lead <= $balance_tolerance} break
+        set box [$driver getBBox]
+        unset_dont_touch [get_cells clk_$name]
+        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins clk_$name/A] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name clk_${name}_route_delay -net_name clk_${name}_route_delay_net
+        set_dont_touch [get_cells clk_$name]
+        estimate_parasitics -global_routing
+    }
+    puts "route: $name balanced at the $corner corner with $round delay cells, [format %.1f $lead] ps ahead"
+    lappend branch_pads $round
+}
+set_dont_touch [get_cells -quiet clk_*_route_delay*]
 repair_timing -setup -skip_pin_swap
 open_strips
 repair_timing -hold -hold_margin $hold_margin

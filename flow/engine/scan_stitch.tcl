@@ -49,19 +49,29 @@ proc connect_port {block port_name net} {
 }
 
 # each scan_out port leaves an AND with scan_mode, so that in the functional mode, where scan_mode is held at 0,
-# the port stands still and its path across the die from the chain's last flop is not timed
+# the port stands still and its path across the die from the chain's last flop is not timed. A buffer of its own
+# stands between the gate and the port, since port buffering passes a port that case analysis holds.
 proc gated_scan_out {block chain net} {
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "scan_out_gate_$chain"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-    set output [odb::dbNet_create $block "scan_out_gated_$chain"]
-    [$gate findITerm Y] connect $output
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    set output [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $output
     set port [$block findBTerm "scan_out\[$chain\]"]
     set box [[lindex [$port getBPins] 0] getBBox]
-    $gate setLocation [$box xMin] [expr {[$box yMax] + round(2 * [$block getDbUnitsPerMicron])}]
+    set dbu [$block getDbUnitsPerMicron]
+    $gate setLocation [$box xMin] [expr {[$box yMax] + round(3 * $dbu)}]
     $gate setPlacementStatus PLACED
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + round(1 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::scan_out_buffers "scan_out_buffer_$chain"
     connect_port $block "scan_out\[$chain\]" $output
 }
+set ::scan_out_buffers {}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

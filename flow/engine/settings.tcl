@@ -55,10 +55,11 @@ set trunk_step 60.0
 set branch_inset 6.0
 set max_skew 25
 set balance_tolerance 8
-# each slice is balanced at one corner, since its own tree and the spine's scale apart by corner (about
-# 45 ps): the west slices take the request ports, whose hold binds at the fast corner, and the east slices
-# drive the record ports, whose hold binds at the slow corner when the slice is clocked early
-set slice_balance {u_slice_nw fast u_slice_sw fast u_slice_ne slow u_slice_se slow}
+# each slice is balanced at one corner, since its own tree and the spine's scale apart by corner. All four are
+# balanced at the slow corner, where setup binds: balanced at the fast corner, the west slices' registers came
+# 44 ps ahead of the spine's at the slow corner after the tree, and the request ports into them failed setup by
+# 145 ps after routing, while the hold that they met at the fast corner is mended by hold repair at the ports
+set slice_balance {u_slice_nw slow u_slice_sw slow u_slice_ne slow u_slice_se slow}
 set max_pads 30
 set hold_margin 10
 
@@ -66,6 +67,7 @@ set hold_margin 10
 set scan_chains {32 clk 33 clk 34 clk 35 axi_clk}
 set scan_exclude {*gate_stages* *sync_stages*}
 set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_out_buffer BUFx4_ASAP7_75t_L
 
 # placement
 set place_density 0.60
