@@ -100,3 +100,5 @@ engine_place_58,ire_engine,place (trial),engine_place_55 and the south-end regio
 engine_place_62,ire_engine,place,flow of this commit,476.3 x 476.3,11.7,0.0,19.9,316,,not routed,202460,"adopted: incremental placement after the region, port and returned gates' buffers rebuilt; seeds 1 and 3: 8.7 and -0.9 ps"
 engine_route_2,ire_engine,route,flow of this commit,476.3 x 476.3,-154.2,-33061.3,-11.4,0,,0,202709,"placed 11.7 ps, after the tree -116.4 ps (rst_n to the reset gates' recovery), routed: request ports into the early-clocked west slices; fast hold -4.8 ps"
 engine_route_3,ire_engine,route,flow of this commit,476.3 x 476.3,-51.0,-672.5,-10.2,0,,0,,"all slices balanced at the slow corner in the tree stage and again on the global routes (1 or 2 delay cells a slice); scan-out ports' own buffers; placed 11.5 ps; slow hold 13.7 ps, fast hold -10.2 ps on rqin_data"
+engine_route_4,ire_engine,route,flow of this commit,476.3 x 476.3,-57.6,-927.8,-2.5,0,,0,,"scan_en and scan_mode trees repaired with case analysis lifted (67 slew pins to 0 at sign-off); placed 4.3 ps; slow hold 9.9 ps, fast hold -2.5 ps"
+so_engine_4,ire_engine,sign-off (slack and electrical),flow of this commit,476.3 x 476.3,-56.7,,-5.3,,,,,"signoff run --only slack,electrical on engine_route_4: electrical passes but for its two stale pending rows; setup -56.7 ps on 61 endpoints, hold -5.3 ps on 127 (request ports), min_period -18.8 ps at the east slices' clk pins"

@@ -436,7 +436,14 @@ foreach term [$block getBTerms] {
 }
 set_dont_touch [get_nets [dict keys $held]]
 puts "place: [dict size $held] short nets at the west and east ports kept from repair"
+# Repair leaves alone a net that case analysis holds constant, and the functional mode holds scan_en and
+# scan_mode: their trees, and the reset gates' scan bypass behind them, kept slews of up to 2.2 ns across the
+# die, which sign-off judges in every mode. They are repaired with the two ports free, and with the wires of
+# those nets estimated anew, since a constant net has none.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # the strips keep their port buffers and ties where they stand, and are closed
