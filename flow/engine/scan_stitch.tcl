@@ -40,12 +40,20 @@ proc clock_source {iterm} {
     return ""
 }
 
+# The net that the port leaves keeps the port's name if it still has loads, such as a slice's scan_out pin on its
+# way to the scan-out gate, and a netlist read by names would then join it to the port again, with two drivers and
+# a loop through the gate; it takes a name of its own.
 proc connect_port {block port_name net} {
     set port [$block findBTerm $port_name]
     set tied [$port getNet]
     if {$tied eq $net} { return }
     $port connect $net
     drop_unloaded $tied
+    set left [$block findNet $port_name]
+    if {$left ne "NULL" && $left ne $net} {
+        regsub -all {[][]} $port_name _ base
+        $left rename "${base}chain"
+    }
 }
 
 # each scan_out port leaves an AND with scan_mode, so that in the functional mode, where scan_mode is held at 0,
