@@ -106,6 +106,14 @@ module ire_engine_tb;
   int axi_rst_epoch;
   longint sweep_guard_until;
 
+  // The AXI master's drives take effect 5 ps after the clock edge, as a master's clock-to-output delay would. In a
+  // netlist whose cells have no delay, the slave's registers sit behind clock buffers, and drives made at the edge
+  // itself reached them at that same edge: tables_axi then failed on both netlists, the slave taking a B or R
+  // transfer one edge after the master. With the skew, each of the bench's runs passed on engine_route_1's routed
+  // netlist from two random starts. The requests, done returns and releases, driven from always blocks at the edge,
+  // passed on both netlists without it and keep their drives at the edge.
+  localparam realtime AXI_DRIVE_SKEW = 0.005;
+
   // clocks: axi_clk toggles on every rising clk edge, so rising edges coincide
   realtime half_high;
   realtime half_low;
@@ -665,47 +673,47 @@ module ire_engine_tb;
       completed = 0;
       resp = 2'b11;
       order = axi_random ? $urandom_range(0, 2) : 0;
-      s_axi_awaddr <= addr;
-      s_axi_awprot <= axi_random ? 3'($urandom) : 3'b000;
-      s_axi_wdata <= data;
-      s_axi_wstrb <= axi_random ? 4'($urandom) : 4'hF;
-      s_axi_awvalid <= (order != 2);
-      s_axi_wvalid <= (order != 1);
-      s_axi_bready <= !axi_random || $urandom_range(0, 1) == 1;
+      s_axi_awaddr <= #(AXI_DRIVE_SKEW) addr;
+      s_axi_awprot <= #(AXI_DRIVE_SKEW) axi_random ? 3'($urandom) : 3'b000;
+      s_axi_wdata <= #(AXI_DRIVE_SKEW) data;
+      s_axi_wstrb <= #(AXI_DRIVE_SKEW) axi_random ? 4'($urandom) : 4'hF;
+      s_axi_awvalid <= #(AXI_DRIVE_SKEW) (order != 2);
+      s_axi_wvalid <= #(AXI_DRIVE_SKEW) (order != 1);
+      s_axi_bready <= #(AXI_DRIVE_SKEW) !axi_random || $urandom_range(0, 1) == 1;
       aw_done = 0;
       w_done = 0;
       timeout = 0;
       forever begin
         @(posedge axi_clk);
         if (!axi_rst_n) begin
-          s_axi_awvalid <= 1'b0;
-          s_axi_wvalid <= 1'b0;
-          s_axi_bready <= 1'b0;
+          s_axi_awvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+          s_axi_wvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+          s_axi_bready <= #(AXI_DRIVE_SKEW) 1'b0;
           return;
         end
         if (s_axi_bvalid && s_axi_bready) begin
           if (!(aw_done && w_done)) fail($sformatf("write response to %h before its address and data", addr));
           resp = s_axi_bresp;
           completed = 1;
-          s_axi_bready <= 1'b0;
+          s_axi_bready <= #(AXI_DRIVE_SKEW) 1'b0;
           return;
         end
         if (s_axi_awvalid && s_axi_awready) begin
           aw_done = 1;
-          s_axi_awvalid <= 1'b0;
+          s_axi_awvalid <= #(AXI_DRIVE_SKEW) 1'b0;
         end
         if (s_axi_wvalid && s_axi_wready) begin
           w_done = 1;
-          s_axi_wvalid <= 1'b0;
+          s_axi_wvalid <= #(AXI_DRIVE_SKEW) 1'b0;
         end
-        if (!aw_done && !s_axi_awvalid) s_axi_awvalid <= 1'b1;
-        if (!w_done && !s_axi_wvalid) s_axi_wvalid <= 1'b1;
-        if (!s_axi_bready) s_axi_bready <= !axi_random || $urandom_range(0, 1) == 1;
+        if (!aw_done && !s_axi_awvalid) s_axi_awvalid <= #(AXI_DRIVE_SKEW) 1'b1;
+        if (!w_done && !s_axi_wvalid) s_axi_wvalid <= #(AXI_DRIVE_SKEW) 1'b1;
+        if (!s_axi_bready) s_axi_bready <= #(AXI_DRIVE_SKEW) !axi_random || $urandom_range(0, 1) == 1;
         timeout++;
         if (timeout > 400) begin
           fail($sformatf("write to %h got no response", addr));
-          s_axi_awvalid <= 1'b0;
-          s_axi_wvalid <= 1'b0;
+          s_axi_awvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+          s_axi_wvalid <= #(AXI_DRIVE_SKEW) 1'b0;
           return;
         end
       end
@@ -718,17 +726,17 @@ module ire_engine_tb;
       completed = 0;
       resp = 2'b11;
       data = '0;
-      s_axi_araddr <= addr;
-      s_axi_arprot <= axi_random ? 3'($urandom) : 3'b000;
-      s_axi_arvalid <= 1'b1;
-      s_axi_rready <= !axi_random || $urandom_range(0, 1) == 1;
+      s_axi_araddr <= #(AXI_DRIVE_SKEW) addr;
+      s_axi_arprot <= #(AXI_DRIVE_SKEW) axi_random ? 3'($urandom) : 3'b000;
+      s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'b1;
+      s_axi_rready <= #(AXI_DRIVE_SKEW) !axi_random || $urandom_range(0, 1) == 1;
       ar_done = 0;
       timeout = 0;
       forever begin
         @(posedge axi_clk);
         if (!axi_rst_n) begin
-          s_axi_arvalid <= 1'b0;
-          s_axi_rready <= 1'b0;
+          s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+          s_axi_rready <= #(AXI_DRIVE_SKEW) 1'b0;
           return;
         end
         if (s_axi_rvalid && s_axi_rready) begin
@@ -736,19 +744,19 @@ module ire_engine_tb;
           data = s_axi_rdata;
           resp = s_axi_rresp;
           completed = 1;
-          s_axi_rready <= 1'b0;
-          if (s_axi_arvalid && s_axi_arready) s_axi_arvalid <= 1'b0;
+          s_axi_rready <= #(AXI_DRIVE_SKEW) 1'b0;
+          if (s_axi_arvalid && s_axi_arready) s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'b0;
           return;
         end
         if (s_axi_arvalid && s_axi_arready) begin
           ar_done = 1;
-          s_axi_arvalid <= 1'b0;
+          s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'b0;
         end
-        if (!s_axi_rready) s_axi_rready <= !axi_random || $urandom_range(0, 1) == 1;
+        if (!s_axi_rready) s_axi_rready <= #(AXI_DRIVE_SKEW) !axi_random || $urandom_range(0, 1) == 1;
         timeout++;
         if (timeout > 400) begin
           fail($sformatf("read of %h got no response", addr));
-          s_axi_arvalid <= 1'b0;
+          s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'b0;
           return;
         end
       end
@@ -2274,24 +2282,24 @@ module ire_engine_tb;
       done_valid <= 8'($urandom);
       done_ctx <= {4{$urandom}};
       rel_ready <= 2'($urandom);
-      s_axi_awvalid <= 1'($urandom);
-      s_axi_awaddr <= 16'($urandom);
-      s_axi_wvalid <= 1'($urandom);
-      s_axi_wdata <= $urandom;
-      s_axi_bready <= 1'($urandom);
-      s_axi_arvalid <= 1'($urandom);
-      s_axi_araddr <= 16'($urandom);
-      s_axi_rready <= 1'($urandom);
+      s_axi_awvalid <= #(AXI_DRIVE_SKEW) 1'($urandom);
+      s_axi_awaddr <= #(AXI_DRIVE_SKEW) 16'($urandom);
+      s_axi_wvalid <= #(AXI_DRIVE_SKEW) 1'($urandom);
+      s_axi_wdata <= #(AXI_DRIVE_SKEW) $urandom;
+      s_axi_bready <= #(AXI_DRIVE_SKEW) 1'($urandom);
+      s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'($urandom);
+      s_axi_araddr <= #(AXI_DRIVE_SKEW) 16'($urandom);
+      s_axi_rready <= #(AXI_DRIVE_SKEW) 1'($urandom);
     endtask
 
     static task automatic idle_inputs();
       req_valid <= '0;
       done_valid <= '0;
-      s_axi_awvalid <= 1'b0;
-      s_axi_wvalid <= 1'b0;
-      s_axi_arvalid <= 1'b0;
-      s_axi_bready <= 1'b0;
-      s_axi_rready <= 1'b0;
+      s_axi_awvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+      s_axi_wvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+      s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+      s_axi_bready <= #(AXI_DRIVE_SKEW) 1'b0;
+      s_axi_rready <= #(AXI_DRIVE_SKEW) 1'b0;
       for (int p = 0; p < REQ_PORTS; p++) offering[p] = 0;
       for (int l = 0; l < DONE_LANES; l++) done_lane[l] = '0;
     endtask
@@ -2404,17 +2412,17 @@ module ire_engine_tb;
     done_valid <= '0;
     done_ctx <= '0;
     rel_ready <= '0;
-    s_axi_awvalid <= 1'b0;
-    s_axi_awaddr <= '0;
-    s_axi_awprot <= '0;
-    s_axi_wvalid <= 1'b0;
-    s_axi_wdata <= '0;
-    s_axi_wstrb <= '0;
-    s_axi_bready <= 1'b0;
-    s_axi_arvalid <= 1'b0;
-    s_axi_araddr <= '0;
-    s_axi_arprot <= '0;
-    s_axi_rready <= 1'b0;
+    s_axi_awvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+    s_axi_awaddr <= #(AXI_DRIVE_SKEW) '0;
+    s_axi_awprot <= #(AXI_DRIVE_SKEW) '0;
+    s_axi_wvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+    s_axi_wdata <= #(AXI_DRIVE_SKEW) '0;
+    s_axi_wstrb <= #(AXI_DRIVE_SKEW) '0;
+    s_axi_bready <= #(AXI_DRIVE_SKEW) 1'b0;
+    s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'b0;
+    s_axi_araddr <= #(AXI_DRIVE_SKEW) '0;
+    s_axi_arprot <= #(AXI_DRIVE_SKEW) '0;
+    s_axi_rready <= #(AXI_DRIVE_SKEW) 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
