@@ -313,7 +313,10 @@ second beside the count banks. The south pins sit within the spine's width.
 The spine holds, from south to north, the AXI slave, the register file and the table sequencer at the south end, and
 then at the centre line the request queues, admission, the walker, the dealer and the reference-count dispatcher. The
 head and member-list SRAMs stand next to the walker, with the walker between their pin edges, and the count banks next
-to the dispatcher. In each slice the endpoint banks face each other in pairs across shared pin channels, the input
+to the dispatcher. The top's flow holds the registers of the south end's three units in the lowest 110 um of the
+spine during its first global placement, since the placer otherwise split a counter of the register file between
+the south end and the event sources at the centre (``runs/ire_engine_place.rst``). In each slice the endpoint banks
+face each other in pairs across shared pin channels, the input
 registers of the spine interface sit at the south end between its two pin copies, each output register of the spine
 interface stands beside its own pin, and the copy queues, header builders and record station sit at the east edge. The feedthrough buses cross the slice over the macros on M6.
 

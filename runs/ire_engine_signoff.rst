@@ -64,3 +64,75 @@ What follows from each miss
 
 The run took 98 minutes, 81 of them in DRC, and wrote its 16 figures to ``runs/signoff.csv``. Each miss stands in
 ``signoff/pending``.
+
+Sign-off on the new placement and clock balance (so_engine_4 to so_engine_6)
+============================================================================
+
+Three runs of ``signoff run signoff/ire_engine.toml`` judged the top after its new placement
+(``runs/ire_engine_place.rst``) and clock balance (``runs/ire_engine_route.rst``), each with ``--only`` and its own
+``--out``. None is a whole run: DRC (81 minutes of the first whole run) and the record were left out, so no figure
+here replaces signoff_engine_1's DRC markers.
+
+- so_engine_4, ``--only slack,electrical`` on engine_route_4 (commit 1a703b6): electrical passed but for its stale
+  pending rows (the slew of the scan-mode trees, 67 pins before the repair with case analysis lifted, and the
+  scan-out ports' buffers).
+- so_engine_5, every check but DRC and the record, ``-j 4``, on the same layout, 33 minutes:
+
+  .. code-block:: text
+
+     PASS  lock, size, design, crossings, grid, electrical, placement, corners, coverage, power, lvs, routing,
+           macros, exceptions, clocks, constrained, sdc, mutants, goals
+     OPEN  structure    5 of 7 items passed
+             fail loop: 32 combinational loops ... (load_slew55600, load_slew55601, ...)
+             fail drivers: 32 nets with drivers that can fight ...: scan_out[0], scan_out[10], ...
+     FAIL  equiv        6 of 7 items passed
+             fail loops: only in the final netlist: the loop through scan_out[0], ...
+     OPEN  slack        38 of 42 items passed
+             fail setup/func/SS: -0.056691 ns, req_valid[3] to u_slice_sw/rqin_valid[1]; 61 of 31312 endpoints miss
+             fail min_period/func/SS: -0.018832 ns, u_slice_ne/clk; 4 of 4 endpoints miss
+             fail hold/func/FF: -0.00531 ns, req_data[137] to u_slice_nw/rqin_data[137]; 127 of 31310 endpoints miss
+     FAIL  rtl          6 of 8 items passed
+             fail loops: only in the final netlist: the loop through scan_out[0], ...
+     OPEN  ir           0 of 2 items passed
+             fail drop/VDD: 12.196 % (at most 2), 85.4 mV at u_refcount.g_bank[7].u_bank.u_sram (232.546, 457.824)
+             fail drop/VSS: 12.419 % (at most 2), 86.9 mV at u_refcount.g_bank[6].u_bank.u_sram (232.546, 429.744)
+     OPEN  gatesim      20 of 22 items passed
+             fail synth/test=tables_axi: ... B response changed before it was taken
+             fail final/test=tables_axi: ... B response changed before it was taken
+     OPEN  levels       0 of 1 items passed
+     SIGNOFF FAIL ire_engine (not signed off): 21 passed; failed: equiv, rtl; open: gatesim, structure, ir,
+                  slack, levels; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+
+  The loops and the fighting drivers came from the slice chains' nets, which kept the names ``scan_out[N]``
+  after the ports moved to the scan-out buffers; sign-off reads the netlist by names. The ``[[retimed]]`` and
+  ``[[allow]]`` entries added after signoff_engine_1 were judged here and hold (``rtl`` registers and
+  ``structure`` unread inputs and constant outputs). Mutants passed, and the proof of the survivors' equivalence
+  was again killed for lack of memory (yosys exited with -9).
+- so_engine_6, ``--only lock,design,bench,gatesim,structure,equiv,rtl,slack,electrical``, ``-j 4``, on the rebuild
+  of commit e8e2820 (nets renamed) with the bench of commit 9147282 (AXI drives 5 ps after the edge), 8 minutes:
+  lock, design, bench, equiv and electrical pass, and structure, rtl and gatesim (22 of 22 runs on both
+  netlists from all four starts) fail only on their stale pending rows, which were removed. Slack is as in
+  so_engine_5.
+
+The IR drop
+-----------
+
+The drop of so_engine_5 by 48 um bins of the die (mV below 700 mV, the worst cell of each bin, north at the top)
+stays under 21 mV south of y = 288 um and rises to 75 mV over the count banks:
+
+.. code-block:: text
+
+   y \ x   0    48    96   144   192   240   288   336   384   432
+   432     0     .     .    47    75    71    45     .     .     1
+   384     0     .     .    49    70    73    46     .     .     1
+   336     0     1     .    38    62    60    34     1     .     1
+   288     0     .     .    17    19    21    15     .     .     1
+   240     0     4     3    13    14    17    11     3     2     3
+
+(bins over the slices hold only the slice pins' supply points, hence the dots). The run's power report gives the
+16 count banks (``fakeregfile_64x64``, by the kit's model) 129 mW of the top's 195 mW. A trial (I1) gave each
+count bank M5 straps of its own at a 2.16 um pitch, tied to its M4 bars and to the M6 straps, on the flow of
+commit 6473e06: the drop was 10.65% on VDD and 11.34% on VSS (``--only ir`` on the trial's routed DEF, 11 minutes)
+against 12.20% and 12.42% in so_engine_5, so
+the M4 to M5 connection is not what limits it, and the trial was not adopted. The current has to be spread
+over a larger area or fed through a denser mesh above the banks; neither was tried.

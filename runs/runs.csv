@@ -102,3 +102,6 @@ engine_route_2,ire_engine,route,flow of this commit,476.3 x 476.3,-154.2,-33061.
 engine_route_3,ire_engine,route,flow of this commit,476.3 x 476.3,-51.0,-672.5,-10.2,0,,0,,"all slices balanced at the slow corner in the tree stage and again on the global routes (1 or 2 delay cells a slice); scan-out ports' own buffers; placed 11.5 ps; slow hold 13.7 ps, fast hold -10.2 ps on rqin_data"
 engine_route_4,ire_engine,route,flow of this commit,476.3 x 476.3,-57.6,-927.8,-2.5,0,,0,,"scan_en and scan_mode trees repaired with case analysis lifted (67 slew pins to 0 at sign-off); placed 4.3 ps; slow hold 9.9 ps, fast hold -2.5 ps"
 so_engine_4,ire_engine,sign-off (slack and electrical),flow of this commit,476.3 x 476.3,-56.7,,-5.3,,,,,"signoff run --only slack,electrical on engine_route_4: electrical passes but for its two stale pending rows; setup -56.7 ps on 61 endpoints, hold -5.3 ps on 127 (request ports), min_period -18.8 ps at the east slices' clk pins"
+so_engine_5,ire_engine,sign-off (all but DRC),1a703b6,476.3 x 476.3,-56.7,,-5.3,,,,,"21 passed; failed equiv and rtl, open structure (loops and drivers from the slice chains' nets named scan_out[N]), gatesim (tables_axi), ir (12.20% / 12.42%), slack, levels; 33 minutes at -j 4"
+grid_I1,ire_engine,route (trial),6473e06's flow and M5 straps over each count bank,476.3 x 476.3,-46.5,-655.3,-10.5,0,,0,,"IR by --only ir: 10.65% VDD and 11.34% VSS against 12.20% and 12.42% in so_engine_5; not adopted"
+so_engine_6,ire_engine,sign-off (function and structure),9147282,476.3 x 476.3,-56.7,,-5.3,,,,,"bench, equiv, electrical pass; structure, rtl and gatesim (22 of 22) pass but for their stale pending rows; slack open"
