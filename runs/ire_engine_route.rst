@@ -120,7 +120,9 @@ extracted wires, which run on the upper layers, and the global routes show each 
    engine_route_3   the same, with the    -51.0 ps       13.7 ps    -10.2 ps     0
                     scan-out port buffers
 
-Trials K1 and K2 ran the tree and route stages from engine_route_2's placement. engine_route_3 is the whole
+Trials K1 and K2 ran the tree and route stages from engine_route_2's placement. engine_route_4 (commit 1a703b6)
+adds the repair of the scan-mode trees at placement and routes at -57.6 ps (total -0.93 ns) slow setup, 9.9 ps slow
+hold and -2.5 ps fast hold, with 0 router violations. engine_route_3 is the whole
 flow of its commit, whose placement also carries the scan-out ports' own buffers (placed slack 11.5 ps); its
 route stage gave the slices 1 or 2 delay cells each and left them 6 to 7 ps ahead.
 
