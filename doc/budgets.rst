@@ -4,9 +4,9 @@ Beaver-IRE slice port budgets
 
 The slice ``ire_slice`` is timed on its own with an input delay and an output delay on each port. These budgets are
 derived from the top's port delays and from estimates of the top's wires, so that a slice that meets them also meets
-timing in each of its four placements (R0 and MX, west and east position, feedthrough live or not). This is the first
-version. The wire figures are estimates made before any placement and will be replaced by extracted figures from the
-top's layout.
+timing in each of its four placements (R0 and MX, west and east position, feedthrough live or not). The wire figures
+are estimates made before any placement. The section Status gives what the layouts built since have measured against
+them.
 
 
 Rules
@@ -158,7 +158,37 @@ most about 175 um from the pin, about 45 ps of wire, well inside the 357.9 ps th
 Status
 ======
 
-These budgets are derived by hand from the estimates above. No slice or top layout has been run against them yet, so
-none of the figures has been checked by timing. The first slice placement and the first top placement will give the
-wire delays that replace the estimates, and the flat timing run with extracted parasitics will check each path that
-crosses the boundary.
+The budgets are those derived above, with one change from the layouts. The drop ready's input budget went from 480 ps
+to 360 ps after the routed slice missed it. The wire estimates were made for the planned floorplan, with port strips
+of 3 um and a spine of 106.6 um. The built top has strips of 5 um in the west and 7 um in the east and a spine of
+about 103.5 um, and no estimate has been replaced by an extracted figure.
+
+Three kinds of run have timed the boundary.
+
+.. table:: Runs against the budgets (slow corner for setup, fast corner for hold)
+
+   =================================  ============  ==============================  ====================================
+   run                                layout        result                          worst paths
+   =================================  ============  ==============================  ====================================
+   signoff_2, slice sign-off slack    slice eco     setup -23.5 ps (51 endpoints),  ``w_drop_ready`` into the drop
+                                      stage of      hold met (6.5 ps)               report's copies, on the earlier
+                                      fc8d076                                       480 ps budget
+   so_engine_4, top sign-off slack    top of        setup -56.7 ps (61 endpoints),  requests into the west slices,
+                                      1a703b6       hold -5.3 ps (127 endpoints)    ``rec_ready`` into the east slices
+   flat_1, both routed levels         top of        setup -129.5 ps, hold -24.2 ps  records to the east port, the ready
+                                      2bfc213       (slow) and -3.7 ps (fast)       and reset-gate paths to the ports
+   =================================  ============  ==============================  ====================================
+
+The slice's figures are from the record Timing audit of the slice, the top's from Engine top sign-off, and flat_1's
+from Engine top routing and from the Beaver-IRE bus plan, section Measured slack. The slice's current layout (grid_3,
+-36.3 ps of setup in the flow) has had no sign-off timing run. In flat_1 the registers on the two sides of each west
+slice's edge were clocked 140 ps apart and those of each east slice's edge 84 ps apart, the slice side early, against
+the 20 ps of uncertainty that the budgets allow. The top's tree has since been balanced to the slices at the slow
+corner and again on the global routes, which left each slice 6 to 7 ps ahead (engine_route_3). The misses of
+so_engine_4 come from the port budgets themselves. The requests' 373 ps and ``rec_ready``'s 271 ps count from the
+spine's mean clock arrival, and the 5% derates on about 510 ps of clock path take some 50 ps of the window between
+setup at the slow corner and hold at the fast one.
+
+Flat timing was not run on the current top layout (flat_1 is of the older layout of engine_route_1), and the slice
+sign-off's clocks check, which judges the skew of the port registers against the mean arrival, has not finished in any
+run (Timing audit of the slice). The budgets are therefore not yet checked in all four placements on one layout.

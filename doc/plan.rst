@@ -16,9 +16,9 @@ whose own logic and memories form a vertical spine. The target is ASAP7 at 1.475
 specification.
 
 The design package sets the copy lanes per slice, ``COPY_LANES``, to 2. The range that the architecture accepts is 1
-to 3. Synthesis of the slice at 2 lanes gave 64,669 cells (commit 317ccf5) and about 70,000 (69,940 at commit d26c096),
-within 8% of the planned 65,000, so the planned size stands and 2 lanes remains the nearest setting. The figures below
-are given for 2 lanes, which makes 8 record lanes for the engine.
+to 3, and 2 lanes came nearest to the planned 65,000 cells a slice at every synthesis of the sweep (run record Copy
+lanes against the slice's size). The figures below are given for 2 lanes, which makes 8 record lanes for the engine.
+The built slice is larger than planned, and the section Sizes and margins gives the measured sizes and their causes.
 
 
 Operation
@@ -60,17 +60,22 @@ its slice. Each subtracts one from the context's count, and the context is relea
 
 .. table:: Memories
 
-   ===================  ===================  ======  ==================================================================
-   use                  macro                count   organisation
-   ===================  ===================  ======  ==================================================================
-   flood-list heads     fakeram7_2048x39     2       bridge domain bit 11 selects the macro, bits 10:0 the word
-   member lists         fakeram7_256x256     4       node bits 1:0 select the bank, bits 9:2 the word
-   reference counts     fakeregfile_64x64    16      context bits 3:0 select the bank, 9:4 the word, 12:10 the byte
-   endpoint table       fakeram_256x128      8 x 4   XOR bank hash of the index, index bits 10:3 the word
-   copy queue           fakeram7_64x256      2 x 4   one macro per copy lane, 64 copies of 256 bits
-   ===================  ===================  ======  ==================================================================
+   ==================  ==================  ==================  =====  =====================================================
+   use                 unit                macro               count  organisation
+   ==================  ==================  ==================  =====  =====================================================
+   flood-list heads    ``ire_heads``       fakeram7_2048x39    2      bridge domain bit 11 selects the macro, bits 10:0
+                                                                      the word
+   member lists        ``ire_walker``      fakeram7_256x256    4      node bits 1:0 select the bank, bits 9:2 the word
+   reference counts    ``ire_refcount``    fakeregfile_64x64   16     context bits 3:0 select the bank, 9:4 the word,
+                                                                      12:10 the byte
+   top                                                         22
+   endpoint table      ``ire_ep_lookup``   fakeram_256x128     8      XOR bank hash of the index, index bits 10:3 the word
+   copy queue          ``ire_copy_queue``  fakeram7_64x256     2      one macro per copy lane, 64 copies of 256 bits
+   slice                                                       10
+   engine                                                      62     the top's 22 and four slices of 10
+   ==================  ==================  ==================  =====  =====================================================
 
-That is 62 macros. Each sits behind a thin wrapper, and the project's behavioral models follow the pins and the
+Each macro sits behind a thin wrapper, and the project's behavioral models follow the pins and the
 read timing of the kit's LEF and Liberty views. The register file returns the old word when one address is read and
 written in the same cycle, and the reference-count forwarding relies on that.
 
@@ -114,23 +119,26 @@ Scan flops have no reset pin, so all logic uses the synchronous version. A reset
 synchronous logic would change D inputs inside the setup window, and the other domain could only learn of it through
 an untimed path. The synchronous version avoids both. The handshake outputs are gated by the asynchronous version, so
 no transfer can complete at the first edge after the reset asserts, even though the registers behind them clear only
-once the synchronous version has asserted. The four flops of a synchronizer have no scan twin and stay off the chains, and in ``scan_mode`` both
+once the synchronous version has asserted. The synchronizers' flops have no scan twin, and in ``scan_mode`` both
 outputs are held released.
 
-The top has one synchronizer per domain. Each slice has two on its ``rst_n`` pin, ``u_reset_west`` and
-``u_reset_east``, one beside each edge. Each gates only the handshake outputs on its own edge, so no gate flop drives
-pins on both edges. The west one also resets the feedthrough stations, and the east one the rest of the slice. The top
-drives every slice's ``rst_n`` from its main-domain ``rst_sync_n``, not from the raw ``rst_n``. All synchronizers of
-the four slices then enter and leave reset on the same edge, two cycles after the spine. Synchronizers on the raw
-reset could resolve an asynchronous edge on different cycles, and an endpoint table write in flight would then land in
-some of the four replicas and not in the others.
+The top has one synchronizer per domain. The main one has five gate outputs, for the west ports, the request queues,
+the done and release stations at the centre channel's mouth, and the record ports of each east slice. Each slice has
+two on its ``rst_n`` pin, ``u_reset_west`` and ``u_reset_east``, one beside each edge. Each gates only the handshake
+outputs on its own edge, so no gate flop drives pins on both edges. The west one also resets the feedthrough stations,
+and the east one the rest of the slice. The top drives every slice's ``rst_n`` from its main-domain ``rst_sync_n``,
+not from the raw ``rst_n``. All synchronizers of the four slices then enter and leave reset on the same edge, two
+cycles after the spine. Synchronizers on the raw reset could resolve an asynchronous edge on different cycles, and an
+endpoint table write in flight would then land in some of the four replicas and not in the others.
 
-Wherever the top gates a handshake output that comes from a slice, it applies the same gate to the signal that it
-passes into the slice in the other direction. ``req_ready`` and the valid that the top passes to the slice's request
-station are both gated by a register that is open only outside reset and the count sweep, and by the top's
-``rst_gate_n``. Otherwise the station would take a request that the pipe never saw accepted. Because the slices enter
-reset two cycles after the spine, ``rec_valid`` at the port and the ``rec_ready`` passed into the slices are gated by
-the top's ``rst_gate_n`` as well.
+On the request ports the top gates both directions alike. ``req_ready`` and the valid that the top passes to the
+slice's request station are both gated by a register that is open only outside reset and the count sweep, and by the
+top's west gate. Otherwise the station would take a request that the pipe never saw accepted. On the record ports only
+``rec_valid`` is gated by the top, with the gate of its east slice, because the slices enter reset two cycles after
+the spine. ``rec_ready`` passes into the slices ungated, since its 271 ps of input delay leaves no time for a gate,
+and inside the slice it meets only the slice's own east gate. In the two cycles between the top's gate and the
+slice's, a slice can therefore hand over a record that the port never shows, and that record belongs to a packet that
+the reset drops anyway.
 
 A main reset clears all registers of the main domain, including the configuration, and is followed by a sweep of 64
 cycles that zeroes the 1,024 count words. Table contents survive it. An AXI reset clears only the AXI interface and
@@ -322,7 +330,8 @@ interface stands beside its own pin, and the copy queues, header builders and re
 
 The slice routes on M1 to M6 and the top on M1 to M7, where M7 carries the top's vertical wires over the slices. M8
 and M9 carry power only. The slice grid has M1 and M2 rails and M5 and M6 straps, and exposes its M6 straps as pins.
-The top reaches them from an M8 and M9 mesh fed at its bumps.
+The top reaches them through M7 straps that cross the slices, fed from an M8 and M9 mesh whose M9 straps take the
+bumps.
 
 
 Sizes and margins
@@ -347,45 +356,80 @@ The macro areas follow from the LEF sizes.
    spine                                                   21,691.24
    ===================  ==============  ==========  =====  ============
 
-The slice's cell area is the synthesized one. At ``COPY_LANES`` = 2 synthesis gave 64,669 cells on the first slice
-RTL (commit 317ccf5) and 69,940 cells with 10,572 um2 on the RTL after the first placements' timing changes (commit
-d26c096), as recorded in the copy-lanes run of runs/. With every flop counted as its scan twin the d26c096 netlist
-holds 11,751 um2 of cells (placement run place_10). The spine's 6,000 um2 of cells is still a planned value, since no
-synthesis of the top is recorded in runs/ yet. Utilization is the area of cells and macros over the whole core area,
-as the sign-off placement check counts it, so macro keep-outs and channels come out of the cells' share. It starts at
-66% in each slice for die cost.
+The outlines were planned from the slice's synthesis at commit d26c096, before any layout. Utilization is the area of
+cells and macros over the whole core area, as the sign-off placement check counts it, so macro keep-outs and channels
+come out of the cells' share. It starts at 66% in each slice for die cost. With every flop counted as its scan twin
+the d26c096 netlist held 11,751 um2 of cells (place_10), so a slice core needed (11,751 + 14,348) / 0.66 = 39,544
+um2, which the slice flow sizes at a height 1.30 times its width, 174.4 x 226.7 um. The square die must equal two
+slices and the 8 um centre channel (2 x 226.7 + 8 = 461.5 um) in height, and two slices, the spine and the two port
+strips (3 + 174.4 + 106.6 + 174.4 + 3 = 461.5 um) in width. Two rows of endpoint banks (2 x 84 um) fit in the
+226.7 um height with room for the copy queues and the input stations. The spine would need 91 um at 66% for the
+planned 6,000 um2 of cells. It is 106.6 um wide because it also holds the repeaters and stations of the buses that
+run along it or cross it, and a column of head arrays beside a column of member banks with the walker between them.
+The head and member-list columns stand 10 um back from the slices, where the wires of the spine-side pins climb to M5
+and M6.
 
-.. table:: Outlines
+The slice flow sizes the core by the same rule from the cells that synthesis gives, and the top's floorplan derives
+the die and the spine from the slice's outline, so the built outlines follow the measured cell counts.
 
-   ==============  ==========  ===========  =============  ============  ===========
-   region          cells       macros       outline        outline area  utilization
-   ==============  ==========  ===========  =============  ============  ===========
-   slice core      11,751      14,348       174.4 x 226.7  39,544        66.0%
-   spine           6,000       21,691       106.6 x 461.5  49,213        56.3%
-   die                                      461.5 x 461.5  212,948       62.0%
-   ==============  ==========  ===========  =============  ============  ===========
+.. table:: Outlines, planned and built
 
-At 66% a slice core needs (11,751 + 14,348) / 0.66 = 39,544 um2, which the slice flow sizes at a height 1.30 times
-its width, 174.4 x 226.7 um. The slice's die adds a core margin of about 1 um on each side, which the figures here
-leave out. These outlines are derived from the d26c096 synthesis, and no placement with this sizing is recorded yet.
-The square die must equal two slices and the 8 um centre channel (2 x 226.7 + 8 = 461.5 um) in height, and two
-slices, the spine and the two port strips (3 + 174.4 + 106.6 + 174.4 + 3 = 461.5 um) in width. Two rows of endpoint
-banks (2 x 84 um) fit in the 226.7 um height with room for the copy queues and the input stations. The spine would
-need 91 um at 66%. It is 106.6 um wide because it also holds the repeaters and stations of the buses that run along
-it or cross it, and a column of head arrays beside a column of member banks with the walker between them. The
-built top widens the strips to 5 um in the west and 7 um in the east, which leaves the spine 103.5 um wide on the
-routed slice's 476.3 um die. The head and member-list columns stand 10 um back from the slices, where the wires of
-the spine-side pins climb to M5 and M6.
+   ====================  =====================  ======================================  =================================
+   figure                planned                built                                   run
+   ====================  =====================  ======================================  =================================
+   slice                 core 174.4 x 226.7 um  die 180.4 x 234.1 um, core 1.08 um      place_17 and later
+                                                inside each side
+   slice utilization     66.0%                  66.6% at the floorplan, 69.7% placed,   place_17, route_5
+                                                72.6% routed
+   port strips           3 um each              5 um west, 7 um east                    engine_route_1 and later
+   spine width           106.6 um               about 103.5 um                          engine_route_1 and later
+   centre channel        8 um                   7.848 um                                ``make check-floorplan-engine``
+   die                   461.5 um square        476.3 um square                         engine_route_1 and later
+   spine cell area       6,000 um2              11,530 um2, routed                      signoff_engine_1
+   ====================  =====================  ======================================  =================================
 
-The only channel is the 8 um one at the centre line, between the north and south slices. The slices abut the spine,
+The only channel is the one at the centre line, between the north and south slices. The slices abut the spine,
 which is the top's own placement area.
+
+Cells
+-----
+
+.. table:: Cells against the specification's estimates, ``COPY_LANES`` = 2
+
+   ===========================  ========  ===========  ============  =============================================
+   level                        estimate  synthesized  after layout  runs
+   ===========================  ========  ===========  ============  =============================================
+   slice                        65,000    78,099       105,662       place_17 synthesis, route_5
+   top's own logic              35,000    53,545       86,169        signoff_engine_1, the top's clock-tree stage
+                                                                     in the flat timing trials
+   engine, four slices and top  295,000   365,941      508,817
+   ===========================  ========  ===========  ============  =============================================
+
+The slice grew with three changes of its RTL. Registering every spine input and giving each spine output a register
+for each pin copy took it from 69,940 cells (d26c096) to 71,368 (d1558d9, run record First placements of the slice),
+and loading each drop report's pin copy on its own pin's ready took it to 72,319 (place_15). The throughput fixes then
+added a ``mem_ready`` per copy lane, the source cache of eight entries and reorder buffers of 9 entries with their
+retire slack, which gave 78,099 cells with 17,830 flops at commit 5b12470 (place_17, run record Sustained throughput
+of the workload run). The same RTL with 8 buffer entries gave 74,944. Synthesis also keeps every register of the RTL
+one for one, which costs about 5% of the cells (Tools, section Files). Scan turns flops into scan flops one for one
+and adds area but no cells. The top had 52,187 cells with 11,834 flops at engine_place_39 and 53,545 at
+signoff_engine_1. No record breaks its count down by unit, so its excess over the estimate has not been traced to
+units. Both levels stay under the specification's ceilings of twice the estimate (130,000 and 70,000).
+
+Layout adds the clock trees, the port buffers and the buffers of timing and hold repair. The routed slice of route_5
+holds 105,662 cells, and the eco stage's hold buffers take it to 110,728 (eco_1, run record Clock tree, routing and
+GDS of the slice). The top's 86,169 cells were counted at its clock-tree stage in the flat timing trials (run record
+Flat timing trials on the top's clock tree), an earlier layout than the routed top, whose cells no run has counted.
+Against the specification's figure of about 295,000 placed cells, the engine holds 508,817 (4 x 105,662 + 86,169),
+72% more, or 529,081 with the slices of eco_1.
+
 
 Pins against tracks
 -------------------
 
 M4 and M6 are horizontal, with pitches of 48 nm and 64 nm, and M5 and M7 are vertical with the same pitches (the
-ASAP7 technology LEF). Pins on the west and east edges use M4 and M6, and pins on the south edge M5 (and M7 at the
-top). The count below allows one pin on every second track, which leaves a free track between pins for access.
+ASAP7 technology LEF). Pins on the west and east edges use M4 and M6, and pins on the south edge M5. The count below
+allows one pin on every second track, which leaves a free track between pins for access.
 
 .. table:: Pin sites per edge
 
@@ -397,7 +441,7 @@ top). The count below allows one pin on every second track, which leaves a free 
    slice south          174.4        M5               1,816        21      1%
    die west             461.5        M4, M6           8,411        392     5%
    die east             461.5        M4, M6           8,411        4,262   51%
-   die south (spine)    106.6        M5, M7           1,943        199     10%
+   die south (spine)    106.6        M5               1,110        199     18%
    ===================  ===========  ===============  ===========  ======  ===========
 
 A 226.7 um edge has 4,723 tracks on M4 and 3,542 on M6. The east slice edge, the fullest, keeps a third of its pin
@@ -431,8 +475,8 @@ its mesh carries the current of the whole die over the longer path. At the nomin
    engine                                  72.0
    ===================  =========  ======  ==========
 
-The cell power comes from the activity of the workload run on the placed design. Until that run exists, no figure
-for it is given here.
+The cell power comes from the activity of the workload run on the routed design. The Beaver-IRE integration notes,
+section Power, give the figures of each level.
 
 Threshold voltage mix
 ---------------------
@@ -446,7 +490,7 @@ Clock gating and scan
 =====================
 
 Clock gates are ICG cells behind the wrapper ``ire_clock_gate``, with the test enable on ``scan_en``, so all clocks
-runs during shift. The stations of the unused feedthrough in each slice are gated off by ``pos_east`` (the record
+run during shift. The stations of the unused feedthrough in each slice are gated off by ``pos_east`` (the record
 feedthrough in slices 0 and 1, the request feedthrough in slices 2 and 3). Other register groups that are often idle
 may be gated as well.
 
@@ -459,13 +503,16 @@ and the top 4 of its own, and each chain has a pair of die ports.
    ============  ==========================  ==================================
    die ports     chains                      flops
    ============  ==========================  ==================================
-   8s to 8s+7    the 8 chains of slice s      all flops of the slice
+   8s to 8s+7    the 8 chains of slice s     all flops of the slice
    32 to 34      top chains                  main-domain flops of the top
    35            top chain                   AXI-domain flops of the top
    ============  ==========================  ==================================
 
-Chains are stitched after placement in placement order, and the chains of one partition are balanced to within one
-flop. The RTL ties the scan outputs to 0 and leaves the scan inputs unread.
+The flops of the reset synchronizers stay off the chains. Chains are stitched after the first global placement.
+The flops of one clock domain are cut by height into one stripe per chain, each with the domain's flop count divided
+by its chains and rounded up, so the last chain of a domain takes what remains and may be a few flops shorter. Each
+stripe is walked west to east and back in bands. The RTL ties the scan outputs to 0 and leaves the scan inputs
+unread.
 
 
 Long buses

@@ -110,15 +110,9 @@ worse (-2.1 against +1.2 ps), on spine inputs. The hold margin of 10 ps is not r
 where the repair meets the setup limit of the same ports. The clocks check had not ended after 25
 minutes and was stopped, so the skew of the port registers against the mean arrival is not judged here.
 
-``make equiv-ire_slice`` now takes the netlist of the routed stage and proves it equal to the RTL:
-
-::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ...
-    eqcheck: exit 0 after 37 s
-
-That call was made with ``THREADS=2``, which is part of every stage's settings, so make rebuilt the slice
-from synthesis first (17 min 42 s at two threads). The routed slice came out with the same slack and area
+``make equiv-ire_slice`` now takes the netlist of the routed stage and proves it equal to the RTL in 37 s. The
+checker's lines are kept in ``tools/logs/equivalence_slice.txt``. That call was made with ``THREADS=2``, which is
+part of every stage's settings, so make rebuilt the slice from synthesis first (17 min 42 s at two threads). The routed slice came out with the same slack and area
 as the four-thread run, and the GDS and views were written again from it.
 
 ECO stage
@@ -175,8 +169,8 @@ checker and the antenna check found none.
 and 27.1% for the engine with four slices, both against the specification's 32%. The stage took 63 to
 67 s at two threads in three runs, each with the same result, and final, GDS, views and equivalence about
 two minutes more (2 min 53 s in all). A run whose ``eco.odb`` comes out unchanged leaves final and the GDS
-as they are. The
-routed netlist of the eco stage is proved equal to the RTL (``eqcheck: exit 0 after 38 s``).
+as they are. The routed netlist of the eco stage is proved equal to the RTL in 38 s
+(``tools/logs/equivalence_slice.txt``).
 
 The misses that remain are set by the design and its port budgets, not by the layout:
 
