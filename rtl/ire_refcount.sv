@@ -735,8 +735,7 @@ module ire_refcount
       write_enable = sweep_busy || last_valid;
       write_address = sweep_busy ? sweep_word : last_word;
       write_data = {(RF_W / COUNT_W){last_value}};
-      write_mask = '0;
-      write_mask[last_byte*COUNT_W +: COUNT_W] = '1;
+      write_mask = {{(RF_W - COUNT_W){1'b0}}, {COUNT_W{1'b1}}} << (last_byte * COUNT_W);
       if (sweep_busy) begin
         write_mask = '1;
       end

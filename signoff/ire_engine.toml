@@ -105,12 +105,3 @@ sources.VDD = [["M9", 8.280, 16.140], ["M9", 8.280, 22.140], ["M9", 8.280, 28.14
 sources.VSS = [["M9", 48.280, 16.140], ["M9", 48.280, 22.140], ["M9", 48.280, 28.140], ["M9", 134.680, 16.140], ["M9", 134.680, 22.140], ["M9", 134.680, 28.140], ["M9", 221.080, 16.140], ["M9", 221.080, 22.140], ["M9", 221.080, 28.140], ["M9", 307.480, 16.140], ["M9", 307.480, 22.140], ["M9", 307.480, 28.140], ["M9", 393.880, 16.140], ["M9", 393.880, 22.140], ["M9", 393.880, 28.140], ["M9", 5.080, 59.340], ["M9", 5.080, 65.340], ["M9", 5.080, 71.340], ["M9", 91.480, 59.340], ["M9", 91.480, 65.340], ["M9", 91.480, 71.340], ["M9", 177.880, 59.340], ["M9", 177.880, 65.340], ["M9", 177.880, 71.340], ["M9", 264.280, 59.340], ["M9", 264.280, 65.340], ["M9", 264.280, 71.340], ["M9", 350.680, 59.340], ["M9", 350.680, 65.340], ["M9", 350.680, 71.340], ["M9", 437.080, 59.340], ["M9", 437.080, 65.340], ["M9", 437.080, 71.340], ["M9", 48.280, 102.540], ["M9", 48.280, 108.540], ["M9", 48.280, 114.540], ["M9", 134.680, 102.540], ["M9", 134.680, 108.540], ["M9", 134.680, 114.540], ["M9", 221.080, 102.540], ["M9", 221.080, 108.540], ["M9", 221.080, 114.540], ["M9", 307.480, 102.540], ["M9", 307.480, 108.540], ["M9", 307.480, 114.540], ["M9", 393.880, 102.540], ["M9", 393.880, 108.540], ["M9", 393.880, 114.540], ["M9", 5.080, 145.740], ["M9", 5.080, 151.740], ["M9", 5.080, 157.740], ["M9", 91.480, 145.740], ["M9", 91.480, 151.740], ["M9", 91.480, 157.740], ["M9", 177.880, 145.740], ["M9", 177.880, 151.740], ["M9", 177.880, 157.740], ["M9", 264.280, 145.740], ["M9", 264.280, 151.740], ["M9", 264.280, 157.740], ["M9", 350.680, 145.740], ["M9", 350.680, 151.740], ["M9", 350.680, 157.740], ["M9", 437.080, 145.740], ["M9", 437.080, 151.740], ["M9", 437.080, 157.740], ["M9", 48.280, 188.940], ["M9", 48.280, 194.940], ["M9", 48.280, 200.940], ["M9", 134.680, 188.940], ["M9", 134.680, 194.940], ["M9", 134.680, 200.940], ["M9", 221.080, 188.940], ["M9", 221.080, 194.940], ["M9", 221.080, 200.940], ["M9", 307.480, 188.940], ["M9", 307.480, 194.940], ["M9", 307.480, 200.940], ["M9", 393.880, 188.940], ["M9", 393.880, 194.940], ["M9", 393.880, 200.940], ["M9", 5.080, 232.140], ["M9", 5.080, 238.140], ["M9", 5.080, 244.140], ["M9", 91.480, 232.140], ["M9", 91.480, 238.140], ["M9", 91.480, 244.140], ["M9", 177.880, 232.140], ["M9", 177.880, 238.140], ["M9", 177.880, 244.140], ["M9", 264.280, 232.140], ["M9", 264.280, 238.140], ["M9", 264.280, 244.140], ["M9", 350.680, 232.140], ["M9", 350.680, 238.140], ["M9", 350.680, 244.140], ["M9", 437.080, 232.140], ["M9", 437.080, 238.140], ["M9", 437.080, 244.140], ["M9", 48.280, 275.340], ["M9", 48.280, 281.340], ["M9", 48.280, 287.340], ["M9", 134.680, 275.340], ["M9", 134.680, 281.340], ["M9", 134.680, 287.340], ["M9", 221.080, 275.340], ["M9", 221.080, 281.340], ["M9", 221.080, 287.340], ["M9", 307.480, 275.340], ["M9", 307.480, 281.340], ["M9", 307.480, 287.340], ["M9", 393.880, 275.340], ["M9", 393.880, 281.340], ["M9", 393.880, 287.340], ["M9", 5.080, 318.540], ["M9", 5.080, 324.540], ["M9", 5.080, 330.540], ["M9", 91.480, 318.540], ["M9", 91.480, 324.540], ["M9", 91.480, 330.540], ["M9", 177.880, 318.540], ["M9", 177.880, 324.540], ["M9", 177.880, 330.540], ["M9", 264.280, 318.540], ["M9", 264.280, 324.540], ["M9", 264.280, 330.540], ["M9", 350.680, 318.540], ["M9", 350.680, 324.540], ["M9", 350.680, 330.540], ["M9", 437.080, 318.540], ["M9", 437.080, 324.540], ["M9", 437.080, 330.540], ["M9", 48.280, 361.740], ["M9", 48.280, 367.740], ["M9", 48.280, 373.740], ["M9", 134.680, 361.740], ["M9", 134.680, 367.740], ["M9", 134.680, 373.740], ["M9", 221.080, 361.740], ["M9", 221.080, 367.740], ["M9", 221.080, 373.740], ["M9", 307.480, 361.740], ["M9", 307.480, 367.740], ["M9", 307.480, 373.740], ["M9", 393.880, 361.740], ["M9", 393.880, 367.740], ["M9", 393.880, 373.740], ["M9", 5.080, 404.940], ["M9", 5.080, 410.940], ["M9", 5.080, 416.940], ["M9", 91.480, 404.940], ["M9", 91.480, 410.940], ["M9", 91.480, 416.940], ["M9", 177.880, 404.940], ["M9", 177.880, 410.940], ["M9", 177.880, 416.940], ["M9", 264.280, 404.940], ["M9", 264.280, 410.940], ["M9", 264.280, 416.940], ["M9", 350.680, 404.940], ["M9", 350.680, 410.940], ["M9", 350.680, 416.940], ["M9", 437.080, 404.940], ["M9", 437.080, 410.940], ["M9", 437.080, 416.940], ["M9", 48.280, 448.140], ["M9", 48.280, 454.140], ["M9", 48.280, 460.140], ["M9", 134.680, 448.140], ["M9", 134.680, 454.140], ["M9", 134.680, 460.140], ["M9", 221.080, 448.140], ["M9", 221.080, 454.140], ["M9", 221.080, 460.140], ["M9", 307.480, 448.140], ["M9", 307.480, 454.140], ["M9", 307.480, 460.140], ["M9", 393.880, 448.140], ["M9", 393.880, 454.140], ["M9", 393.880, 460.140]]
 # end of bump plan
 
-# the count banks, which the simulator misreads in the netlist form, and the AXI slave, whose netlist form raced
-# with the bench's drives until they took a skew
-[[mutants.keep]]
-module = "ire_refcount"
-reason = "the netlist writer turns the byte write mask of each count bank (write_mask[last_byte*COUNT_W +: COUNT_W] = '1) into a part select of 8'hff at the negative base -8*last_byte, whose bits in range the simulator loses, so no count byte but byte 0 is written and every context from 1024 up underflows; with the equivalent shift in its place the netlist passes, and the RTL is read correctly by both"
-
-[[mutants.keep]]
-module = "ire_axi_slave"
-reason = "in the netlist form the slave's registers sit behind clock buffers, and the bench's bready and rready drives made at the clock edge itself reached them at that edge, so the slave took a B or R transfer one axi_clk edge after the master; the bench now drives the AXI inputs 5 ps after the edge, with which tables_axi passes on both netlists, but the mutant run has not been repeated with mutants drawn inside the slave, so it stays kept"
