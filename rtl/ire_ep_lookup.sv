@@ -139,6 +139,7 @@ module ire_ep_lookup
   logic [TAG_W-1:0] src_read_tag;
   logic [BANKS-1:0] src_bank_oh;
   logic             src_issue;
+  logic [BANKS-1:0] src_steer;
   logic [BANKS-1:0] src_issue_oh;
   logic             source_queue_push;
   logic             source_queue_pop;
@@ -146,6 +147,9 @@ module ire_ep_lookup
 
   // A new source miss gives way to member reads waiting for its bank and is read from the queue next cycle, where
   // it goes first. The members' records are due at once, while the source has the descriptor's lead.
+  // The source steers its bank's address and the member grants before the cache compare is known. A bank that a
+  // new source steers has no member reads waiting, so it stays idle if the source hits, and only its enable and
+  // the read lane wait for the compare.
   always_comb begin
     src_miss = src_valid && !(|src_match) && !(|src_source_match);
     src_from_queue = source_queue_count != '0;
@@ -154,7 +158,8 @@ module ire_ep_lookup
     src_read_tag = src_from_queue ? source_queue_tag[source_queue_head] : src_tag;
     src_bank_oh = '0;
     src_bank_oh[ep_bank(src_read_ep)] = 1'b1;
-    src_issue = src_candidate && !(|(src_bank_oh & tbl_bank_oh)) && (src_from_queue || !(|(src_bank_oh & bank_wanted)));
+    src_steer = src_bank_oh & ~tbl_bank_oh & (src_from_queue ? '1 : ~bank_wanted);
+    src_issue = src_candidate && src_steer != '0;
     src_issue_oh = src_issue ? src_bank_oh : '0;
     source_queue_pop = src_from_queue && src_issue;
     source_queue_push = src_miss && (src_from_queue || !src_issue);
@@ -257,7 +262,7 @@ module ire_ep_lookup
       request_position[b] = request_position[b-1] + 4'(mem_request[b-1]);
     end
     for (int b = 0; b < BANKS; b++) begin
-      mem_grant[b] = mem_request[b] && request_position[b] < 4'(READS) && !src_issue_oh[b];
+      mem_grant[b] = mem_request[b] && request_position[b] < 4'(READS) && !src_steer[b];
     end
     for (int k = 0; k < READS; k++) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -333,7 +338,7 @@ module ire_ep_lookup
       bank_write[b] = tbl_bank_oh[b] && command_write;
       if (tbl_bank_oh[b]) begin
         bank_address[b] = ep_row(command_addr);
-      end else if (src_issue_oh[b]) begin
+      end else if (src_steer[b]) begin
         bank_address[b] = ep_row(src_read_ep);
       end else begin
         bank_address[b] = ep_row(pick_ep[b]);
@@ -635,80 +640,168 @@ module ire_ep_lookup
   // record's latency. Once the lane has run for the hold time, an entry whose word is in may go early in a cycle that
   // no due entry fills, so a gap in the members coming in is bridged from the slack and not passed on to the port.
   // The next entry to retire and the next free entry are chosen a cycle ahead, from both outcomes of this cycle's
-  // retirement and cache hit, so the late handshakes only select between them.
+  // retirement and cache hit, so the late handshakes only select between them. The head is held one-hot, beside
+  // masks of the entries after it and after the last one retired, and the entries whose word is in (early) and
+  // those of them that are due (waiting) are registered too, so the choice starts from registers and needs no index
+  // arithmetic.
   member_t                rob_member [CL][ROB_DEPTH];
   ep_entry_t              rob_entry  [CL][ROB_DEPTH];
   logic [ROB_DEPTH-1:0]   rob_used   [CL];
   logic [ROB_DEPTH-1:0]   rob_ready  [CL];
   logic [ROB_DEPTH-1:0]   rob_uncorrectable [CL];
-  logic [ROB_INDEX_W-1:0] rob_head   [CL];
+  logic [ROB_DEPTH-1:0]   rob_head   [CL];
+  logic [ROB_DEPTH-1:0]   rob_head_after [CL];
   logic [CL-1:0]          rob_head_valid;
-  logic [ROB_INDEX_W-1:0] rob_turn   [CL];
+  logic [ROB_DEPTH-1:0]   rob_turn   [CL];
+  logic [ROB_DEPTH-1:0]   rob_returned [CL];
+  logic [ROB_DEPTH-1:0]   rob_early  [CL];
+  logic [ROB_DEPTH-1:0]   rob_waiting [CL];
 
-  logic [ROB_DEPTH-1:0]   rob_head_oh   [CL];
   logic [ROB_DEPTH-1:0]   rob_tail_oh   [CL];
-  logic [ROB_DEPTH-1:0]   rob_returned  [CL];
-  logic [ROB_DEPTH-1:0]   rob_waiting   [CL];
-  logic [ROB_DEPTH-1:0]   rob_early     [CL];
+  logic [ROB_DEPTH-1:0]   rob_returning [CL];
+  logic [ROB_DEPTH-1:0]   rob_used_next  [CL];
+  logic [ROB_DEPTH-1:0]   rob_ready_next [CL];
+  logic [ROB_DEPTH-1:0]   rob_early_next [CL];
+  logic [ROB_DEPTH-1:0]   rob_due_next   [CL];
+  logic [2*ROB_DEPTH-1:0] rob_retire_due   [CL];
+  logic [2*ROB_DEPTH-1:0] rob_retire_early [CL];
+  logic [2*ROB_DEPTH-1:0] rob_idle_due     [CL];
+  logic [2*ROB_DEPTH-1:0] rob_idle_early   [CL];
+  logic [2*ROB_DEPTH-1:0] rob_retire_next  [CL];
+  logic [2*ROB_DEPTH-1:0] rob_idle_next    [CL];
+  logic [2*ROB_DEPTH-1:0] rob_tail_next    [CL];
   logic [ROB_DEPTH-1:0]   rob_choice_retire [CL];
   logic [ROB_DEPTH-1:0]   rob_choice_idle   [CL];
+  logic [CL-1:0]          rob_retire_settled;
+  logic [CL-1:0]          rob_idle_settled;
   logic [HOLD_W:0]        rob_settle    [CL];
-  logic [ROB_INDEX_W-1:0] rob_after_head [CL];
   logic [CL-1:0]          rob_retire;
   logic [CL-1:0]          rob_hit_taken;
   logic [CL-1:0]          rob_empty;
   logic [HOLD_W-1:0]      rob_hold [CL][ROB_DEPTH];
-  logic [ROB_DEPTH-1:0]   rob_due  [CL];
 
-  // first set bit of mask at or after start, in circular order
-  function automatic logic [ROB_INDEX_W-1:0] rob_first(input logic [ROB_DEPTH-1:0] mask,
-                                                       input logic [ROB_INDEX_W-1:0] start);
+  // Entries below each position, from groups of three, so that synthesis keeps every bit two levels deep and does not
+  // chain them through each other.
+  localparam int ROB_GROUPS = (ROB_DEPTH + 2) / 3;
+
+  function automatic logic [ROB_DEPTH-1:0] rob_below(input logic [ROB_DEPTH-1:0] mask);
+    logic [ROB_GROUPS-1:0] group;
+    logic [ROB_DEPTH-1:0]  below;
+    for (int g = 0; g < ROB_GROUPS; g++) begin
+      group[g] = 1'b0;
+      for (int e = 3 * g; e < 3 * g + 3 && e < ROB_DEPTH; e++) begin
+        group[g] = group[g] || mask[e];
+      end
+    end
+    for (int e = 0; e < ROB_DEPTH; e++) begin
+      below[e] = 1'b0;
+      for (int g = 0; g < e / 3; g++) begin
+        below[e] = below[e] || group[g];
+      end
+      for (int i = 3 * (e / 3); i < e; i++) begin
+        below[e] = below[e] || mask[i];
+      end
+    end
+    return below;
+  endfunction
+
+  // first set bit of mask at or after the first bit of from, in circular order, one-hot below the entries after it
+  function automatic logic [2*ROB_DEPTH-1:0] rob_first(input logic [ROB_DEPTH-1:0] mask,
+                                                       input logic [ROB_DEPTH-1:0] from);
+    logic [ROB_DEPTH-1:0] upper;
+    logic [ROB_DEPTH-1:0] upper_below;
+    logic [ROB_DEPTH-1:0] mask_below;
+    upper = mask & from;
+    upper_below = rob_below(upper);
+    mask_below = rob_below(mask);
+    if (upper != '0) begin
+      return {upper_below, upper & ~upper_below};
+    end
+    return {mask_below, mask & ~mask_below};
+  endfunction
+
+  // first free entry
+  function automatic logic [ROB_INDEX_W-1:0] rob_free(input logic [ROB_DEPTH-1:0] mask);
     logic [ROB_INDEX_W-1:0] index;
-    index = start;
-    for (int step = ROB_DEPTH - 1; step >= 0; step--) begin
-      if (mask[(int'(start) + step) % ROB_DEPTH]) begin
-        index = ROB_INDEX_W'((int'(start) + step) % ROB_DEPTH);
+    index = '0;
+    for (int e = ROB_DEPTH - 1; e >= 0; e--) begin
+      if (mask[e]) begin
+        index = ROB_INDEX_W'(e);
       end
     end
     return index;
   endfunction
 
+  // words that return in the next cycle
+  always_comb begin
+    for (int j = 0; j < CL; j++) begin
+      rob_returning[j] = '0;
+      for (int k = 0; k < READS; k++) begin
+        if (read_valid[k] && read_owner[k][OWNER_W-1:ROB_INDEX_W] == LANE_W'(j)) begin
+          rob_returning[j][read_owner[k][ROB_INDEX_W-1:0]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int j = 0; j < CL; j++) begin
+        rob_returned[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < CL; j++) begin
+        rob_returned[j] <= rob_returning[j];
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < CL; j++) begin
       ret_valid[j] = rob_head_valid[j];
-      ret_member[j] = rob_member[j][rob_head[j]];
-      ret_entry[j] = rob_entry[j][rob_head[j]];
-      ret_uncorrectable[j] = rob_uncorrectable[j][rob_head[j]];
-
-      rob_head_oh[j] = ROB_DEPTH'(1) << rob_head[j];
-      rob_tail_oh[j] = ROB_DEPTH'(1) << rob_tail[j];
-      rob_returned[j] = '0;
-      for (int k = 0; k < READS; k++) begin
-        if (data_valid[k] && data_owner[k][OWNER_W-1:ROB_INDEX_W] == LANE_W'(j)) begin
-          rob_returned[j][data_owner[k][ROB_INDEX_W-1:0]] = 1'b1;
+      ret_member[j] = '0;
+      ret_entry[j] = '0;
+      ret_uncorrectable[j] = 1'b0;
+      for (int e = 0; e < ROB_DEPTH; e++) begin
+        if (rob_head[j][e]) begin
+          ret_member[j] = ret_member[j] | rob_member[j][e];
+          ret_entry[j] = ret_entry[j] | rob_entry[j][e];
+          ret_uncorrectable[j] = ret_uncorrectable[j] | rob_uncorrectable[j][e];
         end
       end
+
+      rob_tail_oh[j] = ROB_DEPTH'(1) << rob_tail[j];
       rob_empty[j] = rob_used[j] == '0;
-      for (int e = 0; e < ROB_DEPTH; e++) begin
-        rob_due[j][e] = rob_hold[j][e] <= HOLD_W'(1);
-      end
-      rob_early[j] = (rob_used[j] & rob_ready[j]) | rob_returned[j];
-      rob_waiting[j] = rob_early[j] & rob_due[j];
-      rob_after_head[j] = rob_head[j] + 1'b1;
       rob_retire[j] = ret_valid[j] && ret_ready[j];
       rob_hit_taken[j] = mem_accept[j] && mem_hit[j] && rob_empty[j];
 
-      // due entries first, early ones once the lane has settled
-      if ((rob_waiting[j] & ~rob_head_oh[j]) != '0 || rob_settle[j] != '0) begin
-        rob_choice_retire[j] = rob_waiting[j] & ~rob_head_oh[j];
-      end else begin
-        rob_choice_retire[j] = rob_early[j] & ~rob_head_oh[j];
+      // entry state of the next cycle, with a hold that ends there due
+      rob_used_next[j] = (rob_used[j] | (mem_accept[j] ? rob_tail_oh[j] : '0)) & ~(rob_retire[j] ? rob_head[j] : '0);
+      rob_ready_next[j] = rob_ready[j] | rob_returned[j];
+      if (mem_accept[j]) begin
+        rob_ready_next[j][rob_tail[j]] = mem_hit[j];
       end
-      if (rob_waiting[j] != '0 || rob_settle[j] != '0) begin
-        rob_choice_idle[j] = rob_waiting[j];
-      end else begin
-        rob_choice_idle[j] = rob_early[j];
+      rob_early_next[j] = (rob_used_next[j] & rob_ready_next[j]) | rob_returning[j];
+      for (int e = 0; e < ROB_DEPTH; e++) begin
+        if (mem_accept[j] && rob_tail[j] == ROB_INDEX_W'(e)) begin
+          rob_due_next[j][e] = rob_empty[j] || RETIRE_HOLD <= 1;
+        end else begin
+          rob_due_next[j][e] = rob_hold[j][e] <= HOLD_W'(2);
+        end
       end
+
+      // due entries first, early ones once the lane has settled. Both picks are made and the masks only select.
+      rob_retire_settled[j] = (rob_waiting[j] & ~rob_head[j]) != '0 || rob_settle[j] != '0;
+      rob_idle_settled[j] = rob_waiting[j] != '0 || rob_settle[j] != '0;
+      rob_choice_retire[j] = rob_retire_settled[j] ? rob_waiting[j] & ~rob_head[j] : rob_early[j] & ~rob_head[j];
+      rob_choice_idle[j] = rob_idle_settled[j] ? rob_waiting[j] : rob_early[j];
+      rob_retire_due[j] = rob_first(rob_waiting[j] & ~rob_head[j], rob_head_after[j]);
+      rob_retire_early[j] = rob_first(rob_early[j] & ~rob_head[j], rob_head_after[j]);
+      rob_idle_due[j] = rob_first(rob_waiting[j], rob_turn[j]);
+      rob_idle_early[j] = rob_first(rob_early[j], rob_turn[j]);
+      rob_retire_next[j] = rob_retire_settled[j] ? rob_retire_due[j] : rob_retire_early[j];
+      rob_idle_next[j] = rob_idle_settled[j] ? rob_idle_due[j] : rob_idle_early[j];
+      rob_tail_next[j] = rob_first(rob_tail_oh[j], '0);
     end
   end
 
@@ -717,7 +810,10 @@ module ire_ep_lookup
       for (int j = 0; j < CL; j++) begin
         rob_used[j] <= '0;
         rob_ready[j] <= '0;
+        rob_early[j] <= '0;
+        rob_waiting[j] <= '0;
         rob_head[j] <= '0;
+        rob_head_after[j] <= '0;
         rob_head_valid[j] <= 1'b0;
         rob_turn[j] <= '0;
         rob_settle[j] <= '0;
@@ -729,11 +825,10 @@ module ire_ep_lookup
       end
     end else begin
       for (int j = 0; j < CL; j++) begin
-        rob_used[j] <= (rob_used[j] | (mem_accept[j] ? rob_tail_oh[j] : '0)) & ~(rob_retire[j] ? rob_head_oh[j] : '0);
-        rob_ready[j] <= rob_ready[j] | rob_returned[j];
-        if (mem_accept[j]) begin
-          rob_ready[j][rob_tail[j]] <= mem_hit[j];
-        end
+        rob_used[j] <= rob_used_next[j];
+        rob_ready[j] <= rob_ready_next[j];
+        rob_early[j] <= rob_early_next[j];
+        rob_waiting[j] <= rob_early_next[j] & rob_due_next[j];
         for (int e = 0; e < ROB_DEPTH; e++) begin
           if (mem_accept[j] && rob_tail[j] == ROB_INDEX_W'(e)) begin
             rob_hold[j][e] <= rob_empty[j] ? '0 : HOLD_W'(RETIRE_HOLD);
@@ -744,17 +839,17 @@ module ire_ep_lookup
 
         // next entry to retire
         if (rob_retire[j]) begin
-          rob_turn[j] <= rob_after_head[j];
-          rob_head[j] <= rob_first(rob_choice_retire[j], rob_after_head[j]);
+          rob_turn[j] <= rob_head_after[j];
+          {rob_head_after[j], rob_head[j]} <= rob_retire_next[j];
           rob_head_valid[j] <= rob_choice_retire[j] != '0;
         end else if (!rob_head_valid[j]) begin
           // an empty lane has nothing else to choose, so a cache hit into it heads the buffer, and the late hit
           // only sets the valid bit
           if (rob_empty[j]) begin
-            rob_head[j] <= rob_tail[j];
+            {rob_head_after[j], rob_head[j]} <= rob_tail_next[j];
             rob_head_valid[j] <= rob_hit_taken[j];
           end else begin
-            rob_head[j] <= rob_first(rob_choice_idle[j], rob_turn[j]);
+            {rob_head_after[j], rob_head[j]} <= rob_idle_next[j];
             rob_head_valid[j] <= rob_choice_idle[j] != '0;
           end
         end
@@ -768,10 +863,10 @@ module ire_ep_lookup
 
         // next free entry. An entry retired in this cycle is free for the choice a cycle later.
         if (mem_accept[j]) begin
-          rob_tail[j] <= rob_first(~(rob_used[j] | rob_tail_oh[j]), '0);
+          rob_tail[j] <= rob_free(~(rob_used[j] | rob_tail_oh[j]));
           rob_room[j] <= ~(rob_used[j] | rob_tail_oh[j]) != '0;
         end else if (!rob_room[j]) begin
-          rob_tail[j] <= rob_first(~rob_used[j], '0);
+          rob_tail[j] <= rob_free(~rob_used[j]);
           rob_room[j] <= ~rob_used[j] != '0;
         end
       end

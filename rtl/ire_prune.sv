@@ -241,7 +241,7 @@ module ire_prune
       fill_pointer <= fill_pointer_next;
       free_pointer <= free_pointer + 2'(sent);
       report_ready <= !slot_valid_next[fill_pointer_next];
-      live_valid <= live_west ? drop_valid[0] : drop_valid[1];
+      live_valid <= live_west ? copy_full[0] : copy_full[1];
     end
   end
 
@@ -252,28 +252,33 @@ module ire_prune
   end
 
   // pin copies
+  logic [1:0]        copy_full;
   logic [1:0]        copy_slot [2];
   logic [WORD_W-1:0] copy_word [2];
   logic [1:0]        step_slot [2];
   logic [1:0]        copy_load;
+  logic [1:0]        word_load;
   logic [1:0]        copy_dead;
 
-  // the next report is chosen from registers alone, so a pin's ready only opens its own copy's load enable
+  // the next report is chosen from registers alone, so a pin's ready only opens its own copy's load enables
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      step_slot[x] = drop_valid[x] ? copy_slot[x] + 2'd1 : copy_slot[x];
-      copy_load[x] = !drop_valid[x] || drop_ready[x];
+      step_slot[x] = copy_full[x] ? copy_slot[x] + 2'd1 : copy_slot[x];
+      copy_load[x] = !copy_full[x] || drop_ready[x];
+      word_load[x] = !drop_valid[x] || drop_ready[x];
       copy_dead[x] = !rst_sync_n || (live_west != (x == 0));
     end
   end
 
+  // copy_full twins the pin's valid for the slot logic, so that the pin's valid drives only its reset gate and the
+  // load of the word register beside its pin, and is placed there as well.
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       if (copy_dead[x]) begin
-        drop_valid[x] <= 1'b0;
+        copy_full[x] <= 1'b0;
         copy_slot[x] <= '0;
       end else if (copy_load[x]) begin
-        drop_valid[x] <= slot_valid[step_slot[x]];
+        copy_full[x] <= slot_valid[step_slot[x]];
         copy_slot[x] <= step_slot[x];
       end
     end
@@ -281,7 +286,17 @@ module ire_prune
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
-      if (copy_load[x]) begin
+      if (copy_dead[x]) begin
+        drop_valid[x] <= 1'b0;
+      end else if (word_load[x]) begin
+        drop_valid[x] <= slot_valid[step_slot[x]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      if (word_load[x]) begin
         copy_word[x] <= slot_word[step_slot[x]];
       end
     end

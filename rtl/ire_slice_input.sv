@@ -64,20 +64,21 @@ module ire_slice_input
 
   localparam int STATION_PTR_W = $clog2(STATION_DEPTH);
 
-  // spine input registers, behind the copy select alone. Their valid bits have no reset and are masked by the
-  // reset after the register, which keeps the reset gate off the port paths.
+  // spine input registers, behind the copy select alone except the descriptor's. Their valid bits have no reset and
+  // are masked by the reset after the register, which keeps the reset gate off the port paths.
   logic                pkt_in_valid;
   logic                mem_in_any [CL];
   logic [CL-1:0]       mem_in_valid;
   logic [EP_W-1:0]     mem_in_ep  [CL];
   logic [TAG_W-1:0]    mem_in_tag [CL];
   logic                tbl_in_valid;
+  desc_t               west_desc;
+  desc_t               east_desc;
   desc_t               pkt_desc;
 
   always_ff @(posedge clk) begin
     pkt_in_valid <= pos_east ? w_pkt_valid : e_pkt_valid;
     src_tag <= pos_east ? w_pkt_tag : e_pkt_tag;
-    pkt_desc <= pos_east ? w_pkt_desc : e_pkt_desc;
     drop_ready <= pos_east ? w_drop_ready : e_drop_ready;
     for (int j = 0; j < CL; j++) begin
       mem_in_any[j] <= pos_east ? w_mem_valid[j] : e_mem_valid[j];
@@ -95,6 +96,15 @@ module ire_slice_input
 
   assign src_valid = pkt_in_valid && rst_sync_n;
   assign tbl_valid = tbl_in_valid && rst_sync_n;
+
+  // The descriptor is registered at both edges and selected after the registers. Its wide fanout pulled a single
+  // register into the slice, and the wire from the far pin then took the port's input budget.
+  always_ff @(posedge clk) begin
+    west_desc <= w_pkt_desc;
+    east_desc <= e_pkt_desc;
+  end
+
+  assign pkt_desc = pos_east ? west_desc : east_desc;
   assign src_ep = pkt_desc.src_ep;
 
   always_comb begin
