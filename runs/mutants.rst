@@ -13,6 +13,7 @@ The figures were made with
     signoff run signoff/ire_slice.toml --only mutants -j 2 --out build/mutants/slice
     signoff run signoff/ire_slice.toml --only mutants -j 2 --out build/mutants/slice2
     signoff run signoff/ire_slice.toml --only mutants -j 2 --out build/so_mutants1
+    signoff run signoff/ire_slice.toml --only lock,design,bench,mutants -j 2 --out build/function_slice
 
 Netlist runs that failed with no mutant on
 ------------------------------------------
@@ -67,6 +68,7 @@ Results
    slice   build/mutants/slice      24 of 30 (2 equiv.)  14 of 20 (1 equiv.)    26 and 14   1,124 s
    slice   build/mutants/slice2     25 of 30 (2 equiv.)  14 of 20 (1 equiv.)    26 and 14   1,116 s
    slice   build/so_mutants1        25 of 30 (2 equiv.)  14 of 20 (1 equiv.)    26 and 14   1,122 s
+   slice   build/function_slice     28 of 30 (2 equiv.)  15 of 20 (1 equiv.)    26 and 14   1,254 s
    ======  =======================  ===================  =====================  ==========  =========
 
 The engine run was built before the prune_ecc stimulus below was added, so its figures are those of the bench at
@@ -171,16 +173,179 @@ that sees only those ports, which is all the bench may see.
    18      See above: the one compare pair lets a slice keep a second copy of an entry only in that case.
    ======  ===================================================================================================
 
+The slice's own ports
+---------------------
+
+A bench reaches the slice's ports only through its own top. The engine bench may not name ``dut.u_slice_ne`` or any
+other path inside the design, since the design check's rule ``bench/inside`` fails on every such reference, so the
+slice level got a second bench, ``ire_slice_ports_tb`` in ``tests/unit/``, with ``ire_slice`` as its design. It is an
+``[[extra_bench]]`` of ``signoff/ire_slice.toml`` with two runs (``+seed=1`` and ``+seed=2``, 5,078 and 4,790 cycles,
+about 0.3 s each), and CI runs it with the other unit benches. The bench drives the selected copy of the spine
+interface by the interface's rules (a descriptor three cycles ahead of its members, a member only three cycles after
+its lane's ``mem_ready``, a tag again only once ``mem_tag_busy`` shows it clear) and noise on the other copy. Members
+equal to their packet's source must each give one drop, and all others one record. The live feedthrough carries
+random words, and the unused one random words and valids. Each position of the slice takes six resets in mid traffic
+with records, drop reports and feedthrough words held waiting, and then three reset pulses with ``scan_mode`` at 1.
+
+.. table::
+
+   ======  ==============================================================  ==============================================
+   mutant  check                                                           rule
+   ======  ==============================================================  ==============================================
+   5, 101  Every handshake output is 0 at 1 ps after ``rst_n`` falls, in   Beaver-IRE interface, Resets: forced to 0 as
+           every cycle while it is low and up to the second edge after it  soon as the reset input falls and until two
+           rises. The unselected ``drop_valid`` is never 1.                edges after it rises, from the slice's
+                                                                           ``rst_n`` pin. Slice ports: the other copy's
+                                                                           ``drop_valid`` stays 0.
+   8       With ``scan_mode`` at 1 a reset pulse loses no record, drop     Beaver-IRE interface, Resets: in
+           report or feedthrough word, and a waiting record holds.         ``scan_mode`` the resets have no effect.
+   11      The outputs of the unused feedthrough hold while ``scan_en``    Beaver-IRE design, Floorplan and Clock gating
+           is 0.                                                           and scan: ``pos_east`` stops the clock of the
+                                                                           feedthrough stations that the position does
+                                                                           not use.
+   ======  ==============================================================  ==============================================
+
+The bench also checks the record fields that come from the descriptor and the entry, records and drop reports that
+hold until taken, feedthrough words that leave unchanged and in order, and ``mem_tag_busy`` at 0 once the slice is
+idle. It fails unless each handshake output was 1 at some reset, so the reset rule is never met vacuously (in the
+first run ``rec_valid`` was high at 12 of 13 resets and each ``drop_valid`` copy at 6).
+
+The checks for mutants 5, 8 and 11 were first seen to fail on hand-made copies of the RTL in the build folder, each
+with the change in its one instance (``u_reset_east`` or the record feedthrough's gate alone), and to pass on the
+clean RTL. The check on the unselected ``drop_valid`` was first seen to fail on the drawn mutant 101. In the mutant
+run the four were caught by the new bench's run ``+seed=2``, which the check tries first as the shorter::
+
+    5    ERROR t=281760 cycle=416: handshake outputs still high 1 ps after rst_n fell: w_drop_valid
+    8    ERROR t=1190907 cycle=1757: record feedthrough lane 1 changed a word
+    11   ERROR t=1691610 cycle=2495: the record feedthrough of a west slice changed its outputs while its clock is stopped
+    101  ERROR t=1756359 cycle=2591: drop report offered on the copy that pos_east does not select
+
+Yosys merges the two synchronizers of the slice, so the drawn mutant 8 also leaves the west one without
+``scan_mode``, and the scan-mode pulse first resets the record feedthrough. The hand-made copy, which changes the east
+synchronizer alone, failed the same phase on ``record lane 1 changed before it was taken``.
+
+The run ``build/function_slice`` is the worktree at commit ac8af71 with the new bench and its
+``[[extra_bench]]`` entry uncommitted. It passes lock, design and bench, and both mutant bars: 28 of 30 (93.3%) over
+all modules and 15 of 20 (75%) in control logic. The check itself reports FAIL on one item alone, the pending row
+``ire_slice:mutants:all``, under which nothing fails any more. The design's own bench alone catches 25 of 30 (83.3%)
+and 14 of 20, which is what binds at a release, because an extra bench does not count there. A separate run,
+``signoff run signoff/ire_slice.toml --only coverage -j 2 --out build/coverage_slice``, passed with the new bench
+in (100% of lines and branches, 97 s).
+
+The two all-modules survivors are allowed by the specification, so no check was written for them.
+
+.. table::
+
+   ======  ===================================================================================================
+   number  why no check may catch it
+   ======  ===================================================================================================
+   16      ``rob_turn`` is read only to choose the next entry of a lane with no head, before the lane's first
+           retirement after reset. Both forms choose among the same set of ready and due entries, and the
+           head's valid bit depends only on that set being empty, so every retirement falls in the same cycle.
+           The mutant starts the search at entry 6 in place of entry 0, so the choice differs when the set
+           holds an entry from 6 to 8 and one below it, and records of one lane (and the merging of drop
+           reports) then leave in another order. The mutant is therefore not equivalent at the slice's ports,
+           but the order is free (interface, Operation at the ports, and plan, Throughput).
+   18      The lost compare lets a read on lane 2 fill a second copy of an entry held in cache entry 3. The
+           interface allows ``ECC_CORR_COUNT`` to lie between 1 and the number of lookups of a faulty entry,
+           and the plan's cache of the eight entries most recently read is not kept exactly by the RTL either:
+           of two reads of one entry granted in consecutive cycles, the second is compared in the cycle that
+           the first fills, and both fill (the RTL's comment at ``data_held``). A probe outside the bench
+           counted 2,960 entry pairs holding one endpoint, summed over cycles, in one run of the new bench on
+           the clean RTL. A check on cache slots would fail the RTL, so the mutant stays a survivor.
+   ======  ===================================================================================================
+
+The control survivors are 93, 103 and 104 as before, and 99 and 102 in the copy queue. Mutant 102 clears
+``wait_cycles`` while copies are stored, so a stored copy waits for a cycle without a new copy and is no longer read
+once it has waited the plan's 64 cycles. A run that keeps one lane's copies coming for more than 64 cycles behind a
+stored copy would show it as a record that waits longer. No such run was written, and 99 was not analysed.
+
 What is open
 ------------
 
-* The slice level has 25 of 30 against the bar of 26 (``build/so_mutants1``). Mutants 5, 8, 11 and 16 do not
-  show at the engine's ports, and mutant 18 shows only as a lost cache slot in rare timing. A bench of the slice on
-  its own ports, or a test that fills cache entry 3 and then returns the same entry on read lane 2, would be needed.
-  Mutants 99, 101 and 102 are not yet analysed.
+* The slice level passes both bars with the slice's port bench (``build/function_slice``), but the design's own
+  bench alone still catches 25 of 30, which binds at a release. The pending row ``ire_slice:mutants:all`` has to
+  go, since nothing fails under it.
+* Mutant 99 is not analysed, and no run yet tests the read of a copy stored for 64 cycles (mutant 102).
 * The engine run's equivalence step ended with ``yosys exited with -9`` and tried no survivor. The run used one core,
   and the step may need more memory than was free.
 * The engine run was built before the prune_ecc rounds were added. It has not been repeated with them.
 * The two keep entries take ``ire_refcount`` and ``ire_axi_slave`` out of the engine's draw. A shift in place of the
   part select in the count banks' write mask would let ``ire_refcount`` back, but that changes the RTL for a fault of
   the tools and has not been done.
+
+Count banks and AXI slave drawn again
+-------------------------------------
+
+The byte write mask of each count bank is now built as a shift,
+``{{(RF_W - COUNT_W){1'b0}}, {COUNT_W{1'b1}}} << (last_byte * COUNT_W)``, in place of a default of zero followed by
+the part select ``write_mask[last_byte*COUNT_W +: COUNT_W] = '1``. Yosys writes the shift as
+``8'hff << {last_byte, 3'h0}`` into a 64-bit net, which the simulator reads correctly, so the netlist form writes
+every byte of a count word. Both ``[[mutants.keep]]`` entries were then removed from ``signoff/ire_engine.toml``, and
+mutants are drawn in ``ire_refcount`` and ``ire_axi_slave`` again.
+
+The change keeps the behaviour. Yosys proved the old and the new ``ire_refcount`` equal with ``equiv_make`` and
+``equiv_simple -seq 2``, with the count bank macros cut out at their pins: all 10,207 equivalence points were proved,
+the 1,024 bits of the 16 write masks among them. The same script on a copy whose mask was one bit short in each byte
+left 128 points unproven and failed. The unit testbench of the count block passes.
+
+The run ``build/function_engine`` was made on commit ac8af71 with these two changes not yet committed::
+
+    signoff run signoff/ire_engine.toml --only lock,design,bench,coverage,mutants -j 2 --out build/function_engine
+
+It took 28.6 minutes, 1,713 s of them in the mutant check. With no mutant on, all 11 runs passed twice on the
+netlist form, whose build gave no SELRANGE warning. Before the keep entries, the same check stopped with
+
+::
+
+    with no mutant on, run test=workload of ire_engine_tb does not pass on the RTL as Yosys reads it
+
+and it now reports
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1713 s
+    all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+.. table::
+
+   ========================  ============  ===================  =====================
+   run                       keep entries  all modules          control logic
+   ========================  ============  ===================  =====================
+   before the keep entries   none          no draw              no draw
+   build/mutants/engine      both          28 of 30 (1 equiv.)  16 of 20 (1 equiv.)
+   signoff_engine_1          both          27 of 30 (1 equiv.)  16 of 20 (1 equiv.)
+   build/function_engine     none          26 of 30             17 of 20 (1 equiv.)
+   ========================  ============  ===================  =====================
+
+Five mutants fell in the two modules, and the bench caught four of them. Mutant 1 (``ire_refcount.sv:577``, bit 2 of
+the word address of slice 1's drops stuck at 1 in a bank's operand select) failed tables_axi. Mutants 4, 91 and 105
+(``ire_axi_slave.sv:218``, ``:140`` and ``:182``: the interrupt register inverted, ``aw_held`` never set, and
+``!reg_write`` inverted in the read response) failed latency. The fifth, mutant 28, survived. The survivors:
+
+.. table::
+
+   ======  =======  ======================================================  ============================================
+   number  draw     change                                                  why no run fails
+   ======  =======  ======================================================  ============================================
+   12      all      ``ire_engine.sv:346``, ``!main_rst_sync_n`` stuck at 0   as survivor 10 of build/mutants/engine
+                    in ``drop_taken``
+   22      all      ``ire_reset_sync.sv:18``, ne slice's east gate flops     as survivor 20 of build/mutants/engine
+                    never reset
+   28      all      ``ire_rf_counts.sv:12``, bank 3's read enable            adds reads in cycles with no issue, whose
+                    (``can_issue[3]``) stuck at 1                            data are used only in the cycle after an
+                                                                             issue (read from the RTL, not proved)
+   29      all      ``ire_sram_endpoints.sv:10``, address bit 4 stuck at 1   not yet analysed
+                    at bank 5 of the nw slice's endpoint memory
+   93      control  ``ire_ep_lookup.sv:587``, source compare stuck at 1 in   as survivor 92 of build/mutants/engine
+                    ``source_held``
+   95      control  ``ire_ep_lookup.sv:287``, ``queue_turn`` loses its       as survivor 94 of build/mutants/engine
+                    reset
+   101     control  ``ire_ep_lookup.sv:738``, tail compare stuck at 1 in     as survivor 100 of build/mutants/engine
+                    ``rob_hold``
+   ======  =======  ======================================================  ============================================
+
+The all-modules score is now exactly at its bar, one below that of signoff_engine_1. The proof of the survivors'
+equivalence did not run to the end. The kernel's out-of-memory killer stopped Yosys at 32 GB resident, while other
+jobs held memory on the machine, so every survivor above stands as a survivor and none was tried for equivalence.

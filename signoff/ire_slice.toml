@@ -81,6 +81,13 @@ model = ["models/fakeram7_256x256.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The engine's ports show neither the slice's handshake gates during its reset, nor scan_mode on its reset
+# synchronizers, nor the stopped clock of its unused feedthrough, so the slice also has a bench on its own ports.
+[[extra_bench]]
+top = "ire_slice_ports_tb"
+files = ["models/ICGx1_ASAP7_75t_R.sv", "tests/unit/ire_slice_ports_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
