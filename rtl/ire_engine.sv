@@ -179,6 +179,7 @@ module ire_engine
   ire_heads u_heads (
     .clk        (clk),
     .rst_sync_n (main_rst_sync_n),
+    .scan_en    (scan_en),
     .adm_valid  (adm_valid),
     .adm_ready  (adm_ready),
     .adm_req    (adm_req),
@@ -223,6 +224,7 @@ module ire_engine
   ire_walker u_walker (
     .clk             (clk),
     .rst_sync_n      (main_rst_sync_n),
+    .scan_en         (scan_en),
     .hd_valid        (hd_valid),
     .hd_ready        (hd_ready),
     .hd_req          (hd_req),
@@ -430,6 +432,7 @@ module ire_engine
   ire_refcount u_refcount (
     .clk             (clk),
     .rst_sync_n      (main_rst_sync_n),
+    .scan_en         (scan_en),
     .done_valid      (done_near_valid),
     .done_ready      (done_near_ready),
     .done_ctx        (done_near_ctx),

@@ -3,6 +3,7 @@ module ire_heads
 (
   input  logic              clk,
   input  logic              rst_sync_n,
+  input  logic              scan_en,
   input  logic              adm_valid,
   output logic              adm_ready,
   input  req_t              adm_req,
@@ -65,6 +66,7 @@ module ire_heads
 
   ire_sram_heads u_bank_0 (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (macro_ce[0]),
     .we    (table_valid && table_write),
     .addr  (macro_addr),
@@ -74,6 +76,7 @@ module ire_heads
 
   ire_sram_heads u_bank_1 (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (macro_ce[1]),
     .we    (table_valid && table_write),
     .addr  (macro_addr),

@@ -3,6 +3,7 @@ module ire_refcount
 (
   input  logic                          clk,
   input  logic                          rst_sync_n,
+  input  logic                          scan_en,
 
   input  logic [DONE_LANES-1:0]         done_valid,
   output logic                          done_ready,
@@ -676,7 +677,8 @@ module ire_refcount
 
     ire_rf_counts u_bank (
       .clk           (clk),
-      .read_enable   (can_issue[b]),
+      .test_enable   (scan_en),
+      .read_enable   (issue[b]),
       .read_address  (issue_word[b]),
       .read_data     (read_data),
       .write_enable  (write_enable),

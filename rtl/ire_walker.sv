@@ -3,6 +3,7 @@ module ire_walker
 (
   input  logic                   clk,
   input  logic                   rst_sync_n,
+  input  logic                   scan_en,
   input  logic                   hd_valid,
   output logic                   hd_ready,
   input  req_t                   hd_req,
@@ -74,6 +75,7 @@ module ire_walker
   logic                     read_engine;
   logic [1:0]               read_bank;
   logic [3:0]               bank_ce;
+  logic                     node_read;
   logic [NODE_W-1:0]        read_addr;
   logic [NODE_DATA_W-1:0]   bank_rdata [4];
   logic [NODE_DATA_W-1:0]   read_data;
@@ -141,15 +143,19 @@ module ire_walker
     end
   end
 
+  assign node_read = table_valid || continue_read || start;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_ce[b] = (table_valid || continue_read || start) && (read_addr[1:0] == 2'(b));
+      bank_ce[b] = node_read && (read_addr[1:0] == 2'(b));
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     ire_sram_nodes u_bank (
       .clk   (clk),
+      .test_enable (scan_en),
+      .clock_enable (node_read),
       .ce    (bank_ce[b]),
       .we    (table_valid && table_write),
       .addr  (read_addr[NODE_W-1:2]),

@@ -14,6 +14,7 @@ module ire_refcount_tb;
 
   logic clk = 1'b0;
   logic rst_sync_n = 1'b0;
+  logic scan_en = 1'b0;
 
   logic [DONE_LANES-1:0]         done_valid = '0;
   logic                          done_ready;

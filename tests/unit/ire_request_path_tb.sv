@@ -111,6 +111,7 @@ module ire_request_path_tb;
   ire_heads u_heads (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
+    .scan_en    (1'b0),
     .adm_valid  (adm_valid),
     .adm_ready  (adm_ready),
     .adm_req    (adm_req),
@@ -130,6 +131,7 @@ module ire_request_path_tb;
   ire_walker u_walker (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .scan_en         (1'b0),
     .hd_valid        (hd_valid),
     .hd_ready        (hd_ready),
     .hd_req          (hd_req),
