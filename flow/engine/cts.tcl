@@ -18,17 +18,30 @@ set axi_net [[$block findBTerm axi_clk] getNet]
 
 # macro clock pins come off clk: the slices get branches of their own, the RAMs join the register tree
 # once it stands
+# A RAM clocked through its own clock gate leaves with the gate.
+proc gates_a_ram {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach load [$net getITerms] {
+        if {[[$load getInst] isBlock]} { return 1 }
+    }
+    return 0
+}
 set slice_pins {}
 set ram_pins {}
+set ram_gates {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $slice_master} {
         lappend slice_pins $iterm
     } elseif {[$inst isBlock]} {
         lappend ram_pins $iterm
+    } elseif {[gates_a_ram $inst]} {
+        lappend ram_gates $iterm
     }
 }
-foreach iterm [concat $slice_pins $ram_pins] { $iterm disconnect }
+foreach iterm [concat $slice_pins $ram_pins $ram_gates] { $iterm disconnect }
 
 # the spine's registers move to a net of their own, under the root of their tree
 set spine_net [odb::dbNet_create $block clk_spine]
@@ -167,21 +180,47 @@ while {[llength $nets]} {
     }
     set nets [lsort -unique $next]
 }
+# A gated RAM clock gets its buffer below the gate, and the gate, moved beside the buffer, takes the buffer's
+# place on the tree.
 set rams {}
+foreach iterm $ram_pins { dict lappend rams [[$iterm getInst] getName] [list $iterm] }
+foreach iterm $ram_gates {
+    set gate [$iterm getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set pins {}
+    foreach load [$gated_net getITerms] {
+        if {[[$load getInst] isBlock]} { lappend pins $load }
+    }
+    dict lappend rams [$gate getName] [concat [list $iterm] $pins]
+}
 set ram_buffers {}
-foreach iterm $ram_pins { dict lappend rams [[$iterm getInst] getName] $iterm }
-dict for {name pins} $rams {
+set ram_inputs {}
+dict for {name feeds} $rams {
+    set feed [lindex $feeds 0]
+    set gate_clock [expr {[[[lindex $feed 0] getInst] isBlock] ? "" : [lindex $feed 0]}]
+    set pins [expr {$gate_clock eq "" ? [lmap one $feeds { lindex $one 0 }] : [lrange $feed 1 end]}]
     lassign [centre_of [[lindex $pins 0] getBBox]] pin_x pin_y
     set best_distance 1e9
     dict for {leaf place} $leaves {
-        lassign $place feed location
+        lassign $place feed_candidate location
         lassign $location x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} { set feed_net $feed; set best_distance $distance }
+        if {$distance < $best_distance} { set feed_net $feed_candidate; set best_distance $distance }
     }
     set index [dict size $ram_buffers]
     set output [odb::dbNet_create $block clk_ram_${index}_net]
-    set buffer [clock_cell clk_ram_$index $ram_buffer [list $pin_x $pin_y] $feed_net $output]
+    foreach iterm $pins { $iterm disconnect }
+    if {$gate_clock eq ""} {
+        set buffer [clock_cell clk_ram_$index $ram_buffer [list $pin_x $pin_y] $feed_net $output]
+        dict set ram_inputs $name [$buffer findITerm A]
+    } else {
+        set gate [$gate_clock getInst]
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set buffer [clock_cell clk_ram_$index $ram_buffer [list $pin_x $pin_y] $gated_net $output]
+        $gate setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+        $gate_clock connect $feed_net
+        dict set ram_inputs $name $gate_clock
+    }
     dict set ram_buffers $name $buffer
     foreach iterm $pins { $iterm connect $output }
 }
@@ -190,7 +229,7 @@ detailed_placement
 estimate_parasitics -placement
 set levels_up 0
 dict for {name buffer} $ram_buffers {
-    set input [$buffer findITerm A]
+    set input [dict get $ram_inputs $name]
     set pin [get_pins [$buffer getName]/Y]
     set best [[$input getNet] getName]
     set best_late [lateness [list $pin] $spine_sample]
@@ -211,7 +250,7 @@ dict for {name buffer} $ram_buffers {
     }
 }
 estimate_parasitics -placement
-puts "cts: [dict size $rams] RAMs on clock buffers of their own beside [dict size $leaves] register leaves, $levels_up levels up in all"
+puts "cts: [dict size $rams] RAM clocks, [llength $ram_gates] of them gated, on clock buffers of their own beside [dict size $leaves] register leaves, $levels_up levels up in all"
 
 # balance
 # Each slice's own tree adds its insertion delay behind its clk pin, so the branch to a slice is made

@@ -35,10 +35,13 @@ set min_routing_layer M2
 set max_routing_layer M7
 set antenna_margin 10
 
-# decap and fill in both thresholds, since a gap takes the implant of its neighbours
+# decap and fill in every threshold, since a gap takes the implant of its neighbours; RVT holds only the RAMs'
+# clock gates
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
-    DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL DECAPx10_ASAP7_75t_R
+    DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_R}
 
 # clock trees: the trunk up the spine and the slice branches by hand, the register trees below them by
 # the tree builder
