@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Bump plan of the engine top, written as the supply sources of its sign-off configuration.
 
-The bumps stand on a square grid over the die, VDD and VSS in a checkerboard. Each column is centred on a pair of
-M9 straps, one of each rail, so that every pad covers a strap of both rails. A bump feeds its own rail's strap at
-three points under its pad.
+The bumps stand on a square grid over the die, VDD and VSS in a checkerboard. A bump feeds every M9 strap of its
+own rail that lies under its pad, at three points along each.
 """
 
 import argparse
@@ -53,34 +52,28 @@ def read_straps(path, layer):
 
 
 def plan(die, straps, pitch, pad, margin):
-    vdd = sorted(x for x, _, _ in straps["VDD"])
-    vss = sorted(x for x, _, _ in straps["VSS"])
-    pairs = []
-    for x in vdd:
-        partner = min(vss, key=lambda other: abs(other - x))
-        if abs(partner - x) < pad / 2:
-            pairs.append((x, partner))
-    if not pairs:
-        fail("no VDD strap has a VSS strap within half a pad")
-    pair_pitch = pairs[1][0] - pairs[0][0] if len(pairs) > 1 else pitch
-    step = max(1, round(pitch / pair_pitch))
-    columns = pairs[::step]
+    """Bumps on a square grid over the die, VDD and VSS in a checkerboard. Each bump feeds every strap of its own
+    rail that lies wholly under its pad, at three points along the strap."""
+    def rows_of(low, high):
+        count = int((high - low) // pitch) + 1
+        first = low + ((high - low) - (count - 1) * pitch) / 2
+        return [first + index * pitch for index in range(count)]
 
-    low, high = die[1] + margin, die[3] - margin
-    rows = int((high - low) // (pitch)) + 1
-    first_row = low + ((high - low) - (rows - 1) * pitch) / 2
-
+    columns = rows_of(die[0] + margin, die[2] - margin)
+    rows = rows_of(die[1] + margin, die[3] - margin)
     sources = {"VDD": [], "VSS": []}
     bumps = []
     offsets = (-pad * 3 / 8, 0.0, pad * 3 / 8)
-    for row in range(rows):
-        y = first_row + row * pitch
-        for column, (x_vdd, x_vss) in enumerate(columns):
+    for row, y in enumerate(rows):
+        for column, x in enumerate(columns):
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
-            x = x_vdd if net == "VDD" else x_vss
-            bumps.append((net, (x_vdd + x_vss) / 2, y))
-            for offset in offsets:
-                sources[net].append((x, y + offset))
+            under = [strap_x for strap_x, width, _ in straps[net] if abs(strap_x - x) + width / 2 <= pad / 2]
+            if not under:
+                fail(f"the {net} bump at ({x:.1f}, {y:.1f}) um covers no {net} strap on M9")
+            bumps.append((net, x, y))
+            for strap_x in sorted(set(under)):
+                for offset in offsets:
+                    sources[net].append((strap_x, y + offset))
     return bumps, sources
 
 

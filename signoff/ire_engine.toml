@@ -101,7 +101,6 @@ reason = "a class of events saturates only after it outruns the drain of three a
 [power]
 mode = "func"
 # bump plan: written by scripts/bump_plan.py from the routed top, do not edit by hand
-sources.VDD = [["M9", 8.280, 16.140], ["M9", 8.280, 22.140], ["M9", 8.280, 28.140], ["M9", 94.680, 16.140], ["M9", 94.680, 22.140], ["M9", 94.680, 28.140], ["M9", 181.080, 16.140], ["M9", 181.080, 22.140], ["M9", 181.080, 28.140], ["M9", 267.480, 16.140], ["M9", 267.480, 22.140], ["M9", 267.480, 28.140], ["M9", 353.880, 16.140], ["M9", 353.880, 22.140], ["M9", 353.880, 28.140], ["M9", 440.280, 16.140], ["M9", 440.280, 22.140], ["M9", 440.280, 28.140], ["M9", 51.480, 59.340], ["M9", 51.480, 65.340], ["M9", 51.480, 71.340], ["M9", 137.880, 59.340], ["M9", 137.880, 65.340], ["M9", 137.880, 71.340], ["M9", 224.280, 59.340], ["M9", 224.280, 65.340], ["M9", 224.280, 71.340], ["M9", 310.680, 59.340], ["M9", 310.680, 65.340], ["M9", 310.680, 71.340], ["M9", 397.080, 59.340], ["M9", 397.080, 65.340], ["M9", 397.080, 71.340], ["M9", 8.280, 102.540], ["M9", 8.280, 108.540], ["M9", 8.280, 114.540], ["M9", 94.680, 102.540], ["M9", 94.680, 108.540], ["M9", 94.680, 114.540], ["M9", 181.080, 102.540], ["M9", 181.080, 108.540], ["M9", 181.080, 114.540], ["M9", 267.480, 102.540], ["M9", 267.480, 108.540], ["M9", 267.480, 114.540], ["M9", 353.880, 102.540], ["M9", 353.880, 108.540], ["M9", 353.880, 114.540], ["M9", 440.280, 102.540], ["M9", 440.280, 108.540], ["M9", 440.280, 114.540], ["M9", 51.480, 145.740], ["M9", 51.480, 151.740], ["M9", 51.480, 157.740], ["M9", 137.880, 145.740], ["M9", 137.880, 151.740], ["M9", 137.880, 157.740], ["M9", 224.280, 145.740], ["M9", 224.280, 151.740], ["M9", 224.280, 157.740], ["M9", 310.680, 145.740], ["M9", 310.680, 151.740], ["M9", 310.680, 157.740], ["M9", 397.080, 145.740], ["M9", 397.080, 151.740], ["M9", 397.080, 157.740], ["M9", 8.280, 188.940], ["M9", 8.280, 194.940], ["M9", 8.280, 200.940], ["M9", 94.680, 188.940], ["M9", 94.680, 194.940], ["M9", 94.680, 200.940], ["M9", 181.080, 188.940], ["M9", 181.080, 194.940], ["M9", 181.080, 200.940], ["M9", 267.480, 188.940], ["M9", 267.480, 194.940], ["M9", 267.480, 200.940], ["M9", 353.880, 188.940], ["M9", 353.880, 194.940], ["M9", 353.880, 200.940], ["M9", 440.280, 188.940], ["M9", 440.280, 194.940], ["M9", 440.280, 200.940], ["M9", 51.480, 232.140], ["M9", 51.480, 238.140], ["M9", 51.480, 244.140], ["M9", 137.880, 232.140], ["M9", 137.880, 238.140], ["M9", 137.880, 244.140], ["M9", 224.280, 232.140], ["M9", 224.280, 238.140], ["M9", 224.280, 244.140], ["M9", 310.680, 232.140], ["M9", 310.680, 238.140], ["M9", 310.680, 244.140], ["M9", 397.080, 232.140], ["M9", 397.080, 238.140], ["M9", 397.080, 244.140], ["M9", 8.280, 275.340], ["M9", 8.280, 281.340], ["M9", 8.280, 287.340], ["M9", 94.680, 275.340], ["M9", 94.680, 281.340], ["M9", 94.680, 287.340], ["M9", 181.080, 275.340], ["M9", 181.080, 281.340], ["M9", 181.080, 287.340], ["M9", 267.480, 275.340], ["M9", 267.480, 281.340], ["M9", 267.480, 287.340], ["M9", 353.880, 275.340], ["M9", 353.880, 281.340], ["M9", 353.880, 287.340], ["M9", 440.280, 275.340], ["M9", 440.280, 281.340], ["M9", 440.280, 287.340], ["M9", 51.480, 318.540], ["M9", 51.480, 324.540], ["M9", 51.480, 330.540], ["M9", 137.880, 318.540], ["M9", 137.880, 324.540], ["M9", 137.880, 330.540], ["M9", 224.280, 318.540], ["M9", 224.280, 324.540], ["M9", 224.280, 330.540], ["M9", 310.680, 318.540], ["M9", 310.680, 324.540], ["M9", 310.680, 330.540], ["M9", 397.080, 318.540], ["M9", 397.080, 324.540], ["M9", 397.080, 330.540], ["M9", 8.280, 361.740], ["M9", 8.280, 367.740], ["M9", 8.280, 373.740], ["M9", 94.680, 361.740], ["M9", 94.680, 367.740], ["M9", 94.680, 373.740], ["M9", 181.080, 361.740], ["M9", 181.080, 367.740], ["M9", 181.080, 373.740], ["M9", 267.480, 361.740], ["M9", 267.480, 367.740], ["M9", 267.480, 373.740], ["M9", 353.880, 361.740], ["M9", 353.880, 367.740], ["M9", 353.880, 373.740], ["M9", 440.280, 361.740], ["M9", 440.280, 367.740], ["M9", 440.280, 373.740], ["M9", 51.480, 404.940], ["M9", 51.480, 410.940], ["M9", 51.480, 416.940], ["M9", 137.880, 404.940], ["M9", 137.880, 410.940], ["M9", 137.880, 416.940], ["M9", 224.280, 404.940], ["M9", 224.280, 410.940], ["M9", 224.280, 416.940], ["M9", 310.680, 404.940], ["M9", 310.680, 410.940], ["M9", 310.680, 416.940], ["M9", 397.080, 404.940], ["M9", 397.080, 410.940], ["M9", 397.080, 416.940], ["M9", 8.280, 448.140], ["M9", 8.280, 454.140], ["M9", 8.280, 460.140], ["M9", 94.680, 448.140], ["M9", 94.680, 454.140], ["M9", 94.680, 460.140], ["M9", 181.080, 448.140], ["M9", 181.080, 454.140], ["M9", 181.080, 460.140], ["M9", 267.480, 448.140], ["M9", 267.480, 454.140], ["M9", 267.480, 460.140], ["M9", 353.880, 448.140], ["M9", 353.880, 454.140], ["M9", 353.880, 460.140], ["M9", 440.280, 448.140], ["M9", 440.280, 454.140], ["M9", 440.280, 460.140]]
-sources.VSS = [["M9", 48.280, 16.140], ["M9", 48.280, 22.140], ["M9", 48.280, 28.140], ["M9", 134.680, 16.140], ["M9", 134.680, 22.140], ["M9", 134.680, 28.140], ["M9", 221.080, 16.140], ["M9", 221.080, 22.140], ["M9", 221.080, 28.140], ["M9", 307.480, 16.140], ["M9", 307.480, 22.140], ["M9", 307.480, 28.140], ["M9", 393.880, 16.140], ["M9", 393.880, 22.140], ["M9", 393.880, 28.140], ["M9", 5.080, 59.340], ["M9", 5.080, 65.340], ["M9", 5.080, 71.340], ["M9", 91.480, 59.340], ["M9", 91.480, 65.340], ["M9", 91.480, 71.340], ["M9", 177.880, 59.340], ["M9", 177.880, 65.340], ["M9", 177.880, 71.340], ["M9", 264.280, 59.340], ["M9", 264.280, 65.340], ["M9", 264.280, 71.340], ["M9", 350.680, 59.340], ["M9", 350.680, 65.340], ["M9", 350.680, 71.340], ["M9", 437.080, 59.340], ["M9", 437.080, 65.340], ["M9", 437.080, 71.340], ["M9", 48.280, 102.540], ["M9", 48.280, 108.540], ["M9", 48.280, 114.540], ["M9", 134.680, 102.540], ["M9", 134.680, 108.540], ["M9", 134.680, 114.540], ["M9", 221.080, 102.540], ["M9", 221.080, 108.540], ["M9", 221.080, 114.540], ["M9", 307.480, 102.540], ["M9", 307.480, 108.540], ["M9", 307.480, 114.540], ["M9", 393.880, 102.540], ["M9", 393.880, 108.540], ["M9", 393.880, 114.540], ["M9", 5.080, 145.740], ["M9", 5.080, 151.740], ["M9", 5.080, 157.740], ["M9", 91.480, 145.740], ["M9", 91.480, 151.740], ["M9", 91.480, 157.740], ["M9", 177.880, 145.740], ["M9", 177.880, 151.740], ["M9", 177.880, 157.740], ["M9", 264.280, 145.740], ["M9", 264.280, 151.740], ["M9", 264.280, 157.740], ["M9", 350.680, 145.740], ["M9", 350.680, 151.740], ["M9", 350.680, 157.740], ["M9", 437.080, 145.740], ["M9", 437.080, 151.740], ["M9", 437.080, 157.740], ["M9", 48.280, 188.940], ["M9", 48.280, 194.940], ["M9", 48.280, 200.940], ["M9", 134.680, 188.940], ["M9", 134.680, 194.940], ["M9", 134.680, 200.940], ["M9", 221.080, 188.940], ["M9", 221.080, 194.940], ["M9", 221.080, 200.940], ["M9", 307.480, 188.940], ["M9", 307.480, 194.940], ["M9", 307.480, 200.940], ["M9", 393.880, 188.940], ["M9", 393.880, 194.940], ["M9", 393.880, 200.940], ["M9", 5.080, 232.140], ["M9", 5.080, 238.140], ["M9", 5.080, 244.140], ["M9", 91.480, 232.140], ["M9", 91.480, 238.140], ["M9", 91.480, 244.140], ["M9", 177.880, 232.140], ["M9", 177.880, 238.140], ["M9", 177.880, 244.140], ["M9", 264.280, 232.140], ["M9", 264.280, 238.140], ["M9", 264.280, 244.140], ["M9", 350.680, 232.140], ["M9", 350.680, 238.140], ["M9", 350.680, 244.140], ["M9", 437.080, 232.140], ["M9", 437.080, 238.140], ["M9", 437.080, 244.140], ["M9", 48.280, 275.340], ["M9", 48.280, 281.340], ["M9", 48.280, 287.340], ["M9", 134.680, 275.340], ["M9", 134.680, 281.340], ["M9", 134.680, 287.340], ["M9", 221.080, 275.340], ["M9", 221.080, 281.340], ["M9", 221.080, 287.340], ["M9", 307.480, 275.340], ["M9", 307.480, 281.340], ["M9", 307.480, 287.340], ["M9", 393.880, 275.340], ["M9", 393.880, 281.340], ["M9", 393.880, 287.340], ["M9", 5.080, 318.540], ["M9", 5.080, 324.540], ["M9", 5.080, 330.540], ["M9", 91.480, 318.540], ["M9", 91.480, 324.540], ["M9", 91.480, 330.540], ["M9", 177.880, 318.540], ["M9", 177.880, 324.540], ["M9", 177.880, 330.540], ["M9", 264.280, 318.540], ["M9", 264.280, 324.540], ["M9", 264.280, 330.540], ["M9", 350.680, 318.540], ["M9", 350.680, 324.540], ["M9", 350.680, 330.540], ["M9", 437.080, 318.540], ["M9", 437.080, 324.540], ["M9", 437.080, 330.540], ["M9", 48.280, 361.740], ["M9", 48.280, 367.740], ["M9", 48.280, 373.740], ["M9", 134.680, 361.740], ["M9", 134.680, 367.740], ["M9", 134.680, 373.740], ["M9", 221.080, 361.740], ["M9", 221.080, 367.740], ["M9", 221.080, 373.740], ["M9", 307.480, 361.740], ["M9", 307.480, 367.740], ["M9", 307.480, 373.740], ["M9", 393.880, 361.740], ["M9", 393.880, 367.740], ["M9", 393.880, 373.740], ["M9", 5.080, 404.940], ["M9", 5.080, 410.940], ["M9", 5.080, 416.940], ["M9", 91.480, 404.940], ["M9", 91.480, 410.940], ["M9", 91.480, 416.940], ["M9", 177.880, 404.940], ["M9", 177.880, 410.940], ["M9", 177.880, 416.940], ["M9", 264.280, 404.940], ["M9", 264.280, 410.940], ["M9", 264.280, 416.940], ["M9", 350.680, 404.940], ["M9", 350.680, 410.940], ["M9", 350.680, 416.940], ["M9", 437.080, 404.940], ["M9", 437.080, 410.940], ["M9", 437.080, 416.940], ["M9", 48.280, 448.140], ["M9", 48.280, 454.140], ["M9", 48.280, 460.140], ["M9", 134.680, 448.140], ["M9", 134.680, 454.140], ["M9", 134.680, 460.140], ["M9", 221.080, 448.140], ["M9", 221.080, 454.140], ["M9", 221.080, 460.140], ["M9", 307.480, 448.140], ["M9", 307.480, 454.140], ["M9", 307.480, 460.140], ["M9", 393.880, 448.140], ["M9", 393.880, 454.140], ["M9", 393.880, 460.140]]
+sources.VDD = [["M9", 19.080, 15.870], ["M9", 19.080, 21.870], ["M9", 19.080, 27.870], ["M9", 24.680, 15.870], ["M9", 24.680, 21.870], ["M9", 24.680, 27.870], ["M9", 103.080, 15.870], ["M9", 103.080, 21.870], ["M9", 103.080, 27.870], ["M9", 108.680, 15.870], ["M9", 108.680, 21.870], ["M9", 108.680, 27.870], ["M9", 114.280, 15.870], ["M9", 114.280, 21.870], ["M9", 114.280, 27.870], ["M9", 192.680, 15.870], ["M9", 192.680, 21.870], ["M9", 192.680, 27.870], ["M9", 198.280, 15.870], ["M9", 198.280, 21.870], ["M9", 198.280, 27.870], ["M9", 276.680, 15.870], ["M9", 276.680, 21.870], ["M9", 276.680, 27.870], ["M9", 282.280, 15.870], ["M9", 282.280, 21.870], ["M9", 282.280, 27.870], ["M9", 287.880, 15.870], ["M9", 287.880, 21.870], ["M9", 287.880, 27.870], ["M9", 360.680, 15.870], ["M9", 360.680, 21.870], ["M9", 360.680, 27.870], ["M9", 366.280, 15.870], ["M9", 366.280, 21.870], ["M9", 366.280, 27.870], ["M9", 371.880, 15.870], ["M9", 371.880, 21.870], ["M9", 371.880, 27.870], ["M9", 450.280, 15.870], ["M9", 450.280, 21.870], ["M9", 450.280, 27.870], ["M9", 455.880, 15.870], ["M9", 455.880, 21.870], ["M9", 455.880, 27.870], ["M9", 58.280, 59.070], ["M9", 58.280, 65.070], ["M9", 58.280, 71.070], ["M9", 63.880, 59.070], ["M9", 63.880, 65.070], ["M9", 63.880, 71.070], ["M9", 69.480, 59.070], ["M9", 69.480, 65.070], ["M9", 69.480, 71.070], ["M9", 147.880, 59.070], ["M9", 147.880, 65.070], ["M9", 147.880, 71.070], ["M9", 153.480, 59.070], ["M9", 153.480, 65.070], ["M9", 153.480, 71.070], ["M9", 231.880, 59.070], ["M9", 231.880, 65.070], ["M9", 231.880, 71.070], ["M9", 237.480, 59.070], ["M9", 237.480, 65.070], ["M9", 237.480, 71.070], ["M9", 243.080, 59.070], ["M9", 243.080, 65.070], ["M9", 243.080, 71.070], ["M9", 321.480, 59.070], ["M9", 321.480, 65.070], ["M9", 321.480, 71.070], ["M9", 327.080, 59.070], ["M9", 327.080, 65.070], ["M9", 327.080, 71.070], ["M9", 405.480, 59.070], ["M9", 405.480, 65.070], ["M9", 405.480, 71.070], ["M9", 411.080, 59.070], ["M9", 411.080, 65.070], ["M9", 411.080, 71.070], ["M9", 416.680, 59.070], ["M9", 416.680, 65.070], ["M9", 416.680, 71.070], ["M9", 19.080, 102.270], ["M9", 19.080, 108.270], ["M9", 19.080, 114.270], ["M9", 24.680, 102.270], ["M9", 24.680, 108.270], ["M9", 24.680, 114.270], ["M9", 103.080, 102.270], ["M9", 103.080, 108.270], ["M9", 103.080, 114.270], ["M9", 108.680, 102.270], ["M9", 108.680, 108.270], ["M9", 108.680, 114.270], ["M9", 114.280, 102.270], ["M9", 114.280, 108.270], ["M9", 114.280, 114.270], ["M9", 192.680, 102.270], ["M9", 192.680, 108.270], ["M9", 192.680, 114.270], ["M9", 198.280, 102.270], ["M9", 198.280, 108.270], ["M9", 198.280, 114.270], ["M9", 276.680, 102.270], ["M9", 276.680, 108.270], ["M9", 276.680, 114.270], ["M9", 282.280, 102.270], ["M9", 282.280, 108.270], ["M9", 282.280, 114.270], ["M9", 287.880, 102.270], ["M9", 287.880, 108.270], ["M9", 287.880, 114.270], ["M9", 360.680, 102.270], ["M9", 360.680, 108.270], ["M9", 360.680, 114.270], ["M9", 366.280, 102.270], ["M9", 366.280, 108.270], ["M9", 366.280, 114.270], ["M9", 371.880, 102.270], ["M9", 371.880, 108.270], ["M9", 371.880, 114.270], ["M9", 450.280, 102.270], ["M9", 450.280, 108.270], ["M9", 450.280, 114.270], ["M9", 455.880, 102.270], ["M9", 455.880, 108.270], ["M9", 455.880, 114.270], ["M9", 58.280, 145.470], ["M9", 58.280, 151.470], ["M9", 58.280, 157.470], ["M9", 63.880, 145.470], ["M9", 63.880, 151.470], ["M9", 63.880, 157.470], ["M9", 69.480, 145.470], ["M9", 69.480, 151.470], ["M9", 69.480, 157.470], ["M9", 147.880, 145.470], ["M9", 147.880, 151.470], ["M9", 147.880, 157.470], ["M9", 153.480, 145.470], ["M9", 153.480, 151.470], ["M9", 153.480, 157.470], ["M9", 231.880, 145.470], ["M9", 231.880, 151.470], ["M9", 231.880, 157.470], ["M9", 237.480, 145.470], ["M9", 237.480, 151.470], ["M9", 237.480, 157.470], ["M9", 243.080, 145.470], ["M9", 243.080, 151.470], ["M9", 243.080, 157.470], ["M9", 321.480, 145.470], ["M9", 321.480, 151.470], ["M9", 321.480, 157.470], ["M9", 327.080, 145.470], ["M9", 327.080, 151.470], ["M9", 327.080, 157.470], ["M9", 405.480, 145.470], ["M9", 405.480, 151.470], ["M9", 405.480, 157.470], ["M9", 411.080, 145.470], ["M9", 411.080, 151.470], ["M9", 411.080, 157.470], ["M9", 416.680, 145.470], ["M9", 416.680, 151.470], ["M9", 416.680, 157.470], ["M9", 19.080, 188.670], ["M9", 19.080, 194.670], ["M9", 19.080, 200.670], ["M9", 24.680, 188.670], ["M9", 24.680, 194.670], ["M9", 24.680, 200.670], ["M9", 103.080, 188.670], ["M9", 103.080, 194.670], ["M9", 103.080, 200.670], ["M9", 108.680, 188.670], ["M9", 108.680, 194.670], ["M9", 108.680, 200.670], ["M9", 114.280, 188.670], ["M9", 114.280, 194.670], ["M9", 114.280, 200.670], ["M9", 192.680, 188.670], ["M9", 192.680, 194.670], ["M9", 192.680, 200.670], ["M9", 198.280, 188.670], ["M9", 198.280, 194.670], ["M9", 198.280, 200.670], ["M9", 276.680, 188.670], ["M9", 276.680, 194.670], ["M9", 276.680, 200.670], ["M9", 282.280, 188.670], ["M9", 282.280, 194.670], ["M9", 282.280, 200.670], ["M9", 287.880, 188.670], ["M9", 287.880, 194.670], ["M9", 287.880, 200.670], ["M9", 360.680, 188.670], ["M9", 360.680, 194.670], ["M9", 360.680, 200.670], ["M9", 366.280, 188.670], ["M9", 366.280, 194.670], ["M9", 366.280, 200.670], ["M9", 371.880, 188.670], ["M9", 371.880, 194.670], ["M9", 371.880, 200.670], ["M9", 450.280, 188.670], ["M9", 450.280, 194.670], ["M9", 450.280, 200.670], ["M9", 455.880, 188.670], ["M9", 455.880, 194.670], ["M9", 455.880, 200.670], ["M9", 58.280, 231.870], ["M9", 58.280, 237.870], ["M9", 58.280, 243.870], ["M9", 63.880, 231.870], ["M9", 63.880, 237.870], ["M9", 63.880, 243.870], ["M9", 69.480, 231.870], ["M9", 69.480, 237.870], ["M9", 69.480, 243.870], ["M9", 147.880, 231.870], ["M9", 147.880, 237.870], ["M9", 147.880, 243.870], ["M9", 153.480, 231.870], ["M9", 153.480, 237.870], ["M9", 153.480, 243.870], ["M9", 231.880, 231.870], ["M9", 231.880, 237.870], ["M9", 231.880, 243.870], ["M9", 237.480, 231.870], ["M9", 237.480, 237.870], ["M9", 237.480, 243.870], ["M9", 243.080, 231.870], ["M9", 243.080, 237.870], ["M9", 243.080, 243.870], ["M9", 321.480, 231.870], ["M9", 321.480, 237.870], ["M9", 321.480, 243.870], ["M9", 327.080, 231.870], ["M9", 327.080, 237.870], ["M9", 327.080, 243.870], ["M9", 405.480, 231.870], ["M9", 405.480, 237.870], ["M9", 405.480, 243.870], ["M9", 411.080, 231.870], ["M9", 411.080, 237.870], ["M9", 411.080, 243.870], ["M9", 416.680, 231.870], ["M9", 416.680, 237.870], ["M9", 416.680, 243.870], ["M9", 19.080, 275.070], ["M9", 19.080, 281.070], ["M9", 19.080, 287.070], ["M9", 24.680, 275.070], ["M9", 24.680, 281.070], ["M9", 24.680, 287.070], ["M9", 103.080, 275.070], ["M9", 103.080, 281.070], ["M9", 103.080, 287.070], ["M9", 108.680, 275.070], ["M9", 108.680, 281.070], ["M9", 108.680, 287.070], ["M9", 114.280, 275.070], ["M9", 114.280, 281.070], ["M9", 114.280, 287.070], ["M9", 192.680, 275.070], ["M9", 192.680, 281.070], ["M9", 192.680, 287.070], ["M9", 198.280, 275.070], ["M9", 198.280, 281.070], ["M9", 198.280, 287.070], ["M9", 276.680, 275.070], ["M9", 276.680, 281.070], ["M9", 276.680, 287.070], ["M9", 282.280, 275.070], ["M9", 282.280, 281.070], ["M9", 282.280, 287.070], ["M9", 287.880, 275.070], ["M9", 287.880, 281.070], ["M9", 287.880, 287.070], ["M9", 360.680, 275.070], ["M9", 360.680, 281.070], ["M9", 360.680, 287.070], ["M9", 366.280, 275.070], ["M9", 366.280, 281.070], ["M9", 366.280, 287.070], ["M9", 371.880, 275.070], ["M9", 371.880, 281.070], ["M9", 371.880, 287.070], ["M9", 450.280, 275.070], ["M9", 450.280, 281.070], ["M9", 450.280, 287.070], ["M9", 455.880, 275.070], ["M9", 455.880, 281.070], ["M9", 455.880, 287.070], ["M9", 58.280, 318.270], ["M9", 58.280, 324.270], ["M9", 58.280, 330.270], ["M9", 63.880, 318.270], ["M9", 63.880, 324.270], ["M9", 63.880, 330.270], ["M9", 69.480, 318.270], ["M9", 69.480, 324.270], ["M9", 69.480, 330.270], ["M9", 147.880, 318.270], ["M9", 147.880, 324.270], ["M9", 147.880, 330.270], ["M9", 153.480, 318.270], ["M9", 153.480, 324.270], ["M9", 153.480, 330.270], ["M9", 231.880, 318.270], ["M9", 231.880, 324.270], ["M9", 231.880, 330.270], ["M9", 237.480, 318.270], ["M9", 237.480, 324.270], ["M9", 237.480, 330.270], ["M9", 243.080, 318.270], ["M9", 243.080, 324.270], ["M9", 243.080, 330.270], ["M9", 321.480, 318.270], ["M9", 321.480, 324.270], ["M9", 321.480, 330.270], ["M9", 327.080, 318.270], ["M9", 327.080, 324.270], ["M9", 327.080, 330.270], ["M9", 405.480, 318.270], ["M9", 405.480, 324.270], ["M9", 405.480, 330.270], ["M9", 411.080, 318.270], ["M9", 411.080, 324.270], ["M9", 411.080, 330.270], ["M9", 416.680, 318.270], ["M9", 416.680, 324.270], ["M9", 416.680, 330.270], ["M9", 19.080, 361.470], ["M9", 19.080, 367.470], ["M9", 19.080, 373.470], ["M9", 24.680, 361.470], ["M9", 24.680, 367.470], ["M9", 24.680, 373.470], ["M9", 103.080, 361.470], ["M9", 103.080, 367.470], ["M9", 103.080, 373.470], ["M9", 108.680, 361.470], ["M9", 108.680, 367.470], ["M9", 108.680, 373.470], ["M9", 114.280, 361.470], ["M9", 114.280, 367.470], ["M9", 114.280, 373.470], ["M9", 192.680, 361.470], ["M9", 192.680, 367.470], ["M9", 192.680, 373.470], ["M9", 198.280, 361.470], ["M9", 198.280, 367.470], ["M9", 198.280, 373.470], ["M9", 276.680, 361.470], ["M9", 276.680, 367.470], ["M9", 276.680, 373.470], ["M9", 282.280, 361.470], ["M9", 282.280, 367.470], ["M9", 282.280, 373.470], ["M9", 287.880, 361.470], ["M9", 287.880, 367.470], ["M9", 287.880, 373.470], ["M9", 360.680, 361.470], ["M9", 360.680, 367.470], ["M9", 360.680, 373.470], ["M9", 366.280, 361.470], ["M9", 366.280, 367.470], ["M9", 366.280, 373.470], ["M9", 371.880, 361.470], ["M9", 371.880, 367.470], ["M9", 371.880, 373.470], ["M9", 450.280, 361.470], ["M9", 450.280, 367.470], ["M9", 450.280, 373.470], ["M9", 455.880, 361.470], ["M9", 455.880, 367.470], ["M9", 455.880, 373.470], ["M9", 58.280, 404.670], ["M9", 58.280, 410.670], ["M9", 58.280, 416.670], ["M9", 63.880, 404.670], ["M9", 63.880, 410.670], ["M9", 63.880, 416.670], ["M9", 69.480, 404.670], ["M9", 69.480, 410.670], ["M9", 69.480, 416.670], ["M9", 147.880, 404.670], ["M9", 147.880, 410.670], ["M9", 147.880, 416.670], ["M9", 153.480, 404.670], ["M9", 153.480, 410.670], ["M9", 153.480, 416.670], ["M9", 231.880, 404.670], ["M9", 231.880, 410.670], ["M9", 231.880, 416.670], ["M9", 237.480, 404.670], ["M9", 237.480, 410.670], ["M9", 237.480, 416.670], ["M9", 243.080, 404.670], ["M9", 243.080, 410.670], ["M9", 243.080, 416.670], ["M9", 321.480, 404.670], ["M9", 321.480, 410.670], ["M9", 321.480, 416.670], ["M9", 327.080, 404.670], ["M9", 327.080, 410.670], ["M9", 327.080, 416.670], ["M9", 405.480, 404.670], ["M9", 405.480, 410.670], ["M9", 405.480, 416.670], ["M9", 411.080, 404.670], ["M9", 411.080, 410.670], ["M9", 411.080, 416.670], ["M9", 416.680, 404.670], ["M9", 416.680, 410.670], ["M9", 416.680, 416.670], ["M9", 19.080, 447.870], ["M9", 19.080, 453.870], ["M9", 19.080, 459.870], ["M9", 24.680, 447.870], ["M9", 24.680, 453.870], ["M9", 24.680, 459.870], ["M9", 103.080, 447.870], ["M9", 103.080, 453.870], ["M9", 103.080, 459.870], ["M9", 108.680, 447.870], ["M9", 108.680, 453.870], ["M9", 108.680, 459.870], ["M9", 114.280, 447.870], ["M9", 114.280, 453.870], ["M9", 114.280, 459.870], ["M9", 192.680, 447.870], ["M9", 192.680, 453.870], ["M9", 192.680, 459.870], ["M9", 198.280, 447.870], ["M9", 198.280, 453.870], ["M9", 198.280, 459.870], ["M9", 276.680, 447.870], ["M9", 276.680, 453.870], ["M9", 276.680, 459.870], ["M9", 282.280, 447.870], ["M9", 282.280, 453.870], ["M9", 282.280, 459.870], ["M9", 287.880, 447.870], ["M9", 287.880, 453.870], ["M9", 287.880, 459.870], ["M9", 360.680, 447.870], ["M9", 360.680, 453.870], ["M9", 360.680, 459.870], ["M9", 366.280, 447.870], ["M9", 366.280, 453.870], ["M9", 366.280, 459.870], ["M9", 371.880, 447.870], ["M9", 371.880, 453.870], ["M9", 371.880, 459.870], ["M9", 450.280, 447.870], ["M9", 450.280, 453.870], ["M9", 450.280, 459.870], ["M9", 455.880, 447.870], ["M9", 455.880, 453.870], ["M9", 455.880, 459.870]]
+sources.VSS = [["M9", 61.080, 15.870], ["M9", 61.080, 21.870], ["M9", 61.080, 27.870], ["M9", 66.680, 15.870], ["M9", 66.680, 21.870], ["M9", 66.680, 27.870], ["M9", 145.080, 15.870], ["M9", 145.080, 21.870], ["M9", 145.080, 27.870], ["M9", 150.680, 15.870], ["M9", 150.680, 21.870], ["M9", 150.680, 27.870], ["M9", 156.280, 15.870], ["M9", 156.280, 21.870], ["M9", 156.280, 27.870], ["M9", 234.680, 15.870], ["M9", 234.680, 21.870], ["M9", 234.680, 27.870], ["M9", 240.280, 15.870], ["M9", 240.280, 21.870], ["M9", 240.280, 27.870], ["M9", 318.680, 15.870], ["M9", 318.680, 21.870], ["M9", 318.680, 27.870], ["M9", 324.280, 15.870], ["M9", 324.280, 21.870], ["M9", 324.280, 27.870], ["M9", 329.880, 15.870], ["M9", 329.880, 21.870], ["M9", 329.880, 27.870], ["M9", 408.280, 15.870], ["M9", 408.280, 21.870], ["M9", 408.280, 27.870], ["M9", 413.880, 15.870], ["M9", 413.880, 21.870], ["M9", 413.880, 27.870], ["M9", 16.280, 59.070], ["M9", 16.280, 65.070], ["M9", 16.280, 71.070], ["M9", 21.880, 59.070], ["M9", 21.880, 65.070], ["M9", 21.880, 71.070], ["M9", 27.480, 59.070], ["M9", 27.480, 65.070], ["M9", 27.480, 71.070], ["M9", 105.880, 59.070], ["M9", 105.880, 65.070], ["M9", 105.880, 71.070], ["M9", 111.480, 59.070], ["M9", 111.480, 65.070], ["M9", 111.480, 71.070], ["M9", 189.880, 59.070], ["M9", 189.880, 65.070], ["M9", 189.880, 71.070], ["M9", 195.480, 59.070], ["M9", 195.480, 65.070], ["M9", 195.480, 71.070], ["M9", 201.080, 59.070], ["M9", 201.080, 65.070], ["M9", 201.080, 71.070], ["M9", 279.480, 59.070], ["M9", 279.480, 65.070], ["M9", 279.480, 71.070], ["M9", 285.080, 59.070], ["M9", 285.080, 65.070], ["M9", 285.080, 71.070], ["M9", 363.480, 59.070], ["M9", 363.480, 65.070], ["M9", 363.480, 71.070], ["M9", 369.080, 59.070], ["M9", 369.080, 65.070], ["M9", 369.080, 71.070], ["M9", 447.480, 59.070], ["M9", 447.480, 65.070], ["M9", 447.480, 71.070], ["M9", 453.080, 59.070], ["M9", 453.080, 65.070], ["M9", 453.080, 71.070], ["M9", 458.680, 59.070], ["M9", 458.680, 65.070], ["M9", 458.680, 71.070], ["M9", 61.080, 102.270], ["M9", 61.080, 108.270], ["M9", 61.080, 114.270], ["M9", 66.680, 102.270], ["M9", 66.680, 108.270], ["M9", 66.680, 114.270], ["M9", 145.080, 102.270], ["M9", 145.080, 108.270], ["M9", 145.080, 114.270], ["M9", 150.680, 102.270], ["M9", 150.680, 108.270], ["M9", 150.680, 114.270], ["M9", 156.280, 102.270], ["M9", 156.280, 108.270], ["M9", 156.280, 114.270], ["M9", 234.680, 102.270], ["M9", 234.680, 108.270], ["M9", 234.680, 114.270], ["M9", 240.280, 102.270], ["M9", 240.280, 108.270], ["M9", 240.280, 114.270], ["M9", 318.680, 102.270], ["M9", 318.680, 108.270], ["M9", 318.680, 114.270], ["M9", 324.280, 102.270], ["M9", 324.280, 108.270], ["M9", 324.280, 114.270], ["M9", 329.880, 102.270], ["M9", 329.880, 108.270], ["M9", 329.880, 114.270], ["M9", 408.280, 102.270], ["M9", 408.280, 108.270], ["M9", 408.280, 114.270], ["M9", 413.880, 102.270], ["M9", 413.880, 108.270], ["M9", 413.880, 114.270], ["M9", 16.280, 145.470], ["M9", 16.280, 151.470], ["M9", 16.280, 157.470], ["M9", 21.880, 145.470], ["M9", 21.880, 151.470], ["M9", 21.880, 157.470], ["M9", 27.480, 145.470], ["M9", 27.480, 151.470], ["M9", 27.480, 157.470], ["M9", 105.880, 145.470], ["M9", 105.880, 151.470], ["M9", 105.880, 157.470], ["M9", 111.480, 145.470], ["M9", 111.480, 151.470], ["M9", 111.480, 157.470], ["M9", 189.880, 145.470], ["M9", 189.880, 151.470], ["M9", 189.880, 157.470], ["M9", 195.480, 145.470], ["M9", 195.480, 151.470], ["M9", 195.480, 157.470], ["M9", 201.080, 145.470], ["M9", 201.080, 151.470], ["M9", 201.080, 157.470], ["M9", 279.480, 145.470], ["M9", 279.480, 151.470], ["M9", 279.480, 157.470], ["M9", 285.080, 145.470], ["M9", 285.080, 151.470], ["M9", 285.080, 157.470], ["M9", 363.480, 145.470], ["M9", 363.480, 151.470], ["M9", 363.480, 157.470], ["M9", 369.080, 145.470], ["M9", 369.080, 151.470], ["M9", 369.080, 157.470], ["M9", 447.480, 145.470], ["M9", 447.480, 151.470], ["M9", 447.480, 157.470], ["M9", 453.080, 145.470], ["M9", 453.080, 151.470], ["M9", 453.080, 157.470], ["M9", 458.680, 145.470], ["M9", 458.680, 151.470], ["M9", 458.680, 157.470], ["M9", 61.080, 188.670], ["M9", 61.080, 194.670], ["M9", 61.080, 200.670], ["M9", 66.680, 188.670], ["M9", 66.680, 194.670], ["M9", 66.680, 200.670], ["M9", 145.080, 188.670], ["M9", 145.080, 194.670], ["M9", 145.080, 200.670], ["M9", 150.680, 188.670], ["M9", 150.680, 194.670], ["M9", 150.680, 200.670], ["M9", 156.280, 188.670], ["M9", 156.280, 194.670], ["M9", 156.280, 200.670], ["M9", 234.680, 188.670], ["M9", 234.680, 194.670], ["M9", 234.680, 200.670], ["M9", 240.280, 188.670], ["M9", 240.280, 194.670], ["M9", 240.280, 200.670], ["M9", 318.680, 188.670], ["M9", 318.680, 194.670], ["M9", 318.680, 200.670], ["M9", 324.280, 188.670], ["M9", 324.280, 194.670], ["M9", 324.280, 200.670], ["M9", 329.880, 188.670], ["M9", 329.880, 194.670], ["M9", 329.880, 200.670], ["M9", 408.280, 188.670], ["M9", 408.280, 194.670], ["M9", 408.280, 200.670], ["M9", 413.880, 188.670], ["M9", 413.880, 194.670], ["M9", 413.880, 200.670], ["M9", 16.280, 231.870], ["M9", 16.280, 237.870], ["M9", 16.280, 243.870], ["M9", 21.880, 231.870], ["M9", 21.880, 237.870], ["M9", 21.880, 243.870], ["M9", 27.480, 231.870], ["M9", 27.480, 237.870], ["M9", 27.480, 243.870], ["M9", 105.880, 231.870], ["M9", 105.880, 237.870], ["M9", 105.880, 243.870], ["M9", 111.480, 231.870], ["M9", 111.480, 237.870], ["M9", 111.480, 243.870], ["M9", 189.880, 231.870], ["M9", 189.880, 237.870], ["M9", 189.880, 243.870], ["M9", 195.480, 231.870], ["M9", 195.480, 237.870], ["M9", 195.480, 243.870], ["M9", 201.080, 231.870], ["M9", 201.080, 237.870], ["M9", 201.080, 243.870], ["M9", 279.480, 231.870], ["M9", 279.480, 237.870], ["M9", 279.480, 243.870], ["M9", 285.080, 231.870], ["M9", 285.080, 237.870], ["M9", 285.080, 243.870], ["M9", 363.480, 231.870], ["M9", 363.480, 237.870], ["M9", 363.480, 243.870], ["M9", 369.080, 231.870], ["M9", 369.080, 237.870], ["M9", 369.080, 243.870], ["M9", 447.480, 231.870], ["M9", 447.480, 237.870], ["M9", 447.480, 243.870], ["M9", 453.080, 231.870], ["M9", 453.080, 237.870], ["M9", 453.080, 243.870], ["M9", 458.680, 231.870], ["M9", 458.680, 237.870], ["M9", 458.680, 243.870], ["M9", 61.080, 275.070], ["M9", 61.080, 281.070], ["M9", 61.080, 287.070], ["M9", 66.680, 275.070], ["M9", 66.680, 281.070], ["M9", 66.680, 287.070], ["M9", 145.080, 275.070], ["M9", 145.080, 281.070], ["M9", 145.080, 287.070], ["M9", 150.680, 275.070], ["M9", 150.680, 281.070], ["M9", 150.680, 287.070], ["M9", 156.280, 275.070], ["M9", 156.280, 281.070], ["M9", 156.280, 287.070], ["M9", 234.680, 275.070], ["M9", 234.680, 281.070], ["M9", 234.680, 287.070], ["M9", 240.280, 275.070], ["M9", 240.280, 281.070], ["M9", 240.280, 287.070], ["M9", 318.680, 275.070], ["M9", 318.680, 281.070], ["M9", 318.680, 287.070], ["M9", 324.280, 275.070], ["M9", 324.280, 281.070], ["M9", 324.280, 287.070], ["M9", 329.880, 275.070], ["M9", 329.880, 281.070], ["M9", 329.880, 287.070], ["M9", 408.280, 275.070], ["M9", 408.280, 281.070], ["M9", 408.280, 287.070], ["M9", 413.880, 275.070], ["M9", 413.880, 281.070], ["M9", 413.880, 287.070], ["M9", 16.280, 318.270], ["M9", 16.280, 324.270], ["M9", 16.280, 330.270], ["M9", 21.880, 318.270], ["M9", 21.880, 324.270], ["M9", 21.880, 330.270], ["M9", 27.480, 318.270], ["M9", 27.480, 324.270], ["M9", 27.480, 330.270], ["M9", 105.880, 318.270], ["M9", 105.880, 324.270], ["M9", 105.880, 330.270], ["M9", 111.480, 318.270], ["M9", 111.480, 324.270], ["M9", 111.480, 330.270], ["M9", 189.880, 318.270], ["M9", 189.880, 324.270], ["M9", 189.880, 330.270], ["M9", 195.480, 318.270], ["M9", 195.480, 324.270], ["M9", 195.480, 330.270], ["M9", 201.080, 318.270], ["M9", 201.080, 324.270], ["M9", 201.080, 330.270], ["M9", 279.480, 318.270], ["M9", 279.480, 324.270], ["M9", 279.480, 330.270], ["M9", 285.080, 318.270], ["M9", 285.080, 324.270], ["M9", 285.080, 330.270], ["M9", 363.480, 318.270], ["M9", 363.480, 324.270], ["M9", 363.480, 330.270], ["M9", 369.080, 318.270], ["M9", 369.080, 324.270], ["M9", 369.080, 330.270], ["M9", 447.480, 318.270], ["M9", 447.480, 324.270], ["M9", 447.480, 330.270], ["M9", 453.080, 318.270], ["M9", 453.080, 324.270], ["M9", 453.080, 330.270], ["M9", 458.680, 318.270], ["M9", 458.680, 324.270], ["M9", 458.680, 330.270], ["M9", 61.080, 361.470], ["M9", 61.080, 367.470], ["M9", 61.080, 373.470], ["M9", 66.680, 361.470], ["M9", 66.680, 367.470], ["M9", 66.680, 373.470], ["M9", 145.080, 361.470], ["M9", 145.080, 367.470], ["M9", 145.080, 373.470], ["M9", 150.680, 361.470], ["M9", 150.680, 367.470], ["M9", 150.680, 373.470], ["M9", 156.280, 361.470], ["M9", 156.280, 367.470], ["M9", 156.280, 373.470], ["M9", 234.680, 361.470], ["M9", 234.680, 367.470], ["M9", 234.680, 373.470], ["M9", 240.280, 361.470], ["M9", 240.280, 367.470], ["M9", 240.280, 373.470], ["M9", 318.680, 361.470], ["M9", 318.680, 367.470], ["M9", 318.680, 373.470], ["M9", 324.280, 361.470], ["M9", 324.280, 367.470], ["M9", 324.280, 373.470], ["M9", 329.880, 361.470], ["M9", 329.880, 367.470], ["M9", 329.880, 373.470], ["M9", 408.280, 361.470], ["M9", 408.280, 367.470], ["M9", 408.280, 373.470], ["M9", 413.880, 361.470], ["M9", 413.880, 367.470], ["M9", 413.880, 373.470], ["M9", 16.280, 404.670], ["M9", 16.280, 410.670], ["M9", 16.280, 416.670], ["M9", 21.880, 404.670], ["M9", 21.880, 410.670], ["M9", 21.880, 416.670], ["M9", 27.480, 404.670], ["M9", 27.480, 410.670], ["M9", 27.480, 416.670], ["M9", 105.880, 404.670], ["M9", 105.880, 410.670], ["M9", 105.880, 416.670], ["M9", 111.480, 404.670], ["M9", 111.480, 410.670], ["M9", 111.480, 416.670], ["M9", 189.880, 404.670], ["M9", 189.880, 410.670], ["M9", 189.880, 416.670], ["M9", 195.480, 404.670], ["M9", 195.480, 410.670], ["M9", 195.480, 416.670], ["M9", 201.080, 404.670], ["M9", 201.080, 410.670], ["M9", 201.080, 416.670], ["M9", 279.480, 404.670], ["M9", 279.480, 410.670], ["M9", 279.480, 416.670], ["M9", 285.080, 404.670], ["M9", 285.080, 410.670], ["M9", 285.080, 416.670], ["M9", 363.480, 404.670], ["M9", 363.480, 410.670], ["M9", 363.480, 416.670], ["M9", 369.080, 404.670], ["M9", 369.080, 410.670], ["M9", 369.080, 416.670], ["M9", 447.480, 404.670], ["M9", 447.480, 410.670], ["M9", 447.480, 416.670], ["M9", 453.080, 404.670], ["M9", 453.080, 410.670], ["M9", 453.080, 416.670], ["M9", 458.680, 404.670], ["M9", 458.680, 410.670], ["M9", 458.680, 416.670], ["M9", 61.080, 447.870], ["M9", 61.080, 453.870], ["M9", 61.080, 459.870], ["M9", 66.680, 447.870], ["M9", 66.680, 453.870], ["M9", 66.680, 459.870], ["M9", 145.080, 447.870], ["M9", 145.080, 453.870], ["M9", 145.080, 459.870], ["M9", 150.680, 447.870], ["M9", 150.680, 453.870], ["M9", 150.680, 459.870], ["M9", 156.280, 447.870], ["M9", 156.280, 453.870], ["M9", 156.280, 459.870], ["M9", 234.680, 447.870], ["M9", 234.680, 453.870], ["M9", 234.680, 459.870], ["M9", 240.280, 447.870], ["M9", 240.280, 453.870], ["M9", 240.280, 459.870], ["M9", 318.680, 447.870], ["M9", 318.680, 453.870], ["M9", 318.680, 459.870], ["M9", 324.280, 447.870], ["M9", 324.280, 453.870], ["M9", 324.280, 459.870], ["M9", 329.880, 447.870], ["M9", 329.880, 453.870], ["M9", 329.880, 459.870], ["M9", 408.280, 447.870], ["M9", 408.280, 453.870], ["M9", 408.280, 459.870], ["M9", 413.880, 447.870], ["M9", 413.880, 453.870], ["M9", 413.880, 459.870]]
 # end of bump plan
-
