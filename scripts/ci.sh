@@ -82,8 +82,8 @@ flow_lane() {
   step slack_engine python3 scripts/check_place_slack.py --level ire_engine --report build/ire_engine/place/setup_wns.rpt
   step early_engine make early-engine
   step equivalence_engine make equiv-ire_engine
-  step route_engine make route-ire_engine final-ire_engine
-  step route_engine_check python3 scripts/check_route.py --level ire_engine --stage route --slack build/ire_engine/route/slack.rpt --drc build/ire_engine/route/drc_count.rpt
+  step route_engine make route-ire_engine eco-ire_engine final-ire_engine
+  step route_engine_check python3 scripts/check_route.py --level ire_engine --stage eco --slack build/ire_engine/eco/slack.rpt --drc build/ire_engine/eco/drc_count.rpt
   step scan_engine make scan-sim-ire_engine
   step reset_engine make reset-sim-ire_engine reset-sim-ire_engine-netlist
 

@@ -11,7 +11,7 @@ slice_typical = "build/ire_slice/views/ire_slice_typical.lib"
 
 [files]
 synth = "build/ire_engine/synth.v"
-def = "build/ire_engine/route.def"
+def = "build/ire_engine/eco.def"
 gds = "build/ire_engine/final.gds"
 
 [[mode]]

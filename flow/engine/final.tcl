@@ -3,7 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
 
 read_views
-read_db $::env(RESULTS)/route.odb
+read_db $::env(RESULTS)/eco.odb
 
 # the routed top as handed to the GDS merge: every row gap filled, every net wired
 set reports $::env(RESULTS)/final

@@ -65,6 +65,9 @@ set balance_tolerance 8
 set slice_balance {u_slice_nw slow u_slice_sw slow u_slice_ne slow u_slice_se slow}
 set max_pads 30
 set hold_margin 10
+# the eco round on extracted wires aims a little clear of sign-off, which read the fast corner's hold 3 ps worse
+# than the route stage
+set eco_hold_margin 6
 
 # scan: the top's own chains, by clock domain
 set scan_chains {32 clk 33 clk 34 clk 35 axi_clk}

@@ -8,7 +8,7 @@ flat_libs_fast = $(FAST_LIBS)
 
 # the slice's netlist and parasitics come from the stage that its views are written from
 FLAT_SLICE_STAGE ?= $(VIEW_STAGE)
-FLAT_ENGINE_STAGE ?= route
+FLAT_ENGINE_STAGE ?= eco
 FLAT_SLICE_DB ?= $(BUILD)/ire_slice/$(FLAT_SLICE_STAGE).odb
 FLAT_ENGINE_DB ?= $(BUILD)/ire_engine/$(FLAT_ENGINE_STAGE).odb
 flat_clocks = $(if $(filter floorplan place,$(FLAT_SLICE_STAGE) $(FLAT_ENGINE_STAGE)),ideal,propagated)
