@@ -36,7 +36,7 @@ macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 
 .DEFAULT_GOAL := all
-all: place-ire_slice
+all: final-ire_slice views-ire_slice views-ire_engine
 .PHONY: all
 
 # content stamps

@@ -68,3 +68,23 @@ equiv-ire_engine: $(ENGINE)/place.odb
 	$(call equiv_env,ire_engine) EQ_LIBS="$(SLOW_LIBS) $(call macro_libs,ire_engine) $$(realpath $(SLICE_LIB))" \
 	EQ_BLACKBOXES=ire_slice EQ_CLOCKS="clk axi_clk" EQ_RESET="rst_n: 0, axi_rst_n: 0" EQ_WORK=$$work $(equiv_command)
 .PHONY: equiv-ire_engine
+
+# hand-off views of the top, from its final layout: netlist with the scan ports, parasitics of each corner as the
+# eco stage extracted them, and the constraints of both modes
+ENGINE_VIEWS := $(ENGINE)/views
+$(ENGINE_VIEWS)/ire_engine.v: $(ENGINE)/final.odb flow/slice/netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_FROM=$< NETLIST_OUT=$@ NETLIST_KEEP_SCAN=1 $(call pnr_command,flow/slice/netlist.tcl,$(@D)/netlist.log) > /dev/null
+
+$(ENGINE_VIEWS)/ire_engine_%.spef: $(ENGINE)/final.odb
+	@mkdir -p $(@D)
+	@cp $(ENGINE)/eco_$*.spef $@
+
+$(ENGINE_VIEWS)/ire_engine_%.sdc: constraints/ire_engine_%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+views-ire_engine: $(ENGINE)/final.gds $(ENGINE_VIEWS)/ire_engine.v $(ENGINE_VIEWS)/ire_engine_slow.spef \
+	$(ENGINE_VIEWS)/ire_engine_fast.spef $(ENGINE_VIEWS)/ire_engine_func.sdc $(ENGINE_VIEWS)/ire_engine_shift.sdc
+views-engine: views-ire_engine
+.PHONY: views-ire_engine views-engine
