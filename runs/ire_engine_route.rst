@@ -135,7 +135,62 @@ credit for a port's reference. A trial with the router's repair on the extracted
 (trial K3) inserted 492 hold buffers and took them back because setup did not recover, and ended with the same
 figures.
 
+The request ports' window (so_engine_7)
+---------------------------------------
+
+so_engine_7 is ``signoff run --only slack,electrical`` on the rebuild of commit ac8af71 (layout of engine_route_4)
+and repeats so_engine_4's figures. The worst path of each side, with its whole clock path (ps):
+
+.. code-block:: text
+
+   setup, func, SS: req_valid[3] to u_slice_sw/rqin_valid[1]                        slack -56.7
+     reference   g_table_bus[1].u_out_far.out_data[36]/CLK, the register nearest the mean at both corners
+                 late arrival 553.5: clk pin 19.4, trunk (4 x BUFx16f) 127.4, spine delay chain (11 x BUFx2)
+                 183.0, spine root 19.2, spine tree (5 levels) 204.5
+     data        553.5 + 373.0 input delay + port buffer 17.0 + reset gate 23.3 = 968.3 at the slice pin
+     capture     u_slice_sw/clk early arrival 239.7: clk pin and trunk 129.1, branch 26.8, three delay
+                 cells 62.8, slice driver 20.6; the slice view's setup arc -14.1 (its tree of about 267 less
+                 its path of 202 to the feedthrough's spare_valid, which holds two hold buffers of 74)
+     period 677.9, uncertainty 20.0, common-path credit 0.0
+
+   hold, func, FF: req_data[137] to u_slice_nw/rqin_data[137]                        slack -5.3
+     reference   u_walker.table_wdata[49]/CLK, early arrival 315.3: clk pin 9.8, trunk 78.3, spine delay
+                 chain 97.3, root 10.6, tree 119.3
+     data        315.3 + 0.0 input delay + port buffer 9.4 = 324.7
+     capture     u_slice_nw/clk late arrival 186.4; the slice view's hold arc 135.6; uncertainty 8.0
+
+The trunk is common to the reference and the capture, but the timer gives no common-path credit between an input
+delay's reference pin and the capture clock, so the 5% derates act on all of the 553.5 ps and 239.7 ps paths
+(17.7 ps on the trunk alone at the slow corner). The spine's tree carries an 11-cell delay chain so that its
+registers meet the slices' own 267 ps tree; that chain scales by 1.88 from the fast to the slow corner and the
+slices' branches and trees by about 1.5, so the slices' registers, balanced with the spine's at the slow corner,
+come about 20 ps after them at the fast corner (the tree stage's report: 533.4 against 540.0 ps at slow, 353.5
+against 376.5 ps at fast). Setup at the slow corner wants the slices' registers later than the reference, hold at the
+fast corner wants them earlier, and the derates take about 40 ps from each side. The valid path through the
+reset gate and the slice's feedthrough logic takes about 175 ps at the slow corner (trial s1), and the hold
+buffers that the fast corner asks for on the same ports take their delay from the slow corner's setup.
+
+Three changes were tried on the hold side, where the buffers that meet the fast corner cost the slow corner's
+setup:
+
+.. code-block:: text
+
+   trial                                        slow setup   fast hold   where the buffers went
+   K3  router's repair on extracted wires       -57.6 ps     -2.5 ps     492 hold buffers inserted and taken back
+   S1  slice: no hold margin on its inputs      -46.0 ps     -6.4 ps     the slice's two buffers on rqin_valid
+       (so_slack of trial s1, sign-off)                                  became one, and the top added one
+   K2  top: no hold margin on its inputs        -73.7 ps     -6.5 ps     fewer at the top; hold then misses
+       (route stage of trial k2, with clock
+       gates and the new grid)
+
+In S1 the slice's repair left its input ports out of the 10 ps margin rounds and gave them 5 ps: the slice's own
+setup went from -36.3 to -30.3 ps, but its fast hold on ``e_tbl_wdata`` came to -2.8 ps in the flow. At the top
+the request setup gained 10.7 ps while the top's hold repair put the delay back on the port nets. Neither S1 nor
+K2 was adopted. The window needs less clock path under the derates, or clock paths that scale alike between the
+corners: a slice tree with its port registers on a short branch, and a spine tree whose delay is made of the same
+stages as the slices' branches rather than a chain of small delay cells. Neither was built.
+
 Not run
 -------
 
-No ECO stage exists for the top yet. The flat run (flat_1) was not repeated on engine_route_3's layout.
+The flat run (flat_1) was not repeated on engine_route_3's or engine_route_4's layout.

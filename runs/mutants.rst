@@ -349,3 +349,25 @@ the word address of slice 1's drops stuck at 1 in a bank's operand select) faile
 The all-modules score is now exactly at its bar, one below that of signoff_engine_1. The proof of the survivors'
 equivalence did not run to the end. The kernel's out-of-memory killer stopped Yosys at 32 GB resident, while other
 jobs held memory on the machine, so every survivor above stands as a survivor and none was tried for equivalence.
+
+Both levels on the current RTL
+------------------------------
+
+The runs ``build/mut_slice`` (``--only lock,design,bench,mutants -j 2``) and ``build/mut_engine``
+(``--only lock,design,bench,coverage,mutants -j 2``) drew from the RTL with the slice's reorder head rebuilt, the
+spine RAMs' clock gates and the slice's own bench, at the commits that brought them in:
+
+.. table::
+
+   ======  ===================  ===================  ============================================================
+   level   all modules          control logic        survivors
+   ======  ===================  ===================  ============================================================
+   slice   28 of 30 (2 equiv.)  14 of 20 (1 equiv.)  16, 18; control 93, 99, 102, 103, 104, 105
+   engine  27 of 30             16 of 20             12, 22, 29; control 94, 96, 103, 108
+   ======  ===================  ===================  ============================================================
+
+Both pass their bars of 26 of 30 and 14 of 20; the slice's control score is at its bar. By the engine bench alone
+the slice level catches 25 of 30 and 13 of 20, and a release run counts only that bench, so a release would fail
+the slice's mutant bars. The engine's survivor 29 holds bank 3's ``ren_in`` at 1, which changes nothing while the
+bank's read clock runs only with its issue (read from the RTL, not proved). The engine's proof of the survivors'
+equivalence ran with other jobs on the machine and tried none.

@@ -105,3 +105,14 @@ so_engine_4,ire_engine,sign-off (slack and electrical),flow of this commit,476.3
 so_engine_5,ire_engine,sign-off (all but DRC),1a703b6,476.3 x 476.3,-56.7,,-5.3,,,,,"21 passed; failed equiv and rtl, open structure (loops and drivers from the slice chains' nets named scan_out[N]), gatesim (tables_axi), ir (12.20% / 12.42%), slack, levels; 33 minutes at -j 4"
 grid_I1,ire_engine,route (trial),6473e06's flow and M5 straps over each count bank,476.3 x 476.3,-46.5,-655.3,-10.5,0,,0,,"IR by --only ir: 10.65% VDD and 11.34% VSS against 12.20% and 12.42% in so_engine_5; not adopted"
 so_engine_6,ire_engine,sign-off (function and structure),9147282,476.3 x 476.3,-56.7,,-5.3,,,,,"bench, equiv, electrical pass; structure, rtl and gatesim (22 of 22) pass but for their stale pending rows; slack open"
+so_engine_7,ire_engine,sign-off (slack and electrical),ac8af71 (layout of engine_route_4),476.3 x 476.3,-56.7,,-5.3,,,,,"--only slack,electrical on the rebuild after the build folder was lost; repeats so_engine_4, with the whole clock paths of the request ports in runs/ire_engine_route.rst"
+so_ir_base,ire_engine,sign-off (IR),ac8af71 (layout of engine_route_4),476.3 x 476.3,,,,,,,,"--only ir: 12.201% VDD and 12.425% VSS; 194.0 mW, 129.1 mW of it in the 16 count banks (runs/ire_engine_ir.rst)"
+g1,ire_engine,route (trial),ac8af71 with M8 and M9 at 1.8 um every 5.6 um and bumps on every strap under the pad,476.3 x 476.3,-93.3,-1578.2,-8.7,0,,0,,"IR by --only ir: 4.987% VDD and 4.655% VSS; adopted with the grid"
+s1,ire_slice,eco (trial),ac8af71 with the slice's inputs out of the hold margin rounds,180.4 x 234.1,-30.3,-70.5,-2.8,0,,0,,"top route -59.0 ps, fast hold -2.5 ps; sign-off on the top: request valid -46.0 ps, hold -6.4 ps, a walker path -58.7 ps; not adopted (runs/ire_engine_route.rst)"
+k1,ire_engine,eco (trial),ac8af71's slice with the RAMs' clock gates and the new M8 and M9 grid,476.3 x 476.3,-90.5,-2035.9,4.6,0,,0,,"IR by --only ir: 2.591% VDD and 2.362% VSS at two clock buffers at row ends; 58.2 mW"
+k2,ire_engine,eco (trial),k1 with the top's inputs out of the hold margin rounds,476.3 x 476.3,-73.7,-873.4,-6.5,0,,0,,"hold buffers left the request ports and hold missed; not adopted"
+k3,ire_slice,eco,the slice RTL with the reorder head from registers,180.3 x 233.8,-14.9,-63.1,4.1,0,,0,,"placed 4.2 ps; top on it (k3 engine) -73.3 ps with the node banks' gate on head data (-51.1 ps into the gate)"
+s2,ire_slice,eco (trial),k3 with every register that an input drives alone moved beside its pin,180.3 x 233.8,-23.9,-108.1,1.4,0,,0,,"placed -22.5 ps; not adopted"
+k4,ire_engine,eco,k3's slice and the node banks gated by the read of any bank,475.7 x 475.7,-47.0,-1369.6,-18.0,0,,0,,"placed 6.1 ps; sign-off (so_k4) setup -50.4 ps, hold -11.8 ps FF and -1.3 ps TT, min_period -6.6 ps, slew 2 ps over at 20 scan-enable pins; flat_2: func slow setup -46.4 ps, func fast hold 1.1 ps, shift fast hold -15.9 ps"
+g2,ire_engine,eco (trial),k1 with M5 straps every 2.7 um,476.3 x 476.3,-74.0,-1162.7,-3.6,0,,0,,"IR by --only ir: 0.933% VDD and 0.843% VSS; adopted"
+so_slice_slack,ire_slice,sign-off (slack and electrical),k3,180.3 x 233.8,-14.0,,4.9,,,,,"setup -14.0 ps from w_pkt_desc[59] on 137 endpoints; hold and electrical pass"

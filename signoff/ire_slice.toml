@@ -2,8 +2,8 @@ include = "signoff/ire_slice.limits.toml"
 design = "designs/ire_slice.json"
 
 # The timing audit traces each of the 1,808 input bits on its own, before and after the path exceptions, at 1.3 to 2.5 s
-# a search on the routed slice, so its session needs about 110 minutes against the 60-minute default.
-patience = 3
+# a search on the routed slice, so its session needs about 110 minutes a mode against the 60-minute default.
+patience = 5
 
 [files]
 synth = "build/ire_slice/synth.v"
