@@ -62,11 +62,28 @@ metal, so each rail has 32% of each layer. The kit's widest strap is 2 um (M8.W.
 43.2 um checkerboard, but a bump now feeds every M9 strap of its own rail under its 16 um pad, three points each,
 as the pad does on the chip, where it fed one strap before: 465 and 474 feed points against 183 and 180.
 
+M5 straps over the rails
+------------------------
+
+After the two changes above the worst drop sits at row ends beside the count banks, where a level-3 clock buffer of
+the spine's tree and its neighbours are 3 to 4 um of the 18 nm M1 and M2 rails from the nearest M5 strap. Three ways
+of giving those rails more via stacks were tried:
+
+- M5 straps every 2.7 um in place of 5.4 um over the whole core. On the earlier top (trial g2) this read 0.93% and
+  0.84% and routed with 0 violations, but on the current top (build k6) the router left 1,821 violations and 19
+  wiring faults, most in the east port strip and the spine's south half, where the stacks block M3 and M4.
+- Every 3.6 um (trial g3): 1,357 router violations.
+- The RAMs' own grid reaching 6 um around each RAM with M5 straps every 2.7 um: the grid generator refuses a macro
+  grid whose halo overlaps rows (PDN-0008, "reduce the halo to at most 0.2160 6.0000 0.2440 2.1320").
+
+None was adopted.
+
 Spreading the count banks
 -------------------------
 
 Spreading the 16 count banks along the spine, with the done-return bus plan changed to match, was not tried. After
-the two changes above the banks draw 16.1 mW, and the worst drop is no longer at the banks.
+the clock gates the banks draw 16.1 mW and the worst drop is no longer at the banks but at row ends, which spreading
+would not change.
 
 Results
 -------
@@ -80,13 +97,16 @@ Results
    g1           the same, grid and bumps       194.4 mW    4.99%       4.66%      count banks 7 and 5
    k1           clock gates, grid and bumps    58.2 mW     2.59%       2.36%      clock buffer
                                                                                   clkbuf_3_4_0_clk_spine
+   g2           k1 with M5 every 2.7 um        58.0 mW     0.93%       0.84%      clock buffer
+                                                                                  clkbuf_5_15__f_clk_spine
+   so_k4        build k4, the adopted layout   60.4 mW     2.59%       2.09%      clock buffer
+                                                                                  clkbuf_3_5_0_clk_spine
    ===========  =============================  ==========  ==========  =========  ==============================
 
-g1 and k1 are ``signoff run --only ir`` on trial builds of the top with the slice of ac8af71. In k1 the count banks
-draw 16.1 mW and the other spine RAMs 2.1 mW. Its drop is at most 14 mV everywhere but at two row ends beside RAMs,
-where a level-3 clock buffer of the spine's tree (BUFx16f, 0.10 mW) and its neighbours sit 3 to 4 um from the
-nearest M5 strap on the 18 nm M1 and M2 rails: 18.1 mV at (247.2, 429.6) um and 14.0 mV at (227.1, 359.9) um. Eight
-VDD and nine VSS pins exceed 14 mV.
+g1, k1 and g2 are ``signoff run --only ir`` on trial builds of the top with the slice of ac8af71; so_k4 is
+``--only slack,electrical,ir`` on build k4 with the current slice (build k3). In k1 the count banks draw 16.1 mW and
+the other spine RAMs 2.1 mW. In so_k4 the worst drop is 18.1 mV at (246.2, 430.1) um; elsewhere it stays under
+14 mV. The top's share is still missed, by 0.59 points on VDD and 0.09 on VSS, at those row ends.
 
 The drop of k1 by 48 um bins of the die (mV below 700 mV on VDD, the worst pin of each bin, north at the top; a dot
 marks a bin with only the slices' pins):

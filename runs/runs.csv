@@ -116,3 +116,11 @@ s2,ire_slice,eco (trial),k3 with every register that an input drives alone moved
 k4,ire_engine,eco,k3's slice and the node banks gated by the read of any bank,475.7 x 475.7,-47.0,-1369.6,-18.0,0,,0,,"placed 6.1 ps; sign-off (so_k4) setup -50.4 ps, hold -11.8 ps FF and -1.3 ps TT, min_period -6.6 ps, slew 2 ps over at 20 scan-enable pins; flat_2: func slow setup -46.4 ps, func fast hold 1.1 ps, shift fast hold -15.9 ps"
 g2,ire_engine,eco (trial),k1 with M5 straps every 2.7 um,476.3 x 476.3,-74.0,-1162.7,-3.6,0,,0,,"IR by --only ir: 0.933% VDD and 0.843% VSS; adopted"
 so_slice_slack,ire_slice,sign-off (slack and electrical),k3,180.3 x 233.8,-14.0,,4.9,,,,,"setup -14.0 ps from w_pkt_desc[59] on 137 endpoints; hold and electrical pass"
+k6,ire_engine,route (failed),k4 with M5 straps every 2.7 um,475.7 x 475.7,,,,,,1821,,"19 wiring faults; extraction refused the layout (RCX-0577); not adopted"
+g3,ire_engine,route (failed),k4 with M5 straps every 2.7 um only around the RAMs (refused by the grid generator, PDN-0008) and then every 3.6 um,475.7 x 475.7,,,,,,1357,,"42 wiring faults; not adopted"
+k7,ire_engine,eco (trial),k4 with the scan enable's tree repaired in the eco stage at a 10% slew margin,475.7 x 475.7,-113.3,-5130.1,-18.8,0,,,,"1,813 cells changed; taken out"
+so_k4,ire_engine,sign-off (slack electrical ir),k4,475.7 x 475.7,-50.4,,-11.8,,,,,"min_period -6.6 ps; TT hold -1.3 ps on 8 endpoints; slew 1.7 ps over at 20 scan-enable pins; IR 2.593% VDD and 2.087% VSS; 60.4 mW"
+flat_2,both,flat timing,k3 slice and k4 top,475.7 x 475.7,-46.4,-6155.0,1.1,,,,,"func slow setup -46.4 ps (request valid into the nw feedthrough), func fast hold 1.1 ps, shift fast hold -15.9 ps (u_axi_slave.reg_wdata[1] to scan_out[35]); make flat-timing"
+so_drc,ire_engine,sign-off (drc),ac8af71 (layout of engine_route_4),476.3 x 476.3,,,,,,1248,,"1198 M4.S.2 and 50 M4.W.5 in 461 windows, all inside kit RAM abstracts (runs/drc_trace.rst); 103 minutes"
+mut_slice,ire_slice,sign-off (mutants),slice RTL with the reorder head from registers and the slice's own bench,,,,,,,,,"28 of 30 and 14 of 20; engine bench alone 25 of 30"
+mut_engine,ire_engine,sign-off (mutants and coverage),RTL with the spine RAMs' clock gates,,,,,,,,,"27 of 30 and 16 of 20; coverage 100%"
