@@ -90,6 +90,7 @@ flow_lane() {
   # the project's own figures and flat timing refuse their bad inputs; the bump plan refuses a DEF without supplies
   step flat_cases make flat-cases
   step bump_plan_cases refuses python3 scripts/bump_plan.py --def tests/cases/floorplan_engine_unreadable.def
+  step bus_repeaters_cases refuses python3 scripts/bus_repeaters.py --def tests/cases/bus_repeaters_unreadable.def
 }
 
 # the function lane's simulations take few cores, the flow takes THREADS
