@@ -5,8 +5,8 @@ Beaver-IRE slice port budgets
 The slice ``ire_slice`` is timed on its own with an input delay and an output delay on each port. These budgets are
 derived from the top's port delays and from estimates of the top's wires, so that a slice that meets them also meets
 timing in each of its four placements (R0 and MX, west and east position, feedthrough live or not). The wire figures
-are estimates made before any placement. The section Status gives what the layouts built since have measured against
-them.
+are estimates made before any placement. The sections Slack in the four placements and Status give what the layouts
+built since have measured against them.
 
 
 Rules
@@ -155,40 +155,236 @@ slice it reaches only the eight flops of the slice's two synchronizers, one besi
 most about 175 um from the pin, about 45 ps of wire, well inside the 357.9 ps that the slice keeps.
 
 
+Slack in the four placements
+============================
+
+Run flat_2 timed the slice of build k3 in all four of its placements inside the top of build k4, with the extracted
+parasitics of both levels (Beaver-IRE flat timing). The tables give the worst slack that it listed for each port group
+of each placement: setup in ``func`` at the slow corner and hold in ``func`` at the fast corner. ``u_slice_nw`` and
+``u_slice_ne`` are placed R0, ``u_slice_sw`` and ``u_slice_se`` MX.
+
+The figures come from the run's reports of paths across a slice's edge, which list the 50 worst setup and the 20 worst
+hold endpoints, from its reports of each long bus, which list the five worst setup endpoints of the bus, and from its
+100 worst setup and 30 worst hold endpoints of ``clk``. The reports list nothing more, and no other run was made for
+these tables. Where a group has no listed path, the table gives in parentheses the slack of the last path listed by
+the report that selects the group, and the group's slack is at least that. Tied and open mark the unused inputs and
+outputs of a placement.
+
+.. list-table:: Setup slack at the slow corner in flat_2 (ps)
+   :header-rows: 1
+   :widths: 30 8 8 11 11 11 11
+
+   * - ports
+     - dir
+     - budget
+     - NW (R0)
+     - SW (MX)
+     - NE (R0)
+     - SE (MX)
+   * - ``rqin_valid``, ``rqin_data``
+     - in
+     - 400
+     - -46.4
+     - -46.0
+     - tied
+     - tied
+   * - ``rqin_ready``
+     - out
+     - 400
+     - -26.4
+     - -26.9
+     - open
+     - open
+   * - ``rqout_valid``, ``rqout_data``
+     - out
+     - 300
+     - (17.1)
+     - 16.0
+     - open
+     - open
+   * - ``rqout_ready``
+     - in
+     - 300
+     - (17.1)
+     - (17.1)
+     - tied
+     - tied
+   * - ``ftin_valid``, ``ftin_data``
+     - in
+     - 400
+     - tied
+     - tied
+     - 33.1
+     - 43.9
+   * - ``ftin_ready``
+     - out
+     - 400
+     - open
+     - open
+     - (34.2)
+     - 25.9
+   * - ``ftout_valid``, ``ftout_data``
+     - out
+     - 300
+     - open
+     - open
+     - -5.2
+     - -4.7
+   * - ``ftout_ready``
+     - in
+     - 300
+     - tied
+     - tied
+     - -26.8
+     - -26.9
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - 300
+     - 33.1
+     - 43.9
+     - (-3.3)
+     - (-3.3)
+   * - ``rec_ready``
+     - in
+     - 300
+     - (34.2)
+     - 25.9
+     - -19.4
+     - -19.5
+   * - ``pkt_*``, ``mem_valid``, ``mem_ep``, ``mem_tag``
+     - in
+     - 480
+     - (105.1)
+     - (105.1)
+     - 99.6
+     - 84.2
+   * - ``mem_ready``, ``mem_tag_busy``
+     - out
+     - 480
+     - (181.2)
+     - 157.3
+     - (181.2)
+     - 179.7
+   * - ``drop_valid``, ``drop_ctx``, ``drop_count``, ``drop_stat``
+     - out
+     - 480
+     - 17.7
+     - (25.8)
+     - (25.8)
+     - (25.8)
+   * - ``drop_ready``
+     - in
+     - 360
+     - (25.8)
+     - (25.8)
+     - (25.8)
+     - (25.8)
+   * - ``tbl_*`` into the slice
+     - in
+     - 480
+     - 195.3
+     - (201.2)
+     - (201.2)
+     - (201.2)
+   * - ``tbl_rvalid``, ``tbl_rdata``
+     - out
+     - 480
+     - 172.2
+     - (201.2)
+     - (201.2)
+     - (201.2)
+   * - ``rst_n``, recovery at the slice's synchronizers
+     - in
+     - 300
+     - 123.3
+     - 123.6
+     - 167.1
+     - 167.4
+
+The spine interface rows are the live copy of each placement, ``e_*`` in NW and SW and ``w_*`` in NE and SE. The setup
+report across the slices' edges lists only failing paths (-46.4 to -19.9 ps), all on the request ports and on
+``rec_ready`` and ``ftout_ready``, so the other groups' figures come from the bus reports. No path is listed for
+``rqout_ready`` in either west placement, for the east placements' own ``rec_valid`` and ``rec_data``, for the drop
+ready anywhere, for the table bus outside NW, or for ``ftin_ready`` in NE and ``rec_ready`` in NW, which are one net.
+
+.. table:: Hold slack at the fast corner in flat_2 (ps)
+
+   =====================================================  ======  ======  ======  ======
+   ports                                                  NW      SW      NE      SE
+   =====================================================  ======  ======  ======  ======
+   ``rqin_valid``, ``rqin_data``                          1.3     1.1     tied    tied
+   ``rst_n``, removal at the slice's synchronizers        153.0   152.7   135.8   135.4
+   every other group                                      (3.1)   (3.1)   (3.1)   (3.1)
+   =====================================================  ======  ======  ======  ======
+
+The 20 worst hold endpoints across the slices' edges are all request data into the west slices, from 1.1 to 2.7 ps,
+and so are the 30 worst hold endpoints of ``clk``, up to 3.1 ps. No other group has a listed hold path, and each holds
+at least 3.1 ps.
+
+The figures show that three budgets do not hold in flat_2, all at the slow corner and all on ports of the die:
+
+- ``rqin_*`` in both west placements, the inputs by 46.4 ps and ``rqin_ready`` by 26.9 ps. This is the request
+  ports' known window (run record Engine top routing, section The request ports' window). The worst ``rqin_ready``
+  paths start at the slice's register of ``pos_east``, which never changes while the clocks run but is timed.
+- ``rec_ready`` and ``ftout_ready`` in both east placements, by 19.5 and 26.9 ps, whose 271 ps of input delay at the
+  die meets the same window on the east edge.
+- ``ftout_valid`` and ``ftout_data`` in both east placements, by 5.2 ps. The feedthrough's launch flop is taken late
+  (558.5 ps) and the port's reference early (481.7 ps), and the 300 ps budget loses to the same derates.
+
+Every budget between a slice and the spine holds in all four placements: the spine interface with at least 17.7 ps,
+the west records' crossing into the east slices' feedthroughs with at least 33.1 ps and its ready with at least 25.9
+ps, and the request feedthrough's output to the queues with at least 16.0 ps. The budgets of the table are kept as
+they are, because the misses follow from the die's port delays and the clock derates and not from the split between
+the slice and the top. Whether the east placements' own ``rec_valid`` and ``rec_data`` meet their budget is not known
+from flat_2, which lists no path of theirs and bounds them at -3.3 ps.
+
+
 Status
 ======
 
 The budgets are those derived above, with one change from the layouts. The drop ready's input budget went from 480 ps
 to 360 ps after the routed slice missed it. The wire estimates were made for the planned floorplan, with port strips
 of 3 um and a spine of 106.6 um. The built top has strips of 5 um in the west and 7 um in the east and a spine of
-about 103.5 um, and no estimate has been replaced by an extracted figure.
+about 103.5 um. No estimate has been replaced by an extracted figure, and the built repeaters differ from one of them:
+the west records cross the spine with two repeater stages in most bits, where the estimate has one (Beaver-IRE bus
+plan, section Repeaters and layers).
 
-Three kinds of run have timed the boundary.
+Three kinds of run have timed the boundary on the current layouts, the slice of build k3 and the top of build k4.
 
-.. table:: Runs against the budgets (slow corner for setup, fast corner for hold)
+.. list-table:: Runs against the budgets (slow corner for setup, fast corner for hold)
+   :header-rows: 1
+   :widths: 26 16 30 28
 
-   =================================  ============  ==============================  ====================================
-   run                                layout        result                          worst paths
-   =================================  ============  ==============================  ====================================
-   signoff_2, slice sign-off slack    slice eco     setup -23.5 ps (51 endpoints),  ``w_drop_ready`` into the drop
-                                      stage of      hold met (6.5 ps)               report's copies, on the earlier
-                                      fc8d076                                       480 ps budget
-   so_engine_4, top sign-off slack    top of        setup -56.7 ps (61 endpoints),  requests into the west slices,
-                                      1a703b6       hold -5.3 ps (127 endpoints)    ``rec_ready`` into the east slices
-   flat_1, both routed levels         top of        setup -129.5 ps, hold -24.2 ps  records to the east port, the ready
-                                      2bfc213       (slow) and -3.7 ps (fast)       and reset-gate paths to the ports
-   =================================  ============  ==============================  ====================================
+   * - run
+     - layout
+     - result
+     - worst paths
+   * - so_slice_slack, slice sign-off slack
+     - slice of k3
+     - setup -14.0 ps (137 endpoints), hold met (4.9 ps)
+     - ``w_pkt_desc[59]`` into the descriptor's west register
+   * - so_k4, top sign-off slack
+     - top of k4
+     - setup -50.4 ps (171 endpoints), hold -11.8 ps (147 endpoints)
+     - requests into the west slices, ``rec_ready`` into the east slices
+   * - flat_2, both routed levels
+     - slice of k3, top of k4
+     - setup -46.4 ps, hold 1.1 ps in ``func``
+     - ``req_valid[1]`` into ``u_slice_nw``, ``rec_ready`` into the east slices
 
-The slice's figures are from the record Timing audit of the slice, the top's from Engine top sign-off, and flat_1's
-from Engine top routing and from the Beaver-IRE bus plan, section Measured slack. The slice's current layout (grid_3,
--36.3 ps of setup in the flow) has had no sign-off timing run. In flat_1 the registers on the two sides of each west
-slice's edge were clocked 140 ps apart and those of each east slice's edge 84 ps apart, the slice side early, against
-the 20 ps of uncertainty that the budgets allow. The top's tree has since been balanced to the slices at the slow
-corner and again on the global routes, which left each slice 6 to 7 ps ahead (engine_route_3). The misses of
-so_engine_4 come from the port budgets themselves. The requests' 373 ps and ``rec_ready``'s 271 ps count from the
-spine's mean clock arrival, and the 5% derates on about 510 ps of clock path take some 50 ps of the window between
-setup at the slow corner and hold at the fast one.
+The sign-off figures are from the table of runs and the open items of sign-off, and flat_2's from the Beaver-IRE flat
+timing and the section above. The top's sign-off times each slice through its Liberty view, while flat_2 times the
+slices' own netlists and parasitics. It measures -46.4 ps of setup where so_k4 measures -50.4 ps, and meets hold at
+the fast corner where so_k4 misses by 11.8 ps. The misses of both come from the port budgets themselves. The requests'
+373 ps and ``rec_ready``'s 271 ps count from the mean clock arrival, and the 5% derates on some 500 ps of clock path
+on each side close the window between setup at the slow corner and hold at the fast one.
 
-Flat timing was not run on the current top layout (flat_1 is of the older layout of engine_route_1), and the slice
-sign-off's clocks check, which judges the skew of the port registers against the mean arrival, has not finished in any
-run (Timing audit of the slice). The budgets are therefore not yet checked in all four placements on one layout.
+In flat_2 the slices' port registers arrive on average at 550.3 to 551.5 ps at the slow corner, against 549.6 ps for
+the top's port registers, and 23 to 25 ps after them at the fast corner (377.4 to 379.9 ps against 354.9 ps). The
+slices are therefore balanced with the top at the slow corner, where flat_1 had found the west slices' registers 140
+ps and the east slices' 84 ps early, and they lag at the fast corner, as the run record Engine top routing explains
+from the spine's delay chain.
+
+The budgets are now checked in all four placements on one layout, within the limits of the listed paths given above.
+The slice sign-off's clocks check, which judges the skew of the port registers against the mean arrival, was not part
+of so_slice_slack.

@@ -1,0 +1,212 @@
+Beaver-IRE flat timing
+======================
+
+The engine is timed flat, with the routed top and all four instances of the routed slice in one session, so that every
+path across a slice's edge is timed on extracted wires at both ends rather than against the port budgets. This report
+gives run flat_2, the flat timing of the final layouts: the slice of build k3 and the top of build k4, each at its eco
+stage, both built at ``THREADS=8`` from the repository's current state.
+
+Run flat_2 does not meet every target. It misses setup in ``func`` at the slow corner by 46.4 ps (total -6,155.0 ps)
+and hold in ``shift`` at the fast corner by 15.9 ps. Hold in ``func`` and setup in ``shift`` are met.
+
+What was run
+------------
+
+``make flat-timing`` ran these steps:
+
+1. The netlist and the parasitics of each level were written from its eco database. The routed wires were extracted
+   with the kit's rules. The kit has one set of extraction rules, so the same parasitics serve both corners.
+2. Four timing sessions ran, one for each mode (``func``, ``shift``) and corner (SS with the slow libraries, FF with
+   the fast ones). Each links the top's netlist with the slice's, reads the top's parasitics and the slice's once for
+   each instance path (``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``, ``u_slice_se``), and reads the engine's
+   constraints of the mode with propagated clocks. The port delays count from the mean clock arrival over every
+   register of the engine. The slices' RAMs take the same 10% derate as the spine's, since both have only a typical
+   view.
+3. Each session reports its worst and total slack, the 100 worst setup and 30 worst hold endpoints of each path
+   group, the 50 worst setup and 20 worst hold endpoints across a slice's edge, and the five worst setup endpoints of
+   each long bus with their nets (Beaver-IRE bus plan, section Measured slack). The summary collects them.
+
+The reports list only the worst endpoints, so where a class has no listed path its slack is known only to lie above
+the last one listed, and the count of failing endpoints is not known.
+
+Results
+-------
+
+.. table:: Worst and total slack of flat_2 (ps), from the run's summary
+
+   =========  ======  =========  =========  ========  ========
+   mode       corner  setup WNS  setup TNS  hold WNS  hold TNS
+   =========  ======  =========  =========  ========  ========
+   ``func``   SS      -46.4      -6,155.0   12.5      0.0
+   ``func``   FF      89.7       0.0        1.1       0.0
+   ``shift``  SS      217.9      0.0        12.5      0.0
+   ``shift``  FF      414.0      0.0        -15.9     -15.9
+   =========  ======  =========  =========  ========  ========
+
+The summary judges the two misses as failures, since the sign-off open items list no key for the flat run:
+
+.. code-block:: text
+
+   flat_summary: FAIL flat setup func_slow -46.4 ps against 0
+   flat_summary: FAIL flat hold shift_fast -15.9 ps against 0
+
+The earlier run flat_1, on the top of commit 2bfc213, had measured -129.5 ps of setup and -24.2 ps of hold in ``func``
+at the slow corner.
+
+Worst paths
+-----------
+
+.. table:: Worst listed path of each class in flat_2 (ps)
+
+   ======================  =============  ============  ========================================================
+   class                   setup, SS      hold, FF      worst setup path at SS
+   ======================  =============  ============  ========================================================
+   across a slice port     -46.4          1.1           ``req_valid[1]`` into the ``u_slice_nw`` request station
+   spine, top internal     -20.9          3.1 or more   ``u_heads.u_bank_1.u_sram`` to ``u_dealer.tag_spare[0]``
+   walker SRAM to SRAM     -14.0          3.1 or more   ``u_heads.u_bank_1.u_sram`` to ``u_walker.g_bank[3]``
+   inside a slice          -18.2 or more  3.1 or more   none listed
+   ``clk`` to ``axi_clk``  100.9          14.6 or more  ``u_main_reset`` to ``u_axi_slave.r_data[26]``
+   ``axi_clk`` to ``clk``  -18.2 or more  3.1 or more   none listed in ``func``
+   ======================  =============  ============  ========================================================
+
+A figure given as "or more" is the slack of the last endpoint that the report lists for the path group. The class has
+no path in that list, so its worst lies at or above the figure. All 30 hold endpoints listed for ``clk`` at FF are
+request data into the west slices, and all 100 setup endpoints listed for ``clk`` at SS are port paths but for the two
+spine paths below.
+
+Across a slice port
+~~~~~~~~~~~~~~~~~~~
+
+The 50 worst setup endpoints across a slice's edge in ``func`` at SS all fail, from -46.4 to -19.9 ps: 38 are
+``rec_ready`` into the east slices' record stations and feedthroughs, 8 are the request valids into the west slices'
+request stations, and 4 are ``req_ready`` from the west slices. The ``req_ready`` paths, like the worst ``ftin_ready``
+paths, start at the slice's register ``east``, which holds the strap ``pos_east`` and never changes while the clocks
+run, and they are timed as ordinary paths. The worst:
+
+.. code-block:: text
+
+   Startpoint: req_valid[1] (input port clocked by clk)
+   Endpoint: u_slice_nw/u_request_feedthrough.out_valid[1]$_DFFE_PP_
+    553.8  553.8   clock network delay (propagated)
+    373.0  926.8 ^ input external delay
+     22.8  966.2 ^ _087701_/Y (AND2x2_ASAP7_75t_L)
+     39.6 1034.3 ^ u_slice_nw/hold228407/Y (BUFx4_ASAP7_75t_L)
+           1156.2   data arrival time
+    481.2 1159.1   clock network delay (propagated)
+          -46.4   slack (VIOLATED)
+
+The reference of the port's input delay arrives at 553.8 ps, taken late, and the slice's flop at 481.2 ps, taken
+early. This is the window between the port budgets' setup at SS and hold at FF that the run record Engine top routing
+describes in section The request ports' window. Hold across every slice edge is met at FF, and its worst is the other
+side of the same window:
+
+.. code-block:: text
+
+   Startpoint: req_data[272] (input port clocked by clk)
+   Endpoint: u_slice_sw/u_request_feedthrough.g_lane[0].spare_data[80]$_DFFE_PP_
+     11.5  362.7 v u_slice_sw/hold66474/Y (BUFx2_ASAP7_75t_L)
+      9.8  372.5 v u_slice_sw/hold66475/Y (BUFx2_ASAP7_75t_L)
+            1.1   slack (MET)
+
+The records leave for the east port with -5.2 ps (``u_slice_ne/u_record_feedthrough.out_data[262]`` to
+``rec_data[262]``). The west records cross the spine with 33.1 ps and their ready with 25.9 ps. The Beaver-IRE slice
+port budgets, section Slack in the four placements, give the slack of every port group in each placement.
+
+Spine
+~~~~~
+
+Two paths inside the top are among the 100 worst setup endpoints at SS. The head data into the dealer's spare tag
+register measures -20.9 ps. The head bank's clock arrives at 600.7 ps, taken late, and the capturing flop's at 481.9
+ps, taken early:
+
+.. code-block:: text
+
+   Startpoint: u_heads.u_bank_1.u_sram
+   Endpoint: u_dealer.tag_spare[0]$_DFF_P_
+    600.7  600.7   clock network delay (propagated)
+    239.8  840.5 v u_heads.u_bank_1.u_sram/rd_out[30] (fakeram7_2048x39)
+    481.9 1159.8   clock network delay (propagated)
+          -20.9   slack (VIOLATED)
+
+The count banks' ``u_refcount.queue_urgent[0][0]`` to ``u_refcount.done_ready`` measures -19.4 ps. No spine path is
+among the 30 worst hold endpoints at FF.
+
+Walker SRAM-to-SRAM paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head data to a node bank's address measures -14.0 ps at SS, and the node data into the dealer's node queue +1.5
+ps. At FF they have 123.8 ps and 179.9 ps of setup.
+
+.. code-block:: text
+
+   Startpoint: u_heads.u_bank_1.u_sram
+   Endpoint: u_walker.g_bank[3].u_bank.u_sram
+    239.8  840.5 v u_heads.u_bank_1.u_sram/rd_out[23] (fakeram7_2048x39)
+     50.7 1161.7 v rebuffer59574/Y (BUFx3_ASAP7_75t_SL)
+    -50.0 1153.2   library setup time
+          -14.0   slack (VIOLATED)
+
+Every path through an SRAM rests on the kit's typical-only views, derated by 10%, and its figures are estimates.
+
+Inside a slice
+~~~~~~~~~~~~~~
+
+No path inside a slice is among the 100 worst setup endpoints of ``clk`` at SS, which end at -18.2 ps, and none is
+among the 30 worst hold endpoints at FF. Run flat_2 gives no closer figure. The slice's own sign-off on the same
+layout (so_slice_slack) measured -14.0 ps of setup at SS, on ``w_pkt_desc[59]`` against its input budget. At FF the
+worst listed path inside a slice has 108.2 ps of setup, from an endpoint bank to ``u_ep_lookup.tbl_rdata[23]`` in each
+of the four slices.
+
+AXI crossing
+~~~~~~~~~~~~
+
+A path from ``clk`` to ``axi_clk`` has one ``clk`` period, launched at a ``clk`` edge and captured at the next
+``axi_clk`` edge. Its worst at SS is the main domain's reset level into the AXI slave's read data, with 100.9 ps:
+
+.. code-block:: text
+
+   Startpoint: u_main_reset.sync_stages[1]$_DFF_P_
+   Endpoint: u_axi_slave.r_data[26]$_DFFE_PP_
+    677.9  677.9   clock clk (rise edge)
+   1355.8 1355.8   clock axi_clk (rise edge)
+          100.9   slack (MET)
+
+Its worst hold at SS is ``u_regfile.reg_ack`` to ``u_axi_slave.b_valid`` with 29.3 ps. At FF no crossing path is among
+the 30 worst hold endpoints of ``axi_clk``, which are the AXI slave's port inputs and its own paths, from 11.4 to 14.6
+ps. No path from ``axi_clk`` to ``clk`` is listed in ``func``. The clock figure of ``scripts/figures.py`` on flat_2's
+arrival lists puts the crossing registers of the two clocks 15.9 ps apart at SS and 36.5 ps apart at FF, against the
+figure's limit of 20 ps.
+
+The shift mode's only miss belongs to this crossing. The last flop of the AXI domain's scan chain is launched by
+``axi_clk``, and the constraints of ``shift`` give every ``scan_out`` port its output delay on ``clk``:
+
+.. code-block:: text
+
+   Startpoint: u_axi_slave.reg_wdata[1]$_DFFE_PP_ (clocked by axi_clk)
+   Endpoint: scan_out[35] (output port clocked by clk)
+    291.3  291.3   clock network delay (propagated)
+     16.5  369.7 ^ scan_out_buffer_35/Y (BUFx4_ASAP7_75t_L)
+    378.0  378.0   clock network delay (propagated)
+          -15.9   slack (VIOLATED)
+
+Clock arrivals
+--------------
+
+The same clock figure gives the mean arrival of the registers at each slice's edge. At SS the four slices' port
+registers arrive at 550.3 to 551.5 ps on average, against 549.6 ps for the top's port registers. At FF they arrive at
+377.4 to 379.9 ps against 354.9 ps, so the slices' registers come 23 to 25 ps after the top's. The figure's check,
+which compares the spread of the registers on both sides of an edge, fails at 121.4 to 123.7 ps (SS) and 91.1 to 93.7
+ps (FF) against 20 ps, because the top's registers near each edge spread from about 539 to 665 ps at SS.
+
+Not checked
+-----------
+
+- The typical corner.
+- 16 endpoints without constraints in every session: 14 AXI inputs (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``,
+  ``s_axi_arprot``, ``s_axi_awprot`` and ``s_axi_wstrb``) and the first flops of the two reset synchronizers, whose
+  resets ``rst_n`` and ``axi_rst_n`` have no input delay.
+- 493 drivers without parasitics, all outputs that drive nothing: 289 carry and 4 sum outputs of adders, and 25 unread
+  read-data bits of each copy queue SRAM in each slice.
+- The hops between the done and release stations beside the count banks and the ones in the channel, which no bus
+  report selects (Beaver-IRE bus plan, section Measured slack), beyond what the 100 worst setup and 30 worst hold
+  endpoints show.
