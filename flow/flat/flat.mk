@@ -56,7 +56,8 @@ flat-timing-cases:
 	@echo "flat-timing-cases: both bad inputs refused"
 .PHONY: flat-timing-cases
 
-# layout figures from the routed levels, and clock arrivals from the flat runs in the functional mode
+# layout figures from the routed levels, the slice's starting utilization from its placement (the eco stage's hold
+# buffers take it to about 74%), and clock arrivals from the flat runs in the functional mode
 FIGURE_STAGE ?= route
 SLICE_FIGURE_DB ?= $(BUILD)/ire_slice/$(FLAT_SLICE_STAGE).odb
 ENGINE_FIGURE_DB ?= $(BUILD)/ire_engine/$(FLAT_ENGINE_STAGE).odb
@@ -68,7 +69,7 @@ $(FIGURE_ARRIVALS): $(FLAT)/%/clock_arrivals.tsv: $(FLAT)/%/setup_wns.rpt
 # each stage writes its DEF beside its database
 figures: $(SLICE_FIGURE_DB) $(ENGINE_FIGURE_DB) $(FIGURE_ARRIVALS)
 	@status=0; \
-	python3 scripts/figures.py utilization --def $(SLICE_FIGURE_DEF) --settings flow/slice/settings.tcl \
+	python3 scripts/figures.py utilization --def $(BUILD)/ire_slice/place.def --settings flow/slice/settings.tcl \
 		--lef $(CELL_LEFS) $(call macro_lefs,ire_slice) || status=1; \
 	python3 scripts/figures.py channels --def $(ENGINE_FIGURE_DEF) --settings flow/engine/settings.tcl \
 		--lef $(CELL_LEFS) $(call macro_lefs,ire_engine) $(SLICE_LEF) || status=1; \
