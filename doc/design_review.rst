@@ -8,7 +8,10 @@ Rows DR-11 onward were found while the specification was written, by working cas
 register rules. Row DR-22 was found by the workload run on the built RTL, and row DR-23 by the top's placement. The fixes below are part of the Beaver-IRE
 design and interface specifications and describe the RTL as built. The test column names the testbench run, or the
 layout run recorded in runs/, that covers the case, and the status column gives its result on the engine testbench at
-commit c137877, and for DR-22 at commit 6bf3869.
+commit c137877, and for DR-22 at commit 6bf3869. None of the runs in the test column was re-run for this revision of
+the table. On the current RTL the bench step of run mut_engine passes all 11 runs, with 8.00 copies per cycle and a
+latency of 18 cycles (run record Mutant check of the engine and the slice, section Both levels on the current RTL).
+Where a row names a layout, synthesis or sign-off run, its status gives the latest recorded run by name.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -98,9 +101,10 @@ commit c137877, and for DR-22 at commit 6bf3869.
      - Node data enters the dealer's node queue and reaches the slices only through the member ring and the dealer's
        output register. With the registered slice interface this gives 14 to 18 cycles to the first record. The head
        and member arrays are placed with the walker between their pin edges, and these paths may use SLVT.
-     - placement runs (runs/): slow-corner timing of the paths from the head and member SRAM outputs, in the bus plan.
-       latency: ``FIGURE latency_cycles`` at most 18
-     - fix built, latency passes at 18. Placed timing of the top not yet run
+     - flat_2 on builds k3 and k4: slow-corner timing of the paths from the head and member SRAM outputs (Beaver-IRE
+       flat timing, section Walker SRAM-to-SRAM paths). latency: ``FIGURE latency_cycles`` at most 18
+     - fix built, latency passes at 18. In flat_2 head data to a node bank's address misses by 14.0 ps and node data
+       into the dealer's node queue has 1.5 ps, both on the kit's typical-only SRAM views (open)
    * - DR-10
      - The units of the plan would synthesize to nearer 30,000 cells per slice than the 65,000 planned.
      - low
@@ -109,7 +113,8 @@ commit c137877, and for DR-22 at commit 6bf3869.
        70,000 cells a slice at ``COPY_LANES`` = 2 (64,669 at commit 317ccf5, 69,940 at d26c096), so the planned
        65,000 stands within 8% and the setting stays 2.
      - synthesis runs (runs/): cell counts of both levels
-     - settled for the slice. The top's count is not yet recorded in runs/
+     - settled for the slice, now 75,091 cells in build k3's synthesis. The top's count is recorded at
+       signoff_engine_1 (53,545) and is 53,488 in build k4's synthesis, under the ceiling of 70,000
    * - DR-11
      - A member read of index i is issued, a table write to i invalidates the cached line, and then the read returns
        the old entry and fills the cache with it. The stale entry serves all later copies until it is evicted, which
@@ -144,7 +149,8 @@ commit c137877, and for DR-22 at commit 6bf3869.
        the other domain reads. The asynchronous one only gates handshake outputs.
      - reset_main, reset_axi, reset_both: at ten offsets and in each ``clk`` cycle of an ``axi_clk`` cycle. The
        sign-off crossing check.
-     - fixed, all three runs pass, crossing check not yet run
+     - fixed, all three runs pass. The crossing check passes in signoff_engine_1 and so_engine_5, on top layouts
+       before build k4, and was not re-run on k4
    * - DR-15
      - The top and the four slices each synchronize the raw ``rst_n``. Their first flops can resolve an asynchronous
        edge on different cycles, so one slice enters reset a cycle before another. An endpoint write on the table bus
@@ -154,7 +160,8 @@ commit c137877, and for DR-22 at commit 6bf3869.
        (one per edge) then enter and leave reset on one edge, two cycles after the spine.
      - reset_main: a table write in each cycle around the assertion, then the entry read from each slice. Simulation
        does not show a metastable flop, so the connection is also checked by the sign-off crossing check.
-     - fixed, reset_main passes, crossing check not yet run
+     - fixed, reset_main passes. The crossing check passes in signoff_engine_1 and so_engine_5, on top layouts
+       before build k4, and was not re-run on k4
    * - DR-16
      - During the count sweep the top holds ``req_ready`` low, but the request station in slice 0 or 1 has left reset
        and raises its own ready. It takes the request that the pipe is still offering, and the pipe offers the same
@@ -257,5 +264,6 @@ up to 255 members, same-context combining and forwarding against the register fi
 counts of each slice and die edge against the M4 and M6 tracks, the centre channel's track use, the port paths
 against their budgets, the slice utilization and the die of 456 x 456 um, the latency against 18 cycles, and 8 x
 1.475 GHz = 11.8 G copies/s. The areas, pin counts, channel tracks and latency were recomputed for the design
-specification and agree. With the built RTL the die is about 461.5 um on a side and the first record takes up to 18
-cycles, both as derived in the design specification.
+specification and agree. With the built RTL the first record takes up to 18 cycles, as derived in the design
+specification. The die derived there is 461.5 um on a side, and build k4's die is 475.7 um, because the slice's
+outline follows its synthesized cell count.

@@ -13,9 +13,10 @@ section Open items lists what integration must allow for.
 Block
 =====
 
-The block is 476.3 um square (engine_route_4 in the table of runs). Its signals are routed on M2 to M7, and M8 and M9
-carry its supply mesh over the whole die, so every layer from M1 to M9 is taken inside the outline and no chip wire
-can cross it. The flows have built and checked the block in R0 only.
+The block is 475.74 um square (build k4 in the table of runs), with slices of 180.306 x 233.820 um (build k3), a
+centre channel of 7.848 um and a spine 103.128 um wide. Its signals are routed on M2 to M7, and M8 and M9 carry its
+supply mesh over the whole die, so every layer from M1 to M9 is taken inside the outline and no chip wire can cross
+it. The flows have built and checked the block in R0 only.
 
 Every pin stands on the engine's own tracks. These have a 12 nm offset on M4, M5 and M6, with pitches of 48 nm on M4
 and M5 and 64 nm on M6. The platform's default M6 tracks have a 16 nm offset, so the chip must make its M6 tracks as
@@ -65,10 +66,9 @@ data with. Any skew between the two clock pins therefore adds to those paths. In
 is a clock generated from ``clk``, divided by two, at the divider's output.
 
 Port delays count from the mean arrival of each clock at the engine's registers of that domain, not from the pin.
-The spine's registers see ``clk`` about 510 ps after the pin at the slow corner (run record Engine top routing,
-section Clock balance at the slow corner and on the global routes), and the chip must balance the engine's clock pin
-against its own registers by that insertion. No run has recorded the insertion at the fast corner of the current
-layout.
+In the flat run flat_2 on builds k3 and k4 the top's registers at the slices' edges see ``clk`` 549.6 ps after the
+pin on average at the slow corner and 354.9 ps at the fast corner (Beaver-IRE flat timing, section Clock arrivals).
+The chip must balance the engine's clock pin against its own registers by that insertion.
 
 In the scan shift mode the tester drives both clocks at 10 ns (100 MHz) with their rising edges together. ``axi_clk``
 is then not divided, and the chip must pass the tester's clock to both pins.
@@ -125,21 +125,21 @@ the M9 straps of its mesh. The slices' own grids end in M6 strap pins, which the
    ======  ==============  =================  ===================================
    layer   width (um)      pair pitch (um)    use
    ======  ==============  =================  ===================================
-   M9      1.6             21.6               supply pins, vertical, for the bumps
-   M8      1.6             21.6               mesh, horizontal
+   M9      1.8             5.6                supply pins, vertical, for the bumps
+   M8      1.8             5.6                mesh, horizontal
    M7      0.544           10.8               down to the slices' M6 strap pins
    M6      0.288           5.4                over the top's own rows
    M5      0.12            5.4                the same, and the spine SRAMs' M4 bars
    M1, M2  0.018           one row            rails
    ======  ==============  =================  ===================================
 
-A VDD and a VSS strap form each pair, 1.6 um apart on M8 and M9. The engine's sign-off feeds the mesh at the bumps of
-its own plan, which ``scripts/bump_plan.py`` writes into the supply sources of the top's sign-off configuration. The
-plan has 121 bumps of 16 um on a 43.2 um grid, VDD and VSS in a checkerboard, 61 of VDD and 60 of VSS. Each column of
-bumps is centred on one pair of M9 straps, the first 6.7 um from the west edge, and the rows run from 22.1 um to 454.1
-um. A bump feeds its own rail's strap at three points 6 um apart. The chip's bumps must feed the M9 straps at least as
-densely. The west column of the plan cannot be used as it stands, because a 16 um pad centred 6.7 um from the edge
-reaches past it.
+A VDD and a VSS strap form each pair, 1 um apart on M8 and M9, which is the kit's spacing for wide metal, so each rail
+covers about a third of both layers. The engine's sign-off feeds the mesh at the bumps of its own plan, which
+``scripts/bump_plan.py`` writes into the supply sources of the top's sign-off configuration. The plan has 121 bumps of
+16 um on a 43.2 um grid, VDD and VSS in a checkerboard, 61 of VDD and 60 of VSS. The bump centres run from 21.9 um to
+453.9 um in both directions, so every pad lies inside the die. A bump feeds every M9 strap of its own rail that lies
+wholly under its pad, at three points 6 um apart, which gives 465 feed points on VDD and 441 on VSS. The chip's bumps
+must feed the M9 straps at least as densely.
 
 The IR-drop limit of 3% a rail is shared as 1.0% inside a slice and 2.0% at the top (Beaver-IRE design, section IR
 drop).
@@ -150,13 +150,16 @@ drop).
    level       power      IR drop, VDD and VSS      run
    ==========  =========  ========================  ======================
    slice       102.6 mW   0.685% and 0.668%         signoff_1, grid_2
-   top         195 mW     12.20% and 12.42%         so_engine_5
+   top         60.4 mW    2.59% and 2.09%           so_k4
    ==========  =========  ========================  ======================
 
 The slice's power is that of route_5, 54.1 mW of it in its ten SRAMs (run record Whole sign-off of the slice, first
-run), and its drop that of grid_2 (Power grid and M4 markers of the slice). The top's figure leaves the slices out,
-whose timing view carries no power, and the kit's models give 129 mW of it to the 16 count banks, where the drop
-peaks (Engine top sign-off). No run reports the power of the whole engine.
+run), and its drop that of grid_2 (Power grid and M4 markers of the slice). Both are of the slice before build k3,
+and neither was run on k3. The top's figure leaves the slices out, whose timing view carries no power. Every spine
+RAM's clock is gated by its access, so the 16 count banks draw 16.1 mW (trial k1) where they drew 129 mW before the
+gates (so_ir_base, 194 mW for the top). The top's worst drop, 18.1 mV, is at a clock buffer at a row end beside the
+count banks, and it misses the top's 2.0% (run record Static IR drop of the engine top). No run reports the power of
+the whole engine.
 
 
 Slices inside the engine
@@ -192,43 +195,50 @@ at 1 and both clocks at 100 MHz. Each scan flop has only an inverting output, so
 each flop. Each ``scan_out`` is the AND of its chain's end with ``scan_mode``, behind a buffer of its own, and stays at
 0 in ``func``.
 
-A slice chain holds 2,228 flops, and the last chain of each slice 2,226. These follow from the 17,830 flops of the
-slice's synthesis at place_17 (run record Sustained throughput of the workload run), less the eight flops of its two
-reset synchronizers, which stay off the chains. The lengths of the top's four chains are printed by its place stage
-and are not kept in any run record. Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, has no constraints of its
+A slice chain holds 2,253 flops, and the last chain of each slice 2,249. These follow from the 18,028 flops of the
+slice's synthesis in build k3, less the eight flops of its two reset synchronizers, which stay off the chains. The
+top's place stage in build k4 stitched 3,989, 3,989 and 3,988 flops into chains 32 to 34 (``clk``) and 149 into
+chain 35 (``axi_clk``). Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, has no constraints of its
 own.
 
 
 Views
 =====
 
+``make``, whose default goal builds both levels to GDS, writes every view below. ``make views-ire_slice`` and
+``make views-ire_engine`` write each level's set alone. Both levels take their views from the layout after the eco
+stage.
+
 .. table:: Hand-off views
 
-   ==================  ====================================================  ==========================================
-   view                path                                                  made by
-   ==================  ====================================================  ==========================================
-   slice abstract      ``build/ire_slice/views/ire_slice.lef``               ``make views-ire_slice``, from the slice's
-                                                                             eco stage
-   slice netlist       ``build/ire_slice/views/ire_slice.v``                 the same, with the scan chains
-   slice constraints   ``build/ire_slice/views/ire_slice.sdc``, which reads  the same
-                       ``ire_slice_ports.sdc`` beside it
-   slice timing        ``build/ire_slice/views/ire_slice_slow.lib``,         the same
-                       ``ire_slice_fast.lib``, ``ire_slice_typical.lib``
-   slice parasitics    ``build/ire_slice/views/ire_slice_slow.spef``,        the same
-                       ``ire_slice_fast.spef``, ``ire_slice_typical.spef``
-   slice layout        ``build/ire_slice/final.gds``                         ``make final-ire_slice``
-   engine layout       ``build/ire_engine/final.gds``, ``final.def``         ``make final-ire_engine``
-   engine parasitics   ``build/ire_engine/route_slow.spef``,                 the top's route stage, in
-                       ``route_fast.spef``                                   ``make final-ire_engine``
-   engine netlist      ``build/ire_engine/synth.v``, before layout           ``make synth-ire_engine``
-   engine constraints  ``constraints/ire_engine_func.sdc``,                  kept in the repository
-                       ``constraints/ire_engine_shift.sdc``
-   ==================  ====================================================  ==========================================
+   ==================  ======================================================  ==========================================
+   view                path                                                    made by
+   ==================  ======================================================  ==========================================
+   slice abstract      ``build/ire_slice/views/ire_slice.lef``                 ``make views-ire_slice``
+   slice netlist       ``build/ire_slice/views/ire_slice.v``                   the same, with the scan chains
+   slice constraints   ``build/ire_slice/views/ire_slice.sdc``, which reads    the same
+                       ``build/ire_slice/views/ire_slice_ports.sdc``
+   slice timing        ``build/ire_slice/views/ire_slice_slow.lib``,           the same
+                       ``build/ire_slice/views/ire_slice_fast.lib``,
+                       ``build/ire_slice/views/ire_slice_typical.lib``
+   slice parasitics    ``build/ire_slice/views/ire_slice_slow.spef``,          the same
+                       ``build/ire_slice/views/ire_slice_fast.spef``,
+                       ``build/ire_slice/views/ire_slice_typical.spef``
+   slice layout        ``build/ire_slice/final.gds``                           ``make final-ire_slice``
+   engine layout       ``build/ire_engine/final.gds``                          ``make views-ire_engine``
+   engine netlist      ``build/ire_engine/views/ire_engine.v``                 the same, routed, with the scan chains
+   engine parasitics   ``build/ire_engine/views/ire_engine_slow.spef``,        the same
+                       ``build/ire_engine/views/ire_engine_fast.spef``
+   engine constraints  ``build/ire_engine/views/ire_engine_func.sdc``,         the same, copied from ``constraints/``
+                       ``build/ire_engine/views/ire_engine_shift.sdc``
+   ==================  ======================================================  ==========================================
 
-The engine has no abstract, no timing view and no routed netlist of its own. The flat timing run writes a routed
+The engine has no abstract and no timing view of its own, and its parasitics have no typical corner. The top's
+parasitics cover its own nets, and the slices' come from the slice's views. The flat timing run writes a routed
 netlist of the top with its parasitics for its own use (``build/flat/ire_engine.v`` and ``ire_engine.spef``), and
-these are not hand-off views. The top's parasitics cover its own nets, and the slices' come from the slice's views.
-The kit has one set of extraction rules, so the parasitics of every corner hold the same values.
+these are not hand-off views. The kit has one set of extraction rules, so the parasitics of every corner hold the same
+values. ``make views-ire_engine`` wrote the engine's set from build k4; nothing beyond the files' presence was checked on
+them (the netlist holds the one module ``ire_engine``).
 
 The engine's GDS holds the slices' layouts when the slice's GDS exists as it is streamed, and otherwise their
 abstracts. The kit's SRAMs have no layout, so both GDS files draw them from their LEF pins and obstructions. Their
@@ -240,14 +250,27 @@ a reference pin of its own.
 Open items
 ==========
 
-The open items of sign-off that bear on integration are these (run record Engine top sign-off):
+Every open item of sign-off stands in the sign-off configuration's list of open items with its figure. Those that
+bear on integration are these:
 
-- Setup at the slow corner misses by up to 56.7 ps on 61 endpoints and hold at the fast corner by up to 5.3 ps on
-  127 (so_engine_4). All are port paths, the requests into the west slices and ``rec_ready`` into the east slices.
-  Until they close, the chip must give those inputs the missing margin from its own side.
-- The east slices' clock pins miss the slice view's minimum period by 18.8 ps (so_engine_5).
-- Static IR drop is 12.20% on VDD and 12.42% on VSS at the count banks against the top's 2.0% (so_engine_5).
-- DRC has not run on the current layout. The whole run signoff_engine_1 found 1,354 M4.S.2 and 50 M4.W.5 markers
-  in its sampled windows, and the slice's own markers lie inside the kit's SRAM views.
-- Flat timing of both levels has run only on an earlier top layout (flat_1, Beaver-IRE bus plan, section Measured
-  slack).
+- Setup at the slow corner misses by up to 50.4 ps on 171 endpoints, and hold by up to 11.8 ps at the fast corner
+  and 1.3 ps at the typical corner (so_k4 on build k4). All are port paths, the requests into the west slices and
+  ``rec_ready`` into the east slices, whose window between setup and hold the 5% derates close on about 500 ps of
+  clock path (run record Engine top routing, section The request ports' window). Until they close, the chip must give
+  those inputs the missing margin from its own side. The eco stage of k4 ends at -47.0 ps setup and -18.0 ps fast
+  hold on the same ports.
+- The four slices' clock pins miss the slice view's minimum period by 6.6 ps (so_k4). The slice's own sign-off on
+  build k3 misses setup by 14.0 ps on its port paths, worst ``w_pkt_desc`` into ``u_input.west_desc``
+  (so_slice_slack). Its hold and electrical checks pass.
+- 20 scan-enable pins are 1.7 ps over the 320 ps slew limit at the slow corner (so_k4).
+- Static IR drop is 2.59% on VDD and 2.09% on VSS against the top's 2.0% (so_k4), at row ends beside the count
+  banks.
+- DRC finds M4.S.2 and M4.W.5 markers, every one between two shapes of a kit RAM's LEF as the stream draws it,
+  because the kit ships no GDS for its fake RAMs (run record DRC markers of the engine top and the slice). The top's
+  figures, 1,198 and 50 markers in 461 sampled windows, are from so_drc on the layout of engine_route_4. No DRC run
+  on build k4 is recorded.
+- Flat timing of both levels (flat_2, slice k3 and top k4) misses setup in ``func`` at the slow corner by 46.4 ps,
+  on the same port paths, and hold in ``shift`` at the fast corner by 15.9 ps at ``scan_out[35]``, the AXI chain's
+  output, whose output delay the shift constraints set on ``clk`` (Beaver-IRE flat timing). Hold in ``func`` at the
+  fast corner passes with 1.1 ps.
+- Neither level has had a whole sign-off run on builds k3 and k4. Their figures come from runs of selected checks.

@@ -331,7 +331,9 @@ interface stands beside its own pin, and the copy queues, header builders and re
 The slice routes on M1 to M6 and the top on M1 to M7, where M7 carries the top's vertical wires over the slices. M8
 and M9 carry power only. The slice grid has M1 and M2 rails and M5 and M6 straps, and exposes its M6 straps as pins.
 The top reaches them through M7 straps that cross the slices, fed from an M8 and M9 mesh whose M9 straps take the
-bumps.
+bumps. The top's M5 and M6 straps have a pair pitch of 5.4 um and its M7 straps 10.8 um. M8 and M9 carry 1.8 um
+straps at a pair pitch of 5.6 um, as wide and as close as the kit's rules for wide metal allow, since neither layer
+carries a signal. A bump feeds every M9 strap of its own rail under its pad.
 
 
 Sizes and margins
@@ -377,15 +379,16 @@ the die and the spine from the slice's outline, so the built outlines follow the
    ====================  =====================  ======================================  =================================
    figure                planned                built                                   run
    ====================  =====================  ======================================  =================================
-   slice                 core 174.4 x 226.7 um  die 180.4 x 234.1 um, core 1.08 um      place_17 and later
+   slice                 core 174.4 x 226.7 um  die 180.3 x 233.8 um, core 1.08 um      k3
                                                 inside each side
-   slice utilization     66.0%                  66.6% at the floorplan, 69.7% placed,   place_17, route_5
-                                                72.6% routed
-   port strips           3 um each              5 um west, 7 um east                    engine_route_1 and later
-   spine width           106.6 um               about 103.5 um                          engine_route_1 and later
-   centre channel        8 um                   7.848 um                                ``make check-floorplan-engine``
-   die                   461.5 um square        476.3 um square                         engine_route_1 and later
-   spine cell area       6,000 um2              11,530 um2, routed                      signoff_engine_1
+   slice utilization     66.0%                  66.0% at the floorplan, 70.2% placed,   k3
+                                                74.0% after the eco stage
+   port strips           3 um each              5 um west, 7 um east                    k4
+   spine width           106.6 um               103.1 um                                k4
+   centre channel        8 um                   7.848 um                                k4
+   die                   461.5 um square        475.7 um square                         k4
+   spine cell area       6,000 um2              7,521 um2 synthesized                   k4
+                                                11,530 um2 routed                       signoff_engine_1
    ====================  =====================  ======================================  =================================
 
 The only channel is the one at the centre line, between the north and south slices. The slices abut the spine,
@@ -399,29 +402,33 @@ Cells
    ===========================  ========  ===========  ============  =============================================
    level                        estimate  synthesized  after layout  runs
    ===========================  ========  ===========  ============  =============================================
-   slice                        65,000    78,099       105,662       place_17 synthesis, route_5
-   top's own logic              35,000    53,545       86,169        signoff_engine_1, the top's clock-tree stage
-                                                                     in the flat timing trials
-   engine, four slices and top  295,000   365,941      508,817
+   slice                        65,000    75,091       111,537       k3
+   top's own logic              35,000    53,488       89,964        k4
+   engine, four slices and top  295,000   353,852      536,112       k3 and k4
    ===========================  ========  ===========  ============  =============================================
 
-The slice grew with three changes of its RTL. Registering every spine input and giving each spine output a register
-for each pin copy took it from 69,940 cells (d26c096) to 71,368 (d1558d9, run record First placements of the slice),
-and loading each drop report's pin copy on its own pin's ready took it to 72,319 (place_15). The throughput fixes then
+The slice's count has followed its RTL. Registering every spine input and giving each spine output a register for
+each pin copy took it from 69,940 cells (d26c096) to 71,368 (d1558d9, run record First placements of the slice), and
+loading each drop report's pin copy on its own pin's ready took it to 72,319 (place_15). The throughput fixes then
 added a ``mem_ready`` per copy lane, the source cache of eight entries and reorder buffers of 9 entries with their
 retire slack, which gave 78,099 cells with 17,830 flops at commit 5b12470 (place_17, run record Sustained throughput
-of the workload run). The same RTL with 8 buffer entries gave 74,944. Synthesis also keeps every register of the RTL
-one for one, which costs about 5% of the cells (Tools, section Files). Scan turns flops into scan flops one for one
-and adds area but no cells. The top had 52,187 cells with 11,834 flops at engine_place_39 and 53,545 at
-signoff_engine_1. No record breaks its count down by unit, so its excess over the estimate has not been traced to
-units. Both levels stay under the specification's ceilings of twice the estimate (130,000 and 70,000).
+of the workload run). The RTL of build k3 chooses each reorder head from registers alone, gives the packet
+descriptor a register at each edge and adds ``copy_full`` registers in the prune unit, so that the drop report's
+valid drives only its reset gate and its load stands beside its pin. It synthesizes to 75,091 cells with 18,028
+flops and 2 clock gates. No run counted the cells of each of these changes alone, so the 3,008 fewer cells than
+place_17 are not shared out among them. Synthesis also keeps every register of the RTL one for one, which costs
+about 5% of the cells (Tools, section Files). Scan turns flops into scan flops one for one and adds area but no
+cells.
 
-Layout adds the clock trees, the port buffers and the buffers of timing and hold repair. The routed slice of route_5
-holds 105,662 cells, and the eco stage's hold buffers take it to 110,728 (eco_1, run record Clock tree, routing and
-GDS of the slice). The top's 86,169 cells were counted at its clock-tree stage in the flat timing trials (run record
-Flat timing trials on the top's clock tree), an earlier layout than the routed top, whose cells no run has counted.
-Against the specification's figure of about 295,000 placed cells, the engine holds 508,817 (4 x 105,662 + 86,169),
-72% more, or 529,081 with the slices of eco_1.
+The top had 52,187 cells with 11,834 flops at engine_place_39 and 53,545 at signoff_engine_1. Build k4 synthesizes to
+53,488 cells with 12,131 flops and 38 clock gates, which are the gates of the spine RAMs' clocks (section Clock
+gating and scan). No record breaks the top's count down by unit, so its excess over the estimate has not been traced
+to units. Both levels stay under the specification's ceilings of twice the estimate (130,000 and 70,000).
+
+Layout adds the clock trees, the port buffers and the buffers of timing and hold repair. The after-layout column
+counts the logic cells of each eco stage's DEF as ``scripts/figures.py slvt`` counts them, without taps, fill and
+decap. The slice of build k3 holds 111,537 cells, and the top of build k4 89,964 of its own. Against the
+specification's figure of about 295,000 placed cells, the engine holds 536,112 (4 x 111,537 + 89,964), 82% more.
 
 
 Pins against tracks
@@ -493,6 +500,16 @@ Clock gates are ICG cells behind the wrapper ``ire_clock_gate``, with the test e
 run during shift. The stations of the unused feedthrough in each slice are gated off by ``pos_east`` (the record
 feedthrough in slices 0 and 1, the request feedthrough in slices 2 and 3). Other register groups that are often idle
 may be gated as well.
+
+Each spine RAM's clock is gated by its access, with the test enable on ``scan_en``. A count bank's read clock is
+enabled by its ``issue`` and its write clock by its write enable, and a head bank's clock by its chip enable. A node
+bank's own chip enable comes from head data too late in the cycle for the gate's latch, so the four node banks'
+clocks are enabled in every cycle that accesses any node bank. The gates are needed because the kit's Liberty charges
+every clock edge of a fake SRAM whatever its enables, about 4 mW a clock pin at 1.475 GHz. Clocked every cycle, the
+16 count banks drew 129 mW at the spine's north end and the top's static IR drop reached 12.2%. Gated, they draw
+16.1 mW in the workload run. The RAMs change read data only at an enabled edge, so a stopped clock changes nothing
+that the logic reads. The top therefore has 38 clock gates: two for each count bank and one for each head and node
+bank.
 
 Scan is full and uses mux-D flops. The ASAP7 scan flop SDFH has only a QN output, so each stage of a chain inverts,
 and the scan shift simulation expects the inverted pattern. A chain never mixes clock domains. Each slice has 8 chains

@@ -60,7 +60,8 @@ M8 and M9 carry nothing but power, yet each rail had a 1.6 um strap every 21.6 u
 now carry 1.8 um straps at a pitch of 5.6 um for the pair, with the 1 um spacing that the kit's rules ask of wide
 metal, so each rail has 32% of each layer. The kit's widest strap is 2 um (M8.W.5 and M9.W.5). The bump plan keeps its
 43.2 um checkerboard, but a bump now feeds every M9 strap of its own rail under its 16 um pad, three points each,
-as the pad does on the chip, where it fed one strap before: 465 and 474 feed points against 183 and 180.
+as the pad does on the chip, where it fed one strap before: 465 and 474 feed points against 183 and 180 on the
+earlier die, and 465 and 441 on the current one (build k4), whose bump grid lands 0.54 um differently.
 
 M5 straps over the rails
 ------------------------

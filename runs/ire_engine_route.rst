@@ -193,4 +193,5 @@ stages as the slices' branches rather than a chain of small delay cells. Neither
 Not run
 -------
 
-The flat run (flat_1) was not repeated on engine_route_3's or engine_route_4's layout.
+The flat run was not repeated on engine_route_3's or engine_route_4's layout. flat_2 ran on builds k3 and k4
+(``doc/flat_timing.rst``).

@@ -113,7 +113,7 @@ k1,ire_engine,eco (trial),ac8af71's slice with the RAMs' clock gates and the new
 k2,ire_engine,eco (trial),k1 with the top's inputs out of the hold margin rounds,476.3 x 476.3,-73.7,-873.4,-6.5,0,,0,,"hold buffers left the request ports and hold missed; not adopted"
 k3,ire_slice,eco,the slice RTL with the reorder head from registers,180.3 x 233.8,-14.9,-63.1,4.1,0,,0,,"placed 4.2 ps; top on it (k3 engine) -73.3 ps with the node banks' gate on head data (-51.1 ps into the gate)"
 s2,ire_slice,eco (trial),k3 with every register that an input drives alone moved beside its pin,180.3 x 233.8,-23.9,-108.1,1.4,0,,0,,"placed -22.5 ps; not adopted"
-k4,ire_engine,eco,k3's slice and the node banks gated by the read of any bank,475.7 x 475.7,-47.0,-1369.6,-18.0,0,,0,,"placed 6.1 ps; sign-off (so_k4) setup -50.4 ps, hold -11.8 ps FF and -1.3 ps TT, min_period -6.6 ps, slew 2 ps over at 20 scan-enable pins; flat_2: func slow setup -46.4 ps, func fast hold 1.1 ps, shift fast hold -15.9 ps"
+k4,ire_engine,eco,k3's slice and the node banks gated by the read of any bank,475.7 x 475.7,-47.0,-1369.6,-18.0,0,,0,,"placed 6.1 ps; sign-off (so_k4) setup -50.4 ps, hold -11.8 ps FF and -1.3 ps TT, min_period -6.6 ps, slew 1.7 ps over at 20 scan-enable pins; flat_2: func slow setup -46.4 ps, func fast hold 1.1 ps, shift fast hold -15.9 ps"
 g2,ire_engine,eco (trial),k1 with M5 straps every 2.7 um,476.3 x 476.3,-74.0,-1162.7,-3.6,0,,0,,"IR by --only ir: 0.933% VDD and 0.843% VSS; adopted"
 so_slice_slack,ire_slice,sign-off (slack and electrical),k3,180.3 x 233.8,-14.0,,4.9,,,,,"setup -14.0 ps from w_pkt_desc[59] on 137 endpoints; hold and electrical pass"
 k6,ire_engine,route (failed),k4 with M5 straps every 2.7 um,475.7 x 475.7,,,,,,1821,,"19 wiring faults; extraction refused the layout (RCX-0577); not adopted"
