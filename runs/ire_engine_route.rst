@@ -53,14 +53,14 @@ Each row below was found in the reports of the run before it, and its fix went i
 
 .. table:: Runs, slow corner unless stated (``runs/runs.csv``)
 
-   ==============  ======================  ==========  ===========  ================  ==========
-   run             stage                   WNS (ps)    hold (ps)    overflow (edges)  violations
-   ==============  ======================  ==========  ===========  ================  ==========
-   engine_trk_1    global route (trial)    -204.0      0.7          5,900             not routed
-   engine_place_41 place (trial)           -37.0                    34                not routed
-   engine_route_0  route                   -216.6      -33.7        0                 12
-   engine_route_1  route                   -147.5      -12.7        0                 0
-   ==============  ======================  ==========  ===========  ================  ==========
+   ===============  ======================  ==========  ===========  ================  ==========
+   run              stage                   WNS (ps)    hold (ps)    overflow (edges)  violations
+   ===============  ======================  ==========  ===========  ================  ==========
+   engine_trk_1     global route (trial)    -204.0      0.7          5,900             not routed
+   engine_place_41  place (trial)           -37.0                    34                not routed
+   engine_route_0   route                   -216.6      -33.7        0                 12
+   engine_route_1   route                   -147.5      -12.7        0                 0
+   ===============  ======================  ==========  ===========  ================  ==========
 
 Slack of engine_route_1 from ``build/ire_engine/route/slack.rpt``:
 
