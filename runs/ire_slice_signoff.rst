@@ -70,3 +70,28 @@ commits since have not changed. The repeated-list round of prune_ecc added in eb
 well. At the engine ``--only design,bench`` passes (14 and 15 items). Its ``--only gatesim`` ends SIGNOFF FAIL
 with "there is no file build/ire_engine/synth.v" and "there is no file build/ire_engine/route.def", because the top
 has no netlist in this build, so the engine's gate-level runs were not made.
+
+Whole run on build k3 (signoff_slice_2)
+---------------------------------------
+
+``signoff run signoff/ire_slice.toml -j 3 --record`` ran on build k3, the layout of the RTL with the reorder head
+chosen from registers, with ``patience = 5``. It was stopped when the working session ended, in its timing audit,
+so it has no verdict and wrote no row into ``runs/signoff.csv``. The checks that had ended:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, crossings, lvs, placement, equiv, grid, coverage, bench, parasitics,
+         electrical, corners, power, macros, ir, routing, rtl, gatesim (22 of 22), mutants (2 of 2)
+   N/A   frozen, rebuilt, antenna
+   OPEN  slack        47 of 48 items passed, 2639 s
+           fail setup/func/SS: -0.013975 ns (at least 0), w_pkt_desc[59] to u_input.west_desc[59]$_DFF_P_/D;
+                137 of 37624 endpoints miss
+   OPEN  drc          3 of 5 items passed, 5084 s
+           fail rule/M4.S.2: 134 of 'Min. horizontal spacing between M4 : 40nm' at (77.21, 58.43) in ire_slice ...
+           fail rule/M4.W.5: 28 of 'Min. horizontal width of M4 : 44nm' at (140.00, 87.61) in ire_slice ...
+           note: the deck ran on 92 of the die's 456 windows; --seed draws others
+
+The slice's IR drop check passed on the new layout, and hold passed at every corner. The timing audit
+(clocks, sdc, constrained, exceptions) ran one mode after the other: the func session started 43 minutes into the
+run and had written 7.3 MB of its trace after 78 minutes, when the run was stopped. Those four checks keep their
+pending rows, now without a ``tool:`` reason, since the audit is slow rather than wrong.

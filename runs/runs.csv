@@ -124,3 +124,4 @@ flat_2,both,flat timing,k3 slice and k4 top,475.7 x 475.7,-46.4,-6155.0,1.1,,,,,
 so_drc,ire_engine,sign-off (drc),ac8af71 (layout of engine_route_4),476.3 x 476.3,,,,,,1248,,"1198 M4.S.2 and 50 M4.W.5 in 461 windows, all inside kit RAM abstracts (runs/drc_trace.rst); 103 minutes"
 mut_slice,ire_slice,sign-off (mutants),slice RTL with the reorder head from registers and the slice's own bench,,,,,,,,,"28 of 30 and 14 of 20; engine bench alone 25 of 30"
 mut_engine,ire_engine,sign-off (mutants and coverage),RTL with the spine RAMs' clock gates,,,,,,,,,"27 of 30 and 16 of 20; coverage 100%"
+signoff_slice_2,ire_slice,sign-off (whole run, stopped in the timing audit),k3,180.3 x 233.8,-14.0,,,,,162,,"every ended check passes but slack (-14.0 ps) and drc (134 M4.S.2, 28 M4.W.5 in kit RAM views); the audit's func session ran 78 minutes and the run was stopped at the end of the session"
