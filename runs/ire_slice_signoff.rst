@@ -1,5 +1,5 @@
 Whole sign-off of the slice, first run
-=====================================
+======================================
 
 ``signoff run signoff/ire_slice.toml -j 4`` was run once whole on the routed slice of run route_5 (the RTL of
 5b12470, the configuration of a0ec711), before the eco stage existed. It took 87 minutes and ended SIGNOFF FAIL, with 18 checks passing. The eco stage that followed was judged
