@@ -258,8 +258,9 @@ puts "cts: [dict size $rams] RAM clocks, [llength $ram_gates] of them gated, on 
 # registers that they exchange data with. Delay cells go in front of a branch's driver, or in front of
 # the spine's root where the slices come late.
 
-proc pad {pin name location} {
-    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin] -location $location \
+proc pad {pin name location {cell ""}} {
+    if {$cell eq ""} { set cell $::delay_buffer }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location \
         -buffer_name $name -net_name ${name}_net
 }
 
@@ -282,7 +283,7 @@ proc slice_gaps {} {
 
 set pads 0
 for {set round 0} {$round < $max_pads && [tcl::mathfunc::min {*}[dict values [slice_gaps]]] < -$balance_tolerance} {incr round} {
-    pad clk_spine_root/A clk_spine_delay [list $trunk_x $hub_y]
+    pad clk_spine_root/A clk_spine_delay [list $trunk_x $hub_y] $::spine_delay_buffer
     incr pads
 }
 # a slice balanced at the slow corner is padded until it is no earlier than the spine, since the record

@@ -52,6 +52,11 @@ set min_clock_layer M4
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set slice_buffer BUFx24_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_SL
+# The spine's delay chain, which holds its registers back to the slices' at the slow corner, is made of large
+# buffers: lightly loaded, the kit's BUFx24 is 1.48 to 1.55 times slower at SS than at FF, BUFx2 1.61 to 1.74.
+# With BUFx2 the chain scaled by 1.88 (derates included) against the slices' 1.5, so the slices' registers came
+# about 20 ps after the spine's at the fast corner, where the request ports' hold binds.
+set spine_delay_buffer BUFx24_ASAP7_75t_SL
 set ram_buffer BUFx8_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set trunk_step 60.0
