@@ -104,9 +104,27 @@ source $flow_dir/grid.tcl
 puts "floorplan: [align_ports_to_slices {req_*} west] west and [align_ports_to_slices {rec_*} east] east ports aligned to slice pins"
 # clk enters at the foot of the spine's clock trunk, on the M5 track nearest the spine's centre
 set centre_dbu [expr {round($centre * [$block getDbUnitsPerMicron])}]
+# that is clear of the grid's M5 straps, which reach the die's edge: a track under a strap shorts the pin
+set m5 [[ord::get_db_tech] findLayer M5]
+set strap_spans {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox getTechLayer] ne $m5 || [$sbox yMin] > [expr {round(0.6 * [$block getDbUnitsPerMicron])}]} continue
+            lappend strap_spans [list [$sbox xMin] [$sbox xMax]]
+        }
+    }
+}
+set clear_dbu [expr {round((0.072 + 0.012) * [$block getDbUnitsPerMicron])}]
 set clock_x 0
-foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
-    if {abs($x - $centre_dbu) < abs($clock_x - $centre_dbu)} { set clock_x $x }
+foreach x [[$block findTrackGrid $m5] getGridX] {
+    set clear 1
+    foreach span $strap_spans {
+        lassign $span x0 x1
+        if {$x > $x0 - $clear_dbu && $x < $x1 + $clear_dbu} { set clear 0; break }
+    }
+    if {$clear && abs($x - $centre_dbu) < abs($clock_x - $centre_dbu)} { set clock_x $x }
 }
 place_pin -pin_name clk -layer M5 -location [list [microns $clock_x] 0.25] -pin_size {0.024 0.5}
 foreach bpin [[$block findBTerm clk] getBPins] { $bpin setPlacementStatus FIRM }
