@@ -6,6 +6,7 @@
     "rtl/ire_reset_sync.sv",
     "rtl/ire_clock_gate.sv",
     "rtl/ire_skid.sv",
+    "rtl/ire_port_queue.sv",
     "rtl/ire_feedthrough.sv",
     "rtl/ire_slice_input.sv",
     "rtl/ire_slice_config.sv",

@@ -356,9 +356,11 @@ module ire_slice
   assign rq_live_west = !east && gate_west_n;
   assign rq_live_east = !east && gate_east_n;
 
+  // the request ports' valid reaches the queue's control registers only
   ire_feedthrough #(
-    .LANES (2),
-    .WIDTH (REQ_W)
+    .LANES      (2),
+    .WIDTH      (REQ_W),
+    .PORT_QUEUE (1'b1)
   ) u_request_feedthrough (
     .clk        (clk),
     .rst_sync_n (rst_west_n),
