@@ -41,9 +41,29 @@ set pin_height [expr {$record_top + $spine_pin_start}]
 
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {max(sqrt($core_area * $slice_aspect), $pin_height - 2 * $core_margin)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+proc core_outline {core_area} {
+    set core_height [expr {max(sqrt($core_area * $::slice_aspect), $::pin_height - 2 * $::core_margin)}]
+    set core_height [expr {ceil($core_height / $::row_height) * $::row_height}]
+    set highest [expr {floor(($::max_die_height - 2 * $::core_margin) / $::row_height + 1e-6) * $::row_height}]
+    set core_height [expr {min($core_height, $highest)}]
+    set core_width [expr {ceil($core_area / $core_height / $::site_width) * $::site_width}]
+    list $core_width $core_height
+}
+proc die_of {outline} {
+    lassign $outline width height
+    expr {($width + 2 * $::core_margin) * ($height + 2 * $::core_margin)}
+}
+lassign [core_outline $core_area] core_width core_height
+# The outline is a limit of the specification: where the target utilization would need a larger die, the core
+# shrinks to the largest that fits, and the utilization rises above the target by what the floorplan check allows.
+if {[die_of [list $core_width $core_height]] > $max_die_area} {
+    set fitted $core_area
+    while {[die_of [core_outline $fitted]] > $max_die_area} { set fitted [expr {$fitted - 10.0}] }
+    lassign [core_outline $fitted] core_width core_height
+    puts "floorplan: [format %.3f $core_utilization] would need a die over [format %.0f $max_die_area] um2; the core\
+        shrinks to [format %.1f [expr {$core_width * $core_height}]] um2, utilization\
+        [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+}
 
 # least width for the bank columns, the header builders and the copy queues
 set bank_lef [[ord::get_db] findMaster $endpoint_master]
