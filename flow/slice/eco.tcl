@@ -139,6 +139,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Hold buffers that an earlier stage put on a path, against a clock tree that routing has since balanced again,
+# can hold far more delay than the extracted fast corner needs, and on a port path they take its setup. Each
+# one on a path under the setup floor goes while the hold slack through it, less the most such a buffer can
+# give at the fast corner, stays above the round's margin; the hold round below puts back what is short.
+set hold_buffer_delay 20
+set dropped {}
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$setup eq "" || $setup eq "INF" || $setup >= $swap_floor} { continue }
+    lappend candidates [list $setup [$inst getName]]
+}
+foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set pin [get_pins -quiet $name/Y]
+    if {$pin eq ""} { continue }
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold eq "INF" || $hold - $hold_buffer_delay < $eco_hold_margin} { continue }
+    set inst [[ord::get_db_block] findInst $name]
+    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+    remove_buffers $name
+    lappend dropped $name
+    foreach net $nets { dict set ::dropped_nets $net 1 }
+}
+puts "eco: [llength $dropped] of [llength $candidates] hold buffers on paths under the setup floor removed"
+
 repair_timing -setup -skip_cell_moves -skip_vt_swap
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
@@ -171,6 +199,13 @@ foreach inst $moved {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} { continue }
         dict set touched [$net getName] $net
+    }
+}
+# and those of the nets that a removed hold buffer joined
+if {[info exists ::dropped_nets]} {
+    dict for {name one} $::dropped_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $name $net }
     }
 }
 dict for {name net} $touched {
