@@ -2,7 +2,9 @@ module ire_feedthrough #(
   parameter int LANES = 1,
   parameter int WIDTH = 8,
   // 1: a two-entry queue whose input valid and output ready reach its control registers only (ire_port_queue)
-  parameter bit PORT_QUEUE = 1'b0
+  parameter bit PORT_QUEUE = 1'b0,
+  // bits that share a copy of the queue's head pointer
+  parameter int QUEUE_GROUP_W = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
@@ -28,7 +30,8 @@ module ire_feedthrough #(
   if (PORT_QUEUE) begin : g_queue
     for (genvar i = 0; i < LANES; i++) begin : g_lane
       ire_port_queue #(
-        .WIDTH (WIDTH)
+        .WIDTH   (WIDTH),
+        .GROUP_W (QUEUE_GROUP_W)
       ) u_queue (
         .clk        (gated_clk),
         .rst_sync_n (rst_sync_n),

@@ -302,8 +302,10 @@ module ire_slice
       .record       (record)
     );
 
-    ire_skid #(
-      .WIDTH (REC_W)
+    // the record ports' ready reaches the station's control registers and a head copy for every 32 bits only
+    ire_port_queue #(
+      .WIDTH   (REC_W),
+      .GROUP_W (32)
     ) u_record_station (
       .clk        (clk),
       .rst_sync_n (rst_sync_n),
@@ -328,9 +330,12 @@ module ire_slice
   assign ft_live_west = east && gate_west_n;
   assign ft_live_east = east && gate_east_n;
 
+  // the feedthrough's ready reaches the queue's control registers and a head copy for every 32 bits only
   ire_feedthrough #(
-    .LANES (CL),
-    .WIDTH (REC_W)
+    .LANES         (CL),
+    .WIDTH         (REC_W),
+    .PORT_QUEUE    (1'b1),
+    .QUEUE_GROUP_W (32)
   ) u_record_feedthrough (
     .clk        (clk),
     .rst_sync_n (rst_west_n),
