@@ -13,16 +13,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets in ps outside the slice, input and output, by interface
-# The request inputs carry what the top adds to its port delay: the request ports' 373 ps, the top's port buffer
-# and gate (about 40 ps at the slow corner), and the offset between the top's reference register and the slice's
-# registers that the 5% derates open on some 500 ps of clock path with no common-path credit for a port's
-# reference (60 to 70 ps), so that the slice meets them where the top reads them.
+# The inputs from the top's own ports carry what the top adds to their port delay: 373 ps on the requests and
+# 271 ps on the record readies (rec_ready, and ftout_ready in the east slices), the top's port buffer and gate
+# (about 40 ps at the slow corner), and the offset between the top's reference register and the slice's registers
+# that the 5% derates open on some 500 ps of clock path with no common-path credit for a port's reference (60 to
+# 70 ps), so that the slice meets them where the top reads them.
 set budgets [list \
     requests_in     {rqin_*}                       480 400 \
     requests_out    {rqout_*}                      300 300 \
     feedthrough_in  {ftin_*}                       400 400 \
-    feedthrough_out {ftout_*}                      300 300 \
-    records         {rec_*}                        300 300 \
+    feedthrough_out {ftout_*}                      380 300 \
+    records         {rec_*}                        380 300 \
     spine           {w_* e_*}                      480 480 \
     drop_ready      {w_drop_ready e_drop_ready}    360 480 \
     reset           {rst_n}                        300 300 \
