@@ -29,6 +29,19 @@ global_route -start_incremental
 repair_timing -setup -skip_cell_moves -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
+# Small buffers that the earlier stages' repair left on wide nets: in sign-off of build t4 a BUFx2 drove 45
+# scan-enable pins of the dealer at 386 ps of slew, over the 320 ps limit, where the route stage read it under.
+# Every buffer of strength 2 or 3 that drives more than 24 pins becomes a BUFx8 of its threshold.
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUFx[23]_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> vt] || [$inst isDoNotTouch]} { continue }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 25} { continue }
+    replace_cell [$inst getName] BUFx8_ASAP7_75t_$vt
+    incr upsized
+}
+puts "eco: $upsized small buffers on wide nets upsized"
+
 set moved {}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
