@@ -72,11 +72,11 @@ Budgets
    ports                                                       input      output     slice      slice
                                                                delay      delay      keeps in   keeps out
    ==========================================================  =========  =========  =========  =========
-   ``rqin_valid``, ``rqin_data`` and ``rqin_ready``            400 ps     400 ps     257.9 ps   257.9 ps
+   ``rqin_valid``, ``rqin_data`` and ``rqin_ready``            480 ps     400 ps     177.9 ps   257.9 ps
    ``rqout_valid``, ``rqout_data`` and ``rqout_ready``         300 ps     300 ps     357.9 ps   357.9 ps
    ``ftin_valid``, ``ftin_data`` and ``ftin_ready``            400 ps     400 ps     257.9 ps   257.9 ps
-   ``ftout_valid``, ``ftout_data`` and ``ftout_ready``         300 ps     300 ps     357.9 ps   357.9 ps
-   ``rec_valid``, ``rec_data`` and ``rec_ready``               300 ps     300 ps     357.9 ps   357.9 ps
+   ``ftout_valid``, ``ftout_data`` and ``ftout_ready``         380 ps     300 ps     277.9 ps   357.9 ps
+   ``rec_valid``, ``rec_data`` and ``rec_ready``               380 ps     300 ps     277.9 ps   357.9 ps
    ``w_*`` and ``e_*`` spine interface                         480 ps     480 ps     177.9 ps   177.9 ps
    ``w_drop_ready`` and ``e_drop_ready``                       360 ps                297.9 ps
    ``rst_n``                                                   300 ps                357.9 ps
@@ -96,8 +96,14 @@ Requests
 
 A request enters at the die's west edge with 373 ps of input delay and reaches ``rqin_*`` through the port buffer,
 which gives 393 ps. ``rqin_ready`` leaves through the same buffer to a port with 373 ps of output delay, which gives
-393 ps. Both are budgeted at 400 ps. The slice keeps 257.9 ps for a pin at its west edge and a flop next to it,
-which needs at most about 100 ps.
+393 ps. Both were budgeted at 400 ps. The layouts then showed what the estimate left out: the top's port delay
+counts from its reference register, the one nearest the mean clock arrival of the top's registers, while the slice's
+budget counts from the slice's own mean, and the 5% derates act on some 500 ps of clock path on each side with no
+common-path credit for a port's reference. In sign-off the slice met 400 ps while the top missed the same pins by
+50.4 ps (so_k4), with the request valid's gate (about 23 ps) on top of the port buffer. The request inputs are now
+budgeted at 480 ps: 373 ps, about 40 ps of port buffer and gate, and 60 to 70 ps of that offset. The slice keeps
+177.9 ps, which its request queue meets (``ire_port_queue``: the valid meets one choice ahead of the queue's control
+registers, and the data one multiplexer ahead of an entry).
 
 ``rqout_*`` runs from the same station, across the slice, to the request queues at the spine's centre line. The top
 needs about 30 ps of wire, 40 ps of queue write logic and 25 ps of setup, and the ready comes from a queue register
@@ -113,12 +119,19 @@ Records and the record feedthrough
 In slices 2 and 3, ``rec_*`` and ``ftout_*`` drive the die port (271 ps) through the port buffer, which needs 291 ps.
 In slices 0 and 1, ``rec_*`` drives the spine crossing (40 ps) into ``ftin_*`` of the east slice in the same row.
 
+``rec_ready`` in every slice and ``ftout_ready`` in slices 2 and 3 come from the die's record ports, and carry the
+same offset as the requests: they are budgeted at 380 ps (271 ps, the port buffer and gate, and the offset), which
+the record station's and the feedthrough's queues meet, since the ready reaches only their control registers and
+a copy of the head pointer for every 32 bits. At 300 ps the slice met them while the top missed them by 48.9 ps
+(so_t2), through the skid stations' fanout of the ready to 1,024 load enables a lane.
+
 The budgets of the two ends of that crossing are chosen together. With 300 ps on ``rec_*`` and 400 ps on ``ftin_*``,
 the sum is 700 ps, which covers 657.9 ps and the 40 ps crossing. A west slice then keeps 357.9 ps for its record
 station, and an east slice keeps 257.9 ps from ``ftin_*`` to its feedthrough station. Seen from the west slice, its
 record output needs 40 ps of wire and the east slice's 257.9 ps, which is 297.9 ps and within the 300 ps budget. The
-ready runs the other way with the same numbers (``ftin_ready`` 400 ps out, ``rec_ready`` 300 ps in). So 300 ps on
-``rec_*`` holds in both positions, and 300 ps on ``ftout_*`` covers the 291 ps toward the die port.
+ready runs the other way (``ftin_ready`` 400 ps out, ``rec_ready`` 380 ps in, 80 ps more than this position needs,
+for the east slices' die ports). So 300 ps on the
+outputs of ``rec_*`` holds in both positions, and 300 ps on those of ``ftout_*`` covers the 291 ps toward the die port.
 
 The east slice's feedthrough path is a flop at the west edge and 172 um of M6 to ``ftout_*``, about 130 ps against the
 357.9 ps it keeps. In slices 0 and 1 the feedthrough is clock gated and its inputs are tied.
@@ -342,14 +355,18 @@ from flat_2, which lists no path of theirs and bounds them at -3.3 ps.
 Status
 ======
 
-The budgets are those derived above, with one change from the layouts. The drop ready's input budget went from 480 ps
-to 360 ps after the routed slice missed it. The wire estimates were made for the planned floorplan, with port strips
+The budgets are those derived above, with three changes from the layouts. The drop ready's input budget went from
+480 ps to 360 ps after the routed slice missed it, the request inputs' from 400 to 480 ps and the record readies'
+from 300 to 380 ps after the top missed them (section Derivation). The tables of the section Slack in the four
+placements are flat_2's, on the budgets before the last two changes. The wire estimates were made for the planned floorplan, with port strips
 of 3 um and a spine of 106.6 um. The built top has strips of 5 um in the west and 7 um in the east and a spine of
 about 103.5 um. No estimate has been replaced by an extracted figure, and the built repeaters differ from one of them:
 the west records cross the spine with two repeater stages in most bits, where the estimate has one (Beaver-IRE bus
 plan, section Repeaters and layers).
 
-Three kinds of run have timed the boundary on the current layouts, the slice of build k3 and the top of build k4.
+Three kinds of run timed the boundary on the layouts of the slice of build k3 and the top of build k4, before the
+last two budget changes; the table after them gives the runs on the current layouts, build t4 of the slice and the
+top of build t4 after run t5's eco stage.
 
 .. list-table:: Runs against the budgets (slow corner for setup, fast corner for hold)
    :header-rows: 1
@@ -378,6 +395,27 @@ slices' own netlists and parasitics. It measures -46.4 ps of setup where so_k4 m
 the fast corner where so_k4 misses by 11.8 ps. The misses of both come from the port budgets themselves. The requests'
 373 ps and ``rec_ready``'s 271 ps count from the mean clock arrival, and the 5% derates on some 500 ps of clock path
 on each side close the window between setup at the slow corner and hold at the fast one.
+
+.. list-table:: Runs against the current budgets, builds t4 and t5 (slow corner for setup, fast corner for hold)
+   :header-rows: 1
+   :widths: 26 16 30 28
+
+   * - run
+     - layout
+     - result
+     - worst paths
+   * - so_t4_slice, slice sign-off slack
+     - slice of t4
+     - setup -4.0 ps (2 endpoints), output setup -1.0 ps, hold met (4.8 ps)
+     - ``e_mem_ep[0]`` and ``e_mem_ready[1]`` of the spine interface
+   * - so_t5, top sign-off slack
+     - top of t5
+     - setup -1.1 ps (2 endpoints), hold met (10.5 ps)
+     - ``req_valid[0]`` into ``u_slice_nw``
+   * - flat_3, both routed levels
+     - slice of t4, top of t5
+     - setup -26.4 ps, hold 3.7 ps in ``func`` and ``shift``
+     - the east slices' record queues into ``rec_data``
 
 In flat_2 the slices' port registers arrive on average at 550.3 to 551.5 ps at the slow corner, against 549.6 ps for
 the top's port registers, and 23 to 25 ps after them at the fast corner (377.4 to 379.9 ps against 354.9 ps). The

@@ -9,7 +9,12 @@ descriptor, member and west record buses, which lie on that path, cannot take an
 
 The figures below come from two sources. Repeaters and layers were counted in the routed top of build k4 (its eco
 stage, on the slice of build k3) by ``python3 scripts/bus_repeaters.py --def build/ire_engine/eco.def``. Slack comes
-from run flat_2, the flat timing of the same two layouts (Beaver-IRE flat timing).
+from run flat_2, the flat timing of the same two layouts (Beaver-IRE flat timing). Neither was measured again on
+the current layouts, build t4 of the slice and the top of run t5; their flat run flat_3 gives the buses' worst setup
+slack at the slow corner as requests in 16.7 ps, requests ready -16.1 ps, records out -26.4 ps, west records 46.2 ps,
+done in 28.4 ps, releases out 27.1 ps and the walker's head to node 37.5 ps and node out 27.5 ps. The stations
+and cycle counts below are those of the RTL, which the queues of the slice's ports did not change: a word still
+takes one cycle through each.
 
 Stations and cycles
 -------------------

@@ -3,11 +3,13 @@ Beaver-IRE flat timing
 
 The engine is timed flat, with the routed top and all four instances of the routed slice in one session, so that every
 path across a slice's edge is timed on extracted wires at both ends rather than against the port budgets. This report
-gives run flat_2, the flat timing of the final layouts: the slice of build k3 and the top of build k4, each at its eco
-stage, both built at ``THREADS=8`` from the repository's current state.
+gives run flat_3, the flat timing of the final layouts: the slice of build t4 and the top of build t4 with its eco
+stage's buffer sizing (run t5 in the table of runs), each at its eco stage, built at ``THREADS=8`` (the flat sessions
+at ``THREADS=4``). The sections after Worst paths analyse the earlier run flat_2 (slice k3, top k4) and say so.
 
-Run flat_2 does not meet every target. It misses setup in ``func`` at the slow corner by 46.4 ps (total -6,155.0 ps)
-and hold in ``shift`` at the fast corner by 15.9 ps. Hold in ``func`` and setup in ``shift`` are met.
+Run flat_3 does not meet every target. It misses setup in ``func`` at the slow corner by 26.4 ps (total -3,211.8 ps),
+on the east slices' record outputs into the die's ``rec_data`` ports. Hold in both modes and setup in ``shift`` are
+met.
 
 What was run
 ------------
@@ -32,47 +34,61 @@ the last one listed, and the count of failing endpoints is not known.
 Results
 -------
 
-.. table:: Worst and total slack of flat_2 (ps), from the run's summary
+.. table:: Worst and total slack of flat_3 (ps), from the run's summary, with flat_2's for comparison
 
-   =========  ======  =========  =========  ========  ========
-   mode       corner  setup WNS  setup TNS  hold WNS  hold TNS
-   =========  ======  =========  =========  ========  ========
-   ``func``   SS      -46.4      -6,155.0   12.5      0.0
-   ``func``   FF      89.7       0.0        1.1       0.0
-   ``shift``  SS      217.9      0.0        12.5      0.0
-   ``shift``  FF      414.0      0.0        -15.9     -15.9
-   =========  ======  =========  =========  ========  ========
+   =========  ======  =========  =========  ========  ========  =================================
+   mode       corner  setup WNS  setup TNS  hold WNS  hold TNS  flat_2: setup WNS, hold WNS
+   =========  ======  =========  =========  ========  ========  =================================
+   ``func``   SS      -26.4      -3,211.8   16.1      0.0       -46.4, 12.5
+   ``func``   FF      101.7      0.0        3.7       0.0       89.7, 1.1
+   ``shift``  SS      180.3      0.0        16.1      0.0       217.9, 12.5
+   ``shift``  FF      376.2      0.0        3.7       0.0       414.0, -15.9
+   =========  ======  =========  =========  ========  ========  =================================
 
-The summary judges the two misses as failures, since the sign-off open items list no key for the flat run:
+The summary lists the setup miss as open, under its key in the sign-off open items, and flags the shift hold row as
+stale, since that miss is gone:
 
 .. code-block:: text
 
-   flat_summary: FAIL flat setup func_slow -46.4 ps against 0
-   flat_summary: FAIL flat hold shift_fast -15.9 ps against 0
+   flat_summary: OPEN flat setup func_slow -26.4 ps against 0, listed as flat_func_slow_setup
+   flat_summary: FAIL flat hold shift_fast 3.7 ps against 0, but signoff/pending lists flat_shift_fast_hold
 
-The earlier run flat_1, on the top of commit 2bfc213, had measured -129.5 ps of setup and -24.2 ps of hold in ``func``
-at the slow corner.
+The row was then taken out of the open items. The earlier run flat_1, on the top of commit 2bfc213, had measured
+-129.5 ps of setup and -24.2 ps of hold in ``func`` at the slow corner.
 
 Worst paths
 -----------
 
-.. table:: Worst listed path of each class in flat_2 (ps)
+.. table:: Worst listed path of each class in flat_3 (ps)
 
    ======================  =============  ============  ========================================================
    class                   setup, SS      hold, FF      worst setup path at SS
    ======================  =============  ============  ========================================================
-   across a slice port     -46.4          1.1           ``req_valid[1]`` into the ``u_slice_nw`` request station
-   spine, top internal     -20.9          3.1 or more   ``u_heads.u_bank_1.u_sram`` to ``u_dealer.tag_spare[0]``
-   walker SRAM to SRAM     -14.0          3.1 or more   ``u_heads.u_bank_1.u_sram`` to ``u_walker.g_bank[3]``
-   inside a slice          -18.2 or more  3.1 or more   none listed
-   ``clk`` to ``axi_clk``  100.9          14.6 or more  ``u_main_reset`` to ``u_axi_slave.r_data[26]``
-   ``axi_clk`` to ``clk``  -18.2 or more  3.1 or more   none listed in ``func``
+   across a slice port     -26.4          3.7           ``u_slice_se``'s record feedthrough queue entry to
+                                                        ``rec_data[988]``
+   top port, top logic     -16.1          16.1 or more  ``req_open_q`` to ``req_ready`` (bus requests_ready)
+   spine, top internal     -10.8 or more  3.7 or more   none listed
+   walker SRAM to SRAM     27.5           3.7 or more   node data out (head to node address: 37.5)
+   inside a slice          -10.8 or more  3.7 or more   none listed
+   ``clk`` to ``axi_clk``  37.8           3.7 or more   ``u_main_reset`` to ``u_axi_slave.r_data``
    ======================  =============  ============  ========================================================
 
-A figure given as "or more" is the slack of the last endpoint that the report lists for the path group. The class has
-no path in that list, so its worst lies at or above the figure. All 30 hold endpoints listed for ``clk`` at FF are
-request data into the west slices, and all 100 setup endpoints listed for ``clk`` at SS are port paths but for the two
-spine paths below.
+A figure given as "or more" is the slack of the last endpoint that the report lists for the path group. Of the 100
+setup endpoints listed for ``clk`` at SS, 98 are the east slices' ``rec_data`` ports (from -26.4 to -10.8 ps), each
+leaving a record queue's entry or head copy through the queue's output multiplexer, and two are ``req_ready``. All 30
+hold endpoints listed for ``clk`` at FF are request data into the west slices, from 3.7 ps. The walker's figures are
+the bus reports' (Beaver-IRE bus plan), and every path through an SRAM rests on the kit's typical-only views.
+
+The record outputs' miss follows from the record queues (runs/ire_engine_route.rst, the request ports' window, second
+round): their output multiplexer and head copies lengthen the slice's clock-to-output arc to about 610 ps at SS,
+against the die port's 271 ps of output delay, the port buffer, and the derates' offset between the slice's
+registers and the top's reference. The slice's record outputs keep the 300 ps budget, which the slice meets; a budget
+that carries that offset, as the inputs' now do, was not tried.
+
+Analysis of the earlier run flat_2
+----------------------------------
+
+The sections below analyse flat_2, on the slice of build k3 and the top of build k4, and were not redone for flat_3.
 
 Across a slice port
 ~~~~~~~~~~~~~~~~~~~

@@ -13,8 +13,10 @@ section Open items lists what integration must allow for.
 Block
 =====
 
-The block is 475.74 um square (build k4 in the table of runs), with slices of 180.306 x 233.820 um (build k3), a
-centre channel of 7.848 um and a spine 103.128 um wide. Its signals are routed on M2 to M7, and M8 and M9 carry its
+The block is 476.28 um square (build t4 of the top in the table of runs), with slices of 180.684 x 234.090 um
+(build t4 of the slice), a centre channel of 7.848 um and a spine 102.912 um wide. The sections below Block give
+figures of the earlier builds k3 and k4 (475.74 um square) where they name them; the pin map, scan chains and views
+were not measured again on builds t4 and t5. Its signals are routed on M2 to M7, and M8 and M9 carry its
 supply mesh over the whole die, so every layer from M1 to M9 is taken inside the outline and no chip wire can cross
 it. The flows have built and checked the block in R0 only.
 
@@ -253,24 +255,18 @@ Open items
 Every open item of sign-off stands in the sign-off configuration's list of open items with its figure. Those that
 bear on integration are these:
 
-- Setup at the slow corner misses by up to 50.4 ps on 171 endpoints, and hold by up to 11.8 ps at the fast corner
-  and 1.3 ps at the typical corner (so_k4 on build k4). All are port paths, the requests into the west slices and
-  ``rec_ready`` into the east slices, whose window between setup and hold the 5% derates close on about 500 ps of
-  clock path (run record Engine top routing, section The request ports' window). Until they close, the chip must give
-  those inputs the missing margin from its own side. The eco stage of k4 ends at -47.0 ps setup and -18.0 ps fast
-  hold on the same ports.
-- The four slices' clock pins miss the slice view's minimum period by 6.6 ps (so_k4). The slice's own sign-off on
-  build k3 misses setup by 14.0 ps on its port paths, worst ``w_pkt_desc`` into ``u_input.west_desc``
-  (so_slice_slack). Its hold and electrical checks pass.
-- 20 scan-enable pins are 1.7 ps over the 320 ps slew limit at the slow corner (so_k4).
-- Static IR drop is 2.59% on VDD and 2.09% on VSS against the top's 2.0% (so_k4), at row ends beside the count
-  banks.
+- Setup at the slow corner misses by 1.1 ps on two endpoints, ``req_valid[0]`` into ``u_slice_nw`` (so_t5 on build
+  t4's top after run t5's eco stage); hold passes at the fast and typical corners in both modes. The eco stage of t5
+  ends at -17.8 ps setup, on the east slices' ``ftout_data`` into ``rec_data``, which sign-off reads as met.
+- The four slices' clock pins miss the slice view's minimum period by 2.5 ps (so_t5). The slice's own sign-off on
+  build t4 misses setup by 4.0 ps on two spine-interface inputs and output setup by 1.0 ps at ``e_mem_ready[1]``
+  (so_t4_slice). Its hold and electrical checks pass.
 - DRC finds M4.S.2 and M4.W.5 markers, every one between two shapes of a kit RAM's LEF as the stream draws it,
   because the kit ships no GDS for its fake RAMs (run record DRC markers of the engine top and the slice). The top's
   figures, 1,198 and 50 markers in 461 sampled windows, are from so_drc on the layout of engine_route_4. No DRC run
-  on build k4 is recorded.
-- Flat timing of both levels (flat_2, slice k3 and top k4) misses setup in ``func`` at the slow corner by 46.4 ps,
-  on the same port paths, and hold in ``shift`` at the fast corner by 15.9 ps at ``scan_out[35]``, the AXI chain's
-  output, whose output delay the shift constraints set on ``clk`` (Beaver-IRE flat timing). Hold in ``func`` at the
-  fast corner passes with 1.1 ps.
-- Neither level has had a whole sign-off run on builds k3 and k4. Their figures come from runs of selected checks.
+  on builds t4 and t5 is recorded.
+- Flat timing of both levels (flat_3, slice t4 and top t5) misses setup in ``func`` at the slow corner by 26.4 ps,
+  on the east slices' record outputs into ``rec_data``, whose output delay of 271 ps the chip must allow the missing
+  margin on until it closes (Beaver-IRE flat timing). Hold passes in both modes.
+- Static IR drop is 1.27% on VDD and 1.17% on VSS, within the top's 2.0% (so_ir_t4, before run t5's buffer sizing).
+- Neither level has had a whole sign-off run on builds t4 and t5. Their figures come from runs of selected checks.

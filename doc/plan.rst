@@ -379,14 +379,14 @@ the die and the spine from the slice's outline, so the built outlines follow the
    ====================  =====================  ======================================  =================================
    figure                planned                built                                   run
    ====================  =====================  ======================================  =================================
-   slice                 core 174.4 x 226.7 um  die 180.3 x 233.8 um, core 1.08 um      k3
+   slice                 core 174.4 x 226.7 um  die 180.7 x 234.1 um, core 1.08 um      t4
                                                 inside each side
-   slice utilization     66.0%                  66.0% at the floorplan, 70.2% placed,   k3
-                                                74.0% after the eco stage
+   slice utilization     66.0%                  66.2% at the floorplan (held to the     t4, figures_3
+                                                outline), 70.1% placed
    port strips           3 um each              5 um west, 7 um east                    k4
-   spine width           106.6 um               103.1 um                                k4
+   spine width           106.6 um               102.9 um                                t4
    centre channel        8 um                   7.848 um                                k4
-   die                   461.5 um square        475.7 um square                         k4
+   die                   461.5 um square        476.3 um square                         t4
    spine cell area       6,000 um2              7,521 um2 synthesized                   k4
                                                 11,530 um2 routed                       signoff_engine_1
    ====================  =====================  ======================================  =================================
@@ -402,9 +402,9 @@ Cells
    ===========================  ========  ===========  ============  =============================================
    level                        estimate  synthesized  after layout  runs
    ===========================  ========  ===========  ============  =============================================
-   slice                        65,000    75,091       111,537       k3
-   top's own logic              35,000    53,488       89,964        k4
-   engine, four slices and top  295,000   353,852      536,112       k3 and k4
+   slice                        65,000    76,549       108,616       t4, figures_3
+   top's own logic              35,000    53,451       87,242        t4 and t5, figures_3
+   engine, four slices and top  295,000   359,647      521,706       t4 and t5, figures_3
    ===========================  ========  ===========  ============  =============================================
 
 The slice's count has followed its RTL. Registering every spine input and giving each spine output a register for
@@ -416,7 +416,8 @@ of the workload run). The RTL of build k3 chooses each reorder head from registe
 descriptor a register at each edge and adds ``copy_full`` registers in the prune unit, so that the drop report's
 valid drives only its reset gate and its load stands beside its pin. It synthesizes to 75,091 cells with 18,028
 flops and 2 clock gates. No run counted the cells of each of these changes alone, so the 3,008 fewer cells than
-place_17 are not shared out among them. Synthesis also keeps every register of the RTL one for one, which costs
+place_17 are not shared out among them. The RTL of build t4 takes the request and record ports into two-entry queues
+(``ire_port_queue``), whose output multiplexers and head-pointer copies bring the slice to 76,549 cells. Synthesis also keeps every register of the RTL one for one, which costs
 about 5% of the cells (Tools, section Files). Scan turns flops into scan flops one for one and adds area but no
 cells.
 

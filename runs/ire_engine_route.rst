@@ -10,6 +10,8 @@ layouts. Its timing misses stand in ``signoff/pending``.
    :width: 480
    :alt: routed engine top
 
+The picture is the routed top of build t4 (commit b892f61), drawn by ``make picture-route-engine``.
+
 Causes and fixes
 ----------------
 
@@ -189,6 +191,83 @@ the request setup gained 10.7 ps while the top's hold repair put the delay back 
 K2 was adopted. The window needs less clock path under the derates, or clock paths that scale alike between the
 corners: a slice tree with its port registers on a short branch, and a spine tree whose delay is made of the same
 stages as the slices' branches rather than a chain of small delay cells. Neither was built.
+
+The request ports' window, second round (builds t2 and trials t1a to t3)
+------------------------------------------------------------------------
+
+The first round's record above left two causes: clock paths that scale apart between the corners, and the slice's
+own paths behind its request pins. This round went after both, each from a report line.
+
+The spine's delay chain. so_engine_7 gave the chain 183.0 ps at SS and 97.3 ps at FF (1.88 with the derates), and
+the slices' branches and trees about 1.5. The kit's tables give BUFx2 1.61 to 1.74 and BUFx24 1.48 to 1.55 between
+SS and FF at light load, so the chain is now made of BUFx24 (``spine_delay_buffer``). On k3's slice (trial t3):
+
+.. code-block:: text
+
+   run          eco stage: slow setup     fast hold              sign-off: setup      hold          slew, min_period
+   k4 / so_k4   -47.0 ps (-1,369.6 ps)    -18.0 ps (-2,090 ps)   -50.4 ps (171)       -11.8 ps FF   20 pins; -6.6 ps
+   t3 / so_t3   -43.2 ps (-1,206.1 ps)    -5.3 ps (-184 ps)      -62.7 ps (273)       +9.2 ps       met; -6.6 ps
+
+In so_t3 the reference register (``u_done_station.u_skid.out_data[8]``) is clocked at 576.8 ps and
+``u_slice_nw/clk`` at 249.2 ps, against 553.5 and 239.7 ps before: eight BUFx24 of about 22 ps each balance more
+coarsely than BUFx2, and the spine ended 13 ps later against the slices at the slow corner. The window as a whole
+(setup plus hold) gained 8.7 ps; its hold side closed at every corner.
+
+The slice's request paths. Behind ``rqin_valid[1]`` the slice of build k3 ran, at the slow corner, one hold buffer
+and AND4, OR2, AO21 and AND2 (179 ps) into the skid station's ``spare_valid``, and behind ``rqin_data`` three
+hold buffers and two AO32 (167 ps). The request feedthrough now takes the requests into ``ire_port_queue``, a
+two-entry queue with the skid station's behaviour at its ports whose valid meets one choice ahead of its
+control registers, and the slice's request inputs are budgeted at 480 ps, what the top leaves them (373 ps, the
+port buffer and gate, and the derates' offset). The slice's eco stage also removes hold buffers that the extracted
+fast corner no longer needs on paths short of setup: on trial t1b's slice ``rqin_data[176]`` ran through five
+(147 ps at SS) with 50.0 ps of hold slack left at FF.
+
+.. code-block:: text
+
+   trial  slice RTL and floorplan                         slice eco        top eco            note
+   t1a    queues on request and record ports,             -14.3 ps         not routed         42,567 um2, over the
+          head copies every 8 bits, 66.0%                                                     limit; clk pin short
+   t1b    head copies every 16 bits, outline held         -42.0 ps         -60.6 ps,          placed -15.7 ps
+          to the limit (66.2%)                            (-19.0 ns)       hold +10.5 ps
+   t2a    t1a's RTL, outline held (66.4%)                 -36.3 ps         not run            routed -43.5 ps
+   t1c    t2a with record readies at 380 ps               -32.1 ps (tree)  not run            stopped after the tree
+   t2     queue on the request ports only, 66.0%          -13.1 ps         -28.7 ps,
+                                                          (-136 ps)        hold +3.1 ps
+   t4     queues on all three, head copies every 32       -17.3 ps         -17.8 ps,          adopted
+          bits on the records, record readies at 380 ps   (-81 ps)         hold +6.8 ps
+          (66.2%)
+
+Sign-off (``--only slack,electrical``, and ``--only ir`` on the tops):
+
+.. code-block:: text
+
+   so_t2_slice  setup/func/SS  -5.3 ps from w_pkt_desc[50], 8 of 37,676 endpoints (so_slice_slack on k3: -14.0, 137)
+                hold +2.3 ps; electrical passes
+   so_t2        setup/func/SS  -48.9 ps from rec_ready[5] into u_slice_se/ftout_ready[1], 27 of 31,350
+                endpoints, 384.7 ps in all (so_k4: -50.4 ps, 171 endpoints)
+                rec_ready into the east slices -48.9 (8), req_valid -10.5 (4), rel_ready -9.6, u_refcount -9.2,
+                done_valid and done_ctx -6.3
+                hold +10.6 ps; every hold row, the slew row and min_period at the slices' clk pins pass
+   so_ir_t2     static drop 1.23% (8.6 mV), within the top's 2.0% share (so_k4: 2.59% VDD, 2.09% VSS)
+   so_t4_slice  setup/func/SS  -4.0 ps from e_mem_ep[0], 2 of 37,796 endpoints; output_setup -1.0 ps at
+                e_mem_ready[1]; hold +4.8 ps; electrical passes
+   so_t4        setup/func/SS  -1.1 ps from req_valid[0] into u_slice_nw/rqin_valid[0], 2 of 31,350 endpoints
+                min_period/func/SS  -2.5 ps at the four slices' clk pins
+                hold +10.5 ps in both modes at FF and TT
+                slew  46 pins of one scan-enable net at 386 ps against 320 ps, driven by a BUFx2
+   so_ir_t4     static drop 1.27% on VDD (8.9 mV) and 1.17% on VSS (8.2 mV)
+
+The queues remove the ready's fanout to the load enables of 1,024 bits a lane (``ftout_ready`` ran 294 ps inside
+the slice of build k3; the setup arcs of ``rec_ready`` and ``ftout_ready`` fell by 68 and 102 ps), at 149 um2 of
+cell area for the records' 2,048 output multiplexers and head copies. At 66.2% under the outline limit the slice of
+t4 routed within 4 ps of t2's. With head copies every 8 bits (t1a, t2a) the records cost 236 um2 and the slice,
+held to the outline at 66.4%, routed 30 ps worse.
+
+The output multiplexers lengthen the record outputs: in t4's eco stage the top's worst paths are the east slices'
+``ftout_data`` into ``rec_data`` (-17.8 ps), through a clock-to-output arc of 610 ps, while sign-off, which times
+the slices through the same views, reads them inside the request valid's -1.1 ps. In so_ir_t4 the worst drop is
+8.9 mV on VDD at ``clkbuf_leaf_268_clk_spine`` (195.0, 403.1) um and 8.2 mV on VSS, against so_k4's 18.1 mV at a
+level-3 clock buffer at a row end beside the count banks; why that hotspot went with the new layouts was not traced.
 
 Not run
 -------

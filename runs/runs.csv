@@ -125,3 +125,25 @@ so_drc,ire_engine,sign-off (drc),ac8af71 (layout of engine_route_4),476.3 x 476.
 mut_slice,ire_slice,sign-off (mutants),slice RTL with the reorder head from registers and the slice's own bench,,,,,,,,,"28 of 30 and 14 of 20; engine bench alone 25 of 30"
 mut_engine,ire_engine,sign-off (mutants and coverage),RTL with the spine RAMs' clock gates,,,,,,,,,"27 of 30 and 16 of 20; coverage 100%"
 signoff_slice_2,ire_slice,sign-off (whole run, stopped in the timing audit),k3,180.3 x 233.8,-14.0,,,,,162,,"every ended check passes but slack (-14.0 ps) and drc (134 M4.S.2, 28 M4.W.5 in kit RAM views); the audit's func session ran 78 minutes and the run was stopped at the end of the session"
+t1a,ire_slice,eco (trial),"queues on the request and record ports, head copies for every 8 bits",181.0 x 235.2,-14.3,-78.5,1.5,,,0,,"outline 42,567 um2 at 66%, over the 42,300 limit; the top's route on it stopped at extraction on a short between clk and VDD (RCX-0577), the clk pin's track under an M5 strap; THREADS=8"
+t1b,ire_slice,eco (trial),"t1a with head copies for every 16 bits, outline held to the limit",180.7 x 234.1,-42.0,-18971.5,0.2,,,0,,"66.2% utilization; placed -15.7 ps; ftout_data, w_tbl_wdata and w_drop_valid paths; THREADS=8"
+t1b_top,ire_engine,eco (trial),t1b's slice and the spine delay chain of BUFx24,476.3 x 476.3,-60.6,-14258.9,10.5,,,0,,"req_valid -60.6 and req_data -55.5 ps: the slice's request paths kept 5 hold buffers (147 ps) and six levels of valid logic; THREADS=8"
+t2a,ire_slice,eco (trial),"t1a's RTL, outline held to the limit",180.7 x 234.1,-36.3,-7713.1,2.6,,,0,,"66.4% utilization; routed -43.5 ps against -20.7 ps after the tree; SLVT 33.8% after the eco's swap; THREADS=8"
+t1c,ire_slice,clock tree (trial),"t2a's RTL with kept next-state cofactors, request inputs budgeted 480 ps and record readies 380 ps",180.7 x 234.1,-32.1,-2647.4,,,,,,"stopped after the tree: ftout_ready -31.2 ps against 380 ps through the ready's fanout to 64 head copies; THREADS=8"
+t3,ire_engine,eco (trial),k3's slice and the spine delay chain of BUFx24,475.7 x 475.7,-43.2,-1206.1,-5.3,,,0,,"from k4: -47.0 ps and -18.0 ps (total -2090.0 ps) fast hold; THREADS=4"
+so_t3,ire_engine,sign-off (slack and electrical),t3,475.7 x 475.7,-62.7,,9.2,,,,,"hold met in both modes at FF and TT and slew met (so_k4: -11.8 ps FF, -1.3 ps TT, 20 slew pins); setup -62.7 ps from req_valid[1], 273 endpoints, 3.2 ns in all: the reference register 23 ps later, the slice pins 10 ps; min_period -6.6 ps"
+t2,ire_slice,eco,request ports into ire_port_queue and budgeted 480 ps,180.3 x 234.1,-13.1,-136.0,6.4,,,0,,"placed -1.3 ps, routed -12.6 ps; 53 of 150 hold buffers on paths under 5 ps removed in the eco stage; SLVT 41.8% routed, 31.0% after the swap; the worst paths are rqin_valid against 480 ps (-13.1) and e_tbl_wdata (-9.0); THREADS=8"
+t2_top,ire_engine,eco,t2's slice and the spine delay chain of BUFx24,476.3 x 476.3,-28.7,-160.1,3.1,,,0,,"placed 0.1 ps; rec_ready into the east slices -28.7 ps (8 endpoints), u_refcount -10.2 ps; the request ports meet; THREADS=8"
+so_t2_slice,ire_slice,sign-off (slack and electrical),t2,180.3 x 234.1,-5.3,-19.8,2.3,,,,,"setup -5.3 ps from w_pkt_desc[50] into u_input.west_desc[50], 8 of 37,676 endpoints; the request inputs meet 480 ps; hold and electrical pass"
+so_t2,ire_engine,sign-off (slack and electrical),t2,476.3 x 476.3,-48.9,-384.7,10.6,,,,,"rec_ready into the east slices -48.9 ps (8), req_valid -10.5 (4), rel_ready -9.6, u_refcount -9.2, done ports -6.3; 27 of 31,350 endpoints; hold, slew and min_period pass"
+so_ir_t2,ire_engine,sign-off (ir),t2,476.3 x 476.3,,,,,,,,"static drop 1.23% (8.6 mV), within the 2.0% share"
+t4,ire_slice,eco,"queues on the request and record ports, head copies every 32 bits on the records, request inputs at 480 ps and record readies at 380 ps",180.7 x 234.1,-17.3,-81.1,5.0,,,0,,"66.2% at the floorplan, held to the outline; placed -8.9 ps, routed -15.9 ps; 6 of 166 hold buffers removed; SLVT 35.8% routed, 31.0% after the swap; worst e_mem_ready (-17.3), tbl_wdata and pkt_desc ports; THREADS=8"
+t4_top,ire_engine,eco,t4's slice and the spine delay chain of BUFx24,476.3 x 476.3,-17.8,-631.8,6.8,,,0,,"placed 3.1 ps; ftout_data of the east slices into rec_data (-17.8 ps, through the queues' output multiplexers); THREADS=8"
+so_t4_slice,ire_slice,sign-off (slack and electrical),t4,180.7 x 234.1,-4.0,-4.4,4.8,,,,,"setup -4.0 ps from e_mem_ep[0], 2 of 37,796 endpoints; output_setup -1.0 ps at e_mem_ready[1]; electrical passes"
+so_t4,ire_engine,sign-off (slack and electrical),t4_top,476.3 x 476.3,-1.1,-1.7,10.5,,,,,"setup -1.1 ps from req_valid[0], 2 of 31,350 endpoints; min_period -2.5 ps at the slices' clk pins; hold met at FF and TT in both modes; slew: 46 pins of one scan-enable net at 386 ps, driven by a BUFx2"
+so_ir_t4,ire_engine,sign-off (ir),t4_top,476.3 x 476.3,,,,,,,,"static drop 1.27% VDD (8.9 mV at clkbuf_leaf_268_clk_spine) and 1.17% VSS, within the 2.0% share"
+so_slice_audit,ire_slice,"sign-off (clocks, sdc, constrained, exceptions)",k3,180.3 x 233.8,,,,,,,,"stopped after 2 h 10 min without a verdict, when the slice's port budgets changed; -j 2"
+t5,ire_engine,eco,t4_top's routed database through the eco stage that sizes up small buffers on wide nets,476.3 x 476.3,-17.8,-633.1,6.8,,,0,,"14 buffers sized up; timing at the eco stage as t4_top; THREADS=8"
+so_t5,ire_engine,sign-off (slack and electrical),t5,476.3 x 476.3,-1.1,-1.7,10.5,,,,,"setup -1.1 ps from req_valid[0], 2 of 31,350 endpoints; min_period -2.5 ps at the slices' clk pins; hold met in both modes at FF and TT; slew passes"
+flat_3,both,flat timing,t4 slice and t5 top,476.3 x 476.3,-26.4,-3211.8,3.7,,,,,"func slow setup -26.4 ps (the east slices' record queues into rec_data), func fast hold 3.7 ps, shift fast hold 3.7 ps, shift slow setup 180.3 ps; make flat-timing at THREADS=4"
+figures_3,both,project figures,t4 slice and t5 top,476.3 x 476.3,,,,,,,,"slice utilization 70.1% placed; SLVT slice 29.6%, top's own 25.0%, engine 28.8%; clock figure at the slice edges 57.6 to 65.3 ps (SS) and 53.9 to 59.0 ps (FF) against 20 ps; clk and axi_clk 9.3 ps (SS) and 40.4 ps (FF) apart"
