@@ -147,3 +147,6 @@ t5,ire_engine,eco,t4_top's routed database through the eco stage that sizes up s
 so_t5,ire_engine,sign-off (slack and electrical),t5,476.3 x 476.3,-1.1,-1.7,10.5,,,,,"setup -1.1 ps from req_valid[0], 2 of 31,350 endpoints; min_period -2.5 ps at the slices' clk pins; hold met in both modes at FF and TT; slew passes"
 flat_3,both,flat timing,t4 slice and t5 top,476.3 x 476.3,-26.4,-3211.8,3.7,,,,,"func slow setup -26.4 ps (the east slices' record queues into rec_data), func fast hold 3.7 ps, shift fast hold 3.7 ps, shift slow setup 180.3 ps; make flat-timing at THREADS=4"
 figures_3,both,project figures,t4 slice and t5 top,476.3 x 476.3,,,,,,,,"slice utilization 70.1% placed; SLVT slice 29.6%, top's own 25.0%, engine 28.8%; clock figure at the slice edges 57.6 to 65.3 ps (SS) and 53.9 to 59.0 ps (FF) against 20 ps; clk and axi_clk 9.3 ps (SS) and 40.4 ps (FF) apart"
+t6,ire_slice,route (trial),"t4 with the feedthrough's outputs budgeted 360 ps, what the die port, its buffer and the derates' offset leave them",180.7 x 234.1,-44.5,-9499.0,,,,,,"placed -49.7 ps, -85.0 ps after the tree; u_record_feedthrough's entries and head copies into ftout_data miss 360 ps by up to 44.5 ps: the queue's output multiplexer and the crossing of the slice do not fit; stopped in the eco stage; THREADS=8"
+fn_slice_t4,ire_slice,"sign-off (lock, design, bench, coverage, mutants)",t4 RTL,,,,,,,,,"28 of 30 and 14 of 20; without the extra bench of the slice's ports 27 of 30 and 13 of 20, which a release run counts; coverage 100%"
+fn_engine_t4,ire_engine,"sign-off (lock, design, bench, coverage, mutants)",t4 RTL,,,,,,,,,"26 of 30 (2 more proved equivalent) and 16 of 20; coverage 100%; copies per cycle 8.00, latency 18 cycles"
