@@ -10,7 +10,7 @@ layouts. Its timing misses stand in ``signoff/pending``.
    :width: 480
    :alt: routed engine top
 
-The picture is the routed top of build t4 (commit b892f61), drawn by ``make picture-route-engine``.
+The picture is the routed top of build t4 (commit 10cb4ea), drawn by ``make picture-route-engine``.
 
 Causes and fixes
 ----------------

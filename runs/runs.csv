@@ -116,7 +116,7 @@ s2,ire_slice,eco (trial),k3 with every register that an input drives alone moved
 k4,ire_engine,eco,k3's slice and the node banks gated by the read of any bank,475.7 x 475.7,-47.0,-1369.6,-18.0,0,,0,,"placed 6.1 ps; sign-off (so_k4) setup -50.4 ps, hold -11.8 ps FF and -1.3 ps TT, min_period -6.6 ps, slew 1.7 ps over at 20 scan-enable pins; flat_2: func slow setup -46.4 ps, func fast hold 1.1 ps, shift fast hold -15.9 ps"
 g2,ire_engine,eco (trial),k1 with M5 straps every 2.7 um,476.3 x 476.3,-74.0,-1162.7,-3.6,0,,0,,"IR by --only ir: 0.933% VDD and 0.843% VSS; adopted"
 so_slice_slack,ire_slice,sign-off (slack and electrical),k3,180.3 x 233.8,-14.0,,4.9,,,,,"setup -14.0 ps from w_pkt_desc[59] on 137 endpoints; hold and electrical pass"
-k6,ire_engine,route (failed),k4 with M5 straps every 2.7 um,475.7 x 475.7,,,,,,1821,,"19 wiring faults; extraction refused the layout (RCX-0577); not adopted"
+k6,ire_engine,route (failed),k4 with M5 straps every 2.7 um,475.7 x 475.7,,,,,,1821,,"19 wiring faults; extraction refused the layout; not adopted"
 g3,ire_engine,route (failed),k4 with M5 straps every 2.7 um only around the RAMs (refused by the grid generator, PDN-0008) and then every 3.6 um,475.7 x 475.7,,,,,,1357,,"42 wiring faults; not adopted"
 k7,ire_engine,eco (trial),k4 with the scan enable's tree repaired in the eco stage at a 10% slew margin,475.7 x 475.7,-113.3,-5130.1,-18.8,0,,,,"1,813 cells changed; taken out"
 so_k4,ire_engine,sign-off (slack electrical ir),k4,475.7 x 475.7,-50.4,,-11.8,,,,,"min_period -6.6 ps; TT hold -1.3 ps on 8 endpoints; slew 1.7 ps over at 20 scan-enable pins; IR 2.593% VDD and 2.087% VSS; 60.4 mW"
@@ -125,7 +125,7 @@ so_drc,ire_engine,sign-off (drc),ac8af71 (layout of engine_route_4),476.3 x 476.
 mut_slice,ire_slice,sign-off (mutants),slice RTL with the reorder head from registers and the slice's own bench,,,,,,,,,"28 of 30 and 14 of 20; engine bench alone 25 of 30"
 mut_engine,ire_engine,sign-off (mutants and coverage),RTL with the spine RAMs' clock gates,,,,,,,,,"27 of 30 and 16 of 20; coverage 100%"
 signoff_slice_2,ire_slice,sign-off (whole run, stopped in the timing audit),k3,180.3 x 233.8,-14.0,,,,,162,,"every ended check passes but slack (-14.0 ps) and drc (134 M4.S.2, 28 M4.W.5 in kit RAM views); the audit's func session ran 78 minutes and the run was stopped at the end of the session"
-t1a,ire_slice,eco (trial),"queues on the request and record ports, head copies for every 8 bits",181.0 x 235.2,-14.3,-78.5,1.5,,,0,,"outline 42,567 um2 at 66%, over the 42,300 limit; the top's route on it stopped at extraction on a short between clk and VDD (RCX-0577), the clk pin's track under an M5 strap; THREADS=8"
+t1a,ire_slice,eco (trial),"queues on the request and record ports, head copies for every 8 bits",181.0 x 235.2,-14.3,-78.5,1.5,,,0,,"outline 42,567 um2 at 66%, over the 42,300 limit; the top's route on it stopped at extraction on a short between clk and VDD, the clk pin's track under an M5 strap; THREADS=8"
 t1b,ire_slice,eco (trial),"t1a with head copies for every 16 bits, outline held to the limit",180.7 x 234.1,-42.0,-18971.5,0.2,,,0,,"66.2% utilization; placed -15.7 ps; ftout_data, w_tbl_wdata and w_drop_valid paths; THREADS=8"
 t1b_top,ire_engine,eco (trial),t1b's slice and the spine delay chain of BUFx24,476.3 x 476.3,-60.6,-14258.9,10.5,,,0,,"req_valid -60.6 and req_data -55.5 ps: the slice's request paths kept 5 hold buffers (147 ps) and six levels of valid logic; THREADS=8"
 t2a,ire_slice,eco (trial),"t1a's RTL, outline held to the limit",180.7 x 234.1,-36.3,-7713.1,2.6,,,0,,"66.4% utilization; routed -43.5 ps against -20.7 ps after the tree; SLVT 33.8% after the eco's swap; THREADS=8"
