@@ -66,11 +66,11 @@ reset-sim-ire_engine-netlist: $(ENGINE_NETLIST) $(SLICE_NETLIST)
 		--sources $(MACRO_MODELS) $(SLICE_NETLIST) $(ENGINE_NETLIST) \
 		--simulator '$(sim_reset_netlist_command)' $(engine_runs) --work $(SIM_WORK)/reset_ire_engine_netlist
 
-# the check must refuse the slice whose skid stations leave out_valid out of the reset
+# the check must refuse the slice whose port queues leave out_valid out of the reset
 reset-sim-ire_slice-broken:
 	@mkdir -p $(SIM_WORK)
 	@$(call reset_sim,ire_slice) --level ire_slice --sources $(call design_files,ire_slice) models/*.sv \
-		--replace rtl/ire_skid.sv=tests/cases/ire_skid_no_reset.sv --simulator '$(sim_reset_command)' $(slice_runs) \
+		--replace rtl/ire_port_queue.sv=tests/cases/ire_port_queue_no_reset.sv --simulator '$(sim_reset_command)' $(slice_runs) \
 		--work $(SIM_WORK)/reset_broken > $(SIM_WORK)/reset_broken.txt || test $$? -eq 1
 	@grep -q "RESET unknown rec_valid" $(SIM_WORK)/reset_broken.txt
 	@grep -q "^reset_sim: FAIL$$" $(SIM_WORK)/reset_broken.txt
