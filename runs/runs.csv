@@ -150,3 +150,4 @@ figures_3,both,project figures,t4 slice and t5 top,476.3 x 476.3,,,,,,,,"slice u
 t6,ire_slice,route (trial),"t4 with the feedthrough's outputs budgeted 360 ps, what the die port, its buffer and the derates' offset leave them",180.7 x 234.1,-44.5,-9499.0,,,,,,"placed -49.7 ps, -85.0 ps after the tree; u_record_feedthrough's entries and head copies into ftout_data miss 360 ps by up to 44.5 ps: the queue's output multiplexer and the crossing of the slice do not fit; stopped in the eco stage; THREADS=8"
 fn_slice_t4,ire_slice,"sign-off (lock, design, bench, coverage, mutants)",t4 RTL,,,,,,,,,"28 of 30 and 14 of 20; without the extra bench of the slice's ports 27 of 30 and 13 of 20, which a release run counts; coverage 100%"
 fn_engine_t4,ire_engine,"sign-off (lock, design, bench, coverage, mutants)",t4 RTL,,,,,,,,,"26 of 30 (2 more proved equivalent) and 16 of 20; coverage 100%; copies per cycle 8.00, latency 18 cycles"
+so_slice_drc_t4,ire_slice,sign-off (drc),t4,180.7 x 234.1,,,,,,164,,"132 M4.S.2 and 32 M4.W.5 in 92 of 456 sampled windows, the rule classes of the kit RAM views' markers on k3; 22 minutes at -j 3; not traced again"
