@@ -82,8 +82,23 @@ the bus reports' (Beaver-IRE bus plan), and every path through an SRAM rests on 
 The record outputs' miss follows from the record queues (runs/ire_engine_route.rst, the request ports' window, second
 round): their output multiplexer and head copies lengthen the slice's clock-to-output arc to about 610 ps at SS,
 against the die port's 271 ps of output delay, the port buffer, and the derates' offset between the slice's
-registers and the top's reference. The slice's record outputs keep the 300 ps budget, which the slice meets; a budget
-that carries that offset, as the inputs' now do, was not tried.
+registers and the top's reference. The slice's record outputs keep the 300 ps budget, which the slice meets. Two
+trials went after the miss, and neither was adopted:
+
+- t6 budgeted the feedthrough's outputs at 360 ps, what the die port, its buffer and the offset leave them. The
+  slice missed that budget by 44.5 ps after routing, on the same queue entries and head copies.
+- t7 held the record feedthrough in a region east of the endpoint banks, so that the slice crossing comes before
+  the queue. After the clock tree, the feedthrough's outputs met 360 ps with 1.8 ps (-26.4 ps at 300 ps in t4),
+  but its data inputs fell from +67.0 to -4.0 ps, and global routing ended with 12 overflowing edges where the input
+  wires and the displaced logic cross between the endpoint banks.
+
+A west slice's record crosses two slice widths and the spine in two cycles: from its record station to the east
+slice's feedthrough queue, and from that queue to the die port. The three layouts measured place the time
+differently, but none makes it larger. With the skid stations of flat_2, the records left with -5.2 ps, and 38
+``rec_ready`` endpoints were among the 50 that failed by 19.9 to 46.4 ps across slice edges. With the queues of
+flat_3, ``rec_ready`` has +68.3 ps and the records -26.4 ps, and the west records reach the queue with +46.2 ps.
+Moving the queue east in t7 moved about 70 ps from the input hop to the output hop. The miss stays open in the
+pending list with this analysis.
 
 Analysis of the earlier run flat_2
 ----------------------------------
