@@ -5,17 +5,48 @@ Beaver-IRE design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it:
 ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-10 come from that review.
 Rows DR-11 onward were found while the specification was written, by working cases through the plan and the port and
-register rules. Row DR-22 was found by the workload run on the built RTL, and row DR-23 by the top's placement. The fixes below are part of the Beaver-IRE
-design and interface specifications and describe the RTL as built. The test column names the testbench run, or the
-layout run recorded in runs/, that covers the case, and the status column gives its result on the engine testbench at
-commit c137877, and for DR-22 at commit 6bf3869. None of the runs in the test column was re-run for this revision of
-the table. On the current RTL the bench step of run mut_engine passes all 11 runs, with 8.00 copies per cycle and a
-latency of 18 cycles (run record Mutant check of the engine and the slice, section Both levels on the current RTL).
-Where a row names a layout, synthesis or sign-off run, its status gives the latest recorded run by name.
+register rules. Row DR-22 was found by the workload run on the built RTL, and row DR-23 by the top's placement. The
+fixes below are part of the Beaver-IRE design and interface specifications and describe the RTL as built. The test
+column names the testbench run, or the layout, synthesis or sign-off run, that covers the case, and the status column
+gives its latest result.
+
+For this revision the 11 runs of the engine testbench were run twice on the current RTL: in the bench step of the
+slice's whole sign-off run signoff_slice_t4, at commit 1fd014a, and in run bench_engine, the engine's own ``signoff
+run --only lock,design,bench`` at commit e13c92d. The RTL and the testbench are the same at both commits. Every run
+passes in both, and both print the same result lines, which the statuses quote. Only the bench step of
+signoff_slice_t4 is used here, and neither run has a row in the table of runs.
+
+.. table:: Runs of the engine testbench in signoff_slice_t4 and bench_engine
+
+   ============================  ======  ======  ==========================================
+   run                           cycles  errors  figures
+   ============================  ======  ======  ==========================================
+   ``+test=workload``            19,834  0       8.00 copies per cycle in each of 7 phases
+   ``+test=latency``             3,118   0       14 to 18 cycles, ``latency_cycles`` 18
+   ``+test=lists``               6,014   0
+   ``+test=lists +seed=2``       6,016   0
+   ``+test=prune_ecc``           21,172  0
+   ``+test=tables_axi``          12,178  0       go while busy refused 8 times of 8
+   ``+test=reset_main``          8,136   0
+   ``+test=reset_axi``           5,928   0
+   ``+test=reset_both``          7,204   0
+   ``+test=reset_both +seed=3``  7,288   0
+   ``+test=count_errors``        6,764   0
+   ============================  ======  ======  ==========================================
+
+The logs print the copies per cycle of each workload phase, the latency of each request, each endpoint rewrite of
+tables_axi and the error count of every run. A case inside any other run shows only in its run's error count. The
+testbench's code was read for those cases, and where it was found not to hold the case that the test column names,
+the status says so.
+
+No layout, synthesis, flat timing or sign-off run was re-run. Where the test column names one, the status gives the
+latest such run in the table of runs, in which builds t4 and t5 are the current layouts. Two named tests have no run
+on the current RTL and layouts: the slice testbench of row DR-22, and the sign-off crossing check of rows DR-14 and
+DR-15.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 6 36 7 29 14 10
+   :widths: 5 30 6 24 15 20
 
    * - id
      - failing case
@@ -32,7 +63,7 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        after its last member has left the dealer's ring and no slice's ``mem_tag_busy`` shows it.
      - lists: lists of 1, 2, 3 and 5 members among 8-member lists at every starting lane, an invalid head, a head
        count above the list length
-     - fixed, lists passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine, lists with 0 errors in 6,014 cycles and in 6,016 at seed 2.
    * - DR-2
      - A burst from one host (one source, 8-member lists) reads the source's bank in every slice every cycle, on top of
        a quarter of the member reads. That is 1.25 reads per cycle on one bank, and about 6.4 copies per cycle.
@@ -41,7 +72,9 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        to four bank reads per cycle. A table write invalidates the cached index.
      - workload: one source, two sources in one bank, a repeated list whose paired members share a bank.
        tables_axi: a write to a cached index in traffic
-     - fix built. Phases at 8.00, 7.99 and 8.00, the workload run fails (DR-22). tables_axi passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine. The workload phases one_bd_one_source, two_sources_one_bank
+       and repeated_list_bank_pairs each give 8.00 copies per cycle (4,096 records over 4,096 lane cycles), and
+       tables_axi has 0 errors.
    * - DR-3
      - Requests of one bridge domain walk the same nodes, so two walks are never in different banks. With the bank
        taken from node bits 9:8, a table of fewer than 256 nodes puts every list in bank 0. Either way 8-member lists
@@ -49,7 +82,8 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
      - high
      - Two walks alternate cycles whatever their banks, and the bank is node bits 1:0.
      - workload: one bridge domain, and every node below 256
-     - fix built. Phases at 8.00 and 7.98, the workload run fails (DR-22)
+     - fixed. Pass in signoff_slice_t4 and bench_engine. The workload phases one_bd_one_source and nodes_below_256
+       each give 8.00 copies per cycle (4,096 over 4,096).
    * - DR-4
      - The copy queue has one port. After one cycle of ``rec_ready`` low on one lane, that lane needs a read and a
        write every cycle and runs at half rate, and a dealer in lockstep holds the other seven lanes with it.
@@ -59,7 +93,9 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        ready, and copy order is free.
      - workload: 1-cycle and 10-cycle ``rec_ready`` gaps on one lane, and one queue filled and drained under full
        input
-     - fix built. Gap phase at 7.95, the workload run fails (DR-22)
+     - fixed. Pass in signoff_slice_t4 and bench_engine for the gaps, with phase rec_ready_gaps_lane5 at 8.00 copies
+       per cycle (4,025 records over 4,025 lane cycles). Not run for the filled queue. No run of the testbench fills
+       one copy queue and drains it under full input, and the phase's gaps last 1 and 10 cycles.
    * - DR-5
      - A main reset alone while dones wait at the port. The sweep zeroes the counts, the waiting dones underflow, and a
        context reused after the reset could reach zero early from stale dones.
@@ -67,7 +103,8 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
      - Packets in flight are lost, the traffic manager's done path and the pipes' context pools are reset with the
        engine, and a done for a zero count is ignored and counted.
      - reset_main: none, some and all dones waiting
-     - fixed, reset_main passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main with 0 errors in 8,136 cycles over ten resets with
+       none, some or all dones kept waiting.
    * - DR-6
      - An AXI reset alone during a 255-member request returns the configuration to its reset values, and all later
        headers carry source address 0.0.0.0 with a valid checksum.
@@ -75,7 +112,9 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
      - Configuration is held in the main domain and reset by ``rst_n`` only. The AXI reset clears only the AXI
        interface.
      - reset_axi: at each cycle of a long request and during a long ``rec_ready`` low
-     - fixed, reset_axi passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine, reset_axi with 0 errors in 5,928 cycles. It asserts the reset
+       at ten points 5 cycles apart in the first 50 cycles after the 255-member request is offered, not at each of its
+       cycles, and once with ``rec_ready`` held low for 150 cycles.
    * - DR-7
      - Scan flops have no reset pin. With only a synchronous reset, a registered ``req_ready`` stays 1 until the edge
        after ``rst_n`` falls, and the pipe sees a transfer that the reset discards. ``done_ready``, ``rec_valid`` and
@@ -85,7 +124,8 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        synchronizer of its own edge. Records from the slices, which enter reset two cycles after the spine, are gated
        again at the top. In ``scan_mode`` the synchronizers are held released.
      - reset_main, reset_axi: each reset asserted at ten offsets within a cycle with valid held high
-     - fixed, both runs pass
+     - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main and reset_axi with 0 errors, each reset asserted
+       at ten offsets within a cycle.
    * - DR-8
      - A head written before its node points at a zeroed node (no valid slot, next 0, last 0). The walker reads node 0
        forever, deals nothing and blocks all later packets.
@@ -93,7 +133,7 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
      - A walk also ends at a node without valid slots, with ``list_short`` and the count correction. A slot count above
        16 is used as 16 and flagged.
      - lists: heads pointing at a zeroed node, at a self-loop and at a slot count of 20, with live traffic
-     - fixed, lists passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine, lists with 0 errors in 6,014 cycles and in 6,016 at seed 2.
    * - DR-9
      - Member node data that feeds the dealer and the slice station in one cycle leaves 10 to 30 ps of negative slack
        on LVT cells. The head-to-node and node-to-next SRAM paths have under 400 ps for logic and wire.
@@ -103,8 +143,10 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        and member arrays are placed with the walker between their pin edges, and these paths may use SLVT.
      - flat_2 on builds k3 and k4: slow-corner timing of the paths from the head and member SRAM outputs (Beaver-IRE
        flat timing, section Walker SRAM-to-SRAM paths). latency: ``FIGURE latency_cycles`` at most 18
-     - fix built, latency passes at 18. In flat_2 head data to a node bank's address misses by 14.0 ps and node data
-       into the dealer's node queue has 1.5 ps, both on the kit's typical-only SRAM views (open)
+     - fix built. Latency passes in signoff_slice_t4 and bench_engine with ``FIGURE latency_cycles 18`` (14 to 18
+       cycles over 16 requests). Flat timing not re-run. In flat_3 (slice t4, top t5) the walker's node data has 27.5
+       ps at SS and head data to a node bank's address 37.5 ps, estimates on the kit's typical-only SRAM views
+       (Beaver-IRE flat timing, section Worst paths).
    * - DR-10
      - The units of the plan would synthesize to nearer 30,000 cells per slice than the 65,000 planned.
      - low
@@ -113,8 +155,8 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        70,000 cells a slice at ``COPY_LANES`` = 2 (64,669 at commit 317ccf5, 69,940 at d26c096), so the planned
        65,000 stands within 8% and the setting stays 2.
      - synthesis runs (runs/): cell counts of both levels
-     - settled for the slice, now 75,091 cells in build k3's synthesis. The top's count is recorded at
-       signoff_engine_1 (53,545) and is 53,488 in build k4's synthesis, under the ceiling of 70,000
+     - settled. Synthesis not re-run. The latest synthesis, that of build t4, gives 76,549 cells a slice and 53,451
+       for the top's own logic (Beaver-IRE design, section Cells), under the sign-off ceilings of 130,000 and 70,000.
    * - DR-11
      - A member read of index i is issued, a table write to i invalidates the cached line, and then the read returns
        the old entry and fills the cache with it. The stale entry serves all later copies until it is evicted, which
@@ -123,7 +165,8 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
      - A read that was in flight when a table write to its index arrived serves its own copy and does not fill the
        cache.
      - tables_axi: table writes in each cycle around a read of the same index
-     - fixed, tables_axi passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine, tables_axi with 0 errors in 12,178 cycles and endpoint 403
+       rewritten 0 to 23 cycles after a request.
    * - DR-12
      - A tag is dealt again while a member of its old packet waits behind blocked outputs and still needs its
        descriptor's source entry. The member then takes the new packet's descriptor and source fields.
@@ -133,14 +176,16 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        slice's ``mem_tag_busy`` bit for it is set. The ring's read position is registered once more before the
        compare, which covers the delay of the busy register, so no further wait is needed.
      - lists with ``rec_ready`` gaps, and an assertion in the dealer that no busy tag is dealt
-     - fixed, lists passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine, lists with 0 errors and ``rec_ready`` high in 85% of cycles
+       in its mixed traffic. The dealer's assertions are compiled into both benches, and none fired.
    * - DR-13
      - Lists of regularly spaced endpoint indices (strides 2, 4 and 8) put every lookup into one or few banks when the
        bank is index bits 2:0, and halve a slice's throughput.
      - high
      - The bank is the XOR of index bits 2:0, 5:3, 8:6 and 10:9.
      - workload: phases with strided lists
-     - fixed, strided phase of the workload at 8.00
+     - fixed. Pass in signoff_slice_t4 and bench_engine, with phase strided_2_4_8 at 8.00 copies per cycle (4,096 over
+       4,096).
    * - DR-14
      - A reset that asserts asynchronously into synchronous logic changes D inputs inside the setup window, and the
        other clock domain, which stays live, can only learn of it through an untimed path.
@@ -149,8 +194,9 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        the other domain reads. The asynchronous one only gates handshake outputs.
      - reset_main, reset_axi, reset_both: at ten offsets and in each ``clk`` cycle of an ``axi_clk`` cycle. The
        sign-off crossing check.
-     - fixed, all three runs pass. The crossing check passes in signoff_engine_1 and so_engine_5, on top layouts
-       before build k4, and was not re-run on k4
+     - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main, reset_axi and reset_both (7,204 cycles, and 7,288
+       at seed 3) with 0 errors. Crossing check not run on builds t4 and t5. It last passed in so_engine_5 (top
+       engine_route_4) and in signoff_slice_2 (slice k3).
    * - DR-15
      - The top and the four slices each synchronize the raw ``rst_n``. Their first flops can resolve an asynchronous
        edge on different cycles, so one slice enters reset a cycle before another. An endpoint write on the table bus
@@ -160,8 +206,9 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        (one per edge) then enter and leave reset on one edge, two cycles after the spine.
      - reset_main: a table write in each cycle around the assertion, then the entry read from each slice. Simulation
        does not show a metastable flop, so the connection is also checked by the sign-off crossing check.
-     - fixed, reset_main passes. The crossing check passes in signoff_engine_1 and so_engine_5, on top layouts
-       before build k4, and was not re-run on k4
+     - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main with 0 errors. A table write is in progress at two
+       of its ten resets (1 and 3 cycles before it), not in each cycle around the assertion. Crossing check not run on
+       builds t4 and t5, as for DR-14.
    * - DR-16
      - During the count sweep the top holds ``req_ready`` low, but the request station in slice 0 or 1 has left reset
        and raises its own ready. It takes the request that the pipe is still offering, and the pipe offers the same
@@ -172,7 +219,8 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        open only outside reset and the sweep. ``rec_valid`` and ``rec_ready`` into ``rec_ready`` and ``ftout_ready``
        are gated by the top's ``rst_gate_n``.
      - reset_main: requests offered through the reset and the sweep, each one's records counted exactly once
-     - fixed, reset_main passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main with 0 errors and a request offered on every port
+       at each of its ten resets.
    * - DR-17
      - A main-domain answer that lasts one ``clk`` cycle falls between two ``axi_clk`` edges half of the time, and the
        AXI access hangs. An AXI-domain request seen on two ``clk`` edges would start the access twice, and a second
@@ -182,7 +230,8 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        answered, so it lasts at least two ``clk`` cycles and is acted on once.
      - tables_axi: back-to-back reads and writes starting in either ``clk`` cycle of an ``axi_clk`` cycle.
        reset_axi, reset_main: an access pending at the assertion
-     - fixed, all three runs pass
+     - fixed. Pass in signoff_slice_t4 and bench_engine, tables_axi, reset_axi and reset_main with 0 errors. In which
+       ``clk`` cycle of an ``axi_clk`` cycle each access of tables_axi starts was not traced.
    * - DR-18
      - ``rel_ready`` held low fills the release queue. If the count stage went on, a context reaching zero would have
        no room for its release and would leak. If the traffic manager held ``rel_ready`` until its dones were taken,
@@ -191,7 +240,9 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
      - The count stage stops taking operations while the release queue is full, so ``done_ready`` falls and no release
        is lost. The interface requires that ``rel_ready`` does not wait for any other port of the engine.
      - lists: long ``rel_ready`` gaps, every context released exactly once
-     - fixed, lists passes
+     - fixed. lists passes in signoff_slice_t4 and bench_engine with 0 errors, but it holds no long ``rel_ready`` gap
+       (``rel_ready`` is high in 80% of cycles at random), so the case is not run there. count_errors, which holds
+       ``rel_ready`` low for about 270 cycles while releases and dones queue, passes with 0 errors in 6,764 cycles.
    * - DR-19
      - A table read of an endpoint entry served from the cache would return the corrected entry without its check
        bits, so software could not read back an injected error.
@@ -199,7 +250,9 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
      - A table read takes the selected slice's bank for a cycle ahead of traffic and returns the stored 128 bits,
        uncorrected and not counted.
      - prune_ecc: flip masks written and read back from each slice
-     - fixed, prune_ecc passes
+     - fixed. prune_ecc passes in signoff_slice_t4 and bench_engine with 0 errors in 21,172 cycles, but it reads no
+       entry back, so the case is not run there. tables_axi, which reads back from each slice two entries written with
+       random flip masks, passes with 0 errors.
    * - DR-20
      - The ECC counters count SRAM reads, and whether a lookup reads the SRAM depends on the cache. A testbench that
        expects one count per copy fails on a faulty entry used by several copies.
@@ -207,14 +260,17 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
      - The interface defines the counters as counts of SRAM reads, never caches an uncorrectable entry, and bounds the
        count between one and the number of lookups.
      - prune_ecc: single and double errors in source and member entries, counters checked against the bounds
-     - fixed, prune_ecc passes
+     - fixed. Pass in signoff_slice_t4 and bench_engine, prune_ecc with 0 errors in 21,172 cycles and both ECC
+       counters checked against their bounds.
    * - DR-21
      - The register file counts one list error per cycle with any list event. A walk that reports ``slot_over`` at one
        node and ``list_short`` at a later node is counted twice, against one count per walk.
      - low
      - The walker reports all list events of a walk in the same cycle, at the walk's end.
      - lists: a slot count of 20 in the first node of a short list, ``LIST_ERR_COUNT`` checked
-     - fixed, lists passes
+     - fixed. lists passes in signoff_slice_t4 and bench_engine with ``LIST_ERR_COUNT`` checked and 0 errors, but the
+       case is not run. Its slot count of 20 stands in a one-node list of 16 members that is not short, and no walk of
+       the testbench has both an oversized slot count and a short end.
    * - DR-22
      - The workload run on the built RTL misses 8 copies per cycle. In the phase with ``rec_ready`` gaps on record
        lane 5 (slice 1, copy lane 1), slice 1's one ``mem_ready`` falls once lane 5's copy queue is full, the dealer
@@ -229,7 +285,8 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        gives every busy lane 3 cycles of slack. The first record of an idle lane is not held.
      - workload: ``copies_per_cycle`` 8.00 in every phase. ire_slice_tb: the open lane's ``mem_ready`` never falls
        while the other lane has gaps.
-     - fixed at commit 6bf3869, every phase 8.00 with no idle lane cycle
+     - fixed at commit 6bf3869. Pass in signoff_slice_t4 and bench_engine, every workload phase at 8.00 copies per
+       cycle with no idle lane cycle. The slice testbench ire_slice_tb was not run and has no log.
 
    * - DR-23
      - The done returns enter at the east channel's mouth with 271 ps of input delay, and the count banks'
@@ -242,7 +299,9 @@ Where a row names a layout, synthesis or sign-off run, its status gives the late
        Both are skid stations with registered ready, so neither direction's handshake crosses the wire in the same
        cycle. Each done and release takes one cycle more between the port and the counts.
      - all runs; top placement in ``runs/ire_engine_place.rst``
-     - fixed, all bench runs pass
+     - fixed. Pass in signoff_slice_t4 and bench_engine, all 11 runs. Layout not re-run. The top of build t4 placed
+       with 3.1 ps (t4_top), and so_t5, the sign-off of its eco stage t5, fails setup at 2 of 31,350 endpoints, the
+       worst by 1.1 ps from ``req_valid[0]``.
 
 .. table:: Workload phases before and after DR-22 (records over lane cycles with ``rec_ready`` high in the window)
 
