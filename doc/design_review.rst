@@ -40,9 +40,9 @@ testbench's code was read for those cases, and where it was found not to hold th
 the status says so.
 
 No layout, synthesis, flat timing or sign-off run was re-run. Where the test column names one, the status gives the
-latest such run in the table of runs, in which builds t4 and t5 are the current layouts. Two named tests have no run
-on the current RTL and layouts: the slice testbench of row DR-22, and the sign-off crossing check of rows DR-14 and
-DR-15.
+latest such run in the table of runs, in which builds t4 and t5 are the current layouts. The slice's whole run
+signoff_slice_t4 also ran the sign-off crossing check of rows DR-14 and DR-15 on the slice. Two named tests have no
+run on the current RTL and layouts: the slice testbench of row DR-22, and the crossing check on the top.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -195,8 +195,8 @@ DR-15.
      - reset_main, reset_axi, reset_both: at ten offsets and in each ``clk`` cycle of an ``axi_clk`` cycle. The
        sign-off crossing check.
      - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main, reset_axi and reset_both (7,204 cycles, and 7,288
-       at seed 3) with 0 errors. Crossing check not run on builds t4 and t5. It last passed in so_engine_5 (top
-       engine_route_4) and in signoff_slice_2 (slice k3).
+       at seed 3) with 0 errors. The crossing check passes on the slice in signoff_slice_t4 (3 of 3 items). It was
+       not run on the top of build t5, and last passed there in so_engine_5 (top engine_route_4).
    * - DR-15
      - The top and the four slices each synchronize the raw ``rst_n``. Their first flops can resolve an asynchronous
        edge on different cycles, so one slice enters reset a cycle before another. An endpoint write on the table bus
@@ -207,8 +207,8 @@ DR-15.
      - reset_main: a table write in each cycle around the assertion, then the entry read from each slice. Simulation
        does not show a metastable flop, so the connection is also checked by the sign-off crossing check.
      - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main with 0 errors. A table write is in progress at two
-       of its ten resets (1 and 3 cycles before it), not in each cycle around the assertion. Crossing check not run on
-       builds t4 and t5, as for DR-14.
+       of its ten resets (1 and 3 cycles before it), not in each cycle around the assertion. Crossing check as for
+       DR-14.
    * - DR-16
      - During the count sweep the top holds ``req_ready`` low, but the request station in slice 0 or 1 has left reset
        and raises its own ready. It takes the request that the pipe is still offering, and the pipe offers the same
@@ -298,7 +298,7 @@ DR-15.
      - Done returns and releases take two stations each, one at the channel's mouth and one beside the count banks.
        Both are skid stations with registered ready, so neither direction's handshake crosses the wire in the same
        cycle. Each done and release takes one cycle more between the port and the counts.
-     - all runs; top placement in ``runs/ire_engine_place.rst``
+     - all runs; top placement in the run record Engine top placement
      - fixed. Pass in signoff_slice_t4 and bench_engine, all 11 runs. Layout not re-run. The top of build t4 placed
        with 3.1 ps (t4_top), and so_t5, the sign-off of its eco stage t5, fails setup at 2 of 31,350 endpoints, the
        worst by 1.1 ps from ``req_valid[0]``.
