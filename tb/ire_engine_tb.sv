@@ -196,6 +196,12 @@ module ire_engine_tb;
   int early_dones [int];
   bit early_released [int];
 
+  // copy queue of a lane, and the rec_ready gaps that fill it
+  localparam int COPY_DEPTH = 64;
+  localparam int COPY_WAIT_LIMIT = 64;
+  localparam int SHORT_GAP = 4;
+  localparam int LONG_GAP = 100;
+
   // throughput window
   bit meas_on;
   int fill_cycles;
@@ -1273,6 +1279,60 @@ module ire_engine_tb;
       expect_no_drops = 0;
     endtask
 
+    // Every record lane is held for a short gap and, 20 cycles later, for one long enough to fill its copy queue, so
+    // that the queue fills again soon after it has emptied. The lanes then stay ready while the feed goes on. A stored
+    // copy is read at the latest once it has waited COPY_WAIT_LIMIT cycles for each copy stored ahead of it, so every
+    // request sent before the gaps ended has its records out after COPY_DEPTH such waits.
+    static task automatic run_stored_copies(input int bds [$], input int sources [$]);
+      longint gaps_end;
+      longint deadline;
+      int waiting;
+      int late;
+      expect_no_drops = 1;
+      phase_records = 0;
+      start_feed(bds, sources, 3);
+      while (phase_records == 0) @(posedge clk);
+      repeat (fill_cycles) @(posedge clk);
+
+      for (int k = 0; k < REC_LANES; k++) begin
+        rec_low_until[k] = cycle + 1 + SHORT_GAP;
+        repeat (2) @(posedge clk);
+      end
+      repeat (SHORT_GAP + 20) @(posedge clk);
+      for (int k = 0; k < REC_LANES; k++) begin
+        rec_low_until[k] = cycle + 1 + LONG_GAP;
+        repeat (2) @(posedge clk);
+      end
+      while (cycle < rec_low_until[REC_LANES - 1]) @(posedge clk);
+      gaps_end = cycle;
+      phase_records = 0;
+      waiting = 0;
+      foreach (active[c]) if (active[c].seen < active[c].record_count) waiting++;
+      if (waiting == 0) fail("stored copies: no request waited for records when the gaps ended");
+
+      // 400 cycles for the pipeline ahead of the copy queue
+      deadline = gaps_end + COPY_WAIT_LIMIT * COPY_DEPTH + 400;
+      while (cycle < deadline) @(posedge clk);
+      late = 0;
+      foreach (active[c]) begin
+        if (active[c].handshake_cycle < gaps_end && active[c].seen < active[c].record_count) begin
+          late++;
+          if (late <= 4)
+            fail($sformatf("ctx %0d, sent at cycle %0d, has %0d of %0d records %0d cycles after the gaps ended", c,
+                           active[c].handshake_cycle, active[c].seen, active[c].record_count, cycle - gaps_end));
+        end
+      end
+      if (phase_records < 4 * (deadline - gaps_end))
+        fail($sformatf("stored copies: %0d records in %0d cycles, the feed did not keep the lanes busy",
+                       phase_records, deadline - gaps_end));
+      note($sformatf("stored copies: %0d requests waited at cycle %0d, %0d records up to cycle %0d", waiting, gaps_end,
+                     phase_records, deadline));
+
+      feed_on = 0;
+      wait_quiet("stored copies", 6000);
+      expect_no_drops = 0;
+    endtask
+
     static task automatic test_workload();
       int general [$];
       int strided [int];
@@ -1384,6 +1444,7 @@ module ire_engine_tb;
       if (figure < worst) worst = figure;
       run_phase("rec_ready_gaps_lane5", mixed_bds, sources, 5, -1, figure);
       if (figure < worst) worst = figure;
+      run_stored_copies(mixed_bds, sources);
 
       $display("FIGURE copies_per_cycle %0.2f", worst);
       if (worst < 8.0) fail($sformatf("sustained copies per cycle %0.2f, below 8.0", worst));
