@@ -202,6 +202,9 @@ module ire_engine_tb;
   localparam int SHORT_GAP = 4;
   localparam int LONG_GAP = 100;
 
+  // bursts in the latency run, each followed by a lone member on every lane
+  localparam int BURSTS = 30;
+
   // throughput window
   bit meas_on;
   int fill_cycles;
@@ -211,6 +214,7 @@ module ire_engine_tb;
   int meas_idle [REC_LANES];
   longint phase_records;
   longint first_latency [$];
+  int first_lane [$];
 
   // per-edge state
   logic [REC_LANES-1:0] prev_rec_valid;
@@ -513,6 +517,7 @@ module ire_engine_tb;
       meas_lane_cycles = 0;
       phase_records = 0;
       first_latency.delete();
+      first_lane.delete();
       feed_on = 0;
       feed_depth = 2;
       feed_source_index = 0;
@@ -626,7 +631,10 @@ module ire_engine_tb;
       end
       q.remaining[ep]--;
       q.seen++;
-      if (q.seen == 1) first_latency.push_back(cycle - q.handshake_cycle);
+      if (q.seen == 1) begin
+        first_latency.push_back(cycle - q.handshake_cycle);
+        first_lane.push_back(lane);
+      end
       if (!early_dones.exists(ctx)) schedule_done(ctx);
       else if (early_released.exists(ctx) && q.seen == q.record_count) active.delete(ctx);
     endfunction
@@ -1459,6 +1467,10 @@ module ire_engine_tb;
       int src;
       longint worst;
       int bds [4];
+      int probe_pool [$];
+      int burst_pool [$];
+      bit lane_probed [REC_LANES];
+      int limit;
       cycle_limit = 60000;
       bring_up();
       for (int i = 0; i < 12; i++) begin
@@ -1491,6 +1503,46 @@ module ire_engine_tb;
           if (first_latency[0] > worst) worst = first_latency[0];
         end
       end
+
+      // A burst leaves the reorder buffers with their next free entries anywhere, and lone members that miss the
+      // caches then open the lanes one after the other at those entries. Each lone member starts where the one
+      // before ended, so eight of them reach every lane.
+      for (int i = 0; i < 8; i++) begin
+        probe_pool.push_back(1200 + 23 * i);
+        write_endpoint(probe_pool[i], random_entry(probe_pool[i], i % 2, 8'd0), 8'h00);
+        load_list(1200 + i, probe_pool[i:i], i % 2, SLOTS);
+      end
+      for (int i = 0; i < 24; i++) begin
+        burst_pool.push_back(600 + 17 * i);
+        write_endpoint(burst_pool[i], random_entry(burst_pool[i], i % 2, 8'd0), 8'h00);
+      end
+      for (int i = 0; i < 3; i++) begin
+        random_members(members, 24 + 20 * i, burst_pool);
+        load_list(1300 + i, members, 0, SLOTS);
+      end
+      for (int burst = 0; burst < BURSTS; burst++) begin
+        for (int r = 0; r < 3 + burst % 5; r++) queue_request(r % REQ_PORTS, 1300 + (burst + r) % 3, src);
+        wait_quiet("burst", 4000);
+        for (int i = 0; i < REC_LANES; i++) begin
+          repeat (8) @(posedge clk);
+          first_latency.delete();
+          first_lane.delete();
+          queue_request(i % REQ_PORTS, 1200 + i, src);
+          wait_quiet("lone member after a burst", 2000);
+          if (first_latency.size() != 1) begin
+            fail("no record seen for a lone member after a burst");
+          end else begin
+            limit = (first_lane[0] % NUM_SLICES >= 2) ? 17 : 18;
+            if (first_latency[0] > worst) worst = first_latency[0];
+            if (first_latency[0] > limit)
+              fail($sformatf("lone member after a burst: %0d cycles on lane %0d, above %0d", first_latency[0],
+                             first_lane[0], limit));
+            lane_probed[first_lane[0]] = 1;
+          end
+        end
+      end
+      for (int k = 0; k < REC_LANES; k++) if (!lane_probed[k]) fail($sformatf("no lone member reached lane %0d", k));
+
       $display("FIGURE latency_cycles %0d", worst);
       if (worst > 18) fail($sformatf("latency %0d cycles, above the limit of 18", worst));
       check_counters("latency end");
