@@ -371,3 +371,153 @@ the slice level catches 25 of 30 and 13 of 20, and a release run counts only tha
 the slice's mutant bars. The engine's survivor 29 holds bank 3's ``ren_in`` at 1, which changes nothing while the
 bank's read clock runs only with its issue (read from the RTL, not proved). The engine's proof of the survivors'
 equivalence ran with other jobs on the machine and tried none.
+
+The engine bench alone at the slice level
+-----------------------------------------
+
+A release counts only the design's own bench, which for the slice is the engine testbench. In the run mut_slice
+above that bench alone caught 13 of the slice's 20 control mutants, one short of the bar of 14. Each survivor was
+read against the engine's ports, and two of them now fail a run. All of them sit in the nw slice, so copy lane 0 is
+record lane 0 and copy lane 1 is record lane 4.
+
+.. table::
+
+   ======  ============================================  ================================================  ==============
+   number  change                                        effect at the ports                               check
+   ======  ============================================  ================================================  ==============
+   102     ``ire_copy_queue.sv:73``, ``stored == '0``    The wait counter runs while the queue is empty    workload,
+           inverted in ``wait_cycles`` of copy lane 0    and is cleared while it holds copies. A queue     stored copies
+                                                         that fills again soon after it has emptied then
+                                                         reads its copies only in a cycle without a new
+                                                         one, and under a steady feed they wait until the
+                                                         feed ends.
+   93      ``ire_ep_lookup.sv:834``, the enable of the   The entry's count moves only when it is 0 or the  latency, lone
+           hold count's decrement inverted for reorder   entry is taken, and mostly stays above the due    members after
+           entry 7 of copy lane 1                        level. A lone member that opens lane 4 at that    bursts
+                                                         entry then waits for the lane to settle and
+                                                         leaves after 23 cycles, against 18.
+   103     ``ire_ep_lookup.sv:834``, the take of         The entry's count never falls once it is taken    none
+           reorder entry 5 of copy lane 0 stuck at 1 in  behind others, so it retires only in a cycle
+           the decrement's condition                     that no due entry fills. Only the order of
+                                                         records within the lane changes.
+   99      ``ire_copy_queue.sv:36``, ``!out_valid``      With the record station full and the output       none
+           stuck at 0 in ``take`` of copy lane 1         register empty, a new copy goes into the macro
+                                                         and not the register, and the queue takes no
+                                                         copy while that word waits. This needs
+                                                         ``rec_ready`` low, and the copy is read under
+                                                         the same 64-cycle rule, so only the timing of
+                                                         records under back-pressure changes.
+   104     ``ire_ep_lookup.sv:848``,                     While the prune stage holds off, copy lane 0      none
+           ``rob_head_valid[0]`` stuck at 0 as the       chooses its head again every cycle among the
+           condition of the head choice                  same entries. Only the order within the lane
+                                                         changes.
+   105     ``ire_ep_lookup.sv:297``, the reset of        The flag is wrong only in the first cycle after   none
+           ``queue_room`` for bank 2 and copy lane 1     the slice's synchronized reset ends, before any
+           lost                                          member can arrive.
+   ======  ============================================  ================================================  ==============
+
+The two all-modules survivors, 15 and 18, are of the kinds already described above. Mutant 15 clears ``rob_turn``
+of copy lane 1 in every cycle without a retirement and no longer resets it, which changes only which ready entry a
+lane without a head takes first. Mutant 18 is the cache compare of read lane 2 against entry 3, as before.
+
+Order within a lane and across lanes is free (Beaver-IRE interface, Operation at the ports), so no check may catch
+103, 104 or 15. For 103 a probe outside the bench, in a copy of the RTL, found entry 5 in use for at most 16 cycles
+in the steady phases of the workload and 91 cycles across its 100-cycle ``rec_ready`` gap. No document bounds the
+wait of a record under back-pressure, so 99 also stays. Mutant 105 cannot be seen by any input that keeps the
+interface's rules, because a member follows ``mem_ready`` by three cycles and ``mem_ready`` stays 0 until two edges
+after ``rst_n`` rises. It is not equivalent for free inputs, so the proof does not set it aside.
+
+New checks
+----------
+
+The workload now ends with a phase of its own. Each record lane is held low for 4 cycles and, 20 cycles later, for
+100 cycles, which fills its copy queue soon after the queue has emptied. The feed then goes on with every lane
+ready. In the Beaver-IRE design (Throughput), a stored copy is read at the latest once it has waited 64 cycles.
+After 64 such waits for the 64 copies of a full queue, and 400 cycles for the pipeline ahead of it, every request
+sent before the gaps ended must therefore have all its records. The phase fails if no request was waiting when the
+gaps ended, or if fewer than four records a cycle left during the wait.
+
+The latency run now adds 30 bursts of 3 to 7 requests of lists of 24 to 64 members. After each burst, eight
+requests of one uncached member each follow on an idle engine. Each starts where the one before it ended, so they
+reach every lane in turn, and each lane's reorder buffer takes them at whatever entry the burst left next. Each must
+give its record within 17 cycles from slices 2 and 3 and 18 from slices 0 and 1 (Beaver-IRE interface, Operation at
+the ports). The run fails if some lane got no lone member.
+
+Both checks were first seen to fail on hand-made copies of the RTL in the build folder, each run with
+``signoff run signoff/ire_slice.toml --only design,bench -j 4 --out build/scratch_bench`` from the copy's root. In
+those copies the change applies to every instance of the module, in all four slices:
+
+::
+
+    102  FAIL run/test=workload: ERROR workload t=16626933 cycle=24523: ctx 2517, sent at cycle 19768, has 49 of 50
+         records 4496 cycles after the gaps ended
+    93   FAIL run/test=latency: ERROR latency t=5192463 cycle=7658: lone member after a burst: 23 cycles on lane 4,
+         above 18
+
+The other ten runs passed in each copy. Builds of the testbench outside sign-off, with the change confined to the
+instance that the draw names, failed the same runs in the same way (lane 4 at 23 cycles in seeds 1 to 3). The
+unchanged RTL passes every run, and the latency run still prints ``FIGURE latency_cycles 18``.
+
+.. table::
+
+   ===========  =============  ==========  =========
+   run          cycles before  cycles now  seconds
+   ===========  =============  ==========  =========
+   workload     19,834         24,878      3.7
+   latency      3,118          22,974      3.2
+   ===========  =============  ==========  =========
+
+The 11 runs took 18.9 s of simulation together in ``bench_slice`` (``signoff run signoff/ire_slice.toml --only
+lock,design,bench,coverage -j 4 --out build/bench_slice``), against 17.6 s before and the limit of 40 s. Coverage
+stayed at 100% of lines and branches by the engine bench alone.
+
+Results
+-------
+
+Both levels were run on the testbench of commit c8df510, with only this record uncommitted, by
+
+::
+
+    signoff run signoff/ire_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/fn_slice_tb
+    signoff run signoff/ire_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/fn_engine_tb
+
+Both passed lock, design, bench, coverage and mutants. The slice's figures by the engine bench alone are the check's
+notes, and the engine level has no other bench.
+
+.. table::
+
+   ======  ============  ====================  ===================  =====================  ===================  =======
+   level   run           bench                 all modules          control logic          bars                 time
+   ======  ============  ====================  ===================  =====================  ===================  =======
+   slice   mut_slice     engine bench alone    25 of 30             13 of 20               26 and 14
+   slice   fn_slice_tb   engine bench alone    27 of 30 (90.0%)     15 of 20 (75.0%)       26 and 14            504 s
+   slice   fn_slice_tb   with the port bench   28 of 30 (1 equiv.)  16 of 20 (1 equiv.)    26 and 14            504 s
+   engine  fn_engine_tb  engine bench          26 of 30 (2 equiv.)  16 of 20               26 and 14            1,246 s
+   ======  ============  ====================  ===================  =====================  ===================  =======
+
+The check printed, for the slice::
+
+    PASS  mutants      2 of 2 items passed, 504 s
+    all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+    note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+and for the engine::
+
+    PASS  mutants      2 of 2 items passed, 1246 s
+    all      86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    control  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Mutant 93 failed the latency run and mutant 102 the workload, as the hand-made copies had. The slice's survivors are
+15 and 18, and 99, 103, 104 and 105 in control logic, all in the table above. By the engine bench alone the slice
+now passes both bars, so a release run would no longer fail on them.
+
+The engine's survivors are 12, 23, 29 and 30, and 94, 96, 102 and 108 in control logic. Its 102
+(``ire_ep_lookup.sv:833``, the tail compare stuck at 1 in ``rob_hold`` of the nw slice) reloads every hold of a lane
+at each take, so entries retire early instead of due, which changes only the order and timing within the lane. Its
+108 is the slice's 104 in the se slice. 12, 23, 29, 94 and 96 are those of the earlier runs. Survivor 30 holds
+address bit 4 of bank 5 of the nw slice's endpoint memory at 1, so two rows of that bank share one word. It would
+show only if the bench wrote both endpoints of such a pair and then read the first from the nw slice, which no run
+does. A write and read back of every row address bit in every bank would catch it and has not been written. The
+engine's all-modules score is exactly at its bar. One control mutant (91) hung in reset_axi and counts as caught.
