@@ -153,3 +153,6 @@ fn_engine_t4,ire_engine,"sign-off (lock, design, bench, coverage, mutants)",t4 R
 so_slice_drc_t4,ire_slice,sign-off (drc),t4,180.7 x 234.1,,,,,,164,,"132 M4.S.2 and 32 M4.W.5 in 92 of 456 sampled windows, the rule classes of the kit RAM views' markers on k3; 22 minutes at -j 3; not traced again"
 t7,ire_slice,route (trial),"t4 with the record feedthrough held east of the endpoint banks (an inclusive region over its pins' rows, 3,119 cells), ftout and rec outputs budgeted 360 ps and rqin_ready 470 ps",180.7 x 234.1,-54.6,-6322.7,,12,,,,"placed -30.4 ps (TNS -3,915 ps) against t4's -8.9 ps; -54.6 ps after the tree, on spine ports (w_drop_valid, e_tbl_addr, w_mem_ready) and rqin_ready; global route ends with 12 overflowing edges (GRT-0116) at the channel between the third and fourth bank columns, where ftin_data and the displaced logic cross; after the tree, estimated: ftout_data +1.8 ps at 360 ps (t4: -26.4 ps at 300 ps), ftin_data -4.0 ps (t4: +67.0 ps), ftin_ready -25.3 ps, rec_data -33.8 ps at 360 ps; not adopted; THREADS=8"
 t8,ire_engine,eco (trial),"t4 slice and t5 flow with the request-open register in two copies, one for each slice's pair of request ports",476.3 x 476.3,-134.8,-924.7,3.7,,,,,"placed -114.2 ps and eco -134.8 ps at req_ready[2]: the port gate behind u_slice_sw's rqin_ready[0] stands between two buffer chains away from its port; the other paths as t5 (rec_data -18.6 ps); not adopted; THREADS=8"
+fn_slice_tb,ire_slice,"sign-off (lock, design, bench, coverage, mutants)",fba6057 and 89c2bb9 bench on t4 RTL,,,,,,,,,"28 of 30 and 16 of 20; the engine bench alone 27 of 30 and 15 of 20, which a release run counts (was 25 and 13); survivors 93 and 102 caught by the stored-copies phase of the workload and the lone members of the latency run; -j 4"
+fn_engine_tb,ire_engine,"sign-off (lock, design, bench, coverage, mutants)",fba6057 and 89c2bb9 bench on t4 RTL,,,,,,,,,"26 of 30 (2 more proved equivalent) and 16 of 20; coverage 100%; -j 4"
+bench_engine,ire_engine,"sign-off (lock, design, bench)",e13c92d,,,,,,,,,"15 of 15 items; the 11 runs of the engine bench before fba6057, read for the design review's status column"
