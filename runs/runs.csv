@@ -156,3 +156,4 @@ t8,ire_engine,eco (trial),"t4 slice and t5 flow with the request-open register i
 fn_slice_tb,ire_slice,"sign-off (lock, design, bench, coverage, mutants)",fba6057 and 89c2bb9 bench on t4 RTL,,,,,,,,,"28 of 30 and 16 of 20; the engine bench alone 27 of 30 and 15 of 20, which a release run counts (was 25 and 13); survivors 93 and 102 caught by the stored-copies phase of the workload and the lone members of the latency run; -j 4"
 fn_engine_tb,ire_engine,"sign-off (lock, design, bench, coverage, mutants)",fba6057 and 89c2bb9 bench on t4 RTL,,,,,,,,,"26 of 30 (2 more proved equivalent) and 16 of 20; coverage 100%; -j 4"
 bench_engine,ire_engine,"sign-off (lock, design, bench)",e13c92d,,,,,,,,,"15 of 15 items; the 11 runs of the engine bench before fba6057, read for the design review's status column"
+signoff_slice_t4,ire_slice,sign-off (whole run with --record),t4 at 1fd014a,180.7 x 234.1,-4.0,-4.4,4.8,,,164,,"SIGNOFF FAIL only on the pending rows of the timing audit (clocks, sdc, constrained, exceptions) and record, whose checks passed; open: slack (-4.0 ps at e_mem_ep[0], -1.0 ps output at e_mem_ready[1]) and drc (132 M4.S.2, 32 M4.W.5 on kit RAM pin edges); 22 checks pass, gatesim 22 of 22, ir 0.54% and 0.51%; the audit's two modes ran side by side and ended after 2 h 5 min; 2 h 11 min at -j 8"
