@@ -13,8 +13,9 @@ gives its latest result.
 For this revision the 11 runs of the engine testbench were run twice on the current RTL: in the bench step of the
 slice's whole sign-off run signoff_slice_t4, at commit 1fd014a, and in run bench_engine, the engine's own ``signoff
 run --only lock,design,bench`` at commit e13c92d. The RTL and the testbench are the same at both commits. Every run
-passes in both, and both print the same result lines, which the statuses quote. Only the bench step of
-signoff_slice_t4 is used here, and neither run has a row in the table of runs.
+passes in both, and both print the same result lines, which the statuses quote. Both runs have a row in the table
+of runs. The testbench gained two checks after these runs (the stored-copies phase of the workload and the lone
+members of the latency run), so the cycle counts below are those of the earlier testbench.
 
 .. table:: Runs of the engine testbench in signoff_slice_t4 and bench_engine
 
@@ -41,8 +42,8 @@ the status says so.
 
 No layout, synthesis, flat timing or sign-off run was re-run. Where the test column names one, the status gives the
 latest such run in the table of runs, in which builds t4 and t5 are the current layouts. The slice's whole run
-signoff_slice_t4 also ran the sign-off crossing check of rows DR-14 and DR-15 on the slice. Two named tests have no
-run on the current RTL and layouts: the slice testbench of row DR-22, and the crossing check on the top.
+signoff_slice_t4 also ran the sign-off crossing check of rows DR-14 and DR-15 on the slice, and so_top_t5_all ran it
+on the top of build t5. One named test has no run on the current RTL: the slice testbench of row DR-22.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -195,8 +196,8 @@ run on the current RTL and layouts: the slice testbench of row DR-22, and the cr
      - reset_main, reset_axi, reset_both: at ten offsets and in each ``clk`` cycle of an ``axi_clk`` cycle. The
        sign-off crossing check.
      - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main, reset_axi and reset_both (7,204 cycles, and 7,288
-       at seed 3) with 0 errors. The crossing check passes on the slice in signoff_slice_t4 (3 of 3 items). It was
-       not run on the top of build t5, and last passed there in so_engine_5 (top engine_route_4).
+       at seed 3) with 0 errors. The crossing check passes on the slice in signoff_slice_t4 (3 of 3 items) and on
+       the top of build t5 in so_top_t5_all (4 of 4 items).
    * - DR-15
      - The top and the four slices each synchronize the raw ``rst_n``. Their first flops can resolve an asynchronous
        edge on different cycles, so one slice enters reset a cycle before another. An endpoint write on the table bus
