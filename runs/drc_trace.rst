@@ -49,11 +49,32 @@ arrangement (67 signal pins 24 nm from a supply bar, ``runs/ire_slice_grid.rst``
 stand bare on the unread ``rd_out`` bits, which the width rule counts. No marker involves a wire, via, strap, pin
 stub or fill cell that the project draws.
 
+Builds t4 and t5
+----------------
+
+The same deck ran on the slice of build t4 in its whole run signoff_slice_t4, and on the top of build t5 in
+so_top_t5_all (``--only`` with every check but coverage, mutants, levels and record, 60 minutes for DRC). Each
+marker's centre was placed against the RAMs of the top's and the slice's eco DEF, in the slice's own frame for a
+marker inside a slice:
+
+.. table::
+
+   ================  ======  =======  ===============================================================
+   run               rule    markers  where
+   ================  ======  =======  ===============================================================
+   signoff_slice_t4  M4.S.2  132      the pin edge of the endpoint banks: 72 unmirrored, 60 mirrored
+   signoff_slice_t4  M4.W.5  32       the pin edge of the copy queues
+   so_top_t5_all     M4.S.2  890      the pin edge of the four node banks
+   so_top_t5_all     M4.S.2  42       the pin edge of the two head banks
+   so_top_t5_all     M4.S.2  260      the slices' endpoint banks: 86 SW, 78 NW, 62 NE, 34 SE
+   so_top_t5_all     M4.W.5  50       the copy queues inside the south-east slice
+   ================  ======  =======  ===============================================================
+
+No marker of either run lies away from a RAM's pin edge, so none involves a shape that the project draws.
+
 Not done
 --------
 
-The trace was made on the layout of ac8af71. The current layouts (build k3 of the slice, k4 of the top) keep every
-RAM's place and master, and their own DRC run (``--only drc`` on k4) had not finished when this was written. The
-markers can be removed only by drawing the kit's RAMs otherwise: as empty cells, as the stock flow streams them,
+The markers can be removed only by drawing the kit's RAMs otherwise: as empty cells, as the stock flow streams them,
 which would also drop the check of spacing to their metal, or with their supply bars cut short of the pins, which
 would change the kit's views. Neither was done, and the rows stay in ``signoff/pending`` with this trace.
