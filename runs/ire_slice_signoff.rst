@@ -100,7 +100,7 @@ Whole run on build t4 (signoff_slice_t4)
 ----------------------------------------
 
 ``signoff run signoff/ire_slice.toml --record -j 8`` ran on build t4 at commit 1fd014a, with ``patience = 5``.
-With eight cores the audit sessions of the two modes ran side by side: both started 8 minutes into the run and
+With eight cores the audit sessions of the two modes ran side by side: both started 7 minutes into the run and
 ended 2 hours 5 minutes later, 7,563 s into it. The run took 2 hours 11 minutes:
 
 .. code-block:: text
