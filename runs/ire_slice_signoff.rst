@@ -126,3 +126,17 @@ their pending rows, which the run no longer needed, and the rows were removed. T
 0.512% on VSS against the slice's 1.0%. Every DRC marker lies on a kit RAM's pin edge (run record DRC markers of
 the engine top and the slice, section Builds t4 and t5). The bench and mutant figures are those of the testbench
 before commit fba6057.
+
+The run was made again with the stale rows gone and the testbench of commit 89c2bb9, as signoff_slice_t4b
+(``--record -j 6`` at commit eb97dee), and took 2 hours 14 minutes:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, design, structure, grid, crossings, lvs, equiv, coverage, bench, macros,
+         parasitics, electrical, corners, rtl, power, ir, gatesim (22 of 22), mutants, exceptions, clocks,
+         constrained, sdc, goals
+   OPEN  slack, drc
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ire_slice (not signed off): 26 passed; open: drc, slack
+
+The record now holds the new testbench's 24,878 cycles and its workload power of 107.5 mW.

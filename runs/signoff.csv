@@ -16,7 +16,7 @@ ire_engine,synth_cells,53545
 ire_engine,timed_endpoints,71047
 ire_engine,wire_length_um,1.14617e+06
 ire_slice,bench_copies_per_cycle,8
-ire_slice,bench_cycles,19834
+ire_slice,bench_cycles,24878
 ire_slice,bench_latency_cycles,18
 ire_slice,cell_area_um2,15818.5
 ire_slice,core_area_um2,41405.1
@@ -26,7 +26,7 @@ ire_slice,exceptions,6
 ire_slice,hold_slack_ns,0.004765
 ire_slice,max_delays_ns,10.6779
 ire_slice,period_ns,0.6779
-ire_slice,power_mw,103.948
+ire_slice,power_mw,107.536
 ire_slice,setup_slack_ns,-0.003993
 ire_slice,synth_cells,76539
 ire_slice,timed_endpoints,80440
