@@ -139,4 +139,5 @@ The run was made again with the stale rows gone and the testbench of commit 89c2
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN ire_slice (not signed off): 26 passed; open: drc, slack
 
-The record now holds the new testbench's 24,878 cycles and its workload power of 107.5 mW.
+The record now holds the new testbench's 24,878 cycles and its workload power of 107.5 mW, with which the IR drop
+reads 0.573% on VDD and 0.558% on VSS.

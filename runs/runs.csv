@@ -160,4 +160,4 @@ signoff_slice_t4,ire_slice,sign-off (whole run with --record),t4 at 1fd014a,180.
 so_top_t5_all,ire_engine,"sign-off (--only every check but coverage, mutants, levels and record)",t5 at d51671c,476.3 x 476.3,-1.1,-1.7,10.5,,,1242,,"SIGNOFF PARTIAL: 24 checks pass, among them the timing audit (clocks, sdc, constrained, exceptions), crossings, gatesim 22 of 22 on the new testbench, ir, lvs and equiv; open: slack (-1.1 ps at req_valid[0], min_period -2.5 ps) and drc (1192 M4.S.2, 50 M4.W.5, every one on a kit RAM's pin edge); DRC 60 minutes; -j 8"
 t9,ire_engine,eco (trial),"t5's routed top with hold buffers on paths under 15 ps of setup removed while their hold slack less 12 ps stays above the round's 6 ps, as in the slice's eco stage",476.3 x 476.3,-17.8,-627.8,6.8,,,0,,"21 of 28 candidates removed; the hold round put back a buffer of the same delay on req_valid[0], whose fast hold the flow reads at 25.0 ps against 32.4 ps in sign-off; not adopted; THREADS=8"
 so_t9,ire_engine,sign-off (slack and electrical),t9,476.3 x 476.3,-1.0,-1.6,10.5,,,,,"setup -1.0 ps from req_valid[0] through the put-back hold buffer; min_period -2.5 ps; electrical passes"
-signoff_slice_t4b,ire_slice,sign-off (whole run with --record),t4 at eb97dee (testbench of 89c2bb9),180.7 x 234.1,-4.0,-4.4,4.8,,,164,,"SIGNOFF OPEN: 26 checks pass, among them the timing audit in both modes, gatesim 22 of 22 and the mutants on the new testbench; open only on slack (-4.0 ps at e_mem_ep[0], -1.0 ps output at e_mem_ready[1]) and drc (132 M4.S.2, 32 M4.W.5 on kit RAM pin edges); record rewritten with the new testbench's 24,878 cycles; 2 h 14 min at -j 6"
+signoff_slice_t4b,ire_slice,sign-off (whole run with --record),t4 at eb97dee (testbench of 89c2bb9),180.7 x 234.1,-4.0,-4.4,4.8,,,164,,"SIGNOFF OPEN: 26 checks pass, among them the timing audit in both modes, gatesim 22 of 22 and the mutants on the new testbench, ir 0.573% and 0.558%; open only on slack (-4.0 ps at e_mem_ep[0], -1.0 ps output at e_mem_ready[1]) and drc (132 M4.S.2, 32 M4.W.5 on kit RAM pin edges); record rewritten with the new testbench's 24,878 cycles; 2 h 14 min at -j 6"
