@@ -139,6 +139,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$($$*_FLOW)/stream.py
 	@echo "gds: $*"
 	@klayout -zz -r $($*_FLOW)/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*)" -rd gds_files="$(CELL_GDS) $(call macro_gds,$*)" \
+		-rd black_boxes="$(ire_slice_MACROS) $(ire_engine_MACROS)" \
 		-rd def_file=$(BUILD)/$*/final.def -rd out=$@ > $(BUILD)/$*/stream.log 2>&1 || { tail -20 $(BUILD)/$*/stream.log; exit 1; }
 	@grep '^stream:' $(BUILD)/$*/stream.log
 

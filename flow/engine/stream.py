@@ -3,8 +3,10 @@ import sys
 
 import pya
 
-# klayout -rd gives lyt, lefs, gds_files, def_file and out; the slice's abstract and layout come from the
-# environment, since only the top places the slice
+# klayout -rd gives lyt, lefs, gds_files, black_boxes, def_file and out; the slice's abstract and layout come
+# from the environment, since only the top places the slice. The kit ships its SRAMs as abstracts only: those named
+# in black_boxes are streamed as empty cells, black boxes, whose pins sign-off draws from their LEF to check the
+# spacing of the project's wires to them. Any other cell without a layout stops the stream.
 lef_files = lefs.split() + [os.environ["SLICE_LEF"]]
 layout_files = gds_files.split()
 slice_layout = os.environ.get("SLICE_GDS", "")
@@ -19,9 +21,8 @@ technology.load(lyt)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
 options.lefdef_config.read_lef_with_def = False
-# the kit's RAMs have no layout, so every macro is first drawn from its LEF, pins and obstructions
+# a macro that no layout file holds is first drawn from its LEF, and a kit SRAM is then emptied
 options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.produce_obstructions = True
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -39,18 +40,24 @@ for cell in layout.each_cell():
 for path in layout_files:
     layout.read(path)
 
+# the kit's SRAMs at the top lose the shapes that the LEF reader gave them
+boxes = set(black_boxes.split())
+for cell in layout.each_cell():
+    if cell.name in boxes and cell.name not in drawn:
+        cell.clear()
+
 # only what the top uses is written
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top.name).copy_tree(top)
 used = {result.cell(index).name for index in result.top_cell().each_child_cell()}
-abstract = sorted(name for name in used if name not in drawn and not name.startswith("VIA"))
-empty = sorted(result.cell(index).name for index in result.each_cell_top_down()
-               if result.cell(index).is_empty())
+abstract = sorted(name for name in used if name not in drawn and name not in boxes and not name.startswith("VIA"))
+empty = sorted(result.cell(index).name for index in result.each_cell_top_down() if result.cell(index).is_empty())
+unexpected = sorted(set(empty) - boxes)
 result.write(out)
 
 print(f"stream: {out} with {len(used)} cells under {top.name}")
-print(f"stream: cells drawn from their LEF abstract: {' '.join(abstract) if abstract else 'none'}")
-if empty:
-    print(f"stream: empty cells: {' '.join(empty)}")
+print(f"stream: kit SRAMs streamed as empty cells, black boxes: {' '.join(sorted(boxes & set(empty))) or 'none'}")
+if abstract or unexpected:
+    print(f"stream: cells without a layout of their own: {' '.join(abstract + unexpected)}")
     sys.exit(1)

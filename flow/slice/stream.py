@@ -1,6 +1,9 @@
 # GDS of a routed level: the DEF's wires and vias, with each cell's layout from the kit's GDS files.
-# Run as: klayout -zz -r stream.py -rd lyt=... -rd lefs="..." -rd gds_files="..." -rd def_file=... -rd out=...
-# Cells that no GDS file holds (the SRAMs, which the kit ships as abstracts only) keep their LEF pins.
+# Run as: klayout -zz -r stream.py -rd lyt=... -rd lefs="..." -rd gds_files="..." -rd black_boxes="..."
+#         -rd def_file=... -rd out=...
+# The kit ships its SRAMs as abstracts only. Those named in black_boxes are streamed as empty cells, black boxes:
+# sign-off draws a black box's pins from its LEF and checks the spacing of the project's wires to them. Any other
+# cell without a layout stops the stream.
 import sys
 import pya
 
@@ -38,20 +41,23 @@ streamed.dbu = layout.dbu
 streamed_top = streamed.create_cell(top.name)
 streamed_top.copy_tree(top)
 
-empty = []
+# the kit's SRAMs lose the shapes that the LEF reader gave them; any other cell without a layout is an error
+boxes = set(black_boxes.split())
 abstract = []
+empty = []
 for index in streamed_top.each_child_cell():
     cell = streamed.cell(index)
-    if cell.is_empty() or cell.bbox().empty():
-        empty.append(cell.name)
-    elif cell.name not in drawn and not cell.name.startswith("VIA"):
+    if cell.name in boxes and cell.name not in drawn:
+        cell.clear()
         abstract.append(cell.name)
+    elif cell.is_empty() or cell.bbox().empty() or (cell.name not in drawn and not cell.name.startswith("VIA")):
+        empty.append(cell.name)
 
 print("stream: %d cells placed, %d drawn from the kit's GDS" % (len(placed), len(placed & drawn)))
 for name in sorted(abstract):
-    print("stream: %s has no GDS and keeps its LEF pins" % name)
+    print("stream: %s has no GDS and is streamed as an empty cell, a black box" % name)
 if empty:
-    print("stream: cells without any layout: %s" % " ".join(sorted(empty)))
+    print("stream: cells without a layout of their own: %s" % " ".join(sorted(empty)))
     sys.exit(1)
 
 streamed.write(out)
