@@ -5,10 +5,18 @@ source $flow_dir/common.tcl
 read_corner_views
 read_db $::env(RESULTS)/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+# The port budgets' reference register is chosen when the SDC is read, as the register nearest the mean clock
+# arrival, so the extracted wires are read first. Read before them, on the estimated wires, it was
+# g_port[0].u_queue.ready_reg, 9.6 ps before the slow corner's mean of the extracted tree and 11.7 ps before the
+# fast corner's, and the flow read the request valid into the north-west slice at +8.9 ps where sign-off read
+# -1.1 ps (top of run t5); read after them, the register is within 0.8 ps of both means, and the flow reads -3.6 ps.
+# They are read again after the SDC, whose port loads come later.
+read_spef -corner slow $::env(RESULTS)/route_slow.spef
+read_spef -corner fast $::env(RESULTS)/route_fast.spef
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_spef -corner slow $::env(RESULTS)/route_slow.spef
@@ -26,6 +34,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Hold buffers on paths that are short of setup go while their hold slack, less the buffer's own delay at the fast
+# corner, stays above the round's margin; the hold round below puts back what is short. On the request inputs into
+# the slices such a buffer took 24 ps of the setup window at the slow corner where the fast corner's hold had about
+# 32 ps to spare in sign-off. With the reference read on the extracted wires, run t13 removed 27 of 34 of them on
+# the routed top of run t5, and sign-off read setup at +2.5 ps and hold at +10.5 ps (so_t5f).
+set dropped {}
+set dropped_nets {}
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$setup eq "" || $setup eq "INF" || $setup >= $eco_setup_floor} { continue }
+    lappend candidates [list $setup [$inst getName]]
+}
+foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set pin [get_pins -quiet $name/Y]
+    if {$pin eq ""} { continue }
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold eq "INF" || $hold - $eco_hold_buffer_delay < $eco_hold_margin} { continue }
+    set inst [[ord::get_db_block] findInst $name]
+    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+    remove_buffers $name
+    lappend dropped $name
+    foreach net $nets { dict set dropped_nets $net 1 }
+}
+puts "eco: [llength $dropped] of [llength $candidates] hold buffers on paths under the setup floor removed"
+
 repair_timing -setup -skip_cell_moves -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
@@ -68,6 +105,11 @@ foreach inst $moved {
         if {$net eq "NULL" || [$net isSpecial]} { continue }
         dict set touched [$net getName] $net
     }
+}
+# and those of the nets that a removed hold buffer joined
+foreach name [dict keys $dropped_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
     set wire [$net getWire]

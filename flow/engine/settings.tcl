@@ -73,6 +73,9 @@ set hold_margin 10
 # the eco round on extracted wires aims a little clear of sign-off, which read the fast corner's hold 3 ps worse
 # than the route stage
 set eco_hold_margin 6
+# hold buffers on paths under this setup slack may go in the eco stage, and one is taken to hold this much at the fast corner
+set eco_setup_floor 15
+set eco_hold_buffer_delay 12
 
 # scan: the top's own chains, by clock domain
 set scan_chains {32 clk 33 clk 34 clk 35 axi_clk}
