@@ -269,6 +269,42 @@ the slices through the same views, reads them inside the request valid's -1.1 ps
 8.9 mV on VDD at ``clkbuf_leaf_268_clk_spine`` (195.0, 403.1) um and 8.2 mV on VSS, against so_k4's 18.1 mV at a
 level-3 clock buffer at a row end beside the count banks; why that hotspot went with the new layouts was not traced.
 
+The reference register on the extracted wires (runs t12 and t13)
+----------------------------------------------------------------
+
+``at_mean_arrival`` picks the port budgets' reference register when the SDC is read. The eco stage read the SDC before
+the extracted wires, so the register was chosen on the estimated ones. A session on t5's eco layout (both corners,
+the stage's order and then the SPEF first) gave:
+
+.. code-block:: text
+
+   order               reference register                          slow / mean        fast / mean        req_valid[0]
+   SDC, then SPEF      g_port[0].u_queue.ready_reg                 510.8 / 520.4 ps   339.9 / 351.6 ps   +8.9 ps
+   SPEF, SDC, SPEF     u_done_near.out_data[59]                    521.2 / 520.4 ps   350.8 / 351.6 ps   -3.6 ps
+
+Sign-off, which reads one corner a session, read the same path at -1.1 ps. The eco stage now reads the extracted
+wires first, and again after the SDC for its port loads. On the routed top of run t5:
+
+.. code-block:: text
+
+   run   eco stage                                          flow slow setup     sign-off (--only slack,electrical)
+   t5    SDC first                                          -17.8 ps (-633 ps)  so_t5:  -1.1 ps at req_valid[0], hold +10.5
+   t12   SPEF first                                         -9.5 ps (-75 ps)    so_t5e: -0.6 ps at req_valid[2], hold +10.5
+   t13   SPEF first, and hold buffers on paths under 15 ps  -9.5 ps (-70 ps)    so_t5f: +2.5 ps, hold +10.5
+         of setup removed while their hold slack less 12 ps
+         stays above 6 ps (27 of 34)
+
+In so_t5e the one miss ran through a hold buffer of 24 ps at the slow corner (``hold74345``) on a path with 32.2 ps of
+hold slack at the fast corner; trial t9 had removed such buffers with the reference chosen on the estimated wires,
+and the hold round put them back, since the flow read their hold 7 ps short of sign-off. With both changes (t13,
+adopted) every setup and hold row of the top passes in sign-off, and only ``min_period`` at the slices' clk pins
+stays open (-2.5 ps): the slice's slow view gives that period for its own paths. The flow's -9.5 ps are the east
+slices' ``rec_data`` outputs, which sign-off reads met.
+
+The slice's eco stage was tried the same way on the routed slice of build t4 (trial t14): its first round gave the
+same figures to 0.1 ps, and a second round on the eco's own extracted wires changed 77 cells and left -17.3 ps on
+``e_mem_ready[1]`` and -2.5 ps on the endpoint lookup's ``rob_entry[0][647]``. It was not adopted.
+
 Not run
 -------
 

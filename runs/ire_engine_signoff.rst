@@ -136,3 +136,32 @@ commit 6473e06: the drop was 10.65% on VDD and 11.34% on VSS (``--only ir`` on t
 against 12.20% and 12.42% in so_engine_5, so
 the M4 to M5 connection is not what limits it, and the trial was not adopted. The current has to be spread
 over a larger area or fed through a denser mesh above the banks; neither was tried.
+
+Whole run on build t8 (signoff_engine_t13)
+------------------------------------------
+
+``signoff run --record -j 6 signoff/ire_engine.toml`` ran on build t8, made with ``make all THREADS=8`` from commit
+e6bb1d6 into an empty build folder: the slice of build t4 with its kit RAMs streamed as black boxes, and the top's
+routed database of build t4 through the eco stage of run t13. It took 91 minutes: the mutants ended 61 minutes in
+and DRC 90 minutes in. The lines below are copied from its output, with the passing checks put on one line:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, equiv, grid, crossings, parasitics, electrical, corners,
+         bench, coverage, rtl, power, lvs, macros, ir, exceptions, clocks, constrained, sdc, gatesim, routing,
+         mutants, drc, goals
+   OPEN  slack        41 of 42 items passed, 431 s
+           fail min_period/func/SS: -0.002468 ns (at least 0), u_slice_ne/clk; 4 of 4 endpoints miss
+   PASS  drc          3 of 3 items passed, 5423 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39, fakeram7_256x256, fakeregfile_64x64
+           note: 551954 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail ire_slice: no run of its own has judged this GDS
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ire_engine (not signed off): 27 passed; open: slack, levels; not applicable: frozen, antenna,
+                rebuilt, faults, record
+
+Its figures: setup +2.5 ps in ``func`` at SS and hold +10.5 ps at FF in both modes, static IR drop 1.32% (9.2 mV),
+91.0 mW on the workload, 26 of 30 mutants caught and 16 of 20 in control logic (the release bars are 26 and 14),
+line and branch coverage 100%. Both open items stand in ``signoff/pending``: ``min_period`` is the slice's slow
+view's own period of 680.4 ps, and ``levels`` needs a passing whole run of the slice on its current GDS.

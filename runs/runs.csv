@@ -161,3 +161,14 @@ so_top_t5_all,ire_engine,"sign-off (--only every check but coverage, mutants, le
 t9,ire_engine,eco (trial),"t5's routed top with hold buffers on paths under 15 ps of setup removed while their hold slack less 12 ps stays above the round's 6 ps, as in the slice's eco stage",476.3 x 476.3,-17.8,-627.8,6.8,,,0,,"21 of 28 candidates removed; the hold round put back a buffer of the same delay on req_valid[0], whose fast hold the flow reads at 25.0 ps against 32.4 ps in sign-off; not adopted; THREADS=8"
 so_t9,ire_engine,sign-off (slack and electrical),t9,476.3 x 476.3,-1.0,-1.6,10.5,,,,,"setup -1.0 ps from req_valid[0] through the put-back hold buffer; min_period -2.5 ps; electrical passes"
 signoff_slice_t4b,ire_slice,sign-off (whole run with --record),t4 at eb97dee (testbench of 89c2bb9),180.7 x 234.1,-4.0,-4.4,4.8,,,164,,"SIGNOFF OPEN: 26 checks pass, among them the timing audit in both modes, gatesim 22 of 22 and the mutants on the new testbench, ir 0.573% and 0.558%; open only on slack (-4.0 ps at e_mem_ep[0], -1.0 ps output at e_mem_ready[1]) and drc (132 M4.S.2, 32 M4.W.5 on kit RAM pin edges); record rewritten with the new testbench's 24,878 cycles; 2 h 14 min at -j 6"
+so_bb_slice,ire_slice,"sign-off (drc, lvs)",t4 streamed with the kit SRAMs as empty cells (commit 8499dce's stream),180.7 x 234.1,,,,,,0,,"drc passes: no marker beyond the stock classes in 92 of 456 windows (62,747 markers in 14 stock rules, not judged), and the pending row fails as nothing fails under it; lvs 7 of 7 with fakeram_256x128 and fakeram7_64x256 as black boxes taken as their LEF pins; 7 min 41 s at -j 8"
+t10,ire_slice,eco (trial),"t4 with the spine's descriptor, member and table-write inputs and the member readies and tag-busy outputs budgeted at 440 ps in place of 480",180.7 x 234.1,-46.7,-2735.1,11.9,,,0,,"placement took the record feedthrough's output multiplexers and the copy queues' outputs out of reach: ftout_data -46.7 ps at the eco stage (-45.7 ps from the route stage); the slow view reads -49.3 ps; not adopted; THREADS=8"
+t11,ire_slice,eco (trial),t4 with the spine's port registers held where the placement's port step puts them for the later stages,180.7 x 234.1,-14.1,-46.6,2.3,,,0,,"the register of e_mem_ready[1] was never beside its pin: the port step had skipped it, since the timing-driven placement had put a buffer on the port's net (trial t15); internal rob_entry paths -7.5 ps and a slow view with a minimum period of 685.4 ps; not adopted; THREADS=8"
+t12,ire_engine,eco (trial),"t5's routed top, the eco stage reading the extracted wires before the SDC, so that the port budgets' reference register is chosen on them",476.3 x 476.3,-9.5,-75.2,10.0,,,0,,"reference u_done_near.out_data[59], within 0.8 ps of both corners' means, against g_port[0].u_queue.ready_reg 9.6 ps (SS) and 11.7 ps (FF) early before; the flow's worst are the east slices' rec_data outputs; THREADS=8"
+so_t5e,ire_engine,sign-off (slack and electrical),t12,476.3 x 476.3,-0.6,-0.6,10.5,,,,,"setup -0.6 ps from req_valid[2] into u_slice_sw/rqin_valid[0] through hold buffer hold74345 (24 ps at SS) with 32.2 ps of hold at FF; min_period -2.5 ps; electrical passes"
+t13,ire_engine,eco,"t12 and the removal of hold buffers on paths under 15 ps of setup while their hold slack less 12 ps stays above 6 ps (trial t9's step)",476.3 x 476.3,-9.5,-70.0,10.0,,,0,,"27 of 34 candidates removed, 328 cells new, resized or moved, 621 nets routed again, 0 router violations; adopted at commit e6bb1d6; THREADS=8"
+so_t5f,ire_engine,sign-off (slack and electrical),t13,476.3 x 476.3,2.5,,10.5,,,,,"every setup and hold row passes in both modes; open only min_period -2.5 ps at the four slices' clk pins, from the slice's slow view; the pending setup row fails as nothing fails under it; electrical passes"
+t14,ire_slice,eco (trial),"t4's routed slice, the eco stage reading the extracted wires before the SDC and a second round of setup and floor hold repair on its own extraction",180.7 x 234.1,-17.3,-81.4,4.8,,,0,,"the first round equal to t4's to 0.1 ps; the second changed 77 cells; e_mem_ready[1] -17.3 ps and rob_entry[0][647] -2.5 ps stay; a further try with the repair allowed five times the area per period changed nothing; not adopted; THREADS=8"
+so_t11,ire_slice,sign-off (slack and electrical),t11,180.7 x 234.1,-15.3,,5.0,,,,,"setup -15.3 ps from w_pkt_desc[50], 123 of 37,796 endpoints; output -1.2 ps at e_mem_ready[1]; 18 scan-enable pins of the record feedthrough over the slew limit"
+t15,ire_slice,eco (trial),"t4 with the placement's port step following a spine output back through buffers, inverters and one gate to its register, which it missed where the placement had buffered the port's net",180.7 x 234.1,-15.0,-160.5,1.7,,,0,,"320 cells moved beside their pins against 308; e_mem_ready[1] closes, and the request feedthrough's lane 1 queue moves to -15.0 ps; slow view minimum period 678.5 ps; not adopted; THREADS=8"
+so_t15,ire_slice,sign-off (slack and electrical),t15,180.7 x 234.1,-16.6,,5.4,,,,,"output_setup passes (its pending row fails as nothing fails under it); setup -16.6 ps from rqin_data[178] into the request feedthrough's lane 1 queue, 190 of 37,796 endpoints, 725 ps in all; electrical passes"
