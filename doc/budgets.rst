@@ -408,10 +408,10 @@ on each side close the window between setup at the slow corner and hold at the f
      - slice of t4
      - setup -4.0 ps (2 endpoints), output setup -1.0 ps, hold met (4.8 ps)
      - ``e_mem_ep[0]`` and ``e_mem_ready[1]`` of the spine interface
-   * - so_t5, top sign-off slack
-     - top of t5
-     - setup -1.1 ps (2 endpoints), hold met (10.5 ps)
-     - ``req_valid[0]`` into ``u_slice_nw``
+   * - signoff_engine_t13, top whole sign-off
+     - top of t8 (t4 routed, run t13's eco)
+     - setup met (+2.5 ps), hold met (10.5 ps); minimum period at the slices' clk pins -2.5 ps
+     - ``req_valid[2]`` into ``u_slice_sw`` was the last miss (-0.6 ps in so_t5e)
    * - flat_3, both routed levels
      - slice of t4, top of t5
      - setup -26.4 ps, hold 3.7 ps in ``func`` and ``shift``

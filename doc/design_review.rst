@@ -301,8 +301,9 @@ on the top of build t5. One named test has no run on the current RTL: the slice 
        cycle. Each done and release takes one cycle more between the port and the counts.
      - all runs; top placement in the run record Engine top placement
      - fixed. Pass in signoff_slice_t4 and bench_engine, all 11 runs. Layout not re-run. The top of build t4 placed
-       with 3.1 ps (t4_top), and so_t5, the sign-off of its eco stage t5, fails setup at 2 of 31,350 endpoints, the
-       worst by 1.1 ps from ``req_valid[0]``.
+       with 3.1 ps (t4_top), and so_t5, the sign-off of its eco stage t5, failed setup at 2 of 31,350 endpoints, the
+       worst by 1.1 ps from ``req_valid[0]``; signoff_engine_t13, the whole run on the eco stage of run t13, passes
+       setup (+2.5 ps).
 
 .. table:: Workload phases before and after DR-22 (records over lane cycles with ``rec_ready`` high in the window)
 

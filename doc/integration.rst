@@ -255,18 +255,20 @@ Open items
 Every open item of sign-off stands in the sign-off configuration's list of open items with its figure. Those that
 bear on integration are these:
 
-- Setup at the slow corner misses by 1.1 ps on two endpoints, ``req_valid[0]`` into ``u_slice_nw`` (so_t5 on build
-  t4's top after run t5's eco stage); hold passes at the fast and typical corners in both modes. The eco stage of t5
-  ends at -17.8 ps setup, on the east slices' ``ftout_data`` into ``rec_data``, which sign-off reads as met.
-- The four slices' clock pins miss the slice view's minimum period by 2.5 ps (so_t5). The slice's own sign-off on
-  build t4 misses setup by 4.0 ps on two spine-interface inputs and output setup by 1.0 ps at ``e_mem_ready[1]``
-  (so_t4_slice). Its hold and electrical checks pass.
-- DRC finds M4.S.2 and M4.W.5 markers, every one between two shapes of a kit RAM's LEF as the stream draws it,
-  because the kit ships no GDS for its fake RAMs (run record DRC markers of the engine top and the slice). The top's
-  figures, 1,198 and 50 markers in 461 sampled windows, are from so_drc on the layout of engine_route_4. No DRC run
-  on builds t4 and t5 is recorded.
+- Setup and hold pass at every corner in both modes at the top (signoff_engine_t13, the whole run on build t8: setup
+  +2.5 ps, hold +10.5 ps). Its eco stage ends at -9.5 ps setup, on the east slices' ``ftout_data`` into
+  ``rec_data``, which sign-off reads as met.
+- The four slices' clock pins miss the slice view's minimum period by 2.5 ps (signoff_engine_t13). The slice's own
+  sign-off on build t4 misses setup by 4.0 ps on two spine-interface inputs and output setup by 1.0 ps at
+  ``e_mem_ready[1]`` (so_t4_slice). Its hold and electrical checks pass.
+- DRC passes at both levels (so_bb_slice, signoff_engine_t13). The kit ships no GDS for its fake RAMs, and the GDS
+  of both levels holds them as empty cells, black boxes: the chip's stream must merge the RAMs' own layout under
+  those cell names, and sign-off checked the project's wires only against their LEF pins (run record DRC
+  markers of the engine top and the slice).
 - Flat timing of both levels (flat_3, slice t4 and top t5) misses setup in ``func`` at the slow corner by 26.4 ps,
   on the east slices' record outputs into ``rec_data``, whose output delay of 271 ps the chip must allow the missing
   margin on until it closes (Beaver-IRE flat timing). Hold passes in both modes.
-- Static IR drop is 1.27% on VDD and 1.17% on VSS, within the top's 2.0% (so_ir_t4, before run t5's buffer sizing).
-- Neither level has had a whole sign-off run on builds t4 and t5. Their figures come from runs of selected checks.
+- Static IR drop is 1.32% (9.2 mV), within the top's 2.0% (signoff_engine_t13).
+- The top's whole run signoff_engine_t13 ends SIGNOFF OPEN on the minimum period above and on ``levels``, since the
+  slice has had no whole run on its current GDS; the slice's last whole run, signoff_slice_t4b, ends SIGNOFF OPEN on
+  its setup.
