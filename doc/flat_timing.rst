@@ -3,11 +3,12 @@ Beaver-IRE flat timing
 
 The engine is timed flat, with the routed top and all four instances of the routed slice in one session, so that every
 path across a slice's edge is timed on extracted wires at both ends rather than against the port budgets. This report
-gives run flat_3, the flat timing of the final layouts: the slice of build t4 and the top of build t4 with its eco
-stage's buffer sizing (run t5 in the table of runs), each at its eco stage, built at ``THREADS=8`` (the flat sessions
-at ``THREADS=4``). The sections after Worst paths analyse the earlier run flat_2 (slice k3, top k4) and say so.
+gives run flat_4, the flat timing of the final layouts of build t8: the slice equal to build t4's and the top of
+build t4 through the eco stage of run t13 (table of runs), made with ``make all THREADS=8`` from commit e6bb1d6 and
+timed with ``make flat-timing THREADS=8``. The earlier run flat_3 timed the same slice with the top of run t5. The
+sections after Worst paths analyse the earlier run flat_2 (slice k3, top k4) and say so.
 
-Run flat_3 does not meet every target. It misses setup in ``func`` at the slow corner by 26.4 ps (total -3,211.8 ps),
+Run flat_4 does not meet every target. It misses setup in ``func`` at the slow corner by 25.5 ps (total -2,820.3 ps),
 on the east slices' record outputs into the die's ``rec_data`` ports. Hold in both modes and setup in ``shift`` are
 met.
 
@@ -34,49 +35,51 @@ the last one listed, and the count of failing endpoints is not known.
 Results
 -------
 
-.. table:: Worst and total slack of flat_3 (ps), from the run's summary, with flat_2's for comparison
+.. table:: Worst and total slack of flat_4 (ps), from the run's summary, with flat_3's and flat_2's for comparison
 
-   =========  ======  =========  =========  ========  ========  =================================
-   mode       corner  setup WNS  setup TNS  hold WNS  hold TNS  flat_2: setup WNS, hold WNS
-   =========  ======  =========  =========  ========  ========  =================================
-   ``func``   SS      -26.4      -3,211.8   16.1      0.0       -46.4, 12.5
-   ``func``   FF      101.7      0.0        3.7       0.0       89.7, 1.1
-   ``shift``  SS      180.3      0.0        16.1      0.0       217.9, 12.5
-   ``shift``  FF      376.2      0.0        3.7       0.0       414.0, -15.9
-   =========  ======  =========  =========  ========  ========  =================================
+   =========  ======  =========  =========  ========  ========  ====================  ====================
+   mode       corner  setup WNS  setup TNS  hold WNS  hold TNS  flat_3: setup, hold   flat_2: setup, hold
+   =========  ======  =========  =========  ========  ========  ====================  ====================
+   ``func``   SS      -25.5      -2,820.3   17.0      0.0       -26.4, 16.1           -46.4, 12.5
+   ``func``   FF      101.7      0.0        4.5       0.0       101.7, 3.7            89.7, 1.1
+   ``shift``  SS      180.3      0.0        17.0      0.0       180.3, 16.1           217.9, 12.5
+   ``shift``  FF      376.2      0.0        4.5       0.0       376.2, 3.7            414.0, -15.9
+   =========  ======  =========  =========  ========  ========  ====================  ====================
 
-The summary lists the setup miss as open, under its key in the sign-off open items, and flags the shift hold row as
-stale, since that miss is gone:
+The summary lists the setup miss as open, under its key in the sign-off open items:
 
 .. code-block:: text
 
-   flat_summary: OPEN flat setup func_slow -26.4 ps against 0, listed as flat_func_slow_setup
-   flat_summary: FAIL flat hold shift_fast 3.7 ps against 0, but signoff/pending lists flat_shift_fast_hold
+   flat_summary: OPEN flat setup func_slow -25.5 ps against 0, listed as flat_func_slow_setup
+   flat_summary: PASS flat hold func_fast 4.5 ps against 0
+   flat_summary: PASS flat hold shift_fast 4.5 ps against 0
 
-The row was then taken out of the open items. The earlier run flat_1, on the top of commit 2bfc213, had measured
--129.5 ps of setup and -24.2 ps of hold in ``func`` at the slow corner.
+In flat_3 the summary had also flagged a shift hold row of the open items as stale, and the row was taken out. The
+earlier run flat_1, on the top of commit 2bfc213, had measured -129.5 ps of setup and -24.2 ps of hold in ``func``
+at the slow corner.
 
 Worst paths
 -----------
 
-.. table:: Worst listed path of each class in flat_3 (ps)
+.. table:: Worst listed path of each class in flat_4 (ps)
 
    ======================  =============  ============  ========================================================
    class                   setup, SS      hold, FF      worst setup path at SS
    ======================  =============  ============  ========================================================
-   across a slice port     -26.4          3.7           ``u_slice_se``'s record feedthrough queue entry to
+   across a slice port     -25.5          4.5           ``u_slice_se``'s record feedthrough queue entry to
                                                         ``rec_data[988]``
-   top port, top logic     -16.1          16.1 or more  ``req_open_q`` to ``req_ready`` (bus requests_ready)
-   spine, top internal     -10.8 or more  3.7 or more   none listed
-   walker SRAM to SRAM     27.5           3.7 or more   node data out (head to node address: 37.5)
-   inside a slice          -10.8 or more  3.7 or more   none listed
-   ``clk`` to ``axi_clk``  37.8           3.7 or more   ``u_main_reset`` to ``u_axi_slave.r_data``
+   top port, top logic     -10.0          17.0 or more  ``req_open_q`` to ``req_ready`` (bus requests_ready)
+   spine, top internal     -9.8 or more   4.5 or more   none listed
+   walker SRAM to SRAM     27.5           4.5 or more   node data out (head to node address: 37.5)
+   inside a slice          -9.8 or more   4.5 or more   none listed
+   ``clk`` to ``axi_clk``  58.6           4.5 or more   ``u_main_reset`` to ``u_axi_slave.r_data``
    ======================  =============  ============  ========================================================
 
 A figure given as "or more" is the slack of the last endpoint that the report lists for the path group. Of the 100
-setup endpoints listed for ``clk`` at SS, 98 are the east slices' ``rec_data`` ports (from -26.4 to -10.8 ps), each
-leaving a record queue's entry or head copy through the queue's output multiplexer, and two are ``req_ready``. All 30
-hold endpoints listed for ``clk`` at FF are request data into the west slices, from 3.7 ps. The walker's figures are
+setup endpoints listed for ``clk`` at SS, 99 are the east slices' ``rec_data`` ports (from -25.5 to -9.8 ps), each
+leaving a record queue's entry or head copy through the queue's output multiplexer, and one is ``req_ready``
+(flat_3: 98 and two, from -26.4 ps, and ``req_ready`` at -16.1 ps). The hold endpoints listed for ``clk`` at FF are
+request data into the west slices, from 4.5 ps. The walker's figures are
 the bus reports' (Beaver-IRE bus plan), and every path through an SRAM rests on the kit's typical-only views.
 
 The record outputs' miss follows from the record queues (runs/ire_engine_route.rst, the request ports' window, second
@@ -103,7 +106,8 @@ pending list with this analysis.
 Analysis of the earlier run flat_2
 ----------------------------------
 
-The sections below analyse flat_2, on the slice of build k3 and the top of build k4, and were not redone for flat_3.
+The sections below analyse flat_2, on the slice of build k3 and the top of build k4, and were not redone for flat_3
+or flat_4.
 
 Across a slice port
 ~~~~~~~~~~~~~~~~~~~

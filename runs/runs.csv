@@ -174,3 +174,4 @@ t15,ire_slice,eco (trial),"t4 with the placement's port step following a spine o
 so_t15,ire_slice,sign-off (slack and electrical),t15,180.7 x 234.1,-16.6,,5.4,,,,,"output_setup passes (its pending row fails as nothing fails under it); setup -16.6 ps from rqin_data[178] into the request feedthrough's lane 1 queue, 190 of 37,796 endpoints, 725 ps in all; electrical passes"
 so_bb_top,ire_engine,sign-off (drc),t9's top streamed with the kit SRAMs as empty cells (commit 8499dce's stream),476.3 x 476.3,,,,,,0,,"drc passes: no marker beyond the stock classes in 461 of 2,304 windows (551,952 markers in 17 stock rules, not judged), and the pending row fails as nothing fails under it; 53 min at -j 6"
 signoff_engine_t13,ire_engine,sign-off (whole run with --record),build t8 at e6bb1d6 (slice equal to t4; top t4 routed through run t13's eco),476.3 x 476.3,2.5,,10.5,,,0,,"SIGNOFF OPEN: 27 checks pass, among them drc, lvs, equiv, rtl, gatesim 22 of 22, mutants 26 of 30 and 16 of 20, coverage 100%, the timing audit and ir 1.32% (9.2 mV); open only min_period (-2.5 ps at the slices' clk pins) and levels (the slice has no whole run on its current GDS); 16 figures written to runs/signoff.csv; 91 min at -j 6"
+flat_4,both,flat timing,build t8 at e6bb1d6 (slice t4; top t4 through run t13's eco),476.3 x 476.3,-25.5,-2820.3,4.5,,,,,"func slow setup -25.5 ps (the east slices' record queues into rec_data; req_ready -10.0 ps), func fast hold 4.5 ps, shift fast hold 4.5 ps, shift slow setup 180.3 ps, clk to axi_clk 58.6 ps; make flat-timing at THREADS=8"
