@@ -141,3 +141,22 @@ The run was made again with the stale rows gone and the testbench of commit 89c2
 
 The record now holds the new testbench's 24,878 cycles and its workload power of 107.5 mW, with which the IR drop
 reads 0.573% on VDD and 0.558% on VSS.
+
+DRC and LVS with the kit's RAMs as black boxes (so_bb_slice)
+------------------------------------------------------------
+
+Since commit 8499dce the slice's GDS holds its kit RAMs as empty cells, black boxes, in place of the drawing of
+their LEF that carried every DRC marker of signoff_slice_t4b (``runs/drc_trace.rst``). ``signoff run --only drc,lvs
+-j 8`` on build t4's layout streamed that way gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 155 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128
+   FAIL  drc          3 of 4 items passed, 460 s
+           fail pending/rule/M4.*: nothing fails under the pending row ire_slice:drc:rule/M4.*: remove the row
+           note: 62747 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The pending row was then removed. The GDS of build t8, which ``make`` now streams, has the same layout (compared
+with KLayout's LayoutDiff). No whole run of the slice was made on it, so its record still holds signoff_slice_t4b's
+figures, and the top's ``levels`` check finds no run of the slice on this GDS.
