@@ -175,3 +175,7 @@ so_t15,ire_slice,sign-off (slack and electrical),t15,180.7 x 234.1,-16.6,,5.4,,,
 so_bb_top,ire_engine,sign-off (drc),t9's top streamed with the kit SRAMs as empty cells (commit 8499dce's stream),476.3 x 476.3,,,,,,0,,"drc passes: no marker beyond the stock classes in 461 of 2,304 windows (551,952 markers in 17 stock rules, not judged), and the pending row fails as nothing fails under it; 53 min at -j 6"
 signoff_engine_t13,ire_engine,sign-off (whole run with --record),build t8 at e6bb1d6 (slice equal to t4; top t4 routed through run t13's eco),476.3 x 476.3,2.5,,10.5,,,0,,"SIGNOFF OPEN: 27 checks pass, among them drc, lvs, equiv, rtl, gatesim 22 of 22, mutants 26 of 30 and 16 of 20, coverage 100%, the timing audit and ir 1.32% (9.2 mV); open only min_period (-2.5 ps at the slices' clk pins) and levels (the slice has no whole run on its current GDS); 16 figures written to runs/signoff.csv; 91 min at -j 6"
 flat_4,both,flat timing,build t8 at e6bb1d6 (slice t4; top t4 through run t13's eco),476.3 x 476.3,-25.5,-2820.3,4.5,,,,,"func slow setup -25.5 ps (the east slices' record queues into rec_data; req_ready -10.0 ps), func fast hold 4.5 ps, shift fast hold 4.5 ps, shift slow setup 180.3 ps, clk to axi_clk 58.6 ps; make flat-timing at THREADS=8"
+t16,ire_slice,eco (trial),"t4's routed slice, the eco stage's hold round at a margin of 10 ps in place of 15",180.7 x 234.1,-16.1,-47.7,5.0,,,0,,"1,843 and 112 hold buffers against 4,346 and 87; the worst internal path -0.5 ps (u_ep_lookup.data_word[1][112] to rob_entry[1][879]) against -2.5 ps; e_mem_ready[1] -16.1 ps; THREADS=4"
+so_t16,ire_slice,sign-off (slack and electrical),t16,180.7 x 234.1,-1.2,-1.5,4.5,,,,,"setup -1.2 ps from w_pkt_desc[57] into u_input.west_desc[57], 2 of 37,796 endpoints; output_setup passes; electrical passes"
+t18,ire_slice,eco (trial),"t16 and the registers at either end of each setup path under 5 ps given their SLVT twin on the routed wires, and the capturing registers again on the extracted ones",180.7 x 234.1,-5.7,-11.5,4.7,,,0,,"176 and 73 registers to SLVT, SLVT share 30.52%; the worst paths u_reset_east's gate register to e_mem_ready[1] (-5.7 ps) and e_drop_valid (-4.8 ps); every internal path +0.6 ps or more; slow view minimum period 677.3 ps; adopted (build t19 at THREADS=8 gives the same DEF); THREADS=4"
+so_t18,ire_slice,sign-off (slack and electrical),t18,180.7 x 234.1,2.3,0.0,4.5,,,,,"setup +2.3 ps and hold +4.5 ps in both modes at both corners; electrical passes; slack fails only on the two pending rows that nothing fails under any more"

@@ -22,8 +22,9 @@ set slvt_target 0.31
 set swap_floor 5
 set swap_batch 400
 
-# the fast corner's hold reads 3.3 ps better here than in sign-off, so the round aims well clear of it
-set eco_hold_margin 15
+# the round aims at the margin of the earlier stages (hold_margin); at 15 ps it put in 4,346 hold buffers (build t4)
+# whose detours left internal paths of the endpoint lookup 2.5 ps short of setup, against 1,843 at 10 ps (trial t16)
+set eco_hold_margin 10
 set eco_hold_floor 6
 
 # SLVT count of the logic cells, without taps, decap, fill and macros
@@ -128,7 +129,41 @@ proc swap_slvt {label} {
     return $swapped
 }
 
+# Registers at either end of a setup path under the floor take their SLVT twin, which sets up and launches sooner;
+# the tree keeps its cells. The share stays under register_slvt_limit. With ends_only, only the capturing registers
+# change, since a faster launch takes hold from every path that leaves the register.
+set register_slvt_limit 0.315
+proc register_to_slvt {label ends_only} {
+    lassign [vt_share] slvt total
+    set room [expr {int(floor($::register_slvt_limit * $total)) - $slvt}]
+    set names {}
+    set ends [find_timing_paths -path_delay max -scene slow -slack_max $::swap_floor -group_path_count 100000 \
+        -endpoint_path_count 1]
+    foreach path_end $ends {
+        set pins [list [$path_end pin]]
+        if {!$ends_only} { lappend pins [[[$path_end path] start_path] pin] }
+        foreach pin $pins {
+            # ports have no instance above them; register pins are named instance/pin
+            if {![regexp {/[^/]+$} [get_full_name $pin]]} { continue }
+            set cell [get_cells -of_objects $pin]
+            set inst [get_full_name $cell]
+            set ref [get_property $cell ref_name]
+            if {![regexp {^((SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*)_ASAP7_75t_(L|R)$} $ref -> base]} { continue }
+            dict set names $inst ${base}_ASAP7_75t_SL
+        }
+    }
+    set swapped 0
+    dict for {name twin} $names {
+        if {$swapped >= $room} { break }
+        replace_cell $name $twin
+        incr swapped
+    }
+    puts "eco: $label [dict size $names] registers on setup paths under $::swap_floor ps, $swapped to SLVT"
+    return $swapped
+}
+
 swap_slvt "routed"
+register_to_slvt "routed" 0
 report_corners $reports/swap_slack.rpt
 
 # setup, then hold, on the extracted wires in one incremental round
@@ -237,15 +272,18 @@ close $out
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "eco: $antennas antenna violations"
 
-write_db $::env(RESULTS)/eco.odb
-write_def $::env(RESULTS)/eco.def
-
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {slow fast typical} {
     write_spef $::env(RESULTS)/eco_$corner.spef
 }
 read_spef -corner slow $::env(RESULTS)/eco_slow.spef
 read_spef -corner fast $::env(RESULTS)/eco_fast.spef
+
+# the capturing registers of the paths that the extracted wires leave under the floor; the cells keep their
+# footprint and pins, so the wires and the extraction stay as they are
+register_to_slvt "extracted" 1
+write_db $::env(RESULTS)/eco.odb
+write_def $::env(RESULTS)/eco.def
 
 report_corners $reports/slack.rpt
 lassign [vt_share] slvt total
