@@ -217,6 +217,58 @@ the stage's first ``eco.def``, in which the tap cells had been left unfixed afte
 script now restores only the cells that it locked, and the layout written again has the same cells and
 wires.
 
+Hold margin and register thresholds (runs t16 and t18)
+-------------------------------------------------------
+
+On build t4 the eco stage ended at -17.3 ps (``e_mem_ready[1]``), sign-off read -4.0 ps (``e_mem_ep[0]``) and
+-1.0 ps at ``e_mem_ready[1]`` (so_t4_slice), and the slow view gave a minimum period of 680.4 ps, from
+``u_ep_lookup.data_word[3][20]`` into ``rob_entry[0][647]``. That path was met before the eco stage. Its
+report after the stage shows 22 levels of SLVT logic into an LVT scan register (``SDFHx1_ASAP7_75t_L``, 23.1 ps of
+setup time), with the launch clock 47.2 ps after the capture clock on branches that part at the third level of the
+tree (12.9 ps of common-path credit). The hold round, at its 15 ps margin, had put in 4,346 hold buffers against
+the 10 ps of the earlier stages.
+
+Two changes, each tried on build t4's routed slice (``runs/runs.csv``):
+
+- t16: the hold round at 10 ps, the margin of the cts and route stages. It put in 1,843 and 112 hold buffers and
+  left the worst internal path at -0.5 ps; the stage ended at -16.1 ps, and sign-off (so_t16) read setup -1.2 ps
+  on two spine inputs (``w_pkt_desc[57]``) and hold +4.5 ps.
+- t18: t16, and the registers at either end of every setup path under 5 ps take their SLVT twin, of the same
+  footprint and pins, on the route stage's wires (176 registers), and the capturing registers of the paths that
+  the extracted wires leave under 5 ps once more (73). Tree cells keep their threshold. The SLVT share is 30.52%
+  against the specification's 32%.
+
+.. table:: Eco stage and sign-off, before and after (flow at the slow corner; sign-off ``--only slack,electrical``)
+
+   ==============================  =====================  =====================  =====================
+   figure                          build t4               t16                    t18 (build t19)
+   ==============================  =====================  =====================  =====================
+   eco setup, worst                -17.3 ps               -16.1 ps               -5.7 ps
+   eco setup, total                -81.1 ps               -47.7 ps               -11.5 ps
+   eco hold fast, worst            5.0 ps                 5.0 ps                 4.7 ps
+   worst internal path             -2.5 ps                -0.5 ps                +0.6 ps
+   slow view minimum period        680.4 ps                                      677.3 ps
+   sign-off setup                  -4.0 ps (so_t4_slice)  -1.2 ps (so_t16)       +2.3 ps (so_t18)
+   sign-off output setup           -1.0 ps                met                    met
+   sign-off hold                   +4.8 ps                +4.5 ps                +4.5 ps
+   ==============================  =====================  =====================  =====================
+
+t18 was adopted. ``make all THREADS=8`` on build t8's routed slice wrote the same ``eco.def`` as the trial at four
+threads (build t19). Its worst flow paths are the outputs ``e_mem_ready[1]`` (-5.7 ps) and ``e_drop_valid``
+(-4.8 ps) from the register of ``u_reset_east``'s gate, through the output gates that hold the spine's handshakes in
+reset; sign-off reads every setup and hold path of the slice met, and the row ``ire_slice_eco_slow_setup`` stays
+in ``signoff/pending`` for the flow's own check. so_t18's slack check failed only on the two pending rows under
+which nothing failed any more, and both rows were removed.
+
+::
+
+    eco: routed 176 registers on setup paths under 5 ps, 176 to SLVT
+    eco: extracted 73 registers on setup paths under 5 ps, 73 to SLVT
+    slow  setup worst     -5.7 ps  total      -11.5 ps
+    fast  hold  worst      4.7 ps  total        0.0 ps
+
+    figures: period_ns=0.6779 setup_slack_ns=0.002301 hold_slack_ns=0.004465
+
 Run times
 ---------
 

@@ -179,3 +179,12 @@ t16,ire_slice,eco (trial),"t4's routed slice, the eco stage's hold round at a ma
 so_t16,ire_slice,sign-off (slack and electrical),t16,180.7 x 234.1,-1.2,-1.5,4.5,,,,,"setup -1.2 ps from w_pkt_desc[57] into u_input.west_desc[57], 2 of 37,796 endpoints; output_setup passes; electrical passes"
 t18,ire_slice,eco (trial),"t16 and the registers at either end of each setup path under 5 ps given their SLVT twin on the routed wires, and the capturing registers again on the extracted ones",180.7 x 234.1,-5.7,-11.5,4.7,,,0,,"176 and 73 registers to SLVT, SLVT share 30.52%; the worst paths u_reset_east's gate register to e_mem_ready[1] (-5.7 ps) and e_drop_valid (-4.8 ps); every internal path +0.6 ps or more; slow view minimum period 677.3 ps; adopted (build t19 at THREADS=8 gives the same DEF); THREADS=4"
 so_t18,ire_slice,sign-off (slack and electrical),t18,180.7 x 234.1,2.3,0.0,4.5,,,,,"setup +2.3 ps and hold +4.5 ps in both modes at both corners; electrical passes; slack fails only on the two pending rows that nothing fails under any more"
+t19,both,"build (make all, THREADS=8)","commit 91532ed on build t8's synthesis: the slice through run t18's eco; the top placed, routed and through its eco again on the new slice views",476.3 x 476.3,-6.9,-40.2,9.2,,,0,,"slice eco DEF equal to trial t18's; slow view minimum period 677.3 ps; the top's route stage -63.0 ps and its eco -6.9 ps (req_ready[3] from u_slice_sw's rqin_ready); THREADS=8"
+so_t19_top,ire_engine,sign-off (slack and electrical),t19's top,476.3 x 476.3,-12.6,-94.6,4.1,,,,,"min_period passes at the slices' clk pins; setup -12.6 ps from u_refcount.sweep_busy into u_axi_slave.r_data[15] (clk into axi_clk), 11 of 31,350 endpoints, through three hold buffers that the eco's hold round had padded in where the fast corner's hold slack was 72.6 ps; the flow read 0.0 ps; electrical passes"
+t20,ire_engine,eco (trial),"t19's routed top, the removal of hold buffers on paths under 15 ps of setup run again after the hold round",476.3 x 476.3,-6.9,-44.6,9.2,,,0,,"33 of 61 hold buffers removed before the repair and 43 of 57 after it; THREADS=4"
+so_t20,ire_engine,sign-off (slack and electrical),t20,476.3 x 476.3,-2.2,-2.6,1.8,,,,,"the AXI read paths meet; setup -2.2 ps from the walker's node bank 0 (rd_out[135]) into u_dealer.queue[1][171], 2 of 31,350 endpoints; electrical passes"
+t21,ire_engine,eco (trial),"t20 and the registers at either end of each setup path under 15 ps given their SLVT twin on the routed wires, and the capturing registers again on the extracted ones",476.3 x 476.3,-6.3,-26.0,9.4,,,0,,"184 and 4 registers to SLVT; the walker's banks into the dealer's queue read -0.8 ps in the flow; THREADS=4"
+so_t21,ire_engine,sign-off (slack and electrical),t21,476.3 x 476.3,-2.1,-10.3,1.3,,,,,"setup -2.1 ps from the walker's node bank 3 (rd_out[178]) into u_dealer.queue[1][25] and walk_end, 6 of 31,350 endpoints, whose capturing registers were SLVT already; electrical passes"
+t22,ire_engine,eco (trial),t21 with the eco's setup repair aiming at 5 ps,476.3 x 476.3,-6.4,-41.4,9.4,,,0,,"the repair stopped after three steps where further steps cost more area than they gained, as at 0 ps, with more endpoints under its aim; not adopted; no sign-off; THREADS=4"
+t23,ire_engine,eco,"t21 and the weak buffers (BUFx2 to BUFx4f) over 40 ps of output slew on setup paths under 5 ps made BUFx6f of their threshold, after the setup repair",476.3 x 476.3,-6.2,-19.2,9.4,,,0,,"26 buffers upsized, 635 cells new, resized or moved, 1,605 nets routed again, 0 router violations; every register-to-register path meets in the flow; the worst are the slices' port arcs into req_ready and rec_data; adopted (build t19 at THREADS=8 gives the same DEF); THREADS=4"
+so_t23,ire_engine,sign-off (slack and electrical),t23,476.3 x 476.3,7.0,0.0,1.4,,,,,"setup +7.0 ps and hold +1.4 ps in both modes at both corners, and min_period met at the slices' clk pins; electrical passes; slack fails only on the min_period pending row that nothing fails under any more"

@@ -40,31 +40,85 @@ global_route -start_incremental
 # the slices such a buffer took 24 ps of the setup window at the slow corner where the fast corner's hold had about
 # 32 ps to spare in sign-off. With the reference read on the extracted wires, run t13 removed 27 of 34 of them on
 # the routed top of run t5, and sign-off read setup at +2.5 ps and hold at +10.5 ps (so_t5f).
-set dropped {}
 set dropped_nets {}
-set candidates {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
-    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
-    if {$setup eq "" || $setup eq "INF" || $setup >= $eco_setup_floor} { continue }
-    lappend candidates [list $setup [$inst getName]]
+proc drop_hold_buffers {label} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+        set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup >= $::eco_setup_floor} { continue }
+        lappend candidates [list $setup [$inst getName]]
+    }
+    set dropped 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set name [lindex $candidate 1]
+        set pin [get_pins -quiet $name/Y]
+        if {$pin eq ""} { continue }
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold eq "INF" || $hold - $::eco_hold_buffer_delay < $::eco_hold_margin} { continue }
+        set inst [[ord::get_db_block] findInst $name]
+        set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+        remove_buffers $name
+        incr dropped
+        foreach net $nets { dict set ::dropped_nets $net 1 }
+    }
+    puts "eco: $label $dropped of [llength $candidates] hold buffers on paths under the setup floor removed"
 }
-foreach candidate [lsort -real -index 0 $candidates] {
-    set name [lindex $candidate 1]
-    set pin [get_pins -quiet $name/Y]
-    if {$pin eq ""} { continue }
-    set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold eq "INF" || $hold - $eco_hold_buffer_delay < $eco_hold_margin} { continue }
-    set inst [[ord::get_db_block] findInst $name]
-    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
-    remove_buffers $name
-    lappend dropped $name
-    foreach net $nets { dict set dropped_nets $net 1 }
+drop_hold_buffers "routed"
+
+# Registers at either end of each setup path under the setup floor take their SLVT twin, of the same footprint and
+# pins, which sets up and launches sooner; with ends_only, only the capturing registers change, since a faster launch
+# takes hold from every path that leaves the register. Tree cells are no registers and keep their threshold.
+proc register_to_slvt {label ends_only} {
+    set names {}
+    set ends [find_timing_paths -path_delay max -scene slow -slack_max $::eco_setup_floor -group_path_count 100000 \
+        -endpoint_path_count 1]
+    foreach path_end $ends {
+        set pins [list [$path_end pin]]
+        if {!$ends_only} { lappend pins [[[$path_end path] start_path] pin] }
+        foreach pin $pins {
+            # ports have no instance above them; register pins are named instance/pin
+            if {![regexp {/[^/]+$} [get_full_name $pin]]} { continue }
+            set cell [get_cells -of_objects $pin]
+            set ref [get_property $cell ref_name]
+            if {![regexp {^((SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*)_ASAP7_75t_(L|R)$} $ref -> base]} { continue }
+            dict set names [get_full_name $cell] ${base}_ASAP7_75t_SL
+        }
+    }
+    dict for {name twin} $names { replace_cell $name $twin }
+    puts "eco: $label [dict size $names] registers on setup paths under $::eco_setup_floor ps to SLVT"
 }
-puts "eco: [llength $dropped] of [llength $candidates] hold buffers on paths under the setup floor removed"
+register_to_slvt "routed" 0
 
 repair_timing -setup -skip_cell_moves -skip_pin_swap
+
+# Weak buffers that the earlier repairs left on long wires of paths under 5 ps of setup: a BUFx2 to BUFx4f whose
+# output slew at the slow corner is over 40 ps becomes a BUFx6f of its threshold. Hold buffers keep their size. The
+# repair above had stopped where further steps cost more area than they gained, with the walker's node banks into the
+# dealer's queue 0.8 ps short in the flow and 2.1 ps in sign-off (so_t21), through a BUFx3 at 46 ps of slew.
+set upsize_floor 5
+set weak {}
+foreach path_end [find_timing_paths -path_delay max -scene slow -slack_max $upsize_floor -group_path_count 100000 \
+        -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} { continue }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[string match hold* $name]} { continue }
+        if {![regexp {^BUFx(2|3|4|4f)_ASAP7_75t_(L|SL)$} [get_property $cell ref_name] -> size vt]} { continue }
+        if {[get_property $pin slew_max] <= 40} { continue }
+        dict set weak $name BUFx6f_ASAP7_75t_$vt
+    }
+}
+dict for {name master} $weak { replace_cell $name $master }
+puts "eco: [dict size $weak] weak buffers on paths under $upsize_floor ps upsized"
+
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+# The hold round also pads ends that the repair reads as narrow for coupling and variation. On the top of build t19
+# it put three buffers on the AXI read data from the count banks' sweep (clk into axi_clk), whose hold slack was
+# 72.6 ps at the fast corner: the flow read setup there at 0.0 ps and sign-off at -12.6 ps (so_t19_top). The same
+# rule goes over the buffers once more after the round.
+drop_hold_buffers "repaired"
 
 # Small buffers that the earlier stages' repair left on wide nets: in sign-off of build t4 a BUFx2 drove 45
 # scan-enable pins of the dealer at 386 ps of slew, over the 320 ps limit, where the route stage read it under.
@@ -142,14 +196,17 @@ set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
 set wiring_faults [check_wiring]
 puts "eco: $antenna_faults antenna violations, $wiring_faults wiring faults"
 
-save_stage eco
-
 # extraction: ASAP7 has one set of rules, so both corners read the same parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {slow fast} {
     write_spef $::env(RESULTS)/eco_$corner.spef
     read_spef -corner $corner $::env(RESULTS)/eco_$corner.spef
 }
+
+# the capturing registers of the paths that the extracted wires leave under the floor; the cells keep their
+# footprint and pins, so the wires and the extraction stay as they are
+register_to_slvt "extracted" 1
+save_stage eco
 
 # reports on extracted parasitics
 report_corner_slacks $reports/slack.rpt
