@@ -3,14 +3,14 @@ Beaver-IRE flat timing
 
 The engine is timed flat, with the routed top and all four instances of the routed slice in one session, so that every
 path across a slice's edge is timed on extracted wires at both ends rather than against the port budgets. This report
-gives run flat_4, the flat timing of the final layouts of build t8: the slice equal to build t4's and the top of
-build t4 through the eco stage of run t13 (table of runs), made with ``make all THREADS=8`` from commit e6bb1d6 and
-timed with ``make flat-timing THREADS=8``. The earlier run flat_3 timed the same slice with the top of run t5. The
+gives run flat_5, the flat timing of the layouts of build t19: the slice through the eco stage of run t18 and the top
+through the eco stage of run t23 (table of runs), made with ``make all THREADS=8`` from commit 3fa6956 and timed with
+``make flat-timing THREADS=8``. The earlier run flat_4 timed build t8 (slice t4, top t4 through run t13's eco). The
 sections after Worst paths analyse the earlier run flat_2 (slice k3, top k4) and say so.
 
-Run flat_4 does not meet every target. It misses setup in ``func`` at the slow corner by 25.5 ps (total -2,820.3 ps),
-on the east slices' record outputs into the die's ``rec_data`` ports. Hold in both modes and setup in ``shift`` are
-met.
+Run flat_5 does not meet every target. It misses setup in ``func`` at the slow corner by 23.1 ps (total -1,986.5 ps)
+at the top's output ports, and hold at the fast corner by 1.5 ps (total -9.3 ps) and at the slow corner by 0.5 ps in
+both modes, on request inputs into the west slices. Setup in ``shift`` and at the fast corner is met.
 
 What was run
 ------------
@@ -35,55 +35,75 @@ the last one listed, and the count of failing endpoints is not known.
 Results
 -------
 
-.. table:: Worst and total slack of flat_4 (ps), from the run's summary, with flat_3's and flat_2's for comparison
+.. table:: Worst and total slack of flat_5 (ps), from the run's summary, with flat_4's and flat_3's for comparison
 
    =========  ======  =========  =========  ========  ========  ====================  ====================
-   mode       corner  setup WNS  setup TNS  hold WNS  hold TNS  flat_3: setup, hold   flat_2: setup, hold
+   mode       corner  setup WNS  setup TNS  hold WNS  hold TNS  flat_4: setup, hold   flat_3: setup, hold
    =========  ======  =========  =========  ========  ========  ====================  ====================
-   ``func``   SS      -25.5      -2,820.3   17.0      0.0       -26.4, 16.1           -46.4, 12.5
-   ``func``   FF      101.7      0.0        4.5       0.0       101.7, 3.7            89.7, 1.1
-   ``shift``  SS      180.3      0.0        17.0      0.0       180.3, 16.1           217.9, 12.5
-   ``shift``  FF      376.2      0.0        4.5       0.0       376.2, 3.7            414.0, -15.9
+   ``func``   SS      -23.1      -1,986.5   -0.5      -0.8      -25.5, 17.0           -26.4, 16.1
+   ``func``   FF      101.7      0.0        -1.5      -9.3      101.7, 4.5            101.7, 3.7
+   ``shift``  SS      316.5      0.0        -0.5      -0.8      180.3, 17.0           180.3, 16.1
+   ``shift``  FF      449.1      0.0        -1.5      -9.3      376.2, 4.5            376.2, 3.7
    =========  ======  =========  =========  ========  ========  ====================  ====================
 
-The summary lists the setup miss as open, under its key in the sign-off open items:
+The summary lists each miss as open, under its key in the sign-off open items:
 
 .. code-block:: text
 
-   flat_summary: OPEN flat setup func_slow -25.5 ps against 0, listed as flat_func_slow_setup
-   flat_summary: PASS flat hold func_fast 4.5 ps against 0
-   flat_summary: PASS flat hold shift_fast 4.5 ps against 0
+   flat_summary: OPEN flat setup func_slow -23.1 ps against 0, listed as flat_func_slow_setup
+   flat_summary: OPEN flat hold func_slow -0.5 ps against 0, listed as flat_func_slow_hold
+   flat_summary: OPEN flat hold func_fast -1.5 ps against 0, listed as flat_func_fast_hold
+   flat_summary: OPEN flat hold shift_slow -0.5 ps against 0, listed as flat_shift_slow_hold
+   flat_summary: OPEN flat hold shift_fast -1.5 ps against 0, listed as flat_shift_fast_hold
 
-In flat_3 the summary had also flagged a shift hold row of the open items as stale, and the row was taken out. The
-earlier run flat_1, on the top of commit 2bfc213, had measured -129.5 ps of setup and -24.2 ps of hold in ``func``
-at the slow corner.
+The earlier run flat_1, on the top of commit 2bfc213, had measured -129.5 ps of setup and -24.2 ps of hold in
+``func`` at the slow corner.
 
 Worst paths
 -----------
 
-.. table:: Worst listed path of each class in flat_4 (ps)
+.. table:: Worst listed path of each class in flat_5 (ps)
 
    ======================  =============  ============  ========================================================
    class                   setup, SS      hold, FF      worst setup path at SS
    ======================  =============  ============  ========================================================
-   across a slice port     -25.5          4.5           ``u_slice_se``'s record feedthrough queue entry to
-                                                        ``rec_data[988]``
-   top port, top logic     -10.0          17.0 or more  ``req_open_q`` to ``req_ready`` (bus requests_ready)
-   spine, top internal     -9.8 or more   4.5 or more   none listed
-   walker SRAM to SRAM     27.5           4.5 or more   node data out (head to node address: 37.5)
-   inside a slice          -9.8 or more   4.5 or more   none listed
-   ``clk`` to ``axi_clk``  58.6           4.5 or more   ``u_main_reset`` to ``u_axi_slave.r_data``
+   top port, top logic     -23.1          11.7 or more  the release station's skid (``u_release_station``) to
+                                                        ``rel_valid[1]``
+   across a slice port     -19.4          -1.5          ``u_slice_sw``'s request queue (``in_ready``) to
+                                                        ``req_ready[3]``; the east slices' record queues to
+                                                        ``rec_data`` from -18.6
+   walker SRAM to SRAM     5.0            11.7 or more  node data out (head to node address: 6.4)
+   ``clk`` to ``axi_clk``  41.3           11.7 or more  ``u_refcount.sweep_busy`` to ``u_axi_slave.r_data``
+   inside a slice          none listed    none listed   none of the 100 worst setup or 30 worst hold endpoints
    ======================  =============  ============  ========================================================
 
 A figure given as "or more" is the slack of the last endpoint that the report lists for the path group. Of the 100
-setup endpoints listed for ``clk`` at SS, 99 are the east slices' ``rec_data`` ports (from -25.5 to -9.8 ps), each
-leaving a record queue's entry or head copy through the queue's output multiplexer, and one is ``req_ready``
-(flat_3: 98 and two, from -26.4 ps, and ``req_ready`` at -16.1 ps). The hold endpoints listed for ``clk`` at FF are
-request data into the west slices, from 4.5 ps. The walker's figures are
-the bus reports' (Beaver-IRE bus plan), and every path through an SRAM rests on the kit's typical-only views.
+setup endpoints listed for ``clk`` at SS, 92 are ``rec_data`` ports, each leaving an east slice's record queue entry
+or head copy through the queue's output multiplexer, four are ``rel_ctx`` and ``rel_valid`` from the release station,
+and the others ``req_ready``. The hold endpoints that fail at FF are request data into the west slices' request
+queues (``req_data[107]`` to ``u_slice_nw``'s ``entry1[11]``, -1.5 ps) and ``rec_ready[5]`` (-0.7 ps). The walker's
+figures are the bus reports' (Beaver-IRE bus plan), and every path through an SRAM rests on the kit's typical-only
+views.
+
+The request inputs' hold moved from +4.5 ps in flat_4 to -1.5 ps: the slice's eco stage now pads hold to 10 ps in
+place of 15 ps (run t18, which closed the slice's setup and the minimum period at its clk pins), and flat timing
+reads the hold at these registers about 14 ps below what the slice alone reads at its pins (12.3 ps for
+``entry1[11]``, where the input arrives at 0 ps after the slice's mean clock). Two trials went after it:
+
+- t26 padded hold at the top's eco stage to 10 ps in place of 6. The top's flow, which times the slices through
+  their Liberty views, read these paths as met, and flat timing read -2.3 ps; setup at SS came to -21.6 ps.
+- t27 held the slice's input paths 5 ps further in its eco's hold round, to about 14.4 ps at the slice's pins.
+  Flat timing then met hold in both modes (6.3 ps at FF, flat_t27), but the slice's sign-off missed setup by 1.6 ps
+  on a table-write input into ``u_input.tbl_wdata[110]`` (so_t27), and the top, placed again on the new slice
+  views, ended its eco stage at -17.6 ps on the east slices' ``ftout_data`` arcs, with flat setup at -27.5 ps
+  (total -7,082.0 ps). It was not adopted.
+
+The release station's outputs are a path of the top alone. The top's sign-off reads them met; flat timing takes its
+port delays from the mean clock arrival over every register of the engine, slices included, and the top's own
+registers sit later than that mean, so the same budget leaves these outputs less time.
 
 The record outputs' miss follows from the record queues (runs/ire_engine_route.rst, the request ports' window, second
-round): their output multiplexer and head copies lengthen the slice's clock-to-output arc to about 610 ps at SS,
+round): their output multiplexer and head copies lengthen the slice's clock-to-output arc to about 600 ps at SS,
 against the die port's 271 ps of output delay, the port buffer, and the derates' offset between the slice's
 registers and the top's reference. The slice's record outputs keep the 300 ps budget, which the slice meets. Two
 trials went after the miss, and neither was adopted:
@@ -106,8 +126,8 @@ pending list with this analysis.
 Analysis of the earlier run flat_2
 ----------------------------------
 
-The sections below analyse flat_2, on the slice of build k3 and the top of build k4, and were not redone for flat_3
-or flat_4.
+The sections below analyse flat_2, on the slice of build k3 and the top of build k4, and were not redone for flat_3,
+flat_4 or flat_5.
 
 Across a slice port
 ~~~~~~~~~~~~~~~~~~~

@@ -305,6 +305,56 @@ The slice's eco stage was tried the same way on the routed slice of build t4 (tr
 same figures to 0.1 ps, and a second round on the eco's own extracted wires changed 77 cells and left -17.3 ps on
 ``e_mem_ready[1]`` and -2.5 ps on the endpoint lookup's ``rob_entry[0][647]``. It was not adopted.
 
+The top on the slice views of run t18 (runs t19 to t23)
+-------------------------------------------------------
+
+Run t18 changed the slice's Liberty views, which the top's synthesis, placement, tree and routing read, so build t19
+made the top anew from its synthesis (53,456 cells against 53,451). Its eco stage, as of commit 91532ed, ended at
+-6.9 ps in the flow, and sign-off (``--only slack,electrical``) read the minimum period at the slices' clk pins met
+(677.3 ps from the slice's slow view) but setup at -12.6 ps on 11 endpoints (so_t19_top):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.01264 ns (at least 0), u_refcount.sweep_busy$_DFFE_PP_/QN to u_axi_slave.r_data[15]$_DFFE_PP_/D;
+        11 of 31350 endpoints miss, by 0.09464 ns in all
+
+The path crosses from clk into axi_clk and ends in three hold buffers of 21 to 23 ps each at the slow corner. Its
+hold slack at the fast corner, through those buffers, was 72.6 ps. The eco stage's hold round had put them in: it
+finds no hold miss at its 6 ps margin but pads the ends that it reads as narrow for coupling and variation, and
+the flow then read setup at 0.0 ps where sign-off read -12.6 ps. Three changes followed, each on t19's routed top:
+
+.. code-block:: text
+
+   run   eco stage                                                   flow slow setup      sign-off setup, hold
+   t19   as of commit 91532ed                                        -6.9 ps (-40.2 ps)   so_t19_top: -12.6 ps, +4.1 ps
+   t20   the hold-buffer removal run again after the hold round      -6.9 ps (-44.6 ps)   so_t20: -2.2 ps, +1.8 ps
+         (43 of 57 removed)
+   t21   t20, and the registers at either end of each setup path     -6.3 ps (-26.0 ps)   so_t21: -2.1 ps, +1.3 ps
+         under 15 ps to SLVT (184, and 4 capturing ones after
+         extraction)
+   t22   t21 with the setup repair aiming at 5 ps                    -6.4 ps (-41.4 ps)   not run
+   t23   t21, and weak buffers (BUFx2 to BUFx4f) over 40 ps of       -6.2 ps (-19.2 ps)   so_t23: +7.0 ps, +1.4 ps
+         slew on paths under 5 ps made BUFx6f (26)
+
+so_t20 and so_t21 missed on the walker's node banks into the dealer's queue (DR-9), whose capturing registers were
+SLVT already; the flow read the worst of them at -0.8 ps, through a ``BUFx3`` at 46 ps of slew on the long wire from
+the bank. In t22 the repair stopped after three steps, as at 0 ps, where further steps cost more area than they
+gained. t23 was adopted: ``make all THREADS=8`` wrote the same ``eco.def`` as the trial at four threads. Every
+register-to-register path of the top meets in the flow; its worst paths are the slices' port arcs into ``req_ready``
+and ``rec_data`` (-6.2 ps), which sign-off reads met. so_t23's slack check failed only on the pending row of the
+minimum period, under which nothing failed any more, and the row was removed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 367 s
+   FAIL  slack        42 of 43 items passed, 368 s
+           fail pending/min_period/func/SS: nothing fails under the pending row ire_engine:slack:min_period/func/SS
+   figures: period_ns=0.6779 setup_slack_ns=0.007039 hold_slack_ns=0.001411
+
+Trial t26 raised the eco stage's hold margin from 6 to 10 ps to cover the request inputs' hold in flat timing; the
+hold round put in 1,741 buffers, and flat timing read that hold at -2.3 ps against -1.5 ps (``doc/flat_timing.rst``).
+It was not adopted.
+
 Not run
 -------
 
