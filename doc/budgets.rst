@@ -365,8 +365,9 @@ the west records cross the spine with two repeater stages in most bits, where th
 plan, section Repeaters and layers).
 
 Three kinds of run timed the boundary on the layouts of the slice of build k3 and the top of build k4, before the
-last two budget changes; the table after them gives the runs on the current layouts, build t4 of the slice and the
-top of build t4 after run t5's eco stage.
+last two budget changes; the tables after them give the runs on the current layouts, build t19 (the slice through
+run t18's eco stage, the top through run t23's), and on the earlier ones, build t4 of the slice and the top of build
+t4 after run t5's eco stage.
 
 .. list-table:: Runs against the budgets (slow corner for setup, fast corner for hold)
    :header-rows: 1
@@ -396,7 +397,34 @@ the fast corner where so_k4 misses by 11.8 ps. The misses of both come from the 
 373 ps and ``rec_ready``'s 271 ps count from the mean clock arrival, and the 5% derates on some 500 ps of clock path
 on each side close the window between setup at the slow corner and hold at the fast one.
 
-.. list-table:: Runs against the current budgets, builds t4 and t5 (slow corner for setup, fast corner for hold)
+.. list-table:: Runs against the current budgets, build t19 (slow corner for setup, fast corner for hold)
+   :header-rows: 1
+   :widths: 26 16 30 28
+
+   * - run
+     - layout
+     - result
+     - worst paths
+   * - so_t18, slice sign-off slack
+     - slice of t19 (run t18's eco)
+     - setup met (+2.3 ps), output setup met, hold met (4.5 ps)
+     - spine-interface inputs
+   * - so_t23, top sign-off slack
+     - top of t19 (run t23's eco)
+     - setup met (+7.0 ps), hold met (1.4 ps); minimum period at the slices' clk pins met (677.3 ps)
+     - ``rec_ready`` into the east slices (hold)
+   * - flat_5, both routed levels
+     - slice and top of t19
+     - setup -23.1 ps in ``func``; hold -1.5 ps at FF and -0.5 ps at SS in both modes
+     - the release station's outputs and the east slices' record queues into ``rec_data`` (setup); request data into
+       the west slices' request queues (hold)
+
+With the slice's eco stage padding hold to 10 ps (run t18), flat timing reads the request inputs' hold at the west
+slices' request queues about 14 ps below what the slice reads at its pins against the budget's earliest arrival of
+0 ps. The budgets' hold side therefore holds in the slice's and the top's sign-off, which time the slices through
+their views, and not in the flat run, which the open items of sign-off list (Beaver-IRE flat timing).
+
+.. list-table:: Runs against the budgets, builds t4 and t5 (slow corner for setup, fast corner for hold)
    :header-rows: 1
    :widths: 26 16 30 28
 
