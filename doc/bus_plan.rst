@@ -7,14 +7,272 @@ cycle numbers are those of the latency tables in the Beaver-IRE design plan, sec
 testbench's latency run measures ``FIGURE latency_cycles 18`` against the specification's limit of 18, so the request,
 descriptor, member and west record buses, which lie on that path, cannot take another station.
 
-The figures below come from two sources. Repeaters and layers were counted in the routed top of build k4 (its eco
-stage, on the slice of build k3) by ``python3 scripts/bus_repeaters.py --def build/ire_engine/eco.def``. Slack comes
-from run flat_2, the flat timing of the same two layouts (Beaver-IRE flat timing). Neither was measured again on
-the current layouts, build t4 of the slice and the top of run t5; their flat run flat_3 gives the buses' worst setup
-slack at the slow corner as requests in 16.7 ps, requests ready -16.1 ps, records out -26.4 ps, west records 46.2 ps,
-done in 28.4 ps, releases out 27.1 ps and the walker's head to node 37.5 ps and node out 27.5 ps. The stations
-and cycle counts below are those of the RTL, which the queues of the slice's ports did not change: a word still
-takes one cycle through each.
+The current layouts are those of build t19: the slice through the eco stage of run t18 and the top through the eco
+stage of run t23 (table of runs). The section Build t19 gives their repeaters, counted in the top's routed database
+by ``python3 scripts/bus_repeaters.py --def build/ire_engine/eco.def``, and each bus's worst setup slack in flat_5
+(``make flat-timing buses THREADS=8``, Beaver-IRE flat timing). The sections after it give the earlier figures, in
+the routed top of build k4 (on the slice of build k3) and its flat run flat_2, and say so. The stations and cycle
+counts below are those of the RTL, which the queues of the slice's ports did not change: a word still takes one cycle
+through each.
+
+Build t19
+---------
+
+The repeaters below are counted by chain as the section Repeaters and layers describes, and their origin is read from
+the cell's name prefix: ``input`` and ``output`` from port buffering, ``load_slew`` and ``max_length`` from design
+repair, ``rebuffer`` from setup repair, ``hold`` from hold repair, and numbered cells from synthesis. The slack is the
+worst of the five paths that each bus's report lists in flat_5, in ``func``, setup at the slow and at the fast corner;
+"not reported" marks a bus that the flat run has no report for, and "no path" one whose report found no timed path.
+
+.. list-table:: Repeaters at the top and setup slack of the long buses, build t19 and flat_5
+   :header-rows: 1
+   :widths: 16 7 30 8 7 16 8 8
+
+   * - bus
+     - repeaters
+     - by origin
+     - stages, median and most
+     - wire a chain (um)
+     - layers (10% or more)
+     - setup SS (ps)
+     - setup FF (ps)
+   * - ``requests_in``
+     - 388
+     - port buffering 388
+     - 1, 1
+     - 5
+     - M2 49%, M4 44%
+     - 43.8
+     - 134.4
+   * - ``requests_ready``
+     - 4
+     - port buffering 4
+     - 0.5, 1
+     - 3
+     - M4 43%, M6 33%, M2 19%
+     - -19.4
+     - 108.6
+   * - ``requests_spine``
+     - 574
+     - setup repair 410, design repair 164
+     - 1, 7
+     - 94
+     - M5 31%, M3 24%, M7 15%, M4 14%, M2 10%
+     - 16.1
+     - 289.5
+   * - ``packets_members``
+     - 1087
+     - setup repair 633, synthesis 237, design repair 188, hold repair 29
+     - 4, 8
+     - 152
+     - M6 32%, M5 23%, M3 17%, M4 13%, M7 10%
+     - 84.4
+     - 311.5
+   * - ``members_ready``
+     - 116
+     - setup repair 106, design repair 10
+     - 1, 6
+     - 73
+     - M6 51%, M4 16%, M5 16%, M3 12%
+     - 76.5
+     - 349.6
+   * - ``west_records``
+     - 4190
+     - design repair 3956, setup repair 234
+     - 2, 3
+     - 109
+     - M6 68%, M4 22%
+     - 25.1
+     - 291.4
+   * - ``west_records_ready``
+     - 6
+     - design repair 6
+     - 1.5, 2
+     - 107
+     - M6 68%, M4 23%
+     - 70.5
+     - 318.9
+   * - ``records_out``
+     - 4104
+     - port buffering 4104
+     - 1, 1
+     - 7
+     - M4 40%, M6 36%, M2 22%
+     - -18.6
+     - 138.7
+   * - ``records_ready``
+     - 8
+     - port buffering 8
+     - 1, 1
+     - 9
+     - M4 43%, M2 23%, M6 16%, M3 14%
+     - 62.4
+     - 172.4
+   * - ``done_in``
+     - 166
+     - port buffering 112, setup repair 36, hold repair 18
+     - 1, 5
+     - 52
+     - M6 37%, M4 36%, M2 21%
+     - 27.5
+     - 175.5
+   * - ``done_ready``
+     - 9
+     - port buffering 8, setup repair 1
+     - 2, 2
+     - 27
+     - M2 71%, M3 17%, M4 11%
+     - 86.3
+     - 211.9
+   * - ``done_to_near``
+     - 285
+     - setup repair 169, synthesis 113, hold repair 3
+     - 2, 5
+     - 92
+     - M2 22%, M3 19%, M5 19%, M4 18%, M7 13%, M6 10%
+     - not reported
+     - not reported
+   * - ``done_near_to_counts``
+     - 608
+     - setup repair 492, synthesis 109, hold repair 7
+     - 4, 9
+     - 156
+     - M4 23%, M6 23%, M3 19%, M5 18%
+     - not reported
+     - not reported
+   * - ``drop_reports``
+     - 438
+     - setup repair 418, design repair 13, synthesis 4, hold repair 3
+     - 4, 8
+     - 187
+     - M5 49%, M7 25%, M3 15%
+     - 46.7
+     - 295.7
+   * - ``releases_to_mouth``
+     - 23
+     - setup repair 15, hold repair 4, synthesis 4
+     - 1, 2
+     - 15
+     - M5 53%, M3 35%
+     - not reported
+     - not reported
+   * - ``releases_out``
+     - 149
+     - design repair 84, port buffering 28, synthesis 26, setup repair 11
+     - 4.5, 9
+     - 201
+     - M6 26%, M4 25%, M2 23%, M7 13%
+     - -23.1
+     - 147.5
+   * - ``releases_ready``
+     - 5
+     - setup repair 3, port buffering 2
+     - 2.5, 3
+     - 129
+     - M6 65%, M4 27%
+     - 35.7
+     - 184.5
+   * - ``axi_to_main``
+     - 229
+     - hold repair 159, synthesis 55, setup repair 15
+     - 3, 10
+     - 33
+     - M5 63%, M3 20%, M2 10%
+     - not reported
+     - not reported
+   * - ``main_to_axi``
+     - 39
+     - synthesis 33, setup repair 3, hold repair 3
+     - 1, 2
+     - 9
+     - M3 66%, M2 19%
+     - not reported
+     - not reported
+   * - ``table_out``
+     - 1901
+     - synthesis 1144, setup repair 416, design repair 222, hold repair 119
+     - 1, 10
+     - 37
+     - M3 32%, M5 29%, M7 12%, M6 10%
+     - 108.4
+     - 348.1
+   * - ``table_slices``
+     - 1406
+     - synthesis 576, setup repair 508, design repair 261, hold repair 61
+     - 1, 8
+     - 58
+     - M5 33%, M3 29%, M7 14%, M6 12%
+     - 69.3
+     - 341.2
+   * - ``table_back``
+     - 395
+     - synthesis 260, setup repair 100, hold repair 20, design repair 15
+     - 1, 9
+     - 25
+     - M3 34%, M2 18%, M5 17%, M6 13%, M4 10%
+     - 108.9
+     - 344.7
+   * - ``walker_head_data``
+     - 90
+     - setup repair 90
+     - 1, 3
+     - 92
+     - M5 45%, M7 30%, M3 17%
+     - not reported
+     - not reported
+   * - ``walker_node_data``
+     - 636
+     - setup repair 631, design repair 5
+     - 1, 3
+     - 63
+     - M5 34%, M3 23%, M7 23%, M4 10%
+     - not reported
+     - not reported
+   * - ``walker_node_address``
+     - 73
+     - setup repair 59, synthesis 8, hold repair 6
+     - 4, 5
+     - 359
+     - M7 57%, M6 21%, M5 13%
+     - 6.4
+     - 139.1
+   * - ``counts_to_releases``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - no path
+     - no path
+   * - ``done_to_counts``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - no path
+     - no path
+   * - ``walker_head_to_node``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 6.4
+     - 139.1
+   * - ``walker_node_out``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5.0
+     - 174.6
+
+Three buses miss setup at the slow corner, all at the top's output ports: ``releases_out`` (-23.1 ps), ``requests_ready``
+(-19.4 ps) and ``records_out`` (-18.6 ps), which the open items of sign-off list as flat timing's setup row. The
+walker's SRAM chains keep 5.0 ps (node out) and 6.4 ps (head to node address). Hold is not reported by bus; flat_5's
+hold misses are request data into the west slices' request queues (``requests_in``, -1.5 ps at FF).
 
 Stations and cycles
 -------------------

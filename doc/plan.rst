@@ -402,9 +402,9 @@ Cells
    ===========================  ========  ===========  ============  =============================================
    level                        estimate  synthesized  after layout  runs
    ===========================  ========  ===========  ============  =============================================
-   slice                        65,000    76,549       108,616       t4, figures_3
-   top's own logic              35,000    53,451       87,242        t4 and t5, figures_3
-   engine, four slices and top  295,000   359,647      521,706       t4 and t5, figures_3
+   slice                        65,000    76,549       106,183       t19, figures_4
+   top's own logic              35,000    53,456       87,752        t19, figures_4
+   engine, four slices and top  295,000   359,652      512,484       t19, figures_4
    ===========================  ========  ===========  ============  =============================================
 
 The slice's count has followed its RTL. Registering every spine input and giving each spine output a register for
@@ -428,8 +428,9 @@ to units. Both levels stay under the specification's ceilings of twice the estim
 
 Layout adds the clock trees, the port buffers and the buffers of timing and hold repair. The after-layout column
 counts the logic cells of each eco stage's DEF as ``scripts/figures.py slvt`` counts them, without taps, fill and
-decap. The slice of build k3 holds 111,537 cells, and the top of build k4 89,964 of its own. Against the
-specification's figure of about 295,000 placed cells, the engine holds 536,112 (4 x 111,537 + 89,964), 82% more.
+decap. The slice of build t19 holds 106,183 cells, and the top of build t19 87,752 of its own. Against the
+specification's figure of about 295,000 placed cells, the engine holds 512,484 (4 x 106,183 + 87,752), 74% more.
+The slice held 108,616 in build t4, whose eco stage padded hold to 15 ps, and 111,537 in build k3.
 
 
 Pins against tracks

@@ -160,3 +160,31 @@ their LEF that carried every DRC marker of signoff_slice_t4b (``runs/drc_trace.r
 The pending row was then removed. The GDS of build t8, which ``make`` now streams, has the same layout (compared
 with KLayout's LayoutDiff). No whole run of the slice was made on it, so its record still holds signoff_slice_t4b's
 figures, and the top's ``levels`` check finds no run of the slice on this GDS.
+
+Whole run on build t19 (signoff_slice_t19)
+------------------------------------------
+
+``signoff run --record -j 6 signoff/ire_slice.toml`` ran on build t19's slice: build t8's routed slice through the
+eco stage of run t18 (commit 91532ed), its kit RAMs streamed as black boxes. It took 2 hours 3 minutes, of which the
+timing audit's two sessions took about 105 minutes side by side. The lines below are copied from its output, with
+the passing checks put on one line:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, coverage, crossings, lvs, bench, macros, equiv,
+         parasitics, electrical, corners, slack, rtl, power, routing, ir, gatesim (22 of 22), drc, mutants,
+         exceptions, clocks, constrained, sdc, goals
+   PASS  drc          3 of 3 items passed, 2182 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128
+           note: 61975 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2472 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ire_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +2.3 ps in ``func`` at SS and hold +4.5 ps at FF in both modes, static IR drop 0.573% (4.0 mV),
+107.5 mW on the workload, 28 of 30 mutants caught and 16 of 20 in control logic (27 of 30 and 15 of 20 by the
+slice's own bench alone), line and branch coverage 100%, 106,183 placed cells and 0 DRC markers beyond the stock
+classes. The slice's 16 figures in ``runs/signoff.csv`` are this run's. The flow's own eco check still reads -5.7 ps
+on two reset-gated spine outputs (``ire_slice_eco_slow_setup`` in ``signoff/pending``), which sign-off reads met.
