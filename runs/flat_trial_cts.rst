@@ -173,6 +173,6 @@ added the rest.
 Not run
 -------
 
-The top's routing stopped with DRT-0073 (pins of the spine RAMs and the slices with no access point) and
-then with GRT-0232 (congestion), so the top has no extracted parasitics and the bus report has no top-level
+The top's routing stopped on pins of the spine RAMs and the slices with no access point, and then on
+congestion, so the top has no extracted parasitics and the bus report has no top-level
 layers yet. The hold misses at the slow corner come from the clock-tree stage, before the top's routed repair.

@@ -146,9 +146,9 @@ checker and the antenna check found none.
 
     eco: routed SLVT 37739 of 105662 cells, 35.72%
     eco: routed swapped 4984, SLVT 32755 of 105662 cells, 31.00%
-    [INFO RSZ-0032] Inserted 4952 hold buffers.
-    [INFO RSZ-0032] Inserted 114 hold buffers.
     eco: 0 router violations
+
+The hold repair's own log counted 4,952 hold buffers in the first pass and 114 in the second.
 
 .. table:: ``make final-ire_slice views-ire_slice equiv-ire_slice THREADS=2``, flow figures
 
