@@ -156,8 +156,9 @@ on the top of build t5. One named test has no run on the current RTL: the slice 
        70,000 cells a slice at ``COPY_LANES`` = 2 (64,669 at commit 317ccf5, 69,940 at d26c096), so the planned
        65,000 stands within 8% and the setting stays 2.
      - synthesis runs (runs/): cell counts of both levels
-     - settled. Synthesis not re-run. The latest synthesis, that of build t4, gives 76,549 cells a slice and 53,451
-       for the top's own logic (Beaver-IRE design, section Cells), under the sign-off ceilings of 130,000 and 70,000.
+     - settled. The latest synthesis, that of build t19, gives 76,549 cells a slice and 53,456 for the top's own
+       logic (53,451 in build t4; the top's synthesis reads the slice's new views), under the sign-off ceilings of
+       130,000 and 70,000 (Beaver-IRE design, section Cells).
    * - DR-11
      - A member read of index i is issued, a table write to i invalidates the cached line, and then the read returns
        the old entry and fills the cache with it. The stale entry serves all later copies until it is evicted, which
@@ -303,7 +304,8 @@ on the top of build t5. One named test has no run on the current RTL: the slice 
      - fixed. Pass in signoff_slice_t4 and bench_engine, all 11 runs. Layout not re-run. The top of build t4 placed
        with 3.1 ps (t4_top), and so_t5, the sign-off of its eco stage t5, failed setup at 2 of 31,350 endpoints, the
        worst by 1.1 ps from ``req_valid[0]``; signoff_engine_t13, the whole run on the eco stage of run t13, passes
-       setup (+2.5 ps).
+       setup (+2.5 ps). The top of build t19, made again on the slice's views of run t18, passes setup at +7.0 ps
+       through the eco stage of run t23 (so_t23, signoff_engine_t19).
 
 .. table:: Workload phases before and after DR-22 (records over lane cycles with ``rec_ready`` high in the window)
 

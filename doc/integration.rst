@@ -13,8 +13,8 @@ section Open items lists what integration must allow for.
 Block
 =====
 
-The block is 476.28 um square (build t4 of the top in the table of runs), with slices of 180.684 x 234.090 um
-(build t4 of the slice), a centre channel of 7.848 um and a spine 102.912 um wide. The sections below Block give
+The block is 476.28 um square (build t19 of the top in the table of runs), with slices of 180.684 x 234.090 um
+(build t19 of the slice), a centre channel of 7.848 um and a spine 102.912 um wide. The sections below Block give
 figures of the earlier builds k3 and k4 (475.74 um square) where they name them; the pin map, scan chains and views
 were not measured again on builds t4 and t5. Its signals are routed on M2 to M7, and M8 and M9 carry its
 supply mesh over the whole die, so every layer from M1 to M9 is taken inside the outline and no chip wire can cross
@@ -255,20 +255,24 @@ Open items
 Every open item of sign-off stands in the sign-off configuration's list of open items with its figure. Those that
 bear on integration are these:
 
-- Setup and hold pass at every corner in both modes at the top (signoff_engine_t13, the whole run on build t8: setup
-  +2.5 ps, hold +10.5 ps). Its eco stage ends at -9.5 ps setup, on the east slices' ``ftout_data`` into
-  ``rec_data``, which sign-off reads as met.
-- The four slices' clock pins miss the slice view's minimum period by 2.5 ps (signoff_engine_t13). The slice's own
-  sign-off on build t4 misses setup by 4.0 ps on two spine-interface inputs and output setup by 1.0 ps at
-  ``e_mem_ready[1]`` (so_t4_slice). Its hold and electrical checks pass.
-- DRC passes at both levels (so_bb_slice, signoff_engine_t13). The kit ships no GDS for its fake RAMs, and the GDS
-  of both levels holds them as empty cells, black boxes: the chip's stream must merge the RAMs' own layout under
+- Setup and hold pass at every corner in both modes at both levels: the slice's whole run signoff_slice_t19 (setup
+  +2.3 ps, hold +4.5 ps) and the top's on build t19 (so_t23 and signoff_engine_t19: setup +7.0 ps, hold +1.4 ps).
+  The four slices' clock pins meet the slice view's minimum period of 677.3 ps. The flow's own eco checks read
+  -5.7 ps in the slice (two reset-gated spine outputs) and -6.2 ps at the top (the slices' port arcs into ``req_ready``
+  and ``rec_data``), which sign-off reads met.
+- DRC passes at both levels (signoff_slice_t19, signoff_engine_t19). The kit ships no GDS for its fake RAMs, and
+  the GDS of both levels holds them as empty cells, black boxes: the chip's stream must merge the RAMs' own layout under
   those cell names, and sign-off checked the project's wires only against their LEF pins (run record DRC
   markers of the engine top and the slice).
-- Flat timing of both levels (flat_3, slice t4 and top t5) misses setup in ``func`` at the slow corner by 26.4 ps,
-  on the east slices' record outputs into ``rec_data``, whose output delay of 271 ps the chip must allow the missing
-  margin on until it closes (Beaver-IRE flat timing). Hold passes in both modes.
-- Static IR drop is 1.32% (9.2 mV), within the top's 2.0% (signoff_engine_t13).
-- The top's whole run signoff_engine_t13 ends SIGNOFF OPEN on the minimum period above and on ``levels``, since the
-  slice has had no whole run on its current GDS; the slice's last whole run, signoff_slice_t4b, ends SIGNOFF OPEN on
-  its setup.
+- Flat timing of both levels (flat_5, build t19) misses setup in ``func`` at the slow corner by 23.1 ps at the top's
+  output ports (the release station's ``rel_valid`` and ``rel_ctx``, ``req_ready`` and the east slices' record
+  outputs into ``rec_data``), and hold by 1.5 ps at the fast corner and 0.5 ps at the slow corner in both modes on
+  request inputs into the west slices (Beaver-IRE flat timing). Until these close, the chip must allow the missing
+  margin on those ports' delays and keep the request data's earliest arrival at least 1.5 ps after the budget's
+  0 ps.
+- Static IR drop is 0.573% (4.0 mV) in the slice, within its 1.0%, and 4.84% (33.9 mV) at the top with the four
+  slices' power, over its 2.0% (signoff_engine_t19): the check feeds each slice's current into the top's grid at the
+  middle of each of its 22 M6 pin stripes. The chip's grid and bumps over the slices must carry about 154 mA a slice
+  until the top's grid is strengthened over those stripes.
+- The slice's whole run signoff_slice_t19 ends SIGNOFF PASS. The top's whole run signoff_engine_t19 passes every
+  check, ``levels`` and the minimum period included, but the IR drop above, which stands in the open items.

@@ -165,3 +165,43 @@ Its figures: setup +2.5 ps in ``func`` at SS and hold +10.5 ps at FF in both mod
 91.0 mW on the workload, 26 of 30 mutants caught and 16 of 20 in control logic (the release bars are 26 and 14),
 line and branch coverage 100%. Both open items stand in ``signoff/pending``: ``min_period`` is the slice's slow
 view's own period of 680.4 ps, and ``levels`` needs a passing whole run of the slice on its current GDS.
+
+Whole run on build t19 (signoff_engine_t19)
+-------------------------------------------
+
+``signoff run --record -j 6 signoff/ire_engine.toml`` ran at commit 8da5add on build t19: the slice of run t18,
+whose own whole run signoff_slice_t19 had just passed on the same GDS, and the top made again on that slice's views
+through the eco stage of run t23. It took 90 minutes: the mutants ended 58 minutes in and DRC 78 minutes in. The
+lines below are copied from its output, with the passing checks put on one line:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, equiv, electrical, slack, corners, coverage, bench, rtl, power,
+         grid, crossings, parasitics, macros, lvs, clocks, exceptions, constrained, sdc, routing, gatesim, mutants,
+         drc, levels, goals
+   PASS  power        4 of 4 items passed, 1132 s
+           note: each ire_slice counts with the 107.5 mW of its own run
+   FAIL  ir           0 of 2 items passed, 1541 s
+           fail drop/VDD: 4.8393 % (at most 2), 33.9 mV at u_slice_sw (95.526, 118.887)
+           fail drop/VSS: 4.8839 % (at most 2), 34.2 mV at u_slice_nw (95.544, 357.105)
+   PASS  drc          3 of 3 items passed, 4652 s
+           note: 551603 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ire_engine (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults,
+                record
+
+Its figures: setup +7.0 ps in ``func`` at SS and hold +1.4 ps at FF in both modes, the minimum period at the slices'
+clk pins met (677.3 ps from the slice's slow view), 520.8 mW on the workload with the four slices counted, 26 of 30
+mutants caught and 16 of 20 in control logic, line and branch coverage 100%. The top's 16 figures in
+``runs/signoff.csv`` are this run's.
+
+The static drop is new in kind, not in layout. signoff_engine_t13 ran while the slice had no whole run on its GDS,
+and its power check counted the top's own 91.0 mW; with signoff_slice_t19 in place the check takes each slice's
+107.5 mW from that run, as ``signoff help levels`` describes for a hardened block. In the run's
+``ir/VDD.current.csv`` each slice's current leaves the middle of each of its 22 M6 pin stripes (x = 95.526 um in
+the west slices, 378.918 um in the east) along the stripe toward the nearest M7 strap, the first about 3 um away,
+with up to 5.4 mA on a single M6 segment there; the lowest voltages of ``ir/VDD.voltage.csv`` are the four slices'
+own terminals at their centres. The row stands in ``signoff/pending`` (``ire_engine:ir:drop/VDD`` and ``/VSS``);
+no grid or bump plan was tried against it in this round, and the run ended SIGNOFF FAIL because the row was written
+after its ir check had run.

@@ -184,7 +184,8 @@ the passing checks put on one line:
    SIGNOFF PASS ire_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Its figures: setup +2.3 ps in ``func`` at SS and hold +4.5 ps at FF in both modes, static IR drop 0.573% (4.0 mV),
-107.5 mW on the workload, 28 of 30 mutants caught and 16 of 20 in control logic (27 of 30 and 15 of 20 by the
-slice's own bench alone), line and branch coverage 100%, 106,183 placed cells and 0 DRC markers beyond the stock
-classes. The slice's 16 figures in ``runs/signoff.csv`` are this run's. The flow's own eco check still reads -5.7 ps
-on two reset-gated spine outputs (``ire_slice_eco_slow_setup`` in ``signoff/pending``), which sign-off reads met.
+107.5 mW on the workload, 28 of 30 mutants caught and 16 of 20 in control logic (27 of 30 and 15 of 20 by the engine
+testbench alone, the slice's own bench), line and branch coverage 100%, 106,183 placed cells and 0 DRC markers
+beyond the stock classes. The slice's 16 figures in ``runs/signoff.csv`` are this run's. The flow's own eco check
+still reads -5.7 ps on two reset-gated spine outputs (``ire_slice_eco_slow_setup`` in ``signoff/pending``), which
+sign-off reads met.
