@@ -200,8 +200,10 @@ The static drop is new in kind, not in layout. signoff_engine_t13 ran while the 
 and its power check counted the top's own 91.0 mW; with signoff_slice_t19 in place the check takes each slice's
 107.5 mW from that run, as ``signoff help levels`` describes for a hardened block. In the run's
 ``ir/VDD.current.csv`` each slice's current leaves the middle of each of its 22 M6 pin stripes (x = 95.526 um in
-the west slices, 378.918 um in the east) along the stripe toward the nearest M7 strap, the first about 3 um away,
-with up to 5.4 mA on a single M6 segment there; the lowest voltages of ``ir/VDD.voltage.csv`` are the four slices'
+the west slices, 378.918 um in the east) along the stripe toward the nearest M7 straps: in ``u_slice_sw`` 90% of
+the slice's 154.8 mA rises through the M6-to-M7 vias of the two M7 VDD straps beside that line (x = 90.3 and
+101.1 um, 45% each), and the other 15 straps that cross the slice take 10%, where the slice's own cells draw the
+current over its whole area. The lowest voltages of ``ir/VDD.voltage.csv`` are the four slices'
 own terminals at their centres. The row stands in ``signoff/pending`` (``ire_engine:ir:drop/VDD`` and ``/VSS``);
 no grid or bump plan was tried against it in this round, and the run ended SIGNOFF FAIL because the row was written
 after its ir check had run.
