@@ -1,7 +1,11 @@
 package ire_pkg;
 
-  // size
+  // size; the testbench runs other lane counts by defining IRE_COPY_LANES
+`ifdef IRE_COPY_LANES
+  localparam int COPY_LANES = `IRE_COPY_LANES;
+`else
   localparam int COPY_LANES = 2;
+`endif
   localparam int NUM_SLICES = 4;
   localparam int REC_LANES = NUM_SLICES * COPY_LANES;
   localparam int REQ_PORTS = 4;
