@@ -342,8 +342,9 @@ Stations and cycles
      - 1 each way, levels held by the four-phase handshake
      - off the request's path
 
-A done that brings a count to 0 is offered as a release in the seventh cycle after its transfer (Beaver-IRE interface
-specification, section Reference counts), of which four cycles are the stations above.
+A done that brings a count to 0 is offered as a release in the ninth cycle after its transfer (Beaver-IRE interface
+specification, section Reference counts). Four of the nine cycles are the stations above: the two of the done returns
+in cycles 1 and 2 and the two of the releases in cycles 8 and 9. ``u_refcount`` takes cycles 3 to 7.
 
 Cycles against the latency bound
 --------------------------------

@@ -101,8 +101,8 @@ on the top of build t5. One named test has no run on the current RTL: the slice 
      - A main reset alone while dones wait at the port. The sweep zeroes the counts, the waiting dones underflow, and a
        context reused after the reset could reach zero early from stale dones.
      - medium
-     - Packets in flight are lost, the traffic manager's done path and the pipes' context pools are reset with the
-       engine, and a done for a zero count is ignored and counted.
+     - Packets in flight are lost, and the pipes' context pools are reset with the engine. Dones of lost packets must
+       not reach the port after the reset. A done for a zero count is ignored and counted as an underflow.
      - reset_main: none, some and all dones waiting
      - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main with 0 errors in 8,136 cycles over ten resets with
        none, some or all dones kept waiting.
@@ -216,10 +216,12 @@ on the top of build t5. One named test has no run on the current RTL: the slice 
        and raises its own ready. It takes the request that the pipe is still offering, and the pipe offers the same
        request again after the sweep, so the packet is replicated twice.
      - high
-     - Wherever the top gates a handshake output that comes from a slice, it gates the signal that it passes into the
-       slice in the other direction alike. ``req_ready`` and ``req_valid`` into ``rqin_valid`` are gated by a register
-       open only outside reset and the sweep. ``rec_valid`` and ``rec_ready`` into ``rec_ready`` and ``ftout_ready``
-       are gated by the top's ``rst_gate_n``.
+     - On the request ports the top gates both directions alike. ``req_ready`` and ``req_valid`` into ``rqin_valid`` are
+       both gated by a register open only outside reset and the sweep, and by the top's west gate. On the record ports
+       only ``rec_valid`` is gated, by the top's ``rst_gate_n`` output for the record ports of its row. ``rec_ready``
+       passes into the east slices' ``rec_ready`` and ``ftout_ready`` ungated, since its input delay leaves no time for
+       a gate, and inside the slice it meets the slice's own east gate. A record that a slice hands over in the two
+       cycles between the two gates belongs to a packet that the reset drops.
      - reset_main: requests offered through the reset and the sweep, each one's records counted exactly once
      - fixed. Pass in signoff_slice_t4 and bench_engine, reset_main with 0 errors and a request offered on every port
        at each of its ten resets.
@@ -239,8 +241,9 @@ on the top of build t5. One named test has no run on the current RTL: the slice 
        no room for its release and would leak. If the traffic manager held ``rel_ready`` until its dones were taken,
        the two would deadlock once ``done_ready`` falls.
      - medium
-     - The count stage stops taking operations while the release queue is full, so ``done_ready`` falls and no release
-       is lost. The interface requires that ``rel_ready`` does not wait for any other port of the engine.
+     - The count banks stop taking operations while the release queue is full. Dones are taken until the queues in
+       front of the banks are full, then ``done_ready`` falls, and no release is lost. The interface requires that
+       ``rel_ready`` does not wait for any other port of the engine.
      - lists: long ``rel_ready`` gaps, every context released exactly once
      - fixed. lists passes in signoff_slice_t4 and bench_engine with 0 errors, but it holds no long ``rel_ready`` gap
        (``rel_ready`` is high in 80% of cycles at random), so the case is not run there. count_errors, which holds

@@ -235,9 +235,10 @@ slot_count-1 of a node, then the next node). It ends at the first of these event
    a node with slot_count 0                           ``list_short``
    =================================================  ==========================================================
 
-A slot count above 16 is used as 16 and sets ``slot_over``. The list has more members when the node holding the
-count-th member has valid slots after it. When that member takes the node's last valid slot and the node's ``last``
-flag is clear, ``list_long`` may or may not be set, since the walker may already have read the next node.
+A slot count above 16 in a node that the walk uses is taken as 16 and sets ``slot_over``. The list has more members when
+the node holding the count-th member has valid slots after it. When that member takes the node's last valid slot and the
+node's ``last`` flag is clear, ``list_long`` may or may not be set, since the walker may already have read the next
+node.
 
 For each member m walked, with S = entry[src_ep] and D = entry[m], the first matching line applies.
 
@@ -267,11 +268,12 @@ increases by one for that operation. Each done counts as its own operation, also
 its context. An admission that finds a nonzero count overwrites it, sets ``init_nonzero`` and increases
 ``INIT_ERR_COUNT``.
 
-Releases leave on ``rel_*`` in any order. On an idle engine with ``rel_ready`` at 1, a release is offered in the
-seventh cycle after the transfer of the done that brings its count to 0, and transfers at the edge that ends that
-cycle. When ``rel_ready`` is held low, releases wait in a queue, and once it is full the engine stops accepting dones
-(``done_ready`` low) and drop reports, and then new members. No release is lost.
-``rel_ready`` must not wait for any other port of the engine, or the engine and the traffic manager can deadlock.
+Releases leave on ``rel_*`` in any order. On an idle engine with ``rel_ready`` at 1, a release is offered in the ninth
+cycle after the transfer of the done that brings its count to 0, and transfers at the edge that ends that cycle. When
+``rel_ready`` is held low, releases wait in a queue. Once it is full the count banks stop, dones are taken until the
+queues in front of them are full and then ``done_ready`` falls, and drop reports and then new members stop. No release
+is lost. ``rel_ready`` must not wait for any other port of the engine, or the engine and the traffic manager can
+deadlock.
 
 Statistics
 ----------
@@ -285,7 +287,7 @@ Statistics
    1 init_nonzero        an admission on a nonzero count                        INIT_ERR_COUNT
    2 list_short          a walk ending short                                    LIST_ERR_COUNT
    3 list_long           a walk cut at the count                                LIST_ERR_COUNT
-   4 slot_over           a node with slot_count above 16                        LIST_ERR_COUNT
+   4 slot_over           a node used by the walk with slot_count above 16       LIST_ERR_COUNT
    5 invalid_head        an admission on an invalid head                        none
    6 ecc_corrected       an endpoint SRAM read with a correctable error          ECC_CORR_COUNT
    7 ecc_uncorrectable   an endpoint SRAM read with an uncorrectable error       ECC_UNCORR_COUNT
@@ -295,7 +297,8 @@ Statistics
 ``LIST_ERR_COUNT`` increases once per walk that sets any of bits 2 to 4. The ECC counters count SRAM reads in any
 slice, for source and member lookups, and not copies. A lookup served by the cache is not counted, and an entry with
 an uncorrectable error is never placed in the cache. For one faulty entry the count therefore lies between 1 and the
-number of lookups of it, in every slice that looked it up.
+number of lookups of it, in every slice that looked it up. An error bit or counter may change after the release of
+the packet that caused it, and the order is free.
 
 
 Registers
@@ -331,7 +334,9 @@ Register bits not listed read 0 and ignore writes.
    0x005C          ECC_CORR_COUNT    RO      0           corrected endpoint SRAM reads
    0x0060          ECC_UNCORR_COUNT  RO      0           uncorrectable endpoint SRAM reads
    0x0100          TBL_CTRL          RW      0           1:0 target, 4 write, 9:8 slice, 31 go
-   0x0104          TBL_ADDR          RW      0           11:0 bridge domain, node or endpoint index
+   0x0104          TBL_ADDR          RW      0           11:0 bridge domain, node or endpoint index. Bits above
+                                                         the target's index width (11:10 for nodes, 11 for
+                                                         endpoints) are ignored
    0x0108          TBL_FLIP          RW      0           7:0 mask XORed into the check bits of endpoint writes
    0x0120-0x013C   TBL_DATA0-7       RW      0           entry bits 32i+31:32i in TBL_DATAi
    ==============  ================  ======  ==========  ========================================================
@@ -477,30 +482,34 @@ Requests that meet
 
 .. table:: Outcome where requests meet on one address or resource
 
-   =======================================================  ===================================================================
+   =======================================================  ============================================================
    case                                                     outcome
-   =======================================================  ===================================================================
+   =======================================================  ============================================================
    several dones of one context in one cycle                combined, each subtracts 1 and each counts on its own
-   a done and a drop report of one context in one cycle     both applied, in either order, one release if the count reaches 0
+   a done and a drop report of one context in one cycle     both applied, in either order, one release if the count
+                                                            reaches 0
    a drop report and a length correction of one context     both applied, in either order
    two copies in one slice for one endpoint bank            both served, order free
    a source read and a member read in one bank              both served, the source read first unless it is new and the
                                                             member read was already waiting
-   a table write to an entry that traffic is reading        a copy uses the old or the new entry. Every request whose transfer
-                                                            at the west port comes after the access completes uses the new one.
-                                                            A read in flight never places the old entry in the cache.
-   a table write to a head or node during a walk            each read returns the old or the new word, so one walk may see part
-                                                            of each. The walk still ends by the rules above.
-   an AXI write and an AXI read at the same time            served one at a time toward the main domain, in a fixed order, each
-                                                            with its own response
-   a context admitted again before its release              not allowed, since the pipes must not reuse a context before its
-                                                            release. If it happens, the new count overwrites the old one, and
-                                                            ``init_nonzero`` and ``INIT_ERR_COUNT`` record it.
+   a table write to an entry that traffic is reading        a copy uses the old or the new entry. Every request whose
+                                                            transfer at the west port comes after the access completes
+                                                            uses the new one. A read in flight never places the old
+                                                            entry in the cache.
+   a table write to a head or node during a walk            each read returns the old or the new word, so one walk may
+                                                            see part of each. The walk still ends by the rules above.
+   an AXI write and an AXI read at the same time            served one at a time toward the main domain, in a fixed
+                                                            order, each with its own response
+   a context admitted again before its release              not allowed, since the pipes must not reuse a context before
+                                                            its release. If it happens, the new count overwrites the old
+                                                            one, and ``init_nonzero`` and ``INIT_ERR_COUNT`` record it.
    an event and a clear of the same error bit in one cycle  the bit stays 1
-   a counter read while the counter increases               returns the value of some cycle between the read's arrival in the
-                                                            main domain and its response
-   an AXI access while the main domain resets or sweeps     SLVERR (read data 0) for all registers except ID and STATUS
-   =======================================================  ===================================================================
+   a counter read while the counter increases               returns the value of some cycle between the read's arrival
+                                                            in the main domain and its response
+   an AXI access while the main domain resets or sweeps     SLVERR (read data 0) for all registers except ID and STATUS,
+                                                            unless the main domain had answered it before its reset
+                                                            asserted
+   =======================================================  ============================================================
 
 
 Resets
@@ -519,16 +528,17 @@ after the reset input rises. The slice's own handshake outputs (``rec_valid``, `
    ============  ======================================================================================================
    reset         effect
    ============  ======================================================================================================
-   rst_n         Alone, clears the request queues, walks, slices, reference counts, counters, error bits and configuration
-                 registers. Table contents survive. Packets in flight are lost and their contexts are not released,
-                 so the traffic manager's done path and the pipes' context pools are reset with the engine. After
-                 release, a sweep of 64 cycles zeroes the counts. ``req_ready`` and ``done_ready`` stay 0 from the
-                 assertion until the sweep ends, and ``rec_valid`` and ``rel_valid`` stay 0 during the reset. A done
-                 for a zero count afterwards is ignored and counted as an underflow. The AXI side answers every
-                 register except ID and STATUS with SLVERR until ``main_ready`` is 1, and an access that was pending
-                 when the reset asserted completes with SLVERR within 4 ``axi_clk`` cycles. A register write that the
-                 main domain had already performed may have taken effect. A table write is performed in all slices or
-                 in none. ``irq`` falls, since the error bits clear.
+   rst_n         Alone, clears the request queues, walks, slices, reference counts, counters, error bits and
+                 configuration registers. Table contents survive. Packets in flight are lost and their contexts are not
+                 released, so the pipes' context pools are reset with the engine. Dones of packets lost to the reset
+                 must not reach the port after it. After release, a sweep of 64 cycles zeroes the counts. ``req_ready``
+                 and ``done_ready`` stay 0 from the assertion until the sweep ends, and ``rec_valid`` and ``rel_valid``
+                 stay 0 during the reset. A done for a zero count is ignored and counted as an underflow, and its order
+                 against a later request for its context is free. The AXI side answers every register except ID and
+                 STATUS with SLVERR until ``main_ready`` is 1. An access that was pending when the reset asserted
+                 completes within 4 ``axi_clk`` cycles, with SLVERR unless the main domain had answered it before its
+                 reset asserted. A register write that the main domain had already performed may have taken effect. A
+                 table write is performed in all slices or in none. ``irq`` falls, since the error bits clear.
    axi_rst_n     Alone, clears the AXI slave, its side of the register access and the ``irq`` register. Traffic
                  continues, and configuration and tables are unchanged. An access in progress gets no response. Its main-domain
                  side, if started, completes or is dropped as a whole, and the first access after the reset is served

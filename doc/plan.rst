@@ -35,25 +35,25 @@ loop takes two cycles, so the walker interleaves two walks on alternate cycles. 
 and each bank takes a read per cycle, so two walks in one bank still read a node per cycle. The walker stays one
 node ahead of the dealer, which therefore knows the end of a list before it deals its last members.
 
-The dealer keeps the walker's nodes in a queue of three and moves the head node, all 16 slots at once, into a ring
-of 64 member positions once the count init of its packet has been accepted. Members are dealt from the ring, never
-straight from a node, up to eight per cycle and one per record lane, starting where the previous deal ended. Each
-copy lane of a slice has its own bit of ``mem_ready``, and a lane whose bit is low is skipped, so one blocked record
-lane holds neither the other lane of its slice nor the other slices. The dealer registers the slices'
+The dealer keeps the walker's nodes in a queue of three and moves the head node, all 16 slots at once, into a ring of 64
+member positions once the count init of its packet has been accepted. Members are dealt from the ring, never straight
+from a node, up to eight per cycle and one per record lane, starting where the previous deal ended. Each copy lane of a
+slice has its own bit of ``mem_ready``, and a lane whose bit is low is skipped, so one blocked record lane holds neither
+the other lane of its slice nor the other slices, which keep their full rate. The dealer registers the slices'
 ``mem_ready`` and ``mem_tag_busy`` at its input and drives every signal toward the slices from a register. The packet
 descriptor goes to all four slices with a 4-bit tag at least three cycles ahead of the packet's first member, and each
-member carries the tag. A slice holds 16 descriptors by tag. A tag is dealt again once its last member has left the
-ring and no slice's ``mem_tag_busy`` shows it.
+member carries the tag. A slice holds 16 descriptors by tag. A tag is dealt again once its last member has left the ring
+and no slice's ``mem_tag_busy`` shows it.
 
-In the slice, the source endpoint's entry is read once per packet and the member's entry once per member. Both come
-from an endpoint table of 2,048 entries held in eight banks, with SEC-DED over each entry, and from a cache of the
-eight entries most recently read. Source entries are also kept in a source cache of eight entries, which member reads
-never evict. A member waits in the member station of its lane until its packet's source entry is
-present, and then takes the descriptor and source fields into an attach register, so no later stage reads the
-descriptor table. After correction the copy is pruned, dropped or built. A built copy goes past the
-copy queue into the header builder unless the builder is blocked, and the record leaves through a skid station at the
-slice's east edge. Records of slices 0 and 1 cross the spine and pass a second skid station inside slice 2 or 3
-before they reach the east port.
+In the slice, the source endpoint's entry is read once per packet and the member's entry once per member. Both come from
+an endpoint table of 2,048 entries held in eight banks, with SEC-DED over each entry, and from a cache of the eight
+entries most recently read from the banks, replaced first in, first out, so a hit does not keep an entry. Source entries
+are also kept in a source cache of eight entries, which member reads never evict. A member waits in the member station
+of its lane until its packet's source entry is present, and then takes the descriptor and source fields into an attach
+register, so no later stage reads the descriptor table. After correction the copy is pruned, dropped or built. A built
+copy goes past the copy queue into the header builder unless the builder is blocked, and the record leaves through a
+skid station at the slice's east edge. Records of slices 0 and 1 cross the spine and pass a second skid station inside
+slice 2 or 3 before they reach the east port.
 
 Every record returns one done from the traffic manager, and each pruned or dropped copy returns one drop report from
 its slice. Each subtracts one from the context's count, and the context is released when the count reaches zero.
