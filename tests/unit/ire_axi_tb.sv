@@ -687,6 +687,106 @@ module ire_axi_tb;
     end
   endtask
 
+  // An AXI reset released just before an edge, with the master's valids held through it. The gate chain takes
+  // the release at that edge, and the sync chain's first flop, forced low for one more edge, takes it at the next,
+  // as a flop that resolves the asynchronous edge late would. No handshake may complete while the synchronous reset
+  // still holds the slave, and every access that is taken must be answered.
+  localparam int ANSWER_CYCLES = 20;
+
+  bit watch_release = 1'b0;
+  int in_reset_fires = 0;
+
+  always @(posedge axi_clk) begin
+    if (watch_release && !axi_rst_sync_n) begin
+      in_reset_fires = in_reset_fires + int'(s_axi_awvalid && s_axi_awready) + int'(s_axi_wvalid && s_axi_wready)
+                       + int'(s_axi_arvalid && s_axi_arready);
+    end
+  end
+
+  task automatic release_with_valids(input bit read, input bit sync_late, input logic [31:0] value);
+    int    aw0;
+    int    w0;
+    int    ar0;
+    int    b0;
+    int    r0;
+    int    taken_at;
+    int    cycles;
+    string what;
+    what = read ? "AXI reset released with ARVALID held" : "AXI reset released with AWVALID and WVALID held";
+    what = {what, sync_late ? ", sync chain one edge late" : ", both chains on one edge"};
+    aw0 = aw_fires;
+    w0 = w_fires;
+    ar0 = ar_fires;
+    b0 = b_fires;
+    r0 = r_fires;
+    in_reset_fires = 0;
+    watch_release = 1'b1;
+
+    @(posedge axi_clk);
+    #5;
+    axi_rst_n = 1'b0;
+    if (read) begin
+      s_axi_araddr = A_VTEP_IP;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+    end else begin
+      s_axi_awaddr = A_VTEP_IP;
+      s_axi_wdata = value;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+    end
+    repeat (5) @(posedge axi_clk);
+
+    // release 5 ps before the next edge
+    #1351;
+    if (sync_late) begin
+      force u_axi_reset.sync_stages[0] = 1'b0;
+    end
+    axi_rst_n = 1'b1;
+    @(posedge axi_clk);
+    #100;
+    if (sync_late) begin
+      release u_axi_reset.sync_stages[0];
+    end
+
+    taken_at = -1;
+    cycles = 0;
+    while (cycles < 60) begin
+      @(posedge axi_clk);
+      #1;
+      cycles++;
+      if (aw_fires != aw0) s_axi_awvalid = 1'b0;
+      if (w_fires != w0) s_axi_wvalid = 1'b0;
+      if (ar_fires != ar0) s_axi_arvalid = 1'b0;
+      if (taken_at < 0 && (read ? ar_fires != ar0 : (aw_fires != aw0 && w_fires != w0))) taken_at = cycles;
+      if (read ? r_fires != r0 : b_fires != b0) break;
+    end
+    watch_release = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+
+    check(in_reset_fires == 0, $sformatf("%s: %0d handshakes while the synchronous reset held the slave", what,
+                                         in_reset_fires));
+    check(taken_at >= 0, $sformatf("%s: access taken after the reset", what));
+    if (taken_at >= 0) begin
+      check((read ? r_fires != r0 : b_fires != b0) && cycles - taken_at <= ANSWER_CYCLES,
+            $sformatf("%s: taken at axi cycle %0d after the release, %s", what, taken_at,
+                      (read ? r_fires != r0 : b_fires != b0) ? $sformatf("answered %0d cycles later", cycles - taken_at)
+                                                              : "no response in 60 cycles"));
+    end
+    if (read && r_fires != r0) begin
+      check(last_rresp == OKAY, $sformatf("%s: read answered %0d", what, last_rresp));
+    end
+    if (!read && b_fires != b0) begin
+      check(last_bresp == OKAY, $sformatf("%s: write answered %0d", what, last_bresp));
+    end
+    #1;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
   logic [31:0] data;
   logic [1:0]  resp;
   logic [31:0] vtep_seen;
@@ -1015,6 +1115,13 @@ module ire_axi_tb;
     wait_main_ready();
     read_expect(A_VTEP_IP, 32'd0, "VTEP_IP after both resets");
     check(!irq, "irq after both resets");
+
+    // AXI reset released with a request held, both chains together and the sync chain late
+    for (int late = 0; late < 2; late++) begin
+      release_with_valids(1'b0, late == 1, 32'h0A0B_0C00 + late);
+      read_expect(A_VTEP_IP, 32'h0A0B_0C00 + late, "VTEP_IP written across the AXI reset release");
+      release_with_valids(1'b1, late == 1, 32'h0);
+    end
 
     check(early_ends == 0, $sformatf("%0d table accesses ended before their command reached the slices", early_ends));
     $display("%0d passed, %0d failed", passed, failed);
