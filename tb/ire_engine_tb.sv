@@ -216,6 +216,13 @@ module ire_engine_tb;
   longint first_latency [$];
   int first_lane [$];
 
+  // request-to-record time of every record while timing is on
+  bit time_records;
+  longint record_wait_max;
+  int record_wait_lane;
+  longint record_wait_bound;
+  longint record_wait_over;
+
   // per-edge state
   logic [REC_LANES-1:0] prev_rec_valid;
   logic [REC_LANES-1:0] prev_rec_ready;
@@ -518,6 +525,9 @@ module ire_engine_tb;
       phase_records = 0;
       first_latency.delete();
       first_lane.delete();
+      time_records = 0;
+      record_wait_max = 0;
+      record_wait_over = 0;
       feed_on = 0;
       feed_depth = 2;
       feed_source_index = 0;
@@ -631,6 +641,13 @@ module ire_engine_tb;
       end
       q.remaining[ep]--;
       q.seen++;
+      if (time_records) begin
+        if (cycle - q.handshake_cycle > record_wait_max) begin
+          record_wait_max = cycle - q.handshake_cycle;
+          record_wait_lane = lane;
+        end
+        if (cycle - q.handshake_cycle > record_wait_bound) record_wait_over++;
+      end
       if (q.seen == 1) begin
         first_latency.push_back(cycle - q.handshake_cycle);
         first_lane.push_back(lane);
@@ -1266,7 +1283,7 @@ module ire_engine_tb;
       meas_on = 1;
       repeat (window_cycles) @(posedge clk);
       meas_on = 0;
-      figure = meas_lane_cycles == 0 ? 0.0 : 8.0 * real'(meas_records) / real'(meas_lane_cycles);
+      figure = meas_lane_cycles == 0 ? 0.0 : real'(REC_LANES) * real'(meas_records) / real'(meas_lane_cycles);
       $display("phase %s copies_per_cycle %0.2f (%0d records over %0d lane cycles)", name, figure, meas_records,
                meas_lane_cycles);
       if (meas_records < meas_lane_cycles)
@@ -1361,6 +1378,7 @@ module ire_engine_tb;
       int pair_members [$];
       real figure;
       real worst;
+      real floor;
       ep_entry_t entry;
 
       cycle_limit = 300000;
@@ -1450,14 +1468,124 @@ module ire_engine_tb;
       if (figure < worst) worst = figure;
       run_phase("nodes_below_256", low_bds, sources, -1, -1, figure);
       if (figure < worst) worst = figure;
-      run_phase("rec_ready_gaps_lane5", mixed_bds, sources, 5, -1, figure);
+      run_phase($sformatf("rec_ready_gaps_lane%0d", 5 % REC_LANES), mixed_bds, sources, 5 % REC_LANES, -1, figure);
       if (figure < worst) worst = figure;
       run_stored_copies(mixed_bds, sources);
 
+      // every lane full, up to the 8 members a cycle that one request a cycle of the shortest lists supplies
+      floor = REC_LANES < 8 ? real'(REC_LANES) : 8.0;
       $display("FIGURE copies_per_cycle %0.2f", worst);
-      if (worst < 8.0) fail($sformatf("sustained copies per cycle %0.2f, below 8.0", worst));
+      if (worst < floor) fail($sformatf("sustained copies per cycle %0.2f, below %0.1f", worst, floor));
       check_counters("workload end");
       $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // sixteen lists of exactly eight members, with sources that prune none of them
+    static task automatic setup_eight_member_lists(output int bds [$], output int sources [$]);
+      int pool [$];
+      int members [$];
+      for (int i = 0; i < 32; i++) begin
+        pool.push_back(64 * i + 5);
+        write_endpoint(pool[i], profile_entry(pool[i], i % 6), 8'h00);
+      end
+      sources = '{1903, 1957};
+      foreach (sources[i]) write_endpoint(sources[i], random_entry(sources[i], i % 2, 8'd0), 8'h00);
+      for (int b = 0; b < 16; b++) begin
+        pool.shuffle();
+        members = pool[0:7];
+        bds.push_back((b % 2) ? 2400 + b : 700 + b);
+        load_list(bds[$], members, b % 4 == 3, SLOTS);
+      end
+    endtask
+
+    // A copy stored in the copy queue leaves once it has waited 64 cycles there. Under this load a record takes at
+    // most about 40 cycles from request to port without gaps (printed below as the wait before the gaps), the three
+    // 2-cycle gaps store up to 6 copies of lane 4, and each leaves at most a cycle behind the one ahead of it:
+    // 40 + 64 + 6 = 110 cycles, and the bound keeps 10 more.
+    static task automatic stored_copy_wait(input int bds [$], input int sources [$]);
+      longint before_gaps;
+      longint gaps_end;
+      expect_no_drops = 1;
+      phase_records = 0;
+      start_feed(bds, sources, 3);
+      while (phase_records == 0) @(posedge clk);
+      repeat (200) @(posedge clk);
+
+      record_wait_max = 0;
+      record_wait_over = 0;
+      record_wait_bound = 120;
+      time_records = 1;
+      repeat (200) @(posedge clk);
+      before_gaps = record_wait_max;
+      record_wait_max = 0;
+      for (int period = 0; period < 3; period++) begin
+        rec_low_until[4 % REC_LANES] = cycle + 1 + 2;
+        repeat (10) @(posedge clk);
+      end
+      gaps_end = cycle;
+      phase_records = 0;
+      repeat (2400) @(posedge clk);
+      feed_on = 0;
+      wait_quiet("stored copy wait", 6000);
+      time_records = 0;
+      note($sformatf("stored copy wait: longest request-to-record time %0d cycles before the gaps, %0d after them (lane %0d), %0d records over %0d, %0d records in the 2400 cycles",
+                     before_gaps, record_wait_max, record_wait_lane, record_wait_over, record_wait_bound,
+                     phase_records));
+      $display("FIGURE stored_copy_wait_cycles %0d", record_wait_max);
+      if (record_wait_over != 0)
+        fail($sformatf("stored copy wait: %0d records took more than %0d cycles from request to port, the longest %0d on lane %0d",
+                       record_wait_over, record_wait_bound, record_wait_max, record_wait_lane));
+      if (phase_records < 7 * 2400)
+        fail($sformatf("stored copy wait: %0d records in 2400 cycles with every lane ready", phase_records));
+      expect_no_drops = 0;
+    endtask
+
+    // One record lane held closed for 1,200 cycles. Admission supplies 8 members a cycle and each of the seven open
+    // lanes carries at most one record a cycle, so they should carry close to 7. The bound of 6.5 leaves room for
+    // the bank conflicts and the dealer's skips, and is far above the rate that tags held by the closed lane allow.
+    static task automatic blocked_lane(input int bds [$], input int sources [$], input int lane);
+      real rate;
+      expect_no_drops = 1;
+      phase_records = 0;
+      start_feed(bds, sources, 3);
+      while (phase_records == 0) @(posedge clk);
+      repeat (100) @(posedge clk);
+
+      rec_low_until[lane] = cycle + 1 + 1200;
+      repeat (300) @(posedge clk);
+      meas_records = 0;
+      meas_lane_cycles = 0;
+      for (int k = 0; k < REC_LANES; k++) meas_idle[k] = 0;
+      meas_on = 1;
+      repeat (900) @(posedge clk);
+      meas_on = 0;
+      rate = real'(meas_records) / 900.0;
+      $display("blocked lane %0d: the other lanes carry %0.2f records a cycle (%0d records over 900 cycles)", lane, rate,
+               meas_records);
+      $display("FIGURE blocked_lane%0d_records_per_cycle %0.2f", lane, rate);
+      if (rate < 6.5)
+        fail($sformatf("blocked lane %0d: the other lanes carry %0.2f records a cycle, below 6.5", lane, rate));
+      while (cycle < rec_low_until[lane]) @(posedge clk);
+      repeat (50) @(posedge clk);
+      feed_on = 0;
+      wait_quiet($sformatf("blocked lane %0d", lane), 6000);
+      expect_no_drops = 0;
+    endtask
+
+    // full request rate on lists of eight, dones 3 cycles after their records
+    static task automatic test_throughput();
+      int bds [$];
+      int sources [$];
+      int lanes [$];
+      cycle_limit = 100000;
+      done_delay_min = 3;
+      done_delay_max = 3;
+      bring_up();
+      setup_eight_member_lists(bds, sources);
+      stored_copy_wait(bds, sources);
+      lanes = '{0, 3, 6};
+      foreach (lanes[i]) blocked_lane(bds, sources, lanes[i] % REC_LANES);
+      check_counters("throughput end");
     endtask
 
     // one uncontended request at a time
@@ -1506,8 +1634,8 @@ module ire_engine_tb;
 
       // A burst leaves the reorder buffers with their next free entries anywhere, and lone members that miss the
       // caches then open the lanes one after the other at those entries. Each lone member starts where the one
-      // before ended, so eight of them reach every lane.
-      for (int i = 0; i < 8; i++) begin
+      // before ended, so one for each lane reaches every lane.
+      for (int i = 0; i < REC_LANES; i++) begin
         probe_pool.push_back(1200 + 23 * i);
         write_endpoint(probe_pool[i], random_entry(probe_pool[i], i % 2, 8'd0), 8'h00);
         load_list(1200 + i, probe_pool[i:i], i % 2, SLOTS);
@@ -1556,6 +1684,8 @@ module ire_engine_tb;
       int small_bds [$];
       int long_bds [$];
       int special_bds [$];
+      int single_bds [$];
+      int shuffled [$];
       int all_bds [$];
       int nodes [$];
       node_t node;
@@ -1671,6 +1801,23 @@ module ire_engine_tb;
       write_head(59, head);
 
       special_bds = '{50, 2099, 52, 53, 54, 2103, 56, 57, 58, 59};
+
+      // lists of 1 to 24 distinct members, one request at a time, in shuffled rounds so that each starts on several lanes
+      for (int n = 1; n <= 24; n++) begin
+        shuffled = pool;
+        shuffled.shuffle();
+        single_bds.push_back((n % 2) ? 3000 + n : 1000 + n);
+        load_list(single_bds[$], shuffled[0:n-1], n % 3 == 0, (n % 4 == 3) ? 6 : SLOTS);
+      end
+      for (int round = 0; round < 4 && errors == 0; round++) begin
+        single_bds.shuffle();
+        foreach (single_bds[i]) begin
+          queue_request((round + i) % REQ_PORTS, single_bds[i], sources[0]);
+          wait_quiet($sformatf("one request of %0d members", head_table[single_bds[i]].count), 1000);
+          if (errors != 0) break;
+        end
+      end
+      check_counters("lists one at a time");
 
       // mixed traffic from all ports
       offer_pct = 90;
@@ -1997,6 +2144,16 @@ module ire_engine_tb;
       reg_check(REG_STATUS, 32'h3, 32'h1);
       reg_check(REG_TBL_CTRL, 32'h8000_0313, 32'h0);
       reg_check(REG_ERR_STATUS, 32'h1FF, 32'h0);
+
+      // a go for target 3 is refused and leaves every field of TBL_CTRL as it was
+      reg_write(REG_TBL_CTRL, 32'h0000_0201);
+      expect_slverr_write(REG_TBL_CTRL, 32'h8000_0013);
+      reg_check(REG_TBL_CTRL, 32'hFFFF_FFFF, 32'h0000_0201);
+      reg_write(REG_TBL_CTRL, 32'h0000_0112);
+      expect_slverr_write(REG_TBL_CTRL, 32'h8000_0303);
+      reg_check(REG_TBL_CTRL, 32'hFFFF_FFFF, 32'h0000_0112);
+      reg_check(REG_STATUS, 32'h2, 32'h0);
+      reg_write(REG_TBL_CTRL, 32'h0000_0000);
       foreach (rw[i]) reg_check(rw[i].addr, rw[i].mask, rw[i].reset);
       ro = '{REG_ID, REG_STATUS, REG_REQ_COUNT, REG_COPY_COUNT, REG_DROP_COUNT, REG_RELEASE_COUNT,
              REG_UNDERFLOW_COUNT, REG_INIT_ERR_COUNT, REG_LIST_ERR_COUNT, REG_ECC_CORR_COUNT, REG_ECC_UNCORR_COUNT};
@@ -2391,7 +2548,7 @@ module ire_engine_tb;
     static task automatic random_inputs();
       req_valid <= 4'($urandom);
       req_data <= {12{$urandom}};
-      rec_ready <= 8'($urandom);
+      rec_ready <= REC_LANES'($urandom);
       done_valid <= 8'($urandom);
       done_ctx <= {4{$urandom}};
       rel_ready <= 2'($urandom);
@@ -2553,6 +2710,7 @@ module ire_engine_tb;
     case (test_name)
       "workload": bench::test_workload();
       "latency": bench::test_latency();
+      "throughput": bench::test_throughput();
       "lists": bench::test_lists();
       "prune_ecc": bench::test_prune_ecc();
       "count_errors": bench::test_count_errors();
