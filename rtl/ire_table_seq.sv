@@ -99,7 +99,7 @@ module ire_table_seq
       addr <= '0;
       flip <= '0;
     end else if (reg_access && reg_write) begin
-      if (write_ctrl && !busy) begin
+      if (write_ctrl && !reg_err) begin
         ctrl_target <= reg_wdata[1:0];
         ctrl_write <= reg_wdata[4];
         ctrl_slice <= reg_wdata[9:8];
