@@ -74,13 +74,13 @@ module ire_port_queue #(
   assign next_tail = in_valid ? next_in.tail : next_idle.tail;
 
   always_ff @(posedge clk) begin
-    held      <= next.held;
+    // the fault: held is left out of the reset, so it keeps its unknown start until a word is sent or taken
+    if (rst_sync_n) begin
+      held    <= next.held;
+    end
     tail      <= next_tail;
     head      <= next_head;
-    // the fault: out_valid is left out of the reset and only follows the next state once the reset is released
-    if (rst_sync_n) begin
-      out_valid <= next.out_valid;
-    end
+    out_valid <= next.out_valid;
     in_ready  <= next.in_ready;
   end
 
