@@ -15,6 +15,7 @@ module ire_copy_queue
 );
 
   localparam int PTR_W = $clog2(COPY_DEPTH);
+  localparam int AGED_W = $clog2(COPY_DEPTH + COPY_WAIT_LIMIT) + 1;
 
   logic             take;
   logic             read_waiting;
@@ -27,7 +28,9 @@ module ire_copy_queue
   logic [PTR_W:0]   stored;
   logic [PTR_W-1:0] write_pointer;
   logic [PTR_W-1:0] read_pointer;
-  logic [6:0]       wait_cycles;
+  logic [COPY_WAIT_LIMIT-2:0] write_history;
+  logic [AGED_W-1:0] aged;
+  logic [AGED_W-1:0] aged_kept;
   logic [COPY_WORD_W-1:0] sram_rdata;
 
   // the output register takes a word read from the macro ahead of a new copy, and the new copy is then written, so
@@ -36,12 +39,18 @@ module ire_copy_queue
     take = !out_valid || out_ready;
     read_take = read_waiting && take;
     read_hold = read_waiting && !take;
-    force_read = wait_cycles >= 7'(COPY_WAIT_LIMIT - 1);
     read_issue = stored != '0 && !read_hold && (!in_valid || force_read);
     bypass = in_valid && take && !read_waiting;
     write = in_valid && !bypass && !read_hold && !read_issue && stored != (PTR_W+1)'(COPY_DEPTH);
     in_ready = (take && !read_waiting)
-               || (!read_hold && !(force_read && stored != '0) && stored != (PTR_W+1)'(COPY_DEPTH));
+               || (!read_hold && !force_read && stored != (PTR_W+1)'(COPY_DEPTH));
+  end
+
+  // write_history marks the writes of the last COPY_WAIT_LIMIT - 1 cycles, and aged is the stored count less those
+  // writes, as a signed difference. The copies leave in order, so aged above zero means that the head was written at
+  // least COPY_WAIT_LIMIT cycles ago. force_read is registered, and read_issue enters its compare last.
+  always_comb begin
+    aged_kept = aged + AGED_W'(write_history[COPY_WAIT_LIMIT-2]);
   end
 
   always_ff @(posedge clk) begin
@@ -51,7 +60,9 @@ module ire_copy_queue
       stored <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
-      wait_cycles <= '0;
+      write_history <= '0;
+      aged <= '0;
+      force_read <= 1'b0;
     end else begin
       if (read_take || bypass) begin
         out_valid <= 1'b1;
@@ -70,11 +81,10 @@ module ire_copy_queue
       if (read_issue) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      if (stored == '0 || read_issue) begin
-        wait_cycles <= '0;
-      end else if (!force_read) begin
-        wait_cycles <= wait_cycles + 1'b1;
-      end
+
+      write_history <= {write_history[COPY_WAIT_LIMIT-3:0], write};
+      aged <= aged_kept - AGED_W'(read_issue);
+      force_read <= !aged_kept[AGED_W-1] && aged_kept > AGED_W'(read_issue);
     end
   end
 
