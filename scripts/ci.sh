@@ -52,6 +52,10 @@ function_lane() {
     step "unit_$name" tests/unit/run.sh "$name"
   done
 
+  # the engine testbench at the other copy lane counts that the architecture accepts
+  step lanes_1 tests/lanes/run.sh 1
+  step lanes_3 tests/lanes/run.sh 3
+
   # function at both levels: design description, the engine testbench, coverage and mutants on the RTL
   step function_slice signoff run signoff/ire_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/function_slice
   step function_engine signoff run signoff/ire_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/function_engine
