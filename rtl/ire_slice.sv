@@ -130,6 +130,7 @@ module ire_slice
   logic [CL-1:0]         mem_accept;
   logic [1:0][CL-1:0]    mem_ready;
   logic [1:0][NUM_TAGS-1:0] mem_tag_busy;
+  logic [CL-1:0]         header_blocked;
 
   ire_slice_input u_input (
     .clk             (clk),
@@ -182,6 +183,7 @@ module ire_slice
     .mem_valid       (mem_valid),
     .mem_member      (mem_member),
     .mem_accept      (mem_accept),
+    .header_blocked  (header_blocked),
     .mem_ready       (mem_ready),
     .mem_tag_busy    (mem_tag_busy)
   );
@@ -294,6 +296,8 @@ module ire_slice
       .out_data   (header_copy),
       .out_ready  (header_ready)
     );
+
+    assign header_blocked[j] = header_valid && !header_ready;
 
     ire_header u_header (
       .copy         (header_copy),

@@ -57,6 +57,7 @@ module ire_slice_input
   output logic [CL-1:0]            mem_valid,
   output member_t [CL-1:0]         mem_member,
   input  logic [CL-1:0]            mem_accept,
+  input  logic [CL-1:0]            header_blocked,
 
   output logic [1:0][CL-1:0]       mem_ready,
   output logic [1:0][NUM_TAGS-1:0] mem_tag_busy
@@ -251,11 +252,38 @@ module ire_slice_input
   // which keeps the allocation off their paths and errs on the safe side by one cycle.
   logic [CL-1:0]       mem_ready_next;
   logic [NUM_TAGS-1:0] tag_busy_next;
+  logic [CL-1:0]       attach_stalled;
+  logic [BLOCK_W-1:0]  blocked_cycles [CL];
+  logic [CL-1:0]       lane_blocked;
+
+  // A member that waits in the station keeps its packet's tag busy. A lane therefore also closes while its attach
+  // register waits, and once its header stage has been blocked for BLOCK_LIMIT cycles in a row, so that the members
+  // of a long block drain into the copy queue and the other lanes keep the tags.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      attach_stalled <= '0;
+      lane_blocked <= '0;
+      for (int j = 0; j < CL; j++) begin
+        blocked_cycles[j] <= '0;
+      end
+    end else begin
+      attach_stalled <= mem_valid & ~mem_accept;
+      for (int j = 0; j < CL; j++) begin
+        if (!header_blocked[j]) begin
+          blocked_cycles[j] <= '0;
+        end else if (int'(blocked_cycles[j]) != BLOCK_LIMIT - 1) begin
+          blocked_cycles[j] <= blocked_cycles[j] + 1'b1;
+        end
+        lane_blocked[j] <= header_blocked[j] && int'(blocked_cycles[j]) == BLOCK_LIMIT - 1;
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < CL; j++) begin
       mem_ready_next[j] = station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j])
-                          <= (STATION_PTR_W+1)'(STATION_READY_LIMIT);
+                          <= (STATION_PTR_W+1)'(STATION_READY_LIMIT)
+                          && !attach_stalled[j] && !lane_blocked[j];
     end
 
     tag_busy_next = ~src_ready_next;

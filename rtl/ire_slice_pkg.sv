@@ -27,6 +27,12 @@ package ire_slice_pkg;
   localparam int BANK_QUEUE_DEPTH = (COPY_LANES > 2) ? 8 : 4;
   localparam int COPY_DEPTH = 64;
   localparam int COPY_WAIT_LIMIT = 64;
+  // A lane closes once its header stage has been blocked for BLOCK_LIMIT cycles, longer than the short rec_ready
+  // gaps that the copy queue absorbs. The copies stored by then and the 26 members that the lane can hold ahead of
+  // the queue (input register, station, attach register, reorder buffer) still fit into COPY_DEPTH, and the last of
+  // them arrive well before a stored copy has waited COPY_WAIT_LIMIT cycles.
+  localparam int BLOCK_LIMIT = 32;
+  localparam int BLOCK_W = $clog2(BLOCK_LIMIT);
   localparam int DROP_ENTRIES = COPY_LANES + 2;
   localparam int LANE_W = (COPY_LANES > 1) ? $clog2(COPY_LANES) : 1;
   localparam int ROB_INDEX_W = $clog2(ROB_DEPTH);
