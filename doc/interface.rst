@@ -518,8 +518,9 @@ Resets
 Both resets are active low and may be asserted at any time. No port accepts or completes a transfer while the logic
 behind it is in reset. Each handshake output (``req_ready``, ``done_ready``, ``rec_valid``, ``rel_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``) is forced to 0 as soon as
-its domain's reset input falls, without waiting for a clock edge, and stays 0 until two edges of the domain's clock
-after the reset input rises. The slice's own handshake outputs (``rec_valid``, ``ftout_valid``, ``rqin_ready``,
+its domain's reset input falls, without waiting for a clock edge, and stays 0 until three edges of the domain's clock
+after the reset input rises (four when the synchronizer takes the release an edge late), one edge after the logic
+behind it has left reset. The slice's own handshake outputs (``rec_valid``, ``ftout_valid``, ``rqin_ready``,
 ``rqout_valid``, ``ftin_ready``, ``mem_ready``, ``drop_valid``) follow the same rule from its ``rst_n`` pin. In
 ``scan_mode`` the resets have no effect.
 

@@ -39,7 +39,10 @@ The dealer keeps the walker's nodes in a queue of three and moves the head node,
 member positions once the count init of its packet has been accepted. Members are dealt from the ring, never straight
 from a node, up to eight per cycle and one per record lane, starting where the previous deal ended. Each copy lane of a
 slice has its own bit of ``mem_ready``, and a lane whose bit is low is skipped, so one blocked record lane holds neither
-the other lane of its slice nor the other slices, which keep their full rate. The dealer registers the slices'
+the other lane of its slice nor the other slices, which keep their full rate. A lane's bit also falls in the cycle after
+its attach register waits, and once its header stage has been blocked for 32 cycles in a row (``BLOCK_LIMIT``). The
+members that a long-blocked lane already holds then drain into its copy queue, so its station holds no tag that the
+other lanes need. The dealer registers the slices'
 ``mem_ready`` and ``mem_tag_busy`` at its input and drives every signal toward the slices from a register. The packet
 descriptor goes to all four slices with a 4-bit tag at least three cycles ahead of the packet's first member, and each
 member carries the tag. A slice holds 16 descriptors by tag. A tag is dealt again once its last member has left the ring
@@ -109,7 +112,7 @@ asynchronously. Each reset passes through an ``ire_reset_sync``, which makes two
    ==============  ===========================  ===========================  ==============================================
    version         assertion                    release                      use
    ==============  ===========================  ===========================  ==============================================
-   ``rst_gate_n``  asynchronous                 after two flops              gates the handshake outputs of the ports
+   ``rst_gate_n``  asynchronous                 one edge after rst_sync_n    gates the handshake outputs of the ports
    ``rst_sync_n``  after two flops              after two flops              synchronous reset of all logic of the domain,
                                                                              and the "in reset" level that the other
                                                                              domain reads
@@ -119,8 +122,10 @@ Scan flops have no reset pin, so all logic uses the synchronous version. A reset
 synchronous logic would change D inputs inside the setup window, and the other domain could only learn of it through
 an untimed path. The synchronous version avoids both. The handshake outputs are gated by the asynchronous version, so
 no transfer can complete at the first edge after the reset asserts, even though the registers behind them clear only
-once the synchronous version has asserted. The synchronizers' flops have no scan twin, and in ``scan_mode`` both
-outputs are held released.
+once the synchronous version has asserted. Each gate is a flop that the reset input clears at once and that samples
+the synchronous version, so it opens one edge after that version releases, whichever edge the synchronizer takes the
+release on, and never while the logic behind its ports is still in reset. The synchronizers' flops have no scan twin,
+and in ``scan_mode`` both outputs are held released.
 
 The top has one synchronizer per domain. The main one has five gate outputs, for the west ports, the request queues,
 the done and release stations at the centre channel's mouth, and the record ports of each east slice. Each slice has
@@ -258,8 +263,9 @@ follows.
 * The bank is an XOR hash of the index (bits 2:0, 5:3, 8:6 and 10:9). With the plain low bits as bank, lists with
   stride 2, 4 or 8 would put every lookup into one bank and halve the slice's rate.
 * The copy queue macro has one port. A copy is written to it only when the header stage is blocked, and a stored copy
-  is read only in a cycle without a new copy, or once it has waited 64 cycles. Copy order is free within and across
-  lanes.
+  is read only in a cycle without a new copy, or once it has waited 64 cycles. The queue keeps one bit per cycle of the
+  last 63 cycles, set where a copy was written, and counts the stored copies older than that, so the copy at the head is
+  read in exactly its 64th cycle of waiting. Copy order is free within and across lanes.
 * The reference counts take up to eight dones and four drop reports per cycle. Same-context dones of one cycle are
   combined first and wait in a queue per done lane and bank group. Each bank chooses its next operation a cycle ahead
   and forwards its result to a following operation on the same word, so one context can take an operation every
