@@ -16,6 +16,8 @@ module ire_copy_queue
 
   localparam int PTR_W = $clog2(COPY_DEPTH);
   localparam int AGED_W = $clog2(COPY_DEPTH + COPY_WAIT_LIMIT) + 1;
+  localparam int HISTORY = COPY_WAIT_LIMIT - 1;
+  localparam int SLOT_W = $clog2(HISTORY);
 
   logic             take;
   logic             read_waiting;
@@ -28,7 +30,9 @@ module ire_copy_queue
   logic [PTR_W:0]   stored;
   logic [PTR_W-1:0] write_pointer;
   logic [PTR_W-1:0] read_pointer;
-  logic [COPY_WAIT_LIMIT-2:0] write_history;
+  logic [HISTORY-1:0] write_history;
+  logic [SLOT_W-1:0]  history_slot;
+  logic               history_oldest;
   logic [AGED_W-1:0] aged;
   logic [AGED_W-1:0] aged_kept;
   logic [COPY_WORD_W-1:0] sram_rdata;
@@ -49,8 +53,11 @@ module ire_copy_queue
   // write_history marks the writes of the last COPY_WAIT_LIMIT - 1 cycles, and aged is the stored count less those
   // writes, as a signed difference. The copies leave in order, so aged above zero means that the head was written at
   // least COPY_WAIT_LIMIT cycles ago. force_read is registered, and read_issue enters its compare last.
+  // The history is a ring written at a turning slot rather than a shift register, whose chain of flops the placer
+  // strung across the slice.
   always_comb begin
-    aged_kept = aged + AGED_W'(write_history[COPY_WAIT_LIMIT-2]);
+    history_oldest = write_history[history_slot];
+    aged_kept = aged + AGED_W'(history_oldest);
   end
 
   always_ff @(posedge clk) begin
@@ -61,6 +68,7 @@ module ire_copy_queue
       write_pointer <= '0;
       read_pointer <= '0;
       write_history <= '0;
+      history_slot <= '0;
       aged <= '0;
       force_read <= 1'b0;
     end else begin
@@ -82,7 +90,8 @@ module ire_copy_queue
         read_pointer <= read_pointer + 1'b1;
       end
 
-      write_history <= {write_history[COPY_WAIT_LIMIT-3:0], write};
+      write_history[history_slot] <= write;
+      history_slot <= (int'(history_slot) == HISTORY - 1) ? '0 : history_slot + 1'b1;
       aged <= aged_kept - AGED_W'(read_issue);
       force_read <= !aged_kept[AGED_W-1] && aged_kept > AGED_W'(read_issue);
     end
