@@ -37,10 +37,19 @@ module ire_dealer
   localparam int LANE_W = $clog2(LANES);
   localparam int DEPTH = 3;
   localparam int LEVEL_W = $clog2(DEPTH + 1);
-  localparam int ROWS = 8;
+
+  // The member ring has a bank per lane, and a node reaches SPAN rows of a
+  // bank. Four banks take 16 rows, so that the ring still holds 64 members.
+  localparam int SPAN = (SLOTS + LANES - 1) / LANES;
+  localparam int ROWS = (LANES < 8) ? 16 : 8;
   localparam int ROW_W = $clog2(ROWS);
-  localparam int RING = LANES * ROWS;
-  localparam int POS_W = $clog2(RING);
+  localparam int POS_W = LANE_W + ROW_W;
+  localparam bit BINARY = (LANES & (LANES - 1)) == 0;
+
+  // A pop is let through when the ring holds at most (ROWS - AHEAD - 1) x
+  // LANES members, so that the pop already under way and this one find
+  // SPAN free rows in every bank.
+  localparam int AHEAD = 2 * SPAN - 1;
 
   // The last member of a tag is dealt in cycle d and reaches the slice's
   // station at the end of d + 1. The slice's busy register shows it from
@@ -95,12 +104,10 @@ module ire_dealer
   logic [POS_W:0]         write_pos;
   logic [POS_W:0]         write_after;
   logic [LANES-1:0]       write_slots_next [LANES];
-  logic [LANES-1:0]       low_used;
-  logic [LANES-1:0]       high_valid;
-  logic [LANES-1:0]       low_valid;
-  logic [LANES-1:0]       high_used;
-  logic [EP_W-1:0]        write_low_ep  [LANES];
-  logic [EP_W-1:0]        write_high_ep [LANES];
+  logic [LANES-1:0]       below [LANES];
+  logic [SPAN-1:0]        row_used [LANES];
+  logic [SPAN-1:0]        row_valid [LANES];
+  logic [EP_W-1:0]        write_ep [LANES][SPAN];
 
   // read side
   logic [ROWS-1:0]        read_rows [LANES];
@@ -237,87 +244,160 @@ module ire_dealer
 
   assign write_corr = pop && head.last && (head.remain != COUNT_W'(head.count));
 
-  // Bank b takes slot s and slot s + 8 of the head, where s is its distance
-  // from the write bank (write_slots[b] is s one-hot). A count of 8 or more
-  // fills slot s, and a count of 16 slot s + 8 too. Else the low count bits
-  // select whether s is below the count, from a thermometer of s. The row
-  // selects and the valid bits each take their own copy of the count.
+  function automatic logic [ROWS-1:0] rows_turned(logic [ROWS-1:0] rows, int step);
+    logic [ROWS-1:0] turned;
+    for (int r = 0; r < ROWS; r++) begin
+      turned[r] = rows[(r + ROWS - step) % ROWS];
+    end
+    return turned;
+  endfunction
+
+  // Bank b takes slots s, s + LANES and so on of the head, one a row, where s
+  // is its distance from the write bank (write_slots[b] is s one-hot).
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
-      logic [LANES-1:0] below;
-      write_low_ep[b] = '0;
-      write_high_ep[b] = '0;
-      for (int s = 0; s < LANES; s++) begin
-        write_low_ep[b] = write_low_ep[b] | ({EP_W{write_slots[b][s]}} & head.slots[s * EP_W +: EP_W]);
-        write_high_ep[b] = write_high_ep[b] | ({EP_W{write_slots[b][s]}} & head.slots[(s + LANES) * EP_W +: EP_W]);
-      end
-      for (int j = 0; j < LANES; j++) begin
-        below[j] = 1'b0;
-        for (int s = 0; s < j; s++) begin
-          below[j] = below[j] | write_slots[b][s];
+      for (int j = 0; j < SPAN; j++) begin
+        write_ep[b][j] = '0;
+        for (int s = 0; s < LANES; s++) begin
+          if (s + j * LANES < SLOTS) begin
+            write_ep[b][j] = write_ep[b][j] | ({EP_W{write_slots[b][s]}} & head.slots[(s + j * LANES) * EP_W +: EP_W]);
+          end
         end
       end
-      low_used[b] = head.count[4] || head.count[3] || below[head.count[LANE_W-1:0]];
-      high_used[b] = head.count[4] || (head.count[3] && below[head.count[LANE_W-1:0]]);
-      low_valid[b] = head.count_copy[4] || head.count_copy[3] || below[head.count_copy[LANE_W-1:0]];
-      high_valid[b] = head.count_copy[4] || (head.count_copy[3] && below[head.count_copy[LANE_W-1:0]]);
+      for (int j = 0; j < LANES; j++) begin
+        below[b][j] = 1'b0;
+        for (int s = 0; s < j; s++) begin
+          below[b][j] = below[b][j] | write_slots[b][s];
+        end
+      end
 
-      // the distance falls by the count, a rotation of each bank's own select
+      // the distance falls by the count modulo LANES, a rotation of each bank's own select
       write_slots_next[b] = write_slots[b];
-      for (int i = 0; i < LANE_W; i++) begin
+      for (int i = 0; i < 5; i++) begin
         logic [LANES-1:0] turned;
         for (int s = 0; s < LANES; s++) begin
           turned[s] = write_slots_next[b][(s + (1 << i)) % LANES];
         end
-        if (head.count[i]) begin
+        if (((1 << i) % LANES != 0) && head.count[i]) begin
           write_slots_next[b] = turned;
         end
       end
     end
   end
 
-  // The 16 positions from the write position are written in every cycle with
+  // Row j of bank b is used when the count holds more than j rounds of the
+  // banks, or j rounds and s is below the rest, from a thermometer of s. The
+  // row selects and the valid bits each take their own copy of the count.
+  // Where a node is exactly two rounds, count bit LANE_W + 1 means two rounds
+  // and bit LANE_W one.
+  if (2 * LANES == SLOTS) begin : g_two_rounds
+    always_comb begin
+      for (int b = 0; b < LANES; b++) begin
+        row_used[b][0] = head.count[LANE_W+1] || head.count[LANE_W] || below[b][head.count[LANE_W-1:0]];
+        row_used[b][1] = head.count[LANE_W+1] || (head.count[LANE_W] && below[b][head.count[LANE_W-1:0]]);
+        row_valid[b][0] = head.count_copy[LANE_W+1] || head.count_copy[LANE_W]
+                          || below[b][head.count_copy[LANE_W-1:0]];
+        row_valid[b][1] = head.count_copy[LANE_W+1] || (head.count_copy[LANE_W] && below[b][head.count_copy[LANE_W-1:0]]);
+      end
+    end
+  end else begin : g_rounds
+    logic [4:0]        rounds;
+    logic [4:0]        rounds_copy;
+    logic [LANE_W-1:0] rest;
+    logic [LANE_W-1:0] rest_copy;
+
+    assign rounds = 5'(head.count / LANES);
+    assign rounds_copy = 5'(head.count_copy / LANES);
+    assign rest = LANE_W'(head.count % LANES);
+    assign rest_copy = LANE_W'(head.count_copy % LANES);
+
+    always_comb begin
+      for (int b = 0; b < LANES; b++) begin
+        for (int j = 0; j < SPAN; j++) begin
+          row_used[b][j] = (rounds > 5'(j)) || ((rounds == 5'(j)) && below[b][rest]);
+          row_valid[b][j] = (rounds_copy > 5'(j)) || ((rounds_copy == 5'(j)) && below[b][rest_copy]);
+        end
+      end
+    end
+  end
+
+  // The SPAN rows from each bank's write row are written in every cycle with
   // ring room, whether or not the head moves, and only pop sets their valid
   // bits. The positions are free then, so no member is overwritten.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < LANES; b++) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (ring_room_bank[b] && write_rows[b][r]) begin
-          ring_ep[b][r] <= write_low_ep[b];
-          ring_tag[b][r] <= head.tag;
-        end else if (ring_room_bank[b] && write_rows[b][(r + ROWS - 1) % ROWS]) begin
-          ring_ep[b][r] <= write_high_ep[b];
-          ring_tag[b][r] <= head.tag;
+  if (SPAN == 2) begin : g_write_two_rows
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < LANES; b++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          if (ring_room_bank[b] && write_rows[b][r]) begin
+            ring_ep[b][r] <= write_ep[b][0];
+            ring_tag[b][r] <= head.tag;
+          end else if (ring_room_bank[b] && write_rows[b][(r + ROWS - 1) % ROWS]) begin
+            ring_ep[b][r] <= write_ep[b][1];
+            ring_tag[b][r] <= head.tag;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < LANES; b++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          if (!rst_sync_n) begin
+            ring_valid[b][r] <= 1'b0;
+          end else if (ring_room_bank[b] && write_rows[b][r]) begin
+            ring_valid[b][r] <= pop_write && row_valid[b][0];
+          end else if (ring_room_bank[b] && write_rows[b][(r + ROWS - 1) % ROWS]) begin
+            ring_valid[b][r] <= pop_write && row_valid[b][1];
+          end else if (reach[b] && read_rows[b][r]) begin
+            ring_valid[b][r] <= 1'b0;
+          end
+        end
+      end
+    end
+  end else begin : g_write_rows
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < LANES; b++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          for (int j = SPAN - 1; j >= 0; j--) begin
+            if (ring_room_bank[b] && write_rows[b][(r + ROWS - j) % ROWS]) begin
+              ring_ep[b][r] <= write_ep[b][j];
+              ring_tag[b][r] <= head.tag;
+            end
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < LANES; b++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          if (!rst_sync_n) begin
+            ring_valid[b][r] <= 1'b0;
+          end else begin
+            if (reach[b] && read_rows[b][r]) begin
+              ring_valid[b][r] <= 1'b0;
+            end
+            for (int j = SPAN - 1; j >= 0; j--) begin
+              if (ring_room_bank[b] && write_rows[b][(r + ROWS - j) % ROWS]) begin
+                ring_valid[b][r] <= pop_write && row_valid[b][j];
+              end
+            end
+          end
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < LANES; b++) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (!rst_sync_n) begin
-          ring_valid[b][r] <= 1'b0;
-        end else if (ring_room_bank[b] && write_rows[b][r]) begin
-          ring_valid[b][r] <= pop_write && low_valid[b];
-        end else if (ring_room_bank[b] && write_rows[b][(r + ROWS - 1) % ROWS]) begin
-          ring_valid[b][r] <= pop_write && high_valid[b];
-        end else if (reach[b] && read_rows[b][r]) begin
-          ring_valid[b][r] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Room for the next cycle is taken from the ring as it is now, which holds
-  // at most 32 members when the position 31 ahead of the write position is
-  // free. A pop in this cycle adds at most 16, so the 16 positions written
-  // next cycle are free. This keeps the pop off the room register.
+  // Room for the next cycle is taken from the ring as it is now. With the
+  // row AHEAD rows past each bank's write row free, the ring holds at most
+  // (ROWS - AHEAD - 1) x LANES members. A pop in this cycle adds at most 16,
+  // so the SPAN rows written next cycle are free. This keeps the pop off the
+  // room register.
   always_comb begin
     ring_full_ahead = 1'b0;
     for (int b = 0; b < LANES; b++) begin
       for (int r = 0; r < ROWS; r++) begin
-        ring_full_ahead = ring_full_ahead | (write_rows[b][r] && ring_valid[b][(r + 3) % ROWS]);
+        ring_full_ahead = ring_full_ahead | (write_rows[b][r] && ring_valid[b][(r + AHEAD) % ROWS]);
       end
     end
   end
@@ -423,8 +503,16 @@ module ire_dealer
     pkt_desc <= new_desc;
   end
 
-  // positions
-  assign write_after = write_pos + (POS_W + 1)'(head.count);
+  // Positions are wrap bit, row and bank. With a power-of-two bank count
+  // that is a plain binary number.
+  if (BINARY) begin : g_binary_pos
+    assign write_after = write_pos + (POS_W + 1)'(head.count);
+  end else begin : g_bank_pos
+    logic [LANE_W+1:0] bank_sum;
+
+    assign bank_sum = (LANE_W + 2)'(write_pos[LANE_W-1:0]) + (LANE_W + 2)'(head.count);
+    assign write_after = {write_pos[POS_W:LANE_W] + (ROW_W + 1)'(bank_sum / LANES), LANE_W'(bank_sum % LANES)};
+  end
 
   // Only the position state itself is reset. Its copies and the selects
   // decoded from it follow it in every cycle, and take it up during reset.
@@ -451,10 +539,18 @@ module ire_dealer
         write_pos <= write_after;
         for (int b = 0; b < LANES; b++) begin
           write_slots[b] <= write_slots_next[b];
-          if (high_used[b]) begin
-            write_rows[b] <= {write_rows[b][ROWS-3:0], write_rows[b][ROWS-1:ROWS-2]};
-          end else if (low_used[b]) begin
-            write_rows[b] <= {write_rows[b][ROWS-2:0], write_rows[b][ROWS-1]};
+          if (SPAN == 2) begin
+            if (row_used[b][1]) begin
+              write_rows[b] <= {write_rows[b][ROWS-3:0], write_rows[b][ROWS-1:ROWS-2]};
+            end else if (row_used[b][0]) begin
+              write_rows[b] <= {write_rows[b][ROWS-2:0], write_rows[b][ROWS-1]};
+            end
+          end else begin
+            for (int j = 0; j < SPAN; j++) begin
+              if (row_used[b][j]) begin
+                write_rows[b] <= rows_turned(write_rows[b], j + 1);
+              end
+            end
           end
         end
       end
@@ -572,7 +668,8 @@ module ire_dealer
   // A tag's members lie below its end position, so it has left the ring once
   // the read position is there. The registered read position trails by up
   // to one deal and moves at most one row a cycle, so it is found at the end
-  // row or one or two rows past it, and never 14 rows behind. Rows are
+  // row or one or two rows past it. It is never more than ROWS rows behind,
+  // so with the wrap bit it is never taken for one of those. Rows are
   // compared for equality only.
   always_comb begin
     for (int t = 0; t < NUM_TAGS; t++) begin
@@ -633,8 +730,16 @@ module ire_dealer
 
   for (genvar b = 0; b < LANES; b++) begin : g_ring_check
     assert property (@(posedge clk) disable iff (!rst_sync_n) $onehot(read_rows[b]));
-    assert property (@(posedge clk) disable iff (!rst_sync_n)
-                     pop |-> (ring_valid[b] & (write_rows[b] | {write_rows[b][ROWS-2:0], write_rows[b][ROWS-1]})) == '0);
+    logic [ROWS-1:0] rows_written;
+
+    always_comb begin
+      rows_written = '0;
+      for (int j = 0; j < SPAN; j++) begin
+        rows_written = rows_written | rows_turned(write_rows[b], j);
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_sync_n) pop |-> (ring_valid[b] & rows_written) == '0);
   end
 
   // a tag is never broadcast while a member of it may still wait in a slice
