@@ -18,6 +18,9 @@ specification.
 The design package sets the copy lanes per slice, ``COPY_LANES``, to 2. The range that the architecture accepts is 1
 to 3, and 2 lanes came nearest to the planned 65,000 cells a slice at every synthesis of the sweep (run record Copy
 lanes against the slice's size). The figures below are given for 2 lanes, which makes 8 record lanes for the engine.
+At 1 lane the engine has 4 record lanes and carries at most 4 records a cycle, with a ring of 64 member positions in
+the dealer. At 3 lanes it has 12 record lanes and a ring of 96. The section Throughput gives the rate and latency at
+those settings.
 The built slice is larger than planned, and the section Sizes and margins gives the measured sizes and their causes.
 
 
@@ -277,6 +280,17 @@ all seven phases, with no idle lane cycle in any window (4,096 records over 4,09
 the phase with ``rec_ready`` gaps on lane 5). With the testbench's seeds 2 to 12 it also measures 8.00 in every phase.
 Before, with one ``mem_ready`` per slice and no retire slack, the same run measured 7.96 in the phase with gaps,
 because slice 1's ready also closed lane 1, and 7.99 in three other phases, because of bank conflicts in the lookup.
+
+The same testbench runs at the other lane counts (``tests/lanes/run.sh``, commit 26fd2e7). At 1 lane the workload
+measures 4.00 records a cycle in all seven phases. At 3 lanes it measures 12.00 in four phases and 11.99 in the
+mixed one, and 8.00 in the two phases whose lists have 8 members, since admission takes one request per cycle. The first record of a request on an idle engine takes 14 to 18
+cycles at both settings, and the latency run's figure is 18 cycles, as at 2 lanes.
+
+With one record lane held closed, the other seven carry 7.00 records a cycle in the testbench's throughput run on
+lists of 8 members, where admission supplies 8. Lists of mixed lengths lose part of the rate (6.3 to 6.8 a cycle on
+lists of 1 to 16 members, against 7.56 with every lane open, in a trial with a copy of the testbench), because a lane
+with gaps in its members closes on its attach register alone, and that still leaves about 7 of its members holding
+tags.
 
 
 Floorplan
