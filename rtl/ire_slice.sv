@@ -76,25 +76,33 @@ module ire_slice
 );
 
   // reset, one synchronizer per edge. Each gates only the handshake outputs on its own edge, so that no gate
-  // flop drives pins on both edges. The west one also resets the feedthrough stations at that edge.
+  // flop drives pins on both edges. The west one also resets the feedthrough stations at that edge. Each edge has
+  // a second gate for the spine outputs alone, whose 480 ps output budget leaves no time for a gate flop that also
+  // serves the record and feedthrough ports along the whole edge.
   logic gate_west_n;
   logic gate_east_n;
+  logic spine_gate_west_n;
+  logic spine_gate_east_n;
   logic rst_west_n;
   logic rst_sync_n;
 
-  ire_reset_sync u_reset_west (
+  ire_reset_sync #(
+    .GATES (2)
+  ) u_reset_west (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_gate_n (gate_west_n),
+    .rst_gate_n ({spine_gate_west_n, gate_west_n}),
     .rst_sync_n (rst_west_n)
   );
 
-  ire_reset_sync u_reset_east (
+  ire_reset_sync #(
+    .GATES (2)
+  ) u_reset_east (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_gate_n (gate_east_n),
+    .rst_gate_n ({spine_gate_east_n, gate_east_n}),
     .rst_sync_n (rst_sync_n)
   );
 
@@ -387,12 +395,12 @@ module ire_slice
   assign rqout_valid = rq_out_valid & {2{rq_live_east}};
 
   // spine outputs, a register for each pin copy
-  assign w_mem_ready = mem_ready[0] & {CL{gate_west_n}};
-  assign e_mem_ready = mem_ready[1] & {CL{gate_east_n}};
+  assign w_mem_ready = mem_ready[0] & {CL{spine_gate_west_n}};
+  assign e_mem_ready = mem_ready[1] & {CL{spine_gate_east_n}};
   assign w_mem_tag_busy = mem_tag_busy[0];
   assign e_mem_tag_busy = mem_tag_busy[1];
-  assign w_drop_valid = drop_valid[0] && gate_west_n;
-  assign e_drop_valid = drop_valid[1] && gate_east_n;
+  assign w_drop_valid = drop_valid[0] && spine_gate_west_n;
+  assign e_drop_valid = drop_valid[1] && spine_gate_east_n;
   assign w_drop_ctx = drop_ctx[0];
   assign e_drop_ctx = drop_ctx[1];
   assign w_drop_count = drop_count[0];
