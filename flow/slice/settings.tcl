@@ -53,7 +53,7 @@ set port_register_inset 3.0
 
 # clock tree
 # skew at the port registers comes out of the port budgets, which count from the mean arrival
-set clock_max_skew 20
+set clock_max_skew 10
 set clock_wire_layer M5
 # SLVT buffers give the tree about 250 ps of insertion against 310 in LVT, and the 5% derates act on less of it
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
