@@ -133,9 +133,14 @@ proc slice_pin_place {port edge} {
     set net [$port getNet]
     if {$net eq "NULL"} { return {} }
     set nets [list $net]
+    # an output follows its driver's inputs and an input its loads' outputs, so that logic that only reads the
+    # port's net (the record counters read rec_valid) does not lead to another pin's height
+    set output [expr {[$port getIoType] eq "OUTPUT"}]
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] getName] eq $::slice_master} continue
+        if {[$iterm isOutputSignal] != $output} continue
         foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] == $output} continue
             if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
                 lappend nets [$other getNet]
             }
