@@ -546,8 +546,11 @@ module ire_engine
   cfg_t        cfg;
   logic        cfg_push;
   logic [REC_LANES-1:0] rec_fire;
+  logic [REC_LANES-1:0] rec_offered;
 
-  assign rec_fire = rec_valid & rec_ready;
+  // Transfers are counted from the slices' valid rather than the gated port, so that the port's net drives the
+  // port alone; the two differ only while the main reset clears the counters.
+  assign rec_fire = rec_offered & rec_ready;
 
   ire_regfile u_regfile (
     .clk             (clk),
@@ -706,6 +709,7 @@ module ire_engine
     localparam int J = k / NUM_SLICES;
     localparam int GATE = (S % 2 == 0) ? GATE_RECORDS_NORTH : GATE_RECORDS_SOUTH;
     assign rec_valid[k] = east_out_valid[S][J] && main_rst_gate_n[GATE];
+    assign rec_offered[k] = east_out_valid[S][J];
     assign rec_data[REC_W*k +: REC_W] = east_out_data[S][REC_W*J +: REC_W];
     assign east_out_ready[S][J] = rec_ready[k];
   end
