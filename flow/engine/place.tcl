@@ -9,6 +9,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# a buffer whose output reaches nothing but a port and buffers already passed toward it
+proc port_only_buffer {inst passed} {
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {[[$load getInst] getName] ni $passed} { return 0 }
+    }
+    return 1
+}
+
 # the cells between a port and the first registers or slice pins, by tracing the port's net
 proc port_cone {term} {
     set cells {}
@@ -21,12 +30,17 @@ proc port_cone {term} {
             if {[$iterm isOutputSignal] != $output} continue
             set inst [$iterm getInst]
             if {[dict exists $cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
-            # Buffers that timing-driven placement put in are no gates of the port. Behind an output they belong to
-            # a tree that many ports share, such as a reset gate's, and end the cone; an input's buffers are passed.
+            # Buffers that timing-driven placement put in are no gates of the port. Behind an output they mostly
+            # belong to a tree that many ports share, such as a reset gate's, and end the cone, unless they drive
+            # this port alone; an input's buffers are passed.
             if {[string match BUF* [[$inst getMaster] getName]]} {
-                if {!$output && [$inst getName] ni $passed} {
+                if {[$inst getName] in $passed} continue
+                if {!$output} {
                     lappend passed [$inst getName]
                     lappend nets [[$inst findITerm Y] getNet]
+                } elseif {[port_only_buffer $inst $passed]} {
+                    lappend passed [$inst getName]
+                    lappend nets [[$inst findITerm A] getNet]
                 }
                 continue
             }

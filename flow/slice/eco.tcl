@@ -26,6 +26,10 @@ set swap_batch 400
 # whose detours left internal paths of the endpoint lookup 2.5 ps short of setup, against 1,843 at 10 ps (trial t16)
 set eco_hold_margin 10
 set eco_hold_floor 6
+set eco_slew_margin 5
+# sign-off reads an input's own port stage about 7 ps slower than this flow (so_u6: w_pkt_desc[91] into its register
+# at -7.1 ps against -0.3 ps)
+set input_margin 8
 
 # SLVT count of the logic cells, without taps, decap, fill and macros
 proc vt_share {} {
@@ -162,6 +166,50 @@ proc register_to_slvt {label ends_only} {
     return $swapped
 }
 
+# The logic cells of input paths under input_margin take their SLVT twin, hold buffers and registers aside, within
+# the registers' share limit, on the extracted wires, and a cell goes back where its hold slack falls under the
+# round's floor.
+proc cell_hold {inst_name} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+proc input_paths_to_slvt {} {
+    lassign [vt_share] slvt total
+    set room [expr {int(floor($::register_slvt_limit * $total)) - $slvt}]
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -scene slow -from [all_inputs] -slack_max $::input_margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {![regexp {/[^/]+$} [get_full_name $pin]]} { continue }
+            set cell [get_cells -of_objects $pin]
+            set inst [get_full_name $cell]
+            if {[string match hold* $inst]} { continue }
+            set ref [get_property $cell ref_name]
+            if {[regexp {^(SDF|DFF|ASYNC_DFF)} $ref] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $ref -> base]} { continue }
+            if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} { continue }
+            dict set names $inst ${base}_ASAP7_75t_SL
+        }
+    }
+    set swapped 0
+    set back 0
+    dict for {name twin} $names {
+        if {$swapped >= $room} { break }
+        set master [get_property [get_cells $name] ref_name]
+        replace_cell $name $twin
+        if {[cell_hold $name] < $::eco_hold_floor} {
+            replace_cell $name $master
+            incr back
+            continue
+        }
+        incr swapped
+    }
+    puts "eco: [dict size $names] cells on input paths under $::input_margin ps, $swapped to SLVT, $back kept for hold"
+}
+
 swap_slvt "routed"
 register_to_slvt "routed" 0
 report_corners $reports/swap_slack.rpt
@@ -202,6 +250,8 @@ foreach candidate [lsort -real -index 0 $candidates] {
 }
 puts "eco: [llength $dropped] of [llength $candidates] hold buffers on paths under the setup floor removed"
 
+# two of the route stage's buffers came out 2% over the slew limit in sign-off (so_u6)
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -skip_cell_moves -skip_vt_swap
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
@@ -282,6 +332,7 @@ read_spef -corner fast $::env(RESULTS)/eco_fast.spef
 # the capturing registers of the paths that the extracted wires leave under the floor; the cells keep their
 # footprint and pins, so the wires and the extraction stay as they are
 register_to_slvt "extracted" 1
+input_paths_to_slvt
 write_db $::env(RESULTS)/eco.odb
 write_def $::env(RESULTS)/eco.def
 
