@@ -27,9 +27,9 @@ set swap_batch 400
 set eco_hold_margin 10
 set eco_hold_floor 6
 set eco_slew_margin 5
-# sign-off reads an input's own port stage about 7 ps slower than this flow (so_u6: w_pkt_desc[91] into its register
-# at -7.1 ps against -0.3 ps)
-set input_margin 8
+# sign-off reads input paths about 7 ps worse than this flow, with a later mean clock arrival and a slower port stage
+# (so_u6: w_pkt_desc[91] into its register at -7.1 ps against -0.3 ps; so_u7: 30 inputs at -4.4 ps at worst)
+set input_margin 14
 
 # SLVT count of the logic cells, without taps, decap, fill and macros
 proc vt_share {} {
@@ -166,7 +166,7 @@ proc register_to_slvt {label ends_only} {
     return $swapped
 }
 
-# The logic cells of input paths under input_margin take their SLVT twin, hold buffers and registers aside, within
+# The logic cells and hold buffers of input paths under input_margin take their SLVT twin, worst paths first, within
 # the registers' share limit, on the extracted wires, and a cell goes back where its hold slack falls under the
 # round's floor.
 proc cell_hold {inst_name} {
@@ -187,7 +187,6 @@ proc input_paths_to_slvt {} {
             if {![regexp {/[^/]+$} [get_full_name $pin]]} { continue }
             set cell [get_cells -of_objects $pin]
             set inst [get_full_name $cell]
-            if {[string match hold* $inst]} { continue }
             set ref [get_property $cell ref_name]
             if {[regexp {^(SDF|DFF|ASYNC_DFF)} $ref] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $ref -> base]} { continue }
             if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} { continue }
