@@ -30,6 +30,10 @@ set eco_slew_margin 5
 # sign-off reads input paths about 7 ps worse than this flow, with a later mean clock arrival and a slower port stage
 # (so_u6: w_pkt_desc[91] into its register at -7.1 ps against -0.3 ps; so_u7: 30 inputs at -4.4 ps at worst)
 set input_margin 14
+# Their windows are narrow (w_pkt_desc[37]: setup 7.6 ps and hold 4.5 ps here, -3.7 ps setup in so_u8), so a swap on
+# them may take hold down to input_hold_floor, and the share up to input_slvt_limit, under the specification's 32%.
+set input_hold_floor 3
+set input_slvt_limit 0.318
 
 # SLVT count of the logic cells, without taps, decap, fill and macros
 proc vt_share {} {
@@ -179,7 +183,7 @@ proc cell_hold {inst_name} {
 }
 proc input_paths_to_slvt {} {
     lassign [vt_share] slvt total
-    set room [expr {int(floor($::register_slvt_limit * $total)) - $slvt}]
+    set room [expr {int(floor($::input_slvt_limit * $total)) - $slvt}]
     set names {}
     foreach path_end [find_timing_paths -path_delay max -scene slow -from [all_inputs] -slack_max $::input_margin \
             -group_path_count 100000 -endpoint_path_count 1] {
@@ -199,7 +203,7 @@ proc input_paths_to_slvt {} {
         if {$swapped >= $room} { break }
         set master [get_property [get_cells $name] ref_name]
         replace_cell $name $twin
-        if {[cell_hold $name] < $::eco_hold_floor} {
+        if {[cell_hold $name] < $::input_hold_floor} {
             replace_cell $name $master
             incr back
             continue
