@@ -4,7 +4,8 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-export THREADS=6
+# the thread count of the documented builds, which is part of every stage's inputs, so that CI reads the same layouts
+export THREADS=8
 rm -rf build/ci
 mkdir -p build/ci/result
 
