@@ -261,6 +261,44 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 # ends that cannot reach the full margin without a setup miss get what covers the disagreement with sign-off
 repair_timing -hold -hold_margin $eco_hold_floor -skip_cell_moves
 
+# On input paths under input_margin whose cells are all SLVT already (so_u9: e_tbl_addr[5] with two hold buffers,
+# -3.9 ps), a hold buffer goes where the hold slack through it, less its own delay at the fast corner, stays at the
+# round's floor, and a weak buffer becomes BUFx6f where hold allows. Before routing the floor is the round's own,
+# since 3 ps there left the routed slice 1.7 ps short of hold.
+proc trim_input_paths {} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -scene slow -from [all_inputs] -slack_max $::input_margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {![regexp {^(.*)/Y$} [get_full_name $pin] -> name]} { continue }
+            set ref [get_property [get_cells $name] ref_name]
+            if {[regexp {^BUFx(2|3|4|5)[a-z]*_ASAP7_75t_(L|R|SL)$} $ref]} { dict set candidates $name $ref }
+        }
+    }
+    set removed 0
+    set resized 0
+    dict for {name ref} $candidates {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { continue }
+        set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+        if {[string match hold* $name]} {
+            if {[cell_hold $name] - $delay < $::eco_hold_floor} { continue }
+            foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] { dict set ::dropped_nets [$net getName] 1 }
+            remove_buffers $name
+            incr removed
+        } else {
+            replace_cell $name BUFx6f_ASAP7_75t_SL
+            if {[cell_hold $name] < $::eco_hold_floor} {
+                replace_cell $name $ref
+                continue
+            }
+            incr resized
+        }
+    }
+    puts "eco: $removed hold buffers taken off input paths under $::input_margin ps, $resized buffers made BUFx6f"
+}
+trim_input_paths
+
 # only the new and resized cells move; the rest is locked for legalization
 set moved {}
 set locked {}
