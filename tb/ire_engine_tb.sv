@@ -279,7 +279,7 @@ module ire_engine_tb;
     for (int i = 0; i < DONE_LANES; i++) done_taken[i] = 0;
 
     if (checks_on) begin
-      gated = !rst_n || rst_epoch != prev_rst_epoch;
+      gated = (!rst_n && !scan_mode) || rst_epoch != prev_rst_epoch;
 
       for (int i = 0; i < REL_LANES; i++) begin
         if (rel_valid[i] && rel_ready[i]) begin
@@ -312,13 +312,13 @@ module ire_engine_tb;
         if (req_ready != 0) bench::fail($sformatf("req_ready %b during main reset or count sweep", req_ready));
         if (done_ready != 0) bench::fail($sformatf("done_ready %b during main reset or count sweep", done_ready));
       end
-      if (!rst_n) begin
+      if (!rst_n && !scan_mode) begin
         if (rec_valid != 0) bench::fail($sformatf("rec_valid %b during main reset", rec_valid));
         if (rel_valid != 0) bench::fail($sformatf("rel_valid %b during main reset", rel_valid));
       end
 
       // outputs hold until taken
-      if (rst_n && rst_epoch == prev_rst_epoch) begin
+      if ((rst_n || scan_mode) && rst_epoch == prev_rst_epoch) begin
         for (int k = 0; k < REC_LANES; k++) begin
           if (prev_rec_valid[k] && !prev_rec_ready[k]) begin
             if (!rec_valid[k] || rec_data[REC_W*k +: REC_W] !== prev_rec_data[REC_W*k +: REC_W])
@@ -411,7 +411,7 @@ module ire_engine_tb;
     bit gated;
     axi_cycle++;
     if (axi_checks_on) begin
-      gated = !axi_rst_n || axi_rst_epoch != prev_axi_epoch;
+      gated = (!axi_rst_n && !scan_mode) || axi_rst_epoch != prev_axi_epoch;
       if (gated) begin
         if (s_axi_awvalid && s_axi_awready) bench::fail("AW transferred while the AXI reset was asserted");
         if (s_axi_wvalid && s_axi_wready) bench::fail("W transferred while the AXI reset was asserted");
@@ -425,10 +425,10 @@ module ire_engine_tb;
           bench::fail("R response changed before it was taken");
       end
     end
-    prev_bvalid = s_axi_bvalid && axi_rst_n;
+    prev_bvalid = s_axi_bvalid && (axi_rst_n || scan_mode);
     prev_bready = s_axi_bready;
     prev_bresp = s_axi_bresp;
-    prev_rvalid = s_axi_rvalid && axi_rst_n;
+    prev_rvalid = s_axi_rvalid && (axi_rst_n || scan_mode);
     prev_rready = s_axi_rready;
     prev_rword = {s_axi_rresp, s_axi_rdata};
     prev_axi_epoch = axi_rst_epoch;
@@ -716,7 +716,7 @@ module ire_engine_tb;
       timeout = 0;
       forever begin
         @(posedge axi_clk);
-        if (!axi_rst_n) begin
+        if (!axi_rst_n && !scan_mode) begin
           s_axi_awvalid <= #(AXI_DRIVE_SKEW) 1'b0;
           s_axi_wvalid <= #(AXI_DRIVE_SKEW) 1'b0;
           s_axi_bready <= #(AXI_DRIVE_SKEW) 1'b0;
@@ -765,7 +765,7 @@ module ire_engine_tb;
       timeout = 0;
       forever begin
         @(posedge axi_clk);
-        if (!axi_rst_n) begin
+        if (!axi_rst_n && !scan_mode) begin
           s_axi_arvalid <= #(AXI_DRIVE_SKEW) 1'b0;
           s_axi_rready <= #(AXI_DRIVE_SKEW) 1'b0;
           return;
@@ -2222,6 +2222,31 @@ module ire_engine_tb;
         end
       end
 
+      // row pairs that differ in one address bit, in every bank: bit 4 and the bank's own number
+      for (int b = 0; b < 8; b++) begin
+        for (int r = 0; r < 2; r++) begin
+          int row_bit;
+          int low;
+          int high;
+          row_bit = r == 0 ? 4 : b;
+          if (r == 1 && b == 4) continue;
+          do low = $urandom_range(0, NUM_EPS - 1);
+          while (ep_bank(EP_W'(low)) != 3'(b) || low[row_bit + 3]);
+          high = low ^ (1 << (row_bit + 3)) ^ (1 << ((row_bit + 3) % 3));
+          write_endpoint(low, random_entry(low, $urandom_range(0, 1), 8'($urandom)), 8'h00);
+          write_endpoint(high, random_entry(high, $urandom_range(0, 1), 8'($urandom)), 8'h00);
+          for (int s = 0; s < NUM_SLICES; s++) begin
+            for (int i = 0; i < 2; i++) begin
+              index = i == 0 ? low : high;
+              read_table(TARGET_ENDPOINTS, index, s, 4, entry_read);
+              if (entry_read[EP_WORD_W-1:0] !== ep_table[index])
+                fail($sformatf("endpoint %0d (bank %0d, pair %0d and %0d) in slice %0d reads %h, expected %h",
+                               index, b, low, high, s, entry_read[EP_WORD_W-1:0], ep_table[index]));
+            end
+          end
+        end
+      end
+
       // a go while busy is refused and ignored: the second go is a head write of the endpoint read's index
       busy_seen = 0;
       for (int i = 0; i < 8; i++) begin
@@ -2426,6 +2451,39 @@ module ire_engine_tb;
         check_counters($sformatf("main reset %0d", it));
       end
       done_keep_pct = 0;
+
+      // in scan_mode both resets are ignored: the ports keep moving and nothing is cleared
+      scan_mode = 1'b1;
+      start_feed(bds, sources, 2);
+      repeat (30) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      begin
+        int requests_taken;
+        int records_taken;
+        requests_taken = 0;
+        records_taken = 0;
+        fork
+          reg_check(REG_CTRL, 32'h1, 32'h1);
+          repeat (60) begin
+            @(posedge clk);
+            if ((req_valid & req_ready) != 0) requests_taken++;
+            if ((rec_valid & rec_ready) != 0) records_taken++;
+          end
+        join
+        note($sformatf("resets in scan_mode: requests taken in %0d and records in %0d of 60 cycles", requests_taken,
+                       records_taken));
+        if (requests_taken < 20 || records_taken < 20) fail("resets in scan_mode stopped the ports");
+      end
+      repeat (10) @(posedge clk);
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      repeat (10) @(posedge clk);
+      scan_mode = 1'b0;
+      feed_on = 0;
+      wait_quiet("resets in scan_mode", 6000);
+      check_counters("resets in scan_mode");
     endtask
 
     // AXI reset alone: traffic and configuration carry on
