@@ -1468,8 +1468,12 @@ module ire_engine_tb;
       if (figure < worst) worst = figure;
       run_phase("nodes_below_256", low_bds, sources, -1, -1, figure);
       if (figure < worst) worst = figure;
-      run_phase($sformatf("rec_ready_gaps_lane%0d", 5 % REC_LANES), mixed_bds, sources, 5 % REC_LANES, -1, figure);
-      if (figure < worst) worst = figure;
+
+      // short rec_ready gaps on each record lane in turn, which its station must ride out without closing
+      for (int k = 0; k < REC_LANES; k++) begin
+        run_phase($sformatf("rec_ready_gaps_lane%0d", k), mixed_bds, sources, k, -1, figure);
+        if (figure < worst) worst = figure;
+      end
       run_stored_copies(mixed_bds, sources);
 
       // every lane full, up to the 8 members a cycle that one request a cycle of the shortest lists supplies
