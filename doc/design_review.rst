@@ -5,45 +5,44 @@ Beaver-IRE design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it:
 ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-10 come from that review.
 Rows DR-11 onward were found while the specification was written, by working cases through the plan and the port and
-register rules. Row DR-22 was found by the workload run on the built RTL, and row DR-23 by the top's placement. The
+register rules. Row DR-22 was found by the workload run on the built RTL, and row DR-23 by the top's placement. Rows
+DR-24 to DR-28 were found at the engine's ports with legal input after both levels were laid out. The
 fixes below are part of the Beaver-IRE design and interface specifications and describe the RTL as built. The test
 column names the testbench run, or the layout, synthesis or sign-off run, that covers the case, and the status column
 gives its latest result.
 
-For this revision the 11 runs of the engine testbench were run twice on the current RTL: in the bench step of the
-slice's whole sign-off run signoff_slice_t4, at commit 1fd014a, and in run bench_engine, the engine's own ``signoff
-run --only lock,design,bench`` at commit e13c92d. The RTL and the testbench are the same at both commits. Every run
-passes in both, and both print the same result lines, which the statuses quote. Both runs have a row in the table
-of runs. The testbench gained two checks after these runs (the stored-copies phase of the workload and the lone
-members of the latency run), so the cycle counts below are those of the earlier testbench.
+For this revision the 12 runs of the engine testbench were run in bench_u7, ``signoff run --only lock,design,bench``
+at commit 62a80c7, where every run passes with 0 errors. The statuses quote its result lines. Rows DR-1 to DR-23
+were run before in signoff_slice_t4 and bench_engine, on the RTL before the mends of rows DR-24 to DR-28, and their
+statuses still name those runs where bench_u7 gives the same result.
 
-.. table:: Runs of the engine testbench in signoff_slice_t4 and bench_engine
+.. table:: Runs of the engine testbench in bench_u7
 
-   ============================  ======  ======  ==========================================
+   ============================  ======  ======  ==============================================================
    run                           cycles  errors  figures
-   ============================  ======  ======  ==========================================
-   ``+test=workload``            19,834  0       8.00 copies per cycle in each of 7 phases
-   ``+test=latency``             3,118   0       14 to 18 cycles, ``latency_cycles`` 18
-   ``+test=lists``               6,014   0
-   ``+test=lists +seed=2``       6,016   0
-   ``+test=prune_ecc``           21,172  0
-   ``+test=tables_axi``          12,178  0       go while busy refused 8 times of 8
-   ``+test=reset_main``          8,136   0
-   ``+test=reset_axi``           5,928   0
-   ``+test=reset_both``          7,204   0
-   ``+test=reset_both +seed=3``  7,288   0
-   ``+test=count_errors``        6,764   0
-   ============================  ======  ======  ==========================================
+   ============================  ======  ======  ==============================================================
+   ``+test=workload``            25,724  0       8.00 copies per cycle in each of 7 phases
+   ``+test=latency``             23,196  0       ``latency_cycles`` 18
+   ``+test=lists``               16,884  0
+   ``+test=lists +seed=2``       16,898  0
+   ``+test=prune_ecc``           21,174  0
+   ``+test=tables_axi``          12,374  0       go while busy refused 8 times of 8
+   ``+test=reset_main``          8,172   0
+   ``+test=reset_axi``           5,944   0
+   ``+test=reset_both``          7,322   0
+   ``+test=reset_both +seed=3``  7,352   0
+   ``+test=count_errors``        6,782   0
+   ``+test=throughput``          12,116  0       stored copies within 101 cycles, 7.00 records a cycle beside a
+                                                 closed lane
+   ============================  ======  ======  ==============================================================
 
 The logs print the copies per cycle of each workload phase, the latency of each request, each endpoint rewrite of
 tables_axi and the error count of every run. A case inside any other run shows only in its run's error count. The
 testbench's code was read for those cases, and where it was found not to hold the case that the test column names,
 the status says so.
 
-No layout, synthesis, flat timing or sign-off run was re-run. Where the test column names one, the status gives the
-latest such run in the table of runs, in which builds t4 and t5 are the current layouts. The slice's whole run
-signoff_slice_t4 also ran the sign-off crossing check of rows DR-14 and DR-15 on the slice, and so_top_t5_all ran it
-on the top of build t5. One named test has no run on the current RTL: the slice testbench of row DR-22.
+The layout was made again for rows DR-24 to DR-28 (the slice's run record, section Five RTL mends and the layout
+again). Where the test column names a layout or sign-off run, the status gives the run in the table of runs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -309,6 +308,60 @@ on the top of build t5. One named test has no run on the current RTL: the slice 
        worst by 1.1 ps from ``req_valid[0]``; signoff_engine_t13, the whole run on the eco stage of run t13, passes
        setup (+2.5 ps). The top of build t19, made again on the slice's views of run t18, passes setup at +7.0 ps
        through the eco stage of run t23 (so_t23, signoff_engine_t19).
+
+   * - DR-24
+     - A write to ``TBL_CTRL`` with go = 1 and target 3 completes with SLVERR but still loads the target, write and
+       slice fields, so a later read of ``TBL_CTRL`` returns the refused word.
+     - low
+     - The fields of ``TBL_CTRL`` load only on a write that is not refused, for either reason.
+     - tables_axi: ``TBL_CTRL`` read back after a refused write of target 3, twice
+     - fixed at commit 3590079. Pass in bench_u7, tables_axi with 0 errors in 12,374 cycles. Before the fix the
+       run read 0x0000_0013 where 0x0000_0201 was written.
+   * - DR-25
+     - The copy queue's forced read counts the cycles since its last read, not the wait of the copy at the head. While a
+       new copy arrives every cycle, one stored copy leaves every 64 cycles and the k-th waits about k x 64 cycles: a
+       record stored during three 2-cycle ``rec_ready`` gaps left 418 cycles after its request.
+     - medium
+     - The queue keeps one bit for each of the last 63 cycles, set where a copy was written, and counts the stored
+       copies older than that. The copy at the head is read in exactly its 64th cycle of waiting.
+     - throughput: every record of lane 4 within 120 cycles of its request after three 2-cycle gaps
+     - fixed at commit bb6f8dd (ring history at 5c1b0ae). Pass in bench_u7: the longest such record took 101
+       cycles (``stored_copy_wait_cycles``), against 228 before the fix.
+   * - DR-26
+     - At ``COPY_LANES`` 1 and 3 the dealer, written for a ring of 8 banks, deals slots past a node's count or never
+       writes some, and its binary ring arithmetic fails at 12 banks. Records go to endpoints outside the list,
+       contexts are never released, and the busy-tag assertion fires under load.
+     - medium
+     - The rows that a node fills, each member's valid bit and the write-slot rotation come from the count divided by
+       the bank count and its remainder. At 12 banks the bank part of a position is added modulo 12, at 4 banks the
+       room test looks 7 rows ahead in a ring of 16 rows, and at 8 banks the logic is the same as before.
+     - lists (1 to 24 members one request at a time), workload and latency at 1, 2 and 3 copy lanes
+       (``tests/lanes/run.sh``)
+     - fixed at commit 7493cef. Pass in ``tests/lanes/run.sh`` 1 and 3 at commit 26fd2e7: lists, lists seed 2,
+       workload (4.00 and 8.00 to 12.00 records a cycle) and latency (18 cycles). Before the fix both lane counts
+       gave wrong records and the busy-tag assertion fired.
+   * - DR-27
+     - One blocked record lane keeps most packet tags busy through the members that wait in its station, one of each
+       packet, and the other seven lanes fall to 2.18 records a cycle.
+     - high
+     - A lane's ``mem_ready`` bit also falls in the cycle after its attach register waits, and once its header stage
+       has been blocked for 32 cycles. The members that the lane already holds then drain into its copy queue and free
+       their tags, and the tag rule is unchanged.
+     - throughput: lanes 0, 3 and 6 held closed for 1,200 cycles in turn, the others at 6.5 records a cycle or more
+     - fixed at commit e12b7fa. Pass in bench_u7, 7.00 records a cycle on the other lanes with each of the three
+       lanes closed, against 2.18 before the fix.
+   * - DR-28
+     - After ``axi_rst_n`` rises, each port gate's own two-flop chain can take the release one edge before the
+       synchronizer that resets the AXI logic. The readies then open while the held registers are still in reset, a
+       handshake completes, and no response comes.
+     - high
+     - Each gate is one flop that the reset input clears at once and that samples its domain's synchronous reset, so
+       it opens one edge after that reset releases. The same synchronizer serves the main domain and both edges of
+       each slice.
+     - ire_axi_tb: the synchronizer's first flop taking the release one edge late, with AW, W and AR held; the reset
+       testbenches of both levels
+     - fixed at commit 69b1a3b. Pass in ``tests/unit/run.sh ire_axi_tb``, which failed before the fix with AW, W
+       and AR taken and no response in 60 cycles, and in reset_main, reset_axi and reset_both of bench_u7.
 
 .. table:: Workload phases before and after DR-22 (records over lane cycles with ``rec_ready`` high in the window)
 

@@ -2,15 +2,31 @@ Beaver-IRE flat timing
 ======================
 
 The engine is timed flat, with the routed top and all four instances of the routed slice in one session, so that every
-path across a slice's edge is timed on extracted wires at both ends rather than against the port budgets. This report
-gives run flat_5, the flat timing of the layouts of build t19: the slice through the eco stage of run t18 and the top
-through the eco stage of run t23 (table of runs), made with ``make all THREADS=8`` from commit 3fa6956 and timed with
-``make flat-timing THREADS=8``. The earlier run flat_4 timed build t8 (slice t4, top t4 through run t13's eco). The
-sections after Worst paths analyse the earlier run flat_2 (slice k3, top k4) and say so.
+path across a slice's edge is timed on extracted wires at both ends rather than against the port budgets. The current
+run is flat_u10, the flat timing of build u10 (the slice through the eco stage of run u10 and the top through the eco
+stage of run w5, the layouts made again for the mends of design review rows DR-24 to DR-28), made with ``make all
+THREADS=8`` from commit e8f010b and timed with ``make flat-timing THREADS=8``. The sections from Results on give the
+earlier run flat_5 of build t19, and the analysis of flat_2, and say so.
 
-Run flat_5 does not meet every target. It misses setup in ``func`` at the slow corner by 23.1 ps (total -1,986.5 ps)
-at the top's output ports, and hold at the fast corner by 1.5 ps (total -9.3 ps) and at the slow corner by 0.5 ps in
-both modes, on request inputs into the west slices. Setup in ``shift`` and at the fast corner is met.
+.. table:: flat_u10 (``build/flat/summary.txt``)
+
+   ==========  ================================  ===============================================================
+   mode and    setup                             hold
+   corner
+   ==========  ================================  ===============================================================
+   func SS     -17.8 ps, total -36.9 ps          +6.8 ps
+   func FF     +108.4 ps                         -5.3 ps, total -30.1 ps
+   shift SS    +196.8 ps                         +6.8 ps
+   shift FF    +378.8 ps                         -5.3 ps
+   ==========  ================================  ===============================================================
+
+The setup miss is the top's own path from count bank 5's read data into its ``last_value`` register, which the top's
+sign-off also reads (so_w5: -18.5 ps). Across a slice's edge setup is met at +1.2 ps (``u_slice_ne``'s record queue to
+``rec_data[0]``), where flat_5 missed by 23.1 ps at the top's output ports. The hold misses run from ``rec_ready[0]``
+into ``u_regfile.event_far[0]``, the register of the record transfer events, which the top's placement returns beside
+the port, and 22 more; across a slice edge the worst is -2.1 ps, from ``req_data[277]`` into ``u_slice_sw``'s request
+queue. The top alone reads hold met at +1.9 ps (so_w5). The rows ``flat_func_slow_setup``, ``flat_func_fast_hold``
+and ``flat_shift_fast_hold`` in ``signoff/pending`` hold these misses, and hold at the slow corner is now met.
 
 What was run
 ------------

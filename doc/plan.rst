@@ -422,9 +422,9 @@ Cells
    ===========================  ========  ===========  ============  =============================================
    level                        estimate  synthesized  after layout  runs
    ===========================  ========  ===========  ============  =============================================
-   slice                        65,000    76,549       106,183       t19, figures_4
-   top's own logic              35,000    53,456       87,752        t19, figures_4
-   engine, four slices and top  295,000   359,652      512,484       t19, figures_4
+   slice                        65,000    78,348       104,434       u10, ``make figures``
+   top's own logic              35,000    53,282       87,462        u10 (top run w5), ``make figures``
+   engine, four slices and top  295,000   366,674      505,198       u10, ``make figures``
    ===========================  ========  ===========  ============  =============================================
 
 The slice's count has followed its RTL. Registering every spine input and giving each spine output a register for
@@ -437,7 +437,10 @@ descriptor a register at each edge and adds ``copy_full`` registers in the prune
 valid drives only its reset gate and its load stands beside its pin. It synthesizes to 75,091 cells with 18,028
 flops and 2 clock gates. No run counted the cells of each of these changes alone, so the 3,008 fewer cells than
 place_17 are not shared out among them. The RTL of build t4 takes the request and record ports into two-entry queues
-(``ire_port_queue``), whose output multiplexers and head-pointer copies bring the slice to 76,549 cells. Synthesis also keeps every register of the RTL one for one, which costs
+(``ire_port_queue``), whose output multiplexers and head-pointer copies bring the slice to 76,549 cells. The mends of
+design review rows DR-24 to DR-28 (each copy queue's write history and age count, the lane close and the second gate
+flop of each edge) bring it to 78,348 cells with 18,270 flops in build u10. Synthesis also keeps every register of the
+RTL one for one, which costs
 about 5% of the cells (Tools, section Files). Scan turns flops into scan flops one for one and adds area but no
 cells.
 
@@ -448,9 +451,9 @@ to units. Both levels stay under the specification's ceilings of twice the estim
 
 Layout adds the clock trees, the port buffers and the buffers of timing and hold repair. The after-layout column
 counts the logic cells of each eco stage's DEF as ``scripts/figures.py slvt`` counts them, without taps, fill and
-decap. The slice of build t19 holds 106,183 cells, and the top of build t19 87,752 of its own. Against the
-specification's figure of about 295,000 placed cells, the engine holds 512,484 (4 x 106,183 + 87,752), 74% more.
-The slice held 108,616 in build t4, whose eco stage padded hold to 15 ps, and 111,537 in build k3.
+decap. The slice of build u10 holds 104,434 cells, and its top 87,462 of its own. Against the specification's
+figure of about 295,000 placed cells, the engine holds 505,198 (4 x 104,434 + 87,462), 71% more. The slice held
+106,183 cells in build t19, 108,616 in build t4, whose eco stage padded hold to 15 ps, and 111,537 in build k3.
 
 
 Pins against tracks

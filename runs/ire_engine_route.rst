@@ -355,6 +355,42 @@ Trial t26 raised the eco stage's hold margin from 6 to 10 ps to cover the reques
 hold round put in 1,741 buffers, and flat timing read that hold at -2.3 ps against -1.5 ps (``doc/flat_timing.rst``).
 It was not adopted.
 
+The top on the mended RTL (runs w1 to w5)
+-----------------------------------------
+
+The mends of design review rows DR-24 to DR-28 change the top in the table sequencer, the reset synchronizers (each
+port gate is one flop that samples the synchronous reset) and the dealer, whose logic at 8 banks is the same. The
+top was synthesized again and placed on the slice views of each slice run from u6 to u10.
+
+The first placement stopped in the router with two pins in one place: ``rec_valid[0]`` had been put at the height
+of ``rec_ready[0]``. The new netlist's record transfer counter read ``rec_valid[0]``'s own net, and the floorplan,
+which follows a port's net through its gates to the slice pin, reached ``rec_ready``'s pin first. An output port
+now follows its driver's inputs alone (``flow/engine/common.tcl``). The next placement read -73.2 ps on the record
+outputs: the counter's load held each port's gate 62 um from its pin, behind buffers, and the step that returns a
+port's gates beside their port stops at a buffer on an output. The record transfer events are now counted from the
+slices' valid (commit fd36f5c), so each ``rec_valid`` net drives its port alone, and that step passes a buffer that
+drives one port and nothing else. Placement then read +12.8 ps.
+
+.. table:: Top eco stage on each slice run's views (flow at the slow corner)
+
+   ======  ===========  ==========  =====================================================================
+   run     slice views  eco setup   worst path
+   ======  ===========  ==========  =====================================================================
+   w1      u6           +1.2 ps     ``u_slice_se`` to ``rec_data[512]``
+   w2      u7           -1.0 ps     count bank 0's read data into ``last_value[6]``
+   w3      u8           -8.8 ps
+   w4      u9           -4.7 ps
+   w5      u10          -17.8 ps    count bank 5's read data into ``last_value[7]``
+   ======  ===========  ==========  =====================================================================
+
+w5 is the built top. Sign-off (so_w5) reads setup -18.5 ps on five such paths and hold +1.9 ps, with the electrical
+rules met. Bank 5's read clock passes its clock gate and a buffer below a level-4 net of the spine's tree
+(``clkbuf_4_6_0_clk_spine``) and reaches the RAM at 587.9 ps, against about 480 ps at the capturing registers, so
+the read data starts about 60 ps late after common-path credit. The clock-tree stage hangs each gated RAM clock at
+the level that brings it nearest the registers' arrival, and with the gate and buffer that level came out too low
+here. The row ``ire_engine_eco_slow_setup`` and the sign-off row ``ire_engine:slack:setup/func/SS`` hold the miss;
+no change was tried against it.
+
 Not run
 -------
 

@@ -269,6 +269,83 @@ which nothing failed any more, and both rows were removed.
 
     figures: period_ns=0.6779 setup_slack_ns=0.002301 hold_slack_ns=0.004465
 
+Five RTL mends and the layout again (runs u1 to u10)
+----------------------------------------------------
+
+The mends of the refused ``TBL_CTRL`` write, the copy queue's wait, the dealer at other lane counts, the blocked
+lane's tags and the port gates' release (design review rows DR-24 to DR-28) change the slice in three places: each
+copy queue keeps a 63-cycle history of its writes and an age count (about 80 flops a queue), each lane closes on a
+waiting attach register or a header blocked for 32 cycles (14 flops), and each port gate is one flop that samples the
+synchronous reset. The slice was laid out again from synthesis at ``THREADS=8``. A rebuild of commit 83b3990 on this
+machine (b0) first gave exactly the figures of build t19 (eco stage -5.7 ps, total -11.5 ps), so the differences
+below come from the RTL and the flow.
+
+The first run on the mended RTL (u1) ended the eco stage at -18.7 ps with 32.95% SLVT, over the specification's 32%.
+Its placement had 7.4% more wire than b0's (1,214,000 against 1,130,560 um of half-perimeter). Placing each change
+alone showed the cause: the copy queue's mend alone gave +2.3% and -41.8 ps at placement, the lane close alone
++0.8% and -0.7 ps. The 78 new registers of each queue connect to little but one another, and the placer left them
+up to 130 um west of their queue, near the request ports, with the copy queue's cells spread over 50 um (standard
+deviation) against 5 um in b0. A ring history in place of the shift register (u2) did not keep them together
+(-82.1 ps at placement).
+
+Three flow and RTL changes followed, each against a cause read from the paths:
+
+- The copy queues' age registers are placed beside their queue's pins, with the spine port registers, before the
+  second placement (u3). The wire came back to b0's (1,127,600 um), but the stage still ended at -42.1 ps.
+- The tree's skew bound went from 20 to 10 ps (u5: -25.5 ps, 30.29% SLVT). A second eco round on u5 gained nothing
+  (-25.8 ps).
+- u5's worst paths ran from the east gate flop to ``e_mem_ready[0]`` (-25.0 ps) and ``e_drop_valid``: the flop
+  that gates the record and feedthrough ports along the whole east edge also gated the spine outputs, whose budget
+  is 480 ps. Each edge now has a second gate flop for the spine outputs alone, placed beside the middle of those
+  pins (u6).
+
+.. table:: Slice runs on the mended RTL (flow at the slow corner, ``THREADS=8``)
+
+   ======  ===============================================  ============  =========  =========  =========  ======
+   run     RTL and flow                                     placed wire   placed     cts        eco        SLVT
+   ======  ===============================================  ============  =========  =========  =========  ======
+   b0      commit 83b3990 (build t19 again)                 1,130,560 um  -8.9 ps    -33.2 ps   -5.7 ps    30.52%
+   u1      mends, shift-register history                    1,214,000 um  -12.2 ps   -30.9 ps   -18.7 ps   32.95%
+   u2      ring history                                     1,195,276 um  -82.1 ps                           stopped
+   u3      ring, age registers placed                       1,127,617 um  -11.7 ps   -36.9 ps   -42.1 ps   33.61%
+   u4      shift register, age registers placed             1,168,426 um  -26.5 ps   -58.6 ps   -60.6 ps   34.66%
+   u5      u3 with a skew bound of 10 ps                    1,127,617 um  -11.7 ps   -37.5 ps   -25.5 ps   30.29%
+   u6s     u4, skew bound 10 ps, spine gates                1,162,037 um  -4.3 ps    -29.7 ps   -8.5 ps    30.74%
+   u6      u5 with the spine gates                          1,145,958 um  -14.5 ps   -30.9 ps   -1.0 ps    30.63%
+   ======  ===============================================  ============  =========  =========  =========  ======
+
+u6's layout was kept. Its eco stage put in 222 hold buffers, swapped 1,767 SLVT cells back to LVT and 183
+registers to SLVT, and ended with 0 router violations at -1.0 ps. Sign-off (so_u6) read it at -7.1 ps on 26 spine
+inputs, with two buffers 2% over the slew limit. On an input path sign-off takes a later mean clock arrival as the
+reference (286.2 against 282.4 ps) and reads the port stage and the long input wires slower, so it reads these paths
+5 to 11 ps worse than the flow. Four eco changes followed on u6's routed slice, each judged by sign-off:
+
+.. table:: Eco stage on u6's routing and sign-off ``--only slack,electrical``
+
+   ======  ==========================================================  ==========  ==================  ======
+   run     change                                                      flow        sign-off setup      SLVT
+   ======  ==========================================================  ==========  ==================  ======
+   u6      none                                                        -1.0 ps     -7.1 ps, 26 ends    30.63%
+   u7      input paths under 8 ps to SLVT on the extracted wires       +0.8 ps     -4.4 ps, 30 ends    31.09%
+           where hold allows; slew repair at a 5% margin
+   u8      input paths under 14 ps, hold buffers too, up to 31.5%      +1.5 ps     -3.9 ps, 14 ends    31.50%
+   u9      hold floor 3 ps and 31.8% for that swap                     +1.5 ps     -3.9 ps, 10 ends    31.80%
+   u10     hold buffers taken off input paths where hold allows,       +1.9 ps     -3.7 ps, 4 ends     31.74%
+           weak buffers on them made BUFx6f
+   ======  ==========================================================  ==========  ==================  ======
+
+u10 is the built slice. Sign-off's four misses::
+
+    e_tbl_addr[5]  -> u_input.tbl_addr[5]                                   -3.7 ps
+    w_pkt_desc[37] -> u_input.west_desc[37]                                 -3.2 ps
+    e_mem_ep[10]   -> u_input.mem_in_ep[0][10]                              -1.7 ps
+    ftout_ready[1] -> u_record_feedthrough...g_group[15].head_copy          -0.3 ps
+    figures: period_ns=0.6779 setup_slack_ns=-0.00369 hold_slack_ns=0.004527
+
+Their cells are SLVT already, and the hold buffers on them keep the fast corner's hold (sign-off hold +4.5 ps).
+Moving the input registers beside their pins, which would shorten the wires that sign-off reads slower, was not
+tried. The row ``ire_slice:slack:setup/func/SS`` in ``signoff/pending`` holds the miss.
+
 Run times
 ---------
 
