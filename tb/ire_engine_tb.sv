@@ -1545,8 +1545,9 @@ module ire_engine_tb;
     endtask
 
     // One record lane held closed for 1,200 cycles. Admission supplies 8 members a cycle and each of the seven open
-    // lanes carries at most one record a cycle, so they should carry close to 7. The bound of 6.5 leaves room for
-    // the bank conflicts and the dealer's skips, and is far above the rate that tags held by the closed lane allow.
+    // lanes carries at most one record a cycle, so at their full rate they carry 7. The bound of 6.9 leaves room for
+    // a bank conflict now and then; a closed lane whose station keeps its members, one tag from each packet, leaves
+    // them about 6.5.
     static task automatic blocked_lane(input int bds [$], input int sources [$], input int lane);
       real rate;
       expect_no_drops = 1;
@@ -1567,8 +1568,8 @@ module ire_engine_tb;
       $display("blocked lane %0d: the other lanes carry %0.2f records a cycle (%0d records over 900 cycles)", lane, rate,
                meas_records);
       $display("FIGURE blocked_lane%0d_records_per_cycle %0.2f", lane, rate);
-      if (rate < 6.5)
-        fail($sformatf("blocked lane %0d: the other lanes carry %0.2f records a cycle, below 6.5", lane, rate));
+      if (rate < 6.9)
+        fail($sformatf("blocked lane %0d: the other lanes carry %0.2f records a cycle, below 6.9", lane, rate));
       while (cycle < rec_low_until[lane]) @(posedge clk);
       repeat (50) @(posedge clk);
       feed_on = 0;
