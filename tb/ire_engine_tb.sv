@@ -1544,7 +1544,7 @@ module ire_engine_tb;
       expect_no_drops = 0;
     endtask
 
-    // One record lane held closed for 1,200 cycles. Admission supplies 8 members a cycle and each of the seven open
+    // One record lane held closed for 1,200 cycles, copy lane 0 of every slice and copy lane 1 of one in turn. Admission supplies 8 members a cycle and each of the seven open
     // lanes carries at most one record a cycle, so at their full rate they carry 7. The bound of 6.9 leaves room for
     // a bank conflict now and then; a closed lane whose station keeps its members, one tag from each packet, leaves
     // them about 6.5.
@@ -1588,7 +1588,7 @@ module ire_engine_tb;
       bring_up();
       setup_eight_member_lists(bds, sources);
       stored_copy_wait(bds, sources);
-      lanes = '{0, 3, 6};
+      lanes = '{0, 1, 2, 3, 6};
       foreach (lanes[i]) blocked_lane(bds, sources, lanes[i] % REC_LANES);
       check_counters("throughput end");
     endtask
