@@ -347,9 +347,10 @@ again). Where the test column names a layout or sign-off run, the status gives t
      - A lane's ``mem_ready`` bit also falls in the cycle after its attach register waits, and once its header stage
        has been blocked for 32 cycles. The members that the lane already holds then drain into its copy queue and free
        their tags, and the tag rule is unchanged.
-     - throughput: lanes 0, 3 and 6 held closed for 1,200 cycles in turn, the others at 6.5 records a cycle or more
-     - fixed at commit e12b7fa. Pass in bench_u7, 7.00 records a cycle on the other lanes with each of the three
-       lanes closed, against 2.18 before the fix.
+     - throughput: lanes 0 to 3 and 6 held closed for 1,200 cycles in turn, the others at 6.9 records a cycle or
+       more
+     - fixed at commit e12b7fa. Pass in bench_u7, 7.00 records a cycle on the other lanes with each of lanes 0, 3
+       and 6 closed, against 2.18 before the fix. The run at commit d306fa5 closes lanes 0 to 3 and 6, each at 7.00.
    * - DR-28
      - After ``axi_rst_n`` rises, each port gate's own two-flop chain can take the release one edge before the
        synchronizer that resets the AXI logic. The readies then open while the held registers are still in reset, a
