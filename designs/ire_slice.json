@@ -71,7 +71,8 @@
       "+test=reset_both",
       "+test=lists +seed=2",
       "+test=reset_both +seed=3",
-      "+test=count_errors"
+      "+test=count_errors",
+      "+test=throughput"
     ]
   },
   "spec": "doc/interface.rst",
