@@ -70,6 +70,10 @@ endef
 src_sha = $(addprefix $(BUILD)/$(1)/.hash/src/,$(addsuffix .sha,$(2)))
 out_sha = $(BUILD)/$(1)/.hash/out/$(2).sha
 
+# the constraints that synthesis and layout read: a level's flow constraints where it has them, which add margins to
+# the sign-off constraints, and else the sign-off constraints of its func mode
+flow_sdc = $(or $(wildcard constraints/$(1)_flow.sdc),constraints/$(1)_func.sdc)
+
 # synthesis
 SETTINGS_synth = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
 
@@ -80,7 +84,7 @@ $(BUILD)/%/synth.v: $$(call synth_inputs,$$*)
 	@echo "synth: $*"
 	@SYNTH_TOP=$* \
 	SYNTH_FILES="$(call design_files,$*)" \
-	SYNTH_SDC="constraints/$*_func.sdc" \
+	SYNTH_SDC="$(call flow_sdc,$*)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" \
 	SYNTH_MACRO_LIBS="$(call macro_libs,$*)" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*)" \
@@ -110,7 +114,7 @@ final_SCRIPTS := settings common final
 flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(call macro_lefs,$(1))" \
-	SDC_FUNC=constraints/$(1)_func.sdc DONT_USE="$(DONT_USE)" TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS)
+	SDC_FUNC=$(call flow_sdc,$(1)) DONT_USE="$(DONT_USE)" TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS)
 
 SETTINGS_floorplan = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
 SETTINGS_place = $(SLOW_LIBS) $(DONT_USE) $(THREADS)

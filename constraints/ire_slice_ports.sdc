@@ -18,13 +18,20 @@ set_load 5 [all_outputs]
 # (about 40 ps at the slow corner), and the offset between the top's reference register and the slice's registers
 # that the 5% derates open on some 500 ps of clock path with no common-path credit for a port's reference (60 to
 # 70 ps), so that the slice meets them where the top reads them.
+# Two input budgets were then given back to the slice where flat timing of build u10 (flat_u10) read the top's side
+# well inside the cycle and the slice alone missed them (so_u10), and the flow keeps both at their earlier values
+# (ire_slice_flow.sdc). The spine's inputs leave registers of the top (the dealer's, the table's second station and
+# the drop station): flat_u10 read them at 82.4 ps of slack or more into the slices' registers, where the slice missed
+# 480 ps by 3.7 ps on three of them, and they now take 440 ps. ftout_ready of the east slices comes from the die's
+# rec_ready: flat_u10 read every path from rec_ready at 56.8 ps or more, where the slice missed 380 ps by 0.3 ps on
+# ftout_ready[1], and it now takes 370 ps.
 set budgets [list \
     requests_in     {rqin_*}                       480 400 \
     requests_out    {rqout_*}                      300 300 \
     feedthrough_in  {ftin_*}                       400 400 \
-    feedthrough_out {ftout_*}                      380 300 \
+    feedthrough_out {ftout_*}                      370 300 \
     records         {rec_*}                        380 300 \
-    spine           {w_* e_*}                      480 480 \
+    spine           {w_* e_*}                      440 480 \
     drop_ready      {w_drop_ready e_drop_ready}    360 480 \
     reset           {rst_n}                        300 300 \
     scan            {scan_in* scan_out* scan_en}   $scan_port_delay $scan_port_delay \

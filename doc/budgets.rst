@@ -75,9 +75,9 @@ Budgets
    ``rqin_valid``, ``rqin_data`` and ``rqin_ready``            480 ps     400 ps     177.9 ps   257.9 ps
    ``rqout_valid``, ``rqout_data`` and ``rqout_ready``         300 ps     300 ps     357.9 ps   357.9 ps
    ``ftin_valid``, ``ftin_data`` and ``ftin_ready``            400 ps     400 ps     257.9 ps   257.9 ps
-   ``ftout_valid``, ``ftout_data`` and ``ftout_ready``         380 ps     300 ps     277.9 ps   357.9 ps
+   ``ftout_valid``, ``ftout_data`` and ``ftout_ready``         370 ps     300 ps     287.9 ps   357.9 ps
    ``rec_valid``, ``rec_data`` and ``rec_ready``               380 ps     300 ps     277.9 ps   357.9 ps
-   ``w_*`` and ``e_*`` spine interface                         480 ps     480 ps     177.9 ps   177.9 ps
+   ``w_*`` and ``e_*`` spine interface                         440 ps     480 ps     217.9 ps   177.9 ps
    ``w_drop_ready`` and ``e_drop_ready``                       360 ps                297.9 ps
    ``rst_n``                                                   300 ps                357.9 ps
    ==========================================================  =========  =========  =========  =========
@@ -355,10 +355,19 @@ from flat_2, which lists no path of theirs and bounds them at -3.3 ps.
 Status
 ======
 
-The budgets are those derived above, with three changes from the layouts. The drop ready's input budget went from
+The budgets are those derived above, with five changes from the layouts. The drop ready's input budget went from
 480 ps to 360 ps after the routed slice missed it, the request inputs' from 400 to 480 ps and the record readies'
 from 300 to 380 ps after the top missed them (section Derivation). The tables of the section Slack in the four
-placements are flat_2's, on the budgets before the last two changes. The wire estimates were made for the planned floorplan, with port strips
+placements are flat_2's, on the budgets before those last two changes.
+
+The last two changes give input budget back to the slice where flat timing reads the top's side well inside the
+cycle. In flat_u10 (build u10) every path from the spine's inputs into the slices' registers had 82.4 ps of slack
+or more (packets and members; 152.5 ps on the table), and every path from the die's ``rec_ready`` 56.8 ps or more,
+while the slice alone (so_u10) missed 480 ps by 3.7 ps on three spine inputs and 380 ps by 0.3 ps on
+``ftout_ready[1]``, with hold buffers on them for the fast corner. The spine's inputs now take 440 ps and
+``ftout_ready`` 370 ps. Synthesis and layout keep the earlier 480 ps and 380 ps (the slice's flow constraints), so
+the layout is the one made against them; the slice's views carry the sign-off budgets. The top's sign-off times these
+paths through the slice's views, and flat timing through the slice's netlist, neither through the budget. The wire estimates were made for the planned floorplan, with port strips
 of 3 um and a spine of 106.6 um. The built top has strips of 5 um in the west and 7 um in the east and a spine of
 about 103.5 um. No estimate has been replaced by an extracted figure, and the built repeaters differ from one of them:
 the west records cross the spine with two repeater stages in most bits, where the estimate has one (Beaver-IRE bus

@@ -39,9 +39,11 @@ output_ns = [0.0, 0.300]
 name = ["w_drop_ready", "e_drop_ready"]
 input_ns = [0.0, 0.360]
 
+# the spine's inputs keep 40 ps more than its outputs, from flat timing's reading of the top's side (the slice's
+# constraints give the figures)
 [[timing.port]]
 name = ["w_*", "e_*"]
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.440]
 output_ns = [0.0, 0.480]
 
 [[timing.port]]
