@@ -90,6 +90,53 @@ proc register_to_slvt {label ends_only} {
 }
 register_to_slvt "routed" 0
 
+# A RAM whose read data misses setup takes, on the clock gate of its read clock, the SLVT gate of twice the strength,
+# with the same pins, so that its read clock comes earlier; where its inputs would then keep less than
+# ram_input_floor ps of setup, the gate stays. The gates are synthesis's ICGx1 of RVT, which take 34 to 37 ps of the
+# RAMs' clock paths at the slow corner. On the top of build u10 (run w5), count bank 5's read clock came about 26 ps
+# after the registers' mean and its read data missed by 17.9 ps; with the faster gate, a trial read it at +0.8 ps and
+# the bank's read address at 8.0 ps, down from 22.7 ps.
+set ram_gate_cell ICGx2_ASAP7_75t_SL
+set ram_input_floor 5
+proc ram_read_slack {ram} {
+    set path [lindex [find_timing_paths -from [get_cells $ram] -path_delay max -scene slow] 0]
+    expr {$path eq "" ? 1e9 : [get_property $path slack]}
+}
+proc ram_input_slack {ram} {
+    set pins [get_pins -of_objects [get_cells $ram] -filter "direction == input"]
+    set path [lindex [find_timing_paths -to $pins -path_delay max -scene slow] 0]
+    expr {$path eq "" ? 1e9 : [get_property $path slack]}
+}
+proc ram_gates_to_slvt {} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isBlock] || [[$inst getMaster] getName] eq $::slice_master} { continue }
+        set ram [$inst getName]
+        set read [ram_read_slack $ram]
+        if {$read >= 0} { continue }
+        set clock [$inst findITerm rclk]
+        if {$clock eq "NULL"} { set clock [$inst findITerm clk] }
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
+        # the RAM's clock buffer, and the gate that drives it
+        set buffer [[[$clock getNet] getFirstOutput] getInst]
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} { continue }
+        set gate [[$input getFirstOutput] getInst]
+        set master [[$gate getMaster] getName]
+        if {![string match ICG* $master] || $master eq $::ram_gate_cell} { continue }
+        replace_cell [$gate getName] $::ram_gate_cell
+        set new_read [ram_read_slack $ram]
+        if {[ram_input_slack $ram] < $::ram_input_floor || $new_read <= $read} {
+            replace_cell [$gate getName] $master
+            continue
+        }
+        puts "eco: [$gate getName] to $::ram_gate_cell, read data of $ram from [format %.1f $read] to [format %.1f $new_read] ps"
+        incr swapped
+    }
+    puts "eco: $swapped RAM clock gates to $::ram_gate_cell"
+}
+ram_gates_to_slvt
+
 repair_timing -setup -skip_cell_moves -skip_pin_swap
 
 # Weak buffers that the earlier repairs left on long wires of paths under 5 ps of setup: a BUFx2 to BUFx4f whose
@@ -113,12 +160,33 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -slack_max $upsi
 dict for {name master} $weak { replace_cell $name $master }
 puts "eco: [dict size $weak] weak buffers on paths under $upsize_floor ps upsized"
 
+# Flat timing counts the die ports' reference from the mean clock arrival over every register, the slices' own
+# included, and at the fast corner those come earlier than the top's: in flat_u10 the reference fell 12.5 ps before
+# the top's own (309.6 against 322.1 ps), so that rec_ready[0] into u_regfile.event_far[0] read hold at -5.3 ps where
+# the top alone read +7.4 ps. For this round and the buffer rule after it, the main domain's input ports are taken to
+# change port_hold_offset ps before the top's reference, and at the reference again after both.
+set port_hold_offset 14
+set port_reference [at_mean_arrival clk]
+set port_inputs [get_ports {req_valid* req_data* rec_ready* done_valid* done_ctx* rel_ready*}]
+set_input_delay {*}$port_reference -min [expr {-$port_hold_offset}] $port_inputs
+# The short nets between the die's ports and the slices' pins are kept from repair since placement (place.tcl); for
+# this round the hold repair may put buffers on those that enter a slice, and they are kept again after it.
+set slice_input_nets [get_nets -quiet -of_objects [get_pins -quiet u_slice_*/* -filter "direction == input"]]
+set port_held_nets {}
+foreach net $slice_input_nets {
+    if {[[ord::get_db_block] findNet [get_full_name $net]] ne "NULL"
+            && [[[ord::get_db_block] findNet [get_full_name $net]] isDoNotTouch]} { lappend port_held_nets $net }
+}
+if {[llength $port_held_nets]} { unset_dont_touch $port_held_nets }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+if {[llength $port_held_nets]} { set_dont_touch $port_held_nets }
+puts "eco: [llength $port_held_nets] held port nets into the slices open to the hold round"
 # The hold round also pads ends that the repair reads as narrow for coupling and variation. On the top of build t19
 # it put three buffers on the AXI read data from the count banks' sweep (clk into axi_clk), whose hold slack was
 # 72.6 ps at the fast corner: the flow read setup there at 0.0 ps and sign-off at -12.6 ps (so_t19_top). The same
 # rule goes over the buffers once more after the round.
 drop_hold_buffers "repaired"
+set_input_delay {*}$port_reference -min 0 $port_inputs
 
 # Small buffers that the earlier stages' repair left on wide nets: in sign-off of build t4 a BUFx2 drove 45
 # scan-enable pins of the dealer at 386 ps of slew, over the 320 ps limit, where the route stage read it under.
@@ -133,22 +201,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $upsized small buffers on wide nets upsized"
 
-set moved {}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $fixed $name] && [dict get $fixed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend moved $inst
+    # cells in the port strips stay free to move, since the hold buffers of the die's inputs go in beside them
+    if {[dict exists $fixed $name] && [dict get $fixed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+            && ![in_strip $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
+set moved {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $fixed $name] || [dict get $fixed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend moved $inst
+    }
+}
 puts "eco: [llength $moved] cells new, resized or moved"
 
 # the wires of every net on a changed cell are routed again
