@@ -137,7 +137,10 @@ proc ram_gates_to_slvt {} {
 }
 ram_gates_to_slvt
 
-repair_timing -setup -skip_cell_moves -skip_pin_swap
+# Setup is repaired to a margin: sign-off read count bank 5's read path 0.7 ps worse than this stage did on the top of
+# run w5 (-18.5 against -17.8 ps, so_w5) and 0.9 ps worse on run w12 (-0.8 against +0.1 ps, so_w12).
+set eco_setup_margin 3
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_pin_swap
 
 # Weak buffers that the earlier repairs left on long wires of paths under 5 ps of setup: a BUFx2 to BUFx4f whose
 # output slew at the slow corner is over 40 ps becomes a BUFx6f of its threshold. Hold buffers keep their size. The
@@ -159,6 +162,39 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -slack_max $upsi
 }
 dict for {name master} $weak { replace_cell $name $master }
 puts "eco: [dict size $weak] weak buffers on paths under $upsize_floor ps upsized"
+
+# Useful skew for what the repair leaves: a register whose setup stays under the margin, while every path that it
+# launches keeps at least skew_launch_floor ps of setup and every path into it skew_hold_floor ps of hold at the fast
+# corner, takes its clock through a delay buffer of the tree's kind. On run w12 count bank 5's read data reached
+# last_value[7] through six full adders in a row, which the repair could not speed up: the flow read +0.1 ps and
+# sign-off -0.8 ps (so_w12), while last_value[7] launched at 217.5 ps of setup and its own paths in had 41.9 ps of
+# hold. The hold round below mends what the later launch takes from the register's own paths.
+set skew_launch_floor 40
+set skew_hold_floor 20
+set skewed 0
+foreach path_end [find_timing_paths -path_delay max -scene slow -slack_max $eco_setup_margin -group_path_count 1000 \
+        -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} { continue }
+    set cell [get_cells -of_objects $pin]
+    # registers of the kit, whose clock pin is CLK
+    set clock {}
+    foreach other [get_pins -of_objects $cell] {
+        if {[get_property $other lib_pin_name] eq "CLK"} { set clock $other }
+    }
+    if {$clock eq ""} { continue }
+    set launch [lindex [find_timing_paths -from $cell -path_delay max -scene slow] 0]
+    set hold [lindex [find_timing_paths -to $pin -path_delay min -scene fast] 0]
+    if {$launch ne "" && [get_property $launch slack] < $skew_launch_floor} { continue }
+    if {$hold ne "" && [get_property $hold slack] < $skew_hold_floor} { continue }
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list $clock] -buffer_name clk_skew_$skewed \
+        -net_name clk_skew_${skewed}_net -location [list [microns [$box xMin]] [microns [$box yMin]]]
+    set_dont_touch [get_cells clk_skew_$skewed]
+    puts "eco: [get_full_name $cell] clocked through clk_skew_$skewed, setup [format %.1f [get_property $path_end slack]] ps"
+    incr skewed
+}
+puts "eco: $skewed registers clocked later for setup"
 
 # Flat timing counts the die ports' reference from the mean clock arrival over every register, the slices' own
 # included, and at the fast corner those come earlier than the top's: in flat_u10 the reference fell 12.5 ps before
