@@ -10,8 +10,12 @@ export SLICE_LIB_FAST ?= $(BUILD)/ire_slice/views/ire_slice_fast.lib
 # the slice's layout for the top's GDS, merged where it exists
 export SLICE_GDS ?= $(BUILD)/ire_slice/final.gds
 
-$(ENGINE)/floorplan.odb: $(SLICE_LEF) $(SLICE_LIB) flow/engine/common.tcl flow/engine/settings.tcl
-$(ENGINE)/cts.odb: $(SLICE_LIB_FAST)
+# The slice's views are written again whenever its eco stage runs, so the top's stages read their content stamps,
+# and a view that comes out the same redoes nothing.
+slice_view_sha = $(call src_sha,ire_engine,$(1))
+$(foreach view,$(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST),$(eval $(call slice_view_sha,$(view)): $(view)))
+$(ENGINE)/floorplan.odb: $(call slice_view_sha,$(SLICE_LEF) $(SLICE_LIB))
+$(ENGINE)/cts.odb: $(call slice_view_sha,$(SLICE_LIB_FAST))
 # the top's own hook for setup repair after placement, whose name no stage pattern of the slice takes
 $(ENGINE)/place.odb: $(call src_sha,ire_engine,tools/hooks/engine_place_repair.tcl)
 $(ENGINE)/final.gds: $(wildcard $(SLICE_GDS))
@@ -56,7 +60,7 @@ early-engine: $(ENGINE)/place.odb views-ire_slice
 # synthesis of the top: the slice is a black box timed by its view
 $(ENGINE)/synth.v: private synth_command = $(SYNTH) tools/synth_engine.tcl
 $(ENGINE)/synth.v: private export SYNTH_EXTRA_LIBS = $(SLICE_LIB)
-$(ENGINE)/synth.v: tools/synth_engine.tcl $(SLICE_LIB)
+$(ENGINE)/synth.v: $(call src_sha,ire_engine,tools/synth_engine.tcl) $(call slice_view_sha,$(SLICE_LIB))
 
 # equivalence of the placed top with its RTL, the slices as black boxes compared at their pins
 equiv-ire_engine: $(ENGINE)/place.odb
