@@ -3,30 +3,34 @@ Beaver-IRE flat timing
 
 The engine is timed flat, with the routed top and all four instances of the routed slice in one session, so that every
 path across a slice's edge is timed on extracted wires at both ends rather than against the port budgets. The current
-run is flat_u10, the flat timing of build u10 (the slice through the eco stage of run u10 and the top through the eco
-stage of run w5, the layouts made again for the mends of design review rows DR-24 to DR-28), made with ``make all
-THREADS=8`` from commit e8f010b and timed with ``make flat-timing THREADS=8``. The sections from Results on give the
-earlier run flat_5 of build t19, and the analysis of flat_2, and say so.
+run is flat_w14, the flat timing of the slice of run u12 (the same layout as run u10's) and the top of run w14, the
+layouts made again for the mends of design review rows DR-24 to DR-28, made with ``make all THREADS=8`` and the eco
+stage of commit eecd401 and timed with ``make flat-timing THREADS=8``. The sections from Results on give the earlier
+runs flat_5 of build t19 and flat_2, and say so.
 
-.. table:: flat_u10 (``build/flat/summary.txt``)
+.. table:: flat_w14 (``build/flat/summary.txt``), with flat_u10 (slice u10, top w5)
 
-   ==========  ================================  ===============================================================
-   mode and    setup                             hold
+   ==========  ================================  ================================  ================================
+   mode and    setup                             hold                              flat_u10: setup, hold
    corner
-   ==========  ================================  ===============================================================
-   func SS     -17.8 ps, total -36.9 ps          +6.8 ps
-   func FF     +108.4 ps                         -5.3 ps, total -30.1 ps
-   shift SS    +196.8 ps                         +6.8 ps
-   shift FF    +378.8 ps                         -5.3 ps
-   ==========  ================================  ===============================================================
+   ==========  ================================  ================================  ================================
+   func SS     +0.9 ps                           +16.6 ps                          -17.8 ps, +6.8 ps
+   func FF     +108.5 ps                         +6.5 ps                           +108.4 ps, -5.3 ps
+   shift SS    +196.8 ps                         +16.6 ps                          +196.8 ps, +6.8 ps
+   shift FF    +378.8 ps                         +6.5 ps                           +378.8 ps, -5.3 ps
+   ==========  ================================  ================================  ================================
 
-The setup miss is the top's own path from count bank 5's read data into its ``last_value`` register, which the top's
-sign-off also reads (so_w5: -18.5 ps). Across a slice's edge setup is met at +1.2 ps (``u_slice_ne``'s record queue to
-``rec_data[0]``), where flat_5 missed by 23.1 ps at the top's output ports. The hold misses run from ``rec_ready[0]``
-into ``u_regfile.event_far[0]``, the register of the record transfer events, which the top's placement returns beside
-the port, and 22 more; across a slice edge the worst is -2.1 ps, from ``req_data[277]`` into ``u_slice_sw``'s request
-queue. The top alone reads hold met at +1.9 ps (so_w5). The rows ``flat_func_slow_setup``, ``flat_func_fast_hold``
-and ``flat_shift_fast_hold`` in ``signoff/pending`` hold these misses, and hold at the slow corner is now met.
+Every mode and corner meets. The worst setup path crosses a slice's edge, from ``u_slice_ne``'s record queue to
+``rec_data[0]`` (+0.9 ps; +1.2 ps in flat_u10). The worst hold path is ``req_valid[3]`` into ``u_slice_sw``'s request
+feedthrough queue (+6.5 ps at FF).
+
+flat_u10 missed setup by 17.8 ps on the top's own path from count bank 5's read data into its ``last_value``
+register, and hold at FF by 5.3 ps from ``rec_ready[0]`` into ``u_regfile.event_far[0]`` (and by 2.1 ps across a
+slice's edge, from ``req_data[277]`` into ``u_slice_sw``'s request queue). flat_u10 counted the die ports' reference
+12.5 ps before the top's own at the fast corner, since the slices' registers, which count toward the mean clock
+arrival in a flat run, come earlier than the top's there. The top's eco stage now repairs the die inputs' hold
+against a reference 14 ps earlier, swaps a faster clock gate onto a RAM whose read data misses setup, and clocks a
+register that setup repair cannot reach through a delay buffer (run record Engine top routing, section Runs w6 to w14).
 
 What was run
 ------------

@@ -383,13 +383,82 @@ drives one port and nothing else. Placement then read +12.8 ps.
    w5      u10          -17.8 ps    count bank 5's read data into ``last_value[7]``
    ======  ===========  ==========  =====================================================================
 
-w5 is the built top. Sign-off (so_w5) reads setup -18.5 ps on five such paths and hold +1.9 ps, with the electrical
+w5 was built first. Sign-off (so_w5) read setup -18.5 ps on five such paths and hold +1.9 ps, with the electrical
 rules met. Bank 5's read clock passes its clock gate and a buffer below a level-4 net of the spine's tree
-(``clkbuf_4_6_0_clk_spine``) and reaches the RAM at 587.9 ps, against about 480 ps at the capturing registers, so
-the read data starts about 60 ps late after common-path credit. The clock-tree stage hangs each gated RAM clock at
-the level that brings it nearest the registers' arrival, and with the gate and buffer that level came out too low
-here. The row ``ire_engine_eco_slow_setup`` and the sign-off row ``ire_engine:slack:setup/func/SS`` hold the miss;
-no change was tried against it.
+(``clkbuf_4_6_0_clk_spine``): at the slow corner it reaches the RAM at 575.4 ps, against 480.2 ps at the capturing
+registers, so the read data starts about 47 ps late after common-path credit. The gate, synthesis's ``ICGx1`` of
+RVT, takes 34 to 37 ps of each RAM's clock path, and the buffer below it about 40 ps.
+
+Flat timing of build u10 (flat_u10) also missed hold at the fast corner by 5.3 ps, from ``rec_ready[0]`` into
+``u_regfile.event_far[0]``, where the top alone read +7.4 ps. The die ports' reference counts from the mean clock
+arrival over every register, and in flat timing the slices' registers count too; at the fast corner they come
+earlier than the top's, and the reference fell 12.5 ps earlier (309.6 against 322.1 ps).
+
+Runs w6 to w14: the count banks' read clock and the die inputs' hold
+--------------------------------------------------------------------
+
+Every RAM's read path binds before its inputs do. On w5, with extracted wires, the count banks' reads had 11.6 to
+64.5 ps of setup slack (bank 5 -17.8 ps) and their read addresses 22.6 to 149.2 ps; the walker's and the heads' banks
+were alike. The RAMs' clocks came 17 ps after the registers' mean on average (539.0 against 521.6 ps), although the
+tree stage hangs each one at the level of the tree that brings it nearest that mean.
+
+.. table:: Top runs on build u10's slice views (flow at the slow corner)
+
+   ======  ==========================================================  ==========  =======  ===========================
+   run     change                                                      stage       setup    result
+   ======  ==========================================================  ==========  =======  ===========================
+   w6      RAM clocks hung 20 ps ahead of the mean; die inputs' hold   eco         -16.0    registers' skew 112.7 ps
+           14 ps early in the eco round
+   w7      w6, the walk bounded to drivers within 40 um, and an SLVT   route       -42.3    RAMs still 15 ps late
+           ``ICGx2`` on every RAM
+   w8      w6, the walk bounded to drivers within 80 um                route       -26.2    registers' skew 61.8 ps
+   w9      w5's tree; die inputs' hold 14 ps early in the tree stage   eco         -21.6    count bank 5 again
+   w10     w5 to route; die inputs' hold in the eco round              eco         -17.8    request inputs not padded
+   w11     w10, the short port nets into the slices open to the round  eco         -17.9    die inputs' hold met
+   w12     w11, a faster gate for each RAM whose read misses setup     eco         +0.1     so_w12: -0.8 ps
+   w13     w12, setup repaired to a 3 ps margin                        eco         +0.1     no repair step
+   w14     w13, a later clock for a register the repair cannot reach   eco         +10.5    adopted; so_w14 met
+   ======  ==========================================================  ==========  =======  ===========================
+
+w6 put every count bank's read in order (bank 5 at +13.7 ps), but the RAMs went 84 levels up the tree in all, where w5
+had gone 41, and a RAM hung from an upper net draws a long wire from it that holds back every register below: the
+registers' skew after the tree rose from 45.4 to 112.7 ps, and the done station's skid register, clocked 90 ps early,
+missed by 16.0 ps from ``done_valid[6]``. Bounding the walk to nets whose driver stands within 40 um (w7) or 80 um
+(w8) of the RAM left the RAMs 15 and 12 ps after the mean and route slack at -42.3 and -26.2 ps. In w7 and w8 the eco
+stage stopped after legalization with two overlapping cells; the cells were not named. Its hold round had just put
+buffers on the die's inputs, beside the port strips, whose cells the stage kept locked; with the strip cells free to
+move (w10 on) it did not stop again. None of these tree changes was kept.
+
+The die inputs' hold is repaired in the eco stage (``flow/engine/eco.tcl``): for its hold round the main domain's
+inputs are taken to change 14 ps before the top's reference, and the cells in the port strips are free to move. In
+w9 the same offset in the tree stage's hold round changed the layout from the tree on, and route read -47.9 ps. In
+w10 the eco round mended ``rec_ready`` into the event registers, but left the request inputs into the west slices
+at 9.6 ps, because their short nets between port and slice pin are kept from repair since placement; in w11 those
+nets are open to the hold round alone, and the top then reads every die input's hold at 18.2 ps or more.
+
+w12 swaps, in the eco stage, the clock gate of each RAM whose read data misses setup for the SLVT gate of twice the
+strength and the same pins, unless the RAM's inputs would keep less than 5 ps. A what-if on w11 read bank 5's read
+at +0.8 ps and its read address at 8.0 ps (22.7 before) with ``ICGx2`` of SLVT, -1.8 and -4.3 ps with ``ICGx3`` and
+``ICGx4`` of SLVT, and -5.6 ps with ``ICGx2`` of LVT. w12 swapped the gates of count bank 5 (-17.8 to +0.8 ps) and
+walker bank 3 (-0.9 to +16.8 ps), and its eco stage ends at +0.1 ps of setup and 8.6 ps of hold, with no router
+violation. Sign-off (so_w12) read one endpoint at -0.76 ps, the same path into ``last_value[7]``, which runs through
+six full adders in a row after the bank's read mux; hold +9.0 ps, electrical met.
+
+With setup repaired to a 3 ps margin (w13) the repair found no step on that path that paid for itself, and the stage
+ended at +0.1 ps again. w14 clocks a register that the repair leaves under the margin through a delay buffer of the
+tree's kind (``BUFx2`` of SLVT) beside it, when every path that it launches keeps 40 ps of setup and every path into
+it 20 ps of hold at the fast corner: ``last_value[7]`` launched at 217.5 ps and had 41.9 ps of hold in. w14 put
+``last_value[7]`` and ``last_value[6]`` behind such buffers, and its eco stage ends at +10.5 ps of setup and 8.6 ps
+of hold, with no router violation; the die inputs' hold stays at 18.1 ps or more in the top alone. Sign-off (so_w14)
+reads setup met at +5.3 ps and hold at +9.0 ps, with the electrical rules met::
+
+    PASS  electrical   13 of 13 items passed, 246 s
+    FAIL  slack        42 of 43 items passed, 248 s
+            fail pending/setup/func/SS: nothing fails under the pending row ire_engine:slack:setup/func/SS: remove the row
+    figures: period_ns=0.6779 setup_slack_ns=0.005308 hold_slack_ns=0.008959
+
+The slack check failed only on that pending row, and the rows ``ire_engine:slack:setup/func/SS`` and
+``ire_engine_eco_slow_setup`` were removed. w14 is the built top.
 
 Not run
 -------

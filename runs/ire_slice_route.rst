@@ -344,7 +344,22 @@ u10 is the built slice. Sign-off's four misses::
 
 Their cells are SLVT already, and the hold buffers on them keep the fast corner's hold (sign-off hold +4.5 ps).
 Moving the input registers beside their pins, which would shorten the wires that sign-off reads slower, was not
-tried. The row ``ire_slice:slack:setup/func/SS`` in ``signoff/pending`` holds the miss.
+tried.
+
+Input budgets from flat timing (runs u11 and u12)
+-------------------------------------------------
+
+Flat timing of build u10 (flat_u10) read the top's side of these paths well inside the cycle: 82.4 ps of slack or
+more on every path from the spine's inputs into the slices' registers (152.5 ps on the table's), and 56.8 ps or more
+on every path from the die's ``rec_ready``, which reaches ``ftout_ready`` of the east slices. The spine's inputs now
+take 440 ps of input budget in sign-off, and ``ftout_ready`` 370 ps (Beaver-IRE slice port budgets, section Status).
+
+u11 put the new budgets into the flow as well. Placement was the same, but the slice came out of routing at -47.0 ps
+(TNS -37,428 ps, against u10's -6.3 ps) after 499 s of routing (249 s), and the eco stage ended at -43.6 ps with
+38.59% SLVT, over the specification's 32%. Synthesis and layout now read the slice's flow constraints
+(``constraints/ire_slice_flow.sdc``), which are the sign-off constraints with the two groups at their earlier 480 ps
+and 380 ps. u12, laid out again from synthesis with them, wrote the same ``synth.v``, ``place.def`` and ``eco.def`` as
+u10, byte for byte, and the slice's views are the same files. u12 is the built slice.
 
 Run times
 ---------
