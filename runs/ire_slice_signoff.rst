@@ -189,3 +189,41 @@ testbench alone, the slice's own bench), line and branch coverage 100%, 106,183 
 beyond the stock classes. The slice's 16 figures in ``runs/signoff.csv`` are this run's. The flow's own eco check
 still reads -5.7 ps on two reset-gated spine outputs (``ire_slice_eco_slow_setup`` in ``signoff/pending``), which
 sign-off reads met.
+
+
+Whole run on the mended RTL (signoff_slice_u12)
+-----------------------------------------------
+
+``signoff run --record -j 6 signoff/ire_slice.toml`` ran on the slice of run u12 (commit f5dfa23's flow), whose
+layout is run u10's byte for byte, with the spine inputs' and ``ftout_ready``'s input budgets of 440 ps and 370 ps
+(Beaver-IRE slice port budgets, section Status). Its last check ended at 7,521 s (2 hours 5 minutes), and the timing
+audit's sessions took about 105 minutes of that. An earlier start of the same run was stopped once its slack check had failed on the pending row of
+the slice's setup alone, under which nothing failed any more; the row was removed and the run started again. The
+lines below are copied from its output, with the passing checks put on one line:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, coverage, grid, crossings, lvs, equiv, bench, macros,
+         parasitics, electrical, slack (48 of 48), corners, routing, power, rtl, ir, gatesim (24 of 24), drc,
+         mutants, exceptions, constrained, clocks, sdc, goals
+   PASS  rtl          7 of 7 items passed, 2003 s
+           note: not a full proof: 3053 of 58763 compare points rest on 20000 random cycles
+           (g_lane[0].u_copy_queue.aged[0], g_lane[0].u_copy_queue.aged[1],
+           g_lane[0].u_copy_queue.aged[2] and 3050 more)
+   PASS  drc          3 of 3 items passed, 2375 s
+           note: the deck ran on 92 of the die's 456 windows; --seed draws others
+           note: 60074 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2725 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 75.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS ire_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +3.4 ps in ``func`` at SS and hold +4.5 ps at FF, static IR drop 0.66% on VDD (4.6 mV) and 0.59%
+on VSS, 110.4 mW on the workload, 28 of 30 mutants caught and 16 of 20 in control logic (15 of 20 by the engine
+testbench alone, the slice's own bench), line and branch coverage 100%, 24 of 24 gate-level simulations. The
+slice's figures in ``runs/signoff.csv`` are this run's.
+
+The equivalence of the RTL with the netlist (``rtl``) passes, but 3,053 of its 58,763 compare points rest on 20,000
+random cycles and not on a proof: the copy queues' age registers and what depends on them, which the mend of design
+review row DR-25 added. The check counts that as a pass; no proof of those points was made.
+

@@ -15,19 +15,25 @@ ire_engine,setup_slack_ns,0.007039
 ire_engine,synth_cells,53456
 ire_engine,timed_endpoints,71123
 ire_engine,wire_length_um,1.20943e+06
+ire_slice,bench_blocked_lane0_records_per_cycle,7
+ire_slice,bench_blocked_lane1_records_per_cycle,7
+ire_slice,bench_blocked_lane2_records_per_cycle,7
+ire_slice,bench_blocked_lane3_records_per_cycle,7
+ire_slice,bench_blocked_lane6_records_per_cycle,7
 ire_slice,bench_copies_per_cycle,8
-ire_slice,bench_cycles,24878
+ire_slice,bench_cycles,31820
 ire_slice,bench_latency_cycles,18
-ire_slice,cell_area_um2,15638.1
+ire_slice,bench_stored_copy_wait_cycles,101
+ire_slice,cell_area_um2,15723.8
 ire_slice,core_area_um2,41405.1
 ire_slice,die_area_um2,42296.3
 ire_slice,excepted_endpoints,4
 ire_slice,exceptions,6
-ire_slice,hold_slack_ns,0.004465
+ire_slice,hold_slack_ns,0.004527
 ire_slice,max_delays_ns,10.6779
 ire_slice,period_ns,0.6779
-ire_slice,power_mw,107.528
-ire_slice,setup_slack_ns,0.002301
-ire_slice,synth_cells,76539
-ire_slice,timed_endpoints,80440
-ire_slice,wire_length_um,1.29077e+06
+ire_slice,power_mw,110.427
+ire_slice,setup_slack_ns,0.003395
+ire_slice,synth_cells,78348
+ire_slice,timed_endpoints,81068
+ire_slice,wire_length_um,1.28941e+06
