@@ -4,6 +4,7 @@
     "rtl/ire_pkg.sv",
     "rtl/ire_slice_pkg.sv",
     "rtl/ire_reset_sync.sv",
+    "rtl/ire_die_reset_sync.sv",
     "rtl/ire_clock_gate.sv",
     "rtl/ire_skid.sv",
     "rtl/ire_port_queue.sv",

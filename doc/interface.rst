@@ -518,10 +518,11 @@ Resets
 Both resets are active low and may be asserted at any time. No port accepts or completes a transfer while the logic
 behind it is in reset. Each handshake output (``req_ready``, ``done_ready``, ``rec_valid``, ``rel_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``) is forced to 0 as soon as
-its domain's reset input falls, without waiting for a clock edge, and stays 0 until three edges of the domain's clock
-after the reset input rises (four when the synchronizer takes the release an edge late), one edge after the logic
+its domain's reset input falls, without waiting for a clock edge, and stays 0 until four edges of the domain's clock
+after the reset input rises (five when the synchronizer takes the release an edge late), two edges after the logic
 behind it has left reset. The slice's own handshake outputs (``rec_valid``, ``ftout_valid``, ``rqin_ready``,
-``rqout_valid``, ``ftin_ready``, ``mem_ready``, ``drop_valid``) follow the same rule from its ``rst_n`` pin. In
+``rqout_valid``, ``ftin_ready``, ``mem_ready``, ``drop_valid``) follow the same rule from its ``rst_n`` pin, which
+the top drives from its synchronous reset, and open one edge after the slice's own logic has left reset. In
 ``scan_mode`` the resets have no effect.
 
 .. table:: Effect of the resets
@@ -544,13 +545,13 @@ behind it has left reset. The slice's own handshake outputs (``rec_valid``, ``ft
                  continues, and configuration and tables are unchanged. An access in progress gets no response. Its main-domain
                  side, if started, completes or is dropped as a whole, and the first access after the reset is served
                  normally. ``irq`` falls as soon as ``axi_rst_n`` falls, without waiting for a clock edge, and shows
-                 the error bits again within three ``axi_clk`` edges of the release.
+                 the error bits again within four ``axi_clk`` edges of the release.
    both          Both effects. Each reset's minimum length holds on its own, and the two may end in either order.
                  Until ``main_ready`` is 1, only ID and STATUS answer with OKAY.
    ============  ======================================================================================================
 
-The first access after the AXI reset ends is accepted once the AXI handshake outputs are released, two ``axi_clk``
-edges after ``axi_rst_n`` rises. The first request after a main reset is accepted when ``req_ready`` rises at the end
+The first access after the AXI reset ends is accepted once the AXI handshake outputs are released, four ``axi_clk``
+edges after ``axi_rst_n`` rises (five when the synchronizer takes the release an edge late). The first request after a main reset is accepted when ``req_ready`` rises at the end
 of the sweep, and STATUS.main_ready reads 1 from then on.
 
 Minimum lengths

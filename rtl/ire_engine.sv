@@ -66,7 +66,7 @@ module ire_engine
   logic       axi_rst_gate_n;
   logic       axi_rst_sync_n;
 
-  ire_reset_sync #(
+  ire_die_reset_sync #(
     .GATES (5)
   ) u_main_reset (
     .clk        (clk),
@@ -76,7 +76,7 @@ module ire_engine
     .rst_sync_n (main_rst_sync_n)
   );
 
-  ire_reset_sync u_axi_reset (
+  ire_die_reset_sync u_axi_reset (
     .clk        (axi_clk),
     .rst_n      (axi_rst_n),
     .scan_mode  (scan_mode),

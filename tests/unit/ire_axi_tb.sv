@@ -56,7 +56,7 @@ module ire_axi_tb;
   logic axi_rst_gate_n;
   logic axi_rst_sync_n;
 
-  ire_reset_sync u_main_reset (
+  ire_die_reset_sync u_main_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (1'b0),
@@ -64,7 +64,7 @@ module ire_axi_tb;
     .rst_sync_n (main_rst_sync_n)
   );
 
-  ire_reset_sync u_axi_reset (
+  ire_die_reset_sync u_axi_reset (
     .clk        (axi_clk),
     .rst_n      (axi_rst_n),
     .scan_mode  (1'b0),
@@ -932,9 +932,9 @@ module ire_axi_tb;
     repeat (4) @(posedge axi_clk);
     #3;
     axi_rst_n = 1'b1;
-    repeat (3) @(posedge axi_clk);
+    repeat (4) @(posedge axi_clk);
     #1;
-    check(irq, "irq returns within three edges of the AXI reset release");
+    check(irq, "irq returns within four edges of the AXI reset release");
     write_ok(A_ERR_STATUS, 32'h0000_0081, "ERR_STATUS clear");
     read_expect(A_ERR_STATUS, 32'h0000_017E, "ERR_STATUS after clear");
     repeat (4) @(posedge axi_clk);
