@@ -130,7 +130,8 @@ proc ram_gates_to_slvt {} {
             replace_cell [$gate getName] $master
             continue
         }
-        puts "eco: [$gate getName] to $::ram_gate_cell, read data of $ram from [format %.1f $read] to [format %.1f $new_read] ps"
+        puts "eco: [$gate getName] to $::ram_gate_cell, read data of $ram from [format %.1f $read] to\
+            [format %.1f $new_read] ps"
         incr swapped
     }
     puts "eco: $swapped RAM clock gates to $::ram_gate_cell"
@@ -190,8 +191,12 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -slack_max $eco_
     set box [[sta::sta_to_db_inst $cell] getBBox]
     insert_buffer -buffer_cell $delay_buffer -load_pins [list $clock] -buffer_name clk_skew_$skewed \
         -net_name clk_skew_${skewed}_net -location [list [microns [$box xMin]] [microns [$box yMin]]]
-    set_dont_touch [get_cells clk_skew_$skewed]
-    puts "eco: [get_full_name $cell] clocked through clk_skew_$skewed, setup [format %.1f [get_property $path_end slack]] ps"
+    # the buffer's name takes a number, so it is found as the driver of the register's clock pin
+    set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
+    set buffer [get_cells -of_objects $driver]
+    set_dont_touch $buffer
+    puts "eco: [get_full_name $cell] clocked through [get_full_name $buffer], setup\
+        [format %.1f [get_property $path_end slack]] ps"
     incr skewed
 }
 puts "eco: $skewed registers clocked later for setup"
@@ -253,7 +258,8 @@ check_placement
 set moved {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $fixed $name] || [dict get $fixed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $fixed $name] || [dict get $fixed $name] ne $now} {
         lappend moved $inst
     }
 }
