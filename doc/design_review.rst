@@ -356,13 +356,17 @@ again). Where the test column names a layout or sign-off run, the status gives t
        synchronizer that resets the AXI logic. The readies then open while the held registers are still in reset, a
        handshake completes, and no response comes.
      - high
-     - Each gate is one flop that the reset input clears at once and that samples its domain's synchronous reset, so
-       it opens one edge after that reset releases. The same synchronizer serves the main domain and both edges of
-       each slice.
+     - Each gate samples its domain's synchronous reset and is cleared at once by the reset input, so it opens only
+       after that reset releases. At the top, whose resets come from the die's pins, each gate is a chain of two such
+       flops (``ire_die_reset_sync``), which opens two edges after it, so that the reset input reaches only two-flop
+       chains; in each slice, whose ``rst_n`` is the top's synchronous reset, it is one flop (``ire_reset_sync``),
+       which opens one edge after it.
      - ire_axi_tb: the synchronizer's first flop taking the release one edge late, with AW, W and AR held; the reset
        testbenches of both levels
-     - fixed at commit 69b1a3b. Pass in ``tests/unit/run.sh ire_axi_tb``, which failed before the fix with AW, W
-       and AR taken and no response in 60 cycles, and in reset_main, reset_axi and reset_both of bench_u7.
+     - fixed at commit 69b1a3b, and the top's gates made two-flop chains at commit f570477 after the top's whole
+       run on the one-flop gates failed its crossings check (signoff_engine_w14). Pass in ``tests/unit/run.sh
+       ire_axi_tb``, which failed before the fix with AW, W and AR taken and no response in 60 cycles, in reset_main,
+       reset_axi and reset_both of bench_u7 and in the engine bench of so_bench_w15.
 
 .. table:: Workload phases before and after DR-22 (records over lane cycles with ``rec_ready`` high in the window)
 

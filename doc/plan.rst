@@ -108,14 +108,17 @@ Resets
 ======
 
 ``rst_n`` resets the main domain and ``axi_rst_n`` the AXI domain. Both are active low and may be asserted
-asynchronously. Each reset passes through an ``ire_reset_sync``, which makes two versions of it.
+asynchronously. Each reset passes through a synchronizer, which makes two versions of it: ``ire_die_reset_sync`` for
+the top's two resets, which come from the die's pins, and ``ire_reset_sync`` at each slice's ``rst_n`` pin, which the
+top drives from its synchronous main reset.
 
 .. table:: Reset versions
 
    ==============  ===========================  ===========================  ==============================================
    version         assertion                    release                      use
    ==============  ===========================  ===========================  ==============================================
-   ``rst_gate_n``  asynchronous                 one edge after rst_sync_n    gates the handshake outputs of the ports
+   ``rst_gate_n``  asynchronous                 two edges after rst_sync_n   gates the handshake outputs of the ports
+                                                (one in a slice)
    ``rst_sync_n``  after two flops              after two flops              synchronous reset of all logic of the domain,
                                                                              and the "in reset" level that the other
                                                                              domain reads
@@ -125,9 +128,12 @@ Scan flops have no reset pin, so all logic uses the synchronous version. A reset
 synchronous logic would change D inputs inside the setup window, and the other domain could only learn of it through
 an untimed path. The synchronous version avoids both. The handshake outputs are gated by the asynchronous version, so
 no transfer can complete at the first edge after the reset asserts, even though the registers behind them clear only
-once the synchronous version has asserted. Each gate is a flop that the reset input clears at once and that samples
-the synchronous version, so it opens one edge after that version releases, whichever edge the synchronizer takes the
-release on, and never while the logic behind its ports is still in reset. The synchronizers' flops have no scan twin,
+once the synchronous version has asserted. At the top each gate is a chain of two flops that the reset input clears
+at once, the first sampling the synchronous version and the second the first, so it opens two edges after that
+version releases, whichever edge the synchronizer takes the release on, and never while the logic behind its ports
+is still in reset; the reset input reaches only two-flop chains, as sign-off's crossing check requires of an
+asynchronous reset. In a slice each gate is one such flop, which opens one edge after the slice's synchronous
+version, since the slice's ``rst_n`` is already synchronous to ``clk``. The synchronizers' flops have no scan twin,
 and in ``scan_mode`` both outputs are held released.
 
 The top has one synchronizer per domain. The main one has five gate outputs, for the west ports, the request queues,

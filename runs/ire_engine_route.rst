@@ -458,7 +458,24 @@ reads setup met at +5.3 ps and hold at +9.0 ps, with the electrical rules met::
     figures: period_ns=0.6779 setup_slack_ns=0.005308 hold_slack_ns=0.008959
 
 The slack check failed only on that pending row, and the rows ``ire_engine:slack:setup/func/SS`` and
-``ire_engine_eco_slow_setup`` were removed. w14 is the built top.
+``ire_engine_eco_slow_setup`` were removed.
+
+The top's whole run on w14 (signoff_engine_w14) failed its crossings check and was stopped:
+
+.. code-block:: text
+
+   FAIL  crossings    3 of 4 items passed, 91 s
+           fail reset/rst_n: axi_rst_n to u_axi_reset.g_gate[0].gate_stages: stage 1 of 2
+           (u_axi_reset.g_gate[0].gate_stages) must feed one flip-flop of its own clock and nothing else, and feeds
+           irq, s_axi_arready, s_axi_awready and 102 more, rst_n to u_main_reset.g_gate[0].gate_stages: ...
+
+The mend of design review row DR-28 had made each port gate one flop that the reset input clears and that samples
+the synchronous reset; the reset input then reached a flop that drives the ports. The top's resets come from the die's
+pins, so its gates are now chains of two such flops (``ire_die_reset_sync``, commit f570477), and the slices keep
+their one-flop gates, whose ``rst_n`` is the top's synchronous reset. w15 laid the top out again from synthesis on the
+same slice views and flow: placement and tree as before, eco stage +6.1 ps of setup and 9.1 ps of hold with no router
+violation; the stage swapped no RAM clock gate this time and clocked one register later. so_w15 (``--only
+crossings,slack,electrical``) passed all three: setup +7.9 ps, hold +9.0 ps. w15 is the built top.
 
 Not run
 -------
