@@ -207,3 +207,43 @@ current over its whole area. The lowest voltages of ``ir/VDD.voltage.csv`` are t
 own terminals at their centres. The row stands in ``signoff/pending`` (``ire_engine:ir:drop/VDD`` and ``/VSS``);
 no grid or bump plan was tried against it in this round, and the run ended SIGNOFF FAIL because the row was written
 after its ir check had run.
+
+
+Whole run on the mended RTL (signoff_engine_w15)
+------------------------------------------------
+
+``signoff run --record -j 6 signoff/ire_engine.toml`` ran on the top of run w15 (commit f570477, its two-flop port
+gates), over the slice of run u12, whose whole run signoff_slice_u12 had passed; its last check ended at 5,484 s. An
+earlier whole run on the top of run w14 failed its crossings check on the one-flop port gates and was stopped (run
+record Engine top routing). The lines below are copied from its output, with the passing checks put on one line:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, crossings (4 of 4), grid, coverage, bench (16 of 16), equiv,
+         macros, parasitics, electrical, slack (42 of 42), corners, rtl, power, gatesim (24 of 24), lvs, exceptions,
+         clocks, constrained, sdc, routing, mutants, drc, goals
+   OPEN  ir           0 of 2 items passed, 1592 s
+           fail drop/VDD: 4.9697 % (at most 2), 34.8 mV at u_slice_sw (95.526, 118.887) [open: ...]
+           fail drop/VSS: 5.0157 % (at most 2), 35.1 mV at u_slice_nw (95.544, 357.105) [open: ...]
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ire_slice: build/signoff/ire_slice/report.json says PASS, but changed since: rtl/ire_engine.sv
+   SIGNOFF FAIL ire_engine (not signed off): 27 passed; failed: levels; open: ir; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+Its figures: setup +7.9 ps and hold +9.0 ps, 537.9 mW in all with each slice's 110.4 mW from its own run, mutants 27
+of 30 (2 others proved equivalent) and 17 of 20, line and branch coverage 100%, gate-level simulation 24 of 24; the
+top's figures in ``runs/signoff.csv`` are this run's. ``levels`` failed because the slice's design description runs
+the engine's testbench, whose files include ``rtl/ire_engine.sv``, and that file changed (the port gates) after
+signoff_slice_u12; the slice's own RTL and layout did not. The slice's whole run was not made again in this round,
+and the row ``ire_engine:levels:ire_slice`` in ``signoff/pending`` now holds the item. The static IR drop stays open
+with the rows of the top's grid (``ire_engine:ir:drop/VDD`` and ``/VSS``).
+
+Among the survivors of the engine's mutants, number 23 (``u_slice_ne.u_reset_east.g_gate[0].gate_stages`` never
+reset) is new to this draw. By reasoning, not by a run: the top's own gate on the east slices' record ports closes
+them at once when ``rst_n`` falls, so the engine's ports do not show that slice gate; the slice's ports bench
+(``ire_slice_ports_tb``), which the slice's run adds, tests the slice's gates at its own pins. No test was added for
+it.
+
+After the run, the reason of the reset crossing in the top's configuration was made to say two-flop gates that
+release two edges after the synchronous reset; the run read the earlier wording, which said one edge.
+

@@ -1,20 +1,26 @@
 name,figure,value
+ire_engine,bench_blocked_lane0_records_per_cycle,7
+ire_engine,bench_blocked_lane1_records_per_cycle,7
+ire_engine,bench_blocked_lane2_records_per_cycle,7
+ire_engine,bench_blocked_lane3_records_per_cycle,7
+ire_engine,bench_blocked_lane6_records_per_cycle,7
 ire_engine,bench_copies_per_cycle,8
-ire_engine,bench_cycles,24878
+ire_engine,bench_cycles,31372
 ire_engine,bench_latency_cycles,18
-ire_engine,cell_area_um2,11525
+ire_engine,bench_stored_copy_wait_cycles,101
+ire_engine,cell_area_um2,11831.2
 ire_engine,core_area_um2,225814
 ire_engine,die_area_um2,226843
 ire_engine,excepted_endpoints,56
 ire_engine,exceptions,8
-ire_engine,hold_slack_ns,0.001411
+ire_engine,hold_slack_ns,0.00896
 ire_engine,max_delays_ns,0.6779
 ire_engine,period_ns,0.6779
-ire_engine,power_mw,520.798
-ire_engine,setup_slack_ns,0.007039
-ire_engine,synth_cells,53456
-ire_engine,timed_endpoints,71123
-ire_engine,wire_length_um,1.20943e+06
+ire_engine,power_mw,537.849
+ire_engine,setup_slack_ns,0.007935
+ire_engine,synth_cells,53515
+ire_engine,timed_endpoints,71135
+ire_engine,wire_length_um,1.18783e+06
 ire_slice,bench_blocked_lane0_records_per_cycle,7
 ire_slice,bench_blocked_lane1_records_per_cycle,7
 ire_slice,bench_blocked_lane2_records_per_cycle,7

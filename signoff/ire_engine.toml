@@ -60,7 +60,7 @@ lib = { slow = "$slice_slow", fast = "$slice_fast", typical = "$slice_typical" }
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each taken into its own domain by a two-flop synchronizer whose output is the domain's synchronous reset; the port gates assert at once from the input and release one edge after that synchronous reset"
+reason = "asynchronous reset inputs, each taken into its own domain by a two-flop synchronizer whose output is the domain's synchronous reset; each port gate is a chain of two flops that the input clears at once, the first sampling that synchronous reset, so the gates release two edges after it"
 
 [[crossing]]
 scheme = "other"
