@@ -429,8 +429,8 @@ Cells
    level                        estimate  synthesized  after layout  runs
    ===========================  ========  ===========  ============  =============================================
    slice                        65,000    78,348       104,434       u12 (the layout of u10), ``make figures``
-   top's own logic              35,000    53,294       88,017        top run w14, ``make figures``
-   engine, four slices and top  295,000   366,686      505,753       u12 and w14, ``make figures``
+   top's own logic              35,000    53,515       87,971        top run w15, ``make figures``
+   engine, four slices and top  295,000   366,907      505,707       u12 and w15, ``make figures``
    ===========================  ========  ===========  ============  =============================================
 
 The slice's count has followed its RTL. Registering every spine input and giving each spine output a register for
@@ -457,8 +457,8 @@ to units. Both levels stay under the specification's ceilings of twice the estim
 
 Layout adds the clock trees, the port buffers and the buffers of timing and hold repair. The after-layout column
 counts the logic cells of each eco stage's DEF as ``scripts/figures.py slvt`` counts them, without taps, fill and
-decap. The slice of run u12 (the layout of u10) holds 104,434 cells, and the top of run w14 88,017 of its own. Against
-the specification's figure of about 295,000 placed cells, the engine holds 505,753 (4 x 104,434 + 88,017), 71% more. The slice held
+decap. The slice of run u12 (the layout of u10) holds 104,434 cells, and the top of run w15 87,971 of its own. Against
+the specification's figure of about 295,000 placed cells, the engine holds 505,707 (4 x 104,434 + 87,971), 71% more. The slice held
 106,183 cells in build t19, 108,616 in build t4, whose eco stage padded hold to 15 ps, and 111,537 in build k3.
 
 
