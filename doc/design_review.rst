@@ -89,8 +89,8 @@ again). Where the test column names a layout or sign-off run, the status gives t
        write every cycle and runs at half rate, and a dealer in lockstep holds the other seven lanes with it.
      - high
      - A copy passes the queue whenever the header stage can take it. The queue is written only when that stage is
-       blocked, and read only in a cycle without a new copy or after 64 cycles. The dealer skips a slice that is not
-       ready, and copy order is free.
+       blocked, and read only in a cycle without a new copy or after 64 cycles. The dealer skips a copy lane whose
+       ``mem_ready`` bit is low, and copy order is free.
      - workload: 1-cycle and 10-cycle ``rec_ready`` gaps on one lane, and one queue filled and drained under full
        input
      - fixed. Pass in signoff_slice_t4 and bench_engine for the gaps, with phase rec_ready_gaps_lane5 at 8.00 copies

@@ -542,17 +542,18 @@ the top drives from its synchronous reset, and open one edge after the slice's o
                  reset asserted. A register write that the main domain had already performed may have taken effect. A
                  table write is performed in all slices or in none. ``irq`` falls, since the error bits clear.
    axi_rst_n     Alone, clears the AXI slave, its side of the register access and the ``irq`` register. Traffic
-                 continues, and configuration and tables are unchanged. An access in progress gets no response. Its main-domain
-                 side, if started, completes or is dropped as a whole, and the first access after the reset is served
-                 normally. ``irq`` falls as soon as ``axi_rst_n`` falls, without waiting for a clock edge, and shows
-                 the error bits again within four ``axi_clk`` edges of the release.
+                 continues, and configuration and tables are unchanged. An access in progress gets no response. Its
+                 main-domain side, if started, completes or is dropped as a whole, and the first access after the
+                 reset is served normally. ``irq`` falls as soon as ``axi_rst_n`` falls, without waiting for a clock
+                 edge, and shows the error bits again within four ``axi_clk`` edges of the release (five when the
+                 synchronizer takes the release an edge late).
    both          Both effects. Each reset's minimum length holds on its own, and the two may end in either order.
                  Until ``main_ready`` is 1, only ID and STATUS answer with OKAY.
    ============  ======================================================================================================
 
 The first access after the AXI reset ends is accepted once the AXI handshake outputs are released, four ``axi_clk``
-edges after ``axi_rst_n`` rises (five when the synchronizer takes the release an edge late). The first request after a main reset is accepted when ``req_ready`` rises at the end
-of the sweep, and STATUS.main_ready reads 1 from then on.
+edges after ``axi_rst_n`` rises (five when the synchronizer takes the release an edge late). The first request after a
+main reset is accepted when ``req_ready`` rises at the end of the sweep, and STATUS.main_ready reads 1 from then on.
 
 Minimum lengths
 ---------------
