@@ -6,10 +6,10 @@ set core_utilization 0.66
 # taps add about 0.006 at the floorplan, and row and site rounding less than 0.001
 set utilization_tolerance 0.01
 # the specification's limit on the slice's outline (die_area_um2 among the slice's limits)
-set max_die_area 42300.0
+set max_die_area 43300.0
 # the top's square holds two slices' heights, the 7.848 um centre channel and up to 0.192 um of track phase,
-# rounded up to a row: within the top's limit of 227,000 um2 (476.28 um at most) a slice is 234.1 um high at most
-set max_die_height 234.1
+# rounded up to a row: within the top's limit of 232,000 um2 (481.66 um at most) a slice is 236.6 um high at most
+set max_die_height 236.6
 # port buffers and repair may raise the placed utilization this far above the target
 set placement_growth 0.05
 # height over width, from the top's plan of 172 x 224 um a slice
