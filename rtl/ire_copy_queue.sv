@@ -26,6 +26,7 @@ module ire_copy_queue
   logic             bypass;
   logic             read_issue;
   logic             write;
+  logic             cancel;
   logic             force_read;
   logic [PTR_W:0]   stored;
   logic [PTR_W-1:0] write_pointer;
@@ -38,16 +39,20 @@ module ire_copy_queue
   logic [COPY_WORD_W-1:0] sram_rdata;
 
   // the output register takes a word read from the macro ahead of a new copy, and the new copy is then written, so
-  // neither waits. While a read word is not taken, the macro idles, because any access would overwrite rd_out.
+  // neither waits. A read is issued only while the output register can move. A copy that arrives while a read word
+  // is held drops the read and is written, and the head is read again later, so a blocked lane keeps taking copies.
   always_comb begin
     take = !out_valid || out_ready;
     read_take = read_waiting && take;
     read_hold = read_waiting && !take;
-    read_issue = stored != '0 && !read_hold && (!in_valid || force_read);
+    read_issue = stored != '0 && take && (!in_valid || force_read);
     bypass = in_valid && take && !read_waiting;
-    write = in_valid && !bypass && !read_hold && !read_issue && stored != (PTR_W+1)'(COPY_DEPTH);
+    write = in_valid && !bypass && !read_issue
+            && stored != (PTR_W+1)'(read_hold ? COPY_DEPTH - 1 : COPY_DEPTH);
+    cancel = read_hold && write;
     in_ready = (take && !read_waiting)
-               || (!read_hold && !force_read && stored != (PTR_W+1)'(COPY_DEPTH));
+               || (take && !force_read && stored != (PTR_W+1)'(COPY_DEPTH))
+               || (!take && stored != (PTR_W+1)'(read_waiting ? COPY_DEPTH - 1 : COPY_DEPTH));
   end
 
   // write_history marks the writes of the last COPY_WAIT_LIMIT - 1 cycles, and aged is the stored count less those
@@ -79,21 +84,23 @@ module ire_copy_queue
       end
       if (read_issue) begin
         read_waiting <= 1'b1;
-      end else if (read_take) begin
+      end else if (read_take || cancel) begin
         read_waiting <= 1'b0;
       end
-      stored <= stored + (PTR_W+1)'(write) - (PTR_W+1)'(read_issue);
+      stored <= stored + (PTR_W+1)'(write) + (PTR_W+1)'(cancel) - (PTR_W+1)'(read_issue);
       if (write) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (read_issue) begin
         read_pointer <= read_pointer + 1'b1;
+      end else if (cancel) begin
+        read_pointer <= read_pointer - 1'b1;
       end
 
       write_history[history_slot] <= write;
       history_slot <= (int'(history_slot) == HISTORY - 1) ? '0 : history_slot + 1'b1;
-      aged <= aged_kept - AGED_W'(read_issue);
-      force_read <= !aged_kept[AGED_W-1] && aged_kept > AGED_W'(read_issue);
+      aged <= aged_kept + AGED_W'(cancel) - AGED_W'(read_issue);
+      force_read <= !aged_kept[AGED_W-1] && (cancel || aged_kept > AGED_W'(read_issue));
     end
   end
 
