@@ -39,20 +39,21 @@ module ire_copy_queue
   logic [COPY_WORD_W-1:0] sram_rdata;
 
   // the output register takes a word read from the macro ahead of a new copy, and the new copy is then written, so
-  // neither waits. A read is issued only while the output register can move. A copy that arrives while a read word
-  // is held drops the read and is written, and the head is read again later, so a blocked lane keeps taking copies.
+  // neither waits. A copy that arrives while a read word waits for the output register drops the read and is
+  // written, and the head is read again later, so a blocked lane keeps taking copies. The forced read takes the
+  // macro only while the output register can move.
   always_comb begin
     take = !out_valid || out_ready;
     read_take = read_waiting && take;
     read_hold = read_waiting && !take;
-    read_issue = stored != '0 && take && (!in_valid || force_read);
+    read_issue = stored != '0 && !read_hold && (!in_valid || (force_read && take));
     bypass = in_valid && take && !read_waiting;
     write = in_valid && !bypass && !read_issue
             && stored != (PTR_W+1)'(read_hold ? COPY_DEPTH - 1 : COPY_DEPTH);
     cancel = read_hold && write;
     in_ready = (take && !read_waiting)
-               || (take && !force_read && stored != (PTR_W+1)'(COPY_DEPTH))
-               || (!take && stored != (PTR_W+1)'(read_waiting ? COPY_DEPTH - 1 : COPY_DEPTH));
+               || (!read_hold && !(force_read && take) && stored != (PTR_W+1)'(COPY_DEPTH))
+               || (read_hold && stored != (PTR_W+1)'(COPY_DEPTH - 1));
   end
 
   // write_history marks the writes of the last COPY_WAIT_LIMIT - 1 cycles, and aged is the stored count less those
