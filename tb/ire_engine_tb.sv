@@ -1577,11 +1577,77 @@ module ire_engine_tb;
       expect_no_drops = 0;
     endtask
 
+    // sixteen lists of 1 to 16 members over 96 endpoints, with sources that prune none of them
+    static task automatic setup_mixed_lists(output int bds [$], output int sources [$]);
+      int pool [$];
+      int members [$];
+      int count;
+      for (int i = 0; i < 96; i++) begin
+        pool.push_back(16 * i + 9);
+        write_endpoint(pool[i], profile_entry(pool[i], i % 6), 8'h00);
+      end
+      sources = '{1911, 1975};
+      foreach (sources[i]) write_endpoint(sources[i], random_entry(sources[i], i % 2, 8'd0), 8'h00);
+      for (int b = 0; b < 16; b++) begin
+        pool.shuffle();
+        count = $urandom_range(1, 16);
+        members = pool[0:count-1];
+        bds.push_back((b % 2) ? 3000 + b : 1000 + b);
+        load_list(bds[$], members, 0, SLOTS);
+      end
+    endtask
+
+    // The lanes beside a closed lane must keep the rate that every lane carries when open, up to their own number.
+    static task automatic blocked_lane_mixed_lists(input int bds [$], input int sources [$]);
+      real open_rate;
+      real blocked_rate;
+      real bound;
+      int others;
+      expect_no_drops = 1;
+      phase_records = 0;
+      start_feed(bds, sources, 3);
+
+      // every lane open
+      repeat (300) @(posedge clk);
+      meas_records = 0;
+      meas_on = 1;
+      repeat (900) @(posedge clk);
+      meas_on = 0;
+      open_rate = real'(meas_records) / 900.0;
+
+      // lane 0 closed
+      rec_low_until[0] = cycle + 1 + 1200;
+      repeat (300) @(posedge clk);
+      meas_records = 0;
+      meas_on = 1;
+      repeat (900) @(posedge clk);
+      meas_on = 0;
+      blocked_rate = real'(meas_records) / 900.0;
+
+      others = REC_LANES - 1;
+      bound = 0.95 * (real'(others) < open_rate ? real'(others) : open_rate);
+      $display("mixed lists: %0.2f records a cycle with every lane open, %0.2f with lane 0 closed, bound %0.2f",
+               open_rate, blocked_rate, bound);
+      $display("FIGURE mixed_lists_open_records_per_cycle %0.2f", open_rate);
+      $display("FIGURE mixed_lists_blocked_records_per_cycle %0.2f", blocked_rate);
+      if (blocked_rate < bound)
+        fail($sformatf("mixed lists: the lanes beside closed lane 0 carry %0.2f records a cycle, below %0.2f = 0.95 x min(%0d, %0.2f with every lane open)",
+                       blocked_rate, bound, others, open_rate));
+
+      while (cycle < rec_low_until[0]) @(posedge clk);
+      repeat (50) @(posedge clk);
+      feed_on = 0;
+      wait_quiet("mixed lists", 6000);
+      expect_no_drops = 0;
+    endtask
+
     // full request rate on lists of eight, dones 3 cycles after their records
     static task automatic test_throughput();
       int bds [$];
       int sources [$];
       int lanes [$];
+      int mixed_bds [$];
+      int mixed_sources [$];
       cycle_limit = 100000;
       done_delay_min = 3;
       done_delay_max = 3;
@@ -1590,6 +1656,8 @@ module ire_engine_tb;
       stored_copy_wait(bds, sources);
       lanes = '{0, 1, 2, 3, 6};
       foreach (lanes[i]) blocked_lane(bds, sources, lanes[i] % REC_LANES);
+      setup_mixed_lists(mixed_bds, mixed_sources);
+      blocked_lane_mixed_lists(mixed_bds, mixed_sources);
       check_counters("throughput end");
     endtask
 
