@@ -1505,7 +1505,8 @@ module ire_engine_tb;
     // A copy stored in the copy queue leaves once it has waited 64 cycles there. Under this load a record takes at
     // most about 40 cycles from request to port without gaps (printed below as the wait before the gaps), the three
     // 2-cycle gaps store up to 6 copies of lane 4, and each leaves at most a cycle behind the one ahead of it:
-    // 40 + 64 + 6 = 110 cycles, and the bound keeps 10 more.
+    // 40 + 64 + 6 = 110 cycles, and the bound keeps 10 more. With 4 record lanes the lists supply twice what the lanes
+    // carry, requests queue ahead of admission and the wait before the gaps is about 70 cycles, so the bound is 150.
     static task automatic stored_copy_wait(input int bds [$], input int sources [$]);
       longint before_gaps;
       longint gaps_end;
@@ -1517,7 +1518,7 @@ module ire_engine_tb;
 
       record_wait_max = 0;
       record_wait_over = 0;
-      record_wait_bound = 120;
+      record_wait_bound = REC_LANES < 8 ? 150 : 120;
       time_records = 1;
       repeat (200) @(posedge clk);
       before_gaps = record_wait_max;
@@ -1539,7 +1540,7 @@ module ire_engine_tb;
       if (record_wait_over != 0)
         fail($sformatf("stored copy wait: %0d records took more than %0d cycles from request to port, the longest %0d on lane %0d",
                        record_wait_over, record_wait_bound, record_wait_max, record_wait_lane));
-      if (phase_records < 7 * 2400)
+      if (phase_records < ((REC_LANES < 8 ? REC_LANES : 8) - 1) * 2400)
         fail($sformatf("stored copy wait: %0d records in 2400 cycles with every lane ready", phase_records));
       expect_no_drops = 0;
     endtask
@@ -1550,6 +1551,7 @@ module ire_engine_tb;
     // them about 6.5.
     static task automatic blocked_lane(input int bds [$], input int sources [$], input int lane);
       real rate;
+      real floor;
       expect_no_drops = 1;
       phase_records = 0;
       start_feed(bds, sources, 3);
@@ -1568,8 +1570,9 @@ module ire_engine_tb;
       $display("blocked lane %0d: the other lanes carry %0.2f records a cycle (%0d records over 900 cycles)", lane, rate,
                meas_records);
       $display("FIGURE blocked_lane%0d_records_per_cycle %0.2f", lane, rate);
-      if (rate < 6.9)
-        fail($sformatf("blocked lane %0d: the other lanes carry %0.2f records a cycle, below 6.9", lane, rate));
+      floor = real'((REC_LANES < 8 ? REC_LANES : 8) - 1) - 0.1;
+      if (rate < floor)
+        fail($sformatf("blocked lane %0d: the other lanes carry %0.2f records a cycle, below %0.1f", lane, rate, floor));
       while (cycle < rec_low_until[lane]) @(posedge clk);
       repeat (50) @(posedge clk);
       feed_on = 0;

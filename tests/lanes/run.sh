@@ -16,7 +16,7 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
 
 # a run passes only when its last line is BENCH PASS; a crash, an assertion or a hang fails it
 failed=0
-for args in "+test=lists" "+test=lists +seed=2" "+test=workload" "+test=latency"; do
+for args in "+test=lists" "+test=lists +seed=2" "+test=workload" "+test=latency" "+test=throughput"; do
   name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
   timeout 600 "$out/obj/sim" $args +period_ns=0.6779 > "$out/$name.log" 2>&1
   status=$?
