@@ -1580,17 +1580,20 @@ module ire_engine_tb;
       expect_no_drops = 0;
     endtask
 
-    // sixteen lists of 1 to 16 members over 96 endpoints, with sources that prune none of them
-    static task automatic setup_mixed_lists(output int bds [$], output int sources [$]);
-      int pool [$];
-      int members [$];
-      int count;
+    // 96 endpoints and two sources that prune none of them
+    static task automatic setup_mixed_endpoints(output int pool [$], output int sources [$]);
       for (int i = 0; i < 96; i++) begin
         pool.push_back(16 * i + 9);
         write_endpoint(pool[i], profile_entry(pool[i], i % 6), 8'h00);
       end
       sources = '{1911, 1975};
       foreach (sources[i]) write_endpoint(sources[i], random_entry(sources[i], i % 2, 8'd0), 8'h00);
+    endtask
+
+    // sixteen lists of 1 to 16 members, each written on fresh nodes
+    static task automatic load_mixed_lists(input int pool [$], output int bds [$]);
+      int members [$];
+      int count;
       for (int b = 0; b < 16; b++) begin
         pool.shuffle();
         count = $urandom_range(1, 16);
@@ -1601,7 +1604,7 @@ module ire_engine_tb;
     endtask
 
     // The lanes beside a closed lane must keep the rate that every lane carries when open, up to their own number.
-    static task automatic blocked_lane_mixed_lists(input int bds [$], input int sources [$]);
+    static task automatic blocked_lane_mixed_lists(input int bds [$], input int sources [$], input int draw);
       real open_rate;
       real blocked_rate;
       real bound;
@@ -1629,18 +1632,18 @@ module ire_engine_tb;
 
       others = REC_LANES - 1;
       bound = 0.95 * (real'(others) < open_rate ? real'(others) : open_rate);
-      $display("mixed lists: %0.2f records a cycle with every lane open, %0.2f with lane 0 closed, bound %0.2f",
-               open_rate, blocked_rate, bound);
-      $display("FIGURE mixed_lists_open_records_per_cycle %0.2f", open_rate);
-      $display("FIGURE mixed_lists_blocked_records_per_cycle %0.2f", blocked_rate);
+      $display("mixed lists %0d: %0.2f records a cycle with every lane open, %0.2f with lane 0 closed, bound %0.2f",
+               draw, open_rate, blocked_rate, bound);
+      $display("FIGURE mixed_lists%0d_open_records_per_cycle %0.2f", draw, open_rate);
+      $display("FIGURE mixed_lists%0d_blocked_records_per_cycle %0.2f", draw, blocked_rate);
       if (blocked_rate < bound)
-        fail($sformatf("mixed lists: the lanes beside closed lane 0 carry %0.2f records a cycle, below %0.2f = 0.95 x min(%0d, %0.2f with every lane open)",
-                       blocked_rate, bound, others, open_rate));
+        fail($sformatf("mixed lists %0d: the lanes beside closed lane 0 carry %0.2f records a cycle, below %0.2f = 0.95 x min(%0d, %0.2f with every lane open)",
+                       draw, blocked_rate, bound, others, open_rate));
 
       while (cycle < rec_low_until[0]) @(posedge clk);
       repeat (50) @(posedge clk);
       feed_on = 0;
-      wait_quiet("mixed lists", 6000);
+      wait_quiet($sformatf("mixed lists %0d", draw), 6000);
       expect_no_drops = 0;
     endtask
 
@@ -1649,6 +1652,7 @@ module ire_engine_tb;
       int bds [$];
       int sources [$];
       int lanes [$];
+      int pool [$];
       int mixed_bds [$];
       int mixed_sources [$];
       cycle_limit = 100000;
@@ -1659,8 +1663,13 @@ module ire_engine_tb;
       stored_copy_wait(bds, sources);
       lanes = '{0, 1, 2, 3, 6};
       foreach (lanes[i]) blocked_lane(bds, sources, lanes[i] % REC_LANES);
-      setup_mixed_lists(mixed_bds, mixed_sources);
-      blocked_lane_mixed_lists(mixed_bds, mixed_sources);
+
+      // the loss beside a closed lane depends on the mix of list lengths, so four draws are taken
+      setup_mixed_endpoints(pool, mixed_sources);
+      for (int draw = 0; draw < 4; draw++) begin
+        load_mixed_lists(pool, mixed_bds);
+        blocked_lane_mixed_lists(mixed_bds, mixed_sources, draw);
+      end
       check_counters("throughput end");
     endtask
 
