@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work began, by work
 ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-10 come from that review.
 Rows DR-11 onward were found while the specification was written, by working cases through the plan and the port and
 register rules. Row DR-22 was found by the workload run on the built RTL, and row DR-23 by the top's placement. Rows
-DR-24 to DR-28 were found at the engine's ports with legal input after both levels were laid out. The
+DR-24 to DR-29 were found at the engine's ports with legal input after both levels were laid out. The
 fixes below are part of the Beaver-IRE design and interface specifications and describe the RTL as built. The test
 column names the testbench run, or the layout, synthesis or sign-off run, that covers the case, and the status column
 gives its latest result.
@@ -367,6 +367,20 @@ again). Where the test column names a layout or sign-off run, the status gives t
        run on the one-flop gates failed its crossings check (signoff_engine_w14). Pass in ``tests/unit/run.sh
        ire_axi_tb``, which failed before the fix with AW, W and AR taken and no response in 60 cycles, in reset_main,
        reset_axi and reset_both of bench_u7 and in the engine bench of so_bench_w15.
+   * - DR-29
+     - Beside a closed record lane, lists of mixed lengths give the lane its members with gaps. Its copy queue read
+       ahead in the first cycle without a new copy, and while the word read waited for the blocked header stage the
+       queue took no copy, so up to about 7 members stayed in the lane's station and held their packets' tags. The
+       other lanes fell to 6.56 records a cycle where 7.57 were carried with every lane open.
+     - high
+     - A copy that arrives while a word read ahead waits is written and the head is read again later, and the forced
+       read after 64 cycles takes the macro only while the header stage can take the word. A closed lane then drains
+       into its copy queue until the queue is full.
+     - throughput: four draws of 16 lists of 1 to 16 members, lane 0 closed for 1,200 cycles, the other lanes at
+       0.95 x min(their number, the rate with every lane open) or more, at 1, 2 and 3 copy lanes
+     - fixed at commit 4d5585b. Before the fix the run failed at 2 copy lanes (draws 0 and 3, 6.56 and 6.64 against
+       a bound of 6.65) and at 3 (draw 2, 7.25 against 8.38). After it, ``tests/lanes/run.sh`` passes at 1, 2 and 3
+       copy lanes: 6.78 to 6.95 beside the closed lane at 2, 7.89 to 9.29 at 3 and 3.00 at 1.
 
 .. table:: Workload phases before and after DR-22 (records over lane cycles with ``rec_ready`` high in the window)
 

@@ -274,7 +274,9 @@ follows.
 * The copy queue macro has one port. A copy is written to it only when the header stage is blocked, and a stored copy
   is read only in a cycle without a new copy, or once it has waited 64 cycles. The queue keeps one bit per cycle of the
   last 63 cycles, set where a copy was written, and counts the stored copies older than that, so the copy at the head is
-  read in exactly its 64th cycle of waiting. Copy order is free within and across lanes.
+  read in its 64th cycle of waiting, or as soon as the header stage can take it after that. While the header stage is
+  blocked, the head is read ahead, and a new copy that arrives meanwhile is written and the head read again later, so
+  a closed lane keeps taking copies until its queue is full. Copy order is free within and across lanes.
 * The reference counts take up to eight dones and four drop reports per cycle. Same-context dones of one cycle are
   combined first and wait in a queue per done lane and bank group. Each bank chooses its next operation a cycle ahead
   and forwards its result to a following operation on the same word, so one context can take an operation every
@@ -289,14 +291,15 @@ because slice 1's ready also closed lane 1, and 7.99 in three other phases, beca
 
 The same testbench runs at the other lane counts (``tests/lanes/run.sh``, commit 26fd2e7). At 1 lane the workload
 measures 4.00 records a cycle in all seven phases. At 3 lanes it measures 12.00 in four phases and 11.99 in the
-mixed one, and 8.00 in the two phases whose lists have 8 members, since admission takes one request per cycle. The first record of a request on an idle engine takes 14 to 18
-cycles at both settings, and the latency run's figure is 18 cycles, as at 2 lanes.
+mixed one, and 8.00 in the two phases whose lists have 8 members, since admission takes one request per cycle. The
+first record of a request on an idle engine takes 14 to 18 cycles at both settings, and the latency run's figure is 18
+cycles, as at 2 lanes.
 
 With one record lane held closed, the other seven carry 7.00 records a cycle in the testbench's throughput run on
-lists of 8 members, where admission supplies 8. Lists of mixed lengths lose part of the rate (6.3 to 6.8 a cycle on
-lists of 1 to 16 members, against 7.56 with every lane open, in a trial with a copy of the testbench), because a lane
-with gaps in its members closes on its attach register alone, and that still leaves about 7 of its members holding
-tags.
+lists of 8 members, where admission supplies 8. On four draws of 16 lists of 1 to 16 members they carry 6.78 to 6.95,
+against 7.22 to 7.71 with every lane open, since the members that a closed lane already holds drain into its copy
+queue even when they come with gaps (commit 4d5585b). At 1 and 3 copy lanes the other lanes carry 3.00 and 7.89 to
+9.29 in the same run.
 
 
 Floorplan

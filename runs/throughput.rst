@@ -92,3 +92,39 @@ equiv-ire_slice`` proves the place_17 netlist equivalent to the RTL of commit 5b
 On place_17 ``make check-floorplan-slice`` passes (66.6% at the floorplan, 69.7% placed, eight complete chains) and
 ``make early-slice`` gives SIGNOFF PARTIAL with placement, exceptions, constrained and sdc passing. Not run: the top's
 floorplan and placement with the larger slice outline and its new abstract, the clock tree and routing of the slice.
+
+A closed lane beside lists of mixed lengths
+-------------------------------------------
+
+With lists of exactly 8 members every packet gives each lane a member, so a closed lane's members reach its copy queue
+in consecutive cycles and drain. Lists of 1 to 16 members give a lane its members with gaps. The copy queue read its
+head ahead in the first cycle without a new copy, and while that word waited for the blocked header stage the queue
+took no copy, so the drain stopped at the first gap. The members behind it kept their packets' tags for as long as the
+lane stayed closed, and admission waited for tags. The forced read after 64 cycles stopped the queue in the same way.
+
+Commit 4d5585b lets a copy that arrives while a word read ahead waits be written, and the head is read again later.
+The forced read takes the macro only while the header stage can take the word. A first form (commit e8a35ea) read
+only while the header stage could move and left each lane one idle cycle at the end of a ``rec_ready`` gap, which
+the workload run's stored-copies phase at 1 copy lane caught (17,981 records where 17,984 were due).
+
+The throughput run's case (commit 9457841, four draws in commit f899088) draws 16 lists of 1 to 16 members, offers a
+request on every pipe in every cycle, keeps every lane open for 1,200 cycles and then holds lane 0 closed for 1,200.
+Each rate counts the records of the last 900 cycles, and the other lanes must carry 0.95 x min(their number, the
+rate with every lane open). From ``tests/lanes/run.sh`` at each lane count, records a cycle with lane 0 closed:
+
+.. table:: Other lanes beside closed lane 0, four draws (rate with every lane open in parentheses)
+
+   ==========  ========================================  ========================================
+   copy lanes  commit e441c38                            commit f899088
+   ==========  ========================================  ========================================
+   1           3.00 in every draw (4.00)                 3.00 in every draw (4.00)
+   2           6.56, 7.00, 7.00, 6.64 (7.10 to 7.99);    6.95, 6.78, 6.94, 6.95 (7.22 to 7.71)
+               fails, bound 6.65
+   3           9.07, 8.14, 7.25, 7.17 (7.24 to 9.18);    8.45, 8.81, 7.89, 9.29 (7.79 to 9.29)
+               fails in draw 2, bound 8.38
+   ==========  ========================================  ========================================
+
+The draws' lists come from the testbench's seed, and the requests' choice of list depends on when each is accepted,
+so the same draw gives other rates on the two commits. At 1 copy lane the case passes before the fix too, since three
+open lanes carry only 3 records a cycle. The lists, workload, latency and throughput runs pass at 1, 2 and 3 copy lanes
+on commit f899088.
