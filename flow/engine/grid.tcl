@@ -10,7 +10,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+# The M6 straps of the spine start under the first M7 strap, and they must stand clear of the west slices' M6 edge
+# pins, so the M7 straps are laid from that edge: the first VDD strap's west side 0.54 um east of it, as in w15.
+# With straps 0.1 um from the edge (w16 trial), the router left 295 shorts on M6 there.
+set m7_pitch 10.8
+set m7_width 0.544
+set m7_offset [expr {fmod($spine_left + $strap_clearance + $m7_width / 2 - $pin_clearance, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.256 -pitch $m7_pitch -offset $m7_offset
 # M8 and M9 carry nothing but power, so they are filled as far as the kit's widest strap (2 um) and the wide-metal
 # spacing (1 um) allow
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 4.0

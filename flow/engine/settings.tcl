@@ -17,6 +17,8 @@ set pin_corridor 10.0
 # rows and their rails end short of the macros and slices beside them, clear of the M1 and M2 spacing rules
 set row_end_gap 0.216
 set macro_halo 2.0
+# least distance of the spine's M6 straps from the west slices' spine-side edge, where the slices' M6 pins stand
+set strap_clearance 0.54
 # the two middle columns of count banks stand apart by this much, since their edges break metal spacing when they abut
 set count_gap 0.54
 set head_master fakeram7_2048x39
