@@ -11,29 +11,30 @@ fixes below are part of the Beaver-IRE design and interface specifications and d
 column names the testbench run, or the layout, synthesis or sign-off run, that covers the case, and the status column
 gives its latest result.
 
-For this revision the 12 runs of the engine testbench were run in bench_u7, ``signoff run --only lock,design,bench``
-at commit 62a80c7, where every run passes with 0 errors. The statuses quote its result lines. Rows DR-1 to DR-23
-were run before in signoff_slice_t4 and bench_engine, on the RTL before the mends of rows DR-24 to DR-28, and their
-statuses still name those runs where bench_u7 gives the same result.
+For this revision the 12 runs of the engine testbench were run in fn_slice_v1, ``signoff run --only
+lock,design,bench,coverage,mutants`` on the slice at commit 222ed39, where every run passes with 0 errors. The
+statuses quote its result lines. Rows DR-1 to DR-23 were run before in signoff_slice_t4 and bench_engine, on the RTL
+before the mends of rows DR-24 to DR-29, and their statuses still name those runs where fn_slice_v1 gives the same
+result.
 
-.. table:: Runs of the engine testbench in bench_u7
+.. table:: Runs of the engine testbench in fn_slice_v1
 
    ============================  ======  ======  ==============================================================
    run                           cycles  errors  figures
    ============================  ======  ======  ==============================================================
-   ``+test=workload``            25,724  0       8.00 copies per cycle in each of 7 phases
+   ``+test=workload``            31,348  0       8.00 copies per cycle in each of 7 phases
    ``+test=latency``             23,196  0       ``latency_cycles`` 18
-   ``+test=lists``               16,884  0
-   ``+test=lists +seed=2``       16,898  0
-   ``+test=prune_ecc``           21,174  0
-   ``+test=tables_axi``          12,374  0       go while busy refused 8 times of 8
-   ``+test=reset_main``          8,172   0
+   ``+test=lists``               16,894  0
+   ``+test=lists +seed=2``       16,862  0
+   ``+test=prune_ecc``           21,176  0
+   ``+test=tables_axi``          24,650  0       go while busy refused 8 times of 8
+   ``+test=reset_main``          8,546   0
    ``+test=reset_axi``           5,944   0
-   ``+test=reset_both``          7,322   0
-   ``+test=reset_both +seed=3``  7,352   0
-   ``+test=count_errors``        6,782   0
-   ``+test=throughput``          12,116  0       stored copies within 101 cycles, 7.00 records a cycle beside a
-                                                 closed lane
+   ``+test=reset_both``          7,314   0
+   ``+test=reset_both +seed=3``  7,248   0
+   ``+test=count_errors``        6,742   0
+   ``+test=throughput``          41,042  0       stored copies within 101 cycles, 7.00 records a cycle beside a
+                                                 closed lane on lists of 8, 6.78 to 6.95 on mixed lists
    ============================  ======  ======  ==============================================================
 
 The logs print the copies per cycle of each workload phase, the latency of each request, each endpoint rewrite of
@@ -315,7 +316,7 @@ again). Where the test column names a layout or sign-off run, the status gives t
      - low
      - The fields of ``TBL_CTRL`` load only on a write that is not refused, for either reason.
      - tables_axi: ``TBL_CTRL`` read back after a refused write of target 3, twice
-     - fixed at commit 3590079. Pass in bench_u7, tables_axi with 0 errors in 12,374 cycles. Before the fix the
+     - fixed at commit 3590079. Pass in fn_slice_v1, tables_axi with 0 errors in 24,650 cycles. Before the fix the
        run read 0x0000_0013 where 0x0000_0201 was written.
    * - DR-25
      - The copy queue's forced read counts the cycles since its last read, not the wait of the copy at the head. While a
@@ -323,9 +324,10 @@ again). Where the test column names a layout or sign-off run, the status gives t
        record stored during three 2-cycle ``rec_ready`` gaps left 418 cycles after its request.
      - medium
      - The queue keeps one bit for each of the last 63 cycles, set where a copy was written, and counts the stored
-       copies older than that. The copy at the head is read in exactly its 64th cycle of waiting.
+       copies older than that. The copy at the head is read in its 64th cycle of waiting, or as soon as the header
+       stage can take it after that.
      - throughput: every record of lane 4 within 120 cycles of its request after three 2-cycle gaps
-     - fixed at commit bb6f8dd (ring history at 5c1b0ae). Pass in bench_u7: the longest such record took 101
+     - fixed at commit bb6f8dd (ring history at 5c1b0ae). Pass in fn_slice_v1: the longest such record took 101
        cycles (``stored_copy_wait_cycles``), against 228 before the fix.
    * - DR-26
      - At ``COPY_LANES`` 1 and 3 the dealer, written for a ring of 8 banks, deals slots past a node's count or never
@@ -349,8 +351,8 @@ again). Where the test column names a layout or sign-off run, the status gives t
        their tags, and the tag rule is unchanged.
      - throughput: lanes 0 to 3 and 6 held closed for 1,200 cycles in turn, the others at 6.9 records a cycle or
        more
-     - fixed at commit e12b7fa. Pass in bench_u7, 7.00 records a cycle on the other lanes with each of lanes 0, 3
-       and 6 closed, against 2.18 before the fix. The run at commit d306fa5 closes lanes 0 to 3 and 6, each at 7.00.
+     - fixed at commit e12b7fa. Pass in fn_slice_v1, 7.00 records a cycle on the other lanes with each of lanes 0 to
+       3 and 6 closed, against 2.18 before the fix.
    * - DR-28
      - After ``axi_rst_n`` rises, each port gate's own two-flop chain can take the release one edge before the
        synchronizer that resets the AXI logic. The readies then open while the held registers are still in reset, a
@@ -366,7 +368,7 @@ again). Where the test column names a layout or sign-off run, the status gives t
      - fixed at commit 69b1a3b, and the top's gates made two-flop chains at commit f570477 after the top's whole
        run on the one-flop gates failed its crossings check (signoff_engine_w14). Pass in ``tests/unit/run.sh
        ire_axi_tb``, which failed before the fix with AW, W and AR taken and no response in 60 cycles, in reset_main,
-       reset_axi and reset_both of bench_u7 and in the engine bench of so_bench_w15.
+       reset_axi and reset_both of fn_slice_v1.
    * - DR-29
      - Beside a closed record lane, lists of mixed lengths give the lane its members with gaps. Its copy queue read
        ahead in the first cycle without a new copy, and while the word read waited for the blocked header stage the
