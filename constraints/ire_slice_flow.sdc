@@ -11,12 +11,3 @@ foreach port [get_ports -quiet {w_* e_*} -filter "direction == input"] {
 }
 set_input_delay {*}$outside -max 480 $spine_inputs
 set_input_delay {*}$outside -max 380 [get_ports -quiet ftout_* -filter "direction == input"]
-
-# Sign-off reads the hold of the input paths about 9 ps worse than the flow (u13: rqin_data[163] at -7.8 ps against
-# +1.2 ps), because its reference's clock arrival there carries the early derate, so the flow repairs their hold
-# against data that arrives 10 ps before the reference.
-set data_inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk pos_east}} { lappend data_inputs $port }
-}
-set_input_delay {*}$outside -min -10 $data_inputs
