@@ -30,9 +30,13 @@ set eco_slew_margin 5
 # sign-off reads input paths about 7 ps worse than this flow, with a later mean clock arrival and a slower port stage
 # (so_u6: w_pkt_desc[91] into its register at -7.1 ps against -0.3 ps; so_u7: 30 inputs at -4.4 ps at worst)
 set input_margin 14
-# Their windows are narrow (w_pkt_desc[37]: setup 7.6 ps and hold 4.5 ps here, -3.7 ps setup in so_u8), so a swap on
-# them may take hold down to input_hold_floor, and the share up to input_slvt_limit, under the specification's 32%.
-set input_hold_floor 3
+# Sign-off also reads the hold of input paths 9 to 13 ps worse than this flow, since its reference's clock arrival
+# carries the early derate (u13: rqin_data[163] into a gated queue entry at -7.8 ps against +1.2 ps here, 131
+# endpoints), and the extracted wires read some of them up to 7 ps worse than this round's estimate, so no change of
+# this round takes an input path's hold under input_hold_target (at 10 ps, w_pkt_desc[63] read -3.7 ps in sign-off,
+# and -1.1 ps at 14 ps). Within that, a swap on input paths may take the share up to input_slvt_limit, under the
+# specification's 32%.
+set input_hold_target 20
 set input_slvt_limit 0.318
 
 # SLVT count of the logic cells, without taps, decap, fill and macros
@@ -203,7 +207,7 @@ proc input_paths_to_slvt {} {
         if {$swapped >= $room} { break }
         set master [get_property [get_cells $name] ref_name]
         replace_cell $name $twin
-        if {[cell_hold $name] < $::input_hold_floor} {
+        if {[cell_hold $name] < $::input_hold_target} {
             replace_cell $name $master
             incr back
             continue
@@ -262,15 +266,14 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_floor -skip_cell_moves
 
 # On input paths under input_margin whose cells are all SLVT already (so_u9: e_tbl_addr[5] with two hold buffers,
-# -3.9 ps), a hold buffer goes where the hold slack through it, less its own delay at the fast corner, stays at the
-# round's floor, and a weak buffer becomes BUFx6f where hold allows. Before routing the floor is the round's own,
-# since 3 ps there left the routed slice 1.7 ps short of hold.
+# -3.9 ps), a hold buffer goes where the hold slack through it, less its own delay at the fast corner, stays at
+# input_hold_target, and a weak buffer becomes BUFx6f where hold allows. The pads above stay.
 proc trim_input_paths {} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -scene slow -from [all_inputs] -slack_max $::input_margin \
             -group_path_count 100000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
-            if {![regexp {^(.*)/Y$} [get_full_name $pin] -> name]} { continue }
+            if {![regexp {^(.*)/Y$} [get_full_name $pin] -> name] || [string match input_hold_* $name]} { continue }
             set ref [get_property [get_cells $name] ref_name]
             if {[regexp {^BUFx(2|3|4|5)[a-z]*_ASAP7_75t_(L|R|SL)$} $ref]} { dict set candidates $name $ref }
         }
@@ -282,13 +285,13 @@ proc trim_input_paths {} {
         if {$inst eq "NULL"} { continue }
         set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
         if {[string match hold* $name]} {
-            if {[cell_hold $name] - $delay < $::eco_hold_floor} { continue }
+            if {[cell_hold $name] - $delay < $::input_hold_target} { continue }
             foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] { dict set ::dropped_nets [$net getName] 1 }
             remove_buffers $name
             incr removed
         } else {
             replace_cell $name BUFx6f_ASAP7_75t_SL
-            if {[cell_hold $name] < $::eco_hold_floor} {
+            if {[cell_hold $name] < $::input_hold_target} {
                 replace_cell $name $ref
                 continue
             }
@@ -297,6 +300,50 @@ proc trim_input_paths {} {
     }
     puts "eco: $removed hold buffers taken off input paths under $::input_margin ps, $resized buffers made BUFx6f"
 }
+# A register fed from an input whose hold is under input_hold_target takes a buffer on its own D pin, so that no other
+# load of the input waits for it, and keeps it only where the register's setup slack stays at pad_setup_floor.
+# The spine's inputs keep 40 ps more input budget here than in sign-off (ire_slice_flow.sdc), so their pads may take
+# setup down to spine_pad_setup_floor.
+set pad_cell BUFx2_ASAP7_75t_L
+set pad_setup_floor 5
+set spine_pad_setup_floor -25
+proc pad_input_holds {round} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set ends {}
+    foreach scene {fast slow} {
+        foreach path_end [find_timing_paths -path_delay min -scene $scene -from [all_inputs] \
+                -slack_max $::input_hold_target -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_full_name [$path_end pin]]
+            set start [get_full_name [lindex [[$path_end path] pins] 0]]
+            set spine [expr {[regexp {^[we]_} $start] && ![string match *_drop_ready $start]}]
+            if {[regexp {/D$} $pin]} { dict set ends $pin $spine }
+        }
+    }
+    set kept 0
+    set index 0
+    foreach pin [dict keys $ends] {
+        set floor [expr {[dict get $ends $pin] ? $::spine_pad_setup_floor : $::pad_setup_floor}]
+        set setup [get_property [get_pins $pin] slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup < $floor} { continue }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+        set box [$inst getBBox]
+        set name input_hold_${round}_$index
+        incr index
+        insert_buffer -buffer_cell $::pad_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] \
+            -filter "direction == output"]]
+        if {[get_property [get_pins $pin] slack_max] < $floor} {
+            remove_buffers [get_full_name $buffer]
+            continue
+        }
+        incr kept
+    }
+    puts "eco: [dict size $ends] input registers under $::input_hold_target ps of hold, $kept padded in round $round"
+}
+pad_input_holds 1
+pad_input_holds 2
+
 trim_input_paths
 
 # only the new and resized cells move; the rest is locked for legalization
