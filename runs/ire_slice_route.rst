@@ -361,6 +361,46 @@ u11 put the new budgets into the flow as well. Placement was the same, but the s
 and 380 ps. u12, laid out again from synthesis with them, wrote the same ``synth.v``, ``place.def`` and ``eco.def`` as
 u10, byte for byte, and the slice's views are the same files. u12 is the built slice.
 
+The 66% outline, the copy queue's drain and the inputs' hold (runs u13a to u13e)
+--------------------------------------------------------------------------------
+
+The slice's outline limit went to 43,300 um2, so the floorplan sizes the core at 66% again, and the copy queue's
+drain beside a closed lane (design review row DR-29) changed its read logic. Synthesis gives 78,606 cells, and the
+floorplan 181.386 x 235.170 um (42,657 um2) at 66.6% (``make check-floorplan-slice``), against 180.684 x 234.090 um
+at 67.3% in u12. The placed utilization is 69.8%.
+
+The first layout (u13a) ended the eco stage at -1.9 ps, on the record feedthrough queues' paths to ``ftout_data``,
+and sign-off (``--only slack``) read setup at +5.5 ps but hold at -7.8 ps on 131 input paths at the slow corner::
+
+    rqin_data[163] -> u_request_feedthrough...entry1[67] (a gated queue entry)   -7.8 ps (flow +1.2 ps)
+    e_tbl_wdata[51] -> u_input.tbl_wdata[51]                                    -4.6 ps TT
+    w_pkt_desc[5]   -> u_input.west_desc[5]                                     -7.1 ps FF
+
+Sign-off's reference for the input ports carries the early derate on its clock arrival (249.3 ps at the slow corner,
+against the flow's 258.2 ps), so it reads their hold about 9 ps worse than the flow. Three changes followed:
+
+.. table:: Input hold on u13's routing (eco stage, then sign-off ``--only slack``)
+
+   ======  ==============================================================  ==========  =========================
+   run     change                                                          flow        sign-off setup, hold
+   ======  ==============================================================  ==========  =========================
+   u13a    none                                                            -1.9 ps     +5.5 ps, -7.8 ps (131)
+   u13b    flow constraints repair the inputs' hold against data 10 ps     -12.2 ps    not run
+           early, in every stage
+   u13c    eco round keeps the input paths' hold at 10 ps, and pads a      -2.3 ps     +5.2 ps, -3.7 ps FF (21)
+           register under it on its own D pin
+   u13d    the same at 14 ps                                               -1.5 ps     +5.6 ps, -1.1 ps FF (1)
+   u13e    the same at 20 ps                                               -2.8 ps     +5.4 ps, +1.9 ps
+   ======  ==============================================================  ==========  =========================
+
+u13b put a hold buffer on the shared part of ``rqin_valid[1]``, whose other branch into ``held[1]`` then missed
+setup by 12.0 ps with the same budget in the flow as in sign-off, and it was not kept. In u13c to u13e the eco round
+gives each register fed from an input whose hold is under the target a buffer on its own D pin, where its setup
+keeps 5 ps (or -25 ps on the spine's inputs, which keep 40 ps more budget in the flow than in sign-off), and the
+trims and SLVT swaps of input paths keep their hold at the target. u13e padded 315 registers. A trial that upsized
+the inverters and buffers on the output paths under 5 ps ended at -18.8 ps and was not kept, since sign-off read
+those paths met.
+
 Run times
 ---------
 
