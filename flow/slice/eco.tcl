@@ -346,6 +346,11 @@ pad_input_holds 2
 
 trim_input_paths
 
+# The pads and trims above load the nets that they join again. Without this second pass the scan enable's tree into
+# the record feedthrough queues came out 2.7% over the slew limit in sign-off (signoff_slice_u13, first run), where
+# this flow read it under the limit, so the pass keeps twice the first pass's margin.
+repair_design -slew_margin [expr {2 * $eco_slew_margin}]
+
 # only the new and resized cells move; the rest is locked for legalization
 set moved {}
 set locked {}
