@@ -346,10 +346,13 @@ pad_input_holds 2
 
 trim_input_paths
 
-# The pads and trims above load the nets that they join again. Without this second pass the scan enable's tree into
-# the record feedthrough queues came out 2.7% over the slew limit in sign-off (signoff_slice_u13, first run), where
-# this flow read it under the limit, so the pass keeps twice the first pass's margin.
+# The pads and trims above load the nets that they join again, so the slew repair runs a second time, at twice the
+# first pass's margin. scan_en is held constant in this mode, which leaves its tree without slews for the repair,
+# and sign-off read it at 0.334 ns on ten SE pins of the record feedthrough queues against 0.32 ns (the first two
+# whole runs on u13), so the constant is lifted for this pass.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin [expr {2 * $eco_slew_margin}]
+set_case_analysis 0 [get_ports scan_en]
 
 # only the new and resized cells move; the rest is locked for legalization
 set moved {}
