@@ -100,8 +100,9 @@ proc swap_slvt {label} {
         if {$clock} { continue }
         set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
         if {$twin eq "NULL"} { continue }
+        # a cell on a net that the mode holds constant (the scan enable's tree) has no slack to judge by
         set slack [cell_slack $inst]
-        if {$slack < 3 * $::swap_floor} { continue }
+        if {$slack < 3 * $::swap_floor || $slack >= 1e29} { continue }
         lappend candidates [list $slack $inst $name ${base}_ASAP7_75t_L]
     }
     set candidates [lsort -real -decreasing -index 0 $candidates]
