@@ -224,24 +224,47 @@ dict for {name feeds} $rams {
     dict set ram_buffers $name $buffer
     foreach iterm $pins { $iterm connect $output }
 }
+# Each RAM's clock leaves the tree through a tap buffer of its own beside the driver of the net that feeds it, so
+# that its long wire to the RAM loads no net of the tree. Without it, the walk below hung up to 14 RAM wires on one
+# net near the root, whose buffer then took 122 ps, and walker bank 0's read data missed setup by 88 ps (run w16).
+proc driver_location {net} {
+    centre_of [[[$net getFirstOutput] getInst] getBBox]
+}
+set ram_taps {}
+dict for {name buffer} $ram_buffers {
+    set input [dict get $ram_inputs $name]
+    set feed [$input getNet]
+    set index [dict size $ram_taps]
+    set tap_net [odb::dbNet_create $block clk_tap_${index}_net]
+    $input disconnect
+    $input connect $tap_net
+    dict set ram_taps $name [clock_cell clk_tap_$index $ram_tap [driver_location $feed] $feed $tap_net]
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
+# A RAM's clock climbs the tree to the level that brings it nearest ram_lead ps ahead of the registers' mean, since
+# the read paths bind before the RAMs' inputs do and the routed clock to a RAM comes later than this estimate.
 set levels_up 0
 dict for {name buffer} $ram_buffers {
-    set input [dict get $ram_inputs $name]
+    set tap [dict get $ram_taps $name]
+    set input [$tap findITerm A]
     set pin [get_pins [$buffer getName]/Y]
     set best [[$input getNet] getName]
-    set best_late [lateness [list $pin] $spine_sample]
+    set best_late [expr {[lateness [list $pin] $spine_sample] + $ram_lead}]
     while {[dict exists $parent $best] && $best_late > $balance_tolerance} {
         set up [dict get $parent $best]
+        set location [$tap getLocation]
         $input disconnect
         $input connect $up
+        lassign [driver_location $up] x y
+        $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         estimate_parasitics -placement
-        set late [lateness [list $pin] $spine_sample]
+        set late [expr {[lateness [list $pin] $spine_sample] + $ram_lead}]
         if {abs($late) >= abs($best_late)} {
             $input disconnect
             $input connect [$block findNet $best]
+            $tap setLocation {*}$location
             break
         }
         set best [$up getName]
@@ -249,6 +272,7 @@ dict for {name buffer} $ram_buffers {
         incr levels_up
     }
 }
+detailed_placement
 estimate_parasitics -placement
 puts "cts: [dict size $rams] RAM clocks, [llength $ram_gates] of them gated, on clock buffers of their own beside [dict size $leaves] register leaves, $levels_up levels up in all"
 
@@ -320,7 +344,7 @@ for {set round 0} {$round < $max_pads} {incr round} {
 puts "cts: $pads delay cells, [llength $crossing] clk registers that exchange data with axi_clk"
 
 # repair keeps off the hand-built part of the tree and its delay cells
-set_dont_touch [concat [lmap inst $trunk_cells { get_cells [$inst getName] }] [get_cells -quiet {*_delay* clk_ram_*}]]
+set_dont_touch [concat [lmap inst $trunk_cells { get_cells [$inst getName] }] [get_cells -quiet {*_delay* clk_ram_* clk_tap_*}]]
 
 detailed_placement
 

@@ -60,6 +60,8 @@ set delay_buffer BUFx2_ASAP7_75t_SL
 # about 20 ps after the spine's at the fast corner, where the request ports' hold binds.
 set spine_delay_buffer BUFx24_ASAP7_75t_SL
 set ram_buffer BUFx8_ASAP7_75t_SL
+set ram_tap BUFx12f_ASAP7_75t_SL
+set ram_lead 20
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set trunk_step 60.0
 set branch_inset 6.0
