@@ -13,8 +13,8 @@ section Open items lists what integration must allow for.
 Block
 =====
 
-The block is 476.28 um square (build t19 of the top in the table of runs), with slices of 180.684 x 234.090 um
-(build t19 of the slice), a centre channel of 7.848 um and a spine 102.912 um wide. The sections below Block give
+The block is 478.44 um square (run w16 of the top in the table of runs), with slices of 181.386 x 235.170 um (run
+u13 of the slice), a centre channel of 7.848 um and a spine 103.668 um wide. The sections below Block give
 figures of the earlier builds k3 and k4 (475.74 um square) where they name them; the pin map, scan chains and views
 were not measured again on builds t4 and t5. Its signals are routed on M2 to M7, and M8 and M9 carry its
 supply mesh over the whole die, so every layer from M1 to M9 is taken inside the outline and no chip wire can cross
@@ -138,9 +138,9 @@ the M9 straps of its mesh. The slices' own grids end in M6 strap pins, which the
 A VDD and a VSS strap form each pair, 1 um apart on M8 and M9, which is the kit's spacing for wide metal, so each rail
 covers about a third of both layers. The engine's sign-off feeds the mesh at the bumps of its own plan, which
 ``scripts/bump_plan.py`` writes into the supply sources of the top's sign-off configuration. The plan has 121 bumps of
-16 um on a 43.2 um grid, VDD and VSS in a checkerboard, 61 of VDD and 60 of VSS. The bump centres run from 21.9 um to
-453.9 um in both directions, so every pad lies inside the die. A bump feeds every M9 strap of its own rail that lies
-wholly under its pad, at three points 6 um apart, which gives 465 feed points on VDD and 441 on VSS. The chip's bumps
+16 um on a 43.2 um grid, VDD and VSS in a checkerboard, 61 of VDD and 60 of VSS. The bump centres run from 23.2 um to
+455.2 um in both directions, so every pad lies inside the die. A bump feeds every M9 strap of its own rail that lies
+wholly under its pad, at three points 6 um apart, which gives 483 feed points on VDD and 459 on VSS (run w16). The chip's bumps
 must feed the M9 straps at least as densely.
 
 The IR-drop limit of 3% a rail is shared as 1.0% inside a slice and 2.0% at the top (Beaver-IRE design, section IR

@@ -101,6 +101,6 @@ reason = "a class of events saturates only after it outruns the drain of three a
 [power]
 mode = "func"
 # bump plan: written by scripts/bump_plan.py from the routed top, do not edit by hand
-sources.VDD = [["M9", 19.080, 15.870], ["M9", 19.080, 21.870], ["M9", 19.080, 27.870], ["M9", 24.680, 15.870], ["M9", 24.680, 21.870], ["M9", 24.680, 27.870], ["M9", 103.080, 15.870], ["M9", 103.080, 21.870], ["M9", 103.080, 27.870], ["M9", 108.680, 15.870], ["M9", 108.680, 21.870], ["M9", 108.680, 27.870], ["M9", 114.280, 15.870], ["M9", 114.280, 21.870], ["M9", 114.280, 27.870], ["M9", 192.680, 15.870], ["M9", 192.680, 21.870], ["M9", 192.680, 27.870], ["M9", 198.280, 15.870], ["M9", 198.280, 21.870], ["M9", 198.280, 27.870], ["M9", 276.680, 15.870], ["M9", 276.680, 21.870], ["M9", 276.680, 27.870], ["M9", 282.280, 15.870], ["M9", 282.280, 21.870], ["M9", 282.280, 27.870], ["M9", 287.880, 15.870], ["M9", 287.880, 21.870], ["M9", 287.880, 27.870], ["M9", 360.680, 15.870], ["M9", 360.680, 21.870], ["M9", 360.680, 27.870], ["M9", 366.280, 15.870], ["M9", 366.280, 21.870], ["M9", 366.280, 27.870], ["M9", 371.880, 15.870], ["M9", 371.880, 21.870], ["M9", 371.880, 27.870], ["M9", 450.280, 15.870], ["M9", 450.280, 21.870], ["M9", 450.280, 27.870], ["M9", 455.880, 15.870], ["M9", 455.880, 21.870], ["M9", 455.880, 27.870], ["M9", 58.280, 59.070], ["M9", 58.280, 65.070], ["M9", 58.280, 71.070], ["M9", 63.880, 59.070], ["M9", 63.880, 65.070], ["M9", 63.880, 71.070], ["M9", 69.480, 59.070], ["M9", 69.480, 65.070], ["M9", 69.480, 71.070], ["M9", 147.880, 59.070], ["M9", 147.880, 65.070], ["M9", 147.880, 71.070], ["M9", 153.480, 59.070], ["M9", 153.480, 65.070], ["M9", 153.480, 71.070], ["M9", 231.880, 59.070], ["M9", 231.880, 65.070], ["M9", 231.880, 71.070], ["M9", 237.480, 59.070], ["M9", 237.480, 65.070], ["M9", 237.480, 71.070], ["M9", 243.080, 59.070], ["M9", 243.080, 65.070], ["M9", 243.080, 71.070], ["M9", 321.480, 59.070], ["M9", 321.480, 65.070], ["M9", 321.480, 71.070], ["M9", 327.080, 59.070], ["M9", 327.080, 65.070], ["M9", 327.080, 71.070], ["M9", 405.480, 59.070], ["M9", 405.480, 65.070], ["M9", 405.480, 71.070], ["M9", 411.080, 59.070], ["M9", 411.080, 65.070], ["M9", 411.080, 71.070], ["M9", 416.680, 59.070], ["M9", 416.680, 65.070], ["M9", 416.680, 71.070], ["M9", 19.080, 102.270], ["M9", 19.080, 108.270], ["M9", 19.080, 114.270], ["M9", 24.680, 102.270], ["M9", 24.680, 108.270], ["M9", 24.680, 114.270], ["M9", 103.080, 102.270], ["M9", 103.080, 108.270], ["M9", 103.080, 114.270], ["M9", 108.680, 102.270], ["M9", 108.680, 108.270], ["M9", 108.680, 114.270], ["M9", 114.280, 102.270], ["M9", 114.280, 108.270], ["M9", 114.280, 114.270], ["M9", 192.680, 102.270], ["M9", 192.680, 108.270], ["M9", 192.680, 114.270], ["M9", 198.280, 102.270], ["M9", 198.280, 108.270], ["M9", 198.280, 114.270], ["M9", 276.680, 102.270], ["M9", 276.680, 108.270], ["M9", 276.680, 114.270], ["M9", 282.280, 102.270], ["M9", 282.280, 108.270], ["M9", 282.280, 114.270], ["M9", 287.880, 102.270], ["M9", 287.880, 108.270], ["M9", 287.880, 114.270], ["M9", 360.680, 102.270], ["M9", 360.680, 108.270], ["M9", 360.680, 114.270], ["M9", 366.280, 102.270], ["M9", 366.280, 108.270], ["M9", 366.280, 114.270], ["M9", 371.880, 102.270], ["M9", 371.880, 108.270], ["M9", 371.880, 114.270], ["M9", 450.280, 102.270], ["M9", 450.280, 108.270], ["M9", 450.280, 114.270], ["M9", 455.880, 102.270], ["M9", 455.880, 108.270], ["M9", 455.880, 114.270], ["M9", 58.280, 145.470], ["M9", 58.280, 151.470], ["M9", 58.280, 157.470], ["M9", 63.880, 145.470], ["M9", 63.880, 151.470], ["M9", 63.880, 157.470], ["M9", 69.480, 145.470], ["M9", 69.480, 151.470], ["M9", 69.480, 157.470], ["M9", 147.880, 145.470], ["M9", 147.880, 151.470], ["M9", 147.880, 157.470], ["M9", 153.480, 145.470], ["M9", 153.480, 151.470], ["M9", 153.480, 157.470], ["M9", 231.880, 145.470], ["M9", 231.880, 151.470], ["M9", 231.880, 157.470], ["M9", 237.480, 145.470], ["M9", 237.480, 151.470], ["M9", 237.480, 157.470], ["M9", 243.080, 145.470], ["M9", 243.080, 151.470], ["M9", 243.080, 157.470], ["M9", 321.480, 145.470], ["M9", 321.480, 151.470], ["M9", 321.480, 157.470], ["M9", 327.080, 145.470], ["M9", 327.080, 151.470], ["M9", 327.080, 157.470], ["M9", 405.480, 145.470], ["M9", 405.480, 151.470], ["M9", 405.480, 157.470], ["M9", 411.080, 145.470], ["M9", 411.080, 151.470], ["M9", 411.080, 157.470], ["M9", 416.680, 145.470], ["M9", 416.680, 151.470], ["M9", 416.680, 157.470], ["M9", 19.080, 188.670], ["M9", 19.080, 194.670], ["M9", 19.080, 200.670], ["M9", 24.680, 188.670], ["M9", 24.680, 194.670], ["M9", 24.680, 200.670], ["M9", 103.080, 188.670], ["M9", 103.080, 194.670], ["M9", 103.080, 200.670], ["M9", 108.680, 188.670], ["M9", 108.680, 194.670], ["M9", 108.680, 200.670], ["M9", 114.280, 188.670], ["M9", 114.280, 194.670], ["M9", 114.280, 200.670], ["M9", 192.680, 188.670], ["M9", 192.680, 194.670], ["M9", 192.680, 200.670], ["M9", 198.280, 188.670], ["M9", 198.280, 194.670], ["M9", 198.280, 200.670], ["M9", 276.680, 188.670], ["M9", 276.680, 194.670], ["M9", 276.680, 200.670], ["M9", 282.280, 188.670], ["M9", 282.280, 194.670], ["M9", 282.280, 200.670], ["M9", 287.880, 188.670], ["M9", 287.880, 194.670], ["M9", 287.880, 200.670], ["M9", 360.680, 188.670], ["M9", 360.680, 194.670], ["M9", 360.680, 200.670], ["M9", 366.280, 188.670], ["M9", 366.280, 194.670], ["M9", 366.280, 200.670], ["M9", 371.880, 188.670], ["M9", 371.880, 194.670], ["M9", 371.880, 200.670], ["M9", 450.280, 188.670], ["M9", 450.280, 194.670], ["M9", 450.280, 200.670], ["M9", 455.880, 188.670], ["M9", 455.880, 194.670], ["M9", 455.880, 200.670], ["M9", 58.280, 231.870], ["M9", 58.280, 237.870], ["M9", 58.280, 243.870], ["M9", 63.880, 231.870], ["M9", 63.880, 237.870], ["M9", 63.880, 243.870], ["M9", 69.480, 231.870], ["M9", 69.480, 237.870], ["M9", 69.480, 243.870], ["M9", 147.880, 231.870], ["M9", 147.880, 237.870], ["M9", 147.880, 243.870], ["M9", 153.480, 231.870], ["M9", 153.480, 237.870], ["M9", 153.480, 243.870], ["M9", 231.880, 231.870], ["M9", 231.880, 237.870], ["M9", 231.880, 243.870], ["M9", 237.480, 231.870], ["M9", 237.480, 237.870], ["M9", 237.480, 243.870], ["M9", 243.080, 231.870], ["M9", 243.080, 237.870], ["M9", 243.080, 243.870], ["M9", 321.480, 231.870], ["M9", 321.480, 237.870], ["M9", 321.480, 243.870], ["M9", 327.080, 231.870], ["M9", 327.080, 237.870], ["M9", 327.080, 243.870], ["M9", 405.480, 231.870], ["M9", 405.480, 237.870], ["M9", 405.480, 243.870], ["M9", 411.080, 231.870], ["M9", 411.080, 237.870], ["M9", 411.080, 243.870], ["M9", 416.680, 231.870], ["M9", 416.680, 237.870], ["M9", 416.680, 243.870], ["M9", 19.080, 275.070], ["M9", 19.080, 281.070], ["M9", 19.080, 287.070], ["M9", 24.680, 275.070], ["M9", 24.680, 281.070], ["M9", 24.680, 287.070], ["M9", 103.080, 275.070], ["M9", 103.080, 281.070], ["M9", 103.080, 287.070], ["M9", 108.680, 275.070], ["M9", 108.680, 281.070], ["M9", 108.680, 287.070], ["M9", 114.280, 275.070], ["M9", 114.280, 281.070], ["M9", 114.280, 287.070], ["M9", 192.680, 275.070], ["M9", 192.680, 281.070], ["M9", 192.680, 287.070], ["M9", 198.280, 275.070], ["M9", 198.280, 281.070], ["M9", 198.280, 287.070], ["M9", 276.680, 275.070], ["M9", 276.680, 281.070], ["M9", 276.680, 287.070], ["M9", 282.280, 275.070], ["M9", 282.280, 281.070], ["M9", 282.280, 287.070], ["M9", 287.880, 275.070], ["M9", 287.880, 281.070], ["M9", 287.880, 287.070], ["M9", 360.680, 275.070], ["M9", 360.680, 281.070], ["M9", 360.680, 287.070], ["M9", 366.280, 275.070], ["M9", 366.280, 281.070], ["M9", 366.280, 287.070], ["M9", 371.880, 275.070], ["M9", 371.880, 281.070], ["M9", 371.880, 287.070], ["M9", 450.280, 275.070], ["M9", 450.280, 281.070], ["M9", 450.280, 287.070], ["M9", 455.880, 275.070], ["M9", 455.880, 281.070], ["M9", 455.880, 287.070], ["M9", 58.280, 318.270], ["M9", 58.280, 324.270], ["M9", 58.280, 330.270], ["M9", 63.880, 318.270], ["M9", 63.880, 324.270], ["M9", 63.880, 330.270], ["M9", 69.480, 318.270], ["M9", 69.480, 324.270], ["M9", 69.480, 330.270], ["M9", 147.880, 318.270], ["M9", 147.880, 324.270], ["M9", 147.880, 330.270], ["M9", 153.480, 318.270], ["M9", 153.480, 324.270], ["M9", 153.480, 330.270], ["M9", 231.880, 318.270], ["M9", 231.880, 324.270], ["M9", 231.880, 330.270], ["M9", 237.480, 318.270], ["M9", 237.480, 324.270], ["M9", 237.480, 330.270], ["M9", 243.080, 318.270], ["M9", 243.080, 324.270], ["M9", 243.080, 330.270], ["M9", 321.480, 318.270], ["M9", 321.480, 324.270], ["M9", 321.480, 330.270], ["M9", 327.080, 318.270], ["M9", 327.080, 324.270], ["M9", 327.080, 330.270], ["M9", 405.480, 318.270], ["M9", 405.480, 324.270], ["M9", 405.480, 330.270], ["M9", 411.080, 318.270], ["M9", 411.080, 324.270], ["M9", 411.080, 330.270], ["M9", 416.680, 318.270], ["M9", 416.680, 324.270], ["M9", 416.680, 330.270], ["M9", 19.080, 361.470], ["M9", 19.080, 367.470], ["M9", 19.080, 373.470], ["M9", 24.680, 361.470], ["M9", 24.680, 367.470], ["M9", 24.680, 373.470], ["M9", 103.080, 361.470], ["M9", 103.080, 367.470], ["M9", 103.080, 373.470], ["M9", 108.680, 361.470], ["M9", 108.680, 367.470], ["M9", 108.680, 373.470], ["M9", 114.280, 361.470], ["M9", 114.280, 367.470], ["M9", 114.280, 373.470], ["M9", 192.680, 361.470], ["M9", 192.680, 367.470], ["M9", 192.680, 373.470], ["M9", 198.280, 361.470], ["M9", 198.280, 367.470], ["M9", 198.280, 373.470], ["M9", 276.680, 361.470], ["M9", 276.680, 367.470], ["M9", 276.680, 373.470], ["M9", 282.280, 361.470], ["M9", 282.280, 367.470], ["M9", 282.280, 373.470], ["M9", 287.880, 361.470], ["M9", 287.880, 367.470], ["M9", 287.880, 373.470], ["M9", 360.680, 361.470], ["M9", 360.680, 367.470], ["M9", 360.680, 373.470], ["M9", 366.280, 361.470], ["M9", 366.280, 367.470], ["M9", 366.280, 373.470], ["M9", 371.880, 361.470], ["M9", 371.880, 367.470], ["M9", 371.880, 373.470], ["M9", 450.280, 361.470], ["M9", 450.280, 367.470], ["M9", 450.280, 373.470], ["M9", 455.880, 361.470], ["M9", 455.880, 367.470], ["M9", 455.880, 373.470], ["M9", 58.280, 404.670], ["M9", 58.280, 410.670], ["M9", 58.280, 416.670], ["M9", 63.880, 404.670], ["M9", 63.880, 410.670], ["M9", 63.880, 416.670], ["M9", 69.480, 404.670], ["M9", 69.480, 410.670], ["M9", 69.480, 416.670], ["M9", 147.880, 404.670], ["M9", 147.880, 410.670], ["M9", 147.880, 416.670], ["M9", 153.480, 404.670], ["M9", 153.480, 410.670], ["M9", 153.480, 416.670], ["M9", 231.880, 404.670], ["M9", 231.880, 410.670], ["M9", 231.880, 416.670], ["M9", 237.480, 404.670], ["M9", 237.480, 410.670], ["M9", 237.480, 416.670], ["M9", 243.080, 404.670], ["M9", 243.080, 410.670], ["M9", 243.080, 416.670], ["M9", 321.480, 404.670], ["M9", 321.480, 410.670], ["M9", 321.480, 416.670], ["M9", 327.080, 404.670], ["M9", 327.080, 410.670], ["M9", 327.080, 416.670], ["M9", 405.480, 404.670], ["M9", 405.480, 410.670], ["M9", 405.480, 416.670], ["M9", 411.080, 404.670], ["M9", 411.080, 410.670], ["M9", 411.080, 416.670], ["M9", 416.680, 404.670], ["M9", 416.680, 410.670], ["M9", 416.680, 416.670], ["M9", 19.080, 447.870], ["M9", 19.080, 453.870], ["M9", 19.080, 459.870], ["M9", 24.680, 447.870], ["M9", 24.680, 453.870], ["M9", 24.680, 459.870], ["M9", 103.080, 447.870], ["M9", 103.080, 453.870], ["M9", 103.080, 459.870], ["M9", 108.680, 447.870], ["M9", 108.680, 453.870], ["M9", 108.680, 459.870], ["M9", 114.280, 447.870], ["M9", 114.280, 453.870], ["M9", 114.280, 459.870], ["M9", 192.680, 447.870], ["M9", 192.680, 453.870], ["M9", 192.680, 459.870], ["M9", 198.280, 447.870], ["M9", 198.280, 453.870], ["M9", 198.280, 459.870], ["M9", 276.680, 447.870], ["M9", 276.680, 453.870], ["M9", 276.680, 459.870], ["M9", 282.280, 447.870], ["M9", 282.280, 453.870], ["M9", 282.280, 459.870], ["M9", 287.880, 447.870], ["M9", 287.880, 453.870], ["M9", 287.880, 459.870], ["M9", 360.680, 447.870], ["M9", 360.680, 453.870], ["M9", 360.680, 459.870], ["M9", 366.280, 447.870], ["M9", 366.280, 453.870], ["M9", 366.280, 459.870], ["M9", 371.880, 447.870], ["M9", 371.880, 453.870], ["M9", 371.880, 459.870], ["M9", 450.280, 447.870], ["M9", 450.280, 453.870], ["M9", 450.280, 459.870], ["M9", 455.880, 447.870], ["M9", 455.880, 453.870], ["M9", 455.880, 459.870]]
-sources.VSS = [["M9", 61.080, 15.870], ["M9", 61.080, 21.870], ["M9", 61.080, 27.870], ["M9", 66.680, 15.870], ["M9", 66.680, 21.870], ["M9", 66.680, 27.870], ["M9", 145.080, 15.870], ["M9", 145.080, 21.870], ["M9", 145.080, 27.870], ["M9", 150.680, 15.870], ["M9", 150.680, 21.870], ["M9", 150.680, 27.870], ["M9", 156.280, 15.870], ["M9", 156.280, 21.870], ["M9", 156.280, 27.870], ["M9", 234.680, 15.870], ["M9", 234.680, 21.870], ["M9", 234.680, 27.870], ["M9", 240.280, 15.870], ["M9", 240.280, 21.870], ["M9", 240.280, 27.870], ["M9", 318.680, 15.870], ["M9", 318.680, 21.870], ["M9", 318.680, 27.870], ["M9", 324.280, 15.870], ["M9", 324.280, 21.870], ["M9", 324.280, 27.870], ["M9", 329.880, 15.870], ["M9", 329.880, 21.870], ["M9", 329.880, 27.870], ["M9", 408.280, 15.870], ["M9", 408.280, 21.870], ["M9", 408.280, 27.870], ["M9", 413.880, 15.870], ["M9", 413.880, 21.870], ["M9", 413.880, 27.870], ["M9", 16.280, 59.070], ["M9", 16.280, 65.070], ["M9", 16.280, 71.070], ["M9", 21.880, 59.070], ["M9", 21.880, 65.070], ["M9", 21.880, 71.070], ["M9", 27.480, 59.070], ["M9", 27.480, 65.070], ["M9", 27.480, 71.070], ["M9", 105.880, 59.070], ["M9", 105.880, 65.070], ["M9", 105.880, 71.070], ["M9", 111.480, 59.070], ["M9", 111.480, 65.070], ["M9", 111.480, 71.070], ["M9", 189.880, 59.070], ["M9", 189.880, 65.070], ["M9", 189.880, 71.070], ["M9", 195.480, 59.070], ["M9", 195.480, 65.070], ["M9", 195.480, 71.070], ["M9", 201.080, 59.070], ["M9", 201.080, 65.070], ["M9", 201.080, 71.070], ["M9", 279.480, 59.070], ["M9", 279.480, 65.070], ["M9", 279.480, 71.070], ["M9", 285.080, 59.070], ["M9", 285.080, 65.070], ["M9", 285.080, 71.070], ["M9", 363.480, 59.070], ["M9", 363.480, 65.070], ["M9", 363.480, 71.070], ["M9", 369.080, 59.070], ["M9", 369.080, 65.070], ["M9", 369.080, 71.070], ["M9", 447.480, 59.070], ["M9", 447.480, 65.070], ["M9", 447.480, 71.070], ["M9", 453.080, 59.070], ["M9", 453.080, 65.070], ["M9", 453.080, 71.070], ["M9", 458.680, 59.070], ["M9", 458.680, 65.070], ["M9", 458.680, 71.070], ["M9", 61.080, 102.270], ["M9", 61.080, 108.270], ["M9", 61.080, 114.270], ["M9", 66.680, 102.270], ["M9", 66.680, 108.270], ["M9", 66.680, 114.270], ["M9", 145.080, 102.270], ["M9", 145.080, 108.270], ["M9", 145.080, 114.270], ["M9", 150.680, 102.270], ["M9", 150.680, 108.270], ["M9", 150.680, 114.270], ["M9", 156.280, 102.270], ["M9", 156.280, 108.270], ["M9", 156.280, 114.270], ["M9", 234.680, 102.270], ["M9", 234.680, 108.270], ["M9", 234.680, 114.270], ["M9", 240.280, 102.270], ["M9", 240.280, 108.270], ["M9", 240.280, 114.270], ["M9", 318.680, 102.270], ["M9", 318.680, 108.270], ["M9", 318.680, 114.270], ["M9", 324.280, 102.270], ["M9", 324.280, 108.270], ["M9", 324.280, 114.270], ["M9", 329.880, 102.270], ["M9", 329.880, 108.270], ["M9", 329.880, 114.270], ["M9", 408.280, 102.270], ["M9", 408.280, 108.270], ["M9", 408.280, 114.270], ["M9", 413.880, 102.270], ["M9", 413.880, 108.270], ["M9", 413.880, 114.270], ["M9", 16.280, 145.470], ["M9", 16.280, 151.470], ["M9", 16.280, 157.470], ["M9", 21.880, 145.470], ["M9", 21.880, 151.470], ["M9", 21.880, 157.470], ["M9", 27.480, 145.470], ["M9", 27.480, 151.470], ["M9", 27.480, 157.470], ["M9", 105.880, 145.470], ["M9", 105.880, 151.470], ["M9", 105.880, 157.470], ["M9", 111.480, 145.470], ["M9", 111.480, 151.470], ["M9", 111.480, 157.470], ["M9", 189.880, 145.470], ["M9", 189.880, 151.470], ["M9", 189.880, 157.470], ["M9", 195.480, 145.470], ["M9", 195.480, 151.470], ["M9", 195.480, 157.470], ["M9", 201.080, 145.470], ["M9", 201.080, 151.470], ["M9", 201.080, 157.470], ["M9", 279.480, 145.470], ["M9", 279.480, 151.470], ["M9", 279.480, 157.470], ["M9", 285.080, 145.470], ["M9", 285.080, 151.470], ["M9", 285.080, 157.470], ["M9", 363.480, 145.470], ["M9", 363.480, 151.470], ["M9", 363.480, 157.470], ["M9", 369.080, 145.470], ["M9", 369.080, 151.470], ["M9", 369.080, 157.470], ["M9", 447.480, 145.470], ["M9", 447.480, 151.470], ["M9", 447.480, 157.470], ["M9", 453.080, 145.470], ["M9", 453.080, 151.470], ["M9", 453.080, 157.470], ["M9", 458.680, 145.470], ["M9", 458.680, 151.470], ["M9", 458.680, 157.470], ["M9", 61.080, 188.670], ["M9", 61.080, 194.670], ["M9", 61.080, 200.670], ["M9", 66.680, 188.670], ["M9", 66.680, 194.670], ["M9", 66.680, 200.670], ["M9", 145.080, 188.670], ["M9", 145.080, 194.670], ["M9", 145.080, 200.670], ["M9", 150.680, 188.670], ["M9", 150.680, 194.670], ["M9", 150.680, 200.670], ["M9", 156.280, 188.670], ["M9", 156.280, 194.670], ["M9", 156.280, 200.670], ["M9", 234.680, 188.670], ["M9", 234.680, 194.670], ["M9", 234.680, 200.670], ["M9", 240.280, 188.670], ["M9", 240.280, 194.670], ["M9", 240.280, 200.670], ["M9", 318.680, 188.670], ["M9", 318.680, 194.670], ["M9", 318.680, 200.670], ["M9", 324.280, 188.670], ["M9", 324.280, 194.670], ["M9", 324.280, 200.670], ["M9", 329.880, 188.670], ["M9", 329.880, 194.670], ["M9", 329.880, 200.670], ["M9", 408.280, 188.670], ["M9", 408.280, 194.670], ["M9", 408.280, 200.670], ["M9", 413.880, 188.670], ["M9", 413.880, 194.670], ["M9", 413.880, 200.670], ["M9", 16.280, 231.870], ["M9", 16.280, 237.870], ["M9", 16.280, 243.870], ["M9", 21.880, 231.870], ["M9", 21.880, 237.870], ["M9", 21.880, 243.870], ["M9", 27.480, 231.870], ["M9", 27.480, 237.870], ["M9", 27.480, 243.870], ["M9", 105.880, 231.870], ["M9", 105.880, 237.870], ["M9", 105.880, 243.870], ["M9", 111.480, 231.870], ["M9", 111.480, 237.870], ["M9", 111.480, 243.870], ["M9", 189.880, 231.870], ["M9", 189.880, 237.870], ["M9", 189.880, 243.870], ["M9", 195.480, 231.870], ["M9", 195.480, 237.870], ["M9", 195.480, 243.870], ["M9", 201.080, 231.870], ["M9", 201.080, 237.870], ["M9", 201.080, 243.870], ["M9", 279.480, 231.870], ["M9", 279.480, 237.870], ["M9", 279.480, 243.870], ["M9", 285.080, 231.870], ["M9", 285.080, 237.870], ["M9", 285.080, 243.870], ["M9", 363.480, 231.870], ["M9", 363.480, 237.870], ["M9", 363.480, 243.870], ["M9", 369.080, 231.870], ["M9", 369.080, 237.870], ["M9", 369.080, 243.870], ["M9", 447.480, 231.870], ["M9", 447.480, 237.870], ["M9", 447.480, 243.870], ["M9", 453.080, 231.870], ["M9", 453.080, 237.870], ["M9", 453.080, 243.870], ["M9", 458.680, 231.870], ["M9", 458.680, 237.870], ["M9", 458.680, 243.870], ["M9", 61.080, 275.070], ["M9", 61.080, 281.070], ["M9", 61.080, 287.070], ["M9", 66.680, 275.070], ["M9", 66.680, 281.070], ["M9", 66.680, 287.070], ["M9", 145.080, 275.070], ["M9", 145.080, 281.070], ["M9", 145.080, 287.070], ["M9", 150.680, 275.070], ["M9", 150.680, 281.070], ["M9", 150.680, 287.070], ["M9", 156.280, 275.070], ["M9", 156.280, 281.070], ["M9", 156.280, 287.070], ["M9", 234.680, 275.070], ["M9", 234.680, 281.070], ["M9", 234.680, 287.070], ["M9", 240.280, 275.070], ["M9", 240.280, 281.070], ["M9", 240.280, 287.070], ["M9", 318.680, 275.070], ["M9", 318.680, 281.070], ["M9", 318.680, 287.070], ["M9", 324.280, 275.070], ["M9", 324.280, 281.070], ["M9", 324.280, 287.070], ["M9", 329.880, 275.070], ["M9", 329.880, 281.070], ["M9", 329.880, 287.070], ["M9", 408.280, 275.070], ["M9", 408.280, 281.070], ["M9", 408.280, 287.070], ["M9", 413.880, 275.070], ["M9", 413.880, 281.070], ["M9", 413.880, 287.070], ["M9", 16.280, 318.270], ["M9", 16.280, 324.270], ["M9", 16.280, 330.270], ["M9", 21.880, 318.270], ["M9", 21.880, 324.270], ["M9", 21.880, 330.270], ["M9", 27.480, 318.270], ["M9", 27.480, 324.270], ["M9", 27.480, 330.270], ["M9", 105.880, 318.270], ["M9", 105.880, 324.270], ["M9", 105.880, 330.270], ["M9", 111.480, 318.270], ["M9", 111.480, 324.270], ["M9", 111.480, 330.270], ["M9", 189.880, 318.270], ["M9", 189.880, 324.270], ["M9", 189.880, 330.270], ["M9", 195.480, 318.270], ["M9", 195.480, 324.270], ["M9", 195.480, 330.270], ["M9", 201.080, 318.270], ["M9", 201.080, 324.270], ["M9", 201.080, 330.270], ["M9", 279.480, 318.270], ["M9", 279.480, 324.270], ["M9", 279.480, 330.270], ["M9", 285.080, 318.270], ["M9", 285.080, 324.270], ["M9", 285.080, 330.270], ["M9", 363.480, 318.270], ["M9", 363.480, 324.270], ["M9", 363.480, 330.270], ["M9", 369.080, 318.270], ["M9", 369.080, 324.270], ["M9", 369.080, 330.270], ["M9", 447.480, 318.270], ["M9", 447.480, 324.270], ["M9", 447.480, 330.270], ["M9", 453.080, 318.270], ["M9", 453.080, 324.270], ["M9", 453.080, 330.270], ["M9", 458.680, 318.270], ["M9", 458.680, 324.270], ["M9", 458.680, 330.270], ["M9", 61.080, 361.470], ["M9", 61.080, 367.470], ["M9", 61.080, 373.470], ["M9", 66.680, 361.470], ["M9", 66.680, 367.470], ["M9", 66.680, 373.470], ["M9", 145.080, 361.470], ["M9", 145.080, 367.470], ["M9", 145.080, 373.470], ["M9", 150.680, 361.470], ["M9", 150.680, 367.470], ["M9", 150.680, 373.470], ["M9", 156.280, 361.470], ["M9", 156.280, 367.470], ["M9", 156.280, 373.470], ["M9", 234.680, 361.470], ["M9", 234.680, 367.470], ["M9", 234.680, 373.470], ["M9", 240.280, 361.470], ["M9", 240.280, 367.470], ["M9", 240.280, 373.470], ["M9", 318.680, 361.470], ["M9", 318.680, 367.470], ["M9", 318.680, 373.470], ["M9", 324.280, 361.470], ["M9", 324.280, 367.470], ["M9", 324.280, 373.470], ["M9", 329.880, 361.470], ["M9", 329.880, 367.470], ["M9", 329.880, 373.470], ["M9", 408.280, 361.470], ["M9", 408.280, 367.470], ["M9", 408.280, 373.470], ["M9", 413.880, 361.470], ["M9", 413.880, 367.470], ["M9", 413.880, 373.470], ["M9", 16.280, 404.670], ["M9", 16.280, 410.670], ["M9", 16.280, 416.670], ["M9", 21.880, 404.670], ["M9", 21.880, 410.670], ["M9", 21.880, 416.670], ["M9", 27.480, 404.670], ["M9", 27.480, 410.670], ["M9", 27.480, 416.670], ["M9", 105.880, 404.670], ["M9", 105.880, 410.670], ["M9", 105.880, 416.670], ["M9", 111.480, 404.670], ["M9", 111.480, 410.670], ["M9", 111.480, 416.670], ["M9", 189.880, 404.670], ["M9", 189.880, 410.670], ["M9", 189.880, 416.670], ["M9", 195.480, 404.670], ["M9", 195.480, 410.670], ["M9", 195.480, 416.670], ["M9", 201.080, 404.670], ["M9", 201.080, 410.670], ["M9", 201.080, 416.670], ["M9", 279.480, 404.670], ["M9", 279.480, 410.670], ["M9", 279.480, 416.670], ["M9", 285.080, 404.670], ["M9", 285.080, 410.670], ["M9", 285.080, 416.670], ["M9", 363.480, 404.670], ["M9", 363.480, 410.670], ["M9", 363.480, 416.670], ["M9", 369.080, 404.670], ["M9", 369.080, 410.670], ["M9", 369.080, 416.670], ["M9", 447.480, 404.670], ["M9", 447.480, 410.670], ["M9", 447.480, 416.670], ["M9", 453.080, 404.670], ["M9", 453.080, 410.670], ["M9", 453.080, 416.670], ["M9", 458.680, 404.670], ["M9", 458.680, 410.670], ["M9", 458.680, 416.670], ["M9", 61.080, 447.870], ["M9", 61.080, 453.870], ["M9", 61.080, 459.870], ["M9", 66.680, 447.870], ["M9", 66.680, 453.870], ["M9", 66.680, 459.870], ["M9", 145.080, 447.870], ["M9", 145.080, 453.870], ["M9", 145.080, 459.870], ["M9", 150.680, 447.870], ["M9", 150.680, 453.870], ["M9", 150.680, 459.870], ["M9", 156.280, 447.870], ["M9", 156.280, 453.870], ["M9", 156.280, 459.870], ["M9", 234.680, 447.870], ["M9", 234.680, 453.870], ["M9", 234.680, 459.870], ["M9", 240.280, 447.870], ["M9", 240.280, 453.870], ["M9", 240.280, 459.870], ["M9", 318.680, 447.870], ["M9", 318.680, 453.870], ["M9", 318.680, 459.870], ["M9", 324.280, 447.870], ["M9", 324.280, 453.870], ["M9", 324.280, 459.870], ["M9", 329.880, 447.870], ["M9", 329.880, 453.870], ["M9", 329.880, 459.870], ["M9", 408.280, 447.870], ["M9", 408.280, 453.870], ["M9", 408.280, 459.870], ["M9", 413.880, 447.870], ["M9", 413.880, 453.870], ["M9", 413.880, 459.870]]
+sources.VDD = [["M9", 19.080, 17.220], ["M9", 19.080, 23.220], ["M9", 19.080, 29.220], ["M9", 24.680, 17.220], ["M9", 24.680, 23.220], ["M9", 24.680, 29.220], ["M9", 30.280, 17.220], ["M9", 30.280, 23.220], ["M9", 30.280, 29.220], ["M9", 103.080, 17.220], ["M9", 103.080, 23.220], ["M9", 103.080, 29.220], ["M9", 108.680, 17.220], ["M9", 108.680, 23.220], ["M9", 108.680, 29.220], ["M9", 114.280, 17.220], ["M9", 114.280, 23.220], ["M9", 114.280, 29.220], ["M9", 192.680, 17.220], ["M9", 192.680, 23.220], ["M9", 192.680, 29.220], ["M9", 198.280, 17.220], ["M9", 198.280, 23.220], ["M9", 198.280, 29.220], ["M9", 276.680, 17.220], ["M9", 276.680, 23.220], ["M9", 276.680, 29.220], ["M9", 282.280, 17.220], ["M9", 282.280, 23.220], ["M9", 282.280, 29.220], ["M9", 287.880, 17.220], ["M9", 287.880, 23.220], ["M9", 287.880, 29.220], ["M9", 366.280, 17.220], ["M9", 366.280, 23.220], ["M9", 366.280, 29.220], ["M9", 371.880, 17.220], ["M9", 371.880, 23.220], ["M9", 371.880, 29.220], ["M9", 450.280, 17.220], ["M9", 450.280, 23.220], ["M9", 450.280, 29.220], ["M9", 455.880, 17.220], ["M9", 455.880, 23.220], ["M9", 455.880, 29.220], ["M9", 461.480, 17.220], ["M9", 461.480, 23.220], ["M9", 461.480, 29.220], ["M9", 63.880, 60.420], ["M9", 63.880, 66.420], ["M9", 63.880, 72.420], ["M9", 69.480, 60.420], ["M9", 69.480, 66.420], ["M9", 69.480, 72.420], ["M9", 147.880, 60.420], ["M9", 147.880, 66.420], ["M9", 147.880, 72.420], ["M9", 153.480, 60.420], ["M9", 153.480, 66.420], ["M9", 153.480, 72.420], ["M9", 159.080, 60.420], ["M9", 159.080, 66.420], ["M9", 159.080, 72.420], ["M9", 237.480, 60.420], ["M9", 237.480, 66.420], ["M9", 237.480, 72.420], ["M9", 243.080, 60.420], ["M9", 243.080, 66.420], ["M9", 243.080, 72.420], ["M9", 321.480, 60.420], ["M9", 321.480, 66.420], ["M9", 321.480, 72.420], ["M9", 327.080, 60.420], ["M9", 327.080, 66.420], ["M9", 327.080, 72.420], ["M9", 332.680, 60.420], ["M9", 332.680, 66.420], ["M9", 332.680, 72.420], ["M9", 405.480, 60.420], ["M9", 405.480, 66.420], ["M9", 405.480, 72.420], ["M9", 411.080, 60.420], ["M9", 411.080, 66.420], ["M9", 411.080, 72.420], ["M9", 416.680, 60.420], ["M9", 416.680, 66.420], ["M9", 416.680, 72.420], ["M9", 19.080, 103.620], ["M9", 19.080, 109.620], ["M9", 19.080, 115.620], ["M9", 24.680, 103.620], ["M9", 24.680, 109.620], ["M9", 24.680, 115.620], ["M9", 30.280, 103.620], ["M9", 30.280, 109.620], ["M9", 30.280, 115.620], ["M9", 103.080, 103.620], ["M9", 103.080, 109.620], ["M9", 103.080, 115.620], ["M9", 108.680, 103.620], ["M9", 108.680, 109.620], ["M9", 108.680, 115.620], ["M9", 114.280, 103.620], ["M9", 114.280, 109.620], ["M9", 114.280, 115.620], ["M9", 192.680, 103.620], ["M9", 192.680, 109.620], ["M9", 192.680, 115.620], ["M9", 198.280, 103.620], ["M9", 198.280, 109.620], ["M9", 198.280, 115.620], ["M9", 276.680, 103.620], ["M9", 276.680, 109.620], ["M9", 276.680, 115.620], ["M9", 282.280, 103.620], ["M9", 282.280, 109.620], ["M9", 282.280, 115.620], ["M9", 287.880, 103.620], ["M9", 287.880, 109.620], ["M9", 287.880, 115.620], ["M9", 366.280, 103.620], ["M9", 366.280, 109.620], ["M9", 366.280, 115.620], ["M9", 371.880, 103.620], ["M9", 371.880, 109.620], ["M9", 371.880, 115.620], ["M9", 450.280, 103.620], ["M9", 450.280, 109.620], ["M9", 450.280, 115.620], ["M9", 455.880, 103.620], ["M9", 455.880, 109.620], ["M9", 455.880, 115.620], ["M9", 461.480, 103.620], ["M9", 461.480, 109.620], ["M9", 461.480, 115.620], ["M9", 63.880, 146.820], ["M9", 63.880, 152.820], ["M9", 63.880, 158.820], ["M9", 69.480, 146.820], ["M9", 69.480, 152.820], ["M9", 69.480, 158.820], ["M9", 147.880, 146.820], ["M9", 147.880, 152.820], ["M9", 147.880, 158.820], ["M9", 153.480, 146.820], ["M9", 153.480, 152.820], ["M9", 153.480, 158.820], ["M9", 159.080, 146.820], ["M9", 159.080, 152.820], ["M9", 159.080, 158.820], ["M9", 237.480, 146.820], ["M9", 237.480, 152.820], ["M9", 237.480, 158.820], ["M9", 243.080, 146.820], ["M9", 243.080, 152.820], ["M9", 243.080, 158.820], ["M9", 321.480, 146.820], ["M9", 321.480, 152.820], ["M9", 321.480, 158.820], ["M9", 327.080, 146.820], ["M9", 327.080, 152.820], ["M9", 327.080, 158.820], ["M9", 332.680, 146.820], ["M9", 332.680, 152.820], ["M9", 332.680, 158.820], ["M9", 405.480, 146.820], ["M9", 405.480, 152.820], ["M9", 405.480, 158.820], ["M9", 411.080, 146.820], ["M9", 411.080, 152.820], ["M9", 411.080, 158.820], ["M9", 416.680, 146.820], ["M9", 416.680, 152.820], ["M9", 416.680, 158.820], ["M9", 19.080, 190.020], ["M9", 19.080, 196.020], ["M9", 19.080, 202.020], ["M9", 24.680, 190.020], ["M9", 24.680, 196.020], ["M9", 24.680, 202.020], ["M9", 30.280, 190.020], ["M9", 30.280, 196.020], ["M9", 30.280, 202.020], ["M9", 103.080, 190.020], ["M9", 103.080, 196.020], ["M9", 103.080, 202.020], ["M9", 108.680, 190.020], ["M9", 108.680, 196.020], ["M9", 108.680, 202.020], ["M9", 114.280, 190.020], ["M9", 114.280, 196.020], ["M9", 114.280, 202.020], ["M9", 192.680, 190.020], ["M9", 192.680, 196.020], ["M9", 192.680, 202.020], ["M9", 198.280, 190.020], ["M9", 198.280, 196.020], ["M9", 198.280, 202.020], ["M9", 276.680, 190.020], ["M9", 276.680, 196.020], ["M9", 276.680, 202.020], ["M9", 282.280, 190.020], ["M9", 282.280, 196.020], ["M9", 282.280, 202.020], ["M9", 287.880, 190.020], ["M9", 287.880, 196.020], ["M9", 287.880, 202.020], ["M9", 366.280, 190.020], ["M9", 366.280, 196.020], ["M9", 366.280, 202.020], ["M9", 371.880, 190.020], ["M9", 371.880, 196.020], ["M9", 371.880, 202.020], ["M9", 450.280, 190.020], ["M9", 450.280, 196.020], ["M9", 450.280, 202.020], ["M9", 455.880, 190.020], ["M9", 455.880, 196.020], ["M9", 455.880, 202.020], ["M9", 461.480, 190.020], ["M9", 461.480, 196.020], ["M9", 461.480, 202.020], ["M9", 63.880, 233.220], ["M9", 63.880, 239.220], ["M9", 63.880, 245.220], ["M9", 69.480, 233.220], ["M9", 69.480, 239.220], ["M9", 69.480, 245.220], ["M9", 147.880, 233.220], ["M9", 147.880, 239.220], ["M9", 147.880, 245.220], ["M9", 153.480, 233.220], ["M9", 153.480, 239.220], ["M9", 153.480, 245.220], ["M9", 159.080, 233.220], ["M9", 159.080, 239.220], ["M9", 159.080, 245.220], ["M9", 237.480, 233.220], ["M9", 237.480, 239.220], ["M9", 237.480, 245.220], ["M9", 243.080, 233.220], ["M9", 243.080, 239.220], ["M9", 243.080, 245.220], ["M9", 321.480, 233.220], ["M9", 321.480, 239.220], ["M9", 321.480, 245.220], ["M9", 327.080, 233.220], ["M9", 327.080, 239.220], ["M9", 327.080, 245.220], ["M9", 332.680, 233.220], ["M9", 332.680, 239.220], ["M9", 332.680, 245.220], ["M9", 405.480, 233.220], ["M9", 405.480, 239.220], ["M9", 405.480, 245.220], ["M9", 411.080, 233.220], ["M9", 411.080, 239.220], ["M9", 411.080, 245.220], ["M9", 416.680, 233.220], ["M9", 416.680, 239.220], ["M9", 416.680, 245.220], ["M9", 19.080, 276.420], ["M9", 19.080, 282.420], ["M9", 19.080, 288.420], ["M9", 24.680, 276.420], ["M9", 24.680, 282.420], ["M9", 24.680, 288.420], ["M9", 30.280, 276.420], ["M9", 30.280, 282.420], ["M9", 30.280, 288.420], ["M9", 103.080, 276.420], ["M9", 103.080, 282.420], ["M9", 103.080, 288.420], ["M9", 108.680, 276.420], ["M9", 108.680, 282.420], ["M9", 108.680, 288.420], ["M9", 114.280, 276.420], ["M9", 114.280, 282.420], ["M9", 114.280, 288.420], ["M9", 192.680, 276.420], ["M9", 192.680, 282.420], ["M9", 192.680, 288.420], ["M9", 198.280, 276.420], ["M9", 198.280, 282.420], ["M9", 198.280, 288.420], ["M9", 276.680, 276.420], ["M9", 276.680, 282.420], ["M9", 276.680, 288.420], ["M9", 282.280, 276.420], ["M9", 282.280, 282.420], ["M9", 282.280, 288.420], ["M9", 287.880, 276.420], ["M9", 287.880, 282.420], ["M9", 287.880, 288.420], ["M9", 366.280, 276.420], ["M9", 366.280, 282.420], ["M9", 366.280, 288.420], ["M9", 371.880, 276.420], ["M9", 371.880, 282.420], ["M9", 371.880, 288.420], ["M9", 450.280, 276.420], ["M9", 450.280, 282.420], ["M9", 450.280, 288.420], ["M9", 455.880, 276.420], ["M9", 455.880, 282.420], ["M9", 455.880, 288.420], ["M9", 461.480, 276.420], ["M9", 461.480, 282.420], ["M9", 461.480, 288.420], ["M9", 63.880, 319.620], ["M9", 63.880, 325.620], ["M9", 63.880, 331.620], ["M9", 69.480, 319.620], ["M9", 69.480, 325.620], ["M9", 69.480, 331.620], ["M9", 147.880, 319.620], ["M9", 147.880, 325.620], ["M9", 147.880, 331.620], ["M9", 153.480, 319.620], ["M9", 153.480, 325.620], ["M9", 153.480, 331.620], ["M9", 159.080, 319.620], ["M9", 159.080, 325.620], ["M9", 159.080, 331.620], ["M9", 237.480, 319.620], ["M9", 237.480, 325.620], ["M9", 237.480, 331.620], ["M9", 243.080, 319.620], ["M9", 243.080, 325.620], ["M9", 243.080, 331.620], ["M9", 321.480, 319.620], ["M9", 321.480, 325.620], ["M9", 321.480, 331.620], ["M9", 327.080, 319.620], ["M9", 327.080, 325.620], ["M9", 327.080, 331.620], ["M9", 332.680, 319.620], ["M9", 332.680, 325.620], ["M9", 332.680, 331.620], ["M9", 405.480, 319.620], ["M9", 405.480, 325.620], ["M9", 405.480, 331.620], ["M9", 411.080, 319.620], ["M9", 411.080, 325.620], ["M9", 411.080, 331.620], ["M9", 416.680, 319.620], ["M9", 416.680, 325.620], ["M9", 416.680, 331.620], ["M9", 19.080, 362.820], ["M9", 19.080, 368.820], ["M9", 19.080, 374.820], ["M9", 24.680, 362.820], ["M9", 24.680, 368.820], ["M9", 24.680, 374.820], ["M9", 30.280, 362.820], ["M9", 30.280, 368.820], ["M9", 30.280, 374.820], ["M9", 103.080, 362.820], ["M9", 103.080, 368.820], ["M9", 103.080, 374.820], ["M9", 108.680, 362.820], ["M9", 108.680, 368.820], ["M9", 108.680, 374.820], ["M9", 114.280, 362.820], ["M9", 114.280, 368.820], ["M9", 114.280, 374.820], ["M9", 192.680, 362.820], ["M9", 192.680, 368.820], ["M9", 192.680, 374.820], ["M9", 198.280, 362.820], ["M9", 198.280, 368.820], ["M9", 198.280, 374.820], ["M9", 276.680, 362.820], ["M9", 276.680, 368.820], ["M9", 276.680, 374.820], ["M9", 282.280, 362.820], ["M9", 282.280, 368.820], ["M9", 282.280, 374.820], ["M9", 287.880, 362.820], ["M9", 287.880, 368.820], ["M9", 287.880, 374.820], ["M9", 366.280, 362.820], ["M9", 366.280, 368.820], ["M9", 366.280, 374.820], ["M9", 371.880, 362.820], ["M9", 371.880, 368.820], ["M9", 371.880, 374.820], ["M9", 450.280, 362.820], ["M9", 450.280, 368.820], ["M9", 450.280, 374.820], ["M9", 455.880, 362.820], ["M9", 455.880, 368.820], ["M9", 455.880, 374.820], ["M9", 461.480, 362.820], ["M9", 461.480, 368.820], ["M9", 461.480, 374.820], ["M9", 63.880, 406.020], ["M9", 63.880, 412.020], ["M9", 63.880, 418.020], ["M9", 69.480, 406.020], ["M9", 69.480, 412.020], ["M9", 69.480, 418.020], ["M9", 147.880, 406.020], ["M9", 147.880, 412.020], ["M9", 147.880, 418.020], ["M9", 153.480, 406.020], ["M9", 153.480, 412.020], ["M9", 153.480, 418.020], ["M9", 159.080, 406.020], ["M9", 159.080, 412.020], ["M9", 159.080, 418.020], ["M9", 237.480, 406.020], ["M9", 237.480, 412.020], ["M9", 237.480, 418.020], ["M9", 243.080, 406.020], ["M9", 243.080, 412.020], ["M9", 243.080, 418.020], ["M9", 321.480, 406.020], ["M9", 321.480, 412.020], ["M9", 321.480, 418.020], ["M9", 327.080, 406.020], ["M9", 327.080, 412.020], ["M9", 327.080, 418.020], ["M9", 332.680, 406.020], ["M9", 332.680, 412.020], ["M9", 332.680, 418.020], ["M9", 405.480, 406.020], ["M9", 405.480, 412.020], ["M9", 405.480, 418.020], ["M9", 411.080, 406.020], ["M9", 411.080, 412.020], ["M9", 411.080, 418.020], ["M9", 416.680, 406.020], ["M9", 416.680, 412.020], ["M9", 416.680, 418.020], ["M9", 19.080, 449.220], ["M9", 19.080, 455.220], ["M9", 19.080, 461.220], ["M9", 24.680, 449.220], ["M9", 24.680, 455.220], ["M9", 24.680, 461.220], ["M9", 30.280, 449.220], ["M9", 30.280, 455.220], ["M9", 30.280, 461.220], ["M9", 103.080, 449.220], ["M9", 103.080, 455.220], ["M9", 103.080, 461.220], ["M9", 108.680, 449.220], ["M9", 108.680, 455.220], ["M9", 108.680, 461.220], ["M9", 114.280, 449.220], ["M9", 114.280, 455.220], ["M9", 114.280, 461.220], ["M9", 192.680, 449.220], ["M9", 192.680, 455.220], ["M9", 192.680, 461.220], ["M9", 198.280, 449.220], ["M9", 198.280, 455.220], ["M9", 198.280, 461.220], ["M9", 276.680, 449.220], ["M9", 276.680, 455.220], ["M9", 276.680, 461.220], ["M9", 282.280, 449.220], ["M9", 282.280, 455.220], ["M9", 282.280, 461.220], ["M9", 287.880, 449.220], ["M9", 287.880, 455.220], ["M9", 287.880, 461.220], ["M9", 366.280, 449.220], ["M9", 366.280, 455.220], ["M9", 366.280, 461.220], ["M9", 371.880, 449.220], ["M9", 371.880, 455.220], ["M9", 371.880, 461.220], ["M9", 450.280, 449.220], ["M9", 450.280, 455.220], ["M9", 450.280, 461.220], ["M9", 455.880, 449.220], ["M9", 455.880, 455.220], ["M9", 455.880, 461.220], ["M9", 461.480, 449.220], ["M9", 461.480, 455.220], ["M9", 461.480, 461.220]]
+sources.VSS = [["M9", 61.080, 17.220], ["M9", 61.080, 23.220], ["M9", 61.080, 29.220], ["M9", 66.680, 17.220], ["M9", 66.680, 23.220], ["M9", 66.680, 29.220], ["M9", 72.280, 17.220], ["M9", 72.280, 23.220], ["M9", 72.280, 29.220], ["M9", 150.680, 17.220], ["M9", 150.680, 23.220], ["M9", 150.680, 29.220], ["M9", 156.280, 17.220], ["M9", 156.280, 23.220], ["M9", 156.280, 29.220], ["M9", 234.680, 17.220], ["M9", 234.680, 23.220], ["M9", 234.680, 29.220], ["M9", 240.280, 17.220], ["M9", 240.280, 23.220], ["M9", 240.280, 29.220], ["M9", 245.880, 17.220], ["M9", 245.880, 23.220], ["M9", 245.880, 29.220], ["M9", 318.680, 17.220], ["M9", 318.680, 23.220], ["M9", 318.680, 29.220], ["M9", 324.280, 17.220], ["M9", 324.280, 23.220], ["M9", 324.280, 29.220], ["M9", 329.880, 17.220], ["M9", 329.880, 23.220], ["M9", 329.880, 29.220], ["M9", 408.280, 17.220], ["M9", 408.280, 23.220], ["M9", 408.280, 29.220], ["M9", 413.880, 17.220], ["M9", 413.880, 23.220], ["M9", 413.880, 29.220], ["M9", 16.280, 60.420], ["M9", 16.280, 66.420], ["M9", 16.280, 72.420], ["M9", 21.880, 60.420], ["M9", 21.880, 66.420], ["M9", 21.880, 72.420], ["M9", 27.480, 60.420], ["M9", 27.480, 66.420], ["M9", 27.480, 72.420], ["M9", 105.880, 60.420], ["M9", 105.880, 66.420], ["M9", 105.880, 72.420], ["M9", 111.480, 60.420], ["M9", 111.480, 66.420], ["M9", 111.480, 72.420], ["M9", 189.880, 60.420], ["M9", 189.880, 66.420], ["M9", 189.880, 72.420], ["M9", 195.480, 60.420], ["M9", 195.480, 66.420], ["M9", 195.480, 72.420], ["M9", 201.080, 60.420], ["M9", 201.080, 66.420], ["M9", 201.080, 72.420], ["M9", 279.480, 60.420], ["M9", 279.480, 66.420], ["M9", 279.480, 72.420], ["M9", 285.080, 60.420], ["M9", 285.080, 66.420], ["M9", 285.080, 72.420], ["M9", 363.480, 60.420], ["M9", 363.480, 66.420], ["M9", 363.480, 72.420], ["M9", 369.080, 60.420], ["M9", 369.080, 66.420], ["M9", 369.080, 72.420], ["M9", 374.680, 60.420], ["M9", 374.680, 66.420], ["M9", 374.680, 72.420], ["M9", 453.080, 60.420], ["M9", 453.080, 66.420], ["M9", 453.080, 72.420], ["M9", 458.680, 60.420], ["M9", 458.680, 66.420], ["M9", 458.680, 72.420], ["M9", 61.080, 103.620], ["M9", 61.080, 109.620], ["M9", 61.080, 115.620], ["M9", 66.680, 103.620], ["M9", 66.680, 109.620], ["M9", 66.680, 115.620], ["M9", 72.280, 103.620], ["M9", 72.280, 109.620], ["M9", 72.280, 115.620], ["M9", 150.680, 103.620], ["M9", 150.680, 109.620], ["M9", 150.680, 115.620], ["M9", 156.280, 103.620], ["M9", 156.280, 109.620], ["M9", 156.280, 115.620], ["M9", 234.680, 103.620], ["M9", 234.680, 109.620], ["M9", 234.680, 115.620], ["M9", 240.280, 103.620], ["M9", 240.280, 109.620], ["M9", 240.280, 115.620], ["M9", 245.880, 103.620], ["M9", 245.880, 109.620], ["M9", 245.880, 115.620], ["M9", 318.680, 103.620], ["M9", 318.680, 109.620], ["M9", 318.680, 115.620], ["M9", 324.280, 103.620], ["M9", 324.280, 109.620], ["M9", 324.280, 115.620], ["M9", 329.880, 103.620], ["M9", 329.880, 109.620], ["M9", 329.880, 115.620], ["M9", 408.280, 103.620], ["M9", 408.280, 109.620], ["M9", 408.280, 115.620], ["M9", 413.880, 103.620], ["M9", 413.880, 109.620], ["M9", 413.880, 115.620], ["M9", 16.280, 146.820], ["M9", 16.280, 152.820], ["M9", 16.280, 158.820], ["M9", 21.880, 146.820], ["M9", 21.880, 152.820], ["M9", 21.880, 158.820], ["M9", 27.480, 146.820], ["M9", 27.480, 152.820], ["M9", 27.480, 158.820], ["M9", 105.880, 146.820], ["M9", 105.880, 152.820], ["M9", 105.880, 158.820], ["M9", 111.480, 146.820], ["M9", 111.480, 152.820], ["M9", 111.480, 158.820], ["M9", 189.880, 146.820], ["M9", 189.880, 152.820], ["M9", 189.880, 158.820], ["M9", 195.480, 146.820], ["M9", 195.480, 152.820], ["M9", 195.480, 158.820], ["M9", 201.080, 146.820], ["M9", 201.080, 152.820], ["M9", 201.080, 158.820], ["M9", 279.480, 146.820], ["M9", 279.480, 152.820], ["M9", 279.480, 158.820], ["M9", 285.080, 146.820], ["M9", 285.080, 152.820], ["M9", 285.080, 158.820], ["M9", 363.480, 146.820], ["M9", 363.480, 152.820], ["M9", 363.480, 158.820], ["M9", 369.080, 146.820], ["M9", 369.080, 152.820], ["M9", 369.080, 158.820], ["M9", 374.680, 146.820], ["M9", 374.680, 152.820], ["M9", 374.680, 158.820], ["M9", 453.080, 146.820], ["M9", 453.080, 152.820], ["M9", 453.080, 158.820], ["M9", 458.680, 146.820], ["M9", 458.680, 152.820], ["M9", 458.680, 158.820], ["M9", 61.080, 190.020], ["M9", 61.080, 196.020], ["M9", 61.080, 202.020], ["M9", 66.680, 190.020], ["M9", 66.680, 196.020], ["M9", 66.680, 202.020], ["M9", 72.280, 190.020], ["M9", 72.280, 196.020], ["M9", 72.280, 202.020], ["M9", 150.680, 190.020], ["M9", 150.680, 196.020], ["M9", 150.680, 202.020], ["M9", 156.280, 190.020], ["M9", 156.280, 196.020], ["M9", 156.280, 202.020], ["M9", 234.680, 190.020], ["M9", 234.680, 196.020], ["M9", 234.680, 202.020], ["M9", 240.280, 190.020], ["M9", 240.280, 196.020], ["M9", 240.280, 202.020], ["M9", 245.880, 190.020], ["M9", 245.880, 196.020], ["M9", 245.880, 202.020], ["M9", 318.680, 190.020], ["M9", 318.680, 196.020], ["M9", 318.680, 202.020], ["M9", 324.280, 190.020], ["M9", 324.280, 196.020], ["M9", 324.280, 202.020], ["M9", 329.880, 190.020], ["M9", 329.880, 196.020], ["M9", 329.880, 202.020], ["M9", 408.280, 190.020], ["M9", 408.280, 196.020], ["M9", 408.280, 202.020], ["M9", 413.880, 190.020], ["M9", 413.880, 196.020], ["M9", 413.880, 202.020], ["M9", 16.280, 233.220], ["M9", 16.280, 239.220], ["M9", 16.280, 245.220], ["M9", 21.880, 233.220], ["M9", 21.880, 239.220], ["M9", 21.880, 245.220], ["M9", 27.480, 233.220], ["M9", 27.480, 239.220], ["M9", 27.480, 245.220], ["M9", 105.880, 233.220], ["M9", 105.880, 239.220], ["M9", 105.880, 245.220], ["M9", 111.480, 233.220], ["M9", 111.480, 239.220], ["M9", 111.480, 245.220], ["M9", 189.880, 233.220], ["M9", 189.880, 239.220], ["M9", 189.880, 245.220], ["M9", 195.480, 233.220], ["M9", 195.480, 239.220], ["M9", 195.480, 245.220], ["M9", 201.080, 233.220], ["M9", 201.080, 239.220], ["M9", 201.080, 245.220], ["M9", 279.480, 233.220], ["M9", 279.480, 239.220], ["M9", 279.480, 245.220], ["M9", 285.080, 233.220], ["M9", 285.080, 239.220], ["M9", 285.080, 245.220], ["M9", 363.480, 233.220], ["M9", 363.480, 239.220], ["M9", 363.480, 245.220], ["M9", 369.080, 233.220], ["M9", 369.080, 239.220], ["M9", 369.080, 245.220], ["M9", 374.680, 233.220], ["M9", 374.680, 239.220], ["M9", 374.680, 245.220], ["M9", 453.080, 233.220], ["M9", 453.080, 239.220], ["M9", 453.080, 245.220], ["M9", 458.680, 233.220], ["M9", 458.680, 239.220], ["M9", 458.680, 245.220], ["M9", 61.080, 276.420], ["M9", 61.080, 282.420], ["M9", 61.080, 288.420], ["M9", 66.680, 276.420], ["M9", 66.680, 282.420], ["M9", 66.680, 288.420], ["M9", 72.280, 276.420], ["M9", 72.280, 282.420], ["M9", 72.280, 288.420], ["M9", 150.680, 276.420], ["M9", 150.680, 282.420], ["M9", 150.680, 288.420], ["M9", 156.280, 276.420], ["M9", 156.280, 282.420], ["M9", 156.280, 288.420], ["M9", 234.680, 276.420], ["M9", 234.680, 282.420], ["M9", 234.680, 288.420], ["M9", 240.280, 276.420], ["M9", 240.280, 282.420], ["M9", 240.280, 288.420], ["M9", 245.880, 276.420], ["M9", 245.880, 282.420], ["M9", 245.880, 288.420], ["M9", 318.680, 276.420], ["M9", 318.680, 282.420], ["M9", 318.680, 288.420], ["M9", 324.280, 276.420], ["M9", 324.280, 282.420], ["M9", 324.280, 288.420], ["M9", 329.880, 276.420], ["M9", 329.880, 282.420], ["M9", 329.880, 288.420], ["M9", 408.280, 276.420], ["M9", 408.280, 282.420], ["M9", 408.280, 288.420], ["M9", 413.880, 276.420], ["M9", 413.880, 282.420], ["M9", 413.880, 288.420], ["M9", 16.280, 319.620], ["M9", 16.280, 325.620], ["M9", 16.280, 331.620], ["M9", 21.880, 319.620], ["M9", 21.880, 325.620], ["M9", 21.880, 331.620], ["M9", 27.480, 319.620], ["M9", 27.480, 325.620], ["M9", 27.480, 331.620], ["M9", 105.880, 319.620], ["M9", 105.880, 325.620], ["M9", 105.880, 331.620], ["M9", 111.480, 319.620], ["M9", 111.480, 325.620], ["M9", 111.480, 331.620], ["M9", 189.880, 319.620], ["M9", 189.880, 325.620], ["M9", 189.880, 331.620], ["M9", 195.480, 319.620], ["M9", 195.480, 325.620], ["M9", 195.480, 331.620], ["M9", 201.080, 319.620], ["M9", 201.080, 325.620], ["M9", 201.080, 331.620], ["M9", 279.480, 319.620], ["M9", 279.480, 325.620], ["M9", 279.480, 331.620], ["M9", 285.080, 319.620], ["M9", 285.080, 325.620], ["M9", 285.080, 331.620], ["M9", 363.480, 319.620], ["M9", 363.480, 325.620], ["M9", 363.480, 331.620], ["M9", 369.080, 319.620], ["M9", 369.080, 325.620], ["M9", 369.080, 331.620], ["M9", 374.680, 319.620], ["M9", 374.680, 325.620], ["M9", 374.680, 331.620], ["M9", 453.080, 319.620], ["M9", 453.080, 325.620], ["M9", 453.080, 331.620], ["M9", 458.680, 319.620], ["M9", 458.680, 325.620], ["M9", 458.680, 331.620], ["M9", 61.080, 362.820], ["M9", 61.080, 368.820], ["M9", 61.080, 374.820], ["M9", 66.680, 362.820], ["M9", 66.680, 368.820], ["M9", 66.680, 374.820], ["M9", 72.280, 362.820], ["M9", 72.280, 368.820], ["M9", 72.280, 374.820], ["M9", 150.680, 362.820], ["M9", 150.680, 368.820], ["M9", 150.680, 374.820], ["M9", 156.280, 362.820], ["M9", 156.280, 368.820], ["M9", 156.280, 374.820], ["M9", 234.680, 362.820], ["M9", 234.680, 368.820], ["M9", 234.680, 374.820], ["M9", 240.280, 362.820], ["M9", 240.280, 368.820], ["M9", 240.280, 374.820], ["M9", 245.880, 362.820], ["M9", 245.880, 368.820], ["M9", 245.880, 374.820], ["M9", 318.680, 362.820], ["M9", 318.680, 368.820], ["M9", 318.680, 374.820], ["M9", 324.280, 362.820], ["M9", 324.280, 368.820], ["M9", 324.280, 374.820], ["M9", 329.880, 362.820], ["M9", 329.880, 368.820], ["M9", 329.880, 374.820], ["M9", 408.280, 362.820], ["M9", 408.280, 368.820], ["M9", 408.280, 374.820], ["M9", 413.880, 362.820], ["M9", 413.880, 368.820], ["M9", 413.880, 374.820], ["M9", 16.280, 406.020], ["M9", 16.280, 412.020], ["M9", 16.280, 418.020], ["M9", 21.880, 406.020], ["M9", 21.880, 412.020], ["M9", 21.880, 418.020], ["M9", 27.480, 406.020], ["M9", 27.480, 412.020], ["M9", 27.480, 418.020], ["M9", 105.880, 406.020], ["M9", 105.880, 412.020], ["M9", 105.880, 418.020], ["M9", 111.480, 406.020], ["M9", 111.480, 412.020], ["M9", 111.480, 418.020], ["M9", 189.880, 406.020], ["M9", 189.880, 412.020], ["M9", 189.880, 418.020], ["M9", 195.480, 406.020], ["M9", 195.480, 412.020], ["M9", 195.480, 418.020], ["M9", 201.080, 406.020], ["M9", 201.080, 412.020], ["M9", 201.080, 418.020], ["M9", 279.480, 406.020], ["M9", 279.480, 412.020], ["M9", 279.480, 418.020], ["M9", 285.080, 406.020], ["M9", 285.080, 412.020], ["M9", 285.080, 418.020], ["M9", 363.480, 406.020], ["M9", 363.480, 412.020], ["M9", 363.480, 418.020], ["M9", 369.080, 406.020], ["M9", 369.080, 412.020], ["M9", 369.080, 418.020], ["M9", 374.680, 406.020], ["M9", 374.680, 412.020], ["M9", 374.680, 418.020], ["M9", 453.080, 406.020], ["M9", 453.080, 412.020], ["M9", 453.080, 418.020], ["M9", 458.680, 406.020], ["M9", 458.680, 412.020], ["M9", 458.680, 418.020], ["M9", 61.080, 449.220], ["M9", 61.080, 455.220], ["M9", 61.080, 461.220], ["M9", 66.680, 449.220], ["M9", 66.680, 455.220], ["M9", 66.680, 461.220], ["M9", 72.280, 449.220], ["M9", 72.280, 455.220], ["M9", 72.280, 461.220], ["M9", 150.680, 449.220], ["M9", 150.680, 455.220], ["M9", 150.680, 461.220], ["M9", 156.280, 449.220], ["M9", 156.280, 455.220], ["M9", 156.280, 461.220], ["M9", 234.680, 449.220], ["M9", 234.680, 455.220], ["M9", 234.680, 461.220], ["M9", 240.280, 449.220], ["M9", 240.280, 455.220], ["M9", 240.280, 461.220], ["M9", 245.880, 449.220], ["M9", 245.880, 455.220], ["M9", 245.880, 461.220], ["M9", 318.680, 449.220], ["M9", 318.680, 455.220], ["M9", 318.680, 461.220], ["M9", 324.280, 449.220], ["M9", 324.280, 455.220], ["M9", 324.280, 461.220], ["M9", 329.880, 449.220], ["M9", 329.880, 455.220], ["M9", 329.880, 461.220], ["M9", 408.280, 449.220], ["M9", 408.280, 455.220], ["M9", 408.280, 461.220], ["M9", 413.880, 449.220], ["M9", 413.880, 455.220], ["M9", 413.880, 461.220]]
 # end of bump plan
