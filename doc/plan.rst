@@ -408,14 +408,13 @@ the die and the spine from the slice's outline, so the built outlines follow the
    ====================  =====================  ======================================  =================================
    figure                planned                built                                   run
    ====================  =====================  ======================================  =================================
-   slice                 core 174.4 x 226.7 um  die 180.7 x 234.1 um, core 1.08 um      t4
+   slice                 core 174.4 x 226.7 um  die 181.4 x 235.2 um, core 1.08 um      u13
                                                 inside each side
-   slice utilization     66.0%                  66.2% at the floorplan (held to the     t4, figures_3
-                                                outline), 70.1% placed
+   slice utilization     66.0%                  66.6% at the floorplan, 69.8% placed    u13
    port strips           3 um each              5 um west, 7 um east                    k4
-   spine width           106.6 um               102.9 um                                t4
+   spine width           106.6 um               103.7 um                                w16
    centre channel        8 um                   7.848 um                                k4
-   die                   461.5 um square        476.3 um square                         t4
+   die                   461.5 um square        478.4 um square                         w16
    spine cell area       6,000 um2              7,521 um2 synthesized                   k4
                                                 11,530 um2 routed                       signoff_engine_1
    ====================  =====================  ======================================  =================================
@@ -431,9 +430,9 @@ Cells
    ===========================  ========  ===========  ============  =============================================
    level                        estimate  synthesized  after layout  runs
    ===========================  ========  ===========  ============  =============================================
-   slice                        65,000    78,348       104,434       u12 (the layout of u10), ``make figures``
-   top's own logic              35,000    53,515       87,971        top run w15, ``make figures``
-   engine, four slices and top  295,000   366,907      505,707       u12 and w15, ``make figures``
+   slice                        65,000    78,053       107,098       u13, ``scripts/figures.py slvt``
+   top's own logic              35,000    53,583       87,152        top run w16, ``scripts/figures.py slvt``
+   engine, four slices and top  295,000   365,795      515,544       u13 and w16, ``scripts/figures.py slvt``
    ===========================  ========  ===========  ============  =============================================
 
 The slice's count has followed its RTL. Registering every spine input and giving each spine output a register for
@@ -448,7 +447,8 @@ flops and 2 clock gates. No run counted the cells of each of these changes alone
 place_17 are not shared out among them. The RTL of build t4 takes the request and record ports into two-entry queues
 (``ire_port_queue``), whose output multiplexers and head-pointer copies bring the slice to 76,549 cells. The mends of
 design review rows DR-24 to DR-28 (each copy queue's write history and age count, the lane close and the second gate
-flop of each edge) bring it to 78,348 cells with 18,270 flops in build u10. Synthesis also keeps every register of the
+flop of each edge) bring it to 78,348 cells with 18,270 flops in build u10, and the copy queue's drain beside a closed
+lane (row DR-29) to 78,053 cells with 18,270 flops in run u13. Synthesis also keeps every register of the
 RTL one for one, which costs
 about 5% of the cells (Tools, section Files). Scan turns flops into scan flops one for one and adds area but no
 cells.

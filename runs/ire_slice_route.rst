@@ -365,7 +365,7 @@ The 66% outline, the copy queue's drain and the inputs' hold (runs u13a to u13e)
 --------------------------------------------------------------------------------
 
 The slice's outline limit went to 43,300 um2, so the floorplan sizes the core at 66% again, and the copy queue's
-drain beside a closed lane (design review row DR-29) changed its read logic. Synthesis gives 78,606 cells, and the
+drain beside a closed lane (design review row DR-29) changed its read logic. Synthesis gives 78,053 cells, and the
 floorplan 181.386 x 235.170 um (42,657 um2) at 66.6% (``make check-floorplan-slice``), against 180.684 x 234.090 um
 at 67.3% in u12. The placed utilization is 69.8%.
 
@@ -400,6 +400,13 @@ keeps 5 ps (or -25 ps on the spine's inputs, which keep 40 ps more budget in the
 trims and SLVT swaps of input paths keep their hold at the target. u13e padded 315 registers. A trial that upsized
 the inverters and buffers on the output paths under 5 ps ended at -18.8 ps and was not kept, since sign-off read
 those paths met.
+
+The first two whole runs on u13e stopped at the electrical check: ten SE pins of a record feedthrough queue at 0.3285
+ns, and 0.3293 ns after a second slew pass, against 0.32 ns. The scan enable is a constant in both modes, so this
+flow never timed its tree, and the LVT swap, which takes the cells with most slack first, had taken the inverter that
+drives those pins (``rebuffer18205``, ``INVx2``) to LVT. The swap now keeps the threshold of cells without a timed
+path, and the second slew pass lifts the scan enable's constant. The final u13 padded 287 registers and ends the eco
+stage at -1.2 ps of setup and 8.2 ps of hold at the fast corner in this flow, with 30.30% SLVT.
 
 Run times
 ---------
