@@ -43,7 +43,8 @@ testbench's code was read for those cases, and where it was found not to hold th
 the status says so.
 
 The layout was made again for rows DR-24 to DR-28 (the slice's run record, section Five RTL mends and the layout
-again). Where the test column names a layout or sign-off run, the status gives the run in the table of runs.
+again), and once more for row DR-29 with the slice at 66% (runs u13 and w16, the same record's section The 66%
+outline). Where the test column names a layout or sign-off run, the status gives the run in the table of runs.
 
 .. list-table:: Review findings
    :header-rows: 1
