@@ -10,7 +10,8 @@ layouts. Its timing misses stand in ``signoff/pending``.
    :width: 480
    :alt: routed engine top
 
-The picture is the routed top of build t4 (commit 10cb4ea), drawn by ``make picture-route-engine``.
+The picture is the routed top of run w16 (commit 5598683), drawn by the layout picture script
+(``flow/engine/picture.tcl``, which ``make picture-route-engine`` runs) from its route stage's DEF.
 
 Causes and fixes
 ----------------

@@ -7,8 +7,8 @@ The placed slice was carried through three new stages, ``cts``, ``route`` and ``
 ``make views-ire_slice THREADS=4``. Setup is timed at the slow corner and hold at both corners in one
 session (``define_corners slow fast``), with the port budgets of the specification counted from the mean
 clock arrival once the tree is built. The adopted run is route_5 on the RTL of place_17 (78,099 cells).
-``ire_slice_route.png`` now shows the routed slice of build t4 (commit 10cb4ea), drawn by
-``make picture-route-ire_slice``.
+``ire_slice_route.png`` now shows the routed slice of run u13 (commit 5598683), drawn by the layout picture script
+(``flow/slice/picture.tcl``, which ``make picture-route-ire_slice`` runs) from its route stage's DEF.
 
 Clock tree
 ----------
