@@ -140,8 +140,8 @@ covers about a third of both layers. The engine's sign-off feeds the mesh at the
 ``scripts/bump_plan.py`` writes into the supply sources of the top's sign-off configuration. The plan has 121 bumps of
 16 um on a 43.2 um grid, VDD and VSS in a checkerboard, 61 of VDD and 60 of VSS. The bump centres run from 23.2 um to
 455.2 um in both directions, so every pad lies inside the die. A bump feeds every M9 strap of its own rail that lies
-wholly under its pad, at three points 6 um apart, which gives 483 feed points on VDD and 459 on VSS (run w16). The chip's bumps
-must feed the M9 straps at least as densely.
+wholly under its pad, at three points 6 um apart, which gives 483 feed points on VDD and 459 on VSS (run w16). The
+chip's bumps must feed the M9 straps at least as densely.
 
 The IR-drop limit of 3% a rail is shared as 1.0% inside a slice and 2.0% at the top (Beaver-IRE design, section IR
 drop).

@@ -478,6 +478,58 @@ same slice views and flow: placement and tree as before, eco stage +6.1 ps of se
 violation; the stage swapped no RAM clock gate this time and clocked one register later. so_w15 (``--only
 crossings,slack,electrical``) passed all three: setup +7.9 ps, hold +9.0 ps. w15 is the built top.
 
+The top on the 66% slice (run w16)
+----------------------------------
+
+The slice of run u13 is 181.386 x 235.170 um, and the top's floorplan derives a die of 478.44 um square (228,905
+um2, against the limit of 232,000 um2) with a spine of 103.668 um. Three changes were needed on it.
+
+The first route on these slices (w16a) ended with 682 router violations, 295 of them shorts on M6 beside the west
+slices' east edge (x = 186.7 um). The spine's M6 straps start under the first M7 strap, and on the wider slice the
+first VDD strap began 0.104 um from the slices' M6 edge pins, where it had begun 0.54 um from them on the slice of
+u12. The M7 straps are now laid from that edge (``flow/engine/grid.tcl``), so the spine's M6 straps start 0.54 um
+(VDD) and 1.34 um (VSS) clear of it again, and routing ends with 0 violations.
+
+On the slice views of u13 the eco stage then ended at -40.3 ps, with walker bank 0's read data into
+``u_dealer.queue``. That RAM's clock came 120 ps after the dealer registers' (608.9 against 488.0 ps at the slow
+corner), through a buffer of the tree near its root that fed 21 loads and another that took 122 ps: the tree stage
+walks each RAM's clock up the tree towards the registers' mean, and each RAM hung from an upper net drew its long
+wire from that net, which slowed every register below it. Each RAM's clock now leaves the tree through a tap buffer
+of its own at the driver of the net that feeds it, and the walk aims 20 ps ahead of the registers' mean, since the
+routed clock to a RAM comes later than the estimate that the walk reads.
+
+.. table:: Top runs on the slices of u13 (flow at the slow corner)
+
+   ======  ========================================  ============  =========  ==========  ==========
+   run     change                                    slice views   tree       eco setup   eco hold
+   ======  ========================================  ============  =========  ==========  ==========
+   w16a    none                                      u13a          not read   none        none
+   w16b    M7 straps laid from the slices' edge      u13b          -28.9 ps   +2.3 ps     +9.2 ps
+   w16c    the same                                  u13c          not read   -11.0 ps    -0.8 ps
+   w16d    the same                                  u13e          -88.0 ps   -40.3 ps    -12.1 ps
+   w16e    a tap buffer for each RAM's clock         u13e          -57.7 ps   -5.4 ps     -1.4 ps
+   w16f    the walk balances each RAM's read and     u13e          -68.5 ps   -27.4 ps    +5.0 ps
+           input slack
+   w16g    taps, and the walk aims 20 ps ahead of    u13e          -20.1 ps   +5.3 ps     +10.3 ps
+           the mean
+   w16     w16g's flow                               u13 (final)   -10.8 ps   +6.2 ps     +3.6 ps
+   ======  ========================================  ============  =========  ==========  ==========
+
+The tree column gives the worst setup slack after the tree stage's repair. w16a's route stopped on its M6 shorts
+before the eco stage. The slices of u13b (the flow constraints'
+early inputs) and u13c were not kept. The same flow gave -40.3 ps on u13e's views and +2.3 ps on u13b's: before the
+taps, the tree followed the slices' views as much as the top's own logic. u13e's views and the final ones differ in
+the second slew pass and the scan enable's threshold, and w16f was not kept. w16's eco stage swapped the clock gate of
+walker bank 0 (read data from -1.0 to +12.8 ps) and clocked no register later, with 0 router violations.
+so_w16 (``signoff run --only crossings,slack,electrical``) passes all three on w16: setup +9.1 ps, hold +9.4 ps::
+
+    PASS  crossings    4 of 4 items passed, 117 s
+    PASS  electrical   13 of 13 items passed, 548 s
+    PASS  slack        42 of 42 items passed, 550 s
+    figures: period_ns=0.6779 setup_slack_ns=0.009145 hold_slack_ns=0.009421
+
+The top's whole run on w16 was not made in this round (run record Engine top sign-off).
+
 Not run
 -------
 

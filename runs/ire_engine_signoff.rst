@@ -247,3 +247,34 @@ it.
 After the run, the reason of the reset crossing in the top's configuration was made to say two-flop gates that
 release two edges after the synchronous reset; the run read the earlier wording, which said one edge.
 
+
+Checks on the top of run w16 (so_w16, so_w16b, so_w16c)
+-------------------------------------------------------
+
+The top of run w16 (run record Engine top routing, section The top on the 66% slice) was checked in parts while the
+slice's whole run (signoff_slice_u13) went on, so that no second whole run shared the build. so_w16 (``--only
+crossings,slack,electrical``) passed all three::
+
+    PASS  crossings    4 of 4 items passed, 117 s
+    PASS  electrical   13 of 13 items passed, 548 s
+    PASS  slack        42 of 42 items passed, 550 s
+    figures: period_ns=0.6779 setup_slack_ns=0.009145 hold_slack_ns=0.009421
+
+so_w16b asked for every check but ``levels`` and ``record``, with ``-j 7``. It passed lock, placement, size, structure
+(7 of 7), design, equiv, crossings, grid, coverage and bench (16 of 16), and about 23 minutes in its process was
+killed by the kernel's out-of-memory handler (14.3 GB resident) while CI and the slice's whole run were running beside
+it; the other checks of that run have no result. so_w16c (``--only ir``) ran the static IR check on the bump plan of
+the 478.44 um die::
+
+    FAIL  ir           2 of 4 items passed, 932 s
+            fail pending/drop/VDD: nothing fails under the pending row ire_engine:ir:drop/VDD: remove the row
+            fail pending/drop/VSS: nothing fails under the pending row ire_engine:ir:drop/VSS: remove the row
+
+It read 1.19% on VDD (8.34 mV at ``clkbuf_5_25__f_clk_spine``) and 1.53% on VSS (10.7 mV at ``clk_tap_35``) on 97.1
+mW, the top's own power: its power report gives the four slice instances no power, where the whole run on w15 counted
+110.4 mW in each slice from the slice's whole run, and the slice's whole run on u13 had not ended. The drop with the
+slices' current is therefore not known for w16, and the rows ``ire_engine:ir:drop/VDD`` and ``/VSS`` stay, with
+this run's figures added to their reasons.
+
+The top's whole run on w16 was not made in this round, and its DRC, LVS, routing, macros, gate-level simulations,
+mutants and timing audit have not been run on this layout.
