@@ -227,3 +227,48 @@ The equivalence of the RTL with the netlist (``rtl``) passes, but 3,053 of its 5
 random cycles and not on a proof: the copy queues' age registers and what depends on them, which the mend of design
 review row DR-25 added. The check counts that as a pass; no proof of those points was made.
 
+
+Whole runs on the 66% slice (signoff_slice_u13)
+-----------------------------------------------
+
+``signoff run signoff/ire_slice.toml --record -j 8`` was started three times on the slice of run u13. The first two
+starts, on the eco stage of u13e and then with a second slew pass, were stopped once their electrical check had
+failed on ten SE pins of a record feedthrough queue (0.3285 ns, then 0.3293 ns, against 0.32 ns):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 592 s
+           fail slew/func/SS: 10 pins over; worst u_record_feedthrough.g_queue.g_lane[1].u_queue.entry1[69]$_DFFE_PP_/SE
+           0.3285 ns (at most 0.32), ...
+
+The third start ran at commit 70fa89a, on the final eco stage of u13 (run record Clock tree, routing and GDS of the
+slice, section The 66% outline), and ended SIGNOFF PASS after 2 hours 54 minutes. The lines below are copied from its
+output, with the passing checks put on one line:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, coverage, crossings, bench (15 of 15), equiv, lvs, macros,
+         parasitics, electrical (13 of 13), slack (48 of 48), corners, rtl, power, ir, gatesim (24 of 24),
+         routing, drc, mutants, exceptions, clocks, constrained, sdc, goals
+   PASS  rtl          7 of 7 items passed, 2218 s
+           note: not a full proof: 3045 of 58763 compare points rest on 20000 random cycles
+           (g_lane[0].u_copy_queue.aged[0], g_lane[0].u_copy_queue.aged[1], g_lane[0].u_copy_queue.aged[2] and
+           3042 more)
+   PASS  mutants      2 of 2 items passed, 3247 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: control: 75.0% by the design's own bench alone, which is what binds at a release
+   PASS  sdc          20 of 20 items passed, 10441 s
+   N/A   record       30 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ire_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +4.7 ps in ``func`` at SS and hold +1.0 ps at FF, static IR drop 0.58% on VDD (4.09 mV) and on
+VSS (4.03 mV) against the slice's 1.0%, 110.4 mW on the workload, 27 of 30 mutants caught and 15 of 20 in control
+logic, line and branch coverage 100%, 24 of 24 gate-level simulations, and a die of 42,657 um2. The slice's figures
+in ``runs/signoff.csv`` are this run's. The survivors in the copy queue (8, its ``in_ready`` term for a read word
+held in a full queue, and 101, its ``take`` without the empty output register) are caught by the copy queue's unit
+testbench, which the sign-off's count does not run. As in signoff_slice_u12, 3,045 compare points of the RTL check
+rest on random cycles and not on a proof.
+
+The timing audit's sessions of the two modes ran for about 2 hours 44 minutes, against 1 hour 52 minutes on u12, most
+of it in the second pass over the input ports. Both sessions ran beside CI, a second sign-off and, for a while,
+swapping memory, and their rate rose again once those had ended.

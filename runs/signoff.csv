@@ -27,19 +27,27 @@ ire_slice,bench_blocked_lane2_records_per_cycle,7
 ire_slice,bench_blocked_lane3_records_per_cycle,7
 ire_slice,bench_blocked_lane6_records_per_cycle,7
 ire_slice,bench_copies_per_cycle,8
-ire_slice,bench_cycles,31820
+ire_slice,bench_cycles,31348
 ire_slice,bench_latency_cycles,18
+ire_slice,bench_mixed_lists0_blocked_records_per_cycle,6.95
+ire_slice,bench_mixed_lists0_open_records_per_cycle,7.57
+ire_slice,bench_mixed_lists1_blocked_records_per_cycle,6.78
+ire_slice,bench_mixed_lists1_open_records_per_cycle,7.22
+ire_slice,bench_mixed_lists2_blocked_records_per_cycle,6.94
+ire_slice,bench_mixed_lists2_open_records_per_cycle,7.71
+ire_slice,bench_mixed_lists3_blocked_records_per_cycle,6.95
+ire_slice,bench_mixed_lists3_open_records_per_cycle,7.68
 ire_slice,bench_stored_copy_wait_cycles,101
-ire_slice,cell_area_um2,15723.8
-ire_slice,core_area_um2,41405.1
-ire_slice,die_area_um2,42296.3
+ire_slice,cell_area_um2,15779.9
+ire_slice,core_area_um2,41761.5
+ire_slice,die_area_um2,42656.5
 ire_slice,excepted_endpoints,4
 ire_slice,exceptions,6
-ire_slice,hold_slack_ns,0.004527
+ire_slice,hold_slack_ns,0.000969
 ire_slice,max_delays_ns,10.6779
 ire_slice,period_ns,0.6779
-ire_slice,power_mw,110.427
-ire_slice,setup_slack_ns,0.003395
-ire_slice,synth_cells,78348
+ire_slice,power_mw,110.385
+ire_slice,setup_slack_ns,0.004737
+ire_slice,synth_cells,78043
 ire_slice,timed_endpoints,81068
-ire_slice,wire_length_um,1.28941e+06
+ire_slice,wire_length_um,1.29461e+06
