@@ -272,9 +272,15 @@ the 478.44 um die::
 
 It read 1.19% on VDD (8.34 mV at ``clkbuf_5_25__f_clk_spine``) and 1.53% on VSS (10.7 mV at ``clk_tap_35``) on 97.1
 mW, the top's own power: its power report gives the four slice instances no power, where the whole run on w15 counted
-110.4 mW in each slice from the slice's whole run, and the slice's whole run on u13 had not ended. The drop with the
-slices' current is therefore not known for w16, and the rows ``ire_engine:ir:drop/VDD`` and ``/VSS`` stay, with
-this run's figures added to their reasons.
+110.4 mW in each slice from the slice's whole run, and the slice's whole run on u13 had not ended. Once the slice's
+whole run had ended, so_w16d ran the same check again and counted the slices' power (539 mW in all)::
+
+    OPEN  ir           0 of 2 items passed, 884 s
+            fail drop/VDD: 4.8337 % (at most 2), 33.8 mV at u_slice_nw (95.877, 358.449)
+            fail drop/VSS: 4.9607 % (at most 2), 34.7 mV at u_slice_nw (95.877, 358.065)
+
+The drop on w16 is 4.83% on VDD and 4.96% on VSS, against 4.97% and 5.02% on w15, at the same place in the slices,
+and the rows ``ire_engine:ir:drop/VDD`` and ``/VSS`` stay open with these figures.
 
 The top's whole run on w16 was not made in this round, and its DRC, LVS, routing, macros, gate-level simulations,
 mutants and timing audit have not been run on this layout.
