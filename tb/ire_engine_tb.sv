@@ -157,6 +157,7 @@ module ire_engine_tb;
   int rel_ready_pct;
   int rec_ready_pct [REC_LANES];
   longint rec_low_until [REC_LANES];
+  int rec_ready_every [REC_LANES];
 
   // steady feed of the request ports, and gaps on one record lane
   bit feed_on;
@@ -167,6 +168,11 @@ module ire_engine_tb;
   int gap_lane;
   int gap_timer;
   int gap_left;
+
+  // a feed that replays bridge domain choices drawn ahead, each port from its own list
+  bit feed_replay;
+  int feed_order [REQ_PORTS][$];
+  int feed_step [REQ_PORTS];
 
   // model counters since the last main reset, and error bits since the last clear
   longint exp_req;
@@ -353,9 +359,15 @@ module ire_engine_tb;
     if (feed_on) begin
       for (int p = 0; p < REQ_PORTS; p++) begin
         while (port_q[p].size() < feed_depth) begin
-          bench::queue_request(p, feed_bds[$urandom_range(0, feed_bds.size() - 1)],
-                        feed_sources[feed_source_index % feed_sources.size()]);
-          feed_source_index++;
+          if (feed_replay) begin
+            bench::queue_request(p, feed_bds[feed_order[p][feed_step[p] % feed_order[p].size()]],
+                                 feed_sources[feed_step[p] % feed_sources.size()]);
+            feed_step[p]++;
+          end else begin
+            bench::queue_request(p, feed_bds[$urandom_range(0, feed_bds.size() - 1)],
+                          feed_sources[feed_source_index % feed_sources.size()]);
+            feed_source_index++;
+          end
         end
       end
     end
@@ -383,7 +395,7 @@ module ire_engine_tb;
       end
       for (int k = 0; k < REC_LANES; k++) begin
         rec_ready[k] <= (cycle + 1 >= rec_low_until[k]) && ($urandom_range(0, 99) < rec_ready_pct[k]) &&
-                        !(k == gap_lane && gap_left > 0);
+                        (cycle + 1) % rec_ready_every[k] == 0 && !(k == gap_lane && gap_left > 0);
       end
       if (gap_left > 0) gap_left--;
 
@@ -512,6 +524,7 @@ module ire_engine_tb;
       for (int k = 0; k < REC_LANES; k++) begin
         rec_ready_pct[k] = 100;
         rec_low_until[k] = 0;
+        rec_ready_every[k] = 1;
       end
       for (int i = 0; i < NUM_EPS; i++) ep_written_at[i] = 0;
       trans_clear_pending = 0;
@@ -531,6 +544,7 @@ module ire_engine_tb;
       feed_on = 0;
       feed_depth = 2;
       feed_source_index = 0;
+      feed_replay = 0;
       gap_lane = -1;
       gap_timer = 0;
       gap_left = 0;
@@ -1257,9 +1271,17 @@ module ire_engine_tb;
       feed_bds = bds;
       feed_sources = sources;
       feed_source_index = 0;
+      for (int p = 0; p < REQ_PORTS; p++) feed_step[p] = 0;
       feed_depth = depth;
       feed_on = 1;
     endtask
+
+    static function automatic void draw_feed_order(input int choices, input int length);
+      for (int p = 0; p < REQ_PORTS; p++) begin
+        feed_order[p].delete();
+        repeat (length) feed_order[p].push_back($urandom_range(0, choices - 1));
+      end
+    endfunction
 
     static task automatic run_phase(input string name, input int bds [$], input int sources [$], input int lane,
                              input int rewrite_ep, output real figure);
@@ -1647,6 +1669,68 @@ module ire_engine_tb;
       expect_no_drops = 0;
     endtask
 
+    // A lane that takes a record one cycle in four for 400 cycles and is then closed for 1,200 must leave the other
+    // lanes the rate that every lane carries open on the same requests, up to their own number. The slow cycles fill
+    // its copy queue, so the members that it holds when it closes must still drain and free their tags.
+    static task automatic slow_lane_mixed_lists(input int bds [$], input int sources [$], input int draw,
+                                                input int lane);
+      real open_rate;
+      real blocked_rate;
+      real bound;
+      longint open_records;
+      int others;
+      string name;
+      name = $sformatf("slow lane %0d lists %0d", lane, draw);
+      expect_no_drops = 1;
+
+      // the same bridge domains in both phases
+      draw_feed_order(bds.size(), 2000);
+      feed_replay = 1;
+
+      // every lane open
+      start_feed(bds, sources, 3);
+      repeat (700) @(posedge clk);
+      meas_records = 0;
+      meas_on = 1;
+      repeat (900) @(posedge clk);
+      meas_on = 0;
+      open_records = meas_records;
+      open_rate = real'(meas_records) / 900.0;
+      feed_on = 0;
+      wait_quiet(name, 6000);
+      check_counters(name);
+
+      // slow, then closed
+      rec_ready_every[lane] = 4;
+      start_feed(bds, sources, 3);
+      repeat (400) @(posedge clk);
+      rec_ready_every[lane] = 1;
+      rec_low_until[lane] = cycle + 1 + 1200;
+      repeat (300) @(posedge clk);
+      meas_records = 0;
+      meas_on = 1;
+      repeat (900) @(posedge clk);
+      meas_on = 0;
+      blocked_rate = real'(meas_records) / 900.0;
+      feed_on = 0;
+      feed_replay = 0;
+
+      others = REC_LANES - 1;
+      bound = 0.95 * (real'(others) < open_rate ? real'(others) : open_rate);
+      $display("%s: %0.2f records a cycle open (%0d in 900 cycles), %0.2f on the other lanes (%0d), bound %0.2f", name,
+               open_rate, open_records, blocked_rate, meas_records, bound);
+      $display("FIGURE slow_lane%0d_lists%0d_open_records_per_cycle %0.2f", lane, draw, open_rate);
+      $display("FIGURE slow_lane%0d_lists%0d_blocked_records_per_cycle %0.2f", lane, draw, blocked_rate);
+      if (blocked_rate < bound)
+        fail($sformatf("%s: the other lanes carry %0.2f records a cycle, below %0.2f = 0.95 x min(%0d, %0.2f open)",
+                       name, blocked_rate, bound, others, open_rate));
+
+      while (cycle < rec_low_until[lane]) @(posedge clk);
+      wait_quiet(name, 6000);
+      check_counters(name);
+      expect_no_drops = 0;
+    endtask
+
     // full request rate on lists of eight, dones 3 cycles after their records
     static task automatic test_throughput();
       int bds [$];
@@ -1655,7 +1739,7 @@ module ire_engine_tb;
       int pool [$];
       int mixed_bds [$];
       int mixed_sources [$];
-      cycle_limit = 100000;
+      cycle_limit = 120000;
       done_delay_min = 3;
       done_delay_max = 3;
       bring_up();
@@ -1669,6 +1753,14 @@ module ire_engine_tb;
       for (int draw = 0; draw < 4; draw++) begin
         load_mixed_lists(pool, mixed_bds);
         blocked_lane_mixed_lists(mixed_bds, mixed_sources, draw);
+      end
+
+      // four more draws, each with a slow lane on the west side and one on the east side. They follow the closed-lane
+      // draws rather than share them, so that those keep the lists that they drew before.
+      for (int draw = 0; draw < 4; draw++) begin
+        load_mixed_lists(pool, mixed_bds);
+        slow_lane_mixed_lists(mixed_bds, mixed_sources, draw, 1);
+        slow_lane_mixed_lists(mixed_bds, mixed_sources, draw, REC_LANES - 1);
       end
       check_counters("throughput end");
     endtask
