@@ -43,9 +43,9 @@ member positions once the count init of its packet has been accepted. Members ar
 from a node, up to eight per cycle and one per record lane, starting where the previous deal ended. Each copy lane of a
 slice has its own bit of ``mem_ready``, and a lane whose bit is low is skipped, so one blocked record lane holds neither
 the other lane of its slice nor the other slices, which keep their full rate. A lane's bit also falls in the cycle after
-its attach register waits, and once its header stage has been blocked for 32 cycles in a row (``BLOCK_LIMIT``). The
-members that a long-blocked lane already holds then drain into its copy queue, so its station holds no tag that the
-other lanes need. The dealer registers the slices'
+its attach register waits, once its header stage has been blocked for 32 cycles in a row (``BLOCK_LIMIT``), and while
+its copy queue holds more than 34 copies (``COPY_CLOSE_LEVEL``). The members that a long-blocked lane already holds
+then drain into its copy queue, so its station holds no tag that the other lanes need. The dealer registers the slices'
 ``mem_ready`` and ``mem_tag_busy`` at its input and drives every signal toward the slices from a register. The packet
 descriptor goes to all four slices with a 4-bit tag at least three cycles ahead of the packet's first member, and each
 member carries the tag. A slice holds 16 descriptors by tag. A tag is dealt again once its last member has left the ring
@@ -276,7 +276,11 @@ follows.
   last 63 cycles, set where a copy was written, and counts the stored copies older than that, so the copy at the head is
   read in its 64th cycle of waiting, or as soon as the header stage can take it after that. While the header stage is
   blocked, the head is read ahead, and a new copy that arrives meanwhile is written and the head read again later, so
-  a closed lane keeps taking copies until its queue is full. Copy order is free within and across lanes.
+  a closed lane keeps taking copies. A lane holds at most 27 members ahead of its queue (input register, station,
+  attach register, reorder buffer and the prune stage's output), and its close takes two registered cycles. The lane
+  therefore closes while its queue holds more than 64 - 27 - 3 = 34 copies, a word read ahead included, and the
+  station of a slow lane still drains into the queue once the lane is blocked. Copy order is free within and across
+  lanes.
 * The reference counts take up to eight dones and four drop reports per cycle. Same-context dones of one cycle are
   combined first and wait in a queue per done lane and bank group. Each bank chooses its next operation a cycle ahead
   and forwards its result to a following operation on the same word, so one context can take an operation every

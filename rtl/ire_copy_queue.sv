@@ -11,7 +11,8 @@ module ire_copy_queue
 
   output logic  out_valid,
   output copy_t out_data,
-  input  logic  out_ready
+  input  logic  out_ready,
+  output logic  backlog
 );
 
   localparam int PTR_W = $clog2(COPY_DEPTH);
@@ -77,6 +78,7 @@ module ire_copy_queue
       history_slot <= '0;
       aged <= '0;
       force_read <= 1'b0;
+      backlog <= 1'b0;
     end else begin
       if (read_take || bypass) begin
         out_valid <= 1'b1;
@@ -102,6 +104,9 @@ module ire_copy_queue
       history_slot <= (int'(history_slot) == HISTORY - 1) ? '0 : history_slot + 1'b1;
       aged <= aged_kept + AGED_W'(cancel) - AGED_W'(read_issue);
       force_read <= !aged_kept[AGED_W-1] && (cancel || aged_kept > AGED_W'(read_issue));
+
+      // a read word that waits still counts
+      backlog <= int'(stored) + int'(read_waiting) > COPY_CLOSE_LEVEL;
     end
   end
 

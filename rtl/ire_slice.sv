@@ -139,6 +139,7 @@ module ire_slice
   logic [1:0][CL-1:0]    mem_ready;
   logic [1:0][NUM_TAGS-1:0] mem_tag_busy;
   logic [CL-1:0]         header_blocked;
+  logic [CL-1:0]         copy_backlog;
 
   ire_slice_input u_input (
     .clk             (clk),
@@ -192,6 +193,7 @@ module ire_slice
     .mem_member      (mem_member),
     .mem_accept      (mem_accept),
     .header_blocked  (header_blocked),
+    .copy_backlog    (copy_backlog),
     .mem_ready       (mem_ready),
     .mem_tag_busy    (mem_tag_busy)
   );
@@ -302,7 +304,8 @@ module ire_slice
       .in_ready   (copy_ready[j]),
       .out_valid  (header_valid),
       .out_data   (header_copy),
-      .out_ready  (header_ready)
+      .out_ready  (header_ready),
+      .backlog    (copy_backlog[j])
     );
 
     assign header_blocked[j] = header_valid && !header_ready;

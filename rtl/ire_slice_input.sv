@@ -58,6 +58,7 @@ module ire_slice_input
   output member_t [CL-1:0]         mem_member,
   input  logic [CL-1:0]            mem_accept,
   input  logic [CL-1:0]            header_blocked,
+  input  logic [CL-1:0]            copy_backlog,
 
   output logic [1:0][CL-1:0]       mem_ready,
   output logic [1:0][NUM_TAGS-1:0] mem_tag_busy
@@ -257,8 +258,8 @@ module ire_slice_input
   logic [CL-1:0]       lane_blocked;
 
   // A member that waits in the station keeps its packet's tag busy. A lane therefore also closes while its attach
-  // register waits, and once its header stage has been blocked for BLOCK_LIMIT cycles in a row, so that the members
-  // of a long block drain into the copy queue and the other lanes keep the tags.
+  // register waits, while its copy queue has a backlog, and once its header stage has been blocked for BLOCK_LIMIT
+  // cycles in a row, so that the members of a long block drain into the copy queue and the other lanes keep the tags.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       attach_stalled <= '0;
@@ -283,7 +284,7 @@ module ire_slice_input
     for (int j = 0; j < CL; j++) begin
       mem_ready_next[j] = station_count[j] + (STATION_PTR_W+1)'(mem_in_valid[j])
                           <= (STATION_PTR_W+1)'(STATION_READY_LIMIT)
-                          && !attach_stalled[j] && !lane_blocked[j];
+                          && !attach_stalled[j] && !lane_blocked[j] && !copy_backlog[j];
     end
 
     tag_busy_next = ~src_ready_next;

@@ -28,10 +28,13 @@ package ire_slice_pkg;
   localparam int COPY_DEPTH = 64;
   localparam int COPY_WAIT_LIMIT = 64;
   // A lane closes once its header stage has been blocked for BLOCK_LIMIT cycles, longer than the short rec_ready
-  // gaps that the copy queue absorbs. The copies stored by then and the 26 members that the lane can hold ahead of
-  // the queue (input register, station, attach register, reorder buffer) still fit into COPY_DEPTH, and the last of
-  // them arrive well before a stored copy has waited COPY_WAIT_LIMIT cycles.
+  // gaps that the copy queue absorbs, and while its copy queue holds more than COPY_CLOSE_LEVEL copies. A lane holds
+  // at most LANE_HOLD members ahead of the queue (input register, station, attach register, reorder buffer and the
+  // prune stage's output), and the close takes two registered cycles, in which the queue can take two more copies.
+  // Whatever the lane holds when it closes therefore fits into COPY_DEPTH, and a blocked lane's station drains.
   localparam int BLOCK_LIMIT = 32;
+  localparam int LANE_HOLD = STATION_DEPTH + ROB_DEPTH + 3;
+  localparam int COPY_CLOSE_LEVEL = COPY_DEPTH - LANE_HOLD - 3;
   localparam int BLOCK_W = $clog2(BLOCK_LIMIT);
   localparam int DROP_ENTRIES = COPY_LANES + 2;
   localparam int LANE_W = (COPY_LANES > 1) ? $clog2(COPY_LANES) : 1;

@@ -17,11 +17,13 @@ module ire_copy_queue_tb
   logic  out_valid;
   copy_t out_data;
   logic  out_ready;
+  logic  backlog;
 
   ire_copy_queue u_queue (
     .clk, .rst_sync_n,
     .in_valid, .in_data, .in_ready,
-    .out_valid, .out_data, .out_ready
+    .out_valid, .out_data, .out_ready,
+    .backlog
   );
 
   // the read of a stored copy takes one cycle and the macro answers in the next
@@ -42,6 +44,7 @@ module ire_copy_queue_tb
   int    cycle;
   int    open_cycles;
   int    empty_run;
+  int    stored_before;
   int    longest_wait;
   int    errors;
   bit    bypass_due;
@@ -78,6 +81,7 @@ module ire_copy_queue_tb
     cycle = 0;
     open_cycles = 0;
     empty_run = 0;
+    stored_before = 0;
     longest_wait = 0;
     bypass_due = 1'b0;
     check_wait = 1'b0;
@@ -111,6 +115,10 @@ module ire_copy_queue_tb
     // control outputs
     if ($isunknown(in_ready) || $isunknown(out_valid)) fail("in_ready or out_valid unknown");
     if (in_ready !== ready_idle) fail($sformatf("in_ready is %b with in_valid 0 and %b with in_valid 1", ready_idle, in_ready));
+
+    // backlog follows the copies behind the output register one cycle late
+    if (backlog !== (stored_before > COPY_CLOSE_LEVEL)) fail($sformatf("backlog is %b after %0d copies behind the output register", backlog, stored_before));
+    stored_before = held - int'(out_valid);
 
     // bypass into the empty register
     if (bypass_due) begin
