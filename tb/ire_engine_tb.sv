@@ -1625,32 +1625,44 @@ module ire_engine_tb;
       end
     endtask
 
-    // The lanes beside a closed lane must keep the rate that every lane carries when open, up to their own number.
+    // The lanes beside a closed lane must keep the rate that every lane carries open on the same requests, up to their
+    // own number. Both phases start from an idle engine, so that the two windows are offered the same lists.
     static task automatic blocked_lane_mixed_lists(input int bds [$], input int sources [$], input int draw);
       real open_rate;
       real blocked_rate;
       real bound;
       int others;
+      string name;
+      name = $sformatf("mixed lists %0d", draw);
       expect_no_drops = 1;
-      phase_records = 0;
-      start_feed(bds, sources, 3);
+
+      // the same bridge domains in both phases
+      draw_feed_order(bds.size(), 2000);
+      feed_replay = 1;
 
       // every lane open
+      start_feed(bds, sources, 3);
       repeat (300) @(posedge clk);
       meas_records = 0;
       meas_on = 1;
       repeat (900) @(posedge clk);
       meas_on = 0;
       open_rate = real'(meas_records) / 900.0;
+      feed_on = 0;
+      wait_quiet(name, 6000);
+      check_counters(name);
 
       // lane 0 closed
       rec_low_until[0] = cycle + 1 + 1200;
+      start_feed(bds, sources, 3);
       repeat (300) @(posedge clk);
       meas_records = 0;
       meas_on = 1;
       repeat (900) @(posedge clk);
       meas_on = 0;
       blocked_rate = real'(meas_records) / 900.0;
+      feed_on = 0;
+      feed_replay = 0;
 
       others = REC_LANES - 1;
       bound = 0.95 * (real'(others) < open_rate ? real'(others) : open_rate);
@@ -1663,9 +1675,8 @@ module ire_engine_tb;
                        draw, blocked_rate, bound, others, open_rate));
 
       while (cycle < rec_low_until[0]) @(posedge clk);
-      repeat (50) @(posedge clk);
-      feed_on = 0;
-      wait_quiet($sformatf("mixed lists %0d", draw), 6000);
+      wait_quiet(name, 6000);
+      check_counters(name);
       expect_no_drops = 0;
     endtask
 
