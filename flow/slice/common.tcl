@@ -122,3 +122,34 @@ proc physical_only_masters {} {
     }
     return $names
 }
+
+# spine outputs driven by a register, directly or through one inverter, with those cells, and the nets between them
+proc spine_output_registers {} {
+    set cells_by_port [dict create]
+    set nets {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getIoType] ne "OUTPUT" || ![regexp {^(w|e)_} [$term getName]]} continue
+        set driver [net_driver [$term getNet]]
+        if {$driver eq ""} continue
+        set cells [list [$driver getInst]]
+        set port_nets [list [$term getNet]]
+        if {![[[$driver getInst] getMaster] isSequential]} {
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            set source [net_driver [$input getNet]]
+            if {$source eq "" || ![[[$source getInst] getMaster] isSequential]} continue
+            lappend cells [$source getInst]
+            lappend port_nets [$input getNet]
+        }
+        dict set cells_by_port [$term getName] $cells
+        lappend nets {*}$port_nets
+    }
+    list $cells_by_port $nets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}

@@ -10,6 +10,8 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # first placement, then the scan chains by place
+lassign [spine_output_registers] ::spine_output_cells ::spine_output_nets
+foreach net $::spine_output_nets { $net setDoNotTouch 1 }
 global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/port_registers.tcl
 source $flow_dir/scan_stitch.tcl

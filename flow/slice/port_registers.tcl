@@ -1,30 +1,16 @@
-# each register that drives a spine output pin, directly or through one inverter, goes beside its pin,
-# because the output budget leaves too little time to cross the slice after the register
+# each register that drives a spine output pin, directly or through one inverter, goes beside its pin, because the
+# output budget leaves too little time to cross the slice after the register. The registers are found before the
+# first placement (spine_output_registers), whose timing repair would hide them behind buffers, and their nets stay
+# unbuffered until they are moved.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr {round($port_register_inset * $dbu)}]
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
 set moved {}
-foreach term [$block getBTerms] {
-    if {[$term getIoType] ne "OUTPUT" || ![regexp {^(w|e)_} [$term getName] -> side]} continue
-    set driver [driver_of [$term getNet]]
-    if {$driver eq ""} continue
-    set cells [list [$driver getInst]]
-    if {![[[$driver getInst] getMaster] isSequential]} {
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-        set source [driver_of [$input getNet]]
-        if {$source eq "" || ![[[$source getInst] getMaster] isSequential]} continue
-        lappend cells [$source getInst]
-    }
+dict for {name cells} $::spine_output_cells {
+    set term [$block findBTerm $name]
+    regexp {^(w|e)_} $name -> side
     set box [[lindex [$term getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [expr {$side eq "w" ? [$core xMin] + $inset : [$core xMax] - $inset}]
@@ -33,6 +19,7 @@ foreach term [$block getBTerms] {
         lappend moved $cell
     }
 }
+foreach net $::spine_output_nets { $net setDoNotTouch 0 }
 puts "place: [llength $moved] spine port registers moved beside their pins"
 
 # the copy queues' age registers connect to little but one another, and the placer left them up to 130 um west of
