@@ -261,6 +261,82 @@ puts "eco: [llength $dropped] of [llength $candidates] hold buffers on paths und
 # two of the route stage's buffers came out 2% over the slew limit in sign-off (so_u6)
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -skip_cell_moves -skip_vt_swap
+
+# The repair leaves x1 and x2 drivers on long wires to the output ports (u14b: an INVx1 at 85 ps of slew on
+# ftout_data[493], -29.6 ps), where its area price stops it. The cells of each setup path still under zero take the
+# next drive strength of their own threshold, worst paths first, each kept only where its path gains, and a path's
+# changes go back where another endpoint under the floor loses.
+proc end_slack {name} {
+    set end [get_pins -quiet $name]
+    if {$end eq ""} { set end [get_ports $name] }
+    sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -scene slow -to $end] 0] slack]
+}
+
+proc upsize_setup_paths {} {
+    set sizes [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> base size strong vt]} { continue }
+            if {[regexp {^(ICG|DFFHQx4|DFFL)} $name]} { continue }
+            dict lappend sizes ${base}_$vt [list [expr {$size + ($strong eq "f" ? 0.5 : 0)}] $name]
+        }
+    }
+    dict for {family list} $sizes { dict set sizes $family [lsort -real -index 0 $list] }
+
+    # paths as names, since a changed cell makes the timer's path objects stale
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -scene slow -slack_max 0 -group_path_count 2000 \
+            -endpoint_path_count 1] {
+        set drivers {}
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output" || ![regexp {/[^/]+$} [get_full_name $pin]]} { continue }
+            lappend drivers [get_full_name [get_cells -of_objects $pin]]
+        }
+        lappend paths [list [get_full_name [$path_end pin]] $drivers]
+    }
+
+    set before [low_endpoints]
+    set tried {}
+    set kept 0
+    foreach path $paths {
+        lassign $path end_name drivers
+        set changes {}
+        foreach inst $drivers {
+            if {[dict exists $tried $inst]} { continue }
+            dict set tried $inst 1
+            set ref [get_property [get_cells $inst] ref_name]
+            if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $ref -> base size strong vt]} { continue }
+            if {![dict exists $sizes ${base}_$vt]} { continue }
+            set next ""
+            set found 0
+            foreach entry [dict get $sizes ${base}_$vt] {
+                if {$found} {
+                    set next [lindex $entry 1]
+                    break
+                }
+                if {[lindex $entry 1] eq $ref} { set found 1 }
+            }
+            if {$next eq ""} { continue }
+            set slack [end_slack $end_name]
+            replace_cell $inst $next
+            if {[end_slack $end_name] > $slack + 0.1} {
+                lappend changes [list $inst $ref]
+            } else {
+                replace_cell $inst $ref
+            }
+        }
+        if {![llength $changes]} { continue }
+        if {[endpoints_worse $before]} {
+            foreach change $changes { replace_cell {*}$change }
+        } else {
+            incr kept [llength $changes]
+            set before [low_endpoints]
+        }
+    }
+    puts "eco: [dict size $tried] cells on setup paths under zero tried, $kept upsized"
+}
+upsize_setup_paths
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
 # ends that cannot reach the full margin without a setup miss get what covers the disagreement with sign-off
@@ -303,11 +379,11 @@ proc trim_input_paths {} {
 }
 # A register fed from an input whose hold is under input_hold_target takes a buffer on its own D pin, so that no other
 # load of the input waits for it, and keeps it only where the register's setup slack stays at pad_setup_floor.
-# The spine's inputs keep 40 ps more input budget here than in sign-off (ire_slice_flow.sdc), so their pads may take
-# setup down to spine_pad_setup_floor.
+# The spine's inputs keep 12 ps more input budget here than in sign-off (ire_slice_flow.sdc), so their pads may take
+# setup down to spine_pad_setup_floor, which leaves them the same margin as the other inputs.
 set pad_cell BUFx2_ASAP7_75t_L
 set pad_setup_floor 5
-set spine_pad_setup_floor -25
+set spine_pad_setup_floor -7
 proc pad_input_holds {round} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set ends {}
