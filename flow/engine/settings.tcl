@@ -7,8 +7,11 @@ set site_width 0.054
 set max_channel 8.0
 # the west strip is wide enough for the request ports' wires to pass the grid's M6 straps there
 set port_strip 5.0
-# the east strip holds the buffers of 4,112 record ports beside the east slices' record pins
-set east_port_strip 7.0
+# the east strip holds the buffers of 4,112 record ports beside the east slices' record pins. Its width also sets
+# where the grid's first M6 strap of the strip falls against the east slices' M6 edge pins: at 7.0 um on the slice of
+# run u14 a VDD strap stood 0.036 um inside that edge and the router left 187 shorts on M6 (w17a), at 7.432 um a VSS
+# strap began 0.204 um from it, and at 7.864 um the first strap begins 0.636 um from it, beyond strap_clearance.
+set east_port_strip 7.864
 set pin_clearance 1.08
 set min_spine 100.0
 set spine_margin 4.0
