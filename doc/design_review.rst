@@ -6,23 +6,23 @@ The plan was reviewed against the requirements before design work began, by work
 ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-10 come from that review.
 Rows DR-11 onward were found while the specification was written, by working cases through the plan and the port and
 register rules. Row DR-22 was found by the workload run on the built RTL, and row DR-23 by the top's placement. Rows
-DR-24 to DR-29 were found at the engine's ports with legal input after both levels were laid out. The
+DR-24 to DR-30 were found at the engine's ports with legal input after both levels were laid out. The
 fixes below are part of the Beaver-IRE design and interface specifications and describe the RTL as built. The test
 column names the testbench run, or the layout, synthesis or sign-off run, that covers the case, and the status column
 gives its latest result.
 
-For this revision the 12 runs of the engine testbench were run in fn_slice_v1, ``signoff run --only
-lock,design,bench,coverage,mutants`` on the slice at commit 222ed39, where every run passes with 0 errors. The
+For this revision the 12 runs of the engine testbench were run in fn_slice_v3, ``signoff run --only
+lock,design,bench,coverage,mutants`` on the slice at commit 36eb267, where every run passes with 0 errors. The
 statuses quote its result lines. Rows DR-1 to DR-23 were run before in signoff_slice_t4 and bench_engine, on the RTL
-before the mends of rows DR-24 to DR-29, and their statuses still name those runs where fn_slice_v1 gives the same
+before the mends of rows DR-24 to DR-30, and their statuses still name those runs where fn_slice_v3 gives the same
 result.
 
-.. table:: Runs of the engine testbench in fn_slice_v1
+.. table:: Runs of the engine testbench in fn_slice_v3
 
    ============================  ======  ======  ==============================================================
    run                           cycles  errors  figures
    ============================  ======  ======  ==============================================================
-   ``+test=workload``            31,348  0       8.00 copies per cycle in each of 7 phases
+   ``+test=workload``            31,320  0       8.00 copies per cycle in each of 7 phases
    ``+test=latency``             23,196  0       ``latency_cycles`` 18
    ``+test=lists``               16,894  0
    ``+test=lists +seed=2``       16,862  0
@@ -33,8 +33,9 @@ result.
    ``+test=reset_both``          7,314   0
    ``+test=reset_both +seed=3``  7,248   0
    ``+test=count_errors``        6,742   0
-   ``+test=throughput``          41,042  0       stored copies within 101 cycles, 7.00 records a cycle beside a
-                                                 closed lane on lists of 8, 6.78 to 6.95 on mixed lists
+   ``+test=throughput``          79,334  0       stored copies within 101 cycles, 7.00 records a cycle beside a
+                                                 closed lane on lists of 8, 6.52 to 7.00 on mixed lists, 6.06
+                                                 to 6.85 beside a slow lane
    ============================  ======  ======  ==============================================================
 
 The logs print the copies per cycle of each workload phase, the latency of each request, each endpoint rewrite of
@@ -43,8 +44,9 @@ testbench's code was read for those cases, and where it was found not to hold th
 the status says so.
 
 The layout was made again for rows DR-24 to DR-28 (the slice's run record, section Five RTL mends and the layout
-again), and once more for row DR-29 with the slice at 66% (runs u13 and w16, the same record's section The 66%
-outline). Where the test column names a layout or sign-off run, the status gives the run in the table of runs.
+again), once more for row DR-29 with the slice at 66% (runs u13 and w16, the same record's section The 66%
+outline), and again for row DR-30 (runs u14 and w17, section The slow lane's close and the spine's registers).
+Where the test column names a layout or sign-off run, the status gives the run in the table of runs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -378,12 +380,39 @@ outline). Where the test column names a layout or sign-off run, the status gives
      - high
      - A copy that arrives while a word read ahead waits is written and the head is read again later, and the forced
        read after 64 cycles takes the macro only while the header stage can take the word. A closed lane then drains
-       into its copy queue until the queue is full.
+       into its copy queue, which has room for it since row DR-30.
      - throughput: four draws of 16 lists of 1 to 16 members, lane 0 closed for 1,200 cycles, the other lanes at
        0.95 x min(their number, the rate with every lane open) or more, at 1, 2 and 3 copy lanes
      - fixed at commit 4d5585b. Before the fix the run failed at 2 copy lanes (draws 0 and 3, 6.56 and 6.64 against
-       a bound of 6.65) and at 3 (draw 2, 7.25 against 8.38). After it, ``tests/lanes/run.sh`` passes at 1, 2 and 3
-       copy lanes: 6.78 to 6.95 beside the closed lane at 2, 7.89 to 9.29 at 3 and 3.00 at 1.
+       a bound of 6.65) and at 3 (draw 2, 7.25 against 8.38). The case compared two windows offered different
+       requests, and at commit 688c824 it missed on 5 of 76 draws over seeds 1 to 19 at 2 copy lanes (6.40 where
+       6.96 open at the default seed), partly because the closed window was offered fewer members a request. Since
+       commit 36eb267 both windows are offered the same requests. ``tests/lanes/run.sh`` then passes at 1, 2 and 3
+       copy lanes (6.52 to 7.00 beside the closed lane at 2, 7.89 to 9.41 at 3 and 3.00 at 1), and over seeds 2 to
+       19 at 2 copy lanes one draw of 72 misses (seed 15, draw 3: 6.64 where 7.00 open, against 6.65). Near the
+       lanes' capacity the dealer's room test for its ring holds nodes back and leaves the open lanes up to 5% short
+       of their load. An exact room test from a registered count of the ring's members was tried and not taken,
+       since it lost one record of 4,096 in the workload's default run at 2 and 3 copy lanes.
+
+   * - DR-30
+     - A slow record lane (``rec_ready`` 1 in every fourth cycle) fills its copy queue while its header stage is
+       blocked for fewer than 32 cycles in a row, so the lane stays open. With the queue full, the members dealt to
+       the lane stay in its station, and once the lane is blocked they cannot drain and keep their packets' tags.
+       The other lanes fell to 6.08 records a cycle where 6.91 were carried with every lane open.
+     - high
+     - The copy queue registers a backlog bit while it holds more than 34 copies, a word read ahead included, and
+       the lane's ``mem_ready`` bit falls with it. The 27 members that a lane holds ahead of its queue and the two
+       cycles of the close then fit into the queue's 64 entries.
+     - throughput: four draws of 16 lists of 1 to 16 members, the same requests with every lane open and with lane
+       1 or the last lane slow for 400 cycles and closed for 1,200, the other lanes at 0.95 x min(their number,
+       the rate with every lane open) or more, at 1, 2 and 3 copy lanes; ire_copy_queue_tb checks the backlog bit
+       one cycle after the stored count
+     - fixed at commit 688c824. Before the fix the run failed at 2 copy lanes (lane 1, lists 1: 6.08 where 6.91
+       open) and at 3 (lane 11, lists 2: 7.04 where 7.66). After it every slow-lane case passed at 2 copy lanes on
+       seeds 1 to 19 and at 3 on seeds 1 to 7. At commit 36eb267, whose testbench draws other lists,
+       ``tests/lanes/run.sh`` passes at 1, 2 and 3 copy lanes (6.06 to 6.85 beside the slow lane at 2, where 6.11 to
+       7.41 with every lane open), and over seeds 2 to 19 at 2 copy lanes one case of 144 misses (seed 6, lane 1,
+       lists 2: 6.64 where 7.01 open, against 6.65).
 
 .. table:: Workload phases before and after DR-22 (records over lane cycles with ``rec_ready`` high in the window)
 

@@ -3,32 +3,29 @@ Beaver-IRE flat timing
 
 The engine is timed flat, with the routed top and all four instances of the routed slice in one session, so that every
 path across a slice's edge is timed on extracted wires at both ends rather than against the port budgets. The current
-run is flat_w16, the flat timing of the slice of run u13 and the top of run w16, the layouts that the whole sign-off
-runs signoff_slice_u13 and signoff_engine_w16 read, built with ``make all THREADS=8`` at commit 5598683 and timed with
-``make flat-timing THREADS=4`` on copies of the two eco databases (given as ``FLAT_SLICE_DB`` and
-``FLAT_ENGINE_DB``, so that the run rebuilt no stage while the slice's whole run read the build). The sections from
-Results on give the earlier runs flat_5 of build t19 and flat_2, and say so.
+run is flat_w17, the flat timing of the slice of run u14 and the top of run w17, built with ``make all THREADS=8`` at
+commit 11af09d and timed with ``make flat-timing THREADS=8``. Neither layout has had its whole sign-off. The sections
+from Results on give the earlier runs flat_5 of build t19 and flat_2, and say so.
 
-.. table:: flat_w16 (``build/flat/summary.txt``), with flat_w15 (slice u12, top w15) and flat_w14 (top w14)
+.. table:: flat_w17 (``build/flat/summary.txt``), with flat_w16 (slice u13, top w16) and flat_w15 (slice u12, top w15)
 
    ==========  ==========================  ==========================  ==================  ==================
-   mode and    setup                       hold                        flat_w15: setup,    flat_w14: setup,
+   mode and    setup                       hold                        flat_w16: setup,    flat_w15: setup,
    corner                                                              hold                hold
    ==========  ==========================  ==========================  ==================  ==================
-   func SS     -20.4 ps, total -4,111.0    +11.6 ps                    -4.3, +23.9 ps      +0.9, +16.6 ps
-   func FF     +105.6 ps                   +2.6 ps                     +111.7, +9.1 ps     +108.5, +6.5 ps
-   shift SS    +202.3 ps                   +11.6 ps                    +183.1, +23.9 ps    +196.8, +16.6 ps
-   shift FF    +380.5 ps                   +1.8 ps                     +376.1, +0.2 ps     +378.8, +6.5 ps
+   func SS     -38.4 ps, total -4,169.8    +25.5 ps                    -20.4, +11.6 ps     -4.3, +23.9 ps
+   func FF     +94.9 ps                    +5.2 ps                     +105.6, +2.6 ps     +111.7, +9.1 ps
+   shift SS    +230.8 ps                   +25.5 ps                    +202.3, +11.6 ps    +183.1, +23.9 ps
+   shift FF    +406.4 ps                   +5.2 ps                     +380.5, +1.8 ps     +376.1, +0.2 ps
    ==========  ==========================  ==========================  ==================  ==================
 
-Hold meets in every mode and corner. Setup in ``func`` at SS misses by up to 20.4 ps, and 100 of the 230 paths listed
-fail, all from an east slice's record feedthrough queue to the die's ``rec_data`` ports; the worst is
-``u_slice_ne``'s ``head_copy`` of lane 1 to ``rec_data[2073]``. The same class was the worst of flat_w15 (-4.3 ps),
-flat_w14 (+0.9 ps) and flat_u10 (+1.2 ps), and flat_5 missed it by 18.6 ps and more: the slice's clock-to-output arc
-through the queue's output multiplexer is about 600 ps at SS, and the die port's 271 ps of output delay counts from
-the mean clock arrival over every register of the engine, slices included (section Results, below). The top's
-sign-off, which takes the port's reference over the top's own registers, reads them met (so_w16, setup +9.1 ps). The row ``flat_func_slow_setup`` in
-``signoff/pending`` holds the miss; no change was tried against it on w16's layout.
+Hold meets in every mode and corner. Setup in ``func`` at SS misses by up to 38.4 ps, and 100 of the 230 paths listed
+fail. The worst runs from ``u_slice_sw``'s ``pos_east`` register through the slice's ``rqin_ready`` to the die's
+``req_ready[3]``, and 50 of the 66 listed paths across a slice's edge fail, most of them from the east slices' record
+feedthrough queues to ``rec_data``, the class that was the worst of flat_w16 (-20.4 ps) and flat_w15 (-4.3 ps). The
+others lie inside the slices, into their copy queues, where the slice's own sign-off also reads u14 short (so_u14).
+The top's sign-off on w17 reads its ports 8.4 ps short (so_w17). The row ``flat_func_slow_setup`` in
+``signoff/pending`` holds the miss; no change was tried against it on w17's layout.
 
 flat_u10 missed setup by 17.8 ps on the top's own path from count bank 5's read data into its ``last_value``
 register, and hold at FF by 5.3 ps from ``rec_ready[0]`` into ``u_regfile.event_far[0]`` (and by 2.1 ps across a

@@ -13,8 +13,8 @@ section Open items lists what integration must allow for.
 Block
 =====
 
-The block is 478.44 um square (run w16 of the top in the table of runs), with slices of 181.386 x 235.170 um (run
-u13 of the slice), a centre channel of 7.848 um and a spine 103.668 um wide. The sections below Block give
+The block is 478.44 um square (run w17 of the top in the table of runs), with slices of 181.332 x 235.170 um (run
+u14 of the slice), a centre channel of 7.848 um and a spine 102.912 um wide. The sections below Block give
 figures of the earlier builds k3 and k4 (475.74 um square) where they name them; the pin map, scan chains and views
 were not measured again on builds t4 and t5. Its signals are routed on M2 to M7, and M8 and M9 carry its
 supply mesh over the whole die, so every layer from M1 to M9 is taken inside the outline and no chip wire can cross

@@ -300,10 +300,14 @@ first record of a request on an idle engine takes 14 to 18 cycles at both settin
 cycles, as at 2 lanes.
 
 With one record lane held closed, the other seven carry 7.00 records a cycle in the testbench's throughput run on
-lists of 8 members, where admission supplies 8. On four draws of 16 lists of 1 to 16 members they carry 6.78 to 6.95,
-against 7.22 to 7.71 with every lane open, since the members that a closed lane already holds drain into its copy
-queue even when they come with gaps (commit 4d5585b). At 1 and 3 copy lanes the other lanes carry 3.00 and 7.89 to
-9.29 in the same run.
+lists of 8 members, where admission supplies 8. On four draws of 16 lists of 1 to 16 members, offered the same
+requests with every lane open and with lane 0 closed, they carry 7.00, 6.89, 6.52 and 6.93 where 7.86, 7.51, 6.84
+and 7.82 are carried with every lane open (commit 36eb267). With a lane that is ready one cycle in four and then
+closed, the other seven carry 6.06 to 6.85 where 6.11 to 7.41 are carried with every lane open, since the lane closes
+once its copy queue holds more than 34 copies. Near the lanes' capacity the dealer takes a node into its ring only
+while a room test passes that counts whole rows ahead, which leaves the lanes beside a closed one up to 5% short of
+what they are offered, so the testbench's bound of 0.95 of the open rate is missed on about one draw in 76. At 1 and
+3 copy lanes the lanes beside a closed lane carry 3.00 and 7.89 to 9.41.
 
 
 Floorplan
@@ -412,13 +416,13 @@ the die and the spine from the slice's outline, so the built outlines follow the
    ====================  =====================  ======================================  =================================
    figure                planned                built                                   run
    ====================  =====================  ======================================  =================================
-   slice                 core 174.4 x 226.7 um  die 181.4 x 235.2 um, core 1.08 um      u13
+   slice                 core 174.4 x 226.7 um  die 181.3 x 235.2 um, core 1.08 um      u14
                                                 inside each side
-   slice utilization     66.0%                  66.6% at the floorplan, 69.8% placed    u13
-   port strips           3 um each              5 um west, 7 um east                    k4
-   spine width           106.6 um               103.7 um                                w16
+   slice utilization     66.0%                  66.6% at the floorplan, 70.6% placed    u14
+   port strips           3 um each              5 um west, 7.864 um east                w17
+   spine width           106.6 um               102.9 um                                w17
    centre channel        8 um                   7.848 um                                k4
-   die                   461.5 um square        478.4 um square                         w16
+   die                   461.5 um square        478.4 um square                         w17
    spine cell area       6,000 um2              7,521 um2 synthesized                   k4
                                                 11,530 um2 routed                       signoff_engine_1
    ====================  =====================  ======================================  =================================
@@ -434,9 +438,9 @@ Cells
    ===========================  ========  ===========  ============  =============================================
    level                        estimate  synthesized  after layout  runs
    ===========================  ========  ===========  ============  =============================================
-   slice                        65,000    78,053       107,098       u13, ``scripts/figures.py slvt``
-   top's own logic              35,000    53,583       87,152        top run w16, ``scripts/figures.py slvt``
-   engine, four slices and top  295,000   365,795      515,544       u13 and w16, ``scripts/figures.py slvt``
+   slice                        65,000    77,886       110,972       u14, ``scripts/figures.py slvt``
+   top's own logic              35,000    53,684       86,759        top run w17, ``scripts/figures.py slvt``
+   engine, four slices and top  295,000   365,228      530,647       u14 and w17, ``scripts/figures.py slvt``
    ===========================  ========  ===========  ============  =============================================
 
 The slice's count has followed its RTL. Registering every spine input and giving each spine output a register for
@@ -452,8 +456,8 @@ place_17 are not shared out among them. The RTL of build t4 takes the request an
 (``ire_port_queue``), whose output multiplexers and head-pointer copies bring the slice to 76,549 cells. The mends of
 design review rows DR-24 to DR-28 (each copy queue's write history and age count, the lane close and the second gate
 flop of each edge) bring it to 78,348 cells with 18,270 flops in build u10, and the copy queue's drain beside a closed
-lane (row DR-29) to 78,053 cells with 18,270 flops in run u13. Synthesis also keeps every register of the
-RTL one for one, which costs
+lane (row DR-29) to 78,053 cells with 18,270 flops in run u13, and the backlog close beside a slow lane (row DR-30)
+to 77,886 cells with 18,272 flops in run u14. Synthesis also keeps every register of the RTL one for one, which costs
 about 5% of the cells (Tools, section Files). Scan turns flops into scan flops one for one and adds area but no
 cells.
 

@@ -530,6 +530,37 @@ so_w16 (``signoff run --only crossings,slack,electrical``) passes all three on w
 
 The top's whole run on w16 was not made in this round (run record Engine top sign-off).
 
+The top on the slice of run u14 (runs w17a to w17)
+--------------------------------------------------
+
+The slice of run u14 is 181.332 um wide, 0.054 um narrower than u13's, and the top keeps its die of 478.44 um. The
+first route on its views (w17a) stopped at extraction, which refused 304 wiring faults: the router had left 515
+violations, 187 of them shorts on M6 along the east slices' east edge. The east slices stand one port strip from the
+die's east edge, rounded down to the 0.432 um placement step, and the grid's first M6 VDD strap of that strip had
+come to 0.036 um inside the slices' edge, where their M6 pins stand. A halo on the slices' macro grid, which would
+keep the core grid's straps off their edges, is refused by the grid generator beyond 0.216 um, since it would
+overlap the rows (w17b). The strip is now 7.864 um wide in place of 7.0 um, and its first strap begins 0.636 um from
+the slices' edge (0.204 um at 7.432 um, read from the floorplan's DEF).
+
+.. table:: Top runs on the views of u14 (``make final-ire_engine THREADS=8``; eco stage at the slow corner)
+
+   ======  ==============================================  ============  ============
+   run     change                                          router        setup
+   ======  ==============================================  ============  ============
+   w17a    none                                            515           not read
+   w17b    a halo of 0.54 um on the slices' macro grid     refused       not read
+   w17     east port strip of 7.864 um                     0             -29.1 ps
+   ======  ==============================================  ============  ============
+
+w17 ends its eco stage at -29.1 ps on the slices' output arcs into the die's ports::
+
+    u_slice_sw/rqin_ready[1] -> req_ready[3]   clock-to-output arc 490.9 ps    -29.1 ps
+    u_slice_ne/ftout_valid[0] -> rec_valid[0]  clock-to-output arc 587.5 ps    -28.3 ps
+
+Hold is met at both corners (+5.2 ps at the fast one). The slice's arcs come from its views of u14, whose own setup
+is open (run record Clock tree, routing and GDS of the slice), so the top was not taken further than sign-off's
+crossings, slack and electrical checks (so_w17) and flat timing (flat_w17).
+
 Not run
 -------
 

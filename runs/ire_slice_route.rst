@@ -408,6 +408,62 @@ drives those pins (``rebuffer18205``, ``INVx2``) to LVT. The swap now keeps the 
 path, and the second slew pass lifts the scan enable's constant. The final u13 padded 287 registers and ends the eco
 stage at -1.2 ps of setup and 8.2 ps of hold at the fast corner in this flow, with 30.30% SLVT.
 
+The slow lane's close and the spine's registers (runs u14a to u14)
+------------------------------------------------------------------
+
+The copy queue's backlog close (design review row DR-30) adds a register and a compare to each copy lane. Synthesis
+gives 77,886 cells with 18,272 flops, and the floorplan 181.332 x 235.170 um at 66.6%. On u13's flow the new netlist
+ended the eco stage at -35.7 ps (u14a), and the next runs looked for the causes in turn:
+
+.. table:: Slice runs on the netlist of commit 688c824 (setup at the slow corner; sign-off ``--only
+   parasitics,slack,electrical``)
+
+   ======  ========================================================  ===========  ============================
+   run     change                                                    flow         sign-off setup
+   ======  ========================================================  ===========  ============================
+   u14a    none (u13's flow)                                         -35.7 ps     not run
+   u14b    spine output registers traced through the placement's     -74.8 ps     not run
+           buffers and moved with them                               (tree)
+   u14c    single-load spine input registers moved to their pins     -82.6 ps     not run
+                                                                     (place)
+   u14d    u14b, with those input registers within 40 um of their    -57.9 ps     not run
+           pins
+   u14e    spine output registers found before placement, their      -43.2 ps     -20.4 ps (outputs),
+           nets kept unbuffered until moved                                       -10.3 ps (47), SLVT 35.9%
+   u14f    u14e, with the flow's spine input budget at 452 ps in     -29.6 ps     -22.0 ps (149), -2.6 ps
+           place of 480 ps                                                        (outputs)
+   u14     u14f, with the eco round's upsizing of the cells on       -24.1 ps     -18.6 ps (141), outputs met
+           setup paths under zero
+   ======  ========================================================  ===========  ============================
+
+In u14a the place stage moved 220 of the 318 spine port registers beside their pins. Timing-driven placement keeps
+the buffers that it puts in, and it had buffered the outputs of the other 98 before ``port_registers.tcl`` looked
+for them, so the east spine outputs missed by up to 27.7 ps (``e_drop_valid``, ``e_mem_tag_busy``). The registers
+are now found from the netlist before the first placement, and their nets are held unbuffered until they stand
+beside their pins (u14e). Moving the placement's buffers with them instead (u14b) left the descriptor's input
+registers about 100 um inside the slice, and pulling those to their pins (u14c, u14d) took the slack of the whole
+slice or of the record feedthrough's ready input, so neither was kept.
+
+u14e routed with 40.2% SLVT, and the swap back reached only 35.9%, over the specification's 32%. Its route stage
+had spent lower-threshold cells on the spine's inputs, which the flow held at 480 ps where sign-off gives them 440
+ps. Sign-off reads the slice's inputs 5 to 11 ps slower than the flow, so the flow now gives them 452 ps (u14f), and
+u14f ends at 30.87% SLVT. Its eco stage left x1 and x2 drivers on the wires to ``ftout_data``::
+
+    entry0[493] -> ftout_data[493]   QN 99.0 ps, INVx1 59.4 ps (85 ps slew), AO22x2 75.9 ps, BUFx2 71.0 ps   -29.6 ps
+
+The eco round now takes the cells of each setup path still under zero to the next drive strength of their own
+threshold, keeping a change only where its path gains and no other low endpoint loses. In u14 it upsized 134 of
+1,083 cells, and sign-off reads every output met. Sign-off ``--only parasitics,slack,electrical`` (so_u14) passes
+electrical and fails setup at the slow corner on 141 of 38,114 endpoints, by 608.6 ps in all::
+
+    rqin_valid[0] -> u_request_feedthrough...held[0]                 -18.6 ps
+    u_ep_lookup.rob_head[0][7] -> g_lane[0].u_copy_queue.u_copies    -16.0 ps
+
+Hold is met at +7.2 ps. The request inputs carry up to three hold buffers of the route stage (about 85 ps) within
+a budget that sign-off counts from a reference clocked 34 ps after the capturing register, and the reorder buffer's
+head reaches the copy queue's SRAM through 22 cells, all SLVT, to a clock pin 38 ps before the launching register's.
+u14 is not signed off, and its views were not taken to a top run that routed (section Not run or still open).
+
 Run times
 ---------
 
