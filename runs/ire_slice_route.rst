@@ -462,7 +462,12 @@ electrical and fails setup at the slow corner on 141 of 38,114 endpoints, by 608
 Hold is met at +7.2 ps. The request inputs carry up to three hold buffers of the route stage (about 85 ps) within
 a budget that sign-off counts from a reference clocked 34 ps after the capturing register, and the reorder buffer's
 head reaches the copy queue's SRAM through 22 cells, all SLVT, to a clock pin 38 ps before the launching register's.
-u14 is not signed off, and its views were not taken to a top run that routed (section Not run or still open).
+The two copy queues' SRAMs have far more slack on their read side than on their write side. Timed on u14's eco
+database with the flow's constraints and the eco stage's slow extraction, lane 0's reads 293.5 ps on the paths that it
+starts and -19.3 ps on those into it, with its clock at 274.9 ps, and lane 1's 219.0 ps and -3.1 ps at 280.0 ps; the
+endpoint lookup's banks read 2.0 to 63.3 ps on either side. A later clock on the copy queues' SRAMs, within their
+inputs' hold, is the next change to try against the second class. u14 is not signed off, and the top of run w17 on
+its views is open as well (run record Engine top routing, section The top on the slice of run u14).
 
 Run times
 ---------
