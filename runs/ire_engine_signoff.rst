@@ -284,3 +284,20 @@ and the rows ``ire_engine:ir:drop/VDD`` and ``/VSS`` stay open with these figure
 
 The top's whole run on w16 was not made in this round, and its DRC, LVS, routing, macros, gate-level simulations,
 mutants and timing audit have not been run on this layout.
+
+
+Checks on the top of run w17 (so_w17, fn_engine_v3)
+---------------------------------------------------
+
+so_w17 ran ``--only crossings,slack,electrical`` on the top of run w17 over the slice's views of run u14. Crossings
+(4 of 4) and electrical (13 of 13) pass, and slack fails two items::
+
+    fail setup/func/SS: -0.008361 ns (at least 0), req_valid[1] to u_slice_nw/rqin_valid[1]; 5 of 31356 endpoints miss
+    fail min_period/func/SS: -0.019277 ns (at least 0), u_slice_ne/clk; 4 of 4 endpoints miss
+
+Hold meets at +4.1 ps. The minimum period comes from the slice's Liberty of u14, whose own paths miss setup (the
+slice's run record), so it follows the slice rather than the top. fn_engine_v3 ran ``--only
+lock,design,bench,coverage,mutants`` at commit 36eb267: the bench passes 16 of 16, coverage is 100% of 2,197 lines and
+796 branches, and mutants catch 27 of 30 (2 more proved equivalent) and 16 of 20. Mutant 23 survives as before. The
+top's whole run was not made on w17, and its IR, DRC, LVS, routing, macros, gate-level simulations and timing audit
+have not been run on this layout.
